@@ -1,0 +1,561 @@
+Lichen-FSB interface
+====================
+
+Lichen-FSB connects four CPU clusters (ACE), the I/O fabric (ACE-Lite) and one
+x32 DDR-266 channel (DFI 1:1). This page gives what is seen at the ports and in
+the registers, in enough detail to build a testbench from it. Where two
+requests can meet on one line or one resource, the outcome is stated, or the
+order is stated to be free.
+
+All addresses are byte addresses. A line is 64 bytes, carried in eight beats
+of 64 bits. The line address of a byte address ``A`` is ``A[39:6]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - bus clock, 7.30 ns (137 MHz), set by the clusters. Every cluster and
+       ACE-Lite signal is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - bus-domain reset, active low, asserted asynchronously, released
+       synchronously inside the block
+   * - ``dram_clk``
+     - in
+     - DRAM clock, 7.52 ns (133 MHz), from the PHY, asynchronous to ``clk``.
+       Every DFI signal is sampled and driven on its rising edge.
+   * - ``dram_rst_n``
+     - in
+     - DRAM-domain reset, active low, asserted asynchronously, released
+       synchronously inside the block
+   * - ``scan_en``
+     - in
+     - scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - test mode. Held low in functional operation.
+   * - ``scan_in[7:0]``
+     - in
+     - scan chain inputs. Chains 0 to 5 are clocked by ``clk``, chains 6 and 7
+       by ``dram_clk``.
+   * - ``scan_out[7:0]``
+     - out
+     - scan chain outputs
+
+Each reset releases two ``clk`` (or ``dram_clk``) cycles after its
+deassertion, through a synchronizer. The first rising edge at which the block
+can accept a transfer is the third one after ``rst_n`` rises. A master may
+present a request in the first cycle after reset. It is held (valid high,
+ready low) and accepted once the block is out of reset.
+
+Cluster ACE ports
+-----------------
+
+The four ports are identical. Port ``cN`` uses the prefix ``cN_`` (``c0_`` to
+``c3_``). Every transfer on a cluster port is one whole line, eight beats of
+64 bits, in wrapping order from the beat ``addr[5:3]``. There is no length,
+size or burst field. ``addr[2:0]`` is carried to the snoop address and
+otherwise ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals (direction from the block)
+   * - AR
+     - ``arvalid`` in, ``arready`` out, ``arid[3:0]``, ``araddr[39:0]``,
+       ``arsnoop[3:0]``, ``ardomain[1:0]`` in
+   * - AW
+     - ``awvalid`` in, ``awready`` out, ``awid[3:0]``, ``awaddr[39:0]``,
+       ``awsnoop[2:0]``, ``awdomain[1:0]`` in
+   * - W
+     - ``wvalid`` in, ``wready`` out, ``wdata[63:0]``, ``wstrb[7:0]``,
+       ``wlast`` in
+   * - R
+     - ``rvalid`` out, ``rready`` in, ``rid[3:0]``, ``rdata[63:0]``,
+       ``rresp[3:0]``, ``rlast`` out
+   * - B
+     - ``bvalid`` out, ``bready`` in, ``bid[3:0]``, ``bresp[1:0]`` out
+   * - AC
+     - ``acvalid`` out, ``acready`` in, ``acaddr[39:0]``, ``acsnoop[3:0]``
+       out
+   * - CR
+     - ``crvalid`` in, ``crready`` out, ``crresp[4:0]`` in
+   * - CD
+     - ``cdvalid`` in, ``cdready`` out, ``cddata[63:0]``, ``cdlast`` in
+   * - acknowledge
+     - ``rack`` in, ``wack`` in (one-cycle pulses)
+
+``rresp[1:0]`` is OKAY (``00``) or SLVERR (``10``), ``rresp[2]`` is PassDirty
+and ``rresp[3]`` is IsShared. ``crresp`` bits are DataTransfer (0), Error (1),
+PassDirty (2), IsShared (3) and WasUnique (4). Handshakes follow the AXI and
+ACE rules. In particular a valid, once raised, stays high with its payload
+stable until its handshake, and the block never waits for a ready before it
+raises a valid.
+
+Supported requests
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - channel and encoding
+     - snoop sent to the other three clusters
+     - data source
+     - response
+   * - ReadNoSnoop
+     - AR, ``ardomain`` 00 or 11, ``arsnoop`` 0000
+     - none
+     - DRAM
+     - 8 beats, ``rresp[3:2]`` = 00
+   * - ReadOnce
+     - AR, ``ardomain`` 01 or 10, ``arsnoop`` 0000
+     - ReadOnce (0000)
+     - a cluster that returns data, else DRAM
+     - 8 beats, ``rresp[3:2]`` = 00
+   * - ReadShared
+     - AR, ``ardomain`` 01 or 10, ``arsnoop`` 0001
+     - ReadShared (0001)
+     - a cluster that returns data, else DRAM
+     - 8 beats, IsShared and PassDirty as combined below
+   * - ReadUnique
+     - AR, ``ardomain`` 01 or 10, ``arsnoop`` 0111
+     - ReadUnique (0111)
+     - a cluster that returns data, else DRAM
+     - 8 beats, IsShared = 0, PassDirty as combined below
+   * - CleanUnique
+     - AR, ``ardomain`` 01 or 10, ``arsnoop`` 1011
+     - CleanInvalid (1001)
+     - none. Dirty data from a snooped cluster is written back to DRAM.
+     - 1 beat, ``rresp[3:2]`` = 00
+   * - MakeUnique
+     - AR, ``ardomain`` 01 or 10, ``arsnoop`` 1100
+     - MakeInvalid (1101)
+     - none
+     - 1 beat, ``rresp[3:2]`` = 00
+   * - WriteNoSnoop
+     - AW, ``awdomain`` 00 or 11, ``awsnoop`` 000
+     - none
+     - W
+     - B
+   * - WriteUnique
+     - AW, ``awdomain`` 01 or 10, ``awsnoop`` 000
+     - CleanInvalid (1001)
+     - W, over the dirty line of a snooped cluster if one returns it
+     - B
+   * - WriteLineUnique
+     - AW, ``awdomain`` 01 or 10, ``awsnoop`` 001
+     - MakeInvalid (1101)
+     - W
+     - B
+   * - WriteClean, WriteBack, WriteEvict
+     - AW, ``awsnoop`` 010, 011, 101 (any domain but 11)
+     - none
+     - W
+     - B
+   * - Evict
+     - AW, ``awsnoop`` 100 (any domain but 11)
+     - none
+     - none (no W beats)
+     - B
+
+Any other combination of ``ardomain`` and ``arsnoop``, or of ``awdomain`` and
+``awsnoop``, is unsupported. It is accepted without arbitration, snoops
+nobody, takes no buffer and is answered with SLVERR (8 R beats of zero data,
+or, for AW, 8 W beats accepted and discarded, then B). It sets
+``IRQ_STATUS.UNSUPPORTED``.
+
+A single-beat R response (CleanUnique, MakeUnique) carries zero data and
+``rlast`` = 1. W beats of a write are accepted only after its AW handshake.
+The strobes of WriteNoSnoop, WriteUnique and the write-back class may be any
+value. WriteLineUnique must write every byte.
+
+Every request that reads or writes DRAM takes the whole line there. The
+DRAM address map is given under DFI below. Cluster requests never address the
+register window.
+
+Request acceptance
+~~~~~~~~~~~~~~~~~~
+
+A port presents its pending AR or AW to the central arbiter before the
+handshake. ``arready`` or ``awready`` rises for one cycle when the request is
+granted, so a request may wait with its valid high for any number of cycles.
+The waits are:
+
+- the arbiter grants one request per cycle, round robin over c0, c1, c2, c3
+  and io. The last grantee drops to the lowest priority. When a port has both
+  AR and AW valid, it presents them alternately until one is granted.
+- a port that was granted is not granted again in the next two cycles. One
+  port alone therefore gets a grant at most every third cycle.
+- a coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique,
+  MakeUnique, WriteUnique, WriteLineUnique) waits while a transaction to the
+  same line is in the transaction table (see below). WriteNoSnoop,
+  ReadNoSnoop and the write-back class (WriteBack, WriteClean, WriteEvict,
+  Evict) never wait for a line.
+- a request that needs a table entry waits while all eight entries are in use.
+  A read that needs a read-buffer slot, or a write that needs a write-buffer
+  slot, waits while none is free.
+- a read whose ``arid`` equals that of a read of the same port that has not
+  yet had its RACK waits until that RACK. A write whose ``awid`` equals that
+  of a write of the same port that has not had its B handshake waits until
+  then. Responses with equal IDs are therefore never outstanding together, and
+  responses with different IDs can return in any order.
+
+Among requests that wait for the same line, the grant order is the round-robin
+order. The order in which the block completes two requests to different lines
+is free.
+
+Transaction table and coherence
+-------------------------------
+
+Every coherent request, and every cluster ReadNoSnoop, takes one of eight
+table entries at grant. A cluster read retires its entry when RACK arrives
+after its last R beat. A cluster WriteUnique or WriteLineUnique retires at
+WACK. An ACE-Lite ReadOnce retires once its line has been captured in a
+buffer, and an ACE-Lite WriteUnique or WriteLineUnique at its B handshake.
+ReadNoSnoop entries take no part in the same-line check.
+
+Snoop timing
+~~~~~~~~~~~~
+
+``acvalid`` rises on every snooped port in the cycle after the requester's
+AR or AW handshake, and always within four cycles of it. ``acaddr`` is the
+request's address. A cluster may delay ``crvalid`` for as long as it needs,
+and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
+it sets DataTransfer. The block raises ``cdready`` only after every CR of that
+snoop has arrived. After that, every CD beat is accepted without backpressure
+except for single cycles lost to the stall buffer's port (at most one in
+two).
+
+A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
+same line in progress may hold its CR until that write's B handshake. The
+write-back class never waits for a line or for a table entry, so this never
+deadlocks. The waiting snoop then finds no copy and the read is served from
+DRAM, after the written-back line.
+
+Combining snoop responses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data source is the lowest-numbered snooped cluster whose CR has
+DataTransfer = 1 and PassDirty = 1, else the lowest-numbered with
+DataTransfer = 1, else DRAM. CD beats of every other cluster that set
+DataTransfer are accepted and discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - ``rresp[3]`` IsShared
+     - ``rresp[2]`` PassDirty
+     - written back to DRAM
+   * - ReadShared
+     - OR of IsShared over the snooped CRs
+     - PassDirty of the data source (0 for DRAM)
+     - nothing
+   * - ReadUnique
+     - 0
+     - PassDirty of the data source
+     - nothing
+   * - ReadOnce
+     - 0
+     - 0
+     - nothing. A snooped cluster must not set PassDirty for ReadOnce. If one
+       does, the data is still returned and ``IRQ_STATUS.SNOOP_ERROR`` is set.
+   * - CleanUnique
+     - 0
+     - 0
+     - the data source's line if its PassDirty is 1
+   * - WriteUnique
+     - (B only)
+     -
+     - the data source's line if its PassDirty is 1, under the written bytes
+   * - MakeUnique, WriteLineUnique
+     - 0 / (B only)
+     -
+     - nothing (CD beats, if any, are discarded)
+
+A CR with Error = 1 sets ``IRQ_STATUS.SNOOP_ERROR`` and is otherwise combined
+as if Error were 0. The final states of the requester and the snooped
+clusters follow the MOESI transitions of section 2.3.2 of "Research and Design
+of the LX1164 Bus Controller", with a write miss issued as ReadUnique (a read
+for ownership) instead of the write there.
+
+Response timing
+~~~~~~~~~~~~~~~
+
+A cache-to-cache beat reaches the requester's R channel within four cycles of
+its CD handshake (``rvalid`` in the third cycle after the handshake) when the
+requester's R channel is idle. When it is busy with another line or stalled
+by ``rready``, the beat goes into the stall buffer and the line is sent from
+there later. The owner's CD channel never waits for the requester. A beat's
+R order is the CD order.
+
+Lines from DRAM are sent in wrapping order from ``araddr[5:3]``. A port sends
+one line at a time on R. Among lines ready for one port, the order is free.
+
+Writes and the write buffer
+---------------------------
+
+Every write except Evict takes a write-buffer slot at its grant. A
+CleanUnique also takes a slot at grant, which stays empty unless a snooped
+cluster passes dirty data. Slots drain to DRAM in grant order. ``wready``
+rises only after the write's grant. For WriteUnique it rises only after the
+snoop has been combined and any dirty line has been written into the slot,
+so the W bytes always land on top of the owner's line.
+
+B is sent once every W beat is in the buffer and, for WriteUnique and
+WriteLineUnique, the snoop is combined. ``bresp`` is OKAY, or SLVERR as given
+under resets. A write whose B handshake came before the AR handshake of a
+read of the same line is seen by that read. A read and a write of one line
+that are outstanding together are ordered freely, but the read sees every
+byte of that write or none of it.
+
+Every read of DRAM, from any port, is matched against the line addresses of
+all write-buffer slots that have not yet drained. On a match, the sequencer
+drains the buffer up to and including the youngest matching slot before it
+issues the read. Otherwise reads go ahead of posted writes. Writes drain when
+no read waits, or when more than ``CONTROL.WB_WATERMARK`` slots are in use.
+
+Non-coherent requests (ReadNoSnoop, WriteNoSnoop) of a line that a cluster
+holds dirty see or overwrite DRAM only. Keeping such lines out of the caches
+is the software's job.
+
+ACE-Lite port
+-------------
+
+The I/O fabric port uses the prefix ``io_``. It has no snoop channels and no
+acknowledges. Its beats are 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals (direction from the block)
+   * - AR
+     - ``arvalid`` in, ``arready`` out, ``arid[3:0]``, ``araddr[39:0]``,
+       ``arlen[7:0]``, ``arsnoop[3:0]``, ``ardomain[1:0]`` in
+   * - AW
+     - ``awvalid`` in, ``awready`` out, ``awid[3:0]``, ``awaddr[39:0]``,
+       ``awlen[7:0]``, ``awsnoop[2:0]``, ``awdomain[1:0]`` in
+   * - W
+     - ``wvalid`` in, ``wready`` out, ``wdata[63:0]``, ``wstrb[7:0]``,
+       ``wlast`` in
+   * - R
+     - ``rvalid`` out, ``rready`` in, ``rid[3:0]``, ``rdata[63:0]``,
+       ``rresp[1:0]``, ``rlast`` out
+   * - B
+     - ``bvalid`` out, ``bready`` in, ``bid[3:0]``, ``bresp[1:0]`` out
+   * - interrupt
+     - ``irq`` out, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero
+
+A request is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - length
+     - domain and snoop
+     - meaning
+   * - in the register window
+     - ``len`` = 0
+     - any
+     - register packet (one beat)
+   * - outside the window
+     - ``len`` = 7
+     - ``domain`` 00 or 11, ``snoop`` 0
+     - ReadNoSnoop or WriteNoSnoop of one line, in wrapping order from
+       ``addr[5:3]``
+   * - outside the window
+     - ``len`` = 7
+     - ``domain`` 01 or 10, ``arsnoop`` 0000 or ``awsnoop`` 000
+     - ReadOnce or WriteUnique, snooping all four clusters
+   * - outside the window
+     - ``len`` = 7
+     - ``domain`` 01 or 10, ``awsnoop`` 001
+     - WriteLineUnique, snooping all four clusters
+   * - any other
+     -
+     -
+     - accepted without arbitration and answered with SLVERR (``len`` + 1
+       beats of zero data, or ``len`` + 1 W beats discarded, then B). Sets
+       ``IRQ_STATUS.UNSUPPORTED``.
+
+ACE-Lite requests go through the same arbiter, same-line check, write-buffer
+slots and combine as cluster requests. The io port keeps the same-ID rule of
+the clusters: a read waits while a read with its ID has not finished its last
+R beat, and a write while a write with its ID has not had its B handshake.
+Non-snooping ACE-Lite reads use read-buffer slots 8 to 31 (up to 24 lines in
+flight). The port answers register packets in arrival order, after every
+earlier request of the same channel.
+
+The register window is ``0xFF_FFFF_0000`` to ``0xFF_FFFF_FFFF``. A register
+packet addresses one 64-bit register at ``addr[15:3]``. ``addr[2:0]`` must be
+0. A read of an unmapped offset, or a write to a read-only register, returns
+SLVERR and changes nothing.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0000_0001_4C46_5342
+     - [31:0] block code, [39:32] version
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0x18
+     - [5:0] ``WB_WATERMARK``, slots in use above which writes drain ahead
+       of reads
+   * - 0x010
+     - ``DRAM_TIMING0``
+     - RW, DRAM domain
+     - 0x8489_2633
+     - [3:0] tRCD 3, [7:4] tRP 3, [12:8] tRAS 6, [17:13] tRC 9, [21:18]
+       tRRD 2, [25:22] tWR 2, [29:26] tWTR 1, [33:30] tMRD 2 (DRAM cycles)
+   * - 0x018
+     - ``DRAM_TIMING1``
+     - RW, DRAM domain
+     - 0x1108_A400
+     - [11:0] tREFI 1024, [18:12] tRFC 10, [22:19] ``WRLAT`` 1 (DFI
+       tphy_wrlat), [26:23] ``RDDATA_EN`` 2 (DFI trddata_en), [29:27] CAS
+       latency code for the mode register 2
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``DRAM_READY`` (both domains out of reset and initialization
+       done), [1] ``DRAM_RESET`` (DRAM domain in reset), [2] ``CFG_BUSY``,
+       [13:8] write-buffer slots in use, [19:16] table entries in use
+   * - 0x028
+     - ``LOST_WRITES``
+     - RO, any write clears
+     - 0
+     - [15:0] lines lost to DRAM resets, saturating
+   * - 0x030
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``LOST_WRITE``, [1] ``READ_ERROR`` (SLVERR on a DRAM read), [2]
+       ``PARITY`` (write-buffer parity on drain), [3] ``SNOOP_ERROR``, [4]
+       ``UNSUPPORTED``
+   * - 0x038
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0], one bit for each ``IRQ_STATUS`` bit
+
+A register write takes the bytes whose strobes are set. ``LOST_WRITES`` is
+cleared by any write. A write to ``DRAM_TIMING0`` or ``DRAM_TIMING1`` is
+applied by handshake: the block stops issuing DRAM commands from the bus
+side, waits until the command queue and the current burst have drained,
+passes the value across, and returns B only after the DRAM side has taken
+it. Register packets behind it wait. A DRAM command issued after that B uses
+the new timing. While the DRAM domain is in reset, such a write returns
+SLVERR and changes nothing. Either reset returns both timing registers to
+their reset values.
+
+DFI port
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - description
+   * - ``dfi_address[12:0]``, ``dfi_bank[1:0]``
+     - out
+     - command address and bank
+   * - ``dfi_cs_n``, ``dfi_ras_n``, ``dfi_cas_n``, ``dfi_we_n``
+     - out
+     - command, JEDEC encoding, one per ``dram_clk`` cycle
+   * - ``dfi_cke``
+     - out
+     - clock enable, low from reset until initialization starts
+   * - ``dfi_wrdata_en``, ``dfi_wrdata[63:0]``, ``dfi_wrdata_mask[7:0]``
+     - out
+     - write data, two DDR beats per cycle (``[31:0]`` first). A mask bit of
+       1 keeps the byte in DRAM.
+   * - ``dfi_rddata_en``
+     - out
+     - read data enable, four cycles for each READ
+   * - ``dfi_rddata[63:0]``, ``dfi_rddata_valid``
+     - in
+     - read data from the PHY, in order, ``[31:0]`` first
+   * - ``dfi_init_start``
+     - out
+     - high from reset until the PHY reports ``dfi_init_complete``
+   * - ``dfi_init_complete``
+     - in
+     - PHY initialized. The PHY holds it low for the JEDEC power-up wait.
+
+A byte address ``A`` maps to row ``A[25:13]``, bank ``A[12:11]`` and column
+``A[10:2]``. Address bits ``[39:26]`` are not decoded, so DRAM repeats every
+64 MB. A line is two READ (or WRITE) commands of burst length 8, at columns
+``{A[10:6], 0000}`` and ``{A[10:6], 1000}``, issued four cycles apart, which
+gives eight data cycles for each line. The column address is driven on
+``dfi_address[8:0]`` with ``dfi_address[10]`` = 0 (no auto-precharge).
+
+The sequencer takes commands in order and keeps each bank's row open until a
+different row, a refresh or a reset needs it closed. ``dfi_wrdata_en`` rises
+``WRLAT`` cycles after each WRITE for four cycles. ``dfi_rddata_en`` rises
+``RDDATA_EN`` cycles after each READ for four cycles. The PHY may return the
+read data any number of cycles later, in order. Every JEDEC timing of the
+``DRAM_TIMING`` registers is kept, and a REFRESH is issued every tREFI cycles
+after all banks are precharged.
+
+Initialization runs after each release of ``dram_rst_n``, once
+``dfi_init_complete`` is high: ``dfi_cke`` high, PRECHARGE ALL, EMRS (bank
+01, DLL enabled), MRS (bank 00, DLL reset, burst length 8 sequential, the
+CAS latency code), PRECHARGE ALL, two REFRESH, MRS without DLL reset, then
+200 cycles before the first READ. ``STATUS.DRAM_READY`` rises after that.
+
+Resets
+------
+
+A reset of one domain alone has these outcomes.
+
+``dram_rst_n`` alone (the bus domain keeps running):
+
+- the sequencer, the DFI outputs and the DRAM sides of the buffers are idle
+  while it is asserted. ``dfi_cke`` is low and ``dfi_init_start`` high.
+- every DRAM read that was in flight, or arrives meanwhile, is answered with
+  SLVERR (all beats zero data). Reads served by a cluster are answered
+  normally.
+- every write in the write buffer is lost and counted in ``LOST_WRITES``,
+  with ``IRQ_STATUS.LOST_WRITE`` set. A write that had not had its B gets B
+  with SLVERR. Writes that arrive meanwhile are accepted, answered SLVERR
+  and counted.
+- cache-to-cache traffic and register packets continue. DRAM-bound traffic
+  resumes once both domains are out of reset, the crossings have been
+  cleared on both sides, and initialization is done.
+
+``rst_n`` alone (the DRAM domain keeps its clock):
+
+- every bus-side state is cleared, every port's ready and valid is low, and
+  nothing is accepted until the reset has been released.
+- the sequencer finishes the DFI burst in progress, drops the rest of its
+  commands, closes every row, and idles until the crossings show both
+  domains out of reset. Refresh goes on meanwhile. The DRAM is not
+  initialized again.
+
+Both resets reach every clock crossing, each synchronized to the side it
+clears, so the two ends of a crossing always restart together.
