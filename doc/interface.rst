@@ -200,6 +200,8 @@ The waits are:
   same line is in the transaction table (see below). WriteNoSnoop,
   ReadNoSnoop and the write-back class (WriteBack, WriteClean, WriteEvict,
   Evict) never wait for a line.
+- a coherent request waits while a port that it would snoop has an AC
+  outstanding (sent and not yet accepted).
 - a request that needs a table entry waits while all eight entries are in use.
   A read that needs a read-buffer slot, or a write that needs a write-buffer
   slot, waits while none is free.
@@ -226,9 +228,12 @@ ReadNoSnoop entries take no part in the same-line check.
 Snoop timing
 ~~~~~~~~~~~~
 
-``acvalid`` rises on every snooped port in the cycle after the requester's
-AR or AW handshake, and always within four cycles of it. ``acaddr`` is the
-request's address. A cluster may delay ``crvalid`` for as long as it needs,
+``acvalid`` rises on every snooped port in the cycle of the requester's AR
+or AW handshake. A coherent request is not granted while a port that it
+would snoop still holds an AC that has not been accepted, so the snoop
+latency is fixed after the handshake. ``acaddr`` is the request's address.
+A cluster that leaves ``acready`` low holds up later coherent requests, but
+never the snoop that has already been sent. A cluster may delay ``crvalid`` for as long as it needs,
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
 snoop has arrived. After that, every CD beat is accepted without backpressure
