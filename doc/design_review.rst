@@ -1,0 +1,90 @@
+Plan review
+===========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. Each
+row gives the failing case that was shown, its severity, the fix now in the
+specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - blocker
+     - An I/O WriteUnique to a line dirty in c1 put its W beat in slot n at
+       arrival, and the snoop put c1's dirty line in slot n+1, which drained
+       later and overwrote the new bytes. A WriteBack granted earlier but
+       placed in a later slot lost data the same way.
+     - Write-buffer slots are allocated at grant and drain in grant order.
+       The owner's dirty line is written into the write's own slot first,
+       and ``wready`` rises only after that, so the W bytes land on top.
+     - bench run ``test=dirty_io``; ``model/murphi/messages.m``
+   * - DR-2
+     - blocker
+     - AR and AW were accepted before arbitration. With four clusters
+       requesting together the fourth AC left 6 cycles after its handshake,
+       and a request behind a same-line read waited about 40 cycles.
+     - Requests are presented to the arbiter before the handshake, and
+       ready comes from the registered grant.
+     - ``bench_snoop_latency_cycles`` over every run, including
+       ``test=contention``
+   * - DR-3
+     - major
+     - IsShared and PassDirty must match on every R beat, so beat 0 could
+       not leave before the last CR. With CRs at cycles 5 and 9, beat 0
+       reached R 6 cycles after its CD handshake.
+     - ``cdready`` rises only after every CR of the snoop is combined. A
+       beat whose requester's R is busy goes to the stall buffer.
+     - ``bench_c2c_first_beat_cycles``; bench run ``test=stall``
+   * - DR-4
+     - blocker
+     - c1 held a WriteBack of X that the same-line check masked behind
+       c0's ReadUnique of X, while c1 held its CR until the WriteBack
+       completed.
+     - Write-back class requests are exempt from the same-line check and
+       take no table entry. The read finds the line by the write-buffer
+       match.
+     - ``model/murphi/messages.m`` (deadlock); bench run ``test=dirty_io``
+   * - DR-5
+     - blocker
+     - A DRAM reset alone dropped the fill pointer, so the bus side could
+       read a half-reset Gray value and return unfilled slots with OKAY.
+       The stale command-queue pointer replayed completed commands.
+     - Both resets reach every crossing, synchronized to each side. DRAM
+       traffic resumes only once both sides are out of reset and the DRAM
+       is initialized.
+     - bench runs ``test=bus_reset`` and ``test=dram_reset``
+   * - DR-6
+     - major
+     - Two back-to-back writes to DRAM-domain registers toggled the
+       crossing flag within one DRAM period, and the first value was lost.
+     - A DRAM timing write drains DRAM traffic, crosses by request and
+       acknowledge, and returns B only after the acknowledge.
+     - bench run ``test=timing``
+   * - DR-7
+     - minor
+     - One cluster alone gets a grant every third cycle at best, so 64
+       requests from one port cannot reach 2.0 cycles a grant.
+     - ``grant_cycles`` is measured with all four clusters requesting, and
+       the single-port rate is stated in ``interface.rst``.
+     - ``bench_grant_cycles``, bench run ``test=workload``
+   * - DR-8
+     - major
+     - The channel between the wb and rb rows was to hold the address
+       table and comparators as well, 89% full before any logic.
+     - The address table sits at the centre beside the arbiter. The channel
+       keeps the SRAM-side registers, command queue and sequencer.
+     - placement run: channel density and congestion map
+   * - DR-9
+     - major
+     - At a core 1,480 um wide, two 703 um macros in a row leave 74 um for
+       about 320 crossing signals.
+     - Each row keeps a gap of at least 130 um, so the core is at least
+       1,540 um wide, checked at the first synthesis.
+     - first synthesis and floorplan run: core width, gap width, overflow

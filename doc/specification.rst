@@ -1,0 +1,287 @@
+Lichen-FSB specification
+========================
+
+Lichen-FSB is the coherent bus controller of a four-cluster SoC. It sits
+between four CPU clusters (ACE), the I/O fabric (ACE-Lite) and one x32
+DDR-266 channel behind a 1:1 DFI PHY. Coherent requests are serialized by one
+round-robin arbiter. The snoop unit sends each request's address to the
+other clusters, combines their MOESI responses, and then moves the 64-byte
+line from its owner (cache to cache) or from DRAM. The block is one flat
+level in IHP SG13G2, closed at 137 MHz on the bus clock, with six SRAM macros
+and about 31,000 cells.
+
+The ports and registers are specified in ``interface.rst``. This page gives
+the structure behind them, the clocks, the memories, the floorplan and the
+budgets that the implementation is held to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``fsb_ace_port`` (4)
+     - ``clk``
+     - edge registers on every channel, AR and AW presented to the arbiter
+       before the handshake, W held until its slot is ready, CR and CD
+       capture, R output register, RACK and WACK
+   * - ``fsb_io_port``
+     - ``clk``
+     - ACE-Lite edge registers, register-window decode, requests to the
+       arbiter, R and B ordering
+   * - ``fsb_arb``
+     - ``clk``
+     - five-way round robin, same-line mask from the match matrix, one grant
+       a cycle
+   * - ``fsb_txn``
+     - ``clk``
+     - eight-entry transaction table, from grant to completion
+   * - ``fsb_snoop``
+     - ``clk``
+     - AC broadcast, CR collection, MOESI combine, data source
+   * - ``fsb_xbar``
+     - ``clk``
+     - registered switch between buffers, CD inputs and R outputs, and from
+       W and CD to the write buffer
+   * - ``fsb_sb``
+     - ``clk``
+     - stall buffer, 32 line slots in the single-port macro ``sb``
+   * - ``fsb_wb``
+     - both
+     - write buffer, ``WB_LINES`` slots in grant order, address table
+       matched by every DRAM read, macros ``wb0``, ``wb1``, ``wb2``
+   * - ``fsb_rb``
+     - both
+     - read buffer, 32 line slots, macros ``rb0``, ``rb1``
+   * - ``fsb_cdc``
+     - both
+     - reset synchronizers, command queue, completion and slot pointers,
+       status and DRAM timing crossings
+   * - ``fsb_dram_seq``
+     - ``dram_clk``
+     - in-order open-page sequencer with per-bank rows and timers, refresh
+       and initialization
+   * - ``fsb_dfi``
+     - ``dram_clk``
+     - DFI command, write-data and read-data registers
+   * - ``fsb_cfg``
+     - ``clk``
+     - registers behind the ACE-Lite window
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``fsb_sram_2p_256x32``, ``fsb_sram_2p_256x16``, ``fsb_sram_1p_256x64``,
+``fsb_clock_gate``, ``fsb_sync`` and ``fsb_reset_sync``.
+
+Grant pipeline
+--------------
+
+Every channel is registered at the die edge, and the arbiter, table, snoop
+unit and write-buffer address table sit at the die centre. A coherent read
+runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - ``arvalid`` and ``araddr`` sampled in the port's edge register, no
+       handshake yet
+   * - 1
+     - request registered at the arbiter, match-matrix row written
+   * - 2
+     - grant, table entry and buffer slots allocated, pointer updated
+   * - 3
+     - ``arready`` at the requester (handshake) and ``acvalid`` at every
+       snooped port
+   * - after the last CR
+     - combine, data source decided, crossbar selects registered, ``cdready``
+       raised at the owner
+   * - CD beat k, k+1, k+2
+     - owner's CD edge register, centre crossbar register, requester's R
+       register
+
+A port presents a request before its handshake, so all queueing (for the
+arbiter, a busy line, a full table or buffer) happens while ``arvalid`` is
+high and ``arready`` low. The snoop latency after the handshake is then fixed
+at zero cycles, well inside the four-cycle bound.
+
+The grant loop must close in one cycle. We keep a registered match matrix of
+five waiting requests by eight table entries. A row is written when a request
+reaches the arbiter (eight comparators of 34 bits), a column when an entry is
+allocated (five comparators, including the entry allocated in that cycle),
+and a column is cleared when its entry retires. The loop is then the matrix
+OR, the request mask, the five-way priority and the pointer and allocate
+registers, about ten gate levels.
+
+The round-robin rule is section 2.2 of "Design and Implementation of a VME
+Bus Controller for a Multi-Microcomputer System", taken from four requesters
+to five. The pointer is one-hot and names the last grantee, which gets the
+lowest priority. It holds while nobody requests. When it holds no set bit or
+several, the lowest set bit (requester 0 when none is set) is taken as the
+last grantee, so one grant puts it back to one-hot. ``formal/arb`` proves
+these properties with SymbiYosys from an arbitrary pointer state.
+
+The snoop decision is the one path that cannot be pipelined further. It runs
+from the CR edge registers of three ports through the combine at the centre
+to the R select registers at the far edges, about 800 um each way. With
+about 1.3 ns of wire and 2 ns of logic it fits in the 6.6 ns that remain of
+the period after uncertainty, setup and derate.
+
+Coherence
+---------
+
+The MOESI transitions are those of section 2.3.2 of "Research and Design of
+the LX1164 Bus Controller", with one correction: a write miss is issued as
+ReadUnique (a read for ownership). The block itself holds no cache state.
+It learns the line's state from the CR responses of each snoop and tells the
+requester its final state through IsShared and PassDirty.
+
+Two rules keep the protocol free of deadlock and lost data. Write-back class
+requests (WriteBack, WriteClean, WriteEvict, Evict) are exempt from the
+same-line check and take no table entry, because a snooped cluster may hold
+its CR until its own write-back completes. And a write-buffer slot is
+allocated at grant, never when W data arrives, so slots drain in grant order
+and an owner's dirty line merged into a WriteUnique's slot can never land
+after newer data. The protocol models in ``protocol_models.rst`` check both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - port A
+     - port B
+   * - ``rb0``, ``rb1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - read buffer data [31:0] and [63:32], 32 lines of 8 beats
+     - ``dram_clk``, write from DFI
+     - ``clk``, read to the crossbar
+   * - ``wb0``, ``wb1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write buffer data [31:0] and [63:32]
+     - ``dram_clk``, read for drain
+     - ``clk``, write
+   * - ``wb2``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - write strobes [7:0] and even parity of each byte [15:8]
+     - ``dram_clk``, read for drain
+     - ``clk``, write
+   * - ``sb``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - stall buffer, 32 line slots
+     - ``clk``
+     -
+
+The slot address is ``{slot[4:0], beat[2:0]}``. ``A_DLY`` and ``B_DLY`` are
+tied to 1 and the BIST inputs to 0. Every SRAM output goes straight into a
+flip-flop at its pins.
+
+Cluster reads use the read-buffer and stall-buffer slot of their table
+entry (0 to 7). Non-snooping ACE-Lite reads and ACE-Lite ReadOnce use slots
+8 to 31. Every write except Evict, and every CleanUnique, takes a
+write-buffer slot at grant. ``WB_LINES`` sets how many of the 32 macro lines
+are tracked. It must be a power of two (16 or 32), because the slot pointers
+cross clock domains in Gray code.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (7.30 ns) and ``dram_clk`` (7.52 ns) are unrelated. Four things
+cross between them:
+
+- the command queue, eight entries with Gray pointers, carrying DRAM reads
+  with their read-buffer slot and drain target,
+- the read-buffer fill count (DRAM to bus) and the write-buffer ready and
+  drain pointers, in Gray code,
+- DRAM status (initialization done, parity error) through two-flop
+  synchronizers,
+- the DRAM timing registers, by a four-phase request and acknowledge.
+
+Line data crosses only through the macros, and a slot is read only after its
+pointer has crossed. The write buffer's address table is read from the DRAM
+side as held data, stable from the slot's completion until it drains. Every
+crossing has a ``set_max_delay -ignore_clock_latency`` bound of 7.30 ns.
+
+Each reset is synchronized to its own clock for its own logic. Both resets
+also reach every crossing, each synchronized to the side it clears, so the
+two ends of a crossing always restart together. A reset of either domain
+alone therefore never leaves a stale pointer on the other side. The outcomes
+of each reset alone are given in ``interface.rst``.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. There are eight chains: chains 0 to 5 on
+``clk`` and chains 6 and 7 on ``dram_clk``. No chain mixes clocks, and none
+ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
+with the test enable on ``scan_en``. In the ``shift`` mode both clocks run
+at 40 ns, with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses
+the reset synchronizers so that the tester controls reset. The macros are
+not scanned, and their outputs are captured by scan flip-flops.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - cluster input to edge register
+     - 7.30 - 3.3 (outside) - 0.22 (uncertainty) = 3.78 ns less setup and
+       derate
+   * - ACE-Lite input to edge register
+     - 7.30 - 4.0 - 0.22 = 3.08 ns less setup and derate
+   * - DFI input to edge register
+     - 7.52 - 3.0 - 0.23 = 4.29 ns less setup and derate
+   * - SRAM read to flip-flop at its pins
+     - 7.30 - 5.27 (slow clock-to-output) - 0.22 = 1.81 ns less setup and
+       derate, about 1.3 ns of slack
+   * - grant loop
+     - about 4.5 ns of logic in 6.6 ns
+   * - snoop decision to R select
+     - 3.3 to 3.8 ns in 6.6 ns
+
+Hold buffers are budgeted at under 3% of cell area, mostly on the SRAM write
+inputs, which need about 1.0 ns of hold at the slow corner and 0.4 ns at the
+fast one. The limit is 8%.
+
+Floorplan
+---------
+
+The macros take 535,800 um2. The die is a rectangle of aspect 1.2:1, sized
+for 54% starting utilization of cells and macros over the core. The eFuse
+keep-out takes the southeast corner, a quarter of the die width by a fifth of
+its height. It holds no cells and no wiring below Metal5.
+
+Our heaviest traffic runs west to east, from the four cluster ports through
+the centre, so the macros lie flat in rows parallel to it, and the middle band
+stays free of macros.
+
+.. code-block:: text
+
+   north  [ sb, pins down ]   ACE-Lite pins, io port, cfg        clk, rst_n, scan
+          c0 port                                       c2 port
+          c1 port        arb, txn, snoop, xbar (centre) c3 port
+          [ wb0, pins down ]      [ wb1, pins down ]
+           channel: rb/wb port logic, sequencer, crossings
+          [ rb0, pins up ]        [ rb1, pins up ]
+   south  [ wb2 ]  DFI registers, DFI pins, dram_clk  | eFuse keep-out |
+
+Each row of two 703 um macros is a wall for Metal2 and Metal4. About 320
+signals cross the wb row between the bus logic and the channel, and at 60%
+track use they need a gap of at least 130 um, so the core must be at least
+1,540 um wide. The channel between the wb and rb rows is at least 100 um and
+holds only the SRAM-side registers, the command queue and the sequencer. The
+write buffer's address table sits at the centre beside the arbiter. Signals
+use Metal1 to Metal5. The grid uses Metal1 followpins, horizontal Metal5
+straps and vertical TopMetal1 straps, and TopMetal2 belongs to the chip.
+The derived die and the placed figures are in ``floorplan.rst``.
