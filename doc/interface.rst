@@ -174,7 +174,9 @@ or, for AW, 8 W beats accepted and discarded, then B). It sets
 ``IRQ_STATUS.UNSUPPORTED``.
 
 A single-beat R response (CleanUnique, MakeUnique) carries zero data and
-``rlast`` = 1. W beats of a write are accepted only after its AW handshake.
+``rlast`` = 1. The R beat of a CleanUnique is sent after any dirty line has
+been written into the write buffer. Within one port, B responses follow the
+AW handshake order. W beats of a write are accepted only after its AW handshake.
 The strobes of WriteNoSnoop, WriteUnique and the write-back class may be any
 value. WriteLineUnique must write every byte.
 
@@ -200,8 +202,12 @@ The waits are:
   same line is in the transaction table (see below). WriteNoSnoop,
   ReadNoSnoop and the write-back class (WriteBack, WriteClean, WriteEvict,
   Evict) never wait for a line.
-- a coherent request waits while a port that it would snoop has an AC
-  outstanding (sent and not yet accepted).
+- a coherent request waits while a port that it would snoop has both its
+  snoop registers in use.
+- a port holds at most eight reads awaiting RACK and four writes awaiting B,
+  and one unsupported read at a time. A ReadNoSnoop also waits while the
+  DRAM command queue is nearly full.
+- a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.
   A read that needs a read-buffer slot, or a write that needs a write-buffer
   slot, waits while none is free.
@@ -229,16 +235,16 @@ Snoop timing
 ~~~~~~~~~~~~
 
 ``acvalid`` rises on every snooped port in the cycle of the requester's AR
-or AW handshake. A coherent request is not granted while a port that it
-would snoop still holds an AC that has not been accepted, so the snoop
-latency is fixed after the handshake. ``acaddr`` is the request's address.
-A cluster that leaves ``acready`` low holds up later coherent requests, but
-never the snoop that has already been sent. A cluster may delay ``crvalid`` for as long as it needs,
+or AW handshake, provided each snooped port accepted its earlier snoops when
+they were raised. Each port holds one spare snoop, so a port that keeps
+``acready`` low for k cycles can receive the one snoop granted meanwhile up
+to k cycles after that snoop's handshake. Later coherent requests that would
+snoop it wait for their grant. ``acaddr`` is the request's address. A cluster may delay ``crvalid`` for as long as it needs,
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
-snoop has arrived. After that, every CD beat is accepted without backpressure
-except for single cycles lost to the stall buffer's port (at most one in
-two).
+snoop has arrived. After that, every CD beat is accepted without
+backpressure, except for two cycles after each line and for cycles lost while
+several owners' lines go to the stall buffer or the write buffer at once.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
 same line in progress may hold its CR until that write's B handshake. The
@@ -451,7 +457,7 @@ Registers
        [13:8] write-buffer slots in use, [19:16] table entries in use
    * - 0x028
      - ``LOST_WRITES``
-     - RO, any write clears
+     - RO, cleared by any write (OKAY)
      - 0
      - [15:0] lines lost to DRAM resets, saturating
    * - 0x030
@@ -523,9 +529,15 @@ The sequencer takes commands in order and keeps each bank's row open until a
 different row, a refresh or a reset needs it closed. ``dfi_wrdata_en`` rises
 ``WRLAT`` cycles after each WRITE for four cycles. ``dfi_rddata_en`` rises
 ``RDDATA_EN`` cycles after each READ for four cycles. The PHY may return the
-read data any number of cycles later, in order. Every JEDEC timing of the
-``DRAM_TIMING`` registers is kept, and a REFRESH is issued every tREFI cycles
-after all banks are precharged.
+read data any number of cycles later, in order. Cycles without a command are
+DESELECT (``dfi_cs_n`` high). Every JEDEC timing of the ``DRAM_TIMING``
+registers is kept. tWR and tWTR count from the end of the write burst (the
+WRITE plus five cycles for burst length 8). A WRITE follows a READ by at
+least the CAS latency rounded up plus four cycles, and a PRECHARGE follows a
+READ by at least four cycles. A REFRESH is issued on average every tREFI
+cycles, after all banks are precharged. It waits for a line already started.
+The CAS latency code is that of the DDR mode register (2 for CL2, 6 for
+CL2.5, 3 for CL3).
 
 Initialization runs after each release of ``dram_rst_n``, once
 ``dfi_init_complete`` is high: ``dfi_cke`` high, PRECHARGE ALL, EMRS (bank
