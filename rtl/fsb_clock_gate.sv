@@ -1,7 +1,16 @@
+// Integrated clock gate of the kit
 module fsb_clock_gate (
   input  logic clk,
   input  logic enable,
   input  logic scan_en,
   output logic gclk
 );
+
+  sg13g2_slgcp_1 gate (
+    .GATE(enable),
+    .SCE(scan_en),
+    .CLK(clk),
+    .GCLK(gclk)
+  );
+
 endmodule

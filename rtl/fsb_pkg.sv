@@ -57,4 +57,42 @@ package fsb_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // request classes decoded at the ports, bit 3 set for AW
+  localparam logic [3:0] REQ_READ_NO_SNOOP = 4'h0;
+  localparam logic [3:0] REQ_READ_ONCE = 4'h1;
+  localparam logic [3:0] REQ_READ_SHARED = 4'h2;
+  localparam logic [3:0] REQ_READ_UNIQUE = 4'h3;
+  localparam logic [3:0] REQ_CLEAN_UNIQUE = 4'h4;
+  localparam logic [3:0] REQ_MAKE_UNIQUE = 4'h5;
+  localparam logic [3:0] REQ_WRITE_NO_SNOOP = 4'h8;
+  localparam logic [3:0] REQ_WRITE_UNIQUE = 4'h9;
+  localparam logic [3:0] REQ_WRITE_LINE_UNIQUE = 4'hA;
+  localparam logic [3:0] REQ_WRITE_BACK = 4'hB;
+  localparam logic [3:0] REQ_EVICT = 4'hC;
+
+  // first read-buffer slot of the I/O port
+  localparam int IO_SLOT_BASE = 8;
+
+  function automatic logic req_coherent(input logic [3:0] kind);
+    return kind inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_CLEAN_UNIQUE,
+                        REQ_MAKE_UNIQUE, REQ_WRITE_UNIQUE, REQ_WRITE_LINE_UNIQUE};
+  endfunction
+
+  function automatic logic req_needs_wb(input logic [3:0] kind);
+    return kind inside {REQ_CLEAN_UNIQUE, REQ_WRITE_NO_SNOOP, REQ_WRITE_UNIQUE,
+                        REQ_WRITE_LINE_UNIQUE, REQ_WRITE_BACK};
+  endfunction
+
+  function automatic logic [3:0] req_ac_snoop(input logic [3:0] kind);
+    case (kind)
+      REQ_READ_SHARED: return AC_READ_SHARED;
+      REQ_READ_UNIQUE: return AC_READ_UNIQUE;
+      REQ_CLEAN_UNIQUE: return AC_CLEAN_INVALID;
+      REQ_WRITE_UNIQUE: return AC_CLEAN_INVALID;
+      REQ_MAKE_UNIQUE: return AC_MAKE_INVALID;
+      REQ_WRITE_LINE_UNIQUE: return AC_MAKE_INVALID;
+      default: return AC_READ_ONCE;
+    endcase
+  endfunction
+
 endpackage

@@ -1,3 +1,4 @@
+// Single-port 256x64 SRAM macro, BIST unused
 module fsb_sram_1p_256x64 (
   input  logic        clk,
   input  logic        men,
@@ -8,4 +9,25 @@ module fsb_sram_1p_256x64 (
   input  logic [63:0] bm,
   output logic [63:0] dout
 );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM(bm),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
 endmodule

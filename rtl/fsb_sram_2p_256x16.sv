@@ -1,3 +1,4 @@
+// Two-port 256x16 SRAM macro, BIST unused
 module fsb_sram_2p_256x16 (
   // port A
   input  logic          a_clk,
@@ -19,4 +20,42 @@ module fsb_sram_2p_256x16 (
   input  logic [15:0]   b_bm,
   output logic [15:0]   b_dout
 );
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist macro (
+    .A_CLK(a_clk),
+    .A_MEN(a_men),
+    .A_WEN(a_wen),
+    .A_REN(a_ren),
+    .A_ADDR(a_addr),
+    .A_DIN(a_din),
+    .A_DLY(1'b1),
+    .A_DOUT(a_dout),
+    .A_BM(a_bm),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0),
+    .B_CLK(b_clk),
+    .B_MEN(b_men),
+    .B_WEN(b_wen),
+    .B_REN(b_ren),
+    .B_ADDR(b_addr),
+    .B_DIN(b_din),
+    .B_DLY(1'b1),
+    .B_DOUT(b_dout),
+    .B_BM(b_bm),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN('0),
+    .B_BIST_BM('0)
+  );
+
 endmodule

@@ -1,3 +1,8 @@
+// Write buffer. Slots are allocated at grant and drain in that order, so the
+// ready pointer walks completed slots in allocation order and crosses to the
+// DRAM side, and the drain pointer comes back to free them. The address table
+// is matched against every DRAM read and returns the pointer just past the
+// youngest matching slot. Data, strobes and byte parity sit in three macros.
 module fsb_wb #(
   parameter int WB_LINES = 32
 ) (
@@ -5,6 +10,7 @@ module fsb_wb #(
   input  logic        rst_n,
   input  logic        link_rst_n,
   input  logic        dram_down,
+  input  logic        scan_en,
 
   // slot allocation at grant, in grant order
   input  logic        alloc_valid,
@@ -52,4 +58,265 @@ module fsb_wb #(
   output logic [19:0] drain_line,
   output logic        drain_empty
 );
+
+  localparam int SLOT_W = $clog2(WB_LINES);
+  localparam int PTR_W = SLOT_W + 1;
+
+  logic [PTR_W-1:0]  alloc_ptr;
+  logic [PTR_W-1:0]  ready_bin;
+  logic [PTR_W-1:0]  drain_bin;
+  logic [SLOT_W-1:0] alloc_index;
+  logic [SLOT_W-1:0] ready_index;
+  logic [SLOT_W-1:0] drain_index;
+  logic [WB_LINES-1:0] completed;
+  logic [WB_LINES-1:0] empty_flag;
+  logic [WB_LINES-1:0] merged;
+  logic [33:0] line_table [WB_LINES];
+
+  assign drain_bin = drain_ptr[PTR_W-1:0];
+  assign alloc_index = alloc_ptr[SLOT_W-1:0];
+  assign ready_index = ready_bin[SLOT_W-1:0];
+  assign drain_index = drain_bin[SLOT_W-1:0];
+
+  // occupancy
+  assign alloc_slot = 5'(alloc_index);
+  assign full = (alloc_ptr[SLOT_W] != drain_bin[SLOT_W]) & (alloc_index == drain_index);
+  assign slots_used = 6'(alloc_ptr - drain_bin);
+  assign ready_ptr = 6'(ready_bin);
+
+  // pointers and slot flags
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      alloc_ptr <= '0;
+      ready_bin <= '0;
+      completed <= '0;
+      empty_flag <= '0;
+    end else begin
+      if (alloc_valid) begin
+        alloc_ptr <= alloc_ptr + 1'b1;
+        completed[alloc_index] <= 1'b0;
+      end
+      if (complete_valid) begin
+        completed[complete_slot[SLOT_W-1:0]] <= 1'b1;
+        empty_flag[complete_slot[SLOT_W-1:0]] <= complete_empty;
+      end
+      if ((ready_bin != alloc_ptr) & completed[ready_index]) begin
+        ready_bin <= ready_bin + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged <= '0;
+    end else begin
+      if (alloc_valid) begin
+        merged[alloc_index] <= 1'b0;
+      end
+      if (wr_valid & wr_merge) begin
+        merged[wr_slot[SLOT_W-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // address table
+  for (genvar slot = 0; slot < WB_LINES; slot++) begin : g_table
+    logic entry_clk;
+    logic [33:0] entry_line;
+
+    fsb_clock_gate entry_gate (
+      .clk(clk),
+      .enable(alloc_valid & (alloc_index == slot)),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_line <= '0;
+      end else begin
+        entry_line <= alloc_line;
+      end
+    end
+
+    assign line_table[slot] = entry_line;
+  end
+
+  // read match
+  logic [WB_LINES-1:0] below_alloc;
+  logic [WB_LINES-1:0] from_drain;
+  logic [WB_LINES-1:0] occupied;
+  logic [WB_LINES-1:0] hit;
+  logic [WB_LINES-1:0] hit_young;
+  logic [WB_LINES-1:0] hit_old;
+  logic [SLOT_W-1:0]   young_index;
+  logic [SLOT_W-1:0]   old_index;
+  logic [PTR_W-1:0]    youngest_ptr;
+
+  function automatic logic [SLOT_W-1:0] highest(input logic [WB_LINES-1:0] bits);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < WB_LINES; i++) begin
+      if (bits[i]) begin
+        index = SLOT_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < WB_LINES; i++) begin
+      below_alloc[i] = SLOT_W'(i) < alloc_index;
+      from_drain[i] = SLOT_W'(i) >= drain_index;
+    end
+  end
+
+  // slots between the drain and allocation pointers; when both wrap bits
+  // differ the window wraps around, which also covers a full buffer
+  assign occupied = (alloc_ptr[SLOT_W] == drain_bin[SLOT_W]) ? (from_drain & below_alloc)
+                                                             : (from_drain | below_alloc);
+
+  always_comb begin
+    for (int i = 0; i < WB_LINES; i++) begin
+      hit[i] = occupied[i] & (line_table[i] == lookup_line);
+    end
+  end
+
+  // slots below the allocation pointer are the younger ones
+  assign hit_young = hit & below_alloc;
+  assign hit_old = hit & ~below_alloc;
+  assign young_index = highest(hit_young);
+  assign old_index = highest(hit_old);
+  assign youngest_ptr = (|hit_young) ? {alloc_ptr[SLOT_W], young_index}
+                                     : {~alloc_ptr[SLOT_W], old_index};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_hit <= 1'b0;
+      match_ptr <= '0;
+    end else begin
+      match_hit <= lookup_valid & (|hit);
+      match_ptr <= 6'(youngest_ptr + 1'b1);
+    end
+  end
+
+  // lines lost to a DRAM reset
+  logic       down_seen;
+  logic [5:0] used_before;
+  logic [5:0] lost_count;
+
+  assign lost_count = ((dram_down & ~down_seen) ? used_before : 6'd0) + 6'(dram_down & alloc_valid);
+
+  // the pointers are cleared at once by the link reset, so the count of
+  // allocated lines is kept from the cycle before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_seen <= 1'b0;
+      used_before <= '0;
+      lost_valid <= 1'b0;
+      lost_lines <= '0;
+    end else begin
+      down_seen <= dram_down;
+      used_before <= dram_down ? 6'd0 : 6'(alloc_ptr + PTR_W'(alloc_valid) - drain_bin);
+      lost_valid <= lost_count != 6'd0;
+      lost_lines <= lost_count;
+    end
+  end
+
+  // beat writes
+  logic [7:0]  byte_enable;
+  logic [7:0]  strobe_field;
+  logic [7:0]  byte_parity;
+  logic [63:0] data_mask;
+  logic [7:0]  write_addr;
+
+  assign byte_enable = wr_merge ? 8'hFF : wr_strb;
+  assign strobe_field = (wr_merge | merged[wr_slot[SLOT_W-1:0]]) ? 8'hFF : wr_strb;
+  assign write_addr = {wr_slot, wr_beat};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      byte_parity[i] = ^wr_data[8*i +: 8];
+      data_mask[8*i +: 8] = {8{byte_enable[i]}};
+    end
+  end
+
+  // drain reads
+  logic [63:0] drain_macro_data;
+  logic [15:0] drain_macro_flags;
+
+  fsb_sram_2p_256x32 wb0 (
+    .a_clk(dram_clk),
+    .a_men(drain_en),
+    .a_wen(1'b0),
+    .a_ren(drain_en),
+    .a_addr(drain_addr),
+    .a_din(32'd0),
+    .a_bm(32'd0),
+    .a_dout(drain_macro_data[31:0]),
+    .b_clk(clk),
+    .b_men(wr_valid),
+    .b_wen(wr_valid),
+    .b_ren(1'b0),
+    .b_addr(write_addr),
+    .b_din(wr_data[31:0]),
+    .b_bm(data_mask[31:0]),
+    .b_dout()
+  );
+
+  fsb_sram_2p_256x32 wb1 (
+    .a_clk(dram_clk),
+    .a_men(drain_en),
+    .a_wen(1'b0),
+    .a_ren(drain_en),
+    .a_addr(drain_addr),
+    .a_din(32'd0),
+    .a_bm(32'd0),
+    .a_dout(drain_macro_data[63:32]),
+    .b_clk(clk),
+    .b_men(wr_valid),
+    .b_wen(wr_valid),
+    .b_ren(1'b0),
+    .b_addr(write_addr),
+    .b_din(wr_data[63:32]),
+    .b_bm(data_mask[63:32]),
+    .b_dout()
+  );
+
+  // strobes are rewritten whole on every beat so that a reused slot keeps none
+  fsb_sram_2p_256x16 wb2 (
+    .a_clk(dram_clk),
+    .a_men(drain_en),
+    .a_wen(1'b0),
+    .a_ren(drain_en),
+    .a_addr(drain_addr),
+    .a_din(16'd0),
+    .a_bm(16'd0),
+    .a_dout(drain_macro_flags),
+    .b_clk(clk),
+    .b_men(wr_valid),
+    .b_wen(wr_valid),
+    .b_ren(1'b0),
+    .b_addr(write_addr),
+    .b_din({byte_parity, strobe_field}),
+    .b_bm({byte_enable, 8'hFF}),
+    .b_dout()
+  );
+
+  always_ff @(posedge dram_clk or negedge dram_rst_n) begin
+    if (!dram_rst_n) begin
+      drain_data <= '0;
+      drain_strb <= '0;
+      drain_parity <= '0;
+    end else begin
+      drain_data <= drain_macro_data;
+      drain_strb <= drain_macro_flags[7:0];
+      drain_parity <= drain_macro_flags[15:8];
+    end
+  end
+
+  // slot details for the sequencer, held between the ready and drain pointers
+  assign drain_line = line_table[drain_slot[SLOT_W-1:0]][19:0];
+  assign drain_empty = empty_flag[drain_slot[SLOT_W-1:0]];
+
 endmodule

@@ -1,0 +1,264 @@
+// Round-robin grant of one request per cycle over the four clusters and the
+// I/O port. The presented requests are registered here together with a match
+// matrix of their lines against the eight table entries, so the grant cycle
+// sees only registered masks, the priority and the pointer and entry updates.
+// The grant is registered and then fanned out to the ports, the table and the
+// snoop unit.
+module fsb_arb
+  import fsb_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // requests presented by the ports
+  input  logic [NUM_REQ-1:0]                  present_valid,
+  input  logic [NUM_REQ-1:0][3:0]             present_kind,
+  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      present_addr,
+  input  logic [NUM_REQ-1:0][ID_W-1:0]        present_id,
+
+  // resources
+  input  logic [NUM_CLUSTERS-1:0]             ac_busy,
+  input  logic                                wb_full,
+  input  logic [4:0]                          wb_alloc_slot,
+  output logic                                wb_alloc_valid,
+  output logic [LINE_W-1:0]                   wb_alloc_line,
+  input  logic                                io_slot_free,
+  input  logic [4:0]                          io_slot,
+  input  logic                                dram_queue_full,
+  input  logic [NUM_ENTRIES-1:0]              retire,
+  input  logic [NUM_ENTRIES-1:0]              entry_hold,
+
+  // registered grant
+  output logic                                grant_valid,
+  output logic [NUM_REQ-1:0]                  grant_port,
+  output logic [3:0]                          grant_kind,
+  output logic [ADDR_W-1:0]                   grant_addr,
+  output logic [ID_W-1:0]                     grant_id,
+  output logic                                grant_has_entry,
+  output logic [2:0]                          grant_entry,
+  output logic [4:0]                          grant_wb_slot,
+  output logic [4:0]                          grant_io_slot,
+
+  // table state
+  output logic [NUM_ENTRIES-1:0]              entry_busy,
+  output logic [NUM_ENTRIES-1:0][LINE_W-1:0]  entry_line
+);
+
+  logic [NUM_REQ-1:0]                 request_q;
+  logic [NUM_REQ-1:0][3:0]            kind_q;
+  logic [NUM_REQ-1:0][ADDR_W-1:0]     addr_q;
+  logic [NUM_REQ-1:0][ID_W-1:0]       id_q;
+  logic [NUM_REQ-1:0][NUM_ENTRIES-1:0] match_q;
+  logic [NUM_REQ-1:0][NUM_REQ-1:0]    peer_q;
+  logic [NUM_REQ-1:0]                 pointer_q;
+  logic [NUM_REQ-1:0]                 recent1_q;
+  logic [NUM_REQ-1:0]                 recent2_q;
+  logic                               recent_coherent_q;
+  logic [NUM_CLUSTERS-1:0]            ac_busy_q;
+  logic [NUM_ENTRIES-1:0]             busy_q;
+  logic [NUM_ENTRIES-1:0]             coherent_q;
+  logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
+
+  // request classes
+  logic [NUM_REQ-1:0] coherent;
+  logic [NUM_REQ-1:0] needs_entry;
+  logic [NUM_REQ-1:0] needs_wb;
+  logic [NUM_REQ-1:0] needs_slot;
+  logic [NUM_REQ-1:0] needs_dram;
+  logic [NUM_REQ-1:0][NUM_CLUSTERS-1:0] targets;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      coherent[r] = req_coherent(kind_q[r]);
+      needs_wb[r] = req_needs_wb(kind_q[r]);
+      needs_dram[r] = kind_q[r] == REQ_READ_NO_SNOOP;
+      needs_entry[r] = coherent[r] || (needs_dram[r] && r != REQ_IO);
+      needs_slot[r] = r == REQ_IO && (needs_dram[r] || kind_q[r] == REQ_READ_ONCE);
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        targets[r][p] = p != r;
+      end
+    end
+  end
+
+  // masks
+  logic [NUM_REQ-1:0] same_line;
+  logic [NUM_REQ-1:0] snoop_busy;
+  logic [NUM_REQ-1:0] eligible;
+  logic               table_full;
+
+  logic [NUM_ENTRIES-1:0] taken;
+
+  assign taken = busy_q | entry_hold;
+  assign table_full = &taken;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      same_line[r] = |match_q[r] || (recent_coherent_q && |(recent1_q & peer_q[r]));
+      snoop_busy[r] = |(ac_busy_q & targets[r]);
+      eligible[r] = request_q[r]
+                  && !recent1_q[r]
+                  && !recent2_q[r]
+                  && !(coherent[r] && (same_line[r] || snoop_busy[r]))
+                  && !(needs_entry[r] && table_full)
+                  && !(needs_wb[r] && wb_full)
+                  && !(needs_slot[r] && !io_slot_free)
+                  && !(needs_dram[r] && dram_queue_full);
+    end
+  end
+
+  // round robin from the last grantee; a corrupt pointer counts as its lowest set bit
+  logic [NUM_REQ-1:0] last;
+  logic [NUM_REQ-1:0] above;
+  logic [NUM_REQ-1:0] upper;
+  logic [NUM_REQ-1:0] grant;
+
+  assign last = pointer_q == '0 ? NUM_REQ'(1) : pointer_q & (~pointer_q + NUM_REQ'(1));
+  assign above = ~((last << 1) - NUM_REQ'(1));
+  assign upper = eligible & above;
+  assign grant = upper != '0 ? upper & (~upper + NUM_REQ'(1)) : eligible & (~eligible + NUM_REQ'(1));
+
+  // granted request
+  logic [3:0]        granted_kind;
+  logic [ADDR_W-1:0] granted_addr;
+  logic [ID_W-1:0]   granted_id;
+  logic              granted_entry;
+  logic              granted_coherent;
+  logic [NUM_CLUSTERS-1:0] granted_targets;
+
+  always_comb begin
+    granted_kind = '0;
+    granted_addr = '0;
+    granted_id = '0;
+    granted_entry = 1'b0;
+    granted_coherent = 1'b0;
+    granted_targets = '0;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (grant[r]) begin
+        granted_kind |= kind_q[r];
+        granted_addr |= addr_q[r];
+        granted_id |= id_q[r];
+        granted_entry |= needs_entry[r];
+        granted_coherent |= coherent[r];
+        granted_targets |= targets[r];
+      end
+    end
+  end
+
+  assign wb_alloc_valid = grant != '0 && req_needs_wb(granted_kind);
+  assign wb_alloc_line = granted_addr[ADDR_W-1:6];
+
+  // free entry
+  logic [NUM_ENTRIES-1:0] free_onehot;
+  logic [2:0]             free_index;
+
+  assign free_onehot = ~taken & (taken + NUM_ENTRIES'(1));
+
+  always_comb begin
+    free_index = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (free_onehot[e]) begin
+        free_index = 3'(e);
+      end
+    end
+  end
+
+  // request registers and match matrix
+  logic [NUM_REQ-1:0][LINE_W-1:0] present_line;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      present_line[r] = present_addr[r][ADDR_W-1:6];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      kind_q <= '0;
+      addr_q <= '0;
+      id_q <= '0;
+      match_q <= '0;
+      peer_q <= '0;
+    end else begin
+      request_q <= present_valid;
+      kind_q <= present_kind;
+      addr_q <= present_addr;
+      id_q <= present_id;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        for (int e = 0; e < NUM_ENTRIES; e++) begin
+          match_q[r][e] <= busy_q[e] && coherent_q[e] && !retire[e] && line_q[e] == present_line[r];
+        end
+        for (int g = 0; g < NUM_REQ; g++) begin
+          peer_q[r][g] <= g != r && present_line[r] == present_line[g];
+        end
+      end
+    end
+  end
+
+  // pointer, recent grants and snoop channel state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_q <= NUM_REQ'(1);
+      recent1_q <= '0;
+      recent2_q <= '0;
+      recent_coherent_q <= 1'b0;
+      ac_busy_q <= '0;
+    end else begin
+      if (grant != '0) begin
+        pointer_q <= grant;
+      end
+      recent1_q <= grant;
+      recent2_q <= recent1_q;
+      recent_coherent_q <= granted_coherent;
+      ac_busy_q <= ac_busy | (granted_coherent ? granted_targets : '0);
+    end
+  end
+
+  // table entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      coherent_q <= '0;
+      line_q <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (retire[e]) begin
+          busy_q[e] <= 1'b0;
+        end else if (granted_entry && free_onehot[e]) begin
+          busy_q[e] <= 1'b1;
+          coherent_q[e] <= granted_coherent;
+          line_q[e] <= granted_addr[ADDR_W-1:6];
+        end
+      end
+    end
+  end
+
+  // grant register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_port <= '0;
+      grant_kind <= '0;
+      grant_addr <= '0;
+      grant_id <= '0;
+      grant_has_entry <= 1'b0;
+      grant_entry <= '0;
+      grant_wb_slot <= '0;
+      grant_io_slot <= '0;
+    end else begin
+      grant_valid <= grant != '0;
+      grant_port <= grant;
+      grant_kind <= granted_kind;
+      grant_addr <= granted_addr;
+      grant_id <= granted_id;
+      grant_has_entry <= granted_entry;
+      grant_entry <= free_index;
+      grant_wb_slot <= wb_alloc_slot;
+      grant_io_slot <= io_slot;
+    end
+  end
+
+  assign entry_busy = busy_q;
+  assign entry_line = line_q;
+
+endmodule

@@ -1,0 +1,315 @@
+// Snoop unit. A granted coherent request is queued on every port it snoops,
+// so that each port's CR and CD beats are matched to table entries in AC
+// order. Once every CR of an entry is in, one entry per cycle is combined: the
+// data source, the R response bits and the next step (owner data, DRAM read,
+// write-back merge or an immediate response) are decided and registered.
+module fsb_snoop
+  import fsb_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // registered grant
+  input  logic                                  grant_valid,
+  input  logic [NUM_REQ-1:0]                    grant_port,
+  input  logic [3:0]                            grant_kind,
+  input  logic [ADDR_W-1:0]                     grant_addr,
+  input  logic [2:0]                            grant_entry,
+
+  // table
+  input  logic [NUM_ENTRIES-1:0][3:0]           entry_kind,
+  input  logic [NUM_ENTRIES-1:0][2:0]           entry_port,
+  input  logic [NUM_ENTRIES-1:0][4:0]           entry_slot,
+  input  logic [NUM_ENTRIES-1:0][4:0]           entry_wb_slot,
+  input  logic [NUM_ENTRIES-1:0][LINE_W-1:0]    entry_line,
+  output logic [NUM_ENTRIES-1:0]                entry_hold,
+
+  // snoops to the ports
+  output logic [NUM_CLUSTERS-1:0]               snoop_valid,
+  output logic [ADDR_W-1:0]                     snoop_addr,
+  output logic [3:0]                            snoop_kind,
+
+  // CR and CD from the ports
+  input  logic [NUM_CLUSTERS-1:0]               resp_valid,
+  input  logic [NUM_CLUSTERS-1:0][4:0]          resp_bits,
+  input  logic [NUM_CLUSTERS-1:0]               data_valid,
+  input  logic [NUM_CLUSTERS-1:0]               data_last,
+  input  logic [NUM_CLUSTERS-1:0]               data_space,
+  output logic [NUM_CLUSTERS-1:0]               data_enable,
+  output logic [NUM_CLUSTERS-1:0][2:0]          data_entry,
+
+  // combine results, per entry
+  output logic [NUM_ENTRIES-1:0]                entry_shared,
+  output logic [NUM_ENTRIES-1:0]                entry_dirty,
+  output logic [NUM_ENTRIES-1:0][1:0]           entry_route,
+  output logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
+
+  // combine events, registered
+  input  logic                                  dram_queue_full,
+  output logic                                  dram_push,
+  output logic [4:0]                            dram_push_slot,
+  output logic [LINE_W-1:0]                     dram_push_line,
+  output logic                                  owner_line,
+  output logic [2:0]                            owner_line_entry,
+  output logic [NUM_ENTRIES-1:0]                respond,
+  output logic [NUM_ENTRIES-1:0]                write_open,
+  output logic                                  complete_empty,
+  output logic [4:0]                            complete_empty_slot,
+  output logic                                  snoop_error
+);
+
+  localparam logic [1:0] ROUTE_DISCARD = 2'd0;
+  localparam logic [1:0] ROUTE_OWNER = 2'd1;
+  localparam logic [1:0] ROUTE_CAPTURE = 2'd2;
+  localparam logic [1:0] ROUTE_MERGE = 2'd3;
+
+  // snoops go out with the grant
+  logic                    grant_coherent;
+  logic [NUM_CLUSTERS-1:0] grant_targets;
+
+  assign grant_coherent = grant_valid && req_coherent(grant_kind);
+
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      grant_targets[p] = grant_coherent && !grant_port[p];
+    end
+  end
+
+  assign snoop_valid = grant_targets;
+  assign snoop_addr = grant_addr;
+  assign snoop_kind = req_ac_snoop(grant_kind);
+
+  // per-port queues of entries: CR order is AC order, CD order is CR order
+  logic [NUM_CLUSTERS-1:0][7:0][2:0] cr_fifo_q;
+  logic [NUM_CLUSTERS-1:0][2:0]      cr_head_q;
+  logic [NUM_CLUSTERS-1:0][2:0]      cr_tail_q;
+  logic [NUM_CLUSTERS-1:0][7:0][2:0] cd_fifo_q;
+  logic [NUM_CLUSTERS-1:0][2:0]      cd_head_q;
+  logic [NUM_CLUSTERS-1:0][2:0]      cd_tail_q;
+  logic [NUM_CLUSTERS-1:0][3:0]      cd_count_q;
+  logic [NUM_CLUSTERS-1:0][2:0]      cr_entry;
+  logic [NUM_CLUSTERS-1:0]           cd_done;
+
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      cr_entry[p] = cr_fifo_q[p][cr_head_q[p]];
+      data_entry[p] = cd_fifo_q[p][cd_head_q[p]];
+      cd_done[p] = data_valid[p] && data_last[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cr_fifo_q <= '0;
+      cr_head_q <= '0;
+      cr_tail_q <= '0;
+      cd_fifo_q <= '0;
+      cd_head_q <= '0;
+      cd_tail_q <= '0;
+      cd_count_q <= '0;
+    end else begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        if (grant_targets[p]) begin
+          cr_fifo_q[p][cr_tail_q[p]] <= grant_entry;
+          cr_tail_q[p] <= cr_tail_q[p] + 3'd1;
+        end
+        if (resp_valid[p]) begin
+          cr_head_q[p] <= cr_head_q[p] + 3'd1;
+        end
+        if (resp_valid[p] && resp_bits[p][CR_DATA_TRANSFER]) begin
+          cd_fifo_q[p][cd_tail_q[p]] <= cr_entry[p];
+          cd_tail_q[p] <= cd_tail_q[p] + 3'd1;
+        end
+        if (cd_done[p]) begin
+          cd_head_q[p] <= cd_head_q[p] + 3'd1;
+        end
+        cd_count_q[p] <= cd_count_q[p] + 4'(resp_valid[p] && resp_bits[p][CR_DATA_TRANSFER]) - 4'(cd_done[p]);
+      end
+    end
+  end
+
+  // CR collection
+  logic [NUM_ENTRIES-1:0]                   snooping_q;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] waiting_q;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] transfer_q;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] dirty_q;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] owed_q;
+  logic [NUM_ENTRIES-1:0]                   shared_q;
+  logic [NUM_ENTRIES-1:0]                   error_q;
+  logic [NUM_ENTRIES-1:0]                   combined_q;
+
+  // combine choice, lowest ready entry
+  logic [NUM_ENTRIES-1:0] needs_dram;
+  logic [NUM_ENTRIES-1:0] ready;
+  logic [NUM_ENTRIES-1:0] pick;
+  logic [2:0]             pick_index;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      needs_dram[e] = transfer_q[e] == '0
+                   && entry_kind[e] inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE};
+      ready[e] = snooping_q[e] && !combined_q[e] && waiting_q[e] == '0 && !(needs_dram[e] && dram_queue_full);
+    end
+  end
+
+  assign pick = ready & (~ready + NUM_ENTRIES'(1));
+
+  always_comb begin
+    pick_index = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (pick[e]) begin
+        pick_index = 3'(e);
+      end
+    end
+  end
+
+  // combine
+  logic [3:0]              kind;
+  logic [NUM_CLUSTERS-1:0] transfer;
+  logic [NUM_CLUSTERS-1:0] dirty;
+  logic [NUM_CLUSTERS-1:0] dirty_source;
+  logic [NUM_CLUSTERS-1:0] clean_source;
+  logic [NUM_CLUSTERS-1:0] source;
+  logic                    source_dirty;
+  logic                    io_requester;
+  logic [1:0]              route;
+  logic                    combine;
+
+  assign combine = ready != '0;
+  assign kind = entry_kind[pick_index];
+  assign transfer = transfer_q[pick_index];
+  assign dirty = dirty_q[pick_index] & transfer;
+  assign dirty_source = dirty & (~dirty + NUM_CLUSTERS'(1));
+  assign clean_source = transfer & (~transfer + NUM_CLUSTERS'(1));
+  assign source = dirty != '0 ? dirty_source : clean_source;
+  assign source_dirty = dirty != '0;
+  assign io_requester = entry_port[pick_index] == 3'(REQ_IO);
+
+  always_comb begin
+    route = ROUTE_DISCARD;
+    case (kind)
+      REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE: begin
+        if (transfer != '0) begin
+          route = io_requester ? ROUTE_CAPTURE : ROUTE_OWNER;
+        end
+      end
+      REQ_CLEAN_UNIQUE, REQ_WRITE_UNIQUE: begin
+        if (source_dirty) begin
+          route = ROUTE_MERGE;
+        end
+      end
+      default: route = ROUTE_DISCARD;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snooping_q <= '0;
+      waiting_q <= '0;
+      transfer_q <= '0;
+      dirty_q <= '0;
+      owed_q <= '0;
+      shared_q <= '0;
+      error_q <= '0;
+      combined_q <= '0;
+      entry_shared <= '0;
+      entry_dirty <= '0;
+      entry_route <= '0;
+      entry_owner <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (grant_valid && grant_entry == 3'(e)) begin
+          snooping_q[e] <= grant_coherent;
+          waiting_q[e] <= grant_targets;
+          transfer_q[e] <= '0;
+          dirty_q[e] <= '0;
+          shared_q[e] <= 1'b0;
+          error_q[e] <= 1'b0;
+          combined_q[e] <= 1'b0;
+          entry_shared[e] <= 1'b0;
+          entry_dirty[e] <= 1'b0;
+          entry_route[e] <= ROUTE_DISCARD;
+          entry_owner[e] <= '0;
+        end else if (combine && pick[e]) begin
+          combined_q[e] <= 1'b1;
+        end
+        for (int p = 0; p < NUM_CLUSTERS; p++) begin
+          if (resp_valid[p] && cr_entry[p] == 3'(e)) begin
+            waiting_q[e][p] <= 1'b0;
+            transfer_q[e][p] <= resp_bits[p][CR_DATA_TRANSFER];
+            dirty_q[e][p] <= resp_bits[p][CR_PASS_DIRTY];
+            owed_q[e][p] <= resp_bits[p][CR_DATA_TRANSFER];
+          end else if (cd_done[p] && data_entry[p] == 3'(e)) begin
+            owed_q[e][p] <= 1'b0;
+          end
+        end
+        for (int p = 0; p < NUM_CLUSTERS; p++) begin
+          if (resp_valid[p] && cr_entry[p] == 3'(e)) begin
+            if (resp_bits[p][CR_IS_SHARED]) begin
+              shared_q[e] <= 1'b1;
+            end
+            if (resp_bits[p][CR_ERROR]) begin
+              error_q[e] <= 1'b1;
+            end
+          end
+        end
+      end
+      if (combine) begin
+        entry_shared[pick_index] <= kind == REQ_READ_SHARED && shared_q[pick_index];
+        entry_dirty[pick_index] <= (kind == REQ_READ_SHARED || kind == REQ_READ_UNIQUE) && source_dirty;
+        entry_route[pick_index] <= route;
+        entry_owner[pick_index] <= route == ROUTE_DISCARD ? '0 : source;
+      end
+    end
+  end
+
+  // an entry is not reused while a port still owes it CD beats
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      entry_hold[e] = owed_q[e] != '0;
+    end
+  end
+
+  // cdready once the entry at the head of the port's CD order is combined
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      data_enable[p] = cd_count_q[p] != '0 && combined_q[data_entry[p]] && data_space[p];
+    end
+  end
+
+  // events
+  logic [4:0] read_slot;
+
+  assign read_slot = io_requester ? entry_slot[pick_index] : 5'(pick_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dram_push <= 1'b0;
+      dram_push_slot <= '0;
+      dram_push_line <= '0;
+      owner_line <= 1'b0;
+      owner_line_entry <= '0;
+      respond <= '0;
+      write_open <= '0;
+      complete_empty <= 1'b0;
+      complete_empty_slot <= '0;
+      snoop_error <= 1'b0;
+    end else begin
+      dram_push <= combine && needs_dram[pick_index];
+      dram_push_slot <= read_slot;
+      dram_push_line <= entry_line[pick_index];
+      owner_line <= combine && (route == ROUTE_OWNER || route == ROUTE_CAPTURE);
+      owner_line_entry <= pick_index;
+      respond <= '0;
+      write_open <= '0;
+      if (combine && route == ROUTE_DISCARD) begin
+        respond[pick_index] <= kind == REQ_CLEAN_UNIQUE || kind == REQ_MAKE_UNIQUE;
+        write_open[pick_index] <= kind == REQ_WRITE_UNIQUE || kind == REQ_WRITE_LINE_UNIQUE;
+      end
+      complete_empty <= combine && kind == REQ_CLEAN_UNIQUE && route == ROUTE_DISCARD;
+      complete_empty_slot <= entry_wb_slot[pick_index];
+      snoop_error <= combine && (error_q[pick_index] || (kind == REQ_READ_ONCE && dirty_q[pick_index] != '0));
+    end
+  end
+
+endmodule

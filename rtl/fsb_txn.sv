@@ -1,0 +1,317 @@
+// Transaction table and DRAM read issue. The table keeps what later stages
+// need of each granted entry, the free list of the I/O read slots 8 to 31 and
+// the queue of reads bound for DRAM. Each queued read is matched against the
+// write buffer, then pushed into the command crossing; fills come back in
+// command order and mark their read-buffer slot ready, or failed while the
+// DRAM domain is down.
+module fsb_txn
+  import fsb_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // registered grant
+  input  logic                               grant_valid,
+  input  logic [NUM_REQ-1:0]                 grant_port,
+  input  logic [3:0]                         grant_kind,
+  input  logic [ADDR_W-1:0]                  grant_addr,
+  input  logic [ID_W-1:0]                    grant_id,
+  input  logic                               grant_has_entry,
+  input  logic [2:0]                         grant_entry,
+  input  logic [4:0]                         grant_wb_slot,
+  input  logic [4:0]                         grant_io_slot,
+
+  // table
+  input  logic [NUM_ENTRIES-1:0]             entry_busy,
+  output logic [NUM_ENTRIES-1:0][3:0]        entry_kind,
+  output logic [NUM_ENTRIES-1:0][2:0]        entry_port,
+  output logic [NUM_ENTRIES-1:0][ID_W-1:0]   entry_id,
+  output logic [NUM_ENTRIES-1:0][2:0]        entry_start,
+  output logic [NUM_ENTRIES-1:0][4:0]        entry_slot,
+  output logic [NUM_ENTRIES-1:0][4:0]        entry_wb_slot,
+  output logic [NUM_ENTRIES-1:0]             fill_retire,
+  output logic [3:0]                         entries_used,
+
+  // I/O read slots
+  output logic                               io_slot_free,
+  output logic [4:0]                         io_slot,
+  output logic [RB_SLOTS-1:0][ID_W-1:0]      slot_id,
+  output logic [RB_SLOTS-1:0][2:0]           slot_start,
+  input  logic                               slot_release,
+  input  logic [4:0]                         slot_release_index,
+
+  // reads bound for DRAM
+  input  logic                               combine_push,
+  input  logic [4:0]                         combine_push_slot,
+  input  logic [LINE_W-1:0]                  combine_push_line,
+  output logic                               dram_queue_full,
+
+  // write-buffer match
+  output logic                               lookup_valid,
+  output logic [LINE_W-1:0]                  lookup_line,
+  input  logic                               match_hit,
+  input  logic [5:0]                         match_ptr,
+
+  // command crossing
+  input  logic                               cfg_busy,
+  input  logic                               dram_down,
+  output logic                               cmd_valid,
+  input  logic                               cmd_ready,
+  output logic [19:0]                        cmd_line,
+  output logic [4:0]                         cmd_slot,
+  output logic                               cmd_drain,
+  output logic [5:0]                         cmd_drain_ptr,
+  input  logic                               rd_done,
+
+  // read-buffer slots filled
+  output logic [RB_SLOTS-1:0]                slot_filled,
+  output logic [RB_SLOTS-1:0]                slot_failed,
+  input  logic [RB_SLOTS-1:0]                slot_taken,
+  output logic                               read_error
+);
+
+  // entry attributes
+  logic grant_io;
+
+  assign grant_io = grant_port[REQ_IO];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_kind <= '0;
+      entry_port <= '0;
+      entry_id <= '0;
+      entry_start <= '0;
+      entry_slot <= '0;
+      entry_wb_slot <= '0;
+    end else if (grant_valid && grant_has_entry) begin
+      entry_kind[grant_entry] <= grant_kind;
+      entry_id[grant_entry] <= grant_id;
+      entry_start[grant_entry] <= grant_addr[5:3];
+      entry_slot[grant_entry] <= grant_io ? grant_io_slot : 5'(grant_entry);
+      entry_wb_slot[grant_entry] <= grant_wb_slot;
+      entry_port[grant_entry] <= '0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (grant_port[r]) begin
+          entry_port[grant_entry] <= 3'(r);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    entries_used = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      entries_used += 4'(entry_busy[e]);
+    end
+  end
+
+  // I/O slot free list
+  logic              io_read;
+  logic [RB_SLOTS-1:0] slot_free_q;
+  logic [RB_SLOTS-1:0] free_first;
+
+  assign io_read = grant_valid && grant_io && (grant_kind == REQ_READ_NO_SNOOP || grant_kind == REQ_READ_ONCE);
+  assign free_first = slot_free_q & (~slot_free_q + RB_SLOTS'(1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free_q <= {{(RB_SLOTS-IO_SLOT_BASE){1'b1}}, {IO_SLOT_BASE{1'b0}}};
+      io_slot_free <= 1'b0;
+      io_slot <= '0;
+      slot_id <= '0;
+      slot_start <= '0;
+    end else begin
+      if (io_read) begin
+        slot_free_q[grant_io_slot] <= 1'b0;
+        slot_id[grant_io_slot] <= grant_id;
+        slot_start[grant_io_slot] <= grant_addr[5:3];
+      end
+      if (slot_release) begin
+        slot_free_q[slot_release_index] <= 1'b1;
+      end
+      io_slot_free <= slot_free_q != '0 && !io_read;
+      io_slot <= '0;
+      for (int s = IO_SLOT_BASE; s < RB_SLOTS; s++) begin
+        if (free_first[s]) begin
+          io_slot <= 5'(s);
+        end
+      end
+    end
+  end
+
+  // DRAM read queue, two pushes a cycle
+  localparam int DQ = 8;
+
+  logic [DQ-1:0][4:0]        dq_slot_q;
+  logic [DQ-1:0][LINE_W-1:0] dq_line_q;
+  logic [2:0]                dq_head_q;
+  logic [2:0]                dq_tail_q;
+  logic [3:0]                dq_count_q;
+  logic                      grant_push;
+  logic [4:0]                grant_push_slot;
+  logic                      dq_pop;
+
+  assign grant_push = grant_valid && grant_kind == REQ_READ_NO_SNOOP;
+  assign grant_push_slot = grant_io ? grant_io_slot : 5'(grant_entry);
+  assign dram_queue_full = dq_count_q >= 4'(DQ - 3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dq_slot_q <= '0;
+      dq_line_q <= '0;
+      dq_head_q <= '0;
+      dq_tail_q <= '0;
+      dq_count_q <= '0;
+    end else begin
+      if (combine_push) begin
+        dq_slot_q[dq_tail_q] <= combine_push_slot;
+        dq_line_q[dq_tail_q] <= combine_push_line;
+      end
+      if (grant_push) begin
+        dq_slot_q[dq_tail_q + 3'(combine_push)] <= grant_push_slot;
+        dq_line_q[dq_tail_q + 3'(combine_push)] <= grant_addr[ADDR_W-1:6];
+      end
+      dq_tail_q <= dq_tail_q + 3'(combine_push) + 3'(grant_push);
+      if (dq_pop) begin
+        dq_head_q <= dq_head_q + 3'd1;
+      end
+      dq_count_q <= dq_count_q + 4'(combine_push) + 4'(grant_push) - 4'(dq_pop);
+    end
+  end
+
+  // write-buffer match, then the command
+  logic              lookup_q;
+  logic [4:0]        lookup_slot_q;
+  logic [19:0]       lookup_line_q;
+  logic              cmd_valid_q;
+  logic [4:0]        cmd_slot_q;
+  logic [19:0]       cmd_line_q;
+  logic              cmd_drain_q;
+  logic [5:0]        cmd_ptr_q;
+  logic              cmd_handshake;
+  logic              head_fails;
+  logic              lookup_fails;
+  logic              cmd_fails;
+
+  assign lookup_valid = dq_count_q != '0 && !lookup_q && !cmd_valid_q && !dram_down;
+  assign lookup_line = dq_line_q[dq_head_q];
+  assign head_fails = dq_count_q != '0 && dram_down;
+  assign dq_pop = lookup_valid || head_fails;
+  assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down;
+  assign lookup_fails = lookup_q && dram_down;
+  assign cmd_fails = cmd_valid_q && dram_down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_q <= 1'b0;
+      lookup_slot_q <= '0;
+      lookup_line_q <= '0;
+      cmd_valid_q <= 1'b0;
+      cmd_slot_q <= '0;
+      cmd_line_q <= '0;
+      cmd_drain_q <= 1'b0;
+      cmd_ptr_q <= '0;
+    end else begin
+      lookup_q <= lookup_valid;
+      if (lookup_valid) begin
+        lookup_slot_q <= dq_slot_q[dq_head_q];
+        lookup_line_q <= dq_line_q[dq_head_q][19:0];
+      end
+      if (lookup_q && !dram_down) begin
+        cmd_valid_q <= 1'b1;
+        cmd_slot_q <= lookup_slot_q;
+        cmd_line_q <= lookup_line_q;
+        cmd_drain_q <= match_hit;
+        cmd_ptr_q <= match_ptr;
+      end else if (cmd_handshake || cmd_fails) begin
+        cmd_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down;
+  assign cmd_line = cmd_line_q;
+  assign cmd_slot = cmd_slot_q;
+  assign cmd_drain = cmd_drain_q;
+  assign cmd_drain_ptr = cmd_ptr_q;
+
+  // slots in command order, filled by rd_done
+  localparam int OQ = 16;
+
+  logic [OQ-1:0][4:0] order_slot_q;
+  logic [OQ-1:0]      order_valid_q;
+  logic [3:0]         order_head_q;
+  logic [3:0]         order_tail_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_slot_q <= '0;
+      order_valid_q <= '0;
+      order_head_q <= '0;
+      order_tail_q <= '0;
+    end else if (dram_down) begin
+      order_valid_q <= '0;
+      order_head_q <= '0;
+      order_tail_q <= '0;
+    end else begin
+      if (cmd_handshake) begin
+        order_slot_q[order_tail_q] <= cmd_slot_q;
+        order_valid_q[order_tail_q] <= 1'b1;
+        order_tail_q <= order_tail_q + 4'd1;
+      end
+      if (rd_done) begin
+        order_valid_q[order_head_q] <= 1'b0;
+        order_head_q <= order_head_q + 4'd1;
+      end
+    end
+  end
+
+  // slot state
+  logic [RB_SLOTS-1:0] fill;
+  logic [RB_SLOTS-1:0] fail;
+
+  always_comb begin
+    fill = '0;
+    fail = '0;
+    if (rd_done && !dram_down) begin
+      fill[order_slot_q[order_head_q]] = 1'b1;
+    end
+    if (dram_down) begin
+      for (int i = 0; i < OQ; i++) begin
+        if (order_valid_q[i]) begin
+          fail[order_slot_q[i]] = 1'b1;
+        end
+      end
+      if (head_fails) begin
+        fail[dq_slot_q[dq_head_q]] = 1'b1;
+      end
+      if (lookup_fails) begin
+        fail[lookup_slot_q] = 1'b1;
+      end
+      if (cmd_fails) begin
+        fail[cmd_slot_q] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_filled <= '0;
+      slot_failed <= '0;
+      read_error <= 1'b0;
+    end else begin
+      slot_filled <= (slot_filled | fill | fail) & ~slot_taken;
+      slot_failed <= (slot_failed | fail) & ~slot_taken;
+      read_error <= fail != '0;
+    end
+  end
+
+  // an I/O ReadOnce served from DRAM retires once its line is in the read buffer
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      fill_retire[e] = entry_busy[e] && entry_port[e] == 3'(REQ_IO) && entry_kind[e] == REQ_READ_ONCE
+                    && slot_filled[entry_slot[e]];
+    end
+  end
+
+endmodule

@@ -1,0 +1,686 @@
+// Data crossbar. Each R channel has a sender that moves one line at a time
+// from the read buffer, the stall buffer or an owner's CD channel into the
+// channel's output register, against credits for the port's R queue. Owner
+// beats whose requester cannot take them go to the stall buffer, and W beats
+// and owner merges are written into the write buffer through one registered
+// write port.
+module fsb_xbar
+  import fsb_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+
+  // table and combine results
+  input  logic [NUM_ENTRIES-1:0]                   entry_busy,
+  input  logic [NUM_ENTRIES-1:0][3:0]              entry_kind,
+  input  logic [NUM_ENTRIES-1:0][2:0]              entry_port,
+  input  logic [NUM_ENTRIES-1:0][ID_W-1:0]         entry_id,
+  input  logic [NUM_ENTRIES-1:0][2:0]              entry_start,
+  input  logic [NUM_ENTRIES-1:0][4:0]              entry_slot,
+  input  logic [NUM_ENTRIES-1:0][4:0]              entry_wb_slot,
+  input  logic [NUM_ENTRIES-1:0]                   entry_shared,
+  input  logic [NUM_ENTRIES-1:0]                   entry_dirty,
+  input  logic [NUM_ENTRIES-1:0][1:0]              entry_route,
+  input  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
+  input  logic [RB_SLOTS-1:0][ID_W-1:0]            slot_id,
+  input  logic [RB_SLOTS-1:0][2:0]                 slot_start,
+
+  // combine events
+  input  logic                                     owner_line,
+  input  logic [2:0]                               owner_line_entry,
+  input  logic [NUM_ENTRIES-1:0]                   respond,
+  input  logic                                     complete_empty,
+  input  logic [4:0]                               complete_empty_slot,
+  output logic [NUM_ENTRIES-1:0]                   merge_open,
+  output logic [NUM_ENTRIES-1:0]                   capture_retire,
+
+  // CD beats from the cluster ports
+  input  logic [NUM_CLUSTERS-1:0]                  data_valid,
+  input  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]      data_beat,
+  input  logic [NUM_CLUSTERS-1:0][2:0]             data_entry,
+  output logic [NUM_CLUSTERS-1:0]                  data_space,
+
+  // read buffer
+  input  logic [RB_SLOTS-1:0]                      slot_filled,
+  input  logic [RB_SLOTS-1:0]                      slot_failed,
+  output logic [RB_SLOTS-1:0]                      slot_taken,
+  output logic                                     slot_release,
+  output logic [4:0]                               slot_release_index,
+  output logic                                     rb_rd_en,
+  output logic [7:0]                               rb_rd_addr,
+  input  logic [DATA_W-1:0]                        rb_rd_data,
+
+  // stall buffer
+  output logic                                     sb_write,
+  output logic [7:0]                               sb_write_addr,
+  output logic [DATA_W-1:0]                        sb_write_data,
+  output logic                                     sb_read,
+  output logic [7:0]                               sb_read_addr,
+  input  logic [DATA_W-1:0]                        sb_read_data,
+
+  // R channels
+  output logic [NUM_REQ-1:0]                       rbeat_valid,
+  output logic [NUM_REQ-1:0][DATA_W-1:0]           rbeat_data,
+  output logic [NUM_REQ-1:0][3:0]                  rbeat_resp,
+  output logic [NUM_REQ-1:0]                       rbeat_last,
+  output logic [NUM_REQ-1:0][ID_W-1:0]             rbeat_id,
+  output logic [NUM_REQ-1:0][2:0]                  rbeat_entry,
+  input  logic [NUM_REQ-1:0]                       rbeat_credit,
+  input  logic [NUM_REQ-1:0]                       rline_hold,
+  output logic [NUM_REQ-1:0]                       rline_idle,
+
+  // W beats from the ports
+  input  logic [NUM_REQ-1:0]                       wbeat_valid,
+  input  logic [NUM_REQ-1:0][DATA_W-1:0]           wbeat_data,
+  input  logic [NUM_REQ-1:0][STRB_W-1:0]           wbeat_strb,
+  input  logic [NUM_REQ-1:0][4:0]                  wbeat_slot,
+  input  logic [NUM_REQ-1:0][2:0]                  wbeat_index,
+  input  logic [NUM_REQ-1:0]                       wbeat_last,
+  output logic [NUM_REQ-1:0]                       wbeat_take,
+
+  // write buffer
+  output logic                                     wr_valid,
+  output logic                                     wr_merge,
+  output logic [4:0]                               wr_slot,
+  output logic [2:0]                               wr_beat,
+  output logic [DATA_W-1:0]                        wr_data,
+  output logic [STRB_W-1:0]                        wr_strb,
+  output logic                                     complete_valid,
+  output logic [4:0]                               complete_slot,
+  output logic                                     complete_is_empty
+);
+
+  localparam logic [1:0] ROUTE_OWNER = 2'd1;
+  localparam logic [1:0] ROUTE_CAPTURE = 2'd2;
+  localparam logic [1:0] ROUTE_MERGE = 2'd3;
+
+  localparam logic [2:0] MODE_IDLE = 3'd0;
+  localparam logic [2:0] MODE_DIRECT = 3'd1;
+  localparam logic [2:0] MODE_WAIT = 3'd2;
+  localparam logic [2:0] MODE_BUFFER = 3'd3;
+  localparam logic [2:0] MODE_READ = 3'd4;
+  localparam logic [2:0] MODE_ONE = 3'd5;
+
+  localparam int CQ = 3;
+
+  // per-port CD queues behind the edge registers
+  logic [NUM_CLUSTERS-1:0][CQ-1:0][DATA_W-1:0] cq_data_q;
+  logic [NUM_CLUSTERS-1:0][CQ-1:0][2:0]        cq_entry_q;
+  logic [NUM_CLUSTERS-1:0][CQ-1:0][2:0]        cq_seq_q;
+  logic [NUM_CLUSTERS-1:0][1:0]                cq_head_q;
+  logic [NUM_CLUSTERS-1:0][1:0]                cq_tail_q;
+  logic [NUM_CLUSTERS-1:0][1:0]                cq_count_q;
+  logic [NUM_CLUSTERS-1:0][2:0]                seq_q;
+
+  // current beat of each port: queue head, else the edge register
+  logic [NUM_CLUSTERS-1:0]              beat_valid;
+  logic [NUM_CLUSTERS-1:0]              beat_queued;
+  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]  beat_data;
+  logic [NUM_CLUSTERS-1:0][2:0]         beat_entry;
+  logic [NUM_CLUSTERS-1:0][2:0]         beat_seq;
+  logic [NUM_CLUSTERS-1:0][1:0]         beat_route;
+  logic [NUM_CLUSTERS-1:0]              beat_done;
+
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      beat_queued[p] = cq_count_q[p] != '0;
+      beat_valid[p] = beat_queued[p] || data_valid[p];
+      beat_data[p] = beat_queued[p] ? cq_data_q[p][cq_head_q[p]] : data_beat[p];
+      beat_entry[p] = beat_queued[p] ? cq_entry_q[p][cq_head_q[p]] : data_entry[p];
+      beat_seq[p] = beat_queued[p] ? cq_seq_q[p][cq_head_q[p]] : seq_q[p];
+      beat_route[p] = entry_owner[beat_entry[p]][p] ? entry_route[beat_entry[p]] : 2'd0;
+    end
+  end
+
+  // sender state
+  logic [NUM_REQ-1:0][2:0]        mode_q;
+  logic [NUM_REQ-1:0][4:0]        line_slot_q;
+  logic [NUM_REQ-1:0][2:0]        line_entry_q;
+  logic [NUM_REQ-1:0][2:0]        line_seq_q;
+  logic [NUM_REQ-1:0][2:0]        line_start_q;
+  logic [NUM_REQ-1:0][ID_W-1:0]   line_id_q;
+  logic [NUM_REQ-1:0][3:0]        line_resp_q;
+  logic [NUM_REQ-1:0][1:0]        credit_q;
+  logic [NUM_ENTRIES-1:0]         direct_q;
+  logic [RB_SLOTS-1:0]            captured_q;
+  logic [NUM_ENTRIES-1:0]         respond_q;
+
+  // owner beats: direct to R, to the stall buffer, merged or dropped
+  logic [NUM_CLUSTERS-1:0]        to_direct;
+  logic [NUM_CLUSTERS-1:0]        want_buffer;
+  logic [NUM_CLUSTERS-1:0]        want_merge;
+  logic [NUM_CLUSTERS-1:0]        win_buffer;
+  logic [NUM_CLUSTERS-1:0]        win_merge;
+  logic [NUM_CLUSTERS-1:0][2:0]   beat_requester;
+  logic [NUM_REQ-1:0]             direct_credit;
+
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      direct_credit[c] = credit_q[c] != '0;
+    end
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      beat_requester[p] = entry_port[beat_entry[p]];
+      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && direct_q[beat_entry[p]]
+                  && direct_credit[beat_requester[p]];
+      want_buffer[p] = beat_valid[p] && !to_direct[p]
+                    && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
+      want_merge[p] = beat_valid[p] && beat_route[p] == ROUTE_MERGE;
+    end
+  end
+
+  assign win_buffer = want_buffer & (~want_buffer + NUM_CLUSTERS'(1));
+  assign win_merge = complete_empty ? '0 : want_merge & (~want_merge + NUM_CLUSTERS'(1));
+
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      beat_done[p] = beat_valid[p] && (beat_route[p] == 2'd0 || to_direct[p] || win_buffer[p] || win_merge[p]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cq_data_q <= '0;
+      cq_entry_q <= '0;
+      cq_seq_q <= '0;
+      cq_head_q <= '0;
+      cq_tail_q <= '0;
+      cq_count_q <= '0;
+      seq_q <= '0;
+    end else begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        if (data_valid[p]) begin
+          seq_q[p] <= seq_q[p] + 3'd1;
+        end
+        if (data_valid[p] && (beat_queued[p] || !beat_done[p])) begin
+          cq_data_q[p][cq_tail_q[p]] <= data_beat[p];
+          cq_entry_q[p][cq_tail_q[p]] <= data_entry[p];
+          cq_seq_q[p][cq_tail_q[p]] <= seq_q[p];
+          cq_tail_q[p] <= cq_tail_q[p] == 2'(CQ - 1) ? '0 : cq_tail_q[p] + 2'd1;
+        end
+        if (beat_queued[p] && beat_done[p]) begin
+          cq_head_q[p] <= cq_head_q[p] == 2'(CQ - 1) ? '0 : cq_head_q[p] + 2'd1;
+        end
+        cq_count_q[p] <= cq_count_q[p] + 2'(data_valid[p] && (beat_queued[p] || !beat_done[p]))
+                                       - 2'(beat_queued[p] && beat_done[p]);
+      end
+    end
+  end
+
+  assign data_space = {cq_count_q[3] == '0, cq_count_q[2] == '0, cq_count_q[1] == '0, cq_count_q[0] == '0};
+
+  // stall buffer write, which has priority over reads
+  logic [NUM_ENTRIES-1:0] buffer_last;
+  logic [4:0]             buffer_slot;
+  logic [2:0]             buffer_seq;
+  logic [DATA_W-1:0]      buffer_data;
+  logic [2:0]             buffer_entry;
+  logic                   buffer_write;
+
+  always_comb begin
+    buffer_slot = '0;
+    buffer_seq = '0;
+    buffer_data = '0;
+    buffer_entry = '0;
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      if (win_buffer[p]) begin
+        buffer_entry = beat_entry[p];
+        buffer_slot = entry_slot[beat_entry[p]];
+        buffer_seq = beat_seq[p];
+        buffer_data = beat_data[p];
+      end
+    end
+  end
+
+  assign buffer_write = win_buffer != '0;
+  assign sb_write = buffer_write;
+  assign sb_write_addr = {buffer_slot, buffer_seq};
+  assign sb_write_data = buffer_data;
+
+  always_comb begin
+    buffer_last = '0;
+    if (buffer_write && buffer_seq == 3'd7) begin
+      buffer_last[buffer_entry] = 1'b1;
+    end
+  end
+
+  // merges and W beats into the write buffer
+  logic [NUM_REQ-1:0] w_taken_q;
+  logic [NUM_REQ-1:0] w_ready;
+  logic [NUM_REQ-1:0] w_pick;
+  logic               merge_write;
+  logic [2:0]         merge_entry;
+  logic [DATA_W-1:0]  merge_data;
+  logic [2:0]         merge_seq;
+  logic               stage_complete_q;
+  logic               stage_empty_q;
+  logic [4:0]         stage_slot_q;
+
+  assign merge_write = win_merge != '0;
+  assign w_ready = wbeat_valid & ~w_taken_q;
+  assign w_pick = complete_empty || merge_write ? '0 : w_ready & (~w_ready + NUM_REQ'(1));
+
+  always_comb begin
+    merge_entry = '0;
+    merge_data = '0;
+    merge_seq = '0;
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      if (win_merge[p]) begin
+        merge_entry = beat_entry[p];
+        merge_data = beat_data[p];
+        merge_seq = beat_seq[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_merge <= 1'b0;
+      wr_slot <= '0;
+      wr_beat <= '0;
+      wr_data <= '0;
+      wr_strb <= '0;
+      stage_complete_q <= 1'b0;
+      stage_empty_q <= 1'b0;
+      stage_slot_q <= '0;
+      w_taken_q <= '0;
+      complete_valid <= 1'b0;
+      complete_slot <= '0;
+      complete_is_empty <= 1'b0;
+      merge_open <= '0;
+    end else begin
+      w_taken_q <= w_pick;
+      wr_valid <= merge_write || w_pick != '0;
+      wr_merge <= merge_write;
+      stage_complete_q <= 1'b0;
+      stage_empty_q <= complete_empty;
+      merge_open <= '0;
+      if (complete_empty) begin
+        stage_complete_q <= 1'b1;
+        stage_slot_q <= complete_empty_slot;
+      end else if (merge_write) begin
+        wr_slot <= entry_wb_slot[merge_entry];
+        wr_beat <= entry_start[merge_entry] + merge_seq;
+        wr_data <= merge_data;
+        wr_strb <= '1;
+        stage_complete_q <= merge_seq == 3'd7 && entry_kind[merge_entry] == REQ_CLEAN_UNIQUE;
+        stage_slot_q <= entry_wb_slot[merge_entry];
+        if (merge_seq == 3'd7) begin
+          merge_open[merge_entry] <= 1'b1;
+        end
+      end else begin
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (w_pick[r]) begin
+            wr_slot <= wbeat_slot[r];
+            wr_beat <= wbeat_index[r];
+            wr_data <= wbeat_data[r];
+            wr_strb <= wbeat_strb[r];
+            stage_complete_q <= wbeat_last[r];
+            stage_slot_q <= wbeat_slot[r];
+          end
+        end
+      end
+      complete_valid <= stage_complete_q;
+      complete_slot <= stage_slot_q;
+      complete_is_empty <= stage_empty_q;
+    end
+  end
+
+  assign wbeat_take = w_taken_q;
+
+  // lines ready for each channel
+  logic [NUM_REQ-1:0][RB_SLOTS-1:0] ready_read;
+  logic [NUM_REQ-1:0][RB_SLOTS-1:0] ready_buffer;
+  logic [NUM_REQ-1:0][NUM_ENTRIES-1:0] ready_one;
+
+  always_comb begin
+    ready_read = '0;
+    ready_buffer = '0;
+    ready_one = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        if (entry_busy[e] && entry_port[e] == 3'(c)) begin
+          ready_read[c][e] = slot_filled[e];
+          ready_buffer[c][e] = captured_q[e];
+          ready_one[c][e] = respond_q[e];
+        end
+      end
+    end
+    for (int s = IO_SLOT_BASE; s < RB_SLOTS; s++) begin
+      ready_read[REQ_IO][s] = slot_filled[s];
+      ready_buffer[REQ_IO][s] = captured_q[s];
+    end
+  end
+
+  // line start choice, and read-port arbitration
+  logic [NUM_REQ-1:0]      start_read;
+  logic [NUM_REQ-1:0]      start_buffer;
+  logic [NUM_REQ-1:0]      start_one;
+  logic [NUM_REQ-1:0][4:0] start_slot;
+  logic [NUM_REQ-1:0]      want_rb;
+  logic [NUM_REQ-1:0]      want_sb;
+  logic [NUM_REQ-1:0]      want_zero;
+  logic [NUM_REQ-1:0]      win_rb;
+  logic [NUM_REQ-1:0]      win_sb;
+  logic [NUM_REQ-1:0]      issue;
+  logic [NUM_REQ-1:0]      owner_start;
+
+  function automatic logic [4:0] first_index(input logic [RB_SLOTS-1:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int i = RB_SLOTS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      owner_start[c] = owner_line && entry_port[owner_line_entry] == 3'(c) && c != REQ_IO
+                    && mode_q[c] == MODE_IDLE && !rline_hold[c];
+      start_one[c] = 1'b0;
+      start_buffer[c] = 1'b0;
+      start_read[c] = 1'b0;
+      start_slot[c] = '0;
+      if (mode_q[c] == MODE_IDLE && !rline_hold[c] && !owner_start[c]) begin
+        if (ready_one[c] != '0) begin
+          start_one[c] = 1'b1;
+          start_slot[c] = first_index(RB_SLOTS'(ready_one[c]));
+        end else if (ready_buffer[c] != '0) begin
+          start_buffer[c] = 1'b1;
+          start_slot[c] = first_index(ready_buffer[c]);
+        end else if (ready_read[c] != '0) begin
+          start_read[c] = 1'b1;
+          start_slot[c] = first_index(ready_read[c]);
+        end
+      end
+      want_rb[c] = mode_q[c] == MODE_READ && credit_q[c] != '0 && !slot_failed[line_slot_q[c]];
+      want_zero[c] = credit_q[c] != '0
+                  && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && slot_failed[line_slot_q[c]]));
+      want_sb[c] = mode_q[c] == MODE_BUFFER && credit_q[c] != '0 && !buffer_write;
+    end
+  end
+
+  // rotating priority for the two buffer read ports
+  logic [NUM_REQ-1:0] turn_q;
+  logic [NUM_REQ-1:0] rb_above;
+  logic [NUM_REQ-1:0] sb_above;
+
+  assign rb_above = want_rb & ~((turn_q << 1) - NUM_REQ'(1));
+  assign sb_above = want_sb & ~((turn_q << 1) - NUM_REQ'(1));
+  assign win_rb = rb_above != '0 ? rb_above & (~rb_above + NUM_REQ'(1)) : want_rb & (~want_rb + NUM_REQ'(1));
+  assign win_sb = sb_above != '0 ? sb_above & (~sb_above + NUM_REQ'(1)) : want_sb & (~want_sb + NUM_REQ'(1));
+
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      issue[c] = win_rb[c] || win_sb[c] || want_zero[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_q <= NUM_REQ'(1);
+    end else begin
+      turn_q <= {turn_q[NUM_REQ-2:0], turn_q[NUM_REQ-1]};
+    end
+  end
+
+  logic [4:0] rb_slot;
+  logic [2:0] rb_beat;
+  logic [4:0] sb_slot;
+  logic [2:0] sb_beat;
+
+  always_comb begin
+    rb_slot = '0;
+    rb_beat = '0;
+    sb_slot = '0;
+    sb_beat = '0;
+    for (int c = 0; c < NUM_REQ; c++) begin
+      if (win_rb[c]) begin
+        rb_slot = line_slot_q[c];
+        rb_beat = line_start_q[c] + line_seq_q[c];
+      end
+      if (win_sb[c]) begin
+        sb_slot = line_slot_q[c];
+        sb_beat = line_seq_q[c];
+      end
+    end
+  end
+
+  assign rb_rd_en = win_rb != '0;
+  assign rb_rd_addr = {rb_slot, rb_beat};
+  assign sb_read = win_sb != '0;
+  assign sb_read_addr = {sb_slot, sb_beat};
+
+  // direct beat of each channel
+  logic [NUM_REQ-1:0]             direct_beat;
+  logic [NUM_REQ-1:0][DATA_W-1:0] direct_data;
+  logic [NUM_REQ-1:0]             direct_stop;
+
+  always_comb begin
+    direct_beat = '0;
+    direct_data = '0;
+    direct_stop = '0;
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        if (beat_requester[p] == 3'(c) && mode_q[c] == MODE_DIRECT && line_entry_q[c] == beat_entry[p]) begin
+          if (to_direct[p]) begin
+            direct_beat[c] = 1'b1;
+            direct_data[c] = beat_data[p];
+          end else if (want_buffer[p]) begin
+            direct_stop[c] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // sender state machines
+  logic [NUM_REQ-1:0] line_end;
+
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      line_end[c] = (issue[c] && (line_seq_q[c] == 3'd7 || mode_q[c] == MODE_ONE))
+                 || (direct_beat[c] && line_seq_q[c] == 3'd7);
+    end
+  end
+
+  always_comb begin
+    slot_taken = '0;
+    for (int c = 0; c < NUM_REQ; c++) begin
+      if (start_read[c]) begin
+        slot_taken[start_slot[c]] = 1'b1;
+      end
+    end
+  end
+
+  assign slot_release = line_end[REQ_IO];
+  assign slot_release_index = line_slot_q[REQ_IO];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= '0;
+      line_slot_q <= '0;
+      line_entry_q <= '0;
+      line_seq_q <= '0;
+      line_start_q <= '0;
+      line_id_q <= '0;
+      line_resp_q <= '0;
+      credit_q <= {NUM_REQ{2'd3}};
+      direct_q <= '0;
+      captured_q <= '0;
+      respond_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        credit_q[c] <= credit_q[c] + 2'(rbeat_credit[c]) - 2'(issue[c] || direct_beat[c]);
+        if (issue[c] || direct_beat[c]) begin
+          line_seq_q[c] <= line_seq_q[c] + 3'd1;
+        end
+        if (line_end[c]) begin
+          mode_q[c] <= MODE_IDLE;
+        end
+        if (direct_stop[c]) begin
+          mode_q[c] <= MODE_WAIT;
+        end
+        if (mode_q[c] == MODE_WAIT && captured_q[line_slot_q[c]]) begin
+          mode_q[c] <= MODE_BUFFER;
+        end
+        if (owner_start[c]) begin
+          mode_q[c] <= MODE_DIRECT;
+          line_entry_q[c] <= owner_line_entry;
+          line_slot_q[c] <= 5'(owner_line_entry);
+          line_seq_q[c] <= '0;
+          line_id_q[c] <= entry_id[owner_line_entry];
+          line_resp_q[c] <= {entry_shared[owner_line_entry], entry_dirty[owner_line_entry], RESP_OKAY};
+        end
+        if (start_one[c] || start_buffer[c] || start_read[c]) begin
+          mode_q[c] <= start_one[c] ? MODE_ONE : start_buffer[c] ? MODE_BUFFER : MODE_READ;
+          line_slot_q[c] <= start_slot[c];
+          line_entry_q[c] <= start_slot[c][2:0];
+          line_seq_q[c] <= '0;
+          if (c == REQ_IO) begin
+            line_start_q[c] <= slot_start[start_slot[c]];
+            line_id_q[c] <= slot_id[start_slot[c]];
+            line_resp_q[c] <= {2'b00, slot_failed[start_slot[c]] && start_read[c] ? RESP_SLVERR : RESP_OKAY};
+          end else begin
+            line_start_q[c] <= entry_start[start_slot[c][2:0]];
+            line_id_q[c] <= entry_id[start_slot[c][2:0]];
+            line_resp_q[c] <= slot_failed[start_slot[c]] && start_read[c]
+                            ? {2'b00, RESP_SLVERR}
+                            : {entry_shared[start_slot[c][2:0]], entry_dirty[start_slot[c][2:0]], RESP_OKAY};
+          end
+        end
+      end
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (owner_line && owner_line_entry == 3'(e)) begin
+          direct_q[e] <= owner_start[entry_port[e]];
+        end
+        for (int p = 0; p < NUM_CLUSTERS; p++) begin
+          if (want_buffer[p] && beat_entry[p] == 3'(e)) begin
+            direct_q[e] <= 1'b0;
+          end
+        end
+        if (respond[e] || (merge_open[e] && entry_kind[e] == REQ_CLEAN_UNIQUE)) begin
+          respond_q[e] <= 1'b1;
+        end
+        for (int c = 0; c < NUM_CLUSTERS; c++) begin
+          if (start_one[c] && start_slot[c] == 5'(e)) begin
+            respond_q[e] <= 1'b0;
+          end
+        end
+      end
+      for (int s = 0; s < RB_SLOTS; s++) begin
+        if (buffer_last != '0 && buffer_slot == 5'(s)) begin
+          captured_q[s] <= 1'b1;
+        end
+        for (int c = 0; c < NUM_REQ; c++) begin
+          if ((start_buffer[c] && start_slot[c] == 5'(s))
+              || (mode_q[c] == MODE_WAIT && captured_q[s] && line_slot_q[c] == 5'(s))) begin
+            captured_q[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // an I/O ReadOnce served by an owner retires once the line is captured
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      capture_retire[e] = buffer_last[e] && entry_route[e] == ROUTE_CAPTURE;
+    end
+  end
+
+  // two-cycle read pipeline into the output registers
+  logic [NUM_REQ-1:0]           pipe1_valid_q;
+  logic [NUM_REQ-1:0][1:0]      pipe1_source_q;
+  logic [NUM_REQ-1:0]           pipe1_last_q;
+  logic [NUM_REQ-1:0]           pipe2_valid_q;
+  logic [NUM_REQ-1:0][1:0]      pipe2_source_q;
+  logic [NUM_REQ-1:0]           pipe2_last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe1_valid_q <= '0;
+      pipe1_source_q <= '0;
+      pipe1_last_q <= '0;
+      pipe2_valid_q <= '0;
+      pipe2_source_q <= '0;
+      pipe2_last_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        pipe1_valid_q[c] <= issue[c];
+        pipe1_source_q[c] <= win_rb[c] ? 2'd1 : win_sb[c] ? 2'd2 : 2'd0;
+        pipe1_last_q[c] <= line_seq_q[c] == 3'd7 || mode_q[c] == MODE_ONE;
+      end
+      pipe2_valid_q <= pipe1_valid_q;
+      pipe2_source_q <= pipe1_source_q;
+      pipe2_last_q <= pipe1_last_q;
+    end
+  end
+
+  // output registers; the id and response of a line are held by its sender
+  // until the line's last beat leaves the pipeline
+  logic [NUM_REQ-1:0][ID_W-1:0] out_id_q;
+  logic [NUM_REQ-1:0][3:0]      out_resp_q;
+  logic [NUM_REQ-1:0][2:0]      out_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_id_q <= '0;
+      out_resp_q <= '0;
+      out_entry_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        if (issue[c] || direct_beat[c]) begin
+          out_id_q[c] <= line_id_q[c];
+          out_resp_q[c] <= line_resp_q[c];
+          out_entry_q[c] <= line_entry_q[c];
+        end
+      end
+    end
+  end
+
+  logic [NUM_REQ-1:0][ID_W-1:0] pipe_id_q;
+  logic [NUM_REQ-1:0][3:0]      pipe_resp_q;
+  logic [NUM_REQ-1:0][2:0]      pipe_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_id_q <= '0;
+      pipe_resp_q <= '0;
+      pipe_entry_q <= '0;
+      rbeat_valid <= '0;
+      rbeat_data <= '0;
+      rbeat_resp <= '0;
+      rbeat_last <= '0;
+      rbeat_id <= '0;
+      rbeat_entry <= '0;
+      rline_idle <= '0;
+    end else begin
+      pipe_id_q <= out_id_q;
+      pipe_resp_q <= out_resp_q;
+      pipe_entry_q <= out_entry_q;
+      for (int c = 0; c < NUM_REQ; c++) begin
+        rbeat_valid[c] <= pipe2_valid_q[c] || direct_beat[c];
+        if (direct_beat[c]) begin
+          rbeat_data[c] <= direct_data[c];
+          rbeat_resp[c] <= line_resp_q[c];
+          rbeat_last[c] <= line_seq_q[c] == 3'd7;
+          rbeat_id[c] <= line_id_q[c];
+          rbeat_entry[c] <= line_entry_q[c];
+        end else begin
+          rbeat_data[c] <= pipe2_source_q[c] == 2'd1 ? rb_rd_data : pipe2_source_q[c] == 2'd2 ? sb_read_data : '0;
+          rbeat_resp[c] <= pipe_resp_q[c];
+          rbeat_last[c] <= pipe2_last_q[c];
+          rbeat_id[c] <= pipe_id_q[c];
+          rbeat_entry[c] <= pipe_entry_q[c];
+        end
+        rline_idle[c] <= rline_hold[c] && mode_q[c] == MODE_IDLE && !pipe1_valid_q[c] && !pipe2_valid_q[c]
+                      && !rbeat_valid[c];
+      end
+    end
+  end
+
+endmodule
