@@ -316,14 +316,24 @@ Writes and the write buffer
 ---------------------------
 
 Every write except Evict takes a write-buffer slot at its grant. A
-CleanUnique also takes a slot at grant, which stays empty unless a snooped
-cluster passes dirty data. Slots drain to DRAM in grant order. ``wready``
-rises only after the write's grant. For WriteUnique it rises only after the
-snoop has been combined and any dirty line has been written into the slot,
-so the W bytes always land on top of the owner's line.
+WriteUnique takes two consecutive slots: the first for a snooped owner's
+dirty line and the second for its W beats. A CleanUnique takes one slot for
+a dirty line. A dirty-line slot stays empty, and drains without a DRAM
+command, unless dirty data arrives for it. Slots drain to DRAM in grant
+order, so the W bytes of a WriteUnique always land on top of the owner's
+line. ``wready`` rises once the write has been granted. It never waits for
+a snoop, so a cluster's W channel never waits on another cluster's CR.
+
+A write-back-class write (WriteBack, WriteClean, WriteEvict) that is granted
+while a WriteUnique or CleanUnique of the same line waits for its snoop
+responses puts its line into that request's dirty-line slot, as a snooped
+owner's dirty line would, and takes no slot of its own. One granted while a
+WriteLineUnique of the same line waits is accepted and its data discarded,
+because the WriteLineUnique writes every byte. Its B is sent as usual. This
+covers a cluster that holds its CR until its own write-back completes.
 
 B is sent once every W beat is in the buffer and, for WriteUnique and
-WriteLineUnique, the snoop is combined. ``bresp`` is OKAY, or SLVERR as given
+WriteLineUnique, the snoop is combined and any dirty line is in its slot. ``bresp`` is OKAY, or SLVERR as given
 under resets. A write whose B handshake came before the AR handshake of a
 read of the same line is seen by that read. A read and a write of one line
 that are outstanding together are ordered freely, but the read sees every
@@ -410,8 +420,9 @@ earlier request of the same channel.
 
 The register window is ``0xFF_FFFF_0000`` to ``0xFF_FFFF_FFFF``. A register
 packet addresses one 64-bit register at ``addr[15:3]``. ``addr[2:0]`` must be
-0. A read of an unmapped offset, or a write to a read-only register, returns
-SLVERR and changes nothing.
+0. An access to an unmapped offset, or a write to a read-only register other
+than ``LOST_WRITES``, returns SLVERR and changes nothing. Bits outside a
+register's fields read 0 and ignore writes.
 
 Registers
 ~~~~~~~~~
@@ -562,8 +573,12 @@ A reset of one domain alone has these outcomes.
   with SLVERR. Writes that arrive meanwhile are accepted, answered SLVERR
   and counted.
 - cache-to-cache traffic and register packets continue. DRAM-bound traffic
-  resumes once both domains are out of reset, the crossings have been
-  cleared on both sides, and initialization is done.
+  resumes once both domains are out of reset and the crossings have been
+  cleared on both sides. A DRAM request granted after that waits for
+  initialization and is then served normally. The bus side sees the reset
+  begin and end through a synchronizer, so a request whose handshake falls
+  within four ``clk`` cycles of either edge of ``dram_rst_n`` may get either
+  outcome.
 
 ``rst_n`` alone (the DRAM domain keeps its clock):
 
