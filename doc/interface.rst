@@ -176,7 +176,8 @@ or, for AW, 8 W beats accepted and discarded, then B). It sets
 A single-beat R response (CleanUnique, MakeUnique) carries zero data and
 ``rlast`` = 1. The R beat of a CleanUnique is sent after any dirty line has
 been written into the write buffer. Within one port, B responses follow the
-AW handshake order. W beats of a write are accepted only after its AW handshake.
+AW handshake order. The first W beat of a write is accepted no earlier than
+the cycle of its AW handshake.
 The strobes of WriteNoSnoop, WriteUnique and the write-back class may be any
 value. WriteLineUnique must write every byte.
 
@@ -209,8 +210,8 @@ The waits are:
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.
-  A read that needs a read-buffer slot, or a write that needs a write-buffer
-  slot, waits while none is free.
+  A read that needs a read-buffer slot, or a write that needs write-buffer
+  slots, waits while too few are free.
 - a read whose ``arid`` equals that of a read of the same port that has not
   yet had its RACK waits until that RACK. A write whose ``awid`` equals that
   of a write of the same port that has not had its B handshake waits until
