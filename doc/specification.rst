@@ -140,13 +140,23 @@ ReadUnique (a read for ownership). The block itself holds no cache state.
 It learns the line's state from the CR responses of each snoop and tells the
 requester its final state through IsShared and PassDirty.
 
-Two rules keep the protocol free of deadlock and lost data. Write-back class
-requests (WriteBack, WriteClean, WriteEvict, Evict) are exempt from the
+Three rules keep the protocol free of deadlock and lost data. Write-back
+class requests (WriteBack, WriteClean, WriteEvict, Evict) are exempt from the
 same-line check and take no table entry, because a snooped cluster may hold
-its CR until its own write-back completes. And a write-buffer slot is
-allocated at grant, never when W data arrives, so slots drain in grant order
-and an owner's dirty line merged into a WriteUnique's slot can never land
-after newer data. The protocol models in ``protocol_models.rst`` check both.
+its CR until its own write-back completes. Write-buffer slots are allocated
+at grant, never when W data arrives, so they drain in grant order. And a
+WriteUnique takes two slots, the first for the owner's dirty line and the
+second for its own bytes, so the owner's line always drains first and W
+beats never wait for a snoop.
+
+The last rule came from a case found after the plan review. If the
+WriteUnique held ``wready`` until its snoop was combined, a cluster's W
+channel could wait on another cluster's CR, which could wait on that
+cluster's own write-back, whose W beats wait behind its own WriteUnique. A
+write-back granted while a WriteUnique or CleanUnique of its line waits for
+snoop responses is the same owner's dirty line arriving by another channel,
+so it goes into the dirty-line slot. The protocol models in
+``protocol_models.rst`` check these rules.
 
 Memories
 --------
@@ -187,7 +197,7 @@ flip-flop at its pins.
 Cluster reads use the read-buffer and stall-buffer slot of their table
 entry (0 to 7). Non-snooping ACE-Lite reads and ACE-Lite ReadOnce use slots
 8 to 31. Every write except Evict, and every CleanUnique, takes a
-write-buffer slot at grant. ``WB_LINES`` sets how many of the 32 macro lines
+write-buffer slot at grant, and a WriteUnique takes two. ``WB_LINES`` sets how many of the 32 macro lines
 are tracked. It must be a power of two (16 or 32), because the slot pointers
 cross clock domains in Gray code.
 
