@@ -49,8 +49,6 @@ module fsb_snoop
   output logic                                  dram_push,
   output logic [4:0]                            dram_push_slot,
   output logic [LINE_W-1:0]                     dram_push_line,
-  output logic                                  owner_line,
-  output logic [2:0]                            owner_line_entry,
   output logic [NUM_ENTRIES-1:0]                respond,
   output logic [NUM_ENTRIES-1:0]                write_open,
   output logic                                  complete_empty,
@@ -287,8 +285,6 @@ module fsb_snoop
       dram_push <= 1'b0;
       dram_push_slot <= '0;
       dram_push_line <= '0;
-      owner_line <= 1'b0;
-      owner_line_entry <= '0;
       respond <= '0;
       write_open <= '0;
       complete_empty <= 1'b0;
@@ -298,8 +294,6 @@ module fsb_snoop
       dram_push <= combine && needs_dram[pick_index];
       dram_push_slot <= read_slot;
       dram_push_line <= entry_line[pick_index];
-      owner_line <= combine && (route == ROUTE_OWNER || route == ROUTE_CAPTURE);
-      owner_line_entry <= pick_index;
       respond <= '0;
       write_open <= '0;
       if (combine && route == ROUTE_DISCARD) begin

@@ -1,9 +1,10 @@
 // Data crossbar. Each R channel has a sender that moves one line at a time
-// from the read buffer, the stall buffer or an owner's CD channel into the
-// channel's output register, against credits for the port's R queue. Owner
-// beats whose requester cannot take them go to the stall buffer, and W beats
-// and owner merges are written into the write buffer through one registered
-// write port.
+// from the read buffer, the stall buffer or an owner's CD channel to the
+// port's R queue, against credits for that queue. Buffer beats go from the
+// macro output registers straight to the port, and owner beats pass one
+// centre register. Owner beats whose requester cannot take them go to the
+// stall buffer, and W beats and owner merges are written into the write
+// buffer through one registered write port.
 module fsb_xbar
   import fsb_pkg::*;
 (
@@ -26,8 +27,6 @@ module fsb_xbar
   input  logic [RB_SLOTS-1:0][2:0]                 slot_start,
 
   // combine events
-  input  logic                                     owner_line,
-  input  logic [2:0]                               owner_line_entry,
   input  logic [NUM_ENTRIES-1:0]                   respond,
   input  logic                                     complete_empty,
   input  logic [4:0]                               complete_empty_slot,
@@ -101,7 +100,11 @@ module fsb_xbar
   localparam logic [2:0] MODE_READ = 3'd4;
   localparam logic [2:0] MODE_ONE = 3'd5;
 
-  localparam int CQ = 3;
+  // two queued beats cover the two beats in flight after cdready falls
+  localparam int CQ = 2;
+
+  // R queue and output register of each port
+  localparam int CREDITS = 4;
 
   // per-port CD queues behind the edge registers
   logic [NUM_CLUSTERS-1:0][CQ-1:0][DATA_W-1:0] cq_data_q;
@@ -140,7 +143,8 @@ module fsb_xbar
   logic [NUM_REQ-1:0][2:0]        line_start_q;
   logic [NUM_REQ-1:0][ID_W-1:0]   line_id_q;
   logic [NUM_REQ-1:0][3:0]        line_resp_q;
-  logic [NUM_REQ-1:0][1:0]        credit_q;
+  logic [NUM_REQ-1:0][2:0]        credit_q;
+  logic [NUM_REQ-1:0]             credit_free;
   logic [NUM_ENTRIES-1:0]         direct_q;
   logic [RB_SLOTS-1:0]            captured_q;
   logic [NUM_ENTRIES-1:0]         respond_q;
@@ -153,15 +157,40 @@ module fsb_xbar
   logic [NUM_CLUSTERS-1:0]        win_merge;
   logic [NUM_CLUSTERS-1:0][2:0]   beat_requester;
   logic [NUM_REQ-1:0]             direct_credit;
+  logic [NUM_REQ-1:0]             channel_idle;
+  logic [NUM_REQ-1:0]             pipe1_valid_q;
+  logic [NUM_REQ-1:0][1:0]        pipe1_source_q;
+  logic [NUM_REQ-1:0]             pipe1_last_q;
+  logic [NUM_REQ-1:0]             pipe2_valid_q;
+  logic [NUM_REQ-1:0][1:0]        pipe2_source_q;
+  logic [NUM_REQ-1:0]             pipe2_last_q;
+  logic [NUM_CLUSTERS-1:0]        claim;
+  logic [NUM_REQ-1:0]             owner_start;
+  logic [NUM_REQ-1:0][2:0]        owner_entry;
 
+  // a line goes straight to R when its first beat finds the channel idle
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
-      direct_credit[c] = credit_q[c] != '0;
+      credit_free[c] = credit_q[c] != '0 || rbeat_credit[c];
+      direct_credit[c] = credit_free[c];
+      channel_idle[c] = mode_q[c] == MODE_IDLE && !rline_hold[c] && direct_credit[c]
+                     && !pipe1_valid_q[c] && !pipe2_valid_q[c];
     end
+    owner_start = '0;
+    owner_entry = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       beat_requester[p] = entry_port[beat_entry[p]];
-      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && direct_q[beat_entry[p]]
-                  && direct_credit[beat_requester[p]];
+      claim[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0
+              && beat_requester[p] < 3'(NUM_CLUSTERS) && channel_idle[beat_requester[p]]
+              && !owner_start[beat_requester[p]];
+      if (claim[p]) begin
+        owner_start[beat_requester[p]] = 1'b1;
+        owner_entry[beat_requester[p]] = beat_entry[p];
+      end
+    end
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && direct_credit[beat_requester[p]]
+                  && (claim[p] || (beat_seq[p] != '0 && direct_q[beat_entry[p]]));
       want_buffer[p] = beat_valid[p] && !to_direct[p]
                     && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
       want_merge[p] = beat_valid[p] && beat_route[p] == ROUTE_MERGE;
@@ -363,7 +392,6 @@ module fsb_xbar
   logic [NUM_REQ-1:0]      win_rb;
   logic [NUM_REQ-1:0]      win_sb;
   logic [NUM_REQ-1:0]      issue;
-  logic [NUM_REQ-1:0]      owner_start;
 
   function automatic logic [4:0] first_index(input logic [RB_SLOTS-1:0] bits);
     logic [4:0] index;
@@ -378,8 +406,6 @@ module fsb_xbar
 
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
-      owner_start[c] = owner_line && entry_port[owner_line_entry] == 3'(c) && c != REQ_IO
-                    && mode_q[c] == MODE_IDLE && !rline_hold[c];
       start_one[c] = 1'b0;
       start_buffer[c] = 1'b0;
       start_read[c] = 1'b0;
@@ -396,10 +422,10 @@ module fsb_xbar
           start_slot[c] = first_index(ready_read[c]);
         end
       end
-      want_rb[c] = mode_q[c] == MODE_READ && credit_q[c] != '0 && !slot_failed[line_slot_q[c]];
-      want_zero[c] = credit_q[c] != '0
+      want_rb[c] = mode_q[c] == MODE_READ && credit_free[c] && !slot_failed[line_slot_q[c]];
+      want_zero[c] = credit_free[c]
                   && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && slot_failed[line_slot_q[c]]));
-      want_sb[c] = mode_q[c] == MODE_BUFFER && credit_q[c] != '0 && !buffer_write;
+      want_sb[c] = mode_q[c] == MODE_BUFFER && credit_free[c] && !buffer_write;
     end
   end
 
@@ -465,7 +491,8 @@ module fsb_xbar
     direct_stop = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       for (int c = 0; c < NUM_REQ; c++) begin
-        if (beat_requester[p] == 3'(c) && mode_q[c] == MODE_DIRECT && line_entry_q[c] == beat_entry[p]) begin
+        if (beat_requester[p] == 3'(c)
+            && (claim[p] || (mode_q[c] == MODE_DIRECT && line_entry_q[c] == beat_entry[p]))) begin
           if (to_direct[p]) begin
             direct_beat[c] = 1'b1;
             direct_data[c] = beat_data[p];
@@ -483,7 +510,7 @@ module fsb_xbar
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
       line_end[c] = (issue[c] && (line_seq_q[c] == 3'd7 || mode_q[c] == MODE_ONE))
-                 || (direct_beat[c] && line_seq_q[c] == 3'd7);
+                 || (direct_beat[c] && !owner_start[c] && line_seq_q[c] == 3'd7);
     end
   end
 
@@ -508,13 +535,13 @@ module fsb_xbar
       line_start_q <= '0;
       line_id_q <= '0;
       line_resp_q <= '0;
-      credit_q <= {NUM_REQ{2'd3}};
+      credit_q <= {NUM_REQ{3'(CREDITS)}};
       direct_q <= '0;
       captured_q <= '0;
       respond_q <= '0;
     end else begin
       for (int c = 0; c < NUM_REQ; c++) begin
-        credit_q[c] <= credit_q[c] + 2'(rbeat_credit[c]) - 2'(issue[c] || direct_beat[c]);
+        credit_q[c] <= credit_q[c] + 3'(rbeat_credit[c]) - 3'(issue[c] || direct_beat[c]);
         if (issue[c] || direct_beat[c]) begin
           line_seq_q[c] <= line_seq_q[c] + 3'd1;
         end
@@ -529,11 +556,11 @@ module fsb_xbar
         end
         if (owner_start[c]) begin
           mode_q[c] <= MODE_DIRECT;
-          line_entry_q[c] <= owner_line_entry;
-          line_slot_q[c] <= 5'(owner_line_entry);
-          line_seq_q[c] <= '0;
-          line_id_q[c] <= entry_id[owner_line_entry];
-          line_resp_q[c] <= {entry_shared[owner_line_entry], entry_dirty[owner_line_entry], RESP_OKAY};
+          line_entry_q[c] <= owner_entry[c];
+          line_slot_q[c] <= 5'(owner_entry[c]);
+          line_seq_q[c] <= 3'd1;
+          line_id_q[c] <= entry_id[owner_entry[c]];
+          line_resp_q[c] <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
         end
         if (start_one[c] || start_buffer[c] || start_read[c]) begin
           mode_q[c] <= start_one[c] ? MODE_ONE : start_buffer[c] ? MODE_BUFFER : MODE_READ;
@@ -554,12 +581,12 @@ module fsb_xbar
         end
       end
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (owner_line && owner_line_entry == 3'(e)) begin
-          direct_q[e] <= owner_start[entry_port[e]];
-        end
         for (int p = 0; p < NUM_CLUSTERS; p++) begin
           if (want_buffer[p] && beat_entry[p] == 3'(e)) begin
             direct_q[e] <= 1'b0;
+          end
+          if (claim[p] && beat_entry[p] == 3'(e)) begin
+            direct_q[e] <= 1'b1;
           end
         end
         if (respond[e] || (merge_open[e] && entry_kind[e] == REQ_CLEAN_UNIQUE)) begin
@@ -593,12 +620,6 @@ module fsb_xbar
   end
 
   // two-cycle read pipeline into the output registers
-  logic [NUM_REQ-1:0]           pipe1_valid_q;
-  logic [NUM_REQ-1:0][1:0]      pipe1_source_q;
-  logic [NUM_REQ-1:0]           pipe1_last_q;
-  logic [NUM_REQ-1:0]           pipe2_valid_q;
-  logic [NUM_REQ-1:0][1:0]      pipe2_source_q;
-  logic [NUM_REQ-1:0]           pipe2_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -620,63 +641,104 @@ module fsb_xbar
     end
   end
 
-  // output registers; the id and response of a line are held by its sender
-  // until the line's last beat leaves the pipeline
+  // id and response of buffer beats, held until the beat leaves the pipeline
   logic [NUM_REQ-1:0][ID_W-1:0] out_id_q;
   logic [NUM_REQ-1:0][3:0]      out_resp_q;
   logic [NUM_REQ-1:0][2:0]      out_entry_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_id_q <= '0;
-      out_resp_q <= '0;
-      out_entry_q <= '0;
-    end else begin
-      for (int c = 0; c < NUM_REQ; c++) begin
-        if (issue[c] || direct_beat[c]) begin
-          out_id_q[c] <= line_id_q[c];
-          out_resp_q[c] <= line_resp_q[c];
-          out_entry_q[c] <= line_entry_q[c];
-        end
-      end
-    end
-  end
-
   logic [NUM_REQ-1:0][ID_W-1:0] pipe_id_q;
   logic [NUM_REQ-1:0][3:0]      pipe_resp_q;
   logic [NUM_REQ-1:0][2:0]      pipe_entry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_id_q <= '0;
+      out_resp_q <= '0;
+      out_entry_q <= '0;
       pipe_id_q <= '0;
       pipe_resp_q <= '0;
       pipe_entry_q <= '0;
-      rbeat_valid <= '0;
-      rbeat_data <= '0;
-      rbeat_resp <= '0;
-      rbeat_last <= '0;
-      rbeat_id <= '0;
-      rbeat_entry <= '0;
-      rline_idle <= '0;
     end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        if (issue[c]) begin
+          out_id_q[c] <= line_id_q[c];
+          out_resp_q[c] <= line_resp_q[c];
+          out_entry_q[c] <= line_entry_q[c];
+        end
+      end
       pipe_id_q <= out_id_q;
       pipe_resp_q <= out_resp_q;
       pipe_entry_q <= out_entry_q;
-      for (int c = 0; c < NUM_REQ; c++) begin
-        rbeat_valid[c] <= pipe2_valid_q[c] || direct_beat[c];
-        if (direct_beat[c]) begin
-          rbeat_data[c] <= direct_data[c];
-          rbeat_resp[c] <= line_resp_q[c];
-          rbeat_last[c] <= line_seq_q[c] == 3'd7;
-          rbeat_id[c] <= line_id_q[c];
-          rbeat_entry[c] <= line_entry_q[c];
-        end else begin
-          rbeat_data[c] <= pipe2_source_q[c] == 2'd1 ? rb_rd_data : pipe2_source_q[c] == 2'd2 ? sb_read_data : '0;
-          rbeat_resp[c] <= pipe_resp_q[c];
-          rbeat_last[c] <= pipe2_last_q[c];
-          rbeat_id[c] <= pipe_id_q[c];
-          rbeat_entry[c] <= pipe_entry_q[c];
+    end
+  end
+
+  // centre register of owner beats sent straight to a cluster
+  logic [NUM_CLUSTERS-1:0]              direct_valid_q;
+  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]  direct_data_q;
+  logic [NUM_CLUSTERS-1:0][3:0]         direct_resp_q;
+  logic [NUM_CLUSTERS-1:0]              direct_last_q;
+  logic [NUM_CLUSTERS-1:0][ID_W-1:0]    direct_id_q;
+  logic [NUM_CLUSTERS-1:0][2:0]         direct_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_valid_q <= '0;
+      direct_data_q <= '0;
+      direct_resp_q <= '0;
+      direct_last_q <= '0;
+      direct_id_q <= '0;
+      direct_entry_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        direct_valid_q[c] <= direct_beat[c];
+        if (direct_beat[c] && owner_start[c]) begin
+          direct_data_q[c] <= direct_data[c];
+          direct_resp_q[c] <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
+          direct_last_q[c] <= 1'b0;
+          direct_id_q[c] <= entry_id[owner_entry[c]];
+          direct_entry_q[c] <= owner_entry[c];
+        end else if (direct_beat[c]) begin
+          direct_data_q[c] <= direct_data[c];
+          direct_resp_q[c] <= line_resp_q[c];
+          direct_last_q[c] <= line_seq_q[c] == 3'd7;
+          direct_id_q[c] <= line_id_q[c];
+          direct_entry_q[c] <= line_entry_q[c];
         end
+      end
+    end
+  end
+
+  // beats to the ports; a channel never has a direct and a buffer beat together
+  logic [NUM_REQ-1:0][DATA_W-1:0] buffer_beat;
+
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      case (pipe2_source_q[c])
+        2'd1: buffer_beat[c] = rb_rd_data;
+        2'd2: buffer_beat[c] = sb_read_data;
+        default: buffer_beat[c] = '0;
+      endcase
+      rbeat_valid[c] = pipe2_valid_q[c];
+      rbeat_data[c] = buffer_beat[c];
+      rbeat_resp[c] = pipe_resp_q[c];
+      rbeat_last[c] = pipe2_last_q[c];
+      rbeat_id[c] = pipe_id_q[c];
+      rbeat_entry[c] = pipe_entry_q[c];
+      if (c < NUM_CLUSTERS && direct_valid_q[c % NUM_CLUSTERS]) begin
+        rbeat_valid[c] = 1'b1;
+        rbeat_data[c] = direct_data_q[c % NUM_CLUSTERS];
+        rbeat_resp[c] = direct_resp_q[c % NUM_CLUSTERS];
+        rbeat_last[c] = direct_last_q[c % NUM_CLUSTERS];
+        rbeat_id[c] = direct_id_q[c % NUM_CLUSTERS];
+        rbeat_entry[c] = direct_entry_q[c % NUM_CLUSTERS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rline_idle <= '0;
+    end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
         rline_idle[c] <= rline_hold[c] && mode_q[c] == MODE_IDLE && !pipe1_valid_q[c] && !pipe2_valid_q[c]
                       && !rbeat_valid[c];
       end

@@ -367,8 +367,6 @@ module lichen_fsb
   logic combine_push;
   logic [4:0] combine_push_slot;
   logic [LINE_W-1:0] combine_push_line;
-  logic owner_line;
-  logic [2:0] owner_line_entry;
   logic [NUM_ENTRIES-1:0] respond;
   logic [NUM_ENTRIES-1:0] combine_open;
   logic [NUM_ENTRIES-1:0] merge_open;
@@ -969,8 +967,6 @@ module lichen_fsb
     .dram_push           (combine_push),
     .dram_push_slot      (combine_push_slot),
     .dram_push_line      (combine_push_line),
-    .owner_line          (owner_line),
-    .owner_line_entry    (owner_line_entry),
     .respond             (respond),
     .write_open          (combine_open),
     .complete_empty      (complete_empty),
@@ -995,8 +991,6 @@ module lichen_fsb
     .entry_owner         (entry_owner),
     .slot_id             (slot_id),
     .slot_start          (slot_start),
-    .owner_line          (owner_line),
-    .owner_line_entry    (owner_line_entry),
     .respond             (respond),
     .complete_empty      (complete_empty),
     .complete_empty_slot (complete_empty_slot),

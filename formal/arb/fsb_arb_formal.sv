@@ -1,0 +1,161 @@
+// Round-robin properties of fsb_arb, from an arbitrary register state
+module fsb_arb_formal
+  import fsb_pkg::*;
+(
+  input  logic                                clk,
+  input  logic [NUM_REQ-1:0]                  present_valid,
+  input  logic [NUM_REQ-1:0][3:0]             present_kind,
+  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      present_addr,
+  input  logic [NUM_REQ-1:0][ID_W-1:0]        present_id,
+  input  logic [NUM_CLUSTERS-1:0]             ac_busy,
+  input  logic                                wb_full,
+  input  logic [4:0]                          wb_alloc_slot,
+  input  logic                                io_slot_free,
+  input  logic [4:0]                          io_slot,
+  input  logic                                dram_queue_full,
+  input  logic [NUM_ENTRIES-1:0]              retire,
+  input  logic [NUM_ENTRIES-1:0]              entry_hold
+);
+
+  logic                               wb_alloc_valid;
+  logic [LINE_W-1:0]                  wb_alloc_line;
+  logic                               grant_valid;
+  logic [NUM_REQ-1:0]                 grant_port;
+  logic [3:0]                         grant_kind;
+  logic [ADDR_W-1:0]                  grant_addr;
+  logic [ID_W-1:0]                    grant_id;
+  logic                               grant_has_entry;
+  logic [2:0]                         grant_entry;
+  logic [4:0]                         grant_wb_slot;
+  logic [4:0]                         grant_io_slot;
+  logic [NUM_ENTRIES-1:0]             entry_busy;
+  logic [NUM_ENTRIES-1:0][LINE_W-1:0] entry_line;
+
+  // reset stays released, so every register starts from any value
+  fsb_arb arb (
+    .clk             (clk),
+    .rst_n           (1'b1),
+    .present_valid   (present_valid),
+    .present_kind    (present_kind),
+    .present_addr    (present_addr),
+    .present_id      (present_id),
+    .ac_busy         (ac_busy),
+    .wb_full         (wb_full),
+    .wb_alloc_slot   (wb_alloc_slot),
+    .wb_alloc_valid  (wb_alloc_valid),
+    .wb_alloc_line   (wb_alloc_line),
+    .io_slot_free    (io_slot_free),
+    .io_slot         (io_slot),
+    .dram_queue_full (dram_queue_full),
+    .retire          (retire),
+    .entry_hold      (entry_hold),
+    .grant_valid     (grant_valid),
+    .grant_port      (grant_port),
+    .grant_kind      (grant_kind),
+    .grant_addr      (grant_addr),
+    .grant_id        (grant_id),
+    .grant_has_entry (grant_has_entry),
+    .grant_entry     (grant_entry),
+    .grant_wb_slot   (grant_wb_slot),
+    .grant_io_slot   (grant_io_slot),
+    .entry_busy      (entry_busy),
+    .entry_line      (entry_line)
+  );
+
+  logic [NUM_REQ-1:0] pointer;
+  logic [NUM_REQ-1:0] request;
+  logic [NUM_REQ-1:0] eligible;
+  logic [NUM_REQ-1:0] grant;
+
+  assign pointer = arb.pointer_q;
+  assign request = arb.request_q;
+  assign eligible = arb.eligible;
+  assign grant = arb.grant;
+
+  // last grantee as the rule defines it: the lowest set bit, requester 0 when none
+  logic [2:0] last_index;
+
+  always_comb begin
+    last_index = '0;
+    for (int r = NUM_REQ - 1; r >= 0; r--) begin
+      if (pointer[r]) begin
+        last_index = 3'(r);
+      end
+    end
+  end
+
+  // position after the last grantee, 0 next in turn and 4 for the last grantee itself
+  function automatic logic [2:0] turn(input int r, input logic [2:0] last);
+    return 3'((r + NUM_REQ - 1 - int'(last)) % NUM_REQ);
+  endfunction
+
+  logic [2:0] grant_turn;
+
+  always_comb begin
+    grant_turn = '0;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (grant[r]) begin
+        grant_turn = turn(r, last_index);
+      end
+    end
+  end
+
+  // grants to others while a requester keeps requesting unmasked
+  logic [NUM_REQ-1:0][2:0] passed;
+  logic                    checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checking <= 1'b1;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (!checking || !eligible[r] || grant[r]) begin
+        passed[r] <= '0;
+      end else if (grant != '0) begin
+        passed[r] <= passed[r] + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    // one grant at most
+    assert ((grant & (grant - 1'b1)) == '0);
+
+    // only a requesting, unmasked requester is granted
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (grant[r]) begin
+        assert (request[r] && eligible[r]);
+      end
+    end
+
+    // nobody eligible is skipped, so the last grantee comes last
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (eligible[r] && !grant[r]) begin
+        assert (grant != '0);
+        assert (turn(r, last_index) > grant_turn);
+      end
+    end
+
+    // granted within five grants
+    if (checking) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        assert (passed[r] < 3'd5);
+      end
+    end
+  end
+
+  // the pointer takes each grant, which is one-hot, and holds without one
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (grant_port == $past(grant));
+      if ($past(grant) != '0) begin
+        assert (pointer == $past(grant));
+        assert (pointer != '0 && (pointer & (pointer - 1'b1)) == '0);
+      end else begin
+        assert (pointer == $past(pointer));
+      end
+      if ($past(request) == '0) begin
+        assert (pointer == $past(pointer));
+      end
+    end
+  end
+
+endmodule
