@@ -1,0 +1,886 @@
+-- Lichen-FSB coherence messages: two clusters and the io port on one line
+
+const
+  CLUSTERS: 2;
+  IO: 2;
+  ENTRIES: 2;
+  SLOTS: 2;
+  DRAM: 2;
+
+type
+  Cluster: 0..CLUSTERS - 1;
+  Port: 0..CLUSTERS;
+  Source: 0..CLUSTERS;
+  Half: 0..1;
+  Value: 0..1;
+  EntryIndex: 0..ENTRIES - 1;
+  SlotIndex: 0..SLOTS - 1;
+  SlotCount: 0..SLOTS;
+  Writers: 0..2;
+  LineCode: 0..3;
+
+  LineState: enum { Invalid, Shared, Exclusive, Owned, Modified };
+
+  Request: enum {
+    ReadOnce, ReadShared, ReadUnique, CleanUnique, WriteUnique, WriteBack
+  };
+
+  SnoopKind: enum { SnoopReadOnce, SnoopReadShared, SnoopReadUnique, CleanInvalid };
+
+  Line: array [Half] of Value;
+  Strobe: array [Half] of boolean;
+
+  -- Presented: valid high at the arbiter. Granted: AR or AW handshake done.
+  -- Written: every W beat is in the write buffer. Answered: R or B sent.
+  RequestPhase: enum { Idle, Presented, Granted, Written, Answered };
+
+  PortState: record
+    phase: RequestPhase;
+    request: Request;
+    wdata: Line;
+    strobe: Strobe;
+    slot: SlotIndex;
+  end;
+
+  ClusterState: record
+    state: LineState;
+    data: Line;
+  end;
+
+  AcPhase: enum { AcIdle, AcSent };
+
+  AcChannel: record
+    phase: AcPhase;
+    snoop: SnoopKind;
+  end;
+
+  CrChannel: record
+    valid: boolean;
+    dataTransfer: boolean;
+    passDirty: boolean;
+    isShared: boolean;
+  end;
+
+  CdChannel: record
+    valid: boolean;
+    data: Line;
+  end;
+
+  RChannel: record
+    valid: boolean;
+    data: Line;
+    passDirty: boolean;
+    isShared: boolean;
+  end;
+
+  EntryPhase: enum { Snooping, Combined, Replied };
+
+  Entry: record
+    valid: boolean;
+    port: Port;
+    request: Request;
+    phase: EntryPhase;
+    waiting: array [Cluster] of boolean;
+    transfer: array [Cluster] of boolean;
+    dirty: array [Cluster] of boolean;
+    isShared: boolean;
+    source: Source;
+    seen: array [LineCode] of boolean;
+    haveData: boolean;
+    data: Line;
+    slot: SlotIndex;
+  end;
+
+  SlotState: record
+    data: Line;
+    written: Strobe;
+    writers: Writers;
+  end;
+
+var
+  cache: array [Cluster] of ClusterState;
+  port: array [Port] of PortState;
+  ac: array [Cluster] of AcChannel;
+  cr: array [Cluster] of CrChannel;
+  cd: array [Cluster] of CdChannel;
+  r: array [Port] of RChannel;
+  b: array [Port] of boolean;
+  rack: array [Cluster] of boolean;
+  table: array [EntryIndex] of Entry;
+  slot: array [SlotIndex] of SlotState;
+  slotsUsed: SlotCount;
+  dram: Line;
+  latest: Line;
+
+-- request classes
+
+function IsWriteBackClass(k: Request): boolean;
+begin
+  return k = WriteBack;
+end;
+
+function IsCoherent(k: Request): boolean;
+begin
+  return !IsWriteBackClass(k);
+end;
+
+function IsRead(k: Request): boolean;
+begin
+  return k = ReadOnce | k = ReadShared | k = ReadUnique | k = CleanUnique;
+end;
+
+function IsWrite(k: Request): boolean;
+begin
+  return !IsRead(k);
+end;
+
+function TakesSlot(k: Request): boolean;
+begin
+  return k = CleanUnique | k = WriteUnique | k = WriteBack;
+end;
+
+function SnoopFor(k: Request): SnoopKind;
+begin
+  switch k
+  case ReadOnce: return SnoopReadOnce;
+  case ReadShared: return SnoopReadShared;
+  case ReadUnique: return SnoopReadUnique;
+  else return CleanInvalid;
+  endswitch;
+end;
+
+function Snoops(p: Port; c: Cluster): boolean;
+begin
+  return p != c;
+end;
+
+-- table and buffer lookups
+
+function LineBusy(): boolean;
+begin
+  return exists e: EntryIndex do table[e].valid endexists;
+end;
+
+function FreeEntry(): boolean;
+begin
+  return exists e: EntryIndex do !table[e].valid endexists;
+end;
+
+function EntryOf(p: Port): EntryIndex;
+begin
+  for e: EntryIndex do
+    if table[e].valid & table[e].port = p then
+      return e;
+    endif;
+  endfor;
+  error "no entry for port";
+end;
+
+function HasEntry(p: Port): boolean;
+begin
+  return exists e: EntryIndex do table[e].valid & table[e].port = p endexists;
+end;
+
+-- A WriteBack granted while a CleanUnique or WriteUnique of its line waits
+-- for its snoop goes into that request's slot. Its cluster may hold the CR
+-- until this write's B, so a slot of its own would drain after the waiting
+-- write and overwrite the newer bytes.
+function PendingWrite(): boolean;
+begin
+  return exists e: EntryIndex do
+    table[e].valid & table[e].phase = Snooping & TakesSlot(table[e].request)
+  endexists;
+end;
+
+function PendingSlot(): SlotIndex;
+begin
+  for e: EntryIndex do
+    if table[e].valid & table[e].phase = Snooping & TakesSlot(table[e].request) then
+      return table[e].slot;
+    endif;
+  endfor;
+  error "no pending write";
+end;
+
+function Merges(k: Request): boolean;
+begin
+  return IsWriteBackClass(k) & PendingWrite();
+end;
+
+function AcBusy(p: Port): boolean;
+begin
+  return exists c: Cluster do Snoops(p, c) & ac[c].phase = AcSent endexists;
+end;
+
+function MayGrant(p: Port): boolean;
+var
+  k: Request;
+begin
+  k := port[p].request;
+
+  -- same-line check
+  if LineBusy() & !IsWriteBackClass(k) then
+    return false;
+  endif;
+
+  if IsCoherent(k) & (!FreeEntry() | AcBusy(p)) then
+    return false;
+  endif;
+
+  if Merges(k) then
+    return true;
+  endif;
+  if TakesSlot(k) & slotsUsed = SLOTS then
+    return false;
+  endif;
+  return true;
+end;
+
+procedure AllocateSlot(p: Port);
+begin
+  port[p].slot := slotsUsed;
+  slot[slotsUsed].writers := 1;
+  for h: Half do
+    slot[slotsUsed].written[h] := false;
+  endfor;
+  slotsUsed := slotsUsed + 1;
+end;
+
+procedure WriteSlot(s: SlotIndex; d: Line; mask: Strobe);
+begin
+  for h: Half do
+    if mask[h] then
+      slot[s].data[h] := d[h];
+      slot[s].written[h] := true;
+    endif;
+  endfor;
+end;
+
+procedure WriteLine(s: SlotIndex; d: Line);
+begin
+  for h: Half do
+    slot[s].data[h] := d[h];
+    slot[s].written[h] := true;
+  endfor;
+end;
+
+function Code(d: Line): LineCode;
+begin
+  return d[0] + 2 * d[1];
+end;
+
+function Seen(e: EntryIndex; d: Line): boolean;
+begin
+  return table[e].seen[Code(d)];
+end;
+
+-- A read may return any line value that was the latest at some time while
+-- it was in the table. ReadOnce leaves a unique copy in place, and its
+-- holder may store again right after its CR.
+procedure Publish();
+begin
+  for e: EntryIndex do
+    if table[e].valid & !isundefined(table[e].seen[0]) then
+      table[e].seen[Code(latest)] := true;
+    endif;
+  endfor;
+end;
+
+procedure ClearPort(p: Port);
+begin
+  port[p].phase := Idle;
+  undefine port[p].request;
+  undefine port[p].wdata;
+  undefine port[p].strobe;
+  undefine port[p].slot;
+end;
+
+procedure Retire(e: EntryIndex);
+begin
+  undefine table[e];
+  table[e].valid := false;
+end;
+
+procedure Present(p: Port; k: Request);
+begin
+  port[p].phase := Presented;
+  port[p].request := k;
+end;
+
+-- cluster requests
+
+ruleset c: Cluster do
+
+  rule "ReadShared"
+    port[c].phase = Idle & cache[c].state = Invalid
+  ==>
+    Present(c, ReadShared);
+  endrule;
+
+  rule "ReadUnique"
+    port[c].phase = Idle & cache[c].state = Invalid
+  ==>
+    Present(c, ReadUnique);
+  endrule;
+
+  rule "CleanUnique"
+    port[c].phase = Idle & (cache[c].state = Shared | cache[c].state = Owned)
+  ==>
+    Present(c, CleanUnique);
+  endrule;
+
+  rule "WriteBack"
+    port[c].phase = Idle & (cache[c].state = Modified | cache[c].state = Owned)
+  ==>
+    Present(c, WriteBack);
+  endrule;
+
+  -- Clusters store to half 0 and the io port always writes half 1, so
+  -- every line in a slot mixes the two. Each store flips the value, so a
+  -- lost store always shows.
+  rule "store"
+    port[c].phase = Idle & (cache[c].state = Exclusive | cache[c].state = Modified)
+  ==>
+    cache[c].state := Modified;
+    cache[c].data[0] := 1 - cache[c].data[0];
+    latest[0] := cache[c].data[0];
+    Publish();
+  endrule;
+
+endruleset;
+
+-- io requests
+
+rule "io ReadOnce"
+  port[IO].phase = Idle
+==>
+  Present(IO, ReadOnce);
+endrule;
+
+-- The io port writes the inverse of the latest value, so a lost byte
+-- always shows.
+ruleset whole: boolean do
+  rule "io WriteUnique"
+    port[IO].phase = Idle
+  ==>
+    Present(IO, WriteUnique);
+    port[IO].strobe[0] := whole;
+    port[IO].strobe[1] := true;
+    if whole then port[IO].wdata[0] := 1 - latest[0]; endif;
+    port[IO].wdata[1] := 1 - latest[1];
+  endrule;
+endruleset;
+
+-- grant
+
+ruleset p: Port do
+  rule "grant"
+    port[p].phase = Presented & MayGrant(p)
+  ==>
+  var
+    k: Request;
+    done: boolean;
+  begin
+    k := port[p].request;
+    port[p].phase := Granted;
+    done := false;
+
+    -- write-buffer slot at grant
+    if Merges(k) then
+      port[p].slot := PendingSlot();
+      slot[port[p].slot].writers := slot[port[p].slot].writers + 1;
+    elsif TakesSlot(k) then
+      AllocateSlot(p);
+    endif;
+
+    if IsCoherent(k) then
+      for e: EntryIndex do
+        if !done & !table[e].valid then
+          done := true;
+          table[e].valid := true;
+          table[e].port := p;
+          table[e].request := k;
+          table[e].phase := Snooping;
+          table[e].isShared := false;
+          table[e].haveData := false;
+          if k = ReadOnce | k = ReadShared | k = ReadUnique then
+            for v: LineCode do
+              table[e].seen[v] := v = Code(latest);
+            endfor;
+          endif;
+          if TakesSlot(k) then
+            table[e].slot := port[p].slot;
+          endif;
+          for c: Cluster do
+            table[e].waiting[c] := Snoops(p, c);
+            table[e].transfer[c] := false;
+            table[e].dirty[c] := false;
+            if Snoops(p, c) then
+              ac[c].phase := AcSent;
+              ac[c].snoop := SnoopFor(k);
+            endif;
+          endfor;
+        endif;
+      endfor;
+    endif;
+  endrule;
+endruleset;
+
+-- snooped cluster
+
+-- A cluster whose WriteBack is presented or granted always holds its CR
+-- until the B, the strictest reading of what the interface allows.
+function HoldsResponse(c: Cluster): boolean;
+begin
+  return port[c].phase != Idle & port[c].request = WriteBack;
+end;
+
+ruleset c: Cluster do
+
+  -- choice: an owner snooped by ReadShared keeps the dirty line or passes it
+  ruleset choice: boolean do
+    rule "CR"
+      ac[c].phase = AcSent & !cr[c].valid & !cd[c].valid & !HoldsResponse(c)
+    ==>
+    var
+      st: LineState;
+      transfer: boolean;
+      dirty: boolean;
+      keep: LineState;
+    begin
+      st := cache[c].state;
+      transfer := false;
+      dirty := false;
+      keep := Invalid;
+
+      switch ac[c].snoop
+      case SnoopReadOnce:
+        keep := st;
+        transfer := st = Owned | st = Modified;
+      case SnoopReadShared:
+        switch st
+        case Modified, Owned:
+          transfer := true;
+          dirty := choice;
+          keep := (choice ? Shared : Owned);
+        case Exclusive, Shared:
+          keep := Shared;
+        else
+          keep := Invalid;
+        endswitch;
+      case SnoopReadUnique:
+        transfer := st = Owned | st = Modified;
+        dirty := st = Owned | st = Modified;
+      case CleanInvalid:
+        transfer := st = Owned | st = Modified;
+        dirty := transfer;
+      endswitch;
+
+      cr[c].valid := true;
+      cr[c].dataTransfer := transfer;
+      cr[c].passDirty := dirty;
+      cr[c].isShared := keep != Invalid;
+      if transfer then
+        cd[c].valid := true;
+        cd[c].data := cache[c].data;
+      endif;
+
+      cache[c].state := keep;
+      if keep = Invalid then
+        undefine cache[c].data;
+      endif;
+      ac[c].phase := AcIdle;
+      undefine ac[c].snoop;
+    endrule;
+  endruleset;
+
+endruleset;
+
+-- snoop collection and combine
+
+procedure Combine(e: EntryIndex);
+var
+  source: Source;
+begin
+  source := DRAM;
+  for c: Cluster do
+    if source = DRAM & table[e].transfer[c] & table[e].dirty[c] then
+      source := c;
+    endif;
+  endfor;
+  for c: Cluster do
+    if source = DRAM & table[e].transfer[c] then
+      source := c;
+    endif;
+  endfor;
+  table[e].source := source;
+  table[e].phase := Combined;
+end;
+
+
+ruleset c: Cluster do
+  rule "take CR"
+    cr[c].valid
+  ==>
+  var
+    found: boolean;
+  begin
+    found := false;
+    for e: EntryIndex do
+      if table[e].valid & table[e].phase = Snooping & table[e].waiting[c] then
+        table[e].waiting[c] := false;
+        table[e].transfer[c] := cr[c].dataTransfer;
+        table[e].dirty[c] := cr[c].passDirty;
+        table[e].isShared := table[e].isShared | cr[c].isShared;
+        found := true;
+        if !exists d: Cluster do table[e].waiting[d] endexists then
+          Combine(e);
+        endif;
+      endif;
+    endfor;
+    if !found then
+      error "CR that no snoop waits for";
+    endif;
+    undefine cr[c];
+    cr[c].valid := false;
+  endrule;
+endruleset;
+
+
+-- cdready is raised only after every CR of the snoop is in
+function CdHeld(c: Cluster): boolean;
+begin
+  return exists e: EntryIndex do
+    table[e].valid & table[e].phase = Snooping
+    & (table[e].waiting[c] | table[e].transfer[c])
+  endexists;
+end;
+
+ruleset c: Cluster do
+  rule "take CD"
+    cd[c].valid & !CdHeld(c)
+  ==>
+  var
+    found: boolean;
+  begin
+    found := false;
+    for e: EntryIndex do
+      if table[e].valid & table[e].phase = Combined & table[e].transfer[c] then
+        found := true;
+        table[e].transfer[c] := false;
+        if table[e].source = c then
+          if !isundefined(table[e].seen[0]) then
+            assert Seen(e, cd[c].data) "snooped line is not the latest";
+            undefine table[e].seen;
+          endif;
+          table[e].haveData := true;
+          table[e].data := cd[c].data;
+
+          -- dirty line into the request's own slot
+          if table[e].dirty[c] & TakesSlot(table[e].request) then
+            WriteLine(table[e].slot, cd[c].data);
+          endif;
+        endif;
+      endif;
+    endfor;
+    if !found then
+      error "CD that no snoop expects";
+    endif;
+    undefine cd[c];
+    cd[c].valid := false;
+  endrule;
+endruleset;
+
+function SourceTaken(e: EntryIndex): boolean;
+begin
+  return table[e].source = DRAM | table[e].haveData;
+end;
+
+function AllCdTaken(e: EntryIndex): boolean;
+begin
+  return !exists c: Cluster do table[e].transfer[c] endexists;
+end;
+
+function MatchesWriteBuffer(): boolean;
+begin
+  return slotsUsed > 0;
+end;
+
+-- read response
+ruleset e: EntryIndex do
+  rule "R"
+    table[e].valid & table[e].phase = Combined & IsRead(table[e].request)
+    & SourceTaken(e) & AllCdTaken(e)
+    & (table[e].haveData | table[e].request = CleanUnique | !MatchesWriteBuffer())
+  ==>
+  var
+    p: Port;
+    k: Request;
+  begin
+    p := table[e].port;
+    k := table[e].request;
+    if r[p].valid then
+      error "R while an earlier R is pending";
+    endif;
+    r[p].valid := true;
+    r[p].isShared := false;
+    r[p].passDirty := false;
+
+    switch k
+    case ReadOnce, ReadShared, ReadUnique:
+
+      -- DRAM read after the matching slots drained
+      if !table[e].haveData then
+        assert Seen(e, dram) "read returns a stale value";
+        table[e].data := dram;
+      endif;
+      r[p].data := table[e].data;
+      if k != ReadOnce & table[e].source != DRAM then
+        r[p].passDirty := table[e].dirty[table[e].source];
+      endif;
+      if k = ReadShared then
+        r[p].isShared := table[e].isShared;
+      endif;
+    case CleanUnique:
+      slot[table[e].slot].writers := slot[table[e].slot].writers - 1;
+      undefine table[e].slot;
+      undefine port[p].slot;
+    endswitch;
+
+    port[p].phase := Answered;
+    table[e].phase := Replied;
+
+    -- an io ReadOnce retires once its line is captured
+    if p = IO then
+      Retire(e);
+    endif;
+  endrule;
+endruleset;
+
+-- W beats
+ruleset p: Port do
+  rule "W"
+    port[p].phase = Granted & IsWrite(port[p].request)
+    & (IsWriteBackClass(port[p].request)
+       | (table[EntryOf(p)].phase = Combined & SourceTaken(EntryOf(p)) & AllCdTaken(EntryOf(p))))
+  ==>
+  var
+    s: SlotIndex;
+  begin
+    s := port[p].slot;
+    if p = IO then
+      WriteSlot(s, port[p].wdata, port[p].strobe);
+      for h: Half do
+        if port[p].strobe[h] then
+          latest[h] := port[p].wdata[h];
+        endif;
+      endfor;
+      Publish();
+    else
+      WriteLine(s, cache[p].data);
+    endif;
+    slot[s].writers := slot[s].writers - 1;
+    undefine port[p].slot;
+    if p = IO then
+      undefine table[EntryOf(p)].slot;
+    endif;
+    port[p].phase := Written;
+  endrule;
+endruleset;
+
+-- B
+ruleset p: Port do
+  rule "B"
+    port[p].phase = Written & IsWrite(port[p].request)
+  ==>
+    if b[p] then
+      error "B while an earlier B is pending";
+    endif;
+    b[p] := true;
+    port[p].phase := Answered;
+    if p = IO then
+      Retire(EntryOf(p));
+    endif;
+  endrule;
+endruleset;
+
+-- write-buffer drain in grant order
+rule "drain"
+  slotsUsed > 0 & slot[0].writers = 0
+==>
+  for h: Half do
+    if slot[0].written[h] then
+      dram[h] := slot[0].data[h];
+    endif;
+  endfor;
+  for s: SlotIndex do
+    if s < SLOTS - 1 then
+      slot[s] := slot[s + 1];
+    endif;
+  endfor;
+  undefine slot[SLOTS - 1];
+  slotsUsed := slotsUsed - 1;
+  for q: Port do
+    if port[q].phase != Idle & !isundefined(port[q].slot) then
+      if port[q].slot = 0 then
+        error "drained a slot that its write still owns";
+      endif;
+      port[q].slot := port[q].slot - 1;
+    endif;
+  endfor;
+  for e: EntryIndex do
+    if table[e].valid & !isundefined(table[e].slot) then
+      table[e].slot := table[e].slot - 1;
+    endif;
+  endfor;
+endrule;
+
+-- requester side of R and B
+ruleset c: Cluster do
+  rule "cluster takes R"
+    r[c].valid
+  ==>
+  begin
+    if port[c].phase != Answered | !IsRead(port[c].request) then
+      error "R that no read expects";
+    endif;
+
+    switch port[c].request
+    case ReadShared:
+      cache[c].data := r[c].data;
+      if r[c].passDirty then
+        cache[c].state := (r[c].isShared ? Owned : Modified);
+      else
+        cache[c].state := (r[c].isShared ? Shared : Exclusive);
+      endif;
+    case ReadUnique:
+      cache[c].data := r[c].data;
+      cache[c].state := (r[c].passDirty ? Modified : Exclusive);
+    case CleanUnique:
+      switch cache[c].state
+      case Shared: cache[c].state := Exclusive;
+      case Owned: cache[c].state := Modified;
+      endswitch;
+    endswitch;
+
+    undefine r[c];
+    r[c].valid := false;
+    ClearPort(c);
+    rack[c] := true;
+  endrule;
+
+  rule "cluster takes B"
+    b[c]
+  ==>
+  begin
+    if port[c].phase != Answered | !IsWrite(port[c].request) then
+      error "B that no write expects";
+    endif;
+
+    cache[c].state := Invalid;
+    undefine cache[c].data;
+    b[c] := false;
+    ClearPort(c);
+  endrule;
+
+  rule "RACK"
+    rack[c]
+  ==>
+    rack[c] := false;
+    if !HasEntry(c) then
+      error "RACK for no read";
+    endif;
+    if table[EntryOf(c)].phase != Replied then
+      error "RACK before R";
+    endif;
+    Retire(EntryOf(c));
+  endrule;
+
+endruleset;
+
+rule "io takes R"
+  r[IO].valid
+==>
+  if port[IO].phase != Answered | port[IO].request != ReadOnce then
+    error "R that no io read expects";
+  endif;
+  undefine r[IO];
+  r[IO].valid := false;
+  ClearPort(IO);
+endrule;
+
+rule "io takes B"
+  b[IO]
+==>
+  if port[IO].phase != Answered | IsRead(port[IO].request) then
+    error "B that no io write expects";
+  endif;
+  b[IO] := false;
+  ClearPort(IO);
+endrule;
+
+startstate
+begin
+  for c: Cluster do
+    cache[c].state := Invalid;
+    ac[c].phase := AcIdle;
+    cr[c].valid := false;
+    cd[c].valid := false;
+    rack[c] := false;
+  endfor;
+  for p: Port do
+    ClearPort(p);
+    r[p].valid := false;
+    b[p] := false;
+  endfor;
+  for e: EntryIndex do
+    table[e].valid := false;
+  endfor;
+  slotsUsed := 0;
+  for h: Half do
+    dram[h] := 0;
+    latest[h] := 0;
+  endfor;
+endstartstate;
+
+-- ownership
+
+invariant "at most one owner"
+  forall i: Cluster do forall j: Cluster do
+    i != j & (cache[i].state = Modified | cache[i].state = Owned)
+    -> cache[j].state != Modified & cache[j].state != Owned
+  endforall endforall;
+
+invariant "a unique copy is the only copy"
+  forall i: Cluster do forall j: Cluster do
+    i != j & (cache[i].state = Modified | cache[i].state = Exclusive)
+    -> cache[j].state = Invalid
+  endforall endforall;
+
+-- data
+
+invariant "every valid copy holds the latest value"
+  forall c: Cluster do
+    cache[c].state != Invalid -> cache[c].data = latest
+  endforall;
+
+invariant "memory holds the latest value when nobody else does"
+  (slotsUsed = 0
+   & forall c: Cluster do
+       cache[c].state != Modified & cache[c].state != Owned & port[c].phase = Idle
+     endforall
+   & port[IO].phase = Idle)
+  -> dram = latest;
+
+-- order
+
+invariant "one coherent transaction for the line"
+  forall i: EntryIndex do forall j: EntryIndex do
+    i != j & table[i].valid -> !table[j].valid
+  endforall endforall;
+
+-- deadlock
+
+liveness "the block can always go quiet"
+  slotsUsed = 0 & !LineBusy()
+  & forall p: Port do port[p].phase = Idle endforall;
