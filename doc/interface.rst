@@ -248,10 +248,14 @@ backpressure, except for two cycles after each line and for cycles lost while
 several owners' lines go to the stall buffer or the write buffer at once.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
-same line in progress may hold its CR until that write's B handshake. The
-write-back class never waits for a line or for a table entry, so this never
-deadlocks. The waiting snoop then finds no copy and the read is served from
-DRAM, after the written-back line.
+same line in progress (from the cycle its ``awvalid`` rises until its B
+handshake) may hold its CR until that B handshake. A cluster with no such
+write in progress answers at once. The write-back class never waits for a
+line or for a table entry, so this never deadlocks. When the snoop is a
+read's, it then finds no copy and the read is served from DRAM after the
+written-back line. When it is a WriteUnique's, CleanUnique's or
+WriteLineUnique's, the written-back line goes into that request's dirty-line
+slot or is discarded, as given under the write buffer below.
 
 Combining snoop responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +335,8 @@ responses puts its line into that request's dirty-line slot, as a snooped
 owner's dirty line would, and takes no slot of its own. One granted while a
 WriteLineUnique of the same line waits is accepted and its data discarded,
 because the WriteLineUnique writes every byte. Its B is sent as usual. This
-covers a cluster that holds its CR until its own write-back completes.
+covers a cluster that holds its CR until its own write-back completes. Such
+a write-back never waits for a free slot, since it needs none.
 
 B is sent once every W beat is in the buffer and, for WriteUnique and
 WriteLineUnique, the snoop is combined and any dirty line is in its slot. ``bresp`` is OKAY, or SLVERR as given
