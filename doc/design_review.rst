@@ -2,9 +2,11 @@ Plan review
 ===========
 
 The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and worked concrete cases through it. Each
-row gives the failing case that was shown, its severity, the fix now in the
-specification, and the test or run that covers it.
+reviewers who had no part in it and worked concrete cases through it. The
+changed plan was reviewed again in the same way, and the protocol models and
+the testbench's author found further cases. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the test
+or run that covers it. DR-1 to DR-9 are from the first review.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +90,58 @@ specification, and the test or run that covers it.
      - Each row keeps a gap of at least 130 um, so the core is at least
        1,540 um wide, checked at the first synthesis.
      - first synthesis and floorplan run: core width, gap width, overflow
+   * - DR-10
+     - blocker
+     - A WriteBack of X presented by c1 was granted after io's partial
+       WriteUnique of X, got a younger slot and drained over the new bytes,
+       while c1 held its CR for it (protocol model counterexample).
+     - Every coherent request takes a dirty-line slot at grant, and a
+       write-back granted while a same-line request waits for its snoop
+       goes into that slot.
+     - ``model/murphi/messages.m``; bench run ``test=dirty_io``
+   * - DR-11
+     - blocker
+     - c0 and c1 each hold the other's WriteUnique line dirty. Each
+       WriteUnique's B (or ``wready``) waited for the other cluster's CR,
+       which waited for a WriteBack whose B was queued behind it.
+     - ``wready`` and B never wait for a snoop. A WriteUnique takes a second
+       slot for its bytes, and its entry retires at the later of WACK and
+       the end of its snoop.
+     - bench run ``test=dirty_io``
+   * - DR-12
+     - blocker
+     - With the buffer full behind an incomplete dirty-line slot, a
+       WriteBack that a read's snoop waited for found no free slot.
+     - The racing write-back goes into the snooping request's dirty-line
+       slot and needs no free slot.
+     - ``model/murphi/messages.m`` (full buffer); bench run ``test=dirty_io``
+   * - DR-13
+     - major
+     - Alternating AR and AW could lock in phase with the round robin, so a
+       port's grantable AW never reached the arbiter on its turn.
+     - A port takes its turn when either request can be granted, and
+       alternates only between grantable ones.
+     - ``formal/arb``; bench run ``test=contention``
+   * - DR-14
+     - major
+     - A ReadOnce snoop answered with PassDirty lost the dirty line.
+     - The ReadOnce's dirty-line slot takes the line.
+     - bench run ``test=dirty_io``
+   * - DR-15
+     - major
+     - The port's edge register sampled a granted request again before the
+       grant reached it, and the stale copy was granted a second time
+       (protocol model counterexample).
+     - A granted port is held off until its edge register shows the state
+       after the handshake.
+     - ``model/murphi/pipeline.m``; every run checks one ready per request
+   * - DR-16
+     - minor
+     - A watermark reset value of 24 never triggers with 16 slots.
+     - The reset value is three quarters of ``WB_LINES``.
+     - bench run ``test=registers``
+   * - DR-17
+     - minor
+     - A reset of the bus domain alone left the masters mid-transfer.
+     - ``rst_n`` resets the whole bus domain, masters included.
+     - bench run ``test=bus_reset``

@@ -194,8 +194,9 @@ granted, so a request may wait with its valid high for any number of cycles.
 The waits are:
 
 - the arbiter grants one request per cycle, round robin over c0, c1, c2, c3
-  and io. The last grantee drops to the lowest priority. When a port has both
-  AR and AW valid, it presents them alternately until one is granted.
+  and io. The last grantee drops to the lowest priority. A port whose AR or
+  AW can be granted takes its turn. When both can, the port takes them
+  alternately.
 - a port that was granted is not granted again in the next two cycles. One
   port alone therefore gets a grant at most every third cycle.
 - a coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique,
@@ -227,9 +228,10 @@ Transaction table and coherence
 
 Every coherent request, and every cluster ReadNoSnoop, takes one of eight
 table entries at grant. A cluster read retires its entry when RACK arrives
-after its last R beat. A cluster WriteUnique or WriteLineUnique retires at
-WACK. An ACE-Lite ReadOnce retires once its line has been captured in a
-buffer, and an ACE-Lite WriteUnique or WriteLineUnique at its B handshake.
+after its last R beat. A WriteUnique or WriteLineUnique retires at the later
+of its WACK (its B handshake on the ACE-Lite port) and the end of its snoop,
+when every CR has arrived and any dirty line is in its slot. An ACE-Lite
+ReadOnce retires once its line has been captured in a buffer.
 ReadNoSnoop entries take no part in the same-line check.
 
 Snoop timing
@@ -249,13 +251,13 @@ several owners' lines go to the stall buffer or the write buffer at once.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
 same line in progress (from the cycle its ``awvalid`` rises until its B
-handshake) may hold its CR until that B handshake. A cluster with no such
-write in progress answers at once. The write-back class never waits for a
-line or for a table entry, so this never deadlocks. When the snoop is a
-read's, it then finds no copy and the read is served from DRAM after the
-written-back line. When it is a WriteUnique's, CleanUnique's or
-WriteLineUnique's, the written-back line goes into that request's dirty-line
-slot or is discarded, as given under the write buffer below.
+handshake) must hold its CR until that B handshake. A cluster never raises
+``awvalid`` for a write-back of a line whose snoop it has taken and not yet
+answered. The write-back class never waits for a
+line, a table entry, a free slot or a snoop, so this never deadlocks. The
+written-back line goes into the dirty-line slot of the request that snooped
+(see the write buffer below). A read then finds no copy in the caches and is
+served from DRAM, after that slot.
 
 Combining snoop responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +285,7 @@ DataTransfer are accepted and discarded.
    * - ReadOnce
      - 0
      - 0
-     - nothing. A snooped cluster must not set PassDirty for ReadOnce. If one
-       does, the data is still returned and ``IRQ_STATUS.SNOOP_ERROR`` is set.
+     - the data source's line if its PassDirty is 1
    * - CleanUnique
      - 0
      - 0
@@ -320,26 +321,32 @@ one line at a time on R. Among lines ready for one port, the order is free.
 Writes and the write buffer
 ---------------------------
 
-Every write except Evict takes a write-buffer slot at its grant. A
-WriteUnique takes two consecutive slots: the first for a snooped owner's
-dirty line and the second for its W beats. A CleanUnique takes one slot for
-a dirty line. A dirty-line slot stays empty, and drains without a DRAM
-command, unless dirty data arrives for it. Slots drain to DRAM in grant
-order, so the W bytes of a WriteUnique always land on top of the owner's
-line. ``wready`` rises once the write has been granted. It never waits for
-a snoop, so a cluster's W channel never waits on another cluster's CR.
+Slots are allocated at grant and drain to DRAM in grant order. Every
+coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique, MakeUnique,
+WriteUnique, WriteLineUnique) takes a dirty-line slot for a line that must
+be written back. A WriteUnique takes a second slot, right after it, for its
+W beats. WriteNoSnoop and the write-back class take one slot for their W
+beats, and Evict takes none. A slot that receives no data drains without a
+DRAM command.
 
-A write-back-class write (WriteBack, WriteClean, WriteEvict) that is granted
-while a WriteUnique or CleanUnique of the same line waits for its snoop
-responses puts its line into that request's dirty-line slot, as a snooped
-owner's dirty line would, and takes no slot of its own. One granted while a
-WriteLineUnique of the same line waits is accepted and its data discarded,
-because the WriteLineUnique writes every byte. Its B is sent as usual. This
-covers a cluster that holds its CR until its own write-back completes. Such
-a write-back never waits for a free slot, since it needs none.
+A dirty line goes into the dirty-line slot in these cases:
 
-B is sent once every W beat is in the buffer and, for WriteUnique and
-WriteLineUnique, the snoop is combined and any dirty line is in its slot. ``bresp`` is OKAY, or SLVERR as given
+- a snooped cluster passes dirty data (PassDirty) for a ReadOnce,
+  CleanUnique or WriteUnique. For ReadShared and ReadUnique the dirty line
+  goes to the requester instead.
+- a write-back-class write (WriteBack, WriteClean, WriteEvict) is granted
+  while a coherent request of the same line waits for its snoop responses.
+  The write takes no slot of its own, so it never waits for a free one. For
+  MakeUnique and WriteLineUnique, which overwrite every byte, its data is
+  accepted and discarded.
+
+Because the dirty-line slot drains before the WriteUnique's own slot, the W
+bytes always land on top of the owner's line. ``wready`` rises once the
+write has been granted and never waits for a snoop.
+
+B is sent once every W beat is in the buffer. It never waits for a snoop,
+because a WriteBack's B can be queued behind it on the same port while that
+port's CR waits for the WriteBack. ``bresp`` is OKAY, or SLVERR as given
 under resets. A write whose B handshake came before the AR handshake of a
 read of the same line is seen by that read. A read and a write of one line
 that are outstanding together are ordered freely, but the read sees every
@@ -449,7 +456,7 @@ Registers
    * - 0x008
      - ``CONTROL``
      - RW
-     - 0x18
+     - 3 x ``WB_LINES`` / 4 (0x18)
      - [5:0] ``WB_WATERMARK``, slots in use above which writes drain ahead
        of reads
    * - 0x010
@@ -588,8 +595,11 @@ A reset of one domain alone has these outcomes.
 
 ``rst_n`` alone (the DRAM domain keeps its clock):
 
-- every bus-side state is cleared, every port's ready and valid is low, and
-  nothing is accepted until the reset has been released.
+- ``rst_n`` is the reset of the whole bus domain, so the clusters and the
+  I/O fabric reset with it and no transfer survives it. Every bus-side state
+  is cleared, every port's ready and valid is low, and nothing is accepted
+  until the reset has been released. Writes in the buffer that have not
+  drained are lost with the rest of the bus domain and are not counted.
 - the sequencer finishes the DFI burst in progress, drops the rest of its
   commands, closes every row, and idles until the crossings show both
   domains out of reset. Refresh goes on meanwhile. The DRAM is not

@@ -140,23 +140,25 @@ ReadUnique (a read for ownership). The block itself holds no cache state.
 It learns the line's state from the CR responses of each snoop and tells the
 requester its final state through IsShared and PassDirty.
 
-Three rules keep the protocol free of deadlock and lost data. Write-back
-class requests (WriteBack, WriteClean, WriteEvict, Evict) are exempt from the
-same-line check and take no table entry, because a snooped cluster may hold
-its CR until its own write-back completes. Write-buffer slots are allocated
-at grant, never when W data arrives, so they drain in grant order. And a
-WriteUnique takes two slots, the first for the owner's dirty line and the
-second for its own bytes, so the owner's line always drains first and W
-beats never wait for a snoop.
+Four rules keep the protocol free of deadlock and lost data.
 
-The last rule came from a case found after the plan review. If the
-WriteUnique held ``wready`` until its snoop was combined, a cluster's W
-channel could wait on another cluster's CR, which could wait on that
-cluster's own write-back, whose W beats wait behind its own WriteUnique. A
-write-back granted while a WriteUnique or CleanUnique of its line waits for
-snoop responses is the same owner's dirty line arriving by another channel,
-so it goes into the dirty-line slot. The protocol models in
-``protocol_models.rst`` check these rules.
+- Write-back class requests (WriteBack, WriteClean, WriteEvict, Evict) are
+  exempt from the same-line check and take no table entry, because a
+  snooped cluster holds its CR until its own write-back completes.
+- Write-buffer slots are allocated at grant, never when W data arrives, so
+  they drain in grant order.
+- Every coherent request takes a dirty-line slot at grant, and a WriteUnique
+  takes a second slot for its own bytes. A dirty line that must reach DRAM
+  (passed on a ReadOnce, CleanUnique or WriteUnique, or written back while
+  the snoop waits) always has a slot ahead of any newer data, and a racing
+  write-back never waits for a free slot.
+- Neither ``wready`` nor B of a write waits for a snoop. Otherwise a
+  cluster's W or B channel could wait on another cluster's CR, which waits
+  on that cluster's own write-back, queued behind its own WriteUnique.
+
+The last two rules came from cases found after the plan review, listed in
+``design_review.rst``. The protocol models in ``protocol_models.rst`` check
+them.
 
 Memories
 --------
@@ -257,6 +259,12 @@ Timing budgets
        derate, about 1.3 ns of slack
    * - grant loop
      - about 4.5 ns of logic in 6.6 ns
+   * - DRAM line
+     - two READ commands of burst length 8, eight ``dram_clk`` cycles
+       (60.2 ns, or 8.24 bus cycles). A refresh costs about 16 of every
+       1024 cycles, so a sustained stream takes 8.13 DRAM cycles a line.
+       The plan's figure counts DFI cycles over 32 page hits with no refresh
+       in the window.
    * - snoop decision to R select
      - 3.3 to 3.8 ns in 6.6 ns
 
