@@ -335,10 +335,12 @@ A dirty line goes into the dirty-line slot in these cases:
   CleanUnique or WriteUnique. For ReadShared and ReadUnique the dirty line
   goes to the requester instead.
 - a write-back-class write (WriteBack, WriteClean, WriteEvict) is granted
-  while a coherent request of the same line waits for its snoop responses.
-  The write takes no slot of its own, so it never waits for a free one. For
-  MakeUnique and WriteLineUnique, which overwrite every byte, its data is
-  accepted and discarded.
+  while a coherent request of the same line still waits for the CR of the
+  write-back's own port. The write takes no slot of its own, so it never
+  waits for a free one. For MakeUnique and WriteLineUnique, which overwrite
+  every byte, its data is accepted and discarded. A write-back granted after
+  its port has answered takes its own slot, behind the dirty-line slot, so
+  a line that the port passed earlier never lands over a newer one.
 
 Because the dirty-line slot drains before the WriteUnique's own slot, the W
 bytes always land on top of the owner's line. ``wready`` rises once the

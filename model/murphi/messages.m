@@ -16,13 +16,14 @@ type
   EntryIndex: 0..ENTRIES - 1;
   SlotIndex: 0..SLOTS - 1;
   SlotCount: 0..SLOTS;
-  Writers: 0..2;
+  Writers: 0..3;
   LineCode: 0..3;
 
   LineState: enum { Invalid, Shared, Exclusive, Owned, Modified };
 
   Request: enum {
-    ReadOnce, ReadShared, ReadUnique, CleanUnique, WriteUnique, WriteBack
+    ReadOnce, ReadShared, ReadUnique, CleanUnique, WriteUnique, WriteBack,
+    WriteNoSnoop
   };
 
   SnoopKind: enum { SnoopReadOnce, SnoopReadShared, SnoopReadUnique, CleanInvalid };
@@ -89,12 +90,18 @@ type
     haveData: boolean;
     data: Line;
     slot: SlotIndex;
+    ended: boolean;
+    wdata: Line;
+    strobe: Strobe;
+    bTaken: boolean;
   end;
 
+  -- other: a WriteNoSnoop of another line
   SlotState: record
     data: Line;
     written: Strobe;
     writers: Writers;
+    other: boolean;
   end;
 
 var
@@ -121,7 +128,7 @@ end;
 
 function IsCoherent(k: Request): boolean;
 begin
-  return !IsWriteBackClass(k);
+  return !IsWriteBackClass(k) & k != WriteNoSnoop;
 end;
 
 function IsRead(k: Request): boolean;
@@ -134,9 +141,10 @@ begin
   return !IsRead(k);
 end;
 
-function TakesSlot(k: Request): boolean;
+-- slots of a request that is not redirected
+function SlotsFor(k: Request): SlotCount;
 begin
-  return k = CleanUnique | k = WriteUnique | k = WriteBack;
+  return (k = WriteUnique ? 2 : 1);
 end;
 
 function SnoopFor(k: Request): SnoopKind;
@@ -181,30 +189,32 @@ begin
   return exists e: EntryIndex do table[e].valid & table[e].port = p endexists;
 end;
 
--- A WriteBack granted while a CleanUnique or WriteUnique of its line waits
--- for its snoop goes into that request's slot. Its cluster may hold the CR
--- until this write's B, so a slot of its own would drain after the waiting
--- write and overwrite the newer bytes.
-function PendingWrite(): boolean;
+-- A WriteBack granted while a request of its line still waits for the CR
+-- of the WriteBack's own port goes into that request's dirty-line slot. The
+-- cluster holds that CR until this write's B, so a slot of its own could
+-- drain after newer bytes, or never be free. A cluster that has answered
+-- may have passed an older dirty line into the slot, so its WriteBack takes
+-- a slot of its own.
+function SnoopWaits(p: Port): boolean;
 begin
   return exists e: EntryIndex do
-    table[e].valid & table[e].phase = Snooping & TakesSlot(table[e].request)
+    table[e].valid & table[e].phase = Snooping & p < CLUSTERS & table[e].waiting[p]
   endexists;
 end;
 
-function PendingSlot(): SlotIndex;
+function WaitingSlot(p: Port): SlotIndex;
 begin
   for e: EntryIndex do
-    if table[e].valid & table[e].phase = Snooping & TakesSlot(table[e].request) then
+    if table[e].valid & table[e].phase = Snooping & table[e].waiting[p] then
       return table[e].slot;
     endif;
   endfor;
-  error "no pending write";
+  error "no waiting snoop";
 end;
 
-function Merges(k: Request): boolean;
+function Merges(p: Port): boolean;
 begin
-  return IsWriteBackClass(k) & PendingWrite();
+  return IsWriteBackClass(port[p].request) & SnoopWaits(p);
 end;
 
 function AcBusy(p: Port): boolean;
@@ -227,23 +237,24 @@ begin
     return false;
   endif;
 
-  if Merges(k) then
+  if Merges(p) then
     return true;
   endif;
-  if TakesSlot(k) & slotsUsed = SLOTS then
-    return false;
-  endif;
-  return true;
+  return slotsUsed + SlotsFor(k) <= SLOTS;
 end;
 
-procedure AllocateSlot(p: Port);
+function Allocate(other: boolean): SlotIndex;
+var
+  s: SlotIndex;
 begin
-  port[p].slot := slotsUsed;
-  slot[slotsUsed].writers := 1;
+  s := slotsUsed;
+  slot[s].writers := 1;
+  slot[s].other := other;
   for h: Half do
-    slot[slotsUsed].written[h] := false;
+    slot[s].written[h] := false;
   endfor;
   slotsUsed := slotsUsed + 1;
+  return s;
 end;
 
 procedure WriteSlot(s: SlotIndex; d: Line; mask: Strobe);
@@ -307,6 +318,33 @@ begin
   port[p].request := k;
 end;
 
+-- An io WriteUnique is ordered at the later of its B handshake and the end
+-- of its snoop, when no cluster can store to the line any more.
+procedure RetireWrite(e: EntryIndex);
+begin
+  for h: Half do
+    if table[e].strobe[h] then
+      latest[h] := table[e].wdata[h];
+    endif;
+  endfor;
+  Publish();
+  Retire(e);
+end;
+
+-- every CR in and any dirty line in its slot
+procedure EndSnoop(e: EntryIndex);
+begin
+  if table[e].phase = Combined & !table[e].ended
+     & !exists c: Cluster do table[e].transfer[c] endexists then
+    table[e].ended := true;
+    slot[table[e].slot].writers := slot[table[e].slot].writers - 1;
+    undefine table[e].slot;
+    if table[e].request = WriteUnique & table[e].bTaken then
+      RetireWrite(e);
+    endif;
+  endif;
+end;
+
 -- cluster requests
 
 ruleset c: Cluster do
@@ -329,8 +367,11 @@ ruleset c: Cluster do
     Present(c, CleanUnique);
   endrule;
 
+  -- The block has taken a cluster's CR before that cluster's next awvalid
+  -- reaches the arbiter.
   rule "WriteBack"
     port[c].phase = Idle & (cache[c].state = Modified | cache[c].state = Owned)
+    & !cr[c].valid
   ==>
     Present(c, WriteBack);
   endrule;
@@ -355,6 +396,12 @@ rule "io ReadOnce"
   port[IO].phase = Idle
 ==>
   Present(IO, ReadOnce);
+endrule;
+
+rule "io WriteNoSnoop of another line"
+  port[IO].phase = Idle
+==>
+  Present(IO, WriteNoSnoop);
 endrule;
 
 -- The io port writes the inverse of the latest value, so a lost byte
@@ -385,12 +432,12 @@ ruleset p: Port do
     port[p].phase := Granted;
     done := false;
 
-    -- write-buffer slot at grant
-    if Merges(k) then
-      port[p].slot := PendingSlot();
+    -- write-buffer slots at grant
+    if Merges(p) then
+      port[p].slot := WaitingSlot(p);
       slot[port[p].slot].writers := slot[port[p].slot].writers + 1;
-    elsif TakesSlot(k) then
-      AllocateSlot(p);
+    elsif !IsCoherent(k) then
+      port[p].slot := Allocate(k = WriteNoSnoop);
     endif;
 
     if IsCoherent(k) then
@@ -403,13 +450,18 @@ ruleset p: Port do
           table[e].phase := Snooping;
           table[e].isShared := false;
           table[e].haveData := false;
+          table[e].ended := false;
+          table[e].slot := Allocate(false);
+          if k = WriteUnique then
+            port[p].slot := Allocate(false);
+            table[e].wdata := port[p].wdata;
+            table[e].strobe := port[p].strobe;
+            table[e].bTaken := false;
+          endif;
           if k = ReadOnce | k = ReadShared | k = ReadUnique then
             for v: LineCode do
               table[e].seen[v] := v = Code(latest);
             endfor;
-          endif;
-          if TakesSlot(k) then
-            table[e].slot := port[p].slot;
           endif;
           for c: Cluster do
             table[e].waiting[c] := Snoops(p, c);
@@ -457,6 +509,10 @@ ruleset c: Cluster do
       case SnoopReadOnce:
         keep := st;
         transfer := st = Owned | st = Modified;
+        if transfer & choice then
+          dirty := true;
+          keep := (st = Modified ? Exclusive : Shared);
+        endif;
       case SnoopReadShared:
         switch st
         case Modified, Owned:
@@ -535,6 +591,7 @@ ruleset c: Cluster do
         found := true;
         if !exists d: Cluster do table[e].waiting[d] endexists then
           Combine(e);
+          EndSnoop(e);
         endif;
       endif;
     endfor;
@@ -576,11 +633,13 @@ ruleset c: Cluster do
           table[e].haveData := true;
           table[e].data := cd[c].data;
 
-          -- dirty line into the request's own slot
-          if table[e].dirty[c] & TakesSlot(table[e].request) then
+          -- dirty line into the dirty-line slot
+          if table[e].dirty[c] & table[e].request != ReadShared
+             & table[e].request != ReadUnique then
             WriteLine(table[e].slot, cd[c].data);
           endif;
         endif;
+        EndSnoop(e);
       endif;
     endfor;
     if !found then
@@ -591,26 +650,16 @@ ruleset c: Cluster do
   endrule;
 endruleset;
 
-function SourceTaken(e: EntryIndex): boolean;
-begin
-  return table[e].source = DRAM | table[e].haveData;
-end;
-
-function AllCdTaken(e: EntryIndex): boolean;
-begin
-  return !exists c: Cluster do table[e].transfer[c] endexists;
-end;
-
 function MatchesWriteBuffer(): boolean;
 begin
-  return slotsUsed > 0;
+  return exists s: SlotIndex do s < slotsUsed & !slot[s].other endexists;
 end;
 
 -- read response
 ruleset e: EntryIndex do
   rule "R"
     table[e].valid & table[e].phase = Combined & IsRead(table[e].request)
-    & SourceTaken(e) & AllCdTaken(e)
+    & table[e].ended
     & (table[e].haveData | table[e].request = CleanUnique | !MatchesWriteBuffer())
   ==>
   var
@@ -641,10 +690,6 @@ ruleset e: EntryIndex do
       if k = ReadShared then
         r[p].isShared := table[e].isShared;
       endif;
-    case CleanUnique:
-      slot[table[e].slot].writers := slot[table[e].slot].writers - 1;
-      undefine table[e].slot;
-      undefine port[p].slot;
     endswitch;
 
     port[p].phase := Answered;
@@ -661,29 +706,20 @@ endruleset;
 ruleset p: Port do
   rule "W"
     port[p].phase = Granted & IsWrite(port[p].request)
-    & (IsWriteBackClass(port[p].request)
-       | (table[EntryOf(p)].phase = Combined & SourceTaken(EntryOf(p)) & AllCdTaken(EntryOf(p))))
   ==>
   var
     s: SlotIndex;
   begin
     s := port[p].slot;
-    if p = IO then
+    if port[p].request = WriteUnique then
       WriteSlot(s, port[p].wdata, port[p].strobe);
-      for h: Half do
-        if port[p].strobe[h] then
-          latest[h] := port[p].wdata[h];
-        endif;
-      endfor;
-      Publish();
-    else
+    elsif p != IO then
       WriteLine(s, cache[p].data);
     endif;
     slot[s].writers := slot[s].writers - 1;
     undefine port[p].slot;
-    if p = IO then
-      undefine table[EntryOf(p)].slot;
-    endif;
+    undefine port[p].wdata;
+    undefine port[p].strobe;
     port[p].phase := Written;
   endrule;
 endruleset;
@@ -698,9 +734,6 @@ ruleset p: Port do
     endif;
     b[p] := true;
     port[p].phase := Answered;
-    if p = IO then
-      Retire(EntryOf(p));
-    endif;
   endrule;
 endruleset;
 
@@ -709,7 +742,7 @@ rule "drain"
   slotsUsed > 0 & slot[0].writers = 0
 ==>
   for h: Half do
-    if slot[0].written[h] then
+    if slot[0].written[h] & !slot[0].other then
       dram[h] := slot[0].data[h];
     endif;
   endfor;
@@ -814,6 +847,13 @@ rule "io takes B"
 ==>
   if port[IO].phase != Answered | IsRead(port[IO].request) then
     error "B that no io write expects";
+  endif;
+  if port[IO].request = WriteUnique then
+    if table[EntryOf(IO)].ended then
+      RetireWrite(EntryOf(IO));
+    else
+      table[EntryOf(IO)].bTaken := true;
+    endif;
   endif;
   b[IO] := false;
   ClearPort(IO);

@@ -5,7 +5,7 @@ const
   CLUSTERS: 2;
   LINES: 2;
   ENTRIES: 2;
-  SLOTS: 2;
+  SLOTS: 3;
   HOLDOFF: 3;
   NONE: 3;
 
@@ -80,9 +80,10 @@ begin
   return k != WriteBack;
 end;
 
-function TakesSlot(k: Kind): boolean;
+-- slots of a request that is not redirected
+function SlotsFor(k: Kind): SlotCount;
 begin
-  return k != Read;
+  return (k = Write ? 2 : 1);
 end;
 
 function Snoops(p: Port; c: Cluster): boolean;
@@ -118,6 +119,31 @@ begin
   return (o - 1) / 2;
 end;
 
+-- a write-back is in progress from awvalid, and B follows its handshake
+function WriteBackInProgress(c: Cluster; line: LineAddress): boolean;
+begin
+  return master[c].valid & master[c].kind = WriteBack & master[c].line = line;
+end;
+
+-- no awvalid for a write-back of a line whose snoop is taken and unanswered
+function OfferAllowed(o: Offer): boolean;
+var
+  q: Request;
+  c: Cluster;
+begin
+  if o = 0 then
+    return true;
+  endif;
+  q := OfferRequest(o);
+  if q.kind != WriteBack then
+    return true;
+  endif;
+  c := OfferPort(o);
+  return !exists i: EntryIndex do
+    i < crCount[c] & table[crQueue[c][i]].line = q.line
+  endexists;
+end;
+
 -- arbiter
 
 function LineBusy(p: Port): boolean;
@@ -141,6 +167,16 @@ begin
   endexists;
 end;
 
+-- A write-back granted while a request of its line waits for its port's CR
+-- goes into that request's dirty-line slot and needs no slot of its own.
+function Redirected(p: Port; q: Request): boolean;
+begin
+  return q.kind = WriteBack & p < CLUSTERS
+    & exists i: EntryIndex do
+        table[i].valid & table[i].line = q.line & table[i].waiting[p]
+      endexists;
+end;
+
 function Eligible(p: Port): boolean;
 var
   k: Kind;
@@ -158,10 +194,10 @@ begin
   if Coherent(k) & (!FreeEntry() | AcBusy(p)) then
     return false;
   endif;
-  if TakesSlot(k) & slotsUsed = SLOTS then
-    return false;
+  if Redirected(p, centre[p]) then
+    return true;
   endif;
-  return true;
+  return slotsUsed + SlotsFor(k) <= SLOTS;
 end;
 
 -- A pointer with no set bit or more than one is read as its lowest set bit,
@@ -224,7 +260,8 @@ begin
   case AcReady:
     return ac[index].valid;
   case CrValid:
-    return crCount[index] > 0;
+    return crCount[index] > 0
+         & !WriteBackInProgress(index, table[crQueue[index][0]].line);
   case Complete:
     return table[index].valid
          & !exists c: Cluster do table[index].waiting[c] endexists;
@@ -237,7 +274,8 @@ end;
 
 ruleset offer: Offer; event: EventKind; index: 0..1 do
   rule "clock"
-    (offer = 0 | !master[OfferPort(offer)].valid) & EventEnabled(event, index)
+    (offer = 0 | !master[OfferPort(offer)].valid) & OfferAllowed(offer)
+    & EventEnabled(event, index)
   ==>
   var
     nextMaster: array [Port] of Request;
@@ -378,11 +416,16 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
         endfor;
       endif;
 
-      -- write-buffer slot at grant
-      if TakesSlot(centre[winner].kind) then
+      -- write-buffer slots at grant, the dirty-line slot first
+      if !Redirected(winner, centre[winner]) then
         slot[slotsUsed].line := centre[winner].line;
         slot[slotsUsed].snooping := Coherent(centre[winner].kind);
         slotsUsed := slotsUsed + 1;
+        if centre[winner].kind = Write then
+          slot[slotsUsed].line := centre[winner].line;
+          slot[slotsUsed].snooping := false;
+          slotsUsed := slotsUsed + 1;
+        endif;
       endif;
     endif;
 
