@@ -96,8 +96,8 @@ or run that covers it. DR-1 to DR-9 are from the first review.
        WriteUnique of X, got a younger slot and drained over the new bytes,
        while c1 held its CR for it (protocol model counterexample).
      - Every coherent request takes a dirty-line slot at grant, and a
-       write-back granted while a same-line request waits for its snoop
-       goes into that slot.
+       write-back granted while a same-line request still waits for the CR
+       of the write-back's own port goes into that slot.
      - ``model/murphi/messages.m``; bench run ``test=dirty_io``
    * - DR-11
      - blocker
@@ -135,6 +135,15 @@ or run that covers it. DR-1 to DR-9 are from the first review.
      - A granted port is held off until its edge register shows the state
        after the handshake.
      - ``model/murphi/pipeline.m``; every run checks one ready per request
+   * - DR-18
+     - major
+     - c1 passed a dirty line on io's ReadOnce, kept the line, stored again
+       and wrote it back while the snoop still waited for c0. The write-back
+       went into the dirty-line slot and the older CD beats landed over it
+       (protocol model counterexample).
+     - Only a write-back whose own port has not yet answered is redirected.
+       Otherwise it takes its own slot behind the dirty-line slot.
+     - ``model/murphi/messages.m`` (variant ``messages_any_port``)
    * - DR-16
      - minor
      - A watermark reset value of 24 never triggers with 16 slots.
