@@ -206,8 +206,8 @@ The waits are:
   Evict) never wait for a line.
 - a coherent request waits while a port that it would snoop has both its
   snoop registers in use.
-- a port holds at most eight reads awaiting RACK and four writes awaiting B,
-  and one unsupported read at a time. A ReadNoSnoop also waits while the
+- a cluster port holds at most eight reads awaiting RACK and four supported
+  writes awaiting B, and one unsupported read until its last R beat. A ReadNoSnoop also waits while the
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.
@@ -237,17 +237,20 @@ ReadNoSnoop entries take no part in the same-line check.
 Snoop timing
 ~~~~~~~~~~~~
 
-``acvalid`` rises on every snooped port in the cycle of the requester's AR
-or AW handshake, provided each snooped port accepted its earlier snoops when
-they were raised. Each port holds one spare snoop, so a port that keeps
+``acvalid`` rises on each snooped port in the cycle of the requester's AR
+or AW handshake, provided that port accepted its earlier snoops when they
+were raised. Each port holds one spare snoop, so a port that keeps
 ``acready`` low for k cycles can receive the one snoop granted meanwhile up
-to k cycles after that snoop's handshake. Later coherent requests that would
+to k cycles after that snoop's handshake. A snoop granted while the spare
+waits rises in the cycle after the port accepts the spare. Later coherent requests that would
 snoop it wait for their grant. ``acaddr`` is the request's address. A cluster may delay ``crvalid`` for as long as it needs,
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
-snoop has arrived. After that, every CD beat is accepted without
-backpressure, except for two cycles after each line and for cycles lost while
-several owners' lines go to the stall buffer or the write buffer at once.
+snoop has arrived, and accepts the first CD beat within four cycles of the
+last CR. Later beats are accepted without backpressure, except for two cycles
+after each line and for cycles in which the stall-buffer or write-buffer port
+carries another owner's line, W beats or a line read out of the stall buffer.
+No beat waits more than 64 cycles.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
 same line in progress (from the cycle its ``awvalid`` rises until its B
@@ -436,7 +439,8 @@ earlier request of the same channel.
 The register window is ``0xFF_FFFF_0000`` to ``0xFF_FFFF_FFFF``. A register
 packet addresses one 64-bit register at ``addr[15:3]``. ``addr[2:0]`` must be
 0. An access to an unmapped offset, or a write to a read-only register other
-than ``LOST_WRITES``, returns SLVERR and changes nothing. Bits outside a
+than ``LOST_WRITES``, returns SLVERR (with zero read data) and changes
+nothing. Bits outside a
 register's fields read 0 and ignore writes.
 
 Registers
@@ -561,7 +565,8 @@ registers is kept. tWR and tWTR count from the end of the write burst (the
 WRITE plus five cycles for burst length 8). A WRITE follows a READ by at
 least the CAS latency rounded up plus four cycles, and a PRECHARGE follows a
 READ by at least four cycles. A REFRESH is issued on average every tREFI
-cycles, after all banks are precharged. It waits for a line already started.
+cycles, after all banks are precharged. After a change of tREFI, the first
+REFRESH may follow either value. It waits for a line already started.
 The CAS latency code is that of the DDR mode register (2 for CL2, 6 for
 CL2.5, 3 for CL3).
 
@@ -581,8 +586,9 @@ A reset of one domain alone has these outcomes.
 - the sequencer, the DFI outputs and the DRAM sides of the buffers are idle
   while it is asserted. ``dfi_cke`` is low and ``dfi_init_start`` high.
 - every DRAM read that was in flight, or arrives meanwhile, is answered with
-  SLVERR (all beats zero data). Reads served by a cluster are answered
-  normally.
+  SLVERR (all beats zero data, IsShared undefined). Reads served by a
+  cluster are answered normally, and so is MakeUnique. A CleanUnique or
+  Evict may be answered OKAY or SLVERR.
 - every write in the write buffer is lost and counted in ``LOST_WRITES``,
   with ``IRQ_STATUS.LOST_WRITE`` set. A write that had not had its B gets B
   with SLVERR. Writes that arrive meanwhile are accepted, answered SLVERR
@@ -602,8 +608,8 @@ A reset of one domain alone has these outcomes.
   is cleared, every port's ready and valid is low, and nothing is accepted
   until the reset has been released. Writes in the buffer that have not
   drained are lost with the rest of the bus domain and are not counted.
-- the sequencer finishes the DFI burst in progress, drops the rest of its
-  commands, closes every row, and idles until the crossings show both
+- the sequencer finishes the DFI burst in progress (it may drop the second
+  READ or WRITE of a line), drops the rest of its commands, closes every row, and idles until the crossings show both
   domains out of reset. Refresh goes on meanwhile. The DRAM is not
   initialized again.
 

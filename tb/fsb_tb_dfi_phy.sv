@@ -1,0 +1,431 @@
+// DFI 1:1 PHY with an x32 DDR SDRAM behind it
+//
+// The model decodes every command on the DFI, keeps the open row and the timers of each
+// bank, and fails on any command that breaks the DRAM_TIMING values in force, the
+// initialization sequence or the bank state. Write data is stored under its masks, and
+// read data is returned a fixed number of cycles after each cycle of dfi_rddata_en.
+module fsb_tb_dfi_phy
+  import fsb_model_pkg::*;
+(
+  input  logic        dram_clk,
+  input  logic        dram_rst_n,
+  input  logic [12:0] dfi_address,
+  input  logic [1:0]  dfi_bank,
+  input  logic        dfi_cs_n,
+  input  logic        dfi_ras_n,
+  input  logic        dfi_cas_n,
+  input  logic        dfi_we_n,
+  input  logic        dfi_cke,
+  input  logic        dfi_wrdata_en,
+  input  logic [63:0] dfi_wrdata,
+  input  logic [7:0]  dfi_wrdata_mask,
+  input  logic        dfi_rddata_en,
+  output logic [63:0] dfi_rddata,
+  output logic        dfi_rddata_valid,
+  input  logic        dfi_init_start,
+  output logic        dfi_init_complete
+);
+
+  localparam int POWER_UP_CYCLES = 40;
+  localparam int NEVER = -100000;
+
+  // DDR SDRAM write latency at the device, whatever the PHY's tphy_wrlat
+  localparam int WRITE_LATENCY = 1;
+
+  typedef enum int {C_NOP, C_ACT, C_READ, C_WRITE, C_PRE, C_REF, C_MRS, C_BAD} command_e;
+
+  // device and PHY state
+  bit bank_open [4];
+  logic [12:0] bank_row [4];
+  longint t_act [4];
+  longint t_pre [4];
+  longint t_write [4];
+  longint t_read [4];
+  longint t_act_any;
+  longint t_ref;
+  longint t_mrs;
+  longint t_col;
+  longint t_write_any;
+  longint t_read_any;
+  longint t_pre_all;
+  longint t_ref_periodic;
+  longint t_init_done;
+  int init_step;
+  bit init_done;
+  bit first_read_seen;
+  int power_up;
+  int init_complete_cycles;
+
+  // expected data enables and the PHY's read pipe
+  longint wr_cycle [$];
+  logic [23:0] wr_word [$];
+  longint rd_en_cycle [$];
+  logic [63:0] rd_burst [$];
+  longint ret_cycle [$];
+  logic [63:0] ret_data [$];
+  int phy_latency;
+
+  int refresh_count;
+
+  // first half of a line: the second command follows four cycles later at column + 8
+  bit half_open;
+  command_e half_kind;
+  longint half_cycle;
+  logic [1:0] half_bank;
+  logic [8:0] half_column;
+  bit cke_seen;
+  bit half_optional;
+
+  // tREFI settings in force since the last REFRESH
+  int refi_longest;
+  int refi_shortest;
+
+  logic [63:0] rddata_next;
+  logic rddata_valid_next;
+  logic init_complete_next;
+
+  function automatic command_e decode();
+    if (dfi_cs_n) return C_NOP;
+    case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
+      3'b111: return C_NOP;
+      3'b011: return C_ACT;
+      3'b101: return C_READ;
+      3'b100: return C_WRITE;
+      3'b010: return C_PRE;
+      3'b001: return C_REF;
+      3'b000: return C_MRS;
+      default: return C_BAD;
+    endcase
+  endfunction
+
+  function automatic timing_t timing();
+    if (model.tim_changing) return loosest(model.tim, model.tim_old);
+    return model.tim;
+  endfunction
+
+  function automatic int data_latency();
+    return model.tim_changing ? model.tim_old.wrlat : model.tim.wrlat;
+  endfunction
+
+  function automatic int read_enable_latency();
+    return model.tim_changing ? model.tim_old.rddata_en : model.tim.rddata_en;
+  endfunction
+
+  function automatic int cas_latency(int code);
+    case (code)
+      5: return 2;
+      6: return 3;
+      default: return code;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] word_at(logic [23:0] w);
+    return model.dram_read(w);
+  endfunction
+
+  task automatic gap(string what, longint since, int need, longint now);
+    if (since != NEVER && now - since < longint'(need))
+      model.fail($sformatf("DFI %s: %0d cycles, needs %0d", what, now - since, need));
+  endtask
+
+  function automatic void reset_device();
+    for (int b = 0; b < 4; b++) begin
+      bank_open[b] = 0;
+      t_act[b] = NEVER;
+      t_pre[b] = NEVER;
+      t_write[b] = NEVER;
+      t_read[b] = NEVER;
+    end
+    t_act_any = NEVER;
+    t_ref = NEVER;
+    t_mrs = NEVER;
+    t_col = NEVER;
+    t_write_any = NEVER;
+    t_read_any = NEVER;
+    t_pre_all = NEVER;
+    t_ref_periodic = NEVER;
+    t_init_done = NEVER;
+    init_step = 0;
+    init_done = 0;
+    if (model != null) model.init_end_cycle = -1;
+    half_open = 0;
+    cke_seen = 0;
+    first_read_seen = 0;
+    power_up = 0;
+    wr_cycle.delete();
+    wr_word.delete();
+    rd_en_cycle.delete();
+    rd_burst.delete();
+    ret_cycle.delete();
+    ret_data.delete();
+  endfunction
+
+  initial begin
+    reset_device();
+    phy_latency = 2;
+    refresh_count = 0;
+    init_complete_cycles = 0;
+    rddata_next = '0;
+    rddata_valid_next = 0;
+    init_complete_next = 0;
+    dfi_rddata = '0;
+    dfi_rddata_valid = 0;
+    dfi_init_complete = 0;
+  end
+
+  // initialization order after dfi_init_complete
+  task automatic init_command(command_e c, longint now);
+    bit ok;
+    logic [2:0] cl;
+    cl = 3'(model.tim.cl_code);
+    ok = 0;
+    case (init_step)
+      0, 3: ok = (c == C_PRE) && dfi_address[10];
+      1: ok = (c == C_MRS) && dfi_bank == 2'b01 && !dfi_address[0];
+      2: ok = (c == C_MRS) && dfi_bank == 2'b00 && dfi_address[12:8] == 5'b00001 && dfi_address[7:0] == {1'b0, cl, 4'b0011};
+      4, 5: ok = (c == C_REF);
+      6: ok = (c == C_MRS) && dfi_bank == 2'b00 && dfi_address[12:8] == 5'b00000 && dfi_address[7:0] == {1'b0, cl, 4'b0011};
+      default: ;
+    endcase
+    if (!ok)
+      model.fail($sformatf("DFI initialization step %0d: got %s bank %0d address %04h", init_step, c.name(),
+                           dfi_bank, dfi_address));
+    if (!dfi_cke) model.fail("DFI initialization command with dfi_cke low");
+    init_step++;
+    if (init_step == 7) begin
+      init_done = 1;
+      model.init_end_cycle = now;
+      t_init_done = now;
+      t_ref_periodic = now;
+      refi_longest = model.tim.refi;
+      refi_shortest = model.tim.refi;
+    end
+  endtask
+
+  always @(posedge dram_clk) begin
+    longint now;
+    command_e c;
+    timing_t t;
+    int b;
+    now = model.dram_cycle;
+
+    if (!dram_rst_n && now < 3) reset_device();
+    else if (!dram_rst_n) begin
+      if (dfi_cke !== 1'b0) model.fail("dfi_cke is not low in DRAM reset");
+      if (dfi_init_start !== 1'b1) model.fail("dfi_init_start is not high in DRAM reset");
+      if (dfi_wrdata_en !== 1'b0 || dfi_rddata_en !== 1'b0) model.fail("DFI data enables active in DRAM reset");
+      if (dfi_cs_n !== 1'b1 && decode() != C_NOP)
+        model.fail($sformatf("DFI command %b%b%b%b in DRAM reset", dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n));
+      reset_device();
+      init_complete_next = 0;
+      rddata_valid_next = 0;
+      if (!model.rst_active) model.tim_changing = 0;
+    end else begin
+      t = timing();
+      c = decode();
+      b = int'(dfi_bank);
+      if (refi_longest < model.tim.refi) refi_longest = model.tim.refi;
+      if (refi_shortest > model.tim.refi) refi_shortest = model.tim.refi;
+      if (model.tim_changing && refi_longest < model.tim_old.refi) refi_longest = model.tim_old.refi;
+      if (model.tim_changing && refi_shortest > model.tim_old.refi) refi_shortest = model.tim_old.refi;
+
+      // PHY power-up wait
+      if (!init_complete_next) begin
+        if (dfi_init_start === 1'b1) power_up++;
+        if (power_up >= POWER_UP_CYCLES) init_complete_next = 1;
+        init_complete_cycles = 0;
+      end else init_complete_cycles++;
+      if (!dfi_init_complete && dfi_init_start !== 1'b1) model.fail("dfi_init_start fell before dfi_init_complete");
+      if (dfi_init_complete && init_complete_cycles > 8 && dfi_init_start !== 1'b0)
+        model.fail("dfi_init_start still high after dfi_init_complete");
+      if (!dfi_init_complete && dfi_cke !== 1'b0) model.fail("dfi_cke high before dfi_init_complete");
+      if (cke_seen && dfi_cke !== 1'b1) model.fail("dfi_cke fell outside a DRAM reset");
+      if (dfi_cke === 1'b1) cke_seen = 1;
+      if (!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b111)
+        model.fail("DFI NOP with dfi_cs_n low; a cycle without a command is DESELECT");
+      // a bus reset may drop the second command of a line
+      if (model.rst_active && half_open) half_optional = 1;
+      if (half_open && now == half_cycle + 4 && c != half_kind) begin
+        if (!half_optional) model.fail($sformatf("DFI second %s of a line missing four cycles after the first", half_kind.name()));
+        half_open = 0;
+      end
+      if (^{dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_cke, dfi_wrdata_en, dfi_rddata_en} === 1'bx)
+        model.fail("DFI control output unknown");
+
+      // command legality and timing
+      if (c != C_NOP) begin
+        if (!dfi_cke) model.fail($sformatf("DFI %s with dfi_cke low", c.name()));
+        gap($sformatf("MRS to %s (tMRD)", c.name()), t_mrs, t.mrd, now);
+        gap($sformatf("REFRESH to %s (tRFC)", c.name()), t_ref, t.rfc, now);
+      end
+      case (c)
+        C_BAD: model.fail("DFI command encoding not in use");
+        C_ACT: begin
+          if (!init_done) model.fail("ACTIVATE during initialization");
+          if (bank_open[b]) model.fail($sformatf("ACTIVATE to open bank %0d", b));
+          gap("PRECHARGE to ACTIVATE (tRP)", t_pre[b], t.rp, now);
+          gap("ACTIVATE to ACTIVATE, one bank (tRC)", t_act[b], t.rc, now);
+          gap("ACTIVATE to ACTIVATE, two banks (tRRD)", t_act_any, t.rrd, now);
+          bank_open[b] = 1;
+          bank_row[b] = dfi_address;
+          t_act[b] = now;
+          t_act_any = now;
+          if (model.reset_timing_pending && !model.rst_active && !model.dram_rst_active) begin
+            model.reset_timing_pending = 0;
+            if (!model.timing_write_open) model.tim_changing = 0;
+          end
+        end
+        C_READ, C_WRITE: begin
+          logic [23:0] w;
+          if (!init_done) model.fail($sformatf("%s during initialization", c.name()));
+          if (!bank_open[b]) model.fail($sformatf("%s to closed bank %0d", c.name(), b));
+          if (dfi_address[10]) model.fail($sformatf("%s with auto-precharge", c.name()));
+          if (dfi_address[2:0] != 0) model.fail($sformatf("%s column %03h not burst aligned", c.name(), dfi_address[8:0]));
+          gap($sformatf("ACTIVATE to %s (tRCD)", c.name()), t_act[b], t.rcd, now);
+          gap("column command spacing (BL/2)", t_col, 4, now);
+          if (half_open) begin
+            if (c != half_kind || now != half_cycle + 4 || dfi_bank != half_bank || dfi_address[8:0] != (half_column | 9'h008))
+              model.fail($sformatf("DFI %s bank %0d column %03h: the line's second command must follow %s bank %0d column %03h by four cycles at column + 8",
+                                   c.name(), dfi_bank, dfi_address[8:0], half_kind.name(), half_bank, half_column));
+            half_open = 0;
+          end else begin
+            if (dfi_address[3]) model.fail($sformatf("DFI %s starts a line at column %03h", c.name(), dfi_address[8:0]));
+            half_open = 1;
+            half_optional = 0;
+            half_kind = c;
+            half_cycle = now;
+            half_bank = dfi_bank;
+            half_column = dfi_address[8:0];
+          end
+          w = {bank_row[b], dfi_bank, dfi_address[8:0]};
+          if (c == C_READ) begin
+            if (!first_read_seen) gap("initialization to first READ", t_init_done, 200, now);
+            first_read_seen = 1;
+            gap("WRITE to READ (tWTR)", t_write_any, WRITE_LATENCY + 4 + t.wtr, now);
+            for (int k = 0; k < 4; k++) rd_burst.push_back({word_at(w + 24'(2*k + 1)), word_at(w + 24'(2*k))});
+            for (int k = 0; k < 4; k++) rd_en_cycle.push_back(now + longint'(read_enable_latency() + k));
+            t_read[b] = now;
+            t_read_any = now;
+            if (model.stream_on && b == model.stream_bank && bank_row[b] == model.stream_row) model.stream_reads.push_back(now);
+          end else begin
+            gap("READ to WRITE (CL + BL/2)", t_read_any, cas_latency(model.tim.cl_code) + 4, now);
+            for (int k = 0; k < 4; k++) begin
+              wr_cycle.push_back(now + longint'(data_latency() + k));
+              wr_word.push_back(w + 24'(2*k));
+            end
+            t_write[b] = now;
+            t_write_any = now;
+          end
+          t_col = now;
+        end
+        C_PRE: begin
+          for (int k = 0; k < 4; k++) begin
+            if (!(dfi_address[10] || k == b)) continue;
+            if (bank_open[k]) begin
+              gap($sformatf("ACTIVATE to PRECHARGE, bank %0d (tRAS)", k), t_act[k], t.ras, now);
+              gap($sformatf("WRITE to PRECHARGE, bank %0d (tWR)", k), t_write[k], WRITE_LATENCY + 4 + t.wr, now);
+              gap($sformatf("READ to PRECHARGE, bank %0d", k), t_read[k], 4, now);
+            end
+            bank_open[k] = 0;
+            t_pre[k] = now;
+          end
+          if (!init_done) init_command(c, now);
+        end
+        C_REF: begin
+          for (int k = 0; k < 4; k++) begin
+            if (bank_open[k]) model.fail($sformatf("REFRESH with bank %0d open", k));
+            gap("PRECHARGE to REFRESH (tRP)", t_pre[k], t.rp, now);
+          end
+          if (!init_done) init_command(c, now);
+          else begin
+            int slack;
+            int interval;
+            slack = 24 + t.wr + t.rp + t.ras + WRITE_LATENCY + t.rcd;
+            interval = int'(now - t_ref_periodic);
+            if (t_ref_periodic != NEVER && refresh_count > 0) begin
+              if (interval > refi_longest + slack)
+                model.fail($sformatf("REFRESH interval %0d cycles, tREFI is %0d", interval, refi_longest));
+              if (interval < refi_shortest - slack)
+                model.fail($sformatf("REFRESH interval %0d cycles is short of tREFI %0d", interval, refi_shortest));
+            end
+            refi_longest = model.tim.refi;
+            refi_shortest = model.tim.refi;
+            refresh_count++;
+            t_ref_periodic = now;
+            model.refresh_cycles.push_back(now);
+          end
+          t_ref = now;
+        end
+        C_MRS: begin
+          for (int k = 0; k < 4; k++) begin
+            if (bank_open[k]) model.fail("MRS with a bank open");
+            gap("PRECHARGE to MRS (tRP)", t_pre[k], t.rp, now);
+          end
+          if (!init_done) init_command(c, now);
+          else model.fail("mode register command after initialization");
+          t_mrs = now;
+        end
+        default: ;
+      endcase
+
+      // first periodic refresh after initialization
+      if (init_done && refresh_count == 0 && now - t_init_done > longint'(max_refi() + 400))
+        model.fail("no REFRESH within tREFI of initialization");
+
+      // write data
+      if (wr_cycle.size() > 0 && wr_cycle[0] < now) model.fail("write data enable missed its cycle");
+      if (wr_cycle.size() > 0 && wr_cycle[0] == now) begin
+        logic [23:0] w;
+        void'(wr_cycle.pop_front());
+        w = wr_word.pop_front();
+        if (dfi_wrdata_en !== 1'b1) model.fail($sformatf("dfi_wrdata_en low %0d cycles after WRITE", data_latency()));
+        for (int h = 0; h < 2; h++) begin
+          logic [31:0] old;
+          logic [31:0] neu;
+          old = word_at(w + 24'(h));
+          for (int k = 0; k < 4; k++) neu[8*k +: 8] = dfi_wrdata_mask[4*h + k] ? old[8*k +: 8] : dfi_wrdata[32*h + 8*k +: 8];
+          model.dram[w + 24'(h)] = neu;
+        end
+      end else if (dfi_wrdata_en === 1'b1) model.fail("dfi_wrdata_en high with no WRITE behind it");
+
+      // read data enable, then the PHY's read pipe
+      if (rd_en_cycle.size() > 0 && rd_en_cycle[0] < now) model.fail("read data enable missed its cycle");
+      if (rd_en_cycle.size() > 0 && rd_en_cycle[0] == now) begin
+        void'(rd_en_cycle.pop_front());
+        if (dfi_rddata_en !== 1'b1) model.fail($sformatf("dfi_rddata_en low %0d cycles after READ", read_enable_latency()));
+      end else if (dfi_rddata_en === 1'b1) model.fail("dfi_rddata_en high with no READ behind it");
+      if (dfi_rddata_en === 1'b1 && rd_burst.size() > 0) begin
+        ret_cycle.push_back(now + longint'(phy_latency));
+        ret_data.push_back(rd_burst.pop_front());
+      end
+      rddata_valid_next = 0;
+      if (ret_cycle.size() > 0 && ret_cycle[0] == now + 1) begin
+        void'(ret_cycle.pop_front());
+        rddata_next = ret_data.pop_front();
+        rddata_valid_next = 1;
+      end
+    end
+  end
+
+  // inputs change away from the sampling edge
+  always @(negedge dram_clk) begin
+    dfi_rddata <= rddata_valid_next ? rddata_next : 64'h0;
+    dfi_rddata_valid <= rddata_valid_next;
+    dfi_init_complete <= init_complete_next;
+  end
+
+  function automatic int max_refi();
+    int r;
+    r = decode_timing(TIMING0_RESET, TIMING1_RESET).refi;
+    if (model.tim.refi > r) r = model.tim.refi;
+    if (model.tim_old.refi > r) r = model.tim_old.refi;
+    return r;
+  endfunction
+
+  function automatic bit idle();
+    return wr_cycle.size() == 0 && rd_en_cycle.size() == 0 && ret_cycle.size() == 0;
+  endfunction
+
+  always @(posedge dram_clk) model.phy_idle = idle();
+
+endmodule
