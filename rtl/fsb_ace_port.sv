@@ -1,9 +1,10 @@
 // Edge logic of one cluster ACE port. Every channel is registered at the pins.
 // AR and AW are presented to the arbiter before their handshake and ready is
 // raised from the registered grant; unsupported requests are accepted here
-// and answered with SLVERR. W beats wait for their grant and go to the write
-// buffer through a two-beat queue, and R beats from the crossbar are sent
-// through a three-beat queue that the crossbar fills against credits.
+// and answered with SLVERR. W beats are taken once their write is granted and
+// go to the write buffer through a two-beat queue, and R beats from the
+// crossbar are sent through a three-beat queue that the crossbar fills
+// against credits.
 module fsb_ace_port
   import fsb_pkg::*;
 (
@@ -72,14 +73,17 @@ module fsb_ace_port
   // request to the arbiter
   output logic                    present_valid,
   output logic [3:0]              present_kind,
-  output logic [ADDR_W-1:0]       present_addr,
-  output logic [ID_W-1:0]         present_id,
+  output logic [LINE_W-1:0]       present_line,
+  output logic [ADDR_W-1:0]       request_addr,
+  output logic [ID_W-1:0]         request_id,
 
   // registered grant from the arbiter
   input  logic                    grant,
   input  logic [3:0]              grant_kind,
   input  logic [2:0]              grant_entry,
-  input  logic [4:0]              grant_wb_slot,
+  input  logic                    grant_redirect,
+  input  logic                    grant_drop,
+  input  logic [4:0]              grant_w_slot,
 
   // snoop to this port
   input  logic                    snoop_valid,
@@ -103,7 +107,6 @@ module fsb_ace_port
   output logic [2:0]              wbeat_index,
   output logic                    wbeat_last,
   input  logic                    wbeat_take,
-  input  logic [NUM_ENTRIES-1:0]  write_open,
 
   // R beats from the crossbar
   input  logic                    rbeat_valid,
@@ -118,6 +121,7 @@ module fsb_ace_port
 
   // completions
   output logic [NUM_ENTRIES-1:0]  retire,
+  output logic [NUM_ENTRIES-1:0]  joined,
   output logic                    unsupported
 );
 
@@ -230,6 +234,8 @@ module fsb_ace_port
   logic [WQ-1:0]           wq_valid_q;
   logic [WQ-1:0][3:0]      wq_kind_q;
   logic [WQ-1:0]           wq_discard_q;
+  logic [WQ-1:0]           wq_drop_q;
+  logic [WQ-1:0]           wq_join_q;
   logic [WQ-1:0][4:0]      wq_slot_q;
   logic [WQ-1:0][2:0]      wq_start_q;
   logic [WQ-1:0][ID_W-1:0] wq_id_q;
@@ -241,6 +247,8 @@ module fsb_ace_port
   logic [1:0]              wq_write_q;
   logic [2:0]              wq_count_q;
   logic                    wq_full;
+  logic                    w_none;
+  logic                    w_keep;
 
   assign wq_full = wq_count_q == 3'(WQ);
 
@@ -249,6 +257,7 @@ module fsb_ace_port
   logic aw_ready_to_present;
   logic prefer_aw_q;
   logic present_aw;
+  logic presented_aw_q;
 
   assign ar_ready_to_present = ar_valid_q && ar_supported && !read_busy_q[ar_id_q] && reads_open_q != 4'd8;
   assign aw_ready_to_present = aw_valid_q && aw_supported && !write_busy_q[aw_id_q] && !wq_full;
@@ -256,14 +265,21 @@ module fsb_ace_port
 
   assign present_valid = ar_ready_to_present || aw_ready_to_present;
   assign present_kind = present_aw ? aw_kind : ar_kind;
-  assign present_addr = present_aw ? aw_addr_q : ar_addr_q;
-  assign present_id = present_aw ? aw_id_q : ar_id_q;
+  assign present_line = present_aw ? aw_addr_q[ADDR_W-1:6] : ar_addr_q[ADDR_W-1:6];
+
+  // the arbiter reads the request it registered a cycle earlier
+  assign request_addr = presented_aw_q ? aw_addr_q : ar_addr_q;
+  assign request_id = presented_aw_q ? aw_id_q : ar_id_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefer_aw_q <= 1'b0;
-    end else if (ar_ready_to_present && aw_ready_to_present) begin
-      prefer_aw_q <= !prefer_aw_q;
+      presented_aw_q <= 1'b0;
+    end else begin
+      presented_aw_q <= present_aw;
+      if (ar_ready_to_present && aw_ready_to_present) begin
+        prefer_aw_q <= !prefer_aw_q;
+      end
     end
   end
 
@@ -287,26 +303,6 @@ module fsb_ace_port
   assign awready_d = aw_grant || aw_local;
   assign ar_handshake = arvalid && arready_q;
   assign aw_handshake = awvalid && awready_q;
-
-  // grant details held for the handshake cycle
-  logic [3:0] held_kind_q;
-  logic [2:0] held_entry_q;
-  logic [4:0] held_slot_q;
-  logic       held_local_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_kind_q <= '0;
-      held_entry_q <= '0;
-      held_slot_q <= '0;
-      held_local_q <= 1'b0;
-    end else if (aw_grant || aw_local) begin
-      held_kind_q <= aw_grant ? grant_kind : aw_kind;
-      held_entry_q <= grant_entry;
-      held_slot_q <= grant_wb_slot;
-      held_local_q <= aw_local;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,32 +394,19 @@ module fsb_ace_port
   logic       w_line_end;
   logic       b_send;
   logic       bvalid_q;
-  logic [NUM_ENTRIES-1:0] open_q;
   logic       wf_pop;
   logic [1:0] wf_pop_index;
   logic       wf_pop_last;
 
-  assign w_line_end = w_accept && w_count_q == 3'd7;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open_q <= '0;
-    end else begin
-      for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (write_open[e]) begin
-          open_q[e] <= 1'b1;
-        end else if (aw_grant && grant_entry == 3'(e)) begin
-          open_q[e] <= 1'b0;
-        end
-      end
-    end
-  end
+  assign w_line_end = w_accept && wlast;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wq_valid_q <= '0;
       wq_kind_q <= '0;
       wq_discard_q <= '0;
+      wq_drop_q <= '0;
+      wq_join_q <= '0;
       wq_slot_q <= '0;
       wq_start_q <= '0;
       wq_id_q <= '0;
@@ -436,16 +419,18 @@ module fsb_ace_port
       wq_count_q <= '0;
       w_count_q <= '0;
     end else begin
-      if (aw_handshake) begin
+      if (aw_grant || aw_local) begin
         wq_valid_q[wq_tail_q] <= 1'b1;
-        wq_kind_q[wq_tail_q] <= held_kind_q;
-        wq_discard_q[wq_tail_q] <= held_local_q;
-        wq_slot_q[wq_tail_q] <= held_slot_q;
+        wq_kind_q[wq_tail_q] <= aw_grant ? grant_kind : aw_kind;
+        wq_discard_q[wq_tail_q] <= aw_local;
+        wq_drop_q[wq_tail_q] <= aw_grant && grant_drop;
+        wq_join_q[wq_tail_q] <= aw_grant && grant_redirect;
+        wq_slot_q[wq_tail_q] <= grant_w_slot;
         wq_start_q[wq_tail_q] <= aw_addr_q[5:3];
         wq_id_q[wq_tail_q] <= aw_id_q;
-        wq_entry_q[wq_tail_q] <= held_entry_q;
-        wq_data_done_q[wq_tail_q] <= held_kind_q == REQ_EVICT && !held_local_q;
-        wq_error_q[wq_tail_q] <= dram_down && held_kind_q != REQ_EVICT;
+        wq_entry_q[wq_tail_q] <= grant_entry;
+        wq_data_done_q[wq_tail_q] <= aw_grant && grant_kind == REQ_EVICT;
+        wq_error_q[wq_tail_q] <= dram_down && !(aw_grant && grant_kind == REQ_EVICT);
         wq_tail_q <= wq_tail_q + 2'd1;
       end
       for (int i = 0; i < WQ; i++) begin
@@ -456,32 +441,34 @@ module fsb_ace_port
       if (wf_pop && wf_pop_last) begin
         wq_data_done_q[wf_pop_index] <= 1'b1;
       end
-      if (w_line_end && wq_discard_q[wq_write_q]) begin
+      if (w_line_end && !w_keep) begin
         wq_data_done_q[wq_write_q] <= 1'b1;
       end
-      if (w_accept) begin
+      if (w_line_end) begin
+        w_count_q <= '0;
+      end else if (w_accept) begin
         w_count_q <= w_count_q + 3'd1;
       end
-      if (w_line_end || (wq_valid_q[wq_write_q] && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q])) begin
+      if (w_line_end || w_none) begin
         wq_write_q <= wq_write_q + 2'd1;
       end
       if (b_send) begin
         wq_valid_q[wq_head_q] <= 1'b0;
         wq_head_q <= wq_head_q + 2'd1;
       end
-      wq_count_q <= wq_count_q + 3'(aw_handshake) - 3'(b_send);
+      wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
     end
   end
 
-  // W beats, accepted once the write is granted and, for WriteUnique, open
+  // W beats, accepted once the write is granted; Evict has none, and the data
+  // of unsupported and dropped writes is discarded
   logic       w_target_ready;
   logic [1:0] wf_count_q;
   logic       wready_q;
 
-  assign w_target_ready = wq_valid_q[wq_write_q]
-                       && (wq_discard_q[wq_write_q]
-                           || (wq_kind_q[wq_write_q] != REQ_EVICT
-                               && (wq_kind_q[wq_write_q] != REQ_WRITE_UNIQUE || open_q[wq_entry_q[wq_write_q]])));
+  assign w_none = wq_valid_q[wq_write_q] && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q];
+  assign w_keep = !wq_discard_q[wq_write_q] && !wq_drop_q[wq_write_q];
+  assign w_target_ready = wq_valid_q[wq_write_q] && !w_none;
   assign w_accept = wvalid && wready_q;
 
   // two-beat queue towards the write buffer
@@ -491,11 +478,12 @@ module fsb_ace_port
   logic [1:0][2:0]        wf_index_q;
   logic [1:0]             wf_last_q;
   logic [1:0][1:0]        wf_owner_q;
+  logic [1:0]             wf_join_q;
   logic                   wf_head_q;
   logic                   wf_tail_q;
   logic                   wf_push;
 
-  assign wf_push = w_accept && !wq_discard_q[wq_write_q];
+  assign wf_push = w_accept && w_keep;
   assign wf_pop = wbeat_take;
   assign wf_pop_index = wf_owner_q[wf_head_q];
   assign wf_pop_last = wf_last_q[wf_head_q];
@@ -508,6 +496,7 @@ module fsb_ace_port
       wf_index_q <= '0;
       wf_last_q <= '0;
       wf_owner_q <= '0;
+      wf_join_q <= '0;
       wf_head_q <= 1'b0;
       wf_tail_q <= 1'b0;
       wf_count_q <= '0;
@@ -518,8 +507,9 @@ module fsb_ace_port
         wf_strb_q[wf_tail_q] <= wstrb;
         wf_slot_q[wf_tail_q] <= wq_slot_q[wq_write_q];
         wf_index_q[wf_tail_q] <= wq_start_q[wq_write_q] + w_count_q;
-        wf_last_q[wf_tail_q] <= w_count_q == 3'd7;
+        wf_last_q[wf_tail_q] <= wlast;
         wf_owner_q[wf_tail_q] <= wq_write_q;
+        wf_join_q[wf_tail_q] <= wq_join_q[wq_write_q];
         wf_tail_q <= !wf_tail_q;
       end
       if (wf_pop) begin
@@ -527,7 +517,7 @@ module fsb_ace_port
       end
       wf_count_q <= wf_count_q + 2'(wf_push) - 2'(wf_pop);
       wready_q <= w_target_ready && !w_line_end
-               && (wq_discard_q[wq_write_q] || wf_count_q + 2'(wf_push) - 2'(wf_pop) < 2'd2);
+               && (!w_keep || wf_count_q + 2'(wf_push) - 2'(wf_pop) < 2'd2);
     end
   end
 
@@ -537,16 +527,16 @@ module fsb_ace_port
   assign wbeat_strb = wf_strb_q[wf_head_q];
   assign wbeat_slot = wf_slot_q[wf_head_q];
   assign wbeat_index = wf_index_q[wf_head_q];
-  assign wbeat_last = wf_last_q[wf_head_q];
+  assign wbeat_last = wf_last_q[wf_head_q] && !wf_join_q[wf_head_q];
 
-  // B in AW order, after the data and, for WriteUnique and WriteLineUnique, the combine
+  // B in AW order once the data is in the buffer
   logic b_ready_to_send;
   logic b_handshake;
   logic b_coherent;
 
-  assign b_coherent = wq_kind_q[wq_head_q] == REQ_WRITE_UNIQUE || wq_kind_q[wq_head_q] == REQ_WRITE_LINE_UNIQUE;
-  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q]
-                        && (!b_coherent || wq_discard_q[wq_head_q] || open_q[wq_entry_q[wq_head_q]]);
+  assign b_coherent = (wq_kind_q[wq_head_q] == REQ_WRITE_UNIQUE || wq_kind_q[wq_head_q] == REQ_WRITE_LINE_UNIQUE)
+                   && !wq_discard_q[wq_head_q];
+  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q];
   assign b_handshake = bvalid_q && bready;
   assign b_send = b_handshake;
 
@@ -587,7 +577,7 @@ module fsb_ace_port
     end else begin
       wack_q <= wack;
       if (b_handshake) begin
-        wack_fifo_q[wack_tail_q] <= {b_coherent && !wq_discard_q[wq_head_q], wq_entry_q[wq_head_q]};
+        wack_fifo_q[wack_tail_q] <= {b_coherent, wq_entry_q[wq_head_q]};
         wack_tail_q <= wack_tail_q + 2'd1;
       end
       if (wack_q) begin
@@ -782,8 +772,12 @@ module fsb_ace_port
     end
   end
 
-  // entry retirement at RACK and WACK
+  // entry retirement at RACK and WACK, and joined write-backs done at B
   always_comb begin
+    joined = '0;
+    if (b_handshake && wq_join_q[wq_head_q]) begin
+      joined[wq_entry_q[wq_head_q]] = 1'b1;
+    end
     retire = '0;
     if (rack_q && rack_fifo_q[rack_head_q][7]) begin
       retire[rack_fifo_q[rack_head_q][6:4]] = 1'b1;

@@ -1,9 +1,10 @@
 // Round-robin grant of one request per cycle over the four clusters and the
-// I/O port. The presented requests are registered here together with a match
-// matrix of their lines against the eight table entries, so the grant cycle
-// sees only registered masks, the priority and the pointer and entry updates.
-// The grant is registered and then fanned out to the ports, the table and the
-// snoop unit.
+// I/O port. The presented request classes are registered here together with a
+// match matrix of their lines against the eight table entries, so the grant
+// cycle sees only registered masks, the priority and the pointer and entry
+// updates. Addresses and IDs are read from the port edge registers, which hold
+// until the handshake. The grant is registered and then fanned out to the
+// ports, the table and the snoop unit.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -13,20 +14,27 @@ module fsb_arb
   // requests presented by the ports
   input  logic [NUM_REQ-1:0]                  present_valid,
   input  logic [NUM_REQ-1:0][3:0]             present_kind,
-  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      present_addr,
-  input  logic [NUM_REQ-1:0][ID_W-1:0]        present_id,
+  input  logic [NUM_REQ-1:0][LINE_W-1:0]      present_line,
+  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      request_addr,
+  input  logic [NUM_REQ-1:0][ID_W-1:0]        request_id,
 
   // resources
   input  logic [NUM_CLUSTERS-1:0]             ac_busy,
   input  logic                                wb_full,
+  input  logic                                wb_one_free,
   input  logic [4:0]                          wb_alloc_slot,
+  input  logic [4:0]                          wb_alloc_next_slot,
   output logic                                wb_alloc_valid,
-  output logic [LINE_W-1:0]                   wb_alloc_line,
+  output logic                                wb_alloc_two,
+  output logic [19:0]                         wb_alloc_line,
   input  logic                                io_slot_free,
   input  logic [4:0]                          io_slot,
   input  logic                                dram_queue_full,
   input  logic [NUM_ENTRIES-1:0]              retire,
   input  logic [NUM_ENTRIES-1:0]              entry_hold,
+  input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
+  input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
+  input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot,
 
   // registered grant
   output logic                                grant_valid,
@@ -36,7 +44,10 @@ module fsb_arb
   output logic [ID_W-1:0]                     grant_id,
   output logic                                grant_has_entry,
   output logic [2:0]                          grant_entry,
+  output logic                                grant_redirect,
+  output logic                                grant_drop,
   output logic [4:0]                          grant_wb_slot,
+  output logic [4:0]                          grant_w_slot,
   output logic [4:0]                          grant_io_slot,
 
   // table state
@@ -46,8 +57,6 @@ module fsb_arb
 
   logic [NUM_REQ-1:0]                 request_q;
   logic [NUM_REQ-1:0][3:0]            kind_q;
-  logic [NUM_REQ-1:0][ADDR_W-1:0]     addr_q;
-  logic [NUM_REQ-1:0][ID_W-1:0]       id_q;
   logic [NUM_REQ-1:0][NUM_ENTRIES-1:0] match_q;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]    peer_q;
   logic [NUM_REQ-1:0]                 pointer_q;
@@ -65,7 +74,17 @@ module fsb_arb
   logic [NUM_REQ-1:0] needs_wb;
   logic [NUM_REQ-1:0] needs_slot;
   logic [NUM_REQ-1:0] needs_dram;
+  logic [NUM_REQ-1:0] needs_two;
+  logic [NUM_REQ-1:0] write_back;
+  logic [NUM_REQ-1:0] follows;
+  logic [NUM_REQ-1:0] redirect;
+  logic               recent_line;
+  logic [NUM_REQ-1:0] drop;
   logic [NUM_REQ-1:0][NUM_CLUSTERS-1:0] targets;
+
+  // The entry granted last cycle is not yet in the match matrix, and its snoop
+  // of the write-back's port has just gone out.
+  assign recent_line = grant_kind == REQ_MAKE_UNIQUE || grant_kind == REQ_WRITE_LINE_UNIQUE;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
@@ -74,6 +93,13 @@ module fsb_arb
       needs_dram[r] = kind_q[r] == REQ_READ_NO_SNOOP;
       needs_entry[r] = coherent[r] || (needs_dram[r] && r != REQ_IO);
       needs_slot[r] = r == REQ_IO && (needs_dram[r] || kind_q[r] == REQ_READ_ONCE);
+      needs_two[r] = kind_q[r] == REQ_WRITE_UNIQUE;
+      write_back[r] = kind_q[r] == REQ_WRITE_BACK;
+      follows[r] = |(recent1_q & peer_q[r]) && recent_coherent_q && grant_valid;
+      redirect[r] = write_back[r] && r < NUM_CLUSTERS
+                 && (|(match_q[r] & entry_merge_wait[r % NUM_CLUSTERS]) || (follows[r] && !recent_line));
+      drop[r] = write_back[r] && r < NUM_CLUSTERS
+             && (|(match_q[r] & entry_line_wait[r % NUM_CLUSTERS]) || (follows[r] && recent_line));
       for (int p = 0; p < NUM_CLUSTERS; p++) begin
         targets[r][p] = p != r;
       end
@@ -100,7 +126,8 @@ module fsb_arb
                   && !recent2_q[r]
                   && !(coherent[r] && (same_line[r] || snoop_busy[r]))
                   && !(needs_entry[r] && table_full)
-                  && !(needs_wb[r] && wb_full)
+                  && !(needs_wb[r] && wb_full && !redirect[r] && !drop[r])
+                  && !(needs_two[r] && wb_one_free)
                   && !(needs_slot[r] && !io_slot_free)
                   && !(needs_dram[r] && dram_queue_full);
     end
@@ -123,6 +150,11 @@ module fsb_arb
   logic [ID_W-1:0]   granted_id;
   logic              granted_entry;
   logic              granted_coherent;
+  logic              granted_redirect;
+  logic              granted_drop;
+  logic [NUM_ENTRIES-1:0] granted_match;
+  logic [NUM_ENTRIES-1:0] granted_wait;
+  logic              granted_follows;
   logic [NUM_CLUSTERS-1:0] granted_targets;
 
   always_comb begin
@@ -131,21 +163,53 @@ module fsb_arb
     granted_id = '0;
     granted_entry = 1'b0;
     granted_coherent = 1'b0;
+    granted_redirect = 1'b0;
+    granted_drop = 1'b0;
+    granted_match = '0;
+    granted_wait = '0;
+    granted_follows = 1'b0;
     granted_targets = '0;
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
         granted_kind |= kind_q[r];
-        granted_addr |= addr_q[r];
-        granted_id |= id_q[r];
+        granted_addr |= request_addr[r];
+        granted_id |= request_id[r];
         granted_entry |= needs_entry[r];
         granted_coherent |= coherent[r];
+        granted_redirect |= redirect[r];
+        granted_drop |= drop[r];
+        granted_match |= match_q[r];
+        if (r < NUM_CLUSTERS) begin
+          granted_wait |= entry_merge_wait[r % NUM_CLUSTERS];
+        end
+        granted_follows |= follows[r];
         granted_targets |= targets[r];
       end
     end
   end
 
-  assign wb_alloc_valid = grant != '0 && req_needs_wb(granted_kind);
-  assign wb_alloc_line = granted_addr[ADDR_W-1:6];
+  assign wb_alloc_valid = grant != '0 && req_needs_wb(granted_kind) && !granted_redirect && !granted_drop;
+  assign wb_alloc_two = granted_kind == REQ_WRITE_UNIQUE;
+  assign wb_alloc_line = granted_addr[25:6];
+
+  // dirty-line slot of the coherent request that a write-back joins
+  logic [2:0] joined_entry;
+  logic [4:0] joined_slot;
+
+  always_comb begin
+    joined_entry = '0;
+    joined_slot = '0;
+    if (granted_follows) begin
+      joined_entry = grant_entry;
+      joined_slot = grant_wb_slot;
+    end
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (granted_match[e] && granted_wait[e]) begin
+        joined_entry = 3'(e);
+        joined_slot = entry_wb_slot[e];
+      end
+    end
+  end
 
   // free entry
   logic [NUM_ENTRIES-1:0] free_onehot;
@@ -163,33 +227,23 @@ module fsb_arb
   end
 
   // request registers and match matrix
-  logic [NUM_REQ-1:0][LINE_W-1:0] present_line;
-
-  always_comb begin
-    for (int r = 0; r < NUM_REQ; r++) begin
-      present_line[r] = present_addr[r][ADDR_W-1:6];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= '0;
       kind_q <= '0;
-      addr_q <= '0;
-      id_q <= '0;
       match_q <= '0;
       peer_q <= '0;
     end else begin
       request_q <= present_valid;
       kind_q <= present_kind;
-      addr_q <= present_addr;
-      id_q <= present_id;
       for (int r = 0; r < NUM_REQ; r++) begin
         for (int e = 0; e < NUM_ENTRIES; e++) begin
           match_q[r][e] <= busy_q[e] && coherent_q[e] && !retire[e] && line_q[e] == present_line[r];
         end
+        // Against the request registered last cycle, which is the one granted
+        // now; a port may present its other channel in this cycle.
         for (int g = 0; g < NUM_REQ; g++) begin
-          peer_q[r][g] <= g != r && present_line[r] == present_line[g];
+          peer_q[r][g] <= g != r && present_line[r] == request_addr[g][ADDR_W-1:6];
         end
       end
     end
@@ -243,7 +297,10 @@ module fsb_arb
       grant_id <= '0;
       grant_has_entry <= 1'b0;
       grant_entry <= '0;
+      grant_redirect <= 1'b0;
+      grant_drop <= 1'b0;
       grant_wb_slot <= '0;
+      grant_w_slot <= '0;
       grant_io_slot <= '0;
     end else begin
       grant_valid <= grant != '0;
@@ -252,8 +309,11 @@ module fsb_arb
       grant_addr <= granted_addr;
       grant_id <= granted_id;
       grant_has_entry <= granted_entry;
-      grant_entry <= free_index;
+      grant_entry <= granted_redirect ? joined_entry : free_index;
+      grant_redirect <= granted_redirect;
+      grant_drop <= granted_drop;
       grant_wb_slot <= wb_alloc_slot;
+      grant_w_slot <= granted_redirect ? joined_slot : wb_alloc_two ? wb_alloc_next_slot : wb_alloc_slot;
       grant_io_slot <= io_slot;
     end
   end

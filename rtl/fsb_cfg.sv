@@ -1,7 +1,9 @@
 // Configuration and status registers behind the ACE-Lite register window. A
 // DRAM_TIMING write is passed to the DRAM side by request and acknowledge and
 // answered only after the acknowledge, and later packets wait meanwhile.
-module fsb_cfg (
+module fsb_cfg #(
+  parameter int WB_LINES = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -10,8 +12,8 @@ module fsb_cfg (
   output logic        req_ready,
   input  logic        req_write,
   input  logic [12:0] req_offset,
-  input  logic [63:0] req_wdata,
-  input  logic [7:0]  req_wstrb,
+  input  logic [33:0] req_wdata,
+  input  logic [4:0]  req_wstrb,
   output logic        rsp_valid,
   output logic [63:0] rsp_rdata,
   output logic        rsp_error,
@@ -40,7 +42,7 @@ module fsb_cfg (
 );
 
   localparam logic [63:0] ID_VALUE = 64'h0000_0001_4C46_5342;
-  localparam logic [5:0]  WATERMARK_RESET = 6'h18;
+  localparam logic [5:0]  WATERMARK_RESET = 6'(3 * WB_LINES / 4);
   localparam logic [33:0] TIMING0_RESET = 34'h0_8489_2633;
   localparam logic [29:0] TIMING1_RESET = 30'h1108_A400;
 

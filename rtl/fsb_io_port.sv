@@ -52,22 +52,23 @@ module fsb_io_port
   // request to the arbiter
   output logic                    present_valid,
   output logic [3:0]              present_kind,
-  output logic [ADDR_W-1:0]       present_addr,
-  output logic [ID_W-1:0]         present_id,
+  output logic [LINE_W-1:0]       present_line,
+  output logic [ADDR_W-1:0]       request_addr,
+  output logic [ID_W-1:0]         request_id,
 
   // registered grant from the arbiter
   input  logic                    grant,
   input  logic [3:0]              grant_kind,
   input  logic [2:0]              grant_entry,
-  input  logic [4:0]              grant_wb_slot,
+  input  logic [4:0]              grant_w_slot,
 
   // register packets
   output logic                    cfg_valid,
   input  logic                    cfg_ready,
   output logic                    cfg_write,
   output logic [12:0]             cfg_offset,
-  output logic [DATA_W-1:0]       cfg_wdata,
-  output logic [STRB_W-1:0]       cfg_wstrb,
+  output logic [33:0]             cfg_wdata,
+  output logic [4:0]              cfg_wstrb,
   input  logic                    cfg_rsp_valid,
   input  logic [DATA_W-1:0]       cfg_rsp_rdata,
   input  logic                    cfg_rsp_error,
@@ -80,7 +81,6 @@ module fsb_io_port
   output logic [2:0]              wbeat_index,
   output logic                    wbeat_last,
   input  logic                    wbeat_take,
-  input  logic [NUM_ENTRIES-1:0]  write_open,
 
   // R beats from the crossbar
   input  logic                    rbeat_valid,
@@ -189,7 +189,6 @@ module fsb_io_port
   logic [WQ-1:0][3:0]      wq_kind_q;
   logic [WQ-1:0]           wq_discard_q;
   logic [WQ-1:0]           wq_register_q;
-  logic [WQ-1:0][7:0]      wq_len_q;
   logic [WQ-1:0][4:0]      wq_slot_q;
   logic [WQ-1:0][2:0]      wq_start_q;
   logic [WQ-1:0][ID_W-1:0] wq_id_q;
@@ -212,6 +211,7 @@ module fsb_io_port
   logic aw_ready_to_present;
   logic prefer_aw_q;
   logic present_aw;
+  logic presented_aw_q;
 
   assign ar_ready_to_present = ar_valid_q && ar_line && !read_busy_q[ar_id_q];
   assign aw_ready_to_present = aw_valid_q && aw_line && !write_busy_q[aw_id_q] && !wq_full;
@@ -219,14 +219,21 @@ module fsb_io_port
 
   assign present_valid = ar_ready_to_present || aw_ready_to_present;
   assign present_kind = present_aw ? aw_kind : ar_kind;
-  assign present_addr = present_aw ? aw_addr_q : ar_addr_q;
-  assign present_id = present_aw ? aw_id_q : ar_id_q;
+  assign present_line = present_aw ? aw_addr_q[ADDR_W-1:6] : ar_addr_q[ADDR_W-1:6];
+
+  // the arbiter reads the request it registered a cycle earlier
+  assign request_addr = presented_aw_q ? aw_addr_q : ar_addr_q;
+  assign request_id = presented_aw_q ? aw_id_q : ar_id_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefer_aw_q <= 1'b0;
-    end else if (ar_ready_to_present && aw_ready_to_present) begin
-      prefer_aw_q <= !prefer_aw_q;
+      presented_aw_q <= 1'b0;
+    end else begin
+      presented_aw_q <= present_aw;
+      if (ar_ready_to_present && aw_ready_to_present) begin
+        prefer_aw_q <= !prefer_aw_q;
+      end
     end
   end
 
@@ -243,7 +250,8 @@ module fsb_io_port
 
   assign ar_grant = grant && !grant_kind[3];
   assign aw_grant = grant && grant_kind[3];
-  assign ar_local_register = ar_register && !cfg_busy_q && reads_open_q == '0;
+  assign ar_local_register = ar_valid_q && ar_register && !cfg_busy_q && reads_open_q == '0 && !local_pending_q
+                          && !read_busy_q[ar_id_q] && !arready_q;
   assign aw_local_register = aw_register && !cfg_busy_q && wq_count_q == '0;
   assign ar_local = ar_valid_q && !ar_line && !read_busy_q[ar_id_q] && !local_pending_q && !arready_q
                  && (!ar_register || ar_local_register);
@@ -253,29 +261,6 @@ module fsb_io_port
   assign awready_d = aw_grant || aw_local;
   assign ar_handshake = arvalid && arready_q;
   assign aw_handshake = awvalid && awready_q;
-
-  // grant details held for the handshake cycle
-  logic [3:0] held_kind_q;
-  logic [2:0] held_entry_q;
-  logic [4:0] held_slot_q;
-  logic       held_local_q;
-  logic       held_register_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_kind_q <= '0;
-      held_entry_q <= '0;
-      held_slot_q <= '0;
-      held_local_q <= 1'b0;
-      held_register_q <= 1'b0;
-    end else if (aw_grant || aw_local) begin
-      held_kind_q <= aw_grant ? grant_kind : aw_kind;
-      held_entry_q <= grant_entry;
-      held_slot_q <= grant_wb_slot;
-      held_local_q <= aw_local;
-      held_register_q <= aw_local && aw_register;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,32 +272,17 @@ module fsb_io_port
 
   // write queue entries
   logic       w_accept;
-  logic [7:0] w_count_q;
+  logic [2:0] w_count_q;
   logic       w_line_end;
   logic       b_send;
   logic       bvalid_q;
-  logic [NUM_ENTRIES-1:0] open_q;
   logic       wf_pop;
   logic [1:0] wf_pop_index;
   logic       wf_pop_last;
   logic       register_beat;
 
-  assign w_line_end = w_accept && w_count_q == wq_len_q[wq_write_q];
+  assign w_line_end = w_accept && wlast;
   assign register_beat = w_accept && wq_register_q[wq_write_q];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open_q <= '0;
-    end else begin
-      for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (write_open[e]) begin
-          open_q[e] <= 1'b1;
-        end else if (aw_grant && grant_entry == 3'(e)) begin
-          open_q[e] <= 1'b0;
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,7 +290,6 @@ module fsb_io_port
       wq_kind_q <= '0;
       wq_discard_q <= '0;
       wq_register_q <= '0;
-      wq_len_q <= '0;
       wq_slot_q <= '0;
       wq_start_q <= '0;
       wq_id_q <= '0;
@@ -333,18 +302,17 @@ module fsb_io_port
       wq_count_q <= '0;
       w_count_q <= '0;
     end else begin
-      if (aw_handshake) begin
+      if (aw_grant || aw_local) begin
         wq_valid_q[wq_tail_q] <= 1'b1;
-        wq_kind_q[wq_tail_q] <= held_kind_q;
-        wq_discard_q[wq_tail_q] <= held_local_q && !held_register_q;
-        wq_register_q[wq_tail_q] <= held_register_q;
-        wq_len_q[wq_tail_q] <= aw_len_q;
-        wq_slot_q[wq_tail_q] <= held_slot_q;
+        wq_kind_q[wq_tail_q] <= aw_grant ? grant_kind : aw_kind;
+        wq_discard_q[wq_tail_q] <= aw_local && !aw_register;
+        wq_register_q[wq_tail_q] <= aw_local && aw_register;
+        wq_slot_q[wq_tail_q] <= grant_w_slot;
         wq_start_q[wq_tail_q] <= aw_addr_q[5:3];
         wq_id_q[wq_tail_q] <= aw_id_q;
-        wq_entry_q[wq_tail_q] <= held_entry_q;
+        wq_entry_q[wq_tail_q] <= grant_entry;
         wq_data_done_q[wq_tail_q] <= 1'b0;
-        wq_error_q[wq_tail_q] <= dram_down && !held_register_q;
+        wq_error_q[wq_tail_q] <= dram_down && !(aw_local && aw_register);
         wq_tail_q <= wq_tail_q + 2'd1;
       end
       for (int i = 0; i < WQ; i++) begin
@@ -366,25 +334,23 @@ module fsb_io_port
         w_count_q <= '0;
         wq_write_q <= wq_write_q + 2'd1;
       end else if (w_accept) begin
-        w_count_q <= w_count_q + 8'd1;
+        w_count_q <= w_count_q + 3'd1;
       end
       if (b_send) begin
         wq_valid_q[wq_head_q] <= 1'b0;
         wq_head_q <= wq_head_q + 2'd1;
       end
-      wq_count_q <= wq_count_q + 3'(aw_handshake) - 3'(b_send);
+      wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
     end
   end
 
-  // W beats, accepted once the write is granted and, for WriteUnique, open
+  // W beats, accepted once the write is granted
   logic       w_target_ready;
   logic [1:0] wf_count_q;
   logic       wready_q;
   logic       wf_push;
 
-  assign w_target_ready = wq_valid_q[wq_write_q]
-                       && (wq_discard_q[wq_write_q] || wq_register_q[wq_write_q]
-                           || wq_kind_q[wq_write_q] != REQ_WRITE_UNIQUE || open_q[wq_entry_q[wq_write_q]]);
+  assign w_target_ready = wq_valid_q[wq_write_q];
   assign w_accept = wvalid && wready_q;
   assign wf_push = w_accept && !wq_discard_q[wq_write_q] && !wq_register_q[wq_write_q];
 
@@ -419,8 +385,8 @@ module fsb_io_port
         wf_data_q[wf_tail_q] <= wdata;
         wf_strb_q[wf_tail_q] <= wstrb;
         wf_slot_q[wf_tail_q] <= wq_slot_q[wq_write_q];
-        wf_index_q[wf_tail_q] <= wq_start_q[wq_write_q] + w_count_q[2:0];
-        wf_last_q[wf_tail_q] <= w_count_q == 8'd7;
+        wf_index_q[wf_tail_q] <= wq_start_q[wq_write_q] + w_count_q;
+        wf_last_q[wf_tail_q] <= wlast;
         wf_owner_q[wf_tail_q] <= wq_write_q;
         wf_tail_q <= !wf_tail_q;
       end
@@ -448,8 +414,8 @@ module fsb_io_port
   logic            cfg_valid_q;
   logic            cfg_write_q;
   logic [12:0]     cfg_offset_q;
-  logic [DATA_W-1:0] cfg_wdata_q;
-  logic [STRB_W-1:0] cfg_wstrb_q;
+  logic [33:0]       cfg_wdata_q;
+  logic [4:0]        cfg_wstrb_q;
   logic            reg_rsp_q;
   logic [DATA_W-1:0] reg_rdata_q;
   logic            reg_error_q;
@@ -480,8 +446,8 @@ module fsb_io_port
       end
       if (register_beat) begin
         cfg_valid_q <= 1'b1;
-        cfg_wdata_q <= wdata;
-        cfg_wstrb_q <= wstrb;
+        cfg_wdata_q <= wdata[33:0];
+        cfg_wstrb_q <= wstrb[4:0];
       end
       if (cfg_valid_q && cfg_ready) begin
         cfg_valid_q <= 1'b0;
@@ -507,15 +473,14 @@ module fsb_io_port
   assign cfg_wdata = cfg_wdata_q;
   assign cfg_wstrb = cfg_wstrb_q;
 
-  // B in AW order, after the data and, for WriteUnique and WriteLineUnique, the combine
+  // B in AW order once the data is in the buffer
   logic b_ready_to_send;
   logic b_handshake;
   logic b_coherent;
 
   assign b_coherent = (wq_kind_q[wq_head_q] == REQ_WRITE_UNIQUE || wq_kind_q[wq_head_q] == REQ_WRITE_LINE_UNIQUE)
                    && !wq_discard_q[wq_head_q] && !wq_register_q[wq_head_q];
-  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q]
-                        && (!b_coherent || open_q[wq_entry_q[wq_head_q]]);
+  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q];
   assign b_handshake = bvalid_q && bready;
   assign b_send = b_handshake;
 
@@ -541,7 +506,7 @@ module fsb_io_port
   assign bid = bid_q;
   assign bresp = bresp_q;
 
-  // a coherent write retires its entry at its B handshake
+  // a coherent write is acknowledged at its B handshake
   always_comb begin
     retire = '0;
     if (b_handshake && b_coherent) begin

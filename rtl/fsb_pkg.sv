@@ -11,8 +11,6 @@ package fsb_pkg;
   localparam int REQ_IO = 4;
   localparam int NUM_ENTRIES = 8;
   localparam int RB_SLOTS = 32;
-  localparam int SB_SLOTS = 32;
-  localparam int BEATS = 8;
 
   // register window on the ACE-Lite port, 64 KB at the top of the address space
   localparam logic [ADDR_W-1:16] REG_WINDOW = 24'hFF_FFFF;
@@ -40,7 +38,6 @@ package fsb_pkg;
   localparam logic [3:0] AC_MAKE_INVALID = 4'b1101;
 
   // AxDOMAIN
-  localparam logic [1:0] DOMAIN_NON_SHAREABLE = 2'b00;
   localparam logic [1:0] DOMAIN_INNER = 2'b01;
   localparam logic [1:0] DOMAIN_OUTER = 2'b10;
   localparam logic [1:0] DOMAIN_SYSTEM = 2'b11;
@@ -50,12 +47,10 @@ package fsb_pkg;
   localparam int CR_ERROR = 1;
   localparam int CR_PASS_DIRTY = 2;
   localparam int CR_IS_SHARED = 3;
-  localparam int CR_WAS_UNIQUE = 4;
 
   // xRESP
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
-  localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // request classes decoded at the ports, bit 3 set for AW
   localparam logic [3:0] REQ_READ_NO_SNOOP = 4'h0;
@@ -70,17 +65,18 @@ package fsb_pkg;
   localparam logic [3:0] REQ_WRITE_BACK = 4'hB;
   localparam logic [3:0] REQ_EVICT = 4'hC;
 
-  // first read-buffer slot of the I/O port
+  // read-buffer slots of the I/O port
   localparam int IO_SLOT_BASE = 8;
+  localparam int IO_SLOTS = RB_SLOTS - IO_SLOT_BASE;
 
   function automatic logic req_coherent(input logic [3:0] kind);
     return kind inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_CLEAN_UNIQUE,
                         REQ_MAKE_UNIQUE, REQ_WRITE_UNIQUE, REQ_WRITE_LINE_UNIQUE};
   endfunction
 
+  // every coherent request takes a dirty-line slot
   function automatic logic req_needs_wb(input logic [3:0] kind);
-    return kind inside {REQ_CLEAN_UNIQUE, REQ_WRITE_NO_SNOOP, REQ_WRITE_UNIQUE,
-                        REQ_WRITE_LINE_UNIQUE, REQ_WRITE_BACK};
+    return req_coherent(kind) || kind == REQ_WRITE_NO_SNOOP || kind == REQ_WRITE_BACK;
   endfunction
 
   function automatic logic [3:0] req_ac_snoop(input logic [3:0] kind);

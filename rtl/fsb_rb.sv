@@ -17,6 +17,9 @@ module fsb_rb (
   logic [63:0] macro_dout;
 
   // data [31:0]
+  // the DRAM-side ports only write
+  logic [1:0][31:0] unused_dout;
+
   fsb_sram_2p_256x32 rb0 (
     .a_clk(dram_clk),
     .a_men(wr_en),
@@ -25,7 +28,7 @@ module fsb_rb (
     .a_addr(wr_addr),
     .a_din(wr_data[31:0]),
     .a_bm({32{1'b1}}),
-    .a_dout(),
+    .a_dout(unused_dout[0]),
     .b_clk(clk),
     .b_men(rd_en),
     .b_wen(1'b0),
@@ -45,7 +48,7 @@ module fsb_rb (
     .a_addr(wr_addr),
     .a_din(wr_data[63:32]),
     .a_bm({32{1'b1}}),
-    .a_dout(),
+    .a_dout(unused_dout[1]),
     .b_clk(clk),
     .b_men(rd_en),
     .b_wen(1'b0),

@@ -2,7 +2,9 @@
 // so that each port's CR and CD beats are matched to table entries in AC
 // order. Once every CR of an entry is in, one entry per cycle is combined: the
 // data source, the R response bits and the next step (owner data, DRAM read,
-// write-back merge or an immediate response) are decided and registered.
+// write-back merge or an immediate response) are decided and registered. A
+// write-back that joins a waiting request holds its combine until the
+// write-back's data is in the dirty-line slot.
 module fsb_snoop
   import fsb_pkg::*;
 (
@@ -14,7 +16,9 @@ module fsb_snoop
   input  logic [NUM_REQ-1:0]                    grant_port,
   input  logic [3:0]                            grant_kind,
   input  logic [ADDR_W-1:0]                     grant_addr,
+  input  logic                                  grant_has_entry,
   input  logic [2:0]                            grant_entry,
+  input  logic                                  grant_redirect,
 
   // table
   input  logic [NUM_ENTRIES-1:0][3:0]           entry_kind,
@@ -23,6 +27,12 @@ module fsb_snoop
   input  logic [NUM_ENTRIES-1:0][4:0]           entry_wb_slot,
   input  logic [NUM_ENTRIES-1:0][LINE_W-1:0]    entry_line,
   output logic [NUM_ENTRIES-1:0]                entry_hold,
+  output logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
+  output logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
+  input  logic [NUM_ENTRIES-1:0]                merge_open,
+  input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] joined,
+  input  logic [NUM_ENTRIES-1:0]                write_done,
+  output logic [NUM_ENTRIES-1:0]                write_retire,
 
   // snoops to the ports
   output logic [NUM_CLUSTERS-1:0]               snoop_valid,
@@ -42,17 +52,17 @@ module fsb_snoop
   output logic [NUM_ENTRIES-1:0]                entry_shared,
   output logic [NUM_ENTRIES-1:0]                entry_dirty,
   output logic [NUM_ENTRIES-1:0][1:0]           entry_route,
+  output logic [NUM_ENTRIES-1:0]                entry_writeback,
   output logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
 
   // combine events, registered
-  input  logic                                  dram_queue_full,
   output logic                                  dram_push,
   output logic [4:0]                            dram_push_slot,
-  output logic [LINE_W-1:0]                     dram_push_line,
+  output logic [19:0]                           dram_push_line,
   output logic [NUM_ENTRIES-1:0]                respond,
-  output logic [NUM_ENTRIES-1:0]                write_open,
-  output logic                                  complete_empty,
-  output logic [4:0]                            complete_empty_slot,
+  output logic                                  complete_line,
+  output logic                                  complete_line_empty,
+  output logic [4:0]                            complete_line_slot,
   output logic                                  snoop_error
 );
 
@@ -135,6 +145,23 @@ module fsb_snoop
   logic [NUM_ENTRIES-1:0]                   shared_q;
   logic [NUM_ENTRIES-1:0]                   error_q;
   logic [NUM_ENTRIES-1:0]                   combined_q;
+  logic [NUM_ENTRIES-1:0]                   write_open;
+  logic [NUM_ENTRIES-1:0]                   ended_q;
+  logic [NUM_ENTRIES-1:0]                   acked_q;
+  logic [NUM_ENTRIES-1:0][1:0]              join_count_q;
+  logic [NUM_ENTRIES-1:0]                   filled_q;
+  logic [NUM_ENTRIES-1:0]                   join_grant;
+  logic [NUM_ENTRIES-1:0][2:0]              join_done;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      join_grant[e] = grant_valid && grant_redirect && grant_entry == 3'(e);
+      join_done[e] = '0;
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        join_done[e] += 3'(joined[p][e]);
+      end
+    end
+  end
 
   // combine choice, lowest ready entry
   logic [NUM_ENTRIES-1:0] needs_dram;
@@ -146,7 +173,8 @@ module fsb_snoop
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       needs_dram[e] = transfer_q[e] == '0
                    && entry_kind[e] inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE};
-      ready[e] = snooping_q[e] && !combined_q[e] && waiting_q[e] == '0 && !(needs_dram[e] && dram_queue_full);
+      ready[e] = snooping_q[e] && !combined_q[e] && waiting_q[e] == '0
+              && join_count_q[e] == '0 && !join_grant[e];
     end
   end
 
@@ -210,14 +238,37 @@ module fsb_snoop
       shared_q <= '0;
       error_q <= '0;
       combined_q <= '0;
+      join_count_q <= '0;
+      filled_q <= '0;
+      ended_q <= '0;
+      acked_q <= '0;
+      entry_writeback <= '0;
       entry_shared <= '0;
       entry_dirty <= '0;
       entry_route <= '0;
       entry_owner <= '0;
     end else begin
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (grant_valid && grant_entry == 3'(e)) begin
+        join_count_q[e] <= join_count_q[e] + 2'(join_grant[e]) - 2'(join_done[e]);
+        if (join_grant[e]) begin
+          filled_q[e] <= 1'b1;
+        end
+        if (merge_open[e] || write_open[e]) begin
+          ended_q[e] <= 1'b1;
+        end
+        if (write_done[e]) begin
+          acked_q[e] <= 1'b1;
+        end
+        if (write_retire[e]) begin
+          ended_q[e] <= 1'b0;
+          acked_q[e] <= 1'b0;
+        end
+        if (grant_valid && grant_has_entry && grant_entry == 3'(e)) begin
           snooping_q[e] <= grant_coherent;
+          filled_q[e] <= 1'b0;
+          ended_q[e] <= 1'b0;
+          acked_q[e] <= 1'b0;
+          entry_writeback[e] <= 1'b0;
           waiting_q[e] <= grant_targets;
           transfer_q[e] <= '0;
           dirty_q[e] <= '0;
@@ -253,6 +304,7 @@ module fsb_snoop
         end
       end
       if (combine) begin
+        entry_writeback[pick_index] <= kind == REQ_READ_ONCE && source_dirty;
         entry_shared[pick_index] <= kind == REQ_READ_SHARED && shared_q[pick_index];
         entry_dirty[pick_index] <= (kind == REQ_READ_SHARED || kind == REQ_READ_UNIQUE) && source_dirty;
         entry_route[pick_index] <= route;
@@ -261,10 +313,27 @@ module fsb_snoop
     end
   end
 
-  // an entry is not reused while a port still owes it CD beats
+  // An entry is not reused while a port still owes it CD beats. A write-back
+  // joins an entry while the entry still waits for the CR of the write-back's
+  // own port, which the combine sees in the same registers.
   always_comb begin
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       entry_hold[e] = owed_q[e] != '0;
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        entry_merge_wait[p][e] = snooping_q[e] && waiting_q[e][p]
+                              && !(entry_kind[e] == REQ_MAKE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE);
+        entry_line_wait[p][e] = snooping_q[e] && waiting_q[e][p]
+                             && (entry_kind[e] == REQ_MAKE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE);
+      end
+    end
+  end
+
+  // a WriteUnique or WriteLineUnique retires once both its acknowledge and
+  // its snoop with any dirty line have ended
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      write_retire[e] = (entry_kind[e] == REQ_WRITE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE)
+                     && (ended_q[e] || merge_open[e] || write_open[e]) && (acked_q[e] || write_done[e]);
     end
   end
 
@@ -287,22 +356,26 @@ module fsb_snoop
       dram_push_line <= '0;
       respond <= '0;
       write_open <= '0;
-      complete_empty <= 1'b0;
-      complete_empty_slot <= '0;
+      complete_line <= 1'b0;
+      complete_line_empty <= 1'b0;
+      complete_line_slot <= '0;
       snoop_error <= 1'b0;
     end else begin
       dram_push <= combine && needs_dram[pick_index];
       dram_push_slot <= read_slot;
-      dram_push_line <= entry_line[pick_index];
+      dram_push_line <= entry_line[pick_index][19:0];
       respond <= '0;
       write_open <= '0;
       if (combine && route == ROUTE_DISCARD) begin
         respond[pick_index] <= kind == REQ_CLEAN_UNIQUE || kind == REQ_MAKE_UNIQUE;
         write_open[pick_index] <= kind == REQ_WRITE_UNIQUE || kind == REQ_WRITE_LINE_UNIQUE;
       end
-      complete_empty <= combine && kind == REQ_CLEAN_UNIQUE && route == ROUTE_DISCARD;
-      complete_empty_slot <= entry_wb_slot[pick_index];
-      snoop_error <= combine && (error_q[pick_index] || (kind == REQ_READ_ONCE && dirty_q[pick_index] != '0));
+      // the slot of a WriteLineUnique holds its own W beats and completes with them
+      complete_line <= combine && route != ROUTE_MERGE && !(kind == REQ_READ_ONCE && source_dirty)
+                    && kind != REQ_WRITE_LINE_UNIQUE;
+      complete_line_empty <= !filled_q[pick_index];
+      complete_line_slot <= entry_wb_slot[pick_index];
+      snoop_error <= combine && error_q[pick_index];
     end
   end
 

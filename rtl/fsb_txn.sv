@@ -9,12 +9,13 @@ module fsb_txn
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // registered grant
   input  logic                               grant_valid,
   input  logic [NUM_REQ-1:0]                 grant_port,
   input  logic [3:0]                         grant_kind,
-  input  logic [ADDR_W-1:0]                  grant_addr,
+  input  logic [25:3]                        grant_addr,
   input  logic [ID_W-1:0]                    grant_id,
   input  logic                               grant_has_entry,
   input  logic [2:0]                         grant_entry,
@@ -35,20 +36,20 @@ module fsb_txn
   // I/O read slots
   output logic                               io_slot_free,
   output logic [4:0]                         io_slot,
-  output logic [RB_SLOTS-1:0][ID_W-1:0]      slot_id,
-  output logic [RB_SLOTS-1:0][2:0]           slot_start,
+  output logic [IO_SLOTS-1:0][ID_W-1:0]      slot_id,
+  output logic [IO_SLOTS-1:0][2:0]           slot_start,
   input  logic                               slot_release,
   input  logic [4:0]                         slot_release_index,
 
   // reads bound for DRAM
   input  logic                               combine_push,
   input  logic [4:0]                         combine_push_slot,
-  input  logic [LINE_W-1:0]                  combine_push_line,
+  input  logic [19:0]                        combine_push_line,
   output logic                               dram_queue_full,
 
   // write-buffer match
   output logic                               lookup_valid,
-  output logic [LINE_W-1:0]                  lookup_line,
+  output logic [19:0]                        lookup_line,
   input  logic                               match_hit,
   input  logic [5:0]                         match_ptr,
 
@@ -75,27 +76,62 @@ module fsb_txn
 
   assign grant_io = grant_port[REQ_IO];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_kind <= '0;
-      entry_port <= '0;
-      entry_id <= '0;
-      entry_start <= '0;
-      entry_slot <= '0;
-      entry_wb_slot <= '0;
-    end else if (grant_valid && grant_has_entry) begin
-      entry_kind[grant_entry] <= grant_kind;
-      entry_id[grant_entry] <= grant_id;
-      entry_start[grant_entry] <= grant_addr[5:3];
-      entry_slot[grant_entry] <= grant_io ? grant_io_slot : 5'(grant_entry);
-      entry_wb_slot[grant_entry] <= grant_wb_slot;
-      entry_port[grant_entry] <= '0;
-      for (int r = 0; r < NUM_REQ; r++) begin
-        if (grant_port[r]) begin
-          entry_port[grant_entry] <= 3'(r);
-        end
+  logic [2:0] grant_index;
+  logic [4:0] grant_read_slot;
+
+  always_comb begin
+    grant_index = '0;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (grant_port[r]) begin
+        grant_index = 3'(r);
       end
     end
+  end
+
+  assign grant_read_slot = grant_io ? grant_io_slot : 5'(grant_entry);
+
+  // entry fields, each entry on its own gated clock
+  for (genvar e = 0; e < NUM_ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    fsb_clock_gate entry_gate (
+      .clk(clk),
+      .enable(grant_valid && grant_has_entry && grant_entry == 3'(e)),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    logic [3:0]      kind_q;
+    logic [2:0]      port_q;
+    logic [ID_W-1:0] id_q;
+    logic [2:0]      start_q;
+    logic [4:0]      slot_q;
+    logic [4:0]      wb_slot_q;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kind_q <= '0;
+        port_q <= '0;
+        id_q <= '0;
+        start_q <= '0;
+        slot_q <= '0;
+        wb_slot_q <= '0;
+      end else begin
+        kind_q <= grant_kind;
+        port_q <= grant_index;
+        id_q <= grant_id;
+        start_q <= grant_addr[5:3];
+        slot_q <= grant_read_slot;
+        wb_slot_q <= grant_wb_slot;
+      end
+    end
+
+    assign entry_kind[e] = kind_q;
+    assign entry_port[e] = port_q;
+    assign entry_id[e] = id_q;
+    assign entry_start[e] = start_q;
+    assign entry_slot[e] = slot_q;
+    assign entry_wb_slot[e] = wb_slot_q;
   end
 
   always_comb begin
@@ -123,8 +159,8 @@ module fsb_txn
     end else begin
       if (io_read) begin
         slot_free_q[grant_io_slot] <= 1'b0;
-        slot_id[grant_io_slot] <= grant_id;
-        slot_start[grant_io_slot] <= grant_addr[5:3];
+        slot_id[grant_io_slot - 5'(IO_SLOT_BASE)] <= grant_id;
+        slot_start[grant_io_slot - 5'(IO_SLOT_BASE)] <= grant_addr[5:3];
       end
       if (slot_release) begin
         slot_free_q[slot_release_index] <= 1'b1;
@@ -139,21 +175,24 @@ module fsb_txn
     end
   end
 
-  // DRAM read queue, two pushes a cycle
-  localparam int DQ = 8;
+  // DRAM read queue, two pushes a cycle. It holds every table entry's read
+  // besides the I/O reads that the arbiter lets in, so the combine never
+  // waits for it; a combine that waited here could hold a dirty-line slot
+  // that a queued read must see drained.
+  localparam int DQ = 16;
 
   logic [DQ-1:0][4:0]        dq_slot_q;
-  logic [DQ-1:0][LINE_W-1:0] dq_line_q;
-  logic [2:0]                dq_head_q;
-  logic [2:0]                dq_tail_q;
-  logic [3:0]                dq_count_q;
+  logic [DQ-1:0][19:0]       dq_line_q;
+  logic [3:0]                dq_head_q;
+  logic [3:0]                dq_tail_q;
+  logic [4:0]                dq_count_q;
   logic                      grant_push;
   logic [4:0]                grant_push_slot;
   logic                      dq_pop;
 
   assign grant_push = grant_valid && grant_kind == REQ_READ_NO_SNOOP;
   assign grant_push_slot = grant_io ? grant_io_slot : 5'(grant_entry);
-  assign dram_queue_full = dq_count_q >= 4'(DQ - 3);
+  assign dram_queue_full = dq_count_q >= 5'(DQ - NUM_ENTRIES - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,14 +207,14 @@ module fsb_txn
         dq_line_q[dq_tail_q] <= combine_push_line;
       end
       if (grant_push) begin
-        dq_slot_q[dq_tail_q + 3'(combine_push)] <= grant_push_slot;
-        dq_line_q[dq_tail_q + 3'(combine_push)] <= grant_addr[ADDR_W-1:6];
+        dq_slot_q[dq_tail_q + 4'(combine_push)] <= grant_push_slot;
+        dq_line_q[dq_tail_q + 4'(combine_push)] <= grant_addr[25:6];
       end
-      dq_tail_q <= dq_tail_q + 3'(combine_push) + 3'(grant_push);
+      dq_tail_q <= dq_tail_q + 4'(combine_push) + 4'(grant_push);
       if (dq_pop) begin
-        dq_head_q <= dq_head_q + 3'd1;
+        dq_head_q <= dq_head_q + 4'd1;
       end
-      dq_count_q <= dq_count_q + 4'(combine_push) + 4'(grant_push) - 4'(dq_pop);
+      dq_count_q <= dq_count_q + 5'(combine_push) + 5'(grant_push) - 5'(dq_pop);
     end
   end
 
@@ -215,7 +254,7 @@ module fsb_txn
       lookup_q <= lookup_valid;
       if (lookup_valid) begin
         lookup_slot_q <= dq_slot_q[dq_head_q];
-        lookup_line_q <= dq_line_q[dq_head_q][19:0];
+        lookup_line_q <= dq_line_q[dq_head_q];
       end
       if (lookup_q && !dram_down) begin
         cmd_valid_q <= 1'b1;
@@ -306,11 +345,13 @@ module fsb_txn
     end
   end
 
-  // an I/O ReadOnce served from DRAM retires once its line is in the read buffer
+  // An I/O ReadOnce served from DRAM retires once its line is in the read
+  // buffer. In its grant cycle an entry still shows the attributes of its
+  // previous use, so it cannot retire then.
   always_comb begin
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       fill_retire[e] = entry_busy[e] && entry_port[e] == 3'(REQ_IO) && entry_kind[e] == REQ_READ_ONCE
-                    && slot_filled[entry_slot[e]];
+                    && slot_filled[entry_slot[e]] && !(grant_valid && grant_has_entry && grant_entry == 3'(e));
     end
   end
 

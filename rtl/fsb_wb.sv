@@ -12,11 +12,14 @@ module fsb_wb #(
   input  logic        dram_down,
   input  logic        scan_en,
 
-  // slot allocation at grant, in grant order
+  // slot allocation at grant, in grant order, two slots for a WriteUnique
   input  logic        alloc_valid,
-  input  logic [33:0] alloc_line,
+  input  logic        alloc_two,
+  input  logic [19:0] alloc_line,
   output logic [4:0]  alloc_slot,
+  output logic [4:0]  alloc_next_slot,
   output logic        full,
+  output logic        one_free,
   output logic [5:0]  slots_used,
 
   // beat writes from W (bytes under strobe) and from CD merges (whole beat)
@@ -27,19 +30,21 @@ module fsb_wb #(
   input  logic [63:0] wr_data,
   input  logic [7:0]  wr_strb,
 
-  // slot completion, after which the slot may drain
+  // slot completion, after which the slot may drain: by its last data beat,
+  // or by the combine for a dirty-line slot that gets no owner data
   input  logic        complete_valid,
   input  logic [4:0]  complete_slot,
-  input  logic        complete_empty,
+  input  logic        line_valid,
+  input  logic [4:0]  line_slot,
+  input  logic        line_empty,
 
   // read match, one cycle after lookup_valid
   input  logic        lookup_valid,
-  input  logic [33:0] lookup_line,
+  input  logic [19:0] lookup_line,
   output logic        match_hit,
   output logic [5:0]  match_ptr,
 
-  // lines lost to a DRAM reset, one pulse with the count
-  output logic        lost_valid,
+  // lines lost to a DRAM reset
   output logic [5:0]  lost_lines,
 
   // crossings
@@ -70,18 +75,23 @@ module fsb_wb #(
   logic [SLOT_W-1:0] drain_index;
   logic [WB_LINES-1:0] completed;
   logic [WB_LINES-1:0] empty_flag;
-  logic [WB_LINES-1:0] merged;
-  logic [33:0] line_table [WB_LINES];
+  logic [SLOT_W-1:0] next_index;
+  logic [PTR_W-1:0]  alloc_count;
+  logic [19:0] line_table [WB_LINES];
 
   assign drain_bin = drain_ptr[PTR_W-1:0];
   assign alloc_index = alloc_ptr[SLOT_W-1:0];
   assign ready_index = ready_bin[SLOT_W-1:0];
   assign drain_index = drain_bin[SLOT_W-1:0];
+  assign next_index = alloc_index + 1'b1;
+  assign alloc_count = alloc_valid ? (alloc_two ? PTR_W'(2) : PTR_W'(1)) : '0;
 
   // occupancy
   assign alloc_slot = 5'(alloc_index);
-  assign full = (alloc_ptr[SLOT_W] != drain_bin[SLOT_W]) & (alloc_index == drain_index);
+  assign alloc_next_slot = 5'(next_index);
   assign slots_used = 6'(alloc_ptr - drain_bin);
+  assign full = slots_used == 6'(WB_LINES);
+  assign one_free = slots_used == 6'(WB_LINES - 1);
   assign ready_ptr = 6'(ready_bin);
 
   // pointers and slot flags
@@ -92,13 +102,20 @@ module fsb_wb #(
       completed <= '0;
       empty_flag <= '0;
     end else begin
+      alloc_ptr <= alloc_ptr + alloc_count;
       if (alloc_valid) begin
-        alloc_ptr <= alloc_ptr + 1'b1;
         completed[alloc_index] <= 1'b0;
+      end
+      if (alloc_valid & alloc_two) begin
+        completed[next_index] <= 1'b0;
       end
       if (complete_valid) begin
         completed[complete_slot[SLOT_W-1:0]] <= 1'b1;
-        empty_flag[complete_slot[SLOT_W-1:0]] <= complete_empty;
+        empty_flag[complete_slot[SLOT_W-1:0]] <= 1'b0;
+      end
+      if (line_valid) begin
+        completed[line_slot[SLOT_W-1:0]] <= 1'b1;
+        empty_flag[line_slot[SLOT_W-1:0]] <= line_empty;
       end
       if ((ready_bin != alloc_ptr) & completed[ready_index]) begin
         ready_bin <= ready_bin + 1'b1;
@@ -106,27 +123,14 @@ module fsb_wb #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merged <= '0;
-    end else begin
-      if (alloc_valid) begin
-        merged[alloc_index] <= 1'b0;
-      end
-      if (wr_valid & wr_merge) begin
-        merged[wr_slot[SLOT_W-1:0]] <= 1'b1;
-      end
-    end
-  end
-
-  // address table
+  // address table, DRAM line bits only because DRAM repeats every 64 MB
   for (genvar slot = 0; slot < WB_LINES; slot++) begin : g_table
     logic entry_clk;
-    logic [33:0] entry_line;
+    logic [19:0] entry_line;
 
     fsb_clock_gate entry_gate (
       .clk(clk),
-      .enable(alloc_valid & (alloc_index == slot)),
+      .enable(alloc_valid & ((alloc_index == slot) | (alloc_two & (next_index == slot)))),
       .scan_en(scan_en),
       .gclk(entry_clk)
     );
@@ -205,7 +209,7 @@ module fsb_wb #(
   logic [5:0] used_before;
   logic [5:0] lost_count;
 
-  assign lost_count = ((dram_down & ~down_seen) ? used_before : 6'd0) + 6'(dram_down & alloc_valid);
+  assign lost_count = ((dram_down & ~down_seen) ? used_before : 6'd0) + (dram_down ? 6'(alloc_count) : 6'd0);
 
   // the pointers are cleared at once by the link reset, so the count of
   // allocated lines is kept from the cycle before
@@ -213,25 +217,21 @@ module fsb_wb #(
     if (!rst_n) begin
       down_seen <= 1'b0;
       used_before <= '0;
-      lost_valid <= 1'b0;
       lost_lines <= '0;
     end else begin
       down_seen <= dram_down;
-      used_before <= dram_down ? 6'd0 : 6'(alloc_ptr + PTR_W'(alloc_valid) - drain_bin);
-      lost_valid <= lost_count != 6'd0;
+      used_before <= dram_down ? 6'd0 : 6'(alloc_ptr + alloc_count - drain_bin);
       lost_lines <= lost_count;
     end
   end
 
   // beat writes
   logic [7:0]  byte_enable;
-  logic [7:0]  strobe_field;
   logic [7:0]  byte_parity;
   logic [63:0] data_mask;
   logic [7:0]  write_addr;
 
   assign byte_enable = wr_merge ? 8'hFF : wr_strb;
-  assign strobe_field = (wr_merge | merged[wr_slot[SLOT_W-1:0]]) ? 8'hFF : wr_strb;
   assign write_addr = {wr_slot, wr_beat};
 
   always_comb begin
@@ -241,9 +241,11 @@ module fsb_wb #(
     end
   end
 
-  // drain reads
+  // drain reads; the bus-side ports only write
   logic [63:0] drain_macro_data;
   logic [15:0] drain_macro_flags;
+  logic [63:0] unused_data;
+  logic [15:0] unused_flags;
 
   fsb_sram_2p_256x32 wb0 (
     .a_clk(dram_clk),
@@ -261,7 +263,7 @@ module fsb_wb #(
     .b_addr(write_addr),
     .b_din(wr_data[31:0]),
     .b_bm(data_mask[31:0]),
-    .b_dout()
+    .b_dout(unused_data[31:0])
   );
 
   fsb_sram_2p_256x32 wb1 (
@@ -280,7 +282,7 @@ module fsb_wb #(
     .b_addr(write_addr),
     .b_din(wr_data[63:32]),
     .b_bm(data_mask[63:32]),
-    .b_dout()
+    .b_dout(unused_data[63:32])
   );
 
   // strobes are rewritten whole on every beat so that a reused slot keeps none
@@ -298,9 +300,9 @@ module fsb_wb #(
     .b_wen(wr_valid),
     .b_ren(1'b0),
     .b_addr(write_addr),
-    .b_din({byte_parity, strobe_field}),
+    .b_din({byte_parity, byte_enable}),
     .b_bm({byte_enable, 8'hFF}),
-    .b_dout()
+    .b_dout(unused_flags)
   );
 
   always_ff @(posedge dram_clk or negedge dram_rst_n) begin
@@ -316,7 +318,7 @@ module fsb_wb #(
   end
 
   // slot details for the sequencer, held between the ready and drain pointers
-  assign drain_line = line_table[drain_slot[SLOT_W-1:0]][19:0];
+  assign drain_line = line_table[drain_slot[SLOT_W-1:0]];
   assign drain_empty = empty_flag[drain_slot[SLOT_W-1:0]];
 
 endmodule

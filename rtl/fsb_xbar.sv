@@ -10,6 +10,7 @@ module fsb_xbar
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
 
   // table and combine results
   input  logic [NUM_ENTRIES-1:0]                   entry_busy,
@@ -22,14 +23,13 @@ module fsb_xbar
   input  logic [NUM_ENTRIES-1:0]                   entry_shared,
   input  logic [NUM_ENTRIES-1:0]                   entry_dirty,
   input  logic [NUM_ENTRIES-1:0][1:0]              entry_route,
+  input  logic [NUM_ENTRIES-1:0]                   entry_writeback,
   input  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
-  input  logic [RB_SLOTS-1:0][ID_W-1:0]            slot_id,
-  input  logic [RB_SLOTS-1:0][2:0]                 slot_start,
+  input  logic [IO_SLOTS-1:0][ID_W-1:0]            slot_id,
+  input  logic [IO_SLOTS-1:0][2:0]                 slot_start,
 
   // combine events
   input  logic [NUM_ENTRIES-1:0]                   respond,
-  input  logic                                     complete_empty,
-  input  logic [4:0]                               complete_empty_slot,
   output logic [NUM_ENTRIES-1:0]                   merge_open,
   output logic [NUM_ENTRIES-1:0]                   capture_retire,
 
@@ -63,7 +63,7 @@ module fsb_xbar
   output logic [NUM_REQ-1:0][3:0]                  rbeat_resp,
   output logic [NUM_REQ-1:0]                       rbeat_last,
   output logic [NUM_REQ-1:0][ID_W-1:0]             rbeat_id,
-  output logic [NUM_REQ-1:0][2:0]                  rbeat_entry,
+  output logic [NUM_CLUSTERS-1:0][2:0]             rbeat_entry,
   input  logic [NUM_REQ-1:0]                       rbeat_credit,
   input  logic [NUM_REQ-1:0]                       rline_hold,
   output logic [NUM_REQ-1:0]                       rline_idle,
@@ -85,8 +85,7 @@ module fsb_xbar
   output logic [DATA_W-1:0]                        wr_data,
   output logic [STRB_W-1:0]                        wr_strb,
   output logic                                     complete_valid,
-  output logic [4:0]                               complete_slot,
-  output logic                                     complete_is_empty
+  output logic [4:0]                               complete_slot
 );
 
   localparam logic [1:0] ROUTE_OWNER = 2'd1;
@@ -100,8 +99,9 @@ module fsb_xbar
   localparam logic [2:0] MODE_READ = 3'd4;
   localparam logic [2:0] MODE_ONE = 3'd5;
 
-  // two queued beats cover the two beats in flight after cdready falls
-  localparam int CQ = 2;
+  // three queued beats, so that a beat held for one cycle costs the owner no
+  // stall: cdready stays high while at most one beat waits
+  localparam int CQ = 3;
 
   // R queue and output register of each port
   localparam int CREDITS = 4;
@@ -114,6 +114,7 @@ module fsb_xbar
   logic [NUM_CLUSTERS-1:0][1:0]                cq_tail_q;
   logic [NUM_CLUSTERS-1:0][1:0]                cq_count_q;
   logic [NUM_CLUSTERS-1:0][2:0]                seq_q;
+  logic [NUM_CLUSTERS-1:0][1:0]                cq_next;
 
   // current beat of each port: queue head, else the edge register
   logic [NUM_CLUSTERS-1:0]              beat_valid;
@@ -148,9 +149,11 @@ module fsb_xbar
   logic [NUM_ENTRIES-1:0]         direct_q;
   logic [RB_SLOTS-1:0]            captured_q;
   logic [NUM_ENTRIES-1:0]         respond_q;
+  logic [NUM_REQ-1:0]             turn_q;
 
   // owner beats: direct to R, to the stall buffer, merged or dropped
   logic [NUM_CLUSTERS-1:0]        to_direct;
+  logic [NUM_CLUSTERS-1:0]        dual;
   logic [NUM_CLUSTERS-1:0]        want_buffer;
   logic [NUM_CLUSTERS-1:0]        want_merge;
   logic [NUM_CLUSTERS-1:0]        win_buffer;
@@ -168,6 +171,30 @@ module fsb_xbar
   logic [NUM_REQ-1:0]             owner_start;
   logic [NUM_REQ-1:0][2:0]        owner_entry;
 
+  // A ReadOnce line passed dirty also goes to the dirty-line slot, so each of
+  // its beats leaves only once its merge write is done.
+  logic [NUM_CLUSTERS-1:0] dual_merged_q;
+  logic [NUM_CLUSTERS-1:0] merge_ok;
+
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      beat_requester[p] = entry_port[beat_entry[p]];
+      dual[p] = entry_writeback[beat_entry[p]] && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
+      want_merge[p] = beat_valid[p] && (beat_route[p] == ROUTE_MERGE || (dual[p] && !dual_merged_q[p]));
+    end
+  end
+
+  assign win_merge = want_merge & (~want_merge + NUM_CLUSTERS'(1));
+  assign merge_ok = ~dual | win_merge | dual_merged_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dual_merged_q <= '0;
+    end else begin
+      dual_merged_q <= (dual_merged_q | (win_merge & dual)) & ~beat_done;
+    end
+  end
+
   // a line goes straight to R when its first beat finds the channel idle
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
@@ -179,8 +206,7 @@ module fsb_xbar
     owner_start = '0;
     owner_entry = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_requester[p] = entry_port[beat_entry[p]];
-      claim[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0
+      claim[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p] && beat_seq[p] == '0
               && beat_requester[p] < 3'(NUM_CLUSTERS) && channel_idle[beat_requester[p]]
               && !owner_start[beat_requester[p]];
       if (claim[p]) begin
@@ -189,20 +215,32 @@ module fsb_xbar
       end
     end
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && direct_credit[beat_requester[p]]
+      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p]
+                  && direct_credit[beat_requester[p]]
                   && (claim[p] || (beat_seq[p] != '0 && direct_q[beat_entry[p]]));
-      want_buffer[p] = beat_valid[p] && !to_direct[p]
+      want_buffer[p] = beat_valid[p] && !to_direct[p] && merge_ok[p]
                     && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
-      want_merge[p] = beat_valid[p] && beat_route[p] == ROUTE_MERGE;
     end
   end
 
-  assign win_buffer = want_buffer & (~want_buffer + NUM_CLUSTERS'(1));
-  assign win_merge = complete_empty ? '0 : want_merge & (~want_merge + NUM_CLUSTERS'(1));
+  // stall-buffer port: writers in rotating order. While several owners write at
+  // once, a waiting reader gets every other cycle so that buffered lines keep
+  // draining; a lone writer is never held.
+  logic [NUM_CLUSTERS-1:0] buffer_above;
+  logic [NUM_CLUSTERS-1:0] buffer_pick;
+  logic                    read_turn_q;
+  logic                    reader_waiting;
+  logic                    several_writers;
+
+  assign buffer_above = want_buffer & ~((turn_q[NUM_CLUSTERS-1:0] << 1) - NUM_CLUSTERS'(1));
+  assign buffer_pick = buffer_above != '0 ? buffer_above & (~buffer_above + NUM_CLUSTERS'(1))
+                                          : want_buffer & (~want_buffer + NUM_CLUSTERS'(1));
+  assign several_writers = (want_buffer & (want_buffer - NUM_CLUSTERS'(1))) != '0;
+  assign win_buffer = reader_waiting && several_writers && read_turn_q ? '0 : buffer_pick;
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_done[p] = beat_valid[p] && (beat_route[p] == 2'd0 || to_direct[p] || win_buffer[p] || win_merge[p]);
+      beat_done[p] = beat_valid[p] && (beat_route[p] == 2'd0 || to_direct[p] || win_buffer[p] || (win_merge[p] && !dual[p]));
     end
   end
 
@@ -229,13 +267,18 @@ module fsb_xbar
         if (beat_queued[p] && beat_done[p]) begin
           cq_head_q[p] <= cq_head_q[p] == 2'(CQ - 1) ? '0 : cq_head_q[p] + 2'd1;
         end
-        cq_count_q[p] <= cq_count_q[p] + 2'(data_valid[p] && (beat_queued[p] || !beat_done[p]))
-                                       - 2'(beat_queued[p] && beat_done[p]);
+        cq_count_q[p] <= cq_next[p];
       end
     end
   end
 
-  assign data_space = {cq_count_q[3] == '0, cq_count_q[2] == '0, cq_count_q[1] == '0, cq_count_q[0] == '0};
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      cq_next[p] = cq_count_q[p] + 2'(data_valid[p] && (beat_queued[p] || !beat_done[p]))
+                                 - 2'(beat_queued[p] && beat_done[p]);
+      data_space[p] = cq_next[p] <= 2'd1;
+    end
+  end
 
   // stall buffer write, which has priority over reads
   logic [NUM_ENTRIES-1:0] buffer_last;
@@ -272,21 +315,23 @@ module fsb_xbar
     end
   end
 
-  // merges and W beats into the write buffer
+  // merges and W beats into the write buffer, W beats in rotating order
   logic [NUM_REQ-1:0] w_taken_q;
   logic [NUM_REQ-1:0] w_ready;
+  logic [NUM_REQ-1:0] w_above;
   logic [NUM_REQ-1:0] w_pick;
   logic               merge_write;
   logic [2:0]         merge_entry;
   logic [DATA_W-1:0]  merge_data;
   logic [2:0]         merge_seq;
   logic               stage_complete_q;
-  logic               stage_empty_q;
   logic [4:0]         stage_slot_q;
 
   assign merge_write = win_merge != '0;
   assign w_ready = wbeat_valid & ~w_taken_q;
-  assign w_pick = complete_empty || merge_write ? '0 : w_ready & (~w_ready + NUM_REQ'(1));
+  assign w_above = w_ready & ~((turn_q << 1) - NUM_REQ'(1));
+  assign w_pick = merge_write ? '0
+                : w_above != '0 ? w_above & (~w_above + NUM_REQ'(1)) : w_ready & (~w_ready + NUM_REQ'(1));
 
   always_comb begin
     merge_entry = '0;
@@ -310,29 +355,23 @@ module fsb_xbar
       wr_data <= '0;
       wr_strb <= '0;
       stage_complete_q <= 1'b0;
-      stage_empty_q <= 1'b0;
       stage_slot_q <= '0;
       w_taken_q <= '0;
       complete_valid <= 1'b0;
       complete_slot <= '0;
-      complete_is_empty <= 1'b0;
       merge_open <= '0;
     end else begin
       w_taken_q <= w_pick;
       wr_valid <= merge_write || w_pick != '0;
       wr_merge <= merge_write;
       stage_complete_q <= 1'b0;
-      stage_empty_q <= complete_empty;
       merge_open <= '0;
-      if (complete_empty) begin
-        stage_complete_q <= 1'b1;
-        stage_slot_q <= complete_empty_slot;
-      end else if (merge_write) begin
+      if (merge_write) begin
         wr_slot <= entry_wb_slot[merge_entry];
         wr_beat <= entry_start[merge_entry] + merge_seq;
         wr_data <= merge_data;
         wr_strb <= '1;
-        stage_complete_q <= merge_seq == 3'd7 && entry_kind[merge_entry] == REQ_CLEAN_UNIQUE;
+        stage_complete_q <= merge_seq == 3'd7;
         stage_slot_q <= entry_wb_slot[merge_entry];
         if (merge_seq == 3'd7) begin
           merge_open[merge_entry] <= 1'b1;
@@ -351,7 +390,6 @@ module fsb_xbar
       end
       complete_valid <= stage_complete_q;
       complete_slot <= stage_slot_q;
-      complete_is_empty <= stage_empty_q;
     end
   end
 
@@ -427,10 +465,13 @@ module fsb_xbar
                   && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && slot_failed[line_slot_q[c]]));
       want_sb[c] = mode_q[c] == MODE_BUFFER && credit_free[c] && !buffer_write;
     end
+    reader_waiting = 1'b0;
+    for (int c = 0; c < NUM_REQ; c++) begin
+      reader_waiting |= mode_q[c] == MODE_BUFFER && credit_free[c];
+    end
   end
 
   // rotating priority for the two buffer read ports
-  logic [NUM_REQ-1:0] turn_q;
   logic [NUM_REQ-1:0] rb_above;
   logic [NUM_REQ-1:0] sb_above;
 
@@ -448,8 +489,10 @@ module fsb_xbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_q <= NUM_REQ'(1);
+      read_turn_q <= 1'b0;
     end else begin
       turn_q <= {turn_q[NUM_REQ-2:0], turn_q[NUM_REQ-1]};
+      read_turn_q <= reader_waiting && several_writers && !read_turn_q;
     end
   end
 
@@ -482,7 +525,7 @@ module fsb_xbar
 
   // direct beat of each channel
   logic [NUM_REQ-1:0]             direct_beat;
-  logic [NUM_REQ-1:0][DATA_W-1:0] direct_data;
+  logic [NUM_CLUSTERS-1:0][DATA_W-1:0] direct_data;
   logic [NUM_REQ-1:0]             direct_stop;
 
   always_comb begin
@@ -495,7 +538,7 @@ module fsb_xbar
             && (claim[p] || (mode_q[c] == MODE_DIRECT && line_entry_q[c] == beat_entry[p]))) begin
           if (to_direct[p]) begin
             direct_beat[c] = 1'b1;
-            direct_data[c] = beat_data[p];
+            direct_data[c % NUM_CLUSTERS] = beat_data[p];
           end else if (want_buffer[p]) begin
             direct_stop[c] = 1'b1;
           end
@@ -568,8 +611,8 @@ module fsb_xbar
           line_entry_q[c] <= start_slot[c][2:0];
           line_seq_q[c] <= '0;
           if (c == REQ_IO) begin
-            line_start_q[c] <= slot_start[start_slot[c]];
-            line_id_q[c] <= slot_id[start_slot[c]];
+            line_start_q[c] <= slot_start[start_slot[c] - 5'(IO_SLOT_BASE)];
+            line_id_q[c] <= slot_id[start_slot[c] - 5'(IO_SLOT_BASE)];
             line_resp_q[c] <= {2'b00, slot_failed[start_slot[c]] && start_read[c] ? RESP_SLVERR : RESP_OKAY};
           end else begin
             line_start_q[c] <= entry_start[start_slot[c][2:0]];
@@ -682,29 +725,55 @@ module fsb_xbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       direct_valid_q <= '0;
-      direct_data_q <= '0;
-      direct_resp_q <= '0;
-      direct_last_q <= '0;
-      direct_id_q <= '0;
-      direct_entry_q <= '0;
     end else begin
-      for (int c = 0; c < NUM_CLUSTERS; c++) begin
-        direct_valid_q[c] <= direct_beat[c];
-        if (direct_beat[c] && owner_start[c]) begin
-          direct_data_q[c] <= direct_data[c];
-          direct_resp_q[c] <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
-          direct_last_q[c] <= 1'b0;
-          direct_id_q[c] <= entry_id[owner_entry[c]];
-          direct_entry_q[c] <= owner_entry[c];
-        end else if (direct_beat[c]) begin
-          direct_data_q[c] <= direct_data[c];
-          direct_resp_q[c] <= line_resp_q[c];
-          direct_last_q[c] <= line_seq_q[c] == 3'd7;
-          direct_id_q[c] <= line_id_q[c];
-          direct_entry_q[c] <= line_entry_q[c];
-        end
+      direct_valid_q <= direct_beat[NUM_CLUSTERS-1:0];
+    end
+  end
+
+  // the beat registers load on their own gated clocks
+  for (genvar c = 0; c < NUM_CLUSTERS; c++) begin : g_direct
+    logic direct_clk;
+
+    fsb_clock_gate direct_gate (
+      .clk(clk),
+      .enable(direct_beat[c]),
+      .scan_en(scan_en),
+      .gclk(direct_clk)
+    );
+
+    logic [DATA_W-1:0] data_q;
+    logic [3:0]        resp_q;
+    logic              last_q;
+    logic [ID_W-1:0]   id_q;
+    logic [2:0]        entry_q;
+
+    always_ff @(posedge direct_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+        resp_q <= '0;
+        last_q <= 1'b0;
+        id_q <= '0;
+        entry_q <= '0;
+      end else if (owner_start[c]) begin
+        data_q <= direct_data[c];
+        resp_q <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
+        last_q <= 1'b0;
+        id_q <= entry_id[owner_entry[c]];
+        entry_q <= owner_entry[c];
+      end else begin
+        data_q <= direct_data[c];
+        resp_q <= line_resp_q[c];
+        last_q <= line_seq_q[c] == 3'd7;
+        id_q <= line_id_q[c];
+        entry_q <= line_entry_q[c];
       end
     end
+
+    assign direct_data_q[c] = data_q;
+    assign direct_resp_q[c] = resp_q;
+    assign direct_last_q[c] = last_q;
+    assign direct_id_q[c] = id_q;
+    assign direct_entry_q[c] = entry_q;
   end
 
   // beats to the ports; a channel never has a direct and a buffer beat together
@@ -722,14 +791,16 @@ module fsb_xbar
       rbeat_resp[c] = pipe_resp_q[c];
       rbeat_last[c] = pipe2_last_q[c];
       rbeat_id[c] = pipe_id_q[c];
-      rbeat_entry[c] = pipe_entry_q[c];
+      if (c < NUM_CLUSTERS) begin
+        rbeat_entry[c % NUM_CLUSTERS] = pipe_entry_q[c];
+      end
       if (c < NUM_CLUSTERS && direct_valid_q[c % NUM_CLUSTERS]) begin
         rbeat_valid[c] = 1'b1;
         rbeat_data[c] = direct_data_q[c % NUM_CLUSTERS];
         rbeat_resp[c] = direct_resp_q[c % NUM_CLUSTERS];
         rbeat_last[c] = direct_last_q[c % NUM_CLUSTERS];
         rbeat_id[c] = direct_id_q[c % NUM_CLUSTERS];
-        rbeat_entry[c] = direct_entry_q[c % NUM_CLUSTERS];
+        rbeat_entry[c % NUM_CLUSTERS] = direct_entry_q[c % NUM_CLUSTERS];
       end
     end
   end

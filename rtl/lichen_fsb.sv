@@ -306,8 +306,9 @@ module lichen_fsb
   // requests and grant
   logic [NUM_REQ-1:0] present_valid;
   logic [NUM_REQ-1:0][3:0] present_kind;
-  logic [NUM_REQ-1:0][ADDR_W-1:0] present_addr;
-  logic [NUM_REQ-1:0][ID_W-1:0] present_id;
+  logic [NUM_REQ-1:0][LINE_W-1:0] present_line;
+  logic [NUM_REQ-1:0][ADDR_W-1:0] request_addr;
+  logic [NUM_REQ-1:0][ID_W-1:0] request_id;
   logic grant_valid;
   logic [NUM_REQ-1:0] grant_port;
   logic [3:0] grant_kind;
@@ -315,12 +316,22 @@ module lichen_fsb
   logic [ID_W-1:0] grant_id;
   logic grant_has_entry;
   logic [2:0] grant_entry;
+  logic grant_redirect;
+  logic grant_drop;
   logic [4:0] grant_wb_slot;
+  logic [4:0] grant_w_slot;
   logic [4:0] grant_io_slot;
 
   // table
   logic [NUM_ENTRIES-1:0] entry_busy;
   logic [NUM_ENTRIES-1:0] entry_hold;
+  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait;
+  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait;
+  logic [NUM_ENTRIES-1:0] entry_writeback;
+  logic [NUM_ENTRIES-1:0] port_done;
+  logic [NUM_ENTRIES-1:0] write_done;
+  logic [NUM_ENTRIES-1:0] write_retire;
+  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] joined;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] entry_line;
   logic [NUM_ENTRIES-1:0][3:0] entry_kind;
   logic [NUM_ENTRIES-1:0][2:0] entry_port;
@@ -341,8 +352,8 @@ module lichen_fsb
   // slots
   logic io_slot_free;
   logic [4:0] io_slot;
-  logic [RB_SLOTS-1:0][ID_W-1:0] slot_id;
-  logic [RB_SLOTS-1:0][2:0] slot_start;
+  logic [IO_SLOTS-1:0][ID_W-1:0] slot_id;
+  logic [IO_SLOTS-1:0][2:0] slot_start;
   logic slot_release;
   logic [4:0] slot_release_index;
   logic [RB_SLOTS-1:0] slot_filled;
@@ -366,13 +377,12 @@ module lichen_fsb
   logic [NUM_CLUSTERS-1:0][2:0] data_entry;
   logic combine_push;
   logic [4:0] combine_push_slot;
-  logic [LINE_W-1:0] combine_push_line;
+  logic [19:0] combine_push_line;
   logic [NUM_ENTRIES-1:0] respond;
-  logic [NUM_ENTRIES-1:0] combine_open;
   logic [NUM_ENTRIES-1:0] merge_open;
-  logic [NUM_ENTRIES-1:0] write_open;
-  logic complete_empty;
-  logic [4:0] complete_empty_slot;
+  logic complete_line;
+  logic complete_line_empty;
+  logic [4:0] complete_line_slot;
   logic snoop_error;
 
   // data paths
@@ -381,7 +391,7 @@ module lichen_fsb
   logic [NUM_REQ-1:0][3:0] rbeat_resp;
   logic [NUM_REQ-1:0] rbeat_last;
   logic [NUM_REQ-1:0][ID_W-1:0] rbeat_id;
-  logic [NUM_REQ-1:0][2:0] rbeat_entry;
+  logic [NUM_CLUSTERS-1:0][2:0] rbeat_entry;
   logic [NUM_REQ-1:0] rbeat_credit;
   logic [NUM_REQ-1:0] rline_hold;
   logic [NUM_REQ-1:0] rline_idle;
@@ -404,9 +414,12 @@ module lichen_fsb
 
   // write buffer
   logic wb_alloc_valid;
-  logic [LINE_W-1:0] wb_alloc_line;
+  logic wb_alloc_two;
+  logic [19:0] wb_alloc_line;
   logic [4:0] wb_alloc_slot;
+  logic [4:0] wb_alloc_next_slot;
   logic wb_full;
+  logic wb_one_free;
   logic [5:0] wb_slots_used;
   logic wr_valid;
   logic wr_merge;
@@ -416,9 +429,8 @@ module lichen_fsb
   logic [STRB_W-1:0] wr_strb;
   logic complete_valid;
   logic [4:0] complete_slot;
-  logic complete_is_empty;
   logic lookup_valid;
-  logic [LINE_W-1:0] lookup_line;
+  logic [19:0] lookup_line;
   logic match_hit;
   logic [5:0] match_ptr;
   logic [5:0] lost_lines;
@@ -428,21 +440,29 @@ module lichen_fsb
   logic cfg_ready;
   logic cfg_write;
   logic [12:0] cfg_offset;
-  logic [DATA_W-1:0] cfg_wdata;
-  logic [STRB_W-1:0] cfg_wstrb;
+  logic [33:0] cfg_wdata;
+  logic [4:0] cfg_wstrb;
   logic cfg_rsp_valid;
   logic [DATA_W-1:0] cfg_rsp_rdata;
   logic cfg_rsp_error;
   logic [NUM_REQ-1:0] unsupported;
 
-  assign scan_out = '0;
-  assign write_open = combine_open | merge_open;
+  // scan chains are stitched after placement
+  logic [7:0] unused_scan_in;
 
+  assign unused_scan_in = scan_in;
+  assign scan_out = '0;
+
+  // WriteUnique and WriteLineUnique acknowledges go through the snoop unit
   always_comb begin
-    retire = fill_retire | capture_retire;
+    port_done = '0;
     for (int r = 0; r < NUM_REQ; r++) begin
-      retire |= port_retire[r];
+      port_done |= port_retire[r];
     end
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      write_done[e] = port_done[e] && (entry_kind[e] == REQ_WRITE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE);
+    end
+    retire = fill_retire | capture_retire | (port_done & ~write_done) | write_retire;
   end
 
   // cluster 0
@@ -492,12 +512,15 @@ module lichen_fsb
     .wack          (c0_wack),
     .present_valid (present_valid[0]),
     .present_kind  (present_kind[0]),
-    .present_addr  (present_addr[0]),
-    .present_id    (present_id[0]),
+    .present_line  (present_line[0]),
+    .request_addr  (request_addr[0]),
+    .request_id    (request_id[0]),
     .grant         (grant_valid && grant_port[0]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
-    .grant_wb_slot (grant_wb_slot),
+    .grant_redirect(grant_redirect),
+    .grant_drop    (grant_drop),
+    .grant_w_slot  (grant_w_slot),
     .snoop_valid   (snoop_valid[0]),
     .snoop_addr    (snoop_addr),
     .snoop_kind    (snoop_kind),
@@ -515,7 +538,6 @@ module lichen_fsb
     .wbeat_index   (wbeat_index[0]),
     .wbeat_last    (wbeat_last[0]),
     .wbeat_take    (wbeat_take[0]),
-    .write_open    (write_open),
     .rbeat_valid   (rbeat_valid[0]),
     .rbeat_data    (rbeat_data[0]),
     .rbeat_resp    (rbeat_resp[0]),
@@ -526,6 +548,7 @@ module lichen_fsb
     .rline_hold    (rline_hold[0]),
     .rline_idle    (rline_idle[0]),
     .retire        (port_retire[0]),
+    .joined        (joined[0]),
     .unsupported   (unsupported[0])
   );
 
@@ -576,12 +599,15 @@ module lichen_fsb
     .wack          (c1_wack),
     .present_valid (present_valid[1]),
     .present_kind  (present_kind[1]),
-    .present_addr  (present_addr[1]),
-    .present_id    (present_id[1]),
+    .present_line  (present_line[1]),
+    .request_addr  (request_addr[1]),
+    .request_id    (request_id[1]),
     .grant         (grant_valid && grant_port[1]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
-    .grant_wb_slot (grant_wb_slot),
+    .grant_redirect(grant_redirect),
+    .grant_drop    (grant_drop),
+    .grant_w_slot  (grant_w_slot),
     .snoop_valid   (snoop_valid[1]),
     .snoop_addr    (snoop_addr),
     .snoop_kind    (snoop_kind),
@@ -599,7 +625,6 @@ module lichen_fsb
     .wbeat_index   (wbeat_index[1]),
     .wbeat_last    (wbeat_last[1]),
     .wbeat_take    (wbeat_take[1]),
-    .write_open    (write_open),
     .rbeat_valid   (rbeat_valid[1]),
     .rbeat_data    (rbeat_data[1]),
     .rbeat_resp    (rbeat_resp[1]),
@@ -610,6 +635,7 @@ module lichen_fsb
     .rline_hold    (rline_hold[1]),
     .rline_idle    (rline_idle[1]),
     .retire        (port_retire[1]),
+    .joined        (joined[1]),
     .unsupported   (unsupported[1])
   );
 
@@ -660,12 +686,15 @@ module lichen_fsb
     .wack          (c2_wack),
     .present_valid (present_valid[2]),
     .present_kind  (present_kind[2]),
-    .present_addr  (present_addr[2]),
-    .present_id    (present_id[2]),
+    .present_line  (present_line[2]),
+    .request_addr  (request_addr[2]),
+    .request_id    (request_id[2]),
     .grant         (grant_valid && grant_port[2]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
-    .grant_wb_slot (grant_wb_slot),
+    .grant_redirect(grant_redirect),
+    .grant_drop    (grant_drop),
+    .grant_w_slot  (grant_w_slot),
     .snoop_valid   (snoop_valid[2]),
     .snoop_addr    (snoop_addr),
     .snoop_kind    (snoop_kind),
@@ -683,7 +712,6 @@ module lichen_fsb
     .wbeat_index   (wbeat_index[2]),
     .wbeat_last    (wbeat_last[2]),
     .wbeat_take    (wbeat_take[2]),
-    .write_open    (write_open),
     .rbeat_valid   (rbeat_valid[2]),
     .rbeat_data    (rbeat_data[2]),
     .rbeat_resp    (rbeat_resp[2]),
@@ -694,6 +722,7 @@ module lichen_fsb
     .rline_hold    (rline_hold[2]),
     .rline_idle    (rline_idle[2]),
     .retire        (port_retire[2]),
+    .joined        (joined[2]),
     .unsupported   (unsupported[2])
   );
 
@@ -744,12 +773,15 @@ module lichen_fsb
     .wack          (c3_wack),
     .present_valid (present_valid[3]),
     .present_kind  (present_kind[3]),
-    .present_addr  (present_addr[3]),
-    .present_id    (present_id[3]),
+    .present_line  (present_line[3]),
+    .request_addr  (request_addr[3]),
+    .request_id    (request_id[3]),
     .grant         (grant_valid && grant_port[3]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
-    .grant_wb_slot (grant_wb_slot),
+    .grant_redirect(grant_redirect),
+    .grant_drop    (grant_drop),
+    .grant_w_slot  (grant_w_slot),
     .snoop_valid   (snoop_valid[3]),
     .snoop_addr    (snoop_addr),
     .snoop_kind    (snoop_kind),
@@ -767,7 +799,6 @@ module lichen_fsb
     .wbeat_index   (wbeat_index[3]),
     .wbeat_last    (wbeat_last[3]),
     .wbeat_take    (wbeat_take[3]),
-    .write_open    (write_open),
     .rbeat_valid   (rbeat_valid[3]),
     .rbeat_data    (rbeat_data[3]),
     .rbeat_resp    (rbeat_resp[3]),
@@ -778,6 +809,7 @@ module lichen_fsb
     .rline_hold    (rline_hold[3]),
     .rline_idle    (rline_idle[3]),
     .retire        (port_retire[3]),
+    .joined        (joined[3]),
     .unsupported   (unsupported[3])
   );
 
@@ -817,12 +849,13 @@ module lichen_fsb
     .bresp         (io_bresp),
     .present_valid (present_valid[REQ_IO]),
     .present_kind  (present_kind[REQ_IO]),
-    .present_addr  (present_addr[REQ_IO]),
-    .present_id    (present_id[REQ_IO]),
+    .present_line  (present_line[REQ_IO]),
+    .request_addr  (request_addr[REQ_IO]),
+    .request_id    (request_id[REQ_IO]),
     .grant         (grant_valid && grant_port[REQ_IO]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
-    .grant_wb_slot (grant_wb_slot),
+    .grant_w_slot  (grant_w_slot),
     .cfg_valid     (cfg_valid),
     .cfg_ready     (cfg_ready),
     .cfg_write     (cfg_write),
@@ -839,7 +872,6 @@ module lichen_fsb
     .wbeat_index   (wbeat_index[REQ_IO]),
     .wbeat_last    (wbeat_last[REQ_IO]),
     .wbeat_take    (wbeat_take[REQ_IO]),
-    .write_open    (write_open),
     .rbeat_valid   (rbeat_valid[REQ_IO]),
     .rbeat_data    (rbeat_data[REQ_IO]),
     .rbeat_resp    (rbeat_resp[REQ_IO][1:0]),
@@ -858,18 +890,25 @@ module lichen_fsb
     .rst_n           (bus_rst_n),
     .present_valid   (present_valid),
     .present_kind    (present_kind),
-    .present_addr    (present_addr),
-    .present_id      (present_id),
+    .present_line    (present_line),
+    .request_addr    (request_addr),
+    .request_id      (request_id),
     .ac_busy         (snoop_busy),
     .wb_full         (wb_full),
+    .wb_one_free     (wb_one_free),
     .wb_alloc_slot   (wb_alloc_slot),
+    .wb_alloc_next_slot (wb_alloc_next_slot),
     .wb_alloc_valid  (wb_alloc_valid),
+    .wb_alloc_two    (wb_alloc_two),
     .wb_alloc_line   (wb_alloc_line),
     .io_slot_free    (io_slot_free),
     .io_slot         (io_slot),
     .dram_queue_full (dram_queue_full),
     .retire          (retire),
     .entry_hold      (entry_hold),
+    .entry_merge_wait(entry_merge_wait),
+    .entry_line_wait (entry_line_wait),
+    .entry_wb_slot   (entry_wb_slot),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
     .grant_kind      (grant_kind),
@@ -877,7 +916,10 @@ module lichen_fsb
     .grant_id        (grant_id),
     .grant_has_entry (grant_has_entry),
     .grant_entry     (grant_entry),
+    .grant_redirect  (grant_redirect),
+    .grant_drop      (grant_drop),
     .grant_wb_slot   (grant_wb_slot),
+    .grant_w_slot    (grant_w_slot),
     .grant_io_slot   (grant_io_slot),
     .entry_busy      (entry_busy),
     .entry_line      (entry_line)
@@ -887,10 +929,11 @@ module lichen_fsb
   fsb_txn txn (
     .clk                (clk),
     .rst_n              (bus_rst_n),
+    .scan_en            (scan_en),
     .grant_valid        (grant_valid),
     .grant_port         (grant_port),
     .grant_kind         (grant_kind),
-    .grant_addr         (grant_addr),
+    .grant_addr         (grant_addr[25:3]),
     .grant_id           (grant_id),
     .grant_has_entry    (grant_has_entry),
     .grant_entry        (grant_entry),
@@ -942,13 +985,21 @@ module lichen_fsb
     .grant_port          (grant_port),
     .grant_kind          (grant_kind),
     .grant_addr          (grant_addr),
+    .grant_has_entry     (grant_has_entry),
     .grant_entry         (grant_entry),
+    .grant_redirect      (grant_redirect),
     .entry_kind          (entry_kind),
     .entry_port          (entry_port),
     .entry_slot          (entry_slot),
     .entry_wb_slot       (entry_wb_slot),
     .entry_line          (entry_line),
     .entry_hold          (entry_hold),
+    .entry_merge_wait    (entry_merge_wait),
+    .entry_line_wait     (entry_line_wait),
+    .merge_open          (merge_open),
+    .joined              (joined),
+    .write_done          (write_done),
+    .write_retire        (write_retire),
     .snoop_valid         (snoop_valid),
     .snoop_addr          (snoop_addr),
     .snoop_kind          (snoop_kind),
@@ -962,15 +1013,15 @@ module lichen_fsb
     .entry_shared        (entry_shared),
     .entry_dirty         (entry_dirty),
     .entry_route         (entry_route),
+    .entry_writeback     (entry_writeback),
     .entry_owner         (entry_owner),
-    .dram_queue_full     (dram_queue_full),
     .dram_push           (combine_push),
     .dram_push_slot      (combine_push_slot),
     .dram_push_line      (combine_push_line),
     .respond             (respond),
-    .write_open          (combine_open),
-    .complete_empty      (complete_empty),
-    .complete_empty_slot (complete_empty_slot),
+    .complete_line       (complete_line),
+    .complete_line_empty (complete_line_empty),
+    .complete_line_slot  (complete_line_slot),
     .snoop_error         (snoop_error)
   );
 
@@ -978,6 +1029,7 @@ module lichen_fsb
   fsb_xbar xbar (
     .clk                 (clk),
     .rst_n               (bus_rst_n),
+    .scan_en             (scan_en),
     .entry_busy          (entry_busy),
     .entry_kind          (entry_kind),
     .entry_port          (entry_port),
@@ -988,12 +1040,11 @@ module lichen_fsb
     .entry_shared        (entry_shared),
     .entry_dirty         (entry_dirty),
     .entry_route         (entry_route),
+    .entry_writeback     (entry_writeback),
     .entry_owner         (entry_owner),
     .slot_id             (slot_id),
     .slot_start          (slot_start),
     .respond             (respond),
-    .complete_empty      (complete_empty),
-    .complete_empty_slot (complete_empty_slot),
     .merge_open          (merge_open),
     .capture_retire      (capture_retire),
     .data_valid          (data_valid),
@@ -1037,8 +1088,7 @@ module lichen_fsb
     .wr_data             (wr_data),
     .wr_strb             (wr_strb),
     .complete_valid      (complete_valid),
-    .complete_slot       (complete_slot),
-    .complete_is_empty   (complete_is_empty)
+    .complete_slot       (complete_slot)
   );
 
   // stall buffer
@@ -1061,9 +1111,12 @@ module lichen_fsb
     .dram_down      (dram_down),
     .scan_en        (scan_en),
     .alloc_valid    (wb_alloc_valid),
+    .alloc_two      (wb_alloc_two),
     .alloc_line     (wb_alloc_line),
     .alloc_slot     (wb_alloc_slot),
+    .alloc_next_slot(wb_alloc_next_slot),
     .full           (wb_full),
+    .one_free       (wb_one_free),
     .slots_used     (wb_slots_used),
     .wr_valid       (wr_valid),
     .wr_merge       (wr_merge),
@@ -1073,12 +1126,13 @@ module lichen_fsb
     .wr_strb        (wr_strb),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
-    .complete_empty (complete_is_empty),
+    .line_valid     (complete_line),
+    .line_slot      (complete_line_slot),
+    .line_empty     (complete_line_empty),
     .lookup_valid   (lookup_valid),
     .lookup_line    (lookup_line),
     .match_hit      (match_hit),
     .match_ptr      (match_ptr),
-    .lost_valid     (),
     .lost_lines     (lost_lines),
     .ready_ptr      (wb_ready_ptr),
     .drain_ptr      (wb_drain_ptr),
@@ -1108,7 +1162,7 @@ module lichen_fsb
   );
 
   // registers
-  fsb_cfg cfg (
+  fsb_cfg #(.WB_LINES(WB_LINES)) cfg (
     .clk           (clk),
     .rst_n         (bus_rst_n),
     .req_valid     (cfg_valid),

@@ -5,20 +5,27 @@ module fsb_arb_formal
   input  logic                                clk,
   input  logic [NUM_REQ-1:0]                  present_valid,
   input  logic [NUM_REQ-1:0][3:0]             present_kind,
-  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      present_addr,
-  input  logic [NUM_REQ-1:0][ID_W-1:0]        present_id,
+  input  logic [NUM_REQ-1:0][LINE_W-1:0]      present_line,
+  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      request_addr,
+  input  logic [NUM_REQ-1:0][ID_W-1:0]        request_id,
   input  logic [NUM_CLUSTERS-1:0]             ac_busy,
   input  logic                                wb_full,
+  input  logic                                wb_one_free,
   input  logic [4:0]                          wb_alloc_slot,
+  input  logic [4:0]                          wb_alloc_next_slot,
   input  logic                                io_slot_free,
   input  logic [4:0]                          io_slot,
   input  logic                                dram_queue_full,
   input  logic [NUM_ENTRIES-1:0]              retire,
-  input  logic [NUM_ENTRIES-1:0]              entry_hold
+  input  logic [NUM_ENTRIES-1:0]              entry_hold,
+  input  logic [NUM_ENTRIES-1:0]              entry_merge_wait,
+  input  logic [NUM_ENTRIES-1:0]              entry_line_wait,
+  input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot
 );
 
   logic                               wb_alloc_valid;
-  logic [LINE_W-1:0]                  wb_alloc_line;
+  logic                               wb_alloc_two;
+  logic [19:0]                        wb_alloc_line;
   logic                               grant_valid;
   logic [NUM_REQ-1:0]                 grant_port;
   logic [3:0]                         grant_kind;
@@ -26,7 +33,10 @@ module fsb_arb_formal
   logic [ID_W-1:0]                    grant_id;
   logic                               grant_has_entry;
   logic [2:0]                         grant_entry;
+  logic                               grant_redirect;
+  logic                               grant_drop;
   logic [4:0]                         grant_wb_slot;
+  logic [4:0]                         grant_w_slot;
   logic [4:0]                         grant_io_slot;
   logic [NUM_ENTRIES-1:0]             entry_busy;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] entry_line;
@@ -37,18 +47,25 @@ module fsb_arb_formal
     .rst_n           (1'b1),
     .present_valid   (present_valid),
     .present_kind    (present_kind),
-    .present_addr    (present_addr),
-    .present_id      (present_id),
+    .present_line    (present_line),
+    .request_addr    (request_addr),
+    .request_id      (request_id),
     .ac_busy         (ac_busy),
     .wb_full         (wb_full),
+    .wb_one_free     (wb_one_free),
     .wb_alloc_slot   (wb_alloc_slot),
+    .wb_alloc_next_slot (wb_alloc_next_slot),
     .wb_alloc_valid  (wb_alloc_valid),
+    .wb_alloc_two    (wb_alloc_two),
     .wb_alloc_line   (wb_alloc_line),
     .io_slot_free    (io_slot_free),
     .io_slot         (io_slot),
     .dram_queue_full (dram_queue_full),
     .retire          (retire),
     .entry_hold      (entry_hold),
+    .entry_merge_wait(entry_merge_wait),
+    .entry_line_wait (entry_line_wait),
+    .entry_wb_slot   (entry_wb_slot),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
     .grant_kind      (grant_kind),
@@ -56,7 +73,10 @@ module fsb_arb_formal
     .grant_id        (grant_id),
     .grant_has_entry (grant_has_entry),
     .grant_entry     (grant_entry),
+    .grant_redirect  (grant_redirect),
+    .grant_drop      (grant_drop),
     .grant_wb_slot   (grant_wb_slot),
+    .grant_w_slot    (grant_w_slot),
     .grant_io_slot   (grant_io_slot),
     .entry_busy      (entry_busy),
     .entry_line      (entry_line)
