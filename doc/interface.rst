@@ -177,7 +177,8 @@ A single-beat R response (CleanUnique, MakeUnique) carries zero data and
 ``rlast`` = 1. The R beat of a CleanUnique is sent after any dirty line has
 been written into the write buffer. Within one port, B responses follow the
 AW handshake order. The first W beat of a write is accepted no earlier than
-the cycle of its AW handshake.
+the cycle of its AW handshake, and the block takes W beats up to the one
+with ``wlast``.
 The strobes of WriteNoSnoop, WriteUnique and the write-back class may be any
 value. WriteLineUnique must write every byte.
 
@@ -246,8 +247,14 @@ waits rises in the cycle after the port accepts the spare. Later coherent reques
 snoop it wait for their grant. ``acaddr`` is the request's address. A cluster may delay ``crvalid`` for as long as it needs,
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
-snoop has arrived, and accepts the first CD beat within four cycles of the
-last CR. Later beats are accepted without backpressure, except for two cycles
+snoop has arrived. A line that goes straight to its requester waits, in
+addition, until the requester's R channel has finished the line it is
+sending, so that lines follow each other on R without a gap. The first CD
+beat is accepted within four cycles of the later of these two events, and a
+line whose requester's R channel is stalled by ``rready`` goes to the stall
+buffer instead of waiting. A request that a write-back joined (see the write
+buffer below) is combined, and raises ``cdready``, only after that
+write-back's B handshake. Later beats are accepted without backpressure, except for two cycles
 after each line and for cycles in which the stall-buffer or write-buffer port
 carries another owner's line, W beats or a line read out of the stall buffer.
 No beat waits more than 64 cycles.
@@ -342,7 +349,8 @@ A dirty line goes into the dirty-line slot in these cases:
   write-back's own port. The write takes no slot of its own, so it never
   waits for a free one. For MakeUnique and WriteLineUnique, which overwrite
   every byte, its data is accepted and discarded. A write-back granted after
-  its port has answered takes its own slot, behind the dirty-line slot, so
+  its port has answered takes its own slot, and waits while the buffer is
+full. It lands behind the dirty-line slot, so
   a line that the port passed earlier never lands over a newer one.
 
 Because the dirty-line slot drains before the WriteUnique's own slot, the W
