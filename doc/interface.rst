@@ -331,7 +331,10 @@ one line at a time on R. Among lines ready for one port, the order is free.
 Writes and the write buffer
 ---------------------------
 
-Slots are allocated at grant and drain to DRAM in grant order. Every
+The write buffer tracks ``WB_LINES`` line slots, a power of two between 16
+and 32. The block is built with ``WB_LINES`` = 16, the value that brings the
+design nearest its planned size (see ``floorplan.rst``). Slots are allocated
+at grant and drain to DRAM in grant order. Every
 coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique, MakeUnique,
 WriteUnique, WriteLineUnique) takes a dirty-line slot for a line that must
 be written back. A WriteUnique takes a second slot, right after it, for its
@@ -470,7 +473,7 @@ Registers
    * - 0x008
      - ``CONTROL``
      - RW
-     - 3 x ``WB_LINES`` / 4 (0x18)
+     - 3 x ``WB_LINES`` / 4 (0x0C)
      - [5:0] ``WB_WATERMARK``, slots in use above which writes drain ahead
        of reads
    * - 0x010
