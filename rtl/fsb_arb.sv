@@ -1,22 +1,23 @@
 // Round-robin grant of one request per cycle over the four clusters and the
-// I/O port. The presented request classes are registered here together with a
-// match matrix of their lines against the eight table entries, so the grant
-// cycle sees only registered masks, the priority and the pointer and entry
-// updates. Addresses and IDs are read from the port edge registers, which hold
-// until the handshake. The grant is registered and then fanned out to the
-// ports, the table and the snoop unit.
+// I/O port. Each port presents its AR and its AW, whose classes are registered
+// here together with a match matrix of their lines against the eight table
+// entries, so the grant cycle sees only registered masks, the priority and the
+// pointer and entry updates. A port takes its turn when either channel can be
+// granted, and alternates between them when both can. Addresses and IDs are
+// read from the port edge registers, which hold until the handshake. The grant
+// is registered and then fanned out to the ports, the table and the snoop unit.
 module fsb_arb
   import fsb_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
 
-  // requests presented by the ports
-  input  logic [NUM_REQ-1:0]                  present_valid,
-  input  logic [NUM_REQ-1:0][3:0]             present_kind,
-  input  logic [NUM_REQ-1:0][LINE_W-1:0]      present_line,
-  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      request_addr,
-  input  logic [NUM_REQ-1:0][ID_W-1:0]        request_id,
+  // requests presented by the ports, AR as channel 0 and AW as channel 1
+  input  logic [NUM_REQ-1:0][1:0]             present_valid,
+  input  logic [NUM_REQ-1:0][1:0][3:0]        present_kind,
+  input  logic [NUM_REQ-1:0][1:0][LINE_W-1:0] present_line,
+  input  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] request_addr,
+  input  logic [NUM_REQ-1:0][1:0][ID_W-1:0]   request_id,
 
   // resources
   input  logic [NUM_CLUSTERS-1:0]             ac_busy,
@@ -55,10 +56,11 @@ module fsb_arb
   output logic [NUM_ENTRIES-1:0][LINE_W-1:0]  entry_line
 );
 
-  logic [NUM_REQ-1:0]                 request_q;
-  logic [NUM_REQ-1:0][3:0]            kind_q;
-  logic [NUM_REQ-1:0][NUM_ENTRIES-1:0] match_q;
-  logic [NUM_REQ-1:0][NUM_REQ-1:0]    peer_q;
+  logic [NUM_REQ-1:0][1:0]           channel_q;
+  logic [NUM_REQ-1:0][1:0][3:0]       kind_q;
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] match_q;
+  logic [NUM_REQ-1:0][1:0][NUM_REQ-1:0] peer_q;
+  logic [NUM_REQ-1:0]                 prefer_aw_q;
   logic [NUM_REQ-1:0]                 pointer_q;
   logic [NUM_REQ-1:0]                 recent1_q;
   logic [NUM_REQ-1:0]                 recent2_q;
@@ -68,18 +70,18 @@ module fsb_arb
   logic [NUM_ENTRIES-1:0]             coherent_q;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
 
-  // request classes
-  logic [NUM_REQ-1:0] coherent;
-  logic [NUM_REQ-1:0] needs_entry;
-  logic [NUM_REQ-1:0] needs_wb;
-  logic [NUM_REQ-1:0] needs_slot;
-  logic [NUM_REQ-1:0] needs_dram;
-  logic [NUM_REQ-1:0] needs_two;
-  logic [NUM_REQ-1:0] write_back;
-  logic [NUM_REQ-1:0] follows;
-  logic [NUM_REQ-1:0] redirect;
-  logic               recent_line;
-  logic [NUM_REQ-1:0] drop;
+  // request classes of each channel
+  logic [NUM_REQ-1:0][1:0] coherent;
+  logic [NUM_REQ-1:0][1:0] needs_entry;
+  logic [NUM_REQ-1:0][1:0] needs_wb;
+  logic [NUM_REQ-1:0][1:0] needs_slot;
+  logic [NUM_REQ-1:0][1:0] needs_dram;
+  logic [NUM_REQ-1:0][1:0] needs_two;
+  logic [NUM_REQ-1:0][1:0] write_back;
+  logic [NUM_REQ-1:0][1:0] follows;
+  logic [NUM_REQ-1:0][1:0] redirect;
+  logic [NUM_REQ-1:0][1:0] drop;
+  logic                    recent_line;
   logic [NUM_REQ-1:0][NUM_CLUSTERS-1:0] targets;
 
   // The entry granted last cycle is not yet in the match matrix, and its snoop
@@ -88,18 +90,20 @@ module fsb_arb
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      coherent[r] = req_coherent(kind_q[r]);
-      needs_wb[r] = req_needs_wb(kind_q[r]);
-      needs_dram[r] = kind_q[r] == REQ_READ_NO_SNOOP;
-      needs_entry[r] = coherent[r] || (needs_dram[r] && r != REQ_IO);
-      needs_slot[r] = r == REQ_IO && (needs_dram[r] || kind_q[r] == REQ_READ_ONCE);
-      needs_two[r] = kind_q[r] == REQ_WRITE_UNIQUE;
-      write_back[r] = kind_q[r] == REQ_WRITE_BACK;
-      follows[r] = |(recent1_q & peer_q[r]) && recent_coherent_q && grant_valid;
-      redirect[r] = write_back[r] && r < NUM_CLUSTERS
-                 && (|(match_q[r] & entry_merge_wait[r % NUM_CLUSTERS]) || (follows[r] && !recent_line));
-      drop[r] = write_back[r] && r < NUM_CLUSTERS
-             && (|(match_q[r] & entry_line_wait[r % NUM_CLUSTERS]) || (follows[r] && recent_line));
+      for (int ch = 0; ch < 2; ch++) begin
+        coherent[r][ch] = req_coherent(kind_q[r][ch]);
+        needs_wb[r][ch] = req_needs_wb(kind_q[r][ch]);
+        needs_dram[r][ch] = kind_q[r][ch] == REQ_READ_NO_SNOOP;
+        needs_entry[r][ch] = coherent[r][ch] || (needs_dram[r][ch] && r != REQ_IO);
+        needs_slot[r][ch] = r == REQ_IO && (needs_dram[r][ch] || kind_q[r][ch] == REQ_READ_ONCE);
+        needs_two[r][ch] = kind_q[r][ch] == REQ_WRITE_UNIQUE;
+        write_back[r][ch] = kind_q[r][ch] == REQ_WRITE_BACK;
+        follows[r][ch] = |(recent1_q & peer_q[r][ch]) && recent_coherent_q && grant_valid;
+        redirect[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
+                       && (|(match_q[r][ch] & entry_merge_wait[r % NUM_CLUSTERS]) || (follows[r][ch] && !recent_line));
+        drop[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
+                   && (|(match_q[r][ch] & entry_line_wait[r % NUM_CLUSTERS]) || (follows[r][ch] && recent_line));
+      end
       for (int p = 0; p < NUM_CLUSTERS; p++) begin
         targets[r][p] = p != r;
       end
@@ -107,10 +111,12 @@ module fsb_arb
   end
 
   // masks
-  logic [NUM_REQ-1:0] same_line;
-  logic [NUM_REQ-1:0] snoop_busy;
-  logic [NUM_REQ-1:0] eligible;
-  logic               table_full;
+  logic [NUM_REQ-1:0][1:0] same_line;
+  logic [NUM_REQ-1:0]      snoop_busy;
+  logic [NUM_REQ-1:0][1:0] channel_eligible;
+  logic [NUM_REQ-1:0]      eligible;
+  logic [NUM_REQ-1:0]      pick_aw;
+  logic                    table_full;
 
   logic [NUM_ENTRIES-1:0] taken;
 
@@ -119,17 +125,19 @@ module fsb_arb
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      same_line[r] = |match_q[r] || (recent_coherent_q && |(recent1_q & peer_q[r]));
       snoop_busy[r] = |(ac_busy_q & targets[r]);
-      eligible[r] = request_q[r]
-                  && !recent1_q[r]
-                  && !recent2_q[r]
-                  && !(coherent[r] && (same_line[r] || snoop_busy[r]))
-                  && !(needs_entry[r] && table_full)
-                  && !(needs_wb[r] && wb_full && !redirect[r] && !drop[r])
-                  && !(needs_two[r] && wb_one_free)
-                  && !(needs_slot[r] && !io_slot_free)
-                  && !(needs_dram[r] && dram_queue_full);
+      for (int ch = 0; ch < 2; ch++) begin
+        same_line[r][ch] = |match_q[r][ch] || (recent_coherent_q && |(recent1_q & peer_q[r][ch]));
+        channel_eligible[r][ch] = channel_q[r][ch]
+                                && !(coherent[r][ch] && (same_line[r][ch] || snoop_busy[r]))
+                                && !(needs_entry[r][ch] && table_full)
+                                && !(needs_wb[r][ch] && wb_full && !redirect[r][ch] && !drop[r][ch])
+                                && !(needs_two[r][ch] && wb_one_free)
+                                && !(needs_slot[r][ch] && !io_slot_free)
+                                && !(needs_dram[r][ch] && dram_queue_full);
+      end
+      eligible[r] = |channel_eligible[r] && !recent1_q[r] && !recent2_q[r];
+      pick_aw[r] = channel_eligible[r][1] && (!channel_eligible[r][0] || prefer_aw_q[r]);
     end
   end
 
@@ -171,18 +179,18 @@ module fsb_arb
     granted_targets = '0;
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
-        granted_kind |= kind_q[r];
-        granted_addr |= request_addr[r];
-        granted_id |= request_id[r];
-        granted_entry |= needs_entry[r];
-        granted_coherent |= coherent[r];
-        granted_redirect |= redirect[r];
-        granted_drop |= drop[r];
-        granted_match |= match_q[r];
+        granted_kind |= kind_q[r][pick_aw[r]];
+        granted_addr |= request_addr[r][pick_aw[r]];
+        granted_id |= request_id[r][pick_aw[r]];
+        granted_entry |= needs_entry[r][pick_aw[r]];
+        granted_coherent |= coherent[r][pick_aw[r]];
+        granted_redirect |= redirect[r][pick_aw[r]];
+        granted_drop |= drop[r][pick_aw[r]];
+        granted_match |= match_q[r][pick_aw[r]];
         if (r < NUM_CLUSTERS) begin
           granted_wait |= entry_merge_wait[r % NUM_CLUSTERS];
         end
-        granted_follows |= follows[r];
+        granted_follows |= follows[r][pick_aw[r]];
         granted_targets |= targets[r];
       end
     end
@@ -226,24 +234,34 @@ module fsb_arb
     end
   end
 
+  // line of the channel that each port would be granted now
+  logic [NUM_REQ-1:0][LINE_W-1:0] candidate_line;
+
+  always_comb begin
+    for (int g = 0; g < NUM_REQ; g++) begin
+      candidate_line[g] = request_addr[g][pick_aw[g]][ADDR_W-1:6];
+    end
+  end
+
   // request registers and match matrix
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_q <= '0;
+      channel_q <= '0;
       kind_q <= '0;
       match_q <= '0;
       peer_q <= '0;
     end else begin
-      request_q <= present_valid;
+      channel_q <= present_valid;
       kind_q <= present_kind;
       for (int r = 0; r < NUM_REQ; r++) begin
-        for (int e = 0; e < NUM_ENTRIES; e++) begin
-          match_q[r][e] <= busy_q[e] && coherent_q[e] && !retire[e] && line_q[e] == present_line[r];
-        end
-        // Against the request registered last cycle, which is the one granted
-        // now; a port may present its other channel in this cycle.
-        for (int g = 0; g < NUM_REQ; g++) begin
-          peer_q[r][g] <= g != r && present_line[r] == request_addr[g][ADDR_W-1:6];
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int e = 0; e < NUM_ENTRIES; e++) begin
+            match_q[r][ch][e] <= busy_q[e] && coherent_q[e] && !retire[e] && line_q[e] == present_line[r][ch];
+          end
+          // against the request granted now, whose entry is not yet in the matrix
+          for (int g = 0; g < NUM_REQ; g++) begin
+            peer_q[r][ch][g] <= g != r && present_line[r][ch] == candidate_line[g];
+          end
         end
       end
     end
@@ -253,6 +271,7 @@ module fsb_arb
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_q <= NUM_REQ'(1);
+      prefer_aw_q <= '0;
       recent1_q <= '0;
       recent2_q <= '0;
       recent_coherent_q <= 1'b0;
@@ -260,6 +279,11 @@ module fsb_arb
     end else begin
       if (grant != '0) begin
         pointer_q <= grant;
+      end
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (grant[r]) begin
+          prefer_aw_q[r] <= !pick_aw[r];
+        end
       end
       recent1_q <= grant;
       recent2_q <= recent1_q;

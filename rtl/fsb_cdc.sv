@@ -23,8 +23,6 @@ module fsb_cdc (
   output logic        cmd_ready,
   input  logic [19:0] cmd_line,
   input  logic [4:0]  cmd_slot,
-  input  logic        cmd_drain,
-  input  logic [5:0]  cmd_drain_ptr,
 
   // bus side: read completions, write-buffer pointers, status
   output logic        rd_done,
@@ -47,8 +45,6 @@ module fsb_cdc (
   input  logic        dcmd_ready,
   output logic [19:0] dcmd_line,
   output logic [4:0]  dcmd_slot,
-  output logic        dcmd_drain,
-  output logic [5:0]  dcmd_drain_ptr,
   input  logic        drd_done,
   output logic [5:0]  dwb_ready_ptr,
   input  logic [5:0]  dwb_drain_ptr,
@@ -63,7 +59,7 @@ module fsb_cdc (
 
   localparam logic [33:0] TIMING0_RESET = 34'h0_8489_2633;
   localparam logic [29:0] TIMING1_RESET = 30'h1108_A400;
-  localparam int CMD_W = 32;
+  localparam int CMD_W = 25;
 
   function automatic logic [5:0] gray6(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -162,7 +158,7 @@ module fsb_cdc (
       if (!bus_link_rst_n) begin
         entry_word <= '0;
       end else begin
-        entry_word <= {cmd_line, cmd_slot, cmd_drain, cmd_drain_ptr};
+        entry_word <= {cmd_line, cmd_slot};
       end
     end
 
@@ -198,13 +194,11 @@ module fsb_cdc (
       dcmd_valid <= 1'b0;
       dcmd_line <= '0;
       dcmd_slot <= '0;
-      dcmd_drain <= 1'b0;
-      dcmd_drain_ptr <= '0;
     end else begin
       if (cmd_load) begin
         cmd_rd_bin <= cmd_rd_bin + 4'd1;
         cmd_rd_gray <= gray4(cmd_rd_bin + 4'd1);
-        {dcmd_line, dcmd_slot, dcmd_drain, dcmd_drain_ptr} <= cmd_store[cmd_rd_bin[2:0]];
+        {dcmd_line, dcmd_slot} <= cmd_store[cmd_rd_bin[2:0]];
         dcmd_valid <= 1'b1;
       end else if (dcmd_ready) begin
         dcmd_valid <= 1'b0;

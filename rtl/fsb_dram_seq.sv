@@ -16,8 +16,6 @@ module fsb_dram_seq #(
   output logic        dcmd_ready,
   input  logic [19:0] dcmd_line,
   input  logic [4:0]  dcmd_slot,
-  input  logic        dcmd_drain,
-  input  logic [5:0]  dcmd_drain_ptr,
   output logic        drd_done,
   input  logic [5:0]  dwb_ready_ptr,
   output logic [5:0]  dwb_drain_ptr,
@@ -106,12 +104,6 @@ module fsb_dram_seq #(
 
   function automatic logic [7:0] later(input logic [7:0] count, input logic [7:0] load);
     return (less_one(count) > load) ? less_one(count) : load;
-  endfunction
-
-  function automatic logic ahead(input logic [PTR_W-1:0] target, input logic [PTR_W-1:0] from);
-    logic [PTR_W-1:0] distance;
-    distance = target - from;
-    return (distance != '0) && (distance <= PTR_W'(WB_LINES));
   endfunction
 
   // link state seen as data, synchronized because the reset asserts at any time
@@ -205,6 +197,13 @@ module fsb_dram_seq #(
   logic [19:0]       slot_line;
 
   assign ready_bin = dwb_ready_ptr[PTR_W-1:0];
+
+  // pointer bits above the tracked lines, with 16 of them
+  if (PTR_W < 6) begin : g_narrow
+    logic [5-PTR_W:0] unused_ready_ptr;
+
+    assign unused_ready_ptr = dwb_ready_ptr[5:PTR_W];
+  end
   assign wb_drain_slot = 5'(issue_ptr[SLOT_W-1:0]);
   assign dwb_drain_ptr = 6'(drain_bin);
 
@@ -303,7 +302,6 @@ module fsb_dram_seq #(
 
   // next line
   logic op_free;
-  logic read_needs_drain;
   logic write_ready;
   logic write_urgent;
   logic read_go;
@@ -313,14 +311,12 @@ module fsb_dram_seq #(
   logic skip_empty;
 
   assign op_free = ~op_valid | (do_column & op_half);
-  assign read_needs_drain = dcmd_drain & ahead(dcmd_drain_ptr[PTR_W-1:0], issue_ptr);
   assign write_ready = slot_valid & ~slot_empty;
   assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending;
-  assign read_go = dcmd_valid & ~read_needs_drain & ~write_urgent;
+  assign read_go = dcmd_valid & ~write_urgent;
 
-  // a pending timing change stops new drains unless a queued read needs them
-  assign write_go = write_ready & ((dcmd_valid & read_needs_drain)
-                                   | (~dcfg_pending & (~dcmd_valid | dwb_over_watermark)));
+  // a pending timing change stops new drains
+  assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | dwb_over_watermark);
   assign load_read = running & op_free & ~flush & read_go;
   assign load_write = running & op_free & ~flush & write_go;
   assign skip_empty = slot_valid & slot_empty & ~flush;
@@ -649,6 +645,10 @@ module fsb_dram_seq #(
     end
   end
 
-  assign dseq_idle = ~op_valid & read_empty & write_empty;
+  // A timing change waits until no command is on its way to the DFI and no
+  // refresh or precharge-all wait runs, so that every command the PHY sees
+  // after the change is timed by the new values.
+  assign dseq_idle = ~op_valid & read_empty & write_empty & (all_wait == '0) & (issue_command == CMD_DESELECT)
+                   & (command_stage[0][18:15] == CMD_DESELECT) & (command_stage[1][18:15] == CMD_DESELECT);
 
 endmodule

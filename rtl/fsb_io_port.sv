@@ -50,11 +50,11 @@ module fsb_io_port
   output logic [1:0]              bresp,
 
   // request to the arbiter
-  output logic                    present_valid,
-  output logic [3:0]              present_kind,
-  output logic [LINE_W-1:0]       present_line,
-  output logic [ADDR_W-1:0]       request_addr,
-  output logic [ID_W-1:0]         request_id,
+  output logic [1:0]              present_valid,
+  output logic [1:0][3:0]         present_kind,
+  output logic [1:0][LINE_W-1:0]  present_line,
+  output logic [1:0][ADDR_W-1:0]  request_addr,
+  output logic [1:0][ID_W-1:0]    request_id,
 
   // registered grant from the arbiter
   input  logic                    grant,
@@ -206,36 +206,18 @@ module fsb_io_port
   // register packets, one at a time
   logic cfg_busy_q;
 
-  // arbiter presentation, alternating when AR and AW both wait
+  // both channels to the arbiter, which alternates between them
   logic ar_ready_to_present;
   logic aw_ready_to_present;
-  logic prefer_aw_q;
-  logic present_aw;
-  logic presented_aw_q;
 
   assign ar_ready_to_present = ar_valid_q && ar_line && !read_busy_q[ar_id_q];
   assign aw_ready_to_present = aw_valid_q && aw_line && !write_busy_q[aw_id_q] && !wq_full;
-  assign present_aw = aw_ready_to_present && (!ar_ready_to_present || prefer_aw_q);
 
-  assign present_valid = ar_ready_to_present || aw_ready_to_present;
-  assign present_kind = present_aw ? aw_kind : ar_kind;
-  assign present_line = present_aw ? aw_addr_q[ADDR_W-1:6] : ar_addr_q[ADDR_W-1:6];
-
-  // the arbiter reads the request it registered a cycle earlier
-  assign request_addr = presented_aw_q ? aw_addr_q : ar_addr_q;
-  assign request_id = presented_aw_q ? aw_id_q : ar_id_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefer_aw_q <= 1'b0;
-      presented_aw_q <= 1'b0;
-    end else begin
-      presented_aw_q <= present_aw;
-      if (ar_ready_to_present && aw_ready_to_present) begin
-        prefer_aw_q <= !prefer_aw_q;
-      end
-    end
-  end
+  assign present_valid = {aw_ready_to_present, ar_ready_to_present};
+  assign present_kind = {aw_kind, ar_kind};
+  assign present_line = {aw_addr_q[ADDR_W-1:6], ar_addr_q[ADDR_W-1:6]};
+  assign request_addr = {aw_addr_q, ar_addr_q};
+  assign request_id = {aw_id_q, ar_id_q};
 
   // handshakes
   logic ar_grant;

@@ -1,7 +1,7 @@
 // Snoop unit. A granted coherent request is queued on every port it snoops,
 // so that each port's CR and CD beats are matched to table entries in AC
-// order. Once every CR of an entry is in, one entry per cycle is combined: the
-// data source, the R response bits and the next step (owner data, DRAM read,
+// order. Once every CR of an entry is in, the entry is combined: the data
+// source, the R response bits and the next step (owner data, DRAM read,
 // write-back merge or an immediate response) are decided and registered. A
 // write-back that joins a waiting request holds its combine until the
 // write-back's data is in the dirty-line slot.
@@ -23,9 +23,6 @@ module fsb_snoop
   // table
   input  logic [NUM_ENTRIES-1:0][3:0]           entry_kind,
   input  logic [NUM_ENTRIES-1:0][2:0]           entry_port,
-  input  logic [NUM_ENTRIES-1:0][4:0]           entry_slot,
-  input  logic [NUM_ENTRIES-1:0][4:0]           entry_wb_slot,
-  input  logic [NUM_ENTRIES-1:0][LINE_W-1:0]    entry_line,
   output logic [NUM_ENTRIES-1:0]                entry_hold,
   output logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
   output logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
@@ -44,8 +41,7 @@ module fsb_snoop
   input  logic [NUM_CLUSTERS-1:0][4:0]          resp_bits,
   input  logic [NUM_CLUSTERS-1:0]               data_valid,
   input  logic [NUM_CLUSTERS-1:0]               data_last,
-  input  logic [NUM_CLUSTERS-1:0]               data_space,
-  output logic [NUM_CLUSTERS-1:0]               data_enable,
+  output logic [NUM_CLUSTERS-1:0]               data_ready,
   output logic [NUM_CLUSTERS-1:0][2:0]          data_entry,
 
   // combine results, per entry
@@ -56,14 +52,12 @@ module fsb_snoop
   output logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
 
   // combine events, registered
-  output logic                                  dram_push,
-  output logic [4:0]                            dram_push_slot,
-  output logic [19:0]                           dram_push_line,
+  output logic [NUM_ENTRIES-1:0]                dram_push,
   output logic [NUM_ENTRIES-1:0]                respond,
-  output logic                                  complete_line,
-  output logic                                  complete_line_empty,
-  output logic [4:0]                            complete_line_slot,
-  output logic                                  snoop_error
+  output logic [NUM_ENTRIES-1:0]                complete_line,
+  output logic [NUM_ENTRIES-1:0]                complete_line_empty,
+  output logic                                  snoop_error,
+  output logic [NUM_ENTRIES-1:0]                line_coming
 );
 
   localparam logic [1:0] ROUTE_DISCARD = 2'd0;
@@ -163,69 +157,64 @@ module fsb_snoop
     end
   end
 
-  // combine choice, lowest ready entry
-  logic [NUM_ENTRIES-1:0] needs_dram;
-  logic [NUM_ENTRIES-1:0] ready;
-  logic [NUM_ENTRIES-1:0] pick;
-  logic [2:0]             pick_index;
+  // Every entry whose CRs are all in combines in the same cycle, so that the
+  // first CD beat is always due four cycles after the last CR.
+  logic [NUM_ENTRIES-1:0]                   needs_dram;
+  logic [NUM_ENTRIES-1:0]                   ready;
+  logic [NUM_ENTRIES-1:0]                   source_dirty;
+  logic [NUM_ENTRIES-1:0]                   io_requester;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] source;
+  logic [NUM_ENTRIES-1:0][1:0]              route;
 
   always_comb begin
     for (int e = 0; e < NUM_ENTRIES; e++) begin
+      logic [NUM_CLUSTERS-1:0] dirty;
+
       needs_dram[e] = transfer_q[e] == '0
                    && entry_kind[e] inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE};
       ready[e] = snooping_q[e] && !combined_q[e] && waiting_q[e] == '0
               && join_count_q[e] == '0 && !join_grant[e];
+
+      // data source: the lowest dirty one, else the lowest with data
+      dirty = dirty_q[e] & transfer_q[e];
+      source_dirty[e] = dirty != '0;
+      source[e] = source_dirty[e] ? dirty & (~dirty + NUM_CLUSTERS'(1))
+                                  : transfer_q[e] & (~transfer_q[e] + NUM_CLUSTERS'(1));
+      io_requester[e] = entry_port[e] == 3'(REQ_IO);
+
+      route[e] = ROUTE_DISCARD;
+      case (entry_kind[e])
+        REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE: begin
+          if (transfer_q[e] != '0) begin
+            route[e] = io_requester[e] ? ROUTE_CAPTURE : ROUTE_OWNER;
+          end
+        end
+        REQ_CLEAN_UNIQUE, REQ_WRITE_UNIQUE: begin
+          if (source_dirty[e]) begin
+            route[e] = ROUTE_MERGE;
+          end
+        end
+        default: route[e] = ROUTE_DISCARD;
+      endcase
     end
   end
 
-  assign pick = ready & (~ready + NUM_ENTRIES'(1));
-
+  // A cluster read whose line will come from an owner, from the cycle its last
+  // CR reaches the centre until the combine, so that the crossbar starts no
+  // other line on the requester's channel meanwhile.
   always_comb begin
-    pick_index = '0;
     for (int e = 0; e < NUM_ENTRIES; e++) begin
-      if (pick[e]) begin
-        pick_index = 3'(e);
+      logic data_arriving;
+
+      data_arriving = transfer_q[e] != '0;
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        if (resp_valid[p] && cr_entry[p] == 3'(e) && resp_bits[p][CR_DATA_TRANSFER]) begin
+          data_arriving = 1'b1;
+        end
       end
+      line_coming[e] = snooping_q[e] && !combined_q[e] && data_arriving && !io_requester[e]
+                    && entry_kind[e] inside {REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE};
     end
-  end
-
-  // combine
-  logic [3:0]              kind;
-  logic [NUM_CLUSTERS-1:0] transfer;
-  logic [NUM_CLUSTERS-1:0] dirty;
-  logic [NUM_CLUSTERS-1:0] dirty_source;
-  logic [NUM_CLUSTERS-1:0] clean_source;
-  logic [NUM_CLUSTERS-1:0] source;
-  logic                    source_dirty;
-  logic                    io_requester;
-  logic [1:0]              route;
-  logic                    combine;
-
-  assign combine = ready != '0;
-  assign kind = entry_kind[pick_index];
-  assign transfer = transfer_q[pick_index];
-  assign dirty = dirty_q[pick_index] & transfer;
-  assign dirty_source = dirty & (~dirty + NUM_CLUSTERS'(1));
-  assign clean_source = transfer & (~transfer + NUM_CLUSTERS'(1));
-  assign source = dirty != '0 ? dirty_source : clean_source;
-  assign source_dirty = dirty != '0;
-  assign io_requester = entry_port[pick_index] == 3'(REQ_IO);
-
-  always_comb begin
-    route = ROUTE_DISCARD;
-    case (kind)
-      REQ_READ_ONCE, REQ_READ_SHARED, REQ_READ_UNIQUE: begin
-        if (transfer != '0) begin
-          route = io_requester ? ROUTE_CAPTURE : ROUTE_OWNER;
-        end
-      end
-      REQ_CLEAN_UNIQUE, REQ_WRITE_UNIQUE: begin
-        if (source_dirty) begin
-          route = ROUTE_MERGE;
-        end
-      end
-      default: route = ROUTE_DISCARD;
-    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,8 +268,13 @@ module fsb_snoop
           entry_dirty[e] <= 1'b0;
           entry_route[e] <= ROUTE_DISCARD;
           entry_owner[e] <= '0;
-        end else if (combine && pick[e]) begin
+        end else if (ready[e]) begin
           combined_q[e] <= 1'b1;
+          entry_writeback[e] <= entry_kind[e] == REQ_READ_ONCE && source_dirty[e];
+          entry_shared[e] <= entry_kind[e] == REQ_READ_SHARED && shared_q[e];
+          entry_dirty[e] <= (entry_kind[e] == REQ_READ_SHARED || entry_kind[e] == REQ_READ_UNIQUE) && source_dirty[e];
+          entry_route[e] <= route[e];
+          entry_owner[e] <= route[e] == ROUTE_DISCARD ? '0 : source[e];
         end
         for (int p = 0; p < NUM_CLUSTERS; p++) begin
           if (resp_valid[p] && cr_entry[p] == 3'(e)) begin
@@ -302,13 +296,6 @@ module fsb_snoop
             end
           end
         end
-      end
-      if (combine) begin
-        entry_writeback[pick_index] <= kind == REQ_READ_ONCE && source_dirty;
-        entry_shared[pick_index] <= kind == REQ_READ_SHARED && shared_q[pick_index];
-        entry_dirty[pick_index] <= (kind == REQ_READ_SHARED || kind == REQ_READ_UNIQUE) && source_dirty;
-        entry_route[pick_index] <= route;
-        entry_owner[pick_index] <= route == ROUTE_DISCARD ? '0 : source;
       end
     end
   end
@@ -337,45 +324,36 @@ module fsb_snoop
     end
   end
 
-  // cdready once the entry at the head of the port's CD order is combined
+  // the entry at the head of the port's CD order is combined
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      data_enable[p] = cd_count_q[p] != '0 && combined_q[data_entry[p]] && data_space[p];
+      data_ready[p] = cd_count_q[p] != '0 && combined_q[data_entry[p]];
     end
   end
 
   // events
-  logic [4:0] read_slot;
-
-  assign read_slot = io_requester ? entry_slot[pick_index] : 5'(pick_index);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dram_push <= 1'b0;
-      dram_push_slot <= '0;
-      dram_push_line <= '0;
+      dram_push <= '0;
       respond <= '0;
       write_open <= '0;
-      complete_line <= 1'b0;
-      complete_line_empty <= 1'b0;
-      complete_line_slot <= '0;
+      complete_line <= '0;
+      complete_line_empty <= '0;
       snoop_error <= 1'b0;
     end else begin
-      dram_push <= combine && needs_dram[pick_index];
-      dram_push_slot <= read_slot;
-      dram_push_line <= entry_line[pick_index][19:0];
-      respond <= '0;
-      write_open <= '0;
-      if (combine && route == ROUTE_DISCARD) begin
-        respond[pick_index] <= kind == REQ_CLEAN_UNIQUE || kind == REQ_MAKE_UNIQUE;
-        write_open[pick_index] <= kind == REQ_WRITE_UNIQUE || kind == REQ_WRITE_LINE_UNIQUE;
+      snoop_error <= |(ready & error_q);
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        dram_push[e] <= ready[e] && needs_dram[e];
+        respond[e] <= ready[e] && route[e] == ROUTE_DISCARD
+                   && (entry_kind[e] == REQ_CLEAN_UNIQUE || entry_kind[e] == REQ_MAKE_UNIQUE);
+        write_open[e] <= ready[e] && route[e] == ROUTE_DISCARD
+                      && (entry_kind[e] == REQ_WRITE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE);
+        // the slot of a WriteLineUnique holds its own W beats and completes with them
+        complete_line[e] <= ready[e] && route[e] != ROUTE_MERGE
+                         && !(entry_kind[e] == REQ_READ_ONCE && source_dirty[e])
+                         && entry_kind[e] != REQ_WRITE_LINE_UNIQUE;
+        complete_line_empty[e] <= !filled_q[e];
       end
-      // the slot of a WriteLineUnique holds its own W beats and completes with them
-      complete_line <= combine && route != ROUTE_MERGE && !(kind == REQ_READ_ONCE && source_dirty)
-                    && kind != REQ_WRITE_LINE_UNIQUE;
-      complete_line_empty <= !filled_q[pick_index];
-      complete_line_slot <= entry_wb_slot[pick_index];
-      snoop_error <= combine && error_q[pick_index];
     end
   end
 

@@ -1,12 +1,14 @@
 // Transaction table and DRAM read issue. The table keeps what later stages
 // need of each granted entry, the free list of the I/O read slots 8 to 31 and
-// the queue of reads bound for DRAM. Each queued read is matched against the
-// write buffer, then pushed into the command crossing; fills come back in
-// command order and mark their read-buffer slot ready, or failed while the
-// DRAM domain is down.
+// the reads bound for DRAM. Each read is matched against the write buffer and
+// pushed into the command crossing once the matching slots have drained; fills
+// come back in command order and mark their read-buffer slot ready, or failed
+// while the DRAM domain is down.
 module fsb_txn
   import fsb_pkg::*;
-(
+#(
+  parameter int WB_LINES = 32
+) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
@@ -42,9 +44,8 @@ module fsb_txn
   input  logic [4:0]                         slot_release_index,
 
   // reads bound for DRAM
-  input  logic                               combine_push,
-  input  logic [4:0]                         combine_push_slot,
-  input  logic [19:0]                        combine_push_line,
+  input  logic [NUM_ENTRIES-1:0][19:0]       entry_line,
+  input  logic [NUM_ENTRIES-1:0]             combine_push,
   output logic                               dram_queue_full,
 
   // write-buffer match
@@ -60,8 +61,7 @@ module fsb_txn
   input  logic                               cmd_ready,
   output logic [19:0]                        cmd_line,
   output logic [4:0]                         cmd_slot,
-  output logic                               cmd_drain,
-  output logic [5:0]                         cmd_drain_ptr,
+  input  logic [5:0]                         wb_drain_ptr,
   input  logic                               rd_done,
 
   // read-buffer slots filled
@@ -175,68 +175,130 @@ module fsb_txn
     end
   end
 
-  // DRAM read queue, two pushes a cycle. It holds every table entry's read
-  // besides the I/O reads that the arbiter lets in, so the combine never
-  // waits for it; a combine that waited here could hold a dirty-line slot
-  // that a queued read must see drained.
-  localparam int DQ = 16;
+  // DRAM reads wait as one flag per table entry, besides the I/O ReadNoSnoop
+  // grants, which take no entry and wait in a short queue. The combine never
+  // waits for room: a combine that waited here could hold a dirty-line slot
+  // that a waiting read must see drained.
+  localparam int IQ = 4;
 
-  logic [DQ-1:0][4:0]        dq_slot_q;
-  logic [DQ-1:0][19:0]       dq_line_q;
-  logic [3:0]                dq_head_q;
-  logic [3:0]                dq_tail_q;
-  logic [4:0]                dq_count_q;
-  logic                      grant_push;
-  logic [4:0]                grant_push_slot;
-  logic                      dq_pop;
+  logic [NUM_ENTRIES-1:0]   read_wait_q;
+  logic [IQ-1:0][4:0]       iq_slot_q;
+  logic [IQ-1:0][19:0]      iq_line_q;
+  logic [1:0]               iq_head_q;
+  logic [1:0]               iq_tail_q;
+  logic [2:0]               iq_count_q;
+  logic [2:0]               read_turn_q;
+  logic                     prefer_io_q;
+  logic                     grant_read;
+  logic                     io_push;
+  logic                     entry_push;
 
-  assign grant_push = grant_valid && grant_kind == REQ_READ_NO_SNOOP;
-  assign grant_push_slot = grant_io ? grant_io_slot : 5'(grant_entry);
-  assign dram_queue_full = dq_count_q >= 5'(DQ - NUM_ENTRIES - 2);
+  assign grant_read = grant_valid && grant_kind == REQ_READ_NO_SNOOP;
+  assign io_push = grant_read && grant_io;
+  assign entry_push = grant_read && !grant_io;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dq_slot_q <= '0;
-      dq_line_q <= '0;
-      dq_head_q <= '0;
-      dq_tail_q <= '0;
-      dq_count_q <= '0;
-    end else begin
-      if (combine_push) begin
-        dq_slot_q[dq_tail_q] <= combine_push_slot;
-        dq_line_q[dq_tail_q] <= combine_push_line;
+  // the I/O port waits two cycles after a grant, so one push at most is in flight
+  assign dram_queue_full = iq_count_q >= 3'(IQ - 1);
+
+  // next read: entries in rotating order, alternating with the I/O queue
+  logic [NUM_ENTRIES-1:0] entry_above;
+  logic [NUM_ENTRIES-1:0] entry_pick;
+  logic [2:0]             entry_index;
+  logic                   take_io;
+  logic                   take_entry;
+  logic                   lookup_q;
+  logic                   cmd_valid_q;
+
+  assign entry_above = read_wait_q & ~((NUM_ENTRIES'(1) << read_turn_q) - NUM_ENTRIES'(1));
+  assign entry_pick = entry_above != '0 ? entry_above & (~entry_above + NUM_ENTRIES'(1))
+                                        : read_wait_q & (~read_wait_q + NUM_ENTRIES'(1));
+
+  always_comb begin
+    entry_index = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (entry_pick[e]) begin
+        entry_index = 3'(e);
       end
-      if (grant_push) begin
-        dq_slot_q[dq_tail_q + 4'(combine_push)] <= grant_push_slot;
-        dq_line_q[dq_tail_q + 4'(combine_push)] <= grant_addr[25:6];
-      end
-      dq_tail_q <= dq_tail_q + 4'(combine_push) + 4'(grant_push);
-      if (dq_pop) begin
-        dq_head_q <= dq_head_q + 4'd1;
-      end
-      dq_count_q <= dq_count_q + 5'(combine_push) + 5'(grant_push) - 5'(dq_pop);
     end
   end
 
-  // write-buffer match, then the command
-  logic              lookup_q;
+  assign lookup_valid = (read_wait_q != '0 || iq_count_q != '0) && !lookup_q && !cmd_valid_q && !dram_down;
+  assign take_io = lookup_valid && iq_count_q != '0 && (read_wait_q == '0 || prefer_io_q);
+  assign take_entry = lookup_valid && !take_io;
+  assign lookup_line = take_io ? iq_line_q[iq_head_q] : entry_line[entry_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait_q <= '0;
+      iq_slot_q <= '0;
+      iq_line_q <= '0;
+      iq_head_q <= '0;
+      iq_tail_q <= '0;
+      iq_count_q <= '0;
+      read_turn_q <= '0;
+      prefer_io_q <= 1'b0;
+    end else begin
+      // while the DRAM domain is down, waiting reads fail a cycle after they arrive
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (combine_push[e] || (entry_push && grant_entry == 3'(e))) begin
+          read_wait_q[e] <= 1'b1;
+        end else if ((take_entry && entry_pick[e]) || dram_down) begin
+          read_wait_q[e] <= 1'b0;
+        end
+      end
+      if (io_push) begin
+        iq_slot_q[iq_tail_q] <= grant_io_slot;
+        iq_line_q[iq_tail_q] <= grant_addr[25:6];
+        iq_tail_q <= iq_tail_q + 2'd1;
+      end
+      if (dram_down) begin
+        iq_head_q <= iq_tail_q;
+        iq_count_q <= 3'(io_push);
+      end else begin
+        if (take_io) begin
+          iq_head_q <= iq_head_q + 2'd1;
+        end
+        iq_count_q <= iq_count_q + 3'(io_push) - 3'(take_io);
+      end
+      if (take_entry) begin
+        read_turn_q <= entry_index + 3'd1;
+      end
+      if (lookup_valid) begin
+        prefer_io_q <= !take_io;
+      end
+    end
+  end
+
+  // write-buffer match, then the command, which waits on this side until the
+  // drain pointer has passed every matching slot
+  localparam int PTR_W = $clog2(WB_LINES) + 1;
+
+  function automatic logic ahead(input logic [PTR_W-1:0] target, input logic [PTR_W-1:0] from);
+    logic [PTR_W-1:0] distance;
+    distance = target - from;
+    return distance != '0 && distance <= PTR_W'(WB_LINES);
+  endfunction
+
+  logic              cmd_wait;
   logic [4:0]        lookup_slot_q;
   logic [19:0]       lookup_line_q;
-  logic              cmd_valid_q;
   logic [4:0]        cmd_slot_q;
   logic [19:0]       cmd_line_q;
   logic              cmd_drain_q;
-  logic [5:0]        cmd_ptr_q;
+  logic [PTR_W-1:0]  cmd_ptr_q;
   logic              cmd_handshake;
-  logic              head_fails;
   logic              lookup_fails;
   logic              cmd_fails;
 
-  assign lookup_valid = dq_count_q != '0 && !lookup_q && !cmd_valid_q && !dram_down;
-  assign lookup_line = dq_line_q[dq_head_q];
-  assign head_fails = dq_count_q != '0 && dram_down;
-  assign dq_pop = lookup_valid || head_fails;
-  assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down;
+  assign cmd_wait = cmd_drain_q && ahead(cmd_ptr_q, wb_drain_ptr[PTR_W-1:0]);
+
+  // pointer bits above the tracked lines, with 16 of them
+  if (PTR_W < 6) begin : g_narrow
+    logic [5-PTR_W:0] unused_pointers;
+
+    assign unused_pointers = wb_drain_ptr[5:PTR_W] ^ match_ptr[5:PTR_W];
+  end
+  assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down && !cmd_wait;
   assign lookup_fails = lookup_q && dram_down;
   assign cmd_fails = cmd_valid_q && dram_down;
 
@@ -253,26 +315,24 @@ module fsb_txn
     end else begin
       lookup_q <= lookup_valid;
       if (lookup_valid) begin
-        lookup_slot_q <= dq_slot_q[dq_head_q];
-        lookup_line_q <= dq_line_q[dq_head_q];
+        lookup_slot_q <= take_io ? iq_slot_q[iq_head_q] : entry_slot[entry_index];
+        lookup_line_q <= lookup_line;
       end
       if (lookup_q && !dram_down) begin
         cmd_valid_q <= 1'b1;
         cmd_slot_q <= lookup_slot_q;
         cmd_line_q <= lookup_line_q;
         cmd_drain_q <= match_hit;
-        cmd_ptr_q <= match_ptr;
+        cmd_ptr_q <= match_ptr[PTR_W-1:0];
       end else if (cmd_handshake || cmd_fails) begin
         cmd_valid_q <= 1'b0;
       end
     end
   end
 
-  assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down;
+  assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down && !cmd_wait;
   assign cmd_line = cmd_line_q;
   assign cmd_slot = cmd_slot_q;
-  assign cmd_drain = cmd_drain_q;
-  assign cmd_drain_ptr = cmd_ptr_q;
 
   // slots in command order, filled by rd_done
   localparam int OQ = 16;
@@ -321,8 +381,15 @@ module fsb_txn
           fail[order_slot_q[i]] = 1'b1;
         end
       end
-      if (head_fails) begin
-        fail[dq_slot_q[dq_head_q]] = 1'b1;
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (read_wait_q[e]) begin
+          fail[entry_slot[e]] = 1'b1;
+        end
+      end
+      for (int i = 0; i < IQ; i++) begin
+        if (3'(2'(i) - iq_head_q) < iq_count_q) begin
+          fail[iq_slot_q[i]] = 1'b1;
+        end
       end
       if (lookup_fails) begin
         fail[lookup_slot_q] = 1'b1;

@@ -34,9 +34,9 @@ module fsb_wb #(
   // or by the combine for a dirty-line slot that gets no owner data
   input  logic        complete_valid,
   input  logic [4:0]  complete_slot,
-  input  logic        line_valid,
-  input  logic [4:0]  line_slot,
-  input  logic        line_empty,
+  input  logic [7:0]  line_valid,
+  input  logic [7:0][4:0] line_slot,
+  input  logic [7:0]  line_empty,
 
   // read match, one cycle after lookup_valid
   input  logic        lookup_valid,
@@ -77,9 +77,20 @@ module fsb_wb #(
   logic [WB_LINES-1:0] empty_flag;
   logic [SLOT_W-1:0] next_index;
   logic [PTR_W-1:0]  alloc_count;
+  logic [PTR_W-1:0]  used;
+  logic [PTR_W-1:0]  used_next;
   logic [19:0] line_table [WB_LINES];
 
   assign drain_bin = drain_ptr[PTR_W-1:0];
+
+  // pointer and slot bits above the tracked lines, with 16 of them
+  if (PTR_W < 6) begin : g_narrow
+    logic [5-PTR_W:0] unused_drain_ptr;
+    logic [4-SLOT_W:0] unused_slots;
+
+    assign unused_drain_ptr = drain_ptr[5:PTR_W];
+    assign unused_slots = complete_slot[4:SLOT_W] ^ drain_slot[4:SLOT_W];
+  end
   assign alloc_index = alloc_ptr[SLOT_W-1:0];
   assign ready_index = ready_bin[SLOT_W-1:0];
   assign drain_index = drain_bin[SLOT_W-1:0];
@@ -89,7 +100,8 @@ module fsb_wb #(
   // occupancy
   assign alloc_slot = 5'(alloc_index);
   assign alloc_next_slot = 5'(next_index);
-  assign slots_used = 6'(alloc_ptr - drain_bin);
+  assign used = alloc_ptr - drain_bin;
+  assign slots_used = 6'(used);
   assign full = slots_used == 6'(WB_LINES);
   assign one_free = slots_used == 6'(WB_LINES - 1);
   assign ready_ptr = 6'(ready_bin);
@@ -113,9 +125,11 @@ module fsb_wb #(
         completed[complete_slot[SLOT_W-1:0]] <= 1'b1;
         empty_flag[complete_slot[SLOT_W-1:0]] <= 1'b0;
       end
-      if (line_valid) begin
-        completed[line_slot[SLOT_W-1:0]] <= 1'b1;
-        empty_flag[line_slot[SLOT_W-1:0]] <= line_empty;
+      for (int e = 0; e < 8; e++) begin
+        if (line_valid[e]) begin
+          completed[line_slot[e][SLOT_W-1:0]] <= 1'b1;
+          empty_flag[line_slot[e][SLOT_W-1:0]] <= line_empty[e];
+        end
       end
       if ((ready_bin != alloc_ptr) & completed[ready_index]) begin
         ready_bin <= ready_bin + 1'b1;
@@ -209,6 +223,7 @@ module fsb_wb #(
   logic [5:0] used_before;
   logic [5:0] lost_count;
 
+  assign used_next = alloc_ptr + alloc_count - drain_bin;
   assign lost_count = ((dram_down & ~down_seen) ? used_before : 6'd0) + (dram_down ? 6'(alloc_count) : 6'd0);
 
   // the pointers are cleared at once by the link reset, so the count of
@@ -220,7 +235,7 @@ module fsb_wb #(
       lost_lines <= '0;
     end else begin
       down_seen <= dram_down;
-      used_before <= dram_down ? 6'd0 : 6'(alloc_ptr + alloc_count - drain_bin);
+      used_before <= dram_down ? 6'd0 : 6'(used_next);
       lost_lines <= lost_count;
     end
   end

@@ -30,6 +30,7 @@ module fsb_xbar
 
   // combine events
   input  logic [NUM_ENTRIES-1:0]                   respond,
+  input  logic [NUM_ENTRIES-1:0]                   line_coming,
   output logic [NUM_ENTRIES-1:0]                   merge_open,
   output logic [NUM_ENTRIES-1:0]                   capture_retire,
 
@@ -37,7 +38,8 @@ module fsb_xbar
   input  logic [NUM_CLUSTERS-1:0]                  data_valid,
   input  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]      data_beat,
   input  logic [NUM_CLUSTERS-1:0][2:0]             data_entry,
-  output logic [NUM_CLUSTERS-1:0]                  data_space,
+  input  logic [NUM_CLUSTERS-1:0]                  data_ready,
+  output logic [NUM_CLUSTERS-1:0]                  data_enable,
 
   // read buffer
   input  logic [RB_SLOTS-1:0]                      slot_filled,
@@ -115,6 +117,7 @@ module fsb_xbar
   logic [NUM_CLUSTERS-1:0][1:0]                cq_count_q;
   logic [NUM_CLUSTERS-1:0][2:0]                seq_q;
   logic [NUM_CLUSTERS-1:0][1:0]                cq_next;
+  logic [NUM_CLUSTERS-1:0]                     data_space;
 
   // current beat of each port: queue head, else the edge register
   logic [NUM_CLUSTERS-1:0]              beat_valid;
@@ -144,6 +147,7 @@ module fsb_xbar
   logic [NUM_REQ-1:0][2:0]        line_start_q;
   logic [NUM_REQ-1:0][ID_W-1:0]   line_id_q;
   logic [NUM_REQ-1:0][3:0]        line_resp_q;
+  logic [NUM_REQ-1:0]             line_failed_q;
   logic [NUM_REQ-1:0][2:0]        credit_q;
   logic [NUM_REQ-1:0]             credit_free;
   logic [NUM_ENTRIES-1:0]         direct_q;
@@ -195,46 +199,163 @@ module fsb_xbar
     end
   end
 
-  // a line goes straight to R when its first beat finds the channel idle
+  // A straight-through line is started at the owner's CD only when the
+  // requester's channel will be free as its first beat arrives, two cycles
+  // later, and the channel is then reserved for it. It waits for a channel that
+  // is sending another owner's line, and goes to the stall buffer instead when
+  // the channel is stalled by rready or busy with a line from DRAM.
+  logic [NUM_CLUSTERS-1:0]      head_direct;
+  logic [NUM_CLUSTERS-1:0][1:0] head_channel;
+  logic [NUM_CLUSTERS-1:0]      line_open;
+  logic [NUM_CLUSTERS-1:0]      channel_soon;
+  logic [NUM_CLUSTERS-1:0]      channel_wait;
+  logic [NUM_CLUSTERS-1:0]      held;
+  logic [NUM_CLUSTERS-1:0]      reserved;
+  logic [NUM_CLUSTERS-1:0]      start_q;
+  logic [NUM_CLUSTERS-1:0]      start_keep;
+  logic [NUM_CLUSTERS-1:0]      start_want;
+  logic [NUM_CLUSTERS-1:0]      start_grant;
+  logic [NUM_CLUSTERS-1:0]      first_beat_wait;
+
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
       credit_free[c] = credit_q[c] != '0 || rbeat_credit[c];
       direct_credit[c] = credit_free[c];
-      channel_idle[c] = mode_q[c] == MODE_IDLE && !rline_hold[c] && direct_credit[c]
-                     && !pipe1_valid_q[c] && !pipe2_valid_q[c];
+    end
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      channel_soon[c] = credit_free[c] && !rline_idle[c]
+                     && (mode_q[c] == MODE_IDLE || mode_q[c] == MODE_ONE
+                         || (mode_q[c] == MODE_DIRECT && line_seq_q[c][2:1] == 2'b11)
+                         || ((mode_q[c] == MODE_READ || mode_q[c] == MODE_BUFFER) && line_seq_q[c] == 3'd7));
+      channel_wait[c] = credit_free[c] && !rline_idle[c] && (mode_q[c] == MODE_DIRECT || mode_q[c] == MODE_BUFFER);
+    end
+    held = '0;
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      head_direct[p] = data_ready[p] && entry_route[data_entry[p]] == ROUTE_OWNER && entry_owner[data_entry[p]][p];
+      head_channel[p] = entry_port[data_entry[p]][1:0];
+      line_open[p] = seq_q[p] != '0 || data_valid[p];
+      start_keep[p] = start_q[p] && (seq_q[p] == '0 || (beat_queued[p] && cq_seq_q[p][cq_head_q[p]] == '0));
+      start_want[p] = head_direct[p] && !line_open[p] && !start_q[p] && channel_soon[head_channel[p]];
+      if (start_q[p]) begin
+        held[head_channel[p]] = 1'b1;
+      end
+    end
+  end
+
+  // A channel that an owner's line is due to starts no other line until that
+  // line has begun, so that the line never waits behind a later one.
+  logic [NUM_ENTRIES-1:0]  started_q;
+  logic [NUM_CLUSTERS-1:0] owed;
+
+  always_comb begin
+    owed = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (line_coming[e] || (entry_route[e] == ROUTE_OWNER && !started_q[e])) begin
+        owed[entry_port[e][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_q <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (entry_route[e] != ROUTE_OWNER) begin
+          started_q[e] <= 1'b0;
+        end
+        for (int p = 0; p < NUM_CLUSTERS; p++) begin
+          if (beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0 && beat_done[p] && beat_entry[p] == 3'(e)) begin
+            started_q[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // one new reservation per channel, in rotating order
+  logic [NUM_CLUSTERS-1:0] want_above;
+
+  always_comb begin
+    reserved = held;
+    start_grant = start_keep;
+    want_above = start_want & ~((turn_q[NUM_CLUSTERS-1:0] << 1) - NUM_CLUSTERS'(1));
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      if (want_above[p] && !reserved[head_channel[p]]) begin
+        start_grant[p] = 1'b1;
+        reserved[head_channel[p]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      if (start_want[p] && !want_above[p] && !reserved[head_channel[p]]) begin
+        start_grant[p] = 1'b1;
+        reserved[head_channel[p]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      data_enable[p] = data_ready[p] && data_space[p]
+                    && (!head_direct[p] || line_open[p] || start_grant[p]
+                        || !(channel_soon[head_channel[p]] || channel_wait[head_channel[p]]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= '0;
+    end else begin
+      start_q <= start_grant;
+    end
+  end
+
+  // A line goes straight to R when its first beat finds the channel idle. A
+  // reserved first beat waits for its channel, but no longer than the owner's
+  // next beat, and not while rready stalls the channel; its line then goes to
+  // the stall buffer, so that the owner never waits.
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      channel_idle[c] = mode_q[c] == MODE_IDLE && !rline_idle[c] && direct_credit[c] && !pipe1_valid_q[c];
     end
     owner_start = '0;
     owner_entry = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       claim[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p] && beat_seq[p] == '0
               && beat_requester[p] < 3'(NUM_CLUSTERS) && channel_idle[beat_requester[p]]
-              && !owner_start[beat_requester[p]];
+              && !owner_start[beat_requester[p]]
+              && (start_q[p] || !held[beat_requester[p][1:0]]);
       if (claim[p]) begin
         owner_start[beat_requester[p]] = 1'b1;
         owner_entry[beat_requester[p]] = beat_entry[p];
       end
+      first_beat_wait[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0 && !claim[p]
+                        && start_q[p] && credit_free[beat_requester[p]] && !(beat_queued[p] && data_valid[p]);
     end
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p]
                   && direct_credit[beat_requester[p]]
                   && (claim[p] || (beat_seq[p] != '0 && direct_q[beat_entry[p]]));
-      want_buffer[p] = beat_valid[p] && !to_direct[p] && merge_ok[p]
+      want_buffer[p] = beat_valid[p] && !to_direct[p] && merge_ok[p] && !first_beat_wait[p]
                     && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
     end
   end
 
-  // stall-buffer port: writers in rotating order. While several owners write at
+  // Stall-buffer port: the owner whose line is being written keeps the port
+  // until its last beat, then writers in rotating order, so that a second
+  // owner waits only while the first one sends. While several owners write at
   // once, a waiting reader gets every other cycle so that buffered lines keep
   // draining; a lone writer is never held.
   logic [NUM_CLUSTERS-1:0] buffer_above;
   logic [NUM_CLUSTERS-1:0] buffer_pick;
+  logic [NUM_CLUSTERS-1:0] buffer_lock_q;
+  logic [NUM_CLUSTERS-1:0] buffer_locked;
   logic                    read_turn_q;
   logic                    reader_waiting;
   logic                    several_writers;
 
   assign buffer_above = want_buffer & ~((turn_q[NUM_CLUSTERS-1:0] << 1) - NUM_CLUSTERS'(1));
-  assign buffer_pick = buffer_above != '0 ? buffer_above & (~buffer_above + NUM_CLUSTERS'(1))
-                                          : want_buffer & (~want_buffer + NUM_CLUSTERS'(1));
+  assign buffer_locked = want_buffer & buffer_lock_q;
+  assign buffer_pick = buffer_locked != '0 ? buffer_locked
+                     : buffer_above != '0 ? buffer_above & (~buffer_above + NUM_CLUSTERS'(1))
+                     : want_buffer & (~want_buffer + NUM_CLUSTERS'(1));
   assign several_writers = (want_buffer & (want_buffer - NUM_CLUSTERS'(1))) != '0;
   assign win_buffer = reader_waiting && several_writers && read_turn_q ? '0 : buffer_pick;
 
@@ -448,7 +569,8 @@ module fsb_xbar
       start_buffer[c] = 1'b0;
       start_read[c] = 1'b0;
       start_slot[c] = '0;
-      if (mode_q[c] == MODE_IDLE && !rline_hold[c] && !owner_start[c]) begin
+      if (mode_q[c] == MODE_IDLE && !rline_hold[c] && !owner_start[c]
+          && !(c < NUM_CLUSTERS && (reserved[c % NUM_CLUSTERS] || owed[c % NUM_CLUSTERS]))) begin
         if (ready_one[c] != '0) begin
           start_one[c] = 1'b1;
           start_slot[c] = first_index(RB_SLOTS'(ready_one[c]));
@@ -460,9 +582,9 @@ module fsb_xbar
           start_slot[c] = first_index(ready_read[c]);
         end
       end
-      want_rb[c] = mode_q[c] == MODE_READ && credit_free[c] && !slot_failed[line_slot_q[c]];
+      want_rb[c] = mode_q[c] == MODE_READ && credit_free[c] && !line_failed_q[c];
       want_zero[c] = credit_free[c]
-                  && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && slot_failed[line_slot_q[c]]));
+                  && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && line_failed_q[c]));
       want_sb[c] = mode_q[c] == MODE_BUFFER && credit_free[c] && !buffer_write;
     end
     reader_waiting = 1'b0;
@@ -471,14 +593,26 @@ module fsb_xbar
     end
   end
 
-  // rotating priority for the two buffer read ports
+  // Rotating priority for the two buffer read ports, first beats ahead, so
+  // that a line reaches R a fixed time after its start.
+  logic [NUM_REQ-1:0] first_read;
+  logic [NUM_REQ-1:0] rb_want;
+  logic [NUM_REQ-1:0] sb_want;
   logic [NUM_REQ-1:0] rb_above;
   logic [NUM_REQ-1:0] sb_above;
 
-  assign rb_above = want_rb & ~((turn_q << 1) - NUM_REQ'(1));
-  assign sb_above = want_sb & ~((turn_q << 1) - NUM_REQ'(1));
-  assign win_rb = rb_above != '0 ? rb_above & (~rb_above + NUM_REQ'(1)) : want_rb & (~want_rb + NUM_REQ'(1));
-  assign win_sb = sb_above != '0 ? sb_above & (~sb_above + NUM_REQ'(1)) : want_sb & (~want_sb + NUM_REQ'(1));
+  always_comb begin
+    for (int c = 0; c < NUM_REQ; c++) begin
+      first_read[c] = line_seq_q[c] == '0;
+    end
+  end
+
+  assign rb_want = (want_rb & first_read) != '0 ? want_rb & first_read : want_rb;
+  assign sb_want = (want_sb & first_read) != '0 ? want_sb & first_read : want_sb;
+  assign rb_above = rb_want & ~((turn_q << 1) - NUM_REQ'(1));
+  assign sb_above = sb_want & ~((turn_q << 1) - NUM_REQ'(1));
+  assign win_rb = rb_above != '0 ? rb_above & (~rb_above + NUM_REQ'(1)) : rb_want & (~rb_want + NUM_REQ'(1));
+  assign win_sb = sb_above != '0 ? sb_above & (~sb_above + NUM_REQ'(1)) : sb_want & (~sb_want + NUM_REQ'(1));
 
   always_comb begin
     for (int c = 0; c < NUM_REQ; c++) begin
@@ -490,9 +624,13 @@ module fsb_xbar
     if (!rst_n) begin
       turn_q <= NUM_REQ'(1);
       read_turn_q <= 1'b0;
+      buffer_lock_q <= '0;
     end else begin
       turn_q <= {turn_q[NUM_REQ-2:0], turn_q[NUM_REQ-1]};
       read_turn_q <= reader_waiting && several_writers && !read_turn_q;
+      if (buffer_write) begin
+        buffer_lock_q <= buffer_seq == 3'd7 ? '0 : win_buffer;
+      end
     end
   end
 
@@ -578,6 +716,7 @@ module fsb_xbar
       line_start_q <= '0;
       line_id_q <= '0;
       line_resp_q <= '0;
+      line_failed_q <= '0;
       credit_q <= {NUM_REQ{3'(CREDITS)}};
       direct_q <= '0;
       captured_q <= '0;
@@ -610,6 +749,8 @@ module fsb_xbar
           line_slot_q[c] <= start_slot[c];
           line_entry_q[c] <= start_slot[c][2:0];
           line_seq_q[c] <= '0;
+          // the slot's failed mark is cleared as the line starts
+          line_failed_q[c] <= start_read[c] && slot_failed[start_slot[c]];
           if (c == REQ_IO) begin
             line_start_q[c] <= slot_start[start_slot[c] - 5'(IO_SLOT_BASE)];
             line_id_q[c] <= slot_id[start_slot[c] - 5'(IO_SLOT_BASE)];
@@ -805,13 +946,19 @@ module fsb_xbar
     end
   end
 
+  // The channel is handed to the port's own lines only with no owner line due
+  // to it, and then stays with the port until it drops its hold; until then a
+  // held channel still takes owner lines.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rline_idle <= '0;
     end else begin
       for (int c = 0; c < NUM_REQ; c++) begin
-        rline_idle[c] <= rline_hold[c] && mode_q[c] == MODE_IDLE && !pipe1_valid_q[c] && !pipe2_valid_q[c]
-                      && !rbeat_valid[c];
+        rline_idle[c] <= rline_hold[c]
+                      && (rline_idle[c]
+                          || (mode_q[c] == MODE_IDLE && !pipe1_valid_q[c] && !pipe2_valid_q[c]
+                              && !rbeat_valid[c] && !owner_start[c]
+                              && !(c < NUM_CLUSTERS && (reserved[c % NUM_CLUSTERS] || owed[c % NUM_CLUSTERS]))));
       end
     end
   end

@@ -3,7 +3,7 @@
 module lichen_fsb
   import fsb_pkg::*;
 #(
-  parameter int WB_LINES = 32
+  parameter int WB_LINES = 16
 ) (
   // clocks and resets
   input  logic          clk,
@@ -247,8 +247,6 @@ module lichen_fsb
   logic cmd_ready;
   logic [19:0] cmd_line;
   logic [4:0] cmd_slot;
-  logic cmd_drain;
-  logic [5:0] cmd_drain_ptr;
   logic rd_done;
   logic [5:0] wb_ready_ptr;
   logic [5:0] wb_drain_ptr;
@@ -264,8 +262,6 @@ module lichen_fsb
   logic dcmd_ready;
   logic [19:0] dcmd_line;
   logic [4:0] dcmd_slot;
-  logic dcmd_drain;
-  logic [5:0] dcmd_drain_ptr;
   logic drd_done;
   logic [5:0] dwb_ready_ptr;
   logic [5:0] dwb_drain_ptr;
@@ -304,11 +300,11 @@ module lichen_fsb
   logic ctl_init_complete;
 
   // requests and grant
-  logic [NUM_REQ-1:0] present_valid;
-  logic [NUM_REQ-1:0][3:0] present_kind;
-  logic [NUM_REQ-1:0][LINE_W-1:0] present_line;
-  logic [NUM_REQ-1:0][ADDR_W-1:0] request_addr;
-  logic [NUM_REQ-1:0][ID_W-1:0] request_id;
+  logic [NUM_REQ-1:0][1:0] present_valid;
+  logic [NUM_REQ-1:0][1:0][3:0] present_kind;
+  logic [NUM_REQ-1:0][1:0][LINE_W-1:0] present_line;
+  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] request_addr;
+  logic [NUM_REQ-1:0][1:0][ID_W-1:0] request_id;
   logic grant_valid;
   logic [NUM_REQ-1:0] grant_port;
   logic [3:0] grant_kind;
@@ -372,18 +368,17 @@ module lichen_fsb
   logic [NUM_CLUSTERS-1:0] data_valid;
   logic [NUM_CLUSTERS-1:0][DATA_W-1:0] data_beat;
   logic [NUM_CLUSTERS-1:0] data_last;
-  logic [NUM_CLUSTERS-1:0] data_space;
+  logic [NUM_CLUSTERS-1:0] data_ready;
   logic [NUM_CLUSTERS-1:0] data_enable;
   logic [NUM_CLUSTERS-1:0][2:0] data_entry;
-  logic combine_push;
-  logic [4:0] combine_push_slot;
-  logic [19:0] combine_push_line;
+  logic [NUM_ENTRIES-1:0] combine_push;
+  logic [NUM_ENTRIES-1:0][19:0] entry_dram_line;
   logic [NUM_ENTRIES-1:0] respond;
   logic [NUM_ENTRIES-1:0] merge_open;
-  logic complete_line;
-  logic complete_line_empty;
-  logic [4:0] complete_line_slot;
+  logic [NUM_ENTRIES-1:0] complete_line;
+  logic [NUM_ENTRIES-1:0] complete_line_empty;
   logic snoop_error;
+  logic [NUM_ENTRIES-1:0] line_coming;
 
   // data paths
   logic [NUM_REQ-1:0] rbeat_valid;
@@ -452,6 +447,13 @@ module lichen_fsb
 
   assign unused_scan_in = scan_in;
   assign scan_out = '0;
+
+  // DRAM address bits of each entry's line
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      entry_dram_line[e] = entry_line[e][19:0];
+    end
+  end
 
   // WriteUnique and WriteLineUnique acknowledges go through the snoop unit
   always_comb begin
@@ -926,7 +928,7 @@ module lichen_fsb
   );
 
   // transaction table and DRAM reads
-  fsb_txn txn (
+  fsb_txn #(.WB_LINES(WB_LINES)) txn (
     .clk                (clk),
     .rst_n              (bus_rst_n),
     .scan_en            (scan_en),
@@ -954,9 +956,8 @@ module lichen_fsb
     .slot_start         (slot_start),
     .slot_release       (slot_release),
     .slot_release_index (slot_release_index),
+    .entry_line         (entry_dram_line),
     .combine_push       (combine_push),
-    .combine_push_slot  (combine_push_slot),
-    .combine_push_line  (combine_push_line),
     .dram_queue_full    (dram_queue_full),
     .lookup_valid       (lookup_valid),
     .lookup_line        (lookup_line),
@@ -968,8 +969,7 @@ module lichen_fsb
     .cmd_ready          (cmd_ready),
     .cmd_line           (cmd_line),
     .cmd_slot           (cmd_slot),
-    .cmd_drain          (cmd_drain),
-    .cmd_drain_ptr      (cmd_drain_ptr),
+    .wb_drain_ptr       (wb_drain_ptr),
     .rd_done            (rd_done),
     .slot_filled        (slot_filled),
     .slot_failed        (slot_failed),
@@ -990,9 +990,6 @@ module lichen_fsb
     .grant_redirect      (grant_redirect),
     .entry_kind          (entry_kind),
     .entry_port          (entry_port),
-    .entry_slot          (entry_slot),
-    .entry_wb_slot       (entry_wb_slot),
-    .entry_line          (entry_line),
     .entry_hold          (entry_hold),
     .entry_merge_wait    (entry_merge_wait),
     .entry_line_wait     (entry_line_wait),
@@ -1007,8 +1004,7 @@ module lichen_fsb
     .resp_bits           (resp_bits),
     .data_valid          (data_valid),
     .data_last           (data_last),
-    .data_space          (data_space),
-    .data_enable         (data_enable),
+    .data_ready          (data_ready),
     .data_entry          (data_entry),
     .entry_shared        (entry_shared),
     .entry_dirty         (entry_dirty),
@@ -1016,13 +1012,11 @@ module lichen_fsb
     .entry_writeback     (entry_writeback),
     .entry_owner         (entry_owner),
     .dram_push           (combine_push),
-    .dram_push_slot      (combine_push_slot),
-    .dram_push_line      (combine_push_line),
     .respond             (respond),
     .complete_line       (complete_line),
     .complete_line_empty (complete_line_empty),
-    .complete_line_slot  (complete_line_slot),
-    .snoop_error         (snoop_error)
+    .snoop_error         (snoop_error),
+    .line_coming         (line_coming)
   );
 
   // crossbar
@@ -1045,12 +1039,14 @@ module lichen_fsb
     .slot_id             (slot_id),
     .slot_start          (slot_start),
     .respond             (respond),
+    .line_coming         (line_coming),
     .merge_open          (merge_open),
     .capture_retire      (capture_retire),
     .data_valid          (data_valid),
     .data_beat           (data_beat),
     .data_entry          (data_entry),
-    .data_space          (data_space),
+    .data_ready          (data_ready),
+    .data_enable         (data_enable),
     .slot_filled         (slot_filled),
     .slot_failed         (slot_failed),
     .slot_taken          (slot_taken),
@@ -1127,7 +1123,7 @@ module lichen_fsb
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
     .line_valid     (complete_line),
-    .line_slot      (complete_line_slot),
+    .line_slot      (entry_wb_slot),
     .line_empty     (complete_line_empty),
     .lookup_valid   (lookup_valid),
     .lookup_line    (lookup_line),
@@ -1208,8 +1204,6 @@ module lichen_fsb
     .cmd_ready          (cmd_ready),
     .cmd_line           (cmd_line),
     .cmd_slot           (cmd_slot),
-    .cmd_drain          (cmd_drain),
-    .cmd_drain_ptr      (cmd_drain_ptr),
     .rd_done            (rd_done),
     .wb_ready_ptr       (wb_ready_ptr),
     .wb_drain_ptr       (wb_drain_ptr),
@@ -1226,8 +1220,6 @@ module lichen_fsb
     .dcmd_ready         (dcmd_ready),
     .dcmd_line          (dcmd_line),
     .dcmd_slot          (dcmd_slot),
-    .dcmd_drain         (dcmd_drain),
-    .dcmd_drain_ptr     (dcmd_drain_ptr),
     .drd_done           (drd_done),
     .dwb_ready_ptr      (dwb_ready_ptr),
     .dwb_drain_ptr      (dwb_drain_ptr),
@@ -1249,8 +1241,6 @@ module lichen_fsb
     .dcmd_ready         (dcmd_ready),
     .dcmd_line          (dcmd_line),
     .dcmd_slot          (dcmd_slot),
-    .dcmd_drain         (dcmd_drain),
-    .dcmd_drain_ptr     (dcmd_drain_ptr),
     .drd_done           (drd_done),
     .dwb_ready_ptr      (dwb_ready_ptr),
     .dwb_drain_ptr      (dwb_drain_ptr),

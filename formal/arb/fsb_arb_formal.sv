@@ -3,11 +3,11 @@ module fsb_arb_formal
   import fsb_pkg::*;
 (
   input  logic                                clk,
-  input  logic [NUM_REQ-1:0]                  present_valid,
-  input  logic [NUM_REQ-1:0][3:0]             present_kind,
-  input  logic [NUM_REQ-1:0][LINE_W-1:0]      present_line,
-  input  logic [NUM_REQ-1:0][ADDR_W-1:0]      request_addr,
-  input  logic [NUM_REQ-1:0][ID_W-1:0]        request_id,
+  input  logic [NUM_REQ-1:0][1:0]             present_valid,
+  input  logic [NUM_REQ-1:0][1:0][3:0]        present_kind,
+  input  logic [NUM_REQ-1:0][1:0][LINE_W-1:0] present_line,
+  input  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] request_addr,
+  input  logic [NUM_REQ-1:0][1:0][ID_W-1:0]   request_id,
   input  logic [NUM_CLUSTERS-1:0]             ac_busy,
   input  logic                                wb_full,
   input  logic                                wb_one_free,
@@ -82,15 +82,28 @@ module fsb_arb_formal
     .entry_line      (entry_line)
   );
 
-  logic [NUM_REQ-1:0] pointer;
-  logic [NUM_REQ-1:0] request;
-  logic [NUM_REQ-1:0] eligible;
-  logic [NUM_REQ-1:0] grant;
+  logic [NUM_REQ-1:0]      pointer;
+  logic [NUM_REQ-1:0]      request;
+  logic [NUM_REQ-1:0]      eligible;
+  logic [NUM_REQ-1:0]      grant;
+  logic [NUM_REQ-1:0][1:0] channel_request;
+  logic [NUM_REQ-1:0][1:0] channel_eligible;
+  logic [NUM_REQ-1:0]      pick_aw;
+  logic [NUM_REQ-1:0]      prefer_aw;
 
   assign pointer = arb.pointer_q;
-  assign request = arb.request_q;
   assign eligible = arb.eligible;
   assign grant = arb.grant;
+  assign channel_request = arb.channel_q;
+  assign channel_eligible = arb.channel_eligible;
+  assign pick_aw = arb.pick_aw;
+  assign prefer_aw = arb.prefer_aw_q;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      request[r] = |channel_request[r];
+    end
+  end
 
   // last grantee as the rule defines it: the lowest set bit, requester 0 when none
   logic [2:0] last_index;
@@ -146,6 +159,22 @@ module fsb_arb_formal
       end
     end
 
+    // a port takes its turn when either channel can be granted, the granted
+    // channel can be, and of two that can, the one not granted last
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (channel_eligible[r] != '0 && !arb.recent1_q[r] && !arb.recent2_q[r]) begin
+        assert (eligible[r]);
+      end
+      if (grant[r]) begin
+        assert (channel_eligible[r][pick_aw[r]]);
+        assert (channel_request[r][pick_aw[r]]);
+        if (channel_eligible[r] == 2'b11) begin
+          assert (pick_aw[r] == prefer_aw[r]);
+        end
+        assert (arb.granted_kind == arb.kind_q[r][pick_aw[r]]);
+      end
+    end
+
     // nobody eligible is skipped, so the last grantee comes last
     for (int r = 0; r < NUM_REQ; r++) begin
       if (eligible[r] && !grant[r]) begin
@@ -162,9 +191,17 @@ module fsb_arb_formal
     end
   end
 
-  // the pointer takes each grant, which is one-hot, and holds without one
+  // the pointer takes each grant, which is one-hot, and holds without one;
+  // a granted port prefers its other channel next
   always_ff @(posedge clk) begin
     if (checking) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if ($past(grant[r])) begin
+          assert (prefer_aw[r] == !$past(pick_aw[r]));
+        end else begin
+          assert (prefer_aw[r] == $past(prefer_aw[r]));
+        end
+      end
       assert (grant_port == $past(grant));
       if ($past(grant) != '0) begin
         assert (pointer == $past(grant));
