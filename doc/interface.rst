@@ -248,11 +248,12 @@ snoop it wait for their grant. ``acaddr`` is the request's address. A cluster ma
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
 snoop has arrived. A line that goes straight to its requester waits, in
-addition, until the requester's R channel has finished the line it is
+addition, until the requester's R channel is finishing the line it is
 sending, so that lines follow each other on R without a gap. The first CD
-beat is accepted within four cycles of the later of these two events, and a
-line whose requester's R channel is stalled by ``rready`` goes to the stall
-buffer instead of waiting. A request that a write-back joined (see the write
+beat is accepted within four cycles of the later of the last CR and the last
+R beat of that line. A line whose requester's R channel is stalled by
+``rready``, or is sending a line from DRAM, goes to the stall buffer instead
+of waiting. A request that a write-back joined (see the write
 buffer below) is combined, and raises ``cdready``, only after that
 write-back's B handshake. Later beats are accepted without backpressure, except for two cycles
 after each line and for cycles in which the stall-buffer or write-buffer port
