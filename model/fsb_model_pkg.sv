@@ -1,9 +1,3 @@
-// Transaction-level reference model of Lichen-FSB, used by the testbench as its predictor
-//
-// The model keeps the coherent value of every line, the expected DRAM image, the MOESI
-// state of each cluster and every request from its handshake to its last response. Ports
-// report handshakes and snoop responses to it, and it answers with the expected snoops,
-// response flags and the data that each read may return.
 package fsb_model_pkg;
 
   typedef logic [511:0] line_t;
@@ -19,6 +13,7 @@ package fsb_model_pkg;
   } kind_e;
 
   localparam int IO = 4;
+  localparam int WB_SLOTS = 16;
   localparam logic [39:0] REG_BASE = 40'hFF_FFFF_0000;
 
   // register offsets
@@ -32,7 +27,7 @@ package fsb_model_pkg;
   localparam logic [15:0] R_IRQ_ENABLE = 16'h038;
 
   localparam logic [63:0] ID_VALUE = 64'h0000_0001_4C46_5342;
-  localparam logic [63:0] CONTROL_RESET = 64'h18;
+  localparam logic [63:0] CONTROL_RESET = 64'(3 * WB_SLOTS / 4);
   localparam logic [63:0] TIMING0_RESET = 64'h8489_2633;
   localparam logic [63:0] TIMING1_RESET = 64'h1108_A400;
 
@@ -142,6 +137,25 @@ package fsb_model_pkg;
     return {14'd0, 13'(100 + (k / 32) % 4), 2'(k / 8), 5'(k % 32), 6'd0};
   endfunction
 
+  // supported encodings
+  function automatic bit cluster_ar_supported(logic [1:0] domain, logic [3:0] snoop);
+    if (domain inside {2'b00, 2'b11}) return snoop == 4'b0000;
+    return snoop inside {4'b0000, 4'b0001, 4'b0111, 4'b1011, 4'b1100};
+  endfunction
+
+  function automatic bit cluster_aw_supported(logic [1:0] domain, logic [2:0] snoop);
+    if (snoop inside {3'b010, 3'b011, 3'b100, 3'b101}) return domain != 2'b11;
+    if (domain inside {2'b00, 2'b11}) return snoop == 3'b000;
+    return snoop inside {3'b000, 3'b001};
+  endfunction
+
+  function automatic bit io_supported(bit write, logic [39:0] addr, int len, logic [1:0] domain, logic [3:0] snoop);
+    if (addr[39:16] == REG_BASE[39:16]) return len == 0;
+    if (len != 7) return 0;
+    if (domain inside {2'b00, 2'b11}) return write ? snoop[2:0] == 3'b000 : snoop == 4'b0000;
+    return write ? snoop[2:0] inside {3'b000, 3'b001} : snoop == 4'b0000;
+  endfunction
+
   function automatic bit is_coherent_kind(kind_e k);
     return k inside {K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE, K_CLEAN_UNIQUE, K_MAKE_UNIQUE,
                      K_WRITE_UNIQUE, K_WRITE_LINE_UNIQUE};
@@ -196,6 +210,12 @@ package fsb_model_pkg;
     return v;
   endfunction
 
+  typedef struct {
+    longint cycle;
+    int owner;
+    bit line_end;
+  } port_use_t;
+
   class fsb_txn;
     int uid;
     int port;
@@ -222,6 +242,8 @@ package fsb_model_pkg;
     bit combined;
     int source;
     line_t snapshot;
+    fsb_txn joined [$];
+    longint cd_cycles [$];
 
     // expected response
     logic [1:0] exp_resp;
@@ -324,13 +346,14 @@ package fsb_model_pkg;
     // coherent request of a line from its handshake until its snoop is combined
     fsb_txn waiting [laddr_t];
 
-    // CD activity of every cluster at the last rising edge, and the edge each last ended a line
-    bit cd_valid_now [4];
-    longint cd_line_end [4];
+    // R channel of each port
+    bit r_mid [5];
+    bit r_dram [5];
+    longint r_stalled [5];
+    bit r_busy [5][128];
 
-    // last W beat on any port, last R beat of a cache-to-cache line
-    longint w_beat_cycle;
-    longint c2c_r_cycle;
+    // buffer port traffic
+    port_use_t port_use [$];
 
     // registers as the bus side should hold them
     logic [63:0] control;
@@ -343,6 +366,7 @@ package fsb_model_pkg;
     longint irq_bit_changed [5];
     bit status_idle;
     bit lost_cleared;
+    int lost_bound;
     longint timing_b_cycle;
     logic [63:0] reg_before [logic [15:0]];
     longint reg_write_b [logic [15:0]];
@@ -376,7 +400,6 @@ package fsb_model_pkg;
     fsb_txn reset_era [$];
 
     // figures
-    longint cd_first [int];
     int snoop_latency_worst;
     int snoop_latency_held_worst;
     int cd_start_worst;
@@ -427,6 +450,7 @@ package fsb_model_pkg;
     function new();
       errors = 0;
       max_errors = 1;
+      lost_bound = 0;
       bus_cycle = 0;
       dram_cycle = 0;
       rng = 64'h2545_F491_4F6C_DD1D;
@@ -437,18 +461,17 @@ package fsb_model_pkg;
       for (int c = 0; c < 4; c++) begin
         ac_raise[c] = -1;
         ac_accept[c] = -1;
-        cd_valid_now[c] = 0;
-        cd_line_end[c] = -10;
       end
       irq_changed = 0;
-      w_beat_cycle = -10;
-      c2c_r_cycle = -10;
       c2c_first_beat_worst = 0;
       c2c_first_beat_count = 0;
       snoop_count = 0;
       race_count = 0;
       bad_presented = 0;
       for (int p = 0; p < 5; p++) begin
+        r_mid[p] = 0;
+        r_dram[p] = 0;
+        r_stalled[p] = -10;
         random_on[p] = 0;
         random_left[p] = 0;
         busy[p] = 0;
@@ -606,6 +629,68 @@ package fsb_model_pkg;
       return 1;
     endfunction
 
+    // R channel at an edge
+    function void r_edge(int port, bit valid, bit ready, bit last, bit from_dram, longint now);
+      r_busy[port][now % 128] = valid || r_mid[port];
+      if (valid) r_dram[port] = from_dram;
+      if (valid && !ready) r_stalled[port] = now;
+      if (valid && ready) r_mid[port] = !last;
+    endfunction
+
+    function bit r_idle_at(int port, longint cycle);
+      return bus_cycle - cycle < 128 && !r_busy[port][cycle % 128];
+    endfunction
+
+    // an owner line waits only behind another cache-to-cache line
+    function bit r_sending(int port, longint now);
+      return r_mid[port] && !r_dram[port] && r_stalled[port] != now;
+    endfunction
+
+    function void port_used(int owner, longint cycle, bit line_end = 0);
+      port_use_t u;
+      u.cycle = cycle;
+      u.owner = owner;
+      u.line_end = line_end;
+      port_use.push_back(u);
+      while (port_use.size() > 0 && port_use[0].cycle < cycle - 100) void'(port_use.pop_front());
+    endfunction
+
+    // Pipeline depths inside the block are not visible, so traffic three cycles either side counts,
+    // and two more after the end of a line.
+    function bit port_busy(int owner, longint cycle);
+      foreach (port_use[i])
+        if (port_use[i].owner != owner && port_use[i].cycle >= cycle - 3 - 2 * int'(port_use[i].line_end)
+            && port_use[i].cycle <= cycle + 3) return 1;
+      return 0;
+    endfunction
+
+    // CD lines kept in a buffer
+    function bit cd_kept(fsb_txn t, int c);
+      if (t.source != c) return 0;
+      if (t.kind inside {K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE}) return 1;
+      return t.kind inside {K_CLEAN_UNIQUE, K_WRITE_UNIQUE} && t.cr[c][2];
+    endfunction
+
+    // An I/O ReadOnce is captured in a buffer before its R beats, so only cluster requesters are served straight
+    function bit cd_straight(fsb_txn t, int c);
+      return t.source == c && t.port != IO && t.kind inside {K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE};
+    endfunction
+
+    // cache-to-cache R latency
+    function void c2c_r_latency(string who, fsb_txn t, int n, longint now, longint stalled);
+      longint first;
+      int lat;
+      if (t.cd_cycles.size() <= n) return;
+      first = t.cd_cycles[0];
+      if (stalled >= first || !r_idle_at(t.port, first)) return;
+      lat = int'(now - t.cd_cycles[n]);
+      if (n == 0) begin
+        c2c_first_beat_count++;
+        if (lat > c2c_first_beat_worst) c2c_first_beat_worst = lat;
+      end
+      if (lat > 4) fail($sformatf("%s R beat %0d of %s came %0d cycles after its CD handshake, R idle", who, n, t.describe(), lat));
+    endfunction
+
     // one grant a cycle, and a port waits two cycles after its grant
     function void granted(int port);
       if (grants_cycle != bus_cycle) begin
@@ -653,9 +738,11 @@ package fsb_model_pkg;
       bad_presented = 0;
       lose_written_lines();
       lost_cleared = 1;
+      lost_bound = 0;
       foreach (golden[line]) if (!(unknown.exists(line) && unknown[line])) golden[line] = mem[line];
       reset_registers();
       reset_timing();
+      timing_writes_open = 0;
       slverr_writes = 0;
       irq_changed = bus_cycle;
     endfunction
@@ -670,6 +757,7 @@ package fsb_model_pkg;
       foreach (live[i]) if (!live[i].done) live[i].slverr_ok = 1;
       live.delete();
       lose_written_lines();
+      lost_cleared = 0;
       irq_maybe[IRQ_LOST_WRITE] = 1'b1;
       irq_maybe[IRQ_READ_ERROR] = 1'b1;
       irq_changed = bus_cycle;
@@ -783,6 +871,7 @@ package fsb_model_pkg;
           void'(live.pop_front());
         end
       if (!dram_rst_active && bus_cycle > dram_edges_last() + 4) dram_era = 0;
+      if (is_coherent_kind(t.kind) || (is_write_kind(t.kind) && t.kind != K_EVICT)) lost_bound++;
       classify(t);
       if (is_write_kind(t.kind) && t.kind != K_EVICT) begin
         written_since[t.line] = 1;
@@ -813,6 +902,7 @@ package fsb_model_pkg;
         if (!snooping.cr_seen[t.port]) begin
           race_count++;
           t.redirected = 1;
+          snooping.joined.push_back(t);
           t.discarded = snooping.kind inside {K_MAKE_UNIQUE, K_WRITE_LINE_UNIQUE};
         end
         if (t.discarded) return;
@@ -904,6 +994,11 @@ package fsb_model_pkg;
 
     function bit all_cr_before(fsb_txn t, longint cycle);
       for (int c = 0; c < 4; c++) if (t.targets[c] && (!t.cr_seen[c] || t.cr_cycle[c] >= cycle)) return 0;
+      return 1;
+    endfunction
+
+    function bit joined_b_before(fsb_txn t, longint cycle);
+      foreach (t.joined[i]) if (!t.joined[i].b_done || t.joined[i].closed_cycle >= cycle) return 0;
       return 1;
     endfunction
 
@@ -1166,6 +1261,7 @@ package fsb_model_pkg;
       offset = t.addr[15:0];
       if (!reg_mapped(offset)) begin
         if (resp !== 2'b10) fail($sformatf("register read at unmapped offset %03h: rresp %02b, expected SLVERR", offset, resp));
+        if (data !== 64'h0) fail($sformatf("register read at unmapped offset %03h: SLVERR with data %016h", offset, data));
         return;
       end
       if (resp !== 2'b00) begin
@@ -1188,6 +1284,8 @@ package fsb_model_pkg;
           if (lost_cleared && data[15:0] != 0) fail($sformatf("LOST_WRITES is %0d after it was cleared, with no DRAM reset since", data[15:0]));
           if (int'(data[15:0]) < slverr_writes && data[15:0] != 16'hFFFF)
             fail($sformatf("LOST_WRITES is %0d, at least %0d writes were answered SLVERR", data[15:0], slverr_writes));
+          if (int'(data[15:0]) > lost_bound)
+            fail($sformatf("LOST_WRITES is %0d, more than the %0d lines that could have been lost", data[15:0], lost_bound));
           return;
         end
         R_TIMING0: if (near_dram_edge(t.hs_cycle, bus_cycle)) mask = ~64'h3_FFFF_FFFF;
@@ -1203,7 +1301,7 @@ package fsb_model_pkg;
     function void check_status(fsb_txn t, logic [63:0] v);
       if ((v & ~64'h000F_3F07) != 0) fail($sformatf("STATUS %016h has bits set outside its fields", v));
       if (v[19:16] > 4'd8) fail($sformatf("STATUS reports %0d table entries in use", v[19:16]));
-      if (v[13:8] > 6'd32) fail($sformatf("STATUS reports %0d write-buffer slots in use", v[13:8]));
+      if (int'(v[13:8]) > WB_SLOTS) fail($sformatf("STATUS reports %0d write-buffer slots in use", v[13:8]));
       if (!near_dram_edge(t.hs_cycle, bus_cycle) && !rst_recent(t.hs_cycle)) begin
         if (v[1] !== dram_rst_active)
           fail($sformatf("STATUS.DRAM_RESET is %b with dram_rst_n %s", v[1], dram_rst_active ? "low" : "high"));
@@ -1253,6 +1351,7 @@ package fsb_model_pkg;
         R_IRQ_ENABLE: irq_enable = strobe_merge(irq_enable, data, strobes) & 64'h1F;
         R_LOST: begin
           slverr_writes = 0;
+          lost_bound = WB_SLOTS;
           lost_cleared = !dram_rst_active;
         end
         default: want = 2'b10;

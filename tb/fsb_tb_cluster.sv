@@ -1,10 +1,3 @@
-// Reactive MOESI cluster on one ACE port
-//
-// CPU-level operations (load, store, evict, clean, and the I/O-style requests) are turned
-// into the bus request that the line's state calls for, with a write miss issued as
-// ReadUnique. Snoops are answered from the line state by the transitions of section 2.3.2
-// of "Research and Design of the LX1164 Bus Controller". Every response of the block is
-// checked against the reference model.
 module fsb_tb_cluster
   import fsb_model_pkg::*;
 #(
@@ -90,6 +83,12 @@ module fsb_tb_cluster
   int cd_beat;
   int cd_wait;
   longint cd_line_end;
+  longint cd_deadline [int];
+  longint stall_cycle [$];
+  fsb_txn stall_txn [$];
+  int stall_beat [$];
+  longint stall_due [$];
+  fsb_txn straight_lines [$];
   fsb_txn ac_txn;
   int ac_hold;
   int w_snoop_wait;
@@ -107,7 +106,6 @@ module fsb_tb_cluster
 
   // R channel history for the first-beat figure
   longint r_stall_cycle;
-  longint r_other_cycle;
   int r_current;
 
   // previous samples for the stability checks
@@ -185,13 +183,18 @@ module fsb_tb_cluster
     cd_beat = 0;
     cd_wait = 0;
     cd_line_end = -10;
+    cd_deadline.delete();
+    stall_cycle.delete();
+    stall_txn.delete();
+    stall_beat.delete();
+    stall_due.delete();
+    straight_lines.delete();
     cd_stalled = 0;
     cd_took = 0;
     ac_txn = null;
     ac_hold = 0;
     w_snoop_wait = 0;
     r_stall_cycle = -10;
-    r_other_cycle = -10;
     r_current = -1;
     {n_arvalid, n_awvalid, n_wvalid, n_crvalid, n_cdvalid, n_rack, n_wack} = '0;
     {n_rready, n_bready, n_acready} = 3'b111;
@@ -380,12 +383,11 @@ module fsb_tb_cluster
         op_e bad_op;
         bad_op = model.chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
         o = new(bad_op, private_line);
-        o.domain = 2'b01;
-        o.snoop = 4'b0010;
-        if (o.op == OP_BAD_WRITE) begin
-          o.domain = 2'b11;
-          o.snoop = 4'b0011;
-        end
+        do begin
+          o.domain = 2'(model.range(0, 3));
+          o.snoop = 4'(model.range(0, bad_op == OP_BAD_WRITE ? 7 : 15));
+        end while (bad_op == OP_BAD_WRITE ? cluster_aw_supported(o.domain, o.snoop[2:0])
+                                          : cluster_ar_supported(o.domain, o.snoop));
       end else begin
         op_e private_op;
         private_op = model.chance(50) ? OP_READ_NS : OP_WRITE_NS;
@@ -515,7 +517,7 @@ module fsb_tb_cluster
     if (!(t.kind inside {K_READ_NO_SNOOP, K_WRITE_NO_SNOOP, K_BAD_READ, K_BAD_WRITE})) busy_line(t.line, -1);
   endfunction
 
-  // snoop response from the line state
+  // snoop response by the MOESI transitions of LX1164, section 2.3.2
   function automatic logic [4:0] snoop_decide(fsb_txn t);
     state_e s;
     bit dt, pd, is, wu;
@@ -598,6 +600,12 @@ module fsb_tb_cluster
     if (awready && p_awready) model.fail($sformatf("%s awready high two cycles in a row", name()));
   endtask
 
+  function automatic bit dram_line();
+    fsb_txn t;
+    t = read_by_id[rid];
+    return t != null && t.kind inside {K_READ_NO_SNOOP, K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE} && t.source < 0;
+  endfunction
+
   // R beat
   task automatic r_beat(longint now);
     fsb_txn t;
@@ -614,27 +622,18 @@ module fsb_tb_cluster
     if (n == 0) begin
       if (is_coherent_kind(t.kind) && !t.combined)
         model.fail($sformatf("%s R of %s before every snoop response", name(), t.describe()));
+      if (t.kind == K_CLEAN_UNIQUE && t.combined && t.source >= 0 && t.cr[t.source][2]
+          && (t.cd_cycles.size() < 8 || t.cd_cycles[7] >= now))
+        model.fail($sformatf("%s R of %s before the dirty line of c%0d was in the write buffer", name(), t.describe(), t.source));
       if (t.kind inside {K_READ_NO_SNOOP} || (is_coherent_kind(t.kind) && t.source < 0)) model.read_candidates(t);
       if (r_current >= 0 && r_current != int'(rid)) model.fail($sformatf("%s R interleaves two lines", name()));
       r_current = int'(rid);
-      if (t.kind inside {K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE} && t.source >= 0 && t.combined) begin
-        longint first;
-        first = t.hs_cycle;
-        if (model.cd_first.exists(t.uid)) begin
-          first = model.cd_first[t.uid];
-          if (r_stall_cycle < first && r_other_cycle < first) begin
-            int lat;
-            lat = int'(now - first);
-            model.c2c_first_beat_count++;
-            if (lat > model.c2c_first_beat_worst) model.c2c_first_beat_worst = lat;
-            if (lat > 4) model.fail($sformatf("%s first R beat of %s came %0d cycles after its CD handshake, R idle",
-                                              name(), t.describe(), lat));
-          end
-        end
-      end
+    end
+    if (t.kind inside {K_READ_ONCE, K_READ_SHARED, K_READ_UNIQUE} && t.source >= 0 && t.combined) begin
+      model.c2c_r_latency(name(), t, n, now, r_stall_cycle);
+      model.port_used(-1, now);
     end
     r_line[rid][64*beat +: 64] = rdata;
-    if (t.source >= 0) model.c2c_r_cycle = now;
     if (PORT == model.c2c_log_port && (n == 0 || n == t.beats - 1)) model.c2c_log.push_back(now);
     t.rbeats_seen++;
     if (rlast !== (t.rbeats_seen == t.beats))
@@ -643,7 +642,6 @@ module fsb_tb_cluster
     if (t.rbeats_seen == t.beats || rlast) begin
       if (t.kind == K_BAD_READ) t.closed_cycle = now;
       r_current = -1;
-      r_other_cycle = now;
       check_read_data(t);
       read_by_id[rid] = null;
       read_done_if_ok(t);
@@ -740,7 +738,7 @@ module fsb_tb_cluster
       if (wvalid && wready) begin
         fsb_txn t;
         w_snoop_wait = 0;
-        model.w_beat_cycle = now;
+        model.port_used(-1, now);
         if (w_q.size() == 0 || w_q[0].hs_cycle < 0)
           model.fail($sformatf("%s W beat accepted before its AW handshake", name()));
         else begin
@@ -764,6 +762,7 @@ module fsb_tb_cluster
 
       // R
       if (!rready) r_stall_cycle = now;
+      model.r_edge(PORT, rvalid, rready, rlast, dram_line(), now);
       if (rvalid && rready) begin
         model.progress++;
         r_beat(now);
@@ -823,8 +822,7 @@ module fsb_tb_cluster
         end
       end
 
-      // CD, its stalls judged at the falling edge against the other clusters
-      model.cd_valid_now[PORT] = cdvalid;
+      // CD
       cd_stalled = cdvalid && !cdready;
       cd_took = cdvalid && cdready;
       if (cdvalid && cdready) begin
@@ -832,17 +830,18 @@ module fsb_tb_cluster
         t = cd_txn[0];
         cd_hs_txn.push_back(t);
         cd_hs_cycle.push_back(now);
-        if (cd_beat == 0) begin
-          model.cd_first[t.uid] = now;
-          if (t.combined && int'(now - t.combine_cycle) > model.cd_start_worst) model.cd_start_worst = int'(now - t.combine_cycle);
-        end
+        if (cd_beat == 0 && t.combined && int'(now - t.combine_cycle) > model.cd_start_worst)
+          model.cd_start_worst = int'(now - t.combine_cycle);
+        if (t.combined && t.source == PORT) t.cd_cycles.push_back(now);
+        if (cd_beat == 0 && t.combined && model.cd_straight(t, PORT)) straight_lines.push_back(t);
+        if (t.combined && model.cd_kept(t, PORT)) model.port_used(PORT, now, cd_beat == 7);
         cd_beat++;
         if (cd_beat == 8) begin
           void'(cd_txn.pop_front());
           void'(cd_data.pop_front());
+          cd_deadline.delete(t.uid);
           cd_beat = 0;
           cd_line_end = now;
-          model.cd_line_end[PORT] = now;
         end
       end
 
@@ -924,26 +923,64 @@ module fsb_tb_cluster
     end
   endfunction
 
-  // A stall is excused while the stall-buffer or write-buffer port is busy: another owner's line
-  // (its beats arrive there up to three cycles after their handshakes), W beats, or a
-  // cache-to-cache line read out to R. Even so a beat waits 64 cycles at most.
-  function automatic void cd_stall_check(longint now);
+  // first-beat deadlines
+  // A cache-to-cache line that R starts after the last CR also delays a straight line.
+  function automatic void cd_deadlines(longint now);
+    foreach (cd_txn[i]) begin
+      fsb_txn t;
+      t = cd_txn[i];
+      if (!t.combined || (i == 0 && cd_beat > 0)) continue;
+      if (!cd_deadline.exists(t.uid)) cd_deadline[t.uid] = t.combine_cycle + CD_START;
+      if (i == 0 && cd_line_end + 3 > cd_deadline[t.uid]) cd_deadline[t.uid] = cd_line_end + 3;
+      if (model.cd_straight(t, PORT) && model.r_sending(t.port, now) && now + CD_START + 1 > cd_deadline[t.uid])
+        cd_deadline[t.uid] = now + CD_START + 1;
+    end
+  endfunction
+
+  // A straight line whose beats wait in the stall buffer keeps the port busy until R has taken them.
+  function automatic void straight_held(longint now);
+    int i;
+    i = 0;
+    while (i < straight_lines.size()) begin
+      fsb_txn t;
+      t = straight_lines[i];
+      if (t.rbeats_seen >= 8) begin
+        straight_lines.delete(i);
+        continue;
+      end
+      if (t.cd_cycles.size() > t.rbeats_seen && t.cd_cycles[t.rbeats_seen] < now - CD_START) model.port_used(PORT, now);
+      i++;
+    end
+  endfunction
+
+  // Port traffic is known only three cycles later, so stalls are judged four cycles late.
+  function automatic void cd_stall_judge(longint now);
+    while (stall_cycle.size() > 0 && stall_cycle[0] <= now - 4) begin
+      longint n;
+      fsb_txn t;
+      int beat;
+      longint due;
+      n = stall_cycle.pop_front();
+      t = stall_txn.pop_front();
+      beat = stall_beat.pop_front();
+      due = stall_due.pop_front();
+      if (beat == 0 && n < due) continue;
+      if (model.port_busy(PORT, n)) continue;
+      model.fail($sformatf("%s CD beat %0d of %s stalled at cycle %0d with the buffer ports free (%0d cycles after its last CR, due at %0d)",
+                           name(), beat, t.describe(), n, n - t.combine_cycle, due));
+    end
+  endfunction
+
+  function automatic void cd_stall_note(longint now);
     fsb_txn t;
-    bit shared;
-    longint start;
     t = cd_txn[0];
     if (!t.combined) return;
-    start = t.combine_cycle + CD_START;
-    if (cd_line_end + 3 > start) start = cd_line_end + 3;
-    if (cd_beat == 0 && now < start) return;
-    shared = 0;
-    for (int c = 0; c < 4; c++) if (c != PORT && (model.cd_valid_now[c] || model.cd_line_end[c] >= now - 3)) shared = 1;
-    if (model.w_beat_cycle >= now - 3 || model.c2c_r_cycle >= now - 3) shared = 1;
     cd_wait++;
-    if (!shared)
-      model.fail($sformatf("%s CD beat %0d of %s stalled with the buffer ports free (%0d cycles after its last CR)", name(),
-                           cd_beat, t.describe(), now - t.combine_cycle));
-    else if (cd_wait > 64) model.fail($sformatf("%s CD beat %0d of %s stalled %0d cycles", name(), cd_beat, t.describe(), cd_wait));
+    if (cd_wait > 64) model.fail($sformatf("%s CD beat %0d of %s stalled %0d cycles", name(), cd_beat, t.describe(), cd_wait));
+    stall_cycle.push_back(now);
+    stall_txn.push_back(t);
+    stall_beat.push_back(cd_beat);
+    stall_due.push_back(cd_deadline.exists(t.uid) ? cd_deadline[t.uid] : now + 1);
   endfunction
 
   // the read that the RACK closes is the oldest one still waiting for it
@@ -1055,8 +1092,11 @@ module fsb_tb_cluster
       end
       ac_new = 0;
       ac_took = 0;
-      if (cd_stalled) cd_stall_check(ac_cycle);
+      straight_held(ac_cycle);
+      cd_deadlines(ac_cycle);
+      if (cd_stalled) cd_stall_note(ac_cycle);
       if (cd_took) cd_wait = 0;
+      cd_stall_judge(ac_cycle);
       cd_stalled = 0;
       cd_took = 0;
       while (cd_hs_txn.size() > 0) begin
@@ -1066,6 +1106,8 @@ module fsb_tb_cluster
         c = cd_hs_cycle.pop_front();
         if (!model.all_cr_before(t, c))
           model.fail($sformatf("%s CD beat of %s taken before every snoop response had arrived", name(), t.describe()));
+        if (!model.joined_b_before(t, c))
+          model.fail($sformatf("%s CD beat of %s taken before the B of the write-back that joined it", name(), t.describe()));
       end
     end
     apply_outputs();

@@ -1,9 +1,3 @@
-// DFI 1:1 PHY with an x32 DDR SDRAM behind it
-//
-// The model decodes every command on the DFI, keeps the open row and the timers of each
-// bank, and fails on any command that breaks the DRAM_TIMING values in force, the
-// initialization sequence or the bank state. Write data is stored under its masks, and
-// read data is returned a fixed number of cycles after each cycle of dfi_rddata_en.
 module fsb_tb_dfi_phy
   import fsb_model_pkg::*;
 (
@@ -151,6 +145,7 @@ module fsb_tb_dfi_phy
     half_open = 0;
     cke_seen = 0;
     first_read_seen = 0;
+    refresh_count = 0;
     power_up = 0;
     wr_cycle.delete();
     wr_word.delete();
@@ -163,7 +158,6 @@ module fsb_tb_dfi_phy
   initial begin
     reset_device();
     phy_latency = 2;
-    refresh_count = 0;
     init_complete_cycles = 0;
     rddata_next = '0;
     rddata_valid_next = 0;

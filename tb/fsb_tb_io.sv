@@ -1,4 +1,3 @@
-// ACE-Lite master on the I/O port: line reads and writes, register packets and malformed requests
 module fsb_tb_io
   import fsb_model_pkg::*;
 (
@@ -218,9 +217,12 @@ module fsb_tb_io
     else if (r < 90 + model.unsupported_pct) begin
       op_e bad_op;
       bad_op = model.chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
-      o = new(bad_op, private_line);
-      o.len = model.range(0, 6);
-      o.domain = 2'b00;
+      o = new(bad_op, model.chance(20) ? REG_BASE | 40'(8 * model.range(0, 7)) : private_line);
+      do begin
+        o.len = model.chance(50) ? 7 : model.range(0, 15);
+        o.domain = 2'(model.range(0, 3));
+        o.snoop = 4'(model.range(0, 15));
+      end while (io_supported(bad_op == OP_BAD_WRITE, o.addr, o.len, o.domain, o.snoop));
     end else begin
       logic [15:0] offset;
       offset = 16'(8 * model.range(0, 5));
@@ -228,7 +230,7 @@ module fsb_tb_io
       o = new(OP_REG_READ, REG_BASE | 40'(offset));
       o.len = 0;
     end
-    if (o.op != OP_REG_READ) o.addr = {o.addr[39:6], 6'(8 * model.range(0, 7))};
+    if (!(o.op inside {OP_REG_READ, OP_BAD_READ, OP_BAD_WRITE})) o.addr = {o.addr[39:6], 6'(8 * model.range(0, 7))};
     return o;
   endfunction
 
@@ -274,9 +276,9 @@ module fsb_tb_io
         for (int i = 0; i < reads.size() && reads[i] != t; i++)
           if (!reads[i].done) model.fail($sformatf("io register read %s answered before the earlier %s", t.describe(), reads[i].describe()));
     end
+    if (t.kind == K_READ_ONCE && t.source >= 0 && t.combined) model.port_used(-1, now);
     beat = (t.beats == 8) ? (int'(t.addr[5:3]) + n) % 8 : n % 8;
     r_line[rid][64*beat +: 64] = rdata;
-    if (t.source >= 0) model.c2c_r_cycle = now;
     t.rbeats_seen++;
     if (rlast !== (t.rbeats_seen == t.beats))
       model.fail($sformatf("io rlast %b on beat %0d of %0d for %s", rlast, t.rbeats_seen, t.beats, t.describe()));
@@ -368,7 +370,7 @@ module fsb_tb_io
       end else w_snoop_wait = 0;
 
       if (wvalid && wready) begin
-        model.w_beat_cycle = now;
+        model.port_used(-1, now);
         if (w_q.size() == 0 || w_q[0].hs_cycle < 0) model.fail("io W beat accepted before its AW handshake");
         else begin
           w_beat++;
@@ -380,6 +382,7 @@ module fsb_tb_io
         end
       end
 
+      model.r_edge(IO, rvalid, rready, rlast, 1'b0, now);
       if (rvalid && rready) begin
         model.progress++;
         r_beat(now);

@@ -1,4 +1,3 @@
-// Self-checking testbench of lichen_fsb, one run per +test=NAME
 `timescale 1ns / 1ps
 
 module lichen_fsb_tb
@@ -314,14 +313,22 @@ module lichen_fsb_tb
 
   // resets
   task automatic bus_reset(int hold_cycles, bit first_cycle_access);
-    #(period_ns * 0.37);
-    rst_n = 0;
-    model.bus_reset();
+    bus_reset_begin();
     cycles(hold_cycles);
     if (first_cycle_access) begin
       op(0, OP_LOAD, coherent_addr(3));
       io_op(OP_READ_NS, noncoherent_addr(2));
     end
+    bus_reset_end();
+  endtask
+
+  task automatic bus_reset_begin();
+    #(period_ns * 0.37);
+    rst_n = 0;
+    model.bus_reset();
+  endtask
+
+  task automatic bus_reset_end();
     #1;
     model.rst_release_cycle = model.bus_cycle;
     model.rst_active = 0;
@@ -484,6 +491,24 @@ module lichen_fsb_tb
     wait_idle();
     random_traffic(250);
     wait_idle();
+
+    // write buffer full
+    reg_write(R_CONTROL, 64'h3F);
+    for (int c = 0; c < 4; c++) for (int i = 0; i < 6; i++) op(c, OP_STORE, coherent_addr(40 + 6 * c + i));
+    wait_idle();
+    for (int i = 0; i < 40; i++) io_op(OP_READ_NS, noncoherent_addr(64 + i % 32));
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 8; i++) op(c, OP_READ_NS, noncoherent_addr(96 + 8 * c + i));
+      for (int i = 0; i < 10; i++) op(c, OP_WRITE_NS, noncoherent_addr(16 * c + i));
+      for (int i = 0; i < 6; i++) op(c, OP_EVICT, coherent_addr(40 + 6 * c + i));
+    end
+    wait_idle();
+
+    // watermark zero
+    reg_write(R_CONTROL, 64'h00);
+    random_traffic(100);
+    wait_idle();
+    reg_write(R_CONTROL, CONTROL_RESET);
   endtask
 
   // skewed snoop responses, stalled requesters, busy snoop channels
@@ -504,6 +529,7 @@ module lichen_fsb_tb
   endtask
 
   task automatic run_bus_reset();
+    logic [63:0] v;
     random_traffic(120);
     cycles(400);
     bus_reset(9, 1);
@@ -519,12 +545,53 @@ module lichen_fsb_tb
     restore_unknown();
     random_traffic(80);
     wait_idle();
+
+    // bus reset during a timing write
+    reg_write(R_TIMING1, {34'd0, 3'd2, 4'd2, 4'd1, 7'd10, 12'd900});
+    random_traffic(30);
+    cycles(100);
+    reg_write(R_TIMING0, 64'h8489_2644, 8'hFF, 0);
+    cycles(3);
+    bus_reset(5, 0);
+    wait_dram_ready();
+    reg_read(R_TIMING0, v);
+    reg_read(R_TIMING1, v);
+    wait_idle();
+    restore_unknown();
+
+    // bus reset inside a DRAM reset
+    random_traffic(40);
+    cycles(150);
+    dram_reset_begin();
+    cycles(20);
+    bus_reset(6, 0);
+    cycles(30);
+    dram_reset_end(0);
+    wait_dram_ready();
+    wait_idle();
+    restore_unknown();
+    random_traffic(40);
+    cycles(150);
+    dram_reset_begin();
+    cycles(10);
+    bus_reset_begin();
+    cycles(40);
+    dram_reset_end(0);
+    cycles(5);
+    bus_reset_end();
+    wait_dram_ready();
+    wait_idle();
+    restore_unknown();
+    random_traffic(60);
+    wait_idle();
   endtask
 
   // Traffic keeps arriving through each DRAM reset: requests granted well inside it get SLVERR,
   // and those granted after it are served normally
   task automatic run_dram_reset();
     logic [63:0] v;
+    reg_write(R_TIMING0, {30'd0, 4'd3, 4'd2, 4'd3, 4'd3, 5'd14, 5'd8, 4'd5, 4'd5});
+    reg_write(R_TIMING1, {34'd0, 3'd2, 4'd3, 4'd2, 7'd14, 12'd600});
     random_traffic(160);
     cycles(350);
     dram_reset_begin();
@@ -535,6 +602,8 @@ module lichen_fsb_tb
     cycles(60);
     dram_reset_end(0);
     wait_dram_ready();
+    reg_read(R_TIMING0, v);
+    reg_read(R_TIMING1, v);
     wait_idle();
     restore_unknown();
 
@@ -556,6 +625,19 @@ module lichen_fsb_tb
     reg_read(R_LOST, v);
     reg_write(R_IRQ_STATUS, 64'h1F);
     reg_read(R_IRQ_STATUS, v);
+
+    // DRAM resets under a read stream
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 12; i++) io_op(OP_READ_NS, noncoherent_addr(64 + (5 * k + i) % 32));
+      for (int c = 0; c < 4; c++) for (int i = 0; i < 6; i++) op(c, OP_READ_NS, noncoherent_addr(96 + 8 * c + (k + i) % 8));
+      cycles(20 + 7 * k);
+      dram_reset_begin();
+      repeat (8 + k) @(posedge dram_clk);
+      dram_reset_end(0);
+      wait_dram_ready();
+      wait_idle();
+    end
+    reg_write(R_IRQ_STATUS, 64'h1F);
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
@@ -581,6 +663,18 @@ module lichen_fsb_tb
     wait_idle();
     reg_read(R_TIMING0, v);
     reg_read(R_TIMING1, v);
+
+    // CAS latency 3 and 2.5, uneven bank timings
+    reg_write(R_TIMING0, {30'd0, 4'd1, 4'd1, 4'd1, 4'd1, 5'd31, 5'd3, 4'd2, 4'd2}, 8'hFF, 0);
+    reg_write(R_TIMING1, {34'd0, 3'd3, 4'd3, 4'd2, 7'd12, 12'd500}, 8'hFF, 0);
+    random_traffic(60);
+    wait_idle();
+    reg_write(R_TIMING0, {30'd0, 4'd2, 4'd15, 4'd15, 4'd15, 5'd4, 5'd31, 4'd15, 4'd15}, 8'hFF, 0);
+    reg_write(R_TIMING1, {34'd0, 3'd6, 4'd4, 4'd3, 7'd127, 12'd4000}, 8'hFF, 0);
+    random_traffic(60);
+    wait_idle();
+    reg_write(R_TIMING0, TIMING0_RESET);
+    reg_write(R_TIMING1, TIMING1_RESET);
   endtask
 
   task automatic run_registers();
@@ -664,7 +758,7 @@ module lichen_fsb_tb
     end
     wait_idle();
     reg_write(R_IRQ_ENABLE, 64'h0);
-    reg_write(R_CONTROL, 64'h18);
+    reg_write(R_CONTROL, CONTROL_RESET);
     reg_read(R_STATUS, v);
     random_traffic(120);
     wait_idle();
@@ -682,6 +776,19 @@ module lichen_fsb_tb
     bad(IO, OP_BAD_WRITE, noncoherent_addr(7), 2'b00, 4'b0000, 1);
     bad(IO, OP_BAD_READ, REG_BASE | 40'h8, 2'b00, 4'b0000, 7);
     bad(IO, OP_BAD_WRITE, REG_BASE | 40'h8, 2'b00, 4'b0000, 3);
+    bad(IO, OP_BAD_READ, noncoherent_addr(8), 2'b11, 4'b0000, 255);
+    bad(IO, OP_BAD_WRITE, noncoherent_addr(9), 2'b10, 4'b0001, 255);
+    bad(IO, OP_BAD_WRITE, REG_BASE | 40'h30, 2'b00, 4'b0000, 15);
+    wait_idle();
+    cycles(30);
+
+    // every unsupported encoding
+    for (int d = 0; d < 4; d++) for (int n = 0; n < 16; n++) begin
+      if (!cluster_ar_supported(2'(d), 4'(n))) bad((d + n) % 4, OP_BAD_READ, noncoherent_addr(n) | 40'(8 * d), 2'(d), 4'(n));
+      if (n < 8 && !cluster_aw_supported(2'(d), 3'(n))) bad((d + n + 1) % 4, OP_BAD_WRITE, noncoherent_addr(n + 16), 2'(d), 4'(n));
+      if (!io_supported(0, noncoherent_addr(n), 7, 2'(d), 4'(n))) bad(IO, OP_BAD_READ, noncoherent_addr(n), 2'(d), 4'(n));
+      if (n < 8 && !io_supported(1, noncoherent_addr(n), 7, 2'(d), 4'(n))) bad(IO, OP_BAD_WRITE, noncoherent_addr(n + 8), 2'(d), 4'(n));
+    end
     wait_idle();
     cycles(30);
     model.unsupported_pct = 10;
