@@ -248,17 +248,21 @@ snoop it wait for their grant. ``acaddr`` is the request's address. A cluster ma
 and must return CD beats (eight, in wrapping order from ``acaddr[5:3]``) when
 it sets DataTransfer. The block raises ``cdready`` only after every CR of that
 snoop has arrived. A line that goes straight to its requester waits, in
-addition, until the requester's R channel is finishing the line it is
-sending, so that lines follow each other on R without a gap. The first CD
-beat is accepted within four cycles of the later of the last CR and the last
-R beat of that line. A line whose requester's R channel is stalled by
+addition, while the requester's R channel sends another cache-to-cache line,
+also one that it starts after the last CR, so that lines follow each other
+on R without a gap. The first CD beat is accepted within four cycles of the
+later of the last CR and that line's last R beat. A line whose requester's R channel is stalled by
 ``rready``, or is sending a line from DRAM, goes to the stall buffer instead
 of waiting. A request that a write-back joined (see the write
 buffer below) is combined, and raises ``cdready``, only after that
-write-back's B handshake. Later beats are accepted without backpressure, except for two cycles
-after each line and for cycles in which the stall-buffer or write-buffer port
-carries another owner's line, W beats or a line read out of the stall buffer.
-No beat waits more than 64 cycles.
+write-back's B handshake. Later beats are accepted without backpressure, except for two cycles after
+each line. Every beat, the first included, may also wait while the
+stall-buffer or write-buffer port carries another owner's line (until two
+cycles after its last beat), W beats or a stall-buffer read-out. Seen at the
+ports, a port carries such traffic within three cycles of another owner's CD
+handshake, a W handshake or an R beat from the stall buffer, and a line
+waiting in the stall buffer counts until its last R beat. No beat waits
+more than 64 cycles.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
 same line in progress (from the cycle its ``awvalid`` rises until its B
@@ -319,12 +323,14 @@ for ownership) instead of the write there.
 Response timing
 ~~~~~~~~~~~~~~~
 
-A cache-to-cache beat reaches the requester's R channel within four cycles of
-its CD handshake (``rvalid`` in the third cycle after the handshake) when the
+A cache-to-cache beat for a cluster reaches the requester's R channel within
+four cycles of its CD handshake (``rvalid`` in the third cycle after the handshake) when the
 requester's R channel is idle. When it is busy with another line or stalled
 by ``rready``, the beat goes into the stall buffer and the line is sent from
 there later. The owner's CD channel never waits for the requester. A beat's
-R order is the CD order.
+R order is the CD order. An ACE-Lite ReadOnce is sent from the buffer that
+captures its line, so the four-cycle bound applies to cluster requesters
+only.
 
 Lines from DRAM are sent in wrapping order from ``araddr[5:3]``. A port sends
 one line at a time on R. Among lines ready for one port, the order is free.
@@ -515,13 +521,19 @@ Registers
      - 0
      - [4:0], one bit for each ``IRQ_STATUS`` bit
 
+An event sets its ``IRQ_STATUS`` bit, and ``io_irq`` follows a change of
+``IRQ_STATUS`` or ``IRQ_ENABLE``, within twelve ``clk`` cycles.
+
 A register write takes the bytes whose strobes are set. ``LOST_WRITES`` is
 cleared by any write. A write to ``DRAM_TIMING0`` or ``DRAM_TIMING1`` is
 applied by handshake: the block stops issuing DRAM commands from the bus
 side, waits until the command queue and the current burst have drained,
 passes the value across, and returns B only after the DRAM side has taken
 it. Register packets behind it wait. A DRAM command issued after that B uses
-the new timing. While the DRAM domain is in reset, such a write returns
+the new timing. Each timing is counted with the value in force when the
+command that starts it was issued, so a REFRESH issued before the B keeps
+the old tRFC. ``STATUS.CFG_BUSY`` is 1 from the AW handshake of such a
+write until its B. While the DRAM domain is in reset, such a write returns
 SLVERR and changes nothing. Either reset returns both timing registers to
 their reset values.
 
@@ -577,7 +589,8 @@ registers is kept. tWR and tWTR count from the end of the write burst (the
 WRITE plus five cycles for burst length 8). A WRITE follows a READ by at
 least the CAS latency rounded up plus four cycles, and a PRECHARGE follows a
 READ by at least four cycles. A REFRESH is issued on average every tREFI
-cycles, after all banks are precharged. After a change of tREFI, the first
+cycles, after all banks are precharged. The first follows the end of
+initialization (the 200 cycles included) by at most tREFI. After a change of tREFI, the first
 REFRESH may follow either value. It waits for a line already started.
 The CAS latency code is that of the DDR mode register (2 for CL2, 6 for
 CL2.5, 3 for CL3).
