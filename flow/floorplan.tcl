@@ -1,0 +1,163 @@
+# Lichen-FSB floorplan: outline, keep-out, macros, pins and scan flip-flops
+
+source flow/session.tcl
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $sram/lef/$master.lef
+}
+read_verilog $build/synth.v
+link_design lichen_fsb
+constrain_design
+
+# Synthesis leaves one tie cell of each kind for the whole design, which
+# would run a constant net across the die: each load gets its own. This comes
+# before remove_buffers, since a tie may drive buffers to several outputs.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# The new ties sit beside pins of macros that are not placed yet, off the
+# rows. They are left to global placement like every other cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
+}
+
+# ABC's buffers are dropped; repair after placement buffers what needs it.
+remove_buffers
+
+# outline
+# The first synthesis of the full RTL gave 962,360 um2 of cells once ABC's
+# buffers are gone, and the macros take 535,800 um2. At 54% the core is
+# 2,774,300 um2, which at 1.2:1 is 1,824 x 1,520 um. Each macro row then
+# keeps a gap of 418 um, above the 130 um that the signals crossing the wb
+# row need, and the core is wider than the 1,540 um that this asks for.
+# A margin of about 20 um for the pins, a whole number of rows at the bottom,
+# makes the die 1,864.8 x 1,564.9 um.
+set core_width 1824.48
+set core_height 1519.56
+set left 20.16
+set bottom 22.68
+set right [expr {$left + $core_width}]
+set top [expr {$bottom + $core_height}]
+set die_width [expr {$right + $left}]
+set die_height [expr {$top + $bottom}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $left $bottom $right $top]
+
+# The platform's tracks miss the cells' grid, so the signal layers get
+# tracks 0.48 apart across the rows and 0.42 apart along them.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# eFuse keep-out
+# The chip's eFuse bank takes the southeast corner, a quarter of the die's
+# width by a fifth of its height. It gets a hard placement blockage and
+# routing blockages up to Via4, so that only Metal5 and above cross it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set keepout_x [expr {0.75 * $die_width}]
+set keepout_y [expr {0.20 * $die_height}]
+set keepout [list $keepout_x 0 $die_width $keepout_y]
+create_blockage -region $keepout
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+}
+
+# macros
+# The rows lie flat along the west-to-east traffic. rb0 and rb1 (pins up) sit
+# 40 um above the keep-out and face wb0 and wb1 (pins down) across a 120 um
+# channel. Each row is flush with both core edges, which leaves 418 um
+# between its two macros. wb2 (pins up) takes the southwest corner beside
+# the DFI pins, and sb (pins down) the northwest corner.
+set row_height 3.78
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+set rb0 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb0]
+set rb1 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb1]
+set wb0 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb0]
+set wb1 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb1]
+set wb2 [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist wb2]
+set sb [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist sb]
+
+set macro_width [expr {[[$rb0 getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[$rb0 getMaster] getHeight] / double($dbu)}]
+set rb_y [expr {$bottom + [snap_up [expr {$keepout_y + 40 - $bottom}] $row_height]}]
+set wb_y [expr {$rb_y + [snap_up [expr {$macro_height + 120}] $row_height]}]
+set east_x [expr {$right - [snap_up $macro_width 0.48]}]
+place_macro -macro_name [$rb0 getName] -location [list $left $rb_y] -orientation MX
+place_macro -macro_name [$rb1 getName] -location [list $east_x $rb_y] -orientation MX
+place_macro -macro_name [$wb0 getName] -location [list $left $wb_y] -orientation R0
+place_macro -macro_name [$wb1 getName] -location [list $east_x $wb_y] -orientation R0
+
+place_macro -macro_name [$wb2 getName] -location [list $left $bottom] -orientation MX
+
+set sb_height [expr {[[$sb getMaster] getHeight] / double($dbu)}]
+set sb_y [expr {$top - $sb_height}]
+place_macro -macro_name [$sb getName] -location [list $left $sb_y] -orientation R0
+
+# No rows under the macros and a 5 um ring around each.
+cut_rows -halo_width_x 5 -halo_width_y 5
+
+# cut_rows passes over placement blockages, so the rows that run into the
+# keep-out are shortened here. The Metal1 rails then stop at its edge.
+set x_limit [expr {round($keepout_x * $dbu)}]
+set y_limit [expr {round($keepout_y * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $y_limit || [$box xMax] <= $x_limit} continue
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($x_limit - $x) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+  }
+}
+
+# pins
+source flow/pins.tcl
+
+# utilization, cells and macros over the core
+proc report_utilization {label} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0
+  set macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
+  puts [format "%s: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $label $cells $macros $core [expr {100 * ($cells + $macros) / $core}]]
+}
+
+report_utilization "synthesized"
+
+# scan flip-flops
+# scan_replace crashes on this kit once the power grid exists, so the
+# flip-flops are swapped here, ahead of pdn.tcl.
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
+report_utilization "with scan flip-flops"
+
+write_db $build/floorplan.odb
