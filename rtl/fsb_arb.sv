@@ -1,11 +1,10 @@
 // Round-robin grant of one request per cycle over the four clusters and the
-// I/O port. Each port presents its AR and its AW, whose classes are registered
-// here together with a match matrix of their lines against the eight table
-// entries, so the grant cycle sees only registered masks, the priority and the
-// pointer and entry updates. A port takes its turn when either channel can be
-// granted, and alternates between them when both can. Addresses and IDs are
-// read from the port edge registers, which hold until the handshake. The grant
-// is registered and then fanned out to the ports, the table and the snoop unit.
+// I/O port. Each port presents its AR and its AW, which are copied into
+// registers here, so that the grant cycle compares only centre registers: the
+// copies against the eight table lines and the previous grant, then the
+// priority and the pointer and entry updates. A port takes its turn when either channel can be granted, and
+// alternates between them when both can. The grant and the write-buffer
+// allocation are registered and then fanned out.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -15,16 +14,16 @@ module fsb_arb
   // requests presented by the ports, AR as channel 0 and AW as channel 1
   input  logic [NUM_REQ-1:0][1:0]             present_valid,
   input  logic [NUM_REQ-1:0][1:0][3:0]        present_kind,
-  input  logic [NUM_REQ-1:0][1:0][LINE_W-1:0] present_line,
-  input  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] request_addr,
-  input  logic [NUM_REQ-1:0][1:0][ID_W-1:0]   request_id,
+  input  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] present_addr,
+  input  logic [NUM_REQ-1:0][1:0][ID_W-1:0]   present_id,
 
   // resources
   input  logic [NUM_CLUSTERS-1:0]             ac_busy,
   input  logic                                wb_full,
   input  logic                                wb_one_free,
-  input  logic [4:0]                          wb_alloc_slot,
-  input  logic [4:0]                          wb_alloc_next_slot,
+  input  logic [4:0]                          wb_free_slot,
+  input  logic [4:0]                          wb_free_next_slot,
+  input  logic                                wb_link_down,
   output logic                                wb_alloc_valid,
   output logic                                wb_alloc_two,
   output logic [19:0]                         wb_alloc_line,
@@ -33,6 +32,7 @@ module fsb_arb
   input  logic                                dram_queue_full,
   input  logic [NUM_ENTRIES-1:0]              retire,
   input  logic [NUM_ENTRIES-1:0]              entry_hold,
+  input  logic [NUM_ENTRIES-1:0]              entry_lost,
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
   input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot,
@@ -56,10 +56,14 @@ module fsb_arb
   output logic [NUM_ENTRIES-1:0][LINE_W-1:0]  entry_line
 );
 
-  logic [NUM_REQ-1:0][1:0]           channel_q;
-  logic [NUM_REQ-1:0][1:0][3:0]       kind_q;
-  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] match_q;
-  logic [NUM_REQ-1:0][1:0][NUM_REQ-1:0] peer_q;
+  // request copies
+  logic [NUM_REQ-1:0][1:0]             channel_q;
+  logic [NUM_REQ-1:0][1:0][3:0]        kind_q;
+  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] addr_q;
+  logic [NUM_REQ-1:0][1:0][ID_W-1:0]   id_q;
+
+  // match matrix, pointer and table
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] match;
   logic [NUM_REQ-1:0]                 prefer_aw_q;
   logic [NUM_REQ-1:0]                 pointer_q;
   logic [NUM_REQ-1:0]                 recent1_q;
@@ -68,6 +72,7 @@ module fsb_arb
   logic [NUM_CLUSTERS-1:0]            ac_busy_q;
   logic [NUM_ENTRIES-1:0]             busy_q;
   logic [NUM_ENTRIES-1:0]             coherent_q;
+  logic [NUM_ENTRIES-1:0]             retire_q;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
 
   // request classes of each channel
@@ -85,12 +90,16 @@ module fsb_arb
   logic [NUM_REQ-1:0][NUM_CLUSTERS-1:0] targets;
 
   // The entry granted last cycle is not yet in the match matrix, and its snoop
-  // of the write-back's port has just gone out.
+  // of the write-back's port has just gone out. A write-back joins it only if
+  // its write-buffer slot, allocated in this cycle, is taken.
   assign recent_line = grant_kind == REQ_MAKE_UNIQUE || grant_kind == REQ_WRITE_LINE_UNIQUE;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int ch = 0; ch < 2; ch++) begin
+        for (int e = 0; e < NUM_ENTRIES; e++) begin
+          match[r][ch][e] = busy_q[e] && coherent_q[e] && !retire_q[e] && line_q[e] == addr_q[r][ch][ADDR_W-1:6];
+        end
         coherent[r][ch] = req_coherent(kind_q[r][ch]);
         needs_wb[r][ch] = req_needs_wb(kind_q[r][ch]);
         needs_dram[r][ch] = kind_q[r][ch] == REQ_READ_NO_SNOOP;
@@ -98,11 +107,13 @@ module fsb_arb
         needs_slot[r][ch] = r == REQ_IO && (needs_dram[r][ch] || kind_q[r][ch] == REQ_READ_ONCE);
         needs_two[r][ch] = kind_q[r][ch] == REQ_WRITE_UNIQUE;
         write_back[r][ch] = kind_q[r][ch] == REQ_WRITE_BACK;
-        follows[r][ch] = |(recent1_q & peer_q[r][ch]) && recent_coherent_q && grant_valid;
+        follows[r][ch] = recent_coherent_q && grant_valid && grant_addr[ADDR_W-1:6] == addr_q[r][ch][ADDR_W-1:6];
         redirect[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
-                       && (|(match_q[r][ch] & entry_merge_wait[r % NUM_CLUSTERS]) || (follows[r][ch] && !recent_line));
+                       && (|(match[r][ch] & entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost)
+                           || (follows[r][ch] && !recent_line && !wb_link_down));
         drop[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
-                   && (|(match_q[r][ch] & entry_line_wait[r % NUM_CLUSTERS]) || (follows[r][ch] && recent_line));
+                   && (|(match[r][ch] & entry_line_wait[r % NUM_CLUSTERS] & ~entry_lost)
+                       || (follows[r][ch] && recent_line && !wb_link_down));
       end
       for (int p = 0; p < NUM_CLUSTERS; p++) begin
         targets[r][p] = p != r;
@@ -120,14 +131,14 @@ module fsb_arb
 
   logic [NUM_ENTRIES-1:0] taken;
 
-  assign taken = busy_q | entry_hold;
+  assign taken = (busy_q & ~retire_q) | entry_hold;
   assign table_full = &taken;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
       snoop_busy[r] = |(ac_busy_q & targets[r]);
       for (int ch = 0; ch < 2; ch++) begin
-        same_line[r][ch] = |match_q[r][ch] || (recent_coherent_q && |(recent1_q & peer_q[r][ch]));
+        same_line[r][ch] = |match[r][ch];
         channel_eligible[r][ch] = channel_q[r][ch]
                                 && !(coherent[r][ch] && (same_line[r][ch] || snoop_busy[r]))
                                 && !(needs_entry[r][ch] && table_full)
@@ -180,25 +191,21 @@ module fsb_arb
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
         granted_kind |= kind_q[r][pick_aw[r]];
-        granted_addr |= request_addr[r][pick_aw[r]];
-        granted_id |= request_id[r][pick_aw[r]];
+        granted_addr |= addr_q[r][pick_aw[r]];
+        granted_id |= id_q[r][pick_aw[r]];
         granted_entry |= needs_entry[r][pick_aw[r]];
         granted_coherent |= coherent[r][pick_aw[r]];
         granted_redirect |= redirect[r][pick_aw[r]];
         granted_drop |= drop[r][pick_aw[r]];
-        granted_match |= match_q[r][pick_aw[r]];
+        granted_match |= match[r][pick_aw[r]];
         if (r < NUM_CLUSTERS) begin
-          granted_wait |= entry_merge_wait[r % NUM_CLUSTERS];
+          granted_wait |= entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost;
         end
         granted_follows |= follows[r][pick_aw[r]];
         granted_targets |= targets[r];
       end
     end
   end
-
-  assign wb_alloc_valid = grant != '0 && req_needs_wb(granted_kind) && !granted_redirect && !granted_drop;
-  assign wb_alloc_two = granted_kind == REQ_WRITE_UNIQUE;
-  assign wb_alloc_line = granted_addr[25:6];
 
   // dirty-line slot of the coherent request that a write-back joins
   logic [2:0] joined_entry;
@@ -234,36 +241,18 @@ module fsb_arb
     end
   end
 
-  // line of the channel that each port would be granted now
-  logic [NUM_REQ-1:0][LINE_W-1:0] candidate_line;
-
-  always_comb begin
-    for (int g = 0; g < NUM_REQ; g++) begin
-      candidate_line[g] = request_addr[g][pick_aw[g]][ADDR_W-1:6];
-    end
-  end
-
-  // request registers and match matrix
+  // request copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_q <= '0;
       kind_q <= '0;
-      match_q <= '0;
-      peer_q <= '0;
+      addr_q <= '0;
+      id_q <= '0;
     end else begin
       channel_q <= present_valid;
       kind_q <= present_kind;
-      for (int r = 0; r < NUM_REQ; r++) begin
-        for (int ch = 0; ch < 2; ch++) begin
-          for (int e = 0; e < NUM_ENTRIES; e++) begin
-            match_q[r][ch][e] <= busy_q[e] && coherent_q[e] && !retire[e] && line_q[e] == present_line[r][ch];
-          end
-          // against the request granted now, whose entry is not yet in the matrix
-          for (int g = 0; g < NUM_REQ; g++) begin
-            peer_q[r][ch][g] <= g != r && present_line[r][ch] == candidate_line[g];
-          end
-        end
-      end
+      addr_q <= present_addr;
+      id_q <= present_id;
     end
   end
 
@@ -292,26 +281,29 @@ module fsb_arb
     end
   end
 
-  // table entries
+  // Table entries. A retire arrives registered and frees its entry for the
+  // grant of that cycle; a repeat of it in that cycle is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= '0;
       coherent_q <= '0;
+      retire_q <= '0;
       line_q <= '0;
     end else begin
+      retire_q <= retire & busy_q & ~retire_q;
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (retire[e]) begin
-          busy_q[e] <= 1'b0;
-        end else if (granted_entry && free_onehot[e]) begin
+        if (granted_entry && free_onehot[e]) begin
           busy_q[e] <= 1'b1;
           coherent_q[e] <= granted_coherent;
           line_q[e] <= granted_addr[ADDR_W-1:6];
+        end else if (retire_q[e]) begin
+          busy_q[e] <= 1'b0;
         end
       end
     end
   end
 
-  // grant register
+  // grant register and the write-buffer allocation, a cycle after the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
@@ -326,6 +318,8 @@ module fsb_arb
       grant_wb_slot <= '0;
       grant_w_slot <= '0;
       grant_io_slot <= '0;
+      wb_alloc_valid <= 1'b0;
+      wb_alloc_two <= 1'b0;
     end else begin
       grant_valid <= grant != '0;
       grant_port <= grant;
@@ -336,13 +330,16 @@ module fsb_arb
       grant_entry <= granted_redirect ? joined_entry : free_index;
       grant_redirect <= granted_redirect;
       grant_drop <= granted_drop;
-      grant_wb_slot <= wb_alloc_slot;
-      grant_w_slot <= granted_redirect ? joined_slot : wb_alloc_two ? wb_alloc_next_slot : wb_alloc_slot;
+      grant_wb_slot <= wb_free_slot;
+      grant_w_slot <= granted_redirect ? joined_slot : granted_kind == REQ_WRITE_UNIQUE ? wb_free_next_slot : wb_free_slot;
       grant_io_slot <= io_slot;
+      wb_alloc_valid <= grant != '0 && req_needs_wb(granted_kind) && !granted_redirect && !granted_drop;
+      wb_alloc_two <= granted_kind == REQ_WRITE_UNIQUE;
     end
   end
 
-  assign entry_busy = busy_q;
+  assign wb_alloc_line = grant_addr[25:6];
+  assign entry_busy = busy_q & ~retire_q;
   assign entry_line = line_q;
 
 endmodule

@@ -8,7 +8,7 @@ module fsb_io_port
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    dram_down,
+  input  logic                    link_down,
 
   // AR
   input  logic                    arvalid,
@@ -52,9 +52,8 @@ module fsb_io_port
   // request to the arbiter
   output logic [1:0]              present_valid,
   output logic [1:0][3:0]         present_kind,
-  output logic [1:0][LINE_W-1:0]  present_line,
-  output logic [1:0][ADDR_W-1:0]  request_addr,
-  output logic [1:0][ID_W-1:0]    request_id,
+  output logic [1:0][ADDR_W-1:0]  present_addr,
+  output logic [1:0][ID_W-1:0]    present_id,
 
   // registered grant from the arbiter
   input  logic                    grant,
@@ -80,6 +79,7 @@ module fsb_io_port
   output logic [4:0]              wbeat_slot,
   output logic [2:0]              wbeat_index,
   output logic                    wbeat_last,
+  output logic                    wbeat_lost,
   input  logic                    wbeat_take,
 
   // R beats from the crossbar
@@ -215,9 +215,8 @@ module fsb_io_port
 
   assign present_valid = {aw_ready_to_present, ar_ready_to_present};
   assign present_kind = {aw_kind, ar_kind};
-  assign present_line = {aw_addr_q[ADDR_W-1:6], ar_addr_q[ADDR_W-1:6]};
-  assign request_addr = {aw_addr_q, ar_addr_q};
-  assign request_id = {aw_id_q, ar_id_q};
+  assign present_addr = {aw_addr_q, ar_addr_q};
+  assign present_id = {aw_id_q, ar_id_q};
 
   // handshakes
   logic ar_grant;
@@ -294,18 +293,18 @@ module fsb_io_port
         wq_id_q[wq_tail_q] <= aw_id_q;
         wq_entry_q[wq_tail_q] <= grant_entry;
         wq_data_done_q[wq_tail_q] <= 1'b0;
-        wq_error_q[wq_tail_q] <= dram_down && !(aw_local && aw_register);
+        wq_error_q[wq_tail_q] <= link_down && !(aw_local && aw_register);
         wq_tail_q <= wq_tail_q + 2'd1;
       end
       for (int i = 0; i < WQ; i++) begin
-        if (dram_down && wq_valid_q[i] && !wq_register_q[i]) begin
+        if (link_down && wq_valid_q[i] && !wq_register_q[i]) begin
           wq_error_q[i] <= 1'b1;
         end
       end
       if (wf_pop && wf_pop_last) begin
         wq_data_done_q[wf_pop_index] <= 1'b1;
       end
-      if (w_line_end && wq_discard_q[wq_write_q]) begin
+      if (w_line_end && (wq_discard_q[wq_write_q] || (wq_error_q[wq_write_q] && !wq_register_q[wq_write_q]))) begin
         wq_data_done_q[wq_write_q] <= 1'b1;
       end
       if (cfg_rsp_valid && cfg_busy_q && wq_register_q[wq_head_q] && wq_valid_q[wq_head_q]) begin
@@ -334,7 +333,7 @@ module fsb_io_port
 
   assign w_target_ready = wq_valid_q[wq_write_q];
   assign w_accept = wvalid && wready_q;
-  assign wf_push = w_accept && !wq_discard_q[wq_write_q] && !wq_register_q[wq_write_q];
+  assign wf_push = w_accept && !wq_discard_q[wq_write_q] && !wq_register_q[wq_write_q] && !wq_error_q[wq_write_q];
 
   // two-beat queue towards the write buffer
   logic [1:0][DATA_W-1:0] wf_data_q;
@@ -342,6 +341,7 @@ module fsb_io_port
   logic [1:0][4:0]        wf_slot_q;
   logic [1:0][2:0]        wf_index_q;
   logic [1:0]             wf_last_q;
+  logic [1:0]             wf_lost_q;
   logic [1:0][1:0]        wf_owner_q;
   logic                   wf_head_q;
   logic                   wf_tail_q;
@@ -357,6 +357,7 @@ module fsb_io_port
       wf_slot_q <= '0;
       wf_index_q <= '0;
       wf_last_q <= '0;
+      wf_lost_q <= '0;
       wf_owner_q <= '0;
       wf_head_q <= 1'b0;
       wf_tail_q <= 1'b0;
@@ -375,9 +376,17 @@ module fsb_io_port
       if (wf_pop) begin
         wf_head_q <= !wf_head_q;
       end
+      // beats queued across a DRAM reset are taken but not written
+      for (int i = 0; i < 2; i++) begin
+        if (link_down) begin
+          wf_lost_q[i] <= 1'b1;
+        end else if (wf_push && wf_tail_q == 1'(i)) begin
+          wf_lost_q[i] <= 1'b0;
+        end
+      end
       wf_count_q <= wf_count_q + 2'(wf_push) - 2'(wf_pop);
       wready_q <= w_target_ready && !w_line_end
-               && (wq_discard_q[wq_write_q] || wq_register_q[wq_write_q]
+               && (wq_discard_q[wq_write_q] || wq_register_q[wq_write_q] || wq_error_q[wq_write_q]
                    || wf_count_q + 2'(wf_push) - 2'(wf_pop) < 2'd2);
     end
   end
@@ -388,6 +397,7 @@ module fsb_io_port
   assign wbeat_strb = wf_strb_q[wf_head_q];
   assign wbeat_slot = wf_slot_q[wf_head_q];
   assign wbeat_index = wf_index_q[wf_head_q];
+  assign wbeat_lost = wf_lost_q[wf_head_q];
   assign wbeat_last = wf_last_q[wf_head_q];
 
   // register packets
@@ -479,7 +489,7 @@ module fsb_io_port
     end else if (!bvalid_q && b_ready_to_send) begin
       bvalid_q <= 1'b1;
       bid_q <= wq_id_q[wq_head_q];
-      bresp_q <= wq_discard_q[wq_head_q] || wq_error_q[wq_head_q] || (dram_down && !wq_register_q[wq_head_q])
+      bresp_q <= wq_discard_q[wq_head_q] || wq_error_q[wq_head_q] || (link_down && !wq_register_q[wq_head_q])
                ? RESP_SLVERR : RESP_OKAY;
     end
   end

@@ -1,25 +1,24 @@
 // Reset synchronizer, asynchronous assertion and synchronous release
-module fsb_reset_sync (
+module fsb_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
   output logic rst_n
 );
 
-  logic meta;
-  logic released;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      meta <= 1'b0;
-      released <= 1'b0;
+      stage <= '0;
     end else begin
-      meta <= 1'b1;
-      released <= meta;
+      stage <= (stage << 1) | STAGES'(1);
     end
   end
 
   // scan controls the reset directly
-  assign rst_n = test_mode ? arst_n : released;
+  assign rst_n = test_mode ? arst_n : stage[STAGES-1];
 
 endmodule

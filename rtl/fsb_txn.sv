@@ -32,6 +32,7 @@ module fsb_txn
   output logic [NUM_ENTRIES-1:0][2:0]        entry_start,
   output logic [NUM_ENTRIES-1:0][4:0]        entry_slot,
   output logic [NUM_ENTRIES-1:0][4:0]        entry_wb_slot,
+  output logic [NUM_ENTRIES-1:0]             entry_lost,
   output logic [NUM_ENTRIES-1:0]             fill_retire,
   output logic [3:0]                         entries_used,
 
@@ -48,7 +49,7 @@ module fsb_txn
   input  logic [NUM_ENTRIES-1:0]             combine_push,
   output logic                               dram_queue_full,
 
-  // write-buffer match
+  // write-buffer match of the registered lookup
   output logic                               lookup_valid,
   output logic [19:0]                        lookup_line,
   input  logic                               match_hit,
@@ -57,6 +58,7 @@ module fsb_txn
   // command crossing
   input  logic                               cfg_busy,
   input  logic                               dram_down,
+  input  logic                               link_down,
   output logic                               cmd_valid,
   input  logic                               cmd_ready,
   output logic [19:0]                        cmd_line,
@@ -132,6 +134,23 @@ module fsb_txn
     assign entry_start[e] = start_q;
     assign entry_slot[e] = slot_q;
     assign entry_wb_slot[e] = wb_slot_q;
+  end
+
+  // An entry whose dirty-line slot was allocated while the write buffer's
+  // pointers were held in reset, or that saw them reset since, has no slot
+  // any more: nothing of it is written into the buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_lost <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (grant_valid && grant_has_entry && grant_entry == 3'(e)) begin
+          entry_lost[e] <= link_down;
+        end else if (link_down) begin
+          entry_lost[e] <= 1'b1;
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -222,10 +241,13 @@ module fsb_txn
     end
   end
 
-  assign lookup_valid = (read_wait_q != '0 || iq_count_q != '0) && !lookup_q && !cmd_valid_q && !dram_down;
-  assign take_io = lookup_valid && iq_count_q != '0 && (read_wait_q == '0 || prefer_io_q);
-  assign take_entry = lookup_valid && !take_io;
-  assign lookup_line = take_io ? iq_line_q[iq_head_q] : entry_line[entry_index];
+  logic        lookup_start;
+  logic [19:0] lookup_next;
+
+  assign lookup_start = (read_wait_q != '0 || iq_count_q != '0) && !lookup_q && !cmd_valid_q && !dram_down;
+  assign take_io = lookup_start && iq_count_q != '0 && (read_wait_q == '0 || prefer_io_q);
+  assign take_entry = lookup_start && !take_io;
+  assign lookup_next = take_io ? iq_line_q[iq_head_q] : entry_line[entry_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,7 +285,7 @@ module fsb_txn
       if (take_entry) begin
         read_turn_q <= entry_index + 3'd1;
       end
-      if (lookup_valid) begin
+      if (lookup_start) begin
         prefer_io_q <= !take_io;
       end
     end
@@ -313,10 +335,10 @@ module fsb_txn
       cmd_drain_q <= 1'b0;
       cmd_ptr_q <= '0;
     end else begin
-      lookup_q <= lookup_valid;
-      if (lookup_valid) begin
+      lookup_q <= lookup_start;
+      if (lookup_start) begin
         lookup_slot_q <= take_io ? iq_slot_q[iq_head_q] : entry_slot[entry_index];
-        lookup_line_q <= lookup_line;
+        lookup_line_q <= lookup_next;
       end
       if (lookup_q && !dram_down) begin
         cmd_valid_q <= 1'b1;
@@ -330,6 +352,8 @@ module fsb_txn
     end
   end
 
+  assign lookup_valid = lookup_q;
+  assign lookup_line = lookup_line_q;
   assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down && !cmd_wait;
   assign cmd_line = cmd_line_q;
   assign cmd_slot = cmd_slot_q;

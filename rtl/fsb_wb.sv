@@ -1,23 +1,24 @@
-// Write buffer. Slots are allocated at grant and drain in that order, so the
-// ready pointer walks completed slots in allocation order and crosses to the
-// DRAM side, and the drain pointer comes back to free them. The address table
-// is matched against every DRAM read and returns the pointer just past the
-// youngest matching slot. Data, strobes and byte parity sit in three macros.
+// Write buffer. Slots are allocated a cycle after their grant and drain in
+// that order, so the ready pointer walks completed slots in allocation order
+// and crosses to the DRAM side, and the drain pointer comes back to free them.
+// The address table is matched against every DRAM read and returns the
+// pointer just past the youngest matching slot. Data, strobes and byte parity
+// sit in three macros.
 module fsb_wb #(
   parameter int WB_LINES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
-  input  logic        dram_down,
+  input  logic        link_down,
   input  logic        scan_en,
 
-  // slot allocation at grant, in grant order, two slots for a WriteUnique
+  // slot allocation, registered after the grant, two slots for a WriteUnique
   input  logic        alloc_valid,
   input  logic        alloc_two,
   input  logic [19:0] alloc_line,
-  output logic [4:0]  alloc_slot,
-  output logic [4:0]  alloc_next_slot,
+  output logic [4:0]  free_slot,
+  output logic [4:0]  free_next_slot,
   output logic        full,
   output logic        one_free,
   output logic [5:0]  slots_used,
@@ -37,8 +38,9 @@ module fsb_wb #(
   input  logic [7:0]  line_valid,
   input  logic [7:0][4:0] line_slot,
   input  logic [7:0]  line_empty,
+  input  logic [7:0]  line_lost,
 
-  // read match, one cycle after lookup_valid
+  // read match of a registered line, in the same cycle
   input  logic        lookup_valid,
   input  logic [19:0] lookup_line,
   output logic        match_hit,
@@ -79,6 +81,7 @@ module fsb_wb #(
   logic [PTR_W-1:0]  alloc_count;
   logic [PTR_W-1:0]  used;
   logic [PTR_W-1:0]  used_next;
+  logic [PTR_W-1:0]  used_q;
   logic [19:0] line_table [WB_LINES];
 
   assign drain_bin = drain_ptr[PTR_W-1:0];
@@ -97,13 +100,29 @@ module fsb_wb #(
   assign next_index = alloc_index + 1'b1;
   assign alloc_count = alloc_valid ? (alloc_two ? PTR_W'(2) : PTR_W'(1)) : '0;
 
-  // occupancy
-  assign alloc_slot = 5'(alloc_index);
-  assign alloc_next_slot = 5'(next_index);
+  // Occupancy. The slots for a grant of this cycle follow the allocation in
+  // flight, unless the link reset drops that allocation, and full and one_free count that allocation against a use
+  // registered a cycle earlier, so that the drain pointer from the crossing
+  // never reaches the grant in one cycle.
+  logic [SLOT_W-1:0] free_index;
+  logic [SLOT_W-1:0] free_next_index;
+  logic              in_flight_one;
+  logic              in_flight_two;
+
+  assign free_index = link_down ? alloc_index : alloc_index + SLOT_W'(alloc_count);
+  assign free_next_index = free_index + 1'b1;
+  assign free_slot = 5'(free_index);
+  assign free_next_slot = 5'(free_next_index);
   assign used = alloc_ptr - drain_bin;
   assign slots_used = 6'(used);
-  assign full = slots_used == 6'(WB_LINES);
-  assign one_free = slots_used == 6'(WB_LINES - 1);
+  assign in_flight_one = alloc_valid & ~alloc_two;
+  assign in_flight_two = alloc_valid & alloc_two;
+  assign full = (used_q == PTR_W'(WB_LINES))
+              | (used_q == PTR_W'(WB_LINES - 1) & alloc_valid)
+              | (used_q == PTR_W'(WB_LINES - 2) & in_flight_two);
+  assign one_free = (used_q == PTR_W'(WB_LINES - 1) & ~alloc_valid)
+                  | (used_q == PTR_W'(WB_LINES - 2) & in_flight_one)
+                  | (used_q == PTR_W'(WB_LINES - 3) & in_flight_two);
   assign ready_ptr = 6'(ready_bin);
 
   // pointers and slot flags
@@ -126,7 +145,7 @@ module fsb_wb #(
         empty_flag[complete_slot[SLOT_W-1:0]] <= 1'b0;
       end
       for (int e = 0; e < 8; e++) begin
-        if (line_valid[e]) begin
+        if (line_valid[e] & ~line_lost[e]) begin
           completed[line_slot[e][SLOT_W-1:0]] <= 1'b1;
           empty_flag[line_slot[e][SLOT_W-1:0]] <= line_empty[e];
         end
@@ -134,6 +153,14 @@ module fsb_wb #(
       if ((ready_bin != alloc_ptr) & completed[ready_index]) begin
         ready_bin <= ready_bin + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      used_q <= '0;
+    end else begin
+      used_q <= used_next;
     end
   end
 
@@ -208,15 +235,8 @@ module fsb_wb #(
   assign youngest_ptr = (|hit_young) ? {alloc_ptr[SLOT_W], young_index}
                                      : {~alloc_ptr[SLOT_W], old_index};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match_hit <= 1'b0;
-      match_ptr <= '0;
-    end else begin
-      match_hit <= lookup_valid & (|hit);
-      match_ptr <= 6'(youngest_ptr + 1'b1);
-    end
-  end
+  assign match_hit = lookup_valid & (|hit);
+  assign match_ptr = 6'(youngest_ptr + 1'b1);
 
   // lines lost to a DRAM reset
   logic       down_seen;
@@ -224,7 +244,7 @@ module fsb_wb #(
   logic [5:0] lost_count;
 
   assign used_next = alloc_ptr + alloc_count - drain_bin;
-  assign lost_count = ((dram_down & ~down_seen) ? used_before : 6'd0) + (dram_down ? 6'(alloc_count) : 6'd0);
+  assign lost_count = ((link_down & ~down_seen) ? used_before : 6'd0) + (link_down ? 6'(alloc_count) : 6'd0);
 
   // the pointers are cleared at once by the link reset, so the count of
   // allocated lines is kept from the cycle before
@@ -234,8 +254,8 @@ module fsb_wb #(
       used_before <= '0;
       lost_lines <= '0;
     end else begin
-      down_seen <= dram_down;
-      used_before <= dram_down ? 6'd0 : 6'(used_next);
+      down_seen <= link_down;
+      used_before <= link_down ? 6'd0 : 6'(used_next);
       lost_lines <= lost_count;
     end
   end

@@ -25,6 +25,8 @@ module fsb_xbar
   input  logic [NUM_ENTRIES-1:0][1:0]              entry_route,
   input  logic [NUM_ENTRIES-1:0]                   entry_writeback,
   input  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
+  input  logic [NUM_ENTRIES-1:0]                   entry_lost,
+  input  logic                                     link_down,
   input  logic [IO_SLOTS-1:0][ID_W-1:0]            slot_id,
   input  logic [IO_SLOTS-1:0][2:0]                 slot_start,
 
@@ -77,6 +79,7 @@ module fsb_xbar
   input  logic [NUM_REQ-1:0][4:0]                  wbeat_slot,
   input  logic [NUM_REQ-1:0][2:0]                  wbeat_index,
   input  logic [NUM_REQ-1:0]                       wbeat_last,
+  input  logic [NUM_REQ-1:0]                       wbeat_lost,
   output logic [NUM_REQ-1:0]                       wbeat_take,
 
   // write buffer
@@ -467,6 +470,13 @@ module fsb_xbar
     end
   end
 
+  // Beats of writes and dirty lines whose slot a DRAM reset took are taken
+  // but not written, and nothing in the write stages survives the reset, so
+  // that no old beat lands in a slot allocated after it.
+  logic write_keep;
+
+  assign write_keep = !link_down && (merge_write ? !entry_lost[merge_entry] : (w_pick & wbeat_lost) == '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
@@ -483,7 +493,7 @@ module fsb_xbar
       merge_open <= '0;
     end else begin
       w_taken_q <= w_pick;
-      wr_valid <= merge_write || w_pick != '0;
+      wr_valid <= (merge_write || w_pick != '0) && write_keep;
       wr_merge <= merge_write;
       stage_complete_q <= 1'b0;
       merge_open <= '0;
@@ -492,7 +502,7 @@ module fsb_xbar
         wr_beat <= entry_start[merge_entry] + merge_seq;
         wr_data <= merge_data;
         wr_strb <= '1;
-        stage_complete_q <= merge_seq == 3'd7;
+        stage_complete_q <= merge_seq == 3'd7 && write_keep;
         stage_slot_q <= entry_wb_slot[merge_entry];
         if (merge_seq == 3'd7) begin
           merge_open[merge_entry] <= 1'b1;
@@ -504,12 +514,12 @@ module fsb_xbar
             wr_beat <= wbeat_index[r];
             wr_data <= wbeat_data[r];
             wr_strb <= wbeat_strb[r];
-            stage_complete_q <= wbeat_last[r];
+            stage_complete_q <= wbeat_last[r] && write_keep;
             stage_slot_q <= wbeat_slot[r];
           end
         end
       end
-      complete_valid <= stage_complete_q;
+      complete_valid <= stage_complete_q && !link_down;
       complete_slot <= stage_slot_q;
     end
   end

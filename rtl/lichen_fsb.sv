@@ -302,9 +302,8 @@ module lichen_fsb
   // requests and grant
   logic [NUM_REQ-1:0][1:0] present_valid;
   logic [NUM_REQ-1:0][1:0][3:0] present_kind;
-  logic [NUM_REQ-1:0][1:0][LINE_W-1:0] present_line;
-  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] request_addr;
-  logic [NUM_REQ-1:0][1:0][ID_W-1:0] request_id;
+  logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] present_addr;
+  logic [NUM_REQ-1:0][1:0][ID_W-1:0] present_id;
   logic grant_valid;
   logic [NUM_REQ-1:0] grant_port;
   logic [3:0] grant_kind;
@@ -320,6 +319,7 @@ module lichen_fsb
 
   // table
   logic [NUM_ENTRIES-1:0] entry_busy;
+  logic [NUM_ENTRIES-1:0] entry_lost;
   logic [NUM_ENTRIES-1:0] entry_hold;
   logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait;
   logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait;
@@ -396,6 +396,7 @@ module lichen_fsb
   logic [NUM_REQ-1:0][4:0] wbeat_slot;
   logic [NUM_REQ-1:0][2:0] wbeat_index;
   logic [NUM_REQ-1:0] wbeat_last;
+  logic [NUM_REQ-1:0] wbeat_lost;
   logic [NUM_REQ-1:0] wbeat_take;
   logic rb_rd_en;
   logic [7:0] rb_rd_addr;
@@ -411,8 +412,9 @@ module lichen_fsb
   logic wb_alloc_valid;
   logic wb_alloc_two;
   logic [19:0] wb_alloc_line;
-  logic [4:0] wb_alloc_slot;
-  logic [4:0] wb_alloc_next_slot;
+  logic [4:0] wb_free_slot;
+  logic [4:0] wb_free_next_slot;
+  logic link_down;
   logic wb_full;
   logic wb_one_free;
   logic [5:0] wb_slots_used;
@@ -442,11 +444,131 @@ module lichen_fsb
   logic cfg_rsp_error;
   logic [NUM_REQ-1:0] unsupported;
 
+  // local reset stages
+  logic c0_rst_n;
+  logic c1_rst_n;
+  logic c2_rst_n;
+  logic c3_rst_n;
+  logic io_rst_n;
+  logic arb_rst_n;
+  logic txn_rst_n;
+  logic snoop_rst_n;
+  logic xbar_rst_n;
+  logic stall_rst_n;
+  logic wbuf_rst_n;
+  logic rbuf_rst_n;
+  logic cfg_rst_n;
+  logic wb_link_rst_n;
+
   // scan chains are stitched after placement
   logic [7:0] unused_scan_in;
 
   assign unused_scan_in = scan_in;
   assign scan_out = '0;
+
+  // Each unit releases its reset one cycle after the bus reset, from a stage
+  // placed among its own registers, so that no reset net crosses the die
+  // within a cycle. The write buffer's pointers take the link reset the
+  // same way, and their reset, seen as data, marks the slots it takes.
+  fsb_reset_sync #(.STAGES(1)) c0_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(c0_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) c1_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(c1_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) c2_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(c2_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) c3_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(c3_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) io_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(io_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) arb_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(arb_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) txn_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(txn_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) snoop_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(snoop_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) xbar_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(xbar_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) stall_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(stall_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) wbuf_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(wbuf_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) rbuf_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(rbuf_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) cfg_reset (
+    .clk(clk),
+    .arst_n(bus_rst_n),
+    .test_mode(test_mode),
+    .rst_n(cfg_rst_n)
+  );
+
+  fsb_reset_sync #(.STAGES(1)) wbuf_link_reset (
+    .clk(clk),
+    .arst_n(bus_link_rst_n),
+    .test_mode(test_mode),
+    .rst_n(wb_link_rst_n)
+  );
+
+  assign link_down = !wb_link_rst_n;
 
   // DRAM address bits of each entry's line
   always_comb begin
@@ -470,8 +592,8 @@ module lichen_fsb
   // cluster 0
   fsb_ace_port c0 (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
-    .dram_down     (dram_down),
+    .rst_n         (c0_rst_n),
+    .link_down     (link_down),
     .arvalid       (c0_arvalid),
     .arready       (c0_arready),
     .arid          (c0_arid),
@@ -514,9 +636,8 @@ module lichen_fsb
     .wack          (c0_wack),
     .present_valid (present_valid[0]),
     .present_kind  (present_kind[0]),
-    .present_line  (present_line[0]),
-    .request_addr  (request_addr[0]),
-    .request_id    (request_id[0]),
+    .present_addr  (present_addr[0]),
+    .present_id    (present_id[0]),
     .grant         (grant_valid && grant_port[0]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
@@ -539,6 +660,7 @@ module lichen_fsb
     .wbeat_slot    (wbeat_slot[0]),
     .wbeat_index   (wbeat_index[0]),
     .wbeat_last    (wbeat_last[0]),
+    .wbeat_lost    (wbeat_lost[0]),
     .wbeat_take    (wbeat_take[0]),
     .rbeat_valid   (rbeat_valid[0]),
     .rbeat_data    (rbeat_data[0]),
@@ -557,8 +679,8 @@ module lichen_fsb
   // cluster 1
   fsb_ace_port c1 (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
-    .dram_down     (dram_down),
+    .rst_n         (c1_rst_n),
+    .link_down     (link_down),
     .arvalid       (c1_arvalid),
     .arready       (c1_arready),
     .arid          (c1_arid),
@@ -601,9 +723,8 @@ module lichen_fsb
     .wack          (c1_wack),
     .present_valid (present_valid[1]),
     .present_kind  (present_kind[1]),
-    .present_line  (present_line[1]),
-    .request_addr  (request_addr[1]),
-    .request_id    (request_id[1]),
+    .present_addr  (present_addr[1]),
+    .present_id    (present_id[1]),
     .grant         (grant_valid && grant_port[1]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
@@ -626,6 +747,7 @@ module lichen_fsb
     .wbeat_slot    (wbeat_slot[1]),
     .wbeat_index   (wbeat_index[1]),
     .wbeat_last    (wbeat_last[1]),
+    .wbeat_lost    (wbeat_lost[1]),
     .wbeat_take    (wbeat_take[1]),
     .rbeat_valid   (rbeat_valid[1]),
     .rbeat_data    (rbeat_data[1]),
@@ -644,8 +766,8 @@ module lichen_fsb
   // cluster 2
   fsb_ace_port c2 (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
-    .dram_down     (dram_down),
+    .rst_n         (c2_rst_n),
+    .link_down     (link_down),
     .arvalid       (c2_arvalid),
     .arready       (c2_arready),
     .arid          (c2_arid),
@@ -688,9 +810,8 @@ module lichen_fsb
     .wack          (c2_wack),
     .present_valid (present_valid[2]),
     .present_kind  (present_kind[2]),
-    .present_line  (present_line[2]),
-    .request_addr  (request_addr[2]),
-    .request_id    (request_id[2]),
+    .present_addr  (present_addr[2]),
+    .present_id    (present_id[2]),
     .grant         (grant_valid && grant_port[2]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
@@ -713,6 +834,7 @@ module lichen_fsb
     .wbeat_slot    (wbeat_slot[2]),
     .wbeat_index   (wbeat_index[2]),
     .wbeat_last    (wbeat_last[2]),
+    .wbeat_lost    (wbeat_lost[2]),
     .wbeat_take    (wbeat_take[2]),
     .rbeat_valid   (rbeat_valid[2]),
     .rbeat_data    (rbeat_data[2]),
@@ -731,8 +853,8 @@ module lichen_fsb
   // cluster 3
   fsb_ace_port c3 (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
-    .dram_down     (dram_down),
+    .rst_n         (c3_rst_n),
+    .link_down     (link_down),
     .arvalid       (c3_arvalid),
     .arready       (c3_arready),
     .arid          (c3_arid),
@@ -775,9 +897,8 @@ module lichen_fsb
     .wack          (c3_wack),
     .present_valid (present_valid[3]),
     .present_kind  (present_kind[3]),
-    .present_line  (present_line[3]),
-    .request_addr  (request_addr[3]),
-    .request_id    (request_id[3]),
+    .present_addr  (present_addr[3]),
+    .present_id    (present_id[3]),
     .grant         (grant_valid && grant_port[3]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
@@ -800,6 +921,7 @@ module lichen_fsb
     .wbeat_slot    (wbeat_slot[3]),
     .wbeat_index   (wbeat_index[3]),
     .wbeat_last    (wbeat_last[3]),
+    .wbeat_lost    (wbeat_lost[3]),
     .wbeat_take    (wbeat_take[3]),
     .rbeat_valid   (rbeat_valid[3]),
     .rbeat_data    (rbeat_data[3]),
@@ -818,8 +940,8 @@ module lichen_fsb
   // ACE-Lite port
   fsb_io_port io (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
-    .dram_down     (dram_down),
+    .rst_n         (io_rst_n),
+    .link_down     (link_down),
     .arvalid       (io_arvalid),
     .arready       (io_arready),
     .arid          (io_arid),
@@ -851,9 +973,8 @@ module lichen_fsb
     .bresp         (io_bresp),
     .present_valid (present_valid[REQ_IO]),
     .present_kind  (present_kind[REQ_IO]),
-    .present_line  (present_line[REQ_IO]),
-    .request_addr  (request_addr[REQ_IO]),
-    .request_id    (request_id[REQ_IO]),
+    .present_addr  (present_addr[REQ_IO]),
+    .present_id    (present_id[REQ_IO]),
     .grant         (grant_valid && grant_port[REQ_IO]),
     .grant_kind    (grant_kind),
     .grant_entry   (grant_entry),
@@ -873,6 +994,7 @@ module lichen_fsb
     .wbeat_slot    (wbeat_slot[REQ_IO]),
     .wbeat_index   (wbeat_index[REQ_IO]),
     .wbeat_last    (wbeat_last[REQ_IO]),
+    .wbeat_lost    (wbeat_lost[REQ_IO]),
     .wbeat_take    (wbeat_take[REQ_IO]),
     .rbeat_valid   (rbeat_valid[REQ_IO]),
     .rbeat_data    (rbeat_data[REQ_IO]),
@@ -889,17 +1011,17 @@ module lichen_fsb
   // arbiter
   fsb_arb arb (
     .clk             (clk),
-    .rst_n           (bus_rst_n),
+    .rst_n           (arb_rst_n),
     .present_valid   (present_valid),
     .present_kind    (present_kind),
-    .present_line    (present_line),
-    .request_addr    (request_addr),
-    .request_id      (request_id),
+    .present_addr    (present_addr),
+    .present_id      (present_id),
     .ac_busy         (snoop_busy),
     .wb_full         (wb_full),
     .wb_one_free     (wb_one_free),
-    .wb_alloc_slot   (wb_alloc_slot),
-    .wb_alloc_next_slot (wb_alloc_next_slot),
+    .wb_free_slot    (wb_free_slot),
+    .wb_free_next_slot (wb_free_next_slot),
+    .wb_link_down    (link_down),
     .wb_alloc_valid  (wb_alloc_valid),
     .wb_alloc_two    (wb_alloc_two),
     .wb_alloc_line   (wb_alloc_line),
@@ -908,6 +1030,7 @@ module lichen_fsb
     .dram_queue_full (dram_queue_full),
     .retire          (retire),
     .entry_hold      (entry_hold),
+    .entry_lost      (entry_lost),
     .entry_merge_wait(entry_merge_wait),
     .entry_line_wait (entry_line_wait),
     .entry_wb_slot   (entry_wb_slot),
@@ -930,7 +1053,7 @@ module lichen_fsb
   // transaction table and DRAM reads
   fsb_txn #(.WB_LINES(WB_LINES)) txn (
     .clk                (clk),
-    .rst_n              (bus_rst_n),
+    .rst_n              (txn_rst_n),
     .scan_en            (scan_en),
     .grant_valid        (grant_valid),
     .grant_port         (grant_port),
@@ -948,6 +1071,7 @@ module lichen_fsb
     .entry_start        (entry_start),
     .entry_slot         (entry_slot),
     .entry_wb_slot      (entry_wb_slot),
+    .entry_lost         (entry_lost),
     .fill_retire        (fill_retire),
     .entries_used       (entries_used),
     .io_slot_free       (io_slot_free),
@@ -965,6 +1089,7 @@ module lichen_fsb
     .match_ptr          (match_ptr),
     .cfg_busy           (cfg_busy),
     .dram_down          (dram_down),
+    .link_down          (link_down),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_line           (cmd_line),
@@ -980,7 +1105,7 @@ module lichen_fsb
   // snoop unit
   fsb_snoop snoop (
     .clk                 (clk),
-    .rst_n               (bus_rst_n),
+    .rst_n               (snoop_rst_n),
     .grant_valid         (grant_valid),
     .grant_port          (grant_port),
     .grant_kind          (grant_kind),
@@ -1022,7 +1147,7 @@ module lichen_fsb
   // crossbar
   fsb_xbar xbar (
     .clk                 (clk),
-    .rst_n               (bus_rst_n),
+    .rst_n               (xbar_rst_n),
     .scan_en             (scan_en),
     .entry_busy          (entry_busy),
     .entry_kind          (entry_kind),
@@ -1036,6 +1161,8 @@ module lichen_fsb
     .entry_route         (entry_route),
     .entry_writeback     (entry_writeback),
     .entry_owner         (entry_owner),
+    .entry_lost          (entry_lost),
+    .link_down           (link_down),
     .slot_id             (slot_id),
     .slot_start          (slot_start),
     .respond             (respond),
@@ -1076,6 +1203,7 @@ module lichen_fsb
     .wbeat_slot          (wbeat_slot),
     .wbeat_index         (wbeat_index),
     .wbeat_last          (wbeat_last),
+    .wbeat_lost          (wbeat_lost),
     .wbeat_take          (wbeat_take),
     .wr_valid            (wr_valid),
     .wr_merge            (wr_merge),
@@ -1090,7 +1218,7 @@ module lichen_fsb
   // stall buffer
   fsb_sb stall (
     .clk        (clk),
-    .rst_n      (bus_rst_n),
+    .rst_n      (stall_rst_n),
     .write      (sb_write),
     .write_addr (sb_write_addr),
     .write_data (sb_write_data),
@@ -1102,15 +1230,15 @@ module lichen_fsb
   // write buffer
   fsb_wb #(.WB_LINES(WB_LINES)) wbuf (
     .clk            (clk),
-    .rst_n          (bus_rst_n),
-    .link_rst_n     (bus_link_rst_n),
-    .dram_down      (dram_down),
+    .rst_n          (wbuf_rst_n),
+    .link_rst_n     (wb_link_rst_n),
+    .link_down      (link_down),
     .scan_en        (scan_en),
     .alloc_valid    (wb_alloc_valid),
     .alloc_two      (wb_alloc_two),
     .alloc_line     (wb_alloc_line),
-    .alloc_slot     (wb_alloc_slot),
-    .alloc_next_slot(wb_alloc_next_slot),
+    .free_slot      (wb_free_slot),
+    .free_next_slot (wb_free_next_slot),
     .full           (wb_full),
     .one_free       (wb_one_free),
     .slots_used     (wb_slots_used),
@@ -1125,6 +1253,7 @@ module lichen_fsb
     .line_valid     (complete_line),
     .line_slot      (entry_wb_slot),
     .line_empty     (complete_line_empty),
+    .line_lost      (entry_lost),
     .lookup_valid   (lookup_valid),
     .lookup_line    (lookup_line),
     .match_hit      (match_hit),
@@ -1147,7 +1276,7 @@ module lichen_fsb
   // read buffer
   fsb_rb rbuf (
     .clk      (clk),
-    .rst_n    (bus_rst_n),
+    .rst_n    (rbuf_rst_n),
     .rd_en    (rb_rd_en),
     .rd_addr  (rb_rd_addr),
     .rd_data  (rb_rd_data),
@@ -1160,7 +1289,7 @@ module lichen_fsb
   // registers
   fsb_cfg #(.WB_LINES(WB_LINES)) cfg (
     .clk           (clk),
-    .rst_n         (bus_rst_n),
+    .rst_n         (cfg_rst_n),
     .req_valid     (cfg_valid),
     .req_ready     (cfg_ready),
     .req_write     (cfg_write),
