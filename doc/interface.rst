@@ -50,8 +50,9 @@ Clocks and resets
      - scan chain outputs
 
 Each reset releases two ``clk`` (or ``dram_clk``) cycles after its
-deassertion, through a synchronizer. The first rising edge at which the block
-can accept a transfer is the third one after ``rst_n`` rises. A master may
+deassertion, through a synchronizer, and each unit one cycle after that. The
+first rising edge at which the block can accept a transfer is the fourth one
+after ``rst_n`` rises. A master may
 present a request in the first cycle after reset. It is held (valid high,
 ready low) and accepted once the block is out of reset.
 
@@ -616,8 +617,8 @@ A reset of one domain alone has these outcomes.
   Evict may be answered OKAY or SLVERR.
 - every write in the write buffer is lost and counted in ``LOST_WRITES``,
   with ``IRQ_STATUS.LOST_WRITE`` set. A write that had not had its B gets B
-  with SLVERR. Writes that arrive meanwhile are accepted, answered SLVERR
-  and counted.
+  with SLVERR. Writes that arrive meanwhile, or are granted while the
+  crossings are being cleared, are accepted, answered SLVERR and counted.
 - cache-to-cache traffic and register packets continue. DRAM-bound traffic
   resumes once both domains are out of reset and the crossings have been
   cleared on both sides. A DRAM request granted after that waits for
