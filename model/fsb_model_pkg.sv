@@ -253,6 +253,7 @@ package fsb_model_pkg;
     bit any_data;
     bit slverr_ok;
     bit dram_refused;
+    bit clearing;
     bit discarded;
     bit redirected;
     logic [1:0] first_resp;
@@ -298,6 +299,7 @@ package fsb_model_pkg;
       exp_resp = 2'b00;
       slverr_ok = 0;
       dram_refused = 0;
+      clearing = 0;
       discarded = 0;
       redirected = 0;
       hist_lo = 0;
@@ -372,10 +374,9 @@ package fsb_model_pkg;
     longint reg_write_b [logic [15:0]];
     int reg_writes_open [logic [15:0]];
 
-    // DRAM timing handover windows, seen by the PHY model
-    timing_t tim;
-    timing_t tim_old;
-    bit tim_changing;
+    // DRAM timing written, and held across a reset
+    timing_t tim_pending;
+    timing_t tim_prior;
     bit timing_write_open;
     bit reset_timing_pending;
 
@@ -396,8 +397,14 @@ package fsb_model_pkg;
     longint dram_edges [$];
     bit dram_era;
     bit ready_known;
+    bit first_after_reset;
     int slverr_writes;
     fsb_txn reset_era [$];
+
+    // writes answered while the crossings clear
+    bit dram_clearing;
+    longint clearing_okay_hs;
+    longint clearing_slverr_hs;
 
     // figures
     int snoop_latency_worst;
@@ -503,10 +510,11 @@ package fsb_model_pkg;
       dram_rst_active = 1;
       dram_era = 0;
       ready_known = 0;
+      first_after_reset = 0;
+      dram_clearing = 0;
       slverr_writes = 0;
       reset_registers();
-      tim_old = tim;
-      tim_changing = 0;
+      tim_prior = tim_pending;
       timing_write_open = 0;
       reset_timing_pending = 0;
       phy_idle = 1;
@@ -740,8 +748,8 @@ package fsb_model_pkg;
       lost_cleared = 1;
       lost_bound = 0;
       foreach (golden[line]) if (!(unknown.exists(line) && unknown[line])) golden[line] = mem[line];
+      reset_timing(0);
       reset_registers();
-      reset_timing();
       timing_writes_open = 0;
       slverr_writes = 0;
       irq_changed = bus_cycle;
@@ -753,6 +761,7 @@ package fsb_model_pkg;
       dram_rst_active = 1;
       dram_era = 1;
       ready_known = 0;
+      dram_clearing = 0;
       dram_edges.push_back(bus_cycle);
       foreach (live[i]) if (!live[i].done) live[i].slverr_ok = 1;
       live.delete();
@@ -761,7 +770,7 @@ package fsb_model_pkg;
       irq_maybe[IRQ_LOST_WRITE] = 1'b1;
       irq_maybe[IRQ_READ_ERROR] = 1'b1;
       irq_changed = bus_cycle;
-      reset_timing();
+      reset_timing(1);
     endfunction
 
     // handshakes up to four cycles before the release may still see the reset
@@ -775,6 +784,30 @@ package fsb_model_pkg;
         if (reset_era[i].kind inside {K_READ_NO_SNOOP} || is_write_kind(reset_era[i].kind)) reset_era[i].exp_resp = 2'b00;
       end
       reset_era.delete();
+      dram_clearing = 1;
+      clearing_okay_hs = 64'h7FFF_FFFF_FFFF_FFFF;
+      clearing_slverr_hs = -1;
+    endfunction
+
+    function void bus_release();
+      rst_release_cycle = bus_cycle;
+      rst_active = 0;
+      first_after_reset = 1;
+    endfunction
+
+    // The crossings are taken to be clear once STATUS.DRAM_READY has been read as 1
+    function void dram_ready_seen();
+      ready_known = 1;
+      dram_clearing = 0;
+    endfunction
+
+    function void clearing_answer(fsb_txn t, logic [1:0] resp);
+      if (!t.clearing || t.redirected || t.kind == K_EVICT || near_dram_edge(t.hs_cycle, bus_cycle)) return;
+      if (resp == 2'b00 && t.hs_cycle < clearing_okay_hs) clearing_okay_hs = t.hs_cycle;
+      if (resp == 2'b10 && t.hs_cycle > clearing_slverr_hs) clearing_slverr_hs = t.hs_cycle;
+      if (clearing_slverr_hs > clearing_okay_hs)
+        fail($sformatf("after the DRAM reset, the write granted at %0d was answered SLVERR and the one granted at %0d OKAY: %s answered %02b",
+                       clearing_slverr_hs, clearing_okay_hs, t.describe(), resp));
     endfunction
 
     function bit near_dram_edge(longint lo, longint hi);
@@ -786,6 +819,10 @@ package fsb_model_pkg;
     // DRAM-bound outcome of a request from its handshake cycle
     function void classify(fsb_txn t);
       if (near_dram_edge(t.hs_cycle, t.hs_cycle)) t.slverr_ok = 1;
+      else if (dram_clearing && !dram_rst_active && is_write_kind(t.kind)) begin
+        t.slverr_ok = 1;
+        t.clearing = 1;
+      end
       if (!dram_rst_active || t.slverr_ok) return;
       case (t.kind)
         K_MAKE_UNIQUE: return;
@@ -808,11 +845,9 @@ package fsb_model_pkg;
     function void timing_write_begin(fsb_txn t);
       if (near_dram_edge(t.hs_cycle, t.hs_cycle)) t.slverr_ok = 1;
       else if (dram_rst_active) t.dram_refused = 1;
-      if (!tim_changing) tim_old = tim;
       if (t.addr[15:0] == R_TIMING0) pending0 = strobe_merge(pending0, t.reg_wdata, t.reg_wstrb) & 64'h3_FFFF_FFFF;
       else pending1 = strobe_merge(pending1, t.reg_wdata, t.reg_wstrb) & 64'h3FFF_FFFF;
-      tim = decode_timing(pending0, pending1);
-      tim_changing = 1;
+      tim_pending = decode_timing(pending0, pending1);
       timing_write_open = 1;
       timing_writes_open++;
     endfunction
@@ -822,13 +857,20 @@ package fsb_model_pkg;
       if (resp != 2'b00) begin
         pending0 = timing0;
         pending1 = timing1;
-        tim = decode_timing(pending0, pending1);
+        tim_pending = decode_timing(pending0, pending1);
       end
       if (timing_writes_open <= 0) begin
         timing_writes_open = 0;
         timing_write_open = 0;
-        if (!reset_timing_pending) tim_changing = 0;
       end
+    endfunction
+
+    // timing in force; a DRAM_TIMING write counts from its B
+    function timing_t in_force();
+      timing_t t;
+      t = decode_timing(timing0, timing1);
+      if (reset_timing_pending) return loosest(tim_prior, t);
+      return t;
     endfunction
 
     // requests
@@ -854,6 +896,10 @@ package fsb_model_pkg;
     function void handshake(fsb_txn t);
       t.hs_cycle = bus_cycle;
       progress++;
+      if (first_after_reset) begin
+        note($sformatf("first handshake %0d edges after rst_n rose", bus_cycle - rst_release_cycle));
+        first_after_reset = 0;
+      end
       if (trace) note($sformatf("handshake %s", t.describe()));
       if (t.kind inside {K_BAD_READ, K_BAD_WRITE}) begin
         irq_set(IRQ_UNSUPPORTED);
@@ -1192,19 +1238,24 @@ package fsb_model_pkg;
       reg_before.delete();
       reg_write_b.delete();
       reg_writes_open.delete();
-      tim = decode_timing(timing0, timing1);
       pending0 = timing0;
       pending1 = timing1;
+      tim_pending = decode_timing(timing0, timing1);
     endfunction
 
-    function void reset_timing();
+    // Either reset returns the timing registers at once. A bus reset reaches the DRAM side through
+    // the crossings, so until the next ACTIVATE it may still count with the values it held, or with
+    // a value being written. A DRAM reset clears the DRAM side itself.
+    function void reset_timing(bit dram_side);
+      timing_t held;
+      held = dram_side ? decode_timing(TIMING0_RESET, TIMING1_RESET) : in_force();
+      if (timing_write_open) held = loosest(held, tim_pending);
+      tim_prior = held;
       timing0 = TIMING0_RESET;
       timing1 = TIMING1_RESET;
       pending0 = timing0;
       pending1 = timing1;
-      if (!tim_changing) tim_old = tim;
-      tim = decode_timing(timing0, timing1);
-      tim_changing = 1;
+      tim_pending = decode_timing(timing0, timing1);
       reset_timing_pending = 1;
       timing_write_open = 0;
     endfunction

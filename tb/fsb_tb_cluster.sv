@@ -580,8 +580,8 @@ module fsb_tb_cluster
   // output checks
   task automatic check_outputs(longint now);
     longint edge_index;
-    edge_index = now - model.rst_release_cycle + 1;
-    if (model.rst_active || edge_index <= 2) begin
+    edge_index = now - model.rst_release_cycle;
+    if (model.rst_active || edge_index <= 3) begin
       if (arready || awready || wready || crready || cdready || rvalid || bvalid || acvalid)
         model.fail($sformatf("%s ready or valid high %0d edges after rst_n rose (ar %b aw %b w %b cr %b cd %b r %b b %b ac %b)",
                              name(), edge_index, arready, awready, wready, crready, cdready, rvalid, bvalid, acvalid));
@@ -786,6 +786,7 @@ module fsb_tb_cluster
           if (bresp !== t.exp_resp && !(t.slverr_ok && bresp inside {2'b00, 2'b10}))
             model.fail($sformatf("%s bresp %02b for %s, expected %02b", name(), bresp, t.describe(), t.exp_resp));
           if (bresp == 2'b10 && t.kind != K_BAD_WRITE) model.lost_write(t);
+          model.clearing_answer(t, bresp);
           write_by_id[bid] = null;
           b_cycle[bid] = now;
           t.closed_cycle = now;

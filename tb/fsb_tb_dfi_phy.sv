@@ -28,20 +28,28 @@ module fsb_tb_dfi_phy
 
   typedef enum int {C_NOP, C_ACT, C_READ, C_WRITE, C_PRE, C_REF, C_MRS, C_BAD} command_e;
 
+  // A timing runs from the command that starts it, with the value in force at that command. Of
+  // several commands that start one timing, the one whose wait ends last is kept.
+  typedef struct {
+    longint since;
+    int need;
+  } span_t;
+
   // device and PHY state
   bit bank_open [4];
   logic [12:0] bank_row [4];
-  longint t_act [4];
-  longint t_pre [4];
-  longint t_write [4];
-  longint t_read [4];
-  longint t_act_any;
-  longint t_ref;
-  longint t_mrs;
-  longint t_col;
-  longint t_write_any;
-  longint t_read_any;
-  longint t_pre_all;
+  span_t span_rcd [4];
+  span_t span_ras [4];
+  span_t span_rc [4];
+  span_t span_rp [4];
+  span_t span_wr [4];
+  span_t span_rtp [4];
+  span_t span_rrd;
+  span_t span_rfc;
+  span_t span_mrd;
+  span_t span_wtr;
+  span_t span_rtw;
+  span_t span_col;
   longint t_ref_periodic;
   longint t_init_done;
   int init_step;
@@ -52,8 +60,10 @@ module fsb_tb_dfi_phy
 
   // expected data enables and the PHY's read pipe
   longint wr_cycle [$];
+  longint wr_command [$];
   logic [23:0] wr_word [$];
   longint rd_en_cycle [$];
+  longint rd_command [$];
   logic [63:0] rd_burst [$];
   longint ret_cycle [$];
   logic [63:0] ret_data [$];
@@ -92,19 +102,6 @@ module fsb_tb_dfi_phy
     endcase
   endfunction
 
-  function automatic timing_t timing();
-    if (model.tim_changing) return loosest(model.tim, model.tim_old);
-    return model.tim;
-  endfunction
-
-  function automatic int data_latency();
-    return model.tim_changing ? model.tim_old.wrlat : model.tim.wrlat;
-  endfunction
-
-  function automatic int read_enable_latency();
-    return model.tim_changing ? model.tim_old.rddata_en : model.tim.rddata_en;
-  endfunction
-
   function automatic int cas_latency(int code);
     case (code)
       5: return 2;
@@ -117,26 +114,42 @@ module fsb_tb_dfi_phy
     return model.dram_read(w);
   endfunction
 
-  task automatic gap(string what, longint since, int need, longint now);
-    if (since != NEVER && now - since < longint'(need))
-      model.fail($sformatf("DFI %s: %0d cycles, needs %0d", what, now - since, need));
+  function automatic span_t never();
+    span_t s;
+    s.since = NEVER;
+    s.need = 0;
+    return s;
+  endfunction
+
+  function automatic span_t started(span_t s, longint now, int need);
+    span_t r;
+    if (s.since != NEVER && s.since + longint'(s.need) > now + longint'(need)) return s;
+    r.since = now;
+    r.need = need;
+    return r;
+  endfunction
+
+  task automatic gap(string what, span_t s, longint now);
+    if (s.since != NEVER && now - s.since < longint'(s.need))
+      model.fail($sformatf("DFI %s: %0d cycles, needs %0d", what, now - s.since, s.need));
   endtask
 
   function automatic void reset_device();
     for (int b = 0; b < 4; b++) begin
       bank_open[b] = 0;
-      t_act[b] = NEVER;
-      t_pre[b] = NEVER;
-      t_write[b] = NEVER;
-      t_read[b] = NEVER;
+      span_rcd[b] = never();
+      span_ras[b] = never();
+      span_rc[b] = never();
+      span_rp[b] = never();
+      span_wr[b] = never();
+      span_rtp[b] = never();
     end
-    t_act_any = NEVER;
-    t_ref = NEVER;
-    t_mrs = NEVER;
-    t_col = NEVER;
-    t_write_any = NEVER;
-    t_read_any = NEVER;
-    t_pre_all = NEVER;
+    span_rrd = never();
+    span_rfc = never();
+    span_mrd = never();
+    span_wtr = never();
+    span_rtw = never();
+    span_col = never();
     t_ref_periodic = NEVER;
     t_init_done = NEVER;
     init_step = 0;
@@ -148,8 +161,10 @@ module fsb_tb_dfi_phy
     refresh_count = 0;
     power_up = 0;
     wr_cycle.delete();
+    wr_command.delete();
     wr_word.delete();
     rd_en_cycle.delete();
+    rd_command.delete();
     rd_burst.delete();
     ret_cycle.delete();
     ret_data.delete();
@@ -171,7 +186,7 @@ module fsb_tb_dfi_phy
   task automatic init_command(command_e c, longint now);
     bit ok;
     logic [2:0] cl;
-    cl = 3'(model.tim.cl_code);
+    cl = 3'(model.in_force().cl_code);
     ok = 0;
     case (init_step)
       0, 3: ok = (c == C_PRE) && dfi_address[10];
@@ -191,8 +206,8 @@ module fsb_tb_dfi_phy
       model.init_end_cycle = now;
       t_init_done = now;
       t_ref_periodic = now;
-      refi_longest = model.tim.refi;
-      refi_shortest = model.tim.refi;
+      refi_longest = model.in_force().refi;
+      refi_shortest = refi_longest;
     end
   endtask
 
@@ -213,15 +228,13 @@ module fsb_tb_dfi_phy
       reset_device();
       init_complete_next = 0;
       rddata_valid_next = 0;
-      if (!model.rst_active) model.tim_changing = 0;
     end else begin
-      t = timing();
+      t = model.in_force();
       c = decode();
       b = int'(dfi_bank);
-      if (refi_longest < model.tim.refi) refi_longest = model.tim.refi;
-      if (refi_shortest > model.tim.refi) refi_shortest = model.tim.refi;
-      if (model.tim_changing && refi_longest < model.tim_old.refi) refi_longest = model.tim_old.refi;
-      if (model.tim_changing && refi_shortest > model.tim_old.refi) refi_shortest = model.tim_old.refi;
+      widen_refi(t.refi);
+      widen_refi(model.tim_pending.refi);
+      if (model.reset_timing_pending) widen_refi(model.tim_prior.refi);
 
       // PHY power-up wait
       if (!init_complete_next) begin
@@ -248,26 +261,28 @@ module fsb_tb_dfi_phy
 
       // command legality and timing
       if (c != C_NOP) begin
+        if (model.trace) model.note($sformatf("DFI %s bank %0d address %04h at dram cycle %0d", c.name(), dfi_bank, dfi_address, now));
         if (!dfi_cke) model.fail($sformatf("DFI %s with dfi_cke low", c.name()));
-        gap($sformatf("MRS to %s (tMRD)", c.name()), t_mrs, t.mrd, now);
-        gap($sformatf("REFRESH to %s (tRFC)", c.name()), t_ref, t.rfc, now);
+        gap($sformatf("MRS to %s (tMRD)", c.name()), span_mrd, now);
+        gap($sformatf("REFRESH to %s (tRFC)", c.name()), span_rfc, now);
       end
       case (c)
         C_BAD: model.fail("DFI command encoding not in use");
         C_ACT: begin
           if (!init_done) model.fail("ACTIVATE during initialization");
           if (bank_open[b]) model.fail($sformatf("ACTIVATE to open bank %0d", b));
-          gap("PRECHARGE to ACTIVATE (tRP)", t_pre[b], t.rp, now);
-          gap("ACTIVATE to ACTIVATE, one bank (tRC)", t_act[b], t.rc, now);
-          gap("ACTIVATE to ACTIVATE, two banks (tRRD)", t_act_any, t.rrd, now);
+          gap("PRECHARGE to ACTIVATE (tRP)", span_rp[b], now);
+          gap("ACTIVATE to ACTIVATE, one bank (tRC)", span_rc[b], now);
+          gap("ACTIVATE to ACTIVATE, two banks (tRRD)", span_rrd, now);
           bank_open[b] = 1;
           bank_row[b] = dfi_address;
-          t_act[b] = now;
-          t_act_any = now;
-          if (model.reset_timing_pending && !model.rst_active && !model.dram_rst_active) begin
-            model.reset_timing_pending = 0;
-            if (!model.timing_write_open) model.tim_changing = 0;
-          end
+          span_rcd[b] = started(span_rcd[b], now, t.rcd);
+          span_ras[b] = started(span_ras[b], now, t.ras);
+          span_rc[b] = started(span_rc[b], now, t.rc);
+          span_rrd = started(span_rrd, now, t.rrd);
+
+          // the bus side sends an ACTIVATE only once the crossings are clear, so the reset values hold from here
+          if (model.reset_timing_pending && !model.rst_active && !model.dram_rst_active) model.reset_timing_pending = 0;
         end
         C_READ, C_WRITE: begin
           logic [23:0] w;
@@ -275,8 +290,8 @@ module fsb_tb_dfi_phy
           if (!bank_open[b]) model.fail($sformatf("%s to closed bank %0d", c.name(), b));
           if (dfi_address[10]) model.fail($sformatf("%s with auto-precharge", c.name()));
           if (dfi_address[2:0] != 0) model.fail($sformatf("%s column %03h not burst aligned", c.name(), dfi_address[8:0]));
-          gap($sformatf("ACTIVATE to %s (tRCD)", c.name()), t_act[b], t.rcd, now);
-          gap("column command spacing (BL/2)", t_col, 4, now);
+          gap($sformatf("ACTIVATE to %s (tRCD)", c.name()), span_rcd[b], now);
+          gap("column command spacing (BL/2)", span_col, now);
           if (half_open) begin
             if (c != half_kind || now != half_cycle + 4 || dfi_bank != half_bank || dfi_address[8:0] != (half_column | 9'h008))
               model.fail($sformatf("DFI %s bank %0d column %03h: the line's second command must follow %s bank %0d column %03h by four cycles at column + 8",
@@ -293,48 +308,53 @@ module fsb_tb_dfi_phy
           end
           w = {bank_row[b], dfi_bank, dfi_address[8:0]};
           if (c == C_READ) begin
-            if (!first_read_seen) gap("initialization to first READ", t_init_done, 200, now);
+            if (!first_read_seen && now - t_init_done < 200)
+              model.fail($sformatf("DFI initialization to first READ: %0d cycles, needs 200", now - t_init_done));
             first_read_seen = 1;
-            gap("WRITE to READ (tWTR)", t_write_any, WRITE_LATENCY + 4 + t.wtr, now);
-            for (int k = 0; k < 4; k++) rd_burst.push_back({word_at(w + 24'(2*k + 1)), word_at(w + 24'(2*k))});
-            for (int k = 0; k < 4; k++) rd_en_cycle.push_back(now + longint'(read_enable_latency() + k));
-            t_read[b] = now;
-            t_read_any = now;
+            gap("WRITE to READ (tWTR)", span_wtr, now);
+            for (int k = 0; k < 4; k++) begin
+              rd_burst.push_back({word_at(w + 24'(2*k + 1)), word_at(w + 24'(2*k))});
+              rd_en_cycle.push_back(now + longint'(t.rddata_en + k));
+              rd_command.push_back(now);
+            end
+            span_rtp[b] = started(span_rtp[b], now, 4);
+            span_rtw = started(span_rtw, now, cas_latency(t.cl_code) + 4);
             if (model.stream_on && b == model.stream_bank && bank_row[b] == model.stream_row) model.stream_reads.push_back(now);
           end else begin
-            gap("READ to WRITE (CL + BL/2)", t_read_any, cas_latency(model.tim.cl_code) + 4, now);
+            gap("READ to WRITE (CL + BL/2)", span_rtw, now);
             for (int k = 0; k < 4; k++) begin
-              wr_cycle.push_back(now + longint'(data_latency() + k));
+              wr_cycle.push_back(now + longint'(t.wrlat + k));
+              wr_command.push_back(now);
               wr_word.push_back(w + 24'(2*k));
             end
-            t_write[b] = now;
-            t_write_any = now;
+            span_wr[b] = started(span_wr[b], now, WRITE_LATENCY + 4 + t.wr);
+            span_wtr = started(span_wtr, now, WRITE_LATENCY + 4 + t.wtr);
           end
-          t_col = now;
+          span_col = started(span_col, now, 4);
         end
         C_PRE: begin
           for (int k = 0; k < 4; k++) begin
             if (!(dfi_address[10] || k == b)) continue;
             if (bank_open[k]) begin
-              gap($sformatf("ACTIVATE to PRECHARGE, bank %0d (tRAS)", k), t_act[k], t.ras, now);
-              gap($sformatf("WRITE to PRECHARGE, bank %0d (tWR)", k), t_write[k], WRITE_LATENCY + 4 + t.wr, now);
-              gap($sformatf("READ to PRECHARGE, bank %0d", k), t_read[k], 4, now);
+              gap($sformatf("ACTIVATE to PRECHARGE, bank %0d (tRAS)", k), span_ras[k], now);
+              gap($sformatf("WRITE to PRECHARGE, bank %0d (tWR)", k), span_wr[k], now);
+              gap($sformatf("READ to PRECHARGE, bank %0d", k), span_rtp[k], now);
             end
             bank_open[k] = 0;
-            t_pre[k] = now;
+            span_rp[k] = started(span_rp[k], now, t.rp);
           end
           if (!init_done) init_command(c, now);
         end
         C_REF: begin
           for (int k = 0; k < 4; k++) begin
             if (bank_open[k]) model.fail($sformatf("REFRESH with bank %0d open", k));
-            gap("PRECHARGE to REFRESH (tRP)", t_pre[k], t.rp, now);
+            gap("PRECHARGE to REFRESH (tRP)", span_rp[k], now);
           end
           if (!init_done) init_command(c, now);
           else begin
             int slack;
             int interval;
-            slack = 24 + t.wr + t.rp + t.ras + WRITE_LATENCY + t.rcd;
+            slack = refresh_slack(t);
             interval = int'(now - t_ref_periodic);
             if (t_ref_periodic != NEVER && refresh_count > 0) begin
               if (interval > refi_longest + slack)
@@ -342,29 +362,29 @@ module fsb_tb_dfi_phy
               if (interval < refi_shortest - slack)
                 model.fail($sformatf("REFRESH interval %0d cycles is short of tREFI %0d", interval, refi_shortest));
             end
-            refi_longest = model.tim.refi;
-            refi_shortest = model.tim.refi;
+            refi_longest = t.refi;
+            refi_shortest = t.refi;
             refresh_count++;
             t_ref_periodic = now;
             model.refresh_cycles.push_back(now);
           end
-          t_ref = now;
+          span_rfc = started(span_rfc, now, t.rfc);
         end
         C_MRS: begin
           for (int k = 0; k < 4; k++) begin
             if (bank_open[k]) model.fail("MRS with a bank open");
-            gap("PRECHARGE to MRS (tRP)", t_pre[k], t.rp, now);
+            gap("PRECHARGE to MRS (tRP)", span_rp[k], now);
           end
           if (!init_done) init_command(c, now);
           else model.fail("mode register command after initialization");
-          t_mrs = now;
+          span_mrd = started(span_mrd, now, t.mrd);
         end
         default: ;
       endcase
 
-      // first periodic refresh after initialization
-      if (init_done && refresh_count == 0 && now - t_init_done > longint'(max_refi() + 400))
-        model.fail("no REFRESH within tREFI of initialization");
+      // first REFRESH after initialization
+      if (init_done && refresh_count == 0 && now - t_init_done > longint'(200 + refi_longest + refresh_slack(t)))
+        model.fail($sformatf("no REFRESH within tREFI %0d of the end of initialization", refi_longest));
 
       // write data
       if (wr_cycle.size() > 0 && wr_cycle[0] < now) model.fail("write data enable missed its cycle");
@@ -372,7 +392,8 @@ module fsb_tb_dfi_phy
         logic [23:0] w;
         void'(wr_cycle.pop_front());
         w = wr_word.pop_front();
-        if (dfi_wrdata_en !== 1'b1) model.fail($sformatf("dfi_wrdata_en low %0d cycles after WRITE", data_latency()));
+        if (dfi_wrdata_en !== 1'b1) model.fail($sformatf("dfi_wrdata_en low %0d cycles after WRITE", now - wr_command[0]));
+        void'(wr_command.pop_front());
         for (int h = 0; h < 2; h++) begin
           logic [31:0] old;
           logic [31:0] neu;
@@ -386,7 +407,8 @@ module fsb_tb_dfi_phy
       if (rd_en_cycle.size() > 0 && rd_en_cycle[0] < now) model.fail("read data enable missed its cycle");
       if (rd_en_cycle.size() > 0 && rd_en_cycle[0] == now) begin
         void'(rd_en_cycle.pop_front());
-        if (dfi_rddata_en !== 1'b1) model.fail($sformatf("dfi_rddata_en low %0d cycles after READ", read_enable_latency()));
+        if (dfi_rddata_en !== 1'b1) model.fail($sformatf("dfi_rddata_en low %0d cycles after READ", now - rd_command[0]));
+        void'(rd_command.pop_front());
       end else if (dfi_rddata_en === 1'b1) model.fail("dfi_rddata_en high with no READ behind it");
       if (dfi_rddata_en === 1'b1 && rd_burst.size() > 0) begin
         ret_cycle.push_back(now + longint'(phy_latency));
@@ -408,12 +430,14 @@ module fsb_tb_dfi_phy
     dfi_init_complete <= init_complete_next;
   end
 
-  function automatic int max_refi();
-    int r;
-    r = decode_timing(TIMING0_RESET, TIMING1_RESET).refi;
-    if (model.tim.refi > r) r = model.tim.refi;
-    if (model.tim_old.refi > r) r = model.tim_old.refi;
-    return r;
+  function automatic void widen_refi(int refi);
+    if (refi_longest < refi) refi_longest = refi;
+    if (refi_shortest > refi) refi_shortest = refi;
+  endfunction
+
+  // waits a REFRESH may add
+  function automatic int refresh_slack(timing_t t);
+    return 24 + t.wr + t.rp + t.ras + WRITE_LATENCY + t.rcd;
   endfunction
 
   function automatic bit idle();

@@ -245,8 +245,8 @@ module fsb_tb_io
 
   task automatic check_outputs(longint now);
     longint edge_index;
-    edge_index = now - model.rst_release_cycle + 1;
-    if (model.rst_active || edge_index <= 2)
+    edge_index = now - model.rst_release_cycle;
+    if (model.rst_active || edge_index <= 3)
       if (arready || awready || wready || rvalid || bvalid)
         model.fail($sformatf("io ready or valid high %0d edges after rst_n rose", edge_index));
     if ($isunknown({arready, awready, wready, rvalid, bvalid, irq})) model.fail("io control output unknown after reset");
@@ -407,6 +407,7 @@ module fsb_tb_io
             if (bresp !== want && !(t.slverr_ok && bresp inside {2'b00, 2'b10}))
               model.fail($sformatf("io bresp %02b for %s, expected %02b", bresp, t.describe(), want));
             if (bresp == 2'b10) model.lost_write(t);
+            model.clearing_answer(t, bresp);
           end
           write_by_id[bid] = null;
           b_end[bid] = now;

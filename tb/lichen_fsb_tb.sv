@@ -249,7 +249,7 @@ module lichen_fsb_tb
       if (!v[0]) cycles(20);
     end
     if (!v[0]) model.fail("STATUS.DRAM_READY never rose");
-    model.ready_known = 1;
+    model.dram_ready_seen();
   endtask
 
   // every write drained to DRAM and nothing left in the table
@@ -330,8 +330,7 @@ module lichen_fsb_tb
 
   task automatic bus_reset_end();
     #1;
-    model.rst_release_cycle = model.bus_cycle;
-    model.rst_active = 0;
+    model.bus_release();
     rst_n = 1;
   endtask
 
@@ -857,8 +856,7 @@ module lichen_fsb_tb
     model.dram_release();
     cycles(3);
     #1;
-    model.rst_release_cycle = model.bus_cycle;
-    model.rst_active = 0;
+    model.bus_release();
     rst_n = 1;
     wait_dram_ready();
     model.mark_clean();
