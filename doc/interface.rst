@@ -50,9 +50,9 @@ Clocks and resets
      - scan chain outputs
 
 Each reset releases two ``clk`` (or ``dram_clk``) cycles after its
-deassertion, through a synchronizer, and each unit one cycle after that. The
-first rising edge at which the block can accept a transfer is the fourth one
-after ``rst_n`` rises. A master may
+deassertion, through a synchronizer, and each unit one cycle after that. No
+ready rises before the fourth rising edge after ``rst_n`` rises. A request
+held from the first cycle is then accepted after the usual arbitration. A master may
 present a request in the first cycle after reset. It is held (valid high,
 ready low) and accepted once the block is out of reset.
 
@@ -530,9 +530,10 @@ cleared by any write. A write to ``DRAM_TIMING0`` or ``DRAM_TIMING1`` is
 applied by handshake: the block stops issuing DRAM commands from the bus
 side, waits until the command queue and the current burst have drained,
 passes the value across, and returns B only after the DRAM side has taken
-it. Register packets behind it wait. A DRAM command issued after that B uses
-the new timing. Each timing is counted with the value in force when the
-command that starts it was issued, so a REFRESH issued before the B keeps
+it. Register packets behind it wait. A DRAM command issued before the B
+is timed with the old values, one issued after it with the new values. Each
+timing is counted with the value in force when the command that starts it
+was issued, so a REFRESH issued before the B keeps
 the old tRFC. ``STATUS.CFG_BUSY`` is 1 from the AW handshake of such a
 write until its B. While the DRAM domain is in reset, such a write returns
 SLVERR and changes nothing. Either reset returns both timing registers to
@@ -619,6 +620,8 @@ A reset of one domain alone has these outcomes.
   with ``IRQ_STATUS.LOST_WRITE`` set. A write that had not had its B gets B
   with SLVERR. Writes that arrive meanwhile, or are granted while the
   crossings are being cleared, are accepted, answered SLVERR and counted.
+  The crossings are cleared before ``STATUS.DRAM_READY`` rises, and a write
+  granted after that is answered normally.
 - cache-to-cache traffic and register packets continue. DRAM-bound traffic
   resumes once both domains are out of reset and the crossings have been
   cleared on both sides. A DRAM request granted after that waits for
@@ -637,7 +640,8 @@ A reset of one domain alone has these outcomes.
 - the sequencer finishes the DFI burst in progress (it may drop the second
   READ or WRITE of a line), drops the rest of its commands, closes every row, and idles until the crossings show both
   domains out of reset. Refresh goes on meanwhile. The DRAM is not
-  initialized again.
+  initialized again. The DRAM side counts with the timing values it held
+  until the crossings are cleared, then with the reset values.
 
 Both resets reach every clock crossing, each synchronized to the side it
 clears, so the two ends of a crossing always restart together.
