@@ -293,52 +293,42 @@ module fsb_ace_port
     end
   end
 
-  // snoop channel, one snoop on the pins and one waiting
-  logic                ac_spare_q;
-  logic [ADDR_W-1:0]   ac_spare_addr_q;
-  logic [3:0]          ac_spare_kind_q;
-  logic                acvalid_q;
-  logic [ADDR_W-1:0]   acaddr_q;
-  logic [3:0]          acsnoop_q;
-  logic                ac_free;
+  // Snoop channel: two slots, the older one on the pins, so that acready
+  // moves only the valid bits and the head.
+  logic [1:0]              ac_valid_q;
+  logic [1:0][ADDR_W-1:0]  ac_addr_q;
+  logic [1:0][3:0]         ac_kind_q;
+  logic                    ac_head_q;
+  logic                    ac_taken;
+  logic                    ac_slot;
 
-  assign ac_free = !acvalid_q || acready;
+  assign ac_taken = ac_valid_q[ac_head_q] && acready;
+  assign ac_slot = ac_valid_q[ac_head_q] ? !ac_head_q : ac_head_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acvalid_q <= 1'b0;
-      acaddr_q <= '0;
-      acsnoop_q <= '0;
-      ac_spare_q <= 1'b0;
-      ac_spare_addr_q <= '0;
-      ac_spare_kind_q <= '0;
+      ac_valid_q <= '0;
+      ac_addr_q <= '0;
+      ac_kind_q <= '0;
+      ac_head_q <= 1'b0;
       snoop_busy <= 1'b0;
     end else begin
-      if (ac_free) begin
-        if (ac_spare_q) begin
-          acvalid_q <= 1'b1;
-          acaddr_q <= ac_spare_addr_q;
-          acsnoop_q <= ac_spare_kind_q;
-        end else begin
-          acvalid_q <= snoop_valid;
-          acaddr_q <= snoop_addr;
-          acsnoop_q <= snoop_kind;
-        end
+      if (ac_taken) begin
+        ac_valid_q[ac_head_q] <= 1'b0;
+        ac_head_q <= !ac_head_q;
       end
-      if (snoop_valid && (!ac_free || ac_spare_q)) begin
-        ac_spare_q <= 1'b1;
-        ac_spare_addr_q <= snoop_addr;
-        ac_spare_kind_q <= snoop_kind;
-      end else if (ac_free) begin
-        ac_spare_q <= 1'b0;
+      if (snoop_valid) begin
+        ac_valid_q[ac_slot] <= 1'b1;
+        ac_addr_q[ac_slot] <= snoop_addr;
+        ac_kind_q[ac_slot] <= snoop_kind;
       end
-      snoop_busy <= (acvalid_q && !acready) || ac_spare_q;
+      snoop_busy <= (ac_valid_q[ac_head_q] && !acready) || ac_valid_q == 2'b11;
     end
   end
 
-  assign acvalid = acvalid_q;
-  assign acaddr = acaddr_q;
-  assign acsnoop = acsnoop_q;
+  assign acvalid = ac_valid_q[ac_head_q];
+  assign acaddr = ac_addr_q[ac_head_q];
+  assign acsnoop = ac_kind_q[ac_head_q];
 
   // CR and CD edge registers. cdready stays low for two cycles after a line
   // so that the centre has moved on to the next snoop before it rises again.
@@ -529,12 +519,25 @@ module fsb_ace_port
 
   assign b_coherent = (wq_kind_q[wq_head_q] == REQ_WRITE_UNIQUE || wq_kind_q[wq_head_q] == REQ_WRITE_LINE_UNIQUE)
                    && !wq_discard_q[wq_head_q];
-  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q];
+  // B handshakes act a cycle later, so the next B is taken past the head
+  logic       b_done_q;
+  logic [1:0] b_next;
+
+  assign b_next = wq_head_q + 2'(b_done_q);
+  assign b_ready_to_send = wq_valid_q[b_next] && wq_data_done_q[b_next];
   assign b_handshake = bvalid_q && bready;
-  assign b_send = b_handshake;
+  assign b_send = b_done_q;
 
   logic [ID_W-1:0] bid_q;
   logic [1:0]      bresp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_done_q <= 1'b0;
+    end else begin
+      b_done_q <= b_handshake;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -545,8 +548,8 @@ module fsb_ace_port
       bvalid_q <= 1'b0;
     end else if (!bvalid_q && b_ready_to_send) begin
       bvalid_q <= 1'b1;
-      bid_q <= wq_id_q[wq_head_q];
-      bresp_q <= wq_discard_q[wq_head_q] || wq_error_q[wq_head_q] || (link_down && wq_kind_q[wq_head_q] != REQ_EVICT)
+      bid_q <= wq_id_q[b_next];
+      bresp_q <= wq_discard_q[b_next] || wq_error_q[b_next] || (link_down && wq_kind_q[b_next] != REQ_EVICT)
                ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -569,7 +572,7 @@ module fsb_ace_port
       wack_q <= 1'b0;
     end else begin
       wack_q <= wack;
-      if (b_handshake) begin
+      if (b_done_q) begin
         wack_fifo_q[wack_tail_q] <= {b_coherent, wq_entry_q[wq_head_q]};
         wack_tail_q <= wack_tail_q + 2'd1;
       end
@@ -757,7 +760,7 @@ module fsb_ace_port
         end
         if (aw_handshake && aw_id_q == 4'(i)) begin
           write_busy_q[i] <= 1'b1;
-        end else if (b_handshake && bid_q == 4'(i)) begin
+        end else if (b_done_q && bid_q == 4'(i)) begin
           write_busy_q[i] <= 1'b0;
         end
       end
@@ -768,7 +771,7 @@ module fsb_ace_port
   // entry retirement at RACK and WACK, and joined write-backs done at B
   always_comb begin
     joined = '0;
-    if (b_handshake && wq_join_q[wq_head_q]) begin
+    if (b_done_q && wq_join_q[wq_head_q]) begin
       joined[wq_entry_q[wq_head_q]] = 1'b1;
     end
     retire = '0;

@@ -472,12 +472,25 @@ module fsb_io_port
 
   assign b_coherent = (wq_kind_q[wq_head_q] == REQ_WRITE_UNIQUE || wq_kind_q[wq_head_q] == REQ_WRITE_LINE_UNIQUE)
                    && !wq_discard_q[wq_head_q] && !wq_register_q[wq_head_q];
-  assign b_ready_to_send = wq_valid_q[wq_head_q] && wq_data_done_q[wq_head_q];
+  // B handshakes act a cycle later, so the next B is taken past the head
+  logic       b_done_q;
+  logic [1:0] b_next;
+
+  assign b_next = wq_head_q + 2'(b_done_q);
+  assign b_ready_to_send = wq_valid_q[b_next] && wq_data_done_q[b_next];
   assign b_handshake = bvalid_q && bready;
-  assign b_send = b_handshake;
+  assign b_send = b_done_q;
 
   logic [ID_W-1:0] bid_q;
   logic [1:0]      bresp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_done_q <= 1'b0;
+    end else begin
+      b_done_q <= b_handshake;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -488,8 +501,8 @@ module fsb_io_port
       bvalid_q <= 1'b0;
     end else if (!bvalid_q && b_ready_to_send) begin
       bvalid_q <= 1'b1;
-      bid_q <= wq_id_q[wq_head_q];
-      bresp_q <= wq_discard_q[wq_head_q] || wq_error_q[wq_head_q] || (link_down && !wq_register_q[wq_head_q])
+      bid_q <= wq_id_q[b_next];
+      bresp_q <= wq_discard_q[b_next] || wq_error_q[b_next] || (link_down && !wq_register_q[b_next])
                ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -501,7 +514,7 @@ module fsb_io_port
   // a coherent write is acknowledged at its B handshake
   always_comb begin
     retire = '0;
-    if (b_handshake && b_coherent) begin
+    if (b_done_q && b_coherent) begin
       retire[wq_entry_q[wq_head_q]] = 1'b1;
     end
   end
@@ -665,7 +678,7 @@ module fsb_io_port
         end
         if (aw_handshake && aw_id_q == 4'(i)) begin
           write_busy_q[i] <= 1'b1;
-        end else if (b_handshake && bid_q == 4'(i)) begin
+        end else if (b_done_q && bid_q == 4'(i)) begin
           write_busy_q[i] <= 1'b0;
         end
       end

@@ -43,13 +43,14 @@ module fsb_snoop
   input  logic [NUM_CLUSTERS-1:0]               data_last,
   output logic [NUM_CLUSTERS-1:0]               data_ready,
   output logic [NUM_CLUSTERS-1:0][2:0]          data_entry,
+  output logic [NUM_CLUSTERS-1:0][1:0]          data_route,
+  output logic [NUM_CLUSTERS-1:0]               data_dual,
+  output logic [NUM_CLUSTERS-1:0][2:0]          data_channel,
 
   // combine results, per entry
   output logic [NUM_ENTRIES-1:0]                entry_shared,
   output logic [NUM_ENTRIES-1:0]                entry_dirty,
   output logic [NUM_ENTRIES-1:0][1:0]           entry_route,
-  output logic [NUM_ENTRIES-1:0]                entry_writeback,
-  output logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
 
   // combine events, registered
   output logic [NUM_ENTRIES-1:0]                dram_push,
@@ -90,13 +91,19 @@ module fsb_snoop
   logic [NUM_CLUSTERS-1:0][2:0]      cd_tail_q;
   logic [NUM_CLUSTERS-1:0][3:0]      cd_count_q;
   logic [NUM_CLUSTERS-1:0][2:0]      cr_entry;
+  logic [NUM_CLUSTERS-1:0]           cd_push;
   logic [NUM_CLUSTERS-1:0]           cd_done;
+  logic [NUM_CLUSTERS-1:0][3:0]      cd_count_next;
+  logic [NUM_CLUSTERS-1:0][2:0]      head_next;
 
+  // the entry at the head of each CD order in the next cycle
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       cr_entry[p] = cr_fifo_q[p][cr_head_q[p]];
-      data_entry[p] = cd_fifo_q[p][cd_head_q[p]];
+      cd_push[p] = resp_valid[p] && resp_bits[p][CR_DATA_TRANSFER];
       cd_done[p] = data_valid[p] && data_last[p];
+      cd_count_next[p] = cd_count_q[p] + 4'(cd_push[p]) - 4'(cd_done[p]);
+      head_next[p] = cd_count_q[p] == 4'(cd_done[p]) ? cr_entry[p] : cd_fifo_q[p][cd_head_q[p] + 3'(cd_done[p])];
     end
   end
 
@@ -118,20 +125,22 @@ module fsb_snoop
         if (resp_valid[p]) begin
           cr_head_q[p] <= cr_head_q[p] + 3'd1;
         end
-        if (resp_valid[p] && resp_bits[p][CR_DATA_TRANSFER]) begin
+        if (cd_push[p]) begin
           cd_fifo_q[p][cd_tail_q[p]] <= cr_entry[p];
           cd_tail_q[p] <= cd_tail_q[p] + 3'd1;
         end
         if (cd_done[p]) begin
           cd_head_q[p] <= cd_head_q[p] + 3'd1;
         end
-        cd_count_q[p] <= cd_count_q[p] + 4'(resp_valid[p] && resp_bits[p][CR_DATA_TRANSFER]) - 4'(cd_done[p]);
+        cd_count_q[p] <= cd_count_next[p];
       end
     end
   end
 
   // CR collection
   logic [NUM_ENTRIES-1:0]                   snooping_q;
+  logic [NUM_ENTRIES-1:0]                   entry_writeback;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner;
   logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] waiting_q;
   logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] transfer_q;
   logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] dirty_q;
@@ -217,6 +226,34 @@ module fsb_snoop
     end
   end
 
+  // combine results of the next cycle, which the CD heads below also take
+  logic [NUM_ENTRIES-1:0]                   entry_grant;
+  logic [NUM_ENTRIES-1:0]                   combined_next;
+  logic [NUM_ENTRIES-1:0][1:0]              route_next;
+  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] owner_next;
+  logic [NUM_ENTRIES-1:0]                   writeback_next;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      entry_grant[e] = grant_valid && grant_has_entry && grant_entry == 3'(e);
+      combined_next[e] = combined_q[e];
+      route_next[e] = entry_route[e];
+      owner_next[e] = entry_owner[e];
+      writeback_next[e] = entry_writeback[e];
+      if (entry_grant[e]) begin
+        combined_next[e] = 1'b0;
+        route_next[e] = ROUTE_DISCARD;
+        owner_next[e] = '0;
+        writeback_next[e] = 1'b0;
+      end else if (ready[e]) begin
+        combined_next[e] = 1'b1;
+        route_next[e] = route[e];
+        owner_next[e] = route[e] == ROUTE_DISCARD ? '0 : source[e];
+        writeback_next[e] = entry_kind[e] == REQ_READ_ONCE && source_dirty[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snooping_q <= '0;
@@ -252,29 +289,25 @@ module fsb_snoop
           ended_q[e] <= 1'b0;
           acked_q[e] <= 1'b0;
         end
-        if (grant_valid && grant_has_entry && grant_entry == 3'(e)) begin
+        combined_q[e] <= combined_next[e];
+        entry_route[e] <= route_next[e];
+        entry_owner[e] <= owner_next[e];
+        entry_writeback[e] <= writeback_next[e];
+        if (entry_grant[e]) begin
           snooping_q[e] <= grant_coherent;
           filled_q[e] <= 1'b0;
           ended_q[e] <= 1'b0;
           acked_q[e] <= 1'b0;
-          entry_writeback[e] <= 1'b0;
           waiting_q[e] <= grant_targets;
           transfer_q[e] <= '0;
           dirty_q[e] <= '0;
           shared_q[e] <= 1'b0;
           error_q[e] <= 1'b0;
-          combined_q[e] <= 1'b0;
           entry_shared[e] <= 1'b0;
           entry_dirty[e] <= 1'b0;
-          entry_route[e] <= ROUTE_DISCARD;
-          entry_owner[e] <= '0;
         end else if (ready[e]) begin
-          combined_q[e] <= 1'b1;
-          entry_writeback[e] <= entry_kind[e] == REQ_READ_ONCE && source_dirty[e];
           entry_shared[e] <= entry_kind[e] == REQ_READ_SHARED && shared_q[e];
           entry_dirty[e] <= (entry_kind[e] == REQ_READ_SHARED || entry_kind[e] == REQ_READ_UNIQUE) && source_dirty[e];
-          entry_route[e] <= route[e];
-          entry_owner[e] <= route[e] == ROUTE_DISCARD ? '0 : source[e];
         end
         for (int p = 0; p < NUM_CLUSTERS; p++) begin
           if (resp_valid[p] && cr_entry[p] == 3'(e)) begin
@@ -324,10 +357,24 @@ module fsb_snoop
     end
   end
 
-  // the entry at the head of the port's CD order is combined
-  always_comb begin
-    for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      data_ready[p] = cd_count_q[p] != '0 && combined_q[data_entry[p]];
+  // Head of each port's CD order, registered with the route of its beats
+  // from the next-state of the combine, so that the crossbar steers them from
+  // registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_ready <= '0;
+      data_entry <= '0;
+      data_route <= '0;
+      data_dual <= '0;
+      data_channel <= '0;
+    end else begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        data_ready[p] <= cd_count_next[p] != '0 && combined_next[head_next[p]];
+        data_entry[p] <= head_next[p];
+        data_route[p] <= owner_next[head_next[p]][p] ? route_next[head_next[p]] : ROUTE_DISCARD;
+        data_dual[p] <= writeback_next[head_next[p]];
+        data_channel[p] <= entry_port[head_next[p]];
+      end
     end
   end
 

@@ -73,6 +73,17 @@ module fsb_txn
   output logic                               read_error
 );
 
+  // DRAM reset seen from the crossing, registered at the table
+  logic dram_down_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dram_down_q <= 1'b0;
+    end else begin
+      dram_down_q <= dram_down;
+    end
+  end
+
   // entry attributes
   logic grant_io;
 
@@ -244,7 +255,7 @@ module fsb_txn
   logic        lookup_start;
   logic [19:0] lookup_next;
 
-  assign lookup_start = (read_wait_q != '0 || iq_count_q != '0) && !lookup_q && !cmd_valid_q && !dram_down;
+  assign lookup_start = (read_wait_q != '0 || iq_count_q != '0) && !lookup_q && !cmd_valid_q && !dram_down_q;
   assign take_io = lookup_start && iq_count_q != '0 && (read_wait_q == '0 || prefer_io_q);
   assign take_entry = lookup_start && !take_io;
   assign lookup_next = take_io ? iq_line_q[iq_head_q] : entry_line[entry_index];
@@ -264,7 +275,7 @@ module fsb_txn
       for (int e = 0; e < NUM_ENTRIES; e++) begin
         if (combine_push[e] || (entry_push && grant_entry == 3'(e))) begin
           read_wait_q[e] <= 1'b1;
-        end else if ((take_entry && entry_pick[e]) || dram_down) begin
+        end else if ((take_entry && entry_pick[e]) || dram_down_q) begin
           read_wait_q[e] <= 1'b0;
         end
       end
@@ -273,7 +284,7 @@ module fsb_txn
         iq_line_q[iq_tail_q] <= grant_addr[25:6];
         iq_tail_q <= iq_tail_q + 2'd1;
       end
-      if (dram_down) begin
+      if (dram_down_q) begin
         iq_head_q <= iq_tail_q;
         iq_count_q <= 3'(io_push);
       end else begin
@@ -320,9 +331,9 @@ module fsb_txn
 
     assign unused_pointers = wb_drain_ptr[5:PTR_W] ^ match_ptr[5:PTR_W];
   end
-  assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down && !cmd_wait;
-  assign lookup_fails = lookup_q && dram_down;
-  assign cmd_fails = cmd_valid_q && dram_down;
+  assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down_q && !cmd_wait;
+  assign lookup_fails = lookup_q && dram_down_q;
+  assign cmd_fails = cmd_valid_q && dram_down_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -340,7 +351,7 @@ module fsb_txn
         lookup_slot_q <= take_io ? iq_slot_q[iq_head_q] : entry_slot[entry_index];
         lookup_line_q <= lookup_next;
       end
-      if (lookup_q && !dram_down) begin
+      if (lookup_q && !dram_down_q) begin
         cmd_valid_q <= 1'b1;
         cmd_slot_q <= lookup_slot_q;
         cmd_line_q <= lookup_line_q;
@@ -354,7 +365,7 @@ module fsb_txn
 
   assign lookup_valid = lookup_q;
   assign lookup_line = lookup_line_q;
-  assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down && !cmd_wait;
+  assign cmd_valid = cmd_valid_q && !cfg_busy && !dram_down_q && !cmd_wait;
   assign cmd_line = cmd_line_q;
   assign cmd_slot = cmd_slot_q;
 
@@ -372,7 +383,7 @@ module fsb_txn
       order_valid_q <= '0;
       order_head_q <= '0;
       order_tail_q <= '0;
-    end else if (dram_down) begin
+    end else if (dram_down_q) begin
       order_valid_q <= '0;
       order_head_q <= '0;
       order_tail_q <= '0;
@@ -396,10 +407,10 @@ module fsb_txn
   always_comb begin
     fill = '0;
     fail = '0;
-    if (rd_done && !dram_down) begin
+    if (rd_done && !dram_down_q) begin
       fill[order_slot_q[order_head_q]] = 1'b1;
     end
-    if (dram_down) begin
+    if (dram_down_q) begin
       for (int i = 0; i < OQ; i++) begin
         if (order_valid_q[i]) begin
           fail[order_slot_q[i]] = 1'b1;

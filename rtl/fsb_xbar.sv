@@ -23,8 +23,6 @@ module fsb_xbar
   input  logic [NUM_ENTRIES-1:0]                   entry_shared,
   input  logic [NUM_ENTRIES-1:0]                   entry_dirty,
   input  logic [NUM_ENTRIES-1:0][1:0]              entry_route,
-  input  logic [NUM_ENTRIES-1:0]                   entry_writeback,
-  input  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner,
   input  logic [NUM_ENTRIES-1:0]                   entry_lost,
   input  logic                                     link_down,
   input  logic [IO_SLOTS-1:0][ID_W-1:0]            slot_id,
@@ -40,6 +38,9 @@ module fsb_xbar
   input  logic [NUM_CLUSTERS-1:0]                  data_valid,
   input  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]      data_beat,
   input  logic [NUM_CLUSTERS-1:0][2:0]             data_entry,
+  input  logic [NUM_CLUSTERS-1:0][1:0]             data_route,
+  input  logic [NUM_CLUSTERS-1:0]                  data_dual,
+  input  logic [NUM_CLUSTERS-1:0][2:0]             data_channel,
   input  logic [NUM_CLUSTERS-1:0]                  data_ready,
   output logic [NUM_CLUSTERS-1:0]                  data_enable,
 
@@ -104,41 +105,72 @@ module fsb_xbar
   localparam logic [2:0] MODE_READ = 3'd4;
   localparam logic [2:0] MODE_ONE = 3'd5;
 
-  // three queued beats, so that a beat held for one cycle costs the owner no
-  // stall: cdready stays high while at most one beat waits
-  localparam int CQ = 3;
+  // Four queued beats, so that cdready can be decided from registers alone
+  // and a beat held for one cycle still costs the owner no stall.
+  localparam int CQ = 4;
 
   // R queue and output register of each port
   localparam int CREDITS = 4;
 
-  // per-port CD queues behind the edge registers
-  logic [NUM_CLUSTERS-1:0][CQ-1:0][DATA_W-1:0] cq_data_q;
-  logic [NUM_CLUSTERS-1:0][CQ-1:0][2:0]        cq_entry_q;
-  logic [NUM_CLUSTERS-1:0][CQ-1:0][2:0]        cq_seq_q;
-  logic [NUM_CLUSTERS-1:0][1:0]                cq_head_q;
-  logic [NUM_CLUSTERS-1:0][1:0]                cq_tail_q;
-  logic [NUM_CLUSTERS-1:0][1:0]                cq_count_q;
-  logic [NUM_CLUSTERS-1:0][2:0]                seq_q;
-  logic [NUM_CLUSTERS-1:0][1:0]                cq_next;
-  logic [NUM_CLUSTERS-1:0]                     data_space;
+  // Each CD beat carries its destination, taken from the registered head of
+  // its port's CD order as it arrives.
+  typedef struct packed {
+    logic [DATA_W-1:0]       data;
+    logic [2:0]              seq;
+    logic [2:0]              entry;
+    logic                    owner;
+    logic                    capture;
+    logic                    merge;
+    logic                    dual;
+    logic [NUM_CLUSTERS-1:0] requester;
+  } cd_beat_t;
+
+  // per-port CD queues behind the edge registers, head at 0
+  cd_beat_t [NUM_CLUSTERS-1:0][CQ-1:0] cq_q;
+  logic [NUM_CLUSTERS-1:0][CQ-1:0]     cq_valid_q;
+  logic [NUM_CLUSTERS-1:0][2:0]        seq_q;
+  logic [NUM_CLUSTERS-1:0]             data_space;
+
+  // line attributes of each port's CD head
+  logic [NUM_CLUSTERS-1:0][ID_W-1:0]   head_id_q;
+  logic [NUM_CLUSTERS-1:0][1:0]        head_resp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_id_q <= '0;
+      head_resp_q <= '0;
+    end else begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        head_id_q[p] <= entry_id[data_entry[p]];
+        head_resp_q[p] <= {entry_shared[data_entry[p]], entry_dirty[data_entry[p]]};
+      end
+    end
+  end
 
   // current beat of each port: queue head, else the edge register
-  logic [NUM_CLUSTERS-1:0]              beat_valid;
-  logic [NUM_CLUSTERS-1:0]              beat_queued;
-  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]  beat_data;
-  logic [NUM_CLUSTERS-1:0][2:0]         beat_entry;
-  logic [NUM_CLUSTERS-1:0][2:0]         beat_seq;
-  logic [NUM_CLUSTERS-1:0][1:0]         beat_route;
-  logic [NUM_CLUSTERS-1:0]              beat_done;
+  cd_beat_t [NUM_CLUSTERS-1:0]         arriving;
+  cd_beat_t [NUM_CLUSTERS-1:0]         beat;
+  logic [NUM_CLUSTERS-1:0]             beat_valid;
+  logic [NUM_CLUSTERS-1:0]             beat_queued;
+  logic [NUM_CLUSTERS-1:0]             beat_discard;
+  logic [NUM_CLUSTERS-1:0]             beat_done;
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_queued[p] = cq_count_q[p] != '0;
+      arriving[p].data = data_beat[p];
+      arriving[p].seq = seq_q[p];
+      arriving[p].entry = data_entry[p];
+      arriving[p].owner = data_route[p] == ROUTE_OWNER;
+      arriving[p].capture = data_route[p] == ROUTE_CAPTURE;
+      arriving[p].merge = data_route[p] == ROUTE_MERGE;
+      arriving[p].dual = data_dual[p] && (data_route[p] == ROUTE_OWNER || data_route[p] == ROUTE_CAPTURE);
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        arriving[p].requester[c] = data_channel[p] == 3'(c);
+      end
+      beat_queued[p] = cq_valid_q[p][0];
       beat_valid[p] = beat_queued[p] || data_valid[p];
-      beat_data[p] = beat_queued[p] ? cq_data_q[p][cq_head_q[p]] : data_beat[p];
-      beat_entry[p] = beat_queued[p] ? cq_entry_q[p][cq_head_q[p]] : data_entry[p];
-      beat_seq[p] = beat_queued[p] ? cq_seq_q[p][cq_head_q[p]] : seq_q[p];
-      beat_route[p] = entry_owner[beat_entry[p]][p] ? entry_route[beat_entry[p]] : 2'd0;
+      beat[p] = beat_queued[p] ? cq_q[p][0] : arriving[p];
+      beat_discard[p] = !(beat[p].owner || beat[p].capture || beat[p].merge);
     end
   end
 
@@ -151,23 +183,22 @@ module fsb_xbar
   logic [NUM_REQ-1:0][ID_W-1:0]   line_id_q;
   logic [NUM_REQ-1:0][3:0]        line_resp_q;
   logic [NUM_REQ-1:0]             line_failed_q;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] line_owner_q;
   logic [NUM_REQ-1:0][2:0]        credit_q;
   logic [NUM_REQ-1:0]             credit_free;
-  logic [NUM_ENTRIES-1:0]         direct_q;
+  logic [NUM_CLUSTERS-1:0]        direct_q;
   logic [RB_SLOTS-1:0]            captured_q;
   logic [NUM_ENTRIES-1:0]         respond_q;
   logic [NUM_REQ-1:0]             turn_q;
 
   // owner beats: direct to R, to the stall buffer, merged or dropped
   logic [NUM_CLUSTERS-1:0]        to_direct;
-  logic [NUM_CLUSTERS-1:0]        dual;
   logic [NUM_CLUSTERS-1:0]        want_buffer;
   logic [NUM_CLUSTERS-1:0]        want_merge;
   logic [NUM_CLUSTERS-1:0]        win_buffer;
   logic [NUM_CLUSTERS-1:0]        win_merge;
-  logic [NUM_CLUSTERS-1:0][2:0]   beat_requester;
   logic [NUM_REQ-1:0]             direct_credit;
-  logic [NUM_REQ-1:0]             channel_idle;
+  logic [NUM_CLUSTERS-1:0]        channel_idle;
   logic [NUM_REQ-1:0]             pipe1_valid_q;
   logic [NUM_REQ-1:0][1:0]        pipe1_source_q;
   logic [NUM_REQ-1:0]             pipe1_last_q;
@@ -177,6 +208,9 @@ module fsb_xbar
   logic [NUM_CLUSTERS-1:0]        claim;
   logic [NUM_REQ-1:0]             owner_start;
   logic [NUM_REQ-1:0][2:0]        owner_entry;
+  logic [NUM_REQ-1:0][ID_W-1:0]   owner_id;
+  logic [NUM_REQ-1:0][1:0]        owner_resp;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] owner_port;
 
   // A ReadOnce line passed dirty also goes to the dirty-line slot, so each of
   // its beats leaves only once its merge write is done.
@@ -185,20 +219,20 @@ module fsb_xbar
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_requester[p] = entry_port[beat_entry[p]];
-      dual[p] = entry_writeback[beat_entry[p]] && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
-      want_merge[p] = beat_valid[p] && (beat_route[p] == ROUTE_MERGE || (dual[p] && !dual_merged_q[p]));
+      want_merge[p] = beat_valid[p] && (beat[p].merge || (beat[p].dual && !dual_merged_q[p]));
+      merge_ok[p] = !beat[p].dual || win_merge[p] || dual_merged_q[p];
     end
   end
 
   assign win_merge = want_merge & (~want_merge + NUM_CLUSTERS'(1));
-  assign merge_ok = ~dual | win_merge | dual_merged_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dual_merged_q <= '0;
     end else begin
-      dual_merged_q <= (dual_merged_q | (win_merge & dual)) & ~beat_done;
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        dual_merged_q[p] <= (dual_merged_q[p] || (win_merge[p] && beat[p].dual)) && !beat_done[p];
+      end
     end
   end
 
@@ -234,10 +268,10 @@ module fsb_xbar
     end
     held = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      head_direct[p] = data_ready[p] && entry_route[data_entry[p]] == ROUTE_OWNER && entry_owner[data_entry[p]][p];
-      head_channel[p] = entry_port[data_entry[p]][1:0];
+      head_direct[p] = data_ready[p] && data_route[p] == ROUTE_OWNER;
+      head_channel[p] = data_channel[p][1:0];
       line_open[p] = seq_q[p] != '0 || data_valid[p];
-      start_keep[p] = start_q[p] && (seq_q[p] == '0 || (beat_queued[p] && cq_seq_q[p][cq_head_q[p]] == '0));
+      start_keep[p] = start_q[p] && (seq_q[p] == '0 || (beat_queued[p] && cq_q[p][0].seq == '0));
       start_want[p] = head_direct[p] && !line_open[p] && !start_q[p] && channel_soon[head_channel[p]];
       if (start_q[p]) begin
         held[head_channel[p]] = 1'b1;
@@ -268,7 +302,7 @@ module fsb_xbar
           started_q[e] <= 1'b0;
         end
         for (int p = 0; p < NUM_CLUSTERS; p++) begin
-          if (beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0 && beat_done[p] && beat_entry[p] == 3'(e)) begin
+          if (beat_done[p] && beat[p].owner && beat[p].seq == '0 && beat[p].entry == 3'(e)) begin
             started_q[e] <= 1'b1;
           end
         end
@@ -315,29 +349,37 @@ module fsb_xbar
   // next beat, and not while rready stalls the channel; its line then goes to
   // the stall buffer, so that the owner never waits.
   always_comb begin
-    for (int c = 0; c < NUM_REQ; c++) begin
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
       channel_idle[c] = mode_q[c] == MODE_IDLE && !rline_idle[c] && direct_credit[c] && !pipe1_valid_q[c];
     end
     owner_start = '0;
     owner_entry = '0;
+    owner_id = '0;
+    owner_resp = '0;
+    owner_port = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      claim[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p] && beat_seq[p] == '0
-              && beat_requester[p] < 3'(NUM_CLUSTERS) && channel_idle[beat_requester[p]]
-              && !owner_start[beat_requester[p]]
-              && (start_q[p] || !held[beat_requester[p][1:0]]);
-      if (claim[p]) begin
-        owner_start[beat_requester[p]] = 1'b1;
-        owner_entry[beat_requester[p]] = beat_entry[p];
+      claim[p] = beat_valid[p] && beat[p].owner && merge_ok[p] && beat[p].seq == '0
+              && (beat[p].requester & channel_idle & ~owner_start[NUM_CLUSTERS-1:0]) != '0
+              && (start_q[p] || (beat[p].requester & held) == '0);
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        if (claim[p] && beat[p].requester[c]) begin
+          owner_start[c] = 1'b1;
+          owner_entry[c] = beat[p].entry;
+          owner_id[c] = head_id_q[p];
+          owner_resp[c] = head_resp_q[p];
+          owner_port[c][p] = 1'b1;
+        end
       end
-      first_beat_wait[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && beat_seq[p] == '0 && !claim[p]
-                        && start_q[p] && credit_free[beat_requester[p]] && !(beat_queued[p] && data_valid[p]);
+      first_beat_wait[p] = beat_valid[p] && beat[p].owner && beat[p].seq == '0 && !claim[p]
+                        && start_q[p] && (beat[p].requester & credit_free[NUM_CLUSTERS-1:0]) != '0
+                        && !(beat_queued[p] && data_valid[p]);
     end
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      to_direct[p] = beat_valid[p] && beat_route[p] == ROUTE_OWNER && merge_ok[p]
-                  && direct_credit[beat_requester[p]]
-                  && (claim[p] || (beat_seq[p] != '0 && direct_q[beat_entry[p]]));
+      to_direct[p] = beat_valid[p] && beat[p].owner && merge_ok[p]
+                  && (beat[p].requester & direct_credit[NUM_CLUSTERS-1:0]) != '0
+                  && (claim[p] || (beat[p].seq != '0 && direct_q[p]));
       want_buffer[p] = beat_valid[p] && !to_direct[p] && merge_ok[p] && !first_beat_wait[p]
-                    && (beat_route[p] == ROUTE_OWNER || beat_route[p] == ROUTE_CAPTURE);
+                    && (beat[p].owner || beat[p].capture);
     end
   end
 
@@ -364,47 +406,51 @@ module fsb_xbar
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_done[p] = beat_valid[p] && (beat_route[p] == 2'd0 || to_direct[p] || win_buffer[p] || (win_merge[p] && !dual[p]));
+      beat_done[p] = beat_valid[p] && (beat_discard[p] || to_direct[p] || win_buffer[p] || (win_merge[p] && !beat[p].dual));
     end
   end
 
+  // queue shift and fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cq_data_q <= '0;
-      cq_entry_q <= '0;
-      cq_seq_q <= '0;
-      cq_head_q <= '0;
-      cq_tail_q <= '0;
-      cq_count_q <= '0;
+      cq_q <= '0;
+      cq_valid_q <= '0;
       seq_q <= '0;
     end else begin
       for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        logic                pop;
+        logic                push;
+        cd_beat_t [CQ-1:0]   shifted;
+        logic [CQ-1:0]       kept;
+
+        pop = beat_queued[p] && beat_done[p];
+        push = data_valid[p] && (beat_queued[p] || !beat_done[p]);
+        shifted = pop ? {cd_beat_t'('0), cq_q[p][CQ-1:1]} : cq_q[p];
+        kept = pop ? {1'b0, cq_valid_q[p][CQ-1:1]} : cq_valid_q[p];
+        for (int i = 0; i < CQ; i++) begin
+          if (push && !kept[i] && (i == 0 || kept[i == 0 ? 0 : i - 1])) begin
+            cq_q[p][i] <= arriving[p];
+            cq_valid_q[p][i] <= 1'b1;
+          end else begin
+            cq_q[p][i] <= shifted[i];
+            cq_valid_q[p][i] <= kept[i];
+          end
+        end
         if (data_valid[p]) begin
           seq_q[p] <= seq_q[p] + 3'd1;
         end
-        if (data_valid[p] && (beat_queued[p] || !beat_done[p])) begin
-          cq_data_q[p][cq_tail_q[p]] <= data_beat[p];
-          cq_entry_q[p][cq_tail_q[p]] <= data_entry[p];
-          cq_seq_q[p][cq_tail_q[p]] <= seq_q[p];
-          cq_tail_q[p] <= cq_tail_q[p] == 2'(CQ - 1) ? '0 : cq_tail_q[p] + 2'd1;
-        end
-        if (beat_queued[p] && beat_done[p]) begin
-          cq_head_q[p] <= cq_head_q[p] == 2'(CQ - 1) ? '0 : cq_head_q[p] + 2'd1;
-        end
-        cq_count_q[p] <= cq_next[p];
       end
     end
   end
 
+  // room for every beat that an enable of this cycle can still bring
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      cq_next[p] = cq_count_q[p] + 2'(data_valid[p] && (beat_queued[p] || !beat_done[p]))
-                                 - 2'(beat_queued[p] && beat_done[p]);
-      data_space[p] = cq_next[p] <= 2'd1;
+      data_space[p] = !cq_valid_q[p][CQ-2] && !(cq_valid_q[p][CQ-3] && data_valid[p]);
     end
   end
 
-  // stall buffer write, which has priority over reads
+  // stall-buffer write, registered at the macro pins, ahead of reads
   logic [NUM_ENTRIES-1:0] buffer_last;
   logic [4:0]             buffer_slot;
   logic [2:0]             buffer_seq;
@@ -419,18 +465,29 @@ module fsb_xbar
     buffer_entry = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       if (win_buffer[p]) begin
-        buffer_entry = beat_entry[p];
-        buffer_slot = entry_slot[beat_entry[p]];
-        buffer_seq = beat_seq[p];
-        buffer_data = beat_data[p];
+        buffer_entry = beat[p].entry;
+        buffer_seq = beat[p].seq;
+        buffer_data = beat[p].data;
       end
     end
+    buffer_slot = entry_slot[buffer_entry];
   end
 
   assign buffer_write = win_buffer != '0;
-  assign sb_write = buffer_write;
-  assign sb_write_addr = {buffer_slot, buffer_seq};
-  assign sb_write_data = buffer_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_write <= 1'b0;
+      sb_write_addr <= '0;
+      sb_write_data <= '0;
+    end else begin
+      sb_write <= buffer_write;
+      if (buffer_write) begin
+        sb_write_addr <= {buffer_slot, buffer_seq};
+        sb_write_data <= buffer_data;
+      end
+    end
+  end
 
   always_comb begin
     buffer_last = '0;
@@ -463,9 +520,9 @@ module fsb_xbar
     merge_seq = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       if (win_merge[p]) begin
-        merge_entry = beat_entry[p];
-        merge_data = beat_data[p];
-        merge_seq = beat_seq[p];
+        merge_entry = beat[p].entry;
+        merge_data = beat[p].data;
+        merge_seq = beat[p].seq;
       end
     end
   end
@@ -595,7 +652,7 @@ module fsb_xbar
       want_rb[c] = mode_q[c] == MODE_READ && credit_free[c] && !line_failed_q[c];
       want_zero[c] = credit_free[c]
                   && (mode_q[c] == MODE_ONE || (mode_q[c] == MODE_READ && line_failed_q[c]));
-      want_sb[c] = mode_q[c] == MODE_BUFFER && credit_free[c] && !buffer_write;
+      want_sb[c] = mode_q[c] == MODE_BUFFER && credit_free[c] && !sb_write;
     end
     reader_waiting = 1'b0;
     for (int c = 0; c < NUM_REQ; c++) begin
@@ -681,12 +738,11 @@ module fsb_xbar
     direct_data = '0;
     direct_stop = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      for (int c = 0; c < NUM_REQ; c++) begin
-        if (beat_requester[p] == 3'(c)
-            && (claim[p] || (mode_q[c] == MODE_DIRECT && line_entry_q[c] == beat_entry[p]))) begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        if (beat[p].requester[c] && (claim[p] || (mode_q[c] == MODE_DIRECT && line_owner_q[c][p]))) begin
           if (to_direct[p]) begin
             direct_beat[c] = 1'b1;
-            direct_data[c % NUM_CLUSTERS] = beat_data[p];
+            direct_data[c] = beat[p].data;
           end else if (want_buffer[p]) begin
             direct_stop[c] = 1'b1;
           end
@@ -705,17 +761,23 @@ module fsb_xbar
     end
   end
 
-  always_comb begin
-    slot_taken = '0;
-    for (int c = 0; c < NUM_REQ; c++) begin
-      if (start_read[c]) begin
-        slot_taken[start_slot[c]] = 1'b1;
+  // slot marks to the table, registered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_taken <= '0;
+      slot_release <= 1'b0;
+      slot_release_index <= '0;
+    end else begin
+      slot_taken <= '0;
+      for (int c = 0; c < NUM_REQ; c++) begin
+        if (start_read[c]) begin
+          slot_taken[start_slot[c]] <= 1'b1;
+        end
       end
+      slot_release <= line_end[REQ_IO];
+      slot_release_index <= line_slot_q[REQ_IO];
     end
   end
-
-  assign slot_release = line_end[REQ_IO];
-  assign slot_release_index = line_slot_q[REQ_IO];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -728,6 +790,7 @@ module fsb_xbar
       line_resp_q <= '0;
       line_failed_q <= '0;
       credit_q <= {NUM_REQ{3'(CREDITS)}};
+      line_owner_q <= '0;
       direct_q <= '0;
       captured_q <= '0;
       respond_q <= '0;
@@ -751,8 +814,11 @@ module fsb_xbar
           line_entry_q[c] <= owner_entry[c];
           line_slot_q[c] <= 5'(owner_entry[c]);
           line_seq_q[c] <= 3'd1;
-          line_id_q[c] <= entry_id[owner_entry[c]];
-          line_resp_q[c] <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
+          line_id_q[c] <= owner_id[c];
+          line_resp_q[c] <= {owner_resp[c], RESP_OKAY};
+          if (c < NUM_CLUSTERS) begin
+            line_owner_q[c % NUM_CLUSTERS] <= owner_port[c % NUM_CLUSTERS];
+          end
         end
         if (start_one[c] || start_buffer[c] || start_read[c]) begin
           mode_q[c] <= start_one[c] ? MODE_ONE : start_buffer[c] ? MODE_BUFFER : MODE_READ;
@@ -774,15 +840,15 @@ module fsb_xbar
           end
         end
       end
-      for (int e = 0; e < NUM_ENTRIES; e++) begin
-        for (int p = 0; p < NUM_CLUSTERS; p++) begin
-          if (want_buffer[p] && beat_entry[p] == 3'(e)) begin
-            direct_q[e] <= 1'b0;
-          end
-          if (claim[p] && beat_entry[p] == 3'(e)) begin
-            direct_q[e] <= 1'b1;
-          end
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        if (want_buffer[p]) begin
+          direct_q[p] <= 1'b0;
         end
+        if (claim[p]) begin
+          direct_q[p] <= 1'b1;
+        end
+      end
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
         if (respond[e] || (merge_open[e] && entry_kind[e] == REQ_CLEAN_UNIQUE)) begin
           respond_q[e] <= 1'b1;
         end
@@ -807,9 +873,13 @@ module fsb_xbar
   end
 
   // an I/O ReadOnce served by an owner retires once the line is captured
-  always_comb begin
-    for (int e = 0; e < NUM_ENTRIES; e++) begin
-      capture_retire[e] = buffer_last[e] && entry_route[e] == ROUTE_CAPTURE;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_retire <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        capture_retire[e] <= buffer_last[e] && entry_route[e] == ROUTE_CAPTURE;
+      end
     end
   end
 
@@ -907,9 +977,9 @@ module fsb_xbar
         entry_q <= '0;
       end else if (owner_start[c]) begin
         data_q <= direct_data[c];
-        resp_q <= {entry_shared[owner_entry[c]], entry_dirty[owner_entry[c]], RESP_OKAY};
+        resp_q <= {owner_resp[c], RESP_OKAY};
         last_q <= 1'b0;
-        id_q <= entry_id[owner_entry[c]];
+        id_q <= owner_id[c];
         entry_q <= owner_entry[c];
       end else begin
         data_q <= direct_data[c];

@@ -323,7 +323,6 @@ module lichen_fsb
   logic [NUM_ENTRIES-1:0] entry_hold;
   logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait;
   logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait;
-  logic [NUM_ENTRIES-1:0] entry_writeback;
   logic [NUM_ENTRIES-1:0] port_done;
   logic [NUM_ENTRIES-1:0] write_done;
   logic [NUM_ENTRIES-1:0] write_retire;
@@ -338,7 +337,6 @@ module lichen_fsb
   logic [NUM_ENTRIES-1:0] entry_shared;
   logic [NUM_ENTRIES-1:0] entry_dirty;
   logic [NUM_ENTRIES-1:0][1:0] entry_route;
-  logic [NUM_ENTRIES-1:0][NUM_CLUSTERS-1:0] entry_owner;
   logic [NUM_ENTRIES-1:0] fill_retire;
   logic [NUM_ENTRIES-1:0] capture_retire;
   logic [NUM_REQ-1:0][NUM_ENTRIES-1:0] port_retire;
@@ -371,6 +369,9 @@ module lichen_fsb
   logic [NUM_CLUSTERS-1:0] data_ready;
   logic [NUM_CLUSTERS-1:0] data_enable;
   logic [NUM_CLUSTERS-1:0][2:0] data_entry;
+  logic [NUM_CLUSTERS-1:0][1:0] data_route;
+  logic [NUM_CLUSTERS-1:0] data_dual;
+  logic [NUM_CLUSTERS-1:0][2:0] data_channel;
   logic [NUM_ENTRIES-1:0] combine_push;
   logic [NUM_ENTRIES-1:0][19:0] entry_dram_line;
   logic [NUM_ENTRIES-1:0] respond;
@@ -1131,11 +1132,12 @@ module lichen_fsb
     .data_last           (data_last),
     .data_ready          (data_ready),
     .data_entry          (data_entry),
+    .data_route          (data_route),
+    .data_dual           (data_dual),
+    .data_channel        (data_channel),
     .entry_shared        (entry_shared),
     .entry_dirty         (entry_dirty),
     .entry_route         (entry_route),
-    .entry_writeback     (entry_writeback),
-    .entry_owner         (entry_owner),
     .dram_push           (combine_push),
     .respond             (respond),
     .complete_line       (complete_line),
@@ -1159,8 +1161,6 @@ module lichen_fsb
     .entry_shared        (entry_shared),
     .entry_dirty         (entry_dirty),
     .entry_route         (entry_route),
-    .entry_writeback     (entry_writeback),
-    .entry_owner         (entry_owner),
     .entry_lost          (entry_lost),
     .link_down           (link_down),
     .slot_id             (slot_id),
@@ -1172,6 +1172,9 @@ module lichen_fsb
     .data_valid          (data_valid),
     .data_beat           (data_beat),
     .data_entry          (data_entry),
+    .data_route          (data_route),
+    .data_dual           (data_dual),
+    .data_channel        (data_channel),
     .data_ready          (data_ready),
     .data_enable         (data_enable),
     .slot_filled         (slot_filled),
