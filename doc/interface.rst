@@ -218,8 +218,11 @@ The waits are:
 - a read whose ``arid`` equals that of a read of the same port that has not
   yet had its RACK waits until that RACK. A write whose ``awid`` equals that
   of a write of the same port that has not had its B handshake waits until
-  then. Responses with equal IDs are therefore never outstanding together, and
-  responses with different IDs can return in any order.
+  then. A B handshake takes effect inside the block one cycle later, so a
+  write with the same ID, and a WriteUnique or WriteLineUnique that retires
+  at its WACK, see it from the second cycle after the handshake. Responses
+  with equal IDs are therefore never outstanding together, and responses
+  with different IDs can return in any order.
 
 Among requests that wait for the same line, the grant order is the round-robin
 order. The order in which the block completes two requests to different lines

@@ -78,7 +78,8 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 Grant pipeline
 --------------
 
-Every channel is registered at the die edge, and the arbiter, table, snoop
+Every channel is registered at the die edge (AC from a two-entry register,
+which holds the spare snoop, through a 2:1 select), and the arbiter, table, snoop
 unit and write-buffer address table sit at the die centre. A coherent read
 runs as follows.
 
