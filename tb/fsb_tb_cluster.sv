@@ -131,6 +131,9 @@ module fsb_tb_cluster
   logic n_wlast, n_cdlast;
   logic [4:0] n_crresp;
 
+  // checks start once reset acted
+  bit reset_acted = 1'b0;
+
   function automatic string name();
     return $sformatf("c%0d", PORT);
   endfunction
@@ -699,10 +702,11 @@ module fsb_tb_cluster
     longint now;
     now = model.bus_cycle;
     if (!rst_n) begin
-      if (arready || awready || wready || crready || cdready || rvalid || bvalid || acvalid)
+      if (reset_acted && (arready || awready || wready || crready || cdready || rvalid || bvalid || acvalid))
         model.fail($sformatf("%s ready or valid high in reset", name()));
       clear_all();
-    end else begin
+      reset_acted = 1;
+    end else if (reset_acted) begin
       check_outputs(now);
 
       // AR
@@ -1077,7 +1081,7 @@ module fsb_tb_cluster
 
   always @(negedge clk) begin
     if (!rst_n) clear_all();
-    else begin
+    else if (reset_acted) begin
       if (ac_new) begin
         ac_txn = model.ac_match(PORT, ac_seen_addr, ac_seen_snoop, ac_cycle);
         if (ac_txn != null && !ac_took && evict_on_snoop(ac_txn)) begin
@@ -1115,7 +1119,7 @@ module fsb_tb_cluster
   end
 
   // a request may be presented in the first cycle after reset
-  always @(posedge rst_n) begin
+  always @(posedge rst_n) if (reset_acted) begin
     issue();
     drive(model.bus_cycle);
     apply_outputs();

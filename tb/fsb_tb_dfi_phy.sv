@@ -88,6 +88,9 @@ module fsb_tb_dfi_phy
   logic rddata_valid_next;
   logic init_complete_next;
 
+  // checks start once reset acted
+  bit reset_acted = 1'b0;
+
   function automatic command_e decode();
     if (dfi_cs_n) return C_NOP;
     case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
@@ -218,8 +221,10 @@ module fsb_tb_dfi_phy
     int b;
     now = model.dram_cycle;
 
-    if (!dram_rst_n && now < 3) reset_device();
-    else if (!dram_rst_n) begin
+    if (!dram_rst_n && (!reset_acted || now < 3)) begin
+      reset_device();
+      reset_acted = 1;
+    end else if (!dram_rst_n) begin
       if (dfi_cke !== 1'b0) model.fail("dfi_cke is not low in DRAM reset");
       if (dfi_init_start !== 1'b1) model.fail("dfi_init_start is not high in DRAM reset");
       if (dfi_wrdata_en !== 1'b0 || dfi_rddata_en !== 1'b0) model.fail("DFI data enables active in DRAM reset");
@@ -228,7 +233,7 @@ module fsb_tb_dfi_phy
       reset_device();
       init_complete_next = 0;
       rddata_valid_next = 0;
-    end else begin
+    end else if (reset_acted) begin
       t = model.in_force();
       c = decode();
       b = int'(dfi_bank);

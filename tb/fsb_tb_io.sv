@@ -75,6 +75,9 @@ module fsb_tb_io
   logic [7:0] n_wstrb;
   logic n_wlast;
 
+  // checks start once reset acted
+  bit reset_acted = 1'b0;
+
   function automatic void clear_all();
     ar_q.delete();
     aw_q.delete();
@@ -332,9 +335,10 @@ module fsb_tb_io
     longint now;
     now = model.bus_cycle;
     if (!rst_n) begin
-      if (arready || awready || wready || rvalid || bvalid) model.fail("io ready or valid high in reset");
+      if (reset_acted && (arready || awready || wready || rvalid || bvalid)) model.fail("io ready or valid high in reset");
       clear_all();
-    end else begin
+      reset_acted = 1;
+    end else if (reset_acted) begin
       check_outputs(now);
       if (model.trace && (awvalid || wvalid || arvalid))
         model.note($sformatf("io ar %b/%b aw %b/%b w %b/%b awaddr %010h awlen %0d wstrb %02h", arvalid, arready, awvalid, awready,
@@ -506,7 +510,7 @@ module fsb_tb_io
     apply_outputs();
   end
 
-  always @(posedge rst_n) begin
+  always @(posedge rst_n) if (reset_acted) begin
     issue();
     drive();
     apply_outputs();

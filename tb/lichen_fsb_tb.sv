@@ -5,12 +5,12 @@ module lichen_fsb_tb
 ;
 
   // clocks and resets
-  logic clk;
-  logic dram_clk;
-  logic rst_n;
-  logic dram_rst_n;
-  real period_ns;
-  real dram_period_ns;
+  logic clk = 1'b0;
+  logic dram_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic dram_rst_n = 1'b1;
+  real period_ns = 7.30;
+  real dram_period_ns = 7.52;
 
   // cluster ports, index = cluster
   logic        c_arvalid [4], c_arready [4], c_awvalid [4], c_awready [4], c_wvalid [4], c_wready [4];
@@ -140,12 +140,12 @@ module lichen_fsb_tb
 
   // clocks
   initial begin
-    clk = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
-    dram_clk = 0;
+    void'($value$plusargs("dram_period_ns=%f", dram_period_ns));
     #1.3;
     forever #(dram_period_ns / 2.0) dram_clk = ~dram_clk;
   end
@@ -155,9 +155,9 @@ module lichen_fsb_tb
   always @(negedge dram_clk) model.dram_cycle++;
 
   // watchdog and progress
-  longint watchdog_cycles;
-  longint last_progress;
-  int progress_marker;
+  longint watchdog_cycles = 60000;
+  longint last_progress = 0;
+  int progress_marker = 0;
 
   always @(posedge clk) begin
     if (model != null) begin
@@ -213,7 +213,7 @@ module lichen_fsb_tb
     value = model.last_reg_value;
   endtask
 
-  int reg_writes_pushed;
+  int reg_writes_pushed = 0;
 
   task automatic reg_write(logic [15:0] offset, logic [63:0] data, logic [7:0] strb = 8'hFF, bit wait_b = 1);
     fsb_op o;
@@ -829,21 +829,14 @@ module lichen_fsb_tb
     string test;
     int seed;
     model = new();
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.30;
-    if (!$value$plusargs("dram_period_ns=%f", dram_period_ns)) dram_period_ns = 7.52;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", model.max_errors)) model.max_errors = 1;
     model.trace = $test$plusargs("trace");
     model.test_name = test;
     model.seed(32'(seed) + 32'(test.len()) * 7919);
-    watchdog_cycles = 60000;
-    reg_writes_pushed = 0;
-    last_progress = 0;
-    progress_marker = 0;
+
     // both resets fall after time zero so that asynchronous resets see an edge
-    rst_n = 1;
-    dram_rst_n = 1;
     #0.5;
     rst_n = 0;
     dram_rst_n = 0;
