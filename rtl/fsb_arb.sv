@@ -1,10 +1,11 @@
 // Round-robin grant of one request per cycle over the four clusters and the
 // I/O port. Each port presents its AR and its AW, which are copied into
-// registers here, so that the grant cycle compares only centre registers: the
-// copies against the eight table lines and the previous grant, then the
-// priority and the pointer and entry updates. A port takes its turn when either channel can be granted, and
-// alternates between them when both can. The grant and the write-buffer
-// allocation are registered and then fanned out.
+// registers here together with their address compares against the eight
+// table lines and the grant, so that the grant cycle holds only the
+// eligibility terms, the priority and the pointer and entry updates. A port
+// takes its turn when either channel can be granted, and alternates between
+// them when both can. The grant and the write-buffer allocation are
+// registered and then fanned out.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -75,6 +76,12 @@ module fsb_arb
   logic [NUM_ENTRIES-1:0]             retire_q;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
 
+  // Address compares of the copies, made a cycle ahead: each presented
+  // request against every line as this cycle's grant leaves it, and against
+  // the grant itself.
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] line_equal_q;
+  logic [NUM_REQ-1:0][1:0]                  grant_equal_q;
+
   // request classes of each channel
   logic [NUM_REQ-1:0][1:0] coherent;
   logic [NUM_REQ-1:0][1:0] needs_entry;
@@ -98,7 +105,7 @@ module fsb_arb
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int ch = 0; ch < 2; ch++) begin
         for (int e = 0; e < NUM_ENTRIES; e++) begin
-          match[r][ch][e] = busy_q[e] && coherent_q[e] && !retire_q[e] && line_q[e] == addr_q[r][ch][ADDR_W-1:6];
+          match[r][ch][e] = busy_q[e] && coherent_q[e] && !retire_q[e] && line_equal_q[r][ch][e];
         end
         coherent[r][ch] = req_coherent(kind_q[r][ch]);
         needs_wb[r][ch] = req_needs_wb(kind_q[r][ch]);
@@ -107,7 +114,7 @@ module fsb_arb
         needs_slot[r][ch] = r == REQ_IO && (needs_dram[r][ch] || kind_q[r][ch] == REQ_READ_ONCE);
         needs_two[r][ch] = kind_q[r][ch] == REQ_WRITE_UNIQUE;
         write_back[r][ch] = kind_q[r][ch] == REQ_WRITE_BACK;
-        follows[r][ch] = recent_coherent_q && grant_valid && grant_addr[ADDR_W-1:6] == addr_q[r][ch][ADDR_W-1:6];
+        follows[r][ch] = recent_coherent_q && grant_valid && grant_equal_q[r][ch];
         redirect[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
                        && (|(match[r][ch] & entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost)
                            || (follows[r][ch] && !recent_line && !wb_link_down));
@@ -171,9 +178,6 @@ module fsb_arb
   logic              granted_coherent;
   logic              granted_redirect;
   logic              granted_drop;
-  logic [NUM_ENTRIES-1:0] granted_match;
-  logic [NUM_ENTRIES-1:0] granted_wait;
-  logic              granted_follows;
   logic [NUM_CLUSTERS-1:0] granted_targets;
 
   always_comb begin
@@ -184,9 +188,6 @@ module fsb_arb
     granted_coherent = 1'b0;
     granted_redirect = 1'b0;
     granted_drop = 1'b0;
-    granted_match = '0;
-    granted_wait = '0;
-    granted_follows = 1'b0;
     granted_targets = '0;
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
@@ -197,31 +198,36 @@ module fsb_arb
         granted_coherent |= coherent[r][pick_aw[r]];
         granted_redirect |= redirect[r][pick_aw[r]];
         granted_drop |= drop[r][pick_aw[r]];
-        granted_match |= match[r][pick_aw[r]];
-        if (r < NUM_CLUSTERS) begin
-          granted_wait |= entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost;
-        end
-        granted_follows |= follows[r][pick_aw[r]];
         granted_targets |= targets[r];
       end
     end
   end
 
-  // dirty-line slot of the coherent request that a write-back joins
-  logic [2:0] joined_entry;
-  logic [4:0] joined_slot;
+  // dirty-line slot of the coherent request that each write-back would join
+  logic [NUM_REQ-1:0][1:0][2:0] join_entry;
+  logic [NUM_REQ-1:0][1:0][4:0] join_slot;
+  logic [2:0]                   joined_entry;
+  logic [4:0]                   joined_slot;
 
   always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        join_entry[r][ch] = follows[r][ch] ? grant_entry : '0;
+        join_slot[r][ch] = follows[r][ch] ? grant_wb_slot : '0;
+        for (int e = 0; e < NUM_ENTRIES; e++) begin
+          if (r < NUM_CLUSTERS && match[r][ch][e] && entry_merge_wait[r % NUM_CLUSTERS][e] && !entry_lost[e]) begin
+            join_entry[r][ch] = 3'(e);
+            join_slot[r][ch] = entry_wb_slot[e];
+          end
+        end
+      end
+    end
     joined_entry = '0;
     joined_slot = '0;
-    if (granted_follows) begin
-      joined_entry = grant_entry;
-      joined_slot = grant_wb_slot;
-    end
-    for (int e = 0; e < NUM_ENTRIES; e++) begin
-      if (granted_match[e] && granted_wait[e]) begin
-        joined_entry = 3'(e);
-        joined_slot = entry_wb_slot[e];
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (grant[r]) begin
+        joined_entry |= join_entry[r][pick_aw[r]];
+        joined_slot |= join_slot[r][pick_aw[r]];
       end
     end
   end
@@ -253,6 +259,45 @@ module fsb_arb
       kind_q <= present_kind;
       addr_q <= present_addr;
       id_q <= present_id;
+    end
+  end
+
+  // the presented requests against every copy, for whichever is granted
+  logic [NUM_REQ-1:0][1:0][NUM_REQ-1:0][1:0] copy_equal;
+  logic [NUM_REQ-1:0][1:0]                  granted_equal;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        granted_equal[r][ch] = 1'b0;
+        for (int g = 0; g < NUM_REQ; g++) begin
+          for (int gch = 0; gch < 2; gch++) begin
+            copy_equal[r][ch][g][gch] = present_addr[r][ch][ADDR_W-1:6] == addr_q[g][gch][ADDR_W-1:6];
+          end
+          granted_equal[r][ch] |= grant[g] && pick_aw[g] && copy_equal[r][ch][g][1];
+          granted_equal[r][ch] |= grant[g] && !pick_aw[g] && copy_equal[r][ch][g][0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_equal_q <= '1;
+      grant_equal_q <= '1;
+    end else begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        for (int ch = 0; ch < 2; ch++) begin
+          grant_equal_q[r][ch] <= granted_equal[r][ch];
+          for (int e = 0; e < NUM_ENTRIES; e++) begin
+            if (granted_entry && free_onehot[e]) begin
+              line_equal_q[r][ch][e] <= granted_equal[r][ch];
+            end else begin
+              line_equal_q[r][ch][e] <= line_q[e] == present_addr[r][ch][ADDR_W-1:6];
+            end
+          end
+        end
+      end
     end
   end
 

@@ -185,11 +185,14 @@ module fsb_cfg #(
   logic [16:0] lost_sum;
 
   assign lost_clear = do_write & (req_offset == OFFSET_LOST);
-  assign lost_sum = {1'b0, lost_clear ? 16'd0 : lost_count} + 17'(lost_lines);
+  assign lost_sum = {1'b0, lost_count} + 17'(lost_lines);
 
+  // the clear selects after the adder, since it comes late from the request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count <= '0;
+    end else if (lost_clear) begin
+      lost_count <= 16'(lost_lines);
     end else begin
       lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
     end

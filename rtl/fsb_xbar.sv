@@ -115,7 +115,6 @@ module fsb_xbar
   // Each CD beat carries its destination, taken from the registered head of
   // its port's CD order as it arrives.
   typedef struct packed {
-    logic [DATA_W-1:0]       data;
     logic [2:0]              seq;
     logic [2:0]              entry;
     logic                    owner;
@@ -130,6 +129,15 @@ module fsb_xbar
   logic [NUM_CLUSTERS-1:0][CQ-1:0]     cq_valid_q;
   logic [NUM_CLUSTERS-1:0][2:0]        seq_q;
   logic [NUM_CLUSTERS-1:0]             data_space;
+
+  // The beat data waits in a ring beside each queue. Every arriving beat is
+  // written at the one-hot tail, which moves on only if the beat is queued,
+  // and the one-hot head selects the queued beat, so that the data registers
+  // neither shift nor wait for the beat's destination.
+  logic [NUM_CLUSTERS-1:0][CQ-1:0][DATA_W-1:0] ring_q;
+  logic [NUM_CLUSTERS-1:0][CQ-1:0]             ring_head_q;
+  logic [NUM_CLUSTERS-1:0][CQ-1:0]             ring_tail_q;
+  logic [NUM_CLUSTERS-1:0][DATA_W-1:0]         queued_data;
 
   // line attributes of each port's CD head
   logic [NUM_CLUSTERS-1:0][ID_W-1:0]   head_id_q;
@@ -157,7 +165,6 @@ module fsb_xbar
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      arriving[p].data = data_beat[p];
       arriving[p].seq = seq_q[p];
       arriving[p].entry = data_entry[p];
       arriving[p].owner = data_route[p] == ROUTE_OWNER;
@@ -173,6 +180,30 @@ module fsb_xbar
       beat_discard[p] = !(beat[p].owner || beat[p].capture || beat[p].merge);
     end
   end
+
+  // data at the ring head
+  always_comb begin
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      queued_data[p] = '0;
+      for (int i = 0; i < CQ; i++) begin
+        queued_data[p] |= ring_head_q[p][i] ? ring_q[p][i] : '0;
+      end
+    end
+  end
+
+  // data of the beats that a one-hot port choice moves this cycle
+  function automatic logic [DATA_W-1:0] beat_data(input logic [NUM_CLUSTERS-1:0] choice,
+                                                  input logic [NUM_CLUSTERS-1:0] queued,
+                                                  input logic [NUM_CLUSTERS-1:0][DATA_W-1:0] ring_data,
+                                                  input logic [NUM_CLUSTERS-1:0][DATA_W-1:0] edge_data);
+    logic [DATA_W-1:0] data;
+    data = '0;
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      data |= choice[p] && queued[p] ? ring_data[p] : '0;
+      data |= choice[p] && !queued[p] ? edge_data[p] : '0;
+    end
+    return data;
+  endfunction
 
   // sender state
   logic [NUM_REQ-1:0][2:0]        mode_q;
@@ -205,6 +236,7 @@ module fsb_xbar
   logic [NUM_REQ-1:0]             pipe2_valid_q;
   logic [NUM_REQ-1:0][1:0]        pipe2_source_q;
   logic [NUM_REQ-1:0]             pipe2_last_q;
+  logic [NUM_CLUSTERS-1:0]        claim_want;
   logic [NUM_CLUSTERS-1:0]        claim;
   logic [NUM_REQ-1:0]             owner_start;
   logic [NUM_REQ-1:0][2:0]        owner_entry;
@@ -311,23 +343,24 @@ module fsb_xbar
   end
 
   // one new reservation per channel, in rotating order
-  logic [NUM_CLUSTERS-1:0] want_above;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] channel_want;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] channel_above;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] channel_pick;
 
   always_comb begin
-    reserved = held;
     start_grant = start_keep;
-    want_above = start_want & ~((turn_q[NUM_CLUSTERS-1:0] << 1) - NUM_CLUSTERS'(1));
-    for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      if (want_above[p] && !reserved[head_channel[p]]) begin
-        start_grant[p] = 1'b1;
-        reserved[head_channel[p]] = 1'b1;
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        channel_want[c][p] = start_want[p] && head_channel[p] == 2'(c);
       end
-    end
-    for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      if (start_want[p] && !want_above[p] && !reserved[head_channel[p]]) begin
-        start_grant[p] = 1'b1;
-        reserved[head_channel[p]] = 1'b1;
+      channel_above[c] = channel_want[c] & ~((turn_q[NUM_CLUSTERS-1:0] << 1) - NUM_CLUSTERS'(1));
+      channel_pick[c] = channel_above[c] != '0 ? channel_above[c] & (~channel_above[c] + NUM_CLUSTERS'(1))
+                                                : channel_want[c] & (~channel_want[c] + NUM_CLUSTERS'(1));
+      if (held[c]) begin
+        channel_pick[c] = '0;
       end
+      start_grant |= channel_pick[c];
+      reserved[c] = held[c] || channel_want[c] != '0;
     end
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       data_enable[p] = data_ready[p] && data_space[p]
@@ -358,9 +391,21 @@ module fsb_xbar
     owner_resp = '0;
     owner_port = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      claim[p] = beat_valid[p] && beat[p].owner && merge_ok[p] && beat[p].seq == '0
-              && (beat[p].requester & channel_idle & ~owner_start[NUM_CLUSTERS-1:0]) != '0
-              && (start_q[p] || (beat[p].requester & held) == '0);
+      claim_want[p] = beat_valid[p] && beat[p].owner && merge_ok[p] && beat[p].seq == '0
+                   && (beat[p].requester & channel_idle) != '0
+                   && (start_q[p] || (beat[p].requester & held) == '0);
+    end
+
+    // the lowest port takes a channel that several first beats want
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      claim[p] = claim_want[p];
+      for (int q = 0; q < p; q++) begin
+        if (claim_want[q] && (beat[q].requester & beat[p].requester) != '0) begin
+          claim[p] = 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < NUM_CLUSTERS; p++) begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         if (claim[p] && beat[p].requester[c]) begin
           owner_start[c] = 1'b1;
@@ -416,6 +461,8 @@ module fsb_xbar
       cq_q <= '0;
       cq_valid_q <= '0;
       seq_q <= '0;
+      ring_head_q <= {NUM_CLUSTERS{CQ'(1)}};
+      ring_tail_q <= {NUM_CLUSTERS{CQ'(1)}};
     end else begin
       for (int p = 0; p < NUM_CLUSTERS; p++) begin
         logic                pop;
@@ -436,8 +483,28 @@ module fsb_xbar
             cq_valid_q[p][i] <= kept[i];
           end
         end
+        if (pop) begin
+          ring_head_q[p] <= {ring_head_q[p][CQ-2:0], ring_head_q[p][CQ-1]};
+        end
+        if (push) begin
+          ring_tail_q[p] <= {ring_tail_q[p][CQ-2:0], ring_tail_q[p][CQ-1]};
+        end
         if (data_valid[p]) begin
           seq_q[p] <= seq_q[p] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_q <= '0;
+    end else begin
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        for (int i = 0; i < CQ; i++) begin
+          if (data_valid[p] && ring_tail_q[p][i]) begin
+            ring_q[p][i] <= data_beat[p];
+          end
         end
       end
     end
@@ -451,26 +518,34 @@ module fsb_xbar
   end
 
   // stall-buffer write, registered at the macro pins, ahead of reads
-  logic [NUM_ENTRIES-1:0] buffer_last;
-  logic [4:0]             buffer_slot;
-  logic [2:0]             buffer_seq;
-  logic [DATA_W-1:0]      buffer_data;
-  logic [2:0]             buffer_entry;
-  logic                   buffer_write;
+  logic [NUM_CLUSTERS-1:0][4:0] beat_slot;
+  logic [NUM_ENTRIES-1:0]       buffer_last;
+  logic [RB_SLOTS-1:0]          buffer_captured;
+  logic [4:0]                   buffer_slot;
+  logic [2:0]                   buffer_seq;
+  logic [DATA_W-1:0]            buffer_data;
+  logic                         buffer_write;
 
+  // each port's slot is looked up ahead of the write-port choice
   always_comb begin
     buffer_slot = '0;
     buffer_seq = '0;
-    buffer_data = '0;
-    buffer_entry = '0;
+    buffer_last = '0;
+    buffer_captured = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
+      beat_slot[p] = entry_slot[beat[p].entry];
       if (win_buffer[p]) begin
-        buffer_entry = beat[p].entry;
-        buffer_seq = beat[p].seq;
-        buffer_data = beat[p].data;
+        buffer_slot |= beat_slot[p];
+        buffer_seq |= beat[p].seq;
+      end
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        buffer_last[e] |= win_buffer[p] && beat[p].seq == 3'd7 && beat[p].entry == 3'(e);
+      end
+      for (int i = 0; i < RB_SLOTS; i++) begin
+        buffer_captured[i] |= win_buffer[p] && beat[p].seq == 3'd7 && beat_slot[p] == 5'(i);
       end
     end
-    buffer_slot = entry_slot[buffer_entry];
+    buffer_data = beat_data(win_buffer, beat_queued, queued_data, data_beat);
   end
 
   assign buffer_write = win_buffer != '0;
@@ -489,12 +564,6 @@ module fsb_xbar
     end
   end
 
-  always_comb begin
-    buffer_last = '0;
-    if (buffer_write && buffer_seq == 3'd7) begin
-      buffer_last[buffer_entry] = 1'b1;
-    end
-  end
 
   // merges and W beats into the write buffer, W beats in rotating order
   logic [NUM_REQ-1:0] w_taken_q;
@@ -516,12 +585,11 @@ module fsb_xbar
 
   always_comb begin
     merge_entry = '0;
-    merge_data = '0;
     merge_seq = '0;
+    merge_data = beat_data(win_merge, beat_queued, queued_data, data_beat);
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       if (win_merge[p]) begin
         merge_entry = beat[p].entry;
-        merge_data = beat[p].data;
         merge_seq = beat[p].seq;
       end
     end
@@ -619,13 +687,19 @@ module fsb_xbar
   logic [NUM_REQ-1:0]      win_sb;
   logic [NUM_REQ-1:0]      issue;
 
-  function automatic logic [4:0] first_index(input logic [RB_SLOTS-1:0] bits);
+  // The slot choice is made from registers alone and only the start itself
+  // waits for the owner lines, so that the slot marks decode a one-hot word.
+  logic [NUM_REQ-1:0][RB_SLOTS-1:0] start_pick;
+
+  function automatic logic [RB_SLOTS-1:0] first_one(input logic [RB_SLOTS-1:0] bits);
+    return bits & (~bits + RB_SLOTS'(1));
+  endfunction
+
+  function automatic logic [4:0] one_index(input logic [RB_SLOTS-1:0] bits);
     logic [4:0] index;
     index = '0;
-    for (int i = RB_SLOTS - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 5'(i);
-      end
+    for (int i = 0; i < RB_SLOTS; i++) begin
+      index |= bits[i] ? 5'(i) : 5'd0;
     end
     return index;
   endfunction
@@ -635,18 +709,23 @@ module fsb_xbar
       start_one[c] = 1'b0;
       start_buffer[c] = 1'b0;
       start_read[c] = 1'b0;
-      start_slot[c] = '0;
+      start_pick[c] = '0;
+      if (ready_one[c] != '0) begin
+        start_pick[c] = first_one(RB_SLOTS'(ready_one[c]));
+      end else if (ready_buffer[c] != '0) begin
+        start_pick[c] = first_one(ready_buffer[c]);
+      end else begin
+        start_pick[c] = first_one(ready_read[c]);
+      end
+      start_slot[c] = one_index(start_pick[c]);
       if (mode_q[c] == MODE_IDLE && !rline_hold[c] && !owner_start[c]
           && !(c < NUM_CLUSTERS && (reserved[c % NUM_CLUSTERS] || owed[c % NUM_CLUSTERS]))) begin
         if (ready_one[c] != '0) begin
           start_one[c] = 1'b1;
-          start_slot[c] = first_index(RB_SLOTS'(ready_one[c]));
         end else if (ready_buffer[c] != '0) begin
           start_buffer[c] = 1'b1;
-          start_slot[c] = first_index(ready_buffer[c]);
         end else if (ready_read[c] != '0) begin
           start_read[c] = 1'b1;
-          start_slot[c] = first_index(ready_read[c]);
         end
       end
       want_rb[c] = mode_q[c] == MODE_READ && credit_free[c] && !line_failed_q[c];
@@ -732,22 +811,26 @@ module fsb_xbar
   logic [NUM_REQ-1:0]             direct_beat;
   logic [NUM_CLUSTERS-1:0][DATA_W-1:0] direct_data;
   logic [NUM_REQ-1:0]             direct_stop;
+  logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] direct_from;
 
   always_comb begin
     direct_beat = '0;
-    direct_data = '0;
     direct_stop = '0;
+    direct_from = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         if (beat[p].requester[c] && (claim[p] || (mode_q[c] == MODE_DIRECT && line_owner_q[c][p]))) begin
           if (to_direct[p]) begin
             direct_beat[c] = 1'b1;
-            direct_data[c] = beat[p].data;
+            direct_from[c][p] = 1'b1;
           end else if (want_buffer[p]) begin
             direct_stop[c] = 1'b1;
           end
         end
       end
+    end
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      direct_data[c] = beat_data(direct_from[c], beat_queued, queued_data, data_beat);
     end
   end
 
@@ -762,18 +845,22 @@ module fsb_xbar
   end
 
   // slot marks to the table, registered
+  logic [RB_SLOTS-1:0] read_taken;
+
+  always_comb begin
+    read_taken = '0;
+    for (int c = 0; c < NUM_REQ; c++) begin
+      read_taken |= start_read[c] ? start_pick[c] : '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_taken <= '0;
       slot_release <= 1'b0;
       slot_release_index <= '0;
     end else begin
-      slot_taken <= '0;
-      for (int c = 0; c < NUM_REQ; c++) begin
-        if (start_read[c]) begin
-          slot_taken[start_slot[c]] <= 1'b1;
-        end
-      end
+      slot_taken <= read_taken;
       slot_release <= line_end[REQ_IO];
       slot_release_index <= line_slot_q[REQ_IO];
     end
@@ -826,15 +913,15 @@ module fsb_xbar
           line_entry_q[c] <= start_slot[c][2:0];
           line_seq_q[c] <= '0;
           // the slot's failed mark is cleared as the line starts
-          line_failed_q[c] <= start_read[c] && slot_failed[start_slot[c]];
+          line_failed_q[c] <= start_read[c] && (slot_failed & start_pick[c]) != '0;
           if (c == REQ_IO) begin
             line_start_q[c] <= slot_start[start_slot[c] - 5'(IO_SLOT_BASE)];
             line_id_q[c] <= slot_id[start_slot[c] - 5'(IO_SLOT_BASE)];
-            line_resp_q[c] <= {2'b00, slot_failed[start_slot[c]] && start_read[c] ? RESP_SLVERR : RESP_OKAY};
+            line_resp_q[c] <= {2'b00, (slot_failed & start_pick[c]) != '0 && start_read[c] ? RESP_SLVERR : RESP_OKAY};
           end else begin
             line_start_q[c] <= entry_start[start_slot[c][2:0]];
             line_id_q[c] <= entry_id[start_slot[c][2:0]];
-            line_resp_q[c] <= slot_failed[start_slot[c]] && start_read[c]
+            line_resp_q[c] <= (slot_failed & start_pick[c]) != '0 && start_read[c]
                             ? {2'b00, RESP_SLVERR}
                             : {entry_shared[start_slot[c][2:0]], entry_dirty[start_slot[c][2:0]], RESP_OKAY};
           end
@@ -853,17 +940,17 @@ module fsb_xbar
           respond_q[e] <= 1'b1;
         end
         for (int c = 0; c < NUM_CLUSTERS; c++) begin
-          if (start_one[c] && start_slot[c] == 5'(e)) begin
+          if (start_one[c] && start_pick[c][e]) begin
             respond_q[e] <= 1'b0;
           end
         end
       end
       for (int s = 0; s < RB_SLOTS; s++) begin
-        if (buffer_last != '0 && buffer_slot == 5'(s)) begin
+        if (buffer_captured[s]) begin
           captured_q[s] <= 1'b1;
         end
         for (int c = 0; c < NUM_REQ; c++) begin
-          if ((start_buffer[c] && start_slot[c] == 5'(s))
+          if ((start_buffer[c] && start_pick[c][s])
               || (mode_q[c] == MODE_WAIT && captured_q[s] && line_slot_q[c] == 5'(s))) begin
             captured_q[s] <= 1'b0;
           end
