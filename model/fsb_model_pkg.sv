@@ -318,6 +318,53 @@ package fsb_model_pkg;
     endfunction
   endclass
 
+  // random stream
+  class fsb_random;
+    logic [63:0] rng;
+
+    function new(int unsigned s, int unsigned stream);
+      rng = 64'h2545_F491_4F6C_DD1D ^ {32'h9E37_79B9 + stream, s};
+      if (rng == 0) rng = 1;
+      void'(rand32());
+      void'(rand32());
+    endfunction
+
+    function int unsigned rand32();
+      rng = rng ^ (rng >> 12);
+      rng = rng ^ (rng << 25);
+      rng = rng ^ (rng >> 27);
+      return 32'((rng * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int range(int lo, int hi);
+      if (hi <= lo) return lo;
+      return lo + int'(rand32() % 32'(hi - lo + 1));
+    endfunction
+
+    function bit chance(int pct);
+      return int'(rand32() % 100) < pct;
+    endfunction
+
+    function line_t random_line();
+      line_t v;
+      for (int w = 0; w < 16; w++) v[32*w +: 32] = rand32();
+      return v;
+    endfunction
+
+    function mask_t random_mask();
+      mask_t m;
+      m = {rand32(), rand32()};
+      case (range(0, 5))
+        0: m = '1;
+        1: m = {56'd0, 8'hFF} << (8 * range(0, 7));
+        2: m = m & {rand32(), rand32()};
+        default: ;
+      endcase
+      if (m == '0) m[range(0, 63)] = 1'b1;
+      return m;
+    endfunction
+  endclass
+
   class fsb_model;
     string test_name;
     int errors;
@@ -325,7 +372,7 @@ package fsb_model_pkg;
     bit trace;
     longint bus_cycle;
     longint dram_cycle;
-    logic [63:0] rng;
+    fsb_random random [5];
     int next_uid;
 
     // line values
@@ -460,7 +507,7 @@ package fsb_model_pkg;
       lost_bound = 0;
       bus_cycle = 0;
       dram_cycle = 0;
-      rng = 64'h2545_F491_4F6C_DD1D;
+      seed(0);
       next_uid = 1;
       snoop_latency_worst = 0;
       snoop_latency_held_worst = 0;
@@ -534,46 +581,10 @@ package fsb_model_pkg;
     endfunction
 
     // random numbers
+    // Each port draws from its own stream, so the order in which the ports'
+    // processes run within a time step cannot change the stimulus.
     function void seed(int unsigned s);
-      rng = 64'h2545_F491_4F6C_DD1D ^ {32'h9E37_79B9, s};
-      if (rng == 0) rng = 1;
-      void'(rand32());
-      void'(rand32());
-    endfunction
-
-    function int unsigned rand32();
-      rng = rng ^ (rng >> 12);
-      rng = rng ^ (rng << 25);
-      rng = rng ^ (rng >> 27);
-      return 32'((rng * 64'h2545_F491_4F6C_DD1D) >> 32);
-    endfunction
-
-    function int range(int lo, int hi);
-      if (hi <= lo) return lo;
-      return lo + int'(rand32() % 32'(hi - lo + 1));
-    endfunction
-
-    function bit chance(int pct);
-      return int'(rand32() % 100) < pct;
-    endfunction
-
-    function line_t random_line();
-      line_t v;
-      for (int w = 0; w < 16; w++) v[32*w +: 32] = rand32();
-      return v;
-    endfunction
-
-    function mask_t random_mask();
-      mask_t m;
-      m = {rand32(), rand32()};
-      case (range(0, 5))
-        0: m = '1;
-        1: m = {56'd0, 8'hFF} << (8 * range(0, 7));
-        2: m = m & {rand32(), rand32()};
-        default: ;
-      endcase
-      if (m == '0) m[range(0, 63)] = 1'b1;
-      return m;
+      foreach (random[stream]) random[stream] = new(s, stream);
     endfunction
 
     // line values

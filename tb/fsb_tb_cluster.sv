@@ -253,18 +253,18 @@ module fsb_tb_cluster
       OP_LOAD: if (s != ST_I) return null; else k = K_READ_SHARED;
       OP_STORE, OP_STORE_LINE: begin
         if (s inside {ST_M, ST_E}) begin
-          model.local_store(PORT, l, model.random_line(), o.op == OP_STORE_LINE ? '1 : model.random_mask());
+          model.local_store(PORT, l, model.random[PORT].random_line(), o.op == OP_STORE_LINE ? '1 : model.random[PORT].random_mask());
           return null;
         end
-        if (s == ST_I) k = (o.op == OP_STORE_LINE && model.chance(50)) ? K_MAKE_UNIQUE : K_READ_UNIQUE;
-        else if (s == ST_S && o.op == OP_STORE_LINE && model.chance(50)) k = K_MAKE_UNIQUE;
+        if (s == ST_I) k = (o.op == OP_STORE_LINE && model.random[PORT].chance(50)) ? K_MAKE_UNIQUE : K_READ_UNIQUE;
+        else if (s == ST_S && o.op == OP_STORE_LINE && model.random[PORT].chance(50)) k = K_MAKE_UNIQUE;
         else k = K_CLEAN_UNIQUE;
       end
       OP_MAKE_UNIQUE: if (s inside {ST_I, ST_S}) k = K_MAKE_UNIQUE; else return null;
       OP_EVICT: begin
         case (s)
           ST_M, ST_O: k = K_WRITE_BACK;
-          ST_E: k = model.chance(50) ? K_WRITE_EVICT : K_EVICT;
+          ST_E: k = model.random[PORT].chance(50) ? K_WRITE_EVICT : K_EVICT;
           ST_S: k = K_EVICT;
           default: return null;
         endcase
@@ -280,13 +280,13 @@ module fsb_tb_cluster
       default: return null;
     endcase
 
-    t = model.create(PORT, k, a, 4'(o.id >= 0 ? o.id : model.range(0, 15)));
+    t = model.create(PORT, k, a, 4'(o.id >= 0 ? o.id : model.random[PORT].range(0, 15)));
     t.pre_state = s;
     t.store_after = (o.op inside {OP_STORE, OP_STORE_LINE, OP_MAKE_UNIQUE}) && k != K_MAKE_UNIQUE
                     || k == K_MAKE_UNIQUE;
     if (t.store_after) begin
-      t.store_data = model.random_line();
-      t.store_mask = (k == K_MAKE_UNIQUE || o.op == OP_STORE_LINE) ? '1 : model.random_mask();
+      t.store_data = model.random[PORT].random_line();
+      t.store_mask = (k == K_MAKE_UNIQUE || o.op == OP_STORE_LINE) ? '1 : model.random[PORT].random_mask();
     end
     case (k)
       K_WRITE_BACK, K_WRITE_CLEAN, K_WRITE_EVICT: begin
@@ -294,16 +294,16 @@ module fsb_tb_cluster
         t.wstrb = '1;
       end
       K_WRITE_UNIQUE, K_WRITE_NO_SNOOP: begin
-        t.wdata = model.random_line();
-        t.wstrb = model.random_mask();
+        t.wdata = model.random[PORT].random_line();
+        t.wstrb = model.random[PORT].random_mask();
       end
       K_WRITE_LINE_UNIQUE: begin
-        t.wdata = model.random_line();
+        t.wdata = model.random[PORT].random_line();
         t.wstrb = '1;
       end
       K_BAD_WRITE: begin
-        t.wdata = model.random_line();
-        t.wstrb = model.random_mask();
+        t.wdata = model.random[PORT].random_line();
+        t.wstrb = model.random[PORT].random_mask();
       end
       default: ;
     endcase
@@ -321,11 +321,11 @@ module fsb_tb_cluster
 
   // encodings on AR and AW
   function automatic void ar_fields(fsb_txn t, output logic [3:0] snoop, output logic [1:0] domain);
-    domain = model.chance(50) ? 2'b01 : 2'b10;
+    domain = model.random[PORT].chance(50) ? 2'b01 : 2'b10;
     case (t.kind)
       K_READ_NO_SNOOP: begin
         snoop = 4'b0000;
-        domain = model.chance(50) ? 2'b00 : 2'b11;
+        domain = model.random[PORT].chance(50) ? 2'b00 : 2'b11;
       end
       K_READ_ONCE: snoop = 4'b0000;
       K_READ_SHARED: snoop = 4'b0001;
@@ -340,18 +340,18 @@ module fsb_tb_cluster
   endfunction
 
   function automatic void aw_fields(fsb_txn t, output logic [2:0] snoop, output logic [1:0] domain);
-    domain = model.chance(50) ? 2'b01 : 2'b10;
+    domain = model.random[PORT].chance(50) ? 2'b01 : 2'b10;
     case (t.kind)
       K_WRITE_NO_SNOOP: begin
         snoop = 3'b000;
-        domain = model.chance(50) ? 2'b00 : 2'b11;
+        domain = model.random[PORT].chance(50) ? 2'b00 : 2'b11;
       end
       K_WRITE_UNIQUE: snoop = 3'b000;
       K_WRITE_LINE_UNIQUE: snoop = 3'b001;
       K_WRITE_CLEAN, K_WRITE_BACK, K_EVICT, K_WRITE_EVICT: begin
         snoop = (t.kind == K_WRITE_CLEAN) ? 3'b010 : (t.kind == K_WRITE_BACK) ? 3'b011 :
                 (t.kind == K_EVICT) ? 3'b100 : 3'b101;
-        domain = 2'(model.range(0, 2));
+        domain = 2'(model.random[PORT].range(0, 2));
       end
       default: begin
         snoop = t.bad_snoop[2:0];
@@ -368,12 +368,12 @@ module fsb_tb_cluster
       int r;
       logic [39:0] coherent;
       logic [39:0] private_line;
-      coherent = pool_addr(model.range(0, model.pool_lines - 1));
-      private_line = noncoherent_addr(model.range(0, model.noncoh_lines - 1));
-      r = model.range(0, 99);
+      coherent = pool_addr(model.random[PORT].range(0, model.pool_lines - 1));
+      private_line = noncoherent_addr(model.random[PORT].range(0, model.noncoh_lines - 1));
+      r = model.random[PORT].range(0, 99);
       if (r < 60) begin
         o = new(OP_LOAD, coherent);
-        r = model.range(0, 99);
+        r = model.random[PORT].range(0, 99);
         if (r < 25) o.op = OP_STORE;
         else if (r < 33) o.op = OP_STORE_LINE;
         else if (r < 48) o.op = OP_EVICT;
@@ -384,19 +384,19 @@ module fsb_tb_cluster
         else if (r < 69) o.op = OP_MAKE_UNIQUE;
       end else if (r < 60 + model.unsupported_pct) begin
         op_e bad_op;
-        bad_op = model.chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
+        bad_op = model.random[PORT].chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
         o = new(bad_op, private_line);
         do begin
-          o.domain = 2'(model.range(0, 3));
-          o.snoop = 4'(model.range(0, bad_op == OP_BAD_WRITE ? 7 : 15));
+          o.domain = 2'(model.random[PORT].range(0, 3));
+          o.snoop = 4'(model.random[PORT].range(0, bad_op == OP_BAD_WRITE ? 7 : 15));
         end while (bad_op == OP_BAD_WRITE ? cluster_aw_supported(o.domain, o.snoop[2:0])
                                           : cluster_ar_supported(o.domain, o.snoop));
       end else begin
         op_e private_op;
-        private_op = model.chance(50) ? OP_READ_NS : OP_WRITE_NS;
+        private_op = model.random[PORT].chance(50) ? OP_READ_NS : OP_WRITE_NS;
         o = new(private_op, private_line);
       end
-      o.addr = {o.addr[39:6], 6'(model.range(0, 63))};
+      o.addr = {o.addr[39:6], 6'(model.random[PORT].range(0, 63))};
       return o;
     end
     return null;
@@ -466,10 +466,10 @@ module fsb_tb_cluster
     state_e st;
     op_e kind;
     st = model.state(PORT, s.line);
-    if (!model.chance(model.evict_on_snoop_pct)) return 0;
+    if (!model.random[PORT].chance(model.evict_on_snoop_pct)) return 0;
     if (!(st inside {ST_M, ST_O, ST_E}) || wb_flight.exists(s.line) || wb_presented(s.line)) return 0;
     if (aw_q.size() > 0 || outstanding >= MAX_OUTSTANDING) return 0;
-    kind = (st != ST_E && model.chance(30)) ? OP_CLEAN : OP_EVICT;
+    kind = (st != ST_E && model.random[PORT].chance(30)) ? OP_CLEAN : OP_EVICT;
     o = new(kind, s.addr);
     t = make_request(o);
     if (t == null) return 0;
@@ -533,9 +533,9 @@ module fsb_tb_cluster
     wu = s inside {ST_M, ST_E};
     case (t.acsnoop)
       4'b0000: begin
-        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.chance(50));
+        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.random[PORT].chance(50));
         is = (s != ST_I);
-        if (s inside {ST_M, ST_O} && model.chance(model.readonce_dirty_pct)) begin
+        if (s inside {ST_M, ST_O} && model.random[PORT].chance(model.readonce_dirty_pct)) begin
           pd = 1;
           model.set_state(PORT, l, s == ST_M ? ST_E : ST_S);
         end
@@ -545,17 +545,17 @@ module fsb_tb_cluster
           ST_M: begin
             dt = 1;
             is = 1;
-            pd = model.chance(50);
+            pd = model.random[PORT].chance(50);
             model.set_state(PORT, l, pd ? ST_S : ST_O);
           end
           ST_O: begin
             dt = 1;
             is = 1;
-            pd = model.chance(50);
+            pd = model.random[PORT].chance(50);
             if (pd) model.set_state(PORT, l, ST_S);
           end
           ST_E, ST_S: begin
-            dt = model.chance(50);
+            dt = model.random[PORT].chance(50);
             is = 1;
             model.set_state(PORT, l, ST_S);
           end
@@ -563,21 +563,21 @@ module fsb_tb_cluster
         endcase
       end
       4'b0111: begin
-        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.chance(50));
+        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.random[PORT].chance(50));
         pd = s inside {ST_M, ST_O};
         model.set_state(PORT, l, ST_I);
       end
       4'b1001: begin
-        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.chance(25));
+        dt = (s inside {ST_M, ST_O}) || (s != ST_I && model.random[PORT].chance(25));
         pd = s inside {ST_M, ST_O};
         model.set_state(PORT, l, ST_I);
       end
       default: begin
-        dt = (s inside {ST_M, ST_O}) && model.chance(25);
+        dt = (s inside {ST_M, ST_O}) && model.random[PORT].chance(25);
         model.set_state(PORT, l, ST_I);
       end
     endcase
-    return {wu, is, pd, model.chance(model.error_cr_pct), dt};
+    return {wu, is, pd, model.random[PORT].chance(model.error_cr_pct), dt};
   endfunction
 
   // output checks
@@ -650,7 +650,7 @@ module fsb_tb_cluster
       read_done_if_ok(t);
       rack_pending[rid] = 1;
       rack_wait.push_back(t);
-      rack_due.push_back(now + longint'(model.range(0, 2)));
+      rack_due.push_back(now + longint'(model.random[PORT].range(0, 2)));
     end
   endtask
 
@@ -796,7 +796,7 @@ module fsb_tb_cluster
           t.closed_cycle = now;
           model.write_b(t);
           write_done(t);
-          wack_due.push_back(now + longint'(model.range(0, 2)));
+          wack_due.push_back(now + longint'(model.random[PORT].range(0, 2)));
           wack_txn.push_back(t);
           finish(t);
           snoop_release(t);
@@ -1005,7 +1005,7 @@ module fsb_tb_cluster
     model.ac_taken(PORT, t);
     hold = wb_presented(t.line) || wb_flight.exists(t.line);
     cr_txn.push_back(t);
-    cr_due.push_back(now + longint'(model.range(model.cr_delay_min, model.cr_delay_max)));
+    cr_due.push_back(now + longint'(model.random[PORT].range(model.cr_delay_min, model.cr_delay_max)));
     cr_held.push_back(hold);
     if (!hold) model.cr_decide(PORT, t, snoop_decide(t));
   endfunction
@@ -1038,7 +1038,7 @@ module fsb_tb_cluster
 
     // W, presented without waiting for AW, as AXI asks of a master
     n_wvalid = 0;
-    if (w_q.size() > 0 && !model.chance(model.w_gap_pct)) begin
+    if (w_q.size() > 0 && !model.random[PORT].chance(model.w_gap_pct)) begin
       fsb_txn t;
       int beat;
       t = w_q[0];
@@ -1051,10 +1051,10 @@ module fsb_tb_cluster
     if (wvalid && !wready) n_wvalid = 1;
 
     // R, B and AC readiness
-    n_rready = !model.chance(model.r_stall_pct);
-    n_bready = !model.chance(model.b_stall_pct);
+    n_rready = !model.random[PORT].chance(model.r_stall_pct);
+    n_bready = !model.random[PORT].chance(model.b_stall_pct);
     if (ac_hold > 0) ac_hold--;
-    else if (model.chance(model.ac_hold_pct)) ac_hold = model.range(1, 6);
+    else if (model.random[PORT].chance(model.ac_hold_pct)) ac_hold = model.random[PORT].range(1, 6);
     n_acready = (ac_hold == 0) && cr_txn.size() < 4;
 
     drive_cr(now);
@@ -1085,7 +1085,7 @@ module fsb_tb_cluster
       if (ac_new) begin
         ac_txn = model.ac_match(PORT, ac_seen_addr, ac_seen_snoop, ac_cycle);
         if (ac_txn != null && !ac_took && evict_on_snoop(ac_txn)) begin
-          ac_hold = model.range(1, 3);
+          ac_hold = model.random[PORT].range(1, 3);
           n_acready = 0;
         end
       end

@@ -143,16 +143,16 @@ module fsb_tb_io
       OP_BAD_READ: k = K_BAD_READ;
       default: k = K_BAD_WRITE;
     endcase
-    t = model.create(IO, k, o.addr, 4'(o.id >= 0 ? o.id : model.range(0, 15)));
+    t = model.create(IO, k, o.addr, 4'(o.id >= 0 ? o.id : model.random[IO].range(0, 15)));
     t.bad_domain = o.domain;
     t.bad_snoop = o.snoop;
     case (k)
       K_WRITE_NO_SNOOP, K_WRITE_UNIQUE: begin
-        t.wdata = model.random_line();
-        t.wstrb = o.full ? '1 : model.random_mask();
+        t.wdata = model.random[IO].random_line();
+        t.wstrb = o.full ? '1 : model.random[IO].random_mask();
       end
       K_WRITE_LINE_UNIQUE: begin
-        t.wdata = model.random_line();
+        t.wdata = model.random[IO].random_line();
         t.wstrb = '1;
       end
       K_REG_WRITE: begin
@@ -164,8 +164,8 @@ module fsb_tb_io
       K_BAD_READ, K_BAD_WRITE: begin
         t.beats = o.len + 1;
         t.exp_resp = 2'b10;
-        t.wdata = model.random_line();
-        t.wstrb = model.random_mask();
+        t.wdata = model.random[IO].random_line();
+        t.wstrb = model.random[IO].random_mask();
       end
       default: ;
     endcase
@@ -209,9 +209,9 @@ module fsb_tb_io
     int r;
     logic [39:0] coherent;
     logic [39:0] private_line;
-    coherent = pool_addr(model.range(0, model.pool_lines - 1));
-    private_line = noncoherent_addr(model.range(0, model.noncoh_lines - 1));
-    r = model.range(0, 99);
+    coherent = pool_addr(model.random[IO].range(0, model.pool_lines - 1));
+    private_line = noncoherent_addr(model.random[IO].range(0, model.noncoh_lines - 1));
+    r = model.random[IO].range(0, 99);
     if (r < 25) o = new(OP_READ_NS, private_line);
     else if (r < 45) o = new(OP_WRITE_NS, private_line);
     else if (r < 65) o = new(OP_READ_ONCE, coherent);
@@ -219,29 +219,29 @@ module fsb_tb_io
     else if (r < 90) o = new(OP_WRITE_LINE_UNIQUE, coherent);
     else if (r < 90 + model.unsupported_pct) begin
       op_e bad_op;
-      bad_op = model.chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
-      o = new(bad_op, model.chance(20) ? REG_BASE | 40'(8 * model.range(0, 7)) : private_line);
+      bad_op = model.random[IO].chance(50) ? OP_BAD_READ : OP_BAD_WRITE;
+      o = new(bad_op, model.random[IO].chance(20) ? REG_BASE | 40'(8 * model.random[IO].range(0, 7)) : private_line);
       do begin
-        o.len = model.chance(50) ? 7 : model.range(0, 15);
-        o.domain = 2'(model.range(0, 3));
-        o.snoop = 4'(model.range(0, 15));
+        o.len = model.random[IO].chance(50) ? 7 : model.random[IO].range(0, 15);
+        o.domain = 2'(model.random[IO].range(0, 3));
+        o.snoop = 4'(model.random[IO].range(0, 15));
       end while (io_supported(bad_op == OP_BAD_WRITE, o.addr, o.len, o.domain, o.snoop));
     end else begin
       logic [15:0] offset;
-      offset = 16'(8 * model.range(0, 5));
+      offset = 16'(8 * model.random[IO].range(0, 5));
       if (offset == R_LOST) offset = R_IRQ_ENABLE;
       o = new(OP_REG_READ, REG_BASE | 40'(offset));
       o.len = 0;
     end
-    if (!(o.op inside {OP_REG_READ, OP_BAD_READ, OP_BAD_WRITE})) o.addr = {o.addr[39:6], 6'(8 * model.range(0, 7))};
+    if (!(o.op inside {OP_REG_READ, OP_BAD_READ, OP_BAD_WRITE})) o.addr = {o.addr[39:6], 6'(8 * model.random[IO].range(0, 7))};
     return o;
   endfunction
 
   function automatic logic [1:0] domain_of(fsb_txn t);
     case (t.kind)
-      K_READ_NO_SNOOP, K_WRITE_NO_SNOOP: return model.chance(50) ? 2'b00 : 2'b11;
-      K_READ_ONCE, K_WRITE_UNIQUE, K_WRITE_LINE_UNIQUE: return model.chance(50) ? 2'b01 : 2'b10;
-      K_REG_READ, K_REG_WRITE: return 2'(model.range(0, 3));
+      K_READ_NO_SNOOP, K_WRITE_NO_SNOOP: return model.random[IO].chance(50) ? 2'b00 : 2'b11;
+      K_READ_ONCE, K_WRITE_UNIQUE, K_WRITE_LINE_UNIQUE: return model.random[IO].chance(50) ? 2'b01 : 2'b10;
+      K_REG_READ, K_REG_WRITE: return 2'(model.random[IO].range(0, 3));
       default: return t.bad_domain;
     endcase
   endfunction
@@ -489,7 +489,7 @@ module fsb_tb_io
     end
 
     n_wvalid = 0;
-    if (w_q.size() > 0 && !model.chance(model.w_gap_pct)) begin
+    if (w_q.size() > 0 && !model.random[IO].chance(model.w_gap_pct)) begin
       fsb_txn t;
       int beat;
       t = w_q[0];
@@ -501,8 +501,8 @@ module fsb_tb_io
     end
     if (wvalid && !wready) n_wvalid = 1;
 
-    n_rready = !model.chance(model.r_stall_pct);
-    n_bready = !model.chance(model.b_stall_pct);
+    n_rready = !model.random[IO].chance(model.r_stall_pct);
+    n_bready = !model.random[IO].chance(model.b_stall_pct);
   endfunction
 
   always @(negedge clk) begin
