@@ -1,5 +1,8 @@
 # Lichen-FSB constraints shared by every mode, read after the clocks
 
+# fanout limit of the kit's Liberty
+set_max_fanout 8 [current_design]
+
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [get_ports *]

@@ -74,7 +74,7 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4} {
 # macros
 # The rows lie flat along the west-to-east traffic. rb0 and rb1 (pins up) sit
 # 40 um above the keep-out and face wb0 and wb1 (pins down) across a 120 um
-# channel. Each row is flush with both core edges, which leaves 418 um
+# channel. The rb row is flush with both core edges, which leaves 418 um
 # between its two macros. wb2 (pins up) takes the southwest corner beside
 # the DFI pins, and sb (pins down) the northwest corner.
 set row_height 3.78
@@ -97,8 +97,14 @@ set wb_y [expr {$rb_y + [snap_up [expr {$macro_height + 120}] $row_height]}]
 set east_x [expr {$right - [snap_up $macro_width 0.48]}]
 place_macro -macro_name [$rb0 getName] -location [list $left $rb_y] -orientation MX
 place_macro -macro_name [$rb1 getName] -location [list $east_x $rb_y] -orientation MX
-place_macro -macro_name [$wb0 getName] -location [list $left $wb_y] -orientation R0
-place_macro -macro_name [$wb1 getName] -location [list $east_x $wb_y] -orientation R0
+
+# The wb row stands 80 um in from both core edges. Flush with them, its pins
+# near the far ends could be reached from the north only over the macro,
+# and over 9,000 of the global-route overflow lay on wb0 and wb1. The gap
+# between them keeps 258 um.
+set end_channel [snap_up 80 0.48]
+place_macro -macro_name [$wb0 getName] -location [list [expr {$left + $end_channel}] $wb_y] -orientation R0
+place_macro -macro_name [$wb1 getName] -location [list [expr {$east_x - $end_channel}] $wb_y] -orientation R0
 
 place_macro -macro_name [$wb2 getName] -location [list $left $bottom] -orientation MX
 

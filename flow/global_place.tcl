@@ -8,13 +8,52 @@ load_design pdn
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
+# density limits
+# Spread evenly, the bus logic filled the wb-rb channel and the band south
+# of the rb row, and 990 nets crossed the wb row and 1,340 the rb row, where
+# the floorplan plans for 320 through the row gaps. Blockages with a density
+# limit over the channel, the south band and the openings beside the macros
+# keep that logic north of the rows. Detailed placement takes them for hard
+# blockages (DPL-0036), so they are removed before the database is written.
+set block [ord::get_db_block]
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb0] getBBox]] - rb_bottom rb0_right rb_top
+lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb1] getBBox]] rb1_left - - -
+lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb0] getBBox]] wb0_left wb_bottom wb0_right wb_top
+lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb1] getBBox]] wb1_left - wb1_right -
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lassign [box_microns [$blockage getBBox]] keepout_left - - -
+  }
+}
+set limits [list \
+  [create_blockage -region [list $core_left $rb_top $core_right $wb_bottom] -max_density 35] \
+  [create_blockage -region [list $core_left $core_bottom $keepout_left $rb_bottom] -max_density 35] \
+  [create_blockage -region [list $rb0_right $rb_bottom $rb1_left $rb_top] -max_density 40] \
+  [create_blockage -region [list $wb0_right $wb_bottom $wb1_left $wb_top] -max_density 40] \
+  [create_blockage -region [list $core_left $wb_bottom $wb0_left $wb_top] -max_density 40] \
+  [create_blockage -region [list $wb1_right $wb_bottom $core_right $wb_top] -max_density 40]]
+
 # A first pass without the pins places the logic by its connections alone.
 # The chains are then stitched by location, and the pins follow their logic.
-global_placement -skip_io -density 0.60
+global_placement -skip_io -density 0.70
 source flow/scan.tcl
 source flow/pins.tcl
 
-global_placement -density 0.60 -timing_driven
+# Reset and scan enable get balanced buffer trees (see place.tcl), held
+# apart from the placer's own repair, which would chain them.
+set index 0
+foreach net [fanout_roots] {
+  build_fanout_tree $net fanout_tree$index
+  incr index
+}
+set_dont_touch [get_nets fanout_tree*]
+
+global_placement -density 0.70 -timing_driven
+
+foreach blockage $limits {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect

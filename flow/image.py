@@ -79,4 +79,4 @@ for name in ["die", "keepout", "cells", "macros", "pins"]:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1350)
+view.save_image(png, 960, 810)

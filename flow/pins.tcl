@@ -3,11 +3,6 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc box_microns {box} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-}
-
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {

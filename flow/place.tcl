@@ -1,14 +1,78 @@
-# Lichen-FSB electrical repair and detailed placement
+# Lichen-FSB electrical repair, timing repair and detailed placement
 
 source flow/session.tcl
 load_design global_place
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# reset and scan enable trees
+# Repair met the fanout limit on these nets by chains of up to 14
+# sg13g2_buf_1, which missed reset recovery by 1.95 ns. The trees built in
+# global placement are built again from the final placement.
+unset_dont_touch [get_nets fanout_tree*]
+set index 0
+foreach net [fanout_roots] {
+  build_fanout_tree $net fanout_tree$index
+  incr index
+}
+
+# SRAM capture flip-flops
+# Every macro output drives one scan flip-flop. The buffers that placement
+# put between them are removed and the flip-flop is moved next to its pin,
+# on the pin side, which holds the pin's 0.06 pF limit.
+set row_height [expr {round(3.78 * $dbu)}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [unbuffer [$iterm getNet]]
+    if {[llength $loads] != 1} continue
+    set flop [[lindex $loads 0] getInst]
+    if {![string match sg13g2_sdf* [[$flop getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 3 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $row_height}]
+    }
+    $flop setLocation $x $y
+  }
+}
 
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+global_connect
+detailed_placement
+
+proc report_clock_slack {label} {
+  foreach group {clk dram_clk asynchronous} {
+    set worst INF
+    set total 0.0
+    foreach path [find_timing_paths -path_group $group -corner slow \
+                    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+      if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    puts [format "%s: %s worst slack %s ns, TNS %.3f ns at the slow corner" $label $group $worst $total]
+  }
+}
+
+estimate_parasitics -placement
+report_clock_slack "before repair_timing"
+
+# timing repair
+# Most of the clk misses are logic depth, which placement cannot mend. With
+# buffer removal in the sequence, repair took about ten minutes, so here it
+# only sizes gates up and swaps pins. repair_design has buffered the long
+# wires already.
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 5
 
 # detailed placement
 global_connect
@@ -19,20 +83,7 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 report_design_area
-
-proc report_clock_slack {clock} {
-  set worst INF
-  set total 0.0
-  foreach path [find_timing_paths -path_group $clock -corner slow \
-                  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    set slack [get_property $path slack]
-    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
-    if {$slack < 0} { set total [expr {$total + $slack}] }
-  }
-  puts [format "%s: worst slack %s ns, TNS %.3f ns at the slow corner" $clock $worst $total]
-}
-report_clock_slack clk
-report_clock_slack dram_clk
+report_clock_slack "after repair_timing"
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -32,6 +32,12 @@ proc find_macro {master role} {
   return [lindex $found 0]
 }
 
+# A box in microns, {x0 y0 x1 y1}
+proc box_microns {box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -68,6 +74,109 @@ proc may_end {inst} {
     if {[string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]} { return 0 }
   }
   return 1
+}
+
+# Removes the buffers that repair put behind a net and connects their loads
+# to it again. A buffer that drives a port is kept as a load.
+proc unbuffer {net} {
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend buffers $inst
+        lappend nets [$output getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set outputs [lmap inst $buffers {[$inst findITerm X] getNet}]
+  foreach iterm $loads { $iterm disconnect }
+  foreach inst $buffers { odb::dbInst_destroy $inst }
+  foreach output $outputs { odb::dbNet_destroy $output }
+  foreach iterm $loads { $iterm connect $net }
+  return $loads
+}
+
+# Groups of at most eight loads, split in halves across the longer side of
+# their spread. Each item is {x y iterm}.
+proc fanout_groups {items} {
+  if {[llength $items] <= 8} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {int(ceil([llength $items] / 16.0)) * 8}]
+  return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [fanout_groups [lrange $sorted $half end]]]
+}
+
+# The nets that drive reset and scan enable pins, found back through any
+# buffers that repair put on them
+proc fanout_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin {RESET_B SCE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      while {true} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net ni $roots} { lappend roots $net }
+    }
+  }
+  return $roots
+}
+
+# Balanced buffer tree on a net of many loads. Every driver gets at most
+# eight loads, the kit's fanout limit, every load sits the same number of
+# levels down, and each buffer starts at the centre of its loads.
+proc build_fanout_tree {net name} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm [unbuffer $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set level 0
+  while {[llength $items] > 8} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set next {}
+    set count 0
+    foreach group [fanout_groups $items] {
+      set buffer [odb::dbInst_create $block $master ${name}_${level}_$count]
+      set output [odb::dbNet_create $block ${name}_${level}_$count]
+      [$buffer findITerm X] connect $output
+      set x 0
+      set y 0
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $output
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    puts "$name level $level: $count [$master getName]"
+    set items $next
+    incr level
+  }
+  foreach item $items { [lindex $item 2] connect $net }
 }
 
 # Once the design is linked: the platform's unused cells, the functional

@@ -3,7 +3,10 @@ Runs
 
 One row for each run that decided something. Figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, from the
-database named in the row. Records of the runs are in this folder.
+database named in the row, with ideal clocks until the clock tree exists.
+Overflow is the global router's total on the placed design (``make
+congestion``). Cell area is the placed standard cells without the macros.
+Records of the runs are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -18,3 +21,73 @@ database named in the row. Records of the runs are in this folder.
      - DRC
      - cell area (um2)
      - record
+   * - committed flow
+     - d133dab
+     - placement
+     - -3.76 / -5,171.9
+     - +0.08 / 0
+     - not run
+     - 52,933
+     - not routed
+     - 1,251,299
+     - 001_power_grid
+   * - Metal5 straps over the rows
+     - d133dab
+     - power grid, on the committed placement
+     - as above
+     - as above
+     - not run
+     - 54,906
+     - not routed
+     - 1,251,299
+     - 001_power_grid
+   * - A: density limits, trees, repair_timing
+     - d133dab
+     - placement
+     - -2.89 / -4,520.9
+     - +0.36 / 0
+     - not run
+     - 32,536
+     - not routed
+     - 1,271,674
+     - 002_placement_density, 003_reset_trees_and_repair
+   * - B: trees in global placement, faster repair
+     - d133dab
+     - placement
+     - -2.82 / -4,761.2
+     - -1.27 / -66.3
+     - not run
+     - 29,150
+     - not routed
+     - 1,266,886
+     - 003_reset_trees_and_repair
+   * - C: channels at the ends of the wb row
+     - d133dab
+     - placement
+     - -3.01 / -5,223.2
+     - +0.20 / 0
+     - not run
+     - 28,014
+     - not routed
+     - 1,267,601
+     - 004_wb_row_end_channels
+   * - D: new RTL, clean checkout (CI)
+     - 077ea7a
+     - placement
+     - -1.72 / -2,416.4
+     - -0.24 / -0.8
+     - not run
+     - 13,367
+     - not routed
+     - 1,358,045
+     - 005_clean_checkout_077ea7a
+   * - E: routability-driven global placement (not kept)
+     - 077ea7a
+     - placement
+     - -1.99 / -3,135.5
+     - -0.49 / -6.9
+     - not run
+     - 11,364
+     - not routed
+     - 1,362,278
+     - 006_routability_driven
