@@ -20,7 +20,7 @@ specification's 54% starting utilization the core is
 and at an aspect of 1.2:1 it is 1,824.5 um wide and 1,519.6 um high. With
 a margin of about 20 um for the pins, rounded to whole rows, the die is
 1,864.8 x 1,564.9 um. The core is wider than the 1,540 um that DR-9 asks
-for, and each macro row keeps a gap of 418 um between its two macros.
+for.
 
 The first synthesis came out well above the plan's estimate (550,000 to
 650,000 um2 of cells, about 31,000 cells). It had 11,437 flip-flops against
@@ -45,11 +45,12 @@ Macros
      - R0, pins down toward the crossbar
      - the stall buffer is read and written by the crossbar at the centre
    * - ``wb0``, ``wb1``
-     - one row, flush with the west and east core edges
+     - one row, 80 um in from the west and east core edges, 258 um apart
      - R0, pins down into the channel
      - written from the bus side, drained from the channel
    * - ``rb0``, ``rb1``
-     - one row 120 um below the wb row, 40 um above the keep-out
+     - one row 120 um below the wb row, 40 um above the keep-out, flush
+       with the core edges
      - MX, pins up into the channel
      - written from the DFI side, read by the crossbar
    * - ``wb2``
@@ -60,6 +61,17 @@ Macros
 The channel between the wb and rb rows is 120 um high and holds the
 SRAM-side registers, the command queue and the sequencer. No macro pin edge
 faces the keep-out. The rows stop 5 um short of every macro.
+
+The wb row stands 80 um in from both core edges, so nets between the bus
+logic and the channel can pass at the ends of the row as well as through the
+258 um gap in its middle, which is still above the 130 um of DR-9. With the
+row flush with the edges, the global router took most of those nets over
+the outer ends of the macros, where Metal2 and Metal4 are blocked (run 004).
+The rb row stays flush, because an opening at its east end would lead only
+into the keep-out. During global placement, blockages with a density limit
+(35% over the channel and the band south of it, 40% over the row gaps and
+end channels) keep bus logic out of them. They are removed before detailed
+placement.
 
 Keep-out and pins
 -----------------
