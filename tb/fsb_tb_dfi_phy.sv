@@ -84,6 +84,11 @@ module fsb_tb_dfi_phy
   int refi_longest;
   int refi_shortest;
 
+  // REFRESH rate: refreshes counted from an anchor REFRESH while tREFI stays the same
+  longint t_ref_anchor;
+  int ref_since_anchor;
+  int refi_anchor;
+
   logic [63:0] rddata_next;
   logic rddata_valid_next;
   logic init_complete_next;
@@ -154,6 +159,7 @@ module fsb_tb_dfi_phy
     span_rtw = never();
     span_col = never();
     t_ref_periodic = NEVER;
+    t_ref_anchor = NEVER;
     t_init_done = NEVER;
     init_step = 0;
     init_done = 0;
@@ -366,6 +372,18 @@ module fsb_tb_dfi_phy
                 model.fail($sformatf("REFRESH interval %0d cycles, tREFI is %0d", interval, refi_longest));
               if (interval < refi_shortest - slack)
                 model.fail($sformatf("REFRESH interval %0d cycles is short of tREFI %0d", interval, refi_shortest));
+            end
+            // On average every tREFI: a REFRESH comes at most one postponement after the count of
+            // tREFI intervals since the anchor, so a longer period drifts past the slack.
+            if (t_ref_anchor != NEVER && refi_longest == refi_anchor && refi_shortest == refi_anchor) begin
+              ref_since_anchor++;
+              if (now - t_ref_anchor > longint'(ref_since_anchor) * refi_anchor + slack)
+                model.fail($sformatf("%0d REFRESH in %0d cycles, tREFI is %0d", ref_since_anchor, now - t_ref_anchor,
+                                     refi_anchor));
+            end else begin
+              t_ref_anchor = now;
+              ref_since_anchor = 0;
+              refi_anchor = t.refi;
             end
             refi_longest = t.refi;
             refi_shortest = t.refi;

@@ -637,6 +637,27 @@ module lichen_fsb_tb
       wait_idle();
     end
     reg_write(R_IRQ_STATUS, 64'h1F);
+
+    // DRAM resets while WriteUniques merge dirty lines snooped from another cluster, with
+    // slow write data so that beats of a line the reset took arrive after it
+    model.w_gap_pct = 60;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) op(0, OP_STORE, coherent_addr(200 + 4 * k + i));
+      wait_idle();
+      for (int i = 0; i < 4; i++) op(1, OP_WRITE_UNIQUE, coherent_addr(200 + 4 * k + i));
+      for (int i = 0; i < 4; i++) op(2, OP_STORE, coherent_addr(240 + 4 * k + i));
+      for (int i = 0; i < 4; i++) op(3, OP_WRITE_UNIQUE, coherent_addr(280 + 4 * k + i));
+      cycles(2 + 3 * k);
+      dram_reset_begin();
+      repeat (4 + k % 3) @(posedge dram_clk);
+      dram_reset_end(0);
+      for (int i = 0; i < 4; i++) op(2, OP_WRITE_UNIQUE, coherent_addr(320 + 4 * k + i));
+      wait_dram_ready();
+      wait_idle();
+      restore_unknown();
+    end
+    model.w_gap_pct = 0;
+    reg_write(R_IRQ_STATUS, 64'h1F);
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
@@ -672,7 +693,13 @@ module lichen_fsb_tb
     reg_write(R_TIMING1, {34'd0, 3'd6, 4'd4, 4'd3, 7'd127, 12'd4000}, 8'hFF, 0);
     random_traffic(60);
     wait_idle();
+
+    // a short tREFI under traffic, long enough for a period one cycle off to drift out
     reg_write(R_TIMING0, TIMING0_RESET);
+    reg_write(R_TIMING1, {34'd0, 3'd2, 4'd2, 4'd1, 7'd10, 12'd80});
+    random_traffic(40);
+    cycles(6000);
+    wait_idle();
     reg_write(R_TIMING1, TIMING1_RESET);
   endtask
 
