@@ -91,3 +91,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,362,278
      - 006_routability_driven
+   * - F: RTL of c5a7e94, flow of run D
+     - c5a7e94
+     - placement
+     - -0.49 / -54.3
+     - -0.11 / -0.1
+     - not run
+     - 64,557
+     - not routed
+     - 1,373,096
+     - 007_placement_c5a7e94

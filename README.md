@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed layout, run 005](runs/005_clean_checkout_077ea7a.png)
+![placed layout, run 007](runs/007_placement_c5a7e94.png)
 
 The design is **not signed off**. It has been taken through placement, and
 timing at placement is not yet met on either clock. The clock tree, routing,
@@ -21,19 +21,19 @@ in `signoff/pending`.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -1.72 ns, TNS -2,416 ns after placement and repair, ideal clocks | run 005, RTL 077ea7a |
-| DRAM clock `dram_clk` | 7.52 ns | WNS -0.24 ns, TNS -0.8 ns, same run | run 005, RTL 077ea7a |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.49 ns, TNS -54.3 ns after placement and repair, ideal clocks | run 007, RTL c5a7e94 |
+| DRAM clock `dram_clk` | 7.52 ns | WNS -0.11 ns, TNS -0.1 ns, same run | run 007, RTL c5a7e94 |
 | `dram_line_cycles` | at most 8.0 | 8.00 | bench `test=workload`, signoff bench run on a64e89d |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% start utilization | 1,864.8 x 1,564.9 um die, 54.0% at the first synthesis | first synthesis, `doc/floorplan.rst` |
+| outline | rectangle 1.2:1, 54% start utilization | 1,864.8 x 1,564.9 um die, 54.0% at the first synthesis, 57.3% at c5a7e94 | first synthesis, `doc/floorplan.rst` |
 | eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | placement and Metal1-Via4 blockages, checked | `scripts/check_floorplan.tcl` |
 | size | about 31,000 cells | 59,039 cells without buffers, 10,957 flip-flops (`WB_LINES` = 16) | synthesis of c5a7e94, open |
 | static IR drop | 3% per rail | not measured | open |
 | hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
-| global-route overflow | none before detailed routing | 13,367 | run 005, open |
+| global-route overflow | none before detailed routing | 64,557 (13,367 on the RTL of run 005) | run 007, open |
 | mutants | 26 of 30, 14 of 20 in control logic | 21 of 30, 18 of 20 | bench of 7aec36d, open |
 | sign-off | SIGNOFF PASS at every level | lock, design, bench pass; the rest not run | open |
 
@@ -51,9 +51,9 @@ Closed:
   placement scripts, and the project's floorplan and flow checks
 
 Open:
-- placed timing: `clk` misses by 1.72 ns and `dram_clk` by 0.24 ns; the
-  worst paths are the crossbar's CD queue, the snoop decision into the
-  crossbar and the grant loop (`runs/005_clean_checkout_077ea7a.rst`)
+- placed timing: `clk` misses by 0.49 ns and `dram_clk` by 0.11 ns; the
+  worst path is the grant loop's table write, through one weak gate driving
+  a long wire (`runs/007_placement_c5a7e94.rst`)
 - size: the RTL is about 90% over the planned cell count, see
   `doc/floorplan.rst`
 - global-route overflow over the wb row and in the bus logic north of it
