@@ -1,12 +1,13 @@
 Plan review
 ===========
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and worked concrete cases through it. The
-changed plan was reviewed again in the same way, and the protocol models and
-the testbench's author found further cases. Each row gives the failing case
-that was shown, its severity, the fix now in the specification, and the test
-or run that covers it. DR-1 to DR-9 are from the first review.
+The plan was reviewed against the requirements before design work, with no
+knowledge of the design beyond the requirements and the plan, by working
+concrete cases through it. The changed plan was reviewed again in the same
+way, and the protocol models and the testbench found further cases. Each row
+gives the failing case that was shown, its severity, the fix now in the
+specification, and the test or run that covers it. DR-1 to DR-9 are from the
+first review.
 
 .. list-table::
    :header-rows: 1
