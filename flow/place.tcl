@@ -68,11 +68,12 @@ estimate_parasitics -placement
 report_clock_slack "before repair_timing"
 
 # timing repair
-# Most of the clk misses are logic depth, which placement cannot mend. With
-# buffer removal in the sequence, repair took about ten minutes, so here it
-# only sizes gates up and swaps pins. repair_design has buffered the long
-# wires already.
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 5
+# Sizing and pin swaps first, on every failing endpoint, then one pass with
+# buffering for what is left. Since c5a7e94 the misses are a few hundred
+# endpoints behind weak gates on long wires (the grant loop's table write),
+# not logic depth, so the full pass stays short.
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # detailed placement
 global_connect

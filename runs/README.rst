@@ -101,3 +101,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,373,096
      - 007_placement_c5a7e94
+   * - G: repair on every failing endpoint
+     - c5a7e94
+     - placement
+     - -0.03 / -0.1
+     - +0.18 / 0
+     - not run
+     - 64,557 (placement of run F)
+     - not routed
+     - 1,373,229
+     - 008_full_repair_c5a7e94

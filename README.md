@@ -9,10 +9,10 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed layout, run 007](runs/007_placement_c5a7e94.png)
+![placed layout, run 008](runs/008_full_repair_c5a7e94.png)
 
-The design is **not signed off**. It has been taken through placement, and
-timing at placement is not yet met on either clock. The clock tree, routing,
+The design is **not signed off**. It has been taken through placement, where
+`dram_clk` meets timing and `clk` misses by 0.03 ns with ideal clocks. The clock tree, routing,
 GDS, the sign-off run and the kit-update ECO are not done yet. Every figure
 below names the commit and run that produced it. The open items are listed
 in `signoff/pending`.
@@ -21,8 +21,8 @@ in `signoff/pending`.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.49 ns, TNS -54.3 ns after placement and repair, ideal clocks | run 007, RTL c5a7e94 |
-| DRAM clock `dram_clk` | 7.52 ns | WNS -0.11 ns, TNS -0.1 ns, same run | run 007, RTL c5a7e94 |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.03 ns, TNS -0.1 ns after placement and repair, ideal clocks | run 008, RTL c5a7e94 |
+| DRAM clock `dram_clk` | 7.52 ns | WNS +0.18 ns, same run | run 008, RTL c5a7e94 |
 | `dram_line_cycles` | at most 8.0 | 8.00 | bench `test=workload`, signoff bench run on a64e89d |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
@@ -51,9 +51,8 @@ Closed:
   placement scripts, and the project's floorplan and flow checks
 
 Open:
-- placed timing: `clk` misses by 0.49 ns and `dram_clk` by 0.11 ns; the
-  worst path is the grant loop's table write, through one weak gate driving
-  a long wire (`runs/007_placement_c5a7e94.rst`)
+- placed timing: `clk` misses by 0.03 ns on a cluster `rready` input
+  (`runs/008_full_repair_c5a7e94.rst`); nothing after placement is timed
 - size: the RTL is about 90% over the planned cell count, see
   `doc/floorplan.rst`
 - global-route overflow over the wb row and in the bus logic north of it
