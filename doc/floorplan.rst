@@ -26,9 +26,10 @@ The first synthesis came out well above the plan's estimate (550,000 to
 650,000 um2 of cells, about 31,000 cells). It had 11,437 flip-flops against
 the 7,000 to 7,600 that the plan counted, and about 57,000 cells without
 buffers. ``WB_LINES`` was then set to 16, the value of the allowed range
-that comes nearest the planned size. The later RTL holds about 10,400
-flip-flops at 16 lines, so the starting utilization of the fixed die is
-below 54%. The die was not shrunk to follow.
+that comes nearest the planned size. The RTL of c5a7e94 holds 10,957
+flip-flops and 59,039 cells without buffers at 16 lines, and the added
+pipeline registers and comparators of the timing work raised the fixed
+die's starting utilization to 57.3% (run 007). The die was not changed.
 
 Macros
 ------
