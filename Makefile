@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
@@ -13,7 +13,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/lichen_fsb/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
 	VERILOG_FILES="$(abspath $(RTL))" NUM_CORES=$(NUM_CORES)
-OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+OPENROAD := FLOW_BUILD=$(BUILD) openroad -threads $(NUM_CORES) -no_init -exit
 
 SESSION := flow/session.tcl constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 

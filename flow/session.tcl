@@ -7,7 +7,9 @@ set sram_masters {
   RM_IHPSG13_2P_256x16_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
+# Build folder, build/flow unless the Makefile names another
 set build build/flow
+if {[info exists ::env(FLOW_BUILD)]} { set build $::env(FLOW_BUILD) }
 
 # corners
 define_corners slow fast
