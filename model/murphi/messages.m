@@ -6,6 +6,7 @@ const
   ENTRIES: 2;
   SLOTS: 2;
   DRAM: 2;
+  Y_WRITER: 1;
 
 type
   Cluster: 0..CLUSTERS - 1;
@@ -18,6 +19,10 @@ type
   SlotCount: 0..SLOTS;
   Writers: 0..3;
   LineCode: 0..3;
+
+  -- X is coherent, and Y and Z are not. The io copy reads Y and writes Z,
+  -- and one cluster writes Y.
+  LineName: enum { X, Y, Z };
 
   LineState: enum { Invalid, Shared, Exclusive, Owned, Modified };
 
@@ -96,13 +101,15 @@ type
     bTaken: boolean;
   end;
 
-  -- other: a WriteNoSnoop of another line
   SlotState: record
+    line: LineName;
     data: Line;
     written: Strobe;
     writers: Writers;
-    other: boolean;
+    dirtyLine: boolean;
   end;
+
+  CopyReadPhase: enum { NoRead, Reading, ReadDone };
 
 var
   cache: array [Cluster] of ClusterState;
@@ -114,10 +121,21 @@ var
   b: array [Port] of boolean;
   rack: array [Cluster] of boolean;
   table: array [EntryIndex] of Entry;
-  slot: array [SlotIndex] of SlotState;
-  slotsUsed: SlotCount;
   dram: Line;
   latest: Line;
+
+  -- write-buffer slots stay in grant order until their data is complete,
+  -- then move to the drain queue
+  pending: array [SlotIndex] of SlotState;
+  pendingCount: SlotCount;
+  queue: array [SlotIndex] of SlotState;
+  queueCount: SlotCount;
+
+  -- io copy of Y into Z, and the line Y
+  copyRead: CopyReadPhase;
+  seenY: array [Value] of boolean;
+  dramY: Value;
+  latestY: Value;
 
 -- request classes
 
@@ -162,6 +180,17 @@ begin
   return p != c;
 end;
 
+function LineOf(p: Port): LineName;
+begin
+  if port[p].request != WriteNoSnoop then
+    return X;
+  elsif p = IO then
+    return Z;
+  else
+    return Y;
+  endif;
+end;
+
 -- table and buffer lookups
 
 function LineBusy(): boolean;
@@ -187,6 +216,11 @@ end;
 function HasEntry(p: Port): boolean;
 begin
   return exists e: EntryIndex do table[e].valid & table[e].port = p endexists;
+end;
+
+function SlotsUsed(): SlotCount;
+begin
+  return pendingCount + queueCount;
 end;
 
 -- A WriteBack granted while a request of its line still waits for the CR
@@ -229,7 +263,7 @@ begin
   k := port[p].request;
 
   -- same-line check
-  if LineBusy() & !IsWriteBackClass(k) then
+  if LineBusy() & LineOf(p) = X & !IsWriteBackClass(k) then
     return false;
   endif;
 
@@ -240,20 +274,23 @@ begin
   if Merges(p) then
     return true;
   endif;
-  return slotsUsed + SlotsFor(k) <= SLOTS;
+  return SlotsUsed() + SlotsFor(k) <= SLOTS;
 end;
 
-function Allocate(other: boolean): SlotIndex;
+-- write buffer
+
+function Allocate(line: LineName; dirtyLine: boolean): SlotIndex;
 var
   s: SlotIndex;
 begin
-  s := slotsUsed;
-  slot[s].writers := 1;
-  slot[s].other := other;
+  s := pendingCount;
+  pending[s].line := line;
+  pending[s].writers := 1;
+  pending[s].dirtyLine := dirtyLine;
   for h: Half do
-    slot[s].written[h] := false;
+    pending[s].written[h] := false;
   endfor;
-  slotsUsed := slotsUsed + 1;
+  pendingCount := pendingCount + 1;
   return s;
 end;
 
@@ -261,8 +298,8 @@ procedure WriteSlot(s: SlotIndex; d: Line; mask: Strobe);
 begin
   for h: Half do
     if mask[h] then
-      slot[s].data[h] := d[h];
-      slot[s].written[h] := true;
+      pending[s].data[h] := d[h];
+      pending[s].written[h] := true;
     endif;
   endfor;
 end;
@@ -270,9 +307,100 @@ end;
 procedure WriteLine(s: SlotIndex; d: Line);
 begin
   for h: Half do
-    slot[s].data[h] := d[h];
-    slot[s].written[h] := true;
+    pending[s].data[h] := d[h];
+    pending[s].written[h] := true;
   endfor;
+end;
+
+-- A slot joins after every older dirty-line slot of its line (that of its
+-- own WriteUnique, or of the snoop that a write-back raced), so that its
+-- bytes land on top of that line.
+function WaitsForDirtyLine(s: SlotIndex): boolean;
+begin
+  return exists t: SlotIndex do
+    t < s & pending[t].dirtyLine & pending[t].line = pending[s].line
+  endexists;
+end;
+
+function MayJoin(s: SlotIndex): boolean;
+begin
+  return pending[s].writers = 0 & !WaitsForDirtyLine(s);
+end;
+
+procedure RemovePending(s: SlotIndex);
+begin
+  for t: SlotIndex do
+    if t >= s & t < SLOTS - 1 then
+      pending[t] := pending[t + 1];
+    endif;
+  endfor;
+  undefine pending[SLOTS - 1];
+  pendingCount := pendingCount - 1;
+
+  for q: Port do
+    if !isundefined(port[q].slot) then
+      if port[q].slot = s then
+        error "joined a slot that its write still owns";
+      elsif port[q].slot > s then
+        port[q].slot := port[q].slot - 1;
+      endif;
+    endif;
+  endfor;
+  for e: EntryIndex do
+    if table[e].valid & !isundefined(table[e].slot) then
+      if table[e].slot = s then
+        error "joined a dirty-line slot before its snoop ended";
+      elsif table[e].slot > s then
+        table[e].slot := table[e].slot - 1;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- complete slots join the drain queue, and empty dirty-line slots are freed
+procedure JoinSlots();
+var
+  s: SlotCount;
+begin
+  s := 0;
+  while s < pendingCount do
+    if MayJoin(s) then
+      if !pending[s].dirtyLine | pending[s].written[0] | pending[s].written[1] then
+        queue[queueCount] := pending[s];
+        undefine queue[queueCount].writers;
+        undefine queue[queueCount].dirtyLine;
+        queueCount := queueCount + 1;
+      endif;
+      RemovePending(s);
+    else
+      s := s + 1;
+    endif;
+  endwhile;
+end;
+
+function Queued(line: LineName): boolean;
+begin
+  return exists s: SlotIndex do s < queueCount & queue[s].line = line endexists;
+end;
+
+function DirtyLinePending(line: LineName): boolean;
+begin
+  return exists s: SlotIndex do
+    s < pendingCount & pending[s].dirtyLine & pending[s].line = line
+  endexists;
+end;
+
+function InBuffer(line: LineName): boolean;
+begin
+  return Queued(line)
+    | exists s: SlotIndex do s < pendingCount & pending[s].line = line endexists;
+end;
+
+-- A read from DRAM waits for the slots of its line in the drain queue, and
+-- for its dirty-line slots from their grant, but never for W beats.
+function MatchesWriteBuffer(line: LineName): boolean;
+begin
+  return Queued(line) | DirtyLinePending(line);
 end;
 
 function Code(d: Line): LineCode;
@@ -337,8 +465,9 @@ begin
   if table[e].phase = Combined & !table[e].ended
      & !exists c: Cluster do table[e].transfer[c] endexists then
     table[e].ended := true;
-    slot[table[e].slot].writers := slot[table[e].slot].writers - 1;
+    pending[table[e].slot].writers := pending[table[e].slot].writers - 1;
     undefine table[e].slot;
+    JoinSlots();
     if table[e].request = WriteUnique & table[e].bTaken then
       RetireWrite(e);
     endif;
@@ -390,18 +519,18 @@ ruleset c: Cluster do
 
 endruleset;
 
+rule "WriteNoSnoop of Y"
+  port[Y_WRITER].phase = Idle
+==>
+  Present(Y_WRITER, WriteNoSnoop);
+endrule;
+
 -- io requests
 
 rule "io ReadOnce"
   port[IO].phase = Idle
 ==>
   Present(IO, ReadOnce);
-endrule;
-
-rule "io WriteNoSnoop of another line"
-  port[IO].phase = Idle
-==>
-  Present(IO, WriteNoSnoop);
 endrule;
 
 -- The io port writes the inverse of the latest value, so a lost byte
@@ -417,6 +546,31 @@ ruleset whole: boolean do
     port[IO].wdata[1] := 1 - latest[1];
   endrule;
 endruleset;
+
+-- The copy presents AW Z first and sends its W beats only after the read
+-- of Y has returned.
+rule "io copy AW"
+  port[IO].phase = Idle
+==>
+  Present(IO, WriteNoSnoop);
+endrule;
+
+rule "io copy AR"
+  port[IO].phase = Granted & port[IO].request = WriteNoSnoop & copyRead = NoRead
+==>
+  copyRead := Reading;
+  for v: Value do
+    seenY[v] := v = latestY;
+  endfor;
+endrule;
+
+rule "io copy R"
+  copyRead = Reading & !MatchesWriteBuffer(Y)
+==>
+  assert seenY[dramY] "copy reads a stale Y";
+  copyRead := ReadDone;
+  undefine seenY;
+endrule;
 
 -- grant
 
@@ -435,9 +589,9 @@ ruleset p: Port do
     -- write-buffer slots at grant
     if Merges(p) then
       port[p].slot := WaitingSlot(p);
-      slot[port[p].slot].writers := slot[port[p].slot].writers + 1;
+      pending[port[p].slot].writers := pending[port[p].slot].writers + 1;
     elsif !IsCoherent(k) then
-      port[p].slot := Allocate(k = WriteNoSnoop);
+      port[p].slot := Allocate(LineOf(p), false);
     endif;
 
     if IsCoherent(k) then
@@ -451,9 +605,9 @@ ruleset p: Port do
           table[e].isShared := false;
           table[e].haveData := false;
           table[e].ended := false;
-          table[e].slot := Allocate(false);
+          table[e].slot := Allocate(X, true);
           if k = WriteUnique then
-            port[p].slot := Allocate(false);
+            port[p].slot := Allocate(X, false);
             table[e].wdata := port[p].wdata;
             table[e].strobe := port[p].strobe;
             table[e].bTaken := false;
@@ -650,17 +804,12 @@ ruleset c: Cluster do
   endrule;
 endruleset;
 
-function MatchesWriteBuffer(): boolean;
-begin
-  return exists s: SlotIndex do s < slotsUsed & !slot[s].other endexists;
-end;
-
 -- read response
 ruleset e: EntryIndex do
   rule "R"
     table[e].valid & table[e].phase = Combined & IsRead(table[e].request)
     & table[e].ended
-    & (table[e].haveData | table[e].request = CleanUnique | !MatchesWriteBuffer())
+    & (table[e].haveData | table[e].request = CleanUnique | !MatchesWriteBuffer(X))
   ==>
   var
     p: Port;
@@ -702,10 +851,11 @@ ruleset e: EntryIndex do
   endrule;
 endruleset;
 
--- W beats
+-- W beats, never held for a snoop
 ruleset p: Port do
   rule "W"
     port[p].phase = Granted & IsWrite(port[p].request)
+    & (p != IO | port[p].request != WriteNoSnoop | copyRead = ReadDone)
   ==>
   var
     s: SlotIndex;
@@ -713,18 +863,28 @@ ruleset p: Port do
     s := port[p].slot;
     if port[p].request = WriteUnique then
       WriteSlot(s, port[p].wdata, port[p].strobe);
-    elsif p != IO then
+    elsif port[p].request = WriteBack then
       WriteLine(s, cache[p].data);
+    elsif p != IO then
+      latestY := 1 - latestY;
+      pending[s].data[0] := latestY;
+      pending[s].written[0] := true;
+      if copyRead = Reading then
+        seenY[latestY] := true;
+      endif;
+    else
+      copyRead := NoRead;
     endif;
-    slot[s].writers := slot[s].writers - 1;
+    pending[s].writers := pending[s].writers - 1;
     undefine port[p].slot;
     undefine port[p].wdata;
     undefine port[p].strobe;
     port[p].phase := Written;
+    JoinSlots();
   endrule;
 endruleset;
 
--- B
+-- B once the W beats are in, never held for a snoop or the drain queue
 ruleset p: Port do
   rule "B"
     port[p].phase = Written & IsWrite(port[p].request)
@@ -737,35 +897,25 @@ ruleset p: Port do
   endrule;
 endruleset;
 
--- write-buffer drain in grant order
+-- drain from the head of the queue
 rule "drain"
-  slotsUsed > 0 & slot[0].writers = 0
+  queueCount > 0
 ==>
   for h: Half do
-    if slot[0].written[h] & !slot[0].other then
-      dram[h] := slot[0].data[h];
+    if queue[0].written[h] then
+      switch queue[0].line
+      case X: dram[h] := queue[0].data[h];
+      case Y: dramY := queue[0].data[h];
+      endswitch;
     endif;
   endfor;
   for s: SlotIndex do
     if s < SLOTS - 1 then
-      slot[s] := slot[s + 1];
+      queue[s] := queue[s + 1];
     endif;
   endfor;
-  undefine slot[SLOTS - 1];
-  slotsUsed := slotsUsed - 1;
-  for q: Port do
-    if port[q].phase != Idle & !isundefined(port[q].slot) then
-      if port[q].slot = 0 then
-        error "drained a slot that its write still owns";
-      endif;
-      port[q].slot := port[q].slot - 1;
-    endif;
-  endfor;
-  for e: EntryIndex do
-    if table[e].valid & !isundefined(table[e].slot) then
-      table[e].slot := table[e].slot - 1;
-    endif;
-  endfor;
+  undefine queue[SLOTS - 1];
+  queueCount := queueCount - 1;
 endrule;
 
 -- requester side of R and B
@@ -810,8 +960,10 @@ ruleset c: Cluster do
       error "B that no write expects";
     endif;
 
-    cache[c].state := Invalid;
-    undefine cache[c].data;
+    if port[c].request = WriteBack then
+      cache[c].state := Invalid;
+      undefine cache[c].data;
+    endif;
     b[c] := false;
     ClearPort(c);
   endrule;
@@ -876,11 +1028,15 @@ begin
   for e: EntryIndex do
     table[e].valid := false;
   endfor;
-  slotsUsed := 0;
+  pendingCount := 0;
+  queueCount := 0;
   for h: Half do
     dram[h] := 0;
     latest[h] := 0;
   endfor;
+  copyRead := NoRead;
+  dramY := 0;
+  latestY := 0;
 endstartstate;
 
 -- ownership
@@ -904,13 +1060,17 @@ invariant "every valid copy holds the latest value"
     cache[c].state != Invalid -> cache[c].data = latest
   endforall;
 
-invariant "memory holds the latest value when nobody else does"
-  (slotsUsed = 0
+invariant "the last write of X to reach memory is the newest"
+  (!InBuffer(X)
    & forall c: Cluster do
-       cache[c].state != Modified & cache[c].state != Owned & port[c].phase = Idle
+       cache[c].state != Modified & cache[c].state != Owned
+       & (port[c].phase = Idle | LineOf(c) != X)
      endforall
-   & port[IO].phase = Idle)
+   & (port[IO].phase = Idle | LineOf(IO) != X))
   -> dram = latest;
+
+invariant "the last write of Y to reach memory is the newest"
+  !InBuffer(Y) -> dramY = latestY;
 
 -- order
 
@@ -922,5 +1082,43 @@ invariant "one coherent transaction for the line"
 -- deadlock
 
 liveness "the block can always go quiet"
-  slotsUsed = 0 & !LineBusy()
+  SlotsUsed() = 0 & !LineBusy() & copyRead = NoRead
   & forall p: Port do port[p].phase = Idle endforall;
+
+-- sequences that the checks above must reach
+
+cover "WriteBack into the slot of an io WriteUnique that waits for its CR"
+  exists c: Cluster do exists e: EntryIndex do
+    port[c].phase = Granted & port[c].request = WriteBack
+    & table[e].valid & table[e].request = WriteUnique & table[e].waiting[c]
+    & port[c].slot = table[e].slot
+  endexists endexists;
+
+cover "io WriteUnique granted behind a WriteBack in its own slot"
+  exists c: Cluster do exists e: EntryIndex do
+    port[c].phase = Written & port[c].request = WriteBack
+    & table[e].valid & table[e].request = WriteUnique & table[e].waiting[c]
+    & !pending[table[e].slot].written[0]
+  endexists endexists;
+
+cover "WriteBack B while its CR for an io WriteUnique is held"
+  exists c: Cluster do exists e: EntryIndex do
+    b[c] & port[c].request = WriteBack
+    & table[e].valid & table[e].request = WriteUnique & table[e].waiting[c]
+  endexists endexists;
+
+cover "WriteUnique bytes complete behind their dirty-line slot"
+  exists s: SlotIndex do
+    s < pendingCount & !pending[s].dirtyLine & pending[s].writers = 0
+    & WaitsForDirtyLine(s)
+  endexists;
+
+cover "WriteBack of a port that answered behind the dirty-line slot"
+  exists c: Cluster do
+    port[c].phase = Granted & port[c].request = WriteBack
+    & !pending[port[c].slot].dirtyLine & WaitsForDirtyLine(port[c].slot)
+  endexists;
+
+cover "copy read of Y waits for a drain while the copy holds a slot"
+  copyRead = Reading & MatchesWriteBuffer(Y)
+  & exists s: SlotIndex do s < pendingCount & pending[s].line = Z endexists;

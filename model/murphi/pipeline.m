@@ -9,6 +9,11 @@ const
   HOLDOFF: 3;
   NONE: 3;
 
+  -- PAIRED = 1 lets c1 present its AR and its AW together. The io port
+  -- writes lines below IO_LINES.
+  PAIRED: 0;
+  IO_LINES: 2;
+
 type
   Port: 0..PORTS - 1;
   PortOrNone: 0..PORTS;
@@ -19,6 +24,7 @@ type
   SlotCount: 0..SLOTS;
   Holdoff: 0..HOLDOFF;
 
+  Channel: enum { AR, AW };
   Kind: enum { Read, Write, WriteBack };
 
   Request: record
@@ -26,6 +32,9 @@ type
     kind: Kind;
     line: LineAddress;
   end;
+
+  PortRequests: array [Channel] of Request;
+  Eligibility: array [Port] of array [Channel] of boolean;
 
   Entry: record
     valid: boolean;
@@ -45,26 +54,33 @@ type
   end;
 
   -- One new request and one response from a cluster or DRAM per cycle.
-  -- Offer 0 is no request, offer 1 + 2 * p + k is option k of port p.
-  Offer: 0..2 * PORTS;
+  -- Offer 0 is no request, offers 1 to 5 are listed in OfferRequest.
+  Offer: 0..5;
   EventKind: enum { Quiet, AcReady, CrValid, Complete, Drain };
 
 var
-  master: array [Port] of Request;
-  edge: array [Port] of Request;
-  centre: array [Port] of Request;
-  match: array [Port] of array [EntryIndex] of boolean;
+  master: array [Port] of PortRequests;
+  edge: array [Port] of PortRequests;
+  centre: array [Port] of PortRequests;
+  match: array [Port] of array [Channel] of array [EntryIndex] of boolean;
   holdoff: array [Port] of Holdoff;
+  preferAw: array [Port] of boolean;
   pointer: array [Port] of boolean;
   everGranted: boolean;
 
   -- grant register at the centre, ready registers at the port edges
   granted: PortOrNone;
+  grantedChannel: Channel;
   grantedRequest: Request;
   grantedEntry: EntryIndex;
-  ready: array [Port] of boolean;
+  ready: PortOrNone;
+  readyChannel: Channel;
   readyRequest: Request;
   readyEntry: EntryIndex;
+
+  -- line reservations, and the ports granted a line while another waited
+  reservation: array [LineAddress] of PortOrNone;
+  passed: array [Port] of array [Port] of boolean;
 
   table: array [EntryIndex] of Entry;
   ac: array [Cluster] of AcRegister;
@@ -91,38 +107,42 @@ begin
   return p != c;
 end;
 
+-- c0 and c1 read line 1, c1 writes back line 0, and the io port writes
+-- either line with WriteUnique.
 function OfferRequest(o: Offer): Request;
 var
   q: Request;
-  option: 0..1;
-  p: Port;
 begin
-  p := (o - 1) / 2;
-  option := (o - 1) % 2;
   q.valid := true;
-  switch p
-  case 0:
+  switch o
+  case 1, 2:
     q.kind := Read;
-    q.line := option;
-  case 1:
-    q.kind := (option = 0 ? Read : WriteBack);
+    q.line := 1;
+  case 3:
+    q.kind := WriteBack;
     q.line := 0;
   else
     q.kind := Write;
-    q.line := option;
+    q.line := o - 4;
   endswitch;
   return q;
 end;
 
 function OfferPort(o: Offer): Port;
 begin
-  return (o - 1) / 2;
+  return (o <= 1 ? 0 : (o <= 3 ? 1 : 2));
+end;
+
+function OfferChannel(o: Offer): Channel;
+begin
+  return (o = 3 | o >= 4 ? AW : AR);
 end;
 
 -- a write-back is in progress from awvalid, and B follows its handshake
 function WriteBackInProgress(c: Cluster; line: LineAddress): boolean;
 begin
-  return master[c].valid & master[c].kind = WriteBack & master[c].line = line;
+  return master[c][AW].valid & master[c][AW].kind = WriteBack
+    & master[c][AW].line = line;
 end;
 
 -- no awvalid for a write-back of a line whose snoop is taken and unanswered
@@ -135,6 +155,11 @@ begin
     return true;
   endif;
   q := OfferRequest(o);
+  if master[OfferPort(o)][OfferChannel(o)].valid
+     | (PAIRED = 0 & master[OfferPort(o)][OfferChannel(o) = AR ? AW : AR].valid)
+     | q.line >= IO_LINES & OfferPort(o) = 2 then
+    return false;
+  endif;
   if q.kind != WriteBack then
     return true;
   endif;
@@ -146,14 +171,45 @@ end;
 
 -- arbiter
 
-function LineBusy(p: Port): boolean;
+function LineBusy(p: Port; ch: Channel): boolean;
 begin
-  return exists e: EntryIndex do match[p][e] endexists;
+  return exists e: EntryIndex do match[p][ch][e] endexists;
 end;
 
 function FreeEntry(): boolean;
 begin
   return exists e: EntryIndex do !table[e].valid endexists;
+end;
+
+-- Every port here has at most one coherent channel.
+function WaitingChannel(p: Port): Channel;
+begin
+  if centre[p][AR].valid & Coherent(centre[p][AR].kind) then
+    return AR;
+  endif;
+  return AW;
+end;
+
+-- The channel granted last still has stale copies at the centre during the
+-- holdoff. They must neither wait nor reserve, or a port would reserve the
+-- line of a request that has already been accepted.
+function Waits(p: Port): boolean;
+var
+  ch: Channel;
+begin
+  ch := WaitingChannel(p);
+  return centre[p][ch].valid & Coherent(centre[p][ch].kind)
+    & !(holdoff[p] != 0 & ch = (preferAw[p] ? AR : AW));
+end;
+
+function WaitLine(p: Port): LineAddress;
+begin
+  return centre[p][WaitingChannel(p)].line;
+end;
+
+function Reserved(p: Port; line: LineAddress): boolean;
+begin
+  return reservation[line] != NONE & reservation[line] != p;
 end;
 
 -- A grant made in the previous cycle has its AC still in the grant register,
@@ -177,27 +233,64 @@ begin
       endexists;
 end;
 
-function Eligible(p: Port): boolean;
+function Eligible(p: Port; ch: Channel): boolean;
 var
-  k: Kind;
+  q: Request;
 begin
-  if !centre[p].valid | holdoff[p] != 0 then
+  q := centre[p][ch];
+  if !q.valid then
     return false;
   endif;
-  k := centre[p].kind;
 
   -- same-line check, write-backs exempt
-  if Coherent(k) & LineBusy(p) then
+  if Coherent(q.kind) & LineBusy(p, ch) then
     return false;
   endif;
 
-  if Coherent(k) & (!FreeEntry() | AcBusy(p)) then
+  -- line reserved for another port
+  if Coherent(q.kind) & Reserved(p, q.line) then
     return false;
   endif;
-  if Redirected(p, centre[p]) then
+
+  if Coherent(q.kind) & (!FreeEntry() | AcBusy(p)) then
+    return false;
+  endif;
+  if Redirected(p, q) then
     return true;
   endif;
-  return slotsUsed + SlotsFor(k) <= SLOTS;
+  return slotsUsed + SlotsFor(q.kind) <= SLOTS;
+end;
+
+procedure FindEligible(var eligible: Eligibility);
+begin
+  for p: Port do
+    for ch: Channel do
+      eligible[p][ch] := Eligible(p, ch);
+    endfor;
+  endfor;
+end;
+
+-- A port offers the channel that can be granted, and alternates when both
+-- can.
+function OfferedChannel(p: Port; eligible: Eligibility): Channel;
+begin
+  if eligible[p][AW] & (!eligible[p][AR] | preferAw[p]) then
+    return AW;
+  endif;
+  return AR;
+end;
+
+function PortEligible(p: Port; eligible: Eligibility): boolean;
+begin
+  return holdoff[p] = 0 & eligible[p][OfferedChannel(p, eligible)];
+end;
+
+function PortEligibleNow(p: Port): boolean;
+var
+  eligible: Eligibility;
+begin
+  FindEligible(eligible);
+  return PortEligible(p, eligible);
 end;
 
 -- A pointer with no set bit or more than one is read as its lowest set bit,
@@ -213,18 +306,18 @@ begin
 end;
 
 -- priority mask form, as the logic computes it
-function Winner(): PortOrNone;
+function Winner(eligible: Eligibility): PortOrNone;
 var
   last: Port;
 begin
   last := LastGrantee();
   for p: Port do
-    if p > last & Eligible(p) then
+    if p > last & PortEligible(p, eligible) then
       return p;
     endif;
   endfor;
   for p: Port do
-    if p <= last & Eligible(p) then
+    if p <= last & PortEligible(p, eligible) then
       return p;
     endif;
   endfor;
@@ -232,13 +325,13 @@ begin
 end;
 
 -- cyclic search, for the check
-function CyclicWinner(): PortOrNone;
+function CyclicWinner(eligible: Eligibility): PortOrNone;
 var
   p: Port;
 begin
   for step: 1..PORTS do
     p := (LastGrantee() + step) % PORTS;
-    if Eligible(p) then
+    if PortEligible(p, eligible) then
       return p;
     endif;
   endfor;
@@ -248,6 +341,18 @@ end;
 function ColumnBit(q: Request; line: LineAddress): boolean;
 begin
   return q.valid & Coherent(q.kind) & q.line = line;
+end;
+
+-- write buffer
+
+-- A slot joins the drain queue once its snoop is over, and not before an
+-- older slot of its line that still waits for a snoop.
+function Joined(s: SlotIndex): boolean;
+begin
+  return s < slotsUsed & !slot[s].snooping
+    & !exists t: SlotIndex do
+        t < s & slot[t].snooping & slot[t].line = slot[s].line
+      endexists;
 end;
 
 -- cluster and DRAM side
@@ -266,7 +371,7 @@ begin
     return table[index].valid
          & !exists c: Cluster do table[index].waiting[c] endexists;
   case Drain:
-    return index = 0 & slotsUsed > 0 & !slot[0].snooping;
+    return index = 0 & exists s: SlotIndex do Joined(s) endexists;
   endswitch;
 end;
 
@@ -274,21 +379,28 @@ end;
 
 ruleset offer: Offer; event: EventKind; index: 0..1 do
   rule "clock"
-    (offer = 0 | !master[OfferPort(offer)].valid) & OfferAllowed(offer)
-    & EventEnabled(event, index)
+    OfferAllowed(offer) & EventEnabled(event, index)
   ==>
   var
-    nextMaster: array [Port] of Request;
-    nextEdge: array [Port] of Request;
-    nextCentre: array [Port] of Request;
+    nextMaster: array [Port] of PortRequests;
+    nextEdge: array [Port] of PortRequests;
+    nextCentre: array [Port] of PortRequests;
     nextTable: array [EntryIndex] of Entry;
     nextAc: array [Cluster] of AcRegister;
-    nextMatch: array [Port] of array [EntryIndex] of boolean;
+    nextMatch: array [Port] of array [Channel] of array [EntryIndex] of boolean;
     winner: PortOrNone;
+    channel: Channel;
+    request: Request;
     newEntry: EntryIndex;
     allocated: boolean;
+    drained: boolean;
+    blocked: array [Port] of boolean;
+    waiting: array [Port] of boolean;
+    first: PortOrNone;
+    last: Port;
+    eligible: Eligibility;
     retired: array [EntryIndex] of boolean;
-    arrived: array [Port] of boolean;
+    arrived: array [Port] of array [Channel] of boolean;
     e: EntryIndex;
   begin
     nextMaster := master;
@@ -331,9 +443,15 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
       undefine nextTable[index];
       nextTable[index].valid := false;
     case Drain:
+      drained := false;
       for s: SlotIndex do
-        if s < SLOTS - 1 then
-          slot[s] := slot[s + 1];
+        if !drained & Joined(s) then
+          drained := true;
+          for t: SlotIndex do
+            if t >= s & t < SLOTS - 1 then
+              slot[t] := slot[t + 1];
+            endif;
+          endfor;
         endif;
       endfor;
       undefine slot[SLOTS - 1];
@@ -341,38 +459,38 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
     endswitch;
 
     -- handshake in the ready cycle
-    for p: Port do
-      if ready[p] then
-        if master[p] != readyRequest then
-          error "ready for a request that the master no longer presents";
-        endif;
-        undefine nextMaster[p];
-        nextMaster[p].valid := false;
+    if ready != NONE then
+      if master[ready][readyChannel] != readyRequest then
+        error "ready for a request that the master no longer presents";
       endif;
-    endfor;
+      undefine nextMaster[ready][readyChannel];
+      nextMaster[ready][readyChannel].valid := false;
+    endif;
     if offer != 0 then
-      nextMaster[OfferPort(offer)] := OfferRequest(offer);
+      nextMaster[OfferPort(offer)][OfferChannel(offer)] := OfferRequest(offer);
     endif;
 
     -- edge and centre request registers
     for p: Port do
-      if master[p].valid & !ready[p] then
-        nextEdge[p] := master[p];
-      else
-        undefine nextEdge[p];
-        nextEdge[p].valid := false;
-      endif;
-      nextCentre[p] := edge[p];
-      arrived[p] := nextCentre[p].valid & !centre[p].valid;
+      for ch: Channel do
+        if master[p][ch].valid & !(ready = p & readyChannel = ch) then
+          nextEdge[p][ch] := master[p][ch];
+        else
+          undefine nextEdge[p][ch];
+          nextEdge[p][ch].valid := false;
+        endif;
+        nextCentre[p][ch] := edge[p][ch];
+        arrived[p][ch] := nextCentre[p][ch].valid & !centre[p][ch].valid;
+      endfor;
     endfor;
 
     -- ready and AC from the grant register
-    for p: Port do
-      ready[p] := granted = p;
-    endfor;
+    ready := granted;
+    undefine readyChannel;
     undefine readyRequest;
     undefine readyEntry;
     if granted != NONE then
+      readyChannel := grantedChannel;
       readyRequest := grantedRequest;
       if Coherent(grantedRequest.kind) then
         readyEntry := grantedEntry;
@@ -385,21 +503,36 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
       endif;
     endif;
 
+    -- coherent requests that wait this cycle, and those held by a table entry
+    for p: Port do
+      waiting[p] := Waits(p);
+      blocked[p] := waiting[p] & LineBusy(p, WaitingChannel(p));
+    endfor;
+
     -- grant
-    winner := Winner();
-    assert winner = CyclicWinner() "grant is not the round-robin choice";
+    FindEligible(eligible);
+    last := LastGrantee();
+    winner := Winner(eligible);
+    assert winner = CyclicWinner(eligible) "grant is not the round-robin choice";
+    if winner != NONE then
+      channel := OfferedChannel(winner, eligible);
+      request := centre[winner][channel];
+    endif;
     allocated := false;
     granted := winner;
+    undefine grantedChannel;
     undefine grantedRequest;
     undefine grantedEntry;
     if winner != NONE then
       everGranted := true;
-      grantedRequest := centre[winner];
+      grantedChannel := channel;
+      grantedRequest := request;
+      preferAw[winner] := channel = AR;
       for p: Port do
         pointer[p] := p = winner;
       endfor;
 
-      if Coherent(centre[winner].kind) then
+      if Coherent(request.kind) then
         for i: EntryIndex do
           if !allocated & !table[i].valid then
             allocated := true;
@@ -409,25 +542,62 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
         assert allocated "granted with no free entry";
         grantedEntry := newEntry;
         nextTable[newEntry].valid := true;
-        nextTable[newEntry].line := centre[winner].line;
+        nextTable[newEntry].line := request.line;
         nextTable[newEntry].port := winner;
         for c: Cluster do
           nextTable[newEntry].waiting[c] := Snoops(winner, c);
         endfor;
+
+        -- the reservation is used up, and every other waiter is passed over
+        if reservation[request.line] = winner then
+          reservation[request.line] := NONE;
+        endif;
+        for p: Port do
+          passed[winner][p] := false;
+          if p != winner & waiting[p] & WaitLine(p) = request.line then
+            assert !passed[p][winner] "a port is granted a line twice while another waits";
+            passed[p][winner] := true;
+          endif;
+        endfor;
       endif;
 
       -- write-buffer slots at grant, the dirty-line slot first
-      if !Redirected(winner, centre[winner]) then
-        slot[slotsUsed].line := centre[winner].line;
-        slot[slotsUsed].snooping := Coherent(centre[winner].kind);
+      if !Redirected(winner, request) then
+        slot[slotsUsed].line := request.line;
+        slot[slotsUsed].snooping := Coherent(request.kind);
         slotsUsed := slotsUsed + 1;
-        if centre[winner].kind = Write then
-          slot[slotsUsed].line := centre[winner].line;
+        if request.kind = Write then
+          slot[slotsUsed].line := request.line;
           slot[slotsUsed].snooping := false;
           slotsUsed := slotsUsed + 1;
         endif;
       endif;
     endif;
+
+    -- the first waiter after the last grantee takes a free reservation
+    for line: LineAddress do
+      if reservation[line] = NONE then
+        first := NONE;
+        for step: 1..PORTS do
+          if first = NONE then
+            first := (last + step) % PORTS;
+            if !(blocked[first] & WaitLine(first) = line) then
+              first := NONE;
+            endif;
+          endif;
+        endfor;
+        reservation[line] := first;
+      endif;
+    endfor;
+
+    -- a port that no longer waits has not been passed over
+    for p: Port do
+      if !waiting[p] then
+        for q: Port do
+          passed[p][q] := false;
+        endfor;
+      endif;
+    endfor;
 
     -- a granted port sits out the next cycles
     for p: Port do
@@ -440,16 +610,19 @@ ruleset offer: Offer; event: EventKind; index: 0..1 do
 
     -- match matrix: column on allocate or retire, row on arrival
     for p: Port do
-      for i: EntryIndex do
-        if retired[i] then
-          nextMatch[p][i] := false;
-        elsif allocated & i = newEntry then
-          nextMatch[p][i] := ColumnBit(nextCentre[p], nextTable[i].line);
-        elsif arrived[p] then
-          nextMatch[p][i] := nextTable[i].valid & ColumnBit(nextCentre[p], nextTable[i].line);
-        else
-          nextMatch[p][i] := match[p][i];
-        endif;
+      for ch: Channel do
+        for i: EntryIndex do
+          if retired[i] then
+            nextMatch[p][ch][i] := false;
+          elsif allocated & i = newEntry then
+            nextMatch[p][ch][i] := ColumnBit(nextCentre[p][ch], nextTable[i].line);
+          elsif arrived[p][ch] then
+            nextMatch[p][ch][i] := nextTable[i].valid
+                                 & ColumnBit(nextCentre[p][ch], nextTable[i].line);
+          else
+            nextMatch[p][ch][i] := match[p][ch][i];
+          endif;
+        endfor;
       endfor;
     endfor;
 
@@ -467,23 +640,32 @@ endruleset;
 ruleset bits: 0..7 do
   startstate
     for p: Port do
-      undefine master[p];
-      master[p].valid := false;
-      undefine edge[p];
-      edge[p].valid := false;
-      undefine centre[p];
-      centre[p].valid := false;
-      for i: EntryIndex do
-        match[p][i] := false;
+      for ch: Channel do
+        undefine master[p][ch];
+        master[p][ch].valid := false;
+        undefine edge[p][ch];
+        edge[p][ch].valid := false;
+        undefine centre[p][ch];
+        centre[p][ch].valid := false;
+        for i: EntryIndex do
+          match[p][ch][i] := false;
+        endfor;
       endfor;
       holdoff[p] := 0;
-      ready[p] := false;
+      preferAw[p] := false;
+      for q: Port do
+        passed[p][q] := false;
+      endfor;
     endfor;
     pointer[0] := bits % 2 = 1;
     pointer[1] := (bits / 2) % 2 = 1;
     pointer[2] := bits / 4 = 1;
     everGranted := false;
     granted := NONE;
+    ready := NONE;
+    for line: LineAddress do
+      reservation[line] := NONE;
+    endfor;
     for i: EntryIndex do
       undefine table[i];
       table[i].valid := false;
@@ -503,22 +685,29 @@ invariant "one coherent transaction per line"
   endforall endforall;
 
 invariant "match matrix agrees with the table"
-  forall p: Port do forall i: EntryIndex do
-    centre[p].valid
-    -> match[p][i] = (table[i].valid & ColumnBit(centre[p], table[i].line))
-  endforall endforall;
+  forall p: Port do forall ch: Channel do forall i: EntryIndex do
+    centre[p][ch].valid
+    -> match[p][ch][i] = (table[i].valid & ColumnBit(centre[p][ch], table[i].line))
+  endforall endforall endforall;
 
 invariant "snoop goes out in the handshake cycle"
-  forall p: Port do
-    ready[p] & Coherent(readyRequest.kind)
-    -> forall c: Cluster do
-         Snoops(p, c) -> ac[c].valid & ac[c].entry = readyEntry
-       endforall
-  endforall;
+  ready != NONE & Coherent(readyRequest.kind)
+  -> forall c: Cluster do
+       Snoops(ready, c) -> ac[c].valid & ac[c].entry = readyEntry
+     endforall;
 
 invariant "pointer is one-hot after the first grant"
   everGranted -> (pointer[0] ? 1 : 0) + (pointer[1] ? 1 : 0) + (pointer[2] ? 1 : 0) = 1;
 
--- deadlock and livelock
-liveness "every request can be served"
-  forall p: Port do !master[p].valid endforall;
+invariant "a blocked read never hides a write-back"
+  forall p: Port do
+    holdoff[p] = 0 & centre[p][AW].valid & centre[p][AW].kind = WriteBack
+    & Eligible(p, AW)
+    -> PortEligibleNow(p)
+  endforall;
+
+invariant "a reservation belongs to a waiting port"
+  forall line: LineAddress do
+    reservation[line] != NONE
+    -> centre[reservation[line]][WaitingChannel(reservation[line])].valid
+  endforall;
