@@ -33,3 +33,10 @@ set_false_path -hold -from [get_clocks dram_clk] -to [get_clocks clk]
 set_max_delay 7.30 -from [get_ports {rst_n dram_rst_n}]
 # No hold relation exists to an asynchronous source; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n dram_rst_n}]
+
+# Each side samples the other side's reset as data and must see it at least a
+# cycle before the cleared pointers, which cross through one flop more. The
+# reset's path to that first flop is held to about half a period, so the
+# margin survives any wire delay on the pointer paths.
+set_max_delay 3.50 -from [get_ports rst_n] -to [get_pins -hierarchical {cdc.dram_peer_sync.stage*/D}]
+set_max_delay 3.50 -from [get_ports dram_rst_n] -to [get_pins -hierarchical {cdc.bus_peer_sync.stage*/D}]

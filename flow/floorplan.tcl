@@ -29,15 +29,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_buffers
 
 # outline
-# The first synthesis of the full RTL gave 962,360 um2 of cells once ABC's
-# buffers are gone, and the macros take 535,800 um2. At 54% the core is
-# 2,774,300 um2, which at 1.2:1 is 1,824 x 1,520 um. Each macro row then
-# keeps a gap of 418 um, above the 130 um that the signals crossing the wb
-# row need, and the core is wider than the 1,540 um that this asks for.
-# A margin of about 20 um for the pins, a whole number of rows at the bottom,
-# makes the die 1,864.8 x 1,564.9 um.
-set core_width 1824.48
-set core_height 1519.56
+# The core is sized from the netlist as read here: the standard cells without
+# ABC's buffers and before scan replacement, plus the six macros, at 54%
+# starting utilization and 1.2:1. The height is rounded to whole rows and the
+# width to whole sites, which keeps the start within 0.1 point of 54%. The
+# pins get a margin of 42 sites at the sides and 6 rows at top and bottom.
+proc instance_areas {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+set site_width 0.48
+set row_height 3.78
+lassign [instance_areas] cell_area macro_area
+set target_area [expr {($cell_area + $macro_area) / 0.54}]
+set rows [expr {round(sqrt($target_area / 1.2) / $row_height)}]
+set sites [expr {round(1.2 * $rows * $row_height / $site_width)}]
+set core_height [expr {$rows * 378 / 100.0}]
+set core_width [expr {$sites * 48 / 100.0}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows)" \
+  $cell_area $macro_area $core_width $core_height $rows]
+
 set left 20.16
 set bottom 22.68
 set right [expr {$left + $core_width}]
@@ -74,10 +97,9 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4} {
 # macros
 # The rows lie flat along the west-to-east traffic. rb0 and rb1 (pins up) sit
 # 40 um above the keep-out and face wb0 and wb1 (pins down) across a 120 um
-# channel. The rb row is flush with both core edges, which leaves 418 um
-# between its two macros. wb2 (pins up) takes the southwest corner beside
-# the DFI pins, and sb (pins down) the northwest corner.
-set row_height 3.78
+# channel. The rb row is flush with both core edges, so its gap is the core
+# width less two macros. wb2 (pins up) takes the southwest corner beside the
+# DFI pins, and sb (pins down) the northwest corner.
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
@@ -100,9 +122,14 @@ place_macro -macro_name [$rb1 getName] -location [list $east_x $rb_y] -orientati
 
 # The wb row stands 80 um in from both core edges. Flush with them, its pins
 # near the far ends could be reached from the north only over the macro,
-# and over 9,000 of the global-route overflow lay on wb0 and wb1. The gap
-# between them keeps 258 um.
+# and over 9,000 of the global-route overflow lay on wb0 and wb1. Its gap is
+# the narrower of the two rows, and it must keep the 130 um that the signals
+# crossing the row need, so a core that shrinks below that stops here.
 set end_channel [snap_up 80 0.48]
+set wb_gap [expr {$east_x - $end_channel - ($left + $end_channel + $macro_width)}]
+if {$wb_gap < 130} {
+  error [format "wb row gap %.1f um is under 130 um" $wb_gap]
+}
 place_macro -macro_name [$wb0 getName] -location [list [expr {$left + $end_channel}] $wb_y] -orientation R0
 place_macro -macro_name [$wb1 getName] -location [list [expr {$east_x - $end_channel}] $wb_y] -orientation R0
 
@@ -139,20 +166,9 @@ source flow/pins.tcl
 
 # utilization, cells and macros over the core
 proc report_utilization {label} {
-  set block [ord::get_db_block]
+  lassign [instance_areas] cells macros
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cells 0
-  set macros 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
-    } else {
-      set cells [expr {$cells + $area}]
-    }
-  }
-  set core [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
+  set core [expr {[[[ord::get_db_block] getCoreArea] area] / double($dbu * $dbu)}]
   puts [format "%s: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
     $label $cells $macros $core [expr {100 * ($cells + $macros) / $core}]]
 }

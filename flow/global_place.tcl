@@ -9,34 +9,31 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
 # density limits
-# Spread evenly, the bus logic filled the wb-rb channel and the band south
-# of the rb row, and 990 nets crossed the wb row and 1,340 the rb row, where
-# the floorplan plans for 320 through the row gaps. Blockages with a density
-# limit over the channel, the south band and the openings beside the macros
-# keep that logic north of the rows. Detailed placement takes them for hard
-# blockages (DPL-0036), so they are removed before the database is written.
+# Blockages with a density limit of 40% keep the gaps of both macro rows and
+# the end channels of the wb row open for the wires that cross the rows.
+# Detailed placement takes them for hard blockages (DPL-0036), so they are
+# removed before the database is written. The channel and the band south of
+# the rb row are not limited: limits of 35% there took 400,000 um2 from the
+# placer, which then packed the bus logic north of the wb row at 0.85 and
+# overflowed there (run 009).
 set block [ord::get_db_block]
 lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
 lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb0] getBBox]] - rb_bottom rb0_right rb_top
 lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb1] getBBox]] rb1_left - - -
 lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb0] getBBox]] wb0_left wb_bottom wb0_right wb_top
 lassign [box_microns [[find_macro RM_IHPSG13_2P_256x32_c2_bm_bist wb1] getBBox]] wb1_left - wb1_right -
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-    lassign [box_microns [$blockage getBBox]] keepout_left - - -
-  }
-}
 set limits [list \
-  [create_blockage -region [list $core_left $rb_top $core_right $wb_bottom] -max_density 35] \
-  [create_blockage -region [list $core_left $core_bottom $keepout_left $rb_bottom] -max_density 35] \
   [create_blockage -region [list $rb0_right $rb_bottom $rb1_left $rb_top] -max_density 40] \
   [create_blockage -region [list $wb0_right $wb_bottom $wb1_left $wb_top] -max_density 40] \
   [create_blockage -region [list $core_left $wb_bottom $wb0_left $wb_top] -max_density 40] \
   [create_blockage -region [list $wb1_right $wb_bottom $core_right $wb_top] -max_density 40]]
 
-# A first pass without the pins places the logic by its connections alone.
-# The chains are then stitched by location, and the pins follow their logic.
-global_placement -skip_io -density 0.70
+# The first pass reads the pins as the floorplan left them, on their own
+# edges. Without them (-skip_io) the arbiter settled against the east edge
+# among the c2 and c3 pins, and its compares overflowed there (run 009). The
+# chains are then stitched by location, and the pins move along their edges
+# to follow their logic.
+global_placement -density 0.70
 source flow/scan.tcl
 source flow/pins.tcl
 

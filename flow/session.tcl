@@ -67,9 +67,11 @@ proc clock_source {iterm} {
 }
 
 # A chain may not end on a flip-flop whose D comes straight from another
-# flip-flop or a tie cell: that is how a synchronizer's first stage looks.
+# flip-flop, a tie cell or an input port: that is how a synchronizer's first
+# stage looks.
 proc may_end {inst} {
   set net [[$inst findITerm D] getNet]
+  if {[llength [$net getBTerms]]} { return 0 }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
@@ -157,7 +159,7 @@ proc build_fanout_tree {net name} {
     set count 0
     foreach group [fanout_groups $items] {
       set buffer [odb::dbInst_create $block $master ${name}_${level}_$count]
-      set output [odb::dbNet_create $block ${name}_${level}_$count]
+      set output [odb::dbNet_create $block ${name}_net_${level}_$count]
       [$buffer findITerm X] connect $output
       set x 0
       set y 0
@@ -196,4 +198,76 @@ proc constrain_design {} {
 proc load_design {stage} {
   read_db $::build/$stage.odb
   constrain_design
+}
+
+# Worst slack and TNS of each clock at each corner, setup and hold
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      foreach group {clk dram_clk} {
+        # A search frees the paths of the one before, so each slack is read
+        # before the next search.
+        set paths [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} continue
+        set worst [get_property [lindex $paths 0] slack]
+        set total 0.0
+        foreach path [find_timing_paths -path_group $group -corner $corner -path_delay $delay \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        puts [format "%s: %s %s at %s, WNS %.3f ns, TNS %.3f ns" $label $group $check $corner $worst $total]
+      }
+    }
+  }
+}
+
+# Cells that hold repair added, as a count and a share of the cell area
+proc report_hold_buffers {label} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cells [expr {$cells + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  puts [format "%s: %d hold buffers, %.0f um2, %.2f%% of %.0f um2 of cells" \
+    $label $count $hold [expr {100 * $hold / $cells}] $cells]
+}
+
+# Clock arrival at the register and macro clock pins of each clock: the late
+# arrival at the slow corner and the early one at the fast corner. Their
+# spread stands for the skew, since report_clock_skew pairs registers with
+# clock gate pins.
+proc report_clock_arrivals {label} {
+  foreach clock {clk dram_clk} {
+    foreach kind {registers macros} {
+      set late {}
+      set early {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] != ($kind eq "macros")} continue
+        if {$kind eq "macros" && [clock_source $iterm] ne $clock} continue
+        set slow [get_property $pin arrival_max_rise]
+        set fast [get_property $pin arrival_min_rise]
+        if {abs($slow) > 1e3 || abs($fast) > 1e3} continue
+        lappend late $slow
+        lappend early $fast
+      }
+      if {![llength $late]} continue
+      foreach {corner values} [list slow $late fast $early] {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "%s: %s %s, %d pins at %s, latency %.3f to %.3f ns, mean %.3f, spread %.3f" \
+          $label $clock $kind [llength $values] $corner $low $high \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+      }
+    }
+  }
 }

@@ -111,3 +111,43 @@ Records of the runs are in this folder.
      - not routed
      - 1,373,229
      - 008_full_repair_c5a7e94
+   * - H: derived die, limits as before
+     - c5a7e94 RTL, 85f2b83 flow
+     - placement
+     - -0.18 / -0.4
+     - +0.09 / 0
+     - not run
+     - 56,087
+     - not routed
+     - see record
+     - 009_derived_die_density_limits
+   * - I: derived die, no channel or south-band limits
+     - c5a7e94 RTL, 85f2b83 flow
+     - placement
+     - +0.01 / 0
+     - +0.51 / 0
+     - not run
+     - 49,014
+     - not routed
+     - see record
+     - 009_derived_die_density_limits
+   * - J: routability-driven, 55% over the compares, density 0.62 (not kept)
+     - c5a7e94 RTL, 85f2b83 flow
+     - placement
+     - -0.47 to -0.06
+     - +0.04 to +0.15
+     - not run
+     - 42,704 to 56,873
+     - not routed
+     - see record
+     - 010_compare_patch_trials
+   * - K: as I, pins read in the first pass (kept)
+     - c5a7e94 RTL, 85f2b83 flow
+     - placement
+     - +0.01 / 0
+     - +0.26 / 0
+     - not run
+     - 37,047
+     - not routed
+     - 1,380,435
+     - 009_derived_die_density_limits

@@ -45,9 +45,10 @@ set core_area [expr {$core_width * $core_height}]
 
 # outline and starting utilization
 # The synthesized netlist less its buffers, which the floorplan removes,
-# plus the macros over the core. The outline was fixed at 54% from the first
-# synthesis; later RTL may move this by up to 3 points before the outline is
-# derived again.
+# plus the macros over the core. The floorplan sizes the core to 54% of its
+# own count, which also holds the extra tie cells, so this one reads about
+# 0.3 point lower. A miss of more than one point means the database was not
+# built from this netlist.
 set channel [open $netlist]
 set text [read $channel]
 close $channel
@@ -58,7 +59,7 @@ foreach {- name} [regexp -all -inline -line {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\
   set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set start [expr {100.0 * $start_area / $core_area}]
-check [expr {abs($start - 54.0) <= 3.0}] [format "starting utilization %.1f%% (54%% +/- 3)" $start]
+check [expr {abs($start - 54.0) <= 1.0}] [format "starting utilization %.1f%% (54%% +/- 1)" $start]
 check [expr {abs($core_width / $core_height - 1.2) <= 0.02}] \
   [format "core %.1f x %.1f um, aspect %.3f (1.2)" $core_width $core_height [expr {$core_width / $core_height}]]
 check [expr {$core_width >= 1540}] [format "core width %.1f um (at least 1,540)" $core_width]
