@@ -112,7 +112,7 @@ Records of the runs are in this folder.
      - 1,373,229
      - 008_full_repair_c5a7e94
    * - H: derived die, limits as before
-     - c5a7e94 RTL, 85f2b83 flow
+     - RTL c5a7e94, flow bc02082
      - placement
      - -0.18 / -0.4
      - +0.09 / 0
@@ -122,7 +122,7 @@ Records of the runs are in this folder.
      - see record
      - 009_derived_die_density_limits
    * - I: derived die, no channel or south-band limits
-     - c5a7e94 RTL, 85f2b83 flow
+     - RTL c5a7e94, flow bc02082
      - placement
      - +0.01 / 0
      - +0.51 / 0
@@ -132,7 +132,7 @@ Records of the runs are in this folder.
      - see record
      - 009_derived_die_density_limits
    * - J: routability-driven, 55% over the compares, density 0.62 (not kept)
-     - c5a7e94 RTL, 85f2b83 flow
+     - RTL c5a7e94, flow bc02082
      - placement
      - -0.47 to -0.06
      - +0.04 to +0.15
@@ -142,7 +142,7 @@ Records of the runs are in this folder.
      - see record
      - 010_compare_patch_trials
    * - K: as I, pins read in the first pass (kept)
-     - c5a7e94 RTL, 85f2b83 flow
+     - RTL c5a7e94, flow bc02082
      - placement
      - +0.01 / 0
      - +0.26 / 0
