@@ -7,7 +7,8 @@ concrete cases through it. The changed plan was reviewed again in the same
 way, and the protocol models and the testbench found further cases. Each row
 gives the failing case that was shown, its severity, the fix now in the
 specification, and the test or run that covers it. DR-1 to DR-9 are from the
-first review.
+first review, and DR-19 to DR-21 from a later reading of the plan that was
+then checked against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,45 @@ first review.
      - A reset of the bus domain alone left the masters mid-transfer.
      - ``rst_n`` resets the whole bus domain, masters included.
      - bench run ``test=bus_reset``
+   * - DR-19
+     - blocker
+     - An I/O DMA engine copying line Y to line X issued AW X first and sent
+       its W beats only after its read of Y returned. AW X took slot 5, and
+       c0's WriteBack of Y took slot 6. The read of Y matched slot 6, and
+       since slots drained in grant order it waited for slot 5, which waited
+       for the read. Later write-backs then filled the buffer and stopped the
+       clusters.
+     - Slots come from a free list and join the drain queue once their data
+       is complete. Reads wait only for matching slots that hold data. A
+       WriteUnique's own slot, and a write granted while a coherent request
+       of its line is in the table, join after that request's dirty-line
+       slot, and slots ready together join oldest first.
+     - bench run ``test=dirty_io``
+   * - DR-20
+     - blocker
+     - An I/O read waited for read-buffer fill 5 with the fill count at 5
+       when ``dram_rst_n`` fell. The DRAM side cleared the count at once,
+       and the bus side could take the cleared count from its synchronizer a
+       cycle before it saw the reset, so it returned stale data with OKAY. A
+       bus reset could likewise make the sequencer drain a stale slot. The
+       crossings were instead cleared asynchronously on the running side,
+       whose logic could then go metastable.
+     - Each side takes the other's reset through a synchronizer and clears
+       its crossing ends from a register at its own clock edge. Pointers and
+       flags that a reset clears at once cross through three flops, one
+       more than the reset. Held data takes no reset. Resets last at least
+       three cycles of both clocks.
+     - bench runs ``test=dram_reset`` and ``test=bus_reset`` with
+       ``+sync_skew``
+   * - DR-21
+     - major
+     - Two I/O masters polled a flag in line X, so a ReadOnce of X always
+       waited at io, while c0 waited to write X and c3 streamed misses.
+       Each time a poll's entry retired, c3 had been the last grantee, io
+       came next in the round robin and the next poll won, so c0 never got
+       X.
+     - The first port to wait for a busy line reserves it in the entry,
+       which keeps its line after it retires. Other ports' requests for the
+       line stay masked until the reserving port is granted, and that grant
+       takes the entry. Ties go in round-robin order.
+     - bench run ``test=contention``; ``formal/arb``

@@ -198,7 +198,9 @@ The waits are:
 - the arbiter grants one request per cycle, round robin over c0, c1, c2, c3
   and io. The last grantee drops to the lowest priority. A port whose AR or
   AW can be granted takes its turn. When both can, the port takes them
-  alternately.
+  alternately. A request that waits for any reason below never holds back
+  the other channel of its port. For example, c0's WriteBack of X is granted
+  in its turn while c0's AR of Z waits for a busy line or a full table.
 - a port that was granted is not granted again in the next two cycles. One
   port alone therefore gets a grant at most every third cycle.
 - a coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique,
@@ -224,9 +226,24 @@ The waits are:
   with equal IDs are therefore never outstanding together, and responses
   with different IDs can return in any order.
 
-Among requests that wait for the same line, the grant order is the round-robin
-order. The order in which the block completes two requests to different lines
-is free.
+Coherent requests that wait for the same line are served in turn. The first
+port whose coherent request waits for a line held by a table entry reserves
+that line. When several ports start to wait in the same cycle, the first in
+round-robin order after the last grantee takes the reservation. After the
+entry retires, no other port is granted a coherent request to that line
+until the reserving port has been granted its request to it, and a port that
+then still waits, or starts to wait, reserves the line again. A port in the
+two cycles after its own grant takes no reservation, because the request it
+presents then may be the one just granted. A port that
+waits for a line is therefore granted it before any other port is granted
+that line twice. For example, while I/O masters poll a flag in line X with
+back-to-back ReadOnce requests and c0 waits to write X, c0 is granted X
+after at most one further ReadOnce. The reservation only orders grants to
+the reserved line. Requests to other lines, and ReadNoSnoop, WriteNoSnoop
+and the write-back class, are granted as before.
+
+The order in which the block completes two requests to different lines is
+free.
 
 Transaction table and coherence
 -------------------------------
@@ -344,14 +361,13 @@ Writes and the write buffer
 
 The write buffer tracks ``WB_LINES`` line slots, a power of two between 16
 and 32. The block is built with ``WB_LINES`` = 16, the value that brings the
-design nearest its planned size (see ``floorplan.rst``). Slots are allocated
-at grant and drain to DRAM in grant order. Every
-coherent request (ReadOnce, ReadShared, ReadUnique, CleanUnique, MakeUnique,
-WriteUnique, WriteLineUnique) takes a dirty-line slot for a line that must
-be written back. A WriteUnique takes a second slot, right after it, for its
-W beats. WriteNoSnoop and the write-back class take one slot for their W
-beats, and Evict takes none. A slot that receives no data drains without a
-DRAM command.
+design nearest its planned size (see ``floorplan.rst``). Slots are taken at
+grant from any free slot. Every coherent request (ReadOnce, ReadShared,
+ReadUnique, CleanUnique, MakeUnique, WriteUnique, WriteLineUnique) takes a
+dirty-line slot for a line that must be written back. A WriteUnique takes a
+second slot for its W beats. WriteNoSnoop and the write-back class take one
+slot for their W beats, and Evict takes none. A WriteLineUnique's W beats go
+into its dirty-line slot.
 
 A dirty line goes into the dirty-line slot in these cases:
 
@@ -364,12 +380,51 @@ A dirty line goes into the dirty-line slot in these cases:
   waits for a free one. For MakeUnique and WriteLineUnique, which overwrite
   every byte, its data is accepted and discarded. A write-back granted after
   its port has answered takes its own slot, and waits while the buffer is
-full. It lands behind the dirty-line slot, so
-  a line that the port passed earlier never lands over a newer one.
+  full.
 
-Because the dirty-line slot drains before the WriteUnique's own slot, the W
-bytes always land on top of the owner's line. ``wready`` rises once the
-write has been granted and never waits for a snoop.
+Draining
+~~~~~~~~
+
+A slot joins the drain queue once its data is complete, and slots drain to
+DRAM in the order in which they joined. A slot's data is complete:
+
+- for a slot of W beats, when its last W beat is in the buffer,
+- for a dirty-line slot, when every CR of its snoop has been combined and
+  any dirty line, passed by a cluster or written back into it, is in,
+- for a WriteLineUnique's slot, when its last W beat is in and every CR of
+  its snoop has been combined.
+
+A dirty-line slot that receives no data is freed when every CR of its snoop
+has been combined, and never reaches DRAM. A granted write whose W beats have not all arrived
+holds only its own slot. It delays no other write and no read, so a master
+may send W data after a read of its own returns. For example, an I/O DMA
+engine may issue AW X, then read line Y, and send the W beats of X after the
+read data of Y has arrived, while c0's WriteBack of Y drains ahead of that
+read.
+
+Writes to one line join in this order:
+
+- a WriteUnique's own slot joins after its dirty-line slot. The W bytes
+  therefore always land on top of the owner's line.
+- a write with a slot of its own (WriteNoSnoop, or a write-back whose port
+  had already answered) that is granted while a coherent request of the
+  same line is in the transaction table joins after that request's
+  dirty-line slot, or after that slot is freed. A line that a port passed
+  earlier therefore never lands over a newer one. When the request is a
+  WriteLineUnique whose W beats are still missing, the write waits only for
+  the end of its snoop.
+- slots that can join in the same cycle join in grant order.
+
+A write whose B handshake came before the AW handshake of another write of
+the same line therefore always reaches DRAM first. Two writes of one line
+that are outstanding together, so that neither had its B handshake before
+the other's AW handshake, reach DRAM in the order in which their slots join,
+which is free. For example, when c0 and c3 both write bytes of X with
+WriteNoSnoop and c3's W beats arrive first, c0's bytes are the ones left in
+DRAM where both wrote.
+
+``wready`` rises once the write has been granted and never waits for a snoop
+or for another write.
 
 B is sent once every W beat is in the buffer. It never waits for a snoop,
 because a WriteBack's B can be queued behind it on the same port while that
@@ -380,9 +435,11 @@ that are outstanding together are ordered freely, but the read sees every
 byte of that write or none of it.
 
 Every read of DRAM, from any port, is matched against the line addresses of
-all write-buffer slots that have not yet drained. On a match, the sequencer
-drains the buffer up to and including the youngest matching slot before it
-issues the read. Otherwise reads go ahead of posted writes. Writes drain when
+the slots that hold data for DRAM: slots whose W beats are complete, and
+dirty-line slots from their grant until they drain or are freed. On a
+match, the read waits until every matching slot has drained. It does not
+wait for a slot whose W beats are still missing, or for any other slot.
+Otherwise reads go ahead of posted writes. Writes drain when
 no read waits, or when more than ``CONTROL.WB_WATERMARK`` slots are in use.
 
 Non-coherent requests (ReadNoSnoop, WriteNoSnoop) of a line that a cluster
@@ -640,11 +697,26 @@ A reset of one domain alone has these outcomes.
   is cleared, every port's ready and valid is low, and nothing is accepted
   until the reset has been released. Writes in the buffer that have not
   drained are lost with the rest of the bus domain and are not counted.
+  The DRAM side sees the reset through a synchronizer, so it may still take
+  a line that was queued before ``rst_n`` fell during the first four
+  ``dram_clk`` cycles after that edge. The first READ or WRITE command of
+  such a line reaches the DFI at most nine ``dram_clk`` cycles after the
+  edge, and no line starts after that.
 - the sequencer finishes the DFI burst in progress (it may drop the second
   READ or WRITE of a line), drops the rest of its commands, closes every row, and idles until the crossings show both
   domains out of reset. Refresh goes on meanwhile. The DRAM is not
   initialized again. The DRAM side counts with the timing values it held
   until the crossings are cleared, then with the reset values.
 
-Both resets reach every clock crossing, each synchronized to the side it
-clears, so the two ends of a crossing always restart together.
+Both resets reach every clock crossing. Each side takes the other side's
+reset through a synchronizer and clears its own ends of the crossings at its
+own clock edge, so no logic that keeps running is cleared asynchronously.
+The pointers and flags that the resetting side clears at once pass through
+one more register stage than the reset, so the running side has stopped
+reading a crossing before a cleared value can reach it. For example, a
+single-beat I/O read that waits for read-buffer fill 5 is answered with
+SLVERR when ``dram_rst_n`` falls, never with stale data, even when the
+cleared fill count arrives through its synchronizer a cycle early. Each
+reset must be held low for at least three cycles of both ``clk`` and
+``dram_clk``, so that the other side is sure to see it. Both ends of every
+crossing restart from empty.

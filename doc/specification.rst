@@ -34,8 +34,8 @@ Units
        arbiter, R and B ordering
    * - ``fsb_arb``
      - ``clk``
-     - five-way round robin, same-line mask from the match matrix, one grant
-       a cycle
+     - five-way round robin, same-line mask from the match matrix, line
+       reservations, one grant a cycle
    * - ``fsb_txn``
      - ``clk``
      - eight-entry transaction table, from grant to completion
@@ -51,15 +51,16 @@ Units
      - stall buffer, 32 line slots in the single-port macro ``sb``
    * - ``fsb_wb``
      - both
-     - write buffer, ``WB_LINES`` slots in grant order, address table
-       matched by every DRAM read, macros ``wb0``, ``wb1``, ``wb2``
+     - write buffer, ``WB_LINES`` slots from a free list, drain queue in
+       order of completion, address table matched by every DRAM read,
+       macros ``wb0``, ``wb1``, ``wb2``
    * - ``fsb_rb``
      - both
      - read buffer, 32 line slots, macros ``rb0``, ``rb1``
    * - ``fsb_cdc``
      - both
-     - reset synchronizers, command queue, completion and slot pointers,
-       status and DRAM timing crossings
+     - reset synchronizers, command queue, completion and drain-queue
+       pointers, status and DRAM timing crossings
    * - ``fsb_dram_seq``
      - ``dram_clk``
      - in-order open-page sequencer with per-bank rows and timers, refresh
@@ -118,6 +119,16 @@ and a column is cleared when its entry retires. The loop is then the matrix
 OR, the request mask, the five-way priority and the pointer and allocate
 registers, about ten gate levels.
 
+A coherent request that finds its line busy reserves the line in the
+table entry that holds it. The entry keeps its line after it retires, until
+the reserving port has been granted its request, and other ports' requests
+for that line stay masked meanwhile. The reservation uses the match-matrix
+bits that already exist, so it adds one OR term per entry to the mask and
+no comparator. When the entry retires, the reserving request takes that same
+entry, so a reservation never costs a free entry. Without it, a port that
+keeps losing the round robin to a stream of requests for the same line,
+each granted while the others are masked, could wait for ever.
+
 The round-robin rule is section 2.2 of "Design and Implementation of a VME
 Bus Controller for a Multi-Microcomputer System", taken from four requesters
 to five. The pointer is one-hot and names the last grantee, which gets the
@@ -146,13 +157,15 @@ Four rules keep the protocol free of deadlock and lost data.
 - Write-back class requests (WriteBack, WriteClean, WriteEvict, Evict) are
   exempt from the same-line check and take no table entry, because a
   snooped cluster holds its CR until its own write-back completes.
-- Write-buffer slots are allocated at grant, never when W data arrives, so
-  they drain in grant order.
+- Write-buffer slots are allocated at grant from a free list, never when W
+  data arrives. A slot joins the drain queue once its data is complete, so a
+  write whose W data waits for a read of the same master holds up no other
+  write and no read.
 - Every coherent request takes a dirty-line slot at grant, and a WriteUnique
   takes a second slot for its own bytes. A dirty line that must reach DRAM
   (passed on a ReadOnce, CleanUnique or WriteUnique, or written back while
-  the snoop waits) always has a slot ahead of any newer data, and a racing
-  write-back never waits for a free slot.
+  the snoop waits) always joins the queue ahead of any newer data of its
+  line, and a racing write-back never waits for a free slot.
 - Neither ``wready`` nor B of a write waits for a snoop. Otherwise a
   cluster's W or B channel could wait on another cluster's CR, which waits
   on that cluster's own write-back, queued behind its own WriteUnique.
@@ -201,8 +214,8 @@ Cluster reads use the read-buffer and stall-buffer slot of their table
 entry (0 to 7). Non-snooping ACE-Lite reads and ACE-Lite ReadOnce use slots
 8 to 31. Every write except Evict, and every CleanUnique, takes a
 write-buffer slot at grant, and a WriteUnique takes two. ``WB_LINES`` sets how many of the 32 macro lines
-are tracked. It must be a power of two (16 or 32), because the slot pointers
-cross clock domains in Gray code.
+are tracked. It must be a power of two (16 or 32), because the drain-queue
+pointers cross clock domains in Gray code.
 
 Clocks, resets and crossings
 ----------------------------
@@ -211,23 +224,44 @@ Clocks, resets and crossings
 cross between them:
 
 - the command queue, eight entries with Gray pointers, carrying DRAM reads
-  with their read-buffer slot and drain target,
-- the read-buffer fill count (DRAM to bus) and the write-buffer ready and
-  drain pointers, in Gray code,
-- DRAM status (initialization done, parity error) through two-flop
-  synchronizers,
+  with their line and read-buffer slot,
+- the read-buffer fill count (DRAM to bus) and the write buffer's drain
+  queue, whose join pointer goes to the DRAM side and whose drain pointer
+  comes back, in Gray code,
+- DRAM status (initialization done, parity error) through synchronizers,
 - the DRAM timing registers, by a four-phase request and acknowledge.
 
 Line data crosses only through the macros, and a slot is read only after its
-pointer has crossed. The write buffer's address table is read from the DRAM
-side as held data, stable from the slot's completion until it drains. Every
-crossing has a ``set_max_delay -ignore_clock_latency`` bound of 7.30 ns.
+pointer has crossed. The drain queue's slot numbers and the write buffer's
+address table are read from the DRAM side as held data, stable from the
+slot's join until it drains. The command entries, the queue and the address
+table take no reset, so that a bus reset cannot change them while the DRAM
+side, which has not seen that reset yet, reads them. Every crossing has a
+``set_max_delay -ignore_clock_latency`` bound of 7.30 ns.
 
-Each reset is synchronized to its own clock for its own logic. Both resets
-also reach every crossing, each synchronized to the side it clears, so the
-two ends of a crossing always restart together. A reset of either domain
-alone therefore never leaves a stale pointer on the other side. The outcomes
-of each reset alone are given in ``interface.rst``.
+Each reset is synchronized to its own clock for its own logic, asserted at
+once and released on a clock edge. A domain's reset also clears that
+domain's ends of every crossing at once, which is safe because nothing in
+it is running. The other domain is running, so it takes that reset as data
+through a two-flop synchronizer, and one cycle later a register clears its
+own ends of the crossings at its clock edge. Nothing that runs is therefore
+cleared asynchronously.
+
+The cleared pointers and flags race that reset to the running side. A
+synchronizer can resolve a change a cycle late, so two synchronizers fed in
+the same cycle can differ by one cycle. Every pointer and flag that is
+cleared at once therefore crosses through three flops, one more than the
+reset, and is read only after them. The running side has stopped reading a
+crossing before a cleared value can come out of its synchronizer. For
+example, when ``dram_rst_n`` falls while an I/O read waits for fill 5, the
+bus side fails that read on the reset and never takes the cleared fill
+count for fill 5. The margin is one cycle of the running clock, so the
+reset input and the cleared pointers must reach their synchronizers within
+less than a cycle of each other, and each reset must last at least three
+cycles of both clocks so that the other side sees it. Simulation with
+``+sync_skew`` delays each change at a synchronizer's output by a cycle at
+random to exercise this. The outcomes of each reset alone are given in
+``interface.rst``.
 
 Test
 ----

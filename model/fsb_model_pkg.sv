@@ -97,6 +97,8 @@ package fsb_model_pkg;
     OP_REG_READ, OP_REG_WRITE, OP_WAIT
   } op_e;
 
+  typedef class fsb_txn;
+
   class fsb_op;
     op_e op;
     logic [39:0] addr;
@@ -109,6 +111,16 @@ package fsb_model_pkg;
     int cycles;
     bit full;
 
+    // directed ordering
+    fsb_txn txn;
+    fsb_op after;
+    bit after_done;
+    fsb_op w_after;
+    bit eager;
+    bit pair;
+    bit use_mask;
+    mask_t mask;
+
     function new(op_e op_, logic [39:0] addr_);
       op = op_;
       addr = addr_;
@@ -120,6 +132,25 @@ package fsb_model_pkg;
       strb = 8'hFF;
       cycles = 0;
       full = 0;
+      txn = null;
+      after = null;
+      after_done = 0;
+      w_after = null;
+      eager = 0;
+      pair = 0;
+      use_mask = 0;
+      mask = '0;
+    endfunction
+
+    // an op held back until another op was granted, or finished
+    function bit held();
+      if (after == null) return 0;
+      if (after.txn == null) return 1;
+      return after_done ? !after.txn.done : after.txn.hs_cycle < 0;
+    endfunction
+
+    function bit unfinished();
+      return txn == null || !txn.done;
     endfunction
   endclass
 
@@ -260,6 +291,7 @@ package fsb_model_pkg;
     int hist_lo;
 
     // progress
+    longint present_cycle;
     longint hs_cycle;
     longint closed_cycle;
     longint retire_cycle;
@@ -268,6 +300,12 @@ package fsb_model_pkg;
     bit w_done;
     bit b_done;
     bit done;
+    bit must_slverr;
+    line_t rdata_line;
+    fsb_op w_after;
+    longint b_cycle;
+    longint w_done_dram;
+    bit was_tangled;
 
     // unsupported encodings
     logic [1:0] bad_domain;
@@ -303,7 +341,10 @@ package fsb_model_pkg;
       discarded = 0;
       redirected = 0;
       hist_lo = 0;
+      present_cycle = -1;
       hs_cycle = -1;
+      b_cycle = -1;
+      must_slverr = 0;
       closed_cycle = -1;
       retire_cycle = -1;
       bad_domain = 2'b01;
@@ -379,6 +420,10 @@ package fsb_model_pkg;
     line_t golden [laddr_t];
     line_t mem [laddr_t];
     bit unknown [laddr_t];
+    bit tangled [laddr_t];
+    int trusted_from [laddr_t];
+    int tangle_count;
+    int reads_unchecked;
     fsb_txn hist [laddr_t][$];
     int hist_done [laddr_t];
 
@@ -500,6 +545,28 @@ package fsb_model_pkg;
     int pool_lines;
     int noncoh_lines;
     int io_reg_pct;
+    bit ac_block [4];
+    bit r_block [4];
+    bit w_block [5];
+
+    // test_mode input, and each port's first handshake after the last release of rst_n
+    bit test_mode;
+    longint first_hs [5];
+
+    // longest wait of a granted write's W beat, and its bound
+    int w_wait_worst;
+    int w_wait_limit;
+
+    // DRAM words of lines written since the last bus reset, and of those written before it
+    bit bus_written [logic [23:0]];
+    bit stale_words [logic [23:0]];
+    longint replay_from;
+    int replay_grace;
+
+    // DFI READ and WRITE of a line and the PHY's return of its last beat, in DRAM cycles by its first DRAM word
+    longint line_read_cmd [logic [23:0]];
+    longint line_write_cmd [logic [23:0]];
+    longint line_filled [logic [23:0]];
 
     function new();
       errors = 0;
@@ -553,6 +620,21 @@ package fsb_model_pkg;
       pool_lines = 16;
       noncoh_lines = 16;
       io_reg_pct = 0;
+      for (int c = 0; c < 4; c++) begin
+        ac_block[c] = 0;
+        r_block[c] = 0;
+      end
+      for (int p = 0; p < 5; p++) begin
+        w_block[p] = 0;
+        first_hs[p] = -1;
+      end
+      test_mode = 0;
+      w_wait_worst = 0;
+      w_wait_limit = 64;
+      tangle_count = 0;
+      reads_unchecked = 0;
+      replay_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      replay_grace = 9;
       rst_active = 1;
       dram_rst_active = 1;
       dram_era = 0;
@@ -710,6 +792,15 @@ package fsb_model_pkg;
       if (lat > 4) fail($sformatf("%s R beat %0d of %s came %0d cycles after its CD handshake, R idle", who, n, t.describe(), lat));
     endfunction
 
+    // A granted write's W beat waits only while the write buffer's port takes other beats. Register
+    // packets and unsupported writes are left out, as they wait for earlier requests of the port.
+    function void w_waiting(string who, fsb_txn t, int cycles);
+      if (t.kind inside {K_REG_WRITE, K_BAD_WRITE}) return;
+      if (cycles > w_wait_worst) w_wait_worst = cycles;
+      if (cycles == w_wait_limit + 1)
+        fail($sformatf("%s W beat of %s not taken for %0d cycles after its grant", who, t.describe(), cycles));
+    endfunction
+
     // one grant a cycle, and a port waits two cycles after its grant
     function void granted(int port);
       if (grants_cycle != bus_cycle) begin
@@ -734,6 +825,22 @@ package fsb_model_pkg;
       foreach (written_since[line]) unknown[line] = 1;
     endfunction
 
+    function logic [23:0] line_word(laddr_t line);
+      return dram_word({line, 6'd0});
+    endfunction
+
+    // After rst_n falls the DRAM side may still take a queued line while the reset crosses, and its
+    // first command reaches the DFI within nine dram_clk cycles of the fall. From then on no line
+    // written before the reset is opened again until a request asks for it. The ninth edge after
+    // the fall reads replay_from + 8 or + 9.
+    function void line_command(bit write, logic [23:0] word, longint now);
+      if (write) line_write_cmd[word] = now;
+      else line_read_cmd[word] = now;
+      if (now - replay_from <= longint'(replay_grace) || !stale_words.exists(word)) return;
+      fail($sformatf("DFI %s of DRAM word %06h, %0d DRAM cycles after rst_n fell, for a line written before that reset and not asked for since",
+                     write ? "WRITE" : "READ", word, now - replay_from));
+    endfunction
+
     // rst_n alone: clusters and bus-side state start again, DRAM keeps its content
     function void bus_reset();
       note("rst_n falls");
@@ -756,6 +863,9 @@ package fsb_model_pkg;
       live.delete();
       bad_presented = 0;
       lose_written_lines();
+      foreach (bus_written[w]) stale_words[w] = 1;
+      bus_written.delete();
+      replay_from = dram_cycle;
       lost_cleared = 1;
       lost_bound = 0;
       foreach (golden[line]) if (!(unknown.exists(line) && unknown[line])) golden[line] = mem[line];
@@ -804,6 +914,7 @@ package fsb_model_pkg;
       rst_release_cycle = bus_cycle;
       rst_active = 0;
       first_after_reset = 1;
+      for (int p = 0; p < 5; p++) first_hs[p] = -1;
     endfunction
 
     // The crossings are taken to be clear once STATUS.DRAM_READY has been read as 1
@@ -896,6 +1007,7 @@ package fsb_model_pkg;
 
     // an unsupported request may set its bit from the cycle it is presented
     function void presented(fsb_txn t);
+      t.present_cycle = bus_cycle;
       if (t.kind inside {K_BAD_READ, K_BAD_WRITE}) begin
         bad_presented++;
         irq_maybe[IRQ_UNSUPPORTED] = 1'b1;
@@ -911,6 +1023,7 @@ package fsb_model_pkg;
         note($sformatf("first handshake %0d edges after rst_n rose", bus_cycle - rst_release_cycle));
         first_after_reset = 0;
       end
+      if (first_hs[t.port] < 0) first_hs[t.port] = bus_cycle - rst_release_cycle;
       if (trace) note($sformatf("handshake %s", t.describe()));
       if (t.kind inside {K_BAD_READ, K_BAD_WRITE}) begin
         irq_set(IRQ_UNSUPPORTED);
@@ -921,6 +1034,8 @@ package fsb_model_pkg;
         end
       end
       if (t.kind inside {K_REG_READ, K_REG_WRITE, K_BAD_READ, K_BAD_WRITE}) return;
+      stale_words.delete(line_word(t.line));
+      if (is_write_kind(t.kind) && t.kind != K_EVICT) bus_written[line_word(t.line)] = 1;
       live.push_back(t);
       if (live.size() > 256)
         while (live.size() > 0) begin
@@ -935,6 +1050,7 @@ package fsb_model_pkg;
         if (dram_era || t.slverr_ok || t.dram_refused) unknown[t.line] = 1;
       end
 
+      t.was_tangled = tangled.exists(t.line) && tangled[t.line];
       t.snapshot = golden[t.line];
       t.hist_lo = hist_done[t.line];
       if (t.kind == K_READ_NO_SNOOP) t.hist_lo = last_b_done(t.line);
@@ -965,6 +1081,15 @@ package fsb_model_pkg;
         if (t.discarded) return;
       end
 
+      if (writes_data(t)) begin
+        tangle(t, t.wstrb, 1);
+        if (t.wstrb == '1 && !dram_era && !t.slverr_ok && !t.dram_refused && !outstanding_write(t)
+            && tangled.exists(t.line) && tangled[t.line]) begin
+          tangled[t.line] = 0;
+          trusted_from[t.line] = hist[t.line].size() + 1;
+        end
+      end
+
       // writes enter the line history in grant order
       if (t.kind inside {K_WRITE_NO_SNOOP, K_WRITE_LINE_UNIQUE, K_WRITE_BACK, K_WRITE_CLEAN, K_WRITE_EVICT,
                          K_WRITE_UNIQUE, K_CLEAN_UNIQUE, K_READ_ONCE}) begin
@@ -993,6 +1118,44 @@ package fsb_model_pkg;
         if (!(e.port == IO && e.kind == K_READ_ONCE)) retired = retired && e.retire_cycle >= 0 && e.retire_cycle < t.hs_cycle;
         if (!retired) fail($sformatf("%s granted while %s of the same line is in the table", t.describe(), e.describe()));
       end
+    endfunction
+
+    function bit writes_data(fsb_txn t);
+      return t.kind inside {K_WRITE_NO_SNOOP, K_WRITE_UNIQUE, K_WRITE_LINE_UNIQUE, K_WRITE_BACK, K_WRITE_CLEAN,
+                            K_WRITE_EVICT} && !t.discarded;
+    endfunction
+
+    // an earlier write of the line still waiting for its B when t was granted
+    function bit outstanding_write(fsb_txn t);
+      foreach (live[i]) begin
+        fsb_txn e;
+        e = live[i];
+        if (e != t && e.line == t.line && writes_data(e) && e.hs_cycle >= 0 && e.hs_cycle < t.hs_cycle
+            && (e.b_cycle < 0 || e.b_cycle >= t.hs_cycle)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Two writes of one line that are outstanding together reach DRAM in the order in which their
+    // slots join, which is free. Where their bytes overlap, the line is left unchecked until a
+    // write of every byte is granted alone. A port's own writes join in AW order.
+    function void tangle(fsb_txn t, mask_t strobes, bit own_port_ordered);
+      foreach (live[i]) begin
+        fsb_txn e;
+        e = live[i];
+        if (e == t || e.line != t.line || !writes_data(e) || e.hs_cycle < 0 || e.hs_cycle >= t.hs_cycle) continue;
+        if (e.b_cycle >= 0 && e.b_cycle < t.hs_cycle) continue;
+        if (own_port_ordered && e.port == t.port) continue;
+        if ((e.wstrb & strobes) == '0) continue;
+        if (trace) note($sformatf("line %09h tangled: %s and %s outstanding together", t.line, e.describe(), t.describe()));
+        if (!(tangled.exists(t.line) && tangled[t.line])) tangle_count++;
+        tangled[t.line] = 1;
+      end
+    endfunction
+
+    // data of the line is not checked: a reset left it unknown, or two writes raced on it
+    function bit unchecked(laddr_t line);
+      return (unknown.exists(line) && unknown[line]) || (tangled.exists(line) && tangled[line]);
     endfunction
 
     function longint dram_edges_last();
@@ -1162,6 +1325,7 @@ package fsb_model_pkg;
         if (dirty_src >= 0) apply_write(t, t.cr_data[dirty_src]);
         else apply_write(t, mem[t.line]);
       end
+      if (dirty_src >= 0 && t.kind inside {K_CLEAN_UNIQUE, K_READ_ONCE, K_WRITE_UNIQUE}) tangle(t, '1, 0);
       if (t.kind inside {K_CLEAN_UNIQUE, K_READ_ONCE, K_WRITE_UNIQUE}) reapply_after(t);
       if (t.kind == K_WRITE_UNIQUE) golden[t.line] = mem[t.line];
     endfunction
@@ -1195,6 +1359,7 @@ package fsb_model_pkg;
       if (t.kind == K_READ_NO_SNOOP) begin
         t.cand.delete();
         for (int k = t.hist_lo; k <= k_hi; k++) t.cand.push_back(history_value(line, k));
+        if (trusted_from.exists(line) && t.hist_lo < trusted_from[line]) t.was_tangled = 1;
       end else if (t.source < 0) begin
         for (int k = 0; k < k_hi; k++) if (hist[line][k].hs_cycle > t.hs_cycle)
           t.cand.push_back(hist[line][k].snapshot);
@@ -1203,6 +1368,7 @@ package fsb_model_pkg;
 
     function void write_b(fsb_txn t);
       t.b_done = 1;
+      t.b_cycle = bus_cycle;
     endfunction
 
     // a DRAM write answered SLVERR is lost and counted

@@ -4,8 +4,10 @@
 // table lines and the grant, so that the grant cycle holds only the
 // eligibility terms, the priority and the pointer and entry updates. A port
 // takes its turn when either channel can be granted, and alternates between
-// them when both can. The grant and the write-buffer allocation are
-// registered and then fanned out.
+// them when both can. A coherent request that waits for a busy line reserves
+// that line in the entry, which keeps the line after it retires until the
+// reserving port is granted it and hands the entry over to that grant. The
+// grant and the write-buffer allocation are registered and then fanned out.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -28,6 +30,10 @@ module fsb_arb
   output logic                                wb_alloc_valid,
   output logic                                wb_alloc_two,
   output logic [19:0]                         wb_alloc_line,
+  output logic                                wb_alloc_snoop,
+  output logic                                wb_alloc_data,
+  output logic                                wb_alloc_pred_valid,
+  output logic [4:0]                          wb_alloc_pred,
   input  logic                                io_slot_free,
   input  logic [4:0]                          io_slot,
   input  logic                                dram_queue_full,
@@ -75,6 +81,8 @@ module fsb_arb
   logic [NUM_ENTRIES-1:0]             coherent_q;
   logic [NUM_ENTRIES-1:0]             retire_q;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
+  logic [NUM_ENTRIES-1:0]             reserved_q;
+  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] reserved_port_q;
 
   // Address compares of the copies, made a cycle ahead: each presented
   // request against every line as this cycle's grant leaves it, and against
@@ -138,17 +146,43 @@ module fsb_arb
 
   logic [NUM_ENTRIES-1:0] taken;
 
-  assign taken = (busy_q & ~retire_q) | entry_hold;
+  assign taken = (busy_q & ~retire_q) | entry_hold | reserved_q;
   assign table_full = &taken;
+
+  // Reserved lines. A retired entry whose reservation still holds is handed
+  // over to the reserving port's request for its line, which therefore never
+  // waits for a free entry.
+  logic [NUM_ENTRIES-1:0]                   handover_ready;
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] reserved_other;
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] reserved_own;
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] handover_match;
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] handover;
+  logic [NUM_REQ-1:0][1:0]                  handover_any;
+
+  assign handover_ready = reserved_q & ~(busy_q & ~retire_q) & ~entry_hold;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int e = 0; e < NUM_ENTRIES; e++) begin
+          reserved_other[r][ch][e] = reserved_q[e] && !reserved_port_q[e][r] && line_equal_q[r][ch][e];
+          reserved_own[r][ch][e] = reserved_q[e] && reserved_port_q[e][r] && line_equal_q[r][ch][e] && coherent[r][ch];
+          handover_match[r][ch][e] = reserved_own[r][ch][e] && handover_ready[e];
+        end
+        handover[r][ch] = handover_match[r][ch] & (~handover_match[r][ch] + NUM_ENTRIES'(1));
+        handover_any[r][ch] = |handover_match[r][ch];
+      end
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
       snoop_busy[r] = |(ac_busy_q & targets[r]);
       for (int ch = 0; ch < 2; ch++) begin
-        same_line[r][ch] = |match[r][ch];
+        same_line[r][ch] = |(match[r][ch] | reserved_other[r][ch]);
         channel_eligible[r][ch] = channel_q[r][ch]
                                 && !(coherent[r][ch] && (same_line[r][ch] || snoop_busy[r]))
-                                && !(needs_entry[r][ch] && table_full)
+                                && !(needs_entry[r][ch] && table_full && !handover_any[r][ch])
                                 && !(needs_wb[r][ch] && wb_full && !redirect[r][ch] && !drop[r][ch])
                                 && !(needs_two[r][ch] && wb_one_free)
                                 && !(needs_slot[r][ch] && !io_slot_free)
@@ -178,6 +212,9 @@ module fsb_arb
   logic              granted_coherent;
   logic              granted_redirect;
   logic              granted_drop;
+  logic              granted_handover;
+  logic [NUM_ENTRIES-1:0] granted_handover_entry;
+  logic [NUM_ENTRIES-1:0] granted_reserved;
   logic [NUM_CLUSTERS-1:0] granted_targets;
 
   always_comb begin
@@ -188,9 +225,15 @@ module fsb_arb
     granted_coherent = 1'b0;
     granted_redirect = 1'b0;
     granted_drop = 1'b0;
+    granted_handover = 1'b0;
+    granted_handover_entry = '0;
+    granted_reserved = '0;
     granted_targets = '0;
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
+        granted_handover |= handover_any[r][pick_aw[r]];
+        granted_handover_entry |= handover[r][pick_aw[r]];
+        granted_reserved |= reserved_own[r][pick_aw[r]];
         granted_kind |= kind_q[r][pick_aw[r]];
         granted_addr |= addr_q[r][pick_aw[r]];
         granted_id |= id_q[r][pick_aw[r]];
@@ -203,46 +246,65 @@ module fsb_arb
     end
   end
 
-  // dirty-line slot of the coherent request that each write-back would join
+  // Dirty-line slot of the coherent request that holds each request's line.
+  // A write-back joins it, and a write with a slot of its own drains after
+  // it. An entry granted in the last cycle shows the grant's slot, because
+  // the table has not taken it yet.
   logic [NUM_REQ-1:0][1:0][2:0] join_entry;
   logic [NUM_REQ-1:0][1:0][4:0] join_slot;
+  logic [NUM_REQ-1:0][1:0]      line_held;
   logic [2:0]                   joined_entry;
   logic [4:0]                   joined_slot;
+  logic                         granted_line_held;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int ch = 0; ch < 2; ch++) begin
-        join_entry[r][ch] = follows[r][ch] ? grant_entry : '0;
-        join_slot[r][ch] = follows[r][ch] ? grant_wb_slot : '0;
+        join_entry[r][ch] = '0;
+        join_slot[r][ch] = '0;
+        line_held[r][ch] = follows[r][ch] || |(match[r][ch] & ~entry_lost);
         for (int e = 0; e < NUM_ENTRIES; e++) begin
-          if (r < NUM_CLUSTERS && match[r][ch][e] && entry_merge_wait[r % NUM_CLUSTERS][e] && !entry_lost[e]) begin
+          if (match[r][ch][e] && !entry_lost[e]) begin
             join_entry[r][ch] = 3'(e);
             join_slot[r][ch] = entry_wb_slot[e];
           end
+        end
+        if (follows[r][ch]) begin
+          join_entry[r][ch] = grant_entry;
+          join_slot[r][ch] = grant_wb_slot;
         end
       end
     end
     joined_entry = '0;
     joined_slot = '0;
+    granted_line_held = 1'b0;
     for (int r = 0; r < NUM_REQ; r++) begin
       if (grant[r]) begin
         joined_entry |= join_entry[r][pick_aw[r]];
         joined_slot |= join_slot[r][pick_aw[r]];
+        granted_line_held |= line_held[r][pick_aw[r]];
       end
     end
   end
 
-  // free entry
+  // free entry, or the reserved entry of a handover
   logic [NUM_ENTRIES-1:0] free_onehot;
+  logic [NUM_ENTRIES-1:0] alloc_onehot;
   logic [2:0]             free_index;
+  logic [2:0]             handover_index;
 
   assign free_onehot = ~taken & (taken + NUM_ENTRIES'(1));
+  assign alloc_onehot = granted_handover ? granted_handover_entry : free_onehot;
 
   always_comb begin
     free_index = '0;
+    handover_index = '0;
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       if (free_onehot[e]) begin
         free_index = 3'(e);
+      end
+      if (granted_handover_entry[e]) begin
+        handover_index = 3'(e);
       end
     end
   end
@@ -290,7 +352,7 @@ module fsb_arb
         for (int ch = 0; ch < 2; ch++) begin
           grant_equal_q[r][ch] <= granted_equal[r][ch];
           for (int e = 0; e < NUM_ENTRIES; e++) begin
-            if (granted_entry && free_onehot[e]) begin
+            if (granted_entry && alloc_onehot[e]) begin
               line_equal_q[r][ch][e] <= granted_equal[r][ch];
             end else begin
               line_equal_q[r][ch][e] <= line_q[e] == present_addr[r][ch][ADDR_W-1:6];
@@ -337,12 +399,57 @@ module fsb_arb
     end else begin
       retire_q <= retire & busy_q & ~retire_q;
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (granted_entry && free_onehot[e]) begin
+        if (granted_entry && alloc_onehot[e]) begin
           busy_q[e] <= 1'b1;
           coherent_q[e] <= granted_coherent;
           line_q[e] <= granted_addr[ADDR_W-1:6];
         end else if (retire_q[e]) begin
           busy_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Reservations. Of the ports whose coherent request waits for a busy entry
+  // without a reservation, the first after the last grantee takes it. It
+  // ends when that port is granted a request for the line, or no longer
+  // presents one. A port in its two cycles after a grant may still present
+  // the copy of the request just granted, which would reserve its own line,
+  // so it takes no reservation then.
+  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter;
+  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_upper;
+  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_first;
+  logic [NUM_ENTRIES-1:0]              reserved_present;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      reserved_present[e] = 1'b0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        waiter[e][r] = 1'b0;
+        for (int ch = 0; ch < 2; ch++) begin
+          waiter[e][r] |= channel_q[r][ch] && coherent[r][ch] && match[r][ch][e] && !recent1_q[r] && !recent2_q[r];
+          reserved_present[e] |= reserved_port_q[e][r] && channel_q[r][ch] && coherent[r][ch] && line_equal_q[r][ch][e];
+        end
+      end
+      waiter_upper[e] = waiter[e] & above;
+      waiter_first[e] = waiter_upper[e] != '0 ? waiter_upper[e] & (~waiter_upper[e] + NUM_REQ'(1))
+                                              : waiter[e] & (~waiter[e] + NUM_REQ'(1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+      reserved_port_q <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (reserved_q[e]) begin
+          if (granted_reserved[e] || !reserved_present[e]) begin
+            reserved_q[e] <= 1'b0;
+          end
+        end else if (waiter[e] != '0) begin
+          reserved_q[e] <= 1'b1;
+          reserved_port_q[e] <= waiter_first[e];
         end
       end
     end
@@ -365,6 +472,10 @@ module fsb_arb
       grant_io_slot <= '0;
       wb_alloc_valid <= 1'b0;
       wb_alloc_two <= 1'b0;
+      wb_alloc_snoop <= 1'b0;
+      wb_alloc_data <= 1'b0;
+      wb_alloc_pred_valid <= 1'b0;
+      wb_alloc_pred <= '0;
     end else begin
       grant_valid <= grant != '0;
       grant_port <= grant;
@@ -372,7 +483,7 @@ module fsb_arb
       grant_addr <= granted_addr;
       grant_id <= granted_id;
       grant_has_entry <= granted_entry;
-      grant_entry <= granted_redirect ? joined_entry : free_index;
+      grant_entry <= granted_redirect ? joined_entry : granted_handover ? handover_index : free_index;
       grant_redirect <= granted_redirect;
       grant_drop <= granted_drop;
       grant_wb_slot <= wb_free_slot;
@@ -380,6 +491,10 @@ module fsb_arb
       grant_io_slot <= io_slot;
       wb_alloc_valid <= grant != '0 && req_needs_wb(granted_kind) && !granted_redirect && !granted_drop;
       wb_alloc_two <= granted_kind == REQ_WRITE_UNIQUE;
+      wb_alloc_snoop <= granted_coherent;
+      wb_alloc_data <= granted_kind inside {REQ_WRITE_NO_SNOOP, REQ_WRITE_BACK, REQ_WRITE_LINE_UNIQUE};
+      wb_alloc_pred_valid <= granted_line_held && !granted_coherent;
+      wb_alloc_pred <= joined_slot;
     end
   end
 

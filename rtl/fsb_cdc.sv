@@ -1,9 +1,10 @@
 // Clock-domain crossings between the bus and DRAM sides. Read commands cross
-// in an eight-entry FIFO with Gray pointers, and completions, write-buffer
-// pointers and status cross as Gray counters or levels through synchronizers.
-// Both resets reach every crossing, each synchronized to the side it clears,
-// so the two ends of a crossing always restart together. DRAM timing values
-// cross as held data under a four-phase request and acknowledge.
+// in an eight-entry FIFO with Gray pointers, completions, drain-queue pointers
+// and status as Gray counters or levels, and DRAM timing values as held data
+// under a four-phase handshake. Each side takes the other's reset through a
+// synchronizer and clears its own crossing ends from a register at its clock
+// edge. Values that a reset clears at once cross through three flops, one more
+// than the reset, so the running side stops reading before they arrive.
 module fsb_cdc (
   input  logic        clk,
   input  logic        rst_n,
@@ -79,21 +80,16 @@ module fsb_cdc (
   endfunction
 
   // reset synchronizers
-  logic bus_peer_rst_n;
-  logic dram_peer_rst_n;
+  logic bus_peer_up;
+  logic dram_peer_up;
+  logic bus_link_q;
+  logic dram_link_q;
 
   fsb_reset_sync bus_reset_sync (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(bus_rst_n)
-  );
-
-  fsb_reset_sync bus_peer_reset_sync (
-    .clk(clk),
-    .arst_n(dram_rst_n),
-    .test_mode(test_mode),
-    .rst_n(bus_peer_rst_n)
   );
 
   fsb_reset_sync dram_reset_sync (
@@ -103,16 +99,42 @@ module fsb_cdc (
     .rst_n(dram_side_rst_n)
   );
 
-  fsb_reset_sync dram_peer_reset_sync (
-    .clk(dram_clk),
-    .arst_n(rst_n),
-    .test_mode(test_mode),
-    .rst_n(dram_peer_rst_n)
+  // The other side's reset is sampled as data, so a running side clears its
+  // crossing ends synchronously, a cycle after the synchronizer shows it.
+  fsb_sync bus_peer_sync (
+    .clk(clk),
+    .rst_n(bus_rst_n),
+    .d(dram_rst_n),
+    .q(bus_peer_up)
   );
 
-  assign bus_link_rst_n = bus_rst_n & bus_peer_rst_n;
-  assign dram_link_rst_n = dram_side_rst_n & dram_peer_rst_n;
-  assign dram_down = bus_rst_n & ~bus_peer_rst_n;
+  fsb_sync dram_peer_sync (
+    .clk(dram_clk),
+    .rst_n(dram_side_rst_n),
+    .d(rst_n),
+    .q(dram_peer_up)
+  );
+
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      bus_link_q <= 1'b0;
+    end else begin
+      bus_link_q <= bus_peer_up;
+    end
+  end
+
+  always_ff @(posedge dram_clk or negedge dram_side_rst_n) begin
+    if (!dram_side_rst_n) begin
+      dram_link_q <= 1'b0;
+    end else begin
+      dram_link_q <= dram_peer_up;
+    end
+  end
+
+  // scan controls both link resets directly
+  assign bus_link_rst_n = test_mode ? rst_n & dram_rst_n : bus_link_q;
+  assign dram_link_rst_n = test_mode ? rst_n & dram_rst_n : dram_link_q;
+  assign dram_down = bus_rst_n & ~bus_peer_up;
 
   // command FIFO, bus side
   logic [3:0] cmd_wr_bin;
@@ -154,18 +176,17 @@ module fsb_cdc (
       .gclk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge bus_link_rst_n) begin
-      if (!bus_link_rst_n) begin
-        entry_word <= '0;
-      end else begin
-        entry_word <= {cmd_line, cmd_slot};
-      end
+    // Held data, read by the DRAM side only behind the write pointer. It
+    // takes no reset, so that a bus reset cannot change an entry while the
+    // DRAM side, which has not seen the reset yet, loads it.
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {cmd_line, cmd_slot};
     end
 
     assign cmd_store[entry] = entry_word;
   end
 
-  fsb_sync #(.WIDTH(4)) cmd_rd_sync (
+  fsb_sync #(.WIDTH(4), .STAGES(3)) cmd_rd_sync (
     .clk(clk),
     .rst_n(bus_link_rst_n),
     .d(cmd_rd_gray),
@@ -177,7 +198,7 @@ module fsb_cdc (
   logic       cmd_pending;
   logic       cmd_load;
 
-  fsb_sync #(.WIDTH(4)) cmd_wr_sync (
+  fsb_sync #(.WIDTH(4), .STAGES(3)) cmd_wr_sync (
     .clk(dram_clk),
     .rst_n(dram_link_rst_n),
     .d(cmd_wr_gray),
@@ -222,7 +243,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(4)) done_sync (
+  fsb_sync #(.WIDTH(4), .STAGES(3)) done_sync (
     .clk(clk),
     .rst_n(bus_link_rst_n),
     .d(done_gray),
@@ -253,7 +274,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(6)) ready_sync (
+  fsb_sync #(.WIDTH(6), .STAGES(3)) ready_sync (
     .clk(dram_clk),
     .rst_n(dram_link_rst_n),
     .d(ready_gray),
@@ -280,7 +301,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(6)) drain_sync (
+  fsb_sync #(.WIDTH(6), .STAGES(3)) drain_sync (
     .clk(clk),
     .rst_n(bus_link_rst_n),
     .d(drain_gray),
@@ -306,7 +327,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(1)) watermark_sync (
+  fsb_sync #(.WIDTH(1), .STAGES(3)) watermark_sync (
     .clk(dram_clk),
     .rst_n(dram_link_rst_n),
     .d(over_watermark),
@@ -329,7 +350,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(2)) status_sync (
+  fsb_sync #(.WIDTH(2), .STAGES(3)) status_sync (
     .clk(clk),
     .rst_n(bus_link_rst_n),
     .d({dram_init_flag, parity_toggle}),
@@ -351,7 +372,7 @@ module fsb_cdc (
   logic cfg_ack_dram;
   logic timing_capture;
 
-  fsb_sync #(.WIDTH(1)) cfg_req_sync (
+  fsb_sync #(.WIDTH(1), .STAGES(3)) cfg_req_sync (
     .clk(dram_clk),
     .rst_n(dram_link_rst_n),
     .d(cfg_req),
@@ -359,23 +380,30 @@ module fsb_cdc (
   );
 
   // take the new values only with no command queued and no burst running
-  assign timing_capture = dcfg_pending & dseq_idle & ~cmd_pending & ~dcmd_valid;
+  logic cfg_pending_q;
+
+  assign timing_capture = cfg_pending_q & dseq_idle & ~cmd_pending & ~dcmd_valid;
 
   always_ff @(posedge dram_clk or negedge dram_link_rst_n) begin
     if (!dram_link_rst_n) begin
-      dcfg_pending <= 1'b0;
+      cfg_pending_q <= 1'b0;
       cfg_ack_dram <= 1'b0;
     end else begin
       if (timing_capture) begin
-        dcfg_pending <= 1'b0;
+        cfg_pending_q <= 1'b0;
         cfg_ack_dram <= 1'b1;
       end else if (cfg_req_dram & ~cfg_ack_dram) begin
-        dcfg_pending <= 1'b1;
+        cfg_pending_q <= 1'b1;
       end else if (~cfg_req_dram) begin
         cfg_ack_dram <= 1'b0;
       end
     end
   end
+
+  // The sequencer starts no write until the request has fallen, which the
+  // bus side does with the B. Otherwise a drain between the capture and the
+  // B would already use the new values.
+  assign dcfg_pending = cfg_pending_q | cfg_ack_dram;
 
   // plain enables rather than a clock gate: simulation starts flops at zero
   // and a reset held from time zero never clocks a gated register into its
@@ -390,7 +418,7 @@ module fsb_cdc (
     end
   end
 
-  fsb_sync #(.WIDTH(1)) cfg_ack_sync (
+  fsb_sync #(.WIDTH(1), .STAGES(3)) cfg_ack_sync (
     .clk(clk),
     .rst_n(bus_link_rst_n),
     .d(cfg_ack_dram),

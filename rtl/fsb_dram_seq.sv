@@ -1,9 +1,9 @@
 // In-order, open-page DDR sequencer for the x32 DDR-266 channel. It takes
-// read commands from the crossing and write-buffer slots in order, turns each
-// line into two BL8 column commands with any PRECHARGE and ACTIVE it needs,
-// and keeps per-bank rows and timing counters, refresh and initialization.
-// Read data is written into the read buffer, write data is read from the write
-// buffer ahead of the DFI write window.
+// read commands from the crossing and write-buffer slots from the drain
+// queue, turns each line into two BL8 column commands with any PRECHARGE and
+// ACTIVE it needs, and keeps per-bank rows and timing counters, refresh and
+// initialization. Read data is written into the read buffer, write data is
+// read from the write buffer ahead of the DFI write window.
 module fsb_dram_seq #(
   parameter int WB_LINES = 32
 ) (
@@ -38,9 +38,9 @@ module fsb_dram_seq #(
   input  logic [63:0] wb_drain_data,
   input  logic [7:0]  wb_drain_strb,
   input  logic [7:0]  wb_drain_parity,
-  output logic [4:0]  wb_drain_slot,
+  output logic [4:0]  wb_drain_position,
+  input  logic [4:0]  wb_drain_slot,
   input  logic [19:0] wb_drain_line,
-  input  logic        wb_drain_empty,
 
   // to the DFI registers
   output logic [12:0] ctl_address,
@@ -62,7 +62,6 @@ module fsb_dram_seq #(
 
   localparam int SLOT_W = $clog2(WB_LINES);
   localparam int PTR_W = SLOT_W + 1;
-  localparam int OP_SLOT_W = (PTR_W > 5) ? PTR_W : 5;
 
   // {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_DESELECT = 4'b1111;
@@ -106,24 +105,17 @@ module fsb_dram_seq #(
     return (less_one(count) > load) ? less_one(count) : load;
   endfunction
 
-  // link state seen as data, synchronized because the reset asserts at any time
-  logic link_flag;
+  // Link state seen as data. The link reset falls at a dram_clk edge unless
+  // this domain's own reset clears everything with it, so no synchronizer.
   logic link_up;
 
   always_ff @(posedge dram_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      link_flag <= 1'b0;
+      link_up <= 1'b0;
     end else begin
-      link_flag <= 1'b1;
+      link_up <= 1'b1;
     end
   end
-
-  fsb_sync #(.WIDTH(1)) link_sync (
-    .clk(dram_clk),
-    .rst_n(rst_n),
-    .d(link_flag),
-    .q(link_up)
-  );
 
   typedef enum logic [3:0] {
     INIT_PHY,
@@ -152,7 +144,8 @@ module fsb_dram_seq #(
   logic [1:0]        op_bank;
   logic [12:0]       op_row;
   logic [4:0]        op_column;
-  logic [OP_SLOT_W-1:0] op_slot;
+  logic [4:0]        op_slot;
+  logic [PTR_W-1:0]  op_ptr;
 
   // banks and timing counters
   logic [3:0]        bank_open;
@@ -177,6 +170,7 @@ module fsb_dram_seq #(
   logic              read_empty;
   logic              read_full;
   logic [PTR_W-1:0]  write_ptr [4];
+  logic [4:0]        write_slot [4];
   logic [2:0]        write_head;
   logic [2:0]        write_tail;
   logic [2:0]        write_beat;
@@ -188,12 +182,12 @@ module fsb_dram_seq #(
   assign write_empty = write_head == write_tail;
   assign write_full = (write_head ^ write_tail) == 3'b100;
 
-  // write-buffer slot at the issue pointer
+  // write-buffer slot at the issue position of the drain queue
   logic [PTR_W-1:0]  issue_ptr;
   logic [PTR_W-1:0]  ready_bin;
   logic [PTR_W-1:0]  drain_bin;
   logic              slot_valid;
-  logic              slot_empty;
+  logic [4:0]        slot_index;
   logic [19:0]       slot_line;
 
   assign ready_bin = dwb_ready_ptr[PTR_W-1:0];
@@ -204,7 +198,7 @@ module fsb_dram_seq #(
 
     assign unused_ready_ptr = dwb_ready_ptr[5:PTR_W];
   end
-  assign wb_drain_slot = 5'(issue_ptr[SLOT_W-1:0]);
+  assign wb_drain_position = 5'(issue_ptr[SLOT_W-1:0]);
   assign dwb_drain_ptr = 6'(drain_bin);
 
   // command choice
@@ -308,10 +302,9 @@ module fsb_dram_seq #(
   logic write_go;
   logic load_read;
   logic load_write;
-  logic skip_empty;
 
   assign op_free = ~op_valid | (do_column & op_half);
-  assign write_ready = slot_valid & ~slot_empty;
+  assign write_ready = slot_valid;
   assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending;
   assign read_go = dcmd_valid & ~write_urgent;
 
@@ -319,7 +312,6 @@ module fsb_dram_seq #(
   assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | dwb_over_watermark);
   assign load_read = running & op_free & ~flush & read_go;
   assign load_write = running & op_free & ~flush & write_go;
-  assign skip_empty = slot_valid & slot_empty & ~flush;
   assign dcmd_ready = load_read;
 
   always_ff @(posedge dram_clk or negedge rst_n) begin
@@ -331,19 +323,21 @@ module fsb_dram_seq #(
       op_row <= '0;
       op_column <= '0;
       op_slot <= '0;
+      op_ptr <= '0;
     end else begin
       if (load_read) begin
         op_valid <= 1'b1;
         op_write <= 1'b0;
         op_half <= 1'b0;
         {op_row, op_bank, op_column} <= dcmd_line;
-        op_slot <= OP_SLOT_W'(dcmd_slot);
+        op_slot <= dcmd_slot;
       end else if (load_write) begin
         op_valid <= 1'b1;
         op_write <= 1'b1;
         op_half <= 1'b0;
         {op_row, op_bank, op_column} <= slot_line;
-        op_slot <= OP_SLOT_W'(issue_ptr);
+        op_slot <= slot_index;
+        op_ptr <= issue_ptr;
       end else if (do_column & op_half) begin
         op_valid <= 1'b0;
         op_half <= 1'b0;
@@ -372,7 +366,7 @@ module fsb_dram_seq #(
   logic [PTR_W-1:0] drain_target;
 
   assign drain_target = ~write_empty ? write_ptr[write_head[1:0]]
-                      : (op_valid & op_write) ? op_slot[PTR_W-1:0]
+                      : (op_valid & op_write) ? op_ptr
                       : issue_ptr;
 
   always_ff @(posedge dram_clk or negedge link_rst_n) begin
@@ -380,15 +374,15 @@ module fsb_dram_seq #(
       issue_ptr <= '0;
       drain_bin <= '0;
       slot_valid <= 1'b0;
-      slot_empty <= 1'b0;
+      slot_index <= '0;
       slot_line <= '0;
     end else begin
-      if (load_write | skip_empty) begin
+      if (load_write) begin
         issue_ptr <= issue_ptr + 1'b1;
         slot_valid <= 1'b0;
       end else if (~slot_valid & (issue_ptr != ready_bin)) begin
         slot_valid <= 1'b1;
-        slot_empty <= wb_drain_empty;
+        slot_index <= wb_drain_slot;
         slot_line <= wb_drain_line;
       end
 
@@ -566,7 +560,7 @@ module fsb_dram_seq #(
       end
     end else begin
       if (do_column & ~op_write & ~op_half) begin
-        read_slot[read_tail[1:0]] <= op_slot[4:0];
+        read_slot[read_tail[1:0]] <= op_slot;
         read_tail <= read_tail + 3'd1;
       end
       drd_done <= rb_wr_en & (read_beat == 3'd7) & ~flush;
@@ -590,7 +584,7 @@ module fsb_dram_seq #(
   assign write_window = {write_history, do_column & op_write};
 
   // with no write latency the first read comes before its slot is queued
-  assign drain_slot_index = write_empty ? op_slot[SLOT_W-1:0] : write_ptr[write_head[1:0]][SLOT_W-1:0];
+  assign drain_slot_index = write_empty ? op_slot[SLOT_W-1:0] : write_slot[write_head[1:0]][SLOT_W-1:0];
   assign drain_read = |write_window[5'(write_latency) +: 4];
 
   always_ff @(posedge dram_clk or negedge rst_n) begin
@@ -605,11 +599,13 @@ module fsb_dram_seq #(
       ctl_wrdata_en <= 1'b0;
       for (int entry = 0; entry < 4; entry++) begin
         write_ptr[entry] <= '0;
+        write_slot[entry] <= '0;
       end
     end else begin
       write_history <= write_window[17:0];
       if (do_column & op_write & ~op_half) begin
-        write_ptr[write_tail[1:0]] <= op_slot[PTR_W-1:0];
+        write_ptr[write_tail[1:0]] <= op_ptr;
+        write_slot[write_tail[1:0]] <= op_slot;
         write_tail <= write_tail + 3'd1;
       end
       wb_drain_en <= drain_read;

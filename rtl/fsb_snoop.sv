@@ -395,10 +395,10 @@ module fsb_snoop
                    && (entry_kind[e] == REQ_CLEAN_UNIQUE || entry_kind[e] == REQ_MAKE_UNIQUE);
         write_open[e] <= ready[e] && route[e] == ROUTE_DISCARD
                       && (entry_kind[e] == REQ_WRITE_UNIQUE || entry_kind[e] == REQ_WRITE_LINE_UNIQUE);
-        // the slot of a WriteLineUnique holds its own W beats and completes with them
+        // the slot of a WriteLineUnique holds its own W beats, so for it this
+        // marks only the end of the snoop
         complete_line[e] <= ready[e] && route[e] != ROUTE_MERGE
-                         && !(entry_kind[e] == REQ_READ_ONCE && source_dirty[e])
-                         && entry_kind[e] != REQ_WRITE_LINE_UNIQUE;
+                         && !(entry_kind[e] == REQ_READ_ONCE && source_dirty[e]);
         complete_line_empty[e] <= !filled_q[e];
       end
     end

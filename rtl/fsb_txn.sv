@@ -1,14 +1,12 @@
 // Transaction table and DRAM read issue. The table keeps what later stages
 // need of each granted entry, the free list of the I/O read slots 8 to 31 and
 // the reads bound for DRAM. Each read is matched against the write buffer and
-// pushed into the command crossing once the matching slots have drained; fills
+// pushed into the command crossing once the matching slots have drained. Fills
 // come back in command order and mark their read-buffer slot ready, or failed
 // while the DRAM domain is down.
 module fsb_txn
   import fsb_pkg::*;
-#(
-  parameter int WB_LINES = 32
-) (
+(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
@@ -52,8 +50,7 @@ module fsb_txn
   // write-buffer match of the registered lookup
   output logic                               lookup_valid,
   output logic [19:0]                        lookup_line,
-  input  logic                               match_hit,
-  input  logic [5:0]                         match_ptr,
+  input  logic                               match_wait,
 
   // command crossing
   input  logic                               cfg_busy,
@@ -63,7 +60,6 @@ module fsb_txn
   input  logic                               cmd_ready,
   output logic [19:0]                        cmd_line,
   output logic [4:0]                         cmd_slot,
-  input  logic [5:0]                         wb_drain_ptr,
   input  logic                               rd_done,
 
   // read-buffer slots filled
@@ -302,35 +298,18 @@ module fsb_txn
     end
   end
 
-  // write-buffer match, then the command, which waits on this side until the
-  // drain pointer has passed every matching slot
-  localparam int PTR_W = $clog2(WB_LINES) + 1;
-
-  function automatic logic ahead(input logic [PTR_W-1:0] target, input logic [PTR_W-1:0] from);
-    logic [PTR_W-1:0] distance;
-    distance = target - from;
-    return distance != '0 && distance <= PTR_W'(WB_LINES);
-  endfunction
-
+  // write-buffer match, then the command, which waits on this side until
+  // every matching slot has drained
   logic              cmd_wait;
   logic [4:0]        lookup_slot_q;
   logic [19:0]       lookup_line_q;
   logic [4:0]        cmd_slot_q;
   logic [19:0]       cmd_line_q;
-  logic              cmd_drain_q;
-  logic [PTR_W-1:0]  cmd_ptr_q;
   logic              cmd_handshake;
   logic              lookup_fails;
   logic              cmd_fails;
 
-  assign cmd_wait = cmd_drain_q && ahead(cmd_ptr_q, wb_drain_ptr[PTR_W-1:0]);
-
-  // pointer bits above the tracked lines, with 16 of them
-  if (PTR_W < 6) begin : g_narrow
-    logic [5-PTR_W:0] unused_pointers;
-
-    assign unused_pointers = wb_drain_ptr[5:PTR_W] ^ match_ptr[5:PTR_W];
-  end
+  assign cmd_wait = match_wait;
   assign cmd_handshake = cmd_valid_q && cmd_ready && !cfg_busy && !dram_down_q && !cmd_wait;
   assign lookup_fails = lookup_q && dram_down_q;
   assign cmd_fails = cmd_valid_q && dram_down_q;
@@ -343,8 +322,6 @@ module fsb_txn
       cmd_valid_q <= 1'b0;
       cmd_slot_q <= '0;
       cmd_line_q <= '0;
-      cmd_drain_q <= 1'b0;
-      cmd_ptr_q <= '0;
     end else begin
       lookup_q <= lookup_start;
       if (lookup_start) begin
@@ -355,8 +332,6 @@ module fsb_txn
         cmd_valid_q <= 1'b1;
         cmd_slot_q <= lookup_slot_q;
         cmd_line_q <= lookup_line_q;
-        cmd_drain_q <= match_hit;
-        cmd_ptr_q <= match_ptr[PTR_W-1:0];
       end else if (cmd_handshake || cmd_fails) begin
         cmd_valid_q <= 1'b0;
       end

@@ -280,9 +280,9 @@ module lichen_fsb
   logic [63:0] wb_drain_data;
   logic [7:0] wb_drain_strb;
   logic [7:0] wb_drain_parity;
+  logic [4:0] wb_drain_position;
   logic [4:0] wb_drain_slot;
   logic [19:0] wb_drain_line;
-  logic wb_drain_empty;
   logic [12:0] ctl_address;
   logic [1:0] ctl_bank;
   logic ctl_cs_n;
@@ -413,6 +413,10 @@ module lichen_fsb
   logic wb_alloc_valid;
   logic wb_alloc_two;
   logic [19:0] wb_alloc_line;
+  logic wb_alloc_snoop;
+  logic wb_alloc_data;
+  logic wb_alloc_pred_valid;
+  logic [4:0] wb_alloc_pred;
   logic [4:0] wb_free_slot;
   logic [4:0] wb_free_next_slot;
   logic link_down;
@@ -429,8 +433,7 @@ module lichen_fsb
   logic [4:0] complete_slot;
   logic lookup_valid;
   logic [19:0] lookup_line;
-  logic match_hit;
-  logic [5:0] match_ptr;
+  logic match_wait;
   logic [5:0] lost_lines;
 
   // register packets and events
@@ -1026,6 +1029,10 @@ module lichen_fsb
     .wb_alloc_valid  (wb_alloc_valid),
     .wb_alloc_two    (wb_alloc_two),
     .wb_alloc_line   (wb_alloc_line),
+    .wb_alloc_snoop  (wb_alloc_snoop),
+    .wb_alloc_data   (wb_alloc_data),
+    .wb_alloc_pred_valid (wb_alloc_pred_valid),
+    .wb_alloc_pred   (wb_alloc_pred),
     .io_slot_free    (io_slot_free),
     .io_slot         (io_slot),
     .dram_queue_full (dram_queue_full),
@@ -1052,7 +1059,7 @@ module lichen_fsb
   );
 
   // transaction table and DRAM reads
-  fsb_txn #(.WB_LINES(WB_LINES)) txn (
+  fsb_txn txn (
     .clk                (clk),
     .rst_n              (txn_rst_n),
     .scan_en            (scan_en),
@@ -1086,8 +1093,7 @@ module lichen_fsb
     .dram_queue_full    (dram_queue_full),
     .lookup_valid       (lookup_valid),
     .lookup_line        (lookup_line),
-    .match_hit          (match_hit),
-    .match_ptr          (match_ptr),
+    .match_wait         (match_wait),
     .cfg_busy           (cfg_busy),
     .dram_down          (dram_down),
     .link_down          (link_down),
@@ -1095,7 +1101,6 @@ module lichen_fsb
     .cmd_ready          (cmd_ready),
     .cmd_line           (cmd_line),
     .cmd_slot           (cmd_slot),
-    .wb_drain_ptr       (wb_drain_ptr),
     .rd_done            (rd_done),
     .slot_filled        (slot_filled),
     .slot_failed        (slot_failed),
@@ -1240,6 +1245,12 @@ module lichen_fsb
     .alloc_valid    (wb_alloc_valid),
     .alloc_two      (wb_alloc_two),
     .alloc_line     (wb_alloc_line),
+    .alloc_slot     (grant_wb_slot),
+    .alloc_next_slot(grant_w_slot),
+    .alloc_snoop    (wb_alloc_snoop),
+    .alloc_data     (wb_alloc_data),
+    .alloc_pred_valid(wb_alloc_pred_valid),
+    .alloc_pred     (wb_alloc_pred),
     .free_slot      (wb_free_slot),
     .free_next_slot (wb_free_next_slot),
     .full           (wb_full),
@@ -1259,8 +1270,7 @@ module lichen_fsb
     .line_lost      (entry_lost),
     .lookup_valid   (lookup_valid),
     .lookup_line    (lookup_line),
-    .match_hit      (match_hit),
-    .match_ptr      (match_ptr),
+    .match_wait     (match_wait),
     .lost_lines     (lost_lines),
     .ready_ptr      (wb_ready_ptr),
     .drain_ptr      (wb_drain_ptr),
@@ -1271,9 +1281,9 @@ module lichen_fsb
     .drain_data     (wb_drain_data),
     .drain_strb     (wb_drain_strb),
     .drain_parity   (wb_drain_parity),
+    .drain_position (wb_drain_position),
     .drain_slot     (wb_drain_slot),
-    .drain_line     (wb_drain_line),
-    .drain_empty    (wb_drain_empty)
+    .drain_line     (wb_drain_line)
   );
 
   // read buffer
@@ -1391,9 +1401,9 @@ module lichen_fsb
     .wb_drain_data      (wb_drain_data),
     .wb_drain_strb      (wb_drain_strb),
     .wb_drain_parity    (wb_drain_parity),
+    .wb_drain_position  (wb_drain_position),
     .wb_drain_slot      (wb_drain_slot),
     .wb_drain_line      (wb_drain_line),
-    .wb_drain_empty     (wb_drain_empty),
     .ctl_address        (ctl_address),
     .ctl_bank           (ctl_bank),
     .ctl_cs_n           (ctl_cs_n),

@@ -73,6 +73,7 @@ module fsb_tb_cluster
   fsb_txn wack_txn [$];
   fsb_txn rack_wait [$];
   fsb_op pending_op;
+  bit paired;
 
   // snoop side
   fsb_txn cr_txn [$];
@@ -92,6 +93,7 @@ module fsb_tb_cluster
   fsb_txn ac_txn;
   int ac_hold;
   int w_snoop_wait;
+  int w_wait;
 
   // checks that need every port's view of one edge, done at the falling edge
   bit ac_new;
@@ -178,6 +180,7 @@ module fsb_tb_cluster
     wack_due.delete();
     wack_txn.delete();
     pending_op = null;
+    paired = 0;
     cr_txn.delete();
     cr_due.delete();
     cr_held.delete();
@@ -197,6 +200,7 @@ module fsb_tb_cluster
     ac_txn = null;
     ac_hold = 0;
     w_snoop_wait = 0;
+    w_wait = 0;
     r_stall_cycle = -10;
     r_current = -1;
     {n_arvalid, n_awvalid, n_wvalid, n_crvalid, n_cdvalid, n_rack, n_wack} = '0;
@@ -316,6 +320,7 @@ module fsb_tb_cluster
       t.bad_snoop = o.snoop;
       t.bad_domain = o.domain;
     end
+    o.txn = t;
     return t;
   endfunction
 
@@ -411,6 +416,7 @@ module fsb_tb_cluster
       directed = model.ops[PORT].size() > 0;
       o = next_op();
       if (o == null) return;
+      if (directed && o.held()) return;
       if (directed) void'(model.ops[PORT].pop_front());
       else model.random_left[PORT]--;
       if (model.trace) model.note($sformatf("%s takes %s at %010h id %0d", name(), o.op.name(), o.addr, o.id));
@@ -424,7 +430,9 @@ module fsb_tb_cluster
       pending_op = o;
     end
     o = pending_op;
-    if (!(o.op inside {OP_READ_NS, OP_WRITE_NS, OP_BAD_READ, OP_BAD_WRITE}) && !line_free(o.addr[39:6])) return;
+
+    // An eager op goes out while this cluster still has a snoop of the line to take, as ACE allows.
+    if (!(o.op inside {OP_READ_NS, OP_WRITE_NS, OP_BAD_READ, OP_BAD_WRITE}) && !o.eager && !line_free(o.addr[39:6])) return;
     t = make_request(o);
     if (t == null) begin
       pending_op = null;
@@ -441,6 +449,7 @@ module fsb_tb_cluster
       t.id = 4'(id);
     end
     present(t);
+    paired = o.pair;
   endfunction
 
   function automatic void present(fsb_txn t);
@@ -584,7 +593,7 @@ module fsb_tb_cluster
   task automatic check_outputs(longint now);
     longint edge_index;
     edge_index = now - model.rst_release_cycle;
-    if (model.rst_active || edge_index <= 3) begin
+    if (model.rst_active || (edge_index <= 3 && !model.test_mode)) begin
       if (arready || awready || wready || crready || cdready || rvalid || bvalid || acvalid)
         model.fail($sformatf("%s ready or valid high %0d edges after rst_n rose (ar %b aw %b w %b cr %b cd %b r %b b %b ac %b)",
                              name(), edge_index, arready, awready, wready, crready, cdready, rvalid, bvalid, acvalid));
@@ -685,7 +694,10 @@ module fsb_tb_cluster
         model.fail($sformatf("%s %s returned data %016h on beat %0d, expected zero", name(), t.describe(), seen[64*b +: 64], b));
       return;
     end
-    if (model.unknown.exists(t.line) && model.unknown[t.line]) return;
+    if (model.unchecked(t.line) || t.was_tangled) begin
+      model.reads_unchecked++;
+      return;
+    end
     if (model.match_line(t, seen, 8'hFF) < 0) begin
       for (int b = 0; b < 8; b++) if (t.cand.size() > 0 && seen[64*b +: 64] !== t.cand[0][64*b +: 64]) begin
         model.fail($sformatf("%s data of %s, beat %0d: got %016h, expected %016h (source %s, %0d candidates)", name(),
@@ -751,6 +763,7 @@ module fsb_tb_cluster
           w_beat++;
           if (w_beat == 8) begin
             t.w_done = 1;
+            t.w_done_dram = model.dram_cycle;
             void'(w_q.pop_front());
             w_beat = 0;
           end
@@ -763,6 +776,11 @@ module fsb_tb_cluster
         if (w_snoop_wait == 24)
           model.fail($sformatf("%s W of %s held 24 cycles after its grant while its snoop is open", name(), w_q[0].describe()));
       end else w_snoop_wait = 0;
+      if (!(wvalid && !wready) || w_q.size() == 0) w_wait = 0;
+      else if (w_q[0].hs_cycle >= 0 && w_q[0].hs_cycle < now) begin
+        w_wait++;
+        model.w_waiting(name(), w_q[0], w_wait);
+      end
 
       // R
       if (!rready) r_stall_cycle = now;
@@ -866,7 +884,12 @@ module fsb_tb_cluster
         n_wack = 1;
       end
 
+      // a paired op brings the next one out in the same cycle
       issue();
+      if (paired) begin
+        paired = 0;
+        issue();
+      end
       drive(now);
     end
 
@@ -1038,7 +1061,7 @@ module fsb_tb_cluster
 
     // W, presented without waiting for AW, as AXI asks of a master
     n_wvalid = 0;
-    if (w_q.size() > 0 && !model.random[PORT].chance(model.w_gap_pct)) begin
+    if (w_q.size() > 0 && !model.random[PORT].chance(model.w_gap_pct) && !model.w_block[PORT]) begin
       fsb_txn t;
       int beat;
       t = w_q[0];
@@ -1051,11 +1074,11 @@ module fsb_tb_cluster
     if (wvalid && !wready) n_wvalid = 1;
 
     // R, B and AC readiness
-    n_rready = !model.random[PORT].chance(model.r_stall_pct);
+    n_rready = !model.random[PORT].chance(model.r_stall_pct) && !model.r_block[PORT];
     n_bready = !model.random[PORT].chance(model.b_stall_pct);
     if (ac_hold > 0) ac_hold--;
     else if (model.random[PORT].chance(model.ac_hold_pct)) ac_hold = model.random[PORT].range(1, 6);
-    n_acready = (ac_hold == 0) && cr_txn.size() < 4;
+    n_acready = (ac_hold == 0) && cr_txn.size() < 4 && !model.ac_block[PORT];
 
     drive_cr(now);
 

@@ -65,8 +65,10 @@ module fsb_tb_dfi_phy
   longint rd_en_cycle [$];
   longint rd_command [$];
   logic [63:0] rd_burst [$];
+  int rd_tag [$];
   longint ret_cycle [$];
   logic [63:0] ret_data [$];
+  int ret_tag [$];
   int phy_latency;
 
   int refresh_count;
@@ -175,8 +177,10 @@ module fsb_tb_dfi_phy
     rd_en_cycle.delete();
     rd_command.delete();
     rd_burst.delete();
+    rd_tag.delete();
     ret_cycle.delete();
     ret_data.delete();
+    ret_tag.delete();
   endfunction
 
   initial begin
@@ -316,6 +320,7 @@ module fsb_tb_dfi_phy
             half_cycle = now;
             half_bank = dfi_bank;
             half_column = dfi_address[8:0];
+            model.line_command(c == C_WRITE, {bank_row[b], dfi_bank, dfi_address[8:0]}, now);
           end
           w = {bank_row[b], dfi_bank, dfi_address[8:0]};
           if (c == C_READ) begin
@@ -323,8 +328,10 @@ module fsb_tb_dfi_phy
               model.fail($sformatf("DFI initialization to first READ: %0d cycles, needs 200", now - t_init_done));
             first_read_seen = 1;
             gap("WRITE to READ (tWTR)", span_wtr, now);
+            // the last beat of a line's second READ carries the line's first word as its tag
             for (int k = 0; k < 4; k++) begin
               rd_burst.push_back({word_at(w + 24'(2*k + 1)), word_at(w + 24'(2*k))});
+              rd_tag.push_back((dfi_address[3] && k == 3) ? int'(w - 24'd8) : -1);
               rd_en_cycle.push_back(now + longint'(t.rddata_en + k));
               rd_command.push_back(now);
             end
@@ -436,12 +443,16 @@ module fsb_tb_dfi_phy
       if (dfi_rddata_en === 1'b1 && rd_burst.size() > 0) begin
         ret_cycle.push_back(now + longint'(phy_latency));
         ret_data.push_back(rd_burst.pop_front());
+        ret_tag.push_back(rd_tag.pop_front());
       end
       rddata_valid_next = 0;
       if (ret_cycle.size() > 0 && ret_cycle[0] == now + 1) begin
+        int tag;
         void'(ret_cycle.pop_front());
         rddata_next = ret_data.pop_front();
         rddata_valid_next = 1;
+        tag = ret_tag.pop_front();
+        if (tag >= 0) model.line_filled[24'(tag)] = now + 1;
       end
     end
   end

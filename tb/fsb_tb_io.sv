@@ -52,6 +52,7 @@ module fsb_tb_io
   int read_count;
   int write_count;
   int w_snoop_wait;
+  int w_wait;
 
   // register reads completed, for the tests
   logic [63:0] last_reg_value;
@@ -94,6 +95,7 @@ module fsb_tb_io
     read_count = 0;
     write_count = 0;
     w_snoop_wait = 0;
+    w_wait = 0;
     {n_arvalid, n_awvalid, n_wvalid} = '0;
     {n_rready, n_bready} = 2'b11;
     {n_arid, n_awid, n_arsnoop, n_araddr, n_awaddr, n_arlen, n_awlen, n_ardomain, n_awdomain, n_awsnoop} = '0;
@@ -146,6 +148,8 @@ module fsb_tb_io
     t = model.create(IO, k, o.addr, 4'(o.id >= 0 ? o.id : model.random[IO].range(0, 15)));
     t.bad_domain = o.domain;
     t.bad_snoop = o.snoop;
+    t.w_after = o.w_after;
+    o.txn = t;
     case (k)
       K_WRITE_NO_SNOOP, K_WRITE_UNIQUE: begin
         t.wdata = model.random[IO].random_line();
@@ -169,6 +173,7 @@ module fsb_tb_io
       end
       default: ;
     endcase
+    if (o.use_mask && k inside {K_WRITE_NO_SNOOP, K_WRITE_UNIQUE}) t.wstrb = o.mask;
     if (k == K_REG_READ || k == K_REG_WRITE) t.beats = 1;
     return t;
   endfunction
@@ -182,6 +187,7 @@ module fsb_tb_io
     end
     if (model.ops[IO].size() == 0) return;
     o = model.ops[IO][0];
+    if (o.held()) return;
     if (o.op == OP_WAIT) begin
       if (o.cycles > 0) o.cycles--;
       else void'(model.ops[IO].pop_front());
@@ -249,7 +255,7 @@ module fsb_tb_io
   task automatic check_outputs(longint now);
     longint edge_index;
     edge_index = now - model.rst_release_cycle;
-    if (model.rst_active || edge_index <= 3)
+    if (model.rst_active || (edge_index <= 3 && !model.test_mode))
       if (arready || awready || wready || rvalid || bvalid)
         model.fail($sformatf("io ready or valid high %0d edges after rst_n rose", edge_index));
     if ($isunknown({arready, awready, wready, rvalid, bvalid, irq})) model.fail("io control output unknown after reset");
@@ -288,11 +294,14 @@ module fsb_tb_io
     if (t.kind == K_BAD_READ && rdata !== 64'h0) model.fail($sformatf("io %s beat %0d carries data", t.describe(), n));
     if (t.kind == K_REG_READ) reg_read_check(t);
     else begin
+      if (t.must_slverr && rresp == 2'b00)
+        model.fail($sformatf("io %s answered OKAY on beat %0d, but its DRAM fill had not returned when dram_rst_n fell", t.describe(), n));
       model.check_beat_resp("io", t, n, rresp, rdata);
       if (rresp !== t.exp_resp && !(rresp == 2'b10 && t.slverr_ok && t.source < 0))
         model.fail($sformatf("io rresp %02b for %s, expected %02b", rresp, t.describe(), t.exp_resp));
     end
     if (t.rbeats_seen >= t.beats || rlast) begin
+      t.rdata_line = r_line[rid];
       if (t.beats == 8 && t.kind != K_BAD_READ && rresp == 2'b00) check_line_data(t);
       read_by_id[rid] = null;
       read_end[rid] = now;
@@ -309,7 +318,10 @@ module fsb_tb_io
   function automatic void check_line_data(fsb_txn t);
     line_t seen;
     seen = r_line[t.id];
-    if (model.unknown.exists(t.line) && model.unknown[t.line]) return;
+    if (model.unchecked(t.line) || t.was_tangled) begin
+      model.reads_unchecked++;
+      return;
+    end
     if (model.match_line(t, seen, 8'hFF) >= 0) return;
     if (t.cand.size() == 0) begin
       model.fail($sformatf("io data of %s: no value expected", t.describe()));
@@ -372,6 +384,11 @@ module fsb_tb_io
         if (w_q[0].hs_cycle >= 0 && w_q[0].kind == K_WRITE_UNIQUE && !w_q[0].combined) w_snoop_wait++;
         if (w_snoop_wait == 24) model.fail($sformatf("io W of %s held 24 cycles after its grant while its snoop is open", w_q[0].describe()));
       end else w_snoop_wait = 0;
+      if (!(wvalid && !wready) || w_q.size() == 0) w_wait = 0;
+      else if (w_q[0].hs_cycle >= 0 && w_q[0].hs_cycle < now) begin
+        w_wait++;
+        model.w_waiting("io", w_q[0], w_wait);
+      end
 
       if (wvalid && wready) begin
         model.port_used(-1, now);
@@ -380,6 +397,7 @@ module fsb_tb_io
           w_beat++;
           if (w_beat == w_q[0].beats) begin
             w_q[0].w_done = 1;
+            w_q[0].w_done_dram = model.dram_cycle;
             void'(w_q.pop_front());
             w_beat = 0;
           end
@@ -488,8 +506,10 @@ module fsb_tb_io
       n_awsnoop = (t.kind == K_WRITE_LINE_UNIQUE) ? 3'b001 : (t.kind == K_BAD_WRITE) ? t.bad_snoop[2:0] : 3'b000;
     end
 
+    // a DMA copy sends a write's beats only once its read has had the last R beat
     n_wvalid = 0;
-    if (w_q.size() > 0 && !model.random[IO].chance(model.w_gap_pct)) begin
+    if (w_q.size() > 0 && !(w_beat == 0 && w_q[0].w_after != null && w_q[0].w_after.unfinished())
+        && !model.random[IO].chance(model.w_gap_pct) && !model.w_block[IO]) begin
       fsb_txn t;
       int beat;
       t = w_q[0];

@@ -45,11 +45,12 @@ module lichen_fsb_tb
   logic [7:0]  dfi_wrdata_mask;
 
   // test
+  logic test_mode = 1'b0;
   logic [7:0] scan_out;
 
   lichen_fsb dut (
     .clk(clk), .rst_n(rst_n), .dram_clk(dram_clk), .dram_rst_n(dram_rst_n),
-    .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'h00), .scan_out(scan_out),
+    .scan_en(1'b0), .test_mode(test_mode), .scan_in(8'h00), .scan_out(scan_out),
     .c0_arvalid(c_arvalid[0]), .c0_arready(c_arready[0]), .c0_arid(c_arid[0]), .c0_araddr(c_araddr[0]),
     .c0_arsnoop(c_arsnoop[0]), .c0_ardomain(c_ardomain[0]), .c0_awvalid(c_awvalid[0]), .c0_awready(c_awready[0]),
     .c0_awid(c_awid[0]), .c0_awaddr(c_awaddr[0]), .c0_awsnoop(c_awsnoop[0]), .c0_awdomain(c_awdomain[0]),
@@ -275,7 +276,7 @@ module lichen_fsb_tb
     checked = 0;
     foreach (model.mem[line]) begin
       line_t seen;
-      if (model.unknown.exists(line) && model.unknown[line]) continue;
+      if (model.unchecked(line)) continue;
       seen = model.dram_line(line);
       checked++;
       if (seen !== model.mem[line]) begin
@@ -307,6 +308,8 @@ module lichen_fsb_tb
     print_common_figures();
     model.note($sformatf("%0d snoops (worst %0d cycles behind a held port), %0d measured cache-to-cache first beats, %0d write-back races, first CD beat at most %0d cycles after the last CR",
                          model.snoop_count, model.snoop_latency_held_worst, model.c2c_first_beat_count, model.race_count, model.cd_start_worst));
+    model.note($sformatf("W beats of granted writes waited at most %0d cycles; %0d races of two writes left a line unchecked, %0d line reads not checked",
+                         model.w_wait_worst, model.tangle_count, model.reads_unchecked));
     if (model.errors == 0) $display("BENCH PASS");
     $finish;
   endtask
@@ -467,12 +470,552 @@ module lichen_fsb_tb
     model.pool_lines = 8;
     random_traffic(150);
     wait_idle();
+
+    model.evict_on_snoop_pct = 0;
+    model.readonce_dirty_pct = 0;
+    model.ac_hold_pct = 0;
+    writeback_under_write_unique();
+    dma_copy();
+  endtask
+
+  // directed phases
+  task automatic await_grant(fsb_op o, int limit, output bit granted);
+    granted = 0;
+    for (int i = 0; i < limit && !granted; i++) begin
+      @(posedge clk);
+      granted = o.txn != null && o.txn.hs_cycle >= 0;
+    end
+  endtask
+
+  task automatic await_done(fsb_op o, int limit, output bit finished);
+    finished = 0;
+    for (int i = 0; i < limit && !finished; i++) begin
+      @(posedge clk);
+      finished = o.txn != null && o.txn.done;
+    end
+  endtask
+
+  // c0 raises the WriteBack of its dirty line up to three cycles after an io WriteUnique of eight
+  // bytes of it, so that the WriteUnique is usually granted first and its snoop finds the
+  // write-back in progress. c0 then holds its CR until the B and answers without data, and a
+  // read afterwards must see the io bytes over c0's line.
+  task automatic writeback_under_write_unique();
+    int races;
+    races = 0;
+    for (int k = 0; k < 16; k++) begin
+      logic [39:0] a;
+      fsb_op write_unique;
+      fsb_op write_back;
+      fsb_op read;
+      line_t want;
+      a = coherent_addr(360 + k) | 40'(8 * (k % 8));
+      op(0, OP_STORE, a);
+      wait_idle();
+
+      write_unique = new(OP_WRITE_UNIQUE, a);
+      write_unique.use_mask = 1;
+      write_unique.mask = 64'hFF << (8 * (k % 8));
+      write_back = new(OP_EVICT, a);
+      model.push(IO, write_unique);
+      cycles(k % 4);
+      model.push(0, write_back);
+      wait_idle();
+      if (write_back.txn == null || write_back.txn.kind != K_WRITE_BACK) begin
+        model.fail($sformatf("c0 did not write back line %010h", a));
+        continue;
+      end
+      if (write_unique.txn.hs_cycle < write_back.txn.hs_cycle && write_back.txn.present_cycle <= write_unique.txn.hs_cycle)
+        races++;
+
+      read = new(OP_READ_ONCE, a);
+      model.push(IO, read);
+      wait_idle();
+      want = merge(write_back.txn.wdata, write_unique.txn.wdata, write_unique.txn.wstrb);
+      if (read.txn.rdata_line !== want)
+        for (int b = 0; b < 8; b++) if (read.txn.rdata_line[64*b +: 64] !== want[64*b +: 64]) begin
+          model.fail($sformatf("line %010h after c0's WriteBack and io's WriteUnique: beat %0d reads %016h, expected %016h (io strobes %016h, WriteUnique granted %0d, WriteBack %0d)",
+                               a, b, read.txn.rdata_line[64*b +: 64], want[64*b +: 64], write_unique.txn.wstrb,
+                               write_unique.txn.hs_cycle, write_back.txn.hs_cycle));
+          break;
+        end
+    end
+    if (races < 4) model.fail($sformatf("WriteBack behind a granted WriteUnique came up %0d times in 16 tries", races));
+    model.note($sformatf("WriteBack behind a granted WriteUnique: %0d of 16 tries", races));
+  endtask
+
+  // An io DMA copy: the write of X is granted, and its W beats wait for the io read of Y (AXI lets
+  // a master hold W). c0 writes Y back into a slot behind X's, the other clusters write back lines
+  // of their own, and io then reads Y. The read must return c0's line while X's slot is still
+  // empty, and X must complete after it. The last two copies run with WB_WATERMARK at 0, so that
+  // writes drain ahead of reads.
+  task automatic dma_copy();
+    for (int k = 0; k < 4; k++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      fsb_op write;
+      fsb_op write_back;
+      fsb_op read;
+      fsb_op others [$];
+      bit finished;
+      x = (k % 2 == 0) ? noncoherent_addr(40 + k) : coherent_addr(380 + k);
+      y = coherent_addr(390 + k);
+      op(0, OP_STORE, y);
+      for (int c = 1; c < 4; c++) for (int i = 0; i < 4; i++) op(c, OP_STORE, coherent_addr(400 + 16 * k + 4 * c + i));
+      wait_idle();
+      if (k >= 2) reg_write(R_CONTROL, 64'h0);
+
+      write = new((k % 2 == 0) ? OP_WRITE_NS : OP_WRITE_UNIQUE, x);
+      read = new((k == 0 || k == 3) ? OP_READ_NS : OP_READ_ONCE, y);
+      write_back = new(OP_EVICT, y);
+      write.w_after = read;
+      write_back.after = write;
+      read.after = write_back;
+      read.after_done = 1;
+      model.push(IO, write);
+      model.push(IO, read);
+      model.push(0, write_back);
+      others.delete();
+      for (int c = 1; c < 4; c++) for (int i = 0; i < 4; i++) begin
+        fsb_op o;
+        logic [39:0] a;
+        a = coherent_addr(400 + 16 * k + 4 * c + i);
+        o = new(OP_EVICT, a);
+        o.after = write;
+        others.push_back(o);
+        model.push(c, o);
+      end
+
+      await_done(read, 2000, finished);
+      if (!finished) begin
+        u_io.dump();
+        model.fail($sformatf("io read of %010h not answered 2000 cycles after c0's write-back of it, with the io write of %010h waiting for that read",
+                             y, x));
+      end
+      wait_idle();
+      if (write_back.txn.hs_cycle <= write.txn.hs_cycle)
+        model.fail($sformatf("DMA copy %0d: c0's write-back of %010h was granted before the io write of %010h", k, y, x));
+      if (read.txn.rdata_line !== write_back.txn.wdata)
+        model.fail($sformatf("DMA copy %0d: io read of %010h does not return the line c0 wrote back", k, y));
+      foreach (others[i])
+        if (others[i].txn == null || others[i].txn.kind != K_WRITE_BACK || others[i].txn.hs_cycle <= write.txn.hs_cycle)
+          model.fail($sformatf("DMA copy %0d: write-back %0d of the other clusters did not follow the io write", k, i));
+      if (k >= 2) reg_write(R_CONTROL, CONTROL_RESET);
+    end
+  endtask
+
+  // c0's port last had an AW granted, so its AR goes first. c0 holds acready low as c1's
+  // ReadUnique of X snoops it, and c2's ReadUnique of Z, presented with c1's, is granted as the
+  // spare snoop before the arbiter sees c0 busy. c0 then raises AR Z and the WriteBack of X in one
+  // cycle and takes the snoop of X. AR Z waits for Z's line, which waits for c0's CR of Z, queued
+  // behind the CR of X, which waits for the WriteBack's B, so the WriteBack must be granted beside
+  // the blocked AR. The odd rounds start from an AR grant.
+  task automatic writeback_beside_blocked_read();
+    for (int k = 0; k < 4; k++) begin
+      logic [39:0] x;
+      logic [39:0] z;
+      fsb_op read_unique_x;
+      fsb_op read_unique_z;
+      fsb_op read_z;
+      fsb_op write_back;
+      bit granted;
+      x = coherent_addr(420 + 2 * k);
+      z = coherent_addr(421 + 2 * k);
+      op(0, OP_STORE, x);
+      wait_idle();
+      op(0, (k % 2 == 0) ? OP_WRITE_NS : OP_READ_NS, noncoherent_addr(48 + k));
+      wait_idle();
+
+      model.ac_block[0] = 1;
+      read_unique_x = new(OP_STORE, x);
+      read_unique_z = new(OP_STORE, z);
+      model.push(1, read_unique_x);
+      model.push(2, read_unique_z);
+      await_grant(read_unique_z, 40, granted);
+      if (!granted || read_unique_x.txn.hs_cycle < 0 || read_unique_x.txn.hs_cycle > read_unique_z.txn.hs_cycle) begin
+        model.fail($sformatf("round %0d: c2's ReadUnique of %010h was not granted as the spare snoop behind c1's ReadUnique of %010h",
+                             k, z, x));
+        model.ac_block[0] = 0;
+        wait_idle();
+        continue;
+      end
+      read_z = new(OP_LOAD, z);
+      read_z.eager = 1;
+      read_z.pair = 1;
+      write_back = new(OP_EVICT, x);
+      write_back.eager = 1;
+      model.push(0, read_z);
+      model.push(0, write_back);
+      cycles(8);
+      model.ac_block[0] = 0;
+
+      await_grant(write_back, 300, granted);
+      if (!granted) begin
+        g_cluster[0].u_cluster.dump();
+        model.fail($sformatf("c0's WriteBack of %010h not granted 300 cycles after it was raised beside AR %010h, which waits for its line: the bus hangs",
+                             x, z));
+      end
+      wait_idle();
+      if (read_z.txn.present_cycle != write_back.txn.present_cycle || read_z.txn.hs_cycle <= write_back.txn.hs_cycle)
+        model.fail($sformatf("blocked AR beside a WriteBack: AR presented at %0d and granted at %0d, WriteBack presented at %0d and granted at %0d",
+                             read_z.txn.present_cycle, read_z.txn.hs_cycle, write_back.txn.present_cycle, write_back.txn.hs_cycle));
+    end
+  endtask
+
+  // Two io IDs poll a flag in line X with back-to-back ReadOnce while c3 streams misses to other
+  // lines, and c0 asks for X to write the flag (ReadUnique, then CleanUnique from Shared). A port
+  // that waits for a line is granted it before any other port is granted that line twice, so once
+  // c0's request is at the arbiter at most one more poll of each polling port goes first. Each
+  // poll holds X until its line is in a buffer: at most eight DRAM lines of the command queue ahead
+  // of it (8 x 8.24 = 66 cycles), its own line and the read latency, under 150 cycles in all. With
+  // the poll in the table and one more of each polling port, the writer must be granted within
+  // (1 + polling ports) x 150 cycles of presenting.
+  localparam int FLAG_POLL_CYCLES = 150;
+
+  // polls of the line granted after the writer reached the arbiter, worst of any one port
+  function automatic int polls_past(fsb_op polls [$], fsb_op writer, bit granted);
+    int count [5];
+    int worst;
+    count = '{0, 0, 0, 0, 0};
+    worst = 0;
+    foreach (polls[i])
+      if (polls[i].txn != null && polls[i].txn.hs_cycle > writer.txn.present_cycle + 1
+          && (!granted || polls[i].txn.hs_cycle < writer.txn.hs_cycle)) begin
+        count[polls[i].txn.port]++;
+        if (count[polls[i].txn.port] > worst) worst = count[polls[i].txn.port];
+      end
+    return worst;
+  endfunction
+
+  task automatic flag_poll();
+    for (int k = 0; k < 2; k++) begin
+      logic [39:0] x;
+      fsb_op polls [$];
+      fsb_op store;
+      bit granted;
+      int passed;
+      longint waited;
+      x = coherent_addr(470 + k);
+      if (k == 1) begin
+        op(0, OP_LOAD, x);
+        op(1, OP_LOAD, x);
+        wait_idle();
+      end
+      for (int i = 0; i < 48; i++) begin
+        fsb_op o;
+        o = new(OP_READ_ONCE, x);
+        o.id = i % 2;
+        polls.push_back(o);
+        model.push(IO, o);
+      end
+      for (int i = 0; i < 40; i++) op(3, OP_LOAD, coherent_addr(480 + 40 * k + i));
+      cycles(80);
+      store = new(OP_STORE, x);
+      model.push(0, store);
+      await_grant(store, 4000, granted);
+      waited = granted ? store.txn.hs_cycle - store.txn.present_cycle : 4000;
+      passed = polls_past(polls, store, granted);
+      model.note($sformatf("flag poll %0d: c0's %s waited %0d cycles, %0d polls of X went first",
+                           k, store.txn.kind.name(), waited, passed));
+      if (!granted || waited > 2 * FLAG_POLL_CYCLES || passed > 1)
+        model.fail($sformatf("c0's %s of %010h starved: %0d cycles from presenting to grant with %0d io ReadOnce of the line granted meanwhile (bounds %0d cycles, one poll)",
+                             store.txn.kind.name(), x, waited, passed, 2 * FLAG_POLL_CYCLES));
+      wait_idle();
+    end
+    // the same with the roles turned: c1 and c2 poll X with ReadOnce while io waits to write it
+    begin
+      logic [39:0] x;
+      fsb_op polls [$];
+      fsb_op write;
+      bit granted;
+      int passed;
+      longint waited;
+      x = coherent_addr(472);
+      for (int i = 0; i < 24; i++) for (int c = 1; c < 3; c++) begin
+        fsb_op o;
+        o = new(OP_READ_ONCE, x);
+        polls.push_back(o);
+        model.push(c, o);
+      end
+      for (int i = 0; i < 40; i++) op(3, OP_LOAD, coherent_addr(560 + i));
+      cycles(80);
+      write = new(OP_WRITE_UNIQUE, x);
+      model.push(IO, write);
+      await_grant(write, 4000, granted);
+      waited = granted ? write.txn.hs_cycle - write.txn.present_cycle : 4000;
+      passed = polls_past(polls, write, granted);
+      model.note($sformatf("flag poll 2: io's WriteUnique waited %0d cycles, at most %0d polls of one port went first", waited, passed));
+      if (!granted || waited > 3 * FLAG_POLL_CYCLES || passed > 1)
+        model.fail($sformatf("io's WriteUnique of %010h starved: %0d cycles from presenting to grant, %0d ReadOnce of one port granted meanwhile (bounds %0d cycles, one poll of each port)",
+                             x, waited, passed, 3 * FLAG_POLL_CYCLES));
+      wait_idle();
+    end
+  endtask
+
+  // A lone io read of a line nobody wrote waits for its DRAM fill when dram_rst_n falls. If the
+  // PHY had not returned the line's last beat by then, the read must end in SLVERR; otherwise it
+  // may also end OKAY with the right data. The fall is stepped over the read's DFI commands and
+  // over both clock phases, so that the fill pointer and the reset cross in either order.
+  task automatic dram_reset_under_read();
+    int refused;
+    refused = 0;
+    for (int k = 0; k < 24; k++) begin
+      fsb_op read;
+      logic [39:0] a;
+      logic [23:0] word;
+      bit granted;
+      a = (k % 2 == 0) ? noncoherent_addr(16 + k) : coherent_addr(410 + k);
+      word = dram_word(a);
+      model.line_read_cmd.delete(word);
+      model.line_filled.delete(word);
+      read = new((k % 2 == 0) ? OP_READ_NS : OP_READ_ONCE, a);
+      model.push(IO, read);
+      await_grant(read, 400, granted);
+
+      // after the handshake, after the READ, or after the PHY's return
+      case (k % 3)
+        0: repeat (k / 3 % 4) @(posedge dram_clk);
+        1: for (int i = 0; i < 200 && !model.line_read_cmd.exists(word); i++) @(posedge dram_clk);
+        default: for (int i = 0; i < 200 && !model.line_filled.exists(word); i++) @(posedge dram_clk);
+      endcase
+      repeat (k / 3 % 4) @(posedge dram_clk);
+      #(dram_period_ns * (0.05 + 0.9 * real'((7 * k) % 24) / 24.0));
+      if (!model.line_filled.exists(word) && model.bus_cycle - read.txn.hs_cycle > 4 && !read.txn.done) begin
+        read.txn.must_slverr = 1;
+        refused++;
+      end
+      dram_rst_n = 0;
+      model.dram_reset();
+      repeat (3 + k % 5) @(posedge dram_clk);
+      dram_reset_end(0);
+      wait_dram_ready();
+      wait_idle();
+    end
+    model.note($sformatf("%0d of 24 reads were still waiting for their fill when dram_rst_n fell", refused));
+    if (refused < 8) model.fail($sformatf("only %0d of 24 reads were waiting for their fill when dram_rst_n fell", refused));
+    restore_unknown();
+    reg_write(R_IRQ_STATUS, 64'h1F);
+  endtask
+
+  // rst_n falls around the W beats of a handful of writes, stepped over both clock phases, so that
+  // the write-buffer pointers and the reset reach the DRAM side in either order. The PHY model
+  // fails any READ or WRITE of a line written before the reset that no request asked for since.
+  task automatic bus_reset_under_writes();
+    for (int k = 0; k < 16; k++) begin
+      fsb_op last;
+      bit finished;
+      for (int i = 0; i < 3; i++) begin
+        logic [39:0] a;
+        a = noncoherent_addr(16 + (4 * k + i) % 48);
+        last = new(OP_WRITE_NS, a);
+        model.push(IO, last);
+      end
+      op(k % 4, OP_WRITE_NS, noncoherent_addr(16 + (4 * k + 3) % 48));
+      if (k % 2 == 0) for (int i = 0; i < 400 && (last.txn == null || !last.txn.w_done); i++) @(posedge clk);
+      else await_done(last, 400, finished);
+      repeat (k / 2 % 5) @(posedge clk);
+      #(period_ns * (0.05 + 0.9 * real'((5 * k) % 16) / 16.0));
+      rst_n = 0;
+      model.bus_reset();
+      repeat (4 + k % 4) @(posedge dram_clk);
+      bus_reset_end();
+      cycles(4);
+      for (int i = 0; i < 3; i++) io_op(OP_READ_NS, noncoherent_addr(64 + (3 * k + i) % 32));
+      io_op(OP_WRITE_NS, noncoherent_addr(96 + k % 32));
+      wait_idle();
+    end
+    cycles(40);
+    restore_unknown();
+  endtask
+
+  // Every port has writes granted while its master holds W back, sixteen in all to fill the write
+  // buffer, and then all masters send W at once. The W beats of granted writes share the write
+  // buffer's port, and no write waits for another, so with five ports in turn and a two-beat queue
+  // at each port a beat is taken within a few cycles. We allow 16.
+  localparam int BURST_W_WAIT = 16;
+
+  task automatic write_burst();
+    int worst;
+    int writes [5];
+    fsb_op burst [$];
+    bit granted;
+    worst = model.w_wait_worst;
+    model.w_wait_worst = 0;
+    model.w_gap_pct = 0;
+    model.b_stall_pct = 0;
+    writes = '{2, 3, 3, 4, 4};
+    for (int round = 0; round < 2; round++) begin
+      burst.delete();
+      for (int p = 0; p < 5; p++) model.w_block[p] = 1;
+      for (int p = 0; p < 5; p++) for (int i = 0; i < writes[p]; i++) begin
+        fsb_op o;
+        logic [39:0] a;
+        a = noncoherent_addr(16 + 4 * p + i);
+        o = new(OP_WRITE_NS, a);
+        burst.push_back(o);
+        model.push(p, o);
+      end
+      foreach (burst[i]) await_grant(burst[i], 200, granted);
+      for (int p = 0; p < 5; p++) model.w_block[p] = 0;
+      wait_idle();
+    end
+    model.note($sformatf("write burst: W beats waited at most %0d cycles", model.w_wait_worst));
+    if (model.w_wait_worst > BURST_W_WAIT)
+      model.fail($sformatf("write burst: a W beat waited %0d cycles with only W traffic, at most %0d allowed",
+                           model.w_wait_worst, BURST_W_WAIT));
+    if (worst > model.w_wait_worst) model.w_wait_worst = worst;
+  endtask
+
+  // Each cluster in turn reads A from the next cluster with rready held low, so that A's line goes
+  // to the stall buffer, and then lets A go out on R from there. After A's first beat it holds
+  // rready low again for 24 cycles and reads B from the cluster after that. B's line must go to
+  // the stall buffer rather than wait for the requester's R channel.
+  task automatic stalled_requester();
+    model.cr_delay_min = 0;
+    model.cr_delay_max = 0;
+    model.r_stall_pct = 0;
+    model.ac_hold_pct = 0;
+    for (int k = 0; k < 4; k++) begin
+      logic [39:0] a;
+      logic [39:0] b;
+      fsb_op read_a;
+      fsb_op read_b;
+      longint unblock;
+      int requester;
+      int owner_a;
+      int owner_b;
+      requester = (k + 1) % 4;
+      owner_a = (k + 2) % 4;
+      owner_b = (k + 3) % 4;
+      a = coherent_addr(440 + 2 * k);
+      b = coherent_addr(441 + 2 * k);
+      op(owner_a, OP_STORE, a);
+      op(owner_b, OP_STORE, b);
+      wait_idle();
+
+      model.r_block[requester] = 1;
+      read_a = new(OP_LOAD, a);
+      read_a.id = 1;
+      model.push(requester, read_a);
+      for (int i = 0; i < 200 && (read_a.txn == null || read_a.txn.cd_cycles.size() < 8); i++) @(posedge clk);
+      model.r_block[requester] = 0;
+      for (int i = 0; i < 200 && read_a.txn.rbeats_seen == 0; i++) @(posedge clk);
+      model.r_block[requester] = 1;
+      read_b = new(OP_LOAD, b);
+      read_b.id = 2;
+      model.push(requester, read_b);
+      cycles(24);
+      unblock = model.bus_cycle;
+      model.r_block[requester] = 0;
+      wait_idle();
+      if (read_b.txn.source != owner_b || !read_b.txn.combined || read_b.txn.combine_cycle >= unblock - 12)
+        model.fail($sformatf("stalled requester %0d: c%0d's line of %010h was not due while c%0d held rready low",
+                             k, owner_b, b, requester));
+      else if (read_b.txn.cd_cycles.size() == 0 || read_b.txn.cd_cycles[0] >= unblock)
+        model.fail($sformatf("stalled requester %0d: c%0d's line of %010h waited for c%0d's rready instead of going to the stall buffer (first CD beat at %0d, rready back at %0d)",
+                             k, owner_b, b, requester, read_b.txn.cd_cycles.size() > 0 ? read_b.txn.cd_cycles[0] : -1, unblock));
+    end
+  endtask
+
+  // test_mode bypasses every reset synchronizer, so a release of rst_n reaches the units three
+  // cycles sooner (two synchronizer stages and the stage in each unit). Each port alone presents a
+  // request from the first cycle after the release, once in each mode, and its first handshake must
+  // come exactly three cycles earlier in test mode.
+  task automatic test_mode_reset();
+    longint functional [5];
+    longint bypassed [5];
+    drain();
+    model.mark_clean();
+    for (int p = 0; p < 5; p++) for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      model.test_mode = mode;
+      bus_reset_begin();
+      cycles(4);
+      if (p == IO) reg_read_async(R_ID);
+      else op(p, OP_MAKE_UNIQUE, coherent_addr(500 + p));
+      bus_reset_end();
+      wait_idle();
+      if (mode == 0) functional[p] = model.first_hs[p];
+      else bypassed[p] = model.first_hs[p];
+    end
+    test_mode = 1'b0;
+    model.test_mode = 0;
+    for (int p = 0; p < 5; p++)
+      if (bypassed[p] != functional[p] - 3)
+        model.fail($sformatf("port %0d: first handshake %0d edges after rst_n rose in test mode, %0d in functional mode, expected three fewer",
+                             p, bypassed[p], functional[p]));
+    model.note($sformatf("first handshakes after rst_n, functional and test mode: %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d edges",
+                         functional[0], bypassed[0], functional[1], bypassed[1], functional[2], bypassed[2],
+                         functional[3], bypassed[3], functional[4], bypassed[4]));
+  endtask
+
+  task automatic reg_read_async(logic [15:0] offset);
+    fsb_op o;
+    o = new(OP_REG_READ, REG_BASE | 40'(offset));
+    o.len = 0;
+    model.push(IO, o);
+  endtask
+
+  // WB_WATERMARK is 1 while io and c3 stream ReadNoSnoop. Eight writes granted mid-stream hold
+  // more than one slot until the seventh has drained, so once their W beats are in (plus eight
+  // DRAM cycles for the crossings) the sequencer must drain them ahead of the waiting reads. We
+  // allow one READ line in that window, for a line already taken when the watermark crossed.
+  task automatic watermark_drain();
+    fsb_op reads [$];
+    fsb_op writes [$];
+    longint drains [$];
+    longint complete;
+    int ahead;
+    bit granted;
+    reg_write(R_CONTROL, 64'h1);
+    for (int i = 0; i < 40; i++) begin
+      fsb_op o;
+      logic [39:0] a;
+      a = noncoherent_addr(64 + i);
+      model.line_read_cmd.delete(dram_word(a));
+      o = new(OP_READ_NS, a);
+      reads.push_back(o);
+      model.push((i % 4 == 3) ? 3 : IO, o);
+    end
+    await_grant(reads[11], 400, granted);
+    for (int c = 0; c < 3; c++) for (int i = 0; i < 3; i++) if (writes.size() < 8) begin
+      fsb_op o;
+      logic [39:0] a;
+      a = noncoherent_addr(16 + 3 * c + i);
+      model.line_write_cmd.delete(dram_word(a));
+      o = new(OP_WRITE_NS, a);
+      writes.push_back(o);
+      model.push(c, o);
+    end
+    wait_idle();
+    reg_write(R_CONTROL, CONTROL_RESET);
+
+    complete = -1;
+    foreach (writes[i]) begin
+      logic [23:0] word;
+      word = dram_word(writes[i].addr);
+      if (writes[i].txn.w_done_dram > complete) complete = writes[i].txn.w_done_dram;
+      if (!model.line_write_cmd.exists(word)) model.fail($sformatf("watermark: no DFI WRITE of %010h", writes[i].addr));
+      else drains.push_back(model.line_write_cmd[word]);
+    end
+    if (drains.size() < 8) return;
+    drains.sort();
+    complete += 8;
+    ahead = 0;
+    foreach (reads[i]) begin
+      logic [23:0] word;
+      word = dram_word(reads[i].addr);
+      if (model.line_read_cmd.exists(word) && model.line_read_cmd[word] > complete && model.line_read_cmd[word] < drains[6]) ahead++;
+    end
+    model.note($sformatf("watermark: writes complete by DRAM cycle %0d, seventh drained at %0d, %0d READ lines between",
+                         complete, drains[6], ahead));
+    if (ahead > 1)
+      model.fail($sformatf("watermark: %0d READ lines went ahead of writes above WB_WATERMARK", ahead));
   endtask
 
   task automatic check_line(laddr_t line);
     line_t seen;
     seen = model.dram_line(line);
-    if (!(model.unknown.exists(line) && model.unknown[line]) && seen !== model.mem[line])
+    if (!model.unchecked(line) && seen !== model.mem[line])
       model.fail($sformatf("DRAM line %010h holds %0128h, expected %0128h", {line, 6'd0}, seen, model.mem[line]));
   endtask
 
@@ -508,6 +1051,10 @@ module lichen_fsb_tb
     random_traffic(100);
     wait_idle();
     reg_write(R_CONTROL, CONTROL_RESET);
+
+    writeback_beside_blocked_read();
+    flag_poll();
+    watermark_drain();
   endtask
 
   // skewed snoop responses, stalled requesters, busy snoop channels
@@ -525,6 +1072,9 @@ module lichen_fsb_tb
     wait_idle();
     random_traffic(250);
     wait_idle();
+
+    stalled_requester();
+    write_burst();
   endtask
 
   task automatic run_bus_reset();
@@ -583,6 +1133,8 @@ module lichen_fsb_tb
     restore_unknown();
     random_traffic(60);
     wait_idle();
+
+    bus_reset_under_writes();
   endtask
 
   // Traffic keeps arriving through each DRAM reset: requests granted well inside it get SLVERR,
@@ -658,6 +1210,8 @@ module lichen_fsb_tb
     end
     model.w_gap_pct = 0;
     reg_write(R_IRQ_STATUS, 64'h1F);
+
+    dram_reset_under_read();
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
@@ -788,6 +1342,8 @@ module lichen_fsb_tb
     reg_read(R_STATUS, v);
     random_traffic(120);
     wait_idle();
+
+    test_mode_reset();
   endtask
 
   task automatic run_unsupported();
@@ -838,9 +1394,9 @@ module lichen_fsb_tb
     wait_idle();
   endtask
 
-  // I/O writes for every line whose value a reset left unknown, which makes it known again
+  // I/O writes for every line whose value a reset left unknown or two writes left open, which makes it known again
   task automatic restore_unknown();
-    foreach (model.unknown[line]) if (model.unknown[line]) begin
+    foreach (model.golden[line]) if (model.unchecked(line)) begin
       logic [39:0] a;
       fsb_op o;
       a = {line, 6'd0};

@@ -1,4 +1,4 @@
-// Round-robin properties of fsb_arb, from an arbitrary register state
+// Round-robin and line reservation properties of fsb_arb, from an arbitrary register state
 module fsb_arb_formal
   import fsb_pkg::*;
 (
@@ -19,14 +19,18 @@ module fsb_arb_formal
   input  logic [NUM_ENTRIES-1:0]              retire,
   input  logic [NUM_ENTRIES-1:0]              entry_hold,
   input  logic [NUM_ENTRIES-1:0]              entry_lost,
-  input  logic [NUM_ENTRIES-1:0]              entry_merge_wait,
-  input  logic [NUM_ENTRIES-1:0]              entry_line_wait,
+  input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
+  input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
   input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot
 );
 
   logic                               wb_alloc_valid;
   logic                               wb_alloc_two;
   logic [19:0]                        wb_alloc_line;
+  logic                               wb_alloc_snoop;
+  logic                               wb_alloc_data;
+  logic                               wb_alloc_pred_valid;
+  logic [4:0]                         wb_alloc_pred;
   logic                               grant_valid;
   logic [NUM_REQ-1:0]                 grant_port;
   logic [3:0]                         grant_kind;
@@ -59,6 +63,10 @@ module fsb_arb_formal
     .wb_alloc_valid  (wb_alloc_valid),
     .wb_alloc_two    (wb_alloc_two),
     .wb_alloc_line   (wb_alloc_line),
+    .wb_alloc_snoop  (wb_alloc_snoop),
+    .wb_alloc_data   (wb_alloc_data),
+    .wb_alloc_pred_valid (wb_alloc_pred_valid),
+    .wb_alloc_pred   (wb_alloc_pred),
     .io_slot_free    (io_slot_free),
     .io_slot         (io_slot),
     .dram_queue_full (dram_queue_full),
@@ -189,6 +197,39 @@ module fsb_arb_formal
     if (checking) begin
       for (int r = 0; r < NUM_REQ; r++) begin
         assert (passed[r] < 3'd5);
+      end
+    end
+  end
+
+  // Reserved lines: another port's coherent request for the line is never
+  // granted, and the reserving port's request that finds the entry retired
+  // and free of owed beats takes exactly that entry.
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (grant[r] && arb.reserved_q[e] && !arb.reserved_port_q[e][r] && arb.coherent[r][pick_aw[r]]) begin
+          assert (!arb.line_equal_q[r][pick_aw[r]][e]);
+        end
+        if (grant[r] && arb.handover[r][pick_aw[r]][e]) begin
+          assert (arb.alloc_onehot == NUM_ENTRIES'(1) << e);
+        end
+      end
+    end
+  end
+
+  // a reservation names one port, one that waited for the entry, and ends
+  // with the grant of that port's request for the line
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (arb.reserved_q[e] && !$past(arb.reserved_q[e])) begin
+          assert ((arb.reserved_port_q[e] & (arb.reserved_port_q[e] - 1'b1)) == '0);
+          assert ((arb.reserved_port_q[e] & $past(arb.waiter[e])) == arb.reserved_port_q[e]);
+          assert (arb.reserved_port_q[e] != '0);
+        end
+        if ($past(arb.reserved_q[e] && arb.granted_reserved[e])) begin
+          assert (!arb.reserved_q[e]);
+        end
       end
     end
   end
