@@ -26,7 +26,8 @@ define stamp
 	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global-place place image congestion ci-flow early model signoff clean FORCE
+.PHONY: synth floorplan pdn global-place place image congestion ci-flow early model clean FORCE
+.PHONY: cts route detail-route final gds handoff signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -34,6 +35,11 @@ pdn: $(BUILD)/pdn.odb
 global-place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 image: $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+detail-route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # synthesis
 $(STAMPS)/synth: FORCE
@@ -92,9 +98,121 @@ early: $(BUILD)/place.odb
 model:
 	$(MAKE) -C model/murphi
 
-signoff:
-	@echo "make signoff: the clock tree, routing and GDS stages are not written yet" >&2
-	@exit 1
+# clock trees, then setup and hold repair with propagated clocks
+TIMED = /usr/bin/time -f "$(@F): %e s, peak memory %M kB"
+TIMED_OPENROAD = FLOW_BUILD=$(BUILD) $(TIMED) openroad -threads $(NUM_CORES) -no_init -exit
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	$(call stamp,cts,$< flow/cts.tcl $(SESSION))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(TIMED_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+
+# SRAM antenna cells, global routing, repair on the routed wires
+# ROUTE_ALLOW_CONGESTION=1 routes a trial placement despite overflow and
+# saves route_trial.odb instead, from which nothing follows.
+ROUTE_ALLOW_CONGESTION ?= 0
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	$(call stamp,route,$< flow/route.tcl $(SESSION))
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) $(TIMED_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+# fill, detailed routing, antennas, extraction and the last repair
+$(STAMPS)/detail_route: $(BUILD)/route.odb FORCE
+	$(call stamp,detail_route,$< flow/detail_route.tcl $(SESSION))
+
+$(BUILD)/detail_route.odb: $(STAMPS)/detail_route
+	$(TIMED_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route.log
+
+# final database, DEF, netlists, SPEF and SDC
+FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
+
+$(STAMPS)/final: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,final,$< flow/final.tcl $(SESSION))
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(TIMED_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
+$(FINAL_VIEWS): $(BUILD)/final.odb ;
+
+# GDS
+# The .lyt names its LEF files relative to the DEF's folder. Streamed from
+# another folder, the GDS loses its vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) \
+		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM GDS holds empty placeholder cells of the bit array, which the
+# merge may leave empty.
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(TIMED) klayout -zz -rd design_name=lichen_fsb -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)" \
+		-rd seal_file= -rd out_file=$(BUILD)/final_part.gds -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
+	mv $(BUILD)/final_part.gds $@
+
+# hand-off views
+# Each Liberty corner is written in a session of its own.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lichen_fsb,.gds .lef _slow.lib _fast.lib .v _pg.v .spef .sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/lichen_fsb_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/abstract.tcl
+	HANDOFF_CORNER=$* $(TIMED_OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract_$*.log
+
+$(HANDOFF)/lichen_fsb.lef: $(HANDOFF)/lichen_fsb_slow.lib ;
+
+$(HANDOFF)/lichen_fsb%: $(BUILD)/final%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# sign-off
+# The whole flow to GDS and the hand-off views, then the signoff command and
+# the project's own checks. signoff/lichen_fsb.toml reads build/flow.
+# PROJECT_CHECKS names the make targets of the project's own checks, each of
+# which fails on a miss.
+PROJECT_CHECKS ?= final-checks scan-shift xcheck
+
+.PHONY: final-checks scan-shift xcheck
+
+# hold-buffer share, keep-out, clock arrivals, outline and starting utilization
+final-checks: $(BUILD)/final.odb
+	CHECK_DB=$< CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_final.tcl
+
+# a shift through all eight chains of the final netlist
+scan-shift: $(BUILD)/final.v
+	SCAN_BUILD=$(BUILD)/scan_shift SCAN_JOBS=$(NUM_CORES) scripts/scan_shift.sh $<
+
+# no control output unknown after reset, four-state RTL simulation
+xcheck:
+	scripts/xcheck
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/flow)
+$(error make signoff needs BUILD=build/flow, which signoff/lichen_fsb.toml reads)
+endif
+endif
+
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/lichen_fsb.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then \
+		echo "make signoff: no project checks listed in PROJECT_CHECKS" >&2; status=1; \
+	fi; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

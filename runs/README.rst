@@ -151,3 +151,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,380,435
      - 009_derived_die_density_limits
+   * - L: clock trees and global route on the placement of run G (trial)
+     - RTL c5a7e94, flow FLOWCOMMIT
+     - global route, with overflow
+     - -1.40 / -98.6 (after the tree: -0.19 / -1.6)
+     - -0.11 / -0.2 (after the tree: +0.03 / 0)
+     - -0.41 at global route, +0.01 after the tree
+     - 82,116
+     - not routed
+     - 1,426,430
+     - 020_clock_tree_global_route

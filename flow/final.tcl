@@ -1,0 +1,37 @@
+# Lichen-FSB final database, DEF, netlists, parasitics and constraints
+
+source flow/session.tcl
+set ::clock_tree_built 1
+load_design detail_route
+
+global_connect
+write_db $build/final.odb
+write_def $build/final.def
+
+# netlists
+# final.v leaves out the fill cells, final_pg.v keeps every cell with its
+# supplies for LVS.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+# parasitics
+# The platform's rules hold one RC model, so the slow and the fast corner
+# share this extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+
+# constraints as timed, with the reference pins of the built tree
+write_sdc $build/final.sdc
+
+report_slack "final"
+report_hold_buffers "final"
+report_design_area

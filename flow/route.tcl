@@ -1,0 +1,133 @@
+# Lichen-FSB antenna cells at the SRAMs, global routing and timing on its wires
+
+source flow/session.tcl
+set ::clock_tree_built 1
+load_design cts
+
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries the grid
+# and TopMetal2 belongs to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Capacity held back for pin access and the grid. The heavier set of the
+# placement trials (0.65, 0.50, 0.15, 0.15) reported 37,047 overflow on the
+# placement of run K, this one 5,168 on the same placement, with Metal2 at
+# 60% and Metal3 at 71% of what is left.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+
+# SRAM antenna cells
+# The macros' LEF has no antenna values, so check_antennas can't see a long
+# wire into a macro input or out of a macro output. Every macro input gets an
+# sg13g2_antennanp beside its pin, and every gate that a macro drives gets one
+# beside it. The cells start at their pin, just outside the macro edge, and
+# detailed placement moves them into the rows. An input held by a tie cell
+# within 20 um gets none, since its net is too short to collect charge, and
+# the 1,300 tie-held pins would crowd the rows at the macro edges.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [expr {round(3.78 * $dbu)}]
+set count 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lassign [$driver getAvgXY] - driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) < 20 * $dbu} continue
+      }
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $row_height}]
+      }
+      set targets [list [list $x $y]]
+    } elseif {[$iterm isOutputSignal]} {
+      set targets {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets [[$load getInst] getLocation]
+        }
+      }
+    } else {
+      continue
+    }
+    foreach target $targets {
+      set cell [odb::dbInst_create $block $diode sram_antenna_$count]
+      [$cell findITerm A] connect $net
+      $cell setLocation {*}$target
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+}
+puts "SRAM antenna cells: $count"
+
+global_connect
+detailed_placement -max_displacement {600 300}
+check_placement -verbose
+
+# global routing
+# ROUTE_ALLOW_CONGESTION=1 keeps going past overflow, to read the timing and
+# the congestion of a trial placement, with the 10 rounds of congestion.tcl.
+set congestion {}
+set iterations 30
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+  set iterations 10
+}
+global_route -verbose -congestion_iterations $iterations {*}$congestion \
+  -congestion_report_file $build/route_congestion.rpt
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_clock_arrivals "global route"
+report_slack "global route"
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# repair
+# repair_design works on the slew and capacitance of the routed wires,
+# repair_timing on setup, then hold at both corners. Detailed placement then
+# legalizes the new cells, and only the nets that it touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental {*}$congestion
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental {*}$congestion
+
+# reports
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_design_area
+report_clock_arrivals "global route, after repair"
+report_slack "global route, after repair"
+report_hold_buffers "global route"
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_antennas
+
+# A trial database gets a name of its own, so that detailed routing can't
+# start from it.
+write_guides $build/route.guide
+if {$congestion eq ""} {
+  write_db $build/route.odb
+} else {
+  write_db $build/route_trial.odb
+}
