@@ -152,7 +152,7 @@ Records of the runs are in this folder.
      - 1,380,435
      - 009_derived_die_density_limits
    * - L: clock trees and global route on the placement of run G (trial)
-     - RTL c5a7e94, flow FLOWCOMMIT
+     - RTL c5a7e94, flow 467c77c
      - global route, with overflow
      - -1.40 / -98.6 (after the tree: -0.19 / -1.6)
      - -0.11 / -0.2 (after the tree: +0.03 / 0)
