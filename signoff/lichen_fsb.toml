@@ -28,3 +28,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched into chains after placement"
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["cdc.cfg_ack_dram", "cdc.cmd_rd_bin[3]", "cdc.cmd_rd_gray", "cdc.cmd_wr_bin[3]", "cdc.cmd_wr_gray", "cdc.done_bin[3]", "cdc.done_gray", "cdc.drain_gray", "cdc.dram_init_flag", "cdc.over_watermark", "cdc.parity_toggle", "cdc.ready_gray", "cfg.cfg_req"]
+reason = "Gray pointers of the command queue, the read completions and the write-buffer drain queue, and one-bit flags (configuration request and acknowledge, DRAM ready, watermark, parity toggle), each into its own synchronizer; the top bit of each binary count is the top bit of its Gray code, which synthesis merged"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["cdc.bus_reset_sync.stage"]
+reason = "bus reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dram_rst_n"]
+to = ["cdc.dram_reset_sync.stage"]
+reason = "DRAM reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["cdc.dram_peer_sync.stage"]
+reason = "the DRAM side samples the bus reset as data, so that it clears its crossing ends a cycle before the cleared pointers arrive"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dram_rst_n"]
+to = ["cdc.bus_peer_sync.stage"]
+reason = "the bus side samples the DRAM reset as data, so that it clears its crossing ends a cycle before the cleared pointers arrive"
+
+[[crossing]]
+scheme = "qualified"
+from = ["wbuf.g_table[*].entry_line", "wbuf.g_queue[*].position_slot"]
+to = ["seq.slot_line", "seq.slot_index"]
+reason = "a slot's line and its place in the drain queue are written before the queue's ready pointer passes them, and stay unchanged until the drain pointer returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg.cfg_timing0", "cfg.cfg_timing1"]
+to = ["cdc.dtiming0", "cdc.dtiming1"]
+reason = "timing registers are held while the configuration request crosses, and are captured on the DRAM side only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc.g_cmd_entry[*].entry_word"]
+to = ["cdc.dcmd_line", "cdc.dcmd_slot"]
+reason = "a command-queue entry is written before the write pointer passes it and stays unchanged until the read pointer returns"
