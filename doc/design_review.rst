@@ -184,8 +184,9 @@ then checked against the RTL.
        flags that a reset clears at once cross through three flops, one
        more than the reset. Held data takes no reset. Resets last at least
        three cycles of both clocks.
-     - bench runs ``test=dram_reset`` and ``test=bus_reset`` with
-       ``+sync_skew``
+     - ``formal/cdc`` (bounded proof with synchronizers that may take a
+       change a cycle late); bench runs ``test=dram_reset`` and
+       ``test=bus_reset``
    * - DR-21
      - major
      - Two I/O masters polled a flag in line X, so a ReadOnce of X always

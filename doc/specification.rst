@@ -258,9 +258,11 @@ bus side fails that read on the reset and never takes the cleared fill
 count for fill 5. The margin is one cycle of the running clock, so the
 reset input and the cleared pointers must reach their synchronizers within
 less than a cycle of each other, and each reset must last at least three
-cycles of both clocks so that the other side sees it. Simulation with
-``+sync_skew`` delays each change at a synchronizer's output by a cycle at
-random to exercise this. The outcomes of each reset alone are given in
+cycles of both clocks so that the other side sees it. RTL simulation gives
+every synchronizer the same delay and cannot show the hazard, so
+``formal/cdc`` checks it with synchronizers that may take any change a cycle
+late, and the constraints hold each reset's path to the other side's
+synchronizer to 3.5 ns. The outcomes of each reset alone are given in
 ``interface.rst``.
 
 Test

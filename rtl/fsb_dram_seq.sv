@@ -643,8 +643,12 @@ module fsb_dram_seq #(
 
   // A timing change waits until no command is on its way to the DFI and no
   // refresh or precharge-all wait runs, so that every command the PHY sees
-  // after the change is timed by the new values.
+  // after the change is timed by the new values. It also waits while a
+  // refresh is due or falls due in this cycle. The interval reloads at that
+  // point, so a REFRESH issued after the B would otherwise start an interval
+  // of the old tREFI.
   assign dseq_idle = ~op_valid & read_empty & write_empty & (all_wait == '0) & (issue_command == CMD_DESELECT)
-                   & (command_stage[0][18:15] == CMD_DESELECT) & (command_stage[1][18:15] == CMD_DESELECT);
+                   & (command_stage[0][18:15] == CMD_DESELECT) & (command_stage[1][18:15] == CMD_DESELECT)
+                   & ~refresh_due & (refresh_count != '0);
 
 endmodule

@@ -378,10 +378,12 @@ module fsb_txn
   // slot state
   logic [RB_SLOTS-1:0] fill;
   logic [RB_SLOTS-1:0] fail;
+  logic [1:0]          iq_offset;
 
   always_comb begin
     fill = '0;
     fail = '0;
+    iq_offset = '0;
     if (rd_done && !dram_down_q) begin
       fill[order_slot_q[order_head_q]] = 1'b1;
     end
@@ -396,8 +398,12 @@ module fsb_txn
           fail[entry_slot[e]] = 1'b1;
         end
       end
+      // The offset from the head is kept in two bits so that it wraps with
+      // the queue. In three bits, queued reads past the wrap were never failed
+      // and hung after a DRAM reset.
       for (int i = 0; i < IQ; i++) begin
-        if (3'(2'(i) - iq_head_q) < iq_count_q) begin
+        iq_offset = 2'(i) - iq_head_q;
+        if (3'(iq_offset) < iq_count_q) begin
           fail[iq_slot_q[i]] = 1'b1;
         end
       end
