@@ -48,6 +48,9 @@ the value of the allowed range that comes nearest the planned size. The die
 of that synthesis (1,864.8 x 1,564.9 um) was kept while the RTL grew, and the
 RTL of c5a7e94 (10,957 flip-flops, 59,039 cells without buffers) started at
 57.3% on it. Since run 009 the die is derived from the netlist as above.
+The RTL of b06b3d6 (11,642 flip-flops) gives 1,140,701 um2 of cells, a core of
+1,932.48 x 1,610.28 um (426 rows) at 53.9% and a die of 1,972.80 x 1,655.64
+um.
 
 Macros
 ------

@@ -20,12 +20,24 @@ check_placement -verbose
 # pins by vias.
 set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
+
+# A trial on a placement that still overflows stops the router after
+# DROUTE_END_ITER rounds and keeps its violations for the record. Such a
+# trial also sets ANTENNA_ROUNDS and LAST_REPAIR to 0, since each of those
+# routes the whole design again.
+set antenna_rounds 3
+set last_repair 1
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+}
+if {[info exists ::env(ANTENNA_ROUNDS)]} { set antenna_rounds $::env(ANTENNA_ROUNDS) }
+if {[info exists ::env(LAST_REPAIR)]} { set last_repair $::env(LAST_REPAIR) }
 detailed_route {*}$route_args
 
 # antenna rounds
 # A round needs room for its diodes, so the fill comes out and goes back in.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {$round < $antenna_rounds && [check_antennas]} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement $fillers
@@ -37,16 +49,20 @@ puts "router violations: [drt::detailed_route_num_drvs]"
 
 # The nets whose pins changed or moved since record_nets, so that their
 # wires can be destroyed and routed again
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+  }
+  return [lsort $pins]
+}
+
 proc record_nets {} {
   set state {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-    }
-    dict set state [$net getName] [lsort $pins]
+    dict set state [$net getName] [net_pins $net]
   }
   return $state
 }
@@ -55,13 +71,8 @@ proc changed_nets {before} {
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-    }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
       lappend changed $net
     }
   }
@@ -90,7 +101,7 @@ report_slack "routed"
 # Only when routed timing fails. The new and resized cells are placed, the
 # wires of every net they touch are destroyed, and those nets are routed
 # again, globally and then in detail.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$last_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
   set before [record_nets]
   remove_fillers
   global_route -start_incremental

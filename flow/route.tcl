@@ -91,24 +91,27 @@ estimate_parasitics -global_routing
 report_clock_arrivals "global route"
 report_slack "global route"
 
-# antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
+# Antennas are repaired on the detailed routes (detail_route.tcl). At this
+# stage repair_antennas rerouted 8,209 nets for over 35 minutes on a
+# congested placement without finishing (run 020).
 
 # repair
 # repair_design works on the slew and capacitance of the routed wires,
 # repair_timing on setup, then hold at both corners. Detailed placement then
 # legalizes the new cells, and only the nets that it touched are routed again.
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {600 300}
-global_route -end_incremental {*}$congestion
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
-global_route -start_incremental
-detailed_placement -max_displacement {600 300}
-global_route -end_incremental {*}$congestion
+# A trial with ROUTE_REPAIR=0 leaves this to the routed stage.
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement {600 300}
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.03
+  global_route -start_incremental
+  detailed_placement -max_displacement {600 300}
+  global_route -end_incremental {*}$congestion
+}
 
 # reports
 global_connect
