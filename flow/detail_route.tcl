@@ -18,8 +18,7 @@ check_placement -verbose
 # detailed routing
 # Wires stay on Metal2 to Metal5. The router still reaches the Metal1 cell
 # pins by vias.
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
+set route_args [list -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1]
 
 # A trial on a placement that still overflows stops the router after
 # DROUTE_END_ITER rounds and keeps its violations for the record. Such a

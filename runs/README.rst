@@ -161,3 +161,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,426,430
      - 020_clock_tree_global_route
+   * - M: first pass from synthesis, RTL b06b3d6
+     - b06b3d6 RTL, flow dc77c88
+     - clock tree; global route kept with overflow; detailed routing started
+     - -0.03 / -0.08 after the tree, -2.08 / -1,076.0 at global route
+     - +0.11 / 0 after the tree, -0.23 / -2.0 at global route
+     - +0.02 after the tree, -0.36 at global route
+     - 3,977
+     - see record
+     - 1,560,163
+     - 021_first_full_pass

@@ -9,57 +9,109 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed layout, run 008](runs/008_full_repair_c5a7e94.png)
+![placed layout, RTL of b06b3d6](runs/021_first_full_pass.png)
 
-The design is **not signed off**. It has been taken through placement, where
-`dram_clk` meets timing and `clk` misses by 0.03 ns with ideal clocks. The clock tree, routing,
-GDS, the sign-off run and the kit-update ECO are not done yet. Every figure
-below names the commit and run that produced it. The open items are listed
-in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at 8a06a80 (see below).
+The flow now runs from synthesis through the clock trees to global routing
+on the RTL of b06b3d6, and the first detailed-routing pass of that database
+is recorded in `runs/021_first_full_pass.rst`. No full `signoff run` of a
+routed design exists yet, and the kit-update ECO is not started. Every
+figure below names the commit and run that produced it. The open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.03 ns, TNS -0.1 ns after placement and repair, ideal clocks | run 008, RTL c5a7e94 |
-| DRAM clock `dram_clk` | 7.52 ns | WNS +0.18 ns, same run | run 008, RTL c5a7e94 |
-| `dram_line_cycles` | at most 8.0 | 8.00 | bench `test=workload`, signoff bench run on a64e89d |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.03 ns, TNS -0.08 ns after the clock tree and repair; -2.08 ns at global route before repair | run 021, RTL b06b3d6 |
+| DRAM clock `dram_clk` | 7.52 ns | WNS +0.11 ns after the clock tree; -0.23 ns at global route before repair | run 021 |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree (worst +0.02 ns); -0.36 ns at global route before repair | run 021 |
+| `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check on 8a06a80 |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% start utilization | 1,864.8 x 1,564.9 um die, 54.0% at the first synthesis, 57.3% at c5a7e94 | first synthesis, `doc/floorplan.rst` |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | placement and Metal1-Via4 blockages, checked | `scripts/check_floorplan.tcl` |
-| size | about 31,000 cells | 59,039 cells without buffers, 10,957 flip-flops (`WB_LINES` = 16) | synthesis of c5a7e94, open |
+| outline | rectangle 1.2:1, 54% starting utilization | 1,972.80 x 1,655.64 um die, 53.9% | floorplan of run 021, `scripts/check_final.tcl` |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, wire or via on Metal1-Metal4 inside it | `scripts/check_final.tcl` on the clock-tree database of run 021 |
+| size | about 31,000 cells | 71,002 cells without buffers, 11,642 flip-flops (`WB_LINES` = 16) | ORFS synthesis of b06b3d6, open |
+| hold buffers | under 8% of cell area | 0.88% after the clock tree | run 021 |
+| clock arrivals | registers within 300 ps of the mean (own bar) | `clk` 0.40 ns at slow, `dram_clk` 0.16 ns | run 021 clock tree, open |
+| global-route overflow | none before detailed routing | 3,977 | run 021, open |
 | static IR drop | 3% per rail | not measured | open |
-| hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
-| global-route overflow | none before detailed routing | 64,557 (13,367 on the RTL of run 005) | run 007, open |
-| mutants | 26 of 30, 14 of 20 in control logic | 21 of 30, 18 of 20 | bench of 7aec36d, open |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench pass; the rest not run | open |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff coverage check on 8a06a80 |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, control bar met | signoff mutants check on 8a06a80, open |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage pass; crossings pass on the placed database | open |
+
+## RTL freeze
+
+The RTL is frozen at commit 8a06a80. It holds the fixes for the plan's
+second review (DR-19 to DR-21 in `doc/design_review.rst`): write-buffer
+slots join the drain queue when their data is complete, each clock domain
+clears its crossing ends on the other domain's synchronized reset, and a
+line that a coherent request waits for is reserved for its first waiter.
+From here on an RTL change needs a reason from a report, a review or a
+failing test. The flow runs of record 021 used the RTL of b06b3d6, which
+differs from the frozen RTL in two fixes of the DRAM side (the sequencer's
+timing capture and the I/O read queue's wrap), so the next flow run starts
+again from synthesis.
 
 ## What is closed and what is open
 
 Closed:
 - specification (`doc/`), including the plan review with its later
-  findings (`doc/design_review.rst`)
-- the protocol models: two Murphi models pass under rumur, and ten broken
-  variants fail (`doc/protocol_models.rst`, `make model`)
-- the round-robin arbiter's proof, from any pointer state (`make -C formal/arb`)
+  findings (`doc/design_review.rst`, DR-1 to DR-21)
+- the protocol models: three model runs pass under rumur, and 14 broken
+  variants fail (`doc/protocol_models.rst`, `make model`, about 10 minutes)
+- the round-robin arbiter's proof, from any pointer state, with the line
+  reservation (`make -C formal/arb`), and a bounded proof of the reset
+  crossings with synchronizers that may take a change a cycle late
+  (`make -C formal/cdc`, depth 38, about 7 minutes)
 - the RTL of every unit, and the self-checking testbench with its reference
-  model: twelve runs pass, all throughput and latency figures are met
-- constraints for `func` and `shift`, floorplan, power grid, scan chains and
-  placement scripts, and the project's floorplan and flow checks
+  model: twelve runs pass, all throughput and latency figures are met, and
+  each directed case of the second review fails on the RTL before its fix
+  (`tests/bench_cases.sh`)
+- coverage in CI
+- constraints for `func` and `shift`; floorplan, power grid, scan chains,
+  placement, clock tree, routing, GDS and hand-off scripts; the clock
+  crossings listed under `[[crossing]]`
+- the project's own checks (below), each shown failing on a bad input
 
 Open:
-- placed timing: `clk` misses by 0.03 ns on a cluster `rready` input
-  (`runs/008_full_repair_c5a7e94.rst`); nothing after placement is timed
-- size: the RTL is about 90% over the planned cell count, see
+- routing: global route leaves 3,977 overflow, most of it over the
+  arbiter's address compares, and routed timing is not closed
+- mutants: one catch short (survivors 4 and 6 need tests; 8, 11 and 13 are
+  reached by no legal input)
+- size: the RTL is more than twice the planned cell count, see
   `doc/floorplan.rst`
-- global-route overflow over the wb row and in the bus logic north of it
-- mutants: four survivors need better tests, four more are reached by no
-  legal input
-- clock tree, routing, GDS, hand-off views, the scan shift simulation, the
-  sign-off run and the kit-update ECO
+- the `clk` tree spreads 0.40 ns from the mean at the slow corner
+- a full `signoff run` of a routed design, `runs/signoff.csv`, and the
+  kit-update ECO
+- known weakness: a master that fills all 16 write-buffer slots with writes
+  whose W data waits for its own coherent reads still deadlocks, because
+  those reads need a dirty-line slot
+- the reference model leaves a line's data unchecked while two writes of it
+  with overlapping bytes are outstanding together, since the specification
+  leaves their order free
+
+## Checks of our own
+
+`signoff` does not trace scan chains and does not measure a few targets of
+the specification, so we check those with scripts of our own. Each prints
+its figures, marks every result PASS or FAIL, and exits non-zero when any
+result fails. A script that cannot read its input, crashes or meets a
+report line it cannot parse fails too.
+
+| script | what it measures | bar |
+|---|---|---|
+| `scripts/scan_shift.sh` | traces the eight chains in a gate-level netlist (`scripts/scan_shift_chains.py`), then shifts alternating bits and a marker through every chain in Verilator, with `test_mode` and `scan_en` high, chains 0 to 5 on `clk` and 6 and 7 on `dram_clk` | each chain runs from its own `scan_in` to its own `scan_out`, together they hold every scan flip-flop, and each returns its pattern after exactly its traced length |
+| `scripts/check_final.tcl`, part `hold` | cells named `hold<N>` that are buffers or delay cells, as a share of the standard-cell area | under 8%, and at least one such cell once a clock tree exists |
+| part `keepout` | cells, wires, vias, pins and fill in the southeast corner | no cell, nothing on Metal1 to Metal4 or Via1 to Via4 |
+| part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
+| part `outline` | the die and the starting utilization of the floorplan database | aspect 1.2 within 1%, 54% within 1 point |
+| `scripts/xcheck` | four-state Icarus simulation of the RTL | no control output unknown after reset |
+
+`tests/cases/final_cases.sh` and `tests/cases/scan_cases.sh` make the bad
+inputs from a good database and expect each failure.
 
 ## Building
 
@@ -71,13 +123,14 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 
 | command | does |
 |---|---|
-| `signoff run signoff/lichen_fsb.toml --only lock,design,bench` | testbench on the RTL |
-| `make synth floorplan pdn global-place place` | the flow, each stage from the previous database in `build/flow` |
+| `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
+| `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
+| `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views |
+| `make signoff` | everything to GDS, then `signoff run` and the project's checks |
 | `make ci-flow` | through placement, then the flow and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make model` | the Murphi models (outside CI, a few minutes) |
-| `make -C formal/arb` | the arbiter proof and its broken variant |
-| `scripts/xcheck` | four-state simulation: no control output unknown after reset |
+| `make model` | the Murphi models (outside CI) |
+| `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
 | `bash .ci/run` | what CI runs |
 
 `build/` is not part of the repository. A stage runs again when the content
@@ -90,10 +143,11 @@ of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file, top `lichen_fsb` |
 | `tb/`, `model/` | testbench and its transaction-level reference model |
 | `model/murphi/` | protocol models |
-| `formal/arb/` | arbiter proof |
+| `formal/` | arbiter and reset-crossing proofs |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `scripts/` | the project's own checks |
+| `tests/` | bad inputs that each check must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, plan review, protocol models |
 | `runs/` | run table, run records and layout pictures |
