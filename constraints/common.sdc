@@ -5,7 +5,9 @@ set_max_fanout 8 [current_design]
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [get_ports *]
+# Signal ports only: the database's supply ports take no load, and OpenSTA
+# crashes when the SDC is read again after the tree with a load on them.
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
