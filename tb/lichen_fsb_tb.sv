@@ -751,6 +751,128 @@ module lichen_fsb_tb
     end
   endtask
 
+  // c0 holds X in the table with rready low, and c1, just granted Y, becomes the last grantee. c1
+  // then waits for X and reserves it, and c2 starts to wait for X a few cycles later. Round robin
+  // after c1 favours c2, so only the reservation gets c1 its grant of X first. Nothing else may
+  // be granted from Y's grant until X's entry retires, or the pointer would move. Round 1 uses
+  // ReadUnique.
+  task automatic reservation_after_grant();
+    for (int k = 0; k < 2; k++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      fsb_op hold;
+      fsb_op first;
+      fsb_op reserving;
+      fsb_op later;
+      bit granted;
+      longint released;
+      x = coherent_addr(610 + 2 * k);
+      y = coherent_addr(611 + 2 * k);
+
+      model.r_block[0] = 1;
+      hold = new(OP_LOAD, x);
+      model.push(0, hold);
+      await_grant(hold, 100, granted);
+      if (!granted) model.fail($sformatf("reservation round %0d: c0's read of %010h not granted", k, x));
+      cycles(3);
+      first = new(OP_LOAD, y);
+      model.push(1, first);
+      await_grant(first, 100, granted);
+      if (!granted) model.fail($sformatf("reservation round %0d: c1's read of %010h not granted", k, y));
+
+      cycles(3 + 2 * k);
+      reserving = new(k == 0 ? OP_LOAD : OP_STORE, x);
+      model.push(1, reserving);
+      cycles(4);
+      later = new(k == 0 ? OP_LOAD : OP_STORE, x);
+      model.push(2, later);
+      cycles(12);
+
+      released = model.bus_cycle;
+      for (int p = 0; p < 5; p++)
+        if (first.txn == null || model.last_grant[p] > first.txn.hs_cycle)
+          model.fail($sformatf("reservation round %0d: port %0d was granted at %0d, after c1's grant of Y, so the pointer moved",
+                               k, p, model.last_grant[p]));
+      if (reserving.txn == null || later.txn == null || reserving.txn.present_cycle < 0 || later.txn.present_cycle <= reserving.txn.present_cycle)
+        model.fail($sformatf("reservation round %0d: c1 and c2 did not both present X in order before %0d", k, released));
+      model.r_block[0] = 0;
+      wait_idle();
+
+      if (reserving.txn != null && later.txn != null && !(reserving.txn.hs_cycle >= 0 && reserving.txn.hs_cycle < later.txn.hs_cycle))
+        model.fail($sformatf("c2's %s of %010h granted at %0d before c1's, granted at %0d, although c1 waited for the line from %0d, three or more cycles after its grant of Y at %0d, and reserved it",
+                             later.txn.kind.name(), x, later.txn.hs_cycle, reserving.txn.hs_cycle,
+                             reserving.txn.present_cycle, first.txn.hs_cycle));
+    end
+  endtask
+
+  function automatic string port_name(int p);
+    return p == IO ? "io" : $sformatf("c%0d", p);
+  endfunction
+
+  // Every port in turn waits for X on each channel, with X in each table entry. A holder cluster
+  // keeps X and the lines before it in the table with rready low, so its grant of X is the last
+  // one. The waiter presents, and the port right after the holder, which round robin favours,
+  // presents a few cycles later. The waiter reserved X first and must be granted it first. Entries
+  // go to the lowest free one, so X takes the entry numbered by the lines the holder read before
+  // it. The holder is two ports after the waiter, or three when that would be io.
+  task automatic reservation_sweep();
+    int round;
+    round = 0;
+    for (int waiter = 0; waiter < 5; waiter++) for (int aw = 0; aw < 2; aw++) for (int entry = 0; entry < 8; entry++) begin
+      int holder;
+      int rival;
+      logic [39:0] x;
+      fsb_op hold;
+      fsb_op first;
+      fsb_op second;
+      bit granted;
+      holder = (waiter + 2) % 5 == IO ? (waiter + 3) % 5 : (waiter + 2) % 5;
+      rival = (holder + 1) % 5;
+      x = coherent_addr(640 + 8 * round + entry);
+
+      model.r_block[holder] = 1;
+      for (int i = 0; i <= entry; i++) begin
+        logic [39:0] line;
+        // coherent_addr() called inside the new() arguments came out as zero in Verilator, so the
+        // address is set first.
+        line = coherent_addr(640 + 8 * round + i);
+        hold = new(OP_LOAD, line);
+        hold.id = i;
+        model.push(holder, hold);
+      end
+      await_grant(hold, 200, granted);
+      if (!granted) model.fail($sformatf("reservation sweep: %s's read of %010h behind %0d lines not granted", port_name(holder), x, entry));
+
+      cycles(4);
+      if (waiter == IO) first = new(aw ? (entry % 2 ? OP_WRITE_LINE_UNIQUE : OP_WRITE_UNIQUE) : OP_READ_ONCE, x);
+      else first = new(aw ? (entry % 2 ? OP_WRITE_LINE_UNIQUE : OP_WRITE_UNIQUE) : (entry % 2 ? OP_STORE : OP_LOAD), x);
+      first.id = 9;
+      model.push(waiter, first);
+      cycles(4);
+      second = new(rival == IO ? OP_READ_ONCE : OP_LOAD, x);
+      second.id = 10;
+      model.push(rival, second);
+      cycles(12);
+
+      for (int p = 0; p < 5; p++)
+        if (hold.txn == null || model.last_grant[p] > hold.txn.hs_cycle)
+          model.fail($sformatf("reservation sweep: %s was granted at %0d, after %s's grant of %010h, so the pointer moved",
+                               port_name(p), model.last_grant[p], port_name(holder), x));
+      if (first.txn == null || second.txn == null || first.txn.present_cycle < 0 || second.txn.present_cycle <= first.txn.present_cycle)
+        model.fail($sformatf("reservation sweep: %s and %s did not both present %010h in order", port_name(waiter), port_name(rival), x));
+      model.r_block[holder] = 0;
+      wait_idle();
+
+      if (first.txn != null && second.txn != null && !(first.txn.hs_cycle >= 0 && first.txn.hs_cycle < second.txn.hs_cycle))
+        model.fail($sformatf("%s's %s of %010h granted at %0d before %s's %s, granted at %0d, although %s waited for the line from %0d, behind %0d other lines of %s in the table, and reserved it",
+                             port_name(rival), second.txn.kind.name(), x, second.txn.hs_cycle, port_name(waiter),
+                             first.txn.kind.name(), first.txn.hs_cycle, port_name(waiter), first.txn.present_cycle,
+                             entry, port_name(holder)));
+      round++;
+    end
+    model.note($sformatf("reservation sweep: %0d rounds, every port on both channels with the line in each table entry", round));
+  endtask
+
   // A lone io read of a line nobody wrote waits for its DRAM fill when dram_rst_n falls. If the
   // PHY had not returned the line's last beat by then, the read must end in SLVERR; otherwise it
   // may also end OKAY with the right data. The fall is stepped over the read's DFI commands and
@@ -1054,6 +1176,8 @@ module lichen_fsb_tb
 
     writeback_beside_blocked_read();
     flag_poll();
+    reservation_after_grant();
+    reservation_sweep();
     watermark_drain();
   endtask
 

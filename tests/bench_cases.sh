@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb/cases
+out=${BENCH_CASES_OUT:-build/tb/cases}
 threads=${THREADS:-3}
 mkdir -p $out
 
@@ -55,9 +55,12 @@ for name in "${cases[@]}"; do
 
   # later checks must still report, so the run does not stop at the first failure
   $obj/bench $run +max_errors=100 +period_ns=7.3 > $dir/run.log 2>&1 || true
-  if grep "BENCH FAIL" $dir/run.log | grep -qF -- "$expect"; then
+  # One pass over the log: a grep -q behind a pipe stops reading early, and pipefail then counts
+  # the broken pipe of the first grep as a miss once a run reports many failures.
+  matched=$(awk -v expect="$expect" '/BENCH FAIL/ && (expect == "" || index($0, expect)) { print; exit }' $dir/run.log)
+  if [ -n "$matched" ]; then
     echo "$name: fails as expected"
-    grep "BENCH FAIL" $dir/run.log | grep -F -m1 -- "$expect"
+    echo "$matched"
   else
     echo "$name: did not fail with \"$expect\""
     grep -m3 "BENCH" $dir/run.log || tail -3 $dir/run.log

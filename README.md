@@ -39,8 +39,8 @@ listed in `signoff/pending`.
 | global-route overflow | none before detailed routing | 3,977 | run 021, open |
 | static IR drop | 3% per rail | not measured | open |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff coverage check on 8a06a80 |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, control bar met | signoff mutants check on 8a06a80, open |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage pass; crossings pass on the placed database | open |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants check, bench of the commit after 8a06a80 |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage, mutants pass; crossings pass on the placed database | open |
 
 ## RTL freeze
 
@@ -70,7 +70,8 @@ Closed:
   model: twelve runs pass, all throughput and latency figures are met, and
   each directed case of the second review fails on the RTL before its fix
   (`tests/bench_cases.sh`)
-- coverage in CI
+- coverage and mutants in CI (survivors 6, 8, 11 and 13 are reached by no
+  legal input, and 96 and 102 of the control logic by none found so far)
 - constraints for `func` and `shift`; floorplan, power grid, scan chains,
   placement, clock tree, routing, GDS and hand-off scripts; the clock
   crossings listed under `[[crossing]]`
@@ -79,8 +80,6 @@ Closed:
 Open:
 - routing: global route leaves 3,977 overflow, most of it over the
   arbiter's address compares, and routed timing is not closed
-- mutants: one catch short (survivors 4 and 6 need tests; 8, 11 and 13 are
-  reached by no legal input)
 - size: the RTL is more than twice the planned cell count, see
   `doc/floorplan.rst`
 - the `clk` tree spreads 0.40 ns from the mean at the slow corner
