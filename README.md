@@ -39,7 +39,7 @@ listed in `signoff/pending`.
 | global-route overflow | none before detailed routing | 3,977 | run 021, open |
 | static IR drop | 3% per rail | not measured | open |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff coverage check on 8a06a80 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants check, bench of the commit after 8a06a80 |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants check, bench of e5303f0 |
 | sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage, mutants pass; crossings pass on the placed database | open |
 
 ## RTL freeze
