@@ -90,10 +90,47 @@ Detailed routing
 The first start stopped at once because ``detailed_route`` no longer takes
 ``-bottom_routing_layer`` (DRT-0509); the layers come from
 ``set_routing_layers``. The second start ran with ``DROUTE_END_ITER=10``,
-no antenna rounds and no last repair, at 12 threads.
+no antenna rounds and no last repair, at 12 threads. Pin access and track
+assignment took 10 minutes, and the first round of the router had covered
+30% of the die after 12 minutes, with 18,664 violations so far:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 18664 violations.
+       elapsed time = 00:11:59, memory = 6211.55 (MB).
+
+At that rate ten rounds would have taken about three hours, so we stopped it
+and started again with ``DROUTE_END_ITER=1``, to get one routed database,
+however dirty, for the sign-off checks. That setting still runs two rounds
+(the 0th and the 1st). The 0th round took 40 minutes at 12 threads and
+ended with about 100,000 violations:
+
+.. code-block:: text
+
+       Completing 90% with 58857 violations.
+       elapsed time = 00:35:54, memory = 6896.93 (MB).
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 100030 violations.
+
+So the router cannot finish this placement in useful time. The violations
+gather where the global route overflowed, over the arbiter's address
+compares, and the router spends its first round there.
+
+Next
+----
+
+- Route the clock nets ahead of the signals, on layers or tracks of their
+  own, so that the tree's skew survives global routing.
+- Bring the overflow to zero before detailed routing: the compare patch of
+  the arbiter (180 comparators of 34 bits on shared inputs) needs room, or
+  its compares a structure with fewer wires.
+- Run the whole flow again from synthesis on the frozen RTL (8a06a80).
 
 Not run
 -------
 
 The repair at global route, the antenna rounds, the last repair on
-extracted parasitics, and a full ``signoff run`` of the routed design.
+extracted parasitics, and any ``signoff run`` of a routed design. The flow
+checks and the floorplan check of CI pass on this run's placement, and
+``signoff run --early`` passes on it (sdc, constrained, exceptions).
