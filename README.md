@@ -12,12 +12,14 @@ the bus clock and 133 MHz on the DRAM clock.
 ![placed layout, RTL of b06b3d6](runs/021_first_full_pass.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80 (see below).
-The flow now runs from synthesis through the clock trees to global routing
-on the RTL of b06b3d6, and the first detailed-routing pass of that database
-is recorded in `runs/021_first_full_pass.rst`. No full `signoff run` of a
-routed design exists yet, and the kit-update ECO is not started. Every
-figure below names the commit and run that produced it. The open items are
-listed in `signoff/pending`.
+The flow runs from synthesis through the clock trees to global routing on
+the RTL of b06b3d6, where both clocks are within 0.05 ns of closure after
+the tree. Global routing leaves 3,977 overflow, and the first round of
+detailed routing ended with about 100,000 violations, so no routed database
+exists yet (`runs/021_first_full_pass.rst`). No `signoff run` of a routed
+design exists, and the kit-update ECO is not started. Every figure below
+names the commit and run that produced it. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -79,7 +81,10 @@ Closed:
 
 Open:
 - routing: global route leaves 3,977 overflow, most of it over the
-  arbiter's address compares, and routed timing is not closed
+  arbiter's address compares, the first detailed-routing round leaves about
+  100,000 violations, and the clock nets detour at global route (the `clk`
+  arrivals spread 1.20 ns against 0.65 ns after the tree), which takes
+  `clk` to -2.08 ns there
 - size: the RTL is more than twice the planned cell count, see
   `doc/floorplan.rst`
 - the `clk` tree spreads 0.40 ns from the mean at the slow corner
