@@ -121,7 +121,12 @@ Next
 ----
 
 - Route the clock nets ahead of the signals, on layers or tracks of their
-  own, so that the tree's skew survives global routing.
+  own, so that the tree's skew survives global routing. A global route of
+  this run's clock-tree database with the clocks held to Metal4 and Metal5
+  (``set_routing_layers -clock Metal4-Metal5``, 3 threads, not kept) gave
+  3,480 overflow and a ``clk`` spread of 0.98 ns against 1.20, but ``clk``
+  setup fell to -3.39 ns (TNS -1,436.3), so the layers alone are not the
+  fix.
 - Bring the overflow to zero before detailed routing: the compare patch of
   the arbiter (180 comparators of 34 bits on shared inputs) needs room, or
   its compares a structure with fewer wires.
