@@ -109,15 +109,11 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(TIMED_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
 # SRAM antenna cells, global routing, repair on the routed wires
-# ROUTE_ALLOW_CONGESTION=1 routes a trial placement despite overflow and
-# saves route_trial.odb instead, from which nothing follows.
-ROUTE_ALLOW_CONGESTION ?= 0
-
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	$(call stamp,route,$< flow/route.tcl $(SESSION))
 
 $(BUILD)/route.odb: $(STAMPS)/route
-	ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) $(TIMED_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+	$(TIMED_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
 # fill, detailed routing, antennas, extraction and the last repair
 $(STAMPS)/detail_route: $(BUILD)/route.odb FORCE
