@@ -208,7 +208,85 @@ signoff: gds handoff
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# kit-update ECO
+# The frozen flow above stays as it is and make rebuilds its database. The
+# ECO reads that database and writes the updated kit, the ECO database and
+# its views to build/eco.
+ECO_BUILD := build/eco
+ECO_KIT := $(ECO_BUILD)/kit
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_VIEWS := $(addprefix $(ECO_BUILD)/eco,.def .v _pg.v .spef .sdc _changes.txt _pins.txt)
+KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco eco-gds eco-signoff
+
+eco: $(ECO_BUILD)/eco.odb
+eco-gds: $(ECO_BUILD)/eco.gds
+
+# The ECO stages keep their stamps in their own folder.
+$(ECO_STAMPS)/%: private STAMPS := $(ECO_STAMPS)
+
+# updated layer RC, extraction rules and banned cells
+$(ECO_STAMPS)/kit: FORCE
+	$(call stamp,kit,eco/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(foreach corner,$(KIT_CORNERS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib))
+
+$(ECO_KIT)/banned_cells.txt: $(ECO_STAMPS)/kit
+	$(PYTHON) eco/kit_update.py $(ECO_KIT) 2>&1 | tee $(ECO_BUILD)/kit.log
+
+$(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/IHP_rcx_patterns.rules: $(ECO_KIT)/banned_cells.txt ;
+
+# swaps, legalization, routing of the changed nets, extraction and repair
+# The script writes its database before its last extraction, so a failed
+# run removes it.
+$(ECO_STAMPS)/eco: $(BUILD)/final.odb $(ECO_KIT)/banned_cells.txt FORCE
+	$(call stamp,eco,$< $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/banned_cells.txt eco/eco.tcl $(SESSION))
+
+$(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco
+	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log \
+		|| { rm -f $@; exit 1; }
+
+$(ECO_VIEWS): $(ECO_BUILD)/eco.odb ;
+
+# GDS, as for the frozen database
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(ECO_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) \
+		--reference-dir $(ECO_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/eco.def $(ECO_BUILD)/klayout.lyt FORCE
+	$(call stamp,gds,$(ECO_BUILD)/eco.def $(ECO_BUILD)/klayout.lyt)
+
+$(ECO_BUILD)/eco.gds: $(ECO_STAMPS)/gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(TIMED) klayout -zz -rd design_name=lichen_fsb -rd in_def=$(ECO_BUILD)/eco.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)" \
+		-rd seal_file= -rd out_file=$(ECO_BUILD)/eco_part.gds -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/gds.log
+	mv $(ECO_BUILD)/eco_part.gds $@
+
+# ECO sign-off, then the project's own checks on the ECO database
+# signoff/lichen_fsb_eco.toml reads build/eco, and build/flow for the frozen
+# database and the synthesized netlist.
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/flow)
+$(error make eco-signoff needs BUILD=build/flow, which signoff/lichen_fsb_eco.toml reads)
+endif
+endif
+
+eco-signoff: eco-gds
+	@status=0; \
+	signoff run signoff/lichen_fsb_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	CHECK_DB=$(ECO_BUILD)/eco.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_final.tcl || status=1; \
+	SCAN_BUILD=$(ECO_BUILD)/scan_shift SCAN_JOBS=$(NUM_CORES) scripts/scan_shift.sh $(ECO_BUILD)/eco.v || status=1; \
+	exit $$status

@@ -46,38 +46,6 @@ while {$round < $antenna_rounds && [check_antennas]} {
 check_antennas -report_file $build/antenna.rpt
 puts "router violations: [drt::detailed_route_num_drvs]"
 
-# The nets whose pins changed or moved since record_nets, so that their
-# wires can be destroyed and routed again
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-  }
-  return [lsort $pins]
-}
-
-proc record_nets {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set state [$net getName] [net_pins $net]
-  }
-  return $state
-}
-
-proc changed_nets {before} {
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      lappend changed $net
-    }
-  }
-  return $changed
-}
-
 proc read_extraction {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules

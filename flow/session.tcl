@@ -271,3 +271,36 @@ proc report_clock_arrivals {label} {
     }
   }
 }
+
+# The nets whose pins changed, moved or turned since record_nets, so that
+# their wires can be destroyed and routed again
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc record_nets {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set state [$net getName] [net_pins $net]
+  }
+  return $state
+}
+
+proc changed_nets {before} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
