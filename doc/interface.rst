@@ -96,10 +96,11 @@ otherwise ignored.
 
 ``rresp[1:0]`` is OKAY (``00``) or SLVERR (``10``), ``rresp[2]`` is PassDirty
 and ``rresp[3]`` is IsShared. ``crresp`` bits are DataTransfer (0), Error (1),
-PassDirty (2), IsShared (3) and WasUnique (4). Handshakes follow the AXI and
-ACE rules. In particular a valid, once raised, stays high with its payload
-stable until its handshake, and the block never waits for a ready before it
-raises a valid.
+PassDirty (2), IsShared (3) and WasUnique (4), and WasUnique is not used.
+The block takes no exclusive accesses, so ``bresp`` is never EXOKAY.
+Handshakes follow the AXI and ACE rules. In particular a valid, once raised,
+stays high with its payload stable until its handshake, and the block never
+waits for a ready before it raises a valid.
 
 Supported requests
 ~~~~~~~~~~~~~~~~~~
@@ -473,6 +474,8 @@ acknowledges. Its beats are 64 bits.
      - ``bvalid`` out, ``bready`` in, ``bid[3:0]``, ``bresp[1:0]`` out
    * - interrupt
      - ``irq`` out, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero
+
+As on the cluster ports, ``rresp`` and ``bresp`` are OKAY or SLVERR.
 
 A request is one of:
 

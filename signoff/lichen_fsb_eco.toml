@@ -30,6 +30,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched into chains after placement"
 
+# ports that the protocol leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["c0_bresp[0]", "c1_bresp[0]", "c2_bresp[0]", "c3_bresp[0]", "io_bresp[0]", "io_rresp[0]"]
+reason = "bit 0 of BRESP and of the ACE-Lite RRESP marks EXOKAY, and the block takes no exclusive accesses, so it answers OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["c0_crresp[4]", "c1_crresp[4]", "c2_crresp[4]", "c3_crresp[4]"]
+reason = "CRRESP bit 4 is WasUnique, which the snoop combine does not need: the requester's state follows from DataTransfer, PassDirty and IsShared"
+
 # clock crossings
 [[crossing]]
 scheme = "synchroniser"
