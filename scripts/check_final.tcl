@@ -79,9 +79,11 @@ proc wire_hits {wire box layers} {
         set half [expr {[$tech_layer getWidth] / 2}]
       } \
       $odb::dbWireDecoder_RECT {
+        # The Tcl binding can't return a patch's offsets, so the patch is
+        # taken as 1 um around its point, which can only add hits.
         lassign $previous x y
-        lassign [$decoder getRect] x0 y0 x1 y1
-        set shape [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set shape [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
         if {$layer in $layers && [overlaps $shape $box]} { lappend hits $layer }
       }
   }
