@@ -100,6 +100,20 @@ so the placer raised its target density from 0.70 to 0.76 (0.85 after the
 timing-driven repair) and packed the bus logic north of the wb row. The overflow that this caused was larger than what the crossing
 wires cost without them.
 
+The placer takes a wire between two cells for a straight line, even across
+a macro. In run 022, bus logic lay both in the channel east of the wb gap and
+north of wb1, and cells in the 43 um between the keep-out and rb1 joined the
+channel above rb1. Their global routes crossed wb1 and rb1 on Metal2 and
+Metal4, where the macros leave no track (1,006 of 4,214 overflow). Two
+changes keep cells off those paths. The rows between the keep-out and rb1
+are cut at the keep-out's west edge like the rows beside it, and a 5%
+limit over the channel east of the wb gap leaves it to the capture
+registers that ``place.tcl`` moves to the pins of rb1 and wb1. On the
+placement of run 022 this took the global-route overflow after the clock
+tree from 4,214 to 1,641. None of it lies over rb1 and wb1 any more, but 177
+lies across wb0 and rb0 on the vertical layers, where the channel's west
+part now holds more logic, and the compare patch north of wb1 is left.
+
 Keep-out and pins
 -----------------
 

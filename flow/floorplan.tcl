@@ -143,9 +143,12 @@ place_macro -macro_name [$sb getName] -location [list $left $sb_y] -orientation 
 cut_rows -halo_width_x 5 -halo_width_y 5
 
 # cut_rows passes over placement blockages, so the rows that run into the
-# keep-out are shortened here. The Metal1 rails then stop at its edge.
+# keep-out are shortened here. The Metal1 rails then stop at its edge. The
+# rows between the keep-out and rb1 go too: cells there can leave only to
+# the west, and those that joined the channel drew their wires straight
+# across rb1 (run 022).
 set x_limit [expr {round($keepout_x * $dbu)}]
-set y_limit [expr {round($keepout_y * $dbu)}]
+set y_limit [expr {round(($rb_y - 5) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $y_limit || [$box xMax] <= $x_limit} continue

@@ -28,6 +28,12 @@ set limits [list \
   [create_blockage -region [list $core_left $wb_bottom $wb0_left $wb_top] -max_density 40] \
   [create_blockage -region [list $wb1_right $wb_bottom $core_right $wb_top] -max_density 40]]
 
+# The channel east of the wb gap is left to the cells that place.tcl moves to
+# the pins of rb1 and wb1. Bus logic placed there and north of wb1 at once
+# was joined straight across the macro, and its global routes crossed wb1
+# and rb1 where they leave no track (run 022).
+lappend limits [create_blockage -region [list $wb1_left $rb_top $core_right $wb_bottom] -max_density 5]
+
 # The first pass reads the pins as the floorplan left them, on their own
 # edges. Without them (-skip_io) the arbiter settled against the east edge
 # among the c2 and c3 pins, and its compares overflowed there (run 009). The

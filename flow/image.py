@@ -38,7 +38,7 @@ top.shapes(layers["die"]).insert(box(*die))
 
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
 for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", components):
-    if master not in sizes:
+    if master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
