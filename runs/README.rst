@@ -171,3 +171,23 @@ Records of the runs are in this folder.
      - see record
      - 1,560,163
      - 021_first_full_pass
+   * - N: frozen RTL from synthesis, routed with overflow
+     - RTL 8a06a80, flow 4537114
+     - detailed routing (two rounds), final views, GDS, full sign-off run
+     - -0.29 / -10.9 after the tree, -3.02 / -2,170.3 at global route, -6.06 / -3,396 in the sign-off run (worst of both clocks)
+     - +0.12 / 0 after the tree, -0.27 / -0.8 at global route
+     - +0.02 after the tree, -0.69 in the sign-off run
+     - 4,214
+     - 82,541 router violations
+     - 1,562,917
+     - 022_frozen_rtl_full_pass
+   * - O: N with the rows over the keep-out cut and the channel east of the wb gap limited to 5%
+     - RTL 8a06a80, flow of this record
+     - global route, with overflow
+     - -0.62 / -50.4 placed, -0.46 / -79.7 after the tree, -4.66 / -3,691.1 at global route
+     - +0.10 / 0 after the tree, -0.87 / -23.4 at global route
+     - +0.02 after the tree, -1.11 at global route
+     - 1,641
+     - not routed
+     - 1,568,177
+     - 022_frozen_rtl_full_pass

@@ -9,40 +9,50 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed layout, RTL of b06b3d6](runs/021_first_full_pass.png)
+![placed cells of run 022, fill left out](runs/022_frozen_rtl_full_pass.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80 (see below).
-The flow runs from synthesis through the clock trees to global routing on
-the RTL of b06b3d6, where both clocks are within 0.05 ns of closure after
-the tree. Global routing leaves 3,977 overflow, and the first round of
-detailed routing ended with about 100,000 violations, so no routed database
-exists yet (`runs/021_first_full_pass.rst`). No `signoff run` of a routed
-design exists, and the kit-update ECO is not started. Every figure below
-names the commit and run that produced it. The open items are listed in
+Run 022 took the frozen RTL with the flow of 4537114 from synthesis through
+detailed routing to GDS, and ran the whole `signoff run --record` on it
+(`runs/022_frozen_rtl_full_pass.rst`, `runs/signoff.csv`). The routing is not
+clean: global routing left 4,214 overflow, and detailed routing was stopped
+after two rounds with 82,541 violations, so the routed timing, DRC, LVS,
+antenna and IR figures below describe a dirty database and are the next
+work. Since dc67e97 the committed flow also carries the floorplan change of
+run O, which lowers the overflow to 1,641 and has not been routed in
+detail. The kit-update ECO scripts exist and were started on the database of
+run 022; no ECO sign-off run exists. The open items are listed in
 `signoff/pending`.
 
 ## Targets and results
 
+Figures are from run 022 (RTL 8a06a80, flow 4537114) unless the row says
+otherwise. "Sign-off" means the `signoff run` of that run.
+
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.03 ns, TNS -0.08 ns after the clock tree and repair; -2.08 ns at global route before repair | run 021, RTL b06b3d6 |
-| DRAM clock `dram_clk` | 7.52 ns | WNS +0.11 ns after the clock tree; -0.23 ns at global route before repair | run 021 |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree (worst +0.02 ns); -0.36 ns at global route before repair | run 021 |
-| `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check on 8a06a80 |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.29 ns after the clock tree; -3.02 ns at global route; -6.06 ns (3,335 endpoints) at sign-off | run 022, open |
+| DRAM clock `dram_clk` | 7.52 ns | WNS +0.12 ns after the clock tree; -0.27 ns at global route | run 022, open |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree (+0.02 ns); -0.69 ns (302 endpoints) at sign-off | run 022, open |
+| scan shift | both clocks at 40 ns | setup -11.56 ns and recovery -7.21 ns from `dram_rst_n` at sign-off; the flow's stages time `func` only | run 022, open |
+| `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check, run 022 |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization | 1,972.80 x 1,655.64 um die, 53.9% | floorplan of run 021, `scripts/check_final.tcl` |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, wire or via on Metal1-Metal4 inside it | `scripts/check_final.tcl` on the clock-tree database of run 021 |
-| size | about 31,000 cells | 71,002 cells without buffers, 11,642 flip-flops (`WB_LINES` = 16) | ORFS synthesis of b06b3d6, open |
-| hold buffers | under 8% of cell area | 0.88% after the clock tree | run 021 |
-| clock arrivals | registers within 300 ps of the mean (own bar) | `clk` 0.40 ns at slow, `dram_clk` 0.16 ns | run 021 clock tree, open |
-| global-route overflow | none before detailed routing | 3,977 | run 021, open |
-| static IR drop | 3% per rail | not measured | open |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff coverage check on 8a06a80 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants check, bench of e5303f0 |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage, mutants pass; crossings pass on the placed database | open |
+| outline | rectangle 1.2:1, 54% starting utilization | 1,972.80 x 1,655.64 um die, 53.9% | floorplan of run 022, `scripts/check_final.tcl` |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell inside it | `scripts/check_final.tcl` on the final database of run 022 |
+| size | about 31,000 cells | 150,909 cells from ORFS, 71,002 without ABC's buffers, 11,642 flip-flops (`WB_LINES` = 16); within the sign-off ceiling | run 022, open |
+| hold buffers | under 8% of cell area | 0.89% | run 022, `scripts/check_final.tcl` |
+| clock arrivals | registers near their mean arrival | `clk` spreads 0.84 ns after the tree and 1.64 ns routed; port registers 0.73 ns from the mean at sign-off (bar 0.5) | run 022, open |
+| global-route overflow | none before detailed routing | 4,214 (1,641 with the floorplan change of run O) | run 022, open |
+| routing and DRC | no violation | 82,541 router violations; 14,541 DRC markers in 10 rules (12,068 of them Metal2 spacing) | run 022, open |
+| LVS | clean | 3,061 shorts, 3 macro-edge faults | run 022, open |
+| static IR drop | 3% per rail | VDD 5.45%, VSS 4.37% | run 022 sign-off, open |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, run 022 |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run 022 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: every check ran; slack, clocks, electrical, antenna, routing, DRC, LVS and IR drop are open, and the other failures were pending rows of run 021 for checks that now pass | run 022, open |
 
 ## RTL freeze
 
@@ -52,10 +62,8 @@ slots join the drain queue when their data is complete, each clock domain
 clears its crossing ends on the other domain's synchronized reset, and a
 line that a coherent request waits for is reserved for its first waiter.
 From here on an RTL change needs a reason from a report, a review or a
-failing test. The flow runs of record 021 used the RTL of b06b3d6, which
-differs from the frozen RTL in two fixes of the DRAM side (the sequencer's
-timing capture and the I/O read queue's wrap), so the next flow run starts
-again from synthesis.
+failing test. Run 022 is the first flow run on the frozen RTL. The runs up
+to record 021 used earlier RTL.
 
 ## What is closed and what is open
 
@@ -72,24 +80,42 @@ Closed:
   model: twelve runs pass, all throughput and latency figures are met, and
   each directed case of the second review fails on the RTL before its fix
   (`tests/bench_cases.sh`)
-- coverage and mutants in CI (survivors 6, 8, 11 and 13 are reached by no
-  legal input, and 96 and 102 of the control logic by none found so far)
+- coverage and mutants in CI; none of the six surviving mutants (6, 8, 11
+  and 13 over all modules, 96 and 102 in the control logic) changes the
+  ports under legal stimulus, as the review of each against the RTL and a
+  bench run of each on a mutated copy showed
 - constraints for `func` and `shift`; floorplan, power grid, scan chains,
   placement, clock tree, routing, GDS and hand-off scripts; the clock
   crossings listed under `[[crossing]]`
-- the project's own checks (below), each shown failing on a bad input
+- in the sign-off run of run 022: lock, design, size, bench, coverage,
+  mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions,
+  corners, parasitics, placement, macros, grid and power pass, and
+  structure passes with the constant and unread ports listed (aeb8a1c,
+  `--only structure` on the same database)
+- the project's own checks (below), each shown failing on a bad input; on the
+  final database of run 022 the scan shift and the hold-buffer share pass
 
 Open:
-- routing: global route leaves 3,977 overflow, most of it over the
-  arbiter's address compares, the first detailed-routing round leaves about
-  100,000 violations, and the clock nets detour at global route (the `clk`
-  arrivals spread 1.20 ns against 0.65 ns after the tree), which takes
-  `clk` to -2.08 ns there
+- routing: the placer joins cells across the macro rows, whose global routes
+  then cross the macros where they leave no track, and the arbiter's compare
+  patch and the east end of the channel overflow (4,214 in run 022). The
+  clock nets detour around the overflow, so the `clk` arrivals spread from
+  0.84 ns after the tree to 1.64 ns routed. Detailed routing stopped after two
+  rounds with 82,541 violations, and the sign-off run fails slack (setup
+  -6.06 ns, hold -0.69 ns), clocks, electrical, antenna (397 nets), routing,
+  DRC, LVS and IR drop on that database. The floorplan change of run O
+  (rows over the keep-out cut, channel east of the wb gap held to 5%) takes
+  the overflow to 1,641 but costs 0.2 ns of setup after the tree.
+- the `shift` mode: setup and recovery from `dram_rst_n` fail by up to
+  11.56 ns at sign-off, and the flow's stages time only `func`
+- IR drop: 5.45% on VDD and 4.37% on VSS against 3%, worst at the core's
+  west and east edges beside the wb row
 - size: the RTL is more than twice the planned cell count, see
   `doc/floorplan.rst`
-- the `clk` tree spreads 0.40 ns from the mean at the slow corner
-- a full `signoff run` of a routed design, `runs/signoff.csv`, and the
-  kit-update ECO
+- the kit-update ECO: scripts, kit update and sign-off configuration exist
+  (`eco/`, `signoff/lichen_fsb_eco.toml`); on the clock-tree database they
+  swapped 1,937 `nand4_1` and 948 `nor4_1` (6,954 of 93,017 instances
+  changed, 7.5%); no ECO database of a routed design has been signed off
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
@@ -130,7 +156,9 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
 | `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views |
-| `make signoff` | everything to GDS, then `signoff run` and the project's checks |
+| `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off |
+| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database (`eco/eco.tcl`), in `build/eco` |
+| `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI) |
@@ -151,6 +179,7 @@ of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `scripts/` | the project's own checks |
+| `eco/` | the kit update and the ECO script on the frozen database |
 | `tests/` | bad inputs that each check must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, plan review, protocol models |
