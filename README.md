@@ -135,7 +135,7 @@ report line it cannot parse fails too.
 |---|---|---|
 | `scripts/scan_shift.sh` | traces the eight chains in a gate-level netlist (`scripts/scan_shift_chains.py`), then shifts alternating bits and a marker through every chain in Verilator, with `test_mode` and `scan_en` high, chains 0 to 5 on `clk` and 6 and 7 on `dram_clk` | each chain runs from its own `scan_in` to its own `scan_out`, together they hold every scan flip-flop, and each returns its pattern after exactly its traced length |
 | `scripts/check_final.tcl`, part `hold` | cells named `hold<N>` that are buffers or delay cells, as a share of the standard-cell area | under 8%, and at least one such cell once a clock tree exists |
-| part `keepout` | cells, wires, vias, pins and fill in the southeast corner | no cell, nothing on Metal1 to Metal4 or Via1 to Via4 |
+| part `keepout` | cells, wires, vias, pins and fill in the southeast corner; a router patch counts as 1 um around its point, since its offsets can't be read from Tcl | no cell, nothing on Metal1 to Metal4 or Via1 to Via4 |
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
 | part `outline` | the die and the starting utilization of the floorplan database | aspect 1.2 within 1%, 54% within 1 point |
 | `scripts/xcheck` | four-state Icarus simulation of the RTL | no control output unknown after reset |
