@@ -53,7 +53,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 
 # floorplan, macros, pins, keep-out and scan flip-flops
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,floorplan,$< flow/floorplan.tcl flow/pins.tcl $(SESSION))
+	$(call stamp,floorplan,$< flow/floorplan.tcl flow/pins.tcl flow/pin_order.tsv $(SESSION))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
@@ -67,7 +67,7 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn
 
 # global placement, scan chains and pins
 $(STAMPS)/global_place: $(BUILD)/pdn.odb FORCE
-	$(call stamp,global_place,$< flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(SESSION))
+	$(call stamp,global_place,$< flow/global_place.tcl flow/scan.tcl $(SESSION))
 
 $(BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log
@@ -87,7 +87,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 
 # checks on the placed design; the keep-out and cell legality are judged
 # once detailed placement has moved the repair buffers into rows
-ci-flow: $(BUILD)/place.odb
+ci-flow: $(BUILD)/place.odb $(BUILD)/place_shift.log
 	CHECK_DB=$< MODE=func $(OPENROAD) scripts/check_flow.tcl
 	CHECK_DB=$< MODE=shift $(OPENROAD) scripts/check_flow.tcl
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -113,6 +113,7 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	$(call stamp,route,$< flow/route.tcl $(SESSION))
 
 $(BUILD)/route.odb: $(STAMPS)/route
+	rm -f $@
 	$(TIMED_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
 # fill, detailed routing, antennas, extraction and the last repair
@@ -132,6 +133,20 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	$(TIMED_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 $(FINAL_VIEWS): $(BUILD)/final.odb ;
+
+# scan shift timing of each stage's database
+# A report, not a stage: the shift constraints stay out of SESSION, so that
+# an edit to them does not build the stages again.
+SHIFT_STAGES := place cts route detail_route final
+SHIFT_INPUTS := flow/shift_timing.tcl flow/session.tcl constraints/test_shift.sdc constraints/shift.sdc \
+	constraints/common.sdc /opt/signoff/sdc.tcl
+
+.PHONY: shift-timing
+shift-timing: $(foreach stage,$(SHIFT_STAGES),$(BUILD)/$(stage)_shift.log)
+
+$(BUILD)/%_shift.log: $(BUILD)/%.odb $(SHIFT_INPUTS)
+	STAGE=$* $(OPENROAD) flow/shift_timing.tcl 2>&1 | tee $@.part
+	mv $@.part $@
 
 # GDS
 # The .lyt names its LEF files relative to the DEF's folder. Streamed from
@@ -182,8 +197,9 @@ PROJECT_CHECKS ?= final-checks scan-shift xcheck
 .PHONY: final-checks scan-shift xcheck
 
 # hold-buffer share, keep-out, clock arrivals, outline and starting utilization
-final-checks: $(BUILD)/final.odb
-	CHECK_DB=$< CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_final.tcl
+final-checks: $(BUILD)/final.odb $(BUILD)/final.gds
+	CHECK_DB=$< CHECK_GDS=$(BUILD)/final.gds CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb \
+		$(OPENROAD) scripts/check_final.tcl
 
 # a shift through all eight chains of the final netlist
 scan-shift: $(BUILD)/final.v
@@ -199,7 +215,7 @@ $(error make signoff needs BUILD=build/flow, which signoff/lichen_fsb.toml reads
 endif
 endif
 
-signoff: gds handoff
+signoff: gds handoff shift-timing
 	@status=0; \
 	signoff run signoff/lichen_fsb.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ -z "$(strip $(PROJECT_CHECKS))" ]; then \
@@ -287,6 +303,7 @@ endif
 eco-signoff: eco-gds
 	@status=0; \
 	signoff run signoff/lichen_fsb_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	CHECK_DB=$(ECO_BUILD)/eco.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_final.tcl || status=1; \
+	CHECK_DB=$(ECO_BUILD)/eco.odb CHECK_GDS=$(ECO_BUILD)/eco.gds CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb \
+		$(OPENROAD) scripts/check_final.tcl || status=1; \
 	SCAN_BUILD=$(ECO_BUILD)/scan_shift SCAN_JOBS=$(NUM_CORES) scripts/scan_shift.sh $(ECO_BUILD)/eco.v || status=1; \
 	exit $$status

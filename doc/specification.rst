@@ -7,8 +7,8 @@ DDR-266 channel behind a 1:1 DFI PHY. Coherent requests are serialized by one
 round-robin arbiter. The snoop unit sends each request's address to the
 other clusters, combines their MOESI responses, and then moves the 64-byte
 line from its owner (cache to cache) or from DRAM. The block is one flat
-level in IHP SG13G2, closed at 137 MHz on the bus clock, with six SRAM macros
-and about 31,000 cells.
+level in IHP SG13G2, closed at 137 MHz on the bus clock, with six SRAM macros,
+about 11,600 flip-flops and about 71,000 standard cells before buffering.
 
 The ports and registers are specified in ``interface.rst``. This page gives
 the structure behind them, the clocks, the memories, the floorplan and the
@@ -75,6 +75,149 @@ Units
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``fsb_sram_2p_256x32``, ``fsb_sram_2p_256x16``, ``fsb_sram_1p_256x64``,
 ``fsb_clock_gate``, ``fsb_sync`` and ``fsb_reset_sync``.
+
+Size
+----
+
+Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,642 flip-flops and
+70,796 standard cells (1,128,650 um2) before buffering. ABC then adds 80,107
+buffers for fanout (727,188 um2), so the synthesized netlist holds 150,903
+standard cells beside the six macros. ``WB_LINES`` is already at the lowest
+value allowed, and these are the figures we plan for.
+
+The early estimate of about 31,000 cells (550,000 to 650,000 um2 from 7,000
+to 7,600 flip-flops) was low. It counted one waiting request per port in the
+arbiter, an R output register at each port and a crossbar without queues.
+The RTL holds more, mostly queues and register copies that keep the grant and
+data paths within one 7.3 ns cycle at full rate:
+
+- Each cluster port has 1,016 flip-flops. The R path takes 256 of them (a
+  three-beat queue and the output register), the two-beat W queue 128, the
+  CD capture register 64, the two AC slots 80, the AR and AW addresses 80 and
+  the RACK order queue 64.
+- The crossbar queues up to four CD beats per cluster, and their data waits
+  in a ring of 1,024 flip-flops (four clusters, four beats of 64 bits).
+- The arbiter copies both presented requests of every port, 400 address
+  bits, and compares each presented line address a cycle ahead against the
+  eight table lines and the ten copies. These 180 compares of 34 bits make it
+  the largest unit in cells, since one of them maps to about 67 cells.
+
+The table gives each unit from a synthesis that keeps the hierarchy and maps
+for area. Cells are standard cells, the macros are counted on their own, and
+the cell areas are the same at every corner. ``synth/unit_size.tcl`` writes
+the table to ``synth/unit_size.rst``. The synthesized netlist, which is flat,
+has 93,923 more cells, most of them the buffers above and the rest from
+mapping for delay at the slow corner, and 121 fewer flip-flops, because
+flattening removes or merges register bits that no other unit reads, that
+hold constants or that duplicate each other.
+
+.. Copied from synth/unit_size.rst, which synth/unit_size.tcl generates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flip-flops
+     - area (um2)
+     - macros
+   * - ``fsb_arb``
+     - 1
+     - 14,103
+     - 1,028
+     - 197,085
+     - 0
+   * - ``fsb_xbar``
+     - 1
+     - 12,683
+     - 2,219
+     - 224,220
+     - 0
+   * - ``fsb_ace_port``
+     - 4
+     - 11,903
+     - 4,064
+     - 298,660
+     - 0
+   * - ``fsb_wb``
+     - 1
+     - 4,560
+     - 923
+     - 85,787
+     - 3
+   * - ``fsb_txn``
+     - 1
+     - 4,311
+     - 747
+     - 71,387
+     - 0
+   * - ``fsb_snoop``
+     - 1
+     - 2,967
+     - 609
+     - 55,000
+     - 0
+   * - ``fsb_io_port``
+     - 1
+     - 2,695
+     - 883
+     - 66,346
+     - 0
+   * - ``fsb_dram_seq``
+     - 1
+     - 1,742
+     - 406
+     - 35,754
+     - 0
+   * - ``fsb_cdc``
+     - 1
+     - 978
+     - 445
+     - 27,596
+     - 0
+   * - ``fsb_cfg``
+     - 1
+     - 628
+     - 136
+     - 11,252
+     - 0
+   * - ``fsb_dfi``
+     - 1
+     - 171
+     - 161
+     - 7,942
+     - 0
+   * - ``fsb_sb``
+     - 1
+     - 74
+     - 64
+     - 3,299
+     - 1
+   * - ``fsb_rb``
+     - 1
+     - 64
+     - 64
+     - 3,135
+     - 2
+   * - ``fsb_reset_sync``
+     - 14
+     - 28
+     - 14
+     - 940
+     - 0
+   * - top level
+     - 1
+     - 73
+     - 0
+     - 684
+     - 0
+   * - total
+     -
+     - 56,980
+     - 11,763
+     - 1,089,089
+     - 6
 
 Grant pipeline
 --------------
@@ -276,6 +419,31 @@ at 40 ns, with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses
 the reset synchronizers so that the tester controls reset. The macros are
 not scanned, and their outputs are captured by scan flip-flops.
 
+The tester holds both resets deasserted for the whole of a shift. With
+``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
+``dram_rst_n`` drive every reset pin, both link resets and the peer
+synchronizers directly. A low level on either reset during shift would clear
+the chains, so the tester may assert a reset only while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level in shift
+   * - ``scan_en``
+     - 1
+   * - ``test_mode``
+     - 1
+   * - ``rst_n``
+     - 1
+   * - ``dram_rst_n``
+     - 1
+
+The ``shift`` constraints hold all four ports at these levels by case
+analysis. The resets are constant in that mode, so it has no recovery or
+removal check, and the reset paths are timed in the functional mode only,
+where they enter through their synchronizers.
+
 Timing budgets
 --------------
 
@@ -313,30 +481,29 @@ Floorplan
 ---------
 
 The macros take 535,800 um2. The die is a rectangle of aspect 1.2:1, sized
-for 54% starting utilization of cells and macros over the core. The eFuse
-keep-out takes the southeast corner, a quarter of the die width by a fifth of
-its height. It holds no cells and no wiring below Metal5.
+for 54% starting utilization of cells and macros over the core, counted on
+the netlist as it enters placement. The eFuse keep-out takes the southeast
+corner, a quarter of the die width by a fifth of its height. It holds no
+cells and no wiring below Metal5.
 
-Our heaviest traffic runs west to east, from the four cluster ports through
-the centre, so the macros lie flat in rows parallel to it, and the middle band
-stays free of macros.
+Every macro stands against a core edge with its pins facing the core, so
+no logic lies behind a macro and the centre, where the grant loop and the
+snoop fanout must reach both side edges equally, has no macro at all.
 
 .. code-block:: text
 
-   north  [ sb, pins down ]   ACE-Lite pins, io port, cfg        clk, rst_n, scan
-          c0 port                                       c2 port
-          c1 port        arb, txn, snoop, xbar (centre) c3 port
-          [ wb0, pins down ]      [ wb1, pins down ]
-           channel: rb/wb port logic, sequencer, crossings
-          [ rb0, pins up ]        [ rb1, pins up ]
-   south  [ wb2 ]  DFI registers, DFI pins, dram_clk  | eFuse keep-out |
+   north  [ wb0, pins down ]  ACE-Lite pins, clk, rst_n, scan  [ wb1, pins down ]
+          c0 port                                                      c2 port
+          c1 port          arb, txn, snoop, xbar (centre)              c3 port
+          [ sb, upright,                                   [ wb2, upright,
+            pins east ]                                      pins west ]
+   south  [ rb0, pins up ]  DFI pins, dram_clk  [ rb1, pins up ] | eFuse keep-out |
 
-Each row of two 703 um macros is a wall for Metal2 and Metal4. About 320
-signals cross the wb row between the bus logic and the channel, and at 60%
-track use they need a gap of at least 130 um, so the core must be at least
-1,540 um wide. The channel between the wb and rb rows is at least 100 um and
-holds only the SRAM-side registers, the command queue and the sequencer. The
-write buffer's address table sits at the centre beside the arbiter. Signals
-use Metal1 to Metal5. The grid uses Metal1 followpins, horizontal Metal5
-straps and vertical TopMetal1 straps, and TopMetal2 belongs to the chip.
-The derived die and the placed figures are in ``floorplan.rst``.
+Over a macro only Metal5 is free for signals, so a macro that lies across
+the data flow is a wall. At the edges the macros block only the pins of the
+edge they share, and those pins are placed in the gaps: the DFI between rb0
+and rb1, the ACE-Lite port between wb0 and wb1, and the clusters between
+the upright macros and the north corners. Signals use Metal1 to Metal5. The
+grid uses Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps, and TopMetal2 belongs to the chip. The derived die, the
+gaps and the placed figures are in ``floorplan.rst``.

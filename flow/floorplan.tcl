@@ -28,12 +28,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ABC's buffers are dropped; repair after placement buffers what needs it.
 remove_buffers
 
+# scan flip-flops
+# scan_replace crashes on this kit once the power grid exists, so the
+# flip-flops are swapped here, before the outline is sized from them.
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
+
 # outline
-# The core is sized from the netlist as read here: the standard cells without
-# ABC's buffers and before scan replacement, plus the six macros, at 54%
-# starting utilization and 1.2:1. The height is rounded to whole rows and the
-# width to whole sites, which keeps the start within 0.1 point of 54%. The
-# pins get a margin of 42 sites at the sides and 6 rows at top and bottom.
+# The core is sized from the netlist as it enters placement: scan
+# flip-flops and clock gates in, ABC's buffers out, plus the six macros, at
+# 54% starting utilization and 1.2:1. The height is rounded to whole rows
+# and the width to whole sites, which keeps the start within 0.1 point of
+# 54%. The pins get a margin of 42 sites at the sides and 6 rows at top and
+# bottom.
 proc instance_areas {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set cells 0.0
@@ -95,14 +102,20 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4} {
 }
 
 # macros
-# The rows lie flat along the west-to-east traffic. rb0 and rb1 (pins up) sit
-# 40 um above the keep-out and face wb0 and wb1 (pins down) across a 120 um
-# channel. The rb row is flush with both core edges, so its gap is the core
-# width less two macros. wb2 (pins up) takes the southwest corner beside the
-# DFI pins, and sb (pins down) the northwest corner.
-
+# Every macro stands against a core edge with its pins facing the core, so
+# no logic lies behind a macro and the middle of the core has no macro at
+# all. rb0 and rb1 (pins up) sit on the south edge west of the keep-out,
+# with the DFI pins in the gap between them. wb0 and wb1 (pins down) take
+# the north corners, with the ACE-Lite pins between them. sb stands upright
+# on the west edge above rb0 and wb2 on the east edge above the keep-out,
+# both with their pins facing the core, and the cluster pins take the
+# upper half of the west and east edges.
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
 set rb0 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist rb0]
@@ -114,41 +127,36 @@ set sb [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist sb]
 
 set macro_width [expr {[[$rb0 getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$rb0 getMaster] getHeight] / double($dbu)}]
-set rb_y [expr {$bottom + [snap_up [expr {$keepout_y + 40 - $bottom}] $row_height]}]
-set wb_y [expr {$rb_y + [snap_up [expr {$macro_height + 120}] $row_height]}]
-set east_x [expr {$right - [snap_up $macro_width 0.48]}]
-place_macro -macro_name [$rb0 getName] -location [list $left $rb_y] -orientation MX
-place_macro -macro_name [$rb1 getName] -location [list $east_x $rb_y] -orientation MX
+set rb1_x [snap_down [expr {$keepout_x - 5 - $macro_width}] $site_width]
+place_macro -macro_name [$rb0 getName] -location [list $left $bottom] -orientation MX
+place_macro -macro_name [$rb1 getName] -location [list $rb1_x $bottom] -orientation MX
 
-# The wb row stands 80 um in from both core edges. Flush with them, its pins
-# near the far ends could be reached from the north only over the macro,
-# and over 9,000 of the global-route overflow lay on wb0 and wb1. Its gap is
-# the narrower of the two rows, and it must keep the 130 um that the signals
-# crossing the row need, so a core that shrinks below that stops here.
-set end_channel [snap_up 80 0.48]
-set wb_gap [expr {$east_x - $end_channel - ($left + $end_channel + $macro_width)}]
-if {$wb_gap < 130} {
-  error [format "wb row gap %.1f um is under 130 um" $wb_gap]
-}
-place_macro -macro_name [$wb0 getName] -location [list [expr {$left + $end_channel}] $wb_y] -orientation R0
-place_macro -macro_name [$wb1 getName] -location [list [expr {$east_x - $end_channel}] $wb_y] -orientation R0
+set wb_y [expr {$top - $macro_height}]
+place_macro -macro_name [$wb0 getName] -location [list $left $wb_y] -orientation R0
+place_macro -macro_name [$wb1 getName] -location [list [snap_down [expr {$right - $macro_width}] $site_width] $wb_y] -orientation R0
 
-place_macro -macro_name [$wb2 getName] -location [list $left $bottom] -orientation MX
+# An upright macro turned by R90 has its pins on its east side, by MXR90 on
+# its west side. sb stands 45 um above rb0, because the 68 pins of rb0 below
+# it leave through that slot. wb2 sits on the keep-out, one halo above it.
+set sb_y [expr {$bottom + [snap_up [expr {$macro_height + 45}] $row_height]}]
+place_macro -macro_name [$sb getName] -location [list $left $sb_y] -orientation R90
 
-set sb_height [expr {[[$sb getMaster] getHeight] / double($dbu)}]
-set sb_y [expr {$top - $sb_height}]
-place_macro -macro_name [$sb getName] -location [list $left $sb_y] -orientation R0
+# place_macro checks an upright macro against the core as if it lay flat,
+# so wb2 on the east edge is placed through the database.
+set wb2_width [expr {[[$wb2 getMaster] getHeight] / double($dbu)}]
+set wb2_y [expr {round(($keepout_y + 5) * 200) / 200.0}]
+set wb2_x [snap_down [expr {$right - $wb2_width}] $site_width]
+$wb2 setOrient MXR90
+$wb2 setLocation [expr {round($wb2_x * $dbu)}] [expr {round($wb2_y * $dbu)}]
+$wb2 setPlacementStatus FIRM
 
 # No rows under the macros and a 5 um ring around each.
 cut_rows -halo_width_x 5 -halo_width_y 5
 
 # cut_rows passes over placement blockages, so the rows that run into the
-# keep-out are shortened here. The Metal1 rails then stop at its edge. The
-# rows between the keep-out and rb1 go too: cells there can leave only to
-# the west, and those that joined the channel drew their wires straight
-# across rb1 (run 022).
+# keep-out are shortened here. The Metal1 rails then stop at its edge.
 set x_limit [expr {round($keepout_x * $dbu)}]
-set y_limit [expr {round(($rb_y - 5) * $dbu)}]
+set y_limit [expr {round($keepout_y * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $y_limit || [$box xMax] <= $x_limit} continue
@@ -165,6 +173,34 @@ foreach row [$block getRows] {
 }
 
 # pins
+# Every span is a stretch of one edge, {edge start end} in microns, which
+# flow/pins.tcl fills in the order of flow/pin_order.tsv. c0 and c2 face each
+# other above c1 and c3. The DFI shares the gap between rb0 and rb1, read
+# data at rb0's end and write data at rb1's, with the DRAM clock and reset
+# in the middle.
+lassign [box_microns [$sb getBBox]] - - - sb_top
+lassign [box_microns [$wb0 getBBox]] - wb_bottom wb0_right -
+lassign [box_microns [$wb1 getBBox]] wb1_left - - -
+lassign [box_microns [$rb0 getBBox]] - - rb0_right -
+lassign [box_microns [$rb1 getBBox]] rb1_left - - -
+
+set cluster_low [expr {$sb_top + 10}]
+set cluster_high [expr {$wb_bottom - 10}]
+set cluster_split [expr {($cluster_low + $cluster_high) / 2}]
+set north_middle [expr {($wb0_right + $wb1_left) / 2}]
+set south_middle [expr {($rb0_right + $rb1_left) / 2}]
+set pin_spans [dict create \
+  c0 [list left [expr {$cluster_split + 1}] $cluster_high] \
+  c1 [list left $cluster_low [expr {$cluster_split - 1}]] \
+  c2 [list right [expr {$cluster_split + 1}] $cluster_high] \
+  c3 [list right $cluster_low [expr {$cluster_split - 1}]] \
+  io [list top [expr {$wb0_right + 10}] [expr {$north_middle - 12}]] \
+  control [list top [expr {$north_middle - 8}] [expr {$north_middle + 8}]] \
+  scan [list top [expr {$north_middle + 12}] [expr {$north_middle + 60}]] \
+  dfi_read [list bottom [expr {$rb0_right + 8}] [expr {$south_middle - 19}]] \
+  dfi_command [list bottom [expr {$south_middle - 17}] [expr {$south_middle - 6}]] \
+  dram [list bottom [expr {$south_middle - 4}] [expr {$south_middle + 4}]] \
+  dfi_write [list bottom [expr {$south_middle + 8}] [expr {$rb1_left - 8}]]]
 source flow/pins.tcl
 
 # utilization, cells and macros over the core
@@ -176,13 +212,6 @@ proc report_utilization {label} {
     $label $cells $macros $core [expr {100 * ($cells + $macros) / $core}]]
 }
 
-report_utilization "synthesized"
-
-# scan flip-flops
-# scan_replace crashes on this kit once the power grid exists, so the
-# flip-flops are swapped here, ahead of pdn.tcl.
-set_dft_config -max_chains 8 -clock_mixing no_mix
-scan_replace
-report_utilization "with scan flip-flops"
+report_utilization "starting"
 
 write_db $build/floorplan.odb

@@ -1,4 +1,5 @@
-# Placement picture of a DEF: cells, macros, the keep-out and the pins.
+# Placement picture of a DEF: cells, macros, the keep-out and the pins, and
+# with -rd congestion=FILE the GCells that global routing left over capacity.
 # klayout -zz -r flow/image.py -rd def=build/flow/place.def -rd png=build/flow/place.png
 
 import os
@@ -27,7 +28,8 @@ die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
-layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "cells", "macros", "keepout", "pins"])}
+layers = {name: layout.layer(number, 0)
+          for number, name in enumerate(["die", "cells", "macros", "keepout", "pins", "overflow"])}
 
 
 def box(left, bottom, right, top_edge):
@@ -55,20 +57,27 @@ if blockages:
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
 for pin in pins.split(";\n"):
     rect = re.search(r"LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", pin)
-    place = re.search(r"PLACED \( (\S+) (\S+) \)", pin)
+    place = re.search(r"(?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", pin)
     if rect and place and "USE POWER" not in pin and "USE GROUND" not in pin:
         x0, y0, x1, y1 = [float(value) / units for value in rect.groups()]
         x, y = [float(value) / units for value in place.groups()]
         top.shapes(layers["pins"]).insert(box(x + x0 - 3, y + y0 - 3, x + x1 + 3, y + y1 + 3))
+
+# overflow GCells, drawn 12 um wide to stay visible at this scale
+report = globals().get("congestion")
+if report:
+    for x0, y0, x1, y1 in re.findall(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", open(report).read()):
+        x, y = (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2
+        top.shapes(layers["overflow"]).insert(box(x - 6, y - 6, x + 6, y + 6))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, True)
 styles = {"die": ("#808080", 1), "cells": ("#4070c0", 0), "macros": ("#d0a020", 0),
-          "keepout": ("#e04040", 2), "pins": ("#20a020", 0)}
+          "keepout": ("#e04040", 2), "pins": ("#20a020", 0), "overflow": ("#e00000", 0)}
 view.clear_layers()
-for name in ["die", "keepout", "cells", "macros", "pins"]:
+for name in ["die", "keepout", "cells", "macros", "pins", "overflow"]:
     colour, pattern = styles[name]
     node = pya.LayerPropertiesNode()
     node.source_cellview = index

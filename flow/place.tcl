@@ -22,23 +22,15 @@ foreach net [fanout_roots] {
 # Every macro output drives one scan flip-flop. The buffers that placement
 # put between them are removed and the flip-flop is moved next to its pin,
 # on the pin side, which holds the pin's 0.06 pF limit.
-set row_height [expr {round(3.78 * $dbu)}]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set loads [unbuffer [$iterm getNet]]
     if {[llength $loads] != 1} continue
     set flop [[lindex $loads 0] getInst]
     if {![string match sg13g2_sdf* [[$flop getMaster] getName]]} continue
-    lassign [$iterm getAvgXY] - x y
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - 3 * $row_height}]
-    } else {
-      set y [expr {[$box yMax] + 2 * $row_height}]
-    }
-    $flop setLocation $x $y
+    place_beside_pin $flop $iterm 7.56
   }
 }
 

@@ -28,11 +28,9 @@ set_global_routing_layer_adjustment Metal5 0.10
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set row_height [expr {round(3.78 * $dbu)}]
 set count 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -43,28 +41,20 @@ foreach macro [$block getInsts] {
         lassign [$driver getAvgXY] - driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) < 20 * $dbu} continue
       }
-      if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - 2 * $row_height}]
-      } else {
-        set y [expr {[$box yMax] + $row_height}]
-      }
-      set targets [list [list $x $y]]
-    } elseif {[$iterm isOutputSignal]} {
-      set targets {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend targets [[$load getInst] getLocation]
-        }
-      }
-    } else {
-      continue
-    }
-    foreach target $targets {
       set cell [odb::dbInst_create $block $diode sram_antenna_$count]
       [$cell findITerm A] connect $net
-      $cell setLocation {*}$target
+      place_beside_pin $cell $iterm 3.78
       $cell setPlacementStatus PLACED
       incr count
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set cell [odb::dbInst_create $block $diode sram_antenna_$count]
+        [$cell findITerm A] connect $net
+        $cell setLocation {*}[[$load getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        incr count
+      }
     }
   }
 }
@@ -75,11 +65,20 @@ detailed_placement -max_displacement {600 300}
 check_placement -verbose
 
 # global routing
-# The overflow that is left goes to detailed routing, which holds the real
-# capacity of Metal2 and Metal3 behind the adjustments above. Its count is
-# in the log and in route_congestion.rpt.
+# The router writes route_congestion.rpt only when overflow is left, one
+# entry for each congested GCell.
+file delete $build/route_congestion.rpt
 global_route -verbose -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build/route_congestion.rpt
+set overflow 0
+if {[file exists $build/route_congestion.rpt]} {
+  set report [open $build/route_congestion.rpt]
+  foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $count
+  }
+  close $report
+}
+puts "global route overflow: $overflow"
 
 # timing on the global routes
 estimate_parasitics -global_routing
@@ -94,21 +93,36 @@ report_slack "global route"
 # repair_design works on the slew and capacitance of the routed wires,
 # repair_timing on setup, then hold at both corners. Detailed placement then
 # legalizes the new cells, and only the nets that it touched are routed again.
-# It runs only with ROUTE_REPAIR=1. While the clock nets detour around the
-# overflow, the clk arrivals spread to 2.2 ns and setup reads -3.4 ns here
-# (run 022). In run 021 this repair had not finished after 10 minutes, so
-# timing is repaired on the extracted wires of the detailed routes instead.
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR)} {
-  repair_design
-  global_route -start_incremental
-  detailed_placement -max_displacement {600 300}
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.03
-  global_route -start_incremental
-  detailed_placement -max_displacement {600 300}
-  global_route -end_incremental -allow_congestion
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -allow_congestion
+
+# gate for detailed routing
+# Detailed routing starts only from routes without overflow, with setup
+# within 5% of each clock's period at the slow corner and hold met at both
+# corners. ROUTE_TRIAL=1 writes route.odb anyway, for a trial that is judged
+# by hand. Otherwise the database goes to route_failed.odb and the stage
+# stops, so that make does not go on to detailed routing.
+set gate_failures {}
+if {$overflow > 0} { lappend gate_failures "overflow $overflow" }
+foreach {group period} {clk 7.30 dram_clk 7.52} {
+  set setup [worst_slack $group slow max]
+  if {$setup ne "" && $setup < -0.05 * $period} {
+    lappend gate_failures [format "%s setup %.3f ns" $group $setup]
+  }
+  foreach corner {slow fast} {
+    set hold [worst_slack $group $corner min]
+    if {$hold ne "" && $hold < 0} {
+      lappend gate_failures [format "%s hold %.3f ns at %s" $group $hold $corner]
+    }
+  }
 }
 
 # reports
@@ -125,4 +139,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
 
 write_guides $build/route.guide
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+if {[llength $gate_failures] && !$trial} {
+  write_db $build/route_failed.odb
+  error "not ready for detailed routing: [join $gate_failures {, }]"
+}
+if {[llength $gate_failures]} {
+  puts "ROUTE_TRIAL: written despite [join $gate_failures {, }]"
+}
 write_db $build/route.odb

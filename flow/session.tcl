@@ -34,6 +34,25 @@ proc find_macro {master role} {
   return [lindex $found 0]
 }
 
+# Moves a cell next to a macro pin, outside the macro edge nearest to the
+# pin, with the given clearance in microns between edge and cell
+proc place_beside_pin {inst iterm clearance} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {round($clearance * $dbu)}]
+  set box [[$iterm getInst] getBBox]
+  set master [$inst getMaster]
+  lassign [$iterm getAvgXY] - x y
+  set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
+    1 { set x [expr {[$box xMax] + $gap}] }
+    2 { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+    3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  $inst setLocation $x $y
+}
+
 # A box in microns, {x0 y0 x1 y1}
 proc box_microns {box} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -200,6 +219,13 @@ proc load_design {stage} {
   constrain_design
 }
 
+# Worst slack of a path group at a corner, or "" when it has no path
+proc worst_slack {group corner delay} {
+  set paths [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # Worst slack and TNS of each clock at each corner, setup and hold
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -207,9 +233,8 @@ proc report_slack {label} {
       foreach group {clk dram_clk} {
         # A search frees the paths of the one before, so each slack is read
         # before the next search.
-        set paths [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} continue
-        set worst [get_property [lindex $paths 0] slack]
+        set worst [worst_slack $group $corner $delay]
+        if {$worst eq ""} continue
         set total 0.0
         foreach path [find_timing_paths -path_group $group -corner $corner -path_delay $delay \
                         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {

@@ -1,6 +1,8 @@
 # Hold buffers, keep-out, clock skew and outline of a finished database
 # CHECK_DB=FILE.odb openroad -exit scripts/check_final.tcl
 #   CHECK_FLOORPLAN_DB (default build/flow/floorplan.odb) gives the starting utilization.
+#   CHECK_GDS (default build/flow/final.gds) gives the shapes in the keep-out.
+#   CHECK_LIMITS (default signoff/lichen_fsb.limits.toml) gives the die area goal.
 #   CHECK_ONLY picks parts from "hold keepout clocks outline".
 
 source flow/session.tcl
@@ -35,61 +37,6 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# The layers of a net's routing that touch a box. Segments run from point
-# to point, widened by half the layer's width, and a via counts on its
-# bottom layer.
-proc wire_hits {wire box layers} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set hits {}
-  set layer ""
-  set half 0
-  set previous {}
-  while {true} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    switch -- $op \
-      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-        set tech_layer [$decoder getLayer]
-        if {$tech_layer ne "NULL"} {
-          set layer [$tech_layer getName]
-          set half [expr {[$tech_layer getWidth] / 2}]
-        }
-        set previous {}
-      } \
-      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        lassign [$decoder getPoint] x y
-        if {$previous ne {}} {
-          lassign $previous px py
-          set shape [list [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
-            [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
-          if {$layer in $layers && [overlaps $shape $box]} { lappend hits $layer }
-        }
-        set previous [list $x $y]
-      } \
-      $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        lassign $previous x y
-        lassign [box_list [$via getBBox]] x0 y0 x1 y1
-        set shape [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-        if {$bottom in $layers && [overlaps $shape $box]} { lappend hits "via on $bottom" }
-        set tech_layer [$decoder getLayer]
-        set layer [$tech_layer getName]
-        set half [expr {[$tech_layer getWidth] / 2}]
-      } \
-      $odb::dbWireDecoder_RECT {
-        # The Tcl binding can't return a patch's offsets, so the patch is
-        # taken as 1 um around its point, which can only add hits.
-        lassign $previous x y
-        set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
-        set shape [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-        if {$layer in $layers && [overlaps $shape $box]} { lappend hits $layer }
-      }
-  }
-  return $hits
-}
-
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -109,6 +56,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 puts "database $database"
+
+# Python for the GDS and limits readers
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 
 # clock tree
 # The tree is taken as built when no clock port drives more than eight pins
@@ -158,53 +108,40 @@ if {"hold" in $parts} {
 # eFuse keep-out
 # The southeast corner, a quarter of the die's width by a fifth of its
 # height, holds no cell and nothing on Metal1 to Metal4 or Via1 to Via4.
-# A via counts when its bottom layer is one of those metals.
+# Cells are read from the database. Wires, vias, pins and fill are read from
+# the GDS by scripts/check_keepout.py, because the Tcl binding cannot return
+# the offsets of the router's patches.
 if {"keepout" in $parts} {
   lassign [box_list [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
   set keepout [list [expr {round($die_x0 + 0.75 * ($die_x1 - $die_x0))}] $die_y0 \
     $die_x1 [expr {round($die_y0 + 0.20 * ($die_y1 - $die_y0))}]]
-  puts [format "keep-out %.2f %.2f %.2f %.2f um" {*}[lmap value $keepout {microns $value}]]
-  set low_layers {Metal1 Metal2 Metal3 Metal4}
+  puts [format "keep-out %.3f %.3f %.3f %.3f um" {*}[lmap value $keepout {microns $value}]]
 
   set cells {}
   foreach inst [$block getInsts] {
     if {[overlaps [box_list [$inst getBBox]] $keepout]} { lappend cells [$inst getName] }
   }
-  check [expr {[llength $cells] == 0}] "no cell in the keep-out ([llength $cells] found [lrange $cells 0 4])"
+  set found [string trim "[llength $cells] found [lrange $cells 0 4]"]
+  check [expr {[llength $cells] == 0}] "no cell in the keep-out ($found)"
 
-  set shapes {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$box getTechLayer] getName]
-        }
-        if {$layer in $low_layers && [overlaps [box_list $box] $keepout]} { lappend shapes "[$net getName] $layer" }
-      }
-    }
-
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach layer [wire_hits $wire $keepout $low_layers] { lappend shapes "[$net getName] $layer" }
-    }
+  # shapes from the GDS
+  # The GDS layer numbers come from the kit's stream map, sg13g2.map, which
+  # the Makefile also hands to def2stream.
+  set gds [expr {[info exists ::env(CHECK_GDS)] ? $::env(CHECK_GDS) : "$build/final.gds"}]
+  set command [list $python [file join [file dirname [info script]] check_keepout.py] \
+    --map $platform/sg13g2.map \
+    --die {*}[lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] {format %.4f [microns $value]}] \
+    --corner {*}[lmap value $keepout {format %.4f [microns $value]}] $gds]
+  set status [catch {exec {*}$command 2>@1} output]
+  regsub {\n?child process exited abnormally$} $output {} output
+  puts $output
+  set failed [regexp -all -line {^FAIL } $output]
+  incr failures $failed
+  if {$status && !$failed} {
+    check 0 "GDS keep-out check ended without a result"
+  } elseif {![regexp -line {^(PASS|FAIL) no shape on } $output]} {
+    check 0 "GDS keep-out check gave no result for the shapes"
   }
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        if {$layer in $low_layers && [overlaps [box_list $box] $keepout]} { lappend shapes "pin [$bterm getName] $layer" }
-      }
-    }
-  }
-  foreach fill [$block getFills] {
-    set layer [[$fill getTechLayer] getName]
-    if {$layer in $low_layers && [overlaps [box_list [$fill getRect]] $keepout]} { lappend shapes "fill $layer" }
-  }
-  check [expr {[llength $shapes] == 0}] \
-    "no wire, via, pin or fill on Metal1 to Metal4 in the keep-out ([llength $shapes] found [lrange $shapes 0 4])"
 }
 
 # clock skew and insertion delay
@@ -309,12 +246,16 @@ if {"clocks" in $parts} {
 # outline and starting utilization
 # The die is a 1.2:1 rectangle. It adds pin margins of 20.16 um at the sides
 # and 22.68 um at top and bottom to a core of 1.2:1, which alone takes its
-# aspect to about 1.19, so it is held to 1.2 within 1%. Starting utilization
-# counts the floorplan's cells without buffers, with each scan flip-flop at
-# the area of the plain one it replaced, plus the macros, over the core. The
-# floorplan rounds the core to whole rows and sites, which keeps this within
-# 0.1 point of 54%, so a miss of more than one point means the outline was
-# not derived from this netlist.
+# aspect to about 1.19, so it is held to 1.2 within 1%. Its area must also
+# lie in the die_area_um2 goal of the limits file.
+# Starting utilization is counted on the netlist that global placement
+# receives, the floorplan database after scan replacement. Scan flip-flops,
+# clock gates and tie cells count at their own area, the macros are added,
+# and the sum is taken over the core. A database without scan flip-flops
+# fails. Buffers and delay cells are skipped in case any survive synthesis.
+# The floorplan rounds the core to whole rows and sites, which keeps this
+# within 0.1 point of 54%, so a miss of more than one point means the
+# outline was not derived from this netlist.
 if {"outline" in $parts} {
   set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build/floorplan.odb"}]
   if {![file exists $floorplan_path]} { give_up "floorplan database $floorplan_path not found" }
@@ -330,9 +271,29 @@ if {"outline" in $parts} {
   check [expr {abs($aspect / 1.2 - 1) <= 0.01}] [format "die %.2f x %.2f um, aspect %.4f (1.2 within 1%%)" $width $height $aspect]
   check [expr {[box_list $die] eq [box_list [$block getDieArea]]}] "die of $database is the floorplan's"
 
+  # die area goal
+  set limits [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/lichen_fsb.limits.toml"}]
+  set reader {
+import sys, tomllib
+goals = [goal for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "die_area_um2"]
+if len(goals) != 1 or "min" not in goals[0] or "max" not in goals[0]:
+    sys.exit(f"expected one die_area_um2 goal with min and max, found {len(goals)}")
+print(goals[0]["min"], goals[0]["max"])
+  }
+  if {[catch {exec $python -c $reader $limits 2>@1} range]} {
+    regsub {\n?child process exited abnormally$} $range {} range
+    check 0 "die_area_um2 goal read from $limits ([string map {\n { }} $range])"
+  } else {
+    lassign $range area_min area_max
+    set die_area [expr {$width * $height}]
+    check [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+      [format "die area %.0f um2 within the die_area_um2 goal %.0f to %.0f um2" $die_area $area_min $area_max]
+  }
+
+  # starting utilization
   set cells 0.0
   set macros 0.0
-  set replaced 0
+  set scan 0
   foreach inst [$plan getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -341,19 +302,14 @@ if {"outline" in $parts} {
       continue
     }
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [regexp {^sg13g2_(buf|dlygate)} $name]} continue
-    if {[regexp {^sg13g2_s(df\w+)$} $name - plain]} {
-      set original [$floorplan findMaster sg13g2_$plain]
-      if {$original eq "NULL"} { give_up "no plain flip-flop for $name" }
-      set master $original
-      incr replaced
-    }
+    if {[regexp {^sg13g2_sdf} $name]} { incr scan }
     set cells [expr {$cells + [master_area $master]}]
   }
   set core [expr {[[$plan getCoreArea] area] / double($dbu * $dbu)}]
   set start [expr {100.0 * ($cells + $macros) / $core}]
-  check [expr {abs($start - 54.0) <= 1.0}] [format \
-    "starting utilization %.1f%% (54%% +/- 1): cells %.0f um2 with %d flip-flops at their plain area, macros %.0f um2, core %.0f um2" \
-    $start $cells $replaced $macros $core]
+  check [expr {$scan > 0 && abs($start - 54.0) <= 1.0}] [format \
+    "starting utilization %.1f%% (54%% +/- 1): cells %.0f um2 with %d scan flip-flops, macros %.0f um2, core %.0f um2" \
+    $start $cells $scan $macros $core]
 }
 
 puts "$failures failed"

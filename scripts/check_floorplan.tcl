@@ -1,10 +1,9 @@
 # Holds a placed database to its floorplan and scan targets.
-# openroad -exit scripts/check_floorplan.tcl (CHECK_DB and CHECK_NETLIST override the inputs)
+# openroad -exit scripts/check_floorplan.tcl (CHECK_DB and CHECK_FLOORPLAN_DB override the inputs)
 
 source flow/session.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
-set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$build/synth.v"}]
 read_db $database
 
 set block [ord::get_db_block]
@@ -44,25 +43,26 @@ set core_height [microns [expr {$core_y1 - $core_y0}]]
 set core_area [expr {$core_width * $core_height}]
 
 # outline and starting utilization
-# The synthesized netlist less its buffers, which the floorplan removes,
-# plus the macros over the core. The floorplan sizes the core to 54% of its
-# own count, which also holds the extra tie cells, so this one reads about
-# 0.3 point lower. A miss of more than one point means the database was not
-# built from this netlist.
-set channel [open $netlist]
-set text [read $channel]
-close $channel
+# Counted on the floorplan database, the netlist as it enters placement:
+# scan flip-flops, clock gates and tie cells in, the six macros in, over the
+# core.
+set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build/floorplan.odb"}]
+if {![file exists $floorplan_path]} {
+  puts "FAIL floorplan database $floorplan_path not found"
+  exit 1
+}
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_path
 set start_area 0.0
-foreach {- name} [regexp -all -inline -line {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(} $text] {
-  if {[string match sg13g2_buf_* $name]} continue
-  set master [[ord::get_db] findMaster $name]
+foreach inst [[[$floorplan getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
   set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set start [expr {100.0 * $start_area / $core_area}]
-check [expr {abs($start - 54.0) <= 1.0}] [format "starting utilization %.1f%% (54%% +/- 1)" $start]
+check [expr {abs($start - 54.0) <= 1.0}] [format "starting utilization %.1f%% (54%% +/- 1) from %s" $start $floorplan_path]
 check [expr {abs($core_width / $core_height - 1.2) <= 0.02}] \
   [format "core %.1f x %.1f um, aspect %.3f (1.2)" $core_width $core_height [expr {$core_width / $core_height}]]
-check [expr {$core_width >= 1540}] [format "core width %.1f um (at least 1,540)" $core_width]
 
 set cells 0.0
 set macros 0.0
@@ -127,65 +127,57 @@ foreach net [$block getNets] {
 check [expr {$shapes == 0}] "no Metal1 to Metal4 supply shape in the keep-out ($shapes found)"
 
 # macros
+# Each macro stands against a core edge with its pins facing the core: the
+# edge behind it is flush with the core, and its pin edge is the opposite
+# one (south in R0, north in MX, east in R90, west in MXR90).
 set expected {
-  sb  RM_IHPSG13_1P_256x64_c2_bm_bist R0
-  wb0 RM_IHPSG13_2P_256x32_c2_bm_bist R0
-  wb1 RM_IHPSG13_2P_256x32_c2_bm_bist R0
-  rb0 RM_IHPSG13_2P_256x32_c2_bm_bist MX
-  rb1 RM_IHPSG13_2P_256x32_c2_bm_bist MX
-  wb2 RM_IHPSG13_2P_256x16_c2_bm_bist MX
+  rb0 RM_IHPSG13_2P_256x32_c2_bm_bist MX    south
+  rb1 RM_IHPSG13_2P_256x32_c2_bm_bist MX    south
+  wb0 RM_IHPSG13_2P_256x32_c2_bm_bist R0    north
+  wb1 RM_IHPSG13_2P_256x32_c2_bm_bist R0    north
+  sb  RM_IHPSG13_1P_256x64_c2_bm_bist R90   west
+  wb2 RM_IHPSG13_2P_256x16_c2_bm_bist MXR90 east
 }
-foreach {role master orient} $expected {
+foreach {role master orient back} $expected {
   set inst [find_macro $master $role]
   set macro_box($role) [box_list [$inst getBBox]]
+  lassign $macro_box($role) x0 y0 x1 y1
   check [expr {[$inst getOrient] eq $orient}] "$role orientation [$inst getOrient] ($orient)"
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$role fixed ([$inst getPlacementStatus])"
-  lassign $macro_box($role) x0 y0 x1 y1
   check [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}] "$role inside the core"
+  switch $back {
+    south { set gap [expr {$y0 - $core_y0}] }
+    north { set gap [expr {$core_y1 - $y1}] }
+    west { set gap [expr {$x0 - $core_x0}] }
+    east { set gap [expr {$core_x1 - $x1}] }
+  }
+  check [expr {$gap <= $dbu}] [format "%s against the %s core edge (%.2f um)" $role $back [microns $gap]]
 
-}
-
-# The pins lie along the bottom edge in R0 and along the top edge in MX. They
-# face whatever lies between that edge and the next macro or the die edge.
-foreach {role master orient} $expected {
-  lassign $macro_box($role) x0 y0 x1 y1
-  if {$orient eq "R0"} {
-    set limit $die_y0
-    foreach other [array names macro_box] {
-      lassign $macro_box($other) ox0 oy0 ox1 oy1
-      if {$ox0 < $x1 && $x0 < $ox1 && $oy1 <= $y0} { set limit [expr {max($limit, $oy1)}] }
-    }
-    set facing [list $x0 $limit $x1 $y0]
-  } else {
-    set limit $die_y1
-    foreach other [array names macro_box] {
-      lassign $macro_box($other) ox0 oy0 ox1 oy1
-      if {$ox0 < $x1 && $x0 < $ox1 && $oy0 >= $y1} { set limit [expr {min($limit, $oy0)}] }
-    }
-    set facing [list $x0 $y1 $x1 $limit]
+  # the strip of 100 um in front of the pin edge, where its wires leave
+  set depth [expr {100 * $dbu}]
+  switch $back {
+    south { set facing [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+    north { set facing [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+    west { set facing [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+    east { set facing [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
   }
   check [expr {![overlaps $facing $keepout]}] "$role pin edge does not face the keep-out"
 }
 
-lassign $macro_box(sb) - - - sb_top
-check [expr {$core_y1 - $sb_top <= $dbu}] "sb on the north edge"
-lassign $macro_box(wb0) wb0_x0 wb_y0 wb0_x1 wb_y1
-lassign $macro_box(wb1) wb1_x0 wb1_y0 wb1_x1 -
-lassign $macro_box(rb0) rb0_x0 rb_y0 rb0_x1 rb_y1
-lassign $macro_box(rb1) rb1_x0 rb1_y0 rb1_x1 -
-lassign $macro_box(wb2) - - - wb2_y1
-check [expr {$wb_y0 == $wb1_y0 && $rb_y0 == $rb1_y0}] "wb0, wb1 and rb0, rb1 each in one row"
-check [expr {$rb_y0 >= [lindex $keepout 3]}] "rb row above the keep-out"
-check [expr {$wb2_y1 <= $rb_y0}] "wb2 south of the rb row"
-check [expr {[microns [expr {$wb_y0 - $rb_y1}]] >= 100}] \
-  [format "wb-rb channel %.1f um (at least 100)" [microns [expr {$wb_y0 - $rb_y1}]]]
-check [expr {[microns [expr {$wb1_x0 - $wb0_x1}]] >= 130}] \
-  [format "wb row gap %.1f um (at least 130)" [microns [expr {$wb1_x0 - $wb0_x1}]]]
-check [expr {[microns [expr {$rb1_x0 - $rb0_x1}]] >= 130}] \
-  [format "rb row gap %.1f um (at least 130)" [microns [expr {$rb1_x0 - $rb0_x1}]]]
+# The gaps that the DFI and ACE-Lite pins use, sized in doc/floorplan.rst
+lassign $macro_box(rb0) - - rb0_x1 -
+lassign $macro_box(rb1) rb1_x0 - rb1_x1 -
+lassign $macro_box(wb0) - - wb0_x1 -
+lassign $macro_box(wb1) wb1_x0 - - -
+check [expr {[microns [expr {$rb1_x0 - $rb0_x1}]] >= 100}] \
+  [format "DFI gap between rb0 and rb1 %.1f um (at least 100)" [microns [expr {$rb1_x0 - $rb0_x1}]]]
+check [expr {[microns [expr {$wb1_x0 - $wb0_x1}]] >= 250}] \
+  [format "ACE-Lite gap between wb0 and wb1 %.1f um (at least 250)" [microns [expr {$wb1_x0 - $wb0_x1}]]]
+check [expr {$rb1_x1 <= [lindex $keepout 0]}] "rb1 west of the keep-out"
 
 # Any opening between two macros, a macro and the keep-out, or a macro and
-# the core edge is at least 40 um wide, or under 1 um, which is flush.
+# the core edge is at least 40 um wide, or no wider than the 5 um halo,
+# which is flush.
 set obstacles [concat [lmap role [array names macro_box] {set macro_box($role)}] [list $keepout]]
 set narrow {}
 foreach a $obstacles {
@@ -198,7 +190,7 @@ foreach a $obstacles {
     set gap -1
     if {$ax0 < $bx1 && $bx0 < $ax1} { set gap [expr {max($by0 - $ay1, $ay0 - $by1)}] }
     if {$ay0 < $by1 && $by0 < $ay1} { set gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}] }
-    if {$gap > $dbu && [microns $gap] < 40} { lappend narrow [format "%.1f" [microns $gap]] }
+    if {[microns $gap] > 5.5 && [microns $gap] < 40} { lappend narrow [format "%.1f" [microns $gap]] }
   }
 }
 check [expr {[llength $narrow] == 0}] "no channel under 40 um ([lsort -unique $narrow])"

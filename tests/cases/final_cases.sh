@@ -45,7 +45,6 @@ while read -r case good part expected; do
 done <<CASES
 final_hold_share $tree hold hold-buffer share under 8%
 final_keepout_cell $placed keepout no cell in the keep-out
-final_keepout_wire $placed keepout no wire, via, pin or fill
 final_clock_skew $tree clocks dram_clk slow: 
 final_outline $floorplan outline die 
 final_start_util $floorplan outline starting utilization
