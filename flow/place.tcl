@@ -35,9 +35,12 @@ foreach macro [$block getInsts] {
 }
 
 # electrical repair
+# Global routes come out longer than the placement estimate. On them 29 slew
+# and 48 capacitance misses were left in run R's trial, which alone cost
+# 1.1 ns of setup, so repair here keeps a 20% margin on both.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 global_connect
 detailed_placement

@@ -93,12 +93,15 @@ report_slack "global route"
 # repair_design works on the slew and capacitance of the routed wires,
 # repair_timing on setup, then hold at both corners. Detailed placement then
 # legalizes the new cells, and only the nets that it touched are routed again.
+# Setup repair sizes and swaps only: with buffering, every move reroutes
+# globally and one pass over 2,000 endpoints had not finished its first
+# iteration after 35 minutes.
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
