@@ -202,3 +202,68 @@ then checked against the RTL.
        showed its stale request copy reserving its own line.
      - bench run ``test=contention``; ``formal/arb``;
        ``model/murphi/pipeline.m``
+
+Floorplan review
+----------------
+
+The floorplan that puts every macro against a core edge was reviewed in the
+same way, together with the upright-pairs candidate, before either was
+routed. The reviewer had the requirements and a description of both
+candidates, and worked tracks, pin windows, wire delays, SRAM hold and the
+power plan through them. No blocker was shown. The upright pairs were later
+dropped on their global-route overflow (``runs/023_floorplan_candidates.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FR-1
+     - major
+     - The description named Metal1 rails and Metal5 straps but no
+       connection between them. Both run east-west, so a strap reaches only
+       the rail under it, and 391 of 447 rows would have no path to the
+       grid.
+     - Every rail is tied to every TopMetal1 strap of its net by a stack of
+       single cuts, Via1 to TopVia1, and the core has no Metal5 straps.
+       ``pdn.tcl`` stops when a rail has fewer than two stacks.
+     - ``pdn.tcl``; ``check_power_grid``; sign-off ``grid`` and ``ir``
+   * - FR-2
+     - major
+     - Metal5 stripes at one 17.68 um pitch over an upright macro miss one of
+       its two groups of Metal4 supply bars, which lie 3.40 um off that
+       pitch from each other, and the eight irregular bars per net in the
+       middle of the macro.
+     - Each group gets stripes with its own offset. The middle bars are not
+       strapped. They belong to the same supply pins as the groups and are
+       joined to them inside the macro, but the drop along that path is not
+       known, and sign-off's macro model takes each supply pin as one node,
+       so the ``ir`` check cannot see it.
+     - via count per upright macro after ``pdn.tcl`` (sb 128 VDD and 63
+       VSS cuts, wb2 32 and 15); the middle bars stay open
+   * - FR-3
+     - minor
+     - Upright pairs: 276 ACE-Lite pins in 207 um fit only at one track.
+     - Candidate not kept.
+     - none
+   * - FR-4
+     - minor
+     - Macros at the edges: 163 DFI pins in the 104 um that the first
+       regions gave, and 766 cluster pins in 589 um, fit only at one track on
+       one layer.
+     - Pins alternate Metal2 and Metal4 (DFI) and Metal3 and Metal5
+       (clusters) in ``pin_order.tsv``, one pin per track. The DFI needs 76
+       um and each cluster 160 um.
+     - ``pins.tcl`` stops when a span is too short; ``check_floorplan.tcl``
+   * - FR-5
+     - minor
+     - A flat macro's VDD! bars cover only the 47 um next to its pin edge, and
+       41% of the possible core strap offsets leave them without a strap.
+     - The flat macros have their own grid, Metal5 stripes every 20.16 um
+       across the whole macro, so two or three cross the VDD! band whatever
+       the core grid does.
+     - via count per flat macro after ``pdn.tcl`` (280 cuts per net)
