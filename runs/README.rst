@@ -191,3 +191,33 @@ Records of the runs are in this folder.
      - not routed
      - 1,568,177
      - 022_frozen_rtl_full_pass
+   * - P: upright macro pairs on the south edge (not kept)
+     - 7d47b96 and the candidate's macro section
+     - global route after the clock tree
+     - -9.86 / -1,174.7 (+0.012 after the tree)
+     - -6.39 / -604.4
+     - -0.17 (fast)
+     - 14,689
+     - not routed
+     - 1,490,714
+     - 023_floorplan_candidates
+   * - Q: macros against the core edges (kept)
+     - 7d47b96 and the candidate's macro section
+     - global route after the clock tree
+     - -2.02 / -703.4 (-0.020 after the tree)
+     - -0.45 / -1.6
+     - -0.40 (slow)
+     - 480
+     - not routed
+     - 1,484,230
+     - 023_floorplan_candidates
+   * - S: edge floorplan, fixed pins, new grid, repair and gate on global routes
+     - 7569caf
+     - global route after repair; detailed routing started as a trial
+     - -2.00 / -419.8 (-0.288 after the tree)
+     - +0.06 / 0
+     - -0.16 (slow)
+     - 611
+     - not finished
+     - 1,488,855 (placed)
+     - 024_edge_floorplan_routed

@@ -9,50 +9,61 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed cells of run 022, fill left out](runs/022_frozen_rtl_full_pass.png)
+![placed cells of run S, the edge floorplan](runs/024_edge_floorplan_place.png)
 
-The design is **not signed off**. The RTL is frozen at 8a06a80 (see below).
-Run 022 took the frozen RTL with the flow of 4537114 from synthesis through
-detailed routing to GDS, and ran the whole `signoff run --record` on it
-(`runs/022_frozen_rtl_full_pass.rst`, `runs/signoff.csv`). The routing is not
-clean: global routing left 4,214 overflow, and detailed routing was stopped
-after two rounds with 82,541 violations, so the routed timing, DRC, LVS,
-antenna and IR figures below describe a dirty database and are the next
-work. Since dc67e97 the committed flow also carries the floorplan change of
-run O, which lowers the overflow to 1,641 and has not been routed in
-detail. The kit-update ECO scripts exist and were started on the database of
-run 022; no ECO sign-off run exists. The open items are listed in
+The design is **not signed off**. The RTL is frozen at 8a06a80. Since commit
+27de415 every macro stands against a core edge with its pins facing the core
+(`doc/floorplan.rst`), chosen over upright macro pairs on the full netlist
+(runs P and Q, `runs/023_floorplan_candidates.rst`). The die is sized on the
+netlist as it enters placement, the pins come from a fixed order table, the
+power grid ties every rail to TopMetal1 at every strap, and the shift mode is
+timed with its resets held by case analysis. Run S (7569caf) took this flow
+through global routing (`runs/024_edge_floorplan_routed.rst`). Its global
+routes still overflow (611) and miss setup by 2.0 ns in the grant loop, so
+the stage gate before detailed routing stopped it, and detailed routing was
+started as a trial past the gate. That trial had not finished at the commit
+of these figures, and no sign-off run exists on the edge floorplan yet. The
+last whole sign-off run is run 022 on the old floorplan
+(`runs/022_frozen_rtl_full_pass.rst`). The open items are listed in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run 022 (RTL 8a06a80, flow 4537114) unless the row says
-otherwise. "Sign-off" means the `signoff run` of that run.
+Figures are from run S (commit 7569caf) unless the row names run 022 (RTL
+8a06a80, flow 4537114, old floorplan) or another source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.29 ns after the clock tree; -3.02 ns at global route; -6.06 ns (3,335 endpoints) at sign-off | run 022, open |
-| DRAM clock `dram_clk` | 7.52 ns | WNS +0.12 ns after the clock tree; -0.27 ns at global route | run 022, open |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree (+0.02 ns); -0.69 ns (302 endpoints) at sign-off | run 022, open |
-| scan shift | both clocks at 40 ns | setup -11.56 ns and recovery -7.21 ns from `dram_rst_n` at sign-off; the flow's stages time `func` only | run 022, open |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS +0.001 ns after placement, -0.29 ns after the clock tree, -2.00 ns on global routes after repair (grant loop) | run S, open |
+| DRAM clock `dram_clk` | 7.52 ns | +0.26 ns after the clock tree, +0.06 ns on global routes after repair | run S |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree; -0.16 ns on global routes after repair | run S, open |
+| scan shift | both clocks at 40 ns | setup +1.18 ns at sign-off on run 022's routed database, with the resets held high in shift; `make shift-timing` times every stage | `signoff --only slack` on run 022, hold open with func |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check, run 022 |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization | 1,972.80 x 1,655.64 um die, 53.9% | floorplan of run 022, `scripts/check_final.tcl` |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell inside it | `scripts/check_final.tcl` on the final database of run 022 |
-| size | about 31,000 cells | 150,909 cells from ORFS, 71,002 without ABC's buffers, 11,642 flip-flops (`WB_LINES` = 16); within the sign-off ceiling | run 022, open |
-| hold buffers | under 8% of cell area | 0.89% | run 022, `scripts/check_final.tcl` |
-| clock arrivals | registers near their mean arrival | `clk` spreads 0.84 ns after the tree and 1.64 ns routed; port registers 0.73 ns from the mean at sign-off (bar 0.5) | run 022, open |
-| global-route overflow | none before detailed routing | 4,214 (1,641 with the floorplan change of run O) | run 022, open |
-| routing and DRC | no violation | 82,541 router violations; 14,541 DRC markers in 10 rules (12,068 of them Metal2 spacing) | run 022, open |
-| LVS | clean | 3,061 shorts, 3 macro-edge faults | run 022, open |
-| static IR drop | 3% per rail | VDD 5.45%, VSS 4.37% | run 022 sign-off, open |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | floorplan of run S, `check_floorplan.tcl` |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell in it after placement; the exact GDS check has not run on run S | run S, open |
+| size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
+| hold buffers | under 8% of cell area | 1.30% on global routes | run S |
+| clock arrivals | registers near their mean arrival | `clk` registers spread 0.41 ns after the tree and 0.59 ns on global routes (run 022: 0.84 and 1.93) | run S, open |
+| global-route overflow | none before detailed routing | 611 | run S, open |
+| routing, DRC, LVS, antenna | clean | detailed routing not finished; run 022: 82,541 router violations, 14,541 DRC markers, 3,061 LVS shorts | open |
+| static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, run 022 |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run 022 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: every check ran; slack, clocks, electrical, antenna, routing, DRC, LVS and IR drop are open, and the other failures were pending rows of run 021 for checks that now pass | run 022, open |
+| sign-off | SIGNOFF PASS at every level | no sign-off run on the edge floorplan yet | open |
+
+The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
+beside the six macros, and 80,107 of those cells are buffers that ABC adds
+for fanout, which leaves 70,796 cells (1.13 mm2) before buffering. The early
+estimate of about 31,000 cells and 7,000 to 7,600 flip-flops was low, mostly
+because of the queues and register copies in the cluster ports, the crossbar
+and the arbiter. The cells and flip-flops of each unit are tabled in the
+Size section of `doc/specification.rst`, as generated by
+`synth/unit_size.tcl`.
 
 ## RTL freeze
 
@@ -84,38 +95,38 @@ Closed:
   and 13 over all modules, 96 and 102 in the control logic) changes the
   ports under legal stimulus, as the review of each against the RTL and a
   bench run of each on a mutated copy showed
-- constraints for `func` and `shift`; floorplan, power grid, scan chains,
+- constraints for `func` and `shift`, with the resets held high in shift
+  by case analysis; floorplan, power grid, pin order, scan chains,
   placement, clock tree, routing, GDS and hand-off scripts; the clock
   crossings listed under `[[crossing]]`
-- in the sign-off run of run 022: lock, design, size, bench, coverage,
-  mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions,
-  corners, parasitics, placement, macros, grid and power pass, and
-  structure passes with the constant and unread ports listed (aeb8a1c,
-  `--only structure` on the same database)
-- the project's own checks (below), each shown failing on a bad input; on the
-  final database of run 022 the scan shift and the hold-buffer share pass
+- the macro placement, judged against a second candidate on the full netlist
+  and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
+  pass on the placement of run S
+- in the sign-off run of run 022 (old floorplan): lock, design, size, bench,
+  coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained,
+  exceptions, corners, parasitics, placement, macros, grid and power pass,
+  and structure passes with the constant and unread ports listed
+- the project's own checks (below), each shown failing on a bad input
 
 Open:
-- routing: the placer joins cells across the macro rows, whose global routes
-  then cross the macros where they leave no track, and the arbiter's compare
-  patch and the east end of the channel overflow (4,214 in run 022). The
-  clock nets detour around the overflow, so the `clk` arrivals spread from
-  0.84 ns after the tree to 1.64 ns routed. Detailed routing stopped after two
-  rounds with 82,541 violations, and the sign-off run fails slack (setup
-  -6.06 ns, hold -0.69 ns), clocks, electrical, antenna (397 nets), routing,
-  DRC, LVS and IR drop on that database. The floorplan change of run O
-  (rows over the keep-out cut, channel east of the wb gap held to 5%) takes
-  the overflow to 1,641 but costs 0.2 ns of setup after the tree.
-- the `shift` mode: setup and recovery from `dram_rst_n` fail by up to
-  11.56 ns at sign-off, and the flow's stages time only `func`
-- IR drop: 5.45% on VDD and 4.37% on VSS against 3%, worst at the core's
-  west and east edges beside the wb row
-- size: the RTL is more than twice the planned cell count, see
-  `doc/floorplan.rst`
+- timing on the edge floorplan: the grant loop misses setup by 2.0 ns on the
+  global routes of run S, from clock skew between launch and capture (0.36
+  ns), a long select net (0.47 pF) and a weak gate at its far end, which the
+  sizing-only repair on global routes cannot buffer; hold is -0.16 ns there
+- routing: 611 overflow after the tree, at the west end of wb1 and the
+  arbiter's compare patch, so the stage gate stops run S before detailed
+  routing; the detailed routing of run S ran as a trial and had not
+  finished at this commit, so routing, DRC, LVS, antenna, electrical, clocks
+  and IR drop have no sign-off figure on the edge floorplan
+- the clock structure: the flow still uses stock CTS with one buffer type
+  and no non-default rule; a trunk built from the sinks is being written
+- SRAM pin hold and macro edges (run 022: -0.69 ns at `wb1` `A_REN`, LVS
+  wires on the inner Metal2 at three macro edges) are not yet judged on the
+  edge floorplan
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
-  (`eco/`, `signoff/lichen_fsb_eco.toml`); on the clock-tree database they
-  swapped 1,937 `nand4_1` and 948 `nor4_1` (6,954 of 93,017 instances
-  changed, 7.5%); no ECO database of a routed design has been signed off
+  (`eco/`, `signoff/lichen_fsb_eco.toml`); on the clock-tree database of run
+  022 they changed 6,954 of 93,017 instances (7.5%); no ECO database of a
+  routed design exists
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
@@ -135,13 +146,15 @@ report line it cannot parse fails too.
 |---|---|---|
 | `scripts/scan_shift.sh` | traces the eight chains in a gate-level netlist (`scripts/scan_shift_chains.py`), then shifts alternating bits and a marker through every chain in Verilator, with `test_mode` and `scan_en` high, chains 0 to 5 on `clk` and 6 and 7 on `dram_clk` | each chain runs from its own `scan_in` to its own `scan_out`, together they hold every scan flip-flop, and each returns its pattern after exactly its traced length |
 | `scripts/check_final.tcl`, part `hold` | cells named `hold<N>` that are buffers or delay cells, as a share of the standard-cell area | under 8%, and at least one such cell once a clock tree exists |
-| part `keepout` | cells, wires, vias, pins and fill in the southeast corner; a router patch counts as 1 um around its point, since its offsets can't be read from Tcl | no cell, nothing on Metal1 to Metal4 or Via1 to Via4 |
+| part `keepout` | cells in the southeast corner, read from the database, and every shape on Metal1 to Metal4 and Via1 to Via4 inside it, read exactly from the final GDS by `scripts/check_keepout.py` (KLayout) | no cell, no shape with area inside the corner |
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
-| part `outline` | the die and the starting utilization of the floorplan database | aspect 1.2 within 1%, 54% within 1 point |
+| part `outline` | the die and the starting utilization of the floorplan database, the netlist as it enters placement (scan flip-flops in, synthesis buffers out, macros in) | aspect 1.2 within 1%, 54% within 1 point, die area inside the `die_area_um2` goal |
 | `scripts/xcheck` | four-state Icarus simulation of the RTL | no control output unknown after reset |
 
-`tests/cases/final_cases.sh` and `tests/cases/scan_cases.sh` make the bad
-inputs from a good database and expect each failure.
+`tests/cases/final_cases.sh`, `scan_cases.sh`, `keepout_cases.sh` (a GDS
+with one Metal2 wire moved into the corner), `outline_cases.sh` (the die of
+run 022, sized before scan replacement) and `floorplan_cases.sh` make the bad
+inputs from good ones and expect each failure.
 
 ## Building
 
@@ -156,10 +169,11 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
 | `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views |
-| `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off |
+| `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
 | `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database (`eco/eco.tcl`), in `build/eco` |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
-| `make ci-flow` | through placement, then the flow and floorplan checks |
+| `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
+| `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
