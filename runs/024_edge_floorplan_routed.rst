@@ -82,3 +82,27 @@ select drives a 0.47 pF net through two ``buf_16`` (1.3 ns), and a
 ``nand4_1`` at the far end drives 0.07 pF with a 1.2 ns slew. The sizing
 pass cannot add the buffers these need, so the last repair on the extracted
 wires of the detailed routes has to.
+
+SRAM input hold on the global routes of run S, read again from the written
+guides (``read_guides``, slow corner), is worst at the write data of wb0::
+
+   2.04    2.04   clock network delay (propagated)
+   0.00    2.04 ^ xbar.wr_data[27]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+   ...
+   0.00    2.66 ^ wbuf.wb0.macro/B_DIN[27] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+   2.57    2.57   clock network delay (propagated)
+   2.58 ^ wbuf.wb0.macro/B_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+   0.99    3.57   library hold time
+          -0.91   slack (VIOLATED)
+
+The cause is the macro's clock pin, not the driver: it arrives 0.53 ns after
+the clock of the flip-flop that drives it, on top of the macro's own 0.99 ns
+hold requirement. ``cts.tcl`` hangs each SRAM clock pin on the nearest
+register leaf, which is not the leaf of its drivers, and the crossbar's
+write-data registers sit on an earlier branch. The same pattern gives -0.70
+ns at ``sb`` and -0.50 ns at ``wb2``. Within the route stage's own
+estimate, which the hold repair works on, hold read -0.16 ns, so the two
+estimates of the same routes differ by 0.75 ns at these pins, and only the
+extracted wires of the detailed routes will tell. The clock structure is
+being redesigned so that each SRAM clock pin is driven from a buffer of its
+own one level above the register leaves.
