@@ -435,3 +435,366 @@ neighbours for about a micron at every crossing.
 
 On both floorplans the shapes of the grid alone pass the kit's KLayout deck,
 run without the density and front-end rules.
+Clock trees
+-----------
+
+Each clock gets a tree that we build upward from its sinks. The flip-flops
+are cut into small regions, TritonCTS gives each region its leaf buffers,
+and our own trunk of ``sg13g2_buf_16`` joins the regions level by level, up
+to a centre buffer in the middle of the sinks and a root buffer at the clock
+pin. Every sink sees the same number of cells from its pin, and the fanout
+limit of 8 holds on every net. The trunk nets carry a non-default rule and
+are held to Metal4 and Metal5 in global and detailed routing. The figures
+below come from the placement of run Q.
+
+Sinks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - flip-flops on the port
+     - flip-flops behind clock gates
+     - SRAM clock pins
+   * - ``clk``
+     - 9,768
+     - 1,072 behind 52 gates (16 of 4, 16 of 20, 8 of 23, 8 of 25 and 4 of 76)
+     - 6
+   * - ``dram_clk``
+     - 802
+     - none
+     - 5
+
+Regions and leaves
+~~~~~~~~~~~~~~~~~~
+
+The flip-flops of each port net are halved by count, across the longer side
+of their spread, until a region holds at most 48 of them within 200 um. That
+gives 279 regions for ``clk`` (35 flip-flops on average) and 64 for
+``dram_clk``. Each region gets a net of its own with a stand-in driver, and
+``clock_tree_synthesis -clk_nets`` builds the leaves on those nets and on the
+52 gated nets, with clusters of at most 8 sinks. For a region of this size
+TritonCTS puts one root buffer over at most eight leaf buffers. It gives all
+of them the root buffer's master, so we size the leaf buffers down to
+``sg13g2_buf_4`` afterwards. The stand-in driver is then removed, and the
+input of the root buffer becomes the point where the region joins the trunk.
+
+A leaf drives 5 flip-flops on average (7 at most) over 56 um of wire. Where
+TritonCTS gave a root buffer more than eight loads, which happens on the four
+gated nets of 76 flip-flops, a level of ``sg13g2_buf_8`` is put under it.
+
+Trunk
+~~~~~
+
+Each subtree has a height, the number of cells from its entry point down to
+its sinks. A region has height 2 (root buffer and leaf), a gate of 4 to 25
+flip-flops has height 3 (gate, root buffer, leaf) and a gate of 76 has height
+4. A region too small for a root buffer of its own keeps its driver and gets
+one buffer in front of it, beside it. The trunk is then built from the lowest
+height upward. At each level the items of that height are split evenly into
+groups of at most 8, across the longer side of their spread, and each group
+gets an ``sg13g2_buf_16`` at its centre of gravity. A taller subtree simply
+waits for the level that matches it, so a gate joins the trunk one level
+nearer the root than a region does. When eight items or fewer are left, the
+centre buffer takes them, and the root buffer at the clock pin drives the
+centre buffer. For ``clk`` this comes out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - items
+     - buffers
+     - fanout
+     - net length, mean and longest (um)
+   * - 2
+     - 276 regions
+     - 35
+     - 7 to 8
+     - 438, 699
+   * - 3
+     - 35 trunk buffers, 48 gates and 3 regions with a split level
+     - 11
+     - 7 to 8
+     - 673, 1,342
+   * - 4
+     - 11 trunk buffers and 4 gates
+     - 2
+     - 7 to 8
+     - 1,354, 1,378
+   * - centre
+     - 2 trunk buffers
+     - 1, at (1,084, 775) um
+     - 2
+     - 1,182
+   * - root
+     - centre buffer
+     - 1, at the pin (1,039, 1,708) um
+     - 1
+     - 972
+
+Every ``clk`` flip-flop is seven cells from the pin, and every ``dram_clk``
+flip-flop five (root, centre, one trunk level of 8 buffers over 64 regions,
+region root and leaf). The ``dram_clk`` centre net is the longest net of both
+trees at 2,448 um, because 64 flip-flops of that clock sit along the north
+edge, at the DRAM-side ports of wb0 and wb1, far from the DFI.
+
+Each SRAM clock pin gets a leaf buffer of its own beside the pin, on the root
+net of the nearest region of its clock, so it sees the same cells as the
+flip-flops that feed and capture it. The nearest root buffer lies 21 to 395 um
+away. A region root that has no room left gets a level more, and its subtree
+joins the trunk one level higher. A gated subtree never takes an SRAM pin.
+
+Buffers
+~~~~~~~
+
+The kit has no dedicated clock buffers, only ``sg13g2_buf_*`` and
+``sg13g2_inv_*``. We use three sizes (slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - input capacitance (fF)
+     - largest load (pF)
+     - area (um2)
+     - used for
+   * - ``sg13g2_buf_4``
+     - 3.5
+     - 1.2
+     - 14.5
+     - leaves, SRAM leaves, padding
+   * - ``sg13g2_buf_8``
+     - 8.0
+     - 2.4
+     - 23.6
+     - region roots, split levels
+   * - ``sg13g2_buf_16``
+     - 15.9
+     - 4.8
+     - 45.4
+     - trunk, centre, root
+
+A leaf load is at most 8 flip-flop clock pins of 2.6 fF and about 60 um of
+wire, so ``sg13g2_buf_4`` holds the clock-pin slew well under 150 ps at the
+typical corner. A trunk buffer drives 8 inputs of 15.9 fF and up to 1.4 mm of
+wire. With ``sg13g2_buf_8`` leaves the ``clk`` spread on the global routes
+was 0.05 ns smaller, for 22,000 um2 more area, so we kept ``sg13g2_buf_4``.
+
+Non-default rule and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 60 trunk nets (50 of ``clk``, 10 of ``dram_clk``, centre and root nets
+included) carry the rule ``clock_trunk``, twice the default width and spacing
+on Metal4 and Metal5 (0.40 um wide, 0.42 um apart). The detailed routes keep
+that width, with a few microns of Metal3 at the pins.
+
+The layer matters more than the width. With the platform's layer RC a 2 mm
+trunk net on the rule has about 0.65 kOhm (Metal4 or Metal5 at half their
+0.63 to 0.68 Ohm/um) and about 0.26 pF of wire, and it drives 8 loads of
+16 fF, which gives about 0.17 ns at its far end. The same net on Metal2 or
+Metal3 at the default width has 3 to 5 kOhm and takes 0.8 to 1.3 ns. That is
+why ``route.tcl`` and ``detail_route.tcl`` keep all clock nets on Metal4 and
+Metal5, with via stacks down to the pins.
+
+Note that ``estimate_parasitics -placement`` charges every clock net with the
+signal wire RC (2.1 Ohm/um). It ignores ``set_wire_rc -clock`` for these nets,
+so the figures after the tree show the long trunk nets slower and the spread
+two to four times larger than the routed trees have.
+
+Clock routing
+~~~~~~~~~~~~~
+
+We also tried routing the clock nets before the signals, in a trial stage
+between the clock tree and ``route.tcl`` that global-routed the clock nets
+alone on Metal4 and Metal5, routed them in detail and extracted them. What
+the later stages do with such wires, on a small design and on this
+placement:
+
+- ``global_route`` skips a net that already has wires and takes the tracks
+  of those wires out of its capacity, so the signals route around the clock.
+- ``detailed_route`` starts from the existing wires and changes them only
+  locally (total clock wire 4% shorter, no net more than 8 um longer). A
+  ``FIXED`` wire type does not stop it.
+- A pin that moves after the clock routing is not reconnected, and
+  ``detailed_route`` reports no violation for the open, so every clock net
+  whose pins move in a later legalization must lose its wires.
+- ``detailed_placement`` turns every cell back to the orientation of its
+  row, which undoes ``optimize_mirroring``, and on this placement it broke
+  2,551 of the 2,986 routed clock nets until the stage legalized once before
+  it routed.
+- ``estimate_parasitics -global_routing`` gives a net that has wires but no
+  global route no wire at all, and ``read_spef`` drops every estimated net,
+  even with ``-increment``. The repair on the global routes would then work
+  on clock arrivals 0.4 ns early.
+
+Holding the clock nets to Metal4 and Metal5 in ``route.tcl`` gives nearly
+the same clock figures (table below) without any of this, and costs no
+overflow, while routing them first cost 90 (578 against 488). The flow
+therefore holds the layers and routes the clock nets with the signals.
+
+Results
+~~~~~~~
+
+We ran the committed ``cts.tcl`` (stock TritonCTS) and the new one on one
+copy of the candidate B placement, each at 4 threads. The figures after the
+tree are the stage's own, on the placement estimate. Port registers are the
+flip-flops that a ``c*_``, ``io_`` or ``dfi_`` input reaches or that reach
+such an output, and their distance to the mean uses the sign-off's latency,
+midway between early and late at each corner. Slew is the worst clock-pin
+slew over all flip-flops at the typical corner.
+
+.. list-table:: After the clock tree and repair (placement estimate)
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - new tree
+   * - ``clk`` insertion at slow, mean (ns)
+     - 2.79 to 3.30, 3.18
+     - 1.72 to 2.35, 2.05
+   * - ``clk`` spread at slow / fast (ns)
+     - 0.51 / 0.21
+     - 0.63 / 0.42
+   * - ``dram_clk`` insertion at slow, mean (ns)
+     - 2.41 to 3.11, 2.69
+     - 1.55 to 2.41, 1.72
+   * - ``dram_clk`` spread at slow / fast (ns)
+     - 0.71 / 0.40
+     - 0.86 / 0.63
+   * - port registers from the mean, ``clk``, slow / fast / typical (ns)
+     - 0.14 / 0.08 / 0.09
+     - 0.16 / 0.14 / 0.15
+   * - port registers from the mean, ``dram_clk`` (ns)
+     - 0.27 / 0.13 / 0.17
+     - 0.09 / 0.05 / 0.06
+   * - clock-pin slew at typical
+     - 384 ps, 5 pins over 150 ps
+     - 125 ps, none over
+   * - clock buffers, area
+     - 2,322, 49,651 um2
+     - 2,932, 48,065 um2
+   * - setup WNS at slow, ``clk`` / ``dram_clk`` (ns)
+     - -0.020 / +0.063
+     - -0.029 / +0.325
+   * - hold WNS of ``clk`` at slow / fast (ns)
+     - +0.026 / +0.020
+     - +0.029 / +0.028
+   * - hold buffers
+     - 635, 0.67% of cell area
+     - 703, 0.74%
+   * - stage time
+     - 484 s
+     - 305 s
+
+On the placement estimate the new tree looks wider than the stock one,
+because the estimate puts the signal RC on the trunk (see above). Routed
+alone on Metal4 and Metal5 and timed on the global routes, the two trees
+compare as follows. Stock ``clk`` spreads 0.61 / 0.23 ns at slow / fast, new
+0.33 / 0.15 ns. For ``dram_clk`` the figures are 0.76 / 0.41 ns and 0.20 /
+0.12 ns.
+
+The global route uses ``route.tcl`` up to its timing on the global routes,
+without its repair. The first two columns keep ``route.tcl`` as it is, with
+the clock nets on Metal2 to Metal5 among the signals. The third holds the
+clock nets to Metal4 and Metal5 in the same run. The last one routes the
+clocks first in the trial stage and takes the clock figures from its
+extraction.
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - new tree
+     - new tree, clocks on Metal4 and Metal5
+     - new tree, clocks routed first
+   * - overflow
+     - 480
+     - 488
+     - 482
+     - 578
+   * - ``clk`` insertion at slow (ns)
+     - 3.09 to 4.02
+     - 1.99 to 2.61
+     - 1.43 to 1.76
+     - 1.29 to 1.55
+   * - ``clk`` spread at slow / fast (ns)
+     - 0.93 / 0.46
+     - 0.62 / 0.40
+     - 0.33 / 0.15
+     - 0.26 / 0.13
+   * - ``dram_clk`` insertion at slow (ns)
+     - 2.43 to 3.11
+     - 1.65 to 2.62
+     - 1.19 to 1.44
+     - 1.08 to 1.27
+   * - ``dram_clk`` spread at slow / fast (ns)
+     - 0.68 / 0.32
+     - 0.97 / 0.72
+     - 0.25 / 0.16
+     - 0.19 / 0.14
+   * - port registers from the mean, ``clk``, slow / fast / typical (ns)
+     - 0.13 / 0.08 / 0.09
+     - 0.24 / 0.18 / 0.20
+     - 0.10 / 0.06 / 0.07
+     - 0.06 / 0.04 / 0.04
+   * - port registers from the mean, ``dram_clk`` (ns)
+     - 0.30 / 0.15 / 0.19
+     - 0.13 / 0.08 / 0.10
+     - 0.06 / 0.03 / 0.04
+     - 0.05 / 0.02 / 0.03
+   * - clock-pin slew at typical
+     - 257 ps, 6 pins over
+     - 112 ps
+     - 111 ps
+     - 83 ps
+   * - setup WNS / TNS of ``clk`` at slow (ns)
+     - -2.02 / -703
+     - -2.18 / -422
+     - -2.04 / -637
+     - -2.42 / -328
+   * - setup WNS of ``dram_clk`` at slow (ns)
+     - -0.45
+     - -0.06
+     - -0.12
+     - -0.14
+   * - hold WNS of ``clk`` at slow / fast (ns)
+     - -0.40 / -0.29
+     - +0.05 / -0.08
+     - +0.07 / +0.03
+     - +0.03 / +0.01
+   * - hold WNS of ``dram_clk`` at slow / fast (ns)
+     - -0.08 / -0.03
+     - -0.15 / -0.08
+     - -0.09 / -0.05
+     - -0.08 / -0.04
+
+In the last column the slacks come from the global-route estimate, which
+sees the pre-routed clock nets without their wires. Its clock arrivals are
+0.4 ns early at slow and spread only 0.10 ns, so those slacks are not worth
+much. The clock figures of that column come from the trial stage's
+extraction.
+
+With ``route.tcl`` as it is, the new ``dram_clk`` spreads more than the stock
+one, since its long trunk nets land on Metal2 and Metal3. Either way of
+keeping the clock nets on Metal4 and Metal5 fixes that. Holding them there in
+``route.tcl`` costs no overflow on this placement, while routing them first
+costs 90, because the finished clock wires and their via stacks take tracks
+that the signals would otherwise share. The trial stage took 32 minutes at 4
+threads and left no violation.
+
+Open
+~~~~
+
+The timing repair in ``cts.tcl`` still works on the placement estimate, which
+shows the clock spread two to four times wider than the routed trees have.
+Its hold repair therefore works against skew that the routed tree does not
+have (703 hold buffers against 635 with the stock tree).
+
+A leaf buffer drives 5 flip-flops on average, since TritonCTS gives each
+region eight leaves. Leaves of 7 or 8 would save several hundred of the
+2,446 leaf buffers. The ``dram_clk`` centre net spans 2.4 mm for the
+flip-flops at the north edge. A branch of their own from the root would
+shorten it.

@@ -7,7 +7,7 @@ load_design route
 if {![grt::have_routes]} {
   error "route.odb holds no global routes"
 }
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # filler cells
 # Fill goes in before detailed routing, so the router sees it. No decap cells.

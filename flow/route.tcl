@@ -4,9 +4,11 @@ source flow/session.tcl
 set ::clock_tree_built 1
 load_design cts
 
-# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries the grid
-# and TopMetal2 belongs to the chip.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Signals stay on Metal2 to Metal5. TopMetal1 carries the grid and TopMetal2
+# belongs to the chip. Clock nets go on Metal4 and Metal5, whose resistance
+# is a quarter of Metal2's. On Metal2 and Metal3 the long trunk nets of
+# dram_clk spread its arrivals to 0.97 ns, on Metal4 and Metal5 to 0.25 ns.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Capacity held back for pin access and the grid. The heavier set of the
 # placement trials (0.65, 0.50, 0.15, 0.15) reported 37,047 overflow on the
