@@ -3,6 +3,7 @@
 # tests/cases/final_cases.sh PLACED.odb TREE.odb FLOORPLAN.odb   (CASE_WORK names the work folder)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/cases/expect_fail.sh
 
 if [[ $# -ne 3 ]]; then
   echo "usage: tests/cases/final_cases.sh PLACED.odb TREE.odb FLOORPLAN.odb"
@@ -34,14 +35,7 @@ while read -r case good part expected; do
   fi
   CHECK_ONLY=$part CHECK_DB=$database CHECK_FLOORPLAN_DB=$plan \
     openroad -threads 1 -no_init -exit scripts/check_final.tcl > "$work/$case.log" 2>&1
-  result=$?
-  line=$(grep -m1 -F "FAIL $expected" "$work/$case.log")
-  if [[ $result -ne 0 && -n $line ]]; then
-    echo "failed as expected, $case: $line"
-  else
-    echo "ERROR $case: exit $result without 'FAIL $expected' ($work/$case.log)"
-    status=1
-  fi
+  expect_fail "$case" $? "$work/$case.log" "$expected"
 done <<CASES
 final_hold_share $tree hold hold-buffer share under 8%
 final_keepout_cell $placed keepout no cell in the keep-out

@@ -3,6 +3,7 @@
 # tests/cases/keepout_cases.sh [FINAL.odb FINAL.gds]   (CASE_WORK names the work folder)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/cases/expect_fail.sh
 
 database=${1:-build/flow/final.odb}
 gds=${2:-build/flow/final.gds}
@@ -20,14 +21,7 @@ layer_map=$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map
 while read -r case path interpreter expected; do
   CHECK_ONLY=keepout CHECK_DB=$database CHECK_GDS=$path PYTHON_EXE=$interpreter \
     openroad -threads 1 -no_init -exit scripts/check_final.tcl > "$work/$case.log" 2>&1
-  result=$?
-  line=$(grep -m1 -F "FAIL $expected" "$work/$case.log")
-  if [[ $result -ne 0 && -n $line ]]; then
-    echo "failed as expected, $case: $line"
-  else
-    echo "ERROR $case: exit $result without 'FAIL $expected' ($work/$case.log)"
-    status=1
-  fi
+  expect_fail "$case" $? "$work/$case.log" "$expected"
 done <<CASES
 keepout_no_gds $work/keepout_absent.gds $python cannot read GDS
 keepout_no_python $gds $work/absent_python GDS keep-out check ended without a result

@@ -3,6 +3,7 @@
 # tests/cases/scan_cases.sh PLACED.odb   (CASE_WORK names the work folder, SCAN_JOBS the build threads)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/cases/expect_fail.sh
 
 if [[ $# -ne 1 ]]; then
   echo "usage: tests/cases/scan_cases.sh PLACED.odb"
@@ -20,14 +21,7 @@ while read -r case expected; do
     continue
   fi
   SCAN_BUILD=$work/$case scripts/scan_shift.sh "$bad" > "$work/$case.log" 2>&1
-  result=$?
-  line=$(grep -m1 -F "FAIL $expected" "$work/$case.log")
-  if [[ $result -ne 0 && -n $line ]]; then
-    echo "failed as expected, $case: $line"
-  else
-    echo "ERROR $case: exit $result without 'FAIL $expected' ($work/$case.log)"
-    status=1
-  fi
+  expect_fail "$case" $? "$work/$case.log" "$expected"
 done <<CASES
 scan_swap_scd scan chains: chain 1 ends at scan_out[2]
 scan_tie_sce scan shift: 1 of 8 chains
