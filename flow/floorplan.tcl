@@ -150,6 +150,33 @@ $wb2 setOrient MXR90
 $wb2 setLocation [expr {round($wb2_x * $dbu)}] [expr {round($wb2_y * $dbu)}]
 $wb2 setPlacementStatus FIRM
 
+# macro edges
+# The macros' Metal2 blockage stops 0.52 um inside their outline, and the
+# router used that band for wires, which touched the macros' own Metal2 at
+# three edges in the GDS (run 022, LVS). A Metal2 blockage 1 um deep covers
+# the band on the three edges without pins.
+foreach macro [list $rb0 $rb1 $wb0 $wb1 $wb2 $sb] {
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set depth [expr {round(1.0 * $dbu)}]
+  lassign [[$macro findITerm A_ADDR\[0\]] getAvgXY] - pin_x pin_y
+  set bands [dict create \
+    left [list $x0 $y0 [expr {$x0 + $depth}] $y1] \
+    right [list [expr {$x1 - $depth}] $y0 $x1 $y1] \
+    bottom [list $x0 $y0 $x1 [expr {$y0 + $depth}]] \
+    top [list $x0 [expr {$y1 - $depth}] $x1 $y1]]
+  set distances [dict create left [expr {$pin_x - $x0}] right [expr {$x1 - $pin_x}] \
+    bottom [expr {$pin_y - $y0}] top [expr {$y1 - $pin_y}]]
+  set pin_edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  dict for {edge band} $bands {
+    if {$edge eq $pin_edge} continue
+    odb::dbObstruction_create $block [$tech findLayer Metal2] {*}$band
+  }
+}
+
 # No rows under the macros and a 5 um ring around each.
 cut_rows -halo_width_x 5 -halo_width_y 5
 
