@@ -221,3 +221,13 @@ Records of the runs are in this folder.
      - not finished
      - 1,488,855 (placed)
      - 024_edge_floorplan_routed
+   * - T: S's placement, clock trunk from the sinks, clocks on Metal4 and Metal5
+     - 34b275c
+     - global route, before its repair
+     - -1.57 / -412.1 (-0.393 after the tree)
+     - -0.21 / -0.8
+     - -0.11 (slow)
+     - 624
+     - not routed
+     - 1,488,855 (placed)
+     - 025_clock_trunk

@@ -47,7 +47,7 @@ Figures are from run S (commit 7569caf) unless the row names run 022 (RTL
 | eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell in it after placement; the exact GDS check has not run on run S | run S, open |
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
 | hold buffers | under 8% of cell area | 1.30% on global routes | run S |
-| clock arrivals | registers near their mean arrival | `clk` registers spread 0.41 ns after the tree and 0.59 ns on global routes (run 022: 0.84 and 1.93) | run S, open |
+| clock arrivals | registers near their mean arrival | with the trunk built from the sinks, `clk` registers spread 0.31 ns at slow and 0.15 ns at fast on global routes, insertion 1.41 to 1.72 ns (stock tree of run S: 0.59 ns, 3.17 to 3.75 ns; run 022: 1.93 ns); not yet routed in detail | run T (34b275c), open |
 | global-route overflow | none before detailed routing | 611 | run S, open |
 | routing, DRC, LVS, antenna | clean | detailed routing not finished; run 022: 82,541 router violations, 14,541 DRC markers, 3,061 LVS shorts | open |
 | static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
@@ -118,8 +118,12 @@ Open:
   routing; the detailed routing of run S ran as a trial and had not
   finished at this commit, so routing, DRC, LVS, antenna, electrical, clocks
   and IR drop have no sign-off figure on the edge floorplan
-- the clock structure: the flow still uses stock CTS with one buffer type
-  and no non-default rule; a trunk built from the sinks is being written
+- the clock structure: since 34b275c the trees are built from the sinks,
+  with a `buf_16` trunk on a wider rule and the clock nets held to Metal4
+  and Metal5 (run T, `runs/025_clock_trunk.rst`: spread 0.31 ns on global
+  routes, setup 0.43 ns better than run S); it has not been routed in detail,
+  and routing the clock nets before the signals was tried and not kept
+  (`doc/floorplan.rst`)
 - SRAM pin hold and macro edges (run 022: -0.69 ns at `wb1` `A_REN`, LVS
   wires on the inner Metal2 at three macro edges) are not yet judged on the
   edge floorplan
