@@ -106,3 +106,28 @@ estimates of the same routes differ by 0.75 ns at these pins, and only the
 extracted wires of the detailed routes will tell. The clock structure is
 being redesigned so that each SRAM clock pin is driven from a buffer of its
 own one level above the register leaves.
+
+Detailed routing trial
+----------------------
+
+The trial past the gate ran at 10 threads. Its first two rounds::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 87379.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 62731.
+   Viol/Layer        Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0  14910      0    489      0    767      0    910
+   Short                0  30881      0   5889      1   3960      2   4894
+
+Each round took about 50 minutes, and the third was running when these
+figures were committed, so the trial has no routed database, no
+extraction and no sign-off yet. Three quarters of the violations are on
+Metal2, the cells' pin layer, which global routing counts with 30% of its
+capacity held back and where it reported only 11 overflow. The placement
+picture shows why: global placement packs the cells to its target density
+of 0.70 in the middle of the core, while the corners beside rb0, rb1 and
+the keep-out stay nearly empty at 59% overall. The next placement should
+spread the cells over the whole core (a lower target density, or padding
+that leaves Metal2 room beside each cell) and be judged on a detailed
+routing trial, not on the global router's Metal2 count alone.

@@ -49,7 +49,7 @@ Figures are from run S (commit 7569caf) unless the row names run 022 (RTL
 | hold buffers | under 8% of cell area | 1.30% on global routes | run S |
 | clock arrivals | registers near their mean arrival | with the trunk built from the sinks, `clk` registers spread 0.31 ns at slow and 0.15 ns at fast on global routes, insertion 1.41 to 1.72 ns (stock tree of run S: 0.59 ns, 3.17 to 3.75 ns; run 022: 1.93 ns); not yet routed in detail | run T (34b275c), open |
 | global-route overflow | none before detailed routing | 611 | run S, open |
-| routing, DRC, LVS, antenna | clean | detailed routing not finished; run 022: 82,541 router violations, 14,541 DRC markers, 3,061 LVS shorts | open |
+| routing, DRC, LVS, antenna | clean | detailed routing of run S as a trial: 62,731 router violations after two rounds, mostly Metal2, not finished; run 022: 14,541 DRC markers, 3,061 LVS shorts | open |
 | static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, run 022 |
@@ -115,9 +115,11 @@ Open:
   sizing-only repair on global routes cannot buffer; hold is -0.16 ns there
 - routing: 611 overflow after the tree, at the west end of wb1 and the
   arbiter's compare patch, so the stage gate stops run S before detailed
-  routing; the detailed routing of run S ran as a trial and had not
-  finished at this commit, so routing, DRC, LVS, antenna, electrical, clocks
-  and IR drop have no sign-off figure on the edge floorplan
+  routing; the detailed routing of run S ran as a trial and still had
+  62,731 violations after two rounds, three quarters of them on Metal2 where
+  the placement packs cells to 0.70 while the corners stay empty, so
+  routing, DRC, LVS, antenna, electrical, clocks and IR drop have no
+  sign-off figure on the edge floorplan
 - the clock structure: since 34b275c the trees are built from the sinks,
   with a `buf_16` trunk on a wider rule and the clock nets held to Metal4
   and Metal5 (run T, `runs/025_clock_trunk.rst`: spread 0.31 ns on global
