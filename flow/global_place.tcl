@@ -8,11 +8,18 @@ load_design pdn
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
+# Target density: the cells fill 0.53 of the free core area as they enter
+# and 0.58 after the tree and repair (run S). At a target of 0.70 the placer
+# packed the middle of the core to 0.70 and left the corners empty, and the
+# detailed router met 62,731 violations after two rounds, three quarters of
+# them on Metal2 (run S). At 0.60 the cells spread over the whole core and
+# end near 0.64 after repair.
+#
 # The first pass reads the pins where the floorplan fixed them. Without them
 # (-skip_io) the arbiter settled against the east edge among the c2 and c3
 # pins, and its compares overflowed there (run 009). The chains are then
 # stitched by location.
-global_placement -density 0.70
+global_placement -density 0.60
 source flow/scan.tcl
 
 # Reset and scan enable get balanced buffer trees (see place.tcl), held
@@ -24,7 +31,7 @@ foreach net [fanout_roots] {
 }
 set_dont_touch [get_nets fanout_tree*]
 
-global_placement -density 0.70 -timing_driven
+global_placement -density 0.60 -timing_driven
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect
