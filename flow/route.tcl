@@ -68,9 +68,13 @@ check_placement -verbose
 
 # global routing
 # The router writes route_congestion.rpt only when overflow is left, one
-# entry for each congested GCell.
+# entry for each congested GCell. With -resistance_aware, layer assignment
+# gives Metal4 and Metal5 to the nets of worst slack. The congested arbiter
+# core detours the select nets from arb.kind_q to two to five times their
+# Steiner length, and half of that on Metal2 and Metal3 cost the grant loop
+# 0.5 to 0.6 ns of setup.
 file delete $build/route_congestion.rpt
-global_route -verbose -congestion_iterations 10 -allow_congestion \
+global_route -verbose -congestion_iterations 10 -allow_congestion -resistance_aware \
   -congestion_report_file $build/route_congestion.rpt
 set overflow 0
 if {[file exists $build/route_congestion.rpt]} {
@@ -101,13 +105,13 @@ report_slack "global route"
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
 
 # gate for detailed routing
 # Detailed routing starts only from routes without overflow, with setup

@@ -231,3 +231,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,488,855 (placed)
      - 025_clock_trunk
+   * - U: placement at a target density of 0.60
+     - b9bfe13
+     - global route after repair; detailed routing started as a trial
+     - -1.21 / -245.9 (-0.615 after the tree)
+     - +0.10 / 0
+     - +0.04 (fast)
+     - 99
+     - see record
+     - 1,498,638 (placed)
+     - 026_spread_placement
