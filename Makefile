@@ -172,18 +172,55 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	mv $(BUILD)/final_part.gds $@
 
 # hand-off views
+# The views of one database go to the handoff folder beside it: the frozen
+# database's by default, the ECO database's when make calls itself with
+# HANDOFF_FROM. Sign-off extracts the frozen database with the kit's rules and
+# the ECO database with the updated ones, and so does the hand-off.
+HANDOFF_FROM := $(BUILD)/final
+HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF := $(dir $(HANDOFF_FROM))handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lichen_fsb_$(corner).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lichen_fsb,.gds .lef .v _pg.v _pin_order.tsv \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_SDC := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_FROM).odb HANDOFF_DIR=$(HANDOFF) $(TIMED_OPENROAD)
+
+.PHONY: handoff-views eco-handoff
+
+handoff: handoff-views eco-handoff
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The frozen database comes first, so that the two makes never build it at once.
+eco-handoff: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(ECO_BUILD)/eco \
+		HANDOFF_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules
+
+# parasitics of every corner from one extraction
+$(HANDOFF)/lichen_fsb_typ.spef: $(HANDOFF_FROM).odb $(HANDOFF_RULES) flow/handoff.tcl
+	HANDOFF_STEP=parasitics HANDOFF_RULES=$(HANDOFF_RULES) $(HANDOFF_OPENROAD) flow/handoff.tcl \
+		2>&1 | tee $(HANDOFF)_parasitics.log
+
+$(filter-out %_typ.spef,$(HANDOFF_SPEF)): $(HANDOFF)/lichen_fsb_typ.spef ;
+
 # Each Liberty corner is written in a session of its own.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lichen_fsb,.gds .lef _slow.lib _fast.lib .v _pg.v .spef .sdc)
+$(HANDOFF)/lichen_fsb_%.lib: $(HANDOFF_FROM).odb $(HANDOFF)/lichen_fsb_%.spef $(HANDOFF_SDC) flow/handoff.tcl
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)_$*.log
 
-handoff: $(HANDOFF_VIEWS)
+$(HANDOFF)/lichen_fsb_%.sdc: $(HANDOFF_FROM).odb $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/handoff.tcl
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)_$*.log
 
-$(HANDOFF)/lichen_fsb_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/abstract.tcl
-	HANDOFF_CORNER=$* $(TIMED_OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract_$*.log
+$(HANDOFF)/lichen_fsb.lef: $(HANDOFF_FROM).odb flow/abstract.tcl
+	$(HANDOFF_OPENROAD) flow/abstract.tcl 2>&1 | tee $(HANDOFF)_lef.log
 
-$(HANDOFF)/lichen_fsb.lef: $(HANDOFF)/lichen_fsb_slow.lib ;
+$(HANDOFF)/lichen_fsb_pin_order.tsv: flow/pin_order.tsv flow/pin_order.py rtl/lichen_fsb.sv
+	python3 flow/pin_order.py --check
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
-$(HANDOFF)/lichen_fsb%: $(BUILD)/final%
+$(addprefix $(HANDOFF)/lichen_fsb,.gds .v _pg.v): $(HANDOFF)/lichen_fsb%: $(HANDOFF_FROM)%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -503,7 +503,8 @@ Over a macro only Metal5 is free for signals, so a macro that lies across
 the data flow is a wall. At the edges the macros block only the pins of the
 edge they share, and those pins are placed in the gaps: the DFI between rb0
 and rb1, the ACE-Lite port between wb0 and wb1, and the clusters between
-the upright macros and the north corners. Signals use Metal1 to Metal5. The
-grid uses Metal1 followpins, horizontal Metal5 straps and vertical
-TopMetal1 straps, and TopMetal2 belongs to the chip. The derived die, the
+the upright macros and the north corners. Signals use Metal2 to Metal5. The
+grid uses Metal1 followpins tied by via stacks to vertical TopMetal1 straps,
+Metal5 stripes only over the macros' supply pins, and TopMetal2 belongs to
+the chip. The derived die, the
 gaps and the placed figures are in ``floorplan.rst``.
