@@ -80,7 +80,7 @@ if {$last_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "last repair: [llength $changed] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   filler_placement $fillers
   detailed_route {*}$route_args
   check_antennas -report_file $build/antenna.rpt

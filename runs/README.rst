@@ -241,3 +241,13 @@ Records of the runs are in this folder.
      - see record
      - 1,498,638 (placed)
      - 026_spread_placement
+   * - V: U's placement, rebuffer chains removed, layers assigned by slack
+     - d205ed5
+     - global route after repair
+     - -0.56 / -12.2 (-0.304 after the tree)
+     - +0.10 / 0
+     - +0.04 (fast)
+     - 120
+     - U's trial: 43,050 router violations after three rounds
+     - 1,498,638 (placed)
+     - 027_detail_route_trials

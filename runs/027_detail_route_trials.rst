@@ -1,0 +1,133 @@
+Run V and detailed-routing trials on the spread placement
+=========================================================
+
+Run V (commit d205ed5, 4 threads) builds the tree and the global routes of
+d205ed5 on run U's placement (record 026): rebuffer chains are removed at
+the end of the clock-tree stage, and global routing assigns layers by slack
+(``-resistance_aware``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk WNS / TNS (ns)
+     - dram_clk WNS (ns)
+     - hold WNS (ns)
+     - other
+   * - clock tree, after repair
+     - -0.304 / -14.9
+     - +0.070
+     - +0.023 (slow), +0.021 (fast)
+     - 29 chain buffers removed; 880 hold buffers, 0.92%; stage 4,413 s
+   * - global route
+     - -1.487 / -264.5
+     - -0.542
+     - not read
+     - overflow 120 (Metal2 1, Metal3 23, Metal4 1, Metal5 95); clk
+       spread 0.328 ns at slow, 0.160 ns at fast; clk macros 0.119 and
+       0.049 ns
+   * - global route, after repair
+     - -0.556 / -12.2
+     - +0.096
+     - +0.074 (slow), +0.038 (fast)
+     - 889 hold buffers, 0.92%; stage 1,467 s
+
+Against run U, setup after repair on the global routes went from -1.210 to
+-0.556 ns and its TNS from -245.9 to -12.2 ns. The gate still stops the
+stage::
+
+   ROUTE_TRIAL: written despite overflow 120, clk setup -0.556 ns
+
+The worst path is now logic depth, not wire: about 30 gates of the grant
+loop from ``arb.kind_q[26]`` to ``arb.entry_line[94]``, with the capture
+clock 0.23 ns ahead of the launch clock.
+
+Detailed routing of run U
+-------------------------
+
+Run U's global routes (overflow 99, clk -1.21 ns) were routed in detail as a
+trial past the gate, with 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations
+     - on Metal2
+     - time (min)
+   * - 0
+     - 74,481
+     - 45,655
+     - 46
+   * - 1
+     - 45,002
+     - 34,863
+     - 34
+   * - 2
+     - 43,050
+     - 33,287
+     - 32
+
+Against run S (87,379 and 62,731 after two rounds at a density of 0.70)
+the spread placement removed 15 to 30% of the violations, and every layer
+but Metal2 fell by half in each round. Metal2 shorts and spacing barely
+moved in round 2, so the trial was stopped there.
+
+Windows
+-------
+
+To see whether the Metal2 violations come from the cells' pin access or
+from traffic, ``flow/route_window.tcl`` routes one 300 x 300 um window of a
+globally routed database in detail, with only the nets whose pins all lie
+inside it. Each window takes a few minutes. On run U's tree, global routes
+of the committed flow (0.30, 0.30, 0.10, 0.10 with ``-resistance_aware``,
+overflow 109):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - cells
+     - round 0
+     - round 1
+     - round 2
+   * - arbiter core, 1050-1350 x 1100-1400
+     - 4,312
+     - 528
+     - 151
+     - 110
+   * - north pins, 830-1130 x 1400-1736
+     - 3,125
+     - 468
+     - 69
+     - 61
+   * - DFI gap, 600-900 x 0-300
+     - 1,711
+     - 250
+     - 39
+     - 31
+   * - west pins, 0-300 x 1100-1400
+     - 2,930
+     - 561
+     - 160
+     - 61
+
+The arbiter window of run U's own routes reached zero in round 3. Inside a
+window the violations clear in two or three rounds, the pin strips and the
+macro edges included, so the Metal2 violations that stay in the full run
+come from the nets that cross between regions, which the global router
+gives Metal2 that the cells' pin access needs.
+
+On the arbiter window, padding every cell by one site on each side
+(re-placed and routed globally inside the window) left 622 and 194
+violations against 679 and 280 without it. Heavier layer adjustments
+(0.45, 0.35, 0.10, 0.10) gave 453, 149 and 98 on the window, but the global
+routes of the full design overflowed 664 times (Metal5 499) against 109,
+so neither was kept.
+
+Not checked
+-----------
+
+The windows leave out every net that crosses their edge, so their counts
+are not a share of a full run. No run with padding or heavier adjustments
+was routed in full.

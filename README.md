@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed cells of run S, the edge floorplan](runs/024_edge_floorplan_place.png)
+![placed cells of run U, the edge floorplan at a target density of 0.60](runs/026_spread_placement.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80. Since commit
 27de415 every macro stands against a core edge with its pins facing the core
@@ -17,39 +17,43 @@ The design is **not signed off**. The RTL is frozen at 8a06a80. Since commit
 (runs P and Q, `runs/023_floorplan_candidates.rst`). The die is sized on the
 netlist as it enters placement, the pins come from a fixed order table, the
 power grid ties every rail to TopMetal1 at every strap, and the shift mode is
-timed with its resets held by case analysis. Run S (7569caf) took this flow
-through global routing (`runs/024_edge_floorplan_routed.rst`). Its global
-routes still overflow (611) and miss setup by 2.0 ns in the grant loop, so
-the stage gate before detailed routing stopped it, and detailed routing was
-started as a trial past the gate. That trial had not finished at the commit
-of these figures, and no sign-off run exists on the edge floorplan yet. The
-last whole sign-off run is run 022 on the old floorplan
-(`runs/022_frozen_rtl_full_pass.rst`). The open items are listed in
-`signoff/pending`.
+timed with its resets held by case analysis. Since b9bfe13 placement
+spreads the cells over the whole core (target density 0.60), and since
+d205ed5 the clock-tree stage removes rebuffer chains and global routing
+assigns layers by slack. Run V (d205ed5, `runs/027_detail_route_trials.rst`)
+reaches global routing with 120 overflow and clk setup -0.56 ns after
+repair, so the stage gate before detailed routing (zero overflow, -0.365
+ns) still stops it. Detailed routing has run only as trials past the gate:
+on run U's routes it stalled at 43,050 violations after three rounds, three
+quarters of them on Metal2. No routed database and no sign-off run exist on
+the edge floorplan yet. The last whole sign-off run is run 022 on the old
+floorplan (`runs/022_frozen_rtl_full_pass.rst`). The open items are listed
+in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run S (commit 7569caf) unless the row names run 022 (RTL
-8a06a80, flow 4537114, old floorplan) or another source.
+Figures are from run V (commit d205ed5, placement of run U at b9bfe13)
+unless the row names run 022 (RTL 8a06a80, flow 4537114, old floorplan) or
+another source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS +0.001 ns after placement, -0.29 ns after the clock tree, -2.00 ns on global routes after repair (grant loop) | run S, open |
-| DRAM clock `dram_clk` | 7.52 ns | +0.26 ns after the clock tree, +0.06 ns on global routes after repair | run S |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree; -0.16 ns on global routes after repair | run S, open |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.10 ns after placement (run U), -0.30 ns after the clock tree, -0.56 ns on global routes after repair (grant loop, logic depth) | run V, open |
+| DRAM clock `dram_clk` | 7.52 ns | +0.07 ns after the clock tree, +0.10 ns on global routes after repair | run V |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree and on global routes after repair (+0.04 ns at fast) | run V; not yet routed in detail |
 | scan shift | both clocks at 40 ns | setup +1.18 ns at sign-off on run 022's routed database, with the resets held high in shift; `make shift-timing` times every stage | `signoff --only slack` on run 022, hold open with func |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check, run 022 |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | floorplan of run S, `check_floorplan.tcl` |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell in it after placement; the exact GDS check has not run on run S | run S, open |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | floorplan of run U (same as run S), `check_floorplan.tcl` on run S |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell in it after placement; the exact GDS check has not run on the edge floorplan | open |
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
-| hold buffers | under 8% of cell area | 1.30% on global routes | run S |
-| clock arrivals | registers near their mean arrival | with the trunk built from the sinks, `clk` registers spread 0.31 ns at slow and 0.15 ns at fast on global routes, insertion 1.41 to 1.72 ns (stock tree of run S: 0.59 ns, 3.17 to 3.75 ns; run 022: 1.93 ns); not yet routed in detail | run T (34b275c), open |
-| global-route overflow | none before detailed routing | 611 | run S, open |
-| routing, DRC, LVS, antenna | clean | detailed routing of run S as a trial: 62,731 router violations after two rounds, mostly Metal2, not finished; run 022: 14,541 DRC markers, 3,061 LVS shorts | open |
+| hold buffers | under 8% of cell area | 0.92% on global routes | run V |
+| clock arrivals | registers near their mean arrival | `clk` registers spread 0.33 ns at slow and 0.16 ns at fast on global routes, insertion 1.43 to 1.76 ns, macro pins 0.12 ns (stock tree of run S: 0.59 ns; run 022: 1.93 ns); not yet routed in detail | run V, open |
+| global-route overflow | none before detailed routing | 120 (run U: 99; run S at density 0.70: 611) | run V, open |
+| routing, DRC, LVS, antenna | clean | detailed routing of run U as a trial: 74,481, 45,002 and 43,050 router violations after three rounds, three quarters on Metal2, stopped; run 022: 14,541 DRC markers, 3,061 LVS shorts | open |
 | static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, run 022 |
@@ -109,23 +113,25 @@ Closed:
 - the project's own checks (below), each shown failing on a bad input
 
 Open:
-- timing on the edge floorplan: the grant loop misses setup by 2.0 ns on the
-  global routes of run S, from clock skew between launch and capture (0.36
-  ns), a long select net (0.47 pF) and a weak gate at its far end, which the
-  sizing-only repair on global routes cannot buffer; hold is -0.16 ns there
-- routing: 611 overflow after the tree, at the west end of wb1 and the
-  arbiter's compare patch, so the stage gate stops run S before detailed
-  routing; the detailed routing of run S ran as a trial and still had
-  62,731 violations after two rounds, three quarters of them on Metal2 where
-  the placement packs cells to 0.70 while the corners stay empty, so
-  routing, DRC, LVS, antenna, electrical, clocks and IR drop have no
-  sign-off figure on the edge floorplan
-- the clock structure: since 34b275c the trees are built from the sinks,
-  with a `buf_16` trunk on a wider rule and the clock nets held to Metal4
-  and Metal5 (run T, `runs/025_clock_trunk.rst`: spread 0.31 ns on global
-  routes, setup 0.43 ns better than run S); it has not been routed in detail,
-  and routing the clock nets before the signals was tried and not kept
-  (`doc/floorplan.rst`)
+- timing on the edge floorplan: clk misses setup by 0.56 ns on the global
+  routes of run V after repair, in about 30 gates of the grant loop from
+  `arb.kind_q` to `arb.entry_line`; the detours of the loop's select nets,
+  which cost run S 2.0 ns, are now taken by the spread placement, the layer
+  assignment by slack and the removal of rebuffer chains
+  (`runs/026_spread_placement.rst`)
+- routing: run V overflows 120 times after the tree, in single GCells at the
+  west end of wb1 and the arbiter core, so the stage gate stops it before
+  detailed routing; detailed routing of run U as a trial stalled at 43,050
+  violations after three rounds, 33,287 of them on Metal2, while windows of
+  the same routes clear in two or three rounds, so the residue comes from
+  nets crossing between regions (`runs/027_detail_route_trials.rst`);
+  routing, DRC, LVS, antenna, electrical, clocks and IR drop have no sign-off
+  figure on the edge floorplan
+- the clock structure: the trees are built from the sinks, with a `buf_16`
+  trunk on a wider rule and the clock nets held to Metal4 and Metal5 (runs
+  T and V: spread 0.31 to 0.33 ns on global routes); they have not been
+  routed in detail, and routing the clock nets before the signals was tried
+  and not kept (`doc/floorplan.rst`)
 - SRAM pin hold and macro edges (run 022: -0.69 ns at `wb1` `A_REN`, LVS
   wires on the inner Metal2 at three macro edges) are not yet judged on the
   edge floorplan
@@ -133,6 +139,10 @@ Open:
   (`eco/`, `signoff/lichen_fsb_eco.toml`); on the clock-tree database of run
   022 they changed 6,954 of 93,017 instances (7.5%); no ECO database of a
   routed design exists
+- hand-off: `make handoff` writes every view for the final and the ECO
+  database, and `doc/integration.rst` holds the integration notes; the views
+  were built only from copies of run 022's final database, with a copy of it
+  standing in for the ECO database, so none exists for the edge floorplan
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
@@ -174,13 +184,14 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 |---|---|
 | `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
-| `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views |
+| `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
 | `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database (`eco/eco.tcl`), in `build/eco` |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
 | `make early` | `signoff run --early` on the placed database |
+| `flow/route_window.tcl` | detailed routing of one window of a globally routed database, a trial of a few minutes (usage in the file) |
 | `make model` | the Murphi models (outside CI) |
 | `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
 | `bash .ci/run` | what CI runs |
@@ -202,5 +213,5 @@ of its inputs changes.
 | `eco/` | the kit update and the ECO script on the frozen database |
 | `tests/` | bad inputs that each check must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, floorplan, plan review, protocol models |
+| `doc/` | specification, interface, floorplan, integration notes, plan review, protocol models |
 | `runs/` | run table, run records and layout pictures |
