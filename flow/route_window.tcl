@@ -3,12 +3,12 @@
 #   WINDOW_DB=build/u1/route.odb WINDOW="1050 1100 1350 1400" WINDOW_OUT=build/w1 \
 #     WINDOW_ITER=1 openroad -threads 3 -no_init -exit flow/route_window.tcl
 #
-# Only the nets with every pin and port inside the window are kept, with their global
-# routes, so the router's violations of one region can be read in minutes.
-# Nets that cross the window edge are left out, so the counts are lower than
-# the region's share of a full run. WINDOW_PAD and WINDOW_ADJUST place and
-# route the window again, with cell padding in sites and the Metal2 to
-# Metal5 layer adjustments.
+# Only the nets with every pin and port inside the window are kept, with
+# their global routes, so the router's violations of one region can be read
+# in minutes. Nets that cross the window edge are left out, so the counts
+# are lower than the region's share of a full run. WINDOW_ADJUST (layer and
+# value pairs) routes the window globally again, after WINDOW_PAD sites of
+# padding on each side of every cell if given, on WINDOW_LAYERS.
 
 source flow/session.tcl
 set ::clock_tree_built 1
@@ -52,14 +52,16 @@ foreach inst [$block getInsts] {
 puts "window: $dropped nets dropped, $removed instances removed, [llength [$block getInsts]] left"
 
 # placement and global routing again
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set layers Metal2-Metal5
+if {[info exists ::env(WINDOW_LAYERS)]} { set layers $::env(WINDOW_LAYERS) }
+set_routing_layers -signal $layers -clock Metal4-Metal5
 if {[info exists ::env(WINDOW_PAD)] && $::env(WINDOW_PAD) > 0} {
   set_placement_padding -global -left $::env(WINDOW_PAD) -right $::env(WINDOW_PAD)
   detailed_placement -max_displacement {100 50}
   check_placement
 }
 if {[info exists ::env(WINDOW_ADJUST)]} {
-  foreach layer {Metal2 Metal3 Metal4 Metal5} value $::env(WINDOW_ADJUST) {
+  foreach {layer value} $::env(WINDOW_ADJUST) {
     set_global_routing_layer_adjustment $layer $value
   }
   global_route -allow_congestion -congestion_iterations 10

@@ -123,7 +123,10 @@ On the arbiter window, padding every cell by one site on each side
 violations against 679 and 280 without it. Heavier layer adjustments
 (0.45, 0.35, 0.10, 0.10) gave 453, 149 and 98 on the window, but the global
 routes of the full design overflowed 664 times (Metal5 499) against 109,
-so neither was kept.
+so neither was kept. The requirements allow signals on Metal1 too: with
+Metal1 in the window's global routes (adjustment 0.70) the router put 1.1
+mm on it and left 756 and 256 violations against 679 and 280, so the flow
+keeps Metal2 as its lowest signal layer.
 
 Not checked
 -----------
