@@ -128,6 +128,23 @@ Metal1 in the window's global routes (adjustment 0.70) the router put 1.1
 mm on it and left 756 and 256 violations against 679 and 280, so the flow
 keeps Metal2 as its lowest signal layer.
 
+A window of 600 x 600 um over the arbiter core (900-1500 x 950-1550,
+15,330 cells) behaves like the full run: 9,643, 5,596 and 5,540 violations
+in three rounds, 630 for every thousand cells in round 0 against 122 in the
+300 um window and about 790 in the full run. The more of the nets that
+cross between regions a window holds, the more Metal2 violations are left,
+which points at the global routes giving Metal2 to those nets where the
+cells' pin access needs it. With 0.45 on Metal2 and the rest as committed,
+the same window left 7,891 and 3,695 violations in two rounds (18% and 34%
+fewer), while global routing of the full design overflowed 378 times
+(Metal5 296, Metal3 61), all in the arbiter core at x 1000 to 1600 um and
+y 1000 to 1600 um, where the committed set leaves its 109. This window
+takes about 12 minutes a round on 4 threads and is the yardstick for the
+next changes.
+
+Run V was also routed in detail as a trial, two rounds on 8 threads: 76,067
+violations after round 0 (Metal2 43,817).
+
 Not checked
 -----------
 
