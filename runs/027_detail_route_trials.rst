@@ -143,7 +143,19 @@ takes about 12 minutes a round on 4 threads and is the yardstick for the
 next changes.
 
 Run V was also routed in detail as a trial, two rounds on 8 threads: 76,067
-violations after round 0 (Metal2 43,817).
+violations after round 0 (Metal2 43,817) and 43,780 after round 1. The
+router's report places them below (red, over run U's placed cells, which
+run V shares up to the tree). Metal2 holds 16,808 of its entries, and
+6,464 of all entries lie in the arbiter core (x 1,000 to 1,500 um, y 1,050
+to 1,450 um), in bands at y 1,090 to 1,140 um and x 1,110 to 1,140 and
+1,190 to 1,300 um. The nets named most often there are the buses of the
+arbiter's address compare (``arb.addr_q``, ``arb.present_addr``,
+``arb.entry_line``), so the compare patch that overflowed in the old
+floorplans is also where the router fails. A second cluster sits north of
+rb0 at x 550 to 750 um.
+
+.. image:: 027_route_violations.png
+   :width: 480
 
 Not checked
 -----------

@@ -123,8 +123,9 @@ Open:
   west end of wb1 and the arbiter core, so the stage gate stops it before
   detailed routing; detailed routing of run U as a trial stalled at 43,050
   violations after three rounds, 33,287 of them on Metal2, while windows of
-  the same routes clear in two or three rounds, so the residue comes from
-  nets crossing between regions (`runs/027_detail_route_trials.rst`);
+  the same routes clear in two or three rounds, and run V's trial places
+  the residue in the buses of the arbiter's address compare
+  (`runs/027_detail_route_trials.rst`);
   routing, DRC, LVS, antenna, electrical, clocks and IR drop have no sign-off
   figure on the edge floorplan
 - the clock structure: the trees are built from the sinks, with a `buf_16`
