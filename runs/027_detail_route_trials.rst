@@ -157,6 +157,13 @@ rb0 at x 550 to 750 um.
 .. image:: 027_route_violations.png
    :width: 480
 
+Extracted, these unfinished routes give clk setup -2.129 ns (TNS -360.3)
+and hold +0.013 ns at fast, with the clk registers spread 0.401 ns at slow
+and 0.246 ns at fast and the clk macro pins 0.125 ns. The worst paths end
+in the compare patch (``arb.line_equal_q`` to ``arb.grant_addr``), where a
+nand4_1 at the end of a detoured net takes 1.85 ns, so the figure says
+more about the router's detours there than about the design.
+
 Not checked
 -----------
 
