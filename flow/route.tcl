@@ -10,14 +10,17 @@ load_design cts
 # dram_clk spread its arrivals to 0.97 ns, on Metal4 and Metal5 to 0.25 ns.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Capacity held back for pin access and the grid. The heavier set of the
-# placement trials (0.65, 0.50, 0.15, 0.15) reported 37,047 overflow on the
-# placement of run K, this one 5,168 on the same placement, with Metal2 at
-# 60% and Metal3 at 71% of what is left.
-set_global_routing_layer_adjustment Metal2 0.30
+# Capacity held back for pin access and the grid
+# The detailed router's violations stay on Metal2 where global routing hands
+# Metal2 to nets crossing between regions, since the cells' pins need it too.
+# Metal4 and Metal5 run at a third of their capacity, so they keep little in
+# reserve. On a 600 um window of run U's tree, 0.45, 0.30, 0.05 and 0.05 left
+# 8,370 and 3,672 violations in two rounds against 9,643 and 5,596 with 0.30,
+# 0.30, 0.10 and 0.10, and the whole design overflowed 78 times against 109.
+set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # SRAM antenna cells
 # The macros' LEF has no antenna values, so check_antennas can't see a long

@@ -142,6 +142,38 @@ y 1000 to 1600 um, where the committed set leaves its 109. This window
 takes about 12 minutes a round on 4 threads and is the yardstick for the
 next changes.
 
+Metal4 and Metal5 run at a third of their capacity, so the next set keeps
+0.45 on Metal2 and 0.30 on Metal3 and holds back only 0.05 on Metal4 and
+Metal5. The whole design then overflowed 78 times (Metal5 61, Metal3 16),
+fewer than the 109 of the committed set, and the window left 8,370 and
+3,672 violations in two rounds, 13% and 34% fewer. ``route.tcl`` now uses
+it. Each set was routed globally on run U's tree by the commands now in
+``flow/global_route_trial.tcl``, and the window read those routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2 to Metal5
+     - overflow
+     - window, round 0
+     - window, round 1
+   * - 0.30, 0.30, 0.10, 0.10 (was committed)
+     - 109
+     - 9,643
+     - 5,596
+   * - 0.45, 0.30, 0.10, 0.10
+     - 378
+     - 7,891
+     - 3,695
+   * - 0.45, 0.35, 0.10, 0.10
+     - 664
+     - not run
+     - not run
+   * - 0.45, 0.30, 0.05, 0.05 (now in route.tcl)
+     - 78
+     - 8,370
+     - 3,672
+
 Run V was also routed in detail as a trial, two rounds on 8 threads: 76,067
 violations after round 0 (Metal2 43,817) and 43,780 after round 1. The
 router's report places them below (red, over run U's placed cells, which
