@@ -196,6 +196,50 @@ in the compare patch (``arb.line_equal_q`` to ``arb.grant_addr``), where a
 nand4_1 at the end of a detoured net takes 1.85 ns, so the figure says
 more about the router's detours there than about the design.
 
+Run X (commit 9abbb42) routed run V's tree globally with these adjustments
+and the full repair of ``route.tcl``: overflow 83 (Metal5 72, Metal3 8,
+Metal4 3) against 120, and clk setup -1.415 ns before repair and -0.660 ns
+(TNS -44.6) after it, against -0.556 ns (TNS -12.2) in run V. Hold was met
+at both corners (+0.074 ns at slow). The gate stopped it::
+
+   ROUTE_TRIAL: written despite overflow 83, clk setup -0.613 ns
+
+Routability-driven placement
+----------------------------
+
+Run W placed run U's power-grid database with ``-routability_driven`` added
+to the timing-driven pass of global placement. The placer inflated the
+cells in congested bins and gave up short of its goal, as in record 006::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1012] Total routability artificial inflation: 224375.34 (+15.25%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - clk after placement repair (ns)
+     - overflow on the placement
+     - 600 um window, round 0
+     - per thousand cells
+   * - U, committed
+     - -0.104 / -0.3
+     - 153
+     - 9,877 (15,067 cells)
+     - 656
+   * - W, routability-driven
+     - -1.112 / -161.5
+     - 0
+     - 2,739 (9,633 cells)
+     - 284
+
+The overflow figures are global routes of the placed design with 0.30,
+0.30, 0.10 and 0.10, without the tree. Spreading the arbiter core removes
+the overflow and more than half of the router's violations there, but it
+costs a second of setup in the grant loop before the tree, so it was not
+kept as it is. A density limit over the compare cells alone, which would
+leave the loop's other cells in place, is the next thing to try.
+
 Not checked
 -----------
 

@@ -251,3 +251,23 @@ Records of the runs are in this folder.
      - U's trial: 43,050 router violations after three rounds
      - 1,498,638 (placed)
      - 027_detail_route_trials
+   * - W: routability-driven global placement (not kept)
+     - 9abbb42 with ``-routability_driven``
+     - placement, global routes without the tree
+     - -1.11 / -161.5 (placement)
+     - not read
+     - not run
+     - 0 (on the placement)
+     - not routed
+     - not read
+     - 027_detail_route_trials
+   * - X: V's tree, layer adjustments of 23cd8a1
+     - 9abbb42
+     - global route after repair
+     - -0.66 / -44.6
+     - +0.10 / 0
+     - +0.07 (slow)
+     - 83
+     - not routed
+     - 1,498,638 (placed)
+     - 027_detail_route_trials

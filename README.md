@@ -21,8 +21,9 @@ timed with its resets held by case analysis. Since b9bfe13 placement
 spreads the cells over the whole core (target density 0.60), and since
 d205ed5 the clock-tree stage removes rebuffer chains and global routing
 assigns layers by slack. Since 23cd8a1 global routing holds back more of
-Metal2 and less of Metal4 and Metal5, which no run has yet taken through
-the whole flow. Run V (d205ed5, `runs/027_detail_route_trials.rst`)
+Metal2 and less of Metal4 and Metal5: on run V's tree (run X) overflow fell
+to 83 and clk setup after repair ended at -0.66 ns, and no run has taken it
+into detailed routing yet. Run V (d205ed5, `runs/027_detail_route_trials.rst`)
 reaches global routing with 120 overflow and clk setup -0.56 ns after
 repair, so the stage gate before detailed routing (zero overflow, -0.365
 ns) still stops it. Detailed routing has run only as trials past the gate:
