@@ -55,7 +55,7 @@ another source.
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
 | hold buffers | under 8% of cell area | 0.92% on global routes | run V |
 | clock arrivals | registers near their mean arrival | `clk` registers spread 0.33 ns at slow and 0.16 ns at fast on global routes, insertion 1.43 to 1.76 ns, macro pins 0.12 ns (stock tree of run S: 0.59 ns; run 022: 1.93 ns); not yet routed in detail | run V, open |
-| global-route overflow | none before detailed routing | 120 (run U: 99; run S at density 0.70: 611) | run V, open |
+| global-route overflow | none before detailed routing | 120; 83 with the layer adjustments of 23cd8a1 (run X, 9abbb42, clk -0.66 ns after repair); run S at density 0.70: 611 | run V, open |
 | routing, DRC, LVS, antenna | clean | detailed routing of run U as a trial: 74,481, 45,002 and 43,050 router violations after three rounds, three quarters on Metal2, stopped; run 022: 14,541 DRC markers, 3,061 LVS shorts | open |
 | static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
