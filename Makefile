@@ -27,7 +27,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan pdn global-place place image congestion ci-flow early model clean FORCE
-.PHONY: cts route detail-route final gds handoff signoff
+.PHONY: cts route detail-route routed-repair final gds handoff signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -38,6 +38,7 @@ image: $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 detail-route: $(BUILD)/detail_route.odb
+routed-repair: $(BUILD)/routed_repair.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -122,6 +123,15 @@ $(STAMPS)/detail_route: $(BUILD)/route.odb FORCE
 
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 	$(TIMED_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route.log
+
+# repair on the extracted wires, rerouting the nets it touches: a trial stage
+# outside the chain to final.odb, since on run Y's database it took setup
+# from -1.57 to -3.01 ns (runs/028_routability_placement.rst)
+$(STAMPS)/routed_repair: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,routed_repair,$< flow/routed_repair.tcl $(SESSION))
+
+$(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
+	$(TIMED_OPENROAD) flow/routed_repair.tcl 2>&1 | tee $(BUILD)/routed_repair.log
 
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)

@@ -49,18 +49,6 @@ proc split_regions {items count span} {
   return [concat [split_regions $first $count $span] [split_regions $second $count $span]]
 }
 
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend found $iterm }
-  }
-  return $found
-}
-
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
 # Buffer levels below a net
 proc depth_below {net} {
   set depth 0
@@ -359,6 +347,7 @@ report_slack "before repair"
 # timing repair
 # The hold margin covers the step from estimated wires to extracted ones.
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_delay_chains
 repair_timing -hold -hold_margin 0.03
 
 # detailed placement
@@ -374,36 +363,6 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement -max_displacement {600 300}
 optimize_mirroring
 check_placement -verbose
-
-# delay chains
-# The first setup pass leaves rebuffer cells in series, each driving only
-# the next one, up to 41 in a row. Such a chain adds up to 2.8 ns to the
-# grant loop and no hold check needs it, so every chain of three or more is
-# removed. Called with no instances, remove_buffers removes every buffer in
-# the design, so the list is checked first.
-set next_buffer {}
-set has_driver {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} continue
-  set net [[$inst findITerm X] getNet]
-  set sinks [loads $net]
-  if {[llength [$net getBTerms]] || [llength $sinks] != 1} continue
-  set next [[lindex $sinks 0] getInst]
-  if {![string match rebuffer* [$next getName]] || ![is_buffer $next]} continue
-  dict set next_buffer [$inst getName] [$next getName]
-  dict set has_driver [$next getName] 1
-}
-set chain_cells {}
-dict for {head -} $next_buffer {
-  if {[dict exists $has_driver $head]} continue
-  set chain [list $head]
-  while {[dict exists $next_buffer [lindex $chain end]]} {
-    lappend chain [dict get $next_buffer [lindex $chain end]]
-  }
-  if {[llength $chain] >= 3} { lappend chain_cells {*}$chain }
-}
-puts "delay chains: [llength $chain_cells] buffers removed"
-if {[llength $chain_cells]} { remove_buffers {*}$chain_cells }
 
 # reports
 estimate_parasitics -placement

@@ -21,13 +21,9 @@ write_verilog -remove_cells $physical $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
 # parasitics
-# The platform's rules hold one RC model, so the slow and the fast corner
-# share this extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+# final.spef is the nominal extraction, final_slow.spef and final_fast.spef
+# its corner copies (read_extraction in session.tcl).
+read_extraction final
 
 # constraints as timed, with the reference pins of the built tree
 write_sdc $build/final.sdc

@@ -31,7 +31,15 @@ foreach net [fanout_roots] {
 }
 set_dont_touch [get_nets fanout_tree*]
 
-global_placement -density 0.60 -timing_driven
+# The timing-driven pass is also routability-driven: it inflates the cells in
+# the bins that its congestion estimate finds full. Without it the arbiter's
+# address compare packed to 656 router violations per thousand cells in a
+# 600 um window after one round and the tree's global routes overflowed 78 to
+# 120 times; with it the placement's global routes had no overflow and the
+# window 284 per thousand cells (run W, record 027). Its setup loss at
+# placement, -1.11 ns against -0.10, was a chain of 36 rebuffer cells; with
+# the chains removed it is -0.57 ns (record 028).
+global_placement -density 0.60 -timing_driven -routability_driven
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect

@@ -11,13 +11,11 @@ set database $::env(HANDOFF_DB)
 set folder $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 file mkdir $folder
+source flow/spef.tcl
 
 # sign-off corners
 # Standard-cell and SRAM Liberty of each corner, and the factor on the
-# extracted capacitance. The kit's extraction rules are nominal only, so
-# sign-off scales the capacitance by 1.12 for the slow corner (maximum RC)
-# and by 0.88 for the fast one (minimum RC), the spread of the kit's other
-# rule sets. We do the same on the *C_UNIT line of the SPEF.
+# extracted capacitance (scale_spef in spef.tcl).
 set corners {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1}
@@ -43,27 +41,7 @@ switch $step {
   parasitics {
     read_db $database
 
-    # via resistance
-    # Sign-off sets each cut layer's resistance from the technology LEF
-    # before it extracts, in place of the 2 ohm a cut that setRC.tcl leaves
-    # in the database, and so do we.
-    set tech [ord::get_db_tech]
-    set layer NULL
-    set file [open $platform/lef/sg13g2_tech.lef]
-    foreach line [split [read $file] \n] {
-      regsub {#.*} $line {} line
-      if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer [$tech findLayer $name]
-      } elseif {[regexp {^\s*END\M} $line]} {
-        set layer NULL
-      } elseif {$layer ne "NULL" && [$layer getType] eq "CUT"
-                && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        puts "[$layer getName]: [$layer getResistance] ohm a cut in the database, $ohms in the LEF"
-        $layer setResistance $ohms
-        set layer NULL
-      }
-    }
-    close $file
+    lef_via_resistance $platform/lef/sg13g2_tech.lef
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
@@ -72,26 +50,7 @@ switch $step {
 
     # one copy a corner, each with its own capacitance unit
     dict for {corner values} $corners {
-      set scale [lindex $values 2]
-      set input [open $nominal]
-      set output [open $folder/lichen_fsb_$corner.spef.part w]
-      set found 0
-      while {[gets $input line] >= 0} {
-        if {$line eq "*C_UNIT 1 PF"} {
-          puts $output "*C_UNIT $scale PF"
-          set found 1
-          break
-        }
-        puts $output $line
-      }
-      if {!$found} { error "$nominal has no *C_UNIT 1 PF line" }
-      fcopy $input $output
-      close $input
-      close $output
-      puts "lichen_fsb_$corner.spef: capacitance x$scale"
-    }
-    dict for {corner values} $corners {
-      file rename -force $folder/lichen_fsb_$corner.spef.part $folder/lichen_fsb_$corner.spef
+      scale_spef $nominal $folder/lichen_fsb_$corner.spef [lindex $values 2]
     }
     file delete $nominal
   }

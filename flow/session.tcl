@@ -11,6 +11,8 @@ set sram_masters {
 set build build/flow
 if {[info exists ::env(FLOW_BUILD)]} { set build $::env(FLOW_BUILD) }
 
+source flow/spef.tcl
+
 # corners
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -97,6 +99,51 @@ proc may_end {inst} {
     if {[string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]} { return 0 }
   }
   return 1
+}
+
+# Loads of a net: every pin on it that is not an output
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Delay chains
+# A setup pass of repair_timing leaves rebuffer cells in series, each driving
+# only the next one, up to 41 in a row. Such a chain adds up to 3.9 ns to the
+# grant loop and no hold check needs it, so every chain of three or more is
+# removed after each setup pass. Called with no instances, remove_buffers
+# removes every buffer in the design, so the list is checked first.
+proc remove_delay_chains {} {
+  set next_buffer {}
+  set has_driver {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    set sinks [loads $net]
+    if {[llength [$net getBTerms]] || [llength $sinks] != 1} continue
+    set next [[lindex $sinks 0] getInst]
+    if {![string match rebuffer* [$next getName]] || ![is_buffer $next]} continue
+    dict set next_buffer [$inst getName] [$next getName]
+    dict set has_driver [$next getName] 1
+  }
+  set chain_cells {}
+  dict for {head -} $next_buffer {
+    if {[dict exists $has_driver $head]} continue
+    set chain [list $head]
+    while {[dict exists $next_buffer [lindex $chain end]]} {
+      lappend chain [dict get $next_buffer [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} { lappend chain_cells {*}$chain }
+  }
+  puts "delay chains: [llength $chain_cells] buffers removed"
+  if {[llength $chain_cells]} { remove_buffers {*}$chain_cells }
 }
 
 # Removes the buffers that repair put behind a net and connects their loads
@@ -328,4 +375,34 @@ proc changed_nets {before} {
     }
   }
   return $changed
+}
+
+# Antenna rounds on a routed design. A round needs room for its diodes, so
+# the fill comes out and goes back in, and the router runs again.
+proc antenna_rounds {rounds fillers route_args} {
+  set round 0
+  while {$round < $rounds && [check_antennas]} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $fillers
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file $::build/antenna.rpt
+}
+
+# Extraction of the routed wires into <stage>.spef, as sign-off extracts:
+# the kit's rules, via resistance from the LEF, and the capacitance times
+# 1.12 at the slow corner and 0.88 at the fast one (spef.tcl). With the
+# platform's rules and one nominal SPEF at both corners, run Y read -1.13 ns
+# of setup where sign-off found -1.57 ns.
+proc read_extraction {stage} {
+  lef_via_resistance $::platform/lef/sg13g2_tech.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $::build/$stage.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    scale_spef $::build/$stage.spef $::build/${stage}_$corner.spef $scale
+    read_spef -corner $corner $::build/${stage}_$corner.spef
+  }
 }
