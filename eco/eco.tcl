@@ -48,7 +48,14 @@ if {[info exists ::env(ECO_START)]} { set start $::env(ECO_START) }
 load_design $start
 source $kit/setRC.tcl
 set_dont_use $banned
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# The layer adjustments of route.tcl. Without them the ECO's 14,861 rerouted
+# nets left 86,209 violations after the router's first round on run Y's
+# database (this setting has not yet run in an ECO).
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 set block [ord::get_db_block]
 set routed 0
@@ -128,11 +135,15 @@ proc read_parasitics {} {
     estimate_parasitics -placement
     return
   }
+  # as read_extraction in session.tcl, with the updated kit's rules
+  lef_via_resistance $::platform/lef/sg13g2_tech.lef
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::kit/IHP_rcx_patterns.rules
   write_spef $::eco/eco.spef
-  read_spef -corner slow $::eco/eco.spef
-  read_spef -corner fast $::eco/eco.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    scale_spef $::eco/eco.spef $::eco/eco_$corner.spef $scale
+    read_spef -corner $corner $::eco/eco_$corner.spef
+  }
 }
 
 # routing of the changed nets
@@ -145,7 +156,7 @@ proc route_changes {before} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "[llength $changed] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   filler_placement $::fillers
   detailed_route {*}$::route_args
   set round 0
@@ -264,7 +275,14 @@ if {$routed} {
   route_changes $before
 }
 write_views
-read_parasitics
+# Extraction rewrites the router's wires at pins, and a router run after it
+# stopped on non-orthogonal wires (DRT-1010, run Y's repair stage), so the
+# swaps are timed on the global routes and only the end is extracted.
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_slack "after the swaps"
 
 # repair
