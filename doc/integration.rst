@@ -83,12 +83,14 @@ at the pins fits inside these figures.
 
 Inside, each clock is buffered from its pin by a separate tree. Every ``clk``
 flip-flop is seven cells from the pin and every ``dram_clk`` flip-flop five
-(``floorplan.rst``, Clock trees). The insertion delay is not final, because
-no tree of the current floorplan has been routed in detail. On the global
-routes of run T the ``clk`` registers sit 1.41 to 1.72 ns from the pin at
-the slow corner (mean 1.58 ns) and 0.56 to 0.71 ns at the fast corner (mean
-0.63 ns). For ``dram_clk`` the only figure is 1.19 to 1.44 ns at slow, on the
-global routes of the run Q placement with the same tree. The port budgets
+(``floorplan.rst``, Clock trees). On the routed database of run Y
+(``runs/028_routability_placement.rst``) the ``clk`` registers sit 1.50 to
+1.83 ns from the pin at the slow corner (mean 1.68 ns) and 0.71 to 0.92 ns
+at the fast corner (mean 0.82 ns); the ``dram_clk`` registers 1.14 to 1.51
+ns at slow (mean 1.22 ns) and 0.54 to 0.82 ns at fast (mean 0.59 ns), as
+``scripts/check_final.tcl`` reads them. Sign-off puts the port registers
+within 0.18 ns (``clk``) and 0.08 ns (``dram_clk``) of their mean at slow.
+These figures are not final while setup is still open. The port budgets
 below count from the registers' mean arrival, so the chip's tree should treat
 each clock pin as a sink whose insertion is that mean. The Liberty models
 carry it in their arcs from the clock pins. The same holds for the PHY, since
@@ -525,8 +527,9 @@ a strap carries 1.7 mA at the mean current density, and fed from its two ends
 only it would add 3.4 mV. The pitch of the chip's TopMetal2 straps is the
 chip's choice and is not given here.
 
-Run 022 measured 105.0 mW for the block, 99.7 mW of it in the cells (83.1 mA
-at 1.20 V). The densest 37.8 um square reached about seven times the mean
+Sign-off measured 102.4 mW for the block on run Y's routed database (run
+022, old floorplan: 105.0 mW, 99.7 mW of it in the cells, 83.1 mA at
+1.20 V). The densest 37.8 um square reached about seven times the mean
 current density, and the grid is sized for that.
 
 IR drop
@@ -538,10 +541,12 @@ each net fed over its TopMetal1 pins. The 3% is therefore the block's share
 from its TopMetal1 pins down. The drop that the chip may spend above those
 pins is not yet given.
 
-The only figure for the current grid is an estimate by
-``analyze_power_grid`` on the placement of run Q, with each cell given its
-typical-corner power scaled to run 022's total and no clock tree yet
-(``floorplan.rst``, Estimate).
+Sign-off's ir check on run Y's routed database found a worst static drop of
+3.29 mV (0.27%) on VDD and 3.35 mV (0.28%) on VSS, with ideal supplies at
+the 64 TopMetal1 pin shapes of each net, so the block uses a tenth of its
+3% share. The estimate below, by ``analyze_power_grid`` on the placement of
+run Q with each cell given its typical-corner power scaled to run 022's
+total and no clock tree, came before it (``floorplan.rst``, Estimate).
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +561,7 @@ typical-corner power scaled to run 022's total and no clock tree yet
      - 2.50 mV (0.21%)
      - west of the centre, (537.6, 770.8)
 
-The sign-off ir check has not yet reported on a routed database of this
-floorplan (``signoff/pending``, ``lichen_fsb:ir``).
+The sign-off ir check passes on run Y.
 
 Keep-out corner
 ---------------
@@ -594,9 +598,9 @@ The corner is checked twice. ``scripts/check_floorplan.tcl`` checks the
 blockage, the obstructions on all eight layers, and that no instance, row or
 supply shape below Metal5 lies in it. ``scripts/check_final.tcl`` (part
 ``keepout``) reads the cells from the final database and every shape on
-Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run S no
-cell lies in the corner after placement, but the GDS check has not run on
-this floorplan, since run S has no final GDS yet.
+Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run Y's
+final database and GDS no cell and no shape on Metal1 to Metal4 or Via1 to
+Via4 lies in the corner.
 
 Note that ``flow/abstract.tcl`` writes the LEF with
 ``-bloat_occupied_layers``, which may cover a used layer with one obstruction
@@ -669,9 +673,10 @@ with cell models made from the kit's typical Liberty, ``test_mode`` and
 ``scan_en`` high, the resets high and both clocks at 40 ns. Each chain is
 filled with alternating bits and followed by a 32-bit marker of its own, and
 passes when the marker comes back after exactly its traced length. On the
-final netlist of run 022 (old floorplan) all eight chains returned their
-pattern with no bit wrong. The check has not run on the current floorplan,
-which has no final netlist yet. Shift timing figures are in ``README.md``.
+final netlist of run Y all eight chains returned their pattern with no bit
+wrong. Sign-off times the ``shift`` mode on run Y with setup met (+1.65 ns at
+slow) and hold as in ``func`` (three paths into ``wb1``'s byte-mask pins
+miss by up to 0.049 ns at fast).
 
 Hand-off views
 --------------
@@ -768,23 +773,19 @@ these runs.
      - source
    * - die, pin places, supply straps, scan chain lengths
      - floorplan and placement of run S (7569caf)
-   * - ``clk`` insertion delay
-     - global routes of run T (34b275c)
-   * - ``dram_clk`` insertion delay
-     - global routes of the run Q placement (``floorplan.rst``)
+   * - clock insertion delays, port register skew
+     - routed database of run Y (73b0670), ``check_final.tcl`` and sign-off
+   * - IR drop, power
+     - sign-off of run Y
    * - IR drop estimate
      - ``analyze_power_grid`` on the placement of run Q
-   * - power
-     - run 022 (old floorplan)
-   * - scan shift through all chains
-     - final netlist of run 022 (old floorplan)
+   * - keep-out, scan shift through all chains
+     - final database, GDS and netlist of run Y
 
 Not yet done on the current floorplan:
 
-- a routed database, so no hand-off views of this floorplan exist. The
-  hand-off commands were run once, on the unrouted clock-tree database of
-  run L (``runs/020_clock_tree_global_route.rst``), only to prove them.
-- a sign-off run, including the ir, DRC, LVS, antenna and timing checks
-- the GDS part of the keep-out check and the scan shift simulation
-- the kit-update ECO, which has run only on the clock-tree database of
-  run 022
+- setup and electrical closure: run Y misses setup by 1.57 ns and hold by
+  0.049 ns at sign-off, so its timing models describe a block that does not
+  yet meet 137 MHz at the slow corner
+- the kit-update ECO through sign-off; it has run as a trial on run Y's
+  final database

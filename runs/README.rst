@@ -271,3 +271,13 @@ Records of the runs are in this folder.
      - not routed
      - 1,498,638 (placed)
      - 027_detail_route_trials
+   * - Y: W's placement through the tree, global and detailed routing
+     - 73b0670 (placement of run W, same script)
+     - final database and GDS; sign-off run (record 028)
+     - -1.57 / -393.6 (sign-off); -0.49 / -84.8 on global routes after repair
+     - +0.15 / 0 (flow's extraction as sign-off extracts)
+     - -0.049 (fast, 3 endpoints at wb1 B_BM)
+     - 0
+     - 0 router violations; sign-off DRC, LVS and antenna pass
+     - 1,585,771 (final)
+     - 028_routability_placement

@@ -9,59 +9,62 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![placed cells of run U, the edge floorplan at a target density of 0.60](runs/026_spread_placement.png)
+![routed layout of run Y, final database](runs/028_routed.png)
 
-The design is **not signed off**. The RTL is frozen at 8a06a80. Since commit
-27de415 every macro stands against a core edge with its pins facing the core
-(`doc/floorplan.rst`), chosen over upright macro pairs on the full netlist
-(runs P and Q, `runs/023_floorplan_candidates.rst`). The die is sized on the
-netlist as it enters placement, the pins come from a fixed order table, the
-power grid ties every rail to TopMetal1 at every strap, and the shift mode is
-timed with its resets held by case analysis. Since b9bfe13 placement
-spreads the cells over the whole core (target density 0.60), and since
-d205ed5 the clock-tree stage removes rebuffer chains and global routing
-assigns layers by slack. Since 23cd8a1 global routing holds back more of
-Metal2 and less of Metal4 and Metal5: on run V's tree (run X) overflow fell
-to 83 and clk setup after repair ended at -0.66 ns, and no run has taken it
-into detailed routing yet. Run V (d205ed5, `runs/027_detail_route_trials.rst`)
-reaches global routing with 120 overflow and clk setup -0.56 ns after
-repair, so the stage gate before detailed routing (zero overflow, -0.365
-ns) still stops it. Detailed routing has run only as trials past the gate:
-on run U's routes it stalled at 43,050 violations after three rounds, three
-quarters of them on Metal2. No routed database and no sign-off run exist on
-the edge floorplan yet. The last whole sign-off run is run 022 on the old
-floorplan (`runs/022_frozen_rtl_full_pass.rst`). The open items are listed
-in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at 8a06a80. Every macro
+stands against a core edge with its pins facing the core
+(`doc/floorplan.rst`, chosen over upright macro pairs in runs P and Q), the
+die is sized on the netlist as it enters placement, the pins come from a
+fixed order table, the power grid ties every rail to TopMetal1 at every
+strap, and the shift mode is timed with its resets held by case analysis.
+Since 73b0670 global placement is timing- and routability-driven, and the
+clock-tree stage removes the chains of rebuffer cells that setup repair
+leaves. Run Y (`runs/028_routability_placement.rst`) is the first routed
+database of the edge floorplan: global routes without overflow after the
+tree, detailed routing with no violation after eight rounds, antenna rounds
+to zero, and a sign-off run in which lock, design, size, bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, sdc, constrained,
+exceptions, corners, parasitics, placement, macros, grid, power, routing,
+DRC (without metal density, which sign-off did not check), LVS, antenna,
+IR drop and clocks pass. Setup misses by 1.57 ns in the grant loop, hold by
+0.049 ns at three SRAM byte-mask pins, 3 pins miss the slew limit and 24
+the capacitance limit. The repair on extracted wires crashed OpenROAD inside
+run Y's routing stage; as a stage of its own (`flow/routed_repair.tcl`) it
+made setup worse (-3.01 ns after rerouting), so it stays a trial outside
+the chain and the final database is the routed one, as in run Y. The open
+items
+are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run V (commit d205ed5, placement of run U at b9bfe13)
-unless the row names run 022 (RTL 8a06a80, flow 4537114, old floorplan) or
-another source.
+Figures are from run Y (commit 73b0670, sign-off run of 2026-12-21 on its
+final database) unless the row names run 022 (RTL 8a06a80, old floorplan)
+or another source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.10 ns after placement (run U), -0.30 ns after the clock tree, -0.56 ns on global routes after repair (grant loop, logic depth) | run V, open |
-| DRAM clock `dram_clk` | 7.52 ns | +0.07 ns after the clock tree, +0.10 ns on global routes after repair | run V |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met after the clock tree and on global routes after repair (+0.04 ns at fast) | run V; not yet routed in detail |
-| scan shift | both clocks at 40 ns | setup +1.18 ns at sign-off on run 022's routed database, with the resets held high in shift; `make shift-timing` times every stage | `signoff --only slack` on run 022, hold open with func |
-| `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check, run 022 |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -1.57 ns (TNS -393.6 ns, 810 of 23,724 endpoints), `arb.kind_q` to `arb.grant_id`, the grant loop; -0.49 ns on global routes after repair | sign-off, run Y, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.15 ns in the flow's extraction as sign-off extracts) | sign-off, run Y |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | -0.049 ns at fast on 3 endpoints (`xbar.wr_strb` to `wbuf.wb1.macro/B_BM`), met at slow | sign-off, run Y, open |
+| scan shift | both clocks at 40 ns | setup met in `shift`; hold as in `func` (the same 3 endpoints) | sign-off, run Y |
+| `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | floorplan of run U (same as run S), `check_floorplan.tcl` on run S |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell in it after placement; the exact GDS check has not run on the edge floorplan | open |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run Y |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run Y |
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
-| hold buffers | under 8% of cell area | 0.92% on global routes | run V |
-| clock arrivals | registers near their mean arrival | `clk` registers spread 0.33 ns at slow and 0.16 ns at fast on global routes, insertion 1.43 to 1.76 ns, macro pins 0.12 ns (stock tree of run S: 0.59 ns; run 022: 1.93 ns); not yet routed in detail | run V, open |
-| global-route overflow | none before detailed routing | 120; 83 with the layer adjustments of 23cd8a1 (run X, 9abbb42, clk -0.66 ns after repair); run S at density 0.70: 611 | run V, open |
-| routing, DRC, LVS, antenna | clean | detailed routing of run U as a trial: 74,481, 45,002 and 43,050 router violations after three rounds, three quarters on Metal2, stopped; run 022: 14,541 DRC markers, 3,061 LVS shorts | open |
-| static IR drop | 3% per rail | 0.27% VDD, 0.21% VSS estimated by `analyze_power_grid` on the placement of run Q with the new grid; run 022 sign-off: 5.45% and 4.37% | estimate, open |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | run 022, `scripts/scan_shift.sh` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, run 022 |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run 022 |
-| sign-off | SIGNOFF PASS at every level | no sign-off run on the edge floorplan yet | open |
+| hold buffers | under 8% of cell area | 0.66% (639 cells) | `check_final.tcl` on run Y |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.186 ns from the mean at slow (spread 0.331 ns), `dram_clk` 0.285 ns; macro pins at most 0.21 ns from it; sign-off clocks check passes | `check_final.tcl` and sign-off, run Y |
+| global-route overflow | none before detailed routing | 0 after the tree (run V: 120) | run Y |
+| routing, DRC, LVS, antenna | clean | 0 router violations, antenna 0 nets after three rounds; sign-off routing, DRC, LVS and antenna pass (metal density not checked by sign-off) | sign-off, run Y |
+| electrical | Liberty limits | 3 macro data pins over the slew limit (0.651 ns at `wb1` `B_DIN[8]` against 0.595), 24 pins over 300 fF at slow | sign-off, run Y, open |
+| static IR drop | 3% per rail | 0.27% VDD, 0.28% VSS at 102 mW | sign-off, run Y |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run Y |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run Y |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run Y |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 21 checks pass, slack and electrical open; routing, antenna, ir, drc, lvs and clocks failed only because their pending rows were still listed, and the rows are now gone | run Y, open |
 
 The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
 beside the six macros, and 80,107 of those cells are buffers that ABC adds
@@ -109,44 +112,52 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run 022 (old floorplan): lock, design, size, bench,
-  coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained,
-  exceptions, corners, parasitics, placement, macros, grid and power pass,
-  and structure passes with the constant and unread ports listed
-- the project's own checks (below), each shown failing on a bad input
+- in the sign-off run of run Y (edge floorplan, commit 73b0670): lock,
+  design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+  crossings, sdc, constrained, exceptions, corners, parasitics, placement,
+  macros, grid, power, routing, DRC, LVS, antenna, IR drop (0.27% and
+  0.28% against 3%) and clocks pass
+- routing of the edge floorplan: global routes without overflow after the
+  tree, detailed routing with no violation, antenna rounds to zero (run Y)
+- the clock structure: trees built from the sinks with a `buf_16` trunk on
+  a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
+  within 0.19 ns of their mean at slow and `dram_clk` within 0.29 ns
+- SRAM macro edges: sign-off LVS passes on run Y (run 022 had wires on the
+  inner Metal2 at three macro edges)
+- the project's own checks (below), each shown failing on a bad input, pass
+  on run Y's final database
 
 Open:
-- timing on the edge floorplan: clk misses setup by 0.56 ns on the global
-  routes of run V after repair, in about 30 gates of the grant loop from
-  `arb.kind_q` to `arb.entry_line`; the detours of the loop's select nets,
-  which cost run S 2.0 ns, are now taken by the spread placement, the layer
-  assignment by slack and the removal of rebuffer chains
-  (`runs/026_spread_placement.rst`)
-- routing: run V overflows 120 times after the tree, in single GCells at the
-  west end of wb1 and the arbiter core, so the stage gate stops it before
-  detailed routing; detailed routing of run U as a trial stalled at 43,050
-  violations after three rounds, 33,287 of them on Metal2, while windows of
-  the same routes clear in two or three rounds, and run V's trial places
-  the residue in the buses of the arbiter's address compare
-  (`runs/027_detail_route_trials.rst`);
-  routing, DRC, LVS, antenna, electrical, clocks and IR drop have no sign-off
-  figure on the edge floorplan
-- the clock structure: the trees are built from the sinks, with a `buf_16`
-  trunk on a wider rule and the clock nets held to Metal4 and Metal5 (runs
-  T and V: spread 0.31 to 0.33 ns on global routes); they have not been
-  routed in detail, and routing the clock nets before the signals was tried
-  and not kept (`doc/floorplan.rst`)
-- SRAM pin hold and macro edges (run 022: -0.69 ns at `wb1` `A_REN`, LVS
-  wires on the inner Metal2 at three macro edges) are not yet judged on the
-  edge floorplan
+- setup: clk misses by 1.57 ns at sign-off (TNS -393.6 ns, 810 endpoints)
+  in the grant loop, about 44 cells from `arb.kind_q` to `arb.grant_id` and
+  `arb.entry_line`, where single-drive gates (`a221oi_1`, `nand4_1`) drive
+  0.05 to 0.06 pF; the flow's repair saw -1.13 ns because it extracted with
+  the platform's nominal rules, and since fba6940 it extracts as sign-off
+  does (-1.570 ns on the same database); repair after routing has missed
+  twice: inside run Y's routing stage it crashed OpenROAD, and as the stage
+  `flow/routed_repair.tcl` it estimated -1.14 ns but read -3.01 ns once
+  rerouted and extracted (`signoff --only slack,electrical`), because
+  `repair_design` buffered 84 fanout violations that sign-off does not
+  report and left its new nets without parasitics; the next step is setup
+  repair with buffering on the global routes against the sign-off
+  capacitance factors
+- hold: -0.049 ns at fast on three paths into `wb1`'s byte-mask pins
+- electrical: 3 macro data pins over the slew limit and 24 pins over 300 fF
+  (no repair after routing in the final database)
+- the stage gate before detailed routing: run Y met zero overflow but read
+  -0.466 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
-  (`eco/`, `signoff/lichen_fsb_eco.toml`); on the clock-tree database of run
-  022 they changed 6,954 of 93,017 instances (7.5%); no ECO database of a
-  routed design exists
+  (`eco/`, `signoff/lichen_fsb_eco.toml`); a trial on run Y's final database
+  split its 1,937 `nand4_1`, swapped its 944 `nor4_1` and rerouted 14,861
+  nets, and its first router round ended with 86,209 violations on 4
+  threads (its incremental global routing lacks the layer adjustments of
+  `route.tcl`); it had not finished at this commit, and no ECO database
+  has been through sign-off
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
-  were built only from copies of run 022's final database, with a copy of it
-  standing in for the ECO database, so none exists for the edge floorplan
+  of run Y's final database were built (`make handoff-views` with its
+  database marked as made; the LEF read back with no shape below Metal5 in
+  the keep-out), those of an ECO database not yet
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
@@ -195,6 +206,7 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
 | `make early` | `signoff run --early` on the placed database |
+| `make routed-repair` | repair on the extracted wires of the routed database and rerouting of the nets it touches, a trial stage that the final database does not read (`flow/routed_repair.tcl`) |
 | `flow/route_window.tcl` | detailed routing of one window of a globally routed database, a trial of a few minutes (usage in the file) |
 | `make model` | the Murphi models (outside CI) |
 | `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
