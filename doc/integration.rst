@@ -774,7 +774,7 @@ these runs.
    * - die, pin places, supply straps, scan chain lengths
      - floorplan and placement of run S (7569caf)
    * - clock insertion delays, port register skew
-     - routed database of run Y (73b0670), ``check_final.tcl`` and sign-off
+     - routed database of run Y (3d2d2b6), ``check_final.tcl`` and sign-off
    * - IR drop, power
      - sign-off of run Y
    * - IR drop estimate

@@ -1,12 +1,18 @@
 Run Y: routability-driven placement routed in detail
 ====================================================
 
-Run Y (commit 73b0670, 4 threads to the tree, 8 threads from global
+Run Y (commit 3d2d2b6, 4 threads to the tree, 8 threads from global
 routing on) takes run W's placement (record 027) through the clock tree,
-global routing and detailed routing. Global placement of 73b0670 is
+global routing and detailed routing. Global placement of 3d2d2b6 is
 timing- and routability-driven; rerun from run W's power-grid database on 4
 threads it wrote a database identical to run W's (``cmp``), so run Y's
 placement is the committed flow's.
+
+The scripts of run Y were committed in a session whose commits did not
+land; their content landed unchanged as 3d2d2b6 (flow), a72d772 (ECO) and
+3a40c98 (this record), and the commit names in this record are those. The
+build folder of run Y did not survive a change of machine, so its
+databases and reports exist only as the excerpts quoted here.
 
 Placement
 ---------
@@ -190,9 +196,9 @@ met. Its last repair then crashed OpenROAD in the setup pass::
 
 ``final.tcl`` and the GDS were made from the database written before the
 repair, and that final database is run Y's. It was built stage by stage
-from the scripts of 73b0670 (synthesis, floorplan and grid from b9bfe13,
+from the scripts of 3d2d2b6 (synthesis, floorplan and grid from b9bfe13,
 whose stage scripts are the same); the repair has since become a stage of
-its own (``flow/routed_repair.tcl``, b391ed1).
+its own (``flow/routed_repair.tcl``, 3d2d2b6).
 
 .. image:: 028_routed.png
    :width: 480
@@ -263,7 +269,7 @@ with the platform's ``rcx_patterns.rules``, 2 ohm a via cut, and one
 nominal SPEF at both corners; sign-off extracts with the kit's
 ``IHP_rcx_patterns.rules``, sets each cut's resistance from the LEF (20 ohm
 on Via1 to Via4) and scales the capacitance by 1.12 at slow and 0.88 at
-fast. Since fba6940 ``read_extraction`` does the same, and on run Y's
+fast. Since 3d2d2b6 ``read_extraction`` does the same, and on run Y's
 routed database it reads::
 
    signoff-like extraction: clk setup at slow, WNS -1.570 ns, TNS -394.260 ns
@@ -273,7 +279,7 @@ against sign-off's -1.5696 ns and 393.6 ns.
 Repair on the extracted wires
 -----------------------------
 
-``flow/routed_repair.tcl`` (b391ed1, with the extraction of fba6940 read
+``flow/routed_repair.tcl`` (3d2d2b6, with the extraction of 3d2d2b6 read
 from ``detail_route.tcl``'s corner SPEFs) ran on run Y's routed database in
 ``build/y3``: ``repair_design`` inserted 118 buffers on 110 nets, the setup
 pass resized 181 cells and swapped pins on 345, and the estimate went from
@@ -323,7 +329,7 @@ have not been tried yet.
 Not done
 --------
 
-- The kit-update ECO (``eco/eco.tcl`` of a27f9e0) runs on run Y's final
+- The kit-update ECO (``eco/eco.tcl`` as of d1dc57a) runs on run Y's final
   database as a trial on 4 threads: 1,937 ``nand4_1`` split, 944 ``nor4_1``
   swapped, 14,861 nets routed again; its first router round ended with
   86,209 violations, more than the whole design's first round in run Y

@@ -272,7 +272,7 @@ Records of the runs are in this folder.
      - 1,498,638 (placed)
      - 027_detail_route_trials
    * - Y: W's placement through the tree, global and detailed routing
-     - 73b0670 (placement of run W, same script)
+     - 3d2d2b6 (placement of run W, same script)
      - final database and GDS; sign-off run (record 028)
      - -1.57 / -393.6 (sign-off); -0.49 / -84.8 on global routes after repair
      - +0.15 / 0 (flow's extraction as sign-off extracts)

@@ -17,7 +17,7 @@ stands against a core edge with its pins facing the core
 die is sized on the netlist as it enters placement, the pins come from a
 fixed order table, the power grid ties every rail to TopMetal1 at every
 strap, and the shift mode is timed with its resets held by case analysis.
-Since 73b0670 global placement is timing- and routability-driven, and the
+Since 3d2d2b6 global placement is timing- and routability-driven, and the
 clock-tree stage removes the chains of rebuffer cells that setup repair
 leaves. Run Y (`runs/028_routability_placement.rst`) is the first routed
 database of the edge floorplan: global routes without overflow after the
@@ -37,7 +37,7 @@ are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run Y (commit 73b0670, sign-off run of 2026-12-21 on its
+Figures are from run Y (commit 3d2d2b6, sign-off run of 2026-12-21 on its
 final database) unless the row names run 022 (RTL 8a06a80, old floorplan)
 or another source.
 
@@ -112,7 +112,7 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run Y (edge floorplan, commit 73b0670): lock,
+- in the sign-off run of run Y (edge floorplan, commit 3d2d2b6): lock,
   design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure,
   crossings, sdc, constrained, exceptions, corners, parasitics, placement,
   macros, grid, power, routing, DRC, LVS, antenna, IR drop (0.27% and
@@ -132,7 +132,7 @@ Open:
   in the grant loop, about 44 cells from `arb.kind_q` to `arb.grant_id` and
   `arb.entry_line`, where single-drive gates (`a221oi_1`, `nand4_1`) drive
   0.05 to 0.06 pF; the flow's repair saw -1.13 ns because it extracted with
-  the platform's nominal rules, and since fba6940 it extracts as sign-off
+  the platform's nominal rules, and since 3d2d2b6 it extracts as sign-off
   does (-1.570 ns on the same database); repair after routing has missed
   twice: inside run Y's routing stage it crashed OpenROAD, and as the stage
   `flow/routed_repair.tcl` it estimated -1.14 ns but read -3.01 ns once
