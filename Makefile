@@ -17,6 +17,10 @@ OPENROAD := FLOW_BUILD=$(BUILD) openroad -threads $(NUM_CORES) -no_init -exit
 
 SESSION := flow/session.tcl constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 
+# The extraction and the corner layer RC of spef.tcl serve the stages from the
+# clock tree on.
+EXTRACTION := flow/spef.tcl
+
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stamp holds the inputs' hashes and is rewritten only when they differ.
 define stamp
@@ -104,14 +108,14 @@ TIMED = /usr/bin/time -f "$(@F): %e s, peak memory %M kB"
 TIMED_OPENROAD = FLOW_BUILD=$(BUILD) $(TIMED) openroad -threads $(NUM_CORES) -no_init -exit
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp,cts,$< flow/cts.tcl $(SESSION))
+	$(call stamp,cts,$< flow/cts.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(TIMED_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
 # SRAM antenna cells, global routing, repair on the routed wires
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
-	$(call stamp,route,$< flow/route.tcl $(SESSION))
+	$(call stamp,route,$< flow/route.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	rm -f $@
@@ -119,7 +123,7 @@ $(BUILD)/route.odb: $(STAMPS)/route
 
 # fill, detailed routing, antennas, extraction and the last repair
 $(STAMPS)/detail_route: $(BUILD)/route.odb FORCE
-	$(call stamp,detail_route,$< flow/detail_route.tcl $(SESSION))
+	$(call stamp,detail_route,$< flow/detail_route.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 	$(TIMED_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route.log
@@ -128,7 +132,7 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 # outside the chain to final.odb, since on run Y's database it took setup
 # from -1.57 to -3.01 ns (runs/028_routability_placement.rst)
 $(STAMPS)/routed_repair: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,routed_repair,$< flow/routed_repair.tcl $(SESSION))
+	$(call stamp,routed_repair,$< flow/routed_repair.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
 	$(TIMED_OPENROAD) flow/routed_repair.tcl 2>&1 | tee $(BUILD)/routed_repair.log
@@ -137,7 +141,7 @@ $(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
 
 $(STAMPS)/final: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,final,$< flow/final.tcl $(SESSION))
+	$(call stamp,final,$< flow/final.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(TIMED_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
@@ -209,7 +213,7 @@ eco-handoff: $(BUILD)/final.odb
 		HANDOFF_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules
 
 # parasitics of every corner from one extraction
-$(HANDOFF)/lichen_fsb_typ.spef: $(HANDOFF_FROM).odb $(HANDOFF_RULES) flow/handoff.tcl
+$(HANDOFF)/lichen_fsb_typ.spef: $(HANDOFF_FROM).odb $(HANDOFF_RULES) flow/handoff.tcl $(EXTRACTION)
 	HANDOFF_STEP=parasitics HANDOFF_RULES=$(HANDOFF_RULES) $(HANDOFF_OPENROAD) flow/handoff.tcl \
 		2>&1 | tee $(HANDOFF)_parasitics.log
 

@@ -2,6 +2,7 @@
 
 source flow/session.tcl
 load_design place
+corner_layer_rc $platform/setRC.tcl $platform/lef/sg13g2_tech.lef
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]

@@ -3,6 +3,7 @@
 source flow/session.tcl
 set ::clock_tree_built 1
 load_design cts
+corner_layer_rc $platform/setRC.tcl $platform/lef/sg13g2_tech.lef
 
 # Signals stay on Metal2 to Metal5. TopMetal1 carries the grid and TopMetal2
 # belongs to the chip. Clock nets go on Metal4 and Metal5, whose resistance
@@ -99,19 +100,24 @@ report_slack "global route"
 # congested placement without finishing (run 020).
 
 # repair
+# The margins cover the step from the global routes to the extracted wires.
+# On run Y's database sign-off found 24 outputs over 300 fF (339 fF at
+# worst) and 3 macro data pins over their slew limit where this stage had
+# left none, and hold at the write buffer's byte masks fell from +0.045 ns
+# on the global routes to -0.049 ns at fast.
 # repair_design works on the slew and capacitance of the routed wires,
 # repair_timing on setup, then hold at both corners. Detailed placement then
 # legalizes the new cells, and only the nets that it touched are routed again.
 # Setup repair sizes and swaps only: with buffering, every move reroutes
 # globally and one pass over 2,000 endpoints had not finished its first
 # iteration after 35 minutes.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion -resistance_aware

@@ -269,7 +269,8 @@ with the platform's ``rcx_patterns.rules``, 2 ohm a via cut, and one
 nominal SPEF at both corners; sign-off extracts with the kit's
 ``IHP_rcx_patterns.rules``, sets each cut's resistance from the LEF (20 ohm
 on Via1 to Via4) and scales the capacitance by 1.12 at slow and 0.88 at
-fast. Since 3d2d2b6 ``read_extraction`` does the same, and on run Y's
+fast. The platform's rules file is a link to the kit's, so the difference
+lies in the via resistance and the corner factors alone. Since 3d2d2b6 ``read_extraction`` does the same, and on run Y's
 routed database it reads::
 
    signoff-like extraction: clk setup at slow, WNS -1.570 ns, TNS -394.260 ns

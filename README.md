@@ -132,7 +132,7 @@ Open:
   in the grant loop, about 44 cells from `arb.kind_q` to `arb.grant_id` and
   `arb.entry_line`, where single-drive gates (`a221oi_1`, `nand4_1`) drive
   0.05 to 0.06 pF; the flow's repair saw -1.13 ns because it extracted with
-  the platform's nominal rules, and since 3d2d2b6 it extracts as sign-off
+  2 ohm a via cut and without the corner factors, and since 3d2d2b6 it extracts as sign-off
   does (-1.570 ns on the same database); repair after routing has missed
   twice: inside run Y's routing stage it crashed OpenROAD, and as the stage
   `flow/routed_repair.tcl` it estimated -1.14 ns but read -3.01 ns once
