@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![routed layout of run Y, final database](runs/028_routed.png)
+![routed layout of run Z, final database](runs/029_routed.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80. Every macro
 stands against a core edge with its pins facing the core
@@ -34,6 +34,16 @@ made setup worse (-3.01 ns after rerouting), so it stays a trial outside
 the chain and the final database is the routed one, as in run Y. The open
 items
 are listed in `signoff/pending`.
+
+Run Z (`runs/029_corner_factors.rst`, commit ab41824) is the first final
+database that `make` built in one pass from an empty build folder
+(`ROUTE_TRIAL=1 make gds`). Its tree and global-routing estimates were to
+take the sign-off corner factors on capacitance and the LEF's via
+resistance; the global routes did, the tree stage did not (its own
+`constrain_design` resets them). Routed and extracted as sign-off extracts,
+it reads clk setup -1.665 ns (TNS -368.9 ns) and hold met at both corners
+(+0.028 ns at fast). Its sign-off run had not ended at this commit, so the
+table below is still run Y's.
 
 ## Targets and results
 
