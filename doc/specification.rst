@@ -508,3 +508,36 @@ grid uses Metal1 followpins tied by via stacks to vertical TopMetal1 straps,
 Metal5 stripes only over the macros' supply pins, and TopMetal2 belongs to
 the chip. The derived die, the
 gaps and the placed figures are in ``floorplan.rst``.
+
+Kit-update ECO
+--------------
+
+After sign-off the kit changes in two ways, and the frozen database is
+closed again by an ECO against the same targets. The update is applied by
+``eco/kit_update.py`` from the installed kit into the build folder:
+
+- Every delay cell but ``sg13g2_dlygate4sd3_1``, the longest at every
+  corner, is banned, and so are ``sg13g2_nand4_1`` and ``sg13g2_nor4_1``.
+- Wire capacitance rises by 12% per unit length on Metal2 to Metal5, in the
+  flow's layer RC and in the extraction rules that the ECO's sign-off uses
+  at every corner.
+
+Each banned cell is replaced in place. A shorter delay cell becomes the
+longest one, and hold repair then takes back any delay that setup cannot
+afford. ``sg13g2_nor4_1`` becomes ``sg13g2_nor4_2``. The kit has no
+four-input NAND of drive 2, so each ``sg13g2_nand4_1`` becomes a
+``sg13g2_nand3_1`` whose third input is an ``sg13g2_and2_1`` of two of the
+original inputs. The function is unchanged, since
+!(A & B & C & D) = !(A & B & (C & D)), and the two inputs with the most
+setup slack go through the AND2, so that the added stage lands off the
+critical input. Setup, hold, slew and capacitance are then repaired with
+allowed cells only, the new and changed cells are legalized with every
+other cell held, and only the nets they touch are routed again.
+
+The outline, the pins and their order, and the six macros stay where the
+frozen database has them (the ``[frozen]`` table of
+``signoff/lichen_fsb_eco.toml``, and a check of the macro places in
+``eco/eco.tcl``). The changed instances are counted against the frozen
+database as changed masters, added and removed cells, each with its share
+of all instances (``eco_changes.txt``). The ECO has not yet been taken
+through sign-off, so its figures are not given here.
