@@ -784,8 +784,11 @@ these runs.
 
 Not yet done on the current floorplan:
 
-- setup and electrical closure: run Y misses setup by 1.57 ns and hold by
-  0.049 ns at sign-off, so its timing models describe a block that does not
-  yet meet 137 MHz at the slow corner
+- setup and electrical closure: run Y missed setup by 1.57 ns and hold by
+  0.049 ns at sign-off, and run Z (ab41824), the final database that
+  ``make`` now builds, misses setup by 1.665 ns with hold met, so the
+  timing models describe a block that does not yet meet 137 MHz at the
+  slow corner; the figures in the table above are still run Y's, and run
+  Z's sign-off figures are in ``runs/029_corner_factors.rst``
 - the kit-update ECO through sign-off; it has run as a trial on run Y's
-  final database
+  final database and was stopped in its first router round on run Z's

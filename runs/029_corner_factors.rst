@@ -191,15 +191,88 @@ the grant register beside its mux; the logic depth of the loop itself
 Sign-off
 --------
 
-The sign-off run on this database had not ended when this record was
-first written; its figures follow in a later commit.
+``signoff run signoff/lichen_fsb.toml --record`` on run Z's final database,
+6,390 s (beside the ECO for its first 80 minutes)::
+
+   SIGNOFF OPEN lichen_fsb (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run Y (3d2d2b6)
+     - run Z (ab41824)
+   * - setup, func, slow
+     - -1.570 ns, 810 of 23,724 endpoints, TNS -393.6 ns
+     - -1.665 ns, 642 of 23,725 endpoints, TNS -368.7 ns
+   * - hold, func and shift
+     - -0.049 ns at fast, 3 endpoints
+     - met at every corner
+   * - capacitance, slow / typical
+     - 24 / 2 pins
+     - 16 / 1 pins (``input37126/X`` 342.2 fF against 300)
+   * - slew, slow
+     - 3 pins (``wb1`` ``B_DIN[8]`` 0.651 ns against 0.595)
+     - 5 pins, at most 13 ps over (``ANTENNA_81/A`` 2.520 ns against
+       2.507)
+   * - DRC, LVS, antenna, routing
+     - pass
+     - pass (DRC without metal density, which sign-off did not check)
+   * - IR drop
+     - 0.27% VDD, 0.28% VSS
+     - 0.28% worst rail at 102.4 mW
+   * - clocks
+     - pass
+     - pass
+   * - coverage, mutants
+     - 100% / 99.6%, 26 of 30 and 18 of 20
+     - 100% / 99.6%, 26 of 30 and 18 of 20
+
+The flow's extraction read the sign-off setup figure to the picosecond
+(-1.665 ns against -1.6654 ns). Of the 16 capacitance misses, 15 are the
+input port buffers that ``buffer_ports`` places (``sg13g2_buf_1``, limit
+300 fF), on long nets from the east cluster pins (``c3_cddata``); the
+other is ``c1.aw_addr_q[31]``. The global-route repair's 10% margin did
+not reach them, so the extracted wires carry more than 1.1 times the
+global-route estimate there. A ``buf_2`` port buffer has a 600 fF limit.
+
+The project's own checks on the same database all pass:
+``check_final.tcl`` (0 failed: hold buffers 0.73%, nothing in the
+keep-out, clk 0.184 ns and dram_clk 0.216 ns from the mean at slow, die
+3,587,744 um2 and 53.9% starting utilization), ``scan_shift.sh`` (``PASS
+scan shift: all 8 chains return their pattern``) and ``xcheck`` (49
+control outputs, ``XCHECK PASS``). ``make handoff-views`` built the views
+of this database.
+
+Kit-update ECO
+--------------
+
+``make eco`` started on run Z's final database once the frozen chain had
+ended, at lower priority beside the sign-off run. The kit update scaled
+196, 232, 231 and 206 capacitance rows of Metal2 to Metal5 and banned
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` (0.781 and 0.886 ns
+at slow against 1.226 ns for ``sg13g2_dlygate4sd3_1``),
+``sg13g2_nand4_1`` and ``sg13g2_nor4_1``. The ECO then found::
+
+   frozen database: 1937 sg13g2_nand4_1
+   frozen database: 943 sg13g2_nor4_1
+   swapped: 0 delay cells, 1937 NAND4 split
+   after the swaps: no banned instance left
+   legalization moved 37 cells besides the new and changed ones
+   14930 nets routed again
+
+Legalization with every other cell locked failed once and fell back to the
+flow's window. The run reached the detailed router's first round after 71
+minutes and was stopped there, to give the sign-off DRC its cores, since
+it could not have ended in this session. No ECO database exists yet.
 
 Not done
 --------
 
 - The tree stage's corner factors (above) are undone by
   ``constrain_design``.
-- Setup repair with buffering on the global routes, and a placement of the
-  grant register beside its mux, have not been tried.
-- The kit-update ECO on this final database starts after the frozen
-  chain; no ECO database has been through sign-off.
+- Setup repair with buffering on the global routes, a placement of the
+  grant register beside its mux, and stronger input port buffers have not
+  been tried.
+- The ECO through routing, and its sign-off.

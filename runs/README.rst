@@ -283,11 +283,11 @@ Records of the runs are in this folder.
      - 028_routability_placement
    * - Z: corner factors in the estimates, built by ``make``
      - ab41824
-     - final database and GDS
-     - -1.665 / -368.9 (flow's extraction as sign-off extracts); -0.731 / -205.5 on global routes after repair
+     - final database and GDS; sign-off run (record 029)
+     - -1.665 / -368.7 (sign-off); -0.731 / -205.5 on global routes after repair
      - +0.333 / 0
-     - +0.028 (fast), +0.127 (slow)
+     - +0.028 (fast, sign-off), +0.127 (slow)
      - 0
-     - 0 router violations, antenna 0 nets after three rounds
+     - 0 router violations; sign-off DRC, LVS and antenna pass
      - 1,588,602 (final)
      - 029_corner_factors

@@ -5,16 +5,16 @@ lichen_fsb,bench_cycles,11186
 lichen_fsb,bench_dram_line_cycles,8
 lichen_fsb,bench_grant_cycles,2
 lichen_fsb,bench_snoop_latency_cycles,0
-lichen_fsb,cell_area_um2,1.58577e+06
+lichen_fsb,cell_area_um2,1.5886e+06
 lichen_fsb,core_area_um2,3.42582e+06
 lichen_fsb,die_area_um2,3.58774e+06
-lichen_fsb,excepted_endpoints,624
+lichen_fsb,excepted_endpoints,626
 lichen_fsb,exceptions,17
-lichen_fsb,hold_slack_ns,-0.048582
+lichen_fsb,hold_slack_ns,0.028386
 lichen_fsb,max_delays_ns,10.8
 lichen_fsb,period_ns,7.3
-lichen_fsb,power_mw,102.357
-lichen_fsb,setup_slack_ns,-1.5696
+lichen_fsb,power_mw,102.412
+lichen_fsb,setup_slack_ns,-1.6654
 lichen_fsb,synth_cells,150903
-lichen_fsb,timed_endpoints,59896
-lichen_fsb,wire_length_um,9.27408e+06
+lichen_fsb,timed_endpoints,59897
+lichen_fsb,wire_length_um,9.29338e+06

@@ -17,64 +17,52 @@ stands against a core edge with its pins facing the core
 die is sized on the netlist as it enters placement, the pins come from a
 fixed order table, the power grid ties every rail to TopMetal1 at every
 strap, and the shift mode is timed with its resets held by case analysis.
-Since 3d2d2b6 global placement is timing- and routability-driven, and the
-clock-tree stage removes the chains of rebuffer cells that setup repair
-leaves. Run Y (`runs/028_routability_placement.rst`) is the first routed
-database of the edge floorplan: global routes without overflow after the
-tree, detailed routing with no violation after eight rounds, antenna rounds
-to zero, and a sign-off run in which lock, design, size, bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, sdc, constrained,
-exceptions, corners, parasitics, placement, macros, grid, power, routing,
-DRC (without metal density, which sign-off did not check), LVS, antenna,
-IR drop and clocks pass. Setup misses by 1.57 ns in the grant loop, hold by
-0.049 ns at three SRAM byte-mask pins, 3 pins miss the slew limit and 24
-the capacitance limit. The repair on extracted wires crashed OpenROAD inside
-run Y's routing stage; as a stage of its own (`flow/routed_repair.tcl`) it
-made setup worse (-3.01 ns after rerouting), so it stays a trial outside
-the chain and the final database is the routed one, as in run Y. The open
-items
-are listed in `signoff/pending`.
+Global placement is timing- and routability-driven, the clock-tree stage
+removes the chains of rebuffer cells that setup repair leaves, and from
+ab41824 on the global-route repair works on the sign-off corner factors.
 
-Run Z (`runs/029_corner_factors.rst`, commit ab41824) is the first final
-database that `make` built in one pass from an empty build folder
-(`ROUTE_TRIAL=1 make gds`). Its tree and global-routing estimates were to
-take the sign-off corner factors on capacitance and the LEF's via
-resistance; the global routes did, the tree stage did not (its own
-`constrain_design` resets them). Routed and extracted as sign-off extracts,
-it reads clk setup -1.665 ns (TNS -368.9 ns) and hold met at both corners
-(+0.028 ns at fast). Its sign-off run had not ended at this commit, so the
-table below is still run Y's.
+Run Z (`runs/029_corner_factors.rst`, commit ab41824) is the final
+database. `make` built it in one pass from an empty build folder on 8
+threads (`ROUTE_TRIAL=1 make gds`, since the stage gate before detailed
+routing still stops on setup), with global routes free of overflow,
+detailed routing to zero violations and antenna rounds to zero. Its
+sign-off run (SIGNOFF OPEN) leaves two classes open. Setup misses by 1.665 ns in the
+grant loop at the slow corner, and 16 pins exceed the capacitance limit
+(15 of them input port buffers of drive 1) and 5 the slew limit by at most
+13 ps. Hold is met at both corners in both modes, and every other check
+passes, as do the project's own checks. The open items are listed in
+`signoff/pending`. The kit-update ECO has not yet been through sign-off.
 
 ## Targets and results
 
-Figures are from run Y (commit 3d2d2b6, sign-off run of 2026-12-21 on its
-final database) unless the row names run 022 (RTL 8a06a80, old floorplan)
-or another source.
+Figures are from run Z (commit ab41824, its sign-off run of 2026-12-21 and
+the project's checks on its final database) unless the row names another
+source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -1.57 ns (TNS -393.6 ns, 810 of 23,724 endpoints), `arb.kind_q` to `arb.grant_id`, the grant loop; -0.49 ns on global routes after repair | sign-off, run Y, open |
-| DRAM clock `dram_clk` | 7.52 ns | met (+0.15 ns in the flow's extraction as sign-off extracts) | sign-off, run Y |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | -0.049 ns at fast on 3 endpoints (`xbar.wr_strb` to `wbuf.wb1.macro/B_BM`), met at slow | sign-off, run Y, open |
-| scan shift | both clocks at 40 ns | setup met in `shift`; hold as in `func` (the same 3 endpoints) | sign-off, run Y |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -1.665 ns (TNS -368.7 ns, 642 of 23,725 endpoints), `arb.retire_q[0]` to `arb.grant_id[2]`, the grant loop; -0.731 ns on global routes after repair | sign-off, run Z, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.333 ns in the flow's extraction as sign-off extracts) | sign-off, run Z |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met in `func` and `shift` at every corner (+0.028 ns at fast in the flow's extraction) | sign-off, run Z |
+| scan shift | both clocks at 40 ns | setup and hold met in `shift` | sign-off, run Z |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run Y |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run Y |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run Z |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run Z |
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
-| hold buffers | under 8% of cell area | 0.66% (639 cells) | `check_final.tcl` on run Y |
-| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.186 ns from the mean at slow (spread 0.331 ns), `dram_clk` 0.285 ns; macro pins at most 0.21 ns from it; sign-off clocks check passes | `check_final.tcl` and sign-off, run Y |
-| global-route overflow | none before detailed routing | 0 after the tree (run V: 120) | run Y |
-| routing, DRC, LVS, antenna | clean | 0 router violations, antenna 0 nets after three rounds; sign-off routing, DRC, LVS and antenna pass (metal density not checked by sign-off) | sign-off, run Y |
-| electrical | Liberty limits | 3 macro data pins over the slew limit (0.651 ns at `wb1` `B_DIN[8]` against 0.595), 24 pins over 300 fF at slow | sign-off, run Y, open |
-| static IR drop | 3% per rail | 0.27% VDD, 0.28% VSS at 102 mW | sign-off, run Y |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run Y |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run Y |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run Y |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 21 checks pass, slack and electrical open; routing, antenna, ir, drc, lvs and clocks failed only because their pending rows were still listed, and the rows are now gone | run Y, open |
+| hold buffers | under 8% of cell area | 0.73% (707 cells) | `check_final.tcl` on run Z |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.184 ns from the mean at slow (spread 0.327 ns), `dram_clk` 0.216 ns; macro pins at most 0.18 ns from it; sign-off clocks check passes (port skew 0.175 ns, clock-pin slew 145.9 ps at typical) | `check_final.tcl` and sign-off, run Z |
+| global-route overflow | none before detailed routing | 0 after the tree | run Z |
+| routing, DRC, LVS, antenna | clean | 0 router violations, antenna 0 nets after three rounds; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run Z |
+| electrical | Liberty limits | 16 pins over 300 fF at slow (worst `input37126/X` 342.2 fF), 5 pins over the slew limit by at most 13 ps | sign-off, run Z, open |
+| static IR drop | 3% per rail | 0.28% worst rail at 102.4 mW | sign-off, run Z |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run Z |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run Z |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run Z |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 checks pass, slack and electrical open (both listed in `signoff/pending`) | run Z, open |
 
 The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
 beside the six macros, and 80,107 of those cells are buffers that ABC adds
@@ -122,52 +110,60 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run Y (edge floorplan, commit 3d2d2b6): lock,
-  design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure,
-  crossings, sdc, constrained, exceptions, corners, parasitics, placement,
-  macros, grid, power, routing, DRC, LVS, antenna, IR drop (0.27% and
-  0.28% against 3%) and clocks pass
+- in the sign-off run of run Z (commit ab41824): lock, design, size, bench,
+  coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
+  constrained, exceptions, corners, parasitics, placement, macros, grid,
+  power, routing, DRC (metal density not checked by sign-off), LVS, antenna, IR drop (0.28% against 3%) and
+  clocks pass
 - routing of the edge floorplan: global routes without overflow after the
-  tree, detailed routing with no violation, antenna rounds to zero (run Y)
+  tree, detailed routing with no violation, antenna rounds to zero (runs Y
+  and Z)
+- hold at both corners in both modes (run Z), after the global-route repair
+  took a 0.08 ns margin for the step to extracted wires
 - the clock structure: trees built from the sinks with a `buf_16` trunk on
   a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
-  within 0.19 ns of their mean at slow and `dram_clk` within 0.29 ns
-- SRAM macro edges: sign-off LVS passes on run Y (run 022 had wires on the
-  inner Metal2 at three macro edges)
+  within 0.18 ns of their mean at slow and `dram_clk` within 0.22 ns (run Z)
+- SRAM macro edges: sign-off LVS passes on runs Y and Z (run 022 had wires
+  on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
-  on run Y's final database
+  on run Z's final database
 
 Open:
-- setup: clk misses by 1.57 ns at sign-off (TNS -393.6 ns, 810 endpoints)
-  in the grant loop, about 44 cells from `arb.kind_q` to `arb.grant_id` and
-  `arb.entry_line`, where single-drive gates (`a221oi_1`, `nand4_1`) drive
-  0.05 to 0.06 pF; the flow's repair saw -1.13 ns because it extracted with
-  2 ohm a via cut and without the corner factors, and since 3d2d2b6 it extracts as sign-off
-  does (-1.570 ns on the same database); repair after routing has missed
-  twice: inside run Y's routing stage it crashed OpenROAD, and as the stage
-  `flow/routed_repair.tcl` it estimated -1.14 ns but read -3.01 ns once
-  rerouted and extracted (`signoff --only slack,electrical`), because
-  `repair_design` buffered 84 fanout violations that sign-off does not
-  report and left its new nets without parasitics; the next step is setup
-  repair with buffering on the global routes against the sign-off
-  capacitance factors
-- hold: -0.049 ns at fast on three paths into `wb1`'s byte-mask pins
-- electrical: 3 macro data pins over the slew limit and 24 pins over 300 fF
-  (no repair after routing in the final database)
-- the stage gate before detailed routing: run Y met zero overflow but read
-  -0.466 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
+- setup: clk misses by 1.665 ns at sign-off (TNS -368.7 ns, 642 endpoints)
+  in the grant loop, about 45 cells from the arbiter's request copies and
+  table state through the eligibility terms and the round-robin pick to
+  `arb.grant_id` and `arb.entry_line`; the last 2 ns of the worst path lie
+  in an `a221oi_1` and a `nand4_1`, which the kit has in drive 1 only, on
+  0.06 to 0.07 pF of wire. Three attempts have missed: the repair inside
+  run Y's routing stage crashed OpenROAD, the routed repair stage
+  (`flow/routed_repair.tcl`) took run Y from -1.570 to -3.009 ns because
+  its fanout buffers had no parasitics, and run Z's sign-off corner factors
+  in the global-route estimates gave -1.665 ns (run Y -1.570, whose
+  database was not kept). The cause is the loop's logic depth; the next
+  steps are setup repair with buffering on the worst endpoints of the
+  global routes, the grant register placed beside its mux, and a shorter
+  grant loop in the arbiter's RTL
+- electrical: 16 pins over 300 fF at slow, 15 of them input port buffers
+  of drive 1 (`buffer_ports` places `sg13g2_buf_1`, whose limit is 300 fF
+  where `buf_2` has 600 fF), and 5 pins over the slew limit by at most
+  13 ps; the 10% margins of the global-route repair did not reach them
+- the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
+  after loading, and its two later `constrain_design` calls set the
+  nominal values again, so the tree stage of ab41824 repairs on nominal
+  parasitics (its figures equal run Y's to the last digit)
+- the stage gate before detailed routing: run Z met zero overflow but read
+  -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
-  (`eco/`, `signoff/lichen_fsb_eco.toml`); a trial on run Y's final database
-  split its 1,937 `nand4_1`, swapped its 944 `nor4_1` and rerouted 14,861
-  nets, and its first router round ended with 86,209 violations on 4
-  threads (its incremental global routing lacks the layer adjustments of
-  `route.tcl`); it had not finished at this commit, and no ECO database
-  has been through sign-off
+  (`eco/`, `signoff/lichen_fsb_eco.toml`); on run Z's final database it
+  split 1,937 `nand4_1`, swapped 943 `nor4_1` and routed 14,930 nets again,
+  and that run was stopped in the detailed router's first round to give the sign-off run its cores, so no ECO database exists and none has been through sign-off
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
-  of run Y's final database were built (`make handoff-views` with its
-  database marked as made; the LEF read back with no shape below Metal5 in
-  the keep-out), those of an ECO database not yet
+  of run Z's final database were built by `make handoff-views`, those of an
+  ECO database not yet
+- CI takes about 55 minutes (fresh clone of ab41824, empty HOME, 4 threads),
+  against the 20 it aims at, mostly for the routability-driven placement of
+  the full netlist
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
