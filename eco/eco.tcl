@@ -46,7 +46,9 @@ if {[info exists ::env(ECO_CHECK_DB)]} {
 set start final
 if {[info exists ::env(ECO_START)]} { set start $::env(ECO_START) }
 load_design $start
-source $kit/setRC.tcl
+# The updated kit's layer RC at the sign-off corners (x1.12 slow, x0.88
+# fast) with the LEF's via resistance, as route.tcl times the frozen design.
+corner_layer_rc $kit/setRC.tcl $platform/lef/sg13g2_tech.lef
 set_dont_use $banned
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The layer adjustments of route.tcl. Without them the ECO's 14,861 rerouted
@@ -272,53 +274,60 @@ check_banned "after the swaps"
 
 legalize $frozen
 if {$routed} {
-  route_changes $before
-}
-write_views
-# Extraction rewrites the router's wires at pins, and a router run after it
-# stopped on non-orthogonal wires (DRT-1010, run Y's repair stage), so the
-# swaps are timed on the global routes and only the end is extracted.
-if {$routed} {
+  global_route -end_incremental -resistance_aware
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 report_slack "after the swaps"
+report_check_types -max_slew -max_capacitance
 
 # repair
+# All repair runs on the global routes of the swapped design, and the nets
+# that the swaps and the repair changed are routed in detail once, at the
+# end. (Routing after the swaps and again after the repair took the
+# router's full first rounds twice: on run Z's database the first of them
+# had not finished its round 0 after 71 minutes.)
+# Slew and capacitance first. The margins are larger than route.tcl's 10%:
+# on run Z's database sign-off found 16 pins up to 14% over the capacitance
+# limit and 5 up to 13 ps over the slew limit where that stage's 10% had
+# left none.
 # A delay cell that the longer replacement pushed past setup becomes a
 # buffer, and hold repair then puts back only the delay that hold needs.
 # Setup repair only sizes cells and swaps pins. With buffering it strung 28
 # rebuffer cells in series on one path of the clock-tree database and lost
-# 0.55 ns. Removing cells after an estimate stops repair_timing with
-# EST-0104, so a placement estimate follows the fill's removal.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  set late {}
-  foreach name $delay_cells {
-    if {[get_property [sta::find_pin "$name/X"] slack_max] < 0} { lappend late $name }
-  }
-  set before [record_nets]
-  set round_start [masters]
-  if {$routed} {
-    remove_fillers
-    estimate_parasitics -placement
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  }
-  foreach name $late {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
-  }
-  puts "delay cells made buffers for setup: [llength $late]"
-  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.03
-  legalize $round_start
-  if {$routed} {
-    route_changes $before
-  }
-  write_views
-  read_parasitics
-  report_slack "after repair"
+# 0.55 ns. The hold margin is route.tcl's, for the step from the global
+# routes to the extracted wires.
+set round_start [masters]
+if {$routed} {
+  global_route -start_incremental
 }
+set late {}
+foreach name $delay_cells {
+  if {[get_property [sta::find_pin "$name/X"] slack_max] < 0} { lappend late $name }
+}
+foreach name $late {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+}
+puts "delay cells made buffers for setup: [llength $late]"
+repair_design -slew_margin 20 -cap_margin 25
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
+}
+if {[sta::worst_slack_cmd min] < 0.08} {
+  repair_timing -hold -hold_margin 0.08
+}
+legalize $round_start
+if {$routed} {
+  route_changes $before
+} else {
+  estimate_parasitics -placement
+}
+write_views
+if {$routed} {
+  read_parasitics
+}
+report_slack "after repair"
 
 # constraints as timed
 write_sdc $eco/eco.sdc
