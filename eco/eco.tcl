@@ -300,7 +300,12 @@ report_check_types -max_slew -max_capacitance
 # routes to the extracted wires.
 set round_start [masters]
 if {$routed} {
+  # The swaps removed cells after an estimate, and repair then stops with
+  # EST-0104 (inconsistent parasitics state) unless a placement estimate
+  # comes first.
+  estimate_parasitics -placement
   global_route -start_incremental
+  estimate_parasitics -global_routing
 }
 set late {}
 foreach name $delay_cells {
