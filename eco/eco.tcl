@@ -296,17 +296,22 @@ report_check_types -max_slew -max_capacitance
 # buffer, and hold repair then puts back only the delay that hold needs.
 # Setup repair only sizes cells and swaps pins. With buffering it strung 28
 # rebuffer cells in series on one path of the clock-tree database and lost
-# 0.55 ns. The hold margin is route.tcl's, for the step from the global
-# routes to the extracted wires.
+# 0.55 ns. The hold margin is route.tcl's, for the step from the estimate
+# to the extracted wires.
 set round_start [masters]
 if {$routed} {
-  # The swaps removed cells after an estimate, and repair then stops with
-  # EST-0104 (inconsistent parasitics state) unless a placement estimate
-  # comes first.
-  estimate_parasitics -placement
+  # The repair times on placement estimates. On the global routes it
+  # stopped twice on run Z's database: with EST-0104 (inconsistent
+  # parasitics state, since the swaps removed cells after the estimate), and
+  # after a new estimate with RSZ-0074 (a net's global route reached 4 of
+  # its 5 pins after the incremental routing of the swaps). The global
+  # routes read -0.898 ns after the swaps, where sign-off read -1.665 ns on
+  # the frozen database before them; the placement estimate is reported
+  # beside them.
   global_route -start_incremental
-  estimate_parasitics -global_routing
 }
+estimate_parasitics -placement
+report_slack "after the swaps, placement estimate"
 set late {}
 foreach name $delay_cells {
   if {[get_property [sta::find_pin "$name/X"] slack_max] < 0} { lappend late $name }
