@@ -150,7 +150,11 @@ proc read_parasitics {} {
 
 # routing of the changed nets
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_args [list -output_drc $eco/eco_drc.rpt -output_maze $eco/eco_maze.log -verbose 1]
+# The router stops after 14 rounds. On run Z's database it held 2
+# violations from round 11 through round 21, its alternating rounds on
+# stubborn and guide tiles taking 3.4 minutes each.
+set route_args [list -output_drc $eco/eco_drc.rpt -output_maze $eco/eco_maze.log -verbose 1 \
+  -droute_end_iter 14]
 
 proc route_changes {before} {
   set changed [changed_nets $before]
