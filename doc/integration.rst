@@ -83,18 +83,47 @@ at the pins fits inside these figures.
 
 Inside, each clock is buffered from its pin by a separate tree. Every ``clk``
 flip-flop is seven cells from the pin and every ``dram_clk`` flip-flop five
-(``floorplan.rst``, Clock trees). On the routed database of run Y
-(``runs/028_routability_placement.rst``) the ``clk`` registers sit 1.50 to
-1.83 ns from the pin at the slow corner (mean 1.68 ns) and 0.71 to 0.92 ns
-at the fast corner (mean 0.82 ns); the ``dram_clk`` registers 1.14 to 1.51
-ns at slow (mean 1.22 ns) and 0.54 to 0.82 ns at fast (mean 0.59 ns), as
-``scripts/check_final.tcl`` reads them. Sign-off puts the port registers
-within 0.18 ns (``clk``) and 0.08 ns (``dram_clk``) of their mean at slow.
-These figures are not final while setup is still open. The port budgets
-below count from the registers' mean arrival, so the chip's tree should treat
-each clock pin as a sink whose insertion is that mean. The Liberty models
-carry it in their arcs from the clock pins. The same holds for the PHY, since
-the DFI registers see ``dram_clk`` that much later than the pin.
+(``floorplan.rst``, Clock trees). On the final database of run Z (ab41824,
+``runs/029_corner_factors.rst``), ``scripts/check_final.tcl`` reads the
+following late arrivals from the pin to the flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flip-flops
+     - arrival, min to max (ns)
+     - mean (ns)
+   * - ``clk``
+     - slow
+     - 10,840
+     - 1.494 to 1.822
+     - 1.679
+   * - ``clk``
+     - fast
+     - 10,840
+     - 0.714 to 0.924
+     - 0.819
+   * - ``dram_clk``
+     - slow
+     - 802
+     - 1.145 to 1.452
+     - 1.236
+   * - ``dram_clk``
+     - fast
+     - 802
+     - 0.541 to 0.757
+     - 0.594
+
+Sign-off of run Z takes the mean arrival at slow as 1.661 ns (``clk``) and
+1.223 ns (``dram_clk``), and puts the port registers within 0.175 ns and
+0.086 ns of it. These figures are not final while setup is still open. The
+port budgets below count from the registers' mean arrival, so the chip's
+tree should treat each clock pin as a sink whose insertion is that mean. The
+Liberty models carry it in their arcs from the clock pins. The same holds
+for the PHY, since the DFI registers see ``dram_clk`` that much later than
+the pin.
 
 Resets
 ------
@@ -527,10 +556,12 @@ a strap carries 1.7 mA at the mean current density, and fed from its two ends
 only it would add 3.4 mV. The pitch of the chip's TopMetal2 straps is the
 chip's choice and is not given here.
 
-Sign-off measured 102.4 mW for the block on run Y's routed database (run
-022, old floorplan: 105.0 mW, 99.7 mW of it in the cells, 83.1 mA at
-1.20 V). The densest 37.8 um square reached about seven times the mean
-current density, and the grid is sized for that.
+Sign-off measured 102.4 mW for the block on run Z's final database, at the
+typical corner over the workload test. The macros draw 5.3 mW of it. Glitch
+power is left out, because the activity comes from a simulation without cell
+delays. The grid is sized on the power map of run 022 (old floorplan,
+105.0 mW), whose densest 37.8 um square reached about seven times the mean
+current density (``floorplan.rst``, Limit and load).
 
 IR drop
 ~~~~~~~
@@ -541,27 +572,32 @@ each net fed over its TopMetal1 pins. The 3% is therefore the block's share
 from its TopMetal1 pins down. The drop that the chip may spend above those
 pins is not yet given.
 
-Sign-off's ir check on run Y's routed database found a worst static drop of
-3.29 mV (0.27%) on VDD and 3.35 mV (0.28%) on VSS, with ideal supplies at
-the 64 TopMetal1 pin shapes of each net, so the block uses a tenth of its
-3% share. The estimate below, by ``analyze_power_grid`` on the placement of
-run Q with each cell given its typical-corner power scaled to run 022's
-total and no clock tree, came before it (``floorplan.rst``, Estimate).
+The sign-off ir check passes on run Z's final database. With ideal supplies
+at the 64 TopMetal1 pin shapes of each net it found the worst static drops
+below, so the block uses a tenth of its 3% share. The estimate beside them,
+by ``analyze_power_grid`` on the placement of run Q with each cell given its
+typical-corner power scaled to run 022's total and no clock tree, came
+before it (``floorplan.rst``, Estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - worst drop
+     - sign-off, run Z
+     - place (um)
+     - estimate, run Q
      - place (um)
    * - VDD
+     - 3.31 mV (0.28%)
+     - ``dram_clk`` tree buffer in the gap between rb0 and rb1,
+       (834.7, 125.2)
      - 3.21 mV (0.27%)
      - gap between rb0 and rb1, (737.7, 95.0)
    * - VSS
+     - 3.34 mV (0.28%)
+     - ``dram_clk`` tree buffer, (1,131.2, 348.1)
      - 2.50 mV (0.21%)
      - west of the centre, (537.6, 770.8)
-
-The sign-off ir check passes on run Y.
 
 Keep-out corner
 ---------------
@@ -598,15 +634,16 @@ The corner is checked twice. ``scripts/check_floorplan.tcl`` checks the
 blockage, the obstructions on all eight layers, and that no instance, row or
 supply shape below Metal5 lies in it. ``scripts/check_final.tcl`` (part
 ``keepout``) reads the cells from the final database and every shape on
-Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run Y's
+Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run Z's
 final database and GDS no cell and no shape on Metal1 to Metal4 or Via1 to
 Via4 lies in the corner.
 
 Note that ``flow/abstract.tcl`` writes the LEF with
 ``-bloat_occupied_layers``, which may cover a used layer with one obstruction
-over the whole outline, corner included. No LEF of a routed database exists
-yet, so whether the corner appears open in the hand-off LEF has not been
-checked. The chip team should look at it before the eFuse bank is placed.
+over the whole outline, corner included. The script therefore cuts the
+obstructions below Metal5 around the corner and reads the LEF back (see
+`Hand-off views`_). The hand-off LEF of run Z's final database has 10
+obstructions, none of them below Metal5 in the corner.
 
 Scan
 ----
@@ -673,10 +710,10 @@ with cell models made from the kit's typical Liberty, ``test_mode`` and
 ``scan_en`` high, the resets high and both clocks at 40 ns. Each chain is
 filled with alternating bits and followed by a 32-bit marker of its own, and
 passes when the marker comes back after exactly its traced length. On the
-final netlist of run Y all eight chains returned their pattern with no bit
-wrong. Sign-off times the ``shift`` mode on run Y with setup met (+1.65 ns at
-slow) and hold as in ``func`` (three paths into ``wb1``'s byte-mask pins
-miss by up to 0.049 ns at fast).
+final netlist of run Z the chains have the lengths of the table above, and
+all eight returned their pattern with no bit wrong. Sign-off times the
+``shift`` mode on run Z with setup met (+1.682 ns at slow) and hold met at
+every corner (+0.028 ns at fast).
 
 Hand-off views
 --------------
@@ -774,21 +811,20 @@ these runs.
    * - die, pin places, supply straps, scan chain lengths
      - floorplan and placement of run S (7569caf)
    * - clock insertion delays, port register skew
-     - routed database of run Y (3d2d2b6), ``check_final.tcl`` and sign-off
-   * - IR drop, power
-     - sign-off of run Y
+     - final database of run Z (ab41824, ``runs/029_corner_factors.rst``),
+       ``check_final.tcl`` and sign-off
+   * - IR drop, power, shift timing
+     - sign-off of run Z (2026-12-21)
    * - IR drop estimate
      - ``analyze_power_grid`` on the placement of run Q
-   * - keep-out, scan shift through all chains
-     - final database, GDS and netlist of run Y
+   * - keep-out, hand-off LEF, scan shift through all chains
+     - final database, GDS, LEF and netlist of run Z
 
 Not yet done on the current floorplan:
 
-- setup and electrical closure: run Y missed setup by 1.57 ns and hold by
-  0.049 ns at sign-off, and run Z (ab41824), the final database that
-  ``make`` now builds, misses setup by 1.665 ns with hold met, so the
-  timing models describe a block that does not yet meet 137 MHz at the
-  slow corner; the figures in the table above are still run Y's, and run
-  Z's sign-off figures are in ``runs/029_corner_factors.rst``
+- setup and electrical closure. At sign-off run Z misses setup by 1.665 ns
+  at the slow corner, and 16 pins exceed the capacitance limit and 5 the
+  slew limit, while hold is met at every corner. The timing models therefore
+  describe a block that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off; it has run as a trial on run Y's
   final database and was stopped in its first router round on run Z's
