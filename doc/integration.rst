@@ -768,8 +768,10 @@ bans two kinds of cell:
 - every delay cell but the longest,
 - the four-input NAND and NOR of drive 1.
 
-The ECO (``eco/eco.tcl``) swaps the banned cells, legalizes, reroutes the
-changed nets, extracts and repairs. It keeps the outline and every pin.
+The ECO (``eco/eco.tcl``) swaps the banned cells, repairs slew,
+capacitance, setup and hold with allowed cells, legalizes the new and
+changed cells, routes the nets they touch and extracts with the updated
+rules. It keeps the outline, every pin and every macro.
 
 .. list-table::
    :header-rows: 1
@@ -826,5 +828,5 @@ Not yet done on the current floorplan:
   at the slow corner, and 16 pins exceed the capacitance limit and 5 the
   slew limit, while hold is met at every corner. The timing models therefore
   describe a block that does not yet meet 137 MHz at the slow corner.
-- the kit-update ECO through sign-off; it has run as a trial on run Y's
-  final database and was stopped in its first router round on run Z's
+- the kit-update ECO through sign-off. Its run on run Z's final database
+  (``runs/030_kit_update_eco.rst``) has not yet written an ECO database.

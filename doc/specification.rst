@@ -539,5 +539,7 @@ frozen database has them (the ``[frozen]`` table of
 ``signoff/lichen_fsb_eco.toml``, and a check of the macro places in
 ``eco/eco.tcl``). The changed instances are counted against the frozen
 database as changed masters, added and removed cells, each with its share
-of all instances (``eco_changes.txt``). The ECO has not yet been taken
-through sign-off, so its figures are not given here.
+of all instances (``eco_changes.txt``). The ECO has not yet written a
+database or been taken through sign-off, so its figures are not given
+here. Its first run on the final database is recorded in
+``runs/030_kit_update_eco.rst``.

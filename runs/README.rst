@@ -291,3 +291,13 @@ Records of the runs are in this folder.
      - 0 router violations; sign-off DRC, LVS and antenna pass
      - 1,588,602 (final)
      - 029_corner_factors
+   * - ECO on run Z: kit update, swaps, repair on placement estimates (stopped)
+     - 52282bc on run Z's final database
+     - detailed routing of 17,927 nets, first antenna round; no database written
+     - -1.578 / -735.4 after the swaps, -1.609 / -238.6 after repair (placement estimates, updated RC)
+     - -0.012 / -0.01 after the swaps (placement estimate)
+     - +0.080 (fast, placement estimate, after repair)
+     - not measured (incremental routes)
+     - 2 after 14 router rounds (one Metal2 short), 21 in the antenna round when stopped
+     - not written
+     - 030_kit_update_eco

@@ -31,7 +31,10 @@ grant loop at the slow corner, and 16 pins exceed the capacitance limit
 (15 of them input port buffers of drive 1) and 5 the slew limit by at most
 13 ps. Hold is met at both corners in both modes, and every other check
 passes, as do the project's own checks. The open items are listed in
-`signoff/pending`. The kit-update ECO has not yet been through sign-off.
+`signoff/pending`. The kit-update ECO on run Z's final database
+(`runs/030_kit_update_eco.rst`) swapped every banned cell and repaired on
+the updated parasitics, but it was stopped in its antenna rounds before it
+wrote a database, so it has not been through sign-off.
 
 ## Targets and results
 
@@ -142,7 +145,12 @@ Open:
   database was not kept). The cause is the loop's logic depth; the next
   steps are setup repair with buffering on the worst endpoints of the
   global routes, the grant register placed beside its mux, and a shorter
-  grant loop in the arbiter's RTL
+  grant loop in the arbiter's RTL. The estimates that the flow's repair
+  works on are optimistic: on run Z's final database the placement
+  estimate with the corner factors reads the worst path at -1.07 ns where
+  the extraction reads -1.665 ns, and the extracted wire capacitance of
+  sampled nets is 11.7% higher (`flow/estimate_correlation.tcl`, record
+  030)
 - electrical: 16 pins over 300 fF at slow, 15 of them input port buffers
   of drive 1 (`buffer_ports` places `sg13g2_buf_1`, whose limit is 300 fF
   where `buf_2` has 600 fF), and 5 pins over the slew limit by at most
@@ -154,14 +162,18 @@ Open:
 - the stage gate before detailed routing: run Z met zero overflow but read
   -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
-  (`eco/`, `signoff/lichen_fsb_eco.toml`); on run Z's final database it
-  split 1,937 `nand4_1`, swapped 943 `nor4_1` and routed 14,930 nets again,
-  and that run was stopped in the detailed router's first round to give the sign-off run its cores, so no ECO database exists and none has been through sign-off
+  (`eco/`, `signoff/lichen_fsb_eco.toml`). On run Z's final database
+  (scripts of 52282bc, 12 threads) it split 1,937 `nand4_1`, swapped 943
+  `nor4_1`, read -1.578 ns after the swaps and -1.609 ns after repair on
+  placement estimates, added 386 electrical and 356 hold buffers and routed
+  17,927 nets again. The router left one Metal2 short after its 14 rounds,
+  and the run was stopped in the first antenna round, whose single-threaded
+  tail rounds take 6.5 minutes each. No ECO database exists yet
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
   of run Z's final database were built by `make handoff-views`, those of an
   ECO database not yet
-- CI takes about 55 minutes (fresh clone of ab41824, empty HOME, 4 threads),
+- CI takes about 55 minutes (fresh clone of 06d332d, empty HOME, 4 threads),
   against the 20 it aims at, mostly for the routability-driven placement of
   the full netlist
 - known weakness: a master that fills all 16 write-buffer slots with writes
