@@ -109,8 +109,8 @@ The antenna round's router went from 4,457 to 381, 211, 24 and 21
 violations in its first five rounds and then held 21. Its rounds on
 stubborn and guide tiles run on one thread (cpu time equals elapsed time,
 6.5 minutes a round), which is also why the main routing's last rounds were
-slow. The run was stopped at the end of the session in that first antenna
-round, so it wrote no ECO database.
+slow. The run was stopped at the end of the session in the seventh router
+round of that first antenna round, so it wrote no ECO database.
 
 .. list-table::
    :header-rows: 1
