@@ -311,11 +311,32 @@ $(ECO_KIT)/banned_cells.txt: $(ECO_STAMPS)/kit
 
 $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/IHP_rcx_patterns.rules: $(ECO_KIT)/banned_cells.txt ;
 
-# swaps, legalization, routing of the changed nets, extraction and repair
-# The script writes its database before its last extraction, so a failed
-# run removes it.
-$(ECO_STAMPS)/eco: $(BUILD)/final.odb $(ECO_KIT)/banned_cells.txt FORCE
-	$(call stamp,eco,$< $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/banned_cells.txt eco/eco.tcl $(SESSION))
+# The ECO runs in three stages, each writing its database, so that a stage
+# is run again from the one before it:
+# eco/place.tcl: swaps, repair, legalization and global routes of the
+# changed nets (eco_placed.odb, and the frozen masters in eco_frozen.tcl)
+ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt $(SESSION)
+
+$(ECO_STAMPS)/eco_place: $(BUILD)/final.odb $(ECO_KIT)/banned_cells.txt FORCE
+	$(call stamp,eco_place,$< $(ECO_COMMON) eco/place.tcl)
+
+$(ECO_BUILD)/eco_placed.odb: $(ECO_STAMPS)/eco_place
+	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_BUILD)/eco_place.log \
+		|| { rm -f $@; exit 1; }
+
+# eco/route.tcl: fill and detailed routing of the changed nets (eco_routed.odb)
+$(ECO_STAMPS)/eco_route: $(ECO_BUILD)/eco_placed.odb FORCE
+	$(call stamp,eco_route,$< $(ECO_COMMON) eco/route.tcl)
+
+$(ECO_BUILD)/eco_routed.odb: $(ECO_STAMPS)/eco_route
+	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log \
+		|| { rm -f $@; exit 1; }
+
+# eco/eco.tcl: antenna repair, the ECO database and its views, extraction
+# with the updated rules and the reports. The script writes its database
+# before its extraction, so a failed run removes it.
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_routed.odb FORCE
+	$(call stamp,eco,$< $(ECO_BUILD)/eco_frozen.tcl $(ECO_COMMON) $(ECO_KIT)/IHP_rcx_patterns.rules eco/eco.tcl)
 
 $(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco
 	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log \

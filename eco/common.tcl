@@ -1,0 +1,114 @@
+# Lichen-FSB kit-update ECO: what its three stages share
+# eco/place.tcl swaps, repairs, legalizes and routes the changed nets
+# globally (eco_placed.odb), eco/route.tcl routes them in detail
+# (eco_routed.odb), and eco/eco.tcl repairs the antennas and writes the ECO
+# database, its views and reports (eco.odb).
+
+source flow/session.tcl
+set ::clock_tree_built 1
+
+set eco build/eco
+if {[info exists ::env(ECO_BUILD)]} { set eco $::env(ECO_BUILD) }
+set kit build/eco/kit
+if {[info exists ::env(ECO_KIT)]} { set kit $::env(ECO_KIT) }
+file mkdir $eco
+
+# banned cells
+# Each line of the kit's list names a banned cell and its replacement, or -
+# where the kit has no cell of the same function.
+set replacement {}
+set file [open $kit/banned_cells.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} continue
+  dict set replacement [lindex $line 0] [lindex $line 1]
+}
+close $file
+set banned [dict keys $replacement]
+
+proc check_banned {label} {
+  set left {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::banned} { lappend left "[$inst getName] ($master)" }
+  }
+  if {[llength $left]} {
+    error "$label: banned instances left: [llength $left], [join [lrange $left 0 9] {, }]"
+  }
+  puts "$label: no banned instance left"
+}
+
+# A stage's database with the updated kit's layer RC at the sign-off corners
+# (x1.12 slow, x0.88 fast) and the LEF's via resistance, as route.tcl times
+# the frozen design, the banned cells kept out of repair, and route.tcl's
+# routing layers and layer adjustments. Without the adjustments the ECO's
+# 14,861 rerouted nets left 86,209 violations after the router's first round
+# on run Y's database.
+proc load_eco {odb} {
+  read_db $odb
+  constrain_design
+  corner_layer_rc $::kit/setRC.tcl $::platform/lef/sg13g2_tech.lef
+  set_dont_use $::banned
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.05
+}
+
+# Instance masters by name, fill aside
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+proc macro_places {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  return $found
+}
+
+# The frozen database's masters, macro places and banned counts, which
+# eco/place.tcl reads before its first edit and the later stages compare
+# against, go into eco_frozen.tcl beside its database.
+proc save_frozen {} {
+  set file [open $::eco/eco_frozen.tcl w]
+  puts $file "# written by eco/place.tcl from $::build/final.odb"
+  foreach name {frozen macros frozen_banned} {
+    puts $file [list set ::$name [set ::$name]]
+  }
+  close $file
+}
+
+proc load_frozen {} {
+  source $::eco/eco_frozen.tcl
+}
+
+# The macros are LOCKED, so legalization leaves them where they are. They
+# are held to their frozen places here too, since the sign-off [frozen]
+# table has no item for them alone.
+proc check_macros {} {
+  dict for {name place} [macro_places] {
+    if {![dict exists $::macros $name] || [dict get $::macros $name] ne $place} {
+      error "macro $name moved or added: $place"
+    }
+  }
+  if {[dict size [macro_places]] != [dict size $::macros]} {
+    error "macros removed: [dict size [macro_places]] of [dict size $::macros] left"
+  }
+}
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed router arguments; the caller names the report and the last round
+proc route_args {name end_iter} {
+  return [list -output_drc $::eco/${name}_drc.rpt -output_maze $::eco/${name}_maze.log -verbose 1 \
+    -droute_end_iter $end_iter]
+}

@@ -1,0 +1,185 @@
+# Lichen-FSB kit-update ECO, stage 1: swaps, repair, legalization and global
+# routes of the changed nets on the frozen routed database (eco_placed.odb)
+
+source eco/common.tcl
+
+load_eco $::build/final.odb
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} { error "final.odb holds no detailed routes" }
+
+set frozen [masters]
+set macros [macro_places]
+set frozen_banned {}
+dict for {name master} $frozen {
+  if {$master in $banned} { dict incr frozen_banned $master }
+}
+dict for {master count} $frozen_banned { puts "frozen database: $count $master" }
+save_frozen
+
+# Every other cell is LOCKED while the new and changed ones are legalized
+# within 100 um and 10 rows, so that only their nets need routing again.
+# Rows at the top edge are full over more than that window, so a cell that
+# finds no room there lets the other cells move in a second pass, in the
+# flow's window. That pass turns every cell to its row's orientation, which
+# undoes the flow's mirroring, so a cell that kept its place is turned back.
+proc legalize {unchanged} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [[$inst getMaster] getName]} continue
+    dict set places $inst [list [$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus LOCKED
+  }
+  set failed [catch {detailed_placement -max_displacement {100 40}}]
+  dict for {inst place} $places { $inst setPlacementStatus PLACED }
+  if {$failed} {
+    puts "legalization with the other cells locked failed, so they may move too"
+    detailed_placement -max_displacement {600 300}
+  }
+  set moved 0
+  dict for {inst place} $places {
+    lassign $place location orient
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    } elseif {[$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+  }
+  puts "legalization moved $moved cells besides the new and changed ones"
+  check_placement -verbose
+}
+
+# swaps
+# The NAND4 inputs are ranked by setup slack before any edit, so that the
+# timer is updated once.
+set before [record_nets]
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+set ranked {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $replacement $master] || [dict get $replacement $master] ne "-"} continue
+  set inputs {}
+  foreach pin {A B C D} {
+    lappend inputs [list $pin [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]]
+  }
+  dict set ranked [$inst getName] [lmap input [lsort -real -index 1 $inputs] {lindex $input 0}]
+}
+
+set delay_cells {}
+set split 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $replacement $master]} continue
+  set new [dict get $replacement $master]
+  if {$new ne "-"} {
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    if {[string match sg13g2_dly* $new]} { lappend delay_cells [$inst getName] }
+    continue
+  }
+  if {$master ne "sg13g2_nand4_1"} {
+    error "$master is banned and the kit has no cell of its function"
+  }
+
+  # The kit has no NAND4 of drive 2, so the gate becomes a NAND3 with an AND2
+  # in front. The two inputs with the most setup slack go through the AND2.
+  set nets [lmap pin [dict get $ranked [$inst getName]] {[$inst findITerm $pin] getNet}]
+  set output [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $inst
+
+  set nand [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand3_1] eco_nand_$split]
+  set and [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] eco_and_$split]
+  set middle [odb::dbNet_create $block eco_net_$split]
+  [$nand findITerm A] connect [lindex $nets 0]
+  [$nand findITerm B] connect [lindex $nets 1]
+  [$nand findITerm C] connect $middle
+  [$nand findITerm Y] connect $output
+  [$and findITerm A] connect [lindex $nets 2]
+  [$and findITerm B] connect [lindex $nets 3]
+  [$and findITerm X] connect $middle
+  $nand setLocation $x $y
+  $and setLocation [expr {$x + [[$nand getMaster] getWidth]}] $y
+  foreach cell [list $nand $and] {
+    $cell setOrient $orient
+    $cell setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "swapped: [llength $delay_cells] delay cells, $split NAND4 split"
+check_banned "after the swaps"
+
+legalize $frozen
+global_route -end_incremental -resistance_aware
+estimate_parasitics -global_routing
+report_slack "after the swaps"
+report_check_types -max_slew -max_capacitance
+
+# repair
+# The nets that the swaps and the repair changed are routed in detail
+# once, in eco/route.tcl. (Routing after the swaps and again after the repair took the
+# router's full first rounds twice: on run Z's database the first of them
+# had not finished its round 0 after 71 minutes.)
+# Slew and capacitance first. The margins are larger than route.tcl's 10%:
+# on run Z's database sign-off found 16 pins up to 14% over the capacitance
+# limit and 5 up to 13 ps over the slew limit where that stage's 10% had
+# left none.
+# A delay cell that the longer replacement pushed past setup becomes a
+# buffer, and hold repair then puts back only the delay that hold needs.
+# Setup repair only sizes cells and swaps pins. With buffering it strung 28
+# rebuffer cells in series on one path of the clock-tree database and lost
+# 0.55 ns. The hold margin is route.tcl's, for the step from the estimate
+# to the extracted wires.
+set round_start [masters]
+# The repair times on placement estimates. On the global routes it stopped
+# twice on run Z's database: with EST-0104 (inconsistent parasitics state,
+# since the swaps removed cells after the estimate), and after a new
+# estimate with RSZ-0074 (a net's global route reached 4 of its 5 pins
+# after the incremental routing of the swaps). The global routes read
+# -0.898 ns after the swaps, where sign-off read -1.665 ns on the frozen
+# database before them; the placement estimate is reported beside them.
+global_route -start_incremental
+estimate_parasitics -placement
+report_slack "after the swaps, placement estimate"
+set late {}
+foreach name $delay_cells {
+  if {[get_property [sta::find_pin "$name/X"] slack_max] < 0} { lappend late $name }
+}
+foreach name $late {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+}
+puts "delay cells made buffers for setup: [llength $late]"
+repair_design -slew_margin 20 -cap_margin 25
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
+}
+if {[sta::worst_slack_cmd min] < 0.08} {
+  repair_timing -hold -hold_margin 0.08
+}
+report_slack "after repair, placement estimate"
+legalize $round_start
+
+# global routes of the changed nets
+# Their detailed wires go, and eco/route.tcl routes them again in detail.
+# The global routes are kept in the database for it.
+set changed [changed_nets $before]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "[llength $changed] nets to route again"
+global_route -end_incremental -resistance_aware
+check_banned "placed"
+check_macros
+write_db $eco/eco_placed.odb
