@@ -29,7 +29,11 @@ while {$round < 2 && [check_antennas]} {
   incr round
 }
 check_antennas -report_file $eco/eco_antenna.rpt
-puts "router violations: [drt::detailed_route_num_drvs]"
+# The router's count exists only where this stage routed; eco_route.log
+# holds that of eco/route.tcl.
+if {$round > 0} {
+  puts "router violations: [drt::detailed_route_num_drvs]"
+}
 
 proc read_parasitics {} {
   # as read_extraction in session.tcl, with the updated kit's rules
