@@ -23,12 +23,20 @@ proc path_slack {} {
     {*}$::through -to [get_pins [lindex $::pins end]]]
   return [get_property [lindex $found 0] slack]
 }
+# report_net gives a net's wire capacitance as min-max where the two
+# differ and as one value where they are equal; anything else stops the
+# script.
 proc wire_cap {net} {
   sta::redirect_string_begin
   report_net -corner slow -digits 6 [get_full_name $net]
   set text [sta::redirect_string_end]
-  if {![regexp {Wire capacitance:\s+\S+-([0-9.eE+-]+)} $text -> cap]} { return "" }
-  return $cap
+  set number {[0-9]*\.?[0-9]+(?:[eE][+-]?[0-9]+)?}
+  if {![regexp {Wire capacitance:\s+(\S+)} $text -> token]} {
+    error "no wire capacitance for [get_full_name $net]: $text"
+  }
+  if {[regexp "^($number)-($number)\$" $token -> low high]} { return $high }
+  if {[regexp "^($number)\$" $token -> value]} { return $value }
+  error "wire capacitance of [get_full_name $net] not parsed: $token"
 }
 
 # every 25th signal net
@@ -65,6 +73,16 @@ foreach line [split [read $file] \n] {
 }
 close $file
 estimate "placement estimate, corner factors x$factor"
+# The same factor on the signal wires alone, the clock wires at the corner
+# factors: the estimate lengthens the clock nets already.
+set file [open $platform/setRC.tcl]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $line -> ohms farads]} {
+    set_wire_rc -clock -resistance $ohms -capacitance [expr {$farads * 1.12}] -corner slow
+  }
+}
+close $file
+estimate "placement estimate, signal wires x$factor"
 
 # report
 puts "worst path of the extraction: [lindex $pins 0] to [lindex $pins end]"
@@ -77,7 +95,7 @@ foreach result $results {
     set sum_estimated 0.0
     set nets 0
     foreach cap $extracted estimate $estimated {
-      if {$cap eq "" || $estimate eq "" || $estimate <= 0} continue
+      if {$estimate <= 0} continue
       set sum_extracted [expr {$sum_extracted + $cap}]
       set sum_estimated [expr {$sum_estimated + $estimate}]
       incr nets

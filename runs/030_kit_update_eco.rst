@@ -182,3 +182,10 @@ closure attempt needs the layer capacitance fitted per layer on signal
 nets, with clock nets left out. Note that 2,476 of the sampled nets report
 no estimated wire capacitance and are left out of the ratio, which was not
 looked into.
+
+Correction (record 031): those 2,476 nets had an estimate. ``report_net``
+prints a net's wire capacitance as one value where its minimum and maximum
+are equal, and the script read only the min-max form, so it dropped them
+without a message. With both forms read, 3,823 of the 3,829 sampled nets
+count and the ratio with the corner factors is 1.121 (1.256 nominal, 1.004
+with the extra factor); the slacks above are unchanged.

@@ -113,7 +113,8 @@ rcx = "build/eco/kit/IHP_rcx_patterns.rules"
 
 # frozen database
 # [frozen] has no item for the macros alone. They are LOCKED, and
-# eco/eco.tcl stops if one has moved.
+# each stage of the ECO (eco/place.tcl, eco/route.tcl, eco/eco.tcl) stops
+# if one has moved.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]

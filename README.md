@@ -149,8 +149,8 @@ Open:
   works on are optimistic: on run Z's final database the placement
   estimate with the corner factors reads the worst path at -1.07 ns where
   the extraction reads -1.665 ns, and the extracted wire capacitance of
-  sampled nets is 11.7% higher (`flow/estimate_correlation.tcl`, record
-  030)
+  3,823 sampled nets is 12.1% higher (`flow/estimate_correlation.tcl`,
+  records 030 and 031)
 - electrical: 16 pins over 300 fF at slow, 15 of them input port buffers
   of drive 1 (`buffer_ports` places `sg13g2_buf_1`, whose limit is 300 fF
   where `buf_2` has 600 fF), and 5 pins over the slew limit by at most
