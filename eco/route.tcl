@@ -4,6 +4,7 @@
 source eco/common.tcl
 
 load_eco $eco/eco_placed.odb
+load_frozen
 if {![grt::have_routes]} {
   error "eco_placed.odb holds no global routes"
 }
