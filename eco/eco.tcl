@@ -20,10 +20,21 @@ set block [ord::get_db_block]
 # router stops after 8 rounds: on run Z's ECO database the first antenna
 # round's router went from 4,457 to 21 violations in 5 rounds and then held
 # 21 in single-threaded rounds of 6.5 minutes each.
+# The router of a new session takes the wires in the database as they are,
+# so the wires of every net that the diodes changed go first and those nets
+# are routed again. With their wires kept, the first run of this stage
+# stopped after the router's fourth round with DRT-0206: 30 clock nets whose
+# wires no longer reached their pins.
 set round 0
 while {$round < 2 && [check_antennas]} {
   remove_fillers
+  set before [record_nets]
   repair_antennas sg13g2_antennanp -iterations 1
+  set diode_nets [changed_nets $before]
+  foreach net $diode_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "antenna round $round: [llength $diode_nets] nets routed again"
   filler_placement $fillers
   detailed_route {*}[route_args eco_antenna$round 8]
   incr round

@@ -219,7 +219,7 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
 | `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
-| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database (`eco/eco.tcl`), in `build/eco` |
+| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing (`eco/route.tcl`, `eco_routed.odb`), antenna rounds, views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
@@ -244,7 +244,7 @@ of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `scripts/` | the project's own checks |
-| `eco/` | the kit update and the ECO script on the frozen database |
+| `eco/` | the kit update and the three ECO stages on the frozen database |
 | `tests/` | bad inputs that each check must fail on |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, integration notes, plan review, protocol models |
