@@ -16,17 +16,18 @@ load_frozen
 set block [ord::get_db_block]
 
 # antenna rounds
-# Each round puts diodes on the nets over the ratio and routes again. Its
-# router stops after 8 rounds: on run Z's ECO database the first antenna
-# round's router went from 4,457 to 21 violations in 5 rounds and then held
-# 21 in single-threaded rounds of 6.5 minutes each.
-# The router of a new session takes the wires in the database as they are,
-# so the wires of every net that the diodes changed go first and those nets
-# are routed again. With their wires kept, the first run of this stage
-# stopped after the router's fourth round with DRT-0206: 30 clock nets whose
-# wires no longer reached their pins.
+# Each round would put diodes on the nets over the ratio and route again,
+# its router stopped after 8 rounds. The rounds are off: in a new session
+# after eco/route.tcl, repair_antennas put 168 diodes on 125 nets, and the
+# router then lost the wires of 31 clock trunk nets (non-default rule
+# clock_trunk) to their buffer and gate inputs and stopped after its fourth
+# round with DRT-0206 (checkConnectivity), twice, also with the wires of
+# every net that the diodes changed taken out first. None of the pins left
+# unreached is a diode's. The cause is not yet found. The antenna nets stay
+# open in eco_antenna.rpt.
+set antenna_rounds 0
 set round 0
-while {$round < 2 && [check_antennas]} {
+while {$round < $antenna_rounds && [check_antennas]} {
   remove_fillers
   set before [record_nets]
   repair_antennas sg13g2_antennanp -iterations 1
