@@ -768,7 +768,7 @@ bans two kinds of cell:
 - every delay cell but the longest,
 - the four-input NAND and NOR of drive 1.
 
-The ECO (``eco/eco.tcl``) swaps the banned cells, repairs slew,
+The ECO (``eco/place.tcl``, ``eco/route.tcl`` and ``eco/eco.tcl``) swaps the banned cells, repairs slew,
 capacitance, setup and hold with allowed cells, legalizes the new and
 changed cells, routes the nets they touch and extracts with the updated
 rules. It keeps the outline, every pin and every macro.
@@ -829,4 +829,6 @@ Not yet done on the current floorplan:
   slew limit, while hold is met at every corner. The timing models therefore
   describe a block that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off. Its run on run Z's final database
-  (``runs/030_kit_update_eco.rst``) has not yet written an ECO database.
+  (``runs/031_kit_update_eco_staged.rst``) wrote an ECO database whose 31
+  clock trunk nets the router had cut and whose 125 antenna nets are not
+  repaired, so its views describe no valid layout.

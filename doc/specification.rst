@@ -536,10 +536,19 @@ other cell held, and only the nets they touch are routed again.
 
 The outline, the pins and their order, and the six macros stay where the
 frozen database has them (the ``[frozen]`` table of
-``signoff/lichen_fsb_eco.toml``, and a check of the macro places in
-``eco/eco.tcl``). The changed instances are counted against the frozen
-database as changed masters, added and removed cells, each with its share
-of all instances (``eco_changes.txt``). The ECO has not yet written a
-database or been taken through sign-off, so its figures are not given
-here. Its first run on the final database is recorded in
+``signoff/lichen_fsb_eco.toml``, and a check of the macro places in each
+ECO stage). The changed instances are counted against the frozen database
+as changed masters, added and removed cells, each with its share of all
+instances (``eco_changes.txt``).
+
+The ECO runs in three stages, each writing its database: swaps, repair,
+legalization and global routes (``eco/place.tcl``), detailed routing
+(``eco/route.tcl``), and antenna repair, views, extraction and reports
+(``eco/eco.tcl``). Its run on run Z's final database
+(``runs/031_kit_update_eco_staged.rst``) changed 7,852 instance records,
+8.12% of the 96,690 frozen instances (1,299 changed masters, 4,616 new
+cells, 1,937 removed), moved 358 other cells and routed 17,927 nets again.
+That database is not a valid layout, since its router cut 31 clock trunk
+nets that the ECO had kept, and its 125 antenna nets are not repaired; its
+figures therefore do not close the ECO. The run before it is recorded in
 ``runs/030_kit_update_eco.rst``.

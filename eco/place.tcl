@@ -175,6 +175,20 @@ legalize $round_start
 # Their detailed wires go, and eco/route.tcl routes them again in detail.
 # The global routes are kept in the database for it.
 set changed [changed_nets $before]
+# The clock trunk nets (non-default rule clock_trunk) are routed again as
+# well, though the ECO changes none of their pins. Kept with their frozen
+# wires, 31 of them lost wire in eco/route.tcl's router
+# (clock_clk_root_net 1,006 um to 657 um) with no violation and no error
+# there; the router of the next session found them cut off from their
+# buffer inputs (DRT-0206).
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
+    lappend changed $net
+    incr trunks
+  }
+}
+puts "clock trunk nets routed again: $trunks"
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

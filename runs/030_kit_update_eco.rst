@@ -69,7 +69,7 @@ optimistically than its global routes did:
 ``repair_design`` (20% slew and 25% capacitance margin) resized 26 cells
 and put 386 buffers on 312 nets. Those buffers cost setup: the setup pass
 began at -3.051 ns (``arb.entry_line[37]``) and brought it back to
--1.609 ns (TNS -238.6 ns, 472 cells resized, 312 pin swaps), no better
+-1.609 ns (start-point TNS -238.6 ns; the endpoint TNS, -584.9 ns, is in record 031; 472 cells resized, 312 pin swaps), no better
 than before the electrical repair. Hold repair added 356 buffers for a
 0.08 ns margin at fast. Legalization with every other cell locked failed
 on 55 cells and fell back to the flow's window, which moved 358 other

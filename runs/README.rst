@@ -294,10 +294,20 @@ Records of the runs are in this folder.
    * - ECO on run Z: kit update, swaps, repair on placement estimates (stopped)
      - 52282bc on run Z's final database
      - detailed routing of 17,927 nets, first antenna round; no database written
-     - -1.578 / -735.4 after the swaps, -1.609 / -238.6 after repair (placement estimates, updated RC)
+     - -1.578 / -735.4 after the swaps, -1.609 / -584.9 after repair (placement estimates, updated RC; -238.6 was the start-point TNS, record 031)
      - -0.012 / -0.01 after the swaps (placement estimate)
      - +0.080 (fast, placement estimate, after repair)
      - not measured (incremental routes)
      - 2 after 14 router rounds (one Metal2 short), 21 in the antenna round when stopped
      - not written
      - 030_kit_update_eco
+   * - ECO on run Z in three stages
+     - d3b36c5 on run Z's final database
+     - ECO database, GDS and hand-off views; sign-off run; the database's 31 clock trunk nets are cut
+     - -2.166 / -622.7 (flow extraction, updated rules, trunks cut); frozen database on the same rules -2.194 / -765.4
+     - +0.084 / 0
+     - +0.025 (fast, flow extraction)
+     - not measured (incremental routes)
+     - 0 router violations; 125 antenna nets (rounds off); sign-off in record 031
+     - 1,629,458 (ECO)
+     - 031_kit_update_eco_staged

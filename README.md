@@ -32,9 +32,11 @@ grant loop at the slow corner, and 16 pins exceed the capacitance limit
 13 ps. Hold is met at both corners in both modes, and every other check
 passes, as do the project's own checks. The open items are listed in
 `signoff/pending`. The kit-update ECO on run Z's final database
-(`runs/030_kit_update_eco.rst`) swapped every banned cell and repaired on
-the updated parasitics, but it was stopped in its antenna rounds before it
-wrote a database, so it has not been through sign-off.
+(`runs/031_kit_update_eco_staged.rst`) now runs in three stages and wrote
+its database, but that database is not a valid layout: the router of its
+routing stage cut 31 clock trunk nets that the ECO had left as they were,
+without a violation or an error, and its 125 antenna nets are not repaired.
+Its sign-off run is in the same record.
 
 ## Targets and results
 
@@ -163,17 +165,24 @@ Open:
   -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
   (`eco/`, `signoff/lichen_fsb_eco.toml`). On run Z's final database
-  (scripts of 52282bc, 12 threads) it split 1,937 `nand4_1`, swapped 943
-  `nor4_1`, read -1.578 ns after the swaps and -1.609 ns after repair on
-  placement estimates, added 386 electrical and 356 hold buffers and routed
-  17,927 nets again. The router left one Metal2 short after its 14 rounds,
-  and the run was stopped in the first antenna round, whose single-threaded
-  tail rounds take 6.5 minutes each. No ECO database exists yet
+  (scripts of d3b36c5, 12 threads, record 031) it split 1,937 `nand4_1`,
+  swapped 943 `nor4_1`, repaired on placement estimates (-1.609 ns), added
+  386 electrical and 356 hold buffers, routed 17,927 nets to zero router
+  violations after moving one cell off record 030's Metal2 short, and
+  wrote its database. That database is not valid: the router cut 31 clock
+  trunk nets (non-default rule `clock_trunk`) whose wires the ECO kept
+  (`clock_clk_root_net` 1,006 um of wire before, 657 um after), and the
+  antenna rounds are off, since in a new session the router stopped on
+  those cut trunks (DRT-0206), so 125 antenna nets stay. Extracted with the
+  updated rules, the frozen database reads -2.194 ns and the ECO database
+  -2.166 ns, the latter on cut trunks. `eco/place.tcl` now routes the trunk
+  nets again too; that change has not yet run to a database
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
-  of run Z's final database were built by `make handoff-views`, those of an
-  ECO database not yet
-- CI takes about 55 minutes (fresh clone of 06d332d, empty HOME, 4 threads),
+  of run Z's final database were built by `make handoff-views`, and those of
+  record 031's ECO database by `make eco-handoff`, which are views of a
+  layout with cut clock trunks and not for use
+- CI takes about 49 minutes (fresh clone of 6f1477e, empty HOME, 4 threads),
   against the 20 it aims at, mostly for the routability-driven placement of
   the full netlist
 - known weakness: a master that fills all 16 write-buffer slots with writes
