@@ -136,6 +136,11 @@ found; the antenna rounds of ``eco/eco.tcl`` are off (d3b36c5), and the
 ECO database
 ------------
 
+.. image:: 031_eco.png
+   :width: 600
+
+The ECO database's GDS (``make eco-gds``, ``flow/layout_image.py``).
+
 With the antenna rounds off, the third stage took 191 s: it wrote
 ``eco.odb`` and its views from ``eco_routed.odb``, extracted it with the
 updated rules and timed it (``eco.log``). ``eco_changes.txt``, against the
