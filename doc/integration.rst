@@ -829,6 +829,6 @@ Not yet done on the current floorplan:
   slew limit, while hold is met at every corner. The timing models therefore
   describe a block that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off. Its run on run Z's final database
-  (``runs/031_kit_update_eco_staged.rst``) wrote an ECO database whose 31
+  (``runs/031_kit_update_eco_staged.rst``) wrote an ECO database whose 40
   clock trunk nets the router had cut and whose 125 antenna nets are not
   repaired, so its views describe no valid layout.

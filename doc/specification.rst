@@ -548,7 +548,7 @@ legalization and global routes (``eco/place.tcl``), detailed routing
 (``runs/031_kit_update_eco_staged.rst``) changed 7,852 instance records,
 8.12% of the 96,690 frozen instances (1,299 changed masters, 4,616 new
 cells, 1,937 removed), moved 358 other cells and routed 17,927 nets again.
-That database is not a valid layout, since its router cut 31 clock trunk
+That database is not a valid layout, since its router cut 40 clock trunk
 nets that the ECO had kept, and its 125 antenna nets are not repaired; its
 figures therefore do not close the ECO. The run before it is recorded in
 ``runs/030_kit_update_eco.rst``.

@@ -222,17 +222,51 @@ database with the same rules).
 ``eco/place.tcl`` at the commit after this record routes the trunk nets
 again with the changed ones (``clock trunk nets routed again``), so that
 the router builds them in its own session as the frozen flow's router did.
-A trial of that change, with the antenna rounds on, was started in a
-separate build folder (``build/eco_fix``) at the end of this session; its
-result is given below if it finished.
+A trial of that change, with the antenna rounds on, is described below.
 
 Sign-off
 --------
 
-``make eco-signoff`` (``signoff run signoff/lichen_fsb_eco.toml --record``,
-then ``check_final.tcl`` and ``scan_shift.sh`` on the ECO database) was
-started on this database at 06:28; its result follows here when it
-finishes.
+``make eco-signoff`` (``signoff run signoff/lichen_fsb_eco.toml --record``
+in a copy of the scripts of d3b36c5 under ``/work``, then
+``check_final.tcl`` and ``scan_shift.sh`` on the ECO database) ran from
+06:28 to 08:05 and ended in SIGNOFF FAIL: 22 checks pass, and routing,
+antenna, DRC, LVS, parasitics, slack, clocks and electrical fail. Every
+item that fails, as the report gives it::
+
+   routing     40 of 98423 signal nets open: clock_clk_trunk_3_0_net (cdc.g_cmd_entry[4].entry_gate.gate/CLK ... does not reach clock_clk_trunk_3_0/X), ...
+   routing     Metal4 spacing 1, Metal4 min area 58, Metal5 min area 51 (all on 39 clock trunk nets)
+   drc         M4.b 1, M4.d 58, M5.d 51 (the same places)
+   lvs         40 opens: clock_clk_trunk_3_0_net is in 5 pieces, ...
+   parasitics  40 of 98275 loaded nets have no or partial parasitics, at each corner
+   antenna     125 nets break an antenna rule (net41045 on Metal4 at output38210/A, ratio 234.62, at most 200)
+   slack       setup func slow -2.1658 ns, arb.retire_q[0] to arb.grant_id[2]; 1026 of 23725 endpoints miss, by 640 ns in all
+   clocks      clock-pin slew at typical 160.52 ps (at most 150), 9 of 11642 pins over, in both modes
+   electrical  capacitance at slow: 8 pins over, worst _173479_/Y 332.1 fF, input36897/X 321 fF
+
+So the router cut 40 clock nets in all (31 of them found by the antenna
+round's router), and left the cut pieces as the minimum-area and spacing
+faults. Lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, sdc, constrained, exceptions, corners, placement,
+macros, grid, power, IR drop (0.30% worst rail), frozen (ports, pins, pin
+order and outline as in the frozen database) and goals pass. Hold is met.
+The project's checks pass on the ECO database (hold cells 1.08% of cell
+area, keep-out empty, clock arrivals within the bar, outline, all eight
+scan chains return their pattern). The 19 figures that ``--record`` wrote
+for ``lichen_fsb_eco`` into ``runs/signoff.csv`` are not committed, since
+they describe a database with cut clock trunks.
+
+Trial: the trunk nets routed again
+----------------------------------
+
+The trial of ``eco/place.tcl`` as committed after this record (the trunk
+nets routed again) with the antenna rounds on ran in ``build/eco_fix`` on
+6 threads beside the sign-off. Its placement stage routed 58 trunk nets
+again besides the 17,927 (``clock trunk nets routed again: 58``, 17,985
+nets). Its router was stopped at the end of the session in its eighth
+round (48,712, 18,303, 17,885, 1,894, 802, 496, 312 violations after
+rounds 0 to 6), so whether the router now keeps the trunks whole is not
+yet known.
 
 Estimates against the extraction, corrected
 -------------------------------------------

@@ -308,6 +308,6 @@ Records of the runs are in this folder.
      - +0.084 / 0
      - +0.025 (fast, flow extraction)
      - not measured (incremental routes)
-     - 0 router violations; 125 antenna nets (rounds off); sign-off in record 031
+     - 0 router violations; sign-off FAIL: 40 clock nets open (routing, LVS), 110 DRC stubs, 125 antenna nets
      - 1,629,458 (ECO)
      - 031_kit_update_eco_staged

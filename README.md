@@ -34,9 +34,13 @@ passes, as do the project's own checks. The open items are listed in
 `signoff/pending`. The kit-update ECO on run Z's final database
 (`runs/031_kit_update_eco_staged.rst`) now runs in three stages and wrote
 its database, but that database is not a valid layout: the router of its
-routing stage cut 31 clock trunk nets that the ECO had left as they were,
+routing stage cut 40 clock trunk nets that the ECO had left as they were,
 without a violation or an error, and its 125 antenna nets are not repaired.
-Its sign-off run is in the same record.
+Its sign-off run (SIGNOFF FAIL) finds those cut clock nets as opens in
+routing and LVS, their stubs as 110 DRC faults, the 125 antenna nets,
+setup -2.166 ns, 9 clock pins over the slew limit and 8 capacitance pins;
+the frozen outline, pins and macros are kept and IR drop is 0.30%. The ECO
+database is not signed off, and neither is the frozen one.
 
 ## Targets and results
 
@@ -169,14 +173,18 @@ Open:
   swapped 943 `nor4_1`, repaired on placement estimates (-1.609 ns), added
   386 electrical and 356 hold buffers, routed 17,927 nets to zero router
   violations after moving one cell off record 030's Metal2 short, and
-  wrote its database. That database is not valid: the router cut 31 clock
+  wrote its database. That database is not valid: the router cut 40 clock
   trunk nets (non-default rule `clock_trunk`) whose wires the ECO kept
   (`clock_clk_root_net` 1,006 um of wire before, 657 um after), and the
   antenna rounds are off, since in a new session the router stopped on
   those cut trunks (DRT-0206), so 125 antenna nets stay. Extracted with the
   updated rules, the frozen database reads -2.194 ns and the ECO database
-  -2.166 ns, the latter on cut trunks. `eco/place.tcl` now routes the trunk
-  nets again too; that change has not yet run to a database
+  -2.166 ns, the latter on cut trunks. Its sign-off run fails routing,
+  DRC, LVS, parasitics (40 cut clock nets), antenna (125 nets), slack
+  (-2.166 ns), clocks (9 pins at 160.5 ps against 150 ps at typical) and
+  electrical (8 capacitance pins). `eco/place.tcl` now routes the 58 trunk
+  nets again too; its trial was stopped in the router's eighth round, so
+  that change has not yet run to a database
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
   of run Z's final database were built by `make handoff-views`, and those of
