@@ -16,16 +16,13 @@ load_frozen
 set block [ord::get_db_block]
 
 # antenna rounds
-# Each round would put diodes on the nets over the ratio and route again,
-# its router stopped after 8 rounds. The rounds are off: in a new session
-# after eco/route.tcl, repair_antennas put 168 diodes on 125 nets, and the
-# router then lost the wires of 31 clock trunk nets (non-default rule
-# clock_trunk) to their buffer and gate inputs and stopped after its fourth
-# round with DRT-0206 (checkConnectivity), twice, also with the wires of
-# every net that the diodes changed taken out first. None of the pins left
-# unreached is a diode's. The cause is not yet found. The antenna nets stay
-# open in eco_antenna.rpt.
-set antenna_rounds 0
+# Each round puts diodes on the nets over the ratio and routes again, its
+# router stopped after 8 rounds. On record 031's database the rounds stopped
+# twice with DRT-0206 (checkConnectivity) on 31 clock trunk nets cut off
+# from their buffer and gate inputs; eco/route.tcl's router had cut those
+# nets already (their frozen wires kept), with no violation and no error.
+# eco/place.tcl now routes all clock trunk nets again, so the rounds are on.
+set antenna_rounds 2
 set round 0
 while {$round < $antenna_rounds && [check_antennas]} {
   remove_fillers
