@@ -293,7 +293,7 @@ ECO_VIEWS := $(addprefix $(ECO_BUILD)/eco,.def .v _pg.v .spef .sdc _changes.txt 
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: eco eco-gds eco-signoff
+.PHONY: eco eco-gds eco-signoff eco-kept-wires
 
 eco: $(ECO_BUILD)/eco.odb
 eco-gds: $(ECO_BUILD)/eco.gds
@@ -378,4 +378,20 @@ eco-signoff: eco-gds
 	CHECK_DB=$(ECO_BUILD)/eco.odb CHECK_GDS=$(ECO_BUILD)/eco.gds CHECK_FLOORPLAN_DB=$(BUILD)/floorplan.odb \
 		$(OPENROAD) scripts/check_final.tcl || status=1; \
 	SCAN_BUILD=$(ECO_BUILD)/scan_shift SCAN_JOBS=$(NUM_CORES) scripts/scan_shift.sh $(ECO_BUILD)/eco.v || status=1; \
+	$(MAKE) --no-print-directory eco-kept-wires || status=1; \
 	exit $$status
+
+# Nets that a stage kept keep their wire: eco/route.tcl's router against
+# eco/place.tcl's database, and eco/eco.tcl's antenna rounds against that
+# (eco/kept_wires.py; report in eco_kept_wires.txt).
+eco-kept-wires: $(ECO_BUILD)/eco.odb
+	@for db in eco_placed eco_routed eco; do \
+		WIRES_DB=$(ECO_BUILD)/$$db.odb WIRES_OUT=$(ECO_BUILD)/wires_$$db.txt \
+			$(OPENROAD) eco/kept_wires.tcl > $(ECO_BUILD)/wires_$$db.log 2>&1 || { tail -3 $(ECO_BUILD)/wires_$$db.log; exit 1; }; \
+	done
+	@status=0; \
+	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_placed.txt $(ECO_BUILD)/wires_eco_routed.txt eco/route.tcl \
+		> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
+	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_routed.txt $(ECO_BUILD)/wires_eco.txt eco/eco.tcl \
+		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
+	cat $(ECO_BUILD)/eco_kept_wires.txt; exit $$status
