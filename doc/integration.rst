@@ -829,6 +829,9 @@ Not yet done on the current floorplan:
   slew limit, while hold is met at every corner. The timing models therefore
   describe a block that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off. Its run on run Z's final database
-  (``runs/031_kit_update_eco_staged.rst``) wrote an ECO database whose 40
-  clock trunk nets the router had cut and whose 125 antenna nets are not
-  repaired, so its views describe no valid layout.
+  (``runs/032_kit_update_eco_trunks.rst``) routes the clock trunks again
+  and leaves one antenna net, setup -1.980 ns at slow and hold +0.001 ns
+  at fast on the updated rules; its sign-off run had not ended when these
+  views were committed, so they are views of a database that is not
+  signed off. Record 031's views, of a layout with cut clock trunks, are
+  replaced.

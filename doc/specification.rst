@@ -545,10 +545,15 @@ The ECO runs in three stages, each writing its database: swaps, repair,
 legalization and global routes (``eco/place.tcl``), detailed routing
 (``eco/route.tcl``), and antenna repair, views, extraction and reports
 (``eco/eco.tcl``). Its run on run Z's final database
-(``runs/031_kit_update_eco_staged.rst``) changed 7,852 instance records,
-8.12% of the 96,690 frozen instances (1,299 changed masters, 4,616 new
-cells, 1,937 removed), moved 358 other cells and routed 17,927 nets again.
-That database is not a valid layout, since its router cut 40 clock trunk
-nets that the ECO had kept, and its 125 antenna nets are not repaired; its
-figures therefore do not close the ECO. The run before it is recorded in
+(``runs/032_kit_update_eco_trunks.rst``) changed 7,998 instance records,
+8.27% of the 96,690 frozen instances (1,299 changed masters, 4,762 new
+cells of which 146 antenna diodes, 1,937 removed), moved 358 other cells
+and routed 17,985 nets again, the 58 clock trunk nets among them. Extracted
+with the updated rules, setup at slow is -1.980 / -653.3 ns (frozen
+database on the same rules -2.194 / -765.4 ns), hold at fast +0.001 ns,
+one antenna net is left and 13 pins exceed the capacitance limit. The
+ECO is not closed: setup and electrical stay open as in the frozen design,
+and its sign-off run was not finished when this was written. Record 031
+(``runs/031_kit_update_eco_staged.rst``) is the run whose router cut 40
+clock trunk nets; the run before it is recorded in
 ``runs/030_kit_update_eco.rst``.

@@ -32,15 +32,17 @@ grant loop at the slow corner, and 16 pins exceed the capacitance limit
 13 ps. Hold is met at both corners in both modes, and every other check
 passes, as do the project's own checks. The open items are listed in
 `signoff/pending`. The kit-update ECO on run Z's final database
-(`runs/031_kit_update_eco_staged.rst`) now runs in three stages and wrote
-its database, but that database is not a valid layout: the router of its
-routing stage cut 40 clock trunk nets that the ECO had left as they were,
-without a violation or an error, and its 125 antenna nets are not repaired.
-Its sign-off run (SIGNOFF FAIL) finds those cut clock nets as opens in
-routing and LVS, their stubs as 110 DRC faults, the 125 antenna nets,
-setup -2.166 ns, 9 clock pins over the slew limit and 8 capacitance pins;
-the frozen outline, pins and macros are kept and IR drop is 0.30%. The ECO
-database is not signed off, and neither is the frozen one.
+(`runs/032_kit_update_eco_trunks.rst`) runs in three stages. Record 031's
+ECO database was not a valid layout (its router cut 40 clock trunk nets
+that the ECO had kept; sign-off found them open). The ECO now routes all
+58 trunk nets again, and record 032's database has them back at their
+frozen lengths, zero router violations, one antenna net left after two
+antenna rounds, setup -1.980 ns on the updated rules (the frozen database
+reads -2.194 ns on them), hold +0.001 ns at fast and 13 capacitance pins
+over the limit. Its sign-off run (`make eco-signoff`, scripts of cd61000)
+was still running when these figures were committed; until its result is
+recorded, the ECO database is not signed off, and neither is the frozen
+one.
 
 ## Targets and results
 
@@ -169,28 +171,26 @@ Open:
   -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
 - the kit-update ECO: scripts, kit update and sign-off configuration exist
   (`eco/`, `signoff/lichen_fsb_eco.toml`). On run Z's final database
-  (scripts of d3b36c5, 12 threads, record 031) it split 1,937 `nand4_1`,
-  swapped 943 `nor4_1`, repaired on placement estimates (-1.609 ns), added
-  386 electrical and 356 hold buffers, routed 17,927 nets to zero router
-  violations after moving one cell off record 030's Metal2 short, and
-  wrote its database. That database is not valid: the router cut 40 clock
-  trunk nets (non-default rule `clock_trunk`) whose wires the ECO kept
-  (`clock_clk_root_net` 1,006 um of wire before, 657 um after), and the
-  antenna rounds are off, since in a new session the router stopped on
-  those cut trunks (DRT-0206), so 125 antenna nets stay. Extracted with the
-  updated rules, the frozen database reads -2.194 ns and the ECO database
-  -2.166 ns, the latter on cut trunks. Its sign-off run fails routing,
-  DRC, LVS, parasitics (40 cut clock nets), antenna (125 nets), slack
-  (-2.166 ns), clocks (9 pins at 160.5 ps against 150 ps at typical) and
-  electrical (8 capacitance pins). `eco/place.tcl` now routes the 58 trunk
-  nets again too; its trial was stopped in the router's eighth round, so
-  that change has not yet run to a database
+  (scripts of 284afcc and ea0cc52, 12 threads, record 032) it split 1,937
+  `nand4_1`, swapped 943 `nor4_1`, repaired on placement estimates
+  (-1.609 ns), added 386 electrical and 356 hold buffers, routed 17,985
+  nets again (the 58 clock trunk nets among them) to zero router
+  violations, and put 146 diodes in two antenna rounds, leaving one antenna
+  net (`_085587_`). Extracted with the updated rules the ECO database reads
+  clk -1.980 / -653.3 ns (frozen database -2.194 / -765.4 ns), hold
+  +0.001 ns at fast, 13 capacitance and 8 fanout pins over the limit.
+  Record 031's database, with 40 trunk nets cut by the router, failed
+  sign-off on routing, DRC, LVS, parasitics, antenna, slack, clocks and
+  electrical; `make eco-kept-wires` now fails on such a loss of wire (26 of
+  those 40 nets). Record 032's sign-off run had not ended when this was
+  committed. The ECO's setup miss is the frozen design's grant loop under
+  12% more wire capacitance; it is open as in the frozen design
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
   of run Z's final database were built by `make handoff-views`, and those of
-  record 031's ECO database by `make eco-handoff`, which are views of a
-  layout with cut clock trunks and not for use
-- CI takes about 49 minutes (fresh clone of 6f1477e, empty HOME, 4 threads),
+  record 032's ECO database by `make eco-handoff` (record 031's, of a
+  layout with cut clock trunks, are replaced)
+- CI takes about 50 minutes (fresh clone of cd61000, empty HOME, 4 threads),
   against the 20 it aims at, mostly for the routability-driven placement of
   the full netlist
 - known weakness: a master that fills all 16 write-buffer slots with writes
