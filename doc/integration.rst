@@ -831,7 +831,6 @@ Not yet done on the current floorplan:
 - the kit-update ECO through sign-off. Its run on run Z's final database
   (``runs/032_kit_update_eco_trunks.rst``) routes the clock trunks again
   and leaves one antenna net, setup -1.980 ns at slow and hold +0.001 ns
-  at fast on the updated rules; its sign-off run had not ended when these
-  views were committed, so they are views of a database that is not
-  signed off. Record 031's views, of a layout with cut clock trunks, are
+  at fast on the updated rules; its sign-off run finds 43 clock trunk nets
+  open, so its views describe no valid layout and are not for use. Record 031's views, of a layout with cut clock trunks, are
   replaced.

@@ -149,5 +149,39 @@ holds by 1 ps on clk, which sign-off's typical and fast hold decide.
 Sign-off
 --------
 
-``make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` started at 15:17 on
-the scripts of cd61000. Its result is not in this record (see the README).
+``make eco-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` (copy of cd61000
+under ``/work``) ran from 15:17 to 17:08 and ended in SIGNOFF FAIL: 22
+checks pass, and routing, antenna, DRC, LVS, parasitics, slack, clocks and
+electrical fail::
+
+   routing     43 of 98423 signal nets open: clock_clk_trunk_2_0_net (clkbuf_0_clock_clk_region_7_net/A on Metal1 at 345.200 323.397 um does not reach clkbuf_0_clock_clk_region_0_net/A), ...
+   routing     Min_Area Metal4 44, Metal5 42 (clock_clk_centre_net, clock_clk_trunk_2_10_net, ...)
+   drc         M4.d 44, M5.d 42
+   lvs         43 opens: clock_clk_trunk_2_0_net is in 2 pieces, ...
+   parasitics  43 of 98275 loaded nets have no or partial parasitics, at each corner
+   antenna     1 net: _085587_ on Metal2 at place32087/A (ratio 232.47, at most 200)
+   slack       setup func slow -1.9795 ns, arb.wb_alloc_valid to arb.grant_id[2]; 1172 of 23727 endpoints miss, by 669.2 ns in all
+   clocks      clock-pin slew at typical 160.67 ps (at most 150), 9 of 11642 pins, both modes
+   electrical  capacitance at slow: 13 pins over, worst io.ar_addr_q[8] Q 356.7 fF; at typical 3 pins
+
+So routing the trunk nets again did not make them whole: their wire is
+back at the frozen length, but 43 of them are open, in two or three
+pieces each, with the minimum-area stubs at the pieces' ends. The unreached
+pins are clock buffer inputs on Metal1, while the clock nets' routing
+layers are Metal4 and Metal5. Record 031's reading, that the router cut
+kept wires, therefore does not explain the fault: the ECO's router leaves
+the clock trunk nets (non-default rule ``clock_trunk``) open whether they
+are kept or routed again, at zero violations and without an error. The
+antenna rounds ran without DRT-0206 this time; why is not known. The
+frozen flow routes the same nets closed (run Z's sign-off passes routing
+and LVS). The cause is not yet found; next is to compare how the frozen
+flow routes the trunks (the clock nets first, on their own) with the
+ECO's single router pass, on the trunk nets alone.
+
+``make eco-kept-wires`` passed on both stages, as it measures wire length,
+not connectivity. Hold is met, IR drop, frozen items (outline, pins, pin
+order), macros, gatesim, equiv, mutants, bench and the rest pass. The
+project's checks on the ECO database pass (hold cells 1.08% of cell area,
+keep-out empty, clock arrivals, outline; scan shift through all eight
+chains). The figures that ``--record`` wrote into ``runs/signoff.csv`` are
+not committed, since the database has open clock nets.

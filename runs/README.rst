@@ -313,11 +313,11 @@ Records of the runs are in this folder.
      - 031_kit_update_eco_staged
    * - ECO with the clock trunks routed again
      - 284afcc (stages 1, 2) and ea0cc52 (stage 3) on run Z's final database
-     - ECO database, GDS and hand-off views; trunks at their frozen lengths; sign-off run not ended at the commit of the record
+     - ECO database, GDS and hand-off views; trunks at their frozen lengths but 43 of them open; sign-off FAIL
      - -1.980 / -653.3 (flow extraction, updated rules); frozen database on the same rules -2.194 / -765.4
      - +0.073 / 0
      - +0.001 (fast, flow extraction)
      - not measured (incremental routes)
-     - 0 router violations; 1 antenna net after two rounds
+     - 0 router violations; sign-off FAIL: 43 clock nets open (routing, LVS), 86 DRC stubs, 1 antenna net
      - 1,630,253 (ECO)
      - 032_kit_update_eco_trunks

@@ -36,13 +36,15 @@ passes, as do the project's own checks. The open items are listed in
 ECO database was not a valid layout (its router cut 40 clock trunk nets
 that the ECO had kept; sign-off found them open). The ECO now routes all
 58 trunk nets again, and record 032's database has them back at their
-frozen lengths, zero router violations, one antenna net left after two
-antenna rounds, setup -1.980 ns on the updated rules (the frozen database
-reads -2.194 ns on them), hold +0.001 ns at fast and 13 capacitance pins
-over the limit. Its sign-off run (`make eco-signoff`, scripts of cd61000)
-was still running when these figures were committed; until its result is
-recorded, the ECO database is not signed off, and neither is the frozen
-one.
+frozen wire lengths, zero router violations, one antenna net left after
+two antenna rounds and setup -1.980 ns on the updated rules (the frozen
+database reads -2.194 ns on them). Its sign-off run (scripts of cd61000)
+is SIGNOFF FAIL: 43 clock trunk nets are still open (routing, LVS,
+parasitics, 86 minimum-area stubs in DRC), so the ECO's router leaves
+those nets open whether kept or routed again, and the fault is not yet
+found; besides, one antenna net, setup -1.980 ns, 9 clock pins at 160.7 ps
+at typical and 13 capacitance pins fail. The ECO database is not signed
+off, and neither is the frozen one.
 
 ## Targets and results
 
@@ -182,14 +184,18 @@ Open:
   Record 031's database, with 40 trunk nets cut by the router, failed
   sign-off on routing, DRC, LVS, parasitics, antenna, slack, clocks and
   electrical; `make eco-kept-wires` now fails on such a loss of wire (26 of
-  those 40 nets). Record 032's sign-off run had not ended when this was
-  committed. The ECO's setup miss is the frozen design's grant loop under
+  those 40 nets). Record 032's sign-off run fails too: 43 trunk nets are
+  open in two or three pieces each although their wire is back at its
+  frozen length, so the router's fault on the trunk nets (non-default rule
+  `clock_trunk`, pins on Metal1, clock layers Metal4 and Metal5) is open
+  and not yet explained; the kept-wire guard measures length and does not
+  see it. The ECO's setup miss is the frozen design's grant loop under
   12% more wire capacitance; it is open as in the frozen design
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
   of run Z's final database were built by `make handoff-views`, and those of
-  record 032's ECO database by `make eco-handoff` (record 031's, of a
-  layout with cut clock trunks, are replaced)
+  record 032's ECO database by `make eco-handoff`, which are views of a
+  layout with 43 open clock trunk nets and not for use
 - CI takes about 50 minutes (fresh clone of cd61000, empty HOME, 4 threads),
   against the 20 it aims at, mostly for the routability-driven placement of
   the full netlist
