@@ -180,7 +180,9 @@ set changed [changed_nets $before]
 # wires, 31 of them lost wire in eco/route.tcl's router
 # (clock_clk_root_net 1,006 um to 657 um) with no violation and no error
 # there; the router of the next session found them cut off from their
-# buffer inputs (DRT-0206).
+# buffer inputs (DRT-0206). Routed again, they come back at their frozen
+# lengths, but sign-off still finds 43 of them open in two or three pieces
+# (record 032), so this does not fix the router's fault on them.
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
