@@ -552,8 +552,8 @@ and routed 17,985 nets again, the 58 clock trunk nets among them. Extracted
 with the updated rules, setup at slow is -1.980 / -653.3 ns (frozen
 database on the same rules -2.194 / -765.4 ns), hold at fast +0.001 ns,
 one antenna net is left and 13 pins exceed the capacitance limit. The
-ECO is not closed: its sign-off run finds 43 clock trunk nets open although
-routed again, and setup and electrical stay open as in the frozen design. Record 031
+ECO is not closed: its sign-off run finds 43 clock trunk nets open (the
+antenna rounds' router cut trunk nets that the routing stage had built), and setup and electrical stay open as in the frozen design. Record 031
 (``runs/031_kit_update_eco_staged.rst``) is the run whose router cut 40
 clock trunk nets; the run before it is recorded in
 ``runs/030_kit_update_eco.rst``.

@@ -22,8 +22,9 @@ set block [ord::get_db_block]
 # from their buffer and gate inputs; eco/route.tcl's router had cut those
 # nets already (their frozen wires kept), with no violation and no error.
 # eco/place.tcl now routes all clock trunk nets again, and the rounds ran
-# without DRT-0206 on record 032's database, though sign-off still found
-# 43 trunk nets open there; why the stop went away is not known.
+# without DRT-0206 on record 032's database, but their router cut 18 trunk
+# nets that it was to keep (make eco-kept-wires), and sign-off found 43
+# trunk nets open; why the stop went away is not known.
 set antenna_rounds 2
 set round 0
 while {$round < $antenna_rounds && [check_antennas]} {

@@ -164,24 +164,38 @@ electrical fail::
    clocks      clock-pin slew at typical 160.67 ps (at most 150), 9 of 11642 pins, both modes
    electrical  capacitance at slow: 13 pins over, worst io.ar_addr_q[8] Q 356.7 fF; at typical 3 pins
 
-So routing the trunk nets again did not make them whole: their wire is
-back at the frozen length, but 43 of them are open, in two or three
-pieces each, with the minimum-area stubs at the pieces' ends. The unreached
-pins are clock buffer inputs on Metal1, while the clock nets' routing
-layers are Metal4 and Metal5. Record 031's reading, that the router cut
-kept wires, therefore does not explain the fault: the ECO's router leaves
-the clock trunk nets (non-default rule ``clock_trunk``) open whether they
-are kept or routed again, at zero violations and without an error. The
-antenna rounds ran without DRT-0206 this time; why is not known. The
-frozen flow routes the same nets closed (run Z's sign-off passes routing
-and LVS). The cause is not yet found; next is to compare how the frozen
-flow routes the trunks (the clock nets first, on their own) with the
-ECO's single router pass, on the trunk nets alone.
+So the trunk nets are not whole in the ECO database. ``make
+eco-kept-wires``, which ends ``make eco-signoff``, shows where they lost
+their wire: the routing stage kept every net (it routed the trunks again
+at their frozen lengths), and the antenna rounds' router of ``eco/eco.tcl``
+cut 18 trunk nets that it was to keep::
 
-``make eco-kept-wires`` passed on both stages, as it measures wire length,
-not connectivity. Hold is met, IR drop, frozen items (outline, pins, pin
-order), macros, gatesim, equiv, mutants, bench and the rest pass. The
-project's checks on the ECO database pass (hold cells 1.08% of cell area,
-keep-out empty, clock arrivals, outline; scan shift through all eight
-chains). The figures that ``--record`` wrote into ``runs/signoff.csv`` are
+   eco/route.tcl: 79497 kept nets: 75227 same wire length, 2530 longer, 1740 shorter; 0 nets with changed diodes routed again
+   eco/route.tcl: pass
+   eco/eco.tcl: 98158 kept nets: 98015 same wire length, 57 longer, 86 shorter; 117 nets with changed diodes routed again
+     lost wire: clock_dram_clk_trunk_2_4_net 845.71 um -> 461.25 um
+     lost wire: clock_clk_trunk_3_3_net 1445.88 um -> 1140.44 um
+     lost wire: clock_dram_clk_trunk_2_2_net 2222.30 um -> 1960.22 um
+     ... (18 nets, all clock trunk nets)
+   eco/eco.tcl: FAIL, 18 kept nets lost more than 10% and 20 um of wire or all of it
+
+This matches record 031, where the router of ``eco/route.tcl`` cut trunk
+nets whose wires came from the frozen database: in both runs a router
+started in a session in which the trunk nets (non-default rule
+``clock_trunk``, sinks on Metal1, clock layers Metal4 and Metal5) already
+had their wires read from a database cut them, at zero violations and
+without an error, while the router that routed them from their global
+routes built them whole. The guard flags 18 of the 43 open nets, as it
+measures length and not connectivity; whether the other 25 were opened by
+the same router with less wire lost, or by the routing stage, is not
+known. The antenna rounds ran without DRT-0206 this time; why is not
+known. The next step is to keep the trunk nets out of the antenna rounds'
+router (no diode on them, or their wires taken out and routed again in the
+same pass) and to check every trunk net's connectivity after each stage.
+
+Hold is met, IR drop, frozen items (outline, pins, pin order), macros,
+gatesim, equiv, mutants, bench and the rest pass. Of the project's checks
+on the ECO database, hold cells (1.08% of cell area), keep-out, clock
+arrivals, outline and scan shift through all eight chains pass, and the
+kept-wire guard fails as above (``make eco-signoff`` exit 2). The figures that ``--record`` wrote into ``runs/signoff.csv`` are
 not committed, since the database has open clock nets.

@@ -40,9 +40,10 @@ frozen wire lengths, zero router violations, one antenna net left after
 two antenna rounds and setup -1.980 ns on the updated rules (the frozen
 database reads -2.194 ns on them). Its sign-off run (scripts of cd61000)
 is SIGNOFF FAIL: 43 clock trunk nets are still open (routing, LVS,
-parasitics, 86 minimum-area stubs in DRC), so the ECO's router leaves
-those nets open whether kept or routed again, and the fault is not yet
-found; besides, one antenna net, setup -1.980 ns, 9 clock pins at 160.7 ps
+parasitics, 86 minimum-area stubs in DRC). The routing stage built them
+whole by length, and the antenna rounds' router cut 18 of them that it was
+to keep (`make eco-kept-wires` fails on that stage), as the routing
+stage's router did with kept trunks in record 031; besides, one antenna net, setup -1.980 ns, 9 clock pins at 160.7 ps
 at typical and 13 capacitance pins fail. The ECO database is not signed
 off, and neither is the frozen one.
 
@@ -185,11 +186,11 @@ Open:
   sign-off on routing, DRC, LVS, parasitics, antenna, slack, clocks and
   electrical; `make eco-kept-wires` now fails on such a loss of wire (26 of
   those 40 nets). Record 032's sign-off run fails too: 43 trunk nets are
-  open in two or three pieces each although their wire is back at its
-  frozen length, so the router's fault on the trunk nets (non-default rule
-  `clock_trunk`, pins on Metal1, clock layers Metal4 and Metal5) is open
-  and not yet explained; the kept-wire guard measures length and does not
-  see it. The ECO's setup miss is the frozen design's grant loop under
+  open. The routing stage built them whole by length; the antenna rounds'
+  router of `eco/eco.tcl` then cut 18 of them (the guard fails there), so
+  a router started on a database whose trunk nets (non-default rule
+  `clock_trunk`) already have wires cuts them without a violation or an
+  error. The guard measures length and flags 18 of the 43. The ECO's setup miss is the frozen design's grant loop under
   12% more wire capacitance; it is open as in the frozen design
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the views
