@@ -321,3 +321,23 @@ Records of the runs are in this folder.
      - 0 router violations; sign-off FAIL: 43 clock nets open (routing, LVS), 86 DRC stubs, 1 antenna net
      - 1,630,253 (ECO)
      - 032_kit_update_eco_trunks
+   * - Z rebuilt by ``make`` on a new machine
+     - 408be60
+     - final database and GDS (no sign-off run; the figures equal run Z's)
+     - -1.665 / -368.9 (flow extraction); -0.731 / -205.5 on global routes after repair
+     - +0.333 / 0
+     - +0.028 (fast, flow extraction)
+     - 0
+     - 0 router violations, antenna 0 nets
+     - 1,588,602 (final)
+     - 033_rebuild_and_port_buffers
+   * - AA: drive-2 port buffers, 20% margins on global routes, tree stage on corner factors (not kept)
+     - 408be60 with the changes of record 033
+     - final database and GDS; sign-off slack and electrical only
+     - -1.798 / -446.1 (sign-off); -0.777 / -212.5 on global routes after repair
+     - +0.260 / 0 (flow extraction)
+     - +0.008 (fast, sign-off)
+     - 0
+     - 0 router violations, antenna 0 nets; sign-off electrical 8 capacitance and 6 slew pins
+     - 1,591,243 (final)
+     - 033_rebuild_and_port_buffers
