@@ -324,7 +324,8 @@ $(ECO_BUILD)/eco_placed.odb: $(ECO_STAMPS)/eco_place
 	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_BUILD)/eco_place.log \
 		|| { rm -f $@; exit 1; }
 
-# eco/route.tcl: fill and detailed routing of the changed nets (eco_routed.odb)
+# eco/route.tcl: fill, detailed routing of the changed nets and antenna
+# repair (eco_routed.odb)
 $(ECO_STAMPS)/eco_route: $(ECO_BUILD)/eco_placed.odb FORCE
 	$(call stamp,eco_route,$< $(ECO_COMMON) eco/route.tcl)
 
@@ -332,8 +333,8 @@ $(ECO_BUILD)/eco_routed.odb: $(ECO_STAMPS)/eco_route
 	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log \
 		|| { rm -f $@; exit 1; }
 
-# eco/eco.tcl: antenna repair, the ECO database and its views, extraction
-# with the updated rules and the reports. The script writes its database
+# eco/eco.tcl: the ECO database and its views, extraction with the updated
+# rules and the reports. The script writes its database
 # before its extraction, so a failed run removes it.
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_routed.odb FORCE
 	$(call stamp,eco,$< $(ECO_BUILD)/eco_frozen.tcl $(ECO_COMMON) $(ECO_KIT)/IHP_rcx_patterns.rules eco/eco.tcl)
@@ -382,16 +383,24 @@ eco-signoff: eco-gds
 	exit $$status
 
 # Nets that a stage kept keep their wire: eco/route.tcl's router against
-# eco/place.tcl's database, and eco/eco.tcl's antenna rounds against that
-# (eco/kept_wires.py; report in eco_kept_wires.txt).
+# eco/place.tcl's database and eco/eco.tcl against that, and the clock trunk
+# nets, which eco/place.tcl sends to be routed again, against their frozen
+# wires (eco/kept_wires.py; report in eco_kept_wires.txt).
 eco-kept-wires: $(ECO_BUILD)/eco.odb
 	@for db in eco_placed eco_routed eco; do \
 		WIRES_DB=$(ECO_BUILD)/$$db.odb WIRES_OUT=$(ECO_BUILD)/wires_$$db.txt \
 			$(OPENROAD) eco/kept_wires.tcl > $(ECO_BUILD)/wires_$$db.log 2>&1 || { tail -3 $(ECO_BUILD)/wires_$$db.log; exit 1; }; \
 	done
+	@for db in $(BUILD)/final $(ECO_BUILD)/eco; do \
+		WIRES_TRUNKS=1 WIRES_DB=$$db.odb WIRES_OUT=$(ECO_BUILD)/trunks_$$(basename $$db).txt \
+			$(OPENROAD) eco/kept_wires.tcl > $(ECO_BUILD)/trunks_$$(basename $$db).log 2>&1 \
+			|| { tail -3 $(ECO_BUILD)/trunks_$$(basename $$db).log; exit 1; }; \
+	done
 	@status=0; \
 	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_placed.txt $(ECO_BUILD)/wires_eco_routed.txt eco/route.tcl \
 		> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
 	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_routed.txt $(ECO_BUILD)/wires_eco.txt eco/eco.tcl \
+		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
+	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/trunks_final.txt $(ECO_BUILD)/trunks_eco.txt "clock trunks" \
 		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
 	cat $(ECO_BUILD)/eco_kept_wires.txt; exit $$status

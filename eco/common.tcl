@@ -1,8 +1,8 @@
 # Lichen-FSB kit-update ECO: what its three stages share
 # eco/place.tcl swaps, repairs, legalizes and routes the changed nets
-# globally (eco_placed.odb), eco/route.tcl routes them in detail
-# (eco_routed.odb), and eco/eco.tcl repairs the antennas and writes the ECO
-# database, its views and reports (eco.odb).
+# globally (eco_placed.odb), eco/route.tcl routes them in detail and repairs
+# the antennas (eco_routed.odb), and eco/eco.tcl writes the ECO database, its
+# views and reports (eco.odb).
 
 source flow/session.tcl
 set ::clock_tree_built 1
@@ -65,6 +65,23 @@ proc masters {} {
   return $found
 }
 
+# Instance places by name, fill aside
+proc places {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set found [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+
+# The nets whose wires a stage destroyed and routed again, one name a line
+proc write_rerouted {file nets} {
+  set out [open $file w]
+  foreach net $nets { puts $out [$net getName] }
+  close $out
+}
+
 proc macro_places {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -75,13 +92,13 @@ proc macro_places {} {
   return $found
 }
 
-# The frozen database's masters, macro places and banned counts, which
+# The frozen database's masters, places, macro places and banned counts, which
 # eco/place.tcl reads before its first edit and the later stages compare
 # against, go into eco_frozen.tcl beside its database.
 proc save_frozen {} {
   set file [open $::eco/eco_frozen.tcl w]
   puts $file "# written by eco/place.tcl from $::build/final.odb"
-  foreach name {frozen macros frozen_banned} {
+  foreach name {frozen frozen_places macros frozen_banned} {
     puts $file [list set ::$name [set ::$name]]
   }
   close $file

@@ -1,6 +1,5 @@
-# Lichen-FSB kit-update ECO, stage 3: antenna repair, the ECO database and
-# its views, extraction with the updated kit's rules, and the reports
-# (eco.odb)
+# Lichen-FSB kit-update ECO, stage 3: the ECO database and its views,
+# extraction with the updated kit's rules, and the reports (eco.odb)
 
 source eco/common.tcl
 
@@ -15,37 +14,9 @@ load_eco $eco/eco_routed.odb
 load_frozen
 set block [ord::get_db_block]
 
-# antenna rounds
-# Each round puts diodes on the nets over the ratio and routes again, its
-# router stopped after 8 rounds. On record 031's database the rounds stopped
-# twice with DRT-0206 (checkConnectivity) on 31 clock trunk nets cut off
-# from their buffer and gate inputs; eco/route.tcl's router had cut those
-# nets already (their frozen wires kept), with no violation and no error.
-# eco/place.tcl now routes all clock trunk nets again, and the rounds ran
-# without DRT-0206 on record 032's database, but their router cut 18 trunk
-# nets that it was to keep (make eco-kept-wires), and sign-off found 43
-# trunk nets open; why the stop went away is not known.
-set antenna_rounds 2
-set round 0
-while {$round < $antenna_rounds && [check_antennas]} {
-  remove_fillers
-  set before [record_nets]
-  repair_antennas sg13g2_antennanp -iterations 1
-  set diode_nets [changed_nets $before]
-  foreach net $diode_nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "antenna round $round: [llength $diode_nets] nets routed again"
-  filler_placement $fillers
-  detailed_route {*}[route_args eco_antenna$round 8]
-  incr round
-}
+# The antennas were repaired in eco/route.tcl's session, so nothing is
+# routed here.
 check_antennas -report_file $eco/eco_antenna.rpt
-# The router's count exists only where this stage routed; eco_route.log
-# holds that of eco/route.tcl.
-if {$round > 0} {
-  puts "router violations: [drt::detailed_route_num_drvs]"
-}
 
 proc read_parasitics {} {
   # as read_extraction in session.tcl, with the updated kit's rules
@@ -124,18 +95,41 @@ dict for {name master} $frozen {
 dict for {name master} $now {
   if {![dict exists $frozen $name]} { dict incr added $master }
 }
+set moved {}
+dict for {name place} [places] {
+  if {[dict exists $frozen_places $name] && [dict get $frozen $name] eq [dict get $now $name] &&
+      [dict get $frozen_places $name] ne $place} {
+    dict incr moved [dict get $now $name]
+  }
+}
+
+# nets routed again, by the names that eco/place.tcl and eco/route.tcl wrote
+set rerouted {}
+foreach stage {place route} {
+  set file [open $eco/eco_rerouted_$stage.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {[$block findNet $name] ne "NULL"} { dict set rerouted $name 1 }
+  }
+  close $file
+}
+set nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { incr nets }
+}
 proc total {counts} { return [tcl::mathop::+ 0 {*}[dict values $counts]] }
 set count [dict size $frozen]
-set all [expr {[total $changed] + [total $added] + [total $removed]}]
+set all [expr {[total $changed] + [total $added] + [total $removed] + [total $moved]}]
 
 set lines [list "Kit-update ECO of $::build/final.odb, $count instances without fill" ""]
 lappend lines [format "%-16s %10s %8s" change instances share]
-foreach {label counts} [list "changed master" $changed new $added removed $removed] {
+foreach {label counts} [list "changed master" $changed new $added removed $removed moved $moved] {
   lappend lines [format "%-16s %10d %7.2f%%" $label [total $counts] [expr {100.0 * [total $counts] / $count}]]
 }
 lappend lines [format "%-16s %10d %7.2f%%" total $all [expr {100.0 * $all / $count}]]
+lappend lines "" [format "%-16s %10d %7.2f%% of %d signal nets" "nets rerouted" [dict size $rerouted] \
+  [expr {100.0 * [dict size $rerouted] / $nets}] $nets]
 foreach {label counts} [list "banned in the frozen database" $frozen_banned "changed master" $changed \
-                          new $added removed $removed] {
+                          new $added removed $removed moved $moved] {
   lappend lines "" $label
   foreach key [lsort [dict keys $counts]] {
     lappend lines [format "  %-48s %8d" $key [dict get $counts $key]]

@@ -9,9 +9,10 @@ its count of antenna diode pins changed (the antenna rounds route those
 nets again). A kept net fails when it has no wire in AFTER, or when it lost
 more than 10% and more than 20 um of wire. The router may rip up and
 reroute a kept net to clear a violation, so small changes are counted and
-listed, not failed. This is a guard against wire lost by the router, not a
-connectivity check: on record 031's routing stage it flags 26 of the 40
-clock trunk nets that sign-off found open.
+listed, not failed. The same comparison holds the clock trunk nets, which
+the ECO routes again, to their frozen wire lengths. This is a guard against
+wire lost by the router, not a connectivity check: on record 031's routing
+stage it flags 26 of the 40 clock trunk nets that sign-off found open.
 """
 import sys
 

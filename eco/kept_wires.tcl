@@ -1,15 +1,18 @@
 # Lichen-FSB kit-update ECO: the detailed wire length of every signal net of
 # one database (WIRES_DB) into WIRES_OUT, one line per net with its name,
 # its wire in microns and its count of antenna diode pins, for
-# eco/kept_wires.py. A net without a detailed wire is left out.
+# eco/kept_wires.py. A net without a detailed wire is left out, and with
+# WIRES_TRUNKS=1 so is every net without a non-default rule.
 
 read_db $::env(WIRES_DB)
 set out $::env(WIRES_OUT)
 set lengths $out.grt
 grt::create_wl_report_file $lengths 0
+set trunks_only [expr {[info exists ::env(WIRES_TRUNKS)] && $::env(WIRES_TRUNKS)}]
 set diodes {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {$trunks_only && [$net getNonDefaultRule] eq "NULL"} continue
   grt::report_net_wire_length $net 0 1 0 $lengths
   set count 0
   foreach iterm [$net getITerms] {

@@ -15,6 +15,7 @@ foreach net [$block getNets] {
 if {!$routed} { error "final.odb holds no detailed routes" }
 
 set frozen [masters]
+set frozen_places [places]
 set macros [macro_places]
 set frozen_banned {}
 dict for {name master} $frozen {
@@ -195,6 +196,7 @@ foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "[llength $changed] nets to route again"
+write_rerouted $eco/eco_rerouted_place.txt $changed
 global_route -end_incremental -resistance_aware
 check_banned "placed"
 check_macros

@@ -1,5 +1,5 @@
-# Lichen-FSB kit-update ECO, stage 2: fill and detailed routing of the
-# changed nets (eco_routed.odb)
+# Lichen-FSB kit-update ECO, stage 2: fill, detailed routing of the
+# changed nets and antenna repair (eco_routed.odb)
 
 source eco/common.tcl
 
@@ -19,6 +19,7 @@ if {![grt::have_routes]} {
 # at (1416.0, 1461.6) from round 11 through round 21. Five sites east, the
 # net crosses that row where it is empty (1417.44 to 1423.2 um).
 set moves {eco_and_113 2.4}
+set rerouted {}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 global_route -start_incremental
@@ -31,6 +32,7 @@ foreach {name dx} $moves {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend rerouted $net
     }
   }
   puts "moved $name by $dx um to [expr {($x + round($dx * $dbu)) / double($dbu)}] um"
@@ -46,6 +48,34 @@ check_placement -verbose
 # alternating rounds on stubborn and guide tiles taking 3.4 minutes each.
 detailed_route {*}[route_args eco_route 14]
 puts "router violations: [drt::detailed_route_num_drvs]"
+
+# antenna rounds
+# Each round puts diodes on the nets over the ratio and routes again in this
+# session, as detail_route.tcl does for the frozen design, whose three
+# rounds left every clock trunk net whole. The routers of record 031's
+# eco/route.tcl and record 032's eco/eco.tcl each started in a new session on
+# a database whose trunk nets carried wires, and each cut some of them with
+# no violation and no error. The nets whose pins the diodes changed or moved
+# lose their wires first.
+set antenna_rounds 3
+set round 0
+while {$round < $antenna_rounds && [check_antennas]} {
+  remove_fillers
+  set before [record_nets]
+  repair_antennas sg13g2_antennanp -iterations 1
+  set diode_nets [changed_nets $before]
+  foreach net $diode_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  lappend rerouted {*}$diode_nets
+  puts "antenna round $round: [llength $diode_nets] nets routed again"
+  filler_placement $fillers
+  detailed_route {*}[route_args eco_antenna$round 8]
+  puts "router violations: [drt::detailed_route_num_drvs]"
+  incr round
+}
+check_antennas -report_file $eco/eco_antenna.rpt
+write_rerouted $eco/eco_rerouted_route.txt $rerouted
 
 check_banned "routed"
 check_macros

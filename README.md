@@ -223,7 +223,7 @@ report line it cannot parse fails too.
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
 | part `outline` | the die and the starting utilization of the floorplan database, the netlist as it enters placement (scan flip-flops in, synthesis buffers out, macros in) | aspect 1.2 within 1%, 54% within 1 point, die area inside the `die_area_um2` goal |
 | `scripts/xcheck` | four-state Icarus simulation of the RTL | no control output unknown after reset |
-| `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/eco.tcl`'s against `eco/route.tcl`'s; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
+| `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/eco.tcl`'s against `eco/route.tcl`'s, and the clock trunk nets (non-default rule), which the ECO routes again, in `eco/eco.tcl`'s database against the frozen one; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
 
 `tests/cases/final_cases.sh`, `scan_cases.sh`, `keepout_cases.sh` (a GDS
 with one Metal2 wire moved into the corner), `outline_cases.sh` (the die of
