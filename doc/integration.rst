@@ -789,7 +789,8 @@ rules. It keeps the outline, every pin and every macro.
    * - ``eco.sdc``
      - constraints as timed
    * - ``eco_changes.txt``
-     - instances changed, added and removed against the frozen database
+     - instances changed, added, removed and moved against the frozen
+       database, and the nets routed again
    * - ``eco_pins.txt``
      - every pin with its edge, layer and place, for comparison with the
        frozen pins
@@ -829,8 +830,7 @@ Not yet done on the current floorplan:
   slew limit, while hold is met at every corner. The timing models therefore
   describe a block that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off. Its run on run Z's final database
-  (``runs/032_kit_update_eco_trunks.rst``) routes the clock trunks again
-  and leaves one antenna net, setup -1.980 ns at slow and hold +0.001 ns
-  at fast on the updated rules; its sign-off run finds 43 clock trunk nets
-  open, so its views describe no valid layout and are not for use. Record 031's views, of a layout with cut clock trunks, are
-  replaced.
+  (``runs/034_eco_antenna_in_routing.rst``) passes routing, DRC, LVS and
+  antenna at sign-off, and misses setup by 1.960 ns at slow, the clock-pin
+  slew limit at typical on 9 pins (160.6 ps against 150 ps) and the
+  capacitance limit on 10 pins. Its views are those of that database.

@@ -538,22 +538,23 @@ The outline, the pins and their order, and the six macros stay where the
 frozen database has them (the ``[frozen]`` table of
 ``signoff/lichen_fsb_eco.toml``, and a check of the macro places in each
 ECO stage). The changed instances are counted against the frozen database
-as changed masters, added and removed cells, each with its share of all
-instances (``eco_changes.txt``).
+as changed masters, added, removed and moved cells, each with its share of
+all instances, beside the count of nets routed again (``eco_changes.txt``).
 
 The ECO runs in three stages, each writing its database: swaps, repair,
-legalization and global routes (``eco/place.tcl``), detailed routing
-(``eco/route.tcl``), and antenna repair, views, extraction and reports
-(``eco/eco.tcl``). Its run on run Z's final database
-(``runs/032_kit_update_eco_trunks.rst``) changed 7,998 instance records,
-8.27% of the 96,690 frozen instances (1,299 changed masters, 4,762 new
-cells of which 146 antenna diodes, 1,937 removed), moved 358 other cells
-and routed 17,985 nets again, the 58 clock trunk nets among them. Extracted
-with the updated rules, setup at slow is -1.980 / -653.3 ns (frozen
-database on the same rules -2.194 / -765.4 ns), hold at fast +0.001 ns,
-one antenna net is left and 13 pins exceed the capacitance limit. The
-ECO is not closed: its sign-off run finds 43 clock trunk nets open (the
-antenna rounds' router cut trunk nets that the routing stage had built), and setup and electrical stay open as in the frozen design. Record 031
-(``runs/031_kit_update_eco_staged.rst``) is the run whose router cut 40
-clock trunk nets; the run before it is recorded in
-``runs/030_kit_update_eco.rst``.
+legalization and global routes (``eco/place.tcl``), detailed routing and
+antenna repair in one session (``eco/route.tcl``), and views, extraction
+and reports (``eco/eco.tcl``). The clock trunk nets are routed again with
+the changed nets, and no router starts on trunk nets that already carry
+wires, because such a router cut some of them without a violation or an
+error (records 031 and 032). The run on run Z's final database
+(``runs/034_eco_antenna_in_routing.rst``) changed 8,363 instances, 8.65%
+of the 96,690 frozen instances (1,299 changed masters, 4,766 new cells of
+which 150 antenna diodes, 1,937 removed, 361 moved) and routed 17,998 nets
+again, 18.3% of the signal nets. Its sign-off run passes routing, DRC,
+LVS, antenna, IR drop and the frozen items. It fails on setup (-1.960 ns
+at slow, the frozen grant loop under the heavier wires, where the frozen
+database reads -2.194 ns on the updated rules), on 9 clock pins at
+160.6 ps at typical against 150 ps, and on 10 capacitance pins and 1 slew
+pin, so the ECO is not closed. The earlier runs are recorded in
+``runs/030_kit_update_eco.rst`` to ``runs/032_kit_update_eco_trunks.rst``.

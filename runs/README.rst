@@ -341,3 +341,13 @@ Records of the runs are in this folder.
      - 0 router violations, antenna 0 nets; sign-off electrical 8 capacitance and 6 slew pins
      - 1,591,243 (final)
      - 033_rebuild_and_port_buffers
+   * - ECO with the antenna rounds in the routing stage
+     - e9a3258 (8 threads) on run Z's final database as rebuilt in record 033
+     - ECO database, GDS and hand-off views; sign-off run
+     - -1.960 / -650 (sign-off, 1,065 endpoints); frozen database on the same rules -2.194 / -765.4
+     - -0.024 / -0.02 (sign-off and flow extraction, ``seq.slot_line[10]``)
+     - +0.052 (fast, sign-off)
+     - not measured (incremental routes)
+     - 0 router violations; sign-off routing, DRC, LVS and antenna pass; FAIL on slack, clocks (9 pins at 160.6 ps at typical) and electrical (10 capacitance pins, 1 slew pin)
+     - 1,630,275 (ECO)
+     - 034_eco_antenna_in_routing

@@ -18,3 +18,22 @@ lichen_fsb,setup_slack_ns,-1.6654
 lichen_fsb,synth_cells,150903
 lichen_fsb,timed_endpoints,59897
 lichen_fsb,wire_length_um,9.29338e+06
+lichen_fsb_eco,bench_c2c_first_beat_cycles,3
+lichen_fsb_eco,bench_c2c_line_cycles,8
+lichen_fsb_eco,bench_cycles,11186
+lichen_fsb_eco,bench_dram_line_cycles,8
+lichen_fsb_eco,bench_grant_cycles,2
+lichen_fsb_eco,bench_snoop_latency_cycles,0
+lichen_fsb_eco,cell_area_um2,1.63027e+06
+lichen_fsb_eco,core_area_um2,3.42582e+06
+lichen_fsb_eco,die_area_um2,3.58774e+06
+lichen_fsb_eco,excepted_endpoints,628
+lichen_fsb_eco,exceptions,17
+lichen_fsb_eco,hold_slack_ns,0.05202
+lichen_fsb_eco,max_delays_ns,10.8
+lichen_fsb_eco,period_ns,7.3
+lichen_fsb_eco,power_mw,104.377
+lichen_fsb_eco,setup_slack_ns,-1.95956
+lichen_fsb_eco,synth_cells,150903
+lichen_fsb_eco,timed_endpoints,59898
+lichen_fsb_eco,wire_length_um,9.452e+06

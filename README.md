@@ -24,28 +24,26 @@ ab41824 on the global-route repair works on the sign-off corner factors.
 Run Z (`runs/029_corner_factors.rst`, commit ab41824) is the final
 database. `make` built it in one pass from an empty build folder on 8
 threads (`ROUTE_TRIAL=1 make gds`, since the stage gate before detailed
-routing still stops on setup), with global routes free of overflow,
+routing still stops on setup), and built it again to the same figures on
+a new machine at 408be60 in 2 h 18 min (record 033), with global routes free of overflow,
 detailed routing to zero violations and antenna rounds to zero. Its
 sign-off run (SIGNOFF OPEN) leaves two classes open. Setup misses by 1.665 ns in the
 grant loop at the slow corner, and 16 pins exceed the capacitance limit
 (15 of them input port buffers of drive 1) and 5 the slew limit by at most
 13 ps. Hold is met at both corners in both modes, and every other check
 passes, as do the project's own checks. The open items are listed in
-`signoff/pending`. The kit-update ECO on run Z's final database
-(`runs/032_kit_update_eco_trunks.rst`) runs in three stages. Record 031's
-ECO database was not a valid layout (its router cut 40 clock trunk nets
-that the ECO had kept; sign-off found them open). The ECO now routes all
-58 trunk nets again, and record 032's database has them back at their
-frozen wire lengths, zero router violations, one antenna net left after
-two antenna rounds and setup -1.980 ns on the updated rules (the frozen
-database reads -2.194 ns on them). Its sign-off run (scripts of cd61000)
-is SIGNOFF FAIL: 43 clock trunk nets are still open (routing, LVS,
-parasitics, 86 minimum-area stubs in DRC). The routing stage built them
-whole by length, and the antenna rounds' router cut 18 of them that it was
-to keep (`make eco-kept-wires` fails on that stage), as the routing
-stage's router did with kept trunks in record 031; besides, one antenna net, setup -1.980 ns, 9 clock pins at 160.7 ps
-at typical and 13 capacitance pins fail. The ECO database is not signed
-off, and neither is the frozen one.
+`signoff/pending`. The kit-update ECO on run Z's final database runs in
+three stages (`runs/034_eco_antenna_in_routing.rst`, scripts of e9a3258).
+It routes all 58 clock trunk nets again and repairs the antennas in the
+routing stage's own session, since every router that started in a new
+session on trunk nets with wires cut some of them (records 031 and 032).
+Its sign-off run is SIGNOFF FAIL with 27 checks passing, routing, DRC,
+LVS, antenna and the frozen outline, pins and macros among them. Setup
+misses by 1.960 ns (the frozen grant loop under 12% more wire
+capacitance), 9 clock pins exceed the 150 ps slew limit at typical (worst
+160.6 ps), and 10 pins exceed the capacitance limit and 1 the slew limit.
+These three are listed in `signoff/pending`. Neither database is signed
+off.
 
 ## Targets and results
 
@@ -77,6 +75,7 @@ source.
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run Z |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run Z |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 checks pass, slack and electrical open (both listed in `signoff/pending`) | run Z, open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,363 instances changed (8.65%), 17,998 nets routed again; SIGNOFF FAIL: 27 checks pass, setup -1.960 ns, 9 clock pins at 160.6 ps at typical, 10 capacitance pins and 1 slew pin (listed in `signoff/pending`) | ECO sign-off, record 034 (e9a3258), open |
 
 The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
 beside the six macros, and 80,107 of those cells are buffers that ABC adds
@@ -165,41 +164,44 @@ Open:
 - electrical: 16 pins over 300 fF at slow, 15 of them input port buffers
   of drive 1 (`buffer_ports` places `sg13g2_buf_1`, whose limit is 300 fF
   where `buf_2` has 600 fF), and 5 pins over the slew limit by at most
-  13 ps; the 10% margins of the global-route repair did not reach them
+  13 ps. Three attempts have missed: the routed repair stage, the 10%
+  margins of the global-route repair (run Z), and run AA (record 033),
+  which gave the ports `buf_2`, took 20% margins and put the tree stage on
+  the corner factors, and left 8 capacitance pins (one port net that the
+  router took 39% longer, 741 fF against 600) and 6 slew pins, with setup
+  at -1.798 ns, so it was not kept. What is left is a repair after routing
+  limited to the pins that miss
 - the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
   after loading, and its two later `constrain_design` calls set the
   nominal values again, so the tree stage of ab41824 repairs on nominal
-  parasitics (its figures equal run Y's to the last digit)
+  parasitics (its figures equal run Y's to the last digit); run AA called
+  it after each of them and its tree came out 0.13 ns later on average
 - the stage gate before detailed routing: run Z met zero overflow but read
   -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
-- the kit-update ECO: scripts, kit update and sign-off configuration exist
-  (`eco/`, `signoff/lichen_fsb_eco.toml`). On run Z's final database
-  (scripts of 284afcc and ea0cc52, 12 threads, record 032) it split 1,937
-  `nand4_1`, swapped 943 `nor4_1`, repaired on placement estimates
-  (-1.609 ns), added 386 electrical and 356 hold buffers, routed 17,985
-  nets again (the 58 clock trunk nets among them) to zero router
-  violations, and put 146 diodes in two antenna rounds, leaving one antenna
-  net (`_085587_`). Extracted with the updated rules the ECO database reads
-  clk -1.980 / -653.3 ns (frozen database -2.194 / -765.4 ns), hold
-  +0.001 ns at fast, 13 capacitance and 8 fanout pins over the limit.
-  Record 031's database, with 40 trunk nets cut by the router, failed
-  sign-off on routing, DRC, LVS, parasitics, antenna, slack, clocks and
-  electrical; `make eco-kept-wires` now fails on such a loss of wire (26 of
-  those 40 nets). Record 032's sign-off run fails too: 43 trunk nets are
-  open. The routing stage built them whole by length; the antenna rounds'
-  router of `eco/eco.tcl` then cut 18 of them (the guard fails there), so
-  a router started on a database whose trunk nets (non-default rule
-  `clock_trunk`) already have wires cuts them without a violation or an
-  error. The guard measures length and flags 18 of the 43. The ECO's setup miss is the frozen design's grant loop under
-  12% more wire capacitance; it is open as in the frozen design
+- the kit-update ECO: on run Z's final database (scripts of e9a3258, 8
+  threads, record 034) it splits 1,937 `nand4_1`, swaps 943 `nor4_1`,
+  repairs on placement estimates, adds 386 electrical and 356 hold buffers,
+  routes 17,998 nets again (18.3%, the 58 clock trunk nets among them) to
+  zero router violations and clears the antennas in three rounds (150
+  diodes). It changes 8,363 instances, 8.65% of 96,690 (1,299 changed
+  masters, 4,766 new, 1,937 removed, 361 moved). Sign-off passes routing,
+  DRC (without metal density), LVS, antenna, IR drop (0.30%), hold and
+  the frozen items, and fails on setup (-1.960 ns, 1,065 endpoints, the
+  frozen grant loop on the updated rules, where the frozen database reads
+  -2.194 ns), clock-pin slew at typical (9 pins, 160.6 ps, on leaf clock
+  nets that no ECO repair step looks at) and electrical (10 capacitance
+  pins, worst 332.4 fF, and one macro data pin 8 ps over its slew limit).
+  The project's checks on the ECO database pass. Records 031 and 032 had
+  clock trunk nets cut by the router (40 and 43 open at sign-off), which
+  the kept-wire guard now also checks against the frozen trunk lengths
 - hand-off: `make handoff` writes every view for the final and the ECO
-  database, and `doc/integration.rst` holds the integration notes; the views
-  of run Z's final database were built by `make handoff-views`, and those of
-  record 032's ECO database by `make eco-handoff`, which are views of a
-  layout with 43 open clock trunk nets and not for use
-- CI takes about 50 minutes (fresh clone of cd61000, empty HOME, 4 threads),
-  against the 20 it aims at, mostly for the routability-driven placement of
-  the full netlist
+  database, and `doc/integration.rst` holds the integration notes; both
+  sets of views were built from the databases of records 033 and 034
+  (e9a3258); neither database is signed off
+- CI takes about 32 minutes on this machine (fresh clone of e9a3258,
+  empty HOME, 4 threads; 50 minutes on the machine before), against the
+  20 it aims at, mostly for the routability-driven placement of the full
+  netlist
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
@@ -246,7 +248,7 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
 | `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
-| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing (`eco/route.tcl`, `eco_routed.odb`), antenna rounds, views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
+| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing and antenna rounds (`eco/route.tcl`, `eco_routed.odb`), views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
