@@ -126,9 +126,13 @@ Setup is the frozen design's grant loop under 12% more wire capacitance
 (the frozen database reads -2.194 ns on the updated rules). dram_clk
 now misses by 24 ps on one path into the sequencer's slot table (record
 032's extraction read +0.073 ns), and one clock-gate enable by 44 ps. The 9 clock
-pins are sinks of leaf buffers whose nets the kit update made 12% heavier,
-which no repair step of the ECO looks at, since ``repair_design`` leaves
-clock nets alone. The capacitance pins are the frozen design's kind of
+pins are sinks of two leaf buffers, ``sg13g2_buf_4`` under the gated
+clocks ``txn.g_entry[7].entry_clk`` and ``txn.g_entry[4].entry_clk``
+(at 160.6 and 152.2 ps), each driving 6 flip-flops spread over about
+600 by 100 um. The kit update made those nets 12% heavier, and no repair
+step of the ECO looks at clock nets, since ``repair_design`` leaves them
+alone. Sizing such leaf buffers up in the ECO's first stage is the next
+step. The capacitance pins are the frozen design's kind of
 miss, where the routed wire exceeds the estimate by more than the margin.
 
 .. image:: 034_eco.png
