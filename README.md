@@ -31,7 +31,8 @@ sign-off run (SIGNOFF OPEN) leaves two classes open. Setup misses by 1.665 ns in
 grant loop at the slow corner, and 16 pins exceed the capacitance limit
 (15 of them input port buffers of drive 1) and 5 the slew limit by at most
 13 ps. Each of the two has missed three different attempts (records 028,
-029 and 033), and run Z stays the best figure. Hold is met at both corners in both modes, and every other check
+029 and 033). The best figures are run Y's -1.570 ns for setup (its
+database was not kept) and run Z's for electrical. Hold is met at both corners in both modes, and every other check
 passes, as do the project's own checks. The open items are listed in
 `signoff/pending`. The kit-update ECO on run Z's final database runs in
 three stages (`runs/034_eco_antenna_in_routing.rst`, scripts of e9a3258).
