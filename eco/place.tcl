@@ -162,6 +162,31 @@ foreach name $late {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
 }
 puts "delay cells made buffers for setup: [llength $late]"
+
+# leaf clock buffers
+# repair_design leaves clock nets alone. Record 034's sign-off found 9
+# clock pins over the 150 ps slew limit at typical, under two buf_4 leaf
+# buffers of the gated entry clocks whose sinks lie up to 600 um apart. A
+# leaf buffer whose sinks see more than 0.22 ns at slow on this estimate
+# goes to drive 8. Over 2,055 clock pins of that run the slow slew was at
+# least 1.54 times the typical one, so 0.22 ns stands for at most 143 ps,
+# and the estimate reads those nets higher than their extraction.
+set leaf_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= 0.22} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  dict set leaf_drivers [sta::sta_to_db_inst $driver] 1
+}
+set sized 0
+foreach inst [dict keys $leaf_drivers] {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+  if {[[[$inst findITerm X] getNet] getNonDefaultRule] ne "NULL"} continue
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  incr sized
+}
+puts "leaf clock buffers sized to drive 8: $sized of [dict size $leaf_drivers] drivers over 0.22 ns"
+estimate_parasitics -placement
+
 repair_design -slew_margin 20 -cap_margin 25
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
