@@ -196,7 +196,7 @@ Open:
   The project's checks on the ECO database pass. Records 031 and 032 had
   clock trunk nets cut by the router (40 and 43 open at sign-off), which
   the kept-wire guard now also checks against the frozen trunk lengths
-- the ECO's clock-pin slew: since the commit after b3de5be, `eco/place.tcl`
+- the ECO's clock-pin slew: since a52a88d, `eco/place.tcl`
   sizes leaf clock buffers whose sinks read over 0.22 ns at slow on the
   placement estimate to drive 8 (7 buffers on record 034's database, which
   takes the two failing groups from 0.281 and 0.310 ns to 0.166 and
