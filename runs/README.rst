@@ -351,3 +351,13 @@ Records of the runs are in this folder.
      - 0 router violations; sign-off routing, DRC, LVS and antenna pass; FAIL on slack, clocks (9 pins at 160.6 ps at typical) and electrical (10 capacitance pins, 1 slew pin)
      - 1,630,275 (ECO)
      - 034_eco_antenna_in_routing
+   * - ECO with the leaf clock buffers sized (partial sign-off)
+     - a52a88d (8 threads) on run Z's final database as rebuilt in record 033
+     - ECO database; sign-off clocks, routing, slack and electrical only
+     - -1.941 / -660.8 (sign-off, 1,040 endpoints)
+     - +0.001 / 0 (flow extraction)
+     - +0.052 (fast, sign-off)
+     - not measured (incremental routes)
+     - 2 router violations on Metal5 (one short to VSS) after 14 rounds; sign-off routing passes, clocks pass; DRC and LVS not run
+     - 1,630,300 (ECO)
+     - 035_eco_leaf_clock_buffers

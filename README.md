@@ -44,8 +44,10 @@ LVS, antenna and the frozen outline, pins and macros among them. Setup
 misses by 1.960 ns (the frozen grant loop under 12% more wire
 capacitance), 9 clock pins exceed the 150 ps slew limit at typical (worst
 160.6 ps), and 10 pins exceed the capacitance limit and 1 the slew limit.
-These three are listed in `signoff/pending`. Neither database is signed
-off.
+These three are listed in `signoff/pending`. With the leaf clock buffers
+sized (a52a88d, record 035) the clock class passes, but that run's
+routing stage left 2 Metal5 violations and was only partly signed off.
+Neither database is signed off.
 
 ## Targets and results
 
@@ -196,12 +198,13 @@ Open:
   The project's checks on the ECO database pass. Records 031 and 032 had
   clock trunk nets cut by the router (40 and 43 open at sign-off), which
   the kept-wire guard now also checks against the frozen trunk lengths
-- the ECO's clock-pin slew: since a52a88d, `eco/place.tcl`
-  sizes leaf clock buffers whose sinks read over 0.22 ns at slow on the
-  placement estimate to drive 8 (7 buffers on record 034's database, which
-  takes the two failing groups from 0.281 and 0.310 ns to 0.166 and
-  0.194 ns on that estimate); the ECO with this step has not yet been
-  through sign-off
+- the ECO's clock-pin slew: since a52a88d, `eco/place.tcl` sizes leaf
+  clock buffers whose sinks read over 0.22 ns at slow on the placement
+  estimate to drive 8 (7 buffers). Its run (record 035, sign-off of
+  clocks, routing, slack and electrical only) passes clocks and routing,
+  with setup -1.941 ns and 10 capacitance and 2 slew pins; its routing
+  stage stopped at its cap of 14 rounds with 2 Metal5 violations beside
+  the power straps (one short to VSS), and DRC and LVS were not run on it
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; both
   sets of views were built from the databases of records 033 and 034
