@@ -43,10 +43,13 @@ check_placement -verbose
 filler_placement $fillers
 check_placement -verbose
 
-# The router stops after 14 rounds. On run Z's database it held 2
-# violations (one Metal2 short) from round 11 through round 21, its
-# alternating rounds on stubborn and guide tiles taking 3.4 minutes each.
-detailed_route {*}[route_args eco_route 14]
+# The router runs up to its default of 64 rounds and stops earlier at zero
+# violations. On run Z's database with e9a3258's scripts it held 2
+# violations (one Metal2 short) from round 11 through round 21 before the
+# cell move above; record 035's run (a52a88d) stopped at a cap of 14 rounds
+# with its count still falling (50,368 ... 14, 14, 2) and 2 Metal5
+# violations left beside the power straps.
+detailed_route {*}[route_args eco_route 64]
 puts "router violations: [drt::detailed_route_num_drvs]"
 
 # antenna rounds
