@@ -317,8 +317,17 @@ $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/IHP_rcx_patterns.r
 # changed nets (eco_placed.odb, and the frozen masters in eco_frozen.tcl)
 ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt $(SESSION)
 
-$(ECO_STAMPS)/eco_place: $(BUILD)/final.odb $(ECO_KIT)/banned_cells.txt FORCE
-	$(call stamp,eco_place,$< $(ECO_COMMON) eco/place.tcl)
+# eco/loads.tcl: the drivers that the frozen wires load near their limits
+# under the updated rules (eco_loads.txt)
+$(ECO_STAMPS)/eco_loads: $(BUILD)/final.odb $(ECO_KIT)/banned_cells.txt FORCE
+	$(call stamp,eco_loads,$< $(ECO_COMMON) $(ECO_KIT)/IHP_rcx_patterns.rules eco/loads.tcl)
+
+$(ECO_BUILD)/eco_loads.txt: $(ECO_STAMPS)/eco_loads
+	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/loads.tcl 2>&1 | tee $(ECO_BUILD)/eco_loads.log \
+		|| { rm -f $@; exit 1; }
+
+$(ECO_STAMPS)/eco_place: $(BUILD)/final.odb $(ECO_BUILD)/eco_loads.txt FORCE
+	$(call stamp,eco_place,$< $(ECO_BUILD)/eco_loads.txt $(ECO_COMMON) eco/place.tcl)
 
 $(ECO_BUILD)/eco_placed.odb: $(ECO_STAMPS)/eco_place
 	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_BUILD)/eco_place.log \

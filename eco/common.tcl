@@ -122,6 +122,20 @@ proc check_macros {} {
   }
 }
 
+# Extraction with the updated kit's rules, as read_extraction in session.tcl:
+# NAME.spef nominal, the slow corner's copy times SLOW and the fast one's
+# times 0.88.
+proc read_eco_parasitics {name slow} {
+  lef_via_resistance $::platform/lef/sg13g2_tech.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit/IHP_rcx_patterns.rules
+  write_spef $::eco/$name.spef
+  foreach {corner scale} [list slow $slow fast 0.88] {
+    scale_spef $::eco/$name.spef $::eco/${name}_$corner.spef $scale
+    read_spef -corner $corner $::eco/${name}_$corner.spef
+  }
+}
+
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed router arguments; the caller names the report and the last round

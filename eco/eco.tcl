@@ -18,18 +18,6 @@ set block [ord::get_db_block]
 # routed here.
 check_antennas -report_file $eco/eco_antenna.rpt
 
-proc read_parasitics {} {
-  # as read_extraction in session.tcl, with the updated kit's rules
-  lef_via_resistance $::platform/lef/sg13g2_tech.lef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit/IHP_rcx_patterns.rules
-  write_spef $::eco/eco.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    scale_spef $::eco/eco.spef $::eco/eco_$corner.spef $scale
-    read_spef -corner $corner $::eco/eco_$corner.spef
-  }
-}
-
 # The database and its views are written before extraction, which drops
 # the router's patches.
 proc write_views {} {
@@ -49,7 +37,7 @@ proc write_views {} {
 }
 
 write_views
-read_parasitics
+read_eco_parasitics eco 1.12
 
 # constraints as timed
 write_sdc $eco/eco.sdc
