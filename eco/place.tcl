@@ -187,12 +187,13 @@ foreach inst [dict keys $leaf_drivers] {
 puts "leaf clock buffers sized to drive 8: $sized of [dict size $leaf_drivers] drivers over 0.22 ns"
 estimate_parasitics -placement
 
-# drivers near their limits on the frozen wires
+# heavily loaded drivers on the frozen wires
 # The placement estimate reads the frozen design's long nets low, so the
-# repair below leaves them alone. eco/loads.tcl lists the drivers that their
-# extracted wires load within 5% of the capacitance or slew limit at slow.
-# Each gets the next drive of its cell, or a drive-4 buffer behind it where
-# the kit has no larger one. The platform's unused cells stay out.
+# repair below leaves them alone. eco/loads.tcl lists the nets whose
+# extracted wires put their drivers within 5% of the capacitance or slew
+# limit at slow, or over 0.5 ns of output slew on a path that misses setup.
+# Each driver gets the next drive of its cell, or a drive-4 buffer behind it
+# where the kit has no larger one. The platform's unused cells stay out.
 set file [open $::platform/config.mk]
 if {![regexp {export DONT_USE_CELLS \+= \\\n((?:\S+ \\\n)*\S+)\n} [read $file] -> cells]} {
   error "no DONT_USE_CELLS list in $::platform/config.mk"
@@ -214,38 +215,33 @@ proc next_drive {master unused} {
   if {![llength $larger]} { return "" }
   return [lindex [lsort -integer -index 0 $larger] 0 1]
 }
-set drivers {}
+set upsized {}
+set buffered {}
 set file [open $eco/eco_loads.txt]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string match #* $line]} continue
-  switch [lindex [split $line] 0] {
-    capacitance { set pin [lindex [split $line] 1] }
-    slew { set pin [lindex [split $line] 2] }
-    default { error "eco_loads.txt: unparsed line: $line" }
+  lassign [split $line] kind name
+  if {$kind ni {capacitance slew setup}} { error "eco_loads.txt: unparsed line: $line" }
+  set net [sta::find_net $name]
+  if {$net eq "NULL"} { error "eco_loads.txt: net not found: $name" }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { error "eco_loads.txt: $name has [llength $driver] driver pins" }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set larger [next_drive [[$inst getMaster] getName] $unused]
+  if {$larger ne ""} {
+    lappend upsized $inst $larger
+  } else {
+    lappend buffered $net
   }
-  dict set drivers $pin 1
 }
 close $file
-set upsized {}
-set buffered {}
-foreach pin [dict keys $drivers] {
-  set found [sta::find_pin $pin]
-  if {$found eq "NULL"} { error "driver pin not found: $pin" }
-  set iterm [sta::sta_to_db_pin $found]
-  set larger [next_drive [[[$iterm getInst] getMaster] getName] $unused]
-  if {$larger ne ""} {
-    lappend upsized [$iterm getInst] $larger
-  } else {
-    lappend buffered [get_nets -of_objects $found]
-  }
-}
 foreach net $buffered {
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name load_buffer
 }
 foreach {inst larger} $upsized {
   $inst swapMaster [[ord::get_db] findMaster $larger]
 }
-puts "drivers near their limits: [dict size $drivers], [expr {[llength $upsized] / 2}] given the next drive, [llength $buffered] buffered"
+puts "heavily loaded drivers: [expr {[llength $upsized] / 2}] given the next drive, [llength $buffered] buffered"
 estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 25
