@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan pdn global-place place image congestion ci-flow early model clean FORCE
-.PHONY: cts route detail-route routed-repair final gds handoff signoff
+.PHONY: cts route detail-route routed-repair routed-loads final gds handoff signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,6 +43,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 detail-route: $(BUILD)/detail_route.odb
 routed-repair: $(BUILD)/routed_repair.odb
+routed-loads: $(BUILD)/routed_loads.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -136,6 +137,15 @@ $(STAMPS)/routed_repair: $(BUILD)/detail_route.odb FORCE
 
 $(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
 	$(TIMED_OPENROAD) flow/routed_repair.tcl 2>&1 | tee $(BUILD)/routed_repair.log
+
+# stronger drivers for the nets that the routed wires load too heavily,
+# rerouting the nets they touch: a trial stage outside the chain to final.odb
+$(STAMPS)/routed_loads: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,routed_loads,$< flow/routed_loads.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
+
+$(BUILD)/routed_loads.odb: $(STAMPS)/routed_loads
+	$(TIMED_OPENROAD) flow/routed_loads.tcl 2>&1 | tee $(BUILD)/routed_loads.log \
+		|| { rm -f $@; exit 1; }
 
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
@@ -315,7 +325,7 @@ $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/IHP_rcx_patterns.r
 # is run again from the one before it:
 # eco/place.tcl: swaps, repair, legalization and global routes of the
 # changed nets (eco_placed.odb, and the frozen masters in eco_frozen.tcl)
-ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt $(SESSION)
+ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt flow/loads.tcl $(SESSION)
 
 # eco/loads.tcl: the drivers that the frozen wires load near their limits
 # under the updated rules (eco_loads.txt)

@@ -5,6 +5,7 @@
 # views and reports (eco.odb).
 
 source flow/session.tcl
+source flow/loads.tcl
 set ::clock_tree_built 1
 
 set eco build/eco
@@ -53,16 +54,6 @@ proc load_eco {odb} {
   set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.05
-}
-
-# Instance masters by name, fill aside
-proc masters {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set found [$inst getName] [[$inst getMaster] getName]
-  }
-  return $found
 }
 
 # Instance places by name, fill aside

@@ -69,7 +69,7 @@ foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
 close $file
 
 # changed instances
-set now [masters]
+set now [cell_masters]
 set changed {}
 set added {}
 set removed {}

@@ -14,7 +14,7 @@ foreach net [$block getNets] {
 }
 if {!$routed} { error "final.odb holds no detailed routes" }
 
-set frozen [masters]
+set frozen [cell_masters]
 set frozen_places [places]
 set macros [macro_places]
 set frozen_banned {}
@@ -23,41 +23,6 @@ dict for {name master} $frozen {
 }
 dict for {master count} $frozen_banned { puts "frozen database: $count $master" }
 save_frozen
-
-# Every other cell is LOCKED while the new and changed ones are legalized
-# within 100 um and 10 rows, so that only their nets need routing again.
-# Rows at the top edge are full over more than that window, so a cell that
-# finds no room there lets the other cells move in a second pass, in the
-# flow's window. That pass turns every cell to its row's orientation, which
-# undoes the flow's mirroring, so a cell that kept its place is turned back.
-proc legalize {unchanged} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [[$inst getMaster] getName]} continue
-    dict set places $inst [list [$inst getLocation] [$inst getOrient]]
-    $inst setPlacementStatus LOCKED
-  }
-  set failed [catch {detailed_placement -max_displacement {100 40}}]
-  dict for {inst place} $places { $inst setPlacementStatus PLACED }
-  if {$failed} {
-    puts "legalization with the other cells locked failed, so they may move too"
-    detailed_placement -max_displacement {600 300}
-  }
-  set moved 0
-  dict for {inst place} $places {
-    lassign $place location orient
-    if {[$inst getLocation] ne $location} {
-      incr moved
-    } elseif {[$inst getOrient] ne $orient} {
-      $inst setOrient $orient
-      $inst setLocation {*}$location
-    }
-  }
-  puts "legalization moved $moved cells besides the new and changed ones"
-  check_placement -verbose
-}
 
 # swaps
 # The NAND4 inputs are ranked by setup slack before any edit, so that the
@@ -122,7 +87,7 @@ foreach inst [$block getInsts] {
 puts "swapped: [llength $delay_cells] delay cells, $split NAND4 split"
 check_banned "after the swaps"
 
-legalize $frozen
+legalize_changed $frozen
 global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 report_slack "after the swaps"
@@ -143,7 +108,7 @@ report_check_types -max_slew -max_capacitance
 # rebuffer cells in series on one path of the clock-tree database and lost
 # 0.55 ns. The hold margin is route.tcl's, for the step from the estimate
 # to the extracted wires.
-set round_start [masters]
+set round_start [cell_masters]
 # The repair times on placement estimates. On the global routes it stopped
 # twice on run Z's database: with EST-0104 (inconsistent parasitics state,
 # since the swaps removed cells after the estimate), and after a new
@@ -194,54 +159,7 @@ estimate_parasitics -placement
 # limit at slow, or over 0.5 ns of output slew on a path that misses setup.
 # Each driver gets the next drive of its cell, or a drive-4 buffer behind it
 # where the kit has no larger one. The platform's unused cells stay out.
-set file [open $::platform/config.mk]
-if {![regexp {export DONT_USE_CELLS \+= \\\n((?:\S+ \\\n)*\S+)\n} [read $file] -> cells]} {
-  error "no DONT_USE_CELLS list in $::platform/config.mk"
-}
-close $file
-set unused [string map {\\ ""} $cells]
-proc next_drive {master unused} {
-  if {![regexp {^(.+)_(\d+)$} $master -> base drive]} { return "" }
-  set larger {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] && $size > $drive &&
-          $name ni $::banned && $name ni $unused} {
-        lappend larger [list $size $name]
-      }
-    }
-  }
-  if {![llength $larger]} { return "" }
-  return [lindex [lsort -integer -index 0 $larger] 0 1]
-}
-set upsized {}
-set buffered {}
-set file [open $eco/eco_loads.txt]
-foreach line [split [read $file] \n] {
-  if {$line eq "" || [string match #* $line]} continue
-  lassign [split $line] kind name
-  if {$kind ni {capacitance slew setup}} { error "eco_loads.txt: unparsed line: $line" }
-  set net [sta::find_net $name]
-  if {$net eq "NULL"} { error "eco_loads.txt: net not found: $name" }
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} { error "eco_loads.txt: $name has [llength $driver] driver pins" }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set larger [next_drive [[$inst getMaster] getName] $unused]
-  if {$larger ne ""} {
-    lappend upsized $inst $larger
-  } else {
-    lappend buffered $net
-  }
-}
-close $file
-foreach net $buffered {
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name load_buffer
-}
-foreach {inst larger} $upsized {
-  $inst swapMaster [[ord::get_db] findMaster $larger]
-}
-puts "heavily loaded drivers: [expr {[llength $upsized] / 2}] given the next drive, [llength $buffered] buffered"
+strengthen_drivers $eco/eco_loads.txt [concat $::banned [platform_unused]]
 estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 25
@@ -252,7 +170,7 @@ if {[sta::worst_slack_cmd min] < 0.08} {
   repair_timing -hold -hold_margin 0.08
 }
 report_slack "after repair, placement estimate"
-legalize $round_start
+legalize_changed $round_start
 
 # global routes of the changed nets
 # Their detailed wires go, and eco/route.tcl routes them again in detail.
