@@ -138,8 +138,8 @@ $(STAMPS)/routed_repair: $(BUILD)/detail_route.odb FORCE
 $(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
 	$(TIMED_OPENROAD) flow/routed_repair.tcl 2>&1 | tee $(BUILD)/routed_repair.log
 
-# stronger drivers for the nets that the routed wires load too heavily,
-# rerouting the nets they touch: a trial stage outside the chain to final.odb
+# stronger drivers for the nets that the routed wires load too heavily, and
+# routing of the nets they touch
 $(STAMPS)/routed_loads: $(BUILD)/detail_route.odb FORCE
 	$(call stamp,routed_loads,$< flow/routed_loads.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
 
@@ -150,7 +150,7 @@ $(BUILD)/routed_loads.odb: $(STAMPS)/routed_loads
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
 
-$(STAMPS)/final: $(BUILD)/detail_route.odb FORCE
+$(STAMPS)/final: $(BUILD)/routed_loads.odb FORCE
 	$(call stamp,final,$< flow/final.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/final.odb: $(STAMPS)/final
@@ -161,7 +161,7 @@ $(FINAL_VIEWS): $(BUILD)/final.odb ;
 # scan shift timing of each stage's database
 # A report, not a stage: the shift constraints stay out of SESSION, so that
 # an edit to them does not build the stages again.
-SHIFT_STAGES := place cts route detail_route final
+SHIFT_STAGES := place cts route detail_route routed_loads final
 SHIFT_INPUTS := flow/shift_timing.tcl flow/session.tcl constraints/test_shift.sdc constraints/shift.sdc \
 	constraints/common.sdc /opt/signoff/sdc.tcl
 

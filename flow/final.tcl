@@ -2,7 +2,7 @@
 
 source flow/session.tcl
 set ::clock_tree_built 1
-load_design detail_route
+load_design routed_loads
 
 global_connect
 write_db $build/final.odb

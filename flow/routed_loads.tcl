@@ -1,5 +1,5 @@
 # Lichen-FSB stronger drivers for the heavily loaded nets of the routed
-# database, a trial stage (make routed-loads) that final.tcl does not read
+# database, and routing of the nets they touch
 
 source flow/session.tcl
 source flow/loads.tcl
