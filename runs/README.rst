@@ -361,3 +361,13 @@ Records of the runs are in this folder.
      - 2 router violations on Metal5 (one short to VSS) after 14 rounds; sign-off routing passes, clocks pass; DRC and LVS not run
      - 1,630,300 (ECO)
      - 035_eco_leaf_clock_buffers
+   * - AB: stronger drivers for the heavily loaded routed nets (``routed_loads.tcl``)
+     - bde4eb3 (stage run with 2ce7336, 8 threads) on run Z's routed database as rebuilt in record 033
+     - final database and GDS; sign-off run
+     - -0.983 / -290.9 (sign-off, 469 endpoints)
+     - +0.338 / 0 (flow extraction)
+     - +0.027 (fast, sign-off)
+     - 0 (run Z's global routes)
+     - 0 router violations; SIGNOFF FAIL only on the electrical row that had nothing left under it (no pin over a limit), slack open; routing, DRC, LVS, antenna pass
+     - 1,590,587 (final)
+     - 036_routed_loads
