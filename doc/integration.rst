@@ -83,8 +83,8 @@ at the pins fits inside these figures.
 
 Inside, each clock is buffered from its pin by a separate tree. Every ``clk``
 flip-flop is seven cells from the pin and every ``dram_clk`` flip-flop five
-(``floorplan.rst``, Clock trees). On the final database of run Z (ab41824,
-``runs/029_corner_factors.rst``), ``scripts/check_final.tcl`` reads the
+(``floorplan.rst``, Clock trees). On the final database of run AB (bde4eb3,
+``runs/036_routed_loads.rst``), ``scripts/check_final.tcl`` reads the
 following late arrivals from the pin to the flip-flops.
 
 .. list-table::
@@ -98,27 +98,27 @@ following late arrivals from the pin to the flip-flops.
    * - ``clk``
      - slow
      - 10,840
-     - 1.494 to 1.822
-     - 1.679
+     - 1.497 to 1.833
+     - 1.683
    * - ``clk``
      - fast
      - 10,840
-     - 0.714 to 0.924
-     - 0.819
+     - 0.725 to 0.939
+     - 0.825
    * - ``dram_clk``
      - slow
      - 802
-     - 1.145 to 1.452
-     - 1.236
+     - 1.144 to 1.512
+     - 1.237
    * - ``dram_clk``
      - fast
      - 802
-     - 0.541 to 0.757
-     - 0.594
+     - 0.540 to 0.810
+     - 0.595
 
-Sign-off of run Z takes the mean arrival at slow as 1.661 ns (``clk``) and
-1.223 ns (``dram_clk``), and puts the port registers within 0.175 ns and
-0.086 ns of it. These figures are not final while setup is still open. The
+Sign-off of run AB takes the mean arrival at slow as 1.666 ns (``clk``) and
+1.223 ns (``dram_clk``), and puts the port registers within 0.178 ns and
+0.083 ns of it. These figures are not final while setup is still open. The
 port budgets below count from the registers' mean arrival, so the chip's
 tree should treat each clock pin as a sink whose insertion is that mean. The
 Liberty models carry it in their arcs from the clock pins. The same holds
@@ -556,7 +556,7 @@ a strap carries 1.7 mA at the mean current density, and fed from its two ends
 only it would add 3.4 mV. The pitch of the chip's TopMetal2 straps is the
 chip's choice and is not given here.
 
-Sign-off measured 102.4 mW for the block on run Z's final database, at the
+Sign-off measured 102.4 mW for the block on run AB's final database, at the
 typical corner over the workload test. The macros draw 5.3 mW of it. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays. The grid is sized on the power map of run 022 (old floorplan,
@@ -572,7 +572,7 @@ each net fed over its TopMetal1 pins. The 3% is therefore the block's share
 from its TopMetal1 pins down. The drop that the chip may spend above those
 pins is not yet given.
 
-The sign-off ir check passes on run Z's final database. With ideal supplies
+The sign-off ir check passes on run AB's final database. With ideal supplies
 at the 64 TopMetal1 pin shapes of each net it found the worst static drops
 below, so the block uses a tenth of its 3% share. The estimate beside them,
 by ``analyze_power_grid`` on the placement of run Q with each cell given its
@@ -583,12 +583,12 @@ before it (``floorplan.rst``, Estimate).
    :header-rows: 1
 
    * - net
-     - sign-off, run Z
+     - sign-off, run AB
      - place (um)
      - estimate, run Q
      - place (um)
    * - VDD
-     - 3.31 mV (0.28%)
+     - 3.30 mV (0.28%)
      - ``dram_clk`` tree buffer in the gap between rb0 and rb1,
        (834.7, 125.2)
      - 3.21 mV (0.27%)
@@ -634,7 +634,7 @@ The corner is checked twice. ``scripts/check_floorplan.tcl`` checks the
 blockage, the obstructions on all eight layers, and that no instance, row or
 supply shape below Metal5 lies in it. ``scripts/check_final.tcl`` (part
 ``keepout``) reads the cells from the final database and every shape on
-Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run Z's
+Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run AB's
 final database and GDS no cell and no shape on Metal1 to Metal4 or Via1 to
 Via4 lies in the corner.
 
@@ -642,7 +642,7 @@ Note that ``flow/abstract.tcl`` writes the LEF with
 ``-bloat_occupied_layers``, which may cover a used layer with one obstruction
 over the whole outline, corner included. The script therefore cuts the
 obstructions below Metal5 around the corner and reads the LEF back (see
-`Hand-off views`_). The hand-off LEF of run Z's final database has 10
+`Hand-off views`_). The hand-off LEF of run AB's final database has 10
 obstructions, none of them below Metal5 in the corner.
 
 Scan
@@ -710,10 +710,10 @@ with cell models made from the kit's typical Liberty, ``test_mode`` and
 ``scan_en`` high, the resets high and both clocks at 40 ns. Each chain is
 filled with alternating bits and followed by a 32-bit marker of its own, and
 passes when the marker comes back after exactly its traced length. On the
-final netlist of run Z the chains have the lengths of the table above, and
+final netlist of run AB the chains have the lengths of the table above, and
 all eight returned their pattern with no bit wrong. Sign-off times the
-``shift`` mode on run Z with setup met (+1.682 ns at slow) and hold met at
-every corner (+0.028 ns at fast).
+``shift`` mode on run AB with setup met (+1.685 ns at slow) and hold met at
+every corner (+0.027 ns at fast).
 
 Hand-off views
 --------------
@@ -814,21 +814,21 @@ these runs.
    * - die, pin places, supply straps, scan chain lengths
      - floorplan and placement of run S (7569caf)
    * - clock insertion delays, port register skew
-     - final database of run Z (ab41824, ``runs/029_corner_factors.rst``),
+     - final database of run AB (bde4eb3, ``runs/036_routed_loads.rst``),
        ``check_final.tcl`` and sign-off
    * - IR drop, power, shift timing
-     - sign-off of run Z (2026-12-21)
+     - sign-off of run AB (2026-12-23)
    * - IR drop estimate
      - ``analyze_power_grid`` on the placement of run Q
    * - keep-out, hand-off LEF, scan shift through all chains
-     - final database, GDS, LEF and netlist of run Z
+     - final database, GDS, LEF and netlist of run AB
 
 Not yet done on the current floorplan:
 
-- setup and electrical closure. At sign-off run Z misses setup by 1.665 ns
-  at the slow corner, and 16 pins exceed the capacitance limit and 5 the
-  slew limit, while hold is met at every corner. The timing models therefore
-  describe a block that does not yet meet 137 MHz at the slow corner.
+- setup closure. At sign-off run AB misses setup by 0.983 ns at the slow
+  corner in the arbiter's grant loop, while hold and the electrical limits
+  are met at every corner. The timing models therefore describe a block
+  that does not yet meet 137 MHz at the slow corner.
 - the kit-update ECO through sign-off. Its run on run Z's final database
   (``runs/034_eco_antenna_in_routing.rst``) passes routing, DRC, LVS and
   antenna at sign-off, and misses setup by 1.960 ns at slow, the clock-pin

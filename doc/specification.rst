@@ -260,7 +260,10 @@ reaches the arbiter (eight comparators of 34 bits), a column when an entry is
 allocated (five comparators, including the entry allocated in that cycle),
 and a column is cleared when its entry retires. The loop is then the matrix
 OR, the request mask, the five-way priority and the pointer and allocate
-registers, about ten gate levels.
+registers. The plan counted about ten gate levels. As synthesized it is 27
+logic cells deep from a request copy to a table entry (run AB's worst path,
+``runs/036_routed_loads.rst``), 4.2 ns of logic and 2.9 ns of buffers at
+the slow corner, and it misses the cycle by 0.98 ns.
 
 A coherent request that finds its line busy reserves the line in the
 table entry that holds it. The entry keeps its line after it retires, until
@@ -463,7 +466,8 @@ Timing budgets
      - 7.30 - 5.27 (slow clock-to-output) - 0.22 = 1.81 ns less setup and
        derate, about 1.3 ns of slack
    * - grant loop
-     - about 4.5 ns of logic in 6.6 ns
+     - about 4.5 ns of logic in 6.6 ns (run AB: 4.2 ns of logic and 2.9 ns
+       of buffers)
    * - DRAM line
      - two READ commands of burst length 8, eight ``dram_clk`` cycles
        (60.2 ns, or 8.24 bus cycles). A refresh costs about 16 of every
@@ -530,9 +534,15 @@ four-input NAND of drive 2, so each ``sg13g2_nand4_1`` becomes a
 original inputs. The function is unchanged, since
 !(A & B & C & D) = !(A & B & (C & D)), and the two inputs with the most
 setup slack go through the AND2, so that the added stage lands off the
-critical input. Setup, hold, slew and capacitance are then repaired with
-allowed cells only, the new and changed cells are legalized with every
-other cell held, and only the nets they touch are routed again.
+critical input. Before the repair, every net whose frozen wire, extracted
+with the updated rules and 5% more capacitance, puts its driver over a
+capacitance or slew limit, or over 0.5 ns of output slew on a path that
+misses setup, gets a stronger driver (``eco/loads.tcl``), as the frozen
+flow's ``routed_loads.tcl`` does after routing. The repair works on
+estimated wires, which read such nets low. Setup, hold, slew and
+capacitance are then repaired with allowed cells only, the new and changed
+cells are legalized with every other cell held, and only the nets they
+touch are routed again.
 
 The outline, the pins and their order, and the six macros stay where the
 frozen database has them (the ``[frozen]`` table of

@@ -120,7 +120,7 @@ The ``--record`` rows are in ``runs/signoff.csv``.
      - -0.983 ns, 469 endpoints (442 in ``arb``), TNS -290.9 ns
    * - worst path
      - ``arb.retire_q[0]`` to ``arb.grant_id[2]``, last 2 ns in two drive-1 cells
-     - ``arb.kind_q[7]`` to ``arb.coherent_q[3]``, 52 logic stages, none over 0.40 ns
+     - ``arb.kind_q[7]`` to ``arb.coherent_q[3]``, 27 logic cells and 16 buffers, none over 0.40 ns
    * - hold, worst (fast)
      - +0.028 ns
      - +0.027 ns

@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![routed layout of run Z, final database](runs/029_routed.png)
+![routed layout of run AB, final database](runs/036_routed_loads.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80. Every macro
 stands against a core edge with its pins facing the core
@@ -18,67 +18,68 @@ die is sized on the netlist as it enters placement, the pins come from a
 fixed order table, the power grid ties every rail to TopMetal1 at every
 strap, and the shift mode is timed with its resets held by case analysis.
 Global placement is timing- and routability-driven, the clock-tree stage
-removes the chains of rebuffer cells that setup repair leaves, and from
-ab41824 on the global-route repair works on the sign-off corner factors.
+removes the chains of rebuffer cells that setup repair leaves, the
+global-route repair works on the sign-off corner factors, and after
+detailed routing `flow/routed_loads.tcl` gives a stronger driver to every
+net that its routed wire loads too heavily.
 
-Run Z (`runs/029_corner_factors.rst`, commit ab41824) is the final
-database. `make` built it in one pass from an empty build folder on 8
-threads (`ROUTE_TRIAL=1 make gds`, since the stage gate before detailed
-routing still stops on setup), and built it again to the same figures on
-a new machine at 408be60 in 2 h 18 min (record 033), with global routes free of overflow,
-detailed routing to zero violations and antenna rounds to zero. Its
-sign-off run (SIGNOFF OPEN) leaves two classes open. Setup misses by 1.665 ns in the
-grant loop at the slow corner, and 16 pins exceed the capacitance limit
-(15 of them input port buffers of drive 1) and 5 the slew limit by at most
-13 ps. Each of the two has missed three different attempts (records 028,
-029 and 033). The best figures are run Y's -1.570 ns for setup (its
-database was not kept) and run Z's for electrical. Hold is met at both corners in both modes, and every other check
-passes, as do the project's own checks. The open items are listed in
-`signoff/pending`. The kit-update ECO on run Z's final database runs in
-three stages (`runs/034_eco_antenna_in_routing.rst`, scripts of e9a3258).
-It routes all 58 clock trunk nets again and repairs the antennas in the
-routing stage's own session, since every router that started in a new
-session on trunk nets with wires cut some of them (records 031 and 032).
-Its sign-off run is SIGNOFF FAIL with 27 checks passing, routing, DRC,
-LVS, antenna and the frozen outline, pins and macros among them. Setup
-misses by 1.960 ns (the frozen grant loop under 12% more wire
-capacitance), 9 clock pins exceed the 150 ps slew limit at typical (worst
-160.6 ps), and 10 pins exceed the capacitance limit and 1 the slew limit.
-These three are listed in `signoff/pending`. With the leaf clock buffers
-sized (a52a88d, record 035) the clock class passes, but that run's
-routing stage left 2 Metal5 violations and was only partly signed off.
+Run AB (`runs/036_routed_loads.rst`, commit bde4eb3) is the final
+database: run Z's routed database (ab41824, rebuilt to the same figures at
+408be60 in record 033, `ROUTE_TRIAL=1` since the stage gate before
+detailed routing still stops on setup) with that stage added. Its sign-off
+run passes every class but one. Setup misses by 0.983 ns in the grant loop
+at the slow corner (run Z -1.665 ns), through 27 logic cells and 16 buffers of which
+none takes over 0.40 ns, so what is left is the loop's logic depth. The
+electrical class, which three earlier attempts had missed, now passes: no
+pin is over a capacitance or slew limit (run Z had 16 and 5). Hold is met
+at both corners in both modes, routing, DRC, LVS, antenna and IR drop pass,
+and so do the project's own checks. The open items are listed in
+`signoff/pending`.
+The kit-update ECO runs in three stages on the final database
+(`eco/place.tcl`, `eco/route.tcl`, `eco/eco.tcl`). It routes all 58 clock
+trunk nets again and repairs the antennas in the routing stage's own
+session, since every router that started in a new session on trunk nets
+with wires cut some of them (records 031 and 032). On run Z's final
+database (record 034, e9a3258) its sign-off run passed 27 checks, routing,
+DRC, LVS, antenna and the frozen outline, pins and macros among them, and
+failed on setup (-1.960 ns), on the clock-pin slew at typical and on
+electrical. Record 035 (a52a88d) closed the clock class. Since 7b0e214 and
+3b9c328 the ECO gives stronger drivers to the nets that the frozen wires
+load too heavily under the updated rules, as `routed_loads.tcl` does for
+the frozen design. The ECO has not yet been run through sign-off on run
+AB's final database, so the ECO figures below are record 034's, on run Z's.
 Neither database is signed off.
 
 ## Targets and results
 
-Figures are from run Z (commit ab41824, its sign-off run of 2026-12-21 and
+Figures are from run AB (commit bde4eb3, its sign-off run of 2026-12-23 and
 the project's checks on its final database) unless the row names another
 source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -1.665 ns (TNS -368.7 ns, 642 of 23,725 endpoints), `arb.retire_q[0]` to `arb.grant_id[2]`, the grant loop; -0.731 ns on global routes after repair | sign-off, run Z, open |
-| DRAM clock `dram_clk` | 7.52 ns | met (+0.333 ns in the flow's extraction as sign-off extracts) | sign-off, run Z |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met in `func` and `shift` at every corner (+0.028 ns at fast in the flow's extraction) | sign-off, run Z |
-| scan shift | both clocks at 40 ns | setup and hold met in `shift` | sign-off, run Z |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.983 ns (TNS -290.9 ns, 469 of 23,725 endpoints, 442 in the arbiter), `arb.kind_q[7]` to `arb.coherent_q[3]`, the grant loop's logic depth | sign-off, run AB, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.338 ns in the flow's extraction as sign-off extracts) | sign-off, run AB |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met in `func` and `shift` at every corner (+0.027 ns at fast) | sign-off, run AB |
+| scan shift | both clocks at 40 ns | setup and hold met in `shift` | sign-off, run AB |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run Z |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run Z |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run AB |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AB |
 | size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
-| hold buffers | under 8% of cell area | 0.73% (707 cells) | `check_final.tcl` on run Z |
-| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.184 ns from the mean at slow (spread 0.327 ns), `dram_clk` 0.216 ns; macro pins at most 0.18 ns from it; sign-off clocks check passes (port skew 0.175 ns, clock-pin slew 145.9 ps at typical) | `check_final.tcl` and sign-off, run Z |
-| global-route overflow | none before detailed routing | 0 after the tree | run Z |
-| routing, DRC, LVS, antenna | clean | 0 router violations, antenna 0 nets after three rounds; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run Z |
-| electrical | Liberty limits | 16 pins over 300 fF at slow (worst `input37126/X` 342.2 fF), 5 pins over the slew limit by at most 13 ps | sign-off, run Z, open |
-| static IR drop | 3% per rail | 0.28% worst rail at 102.4 mW | sign-off, run Z |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run Z |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run Z |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run Z |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 checks pass, slack and electrical open (both listed in `signoff/pending`) | run Z, open |
+| hold buffers | under 8% of cell area | 0.73% (707 cells) | `check_final.tcl` on run AB |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.186 ns from the mean at slow (spread 0.336 ns), `dram_clk` 0.275 ns (run Z 0.216 ns, before the stage routed the trunk nets again); macro pins at most 0.21 ns from it; sign-off clocks check passes (port skew 0.178 ns, clock-pin slew 145.9 ps at typical) | `check_final.tcl` and sign-off, run AB |
+| global-route overflow | none before detailed routing | 0 after the tree | run Z's global routes, which run AB keeps |
+| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run AB |
+| electrical | Liberty limits | met: worst capacitance `input37142/X` 295.5 fF against 300, worst slew `stall.sb.macro/A_DIN[0]` 0.548 ns against 0.595 (run Z: 16 and 5 pins over) | sign-off, run AB |
+| static IR drop | 3% per rail | 0.28% worst rail at 102.4 mW | sign-off, run AB |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AB |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AB |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run AB |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 27 checks pass, slack open, and electrical failed only on its pending row, which had no miss left under it and is gone since caefc9e | run AB, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,363 instances changed (8.65%), 17,998 nets routed again; SIGNOFF FAIL: 27 checks pass, setup -1.960 ns, 9 clock pins at 160.6 ps at typical, 10 capacitance pins and 1 slew pin (listed in `signoff/pending`) | ECO sign-off, record 034 (e9a3258), open |
 
 The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
@@ -127,54 +128,43 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run Z (commit ab41824): lock, design, size, bench,
+- in the sign-off run of run AB (commit bde4eb3): lock, design, size, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
   constrained, exceptions, corners, parasitics, placement, macros, grid,
-  power, routing, DRC (metal density not checked by sign-off), LVS, antenna, IR drop (0.28% against 3%) and
-  clocks pass
+  power, routing, DRC (metal density not checked by sign-off), LVS,
+  antenna, IR drop (0.28% against 3%) and clocks pass
+- electrical (run AB): no pin over a capacitance or slew limit at any
+  corner, after `flow/routed_loads.tcl` gave 141 drivers the next drive and
+  buffered 102 (run Z had 16 capacitance and 5 slew pins over; record 036)
 - routing of the edge floorplan: global routes without overflow after the
   tree, detailed routing with no violation, antenna rounds to zero (runs Y
   and Z)
-- hold at both corners in both modes (run Z), after the global-route repair
-  took a 0.08 ns margin for the step to extracted wires
+- hold at both corners in both modes (runs Z and AB), after the
+  global-route repair took a 0.08 ns margin for the step to extracted wires
 - the clock structure: trees built from the sinks with a `buf_16` trunk on
   a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
   within 0.18 ns of their mean at slow and `dram_clk` within 0.22 ns (run Z)
 - SRAM macro edges: sign-off LVS passes on runs Y and Z (run 022 had wires
   on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
-  on run Z's final database
+  on run AB's final database
 
 Open:
-- setup: clk misses by 1.665 ns at sign-off (TNS -368.7 ns, 642 endpoints)
-  in the grant loop, about 45 cells from the arbiter's request copies and
-  table state through the eligibility terms and the round-robin pick to
-  `arb.grant_id` and `arb.entry_line`; the last 2 ns of the worst path lie
-  in an `a221oi_1` and a `nand4_1`, which the kit has in drive 1 only, on
-  0.06 to 0.07 pF of wire. Three attempts have missed: the repair inside
-  run Y's routing stage crashed OpenROAD, the routed repair stage
-  (`flow/routed_repair.tcl`) took run Y from -1.570 to -3.009 ns because
-  its fanout buffers had no parasitics, and run Z's sign-off corner factors
-  in the global-route estimates gave -1.665 ns (run Y -1.570, whose
-  database was not kept). The cause is the loop's logic depth; the next
-  steps are setup repair with buffering on the worst endpoints of the
-  global routes, the grant register placed beside its mux, and a shorter
-  grant loop in the arbiter's RTL. The estimates that the flow's repair
-  works on are optimistic: on run Z's final database the placement
-  estimate with the corner factors reads the worst path at -1.07 ns where
-  the extraction reads -1.665 ns, and the extracted wire capacitance of
-  3,823 sampled nets is 12.1% higher (`flow/estimate_correlation.tcl`,
-  records 030 and 031)
-- electrical: 16 pins over 300 fF at slow, 15 of them input port buffers
-  of drive 1 (`buffer_ports` places `sg13g2_buf_1`, whose limit is 300 fF
-  where `buf_2` has 600 fF), and 5 pins over the slew limit by at most
-  13 ps. Three attempts have missed: the routed repair stage, the 10%
-  margins of the global-route repair (run Z), and run AA (record 033),
-  which gave the ports `buf_2`, took 20% margins and put the tree stage on
-  the corner factors, and left 8 capacitance pins (one port net that the
-  router took 39% longer, 741 fF against 600) and 6 slew pins, with setup
-  at -1.798 ns, so it was not kept. What is left is a repair after routing
-  limited to the pins that miss
+- setup: clk misses by 0.983 ns at sign-off (run AB, TNS -290.9 ns, 469
+  endpoints, 442 of them in the arbiter), from `arb.kind_q[7]` to
+  `arb.coherent_q[3]` through 27 logic cells and 16 buffers, none over 0.40 ns: the grant
+  loop's eligibility terms, round-robin pick, ID mux and table-entry enable
+  in one cycle. Four attempts: the repair inside run Y's routing stage
+  crashed OpenROAD, the routed repair stage (`flow/routed_repair.tcl`)
+  took run Y from -1.570 to -3.009 ns because its fanout buffers had no
+  parasitics, run Z's sign-off corner factors in the global-route
+  estimates gave -1.665 ns, and the stronger drivers of run AB took run Z
+  from -1.665 to -0.983 ns by removing the drive-1 cells on long wires
+  from the worst paths. What is left is logic depth, which needs a shorter
+  grant loop in the arbiter's RTL
+- the clock arrivals of `dram_clk` are 0.275 ns from their mean at slow in
+  run AB against 0.216 ns in run Z, within the 0.300 ns bar; the routed
+  loads stage routes the 58 clock trunk nets again
 - the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
   after loading, and its two later `constrain_design` calls set the
   nominal values again, so the tree stage of ab41824 repairs on nominal
@@ -205,11 +195,17 @@ Open:
   with setup -1.941 ns and 10 capacitance and 2 slew pins; its routing
   stage stopped at its cap of 14 rounds with 2 Metal5 violations beside
   the power straps (one short to VSS), and DRC and LVS were not run on it
+- the ECO on run AB's final database: its list of heavily loaded nets
+  (310 nets, 219 drivers given the next drive and 91 buffered) and its
+  placement stage ran (placement estimate after repair -1.307 ns), and its
+  routing stage had not converged when this README was written, so no
+  ECO database of run AB exists yet
 - hand-off: `make handoff` writes every view for the final and the ECO
-  database, and `doc/integration.rst` holds the integration notes; both
-  sets of views were built from the databases of records 033 and 034
-  (e9a3258); neither database is signed off
-- CI takes about 32 minutes on this machine (fresh clone of e9a3258,
+  database, and `doc/integration.rst` holds the integration notes; the
+  frozen views were built from run AB's final database (bde4eb3), the
+  ECO's from record 034's database (e9a3258); neither database is signed
+  off
+- CI takes about 36 minutes on this machine (fresh clone of caefc9e,
   empty HOME, 4 threads; 50 minutes on the machine before), against the
   20 it aims at, mostly for the routability-driven placement of the full
   netlist
@@ -257,9 +253,9 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 |---|---|
 | `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
-| `make cts route detail-route final gds handoff` | clock trees, routing, final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
+| `make cts route detail-route routed-loads final gds handoff` | clock trees, routing, stronger drivers for the nets that the routed wires load too heavily (`flow/routed_loads.tcl`), final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
-| `make eco eco-gds` | the kit update (`eco/kit_update.py`) and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing and antenna rounds (`eco/route.tcl`, `eco_routed.odb`), views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
+| `make eco eco-gds` | the kit update (`eco/kit_update.py`), the list of heavily loaded nets of the final database under the updated rules (`eco/loads.tcl`), and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, stronger drivers for the listed nets, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing and antenna rounds (`eco/route.tcl`, `eco_routed.odb`), views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
