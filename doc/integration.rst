@@ -834,3 +834,6 @@ Not yet done on the current floorplan:
   antenna at sign-off, and misses setup by 1.960 ns at slow, the clock-pin
   slew limit at typical on 9 pins (160.6 ps against 150 ps) and the
   capacitance limit on 10 pins. Its views are those of that database.
+  On run AB's final database (``runs/037_eco_routed_loads.rst``) a partial
+  sign-off read setup -1.295 ns and 2 capacitance pins and 1 slew pin over
+  their limits, and no views were built from it.

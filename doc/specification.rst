@@ -566,5 +566,12 @@ LVS, antenna, IR drop and the frozen items. It fails on setup (-1.960 ns
 at slow, the frozen grant loop under the heavier wires, where the frozen
 database reads -2.194 ns on the updated rules), on 9 clock pins at
 160.6 ps at typical against 150 ps, and on 10 capacitance pins and 1 slew
-pin, so the ECO is not closed. The earlier runs are recorded in
+pin, so the ECO is not closed. On run AB's final database
+(``runs/037_eco_routed_loads.rst``) the ECO changed 8,607 instances
+(8.89%) and routed 18,330 nets again (18.60%). A sign-off run of its
+clocks, routing, slack, electrical and frozen classes read setup
+-1.295 ns at slow (-0.983 ns on the frozen database), hold +0.051 ns at
+fast on the flow's extraction, and 2 capacitance pins and 1 slew pin over
+their limits. DRC and IR drop were not run on that database. The earlier
+runs are recorded in
 ``runs/030_kit_update_eco.rst`` to ``runs/032_kit_update_eco_trunks.rst``.

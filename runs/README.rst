@@ -371,3 +371,13 @@ Records of the runs are in this folder.
      - 0 router violations; SIGNOFF FAIL only on the electrical row that had nothing left under it (no pin over a limit), slack open; routing, DRC, LVS, antenna pass
      - 1,590,587 (final)
      - 036_routed_loads
+   * - ECO with the heavily loaded drivers strengthened (partial sign-off)
+     - bde4eb3 (8 threads) on run AB's final database
+     - ECO database and GDS; sign-off clocks, routing, slack, electrical and frozen only
+     - -1.295 / -514.6 (sign-off, 739 endpoints)
+     - +0.347 / 0 (flow extraction)
+     - +0.051 (fast, flow extraction)
+     - not measured (incremental routes)
+     - 0 router violations after 15 rounds, antenna 0 nets; sign-off frozen passes, electrical 2 capacitance and 1 slew pin; clocks and routing results lost with the build folder; DRC and LVS not run
+     - not read
+     - 037_eco_routed_loads

@@ -46,9 +46,13 @@ failed on setup (-1.960 ns), on the clock-pin slew at typical and on
 electrical. Record 035 (a52a88d) closed the clock class. Since 7b0e214 and
 3b9c328 the ECO gives stronger drivers to the nets that the frozen wires
 load too heavily under the updated rules, as `routed_loads.tcl` does for
-the frozen design. The ECO has not yet been run through sign-off on run
-AB's final database, so the ECO figures below are record 034's, on run Z's.
-Neither database is signed off.
+the frozen design. On run AB's final database (record 037, bde4eb3) the
+ECO routed to zero violations, and a sign-off run of its clocks, routing,
+slack, electrical and frozen classes read setup -1.295 ns and 2
+capacitance pins and 1 slew pin over their limits, with the frozen items
+passing. DRC and LVS were not run on that database, and the results of
+its clocks and routing classes and of the project's checks were lost with
+the build folder before they were read. Neither database is signed off.
 
 ## Targets and results
 
@@ -80,7 +84,7 @@ source.
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AB |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run AB |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 27 checks pass, slack open, and electrical failed only on its pending row, which had no miss left under it and is gone since caefc9e | run AB, open |
-| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,363 instances changed (8.65%), 17,998 nets routed again; SIGNOFF FAIL: 27 checks pass, setup -1.960 ns, 9 clock pins at 160.6 ps at typical, 10 capacitance pins and 1 slew pin (listed in `signoff/pending`) | ECO sign-off, record 034 (e9a3258), open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), 0 router violations; setup -1.295 ns (739 endpoints), 2 capacitance pins and 1 slew pin over their limits (listed in `signoff/pending`); clocks and routing results lost, DRC and LVS not run | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
 The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
 beside the six macros, and 80,107 of those cells are buffers that ABC adds
@@ -195,11 +199,16 @@ Open:
   with setup -1.941 ns and 10 capacitance and 2 slew pins; its routing
   stage stopped at its cap of 14 rounds with 2 Metal5 violations beside
   the power straps (one short to VSS), and DRC and LVS were not run on it
-- the ECO on run AB's final database: its list of heavily loaded nets
-  (310 nets, 219 drivers given the next drive and 91 buffered) and its
-  placement stage ran (placement estimate after repair -1.307 ns), and its
-  routing stage had not converged when this README was written, so no
-  ECO database of run AB exists yet
+- the ECO on run AB's final database (record 037, bde4eb3): 310 heavily
+  loaded nets (219 drivers given the next drive, 91 buffered), 18,307
+  nets routed to zero violations in 15 rounds, 8,607 instances changed
+  (8.89%). Its partial sign-off passes the frozen items and reads setup
+  -1.295 ns (739 endpoints, 450 in the arbiter, 190 at `io.wf_data_q`
+  from the port `io_wvalid`, whose input buffer went from `buf_2` to
+  `buf_16`) and electrical 2 capacitance pins (309.0 fF, on port buffers
+  whose nets it did not touch) and 1 slew pin. DRC, LVS, IR drop and the
+  project's checks were not run or not read on it, and its database went
+  with the build folder when the machine was replaced
 - hand-off: `make handoff` writes every view for the final and the ECO
   database, and `doc/integration.rst` holds the integration notes; the
   frozen views were built from run AB's final database (bde4eb3), the
