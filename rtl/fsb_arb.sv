@@ -1,13 +1,11 @@
 // Round-robin grant of one request per cycle over the four clusters and the
-// I/O port. Each port presents its AR and its AW, which are copied into
-// registers here together with their address compares against the eight
-// table lines and the grant, so that the grant cycle holds only the
-// eligibility terms, the priority and the pointer and entry updates. A port
-// takes its turn when either channel can be granted, and alternates between
-// them when both can. A coherent request that waits for a busy line reserves
-// that line in the entry, which keeps the line after it retires until the
-// reserving port is granted it and hands the entry over to that grant. The
-// grant and the write-buffer allocation are registered and then fanned out.
+// I/O port. Each port's AR and AW are copied into registers together with
+// their request classes and their address compares against the table lines
+// and the grant, so the grant cycle holds only the eligibility terms, a flat
+// priority over the requests and one select of values prepared for every
+// request and channel. A port alternates between its channels when both can
+// be granted, and a coherent request that waits for a busy line reserves it
+// until the port is granted the line and the entry is handed over to it.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -63,11 +61,33 @@ module fsb_arb
   output logic [NUM_ENTRIES-1:0][LINE_W-1:0]  entry_line
 );
 
+  // request classes, decoded from the kind as it is copied
+  typedef struct packed {
+    logic coherent;
+    logic needs_wb;
+    logic needs_dram;
+    logic needs_slot;
+    logic needs_two;
+    logic write_back;
+  } request_class_t;
+
+  function automatic request_class_t classify(input int port, input logic [3:0] kind);
+    request_class_t decoded;
+    decoded.coherent = req_coherent(kind);
+    decoded.needs_wb = req_needs_wb(kind);
+    decoded.needs_dram = kind == REQ_READ_NO_SNOOP;
+    decoded.needs_slot = port == REQ_IO && (kind == REQ_READ_NO_SNOOP || kind == REQ_READ_ONCE);
+    decoded.needs_two = kind == REQ_WRITE_UNIQUE;
+    decoded.write_back = kind == REQ_WRITE_BACK;
+    return decoded;
+  endfunction
+
   // request copies
   logic [NUM_REQ-1:0][1:0]             channel_q;
   logic [NUM_REQ-1:0][1:0][3:0]        kind_q;
   logic [NUM_REQ-1:0][1:0][ADDR_W-1:0] addr_q;
   logic [NUM_REQ-1:0][1:0][ID_W-1:0]   id_q;
+  request_class_t [NUM_REQ-1:0][1:0]   class_q;
 
   // match matrix, pointer and table
   logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] match;
@@ -83,6 +103,16 @@ module fsb_arb
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
   logic [NUM_ENTRIES-1:0]             reserved_q;
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] reserved_port_q;
+
+  // Table terms that the eligibility reads are kept as registers beside the
+  // entries they are made of, because the grant cycle has no time to form
+  // them. Each always equals its expression in the entry registers:
+  //   live_q      busy & coherent & ~retire
+  //   occupied_q  (busy & ~retire) | reserved
+  //   vacated_q   reserved & ~(busy & ~retire)
+  logic [NUM_ENTRIES-1:0]             live_q;
+  logic [NUM_ENTRIES-1:0]             occupied_q;
+  logic [NUM_ENTRIES-1:0]             vacated_q;
 
   // Address compares of the copies, made a cycle ahead: each presented
   // request against every line as this cycle's grant leaves it, and against
@@ -101,8 +131,8 @@ module fsb_arb
   logic [NUM_REQ-1:0][1:0] follows;
   logic [NUM_REQ-1:0][1:0] redirect;
   logic [NUM_REQ-1:0][1:0] drop;
+  logic [NUM_REQ-1:0][1:0] merged;
   logic                    recent_line;
-  logic [NUM_REQ-1:0][NUM_CLUSTERS-1:0] targets;
 
   // The entry granted last cycle is not yet in the match matrix, and its snoop
   // of the write-back's port has just gone out. A write-back joins it only if
@@ -113,15 +143,15 @@ module fsb_arb
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int ch = 0; ch < 2; ch++) begin
         for (int e = 0; e < NUM_ENTRIES; e++) begin
-          match[r][ch][e] = busy_q[e] && coherent_q[e] && !retire_q[e] && line_equal_q[r][ch][e];
+          match[r][ch][e] = live_q[e] && line_equal_q[r][ch][e];
         end
-        coherent[r][ch] = req_coherent(kind_q[r][ch]);
-        needs_wb[r][ch] = req_needs_wb(kind_q[r][ch]);
-        needs_dram[r][ch] = kind_q[r][ch] == REQ_READ_NO_SNOOP;
+        coherent[r][ch] = class_q[r][ch].coherent;
+        needs_wb[r][ch] = class_q[r][ch].needs_wb;
+        needs_dram[r][ch] = class_q[r][ch].needs_dram;
         needs_entry[r][ch] = coherent[r][ch] || (needs_dram[r][ch] && r != REQ_IO);
-        needs_slot[r][ch] = r == REQ_IO && (needs_dram[r][ch] || kind_q[r][ch] == REQ_READ_ONCE);
-        needs_two[r][ch] = kind_q[r][ch] == REQ_WRITE_UNIQUE;
-        write_back[r][ch] = kind_q[r][ch] == REQ_WRITE_BACK;
+        needs_slot[r][ch] = class_q[r][ch].needs_slot;
+        needs_two[r][ch] = class_q[r][ch].needs_two;
+        write_back[r][ch] = class_q[r][ch].write_back;
         follows[r][ch] = recent_coherent_q && grant_valid && grant_equal_q[r][ch];
         redirect[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
                        && (|(match[r][ch] & entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost)
@@ -129,9 +159,12 @@ module fsb_arb
         drop[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
                    && (|(match[r][ch] & entry_line_wait[r % NUM_CLUSTERS] & ~entry_lost)
                        || (follows[r][ch] && recent_line && !wb_link_down));
-      end
-      for (int p = 0; p < NUM_CLUSTERS; p++) begin
-        targets[r][p] = p != r;
+
+        // redirect or drop, without the recent line to tell them apart
+        merged[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
+                     && (|(match[r][ch] & (entry_merge_wait[r % NUM_CLUSTERS] | entry_line_wait[r % NUM_CLUSTERS])
+                           & ~entry_lost)
+                         || (follows[r][ch] && !wb_link_down));
       end
     end
   end
@@ -146,7 +179,7 @@ module fsb_arb
 
   logic [NUM_ENTRIES-1:0] taken;
 
-  assign taken = (busy_q & ~retire_q) | entry_hold | reserved_q;
+  assign taken = occupied_q | entry_hold;
   assign table_full = &taken;
 
   // Reserved lines. A retired entry whose reservation still holds is handed
@@ -158,8 +191,9 @@ module fsb_arb
   logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] handover_match;
   logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] handover;
   logic [NUM_REQ-1:0][1:0]                  handover_any;
+  logic [NUM_REQ-1:0][1:0][2:0]             handover_index;
 
-  assign handover_ready = reserved_q & ~(busy_q & ~retire_q) & ~entry_hold;
+  assign handover_ready = vacated_q & ~entry_hold;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
@@ -171,19 +205,30 @@ module fsb_arb
         end
         handover[r][ch] = handover_match[r][ch] & (~handover_match[r][ch] + NUM_ENTRIES'(1));
         handover_any[r][ch] = |handover_match[r][ch];
+        handover_index[r][ch] = '0;
+        for (int e = 0; e < NUM_ENTRIES; e++) begin
+          if (handover[r][ch][e]) begin
+            handover_index[r][ch] = 3'(e);
+          end
+        end
       end
     end
   end
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      snoop_busy[r] = |(ac_busy_q & targets[r]);
+      snoop_busy[r] = 1'b0;
+      for (int p = 0; p < NUM_CLUSTERS; p++) begin
+        if (p != r) begin
+          snoop_busy[r] |= ac_busy_q[p];
+        end
+      end
       for (int ch = 0; ch < 2; ch++) begin
         same_line[r][ch] = |(match[r][ch] | reserved_other[r][ch]);
         channel_eligible[r][ch] = channel_q[r][ch]
                                 && !(coherent[r][ch] && (same_line[r][ch] || snoop_busy[r]))
                                 && !(needs_entry[r][ch] && table_full && !handover_any[r][ch])
-                                && !(needs_wb[r][ch] && wb_full && !redirect[r][ch] && !drop[r][ch])
+                                && !(needs_wb[r][ch] && wb_full && !merged[r][ch])
                                 && !(needs_two[r][ch] && wb_one_free)
                                 && !(needs_slot[r][ch] && !io_slot_free)
                                 && !(needs_dram[r][ch] && dram_queue_full);
@@ -193,58 +238,43 @@ module fsb_arb
     end
   end
 
-  // round robin from the last grantee; a corrupt pointer counts as its lowest set bit
-  logic [NUM_REQ-1:0] last;
-  logic [NUM_REQ-1:0] above;
-  logic [NUM_REQ-1:0] upper;
-  logic [NUM_REQ-1:0] grant;
+  // Round robin from the last grantee as a flat priority: ahead[s][r] is set
+  // when request s comes before request r. A corrupt pointer counts as its
+  // lowest set bit and a zero pointer as requester 0.
+  logic [NUM_REQ-1:0]              last;
+  logic [NUM_REQ-1:0][NUM_REQ-1:0] ahead;
+  logic [NUM_REQ-1:0]              grant;
+  logic                            grant_any;
+  logic [NUM_REQ-1:0][1:0]         select;
 
   assign last = pointer_q == '0 ? NUM_REQ'(1) : pointer_q & (~pointer_q + NUM_REQ'(1));
-  assign above = ~((last << 1) - NUM_REQ'(1));
-  assign upper = eligible & above;
-  assign grant = upper != '0 ? upper & (~upper + NUM_REQ'(1)) : eligible & (~eligible + NUM_REQ'(1));
-
-  // granted request
-  logic [3:0]        granted_kind;
-  logic [ADDR_W-1:0] granted_addr;
-  logic [ID_W-1:0]   granted_id;
-  logic              granted_entry;
-  logic              granted_coherent;
-  logic              granted_redirect;
-  logic              granted_drop;
-  logic              granted_handover;
-  logic [NUM_ENTRIES-1:0] granted_handover_entry;
-  logic [NUM_ENTRIES-1:0] granted_reserved;
-  logic [NUM_CLUSTERS-1:0] granted_targets;
 
   always_comb begin
-    granted_kind = '0;
-    granted_addr = '0;
-    granted_id = '0;
-    granted_entry = 1'b0;
-    granted_coherent = 1'b0;
-    granted_redirect = 1'b0;
-    granted_drop = 1'b0;
-    granted_handover = 1'b0;
-    granted_handover_entry = '0;
-    granted_reserved = '0;
-    granted_targets = '0;
-    for (int r = 0; r < NUM_REQ; r++) begin
-      if (grant[r]) begin
-        granted_handover |= handover_any[r][pick_aw[r]];
-        granted_handover_entry |= handover[r][pick_aw[r]];
-        granted_reserved |= reserved_own[r][pick_aw[r]];
-        granted_kind |= kind_q[r][pick_aw[r]];
-        granted_addr |= addr_q[r][pick_aw[r]];
-        granted_id |= id_q[r][pick_aw[r]];
-        granted_entry |= needs_entry[r][pick_aw[r]];
-        granted_coherent |= coherent[r][pick_aw[r]];
-        granted_redirect |= redirect[r][pick_aw[r]];
-        granted_drop |= drop[r][pick_aw[r]];
-        granted_targets |= targets[r];
+    for (int s = 0; s < NUM_REQ; s++) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        ahead[s][r] = 1'b0;
+        for (int l = 0; l < NUM_REQ; l++) begin
+          if ((s + NUM_REQ - 1 - l) % NUM_REQ < (r + NUM_REQ - 1 - l) % NUM_REQ) begin
+            ahead[s][r] |= last[l];
+          end
+        end
       end
     end
+    for (int r = 0; r < NUM_REQ; r++) begin
+      grant[r] = eligible[r];
+      for (int s = 0; s < NUM_REQ; s++) begin
+        if (s != r) begin
+          grant[r] &= !(eligible[s] && ahead[s][r]);
+        end
+      end
+      select[r][0] = grant[r] && !pick_aw[r];
+      select[r][1] = grant[r] && pick_aw[r];
+    end
   end
+
+  // The priority is a total order, so a request is granted whenever one is
+  // eligible, and the pointer and grant_valid need not wait for the grant.
+  assign grant_any = eligible != '0;
 
   // Dirty-line slot of the coherent request that holds each request's line.
   // A write-back joins it, and a write with a slot of its own drains after
@@ -253,9 +283,6 @@ module fsb_arb
   logic [NUM_REQ-1:0][1:0][2:0] join_entry;
   logic [NUM_REQ-1:0][1:0][4:0] join_slot;
   logic [NUM_REQ-1:0][1:0]      line_held;
-  logic [2:0]                   joined_entry;
-  logic [4:0]                   joined_slot;
-  logic                         granted_line_held;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
@@ -275,36 +302,100 @@ module fsb_arb
         end
       end
     end
-    joined_entry = '0;
-    joined_slot = '0;
-    granted_line_held = 1'b0;
-    for (int r = 0; r < NUM_REQ; r++) begin
-      if (grant[r]) begin
-        joined_entry |= join_entry[r][pick_aw[r]];
-        joined_slot |= join_slot[r][pick_aw[r]];
-        granted_line_held |= line_held[r][pick_aw[r]];
-      end
-    end
   end
 
-  // free entry, or the reserved entry of a handover
+  // free entry
   logic [NUM_ENTRIES-1:0] free_onehot;
-  logic [NUM_ENTRIES-1:0] alloc_onehot;
   logic [2:0]             free_index;
-  logic [2:0]             handover_index;
 
   assign free_onehot = ~taken & (taken + NUM_ENTRIES'(1));
-  assign alloc_onehot = granted_handover ? granted_handover_entry : free_onehot;
 
   always_comb begin
     free_index = '0;
-    handover_index = '0;
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       if (free_onehot[e]) begin
         free_index = 3'(e);
       end
-      if (granted_handover_entry[e]) begin
-        handover_index = 3'(e);
+    end
+  end
+
+  // what each request and channel would write if granted
+  logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] table_write;
+  logic [NUM_REQ-1:0][1:0][2:0]             entry_index;
+  logic [NUM_REQ-1:0][1:0][4:0]             w_slot;
+  logic [NUM_REQ-1:0][1:0]                  alloc_valid;
+  logic [NUM_REQ-1:0][1:0]                  pred_valid;
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        table_write[r][ch] = !needs_entry[r][ch] ? '0 : handover_any[r][ch] ? handover[r][ch] : free_onehot;
+        entry_index[r][ch] = redirect[r][ch] ? join_entry[r][ch]
+                           : handover_any[r][ch] ? handover_index[r][ch] : free_index;
+        w_slot[r][ch] = redirect[r][ch] ? join_slot[r][ch] : needs_two[r][ch] ? wb_free_next_slot : wb_free_slot;
+        alloc_valid[r][ch] = needs_wb[r][ch] && !merged[r][ch];
+        pred_valid[r][ch] = line_held[r][ch] && !coherent[r][ch];
+      end
+    end
+  end
+
+  // granted request, one AND-OR level after the select
+  logic [3:0]              granted_kind;
+  logic [ADDR_W-1:0]       granted_addr;
+  logic [ID_W-1:0]         granted_id;
+  logic                    granted_entry;
+  logic                    granted_coherent;
+  logic                    granted_redirect;
+  logic                    granted_drop;
+  logic                    granted_two;
+  logic                    granted_alloc;
+  logic                    granted_pred;
+  logic [2:0]              granted_index;
+  logic [4:0]              granted_w_slot;
+  logic [4:0]              joined_slot;
+  logic [NUM_ENTRIES-1:0]  granted_reserved;
+  logic [NUM_ENTRIES-1:0]  entry_write;
+  logic [NUM_CLUSTERS-1:0] granted_snoop;
+
+  always_comb begin
+    granted_kind = '0;
+    granted_addr = '0;
+    granted_id = '0;
+    granted_entry = 1'b0;
+    granted_coherent = 1'b0;
+    granted_redirect = 1'b0;
+    granted_drop = 1'b0;
+    granted_two = 1'b0;
+    granted_alloc = 1'b0;
+    granted_pred = 1'b0;
+    granted_index = '0;
+    granted_w_slot = '0;
+    joined_slot = '0;
+    granted_reserved = '0;
+    entry_write = '0;
+    granted_snoop = '0;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        granted_kind |= {4{select[r][ch]}} & kind_q[r][ch];
+        granted_addr |= {ADDR_W{select[r][ch]}} & addr_q[r][ch];
+        granted_id |= {ID_W{select[r][ch]}} & id_q[r][ch];
+        granted_entry |= select[r][ch] && needs_entry[r][ch];
+        granted_coherent |= select[r][ch] && coherent[r][ch];
+        granted_redirect |= select[r][ch] && redirect[r][ch];
+        granted_drop |= select[r][ch] && drop[r][ch];
+        granted_two |= select[r][ch] && needs_two[r][ch];
+        granted_alloc |= select[r][ch] && alloc_valid[r][ch];
+        granted_pred |= select[r][ch] && pred_valid[r][ch];
+        granted_index |= {3{select[r][ch]}} & entry_index[r][ch];
+        granted_w_slot |= {5{select[r][ch]}} & w_slot[r][ch];
+        joined_slot |= {5{select[r][ch]}} & join_slot[r][ch];
+        granted_reserved |= {NUM_ENTRIES{select[r][ch]}} & reserved_own[r][ch];
+        entry_write |= {NUM_ENTRIES{select[r][ch]}} & table_write[r][ch];
+        for (int p = 0; p < NUM_CLUSTERS; p++) begin
+          if (p != r) begin
+            granted_snoop[p] |= select[r][ch] && coherent[r][ch];
+          end
+        end
       end
     end
   end
@@ -316,11 +407,21 @@ module fsb_arb
       kind_q <= '0;
       addr_q <= '0;
       id_q <= '0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        for (int ch = 0; ch < 2; ch++) begin
+          class_q[r][ch] <= classify(r, '0);
+        end
+      end
     end else begin
       channel_q <= present_valid;
       kind_q <= present_kind;
       addr_q <= present_addr;
       id_q <= present_id;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        for (int ch = 0; ch < 2; ch++) begin
+          class_q[r][ch] <= classify(r, present_kind[r][ch]);
+        end
+      end
     end
   end
 
@@ -335,9 +436,8 @@ module fsb_arb
         for (int g = 0; g < NUM_REQ; g++) begin
           for (int gch = 0; gch < 2; gch++) begin
             copy_equal[r][ch][g][gch] = present_addr[r][ch][ADDR_W-1:6] == addr_q[g][gch][ADDR_W-1:6];
+            granted_equal[r][ch] |= select[g][gch] && copy_equal[r][ch][g][gch];
           end
-          granted_equal[r][ch] |= grant[g] && pick_aw[g] && copy_equal[r][ch][g][1];
-          granted_equal[r][ch] |= grant[g] && !pick_aw[g] && copy_equal[r][ch][g][0];
         end
       end
     end
@@ -352,7 +452,7 @@ module fsb_arb
         for (int ch = 0; ch < 2; ch++) begin
           grant_equal_q[r][ch] <= granted_equal[r][ch];
           for (int e = 0; e < NUM_ENTRIES; e++) begin
-            if (granted_entry && alloc_onehot[e]) begin
+            if (entry_write[e]) begin
               line_equal_q[r][ch][e] <= granted_equal[r][ch];
             end else begin
               line_equal_q[r][ch][e] <= line_q[e] == present_addr[r][ch][ADDR_W-1:6];
@@ -373,7 +473,7 @@ module fsb_arb
       recent_coherent_q <= 1'b0;
       ac_busy_q <= '0;
     end else begin
-      if (grant != '0) begin
+      if (grant_any) begin
         pointer_q <= grant;
       end
       for (int r = 0; r < NUM_REQ; r++) begin
@@ -384,29 +484,7 @@ module fsb_arb
       recent1_q <= grant;
       recent2_q <= recent1_q;
       recent_coherent_q <= granted_coherent;
-      ac_busy_q <= ac_busy | (granted_coherent ? granted_targets : '0);
-    end
-  end
-
-  // Table entries. A retire arrives registered and frees its entry for the
-  // grant of that cycle; a repeat of it in that cycle is ignored.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_q <= '0;
-      coherent_q <= '0;
-      retire_q <= '0;
-      line_q <= '0;
-    end else begin
-      retire_q <= retire & busy_q & ~retire_q;
-      for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (granted_entry && alloc_onehot[e]) begin
-          busy_q[e] <= 1'b1;
-          coherent_q[e] <= granted_coherent;
-          line_q[e] <= granted_addr[ADDR_W-1:6];
-        end else if (retire_q[e]) begin
-          busy_q[e] <= 1'b0;
-        end
-      end
+      ac_busy_q <= ac_busy | granted_snoop;
     end
   end
 
@@ -417,9 +495,9 @@ module fsb_arb
   // the copy of the request just granted, which would reserve its own line,
   // so it takes no reservation then.
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter;
-  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_upper;
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_first;
   logic [NUM_ENTRIES-1:0]              reserved_present;
+  logic [NUM_ENTRIES-1:0]              reserved_next;
 
   always_comb begin
     for (int e = 0; e < NUM_ENTRIES; e++) begin
@@ -431,9 +509,19 @@ module fsb_arb
           reserved_present[e] |= reserved_port_q[e][r] && channel_q[r][ch] && coherent[r][ch] && line_equal_q[r][ch][e];
         end
       end
-      waiter_upper[e] = waiter[e] & above;
-      waiter_first[e] = waiter_upper[e] != '0 ? waiter_upper[e] & (~waiter_upper[e] + NUM_REQ'(1))
-                                              : waiter[e] & (~waiter[e] + NUM_REQ'(1));
+      for (int r = 0; r < NUM_REQ; r++) begin
+        waiter_first[e][r] = waiter[e][r];
+        for (int s = 0; s < NUM_REQ; s++) begin
+          if (s != r) begin
+            waiter_first[e][r] &= !(waiter[e][s] && ahead[s][r]);
+          end
+        end
+      end
+      if (reserved_q[e]) begin
+        reserved_next[e] = !granted_reserved[e] && reserved_present[e];
+      end else begin
+        reserved_next[e] = waiter[e] != '0;
+      end
     end
   end
 
@@ -442,16 +530,50 @@ module fsb_arb
       reserved_q <= '0;
       reserved_port_q <= '0;
     end else begin
+      reserved_q <= reserved_next;
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (reserved_q[e]) begin
-          if (granted_reserved[e] || !reserved_present[e]) begin
-            reserved_q[e] <= 1'b0;
-          end
-        end else if (waiter[e] != '0) begin
-          reserved_q[e] <= 1'b1;
+        if (!reserved_q[e] && waiter[e] != '0) begin
           reserved_port_q[e] <= waiter_first[e];
         end
       end
+    end
+  end
+
+  // Table entries. A retire arrives registered and frees its entry for the
+  // grant of that cycle; a repeat of it in that cycle is ignored.
+  logic [NUM_ENTRIES-1:0] busy_next;
+  logic [NUM_ENTRIES-1:0] coherent_next;
+  logic [NUM_ENTRIES-1:0] retire_next;
+
+  always_comb begin
+    retire_next = retire & busy_q & ~retire_q;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      busy_next[e] = entry_write[e] || (busy_q[e] && !retire_q[e]);
+      coherent_next[e] = entry_write[e] ? granted_coherent : coherent_q[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      coherent_q <= '0;
+      retire_q <= '0;
+      line_q <= '0;
+      live_q <= '0;
+      occupied_q <= '0;
+      vacated_q <= '0;
+    end else begin
+      busy_q <= busy_next;
+      coherent_q <= coherent_next;
+      retire_q <= retire_next;
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (entry_write[e]) begin
+          line_q[e] <= granted_addr[ADDR_W-1:6];
+        end
+      end
+      live_q <= busy_next & coherent_next & ~retire_next;
+      occupied_q <= (busy_next & ~retire_next) | reserved_next;
+      vacated_q <= reserved_next & ~(busy_next & ~retire_next);
     end
   end
 
@@ -477,23 +599,23 @@ module fsb_arb
       wb_alloc_pred_valid <= 1'b0;
       wb_alloc_pred <= '0;
     end else begin
-      grant_valid <= grant != '0;
+      grant_valid <= grant_any;
       grant_port <= grant;
       grant_kind <= granted_kind;
       grant_addr <= granted_addr;
       grant_id <= granted_id;
       grant_has_entry <= granted_entry;
-      grant_entry <= granted_redirect ? joined_entry : granted_handover ? handover_index : free_index;
+      grant_entry <= grant_any ? granted_index : free_index;
       grant_redirect <= granted_redirect;
       grant_drop <= granted_drop;
       grant_wb_slot <= wb_free_slot;
-      grant_w_slot <= granted_redirect ? joined_slot : granted_kind == REQ_WRITE_UNIQUE ? wb_free_next_slot : wb_free_slot;
+      grant_w_slot <= grant_any ? granted_w_slot : wb_free_slot;
       grant_io_slot <= io_slot;
-      wb_alloc_valid <= grant != '0 && req_needs_wb(granted_kind) && !granted_redirect && !granted_drop;
-      wb_alloc_two <= granted_kind == REQ_WRITE_UNIQUE;
+      wb_alloc_valid <= granted_alloc;
+      wb_alloc_two <= granted_two;
       wb_alloc_snoop <= granted_coherent;
       wb_alloc_data <= granted_kind inside {REQ_WRITE_NO_SNOOP, REQ_WRITE_BACK, REQ_WRITE_LINE_UNIQUE};
-      wb_alloc_pred_valid <= granted_line_held && !granted_coherent;
+      wb_alloc_pred_valid <= granted_pred;
       wb_alloc_pred <= joined_slot;
     end
   end

@@ -211,7 +211,7 @@ module fsb_arb_formal
           assert (!arb.line_equal_q[r][pick_aw[r]][e]);
         end
         if (grant[r] && arb.handover[r][pick_aw[r]][e]) begin
-          assert (arb.alloc_onehot == NUM_ENTRIES'(1) << e);
+          assert (arb.entry_write == NUM_ENTRIES'(1) << e);
         end
       end
     end
