@@ -114,7 +114,9 @@ Closed:
 - the protocol models: three model runs pass under rumur, and 14 broken
   variants fail (`doc/protocol_models.rst`, `make model`, about 10 minutes)
 - the round-robin arbiter's proof, from any pointer state, with the line
-  reservation (`make -C formal/arb`), and a bounded proof of the reset
+  reservation (`make -C formal/arb`), its equivalence with the arbiter
+  before the grant loop was flattened (`make -C formal/equiv`, by induction
+  and to depth 20, about 17 minutes), and a bounded proof of the reset
   crossings with synchronizers that may take a change a cycle late
   (`make -C formal/cdc`, depth 38, about 7 minutes)
 - the RTL of every unit, and the self-checking testbench with its reference
@@ -273,6 +275,7 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `flow/route_window.tcl` | detailed routing of one window of a globally routed database, a trial of a few minutes (usage in the file) |
 | `make model` | the Murphi models (outside CI) |
 | `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
+| `make -C formal/equiv` | equivalence of the arbiter with its form at f607f02, at every output in every cycle, and a broken variant |
 | `bash .ci/run` | what CI runs |
 
 `build/` is not part of the repository. A stage runs again when the content
