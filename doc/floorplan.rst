@@ -122,12 +122,12 @@ taken wherever there are rows.
      - tracks supplied
      - use
    * - DFI gap between ``rb0`` and ``rb1``
-     - 119.9
+     - 113.2
      - 161 DFI pins, ``dram_clk``, ``dram_rst_n``, north to the DFI
        registers
      - 163 on Metal2 and Metal4
-     - 2 x 249, less 2 x 7 under seven straps, less half of Metal2: 359
-     - 45%
+     - 2 x 235, less 2 x 7 under seven straps, less half of Metal2: 338
+     - 48%
    * - ACE-Lite gap between ``wb0`` and ``wb1``
      - 621.8
      - 276 ``io_`` pins, 4 clock and reset pins, 16 scan pins
@@ -208,7 +208,9 @@ its payload in bit order, and all four clusters use the same order.
    * - ``dfi_read``, ``dfi_command``, ``dram``, ``dfi_write``
      - read data and its enables, commands, ``dram_clk`` and
        ``dram_rst_n``, write data with each byte's mask
-     - south, in the gap between ``rb0`` and ``rb1``, west to east
+     - south, in the gap between ``rb0`` and ``rb1``, west to east, the
+       read and write spans sharing the spare room in proportion to their
+       pins
      - Metal2, Metal4
 
 Power grid

@@ -215,7 +215,24 @@ set cluster_low [expr {$sb_top + 10}]
 set cluster_high [expr {$wb_bottom - 10}]
 set cluster_split [expr {($cluster_low + $cluster_high) / 2}]
 set north_middle [expr {($wb0_right + $wb1_left) / 2}]
-set south_middle [expr {($rb0_right + $rb1_left) / 2}]
+
+# DFI split
+# The read and write spans share the room that the gap leaves beyond their
+# pins in proportion to their pin counts, because the gap narrows with the
+# die, which follows the netlist. The gap's middle would leave the read span
+# 61 tracks for its 66 pins on a die 9 um narrower than run AB's.
+set span_pins [dict create]
+set table [open flow/pin_order.tsv]
+foreach line [split [read $table] \n] {
+  set fields [split $line \t]
+  if {[llength $fields] == 5} { dict incr span_pins [lindex $fields 2] }
+}
+close $table
+set pin_pitch 0.48
+set read_need [expr {([dict get $span_pins dfi_read] - 1) * $pin_pitch}]
+set write_need [expr {([dict get $span_pins dfi_write] - 1) * $pin_pitch}]
+set spare [expr {$rb1_left - $rb0_right - 16 - 27 - $read_need - $write_need}]
+set south_middle [expr {$rb0_right + 8 + $read_need + $spare * $read_need / ($read_need + $write_need) + 19}]
 set pin_spans [dict create \
   c0 [list left [expr {$cluster_split + 1}] $cluster_high] \
   c1 [list left $cluster_low [expr {$cluster_split - 1}]] \
