@@ -79,9 +79,9 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 Size
 ----
 
-Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,642 flip-flops and
-70,796 standard cells (1,128,650 um2) before buffering. ABC then adds 80,107
-buffers for fanout (727,188 um2), so the synthesized netlist holds 150,903
+Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,693 flip-flops and
+69,467 standard cells (1,114,634 um2) before buffering. ABC then adds 78,824
+buffers for fanout (688,773 um2), so the synthesized netlist holds 148,291
 standard cells beside the six macros. ``WB_LINES`` is already at the lowest
 value allowed, and these are the figures we plan for.
 
@@ -106,8 +106,8 @@ The table gives each unit from a synthesis that keeps the hierarchy and maps
 for area. Cells are standard cells, the macros are counted on their own, and
 the cell areas are the same at every corner. ``synth/unit_size.tcl`` writes
 the table to ``synth/unit_size.rst``. The synthesized netlist, which is flat,
-has 93,923 more cells, most of them the buffers above and the rest from
-mapping for delay at the slow corner, and 121 fewer flip-flops, because
+has 90,538 more cells, most of them the buffers above and the rest from
+mapping for delay at the slow corner, and 144 fewer flip-flops, because
 flattening removes or merges register bits that no other unit reads, that
 hold constants or that duplicate each other.
 
@@ -124,45 +124,45 @@ hold constants or that duplicate each other.
      - macros
    * - ``fsb_arb``
      - 1
-     - 14,103
-     - 1,028
-     - 197,085
+     - 14,935
+     - 1,102
+     - 205,528
      - 0
    * - ``fsb_xbar``
      - 1
-     - 12,683
+     - 12,532
      - 2,219
-     - 224,220
+     - 223,934
      - 0
    * - ``fsb_ace_port``
      - 4
-     - 11,903
+     - 11,914
      - 4,064
-     - 298,660
+     - 298,909
      - 0
    * - ``fsb_wb``
      - 1
-     - 4,560
+     - 4,573
      - 923
-     - 85,787
+     - 85,672
      - 3
    * - ``fsb_txn``
      - 1
-     - 4,311
+     - 4,363
      - 747
-     - 71,387
+     - 72,066
      - 0
    * - ``fsb_snoop``
      - 1
-     - 2,967
+     - 2,986
      - 609
-     - 55,000
+     - 55,184
      - 0
    * - ``fsb_io_port``
      - 1
-     - 2,695
+     - 2,692
      - 883
-     - 66,346
+     - 66,263
      - 0
    * - ``fsb_dram_seq``
      - 1
@@ -214,9 +214,9 @@ hold constants or that duplicate each other.
      - 0
    * - total
      -
-     - 56,980
-     - 11,763
-     - 1,089,089
+     - 57,753
+     - 11,837
+     - 1,098,158
      - 6
 
 Grant pipeline

@@ -73,7 +73,7 @@ source.
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
 | outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run AB |
 | eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AB |
-| size | about 31,000 cells | 150,903 standard cells from ORFS, 70,796 without ABC's buffers, 11,642 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
+| size | about 31,000 cells | 148,291 standard cells from ORFS, 69,467 without ABC's buffers, 11,693 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
 | hold buffers | under 8% of cell area | 0.73% (707 cells) | `check_final.tcl` on run AB |
 | clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.186 ns from the mean at slow (spread 0.336 ns), `dram_clk` 0.275 ns (run Z 0.216 ns, before the stage routed the trunk nets again); macro pins at most 0.21 ns from it; sign-off clocks check passes (port skew 0.178 ns, clock-pin slew 145.9 ps at typical) | `check_final.tcl` and sign-off, run AB |
 | global-route overflow | none before detailed routing | 0 after the tree | run Z's global routes, which run AB keeps |
@@ -86,9 +86,9 @@ source.
 | sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 27 checks pass, slack open, and electrical failed only on its pending row, which had no miss left under it and is gone since caefc9e | run AB, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), 0 router violations; setup -1.295 ns (739 endpoints), 2 capacitance pins and 1 slew pin over their limits (listed in `signoff/pending`); clocks and routing results lost, DRC and LVS not run | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
-The frozen RTL synthesizes to 11,642 flip-flops and 150,903 standard cells
-beside the six macros, and 80,107 of those cells are buffers that ABC adds
-for fanout, which leaves 70,796 cells (1.13 mm2) before buffering. The early
+The frozen RTL synthesizes to 11,693 flip-flops and 148,291 standard cells
+beside the six macros, and 78,824 of those cells are buffers that ABC adds
+for fanout, which leaves 69,467 cells (1.11 mm2) before buffering. The early
 estimate of about 31,000 cells and 7,000 to 7,600 flip-flops was low, mostly
 because of the queues and register copies in the cluster ports, the crossbar
 and the arbiter. The cells and flip-flops of each unit are tabled in the
