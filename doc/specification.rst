@@ -260,10 +260,23 @@ reaches the arbiter (eight comparators of 34 bits), a column when an entry is
 allocated (five comparators, including the entry allocated in that cycle),
 and a column is cleared when its entry retires. The loop is then the matrix
 OR, the request mask, the five-way priority and the pointer and allocate
-registers. The plan counted about ten gate levels. As synthesized it is 27
-logic cells deep from a request copy to a table entry (run AB's worst path,
-``runs/036_routed_loads.rst``), 4.2 ns of logic and 2.9 ns of buffers at
-the slow corner, and it misses the cycle by 0.98 ns.
+registers. The plan counted about ten gate levels. In its first form it
+was 27 logic cells deep from a request copy to a table entry (run AB's
+worst path, ``runs/036_routed_loads.rst``), 4.2 ns of logic and 2.9 ns of
+buffers at the slow corner, and it missed the cycle by 0.98 ns.
+
+The loop is therefore kept flat. A request's classes (coherent, needs an
+entry, a write-buffer slot, two slots, an I/O slot or the DRAM queue, a
+write-back) are decoded when it is copied. The table terms that the
+eligibility reads, live coherent entries, occupied entries and reserved
+entries that have retired, are registers of their own beside the entries.
+The five-way priority is a matrix formed from the pointer, so a request is
+granted when it is eligible and no eligible request comes before it. Every
+value that a grant writes (table write enable and line, grant fields,
+joined entry and slot, write-buffer allocation) is prepared for each
+request and channel, and one select by the grant and the channel choice
+follows. In the arbiter alone at the slow corner with ideal wires this takes
+the worst path from 4.49 to 3.50 ns, for 74 more flip-flops.
 
 A coherent request that finds its line busy reserves the line in the
 table entry that holds it. The entry keeps its line after it retires, until

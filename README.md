@@ -11,7 +11,8 @@ the bus clock and 133 MHz on the DRAM clock.
 
 ![routed layout of run AB, final database](runs/036_routed_loads.png)
 
-The design is **not signed off**. The RTL is frozen at 8a06a80. Every macro
+The design is **not signed off**. The RTL is frozen at 8a06a80, with one
+later change, the arbiter's flattened grant loop of b10b562. Every macro
 stands against a core edge with its pins facing the core
 (`doc/floorplan.rst`, chosen over upright macro pairs in runs P and Q), the
 die is sized on the netlist as it enters placement, the pins come from a
@@ -105,6 +106,21 @@ line that a coherent request waits for is reserved for its first waiter.
 From here on an RTL change needs a reason from a report, a review or a
 failing test. Run 022 is the first flow run on the frozen RTL. The runs up
 to record 021 used earlier RTL.
+
+One change has followed, for the reason that run AB's sign-off gave: setup
+missed by 0.983 ns through 27 logic cells of the arbiter's grant loop after
+four attempts in the flow had taken out everything but the logic depth
+(record 036). b10b562 decodes the request classes as the requests are
+copied, keeps the table terms that the eligibility reads as registers
+beside the entries, forms the round robin as a flat priority over a matrix
+from the pointer, and prepares every value that a grant writes for each
+request and channel, so that one select follows the grant. The arbiter's
+ports and what it does in every cycle are unchanged. A miter against the
+earlier form proves it at every output (`make -C formal/equiv`, bounded to
+depth 20 and by k-induction), and the bench, coverage, mutants and the
+arbiter's own proof pass on it. In the arbiter alone, mapped at the slow
+corner with ideal wires, the worst path went from 4.49 to 3.50 ns, with 74
+more flip-flops.
 
 ## What is closed and what is open
 
