@@ -139,10 +139,17 @@ Closed:
   model: twelve runs pass, all throughput and latency figures are met, and
   each directed case of the second review fails on the RTL before its fix
   (`tests/bench_cases.sh`)
-- coverage and mutants in CI; none of the six surviving mutants (6, 8, 11
-  and 13 over all modules, 96 and 102 in the control logic) changes the
-  ports under legal stimulus, as the review of each against the RTL and a
-  bench run of each on a mutated copy showed
+- coverage and mutants in CI. No surviving mutant changes the ports under
+  legal stimulus, as the review of each against the RTL and a bench run of
+  each on a mutated copy showed. On the RTL of b10b562 the survivors are 6,
+  8 and 11 over all modules and 96 and 101 in the control logic. Mutant 96
+  holds `follows` of cluster 3's AR high. Only the write-back terms and the
+  write buffer's prediction read it. A cluster's AR never carries a
+  write-back, and the write buffer keeps a prediction only for a request
+  that takes a slot and is not coherent, which no cluster read is. Mutant
+  101 drops `claim[0]` from `first_beat_wait[0]`, whose one reader,
+  `want_buffer[0]`, is low anyway for a claimed beat, since that beat goes
+  straight to R
 - constraints for `func` and `shift`, with the resets held high in shift
   by case analysis; floorplan, power grid, pin order, scan chains,
   placement, clock tree, routing, GDS and hand-off scripts; the clock
