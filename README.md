@@ -82,8 +82,8 @@ source.
 | electrical | Liberty limits | met: worst capacitance `input37142/X` 295.5 fF against 300, worst slew `stall.sb.macro/A_DIN[0]` 0.548 ns against 0.595 (run Z: 16 and 5 pins over) | sign-off, run AB |
 | static IR drop | 3% per rail | 0.28% worst rail at 102.4 mW | sign-off, run AB |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AB |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AB |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | sign-off, run AB |
+| coverage | 90% of lines and branches | 100% of lines (2,428), 99.6% of branches (851 of 854) | sign-off `--only coverage,mutants` on 214a744 (RTL of b10b562) |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | same |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 27 checks pass, slack open, and electrical failed only on its pending row, which had no miss left under it and is gone since caefc9e | run AB, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), 0 router violations; setup -1.295 ns (739 endpoints), 2 capacitance pins and 1 slew pin over their limits (listed in `signoff/pending`); clocks and routing results lost, DRC and LVS not run | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
