@@ -144,13 +144,21 @@ $(STAMPS)/routed_loads: $(BUILD)/detail_route.odb FORCE
 	$(call stamp,routed_loads,$< flow/routed_loads.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/routed_loads.odb: $(STAMPS)/routed_loads
-	$(TIMED_OPENROAD) flow/routed_loads.tcl 2>&1 | tee $(BUILD)/routed_loads.log \
-		|| { rm -f $@; exit 1; }
+	LOADS_FROM=detail_route LOADS_TO=routed_loads $(TIMED_OPENROAD) flow/routed_loads.tcl 2>&1 \
+		| tee $(BUILD)/routed_loads.log || { rm -f $@; exit 1; }
+
+# the same stage on its own result
+$(STAMPS)/routed_loads_2: $(BUILD)/routed_loads.odb FORCE
+	$(call stamp,routed_loads_2,$< flow/routed_loads.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
+
+$(BUILD)/routed_loads_2.odb: $(STAMPS)/routed_loads_2
+	LOADS_FROM=routed_loads LOADS_TO=routed_loads_2 $(TIMED_OPENROAD) flow/routed_loads.tcl 2>&1 \
+		| tee $(BUILD)/routed_loads_2.log || { rm -f $@; exit 1; }
 
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
 
-$(STAMPS)/final: $(BUILD)/routed_loads.odb FORCE
+$(STAMPS)/final: $(BUILD)/routed_loads_2.odb FORCE
 	$(call stamp,final,$< flow/final.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/final.odb: $(STAMPS)/final
@@ -161,7 +169,7 @@ $(FINAL_VIEWS): $(BUILD)/final.odb ;
 # scan shift timing of each stage's database
 # A report, not a stage: the shift constraints stay out of SESSION, so that
 # an edit to them does not build the stages again.
-SHIFT_STAGES := place cts route detail_route routed_loads final
+SHIFT_STAGES := place cts route detail_route routed_loads routed_loads_2 final
 SHIFT_INPUTS := flow/shift_timing.tcl flow/session.tcl constraints/test_shift.sdc constraints/shift.sdc \
 	constraints/common.sdc /opt/signoff/sdc.tcl
 

@@ -4,7 +4,14 @@
 source flow/session.tcl
 source flow/loads.tcl
 set ::clock_tree_built 1
-load_design detail_route
+
+# The stage runs twice: on detail_route.odb, and again on its own result,
+# because the nets that the first pass routes again can come out long too
+# (run AC: 930 failing paths before the first pass, setup -0.487 ns after it
+# on drive-1 flip-flop and inverter outputs at 0.19 to 0.21 pF).
+set from $::env(LOADS_FROM)
+set to $::env(LOADS_TO)
+load_design $from
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.45
@@ -12,7 +19,7 @@ set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_args [list -output_drc $build/routed_loads_drc.rpt -output_maze $build/routed_loads_maze.log -verbose 1]
+set route_args [list -output_drc $build/${to}_drc.rpt -output_maze $build/${to}_maze.log -verbose 1]
 
 # heavily loaded nets
 # The repair of route.tcl reads the global routes, and the detailed wires of
@@ -23,11 +30,11 @@ set route_args [list -output_drc $build/routed_loads_drc.rpt -output_maze $build
 # so that a net listed for a limit is within 5% of it in sign-off, and
 # setup lists the drivers over 0.5 ns of output slew on paths that miss.
 # Extracting in this session would break the router's patches (DRT-1010).
-scale_spef $build/detail_route.spef $build/routed_loads_margin.spef [expr {1.12 / 0.95}]
-read_spef -corner slow $build/routed_loads_margin.spef
-read_spef -corner fast $build/detail_route_fast.spef
+scale_spef $build/$from.spef $build/${to}_margin.spef [expr {1.12 / 0.95}]
+read_spef -corner slow $build/${to}_margin.spef
+read_spef -corner fast $build/${from}_fast.spef
 report_slack "routed, 5% more wire at slow"
-write_heavy_nets $build/routed_loads.txt 0.5
+write_heavy_nets $build/$to.txt 0.5
 
 # stronger drivers
 # Resizing and buffering time on the global routes, as route.tcl does.
@@ -35,12 +42,22 @@ set before [record_nets]
 set unchanged [cell_masters]
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 # insert_buffer places its buffer with the detailed placer, which
 # check_placement sets up (without it OpenROAD stops on SIGFPE in
 # Opendp::pointOffMacro).
 check_placement
-strengthen_drivers $build/routed_loads.txt [platform_unused]
+
+# hold on the extracted wires
+# The global routes read the short DFI paths to the SRAM data pins about
+# 0.14 ns later than the extraction does (run AC: +0.049 against -0.087 ns
+# at fast), so hold is repaired first, while the extraction is loaded. The
+# hold buffers' own nets have no parasitics yet, which errs to more delay.
+if {[sta::worst_slack_cmd min] < 0.03} {
+  repair_timing -hold -hold_margin 0.03
+}
+
+estimate_parasitics -global_routing
+strengthen_drivers $build/$to.txt [platform_unused]
 estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd min] < 0.03} {
   repair_timing -hold -hold_margin 0.03
@@ -69,8 +86,8 @@ puts "router violations: [drt::detailed_route_num_drvs]"
 
 # The database is written before extraction, which drops the router's patches.
 global_connect
-write_db $build/routed_loads.odb
-read_extraction routed_loads
+write_db $build/$to.odb
+read_extraction $to
 report_slack "routed, stronger drivers"
 report_clock_arrivals "routed, stronger drivers"
 report_hold_buffers "routed, stronger drivers"
