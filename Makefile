@@ -43,7 +43,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 detail-route: $(BUILD)/detail_route.odb
 routed-repair: $(BUILD)/routed_repair.odb
-routed-loads: $(BUILD)/routed_loads.odb
+routed-loads: $(BUILD)/routed_loads_2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
