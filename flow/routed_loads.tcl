@@ -42,21 +42,11 @@ set before [record_nets]
 set unchanged [cell_masters]
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 # insert_buffer places its buffer with the detailed placer, which
 # check_placement sets up (without it OpenROAD stops on SIGFPE in
 # Opendp::pointOffMacro).
 check_placement
-
-# hold on the extracted wires
-# The global routes read the short DFI paths to the SRAM data pins about
-# 0.14 ns later than the extraction does (run AC: +0.049 against -0.087 ns
-# at fast), so hold is repaired first, while the extraction is loaded. The
-# hold buffers' own nets have no parasitics yet, which errs to more delay.
-if {[sta::worst_slack_cmd min] < 0.03} {
-  repair_timing -hold -hold_margin 0.03
-}
-
-estimate_parasitics -global_routing
 strengthen_drivers $build/$to.txt [platform_unused]
 estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd min] < 0.03} {
