@@ -381,3 +381,13 @@ Records of the runs are in this folder.
      - 0 router violations after 15 rounds, antenna 0 nets; sign-off frozen passes, electrical 2 capacitance and 1 slew pin; clocks and routing results lost with the build folder; DRC and LVS not run
      - not read
      - 037_eco_routed_loads
+   * - AC: the flattened grant loop (b10b562)
+     - 83e9139 (RTL of b10b562, scripts of 214a744, 8 threads), from an empty build folder
+     - final database and GDS; sign-off run
+     - -0.487 / -21.95 (sign-off, 181 endpoints)
+     - +0.368 / 0 (flow extraction)
+     - -0.111 (slow), -0.087 (fast), sign-off, one SRAM data pin
+     - 0 (after the tree)
+     - 0 router violations; SIGNOFF FAIL on clocks (clock-pin slew 150.05 ps on 2 pins) and electrical (6 slew pins, 1 capacitance pin), slack open; routing, DRC, LVS, antenna, IR pass
+     - 1,566,014 (final)
+     - 038_flattened_grant_loop
