@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![routed layout of run AB, final database](runs/036_routed_loads.png)
+![routed layout of run AC, final database](runs/038_flattened_grant_loop.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80, with one
 later change, the arbiter's flattened grant loop of b10b562. Every macro
@@ -24,68 +24,70 @@ global-route repair works on the sign-off corner factors, and after
 detailed routing `flow/routed_loads.tcl` gives a stronger driver to every
 net that its routed wire loads too heavily.
 
-Run AB (`runs/036_routed_loads.rst`, commit bde4eb3) is the final
-database: run Z's routed database (ab41824, rebuilt to the same figures at
-408be60 in record 033, `ROUTE_TRIAL=1` since the stage gate before
-detailed routing still stops on setup) with that stage added. Its sign-off
-run passes every class but one. Setup misses by 0.983 ns in the grant loop
-at the slow corner (run Z -1.665 ns), through 27 logic cells and 16 buffers of which
-none takes over 0.40 ns, so what is left is the loop's logic depth. The
-electrical class, which three earlier attempts had missed, now passes: no
-pin is over a capacitance or slew limit (run Z had 16 and 5). Hold is met
-at both corners in both modes, routing, DRC, LVS, antenna and IR drop pass,
-and so do the project's own checks. The open items are listed in
-`signoff/pending`.
+Run AC (`runs/038_flattened_grant_loop.rst`, built by `make` from an empty
+build folder with the RTL of b10b562 and the scripts of 214a744, signed
+off on 83e9139) is the final database. `ROUTE_TRIAL=1` was set, since the
+stage gate before detailed routing still stops on setup. Its sign-off run
+passes 26 classes, routing, DRC, LVS, antenna and IR drop among them.
+Setup misses by 0.487 ns at the slow corner over 181 endpoints (run AB,
+on the earlier RTL: -0.983 ns over 469), and no grant-loop path is left
+among them. What misses now are long routed nets of the I/O port and the
+crossbar that a drive-1 cell still drives. Hold misses by 0.087 ns at fast
+at one SRAM data pin, which the global routes read as met, the
+electrical class misses on 6 slew pins and 1 capacitance pin, and the
+clock-pin slew at typical is 150.05 ps on 2 pins against 150 ps. One
+`dram_clk` flip-flop arrives 0.751 ns after the mean, behind a clock trunk
+net that lost its non-default rule in an antenna round. The open items
+are listed in `signoff/pending`. Since 8554c03 `routed_loads.tcl` runs a
+second pass on its own result, which is not yet through the flow.
+
 The kit-update ECO runs in three stages on the final database
 (`eco/place.tcl`, `eco/route.tcl`, `eco/eco.tcl`). It routes all 58 clock
 trunk nets again and repairs the antennas in the routing stage's own
 session, since every router that started in a new session on trunk nets
-with wires cut some of them (records 031 and 032). On run Z's final
-database (record 034, e9a3258) its sign-off run passed 27 checks, routing,
-DRC, LVS, antenna and the frozen outline, pins and macros among them, and
-failed on setup (-1.960 ns), on the clock-pin slew at typical and on
-electrical. Record 035 (a52a88d) closed the clock class. Since 7b0e214 and
-3b9c328 the ECO gives stronger drivers to the nets that the frozen wires
-load too heavily under the updated rules, as `routed_loads.tcl` does for
-the frozen design. On run AB's final database (record 037, bde4eb3) the
-ECO routed to zero violations, and a sign-off run of its clocks, routing,
-slack, electrical and frozen classes read setup -1.295 ns and 2
-capacitance pins and 1 slew pin over their limits, with the frozen items
-passing. DRC and LVS were not run on that database, and the results of
-its clocks and routing classes and of the project's checks were lost with
-the build folder before they were read. Neither database is signed off.
+with wires cut some of them (records 031 and 032), and it gives stronger
+drivers to the nets that the frozen wires load too heavily under the
+updated rules, as `routed_loads.tcl` does for the frozen design. It has
+not been run on run AC's database. Its last runs were on the databases of
+the earlier RTL: on run Z's (record 034, e9a3258) its sign-off run passed
+27 checks and failed on setup (-1.960 ns), the clock-pin slew at typical
+and electrical, and on run AB's (record 037, bde4eb3) it routed to zero
+violations and a partial sign-off read setup -1.295 ns and 2 capacitance
+pins and 1 slew pin over their limits. Neither database is signed off.
 
 ## Targets and results
 
-Figures are from run AB (commit bde4eb3, its sign-off run of 2026-12-23 and
-the project's checks on its final database) unless the row names another
+Figures are from run AC (its database built from the RTL of b10b562 and
+the scripts of 214a744, its sign-off run of 2026-12-23 on 83e9139 and the
+project's checks on its final database) unless the row names another
 source.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.983 ns (TNS -290.9 ns, 469 of 23,725 endpoints, 442 in the arbiter), `arb.kind_q[7]` to `arb.coherent_q[3]`, the grant loop's logic depth | sign-off, run AB, open |
-| DRAM clock `dram_clk` | 7.52 ns | met (+0.338 ns in the flow's extraction as sign-off extracts) | sign-off, run AB |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met in `func` and `shift` at every corner (+0.027 ns at fast) | sign-off, run AB |
-| scan shift | both clocks at 40 ns | setup and hold met in `shift` | sign-off, run AB |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.487 ns (TNS -21.95 ns, 181 of 23,825 endpoints), `io.ar_addr_q[28]` to `io.cfg_offset[10]` through a drive-1 flip-flop output on 0.21 pF and an `inv_1` on 0.19 pF (run AB on the earlier RTL: -0.983 ns in the grant loop) | sign-off, run AC, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.368 ns in the flow's extraction as sign-off extracts) | sign-off, run AC |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | `clk` met (+0.039 ns at fast); `dram_clk` misses at one SRAM data pin, `dfi.ctl_rddata[2]` to `rbuf.rb0.macro/A_DIN[2]`, -0.111 ns at slow and -0.087 ns at fast, in `func` and `shift` | sign-off, run AC, open |
+| scan shift | both clocks at 40 ns | setup met in `shift`; hold misses at the same SRAM data pin | sign-off, run AC, open |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00 | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,067.84 x 1,735.02 um die (3,587,744 um2), 53.9% on the netlist as placed | `check_final.tcl` on run AB |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AB |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,058.72 x 1,727.46 um die (3,556,356 um2), 54.0% on the netlist as placed | `check_final.tcl` on run AC |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AC |
 | size | about 31,000 cells | 148,291 standard cells from ORFS, 69,467 without ABC's buffers, 11,693 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
-| hold buffers | under 8% of cell area | 0.73% (707 cells) | `check_final.tcl` on run AB |
-| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.186 ns from the mean at slow (spread 0.336 ns), `dram_clk` 0.275 ns (run Z 0.216 ns, before the stage routed the trunk nets again); macro pins at most 0.21 ns from it; sign-off clocks check passes (port skew 0.178 ns, clock-pin slew 145.9 ps at typical) | `check_final.tcl` and sign-off, run AB |
-| global-route overflow | none before detailed routing | 0 after the tree | run Z's global routes, which run AB keeps |
-| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run AB |
-| electrical | Liberty limits | met: worst capacitance `input37142/X` 295.5 fF against 300, worst slew `stall.sb.macro/A_DIN[0]` 0.548 ns against 0.595 (run Z: 16 and 5 pins over) | sign-off, run AB |
-| static IR drop | 3% per rail | 0.28% worst rail at 102.4 mW | sign-off, run AB |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AB |
+| hold buffers | under 8% of cell area | 0.67% (636 cells) | `check_final.tcl` on run AC |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.207 ns from the mean at slow (spread 0.399 ns); `dram_clk` 0.751 ns on one flip-flop, `wbuf.drain_data[32]`, behind a trunk net that lost its non-default rule in an antenna round, the other 801 within 0.300 ns; macro pins at most 0.18 ns from the mean | `check_final.tcl` on run AC, open |
+| clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew 0.194 ns; clock-pin slew 150.05 ps on 2 of 11,693 pins | sign-off clocks check, run AC, open |
+| global-route overflow | none before detailed routing | 0 after the tree | run AC |
+| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run AC |
+| electrical | Liberty limits | 6 slew pins over (worst `_211237_/A_N` 3.443 ns against 2.507) and 1 capacitance pin (`place33439/X` 713.9 fF against 600), on nets that the routed loads stage left over the limit (run AB passed) | sign-off, run AC, open |
+| static IR drop | 3% per rail | 0.26% worst rail at 103.3 mW | sign-off, run AC |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AC |
 | coverage | 90% of lines and branches | 100% of lines (2,428), 99.6% of branches (851 of 854) | sign-off `--only coverage,mutants` on 214a744 (RTL of b10b562) |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | same |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 27 checks pass, slack open, and electrical failed only on its pending row, which had no miss left under it and is gone since caefc9e | run AB, open |
-| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | no banned instance, frozen items pass; 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), 0 router violations; setup -1.295 ns (739 endpoints), 2 capacitance pins and 1 slew pin over their limits (listed in `signoff/pending`); clocks and routing results lost, DRC and LVS not run | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 classes pass; clocks and electrical fail, slack open | run AC, open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | not run on run AC's database; on run AB's (earlier RTL): no banned instance, frozen items pass, 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), setup -1.295 ns, 2 capacitance pins and 1 slew pin over their limits | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
 The frozen RTL synthesizes to 11,693 flip-flops and 148,291 standard cells
 beside the six macros, and 78,824 of those cells are buffers that ABC adds
@@ -157,54 +159,69 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run AB (commit bde4eb3): lock, design, size, bench,
+- in the sign-off run of run AC (83e9139): lock, design, size, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
   constrained, exceptions, corners, parasitics, placement, macros, grid,
   power, routing, DRC (metal density not checked by sign-off), LVS,
-  antenna, IR drop (0.28% against 3%) and clocks pass
-- electrical (run AB): no pin over a capacitance or slew limit at any
-  corner, after `flow/routed_loads.tcl` gave 141 drivers the next drive and
-  buffered 102 (run Z had 16 capacitance and 5 slew pins over; record 036)
+  antenna, IR drop (0.26% against 3%) and goals pass
+- the grant loop: flattened in b10b562 and proved equal to its earlier
+  form, it is no longer on any failing path (run AC)
 - routing of the edge floorplan: global routes without overflow after the
-  tree, detailed routing with no violation, antenna rounds to zero (runs Y
-  and Z)
-- hold at both corners in both modes (runs Z and AB), after the
-  global-route repair took a 0.08 ns margin for the step to extracted wires
+  tree, detailed routing with no violation, antenna rounds to zero (runs Y,
+  Z and AC)
 - the clock structure: trees built from the sinks with a `buf_16` trunk on
   a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
-  within 0.18 ns of their mean at slow and `dram_clk` within 0.22 ns (run Z)
-- SRAM macro edges: sign-off LVS passes on runs Y and Z (run 022 had wires
-  on the inner Metal2 at three macro edges)
+  within 0.21 ns of their mean at slow (run AC), and port skew is 0.194 ns
+- SRAM macro edges: sign-off LVS passes on runs Y, Z and AC (run 022 had
+  wires on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
-  on run AB's final database
+  on run AC's final database, except the `dram_clk` arrivals (below)
 - CI passes in 15 min 41 s on this machine (fresh clone of 42dfe91, empty
   HOME, 4 threads), within the 20 minutes it aims at. Clones before the
   arbiter change took 36 minutes on the machine before this one
 
 Open:
-- setup: clk misses by 0.983 ns at sign-off (run AB, TNS -290.9 ns, 469
-  endpoints, 442 of them in the arbiter), from `arb.kind_q[7]` to
-  `arb.coherent_q[3]` through 27 logic cells and 16 buffers, none over 0.40 ns: the grant
-  loop's eligibility terms, round-robin pick, ID mux and table-entry enable
-  in one cycle. Four attempts: the repair inside run Y's routing stage
+- setup: clk misses by 0.487 ns at sign-off (run AC, TNS -21.95 ns, 181
+  endpoints), from `io.ar_addr_q[28]` to `io.cfg_offset[10]`, where a
+  drive-1 flip-flop output takes 1.27 ns on 0.21 pF and an `inv_1` 1.62 ns
+  on 0.19 pF. Five attempts: the repair inside run Y's routing stage
   crashed OpenROAD, the routed repair stage (`flow/routed_repair.tcl`)
   took run Y from -1.570 to -3.009 ns because its fanout buffers had no
   parasitics, run Z's sign-off corner factors in the global-route
-  estimates gave -1.665 ns, and the stronger drivers of run AB took run Z
-  from -1.665 to -0.983 ns by removing the drive-1 cells on long wires
-  from the worst paths. What is left is logic depth, which needs a shorter
-  grant loop in the arbiter's RTL
-- the clock arrivals of `dram_clk` are 0.275 ns from their mean at slow in
-  run AB against 0.216 ns in run Z, within the 0.300 ns bar; the routed
-  loads stage routes the 58 clock trunk nets again
+  estimates gave -1.665 ns, the stronger drivers of run AB took run Z to
+  -0.983 ns, and the flattened grant loop of run AC took it to -0.487 ns.
+  What is left are long routed nets that one pass of `routed_loads.tcl`
+  did not reach or left at one step of drive; the second pass of 8554c03
+  is meant for them and is not yet through the flow
+- hold: `dram_clk` misses by 0.087 ns at fast (0.111 ns at slow) at
+  `rbuf.rb0.macro/A_DIN[2]` from `dfi.ctl_rddata[2]`, against the macro's
+  0.37 ns hold time, in both modes (run AC). The global routes read it at
+  +0.049 ns, so the hold repair, which runs on them, left it. A repair on
+  the extraction inside `routed_loads.tcl` was tried and taken out again
+  (50bc922), because the global-route estimate after it read setup
+  +0.691 ns and its own hold repair then buffered 293 endpoints, which
+  stopped the incremental global route on congestion
+- electrical: 6 slew pins and 1 capacitance pin over their limits (run AC,
+  worst `place33439/X` at 713.9 fF against 600 fF, a `buf_2` that the
+  stage had given the next drive from `buf_1`)
+- clocks: clock-pin slew at typical 150.05 ps on 2 of 11,693 pins (run AC)
+- the clock arrivals of `dram_clk`: one flip-flop, `wbuf.drain_data[32]`,
+  arrives 0.751 ns after the mean at slow (run AC), behind the trunk net
+  `clock_dram_clk_trunk_2_4_net`, which got two antenna diodes in the first
+  antenna round of `detail_route.tcl` and lost its non-default rule in that
+  round's incremental global route (`GRT-0273`). The latest `dram_clk` sink
+  read 1.551 ns on the global routes and 2.240 ns routed
 - the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
   after loading, and its two later `constrain_design` calls set the
   nominal values again, so the tree stage of ab41824 repairs on nominal
   parasitics (its figures equal run Y's to the last digit); run AA called
   it after each of them and its tree came out 0.13 ns later on average
-- the stage gate before detailed routing: run Z met zero overflow but read
-  -0.740 ns against -0.365 ns, so it was routed with `ROUTE_TRIAL=1`
-- the kit-update ECO: on run Z's final database (scripts of e9a3258, 8
+- the stage gate before detailed routing: run AC met zero overflow but
+  read -0.600 ns against -0.365 ns (run Z -0.740 ns), so it was routed with
+  `ROUTE_TRIAL=1`
+- the kit-update ECO has not been run on run AC's database, so the ECO
+  figures below are on the databases of the earlier RTL. On run Z's final
+  database (scripts of e9a3258, 8
   threads, record 034) it splits 1,937 `nand4_1`, swaps 943 `nor4_1`,
   repairs on placement estimates, adds 386 electrical and 356 hold buffers,
   routes 17,998 nets again (18.3%, the 58 clock trunk nets among them) to
@@ -238,10 +255,12 @@ Open:
   project's checks were not run or not read on it, and its database went
   with the build folder when the machine was replaced
 - hand-off: `make handoff` writes every view for the final and the ECO
-  database, and `doc/integration.rst` holds the integration notes; the
-  frozen views were built from run AB's final database (bde4eb3), the
-  ECO's from record 034's database (e9a3258); neither database is signed
-  off
+  database, and `doc/integration.rst` holds the integration notes. The
+  views were last built from run AB's final database (bde4eb3) and record
+  034's ECO database (e9a3258), on the earlier RTL, and not yet from run
+  AC's. The figures of `doc/integration.rst` and `doc/floorplan.rst` are
+  still run AB's and run S's, of the earlier RTL. Neither database is
+  signed off
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
   those reads need a dirty-line slot
