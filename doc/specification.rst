@@ -276,9 +276,10 @@ value that a grant writes (table write enable and line, grant fields,
 joined entry and slot, write-buffer allocation) is prepared for each
 request and channel, and one select by the grant and the channel choice
 follows. In the arbiter alone at the slow corner with ideal wires this takes
-the worst path from 4.49 to 3.50 ns, for 74 more flip-flops, and in the
-routed block of run AC (``runs/038_flattened_grant_loop.rst``) no path of
-the loop is among the 181 that miss setup.
+the worst path from 4.49 to 3.50 ns, for 74 more flip-flops. In the routed
+block of run AC (``runs/038_flattened_grant_loop.rst``) the loop still
+misses by up to 0.355 ns at the table lines and match registers, which the
+grant's table write enable selects.
 
 A coherent request that finds its line busy reserves the line in the
 table entry that holds it. The entry keeps its line after it retires, until
@@ -482,7 +483,7 @@ Timing budgets
        derate, about 1.3 ns of slack
    * - grant loop
      - about 4.5 ns of logic in 6.6 ns (run AB, first form: 4.2 ns of
-       logic and 2.9 ns of buffers; flattened, no failing path in run AC)
+       logic and 2.9 ns of buffers; flattened, 0.355 ns short in run AC)
    * - DRAM line
      - two READ commands of burst length 8, eight ``dram_clk`` cycles
        (60.2 ns, or 8.24 bus cycles). A refresh costs about 16 of every

@@ -64,9 +64,9 @@ run Z's did, and was then stopped.
      - -0.600 ns, TNS -12.2 ns
 
 The global routes had no overflow, and the gate (-0.365 ns) still stopped
-on setup, so the run was routed as a trial. No grant-loop path is among
-the worst any more: at the gate the worst path runs from the port
-``io_rready`` to ``io.rdata[62]`` through a ``nand3_1`` on 0.10 pF of wire.
+on setup, so the run was routed as a trial. At the gate the worst path
+runs from the port ``io_rready`` to ``io.rdata[62]`` through a ``nand3_1``
+on 0.10 pF of wire.
 
 Detailed routing went 60,104, 24,233, 22,682, 1,045, 25, 13, 13 and 0
 violations, and the antenna rounds found 540, 30 and 3 nets, leaving 1.
@@ -135,9 +135,14 @@ the checks of function and structure and the port skew (0.194 ns). The
      - 707, 0.73%
      - 636, 0.67%
 
-The grant loop is gone from the failing paths, and setup now misses on
-long routed nets of the I/O port and the crossbar that a drive-1 cell
-still drives after one pass of the stage. The hold miss is at an SRAM data
+The worst path is a long routed net of the I/O port that a drive-1 cell
+still drives after one pass of the stage. Of the 181 failing endpoints,
+149 are still in the arbiter (TNS -17.1 ns), at most 0.355 ns short, from
+``arb.line_equal_q[28]`` to ``arb.entry_line[195]``: 116 table-line and
+25 match-register bits that the grant's table write enable selects, which
+fans out to about 50 loads per entry. 28 are in the I/O port, 3 in the
+crossbar and 1 in a cluster port (counted from sign-off's ``sta.tsv`` at
+slow). The flattened loop is shorter, and not yet short enough. The hold miss is at an SRAM data
 pin (0.37 ns of hold at fast), where the global routes read +0.049 ns and
 the extraction -0.087 ns, so the hold repair, which runs on global routes,
 did not see it.

@@ -30,9 +30,12 @@ off on 83e9139) is the final database. `ROUTE_TRIAL=1` was set, since the
 stage gate before detailed routing still stops on setup. Its sign-off run
 passes 26 classes, routing, DRC, LVS, antenna and IR drop among them.
 Setup misses by 0.487 ns at the slow corner over 181 endpoints (run AB,
-on the earlier RTL: -0.983 ns over 469), and no grant-loop path is left
-among them. What misses now are long routed nets of the I/O port and the
-crossbar that a drive-1 cell still drives. Hold misses by 0.087 ns at fast
+on the earlier RTL: -0.983 ns over 469, 442 of them in the arbiter). The
+worst path is a long routed net of the I/O port that a drive-1 cell still
+drives. 149 of the failing endpoints are still in the arbiter, at most
+0.355 ns short (TNS -17.1 ns of the -21.95 ns): the table lines and the
+match registers, which the grant's write enable selects, so the flattened
+loop is shorter but not yet short enough. Hold misses by 0.087 ns at fast
 at one SRAM data pin, which the global routes read as met, the
 electrical class misses on 6 slew pins and 1 capacitance pin, and the
 clock-pin slew at typical is 150.05 ps on 2 pins against 150 ps. One
@@ -164,8 +167,6 @@ Closed:
   constrained, exceptions, corners, parasitics, placement, macros, grid,
   power, routing, DRC (metal density not checked by sign-off), LVS,
   antenna, IR drop (0.26% against 3%) and goals pass
-- the grant loop: flattened in b10b562 and proved equal to its earlier
-  form, it is no longer on any failing path (run AC)
 - routing of the edge floorplan: global routes without overflow after the
   tree, detailed routing with no violation, antenna rounds to zero (runs Y,
   Z and AC)
@@ -184,15 +185,20 @@ Open:
 - setup: clk misses by 0.487 ns at sign-off (run AC, TNS -21.95 ns, 181
   endpoints), from `io.ar_addr_q[28]` to `io.cfg_offset[10]`, where a
   drive-1 flip-flop output takes 1.27 ns on 0.21 pF and an `inv_1` 1.62 ns
-  on 0.19 pF. Five attempts: the repair inside run Y's routing stage
+  on 0.19 pF. 149 of the endpoints are in the arbiter, worst
+  `arb.line_equal_q[28]` to `arb.entry_line[195]` at -0.355 ns, where the
+  grant's table write enable fans out to the line and match registers.
+  Five attempts: the repair inside run Y's routing stage
   crashed OpenROAD, the routed repair stage (`flow/routed_repair.tcl`)
   took run Y from -1.570 to -3.009 ns because its fanout buffers had no
   parasitics, run Z's sign-off corner factors in the global-route
   estimates gave -1.665 ns, the stronger drivers of run AB took run Z to
   -0.983 ns, and the flattened grant loop of run AC took it to -0.487 ns.
   What is left are long routed nets that one pass of `routed_loads.tcl`
-  did not reach or left at one step of drive; the second pass of 8554c03
-  is meant for them and is not yet through the flow
+  did not reach or left at one step of drive, which the second pass of
+  8554c03 is meant for (not yet through the flow), and the fanout of the
+  arbiter's table write enable, for which the next RTL step would give the
+  line and match registers their own copies of the enable
 - hold: `dram_clk` misses by 0.087 ns at fast (0.111 ns at slow) at
   `rbuf.rb0.macro/A_DIN[2]` from `dfi.ctl_rddata[2]`, against the macro's
   0.37 ns hold time, in both modes (run AC). The global routes read it at
