@@ -22,14 +22,15 @@ flip-flop is a scan flip-flop. Those cells, the clock gates among them, plus
 the six macros set the core at 54% starting utilization and 1.2:1. The
 height is rounded to whole rows (3.78 um) and the width to whole sites (0.48
 um). A margin of 20.16 um at the sides and 22.68 um at top and bottom holds
-the pins. For the frozen RTL:
+the pins. For the RTL of b10b562, as floorplanned in run AC with the scripts
+of 214a744:
 
 .. code-block:: text
 
-   cells 1,311,494 um2 (11,642 scan flip-flops) + macros 535,768 um2 = 1,847,262 um2
-   1,847,262 / 0.54 = 3,420,856 um2 = 1.2 h x h, so h = 1,688.4 um
-   h rounded to 447 rows = 1,689.66 um, w = 1.2 h to 4,224 sites = 2,027.52 um
-   core 3,425,819 um2, start 53.9%, die 2,067.84 x 1,735.02 um = 3,587,744 um2
+   cells 1,298,301 um2 (11,693 scan flip-flops) + macros 535,768 um2 = 1,834,069 um2
+   1,834,069 / 0.54 = 3,396,424 um2 = 1.2 h x h, so h = 1,682.4 um
+   h rounded to 445 rows = 1,682.10 um, w = 1.2 h to 4,205 sites = 2,018.40 um
+   core 3,395,151 um2, start 54.0%, die 2,058.72 x 1,727.46 um = 3,556,356 um2
 
 The die lies inside the specification's goal of 3,490,000 to 3,710,000 um2.
 Until run 022 the die was sized before scan replacement, which left out the
@@ -41,6 +42,8 @@ die of run 022.
 
 Macros
 ------
+
+The places are those of the floorplan of run AC.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +60,7 @@ Macros
      - read buffer [31:0], DRAM side written from the DFI, bus side read
        into the crossbar
    * - ``rb1``
-     - south edge, x 843.0 to 1,545.8, 5 um from the keep-out
+     - south edge, x 836.2 to 1,539.1, 5 um from the keep-out
      - MX
      - north
      - read buffer [63:32]
@@ -67,7 +70,7 @@ Macros
      - south
      - write buffer [31:0], written from the crossbar, drained to the DFI
    * - ``wb1``
-     - northeast corner, x 1,344.6 to 2,047.4
+     - northeast corner, x 1,335.4 to 2,038.3
      - R0
      - south
      - write buffer [63:32]
@@ -77,7 +80,7 @@ Macros
      - east
      - stall buffer, written and read by the crossbar
    * - ``wb2``
-     - east edge on the keep-out, y 352.0 to 772.0, upright
+     - east edge on the keep-out, y 350.5 to 770.4, upright
      - MXR90
      - west
      - write strobes and parity, beside the c2 and c3 ports
@@ -105,12 +108,12 @@ was -0.02 ns against +0.01 ns.
 Gaps and channels
 -----------------
 
-The gaps are sized from the nets that pass them. Metal2 and Metal4 run
-north-south at 0.48 um, Metal3 and Metal5 east-west at 0.42 um. The power
-grid has no Metal5 straps over the rows, and each TopMetal1 strap (a VDD or
-VSS strap every 15.84 um) takes one Metal2 and one Metal4 track for its via
-stacks. Metal2 is also the cells' pin layer, so half of it is counted as
-taken wherever there are rows.
+The gaps are sized from the nets that pass them, and the widths below are
+those of run AC. Metal2 and Metal4 run north-south at 0.48 um, Metal3 and
+Metal5 east-west at 0.42 um. The power grid has no Metal5 straps over the
+rows, and each TopMetal1 strap (a VDD or VSS strap every 15.84 um) takes one
+Metal2 and one Metal4 track for its via stacks. Metal2 is also the cells' pin
+layer, so half of it is counted as taken wherever there are rows.
 
 .. list-table::
    :header-rows: 1
@@ -126,25 +129,25 @@ taken wherever there are rows.
      - 161 DFI pins, ``dram_clk``, ``dram_rst_n``, north to the DFI
        registers
      - 163 on Metal2 and Metal4
-     - 2 x 235, less 2 x 7 under seven straps, less half of Metal2: 338
+     - 2 x 235, less 2 x 6 under six straps, less half of Metal2: 340
      - 48%
    * - ACE-Lite gap between ``wb0`` and ``wb1``
-     - 621.8
+     - 612.4
      - 276 ``io_`` pins, 4 clock and reset pins, 16 scan pins
      - 296 on Metal2 and Metal4
-     - 2 x 1,295, less 2 x 38 under 38 straps, less half of Metal2: 1,866
+     - 2 x 1,275, less 2 x 38 under 38 straps, less half of Metal2: 1,836
      - 16%
    * - west edge between ``sb`` and ``wb0``
-     - 583.0
+     - 575.4
      - 766 ``c0_`` and ``c1_`` pins, east to the port logic
      - 766 on Metal3 and Metal5
-     - 2 x 1,388: 2,776
+     - 2 x 1,370: 2,740
      - 28%
    * - east edge between ``wb2`` and ``wb1``
-     - 803.4
+     - 797.4
      - 766 ``c2_`` and ``c3_`` pins
      - 766 on Metal3 and Metal5
-     - 2 x 1,913: 3,826
+     - 2 x 1,898: 3,796
      - 20%
    * - slot between ``rb0`` and ``sb``
      - 48.3
@@ -154,7 +157,7 @@ taken wherever there are rows.
      - 2 x 115, less the Metal5 stripes of the two macro grids: about 190
      - 14%
 
-The cluster pins use 563 um of their edge, between ``sb`` and ``wb0`` on the
+The cluster pins use 555 um of their edge, between ``sb`` and ``wb0`` on the
 west and at the same height on the east, so that c0 faces c2 and c1 faces c3
 and the snoop fanout sees equal wire to both edges. The pin order needs 160.4
 um per cluster at one pin per track on alternating layers, and the DFI needs
@@ -164,7 +167,7 @@ Keep-out and pins
 -----------------
 
 The eFuse keep-out is the southeast corner of the die, a quarter of its
-width by a fifth of its height (516.96 x 347.00 um). It has a hard placement
+width by a fifth of its height (514.68 x 345.49 um). It has a hard placement
 blockage and routing obstructions on Metal1 to Metal4 and Via1 to Via4, and
 the rows that run into it are cut at its edge, so their Metal1 rails stop
 there too. No macro's pin edge faces it.
@@ -172,11 +175,12 @@ there too. No macro's pin edge faces it.
 The pins are placed by ``flow/pins.tcl`` in the order of
 ``flow/pin_order.tsv``, which ``flow/pin_order.py`` generates from the port
 list. The table is the pin order handed to the chip (port, edge, span,
-layer, order), and the placement is the same in every run, so the ECO never
-moves a pin. Each span gets its pins spread evenly over its tracks, on
-alternating layers. Within a cluster the channels run AR, AW, W, B, R, AC,
-CR, CD, RACK and WACK from south to north, each with its handshake first and
-its payload in bit order, and all four clusters use the same order.
+layer, order). The order is the same in every run, the places follow the
+macros, and the ECO never moves a pin. Each span gets its pins spread evenly
+over its tracks, on alternating layers. Within a cluster the channels run
+AR, AW, W, B, R, AC, CR, CD, RACK and WACK from south to north, each with its
+handshake first and its payload in bit order, and all four clusters use the
+same order.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +328,12 @@ The strap pitch follows from the rule that each rail is fed from two sides.
 Every row segment must then see two straps of each net, so 2P + 2.2 um must
 not exceed the narrowest segment. With upright macros the narrowest are
 69.6 um (wb2 to rb0) and 70.1 um (rb1 to wb0), and with the macros on the die
-edges 109.4 um, so P must stay under 33.7 um. We take 31.68 um, which is 66
-Metal2 tracks. The straps of the two nets alternate 15.84 um apart and are
-centred on Metal2 tracks. The core (2,027.52 um) is 64 pitches wide, and
-the first and last straps stand 7.68 um and 8.16 um in from its edges. No
-rail end then lies more than one pitch from its last stack. The rails cut at
+edges 102.7 um (the DFI gap of run AC), so P must stay under 33.7 um. We
+take 31.68 um, which is 66 Metal2 tracks. The straps of the two nets
+alternate 15.84 um apart and are centred on Metal2 tracks. The core of run
+AC (2,018.40 um) is 63.7 pitches wide and holds 64 VDD and 63 VSS straps,
+and the first and last straps stand 7.68 um and 14.88 um in from its edges.
+No rail end then lies more than one pitch from its last stack. The rails cut at
 the keep-out are segments like any other and get their stacks west of it.
 ``pdn.tcl`` stops with an error when a rail gets fewer than two stacks of its
 net. At the old pitch of 75.6 um it

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Lichen-FSB is delivered as one flat hard macro of 2,067.84 x 1,735.02 um in
+Lichen-FSB is delivered as one flat hard macro of 2,058.72 x 1,727.46 um in
 IHP SG13G2. Its 1,991 signal pins sit on the four die edges on Metal2 to
 Metal5, and its supply pins are vertical TopMetal1 straps over the whole
 core. Inside the block, signals are routed on Metal2 to Metal5 and the power
@@ -45,17 +45,17 @@ clocks, so the chip can declare the two clocks asynchronous.
      - 7.30 ns (137 MHz)
      - 40.0 ns
      - north edge, Metal2
-     - x 1,026.24
+     - x 1,021.44
    * - ``dram_clk``
      - 7.52 ns (133 MHz)
      - 40.0 ns
      - south edge, Metal2
-     - x 779.04
+     - x 779.52
 
 ``clk`` enters in the middle of the north edge, between wb0 and wb1.
 ``dram_clk`` enters in the DFI gap on the south edge, between rb0 and rb1,
 next to the PHY-facing pins. The pin centres are those of the floorplan of
-run S. They follow from the fixed pin order (see `Pin order`_).
+run AC. They follow from the fixed pin order (see `Pin order`_).
 
 The block assumes the following at each clock pin.
 
@@ -83,8 +83,8 @@ at the pins fits inside these figures.
 
 Inside, each clock is buffered from its pin by a separate tree. Every ``clk``
 flip-flop is seven cells from the pin and every ``dram_clk`` flip-flop five
-(``floorplan.rst``, Clock trees). On the final database of run AB (bde4eb3,
-``runs/036_routed_loads.rst``), ``scripts/check_final.tcl`` reads the
+(``floorplan.rst``, Clock trees). On the final database of run AC (RTL of
+b10b562, scripts of 214a744), ``scripts/check_final.tcl`` reads the
 following late arrivals from the pin to the flip-flops.
 
 .. list-table::
@@ -97,33 +97,40 @@ following late arrivals from the pin to the flip-flops.
      - mean (ns)
    * - ``clk``
      - slow
-     - 10,840
-     - 1.497 to 1.833
-     - 1.683
+     - 10,891
+     - 1.470 to 1.868
+     - 1.661
    * - ``clk``
      - fast
-     - 10,840
-     - 0.725 to 0.939
-     - 0.825
+     - 10,891
+     - 0.693 to 0.952
+     - 0.804
    * - ``dram_clk``
      - slow
      - 802
-     - 1.144 to 1.512
-     - 1.237
+     - 1.202 to 2.104
+     - 1.353
    * - ``dram_clk``
      - fast
      - 802
-     - 0.540 to 0.810
-     - 0.595
+     - 0.573 to 1.263
+     - 0.659
 
-Sign-off of run AB takes the mean arrival at slow as 1.666 ns (``clk``) and
-1.223 ns (``dram_clk``), and puts the port registers within 0.178 ns and
-0.083 ns of it. These figures are not final while setup is still open. The
-port budgets below count from the registers' mean arrival, so the chip's
-tree should treat each clock pin as a sink whose insertion is that mean. The
-Liberty models carry it in their arcs from the clock pins. The same holds
-for the PHY, since the DFI registers see ``dram_clk`` that much later than
-the pin.
+Every ``clk`` flip-flop lies within 0.207 ns of the mean at slow, against
+the 0.300 ns that the check allows. One ``dram_clk`` flip-flop does not.
+``wbuf.drain_data[32]`` arrives 0.751 ns after the mean at slow and
+0.604 ns at fast, and the other 801 lie within 0.300 ns. It sits behind a
+trunk net that lost its non-default rule in an antenna round of detailed
+routing, and this item of the check is open on run AC.
+
+Sign-off of run AC (83e9139) takes the mean arrival at slow as 1.645 ns
+(``clk``) and 1.336 ns (``dram_clk``), and puts the port registers within
+0.194 ns and 0.095 ns of it. These figures are not final while setup and
+hold are still open (see `Status`_). The port budgets below count from the
+registers' mean arrival, so the chip's tree should treat each clock pin as a
+sink whose insertion is that mean. The Liberty models carry it in their arcs
+from the clock pins. The same holds for the PHY, since the DFI registers see
+``dram_clk`` that much later than the pin.
 
 Resets
 ------
@@ -137,12 +144,12 @@ Resets
      - timing at the port
    * - ``rst_n``
      - ``clk``
-     - north edge, Metal4, x 1,031.52
+     - north edge, Metal4, x 1,026.72
      - bounded to 7.30 ns, no hold check, and to 3.50 ns to
        ``cdc.dram_peer_sync``
    * - ``dram_rst_n``
      - ``dram_clk``
-     - south edge, Metal4, x 786.72
+     - south edge, Metal4, x 787.20
      - bounded to 7.30 ns, no hold check, and to 3.50 ns to
        ``cdc.bus_peer_sync``
 
@@ -427,8 +434,8 @@ and order. The order counts from south to north on the west and east edges
 and from west to east on the north and south edges. Each span is a fixed
 stretch of one edge, set in ``flow/floorplan.tcl`` from the macro places, and
 its pins are spread evenly over the tracks in it on two alternating layers.
-Every pin is 0.2 um wide and 0.72 um long. The placement is the same in every
-run, and the ECO never moves a pin.
+Every pin is 0.2 um wide and 0.72 um long. The order is the same in every
+run, the places follow the macros, and the ECO never moves a pin.
 
 .. list-table::
    :header-rows: 1
@@ -443,70 +450,70 @@ run, and the ECO never moves a pin.
      - ``c1_*``
      - 383
      - west
-     - y 1,002.54 to 1,282.68
+     - y 1,002.54 to 1,278.90
      - Metal3, Metal5
    * - ``c0``
      - ``c0_*``
      - 383
      - west
-     - y 1,285.20 to 1,565.34
+     - y 1,281.42 to 1,557.78
      - Metal3, Metal5
    * - ``c3``
      - ``c3_*``
      - 383
      - east
-     - y 1,002.54 to 1,282.68
+     - y 1,002.54 to 1,278.90
      - Metal3, Metal5
    * - ``c2``
      - ``c2_*``
      - 383
      - east
-     - y 1,285.20 to 1,565.34
+     - y 1,281.42 to 1,557.78
      - Metal3, Metal5
    * - ``io``
      - ``io_*``
      - 276
      - north
-     - x 733.44 to 1,021.44
+     - x 733.44 to 1,017.12
      - Metal2, Metal4
    * - ``control``
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 4
      - north
-     - x 1,026.24 to 1,041.60
+     - x 1,021.44 to 1,036.80
      - Metal2, Metal4
    * - ``scan``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 16
      - north
-     - x 1,045.92 to 1,093.44
+     - x 1,041.60 to 1,089.12
      - Metal2, Metal4
    * - ``dfi_read``
      - ``dfi_rddata*``
      - 66
      - south
-     - x 731.52 to 763.68
+     - x 731.52 to 764.16
      - Metal2, Metal4
    * - ``dfi_command``
      - the other ``dfi_*`` pins
      - 22
      - south
-     - x 766.08 to 776.64
+     - x 766.56 to 777.12
      - Metal2, Metal4
    * - ``dram``
      - ``dram_clk``, ``dram_rst_n``
      - 2
      - south
-     - x 779.04 to 786.72
+     - x 779.52 to 787.20
      - Metal2, Metal4
    * - ``dfi_write``
      - ``dfi_wrdata*``
      - 73
      - south
-     - x 791.04 to 834.72
+     - x 791.52 to 828.00
      - Metal2, Metal4
 
-The positions are those of the floorplan of run S. Within a cluster span the
+The positions are those of the floorplan of run AC. Within a cluster span the
 channels run AR, AW, W, B, R, AC, CR, CD, RACK and WACK from south to north,
 each with its valid and ready first and its address or data last, in bit
 order. All four clusters use the same order, so c0 faces c2 and c1 faces c3
@@ -541,7 +548,7 @@ only over the macros, and the block puts no shape on TopMetal2.
      - x 27.84, 7.68 in from the west core edge
      - full core height
    * - VSS
-     - 64
+     - 63
      - 2.2
      - 31.68
      - x 43.68, 15.84 east of the first VDD strap
@@ -556,7 +563,7 @@ a strap carries 1.7 mA at the mean current density, and fed from its two ends
 only it would add 3.4 mV. The pitch of the chip's TopMetal2 straps is the
 chip's choice and is not given here.
 
-Sign-off measured 102.4 mW for the block on run AB's final database, at the
+Sign-off measured 103.3 mW for the block on run AC's final database, at the
 typical corner over the workload test. The macros draw 5.3 mW of it. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays. The grid is sized on the power map of run 022 (old floorplan,
@@ -572,30 +579,31 @@ each net fed over its TopMetal1 pins. The 3% is therefore the block's share
 from its TopMetal1 pins down. The drop that the chip may spend above those
 pins is not yet given.
 
-The sign-off ir check passes on run AB's final database. With ideal supplies
-at the 64 TopMetal1 pin shapes of each net it found the worst static drops
-below, so the block uses a tenth of its 3% share. The estimate beside them,
-by ``analyze_power_grid`` on the placement of run Q with each cell given its
-typical-corner power scaled to run 022's total and no clock tree, came
-before it (``floorplan.rst``, Estimate).
+The sign-off ir check passes on run AC's final database. With ideal supplies
+at the 64 TopMetal1 pin shapes of VDD and the 63 of VSS it found the worst
+static drops below, so the block uses under a tenth of its 3% share. The
+estimate beside them, by ``analyze_power_grid`` on the placement of run Q
+with each cell given its typical-corner power scaled to run 022's total and
+no clock tree, came before it (``floorplan.rst``, Estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - sign-off, run AB
+     - sign-off, run AC
      - place (um)
      - estimate, run Q
      - place (um)
    * - VDD
-     - 3.30 mV (0.28%)
-     - ``dram_clk`` tree buffer in the gap between rb0 and rb1,
-       (834.7, 125.2)
+     - 3.09 mV (0.26%)
+     - hold delay cell on ``dfi_rddata[6]`` in the gap between rb0 and
+       rb1, (730.8, 49.5)
      - 3.21 mV (0.27%)
      - gap between rb0 and rb1, (737.7, 95.0)
    * - VSS
-     - 3.34 mV (0.28%)
-     - ``dram_clk`` tree buffer, (1,131.2, 348.1)
+     - 3.00 mV (0.25%)
+     - load cell on a ``dram_clk`` leaf net in the same gap,
+       (830.0, 30.0)
      - 2.50 mV (0.21%)
      - west of the centre, (537.6, 770.8)
 
@@ -611,9 +619,9 @@ the die width by a fifth of its height.
    * - item
      - value
    * - size
-     - 516.96 x 347.00 um
+     - 514.68 x 345.49 um
    * - place
-     - x 1,550.88 to 2,067.84 um, y 0 to 347.00 um
+     - x 1,544.04 to 2,058.72 um, y 0 to 345.49 um
    * - neighbours
      - rb1 ends 5 um west of it, and wb2 stands 5 um above it. Neither
        faces it with its pin edge.
@@ -624,7 +632,7 @@ the die width by a fifth of its height.
 
 Inside the corner the chip may place its cells and route on Metal1 to Metal4
 with Via1 to Via4. Metal5 over the corner stays open to the block's router,
-and TopMetal1 carries 15 VDD and 16 VSS straps of the block across it, so
+and TopMetal1 carries 16 VDD and 15 VSS straps of the block across it, so
 both belong to the block there. TopMetal2 is the chip's, as everywhere. The
 block occupies everything west and north of the corner, so the chip's Metal1
 to Metal4 connections to the bank must leave across the south or east die
@@ -634,7 +642,7 @@ The corner is checked twice. ``scripts/check_floorplan.tcl`` checks the
 blockage, the obstructions on all eight layers, and that no instance, row or
 supply shape below Metal5 lies in it. ``scripts/check_final.tcl`` (part
 ``keepout``) reads the cells from the final database and every shape on
-Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run AB's
+Metal1 to Via4 from the final GDS (``scripts/check_keepout.py``). On run AC's
 final database and GDS no cell and no shape on Metal1 to Metal4 or Via1 to
 Via4 lies in the corner.
 
@@ -642,7 +650,7 @@ Note that ``flow/abstract.tcl`` writes the LEF with
 ``-bloat_occupied_layers``, which may cover a used layer with one obstruction
 over the whole outline, corner included. The script therefore cuts the
 obstructions below Metal5 around the corner and reads the LEF back (see
-`Hand-off views`_). The hand-off LEF of run AB's final database has 10
+`Hand-off views`_). The hand-off LEF of run AC's final database has 10
 obstructions, none of them below Metal5 in the corner.
 
 Scan
@@ -672,7 +680,7 @@ by a scan flip-flop.
 chains are stitched by location after the first global placement. Their
 lengths follow from the flip-flop count, but the order along each chain can
 change from run to run, so the patterns must come from the final netlist.
-The chains of run S hold all 11,642 scan flip-flops.
+The chains of run AC hold all 11,693 scan flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -682,10 +690,10 @@ The chains of run S hold all 11,642 scan flip-flops.
      - flip-flops each
    * - 0 to 4
      - ``clk``
-     - 1,807
+     - 1,816
    * - 5
      - ``clk``
-     - 1,805
+     - 1,811
    * - 6, 7
      - ``dram_clk``
      - 401
@@ -710,10 +718,12 @@ with cell models made from the kit's typical Liberty, ``test_mode`` and
 ``scan_en`` high, the resets high and both clocks at 40 ns. Each chain is
 filled with alternating bits and followed by a 32-bit marker of its own, and
 passes when the marker comes back after exactly its traced length. On the
-final netlist of run AB the chains have the lengths of the table above, and
+final netlist of run AC the chains have the lengths of the table above, and
 all eight returned their pattern with no bit wrong. Sign-off times the
-``shift`` mode on run AB with setup met (+1.685 ns at slow) and hold met at
-every corner (+0.027 ns at fast).
+``shift`` mode on run AC with setup met (+1.892 ns at slow). Hold is met at
+typical and misses by 0.087 ns at fast and 0.111 ns at slow at
+``rbuf.rb0.macro/A_DIN[2]``, from ``dfi.ctl_rddata[2]``, as in the
+functional mode.
 
 Hand-off views
 --------------
@@ -756,6 +766,11 @@ The timing models are written with the functional constraints,
 ``test_mode`` at 0, ``scan_en`` free and propagated clocks. The clock ports
 get no driving cell there, since the model would count its delay into
 every arc from the clock, and the chip times its own clock driver.
+
+The views of the final database come from run AC. That database is not
+signed off, and its timing models describe a block that misses setup by
+0.487 ns at the slow corner and hold by 0.087 ns at the fast corner inside
+(see `Status`_).
 
 Kit-update ECO
 ~~~~~~~~~~~~~~
@@ -804,7 +819,8 @@ Status
 The block is not signed off. ``README.md`` gives each target with its latest
 figure and lists what is closed and what is open, and ``signoff/pending``
 holds one row per open sign-off item. The figures on this page come from
-these runs.
+these runs. Run AC's database is built from the RTL of b10b562 with the
+scripts of 214a744, and its sign-off ran on 83e9139.
 
 .. list-table::
    :header-rows: 1
@@ -812,23 +828,32 @@ these runs.
    * - figure
      - source
    * - die, pin places, supply straps, scan chain lengths
-     - floorplan and placement of run S (7569caf)
+     - floorplan, final database and final netlist of run AC
    * - clock insertion delays, port register skew
-     - final database of run AB (bde4eb3, ``runs/036_routed_loads.rst``),
-       ``check_final.tcl`` and sign-off
+     - final database of run AC, ``check_final.tcl`` and sign-off
    * - IR drop, power, shift timing
-     - sign-off of run AB (2026-12-23)
+     - sign-off of run AC
    * - IR drop estimate
      - ``analyze_power_grid`` on the placement of run Q
-   * - keep-out, hand-off LEF, scan shift through all chains
-     - final database, GDS, LEF and netlist of run AB
+   * - keep-out, hand-off views, scan shift through all chains
+     - final database, GDS, hand-off views and netlist of run AC
 
 Not yet done on the current floorplan:
 
-- setup closure. At sign-off run AB misses setup by 0.983 ns at the slow
-  corner in the arbiter's grant loop, while hold and the electrical limits
-  are met at every corner. The timing models therefore describe a block
-  that does not yet meet 137 MHz at the slow corner.
+- setup closure. At sign-off run AC misses setup by 0.487 ns at the slow
+  corner over 181 endpoints, the worst from ``io.ar_addr_q[28]`` to
+  ``io.cfg_offset[10]`` in the I/O port. 149 of the endpoints lie in the
+  arbiter (worst -0.355 ns, ``arb.line_equal_q[28]`` to
+  ``arb.entry_line[195]``), 28 in the I/O port, 3 in the crossbar and 1 in
+  a cluster port. The timing models therefore describe a block that does
+  not yet meet 137 MHz at the slow corner.
+- hold. ``dram_clk`` misses by 0.087 ns at fast and 0.111 ns at slow at
+  ``rbuf.rb0.macro/A_DIN[2]``, from ``dfi.ctl_rddata[2]``, in both modes.
+- the electrical limits and the clock-pin slew. At sign-off 6 pins are over
+  their slew limit and 1 over its capacitance limit, and the clock-pin slew
+  at typical is 150.05 ps on 2 pins against 150 ps.
+- the ``dram_clk`` arrivals. ``wbuf.drain_data[32]`` arrives 0.751 ns after
+  the mean at slow, against 0.300 ns.
 - the kit-update ECO through sign-off. Its run on run Z's final database
   (``runs/034_eco_antenna_in_routing.rst``) passes routing, DRC, LVS and
   antenna at sign-off, and misses setup by 1.960 ns at slow, the clock-pin
@@ -836,4 +861,5 @@ Not yet done on the current floorplan:
   capacitance limit on 10 pins. Its views are those of that database.
   On run AB's final database (``runs/037_eco_routed_loads.rst``) a partial
   sign-off read setup -1.295 ns and 2 capacitance pins and 1 slew pin over
-  their limits, and no views were built from it.
+  their limits, and no views were built from it. The ECO has not been run
+  on run AC's database.
