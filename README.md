@@ -261,11 +261,10 @@ Open:
   project's checks were not run or not read on it, and its database went
   with the build folder when the machine was replaced
 - hand-off: `make handoff` writes every view for the final and the ECO
-  database, and `doc/integration.rst` holds the integration notes. The
-  views were last built from run AB's final database (bde4eb3) and record
-  034's ECO database (e9a3258), on the earlier RTL, and not yet from run
-  AC's. The figures of `doc/integration.rst` and `doc/floorplan.rst` are
-  still run AB's and run S's, of the earlier RTL. Neither database is
+  database, and `doc/integration.rst` holds the integration notes, whose
+  figures are run AC's. `make handoff-views` built the frozen views from
+  run AC's final database. The ECO's views were last built from record
+  034's database (e9a3258), on the earlier RTL. Neither database is
   signed off
 - known weakness: a master that fills all 16 write-buffer slots with writes
   whose W data waits for its own coherent reads still deadlocks, because
