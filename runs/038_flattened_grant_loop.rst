@@ -165,3 +165,57 @@ yet.
 
 .. image:: 038_flattened_grant_loop.png
    :width: 480
+
+Second pass of the stage (run AD)
+---------------------------------
+
+Since 8554c03 ``routed_loads.tcl`` runs again on its own result
+(``routed_loads_2.odb``), because the first pass leaves nets that it
+routed again, or drove one step stronger, over a limit. A hold repair on
+the extraction, tried in the same commit before the stage's global-route
+estimate, was taken out again in 50bc922: after it the estimate read
+setup +0.691 ns, the estimate's own hold repair buffered 293 endpoints,
+and the incremental global route of 1,324 nets stopped on congestion
+(``GRT-0116``).
+
+``make final gds`` on 50bc922 in a copy of run AC's build folder (8
+threads) ran the first pass again to run AC's figures (895 nets, -0.487
+ns), then the second::
+
+   heavily loaded nets: 58 (capacitance 3 slew 2 setup 53)
+   heavily loaded drivers: 42 given the next drive, 16 buffered
+   215 nets to route again
+   final: clk setup at slow, WNS -0.347 ns, TNS -19.132 ns
+   final: dram_clk hold at fast, WNS -0.087 ns, TNS -0.147 ns
+
+The router went 2,485, 195, 106 and 0 violations, and no net was over the
+antenna ratio (622 s for the pass).
+
+Sign-off of run AD, on c75371f with ``--record``::
+
+   OPEN  electrical   15 of 19 items passed, 229 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst _214444_/A2 2.982 ns (at most 2.507)
+   OPEN  slack        31 of 36 items passed, 233 s
+           fail setup/func/slow_1p08V_125C: -0.34737 ns (at least 0), arb.line_equal_q[28]$_DFF_PN1_/Q to arb.entry_line[195]$_DFFE_PN0P_/D; 157 of 23825 endpoints miss, by 17.72 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.086705 ns (at least 0), dfi.ctl_rddata[2]$_DFF_PN0_/Q to rbuf.rb0.macro/A_DIN[2]; 2 of 23779 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 888 s
+           fail slew/func/typ_1p20V_25C: 150.16 ps (at most 150), txn.g_entry[0].wb_slot_q[3]$_DFF_PN0_/CLK; 3 of 11693 pins over
+   PASS  drc          3 of 3 items passed, 2940 s
+   SIGNOFF OPEN lichen_fsb (not signed off): 26 passed; open: slack, clocks, electrical
+
+Routing, DRC, LVS, antenna, IR drop (0.26%, 103.3 mW) and port skew
+(0.195 ns) pass, each miss stands under its pending row, and the project's
+checks give run AC's results again: hold buffers 0.67%, keep-out, outline
+and ``clk`` arrivals pass, the scan shift and the four-state simulation
+pass, and ``dram_clk`` fails on the same flip-flop (0.765 ns). The
+``--record`` rows in ``runs/signoff.csv`` are run AD's.
+
+The capacitance pins are gone, and 141 of the 157 failing endpoints are
+in the arbiter (TNS -16.3 ns), 14 in the I/O port (worst -0.289 ns from
+the port ``io_rready`` to ``io.rdata[32]``), 1 in the crossbar and 1 in a
+cluster port. The slew pins that remain are the far ends of long nets.
+``net30461`` to ``_214444_/A2`` was listed in both passes and its slew rose
+from 2.73 to 2.98 ns, because a stronger driver or a buffer beside the
+driver does not shorten the wire. Such nets need a repeater along the
+wire. The ``dram_clk`` arrival (0.765 ns) and the hold miss at
+``rbuf.rb0.macro/A_DIN[2]`` are unchanged.

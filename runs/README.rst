@@ -391,3 +391,13 @@ Records of the runs are in this folder.
      - 0 router violations; SIGNOFF FAIL on clocks (clock-pin slew 150.05 ps on 2 pins) and electrical (6 slew pins, 1 capacitance pin), slack open; routing, DRC, LVS, antenna, IR pass
      - 1,566,014 (final)
      - 038_flattened_grant_loop
+   * - AD: a second pass of ``routed_loads.tcl``
+     - c75371f (scripts of 50bc922, 8 threads), on run AC's detailed routes
+     - final database and GDS; sign-off run
+     - -0.347 / -17.72 (sign-off, 157 endpoints)
+     - +0.387 / 0 (flow extraction)
+     - -0.111 (slow), -0.087 (fast), sign-off, one SRAM data pin
+     - 0 (after the tree)
+     - 0 router violations; SIGNOFF OPEN: slack, clocks (150.16 ps on 3 pins) and electrical (4 slew pins) under their pending rows; routing, DRC, LVS, antenna, IR pass
+     - 1,566,401 (final)
+     - 038_flattened_grant_loop
