@@ -208,12 +208,14 @@ Open:
   (50bc922), because the global-route estimate after it read setup
   +0.691 ns and its own hold repair then buffered 293 endpoints, which
   stopped the incremental global route on congestion
-- electrical: 6 slew pins and 1 capacitance pin over their limits (run AC,
-  worst `place33439/X` at 713.9 fF against 600 fF, a `buf_2` that the
-  stage had given the next drive from `buf_1`)
-- clocks: clock-pin slew at typical 150.05 ps on 2 of 11,693 pins (run AC)
+- electrical: 4 slew pins over the limit at slow (run AD, worst
+  `_214444_/A2` 2.982 ns against 2.507 ns), at the far ends of long routed
+  nets, which a stronger driver or a buffer beside the driver cannot fix
+  and a repeater along the wire would (run AC: 6 slew pins and 1
+  capacitance pin)
+- clocks: clock-pin slew at typical 150.16 ps on 3 of 11,693 pins (run AD)
 - the clock arrivals of `dram_clk`: one flip-flop, `wbuf.drain_data[32]`,
-  arrives 0.751 ns after the mean at slow (run AC), behind the trunk net
+  arrives 0.765 ns after the mean at slow (run AD; run AC 0.751 ns), behind the trunk net
   `clock_dram_clk_trunk_2_4_net`, which got two antenna diodes in the first
   antenna round of `detail_route.tcl` and lost its non-default rule in that
   round's incremental global route (`GRT-0273`). The latest `dram_clk` sink
