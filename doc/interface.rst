@@ -209,10 +209,14 @@ The waits are:
   same line is in the transaction table (see below). WriteNoSnoop,
   ReadNoSnoop and the write-back class (WriteBack, WriteClean, WriteEvict,
   Evict) never wait for a line.
-- a coherent request waits while a port that it would snoop has both its
-  snoop registers in use.
-- a cluster port holds at most eight reads awaiting RACK and four supported
-  writes awaiting B, and one unsupported read until its last R beat. A ReadNoSnoop also waits while the
+- a coherent request waits while a port that it would snoop holds a snoop
+  that it has not accepted. The block sees this four cycles late, so a
+  request whose handshake falls in those cycles still goes out, and its
+  snoop waits in the port's spare register.
+- each port, the ACE-Lite port included, holds at most four writes awaiting
+  B, and a cluster port eight reads awaiting RACK, unsupported ones
+  included. A cluster port also holds one unsupported read until its last
+  R beat. A ReadNoSnoop also waits while the
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.
@@ -239,8 +243,10 @@ presents then may be the one just granted. A port that
 waits for a line is therefore granted it before any other port is granted
 that line twice. For example, while I/O masters poll a flag in line X with
 back-to-back ReadOnce requests and c0 waits to write X, c0 is granted X
-after at most one further ReadOnce. The reservation only orders grants to
-the reserved line. Requests to other lines, and ReadNoSnoop, WriteNoSnoop
+after at most one further ReadOnce. Only a presented request reserves. One that its own port holds back (same
+ID, its read or write limit) takes none, and a reservation ends when its
+port no longer presents a coherent request for the line. The reservation
+only orders grants to the reserved line. Requests to other lines, and ReadNoSnoop, WriteNoSnoop
 and the write-back class, are granted as before.
 
 The order in which the block completes two requests to different lines is
@@ -345,14 +351,14 @@ for ownership) instead of the write there.
 Response timing
 ~~~~~~~~~~~~~~~
 
-A cache-to-cache beat for a cluster reaches the requester's R channel within
-four cycles of its CD handshake (``rvalid`` in the third cycle after the handshake) when the
+A cache-to-cache beat for a cluster reaches the requester's R channel in the
+third cycle after its CD handshake (``rvalid`` high in that cycle) when the
 requester's R channel is idle. When it is busy with another line or stalled
 by ``rready``, the beat goes into the stall buffer and the line is sent from
 there later. The owner's CD channel never waits for the requester. A beat's
-R order is the CD order. An ACE-Lite ReadOnce is sent from the buffer that
-captures its line, so the four-cycle bound applies to cluster requesters
-only.
+R order is the CD order. An ACE-Lite ReadOnce served by a cluster is captured in the
+stall buffer and sent from there, and one served from DRAM from the read
+buffer, so the bound above applies to cluster requesters only.
 
 Lines from DRAM are sent in wrapping order from ``araddr[5:3]``. A port sends
 one line at a time on R. Among lines ready for one port, the order is free.
@@ -424,8 +430,9 @@ which is free. For example, when c0 and c3 both write bytes of X with
 WriteNoSnoop and c3's W beats arrive first, c0's bytes are the ones left in
 DRAM where both wrote.
 
-``wready`` rises once the write has been granted and never waits for a snoop
-or for another write.
+``wready`` rises once the write has been granted. It may fall while the
+write-buffer port carries other ports' W beats or owners' lines, and never
+waits for a snoop or for another write to complete.
 
 B is sent once every W beat is in the buffer. It never waits for a snoop,
 because a WriteBack's B can be queued behind it on the same port while that
@@ -515,8 +522,9 @@ slots and combine as cluster requests. The io port keeps the same-ID rule of
 the clusters: a read waits while a read with its ID has not finished its last
 R beat, and a write while a write with its ID has not had its B handshake.
 Non-snooping ACE-Lite reads use read-buffer slots 8 to 31 (up to 24 lines in
-flight). The port answers register packets in arrival order, after every
-earlier request of the same channel.
+flight). Register packets are accepted by the port itself, outside the arbiter. The
+port answers them in arrival order, after every earlier request of the same
+channel.
 
 The register window is ``0xFF_FFFF_0000`` to ``0xFF_FFFF_FFFF``. A register
 packet addresses one 64-bit register at ``addr[15:3]``. ``addr[2:0]`` must be
@@ -652,7 +660,7 @@ read data any number of cycles later, in order. Cycles without a command are
 DESELECT (``dfi_cs_n`` high). Every JEDEC timing of the ``DRAM_TIMING``
 registers is kept. tWR and tWTR count from the end of the write burst (the
 WRITE plus five cycles for burst length 8). A WRITE follows a READ by at
-least the CAS latency rounded up plus four cycles, and a PRECHARGE follows a
+least the CAS latency of the code in force, rounded up, plus four cycles, and a PRECHARGE follows a
 READ by at least four cycles. A REFRESH is issued on average every tREFI
 cycles, after all banks are precharged. The first follows the end of
 initialization (the 200 cycles included) by at most tREFI. After a change of tREFI, the first
@@ -665,6 +673,10 @@ Initialization runs after each release of ``dram_rst_n``, once
 01, DLL enabled), MRS (bank 00, DLL reset, burst length 8 sequential, the
 CAS latency code), PRECHARGE ALL, two REFRESH, MRS without DLL reset, then
 200 cycles before the first READ. ``STATUS.DRAM_READY`` rises after that.
+The CAS latency code reaches the DRAM only here, and either reset returns it
+to 2, so a part that needs another code gets it written after ``dram_rst_n``
+is released and before the PHY raises ``dfi_init_complete``. A code written
+in that window is carried by both MRS commands of initialization.
 
 Resets
 ------
@@ -678,7 +690,10 @@ A reset of one domain alone has these outcomes.
 - every DRAM read that was in flight, or arrives meanwhile, is answered with
   SLVERR (all beats zero data, IsShared undefined). Reads served by a
   cluster are answered normally, and so is MakeUnique. A CleanUnique or
-  Evict may be answered OKAY or SLVERR.
+  Evict may be answered OKAY or SLVERR. A coherent read served from DRAM
+  counts from its last CR: it gets SLVERR if that falls while the DRAM
+  domain is in reset, and is served normally once the crossings are
+  cleared.
 - every write in the write buffer is lost and counted in ``LOST_WRITES``,
   with ``IRQ_STATUS.LOST_WRITE`` set. A write that had not had its B gets B
   with SLVERR. Writes that arrive meanwhile, or are granted while the

@@ -441,20 +441,18 @@ Stale copy reserving a line (``pipeline_stale_reserve``)
    coherent request with a read of the same line from another port and
    checks that the read is granted once the entry retires.
 
-Changes to the interface
-------------------------
+What the models settled
+-----------------------
 
-The models show that ``doc/interface.rst`` needs these changes.
+The models settled three rules, which "Lichen-FSB interface" now states.
 
-- "a port that was granted is not granted again in the next two cycles. One
-  port alone therefore gets a grant at most every third cycle." becomes "in
-  the next three cycles" and "at most every fourth cycle", unless the port
-  stops loading its edge register when its grant arrives.
-- "a coherent request waits while a port that it would snoop has both its
-  snoop registers in use" gains "counting a snoop granted in the previous
-  cycle".
-- The reservation rule should say that a request whose port was granted in
-  the last cycles does not reserve, or name the copies that the holdoff
-  ignores. As written, "the first port whose coherent request waits for a
-  line held by a table entry" includes the stale copy of a request that
-  has just been granted (``pipeline_stale_reserve``).
+- The hold-off after a grant stays at two cycles, because the port stops
+  loading its edge register when its grant arrives. Request acceptance keeps
+  "a port that was granted is not granted again in the next two cycles".
+- A coherent request waits while a port that it would snoop holds a snoop
+  that it has not accepted, which the block sees four cycles late. Request
+  acceptance says so, with the spare register that takes the snoop of a
+  request granted in those cycles.
+- The copy of a request that has just been granted takes no reservation
+  (``pipeline_stale_reserve``). The reservation paragraph of Request
+  acceptance says which copy is kept out.

@@ -71,7 +71,7 @@ source. Run AC is the same chain with one pass of `routed_loads.tcl`.
 | hold, both clocks, slow and fast | met with 50 ps uncertainty | `clk` met (+0.039 ns at fast); `dram_clk` misses at one SRAM data pin, `dfi.ctl_rddata[2]` to `rbuf.rb0.macro/A_DIN[2]`, -0.111 ns at slow and -0.087 ns at fast, in `func` and `shift` | sign-off, run AD, open |
 | scan shift | both clocks at 40 ns | setup met in `shift`; hold misses at the same SRAM data pin | sign-off, run AD, open |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
-| `c2c_line_cycles` | at most 8.0 | 8.00 | same |
+| `c2c_line_cycles` | at most 8.0 | 8.00, measured with owners answering in turn; one owner alone sends a line every ten cycles, because `cdready` stays low for two cycles after each line | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
