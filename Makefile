@@ -274,7 +274,7 @@ final-checks: $(BUILD)/final.odb $(BUILD)/final.gds
 scan-shift: $(BUILD)/final.v
 	SCAN_BUILD=$(BUILD)/scan_shift SCAN_JOBS=$(NUM_CORES) scripts/scan_shift.sh $<
 
-# no control output unknown after reset, four-state RTL simulation
+# no control output unknown in reset or after it, four-state RTL simulation
 xcheck:
 	scripts/xcheck
 

@@ -291,13 +291,15 @@ report line it cannot parse fails too.
 | part `keepout` | cells in the southeast corner, read from the database, and every shape on Metal1 to Metal4 and Via1 to Via4 inside it, read exactly from the final GDS by `scripts/check_keepout.py` (KLayout) | no cell, no shape with area inside the corner |
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
 | part `outline` | the die and the starting utilization of the floorplan database, the netlist as it enters placement (scan flip-flops in, synthesis buffers out, macros in) | aspect 1.2 within 1%, 54% within 1 point, die area inside the `die_area_um2` goal |
-| `scripts/xcheck` | four-state Icarus simulation of the RTL | no control output unknown after reset |
+| `scripts/xcheck` | four-state Icarus simulation of the RTL, written as plain Verilog by Yosys, with idle inputs and each reset released a little after its own clock's fourth rising edge. The 55 control outputs (47 on `clk`, 8 on `dram_clk` with `dfi_wrdata_en` and `dfi_rddata_en`) are sampled at every falling edge of their own clock, in reset and for 40 cycles after it. Data, address, ID, response, mask and scan-out buses are not checked. On the RTL of b10b562 all 55 are known throughout | no control output unknown in reset or in the 40 cycles after it |
 | `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/eco.tcl`'s against `eco/route.tcl`'s, and the clock trunk nets (non-default rule), which the ECO routes again, in `eco/eco.tcl`'s database against the frozen one; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
 
 `tests/cases/final_cases.sh`, `scan_cases.sh`, `keepout_cases.sh` (a GDS
 with one Metal2 wire moved into the corner), `outline_cases.sh` (the die of
-run 022, sized before scan replacement) and `floorplan_cases.sh` make the bad
-inputs from good ones and expect each failure. `tests/cases/kept_wires_cases.sh`
+run 022, sized before scan replacement), `floorplan_cases.sh` and
+`xcheck_cases.sh` (copies of `rtl/` in which `bvalid_q` of the cluster ports,
+or the sequencer's read history behind `dfi_rddata_en`, has lost its reset)
+make the bad inputs from good ones and expect each failure. `tests/cases/kept_wires_cases.sh`
 (made-up wire lists, run by CI) expects `eco/kept_wires.py` to fail on a kept
 net without its wire, a cut net, an unparsed line and an empty list.
 
