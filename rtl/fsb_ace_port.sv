@@ -246,6 +246,7 @@ module fsb_ace_port
   logic [1:0]              wq_tail_q;
   logic [1:0]              wq_write_q;
   logic [2:0]              wq_count_q;
+  logic [2:0]              w_owed_q;
   logic                    wq_full;
   logic                    w_none;
   logic                    w_keep;
@@ -388,6 +389,7 @@ module fsb_ace_port
       wq_tail_q <= '0;
       wq_write_q <= '0;
       wq_count_q <= '0;
+      w_owed_q <= '0;
       w_count_q <= '0;
     end else begin
       if (aw_grant || aw_local) begin
@@ -428,6 +430,7 @@ module fsb_ace_port
         wq_head_q <= wq_head_q + 2'd1;
       end
       wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
+      w_owed_q <= w_owed_q + 3'(aw_grant || aw_local) - 3'(w_line_end || w_none);
     end
   end
 
@@ -438,9 +441,11 @@ module fsb_ace_port
   logic [1:0] wf_count_q;
   logic       wready_q;
 
-  assign w_none = wq_valid_q[wq_write_q] && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q];
+  // The W pointer wraps onto the oldest write when four await B. A count of
+  // the writes that still owe W beats decides whether it has a target.
+  assign w_none = w_owed_q != '0 && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q];
   assign w_keep = !wq_discard_q[wq_write_q] && !wq_drop_q[wq_write_q] && !wq_error_q[wq_write_q];
-  assign w_target_ready = wq_valid_q[wq_write_q] && !w_none;
+  assign w_target_ready = w_owed_q != '0 && !w_none;
   assign w_accept = wvalid && wready_q;
 
   // two-beat queue towards the write buffer

@@ -199,6 +199,7 @@ module fsb_io_port
   logic [1:0]              wq_tail_q;
   logic [1:0]              wq_write_q;
   logic [2:0]              wq_count_q;
+  logic [2:0]              w_owed_q;
   logic                    wq_full;
 
   assign wq_full = wq_count_q == 3'(WQ);
@@ -281,6 +282,7 @@ module fsb_io_port
       wq_tail_q <= '0;
       wq_write_q <= '0;
       wq_count_q <= '0;
+      w_owed_q <= '0;
       w_count_q <= '0;
     end else begin
       if (aw_grant || aw_local) begin
@@ -322,6 +324,7 @@ module fsb_io_port
         wq_head_q <= wq_head_q + 2'd1;
       end
       wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
+      w_owed_q <= w_owed_q + 3'(aw_grant || aw_local) - 3'(w_line_end);
     end
   end
 
@@ -331,7 +334,9 @@ module fsb_io_port
   logic       wready_q;
   logic       wf_push;
 
-  assign w_target_ready = wq_valid_q[wq_write_q];
+  // The W pointer wraps onto the oldest write when four await B. A count of
+  // the writes that still owe W beats decides whether it has a target.
+  assign w_target_ready = w_owed_q != '0;
   assign w_accept = wvalid && wready_q;
   assign wf_push = w_accept && !wq_discard_q[wq_write_q] && !wq_register_q[wq_write_q] && !wq_error_q[wq_write_q];
 
