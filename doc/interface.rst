@@ -212,7 +212,7 @@ The waits are:
 - a coherent request waits while a port that it would snoop has both its
   snoop registers in use.
 - a cluster port holds at most eight reads awaiting RACK and four supported
-  writes awaiting B, and one unsupported read until its last R beat. A ReadNoSnoop also waits while the
+  writes awaiting B, and one unsupported read until the handshake of its last R beat. A ReadNoSnoop also waits while the
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.

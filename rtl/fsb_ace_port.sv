@@ -695,7 +695,13 @@ module fsb_ace_port
   assign rlast = rlast_q;
   assign rid = rid_q;
 
-  // SLVERR lines for unsupported reads, sent while the crossbar holds off this port
+  // SLVERR lines for unsupported reads, sent while the crossbar holds off this
+  // port. The hold ends at the handshake of the last SLVERR beat, because the
+  // crossbar counts the output register as free once the hold drops.
+  logic error_end;
+
+  assign error_end = r_handshake && rlocal_q && rlast_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_pending_q <= 1'b0;
@@ -708,17 +714,19 @@ module fsb_ace_port
         error_pending_q <= 1'b1;
         error_id_q <= ar_id_q;
       end
-      rline_hold <= error_pending_q && !(r_from_error && error_count_q == 3'd7);
+      rline_hold <= error_pending_q && !error_end;
       if (error_pending_q && !error_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid
-          && !(rvalid_q && !rlast_q)) begin
+          && !(rvalid_q && (!rlast_q || rlocal_q))) begin
         error_line_q <= 1'b1;
       end
       if (r_from_error) begin
         error_count_q <= error_count_q + 3'd1;
         if (error_count_q == 3'd7) begin
           error_line_q <= 1'b0;
-          error_pending_q <= 1'b0;
         end
+      end
+      if (error_end) begin
+        error_pending_q <= 1'b0;
       end
     end
   end

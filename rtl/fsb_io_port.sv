@@ -630,10 +630,14 @@ module fsb_io_port
   assign rid = rid_q;
 
   // local lines: register read data and SLVERR lines, sent while the
-  // crossbar holds off this port
+  // crossbar holds off this port. The hold ends at the handshake of the last
+  // local beat, because the crossbar counts the output register as free once
+  // the hold drops.
   logic local_ready;
+  logic local_end;
 
   assign local_ready = (local_pending_q && !reg_read_q) || reg_rsp_q;
+  assign local_end = r_handshake && rlocal_q && rlast_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,8 +653,9 @@ module fsb_io_port
         local_len_q <= ar_len_q;
         local_id_q <= ar_id_q;
       end
-      rline_hold <= local_pending_q && !local_done;
-      if (local_ready && !local_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid) begin
+      rline_hold <= local_pending_q && !local_end;
+      if (local_ready && !local_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid
+          && !(rvalid_q && rlocal_q)) begin
         local_line_q <= 1'b1;
       end
       if (r_from_local) begin
@@ -659,6 +664,8 @@ module fsb_io_port
       if (local_done) begin
         local_count_q <= '0;
         local_line_q <= 1'b0;
+      end
+      if (local_end) begin
         local_pending_q <= 1'b0;
       end
     end
