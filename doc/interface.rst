@@ -215,8 +215,8 @@ The waits are:
   snoop waits in the port's spare register.
 - each port, the ACE-Lite port included, holds at most four writes awaiting
   B, and a cluster port eight reads awaiting RACK, unsupported ones
-  included. A cluster port also holds one unsupported read until its last
-  R beat. A ReadNoSnoop also waits while the
+  included. A cluster port also holds one unsupported read until the
+  handshake of its last R beat. A ReadNoSnoop also waits while the
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.

@@ -246,6 +246,7 @@ module fsb_ace_port
   logic [1:0]              wq_tail_q;
   logic [1:0]              wq_write_q;
   logic [2:0]              wq_count_q;
+  logic [2:0]              w_owed_q;
   logic                    wq_full;
   logic                    w_none;
   logic                    w_keep;
@@ -388,6 +389,7 @@ module fsb_ace_port
       wq_tail_q <= '0;
       wq_write_q <= '0;
       wq_count_q <= '0;
+      w_owed_q <= '0;
       w_count_q <= '0;
     end else begin
       if (aw_grant || aw_local) begin
@@ -428,6 +430,7 @@ module fsb_ace_port
         wq_head_q <= wq_head_q + 2'd1;
       end
       wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
+      w_owed_q <= w_owed_q + 3'(aw_grant || aw_local) - 3'(w_line_end || w_none);
     end
   end
 
@@ -438,9 +441,11 @@ module fsb_ace_port
   logic [1:0] wf_count_q;
   logic       wready_q;
 
-  assign w_none = wq_valid_q[wq_write_q] && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q];
+  // The W pointer wraps onto the oldest write when four await B. A count of
+  // the writes that still owe W beats decides whether it has a target.
+  assign w_none = w_owed_q != '0 && wq_kind_q[wq_write_q] == REQ_EVICT && !wq_discard_q[wq_write_q];
   assign w_keep = !wq_discard_q[wq_write_q] && !wq_drop_q[wq_write_q] && !wq_error_q[wq_write_q];
-  assign w_target_ready = wq_valid_q[wq_write_q] && !w_none;
+  assign w_target_ready = w_owed_q != '0 && !w_none;
   assign w_accept = wvalid && wready_q;
 
   // two-beat queue towards the write buffer
@@ -690,7 +695,13 @@ module fsb_ace_port
   assign rlast = rlast_q;
   assign rid = rid_q;
 
-  // SLVERR lines for unsupported reads, sent while the crossbar holds off this port
+  // SLVERR lines for unsupported reads, sent while the crossbar holds off this
+  // port. The hold ends at the handshake of the last SLVERR beat, because the
+  // crossbar counts the output register as free once the hold drops.
+  logic error_end;
+
+  assign error_end = r_handshake && rlocal_q && rlast_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_pending_q <= 1'b0;
@@ -703,17 +714,19 @@ module fsb_ace_port
         error_pending_q <= 1'b1;
         error_id_q <= ar_id_q;
       end
-      rline_hold <= error_pending_q && !(r_from_error && error_count_q == 3'd7);
+      rline_hold <= error_pending_q && !error_end;
       if (error_pending_q && !error_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid
-          && !(rvalid_q && !rlast_q)) begin
+          && !(rvalid_q && (!rlast_q || rlocal_q))) begin
         error_line_q <= 1'b1;
       end
       if (r_from_error) begin
         error_count_q <= error_count_q + 3'd1;
         if (error_count_q == 3'd7) begin
           error_line_q <= 1'b0;
-          error_pending_q <= 1'b0;
         end
+      end
+      if (error_end) begin
+        error_pending_q <= 1'b0;
       end
     end
   end

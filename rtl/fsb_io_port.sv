@@ -199,6 +199,7 @@ module fsb_io_port
   logic [1:0]              wq_tail_q;
   logic [1:0]              wq_write_q;
   logic [2:0]              wq_count_q;
+  logic [2:0]              w_owed_q;
   logic                    wq_full;
 
   assign wq_full = wq_count_q == 3'(WQ);
@@ -281,6 +282,7 @@ module fsb_io_port
       wq_tail_q <= '0;
       wq_write_q <= '0;
       wq_count_q <= '0;
+      w_owed_q <= '0;
       w_count_q <= '0;
     end else begin
       if (aw_grant || aw_local) begin
@@ -322,6 +324,7 @@ module fsb_io_port
         wq_head_q <= wq_head_q + 2'd1;
       end
       wq_count_q <= wq_count_q + 3'(aw_grant || aw_local) - 3'(b_send);
+      w_owed_q <= w_owed_q + 3'(aw_grant || aw_local) - 3'(w_line_end);
     end
   end
 
@@ -331,7 +334,9 @@ module fsb_io_port
   logic       wready_q;
   logic       wf_push;
 
-  assign w_target_ready = wq_valid_q[wq_write_q];
+  // The W pointer wraps onto the oldest write when four await B. A count of
+  // the writes that still owe W beats decides whether it has a target.
+  assign w_target_ready = w_owed_q != '0;
   assign w_accept = wvalid && wready_q;
   assign wf_push = w_accept && !wq_discard_q[wq_write_q] && !wq_register_q[wq_write_q] && !wq_error_q[wq_write_q];
 
@@ -625,10 +630,14 @@ module fsb_io_port
   assign rid = rid_q;
 
   // local lines: register read data and SLVERR lines, sent while the
-  // crossbar holds off this port
+  // crossbar holds off this port. The hold ends at the handshake of the last
+  // local beat, because the crossbar counts the output register as free once
+  // the hold drops.
   logic local_ready;
+  logic local_end;
 
   assign local_ready = (local_pending_q && !reg_read_q) || reg_rsp_q;
+  assign local_end = r_handshake && rlocal_q && rlast_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,8 +653,9 @@ module fsb_io_port
         local_len_q <= ar_len_q;
         local_id_q <= ar_id_q;
       end
-      rline_hold <= local_pending_q && !local_done;
-      if (local_ready && !local_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid) begin
+      rline_hold <= local_pending_q && !local_end;
+      if (local_ready && !local_line_q && rline_idle && rline_hold && rf_count_q == '0 && !rbeat_valid
+          && !(rvalid_q && rlocal_q)) begin
         local_line_q <= 1'b1;
       end
       if (r_from_local) begin
@@ -654,6 +664,8 @@ module fsb_io_port
       if (local_done) begin
         local_count_q <= '0;
         local_line_q <= 1'b0;
+      end
+      if (local_end) begin
         local_pending_q <= 1'b0;
       end
     end
