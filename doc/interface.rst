@@ -440,8 +440,12 @@ the slots that hold data for DRAM: slots whose W beats are complete, and
 dirty-line slots from their grant until they drain or are freed. On a
 match, the read waits until every matching slot has drained. It does not
 wait for a slot whose W beats are still missing, or for any other slot.
-Otherwise reads go ahead of posted writes. Writes drain when
-no read waits, or when more than ``CONTROL.WB_WATERMARK`` slots are in use.
+Otherwise reads go ahead of posted writes. Writes drain when no read waits,
+or when more than ``CONTROL.WB_WATERMARK`` slots are in use, and in that
+second case a waiting read still goes after at most four write lines. The
+sequencer counts the write lines that it starts while a read waits at the
+head of its queue, starts that read once the count reaches four, and clears
+the count when it starts a read line.
 
 Non-coherent requests (ReadNoSnoop, WriteNoSnoop) of a line that a cluster
 holds dirty see or overwrite DRAM only. Keeping such lines out of the caches

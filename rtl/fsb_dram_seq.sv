@@ -295,24 +295,42 @@ module fsb_dram_seq #(
   end
 
   // next line
-  logic op_free;
-  logic write_ready;
-  logic write_urgent;
-  logic read_go;
-  logic write_go;
-  logic load_read;
-  logic load_write;
+  localparam logic [2:0] WRITE_TURNS = 3'd4;
 
+  logic       op_free;
+  logic       write_ready;
+  logic       write_urgent;
+  logic       read_go;
+  logic       write_go;
+  logic       load_read;
+  logic       load_write;
+  logic [2:0] write_turns;
+
+  // Above the watermark writes go first, but a waiting read still gets the
+  // next line after WRITE_TURNS write lines. Refills keep the buffer above the
+  // watermark while writes stream, so without the count a read could wait for
+  // as long as they come.
   assign op_free = ~op_valid | (do_column & op_half);
   assign write_ready = slot_valid;
-  assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending;
+  assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending & (write_turns != WRITE_TURNS);
   assign read_go = dcmd_valid & ~write_urgent;
 
   // a pending timing change stops new drains
-  assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | dwb_over_watermark);
+  assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | write_urgent);
   assign load_read = running & op_free & ~flush & read_go;
   assign load_write = running & op_free & ~flush & write_go;
   assign dcmd_ready = load_read;
+
+  // write lines started while a read waits
+  always_ff @(posedge dram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_turns <= '0;
+    end else if (load_read) begin
+      write_turns <= '0;
+    end else if (load_write & dcmd_valid) begin
+      write_turns <= write_turns + 3'd1;
+    end
+  end
 
   always_ff @(posedge dram_clk or negedge rst_n) begin
     if (!rst_n) begin
