@@ -595,10 +595,11 @@ An event sets its ``IRQ_STATUS`` bit, and ``io_irq`` follows a change of
 A register write takes the bytes whose strobes are set. ``LOST_WRITES`` is
 cleared by any write. A write to ``DRAM_TIMING0`` or ``DRAM_TIMING1`` is
 applied by handshake: the block stops issuing DRAM commands from the bus
-side, waits until the command queue and the current burst have drained,
-passes the value across, and returns B only after the DRAM side has taken
-it. Register packets behind it wait. A DRAM command issued before the B
-is timed with the old values, one issued after it with the new values. Each
+side, waits until the command queue has drained and the data enables of
+every command already issued have ended, passes the value across, and
+returns B only after the DRAM side has taken it. Register packets behind it
+wait. A DRAM command issued before the B is timed with the old values, one
+issued after it with the new values. Each
 timing is counted with the value in force when the command that starts it
 was issued, so a REFRESH issued before the B keeps
 the old tRFC. ``STATUS.CFG_BUSY`` is 1 from the AW handshake of such a

@@ -664,9 +664,13 @@ module fsb_dram_seq #(
   // after the change is timed by the new values. It also waits while a
   // refresh is due or falls due in this cycle. The interval reloads at that
   // point, so a REFRESH issued after the B would otherwise start an interval
-  // of the old tREFI.
+  // of the old tREFI. The data enables are taken from the command histories
+  // at the live WRLAT and RDDATA_EN, so both histories and every enable stage
+  // must be empty too, or an old command would open a window at the new distance.
   assign dseq_idle = ~op_valid & read_empty & write_empty & (all_wait == '0) & (issue_command == CMD_DESELECT)
                    & (command_stage[0][18:15] == CMD_DESELECT) & (command_stage[1][18:15] == CMD_DESELECT)
-                   & ~refresh_due & (refresh_count != '0);
+                   & ~refresh_due & (refresh_count != '0)
+                   & (read_history == '0) & ~ctl_rddata_en
+                   & (write_window == '0) & ~wb_drain_en & ~drain_delay & ~ctl_wrdata_en;
 
 endmodule
