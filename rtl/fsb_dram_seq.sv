@@ -211,6 +211,7 @@ module fsb_dram_seq #(
   logic        row_hit;
   logic        any_open;
   logic        all_precharge_ready;
+  logic        all_activate_ready;
   logic [3:0]  issue_command;
   logic [1:0]  issue_bank;
   logic [12:0] issue_address;
@@ -218,6 +219,7 @@ module fsb_dram_seq #(
   assign row_hit = open_row[op_bank] == op_row;
   assign any_open = |bank_open;
   assign all_precharge_ready = (pre_wait[0] == '0) & (pre_wait[1] == '0) & (pre_wait[2] == '0) & (pre_wait[3] == '0);
+  assign all_activate_ready = (act_wait[0] == '0) & (act_wait[1] == '0) & (act_wait[2] == '0) & (act_wait[3] == '0);
 
   always_comb begin
     do_precharge_all = 1'b0;
@@ -254,10 +256,12 @@ module fsb_dram_seq #(
         endcase
       end
     end else if (all_wait == '0) begin
-      // refresh and the link-down close wait for a started line to finish
+      // Refresh and the link-down close wait for a started line to finish. A
+      // single-bank PRECHARGE starts its tRP in act_wait, so REFRESH waits for
+      // every bank's act_wait as well as for all_wait.
       if (refresh_due & ~op_half) begin
         do_precharge_all = any_open & all_precharge_ready;
-        do_refresh = ~any_open;
+        do_refresh = ~any_open & all_activate_ready;
       end else if (flush & ~op_half) begin
         do_precharge_all = any_open & all_precharge_ready;
       end else if (op_valid) begin
