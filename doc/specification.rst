@@ -409,6 +409,12 @@ through a two-flop synchronizer, and one cycle later a register clears its
 own ends of the crossings at its clock edge. Nothing that runs is therefore
 cleared asynchronously.
 
+The macros are the exception to clearing at once, because a macro's other
+port may still be running. A write port whose enable, address or data moved
+between its clock edges could write a mixed word into a slot that the other
+side still reads. Every register that drives a macro's enable, address,
+data or mask is therefore cleared at its own clock edge or takes no reset.
+
 The cleared pointers and flags race that reset to the running side. A
 synchronizer can resolve a change a cycle late, so two synchronizers fed in
 the same cycle can differ by one cycle. Every pointer and flag that is

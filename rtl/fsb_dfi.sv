@@ -69,15 +69,26 @@ module fsb_dfi (
     end
   end
 
-  // read data and status
+  // Read data goes straight to the read buffer's write port, so its valid
+  // clears at the clock edge and the data takes no reset. A reset falling
+  // between edges then cannot change the macro's pins away from its clock.
+  always_ff @(posedge dram_clk) begin
+    if (!rst_n) begin
+      ctl_rddata_valid <= 1'b0;
+    end else begin
+      ctl_rddata_valid <= dfi_rddata_valid;
+    end
+  end
+
+  always_ff @(posedge dram_clk) begin
+    ctl_rddata <= dfi_rddata;
+  end
+
+  // status
   always_ff @(posedge dram_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_rddata <= '0;
-      ctl_rddata_valid <= 1'b0;
       ctl_init_complete <= 1'b0;
     end else begin
-      ctl_rddata <= dfi_rddata;
-      ctl_rddata_valid <= dfi_rddata_valid;
       ctl_init_complete <= dfi_init_complete;
     end
   end

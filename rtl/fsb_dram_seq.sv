@@ -571,27 +571,40 @@ module fsb_dram_seq #(
   assign rb_wr_addr = {read_slot[read_head[1:0]], read_beat};
   assign rb_wr_data = ctl_rddata;
 
-  always_ff @(posedge dram_clk or negedge rst_n) begin
+  // The read queue drives the read buffer's write port, so it clears at the
+  // clock edge. Cleared at once, a reset falling between edges could move the
+  // macro's address while a write is enabled and write a slot that the bus
+  // side still returns.
+  always_ff @(posedge dram_clk) begin
     if (!rst_n) begin
       read_head <= '0;
       read_tail <= '0;
       read_beat <= '0;
-      drd_done <= 1'b0;
-      for (int entry = 0; entry < 4; entry++) begin
-        read_slot[entry] <= '0;
-      end
     end else begin
       if (do_column & ~op_write & ~op_half) begin
-        read_slot[read_tail[1:0]] <= op_slot;
         read_tail <= read_tail + 3'd1;
       end
-      drd_done <= rb_wr_en & (read_beat == 3'd7) & ~flush;
       if (rb_wr_en) begin
         read_beat <= read_beat + 3'd1;
         if (read_beat == 3'd7) begin
           read_head <= read_head + 3'd1;
         end
       end
+    end
+  end
+
+  // read slots, read only behind read_tail
+  always_ff @(posedge dram_clk) begin
+    if (do_column & ~op_write & ~op_half) begin
+      read_slot[read_tail[1:0]] <= op_slot;
+    end
+  end
+
+  always_ff @(posedge dram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drd_done <= 1'b0;
+    end else begin
+      drd_done <= rb_wr_en & (read_beat == 3'd7) & ~flush;
     end
   end
 
@@ -615,8 +628,6 @@ module fsb_dram_seq #(
       write_head <= '0;
       write_tail <= '0;
       write_beat <= '0;
-      wb_drain_en <= 1'b0;
-      wb_drain_addr <= '0;
       drain_delay <= 1'b0;
       ctl_wrdata_en <= 1'b0;
       for (int entry = 0; entry < 4; entry++) begin
@@ -630,8 +641,6 @@ module fsb_dram_seq #(
         write_slot[write_tail[1:0]] <= op_slot;
         write_tail <= write_tail + 3'd1;
       end
-      wb_drain_en <= drain_read;
-      wb_drain_addr <= {5'(drain_slot_index), write_beat};
       if (drain_read) begin
         write_beat <= write_beat + 3'd1;
         if (write_beat == 3'd7) begin
@@ -641,6 +650,20 @@ module fsb_dram_seq #(
       drain_delay <= wb_drain_en;
       ctl_wrdata_en <= drain_delay;
     end
+  end
+
+  // The drain port's enable clears at the clock edge and its address takes no
+  // reset, so a DRAM reset cannot move them between edges of the macro's clock.
+  always_ff @(posedge dram_clk) begin
+    if (!rst_n) begin
+      wb_drain_en <= 1'b0;
+    end else begin
+      wb_drain_en <= drain_read;
+    end
+  end
+
+  always_ff @(posedge dram_clk) begin
+    wb_drain_addr <= {5'(drain_slot_index), write_beat};
   end
 
   assign ctl_wrdata = wb_drain_data;
