@@ -447,8 +447,12 @@ the slots that hold data for DRAM: slots whose W beats are complete, and
 dirty-line slots from their grant until they drain or are freed. On a
 match, the read waits until every matching slot has drained. It does not
 wait for a slot whose W beats are still missing, or for any other slot.
-Otherwise reads go ahead of posted writes. Writes drain when
-no read waits, or when more than ``CONTROL.WB_WATERMARK`` slots are in use.
+Otherwise reads go ahead of posted writes. Writes drain when no read waits,
+or when more than ``CONTROL.WB_WATERMARK`` slots are in use, and in that
+second case a waiting read still goes after at most four write lines. The
+sequencer counts the write lines that it starts while a read waits at the
+head of its queue, starts that read once the count reaches four, and clears
+the count when it starts a read line.
 
 Non-coherent requests (ReadNoSnoop, WriteNoSnoop) of a line that a cluster
 holds dirty see or overwrite DRAM only. Keeping such lines out of the caches
@@ -599,10 +603,11 @@ An event sets its ``IRQ_STATUS`` bit, and ``io_irq`` follows a change of
 A register write takes the bytes whose strobes are set. ``LOST_WRITES`` is
 cleared by any write. A write to ``DRAM_TIMING0`` or ``DRAM_TIMING1`` is
 applied by handshake: the block stops issuing DRAM commands from the bus
-side, waits until the command queue and the current burst have drained,
-passes the value across, and returns B only after the DRAM side has taken
-it. Register packets behind it wait. A DRAM command issued before the B
-is timed with the old values, one issued after it with the new values. Each
+side, waits until the command queue has drained and the data enables of
+every command already issued have ended, passes the value across, and
+returns B only after the DRAM side has taken it. Register packets behind it
+wait. A DRAM command issued before the B is timed with the old values, one
+issued after it with the new values. Each
 timing is counted with the value in force when the command that starts it
 was issued, so a REFRESH issued before the B keeps
 the old tRFC. ``STATUS.CFG_BUSY`` is 1 from the AW handshake of such a

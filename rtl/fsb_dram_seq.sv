@@ -211,6 +211,7 @@ module fsb_dram_seq #(
   logic        row_hit;
   logic        any_open;
   logic        all_precharge_ready;
+  logic        all_activate_ready;
   logic [3:0]  issue_command;
   logic [1:0]  issue_bank;
   logic [12:0] issue_address;
@@ -218,6 +219,7 @@ module fsb_dram_seq #(
   assign row_hit = open_row[op_bank] == op_row;
   assign any_open = |bank_open;
   assign all_precharge_ready = (pre_wait[0] == '0) & (pre_wait[1] == '0) & (pre_wait[2] == '0) & (pre_wait[3] == '0);
+  assign all_activate_ready = (act_wait[0] == '0) & (act_wait[1] == '0) & (act_wait[2] == '0) & (act_wait[3] == '0);
 
   always_comb begin
     do_precharge_all = 1'b0;
@@ -254,10 +256,12 @@ module fsb_dram_seq #(
         endcase
       end
     end else if (all_wait == '0) begin
-      // refresh and the link-down close wait for a started line to finish
+      // Refresh and the link-down close wait for a started line to finish. A
+      // single-bank PRECHARGE starts its tRP in act_wait, so REFRESH waits for
+      // every bank's act_wait as well as for all_wait.
       if (refresh_due & ~op_half) begin
         do_precharge_all = any_open & all_precharge_ready;
-        do_refresh = ~any_open;
+        do_refresh = ~any_open & all_activate_ready;
       end else if (flush & ~op_half) begin
         do_precharge_all = any_open & all_precharge_ready;
       end else if (op_valid) begin
@@ -295,24 +299,42 @@ module fsb_dram_seq #(
   end
 
   // next line
-  logic op_free;
-  logic write_ready;
-  logic write_urgent;
-  logic read_go;
-  logic write_go;
-  logic load_read;
-  logic load_write;
+  localparam logic [2:0] WRITE_TURNS = 3'd4;
 
+  logic       op_free;
+  logic       write_ready;
+  logic       write_urgent;
+  logic       read_go;
+  logic       write_go;
+  logic       load_read;
+  logic       load_write;
+  logic [2:0] write_turns;
+
+  // Above the watermark writes go first, but a waiting read still gets the
+  // next line after WRITE_TURNS write lines. Refills keep the buffer above the
+  // watermark while writes stream, so without the count a read could wait for
+  // as long as they come.
   assign op_free = ~op_valid | (do_column & op_half);
   assign write_ready = slot_valid;
-  assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending;
+  assign write_urgent = dwb_over_watermark & write_ready & ~dcfg_pending & (write_turns != WRITE_TURNS);
   assign read_go = dcmd_valid & ~write_urgent;
 
   // a pending timing change stops new drains
-  assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | dwb_over_watermark);
+  assign write_go = write_ready & ~dcfg_pending & (~dcmd_valid | write_urgent);
   assign load_read = running & op_free & ~flush & read_go;
   assign load_write = running & op_free & ~flush & write_go;
   assign dcmd_ready = load_read;
+
+  // write lines started while a read waits
+  always_ff @(posedge dram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_turns <= '0;
+    end else if (load_read) begin
+      write_turns <= '0;
+    end else if (load_write & dcmd_valid) begin
+      write_turns <= write_turns + 3'd1;
+    end
+  end
 
   always_ff @(posedge dram_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -549,27 +571,40 @@ module fsb_dram_seq #(
   assign rb_wr_addr = {read_slot[read_head[1:0]], read_beat};
   assign rb_wr_data = ctl_rddata;
 
-  always_ff @(posedge dram_clk or negedge rst_n) begin
+  // The read queue drives the read buffer's write port, so it clears at the
+  // clock edge. Cleared at once, a reset falling between edges could move the
+  // macro's address while a write is enabled and write a slot that the bus
+  // side still returns.
+  always_ff @(posedge dram_clk) begin
     if (!rst_n) begin
       read_head <= '0;
       read_tail <= '0;
       read_beat <= '0;
-      drd_done <= 1'b0;
-      for (int entry = 0; entry < 4; entry++) begin
-        read_slot[entry] <= '0;
-      end
     end else begin
       if (do_column & ~op_write & ~op_half) begin
-        read_slot[read_tail[1:0]] <= op_slot;
         read_tail <= read_tail + 3'd1;
       end
-      drd_done <= rb_wr_en & (read_beat == 3'd7) & ~flush;
       if (rb_wr_en) begin
         read_beat <= read_beat + 3'd1;
         if (read_beat == 3'd7) begin
           read_head <= read_head + 3'd1;
         end
       end
+    end
+  end
+
+  // read slots, read only behind read_tail
+  always_ff @(posedge dram_clk) begin
+    if (do_column & ~op_write & ~op_half) begin
+      read_slot[read_tail[1:0]] <= op_slot;
+    end
+  end
+
+  always_ff @(posedge dram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drd_done <= 1'b0;
+    end else begin
+      drd_done <= rb_wr_en & (read_beat == 3'd7) & ~flush;
     end
   end
 
@@ -593,8 +628,6 @@ module fsb_dram_seq #(
       write_head <= '0;
       write_tail <= '0;
       write_beat <= '0;
-      wb_drain_en <= 1'b0;
-      wb_drain_addr <= '0;
       drain_delay <= 1'b0;
       ctl_wrdata_en <= 1'b0;
       for (int entry = 0; entry < 4; entry++) begin
@@ -608,8 +641,6 @@ module fsb_dram_seq #(
         write_slot[write_tail[1:0]] <= op_slot;
         write_tail <= write_tail + 3'd1;
       end
-      wb_drain_en <= drain_read;
-      wb_drain_addr <= {5'(drain_slot_index), write_beat};
       if (drain_read) begin
         write_beat <= write_beat + 3'd1;
         if (write_beat == 3'd7) begin
@@ -619,6 +650,20 @@ module fsb_dram_seq #(
       drain_delay <= wb_drain_en;
       ctl_wrdata_en <= drain_delay;
     end
+  end
+
+  // The drain port's enable clears at the clock edge and its address takes no
+  // reset, so a DRAM reset cannot move them between edges of the macro's clock.
+  always_ff @(posedge dram_clk) begin
+    if (!rst_n) begin
+      wb_drain_en <= 1'b0;
+    end else begin
+      wb_drain_en <= drain_read;
+    end
+  end
+
+  always_ff @(posedge dram_clk) begin
+    wb_drain_addr <= {5'(drain_slot_index), write_beat};
   end
 
   assign ctl_wrdata = wb_drain_data;
@@ -646,9 +691,13 @@ module fsb_dram_seq #(
   // after the change is timed by the new values. It also waits while a
   // refresh is due or falls due in this cycle. The interval reloads at that
   // point, so a REFRESH issued after the B would otherwise start an interval
-  // of the old tREFI.
+  // of the old tREFI. The data enables are taken from the command histories
+  // at the live WRLAT and RDDATA_EN, so both histories and every enable stage
+  // must be empty too, or an old command would open a window at the new distance.
   assign dseq_idle = ~op_valid & read_empty & write_empty & (all_wait == '0) & (issue_command == CMD_DESELECT)
                    & (command_stage[0][18:15] == CMD_DESELECT) & (command_stage[1][18:15] == CMD_DESELECT)
-                   & ~refresh_due & (refresh_count != '0);
+                   & ~refresh_due & (refresh_count != '0)
+                   & (read_history == '0) & ~ctl_rddata_en
+                   & (write_window == '0) & ~wb_drain_en & ~drain_delay & ~ctl_wrdata_en;
 
 endmodule
