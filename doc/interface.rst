@@ -233,9 +233,10 @@ that line. When several ports start to wait in the same cycle, the first in
 round-robin order after the last grantee takes the reservation. After the
 entry retires, no other port is granted a coherent request to that line
 until the reserving port has been granted its request to it, and a port that
-then still waits, or starts to wait, reserves the line again. A port in the
-two cycles after its own grant takes no reservation, because the request it
-presents then may be the one just granted. A port that
+then still waits, or starts to wait, reserves the line again. In the two
+cycles after a grant, the channel that was granted takes no reservation,
+because the request it presents then is the one just granted. The port's
+other channel reserves as usual. A port that
 waits for a line is therefore granted it before any other port is granted
 that line twice. For example, while I/O masters poll a flag in line X with
 back-to-back ReadOnce requests and c0 waits to write X, c0 is granted X

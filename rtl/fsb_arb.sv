@@ -95,6 +95,8 @@ module fsb_arb
   logic [NUM_REQ-1:0]                 pointer_q;
   logic [NUM_REQ-1:0]                 recent1_q;
   logic [NUM_REQ-1:0]                 recent2_q;
+  logic [NUM_REQ-1:0][1:0]            granted1_q;
+  logic [NUM_REQ-1:0][1:0]            granted2_q;
   logic                               recent_coherent_q;
   logic [NUM_CLUSTERS-1:0]            ac_busy_q;
   logic [NUM_ENTRIES-1:0]             busy_q;
@@ -470,6 +472,8 @@ module fsb_arb
       prefer_aw_q <= '0;
       recent1_q <= '0;
       recent2_q <= '0;
+      granted1_q <= '0;
+      granted2_q <= '0;
       recent_coherent_q <= 1'b0;
       ac_busy_q <= '0;
     end else begin
@@ -483,6 +487,8 @@ module fsb_arb
       end
       recent1_q <= grant;
       recent2_q <= recent1_q;
+      granted1_q <= select;
+      granted2_q <= granted1_q;
       recent_coherent_q <= granted_coherent;
       ac_busy_q <= ac_busy | granted_snoop;
     end
@@ -491,9 +497,9 @@ module fsb_arb
   // Reservations. Of the ports whose coherent request waits for a busy entry
   // without a reservation, the first after the last grantee takes it. It
   // ends when that port is granted a request for the line, or no longer
-  // presents one. A port in its two cycles after a grant may still present
-  // the copy of the request just granted, which would reserve its own line,
-  // so it takes no reservation then.
+  // presents one. In the two cycles after a grant the granted channel's copy
+  // is still the request just granted, which would reserve its own line, so
+  // that copy takes no reservation then.
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter;
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_first;
   logic [NUM_ENTRIES-1:0]              reserved_present;
@@ -505,7 +511,8 @@ module fsb_arb
       for (int r = 0; r < NUM_REQ; r++) begin
         waiter[e][r] = 1'b0;
         for (int ch = 0; ch < 2; ch++) begin
-          waiter[e][r] |= channel_q[r][ch] && coherent[r][ch] && match[r][ch][e] && !recent1_q[r] && !recent2_q[r];
+          waiter[e][r] |= channel_q[r][ch] && coherent[r][ch] && match[r][ch][e]
+                       && !granted1_q[r][ch] && !granted2_q[r][ch];
           reserved_present[e] |= reserved_port_q[e][r] && channel_q[r][ch] && coherent[r][ch] && line_equal_q[r][ch][e];
         end
       end
