@@ -41,6 +41,7 @@ module fsb_arb
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
   input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot,
+  input  logic [31:0]                         wb_slot_freed,
 
   // registered grant
   output logic                                grant_valid,
@@ -121,6 +122,34 @@ module fsb_arb
   // the grant itself.
   logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] line_equal_q;
   logic [NUM_REQ-1:0][1:0]                  grant_equal_q;
+
+  // Dirty-line slots still held. A slot number that the write buffer has
+  // freed may already belong to an unrelated write, so a write with a slot
+  // of its own follows an entry's slot only until it is freed. Each entry is
+  // marked from the grant register, so that the grant's table write enable
+  // drives nothing more.
+  logic [NUM_ENTRIES-1:0] entry_granted;
+  logic [NUM_ENTRIES-1:0] slot_held_q;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      entry_granted[e] = grant_valid && grant_has_entry && grant_entry == 3'(e);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_held_q <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (entry_granted[e]) begin
+          slot_held_q[e] <= recent_coherent_q;
+        end else if (wb_slot_freed[entry_wb_slot[e]]) begin
+          slot_held_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // request classes of each channel
   logic [NUM_REQ-1:0][1:0] coherent;
@@ -280,18 +309,21 @@ module fsb_arb
 
   // Dirty-line slot of the coherent request that holds each request's line.
   // A write-back joins it, and a write with a slot of its own drains after
-  // it. An entry granted in the last cycle shows the grant's slot, because
-  // the table has not taken it yet.
+  // it while it is held. An entry granted in the last cycle shows the
+  // grant's slot, because the table has not taken it yet.
+  logic [NUM_ENTRIES-1:0]       slot_source;
   logic [NUM_REQ-1:0][1:0][2:0] join_entry;
   logic [NUM_REQ-1:0][1:0][4:0] join_slot;
   logic [NUM_REQ-1:0][1:0]      line_held;
+
+  assign slot_source = live_q & slot_held_q & ~entry_lost;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
       for (int ch = 0; ch < 2; ch++) begin
         join_entry[r][ch] = '0;
         join_slot[r][ch] = '0;
-        line_held[r][ch] = follows[r][ch] || |(match[r][ch] & ~entry_lost);
+        line_held[r][ch] = follows[r][ch] || |(line_equal_q[r][ch] & slot_source);
         for (int e = 0; e < NUM_ENTRIES; e++) begin
           if (match[r][ch][e] && !entry_lost[e]) begin
             join_entry[r][ch] = 3'(e);

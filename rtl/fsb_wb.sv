@@ -29,6 +29,7 @@ module fsb_wb #(
   output logic        full,
   output logic        one_free,
   output logic [5:0]  slots_used,
+  output logic [31:0] slot_freed,
 
   // beat writes from W (bytes under strobe) and from CD merges (whole beat)
   input  logic        wr_valid,
@@ -233,6 +234,7 @@ module fsb_wb #(
 
   assign free_step = free_ptr != drain_bin;
   assign drained = free_step ? WB_LINES'(1) << queue[free_ptr[SLOT_W-1:0]] : '0;
+  assign slot_freed = 32'(drained | done_empty);
 
   // slot flags and queue pointers
   always_ff @(posedge clk or negedge link_rst_n) begin

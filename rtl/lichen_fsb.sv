@@ -423,6 +423,7 @@ module lichen_fsb
   logic wb_full;
   logic wb_one_free;
   logic [5:0] wb_slots_used;
+  logic [31:0] wb_slot_freed;
   logic wr_valid;
   logic wr_merge;
   logic [4:0] wr_slot;
@@ -1042,6 +1043,7 @@ module lichen_fsb
     .entry_merge_wait(entry_merge_wait),
     .entry_line_wait (entry_line_wait),
     .entry_wb_slot   (entry_wb_slot),
+    .wb_slot_freed   (wb_slot_freed),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
     .grant_kind      (grant_kind),
@@ -1256,6 +1258,7 @@ module lichen_fsb
     .full           (wb_full),
     .one_free       (wb_one_free),
     .slots_used     (wb_slots_used),
+    .slot_freed     (wb_slot_freed),
     .wr_valid       (wr_valid),
     .wr_merge       (wr_merge),
     .wr_slot        (wr_slot),
