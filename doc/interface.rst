@@ -216,8 +216,14 @@ The waits are:
   DRAM command queue is nearly full.
 - a table entry is reused only once every CD beat owed to it has arrived.
 - a request that needs a table entry waits while all eight entries are in use.
-  A read that needs a read-buffer slot, or a write that needs write-buffer
-  slots, waits while too few are free.
+  A WriteUnique or WriteLineUnique also waits while seven entries hold
+  WriteUniques and WriteLineUniques, so such writes never fill the table.
+- a read that needs a read-buffer slot waits while none is free. A write
+  that takes write-buffer slots of its own waits while fewer than two slots
+  are free, and a coherent request on AR, which takes one dirty-line slot,
+  waits while none is free. Slots that wait for W beats therefore never fill
+  the buffer. One of a WriteUnique's two slots is its dirty-line slot, which
+  its snoop frees or fills without its W beats.
 - a read whose ``arid`` equals that of a read of the same port that has not
   yet had its RACK waits until that RACK. A write whose ``awid`` equals that
   of a write of the same port that has not had its B handshake waits until
@@ -236,13 +242,16 @@ until the reserving port has been granted its request to it, and a port that
 then still waits, or starts to wait, reserves the line again. In the two
 cycles after a grant, the channel that was granted takes no reservation,
 because the request it presents then is the one just granted. The port's
-other channel reserves as usual. A port that
-waits for a line is therefore granted it before any other port is granted
-that line twice. For example, while I/O masters poll a flag in line X with
-back-to-back ReadOnce requests and c0 waits to write X, c0 is granted X
-after at most one further ReadOnce. The reservation only orders grants to
-the reserved line. Requests to other lines, and ReadNoSnoop, WriteNoSnoop
-and the write-back class, are granted as before.
+other channel reserves as usual. While seven entries hold WriteUniques and
+WriteLineUniques, a WriteUnique or WriteLineUnique neither takes nor keeps a
+reservation, so that a retired entry is never kept for a write that may not
+take it. Apart from that case, a port that waits for a line is granted it
+before any other port is granted that line twice. For example, while I/O
+masters poll a flag in line X with back-to-back ReadOnce requests and c0
+waits to write X, c0 is granted X after at most one further ReadOnce. The
+reservation only orders grants to the reserved line. Requests to other
+lines, and ReadNoSnoop, WriteNoSnoop and the write-back class, are granted
+as before.
 
 The order in which the block completes two requests to different lines is
 free.
@@ -381,8 +390,8 @@ A dirty line goes into the dirty-line slot in these cases:
   write-back's own port. The write takes no slot of its own, so it never
   waits for a free one. For MakeUnique and WriteLineUnique, which overwrite
   every byte, its data is accepted and discarded. A write-back granted after
-  its port has answered takes its own slot, and waits while the buffer is
-  full.
+  its port has answered takes its own slot, and waits while fewer than two
+  slots are free.
 
 Draining
 ~~~~~~~~
@@ -398,8 +407,11 @@ DRAM in the order in which they joined. A slot's data is complete:
 
 A dirty-line slot that receives no data is freed when every CR of its snoop
 has been combined, and never reaches DRAM. A granted write whose W beats have not all arrived
-holds only its own slot. It delays no other write and no read, so a master
-may send W data after a read of its own returns. For example, an I/O DMA
+holds its own slot, and a WriteUnique or WriteLineUnique also its table
+entry. Because such writes never fill the table or the buffer (see Request
+acceptance), they never keep a read from being granted and served, so a
+master may send W data after a read of its own returns. They can delay other
+writes, which wait for the same entries and slots. For example, an I/O DMA
 engine may issue AW X, then read line Y, and send the W beats of X after the
 read data of Y has arrived, while c0's WriteBack of Y drains ahead of that
 read.

@@ -268,8 +268,9 @@ buffers at the slow corner, and it missed the cycle by 0.98 ns.
 The loop is therefore kept flat. A request's classes (coherent, needs an
 entry, a write-buffer slot, two slots, an I/O slot or the DRAM queue, a
 write-back) are decoded when it is copied. The table terms that the
-eligibility reads, live coherent entries, occupied entries and reserved
-entries that have retired, are registers of their own beside the entries.
+eligibility reads, live coherent entries, occupied entries, reserved
+entries that have retired and the count of entries that WriteUniques and
+WriteLineUniques hold, are registers of their own beside the entries.
 The five-way priority is a matrix formed from the pointer, so a request is
 granted when it is eligible and no eligible request comes before it. Every
 value that a grant writes (table write enable and line, grant fields,
@@ -320,9 +321,11 @@ Four rules keep the protocol free of deadlock and lost data.
   exempt from the same-line check and take no table entry, because a
   snooped cluster holds its CR until its own write-back completes.
 - Write-buffer slots are allocated at grant from a free list, never when W
-  data arrives. A slot joins the drain queue once its data is complete, so a
-  write whose W data waits for a read of the same master holds up no other
-  write and no read.
+  data arrives. A slot joins the drain queue once its data is complete.
+  Slots that wait for W data never fill the buffer, and WriteUniques and
+  WriteLineUniques never hold more than seven of the eight table entries,
+  so a write whose W data waits for a read of the same master never holds
+  up a read.
 - Every coherent request takes a dirty-line slot at grant, and a WriteUnique
   takes a second slot for its own bytes. A dirty line that must reach DRAM
   (passed on a ReadOnce, CleanUnique or WriteUnique, or written back while

@@ -6,6 +6,8 @@
 // request and channel. A port alternates between its channels when both can
 // be granted, and a coherent request that waits for a busy line reserves it
 // until the port is granted the line and the entry is handed over to it.
+// Writes, whose W data may wait for a read, never take the last table entry
+// or write-buffer slot that a read needs.
 module fsb_arb
   import fsb_pkg::*;
 (
@@ -70,6 +72,8 @@ module fsb_arb
     logic needs_slot;
     logic needs_two;
     logic write_back;
+    logic write;
+    logic unique_write;
   } request_class_t;
 
   function automatic request_class_t classify(input int port, input logic [3:0] kind);
@@ -80,6 +84,8 @@ module fsb_arb
     decoded.needs_slot = port == REQ_IO && (kind == REQ_READ_NO_SNOOP || kind == REQ_READ_ONCE);
     decoded.needs_two = kind == REQ_WRITE_UNIQUE;
     decoded.write_back = kind == REQ_WRITE_BACK;
+    decoded.write = kind[3];
+    decoded.unique_write = kind == REQ_WRITE_UNIQUE || kind == REQ_WRITE_LINE_UNIQUE;
     return decoded;
   endfunction
 
@@ -123,19 +129,53 @@ module fsb_arb
   logic [NUM_REQ-1:0][1:0][NUM_ENTRIES-1:0] line_equal_q;
   logic [NUM_REQ-1:0][1:0]                  grant_equal_q;
 
-  // Dirty-line slots still held. A slot number that the write buffer has
-  // freed may already belong to an unrelated write, so a write with a slot
-  // of its own follows an entry's slot only until it is freed. Each entry is
-  // marked from the grant register, so that the grant's table write enable
-  // drives nothing more.
+  // Table reserve. WriteUnique and WriteLineUnique hold their entry until
+  // their W data is in, which may wait for a read of their own master, so
+  // they may hold at most seven entries and the last one is left to reads.
+  // The entries that stay from one cycle to the next are counted into two
+  // registered compares, and the grant register adds the entry just taken.
+  // Each entry's kind and dirty-line slot are marked from the grant register
+  // as well, so that the grant's table write enable drives nothing more.
   logic [NUM_ENTRIES-1:0] entry_granted;
-  logic [NUM_ENTRIES-1:0] slot_held_q;
+  logic                   grant_unique;
+  logic [NUM_ENTRIES-1:0] unique_q;
+  logic [NUM_ENTRIES-1:0] unique_entry;
+  logic [NUM_ENTRIES-1:0] unique_keep;
+  logic [3:0]             unique_count;
+  logic                   unique_five_q;
+  logic                   unique_six_q;
+  logic                   unique_room;
+
+  assign grant_unique = grant_valid && grant_has_entry
+                     && (grant_kind == REQ_WRITE_UNIQUE || grant_kind == REQ_WRITE_LINE_UNIQUE);
+  assign unique_room = unique_five_q || (unique_six_q && !grant_unique);
 
   always_comb begin
+    unique_count = '0;
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       entry_granted[e] = grant_valid && grant_has_entry && grant_entry == 3'(e);
+      unique_entry[e] = entry_granted[e] ? grant_unique : unique_q[e];
+      unique_keep[e] = busy_q[e] && !retire_q[e] && !retire[e] && unique_entry[e];
+      unique_count += 4'(unique_keep[e]);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unique_q <= '0;
+      unique_five_q <= 1'b1;
+      unique_six_q <= 1'b1;
+    end else begin
+      unique_q <= unique_entry;
+      unique_five_q <= unique_count <= 4'd5;
+      unique_six_q <= unique_count <= 4'd6;
+    end
+  end
+
+  // Dirty-line slots still held. A slot number that the write buffer has
+  // freed may already belong to an unrelated write, so a write with a slot
+  // of its own follows an entry's slot only until it is freed.
+  logic [NUM_ENTRIES-1:0] slot_held_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +199,9 @@ module fsb_arb
   logic [NUM_REQ-1:0][1:0] needs_dram;
   logic [NUM_REQ-1:0][1:0] needs_two;
   logic [NUM_REQ-1:0][1:0] write_back;
+  logic [NUM_REQ-1:0][1:0] write;
+  logic [NUM_REQ-1:0][1:0] unique_write;
+  logic [NUM_REQ-1:0][1:0] unique_wait;
   logic [NUM_REQ-1:0][1:0] follows;
   logic [NUM_REQ-1:0][1:0] redirect;
   logic [NUM_REQ-1:0][1:0] drop;
@@ -183,6 +226,9 @@ module fsb_arb
         needs_slot[r][ch] = class_q[r][ch].needs_slot;
         needs_two[r][ch] = class_q[r][ch].needs_two;
         write_back[r][ch] = class_q[r][ch].write_back;
+        write[r][ch] = class_q[r][ch].write;
+        unique_write[r][ch] = class_q[r][ch].unique_write;
+        unique_wait[r][ch] = unique_write[r][ch] && !unique_room;
         follows[r][ch] = recent_coherent_q && grant_valid && grant_equal_q[r][ch];
         redirect[r][ch] = write_back[r][ch] && r < NUM_CLUSTERS
                        && (|(match[r][ch] & entry_merge_wait[r % NUM_CLUSTERS] & ~entry_lost)
@@ -207,11 +253,18 @@ module fsb_arb
   logic [NUM_REQ-1:0]      eligible;
   logic [NUM_REQ-1:0]      pick_aw;
   logic                    table_full;
+  logic                    wb_short;
 
   logic [NUM_ENTRIES-1:0] taken;
 
   assign taken = occupied_q | entry_hold;
   assign table_full = &taken;
+
+  // A write that takes slots of its own leaves at least one free, so that a
+  // coherent read always finds its dirty-line slot. A WriteUnique may take
+  // the last one as its own dirty-line slot, which its snoop frees or fills
+  // without W data.
+  assign wb_short = wb_full || wb_one_free;
 
   // Reserved lines. A retired entry whose reservation still holds is handed
   // over to the reserving port's request for its line, which therefore never
@@ -259,8 +312,8 @@ module fsb_arb
         channel_eligible[r][ch] = channel_q[r][ch]
                                 && !(coherent[r][ch] && (same_line[r][ch] || snoop_busy[r]))
                                 && !(needs_entry[r][ch] && table_full && !handover_any[r][ch])
-                                && !(needs_wb[r][ch] && wb_full && !merged[r][ch])
-                                && !(needs_two[r][ch] && wb_one_free)
+                                && !unique_wait[r][ch]
+                                && !(needs_wb[r][ch] && !merged[r][ch] && (write[r][ch] ? wb_short : wb_full))
                                 && !(needs_slot[r][ch] && !io_slot_free)
                                 && !(needs_dram[r][ch] && dram_queue_full);
       end
@@ -531,7 +584,9 @@ module fsb_arb
   // ends when that port is granted a request for the line, or no longer
   // presents one. In the two cycles after a grant the granted channel's copy
   // is still the request just granted, which would reserve its own line, so
-  // that copy takes no reservation then.
+  // that copy takes no reservation then. A WriteUnique or WriteLineUnique
+  // that waits for the table reserve neither takes nor keeps one, because a
+  // retired entry kept for it would hold the entry left to reads.
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter;
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waiter_first;
   logic [NUM_ENTRIES-1:0]              reserved_present;
@@ -543,9 +598,10 @@ module fsb_arb
       for (int r = 0; r < NUM_REQ; r++) begin
         waiter[e][r] = 1'b0;
         for (int ch = 0; ch < 2; ch++) begin
-          waiter[e][r] |= channel_q[r][ch] && coherent[r][ch] && match[r][ch][e]
+          waiter[e][r] |= channel_q[r][ch] && coherent[r][ch] && match[r][ch][e] && !unique_wait[r][ch]
                        && !granted1_q[r][ch] && !granted2_q[r][ch];
-          reserved_present[e] |= reserved_port_q[e][r] && channel_q[r][ch] && coherent[r][ch] && line_equal_q[r][ch][e];
+          reserved_present[e] |= reserved_port_q[e][r] && channel_q[r][ch] && coherent[r][ch] && line_equal_q[r][ch][e]
+                               && !unique_wait[r][ch];
         end
       end
       for (int r = 0; r < NUM_REQ; r++) begin

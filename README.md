@@ -269,9 +269,6 @@ Open:
   run AC's final database. The ECO's views were last built from record
   034's database (e9a3258), on the earlier RTL. Neither database is
   signed off
-- known weakness: a master that fills all 16 write-buffer slots with writes
-  whose W data waits for its own coherent reads still deadlocks, because
-  those reads need a dirty-line slot
 - the reference model leaves a line's data unchecked while two writes of it
   with overlapping bytes are outstanding together, since the specification
   leaves their order free
