@@ -1,12 +1,13 @@
-# Round-robin and line reservation proof of fsb_arb, and the same proof
-# against deliberate bugs, each of which must fail
+# Round-robin, line reservation and reserve proof of fsb_arb, and the same
+# proof against deliberate bugs, each of which must fail
 
 BUILD := ../../build/formal/arb
 SOURCES := ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv fsb_arb_formal.sv arb.sby
+BROKEN := broken broken_reservation broken_table_reserve broken_slot_reserve broken_reserve_lapse broken_waiter broken_slot_held
 
-.PHONY: all proof broken broken_reservation clean
+.PHONY: all proof $(BROKEN) clean
 
-all: proof broken broken_reservation
+all: proof $(BROKEN)
 
 proof: $(SOURCES)
 	rm -rf $(BUILD)/proof_bmc $(BUILD)/proof_prove
@@ -14,7 +15,7 @@ proof: $(SOURCES)
 	sby -f arb.sby --prefix $(BUILD)/proof
 
 # each broken run reads a copy of the arbiter with one deliberate bug
-broken broken_reservation: %: $(SOURCES) %.patch
+$(BROKEN): %: $(SOURCES) %.patch
 	rm -rf $(BUILD)/$@ $(BUILD)/$@_bmc $(BUILD)/$@_prove
 	mkdir -p $(BUILD)/$@
 	cp ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv fsb_arb_formal.sv $(BUILD)/$@/

@@ -21,7 +21,8 @@ module fsb_arb_formal
   input  logic [NUM_ENTRIES-1:0]              entry_lost,
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_merge_wait,
   input  logic [NUM_CLUSTERS-1:0][NUM_ENTRIES-1:0] entry_line_wait,
-  input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot
+  input  logic [NUM_ENTRIES-1:0][4:0]         entry_wb_slot,
+  input  logic [31:0]                         wb_slot_freed
 );
 
   logic                               wb_alloc_valid;
@@ -76,6 +77,7 @@ module fsb_arb_formal
     .entry_merge_wait(entry_merge_wait),
     .entry_line_wait (entry_line_wait),
     .entry_wb_slot   (entry_wb_slot),
+    .wb_slot_freed   (wb_slot_freed),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
     .grant_kind      (grant_kind),
@@ -254,6 +256,118 @@ module fsb_arb_formal
       end
       if ($past(request) == '0) begin
         assert (pointer == $past(pointer));
+      end
+    end
+  end
+
+  // Checks on registers kept beside the table start once every such
+  // register has been written from the others, two cycles in.
+  logic [NUM_REQ-1:0][1:0] selected1;
+  logic [NUM_REQ-1:0][1:0] selected2;
+  logic [1:0]              history = 2'd0;
+
+  always_ff @(posedge clk) begin
+    selected1 <= arb.select;
+    selected2 <= selected1;
+    if (history != 2'd2) begin
+      history <= history + 2'd1;
+    end
+  end
+
+  // Table and write-buffer reserve: a WriteUnique or WriteLineUnique is
+  // granted only while at most six entries hold such writes, and a write
+  // with slots of its own only while at least two slots are free.
+  logic [3:0] unique_held;
+
+  always_comb begin
+    unique_held = '0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      unique_held += 4'(arb.busy_q[e] && !arb.retire_q[e] && arb.unique_entry[e]);
+    end
+  end
+
+  always_comb begin
+    if (history == 2'd2) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (grant[r] && arb.unique_write[r][pick_aw[r]]) begin
+          assert (unique_held <= 4'd6);
+        end
+        if (grant[r] && arb.needs_wb[r][pick_aw[r]] && arb.write[r][pick_aw[r]] && !arb.merged[r][pick_aw[r]]) begin
+          assert (!wb_full && !wb_one_free);
+        end
+      end
+    end
+  end
+
+  // recent grants per channel
+  always_comb begin
+    if (history == 2'd2) begin
+      assert (arb.granted1_q == selected1 && arb.granted2_q == selected2);
+    end
+  end
+
+  // Every coherent request that waits for a busy entry's line is a waiter,
+  // except the granted channel's copy in the two cycles after its grant and
+  // a write that the table reserve holds back. A reservation is kept only
+  // while its port presents a coherent request for the line that the table
+  // reserve does not hold back.
+  logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] waits_for;
+  logic [NUM_ENTRIES-1:0]              keeps;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      keeps[e] = 1'b0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        waits_for[e][r] = 1'b0;
+        for (int ch = 0; ch < 2; ch++) begin
+          waits_for[e][r] |= channel_request[r][ch] && arb.coherent[r][ch] && arb.match[r][ch][e]
+                          && !selected1[r][ch] && !selected2[r][ch] && !arb.unique_wait[r][ch];
+          keeps[e] |= arb.reserved_port_q[e][r] && channel_request[r][ch] && arb.coherent[r][ch]
+                   && arb.line_equal_q[r][ch][e] && !arb.unique_wait[r][ch];
+        end
+      end
+    end
+    if (history == 2'd2) begin
+      assert (arb.waiter == waits_for);
+    end
+  end
+
+  logic [NUM_ENTRIES-1:0] kept;
+
+  always_ff @(posedge clk) begin
+    kept <= arb.reserved_q & keeps;
+    if (history == 2'd2) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if ($past(arb.reserved_q[e]) && arb.reserved_q[e]) begin
+          assert (kept[e]);
+        end
+      end
+    end
+  end
+
+  // A write that follows a dirty-line slot never names a slot that the write
+  // buffer has freed since the entry holding it was granted.
+  logic [NUM_ENTRIES-1:0] freed_since = '0;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      if (grant_valid && grant_has_entry && grant_entry == 3'(e)) begin
+        freed_since[e] <= 1'b0;
+      end else if (wb_slot_freed[entry_wb_slot[e]]) begin
+        freed_since[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (history == 2'd2) begin
+      assert ((arb.slot_held_q & freed_since) == '0);
+      for (int r = 0; r < NUM_REQ; r++) begin
+        for (int ch = 0; ch < 2; ch++) begin
+          if (arb.select[r][ch] && arb.pred_valid[r][ch] && !arb.follows[r][ch]) begin
+            assert (|(arb.match[r][ch] & ~entry_lost & ~freed_since));
+          end
+        end
       end
     end
   end

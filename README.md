@@ -134,7 +134,8 @@ Closed:
 - the protocol models: three model runs pass under rumur, and 14 broken
   variants fail (`doc/protocol_models.rst`, `make model`, about 10 minutes)
 - the round-robin arbiter's proof, from any pointer state, with the line
-  reservation (`make -C formal/arb`), its equivalence with the arbiter
+  reservation, the table and write-buffer reserve and the held dirty-line
+  slots (`make -C formal/arb`), its equivalence with the arbiter
   before the grant loop was flattened (`make -C formal/equiv`, by induction
   and to depth 20, about 17 minutes), and a bounded proof of the reset
   crossings with synchronizers that may take a change a cycle late
