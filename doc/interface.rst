@@ -378,7 +378,9 @@ A dirty line goes into the dirty-line slot in these cases:
 - a write-back-class write (WriteBack, WriteClean, WriteEvict) is granted
   while a coherent request of the same line still waits for the CR of the
   write-back's own port. The write takes no slot of its own, so it never
-  waits for a free one. For MakeUnique and WriteLineUnique, which overwrite
+  waits for a free one. A second write-back joined to the same slot is
+  written over the first, so DRAM receives the later write's bytes over the
+  earlier write's line. For MakeUnique and WriteLineUnique, which overwrite
   every byte, its data is accepted and discarded. A write-back granted after
   its port has answered takes its own slot, and waits while the buffer is
   full.

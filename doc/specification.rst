@@ -359,7 +359,8 @@ Memories
      - ``clk``, write
    * - ``wb2``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - write strobes [7:0] and even parity of each byte [15:8]
+     - write strobes [7:0], to which a slot's later writes add their own,
+       and even parity of each byte [15:8]
      - ``dram_clk``, read for drain
      - ``clk``, write
    * - ``sb``

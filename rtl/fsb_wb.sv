@@ -379,9 +379,32 @@ module fsb_wb #(
   logic [7:0]  byte_parity;
   logic [63:0] data_mask;
   logic [7:0]  write_addr;
+  logic [15:0] flag_mask;
 
   assign byte_enable = wr_merge ? 8'hFF : wr_strb;
   assign write_addr = {wr_slot, wr_beat};
+
+  // A beat's first write after its slot is taken rewrites its strobes whole,
+  // so that a reused slot keeps none. Later writes add their strobes to the
+  // earlier ones, so that a second write-back joined into a dirty-line slot
+  // lands over the first. The marks take no reset because they drive the
+  // strobe macro's mask, and every slot clears its own at allocation.
+  logic [WB_LINES-1:0][7:0] beat_written;
+  logic                     first_write;
+
+  assign first_write = !beat_written[wr_slot[SLOT_W-1:0]][wr_beat];
+  assign flag_mask = {byte_enable, first_write ? 8'hFF : byte_enable};
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      beat_written[wr_slot[SLOT_W-1:0]][wr_beat] <= 1'b1;
+    end
+    for (int i = 0; i < WB_LINES; i++) begin
+      if (in_flight[i]) begin
+        beat_written[i] <= '0;
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -434,7 +457,7 @@ module fsb_wb #(
     .b_dout(unused_data[63:32])
   );
 
-  // strobes are rewritten whole on every beat so that a reused slot keeps none
+  // strobes and byte parity
   fsb_sram_2p_256x16 wb2 (
     .a_clk(dram_clk),
     .a_men(drain_en),
@@ -450,7 +473,7 @@ module fsb_wb #(
     .b_ren(1'b0),
     .b_addr(write_addr),
     .b_din({byte_parity, byte_enable}),
-    .b_bm({byte_enable, 8'hFF}),
+    .b_bm(flag_mask),
     .b_dout(unused_flags)
   );
 
