@@ -408,7 +408,11 @@ domain's ends of every crossing at once, which is safe because nothing in
 it is running. The other domain is running, so it takes that reset as data
 through a two-flop synchronizer, and one cycle later a register clears its
 own ends of the crossings at its clock edge. Nothing that runs is therefore
-cleared asynchronously.
+cleared asynchronously. The write pins of the write buffer's bus-side port
+and of the stall buffer (enable, address, data and mask) are driven by
+registers that take the bus reset at a clock edge, or no reset, so that a
+reset falling between edges cannot write a mixed address and data into a
+line that the DRAM side still drains.
 
 The cleared pointers and flags race that reset to the running side. A
 synchronizer can resolve a change a cycle late, so two synchronizers fed in

@@ -550,7 +550,8 @@ module fsb_xbar
 
   assign buffer_write = win_buffer != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stall-buffer pins change only at a clock edge, a reset's included
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_write <= 1'b0;
       sb_write_addr <= '0;
@@ -604,12 +605,6 @@ module fsb_xbar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
-      wr_merge <= 1'b0;
-      wr_slot <= '0;
-      wr_beat <= '0;
-      wr_data <= '0;
-      wr_strb <= '0;
       stage_complete_q <= 1'b0;
       stage_slot_q <= '0;
       w_taken_q <= '0;
@@ -618,15 +613,9 @@ module fsb_xbar
       merge_open <= '0;
     end else begin
       w_taken_q <= w_pick;
-      wr_valid <= (merge_write || w_pick != '0) && write_keep;
-      wr_merge <= merge_write;
       stage_complete_q <= 1'b0;
       merge_open <= '0;
       if (merge_write) begin
-        wr_slot <= entry_wb_slot[merge_entry];
-        wr_beat <= entry_start[merge_entry] + merge_seq;
-        wr_data <= merge_data;
-        wr_strb <= '1;
         stage_complete_q <= merge_seq == 3'd7 && write_keep;
         stage_slot_q <= entry_wb_slot[merge_entry];
         if (merge_seq == 3'd7) begin
@@ -635,10 +624,6 @@ module fsb_xbar
       end else begin
         for (int r = 0; r < NUM_REQ; r++) begin
           if (w_pick[r]) begin
-            wr_slot <= wbeat_slot[r];
-            wr_beat <= wbeat_index[r];
-            wr_data <= wbeat_data[r];
-            wr_strb <= wbeat_strb[r];
             stage_complete_q <= wbeat_last[r] && write_keep;
             stage_slot_q <= wbeat_slot[r];
           end
@@ -646,6 +631,38 @@ module fsb_xbar
       end
       complete_valid <= stage_complete_q && !link_down;
       complete_slot <= stage_slot_q;
+    end
+  end
+
+  // The write port's pins are cleared at a clock edge, so that a reset
+  // between edges cannot change a write to a queued line while the DRAM side
+  // still drains it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_merge <= 1'b0;
+      wr_slot <= '0;
+      wr_beat <= '0;
+      wr_data <= '0;
+      wr_strb <= '0;
+    end else begin
+      wr_valid <= (merge_write || w_pick != '0) && write_keep;
+      wr_merge <= merge_write;
+      if (merge_write) begin
+        wr_slot <= entry_wb_slot[merge_entry];
+        wr_beat <= entry_start[merge_entry] + merge_seq;
+        wr_data <= merge_data;
+        wr_strb <= '1;
+      end else begin
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (w_pick[r]) begin
+            wr_slot <= wbeat_slot[r];
+            wr_beat <= wbeat_index[r];
+            wr_data <= wbeat_data[r];
+            wr_strb <= wbeat_strb[r];
+          end
+        end
+      end
     end
   end
 
@@ -766,13 +783,20 @@ module fsb_xbar
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the turn also picks the buffer reads, so it is cleared at a clock edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= NUM_REQ'(1);
+    end else begin
+      turn_q <= {turn_q[NUM_REQ-2:0], turn_q[NUM_REQ-1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_turn_q <= 1'b0;
       buffer_lock_q <= '0;
     end else begin
-      turn_q <= {turn_q[NUM_REQ-2:0], turn_q[NUM_REQ-1]};
       read_turn_q <= reader_waiting && several_writers && !read_turn_q;
       if (buffer_write) begin
         buffer_lock_q <= buffer_seq == 3'd7 ? '0 : win_buffer;
@@ -866,21 +890,16 @@ module fsb_xbar
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sender registers that choose the buffer reads are cleared at a clock
+  // edge, so that the read pins of both buffers change only there.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_q <= '0;
       line_slot_q <= '0;
-      line_entry_q <= '0;
       line_seq_q <= '0;
       line_start_q <= '0;
-      line_id_q <= '0;
-      line_resp_q <= '0;
       line_failed_q <= '0;
       credit_q <= {NUM_REQ{3'(CREDITS)}};
-      line_owner_q <= '0;
-      direct_q <= '0;
-      captured_q <= '0;
-      respond_q <= '0;
     end else begin
       for (int c = 0; c < NUM_REQ; c++) begin
         credit_q[c] <= credit_q[c] + 3'(rbeat_credit[c]) - 3'(issue[c] || direct_beat[c]);
@@ -898,9 +917,38 @@ module fsb_xbar
         end
         if (owner_start[c]) begin
           mode_q[c] <= MODE_DIRECT;
-          line_entry_q[c] <= owner_entry[c];
           line_slot_q[c] <= 5'(owner_entry[c]);
           line_seq_q[c] <= 3'd1;
+        end
+        if (start_one[c] || start_buffer[c] || start_read[c]) begin
+          mode_q[c] <= start_one[c] ? MODE_ONE : start_buffer[c] ? MODE_BUFFER : MODE_READ;
+          line_slot_q[c] <= start_slot[c];
+          line_seq_q[c] <= '0;
+          // the slot's failed mark is cleared as the line starts
+          line_failed_q[c] <= start_read[c] && (slot_failed & start_pick[c]) != '0;
+          if (c == REQ_IO) begin
+            line_start_q[c] <= slot_start[start_slot[c] - 5'(IO_SLOT_BASE)];
+          end else begin
+            line_start_q[c] <= entry_start[start_slot[c][2:0]];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_entry_q <= '0;
+      line_id_q <= '0;
+      line_resp_q <= '0;
+      line_owner_q <= '0;
+      direct_q <= '0;
+      captured_q <= '0;
+      respond_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_REQ; c++) begin
+        if (owner_start[c]) begin
+          line_entry_q[c] <= owner_entry[c];
           line_id_q[c] <= owner_id[c];
           line_resp_q[c] <= {owner_resp[c], RESP_OKAY};
           if (c < NUM_CLUSTERS) begin
@@ -908,18 +956,11 @@ module fsb_xbar
           end
         end
         if (start_one[c] || start_buffer[c] || start_read[c]) begin
-          mode_q[c] <= start_one[c] ? MODE_ONE : start_buffer[c] ? MODE_BUFFER : MODE_READ;
-          line_slot_q[c] <= start_slot[c];
           line_entry_q[c] <= start_slot[c][2:0];
-          line_seq_q[c] <= '0;
-          // the slot's failed mark is cleared as the line starts
-          line_failed_q[c] <= start_read[c] && (slot_failed & start_pick[c]) != '0;
           if (c == REQ_IO) begin
-            line_start_q[c] <= slot_start[start_slot[c] - 5'(IO_SLOT_BASE)];
             line_id_q[c] <= slot_id[start_slot[c] - 5'(IO_SLOT_BASE)];
             line_resp_q[c] <= {2'b00, (slot_failed & start_pick[c]) != '0 && start_read[c] ? RESP_SLVERR : RESP_OKAY};
           end else begin
-            line_start_q[c] <= entry_start[start_slot[c][2:0]];
             line_id_q[c] <= entry_id[start_slot[c][2:0]];
             line_resp_q[c] <= (slot_failed & start_pick[c]) != '0 && start_read[c]
                             ? {2'b00, RESP_SLVERR}
