@@ -272,19 +272,33 @@ it sets DataTransfer. The block raises ``cdready`` only after every CR of that
 snoop has arrived. A line that goes straight to its requester waits, in
 addition, while the requester's R channel sends another cache-to-cache line,
 also one that it starts after the last CR, so that lines follow each other
-on R without a gap. The first CD beat is accepted within four cycles of the
-later of the last CR and that line's last R beat. A line whose requester's R channel is stalled by
+on R without a gap. A line whose requester's R channel is stalled by
 ``rready``, or is sending a line from DRAM, goes to the stall buffer instead
 of waiting. A request that a write-back joined (see the write
 buffer below) is combined, and raises ``cdready``, only after that
-write-back's B handshake. Later beats are accepted without backpressure, except for two cycles after
-each line. Every beat, the first included, may also wait while the
-stall-buffer or write-buffer port carries another owner's line (until two
-cycles after its last beat), W beats or a stall-buffer read-out. Seen at the
-ports, a port carries such traffic within three cycles of another owner's CD
-handshake, a W handshake or an R beat from the stall buffer, and a line
-waiting in the stall buffer counts until its last R beat. No beat waits
-more than 64 cycles.
+write-back's B handshake. The first CD beat is accepted within four cycles
+of the later of the last CR and that line's last R beat, and later beats
+without backpressure, except for two cycles after each line and in these
+cases:
+
+- a beat that is written into the write buffer (a dirty line passed for
+  ReadOnce, CleanUnique or WriteUnique) is accepted only in its port's turn
+  for the buffer's write port. The turns go round the owners that pass such
+  lines, one owner a cycle, so with k of them each is given at least one turn
+  in every k cycles. W beats never delay a CD beat.
+- a line for a cluster requester is not started while the owner's earlier
+  beats still wait for the stall buffer.
+- a beat that goes to the stall buffer may wait after its CD handshake while
+  the stall buffer takes another owner's line or sends a beat to R, and
+  behind it the owner's later beats may find ``cdready`` low. Seen at the
+  ports, the stall buffer takes another owner's beat in the cycle after that
+  owner's CD handshake or later, and sends a beat to R three cycles before
+  that beat's ``rvalid`` rises or earlier. A line waiting in the stall buffer
+  counts until its last R beat.
+
+A beat that goes straight to R, also one of a ReadOnce line passed dirty,
+never waits after its CD handshake (see Response timing). No beat waits more
+than 64 cycles.
 
 A snooped cluster that has its own WriteBack, WriteClean or WriteEvict of the
 same line in progress (from the cycle its ``awvalid`` rises until its B
@@ -347,7 +361,9 @@ Response timing
 
 A cache-to-cache beat for a cluster reaches the requester's R channel within
 four cycles of its CD handshake (``rvalid`` in the third cycle after the handshake) when the
-requester's R channel is idle. When it is busy with another line or stalled
+requester's R channel is idle. This holds for every beat of the line, also
+when a ReadOnce line passed dirty is written into the dirty-line slot in the
+same cycles. When it is busy with another line or stalled
 by ``rready``, the beat goes into the stall buffer and the line is sent from
 there later. The owner's CD channel never waits for the requester. A beat's
 R order is the CD order. An ACE-Lite ReadOnce is sent from the buffer that

@@ -3,8 +3,9 @@
 // port's R queue, against credits for that queue. Buffer beats go from the
 // macro output registers straight to the port, and owner beats pass one
 // centre register. Owner beats whose requester cannot take them go to the
-// stall buffer, and W beats and owner merges are written into the write
-// buffer through one registered write port.
+// stall buffer. Owner merges are written into the write buffer as they
+// arrive, in turns given out before their cdready, and W beats take the
+// other cycles of that registered write port.
 module fsb_xbar
   import fsb_pkg::*;
 (
@@ -160,7 +161,7 @@ module fsb_xbar
   cd_beat_t [NUM_CLUSTERS-1:0]         beat;
   logic [NUM_CLUSTERS-1:0]             beat_valid;
   logic [NUM_CLUSTERS-1:0]             beat_queued;
-  logic [NUM_CLUSTERS-1:0]             beat_discard;
+  logic [NUM_CLUSTERS-1:0]             beat_sent;
   logic [NUM_CLUSTERS-1:0]             beat_done;
 
   always_comb begin
@@ -174,10 +175,12 @@ module fsb_xbar
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         arriving[p].requester[c] = data_channel[p] == 3'(c);
       end
+      // only beats bound for R or the stall buffer are queued; merges and
+      // discarded beats are done as they arrive, past any queued beat
       beat_queued[p] = cq_valid_q[p][0];
-      beat_valid[p] = beat_queued[p] || data_valid[p];
+      beat_sent[p] = data_valid[p] && (arriving[p].owner || arriving[p].capture);
+      beat_valid[p] = beat_queued[p] || beat_sent[p];
       beat[p] = beat_queued[p] ? cq_q[p][0] : arriving[p];
-      beat_discard[p] = !(beat[p].owner || beat[p].capture || beat[p].merge);
     end
   end
 
@@ -221,6 +224,7 @@ module fsb_xbar
   logic [RB_SLOTS-1:0]            captured_q;
   logic [NUM_ENTRIES-1:0]         respond_q;
   logic [NUM_REQ-1:0]             turn_q;
+  logic [NUM_CLUSTERS-1:0]        buffer_lock_q;
 
   // owner beats: direct to R, to the stall buffer, merged or dropped
   logic [NUM_CLUSTERS-1:0]        to_direct;
@@ -244,27 +248,36 @@ module fsb_xbar
   logic [NUM_REQ-1:0][1:0]        owner_resp;
   logic [NUM_CLUSTERS-1:0][NUM_CLUSTERS-1:0] owner_port;
 
-  // A ReadOnce line passed dirty also goes to the dirty-line slot, so each of
-  // its beats leaves only once its merge write is done.
-  logic [NUM_CLUSTERS-1:0] dual_merged_q;
-  logic [NUM_CLUSTERS-1:0] merge_ok;
+  // Merges, and the dirty-line copy of a ReadOnce line passed dirty, are
+  // written as they arrive. A port gets cdready for such a beat only in a
+  // cycle whose write turn it was given, so two never arrive together.
+  logic [NUM_CLUSTERS-1:0] merge_route;
+  logic [NUM_CLUSTERS-1:0] merge_want;
+  logic [NUM_CLUSTERS-1:0] merge_above;
+  logic [NUM_CLUSTERS-1:0] merge_turn;
+  logic [NUM_CLUSTERS-1:0] merge_last_q;
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      want_merge[p] = beat_valid[p] && (beat[p].merge || (beat[p].dual && !dual_merged_q[p]));
-      merge_ok[p] = !beat[p].dual || win_merge[p] || dual_merged_q[p];
+      want_merge[p] = data_valid[p] && (arriving[p].merge || arriving[p].dual);
+      merge_route[p] = data_route[p] == ROUTE_MERGE
+                    || (data_dual[p] && (data_route[p] == ROUTE_OWNER || data_route[p] == ROUTE_CAPTURE));
     end
   end
 
   assign win_merge = want_merge & (~want_merge + NUM_CLUSTERS'(1));
 
+  // write turns in rotating order, one port a cycle
+  assign merge_want = data_ready & data_space & merge_route;
+  assign merge_above = merge_want & ~((merge_last_q << 1) - NUM_CLUSTERS'(1));
+  assign merge_turn = merge_above != '0 ? merge_above & (~merge_above + NUM_CLUSTERS'(1))
+                                        : merge_want & (~merge_want + NUM_CLUSTERS'(1));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dual_merged_q <= '0;
-    end else begin
-      for (int p = 0; p < NUM_CLUSTERS; p++) begin
-        dual_merged_q[p] <= (dual_merged_q[p] || (win_merge[p] && beat[p].dual)) && !beat_done[p];
-      end
+      merge_last_q <= '0;
+    end else if (merge_turn != '0) begin
+      merge_last_q <= merge_turn;
     end
   end
 
@@ -362,10 +375,17 @@ module fsb_xbar
       start_grant |= channel_pick[c];
       reserved[c] = held[c] || channel_want[c] != '0;
     end
+    // A line for R starts only when its port's queue will be empty as the
+    // first beat arrives, so that none of its beats waits behind an earlier
+    // line's beat for the stall buffer. A last queued beat whose port holds
+    // the stall buffer leaves within two cycles, so it does not hold the start.
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       data_enable[p] = data_ready[p] && data_space[p]
                     && (!head_direct[p] || line_open[p] || start_grant[p]
-                        || !(channel_soon[head_channel[p]] || channel_wait[head_channel[p]]));
+                        || !(channel_soon[head_channel[p]] || channel_wait[head_channel[p]]))
+                    && !(head_direct[p] && !line_open[p] && beat_queued[p]
+                         && (cq_valid_q[p][1] || !buffer_lock_q[p]))
+                    && (!merge_route[p] || merge_turn[p]);
     end
   end
 
@@ -391,7 +411,7 @@ module fsb_xbar
     owner_resp = '0;
     owner_port = '0;
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      claim_want[p] = beat_valid[p] && beat[p].owner && merge_ok[p] && beat[p].seq == '0
+      claim_want[p] = beat_valid[p] && beat[p].owner && beat[p].seq == '0
                    && (beat[p].requester & channel_idle) != '0
                    && (start_q[p] || (beat[p].requester & held) == '0);
     end
@@ -417,13 +437,13 @@ module fsb_xbar
       end
       first_beat_wait[p] = beat_valid[p] && beat[p].owner && beat[p].seq == '0 && !claim[p]
                         && start_q[p] && (beat[p].requester & credit_free[NUM_CLUSTERS-1:0]) != '0
-                        && !(beat_queued[p] && data_valid[p]);
+                        && !(beat_queued[p] && beat_sent[p]);
     end
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      to_direct[p] = beat_valid[p] && beat[p].owner && merge_ok[p]
+      to_direct[p] = beat_valid[p] && beat[p].owner
                   && (beat[p].requester & direct_credit[NUM_CLUSTERS-1:0]) != '0
                   && (claim[p] || (beat[p].seq != '0 && direct_q[p]));
-      want_buffer[p] = beat_valid[p] && !to_direct[p] && merge_ok[p] && !first_beat_wait[p]
+      want_buffer[p] = beat_valid[p] && !to_direct[p] && !first_beat_wait[p]
                     && (beat[p].owner || beat[p].capture);
     end
   end
@@ -435,7 +455,6 @@ module fsb_xbar
   // draining; a lone writer is never held.
   logic [NUM_CLUSTERS-1:0] buffer_above;
   logic [NUM_CLUSTERS-1:0] buffer_pick;
-  logic [NUM_CLUSTERS-1:0] buffer_lock_q;
   logic [NUM_CLUSTERS-1:0] buffer_locked;
   logic                    read_turn_q;
   logic                    reader_waiting;
@@ -451,7 +470,7 @@ module fsb_xbar
 
   always_comb begin
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
-      beat_done[p] = beat_valid[p] && (beat_discard[p] || to_direct[p] || win_buffer[p] || (win_merge[p] && !beat[p].dual));
+      beat_done[p] = beat_valid[p] && (to_direct[p] || win_buffer[p]);
     end
   end
 
@@ -471,7 +490,7 @@ module fsb_xbar
         logic [CQ-1:0]       kept;
 
         pop = beat_queued[p] && beat_done[p];
-        push = data_valid[p] && (beat_queued[p] || !beat_done[p]);
+        push = beat_sent[p] && (beat_queued[p] || !beat_done[p]);
         shifted = pop ? {cd_beat_t'('0), cq_q[p][CQ-1:1]} : cq_q[p];
         kept = pop ? {1'b0, cq_valid_q[p][CQ-1:1]} : cq_valid_q[p];
         for (int i = 0; i < CQ; i++) begin
@@ -587,11 +606,11 @@ module fsb_xbar
   always_comb begin
     merge_entry = '0;
     merge_seq = '0;
-    merge_data = beat_data(win_merge, beat_queued, queued_data, data_beat);
+    merge_data = beat_data(win_merge, '0, queued_data, data_beat);
     for (int p = 0; p < NUM_CLUSTERS; p++) begin
       if (win_merge[p]) begin
-        merge_entry = beat[p].entry;
-        merge_seq = beat[p].seq;
+        merge_entry = arriving[p].entry;
+        merge_seq = arriving[p].seq;
       end
     end
   end
