@@ -362,7 +362,8 @@ Memories
      - ``clk``, write
    * - ``wb2``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - write strobes [7:0] and even parity of each byte [15:8]
+     - write strobes [7:0], to which a slot's later writes add their own,
+       and even parity of each byte [15:8]
      - ``dram_clk``, read for drain
      - ``clk``, write
    * - ``sb``
@@ -410,7 +411,11 @@ domain's ends of every crossing at once, which is safe because nothing in
 it is running. The other domain is running, so it takes that reset as data
 through a two-flop synchronizer, and one cycle later a register clears its
 own ends of the crossings at its clock edge. Nothing that runs is therefore
-cleared asynchronously.
+cleared asynchronously. The write pins of the write buffer's bus-side port
+and of the stall buffer (enable, address, data and mask) are driven by
+registers that take the bus reset at a clock edge, or no reset, so that a
+reset falling between edges cannot write a mixed address and data into a
+line that the DRAM side still drains.
 
 The macros are the exception to clearing at once, because a macro's other
 port may still be running. A write port whose enable, address or data moved
