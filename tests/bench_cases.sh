@@ -10,9 +10,9 @@ mkdir -p $out
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v
-        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+# the bench's own macro models, as signoff/lichen_fsb.toml names them
+models=$(python3 -c 'import tomllib; print(" ".join(sorted({f for m in tomllib.load(open("signoff/lichen_fsb.toml", "rb"))["macro"] for f in m.get("model", [])})))')
+[ -n "$models" ] || { echo "no macro models in signoff/lichen_fsb.toml"; exit 1; }
 
 # The kit's clock gate is a UDP with timing checks, so the bench takes a plain latch instead.
 cat > $out/clock_gate.sv <<'GATE'
@@ -45,7 +45,7 @@ for name in "${cases[@]}"; do
   # cases on the same RTL share a build
   src=""
   for f in $rtl_files; do src="$src $dir/$f"; done
-  key=$(cat $src $bench_files | md5sum | cut -c1-12)
+  key=$(cat $src $bench_files $models | md5sum | cut -c1-12)
   obj=$out/obj_$key
   if [ ! -x $obj/bench ]; then
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
