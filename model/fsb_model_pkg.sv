@@ -568,6 +568,11 @@ package fsb_model_pkg;
     longint line_write_cmd [logic [23:0]];
     longint line_filled [logic [23:0]];
 
+    // first DFI command of every line while logging is on, in issue order
+    bit log_lines;
+    longint line_log_cycle [$];
+    bit line_log_write [$];
+
     function new();
       errors = 0;
       max_errors = 1;
@@ -602,6 +607,7 @@ package fsb_model_pkg;
       grants_cycle = -1;
       progress = 0;
       log_grants = 0;
+      log_lines = 0;
       c2c_log_port = -1;
       reg_reads_done = 0;
       reg_writes_done = 0;
@@ -836,6 +842,10 @@ package fsb_model_pkg;
     function void line_command(bit write, logic [23:0] word, longint now);
       if (write) line_write_cmd[word] = now;
       else line_read_cmd[word] = now;
+      if (log_lines) begin
+        line_log_cycle.push_back(now);
+        line_log_write.push_back(write);
+      end
       if (now - replay_from <= longint'(replay_grace) || !stale_words.exists(word)) return;
       fail($sformatf("DFI %s of DRAM word %06h, %0d DRAM cycles after rst_n fell, for a line written before that reset and not asked for since",
                      write ? "WRITE" : "READ", word, now - replay_from));

@@ -61,9 +61,11 @@ module fsb_tb_dfi_phy
   // expected data enables and the PHY's read pipe
   longint wr_cycle [$];
   longint wr_command [$];
+  int wr_latency [$];
   logic [23:0] wr_word [$];
   longint rd_en_cycle [$];
   longint rd_command [$];
+  int rd_latency [$];
   logic [63:0] rd_burst [$];
   int rd_tag [$];
   longint ret_cycle [$];
@@ -173,9 +175,11 @@ module fsb_tb_dfi_phy
     power_up = 0;
     wr_cycle.delete();
     wr_command.delete();
+    wr_latency.delete();
     wr_word.delete();
     rd_en_cycle.delete();
     rd_command.delete();
+    rd_latency.delete();
     rd_burst.delete();
     rd_tag.delete();
     ret_cycle.delete();
@@ -334,6 +338,7 @@ module fsb_tb_dfi_phy
               rd_tag.push_back((dfi_address[3] && k == 3) ? int'(w - 24'd8) : -1);
               rd_en_cycle.push_back(now + longint'(t.rddata_en + k));
               rd_command.push_back(now);
+              rd_latency.push_back(t.rddata_en);
             end
             span_rtp[b] = started(span_rtp[b], now, 4);
             span_rtw = started(span_rtw, now, cas_latency(t.cl_code) + 4);
@@ -343,6 +348,7 @@ module fsb_tb_dfi_phy
             for (int k = 0; k < 4; k++) begin
               wr_cycle.push_back(now + longint'(t.wrlat + k));
               wr_command.push_back(now);
+              wr_latency.push_back(t.wrlat);
               wr_word.push_back(w + 24'(2*k));
             end
             span_wr[b] = started(span_wr[b], now, WRITE_LATENCY + 4 + t.wr);
@@ -417,13 +423,16 @@ module fsb_tb_dfi_phy
         model.fail($sformatf("no REFRESH within tREFI %0d of the end of initialization", refi_longest));
 
       // write data
-      if (wr_cycle.size() > 0 && wr_cycle[0] < now) model.fail("write data enable missed its cycle");
+      if (wr_cycle.size() > 0 && wr_cycle[0] < now) model.fail("data enable window: dfi_wrdata_en missed its cycle");
       if (wr_cycle.size() > 0 && wr_cycle[0] == now) begin
         logic [23:0] w;
         void'(wr_cycle.pop_front());
         w = wr_word.pop_front();
-        if (dfi_wrdata_en !== 1'b1) model.fail($sformatf("dfi_wrdata_en low %0d cycles after WRITE", now - wr_command[0]));
+        if (dfi_wrdata_en !== 1'b1)
+          model.fail($sformatf("data enable window: dfi_wrdata_en low %0d cycles after WRITE issued with WRLAT %0d",
+                               now - wr_command[0], wr_latency[0]));
         void'(wr_command.pop_front());
+        void'(wr_latency.pop_front());
         for (int h = 0; h < 2; h++) begin
           logic [31:0] old;
           logic [31:0] neu;
@@ -431,15 +440,20 @@ module fsb_tb_dfi_phy
           for (int k = 0; k < 4; k++) neu[8*k +: 8] = dfi_wrdata_mask[4*h + k] ? old[8*k +: 8] : dfi_wrdata[32*h + 8*k +: 8];
           model.dram[w + 24'(h)] = neu;
         end
-      end else if (dfi_wrdata_en === 1'b1) model.fail("dfi_wrdata_en high with no WRITE behind it");
+      end else if (dfi_wrdata_en === 1'b1)
+        model.fail($sformatf("data enable window: dfi_wrdata_en high with no WRITE behind it (WRLAT %0d)", model.in_force().wrlat));
 
       // read data enable, then the PHY's read pipe
-      if (rd_en_cycle.size() > 0 && rd_en_cycle[0] < now) model.fail("read data enable missed its cycle");
+      if (rd_en_cycle.size() > 0 && rd_en_cycle[0] < now) model.fail("data enable window: dfi_rddata_en missed its cycle");
       if (rd_en_cycle.size() > 0 && rd_en_cycle[0] == now) begin
         void'(rd_en_cycle.pop_front());
-        if (dfi_rddata_en !== 1'b1) model.fail($sformatf("dfi_rddata_en low %0d cycles after READ", now - rd_command[0]));
+        if (dfi_rddata_en !== 1'b1)
+          model.fail($sformatf("data enable window: dfi_rddata_en low %0d cycles after READ issued with RDDATA_EN %0d",
+                               now - rd_command[0], rd_latency[0]));
         void'(rd_command.pop_front());
-      end else if (dfi_rddata_en === 1'b1) model.fail("dfi_rddata_en high with no READ behind it");
+        void'(rd_latency.pop_front());
+      end else if (dfi_rddata_en === 1'b1)
+        model.fail($sformatf("data enable window: dfi_rddata_en high with no READ behind it (RDDATA_EN %0d)", model.in_force().rddata_en));
       if (dfi_rddata_en === 1'b1 && rd_burst.size() > 0) begin
         ret_cycle.push_back(now + longint'(phy_latency));
         ret_data.push_back(rd_burst.pop_front());

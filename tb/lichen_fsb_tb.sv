@@ -416,6 +416,8 @@ module lichen_fsb_tb
     if (dram_line_cycles > 8.0) model.fail($sformatf("dram_line_cycles %0.2f above 8.0", dram_line_cycles));
     if (c2c_line_cycles > 8.0) model.fail($sformatf("c2c_line_cycles %0.2f above 8.0", c2c_line_cycles));
     if (grant_cycles > 2.0) model.fail($sformatf("grant_cycles %0.2f above 2.0", grant_cycles));
+
+    read_beside_write_stream();
   endtask
 
   // I/O and cluster writes to lines that a cluster holds dirty, with the owner writing the line
@@ -1079,16 +1081,23 @@ module lichen_fsb_tb
 
   // WB_WATERMARK is 1 while io and c3 stream ReadNoSnoop. Eight writes granted mid-stream hold
   // more than one slot until the seventh has drained, so once their W beats are in (plus eight
-  // DRAM cycles for the crossings) the sequencer must drain them ahead of the waiting reads. We
-  // allow one READ line in that window, for a line already taken when the watermark crossed.
+  // DRAM cycles for the crossings) the sequencer must drain them ahead of the waiting reads,
+  // except that a waiting read goes after four write lines. In that window every READ line must
+  // therefore follow at least four write lines since the READ line before it. We allow one READ
+  // line that breaks this, for a line already taken when the watermark crossed.
   task automatic watermark_drain();
     fsb_op reads [$];
     fsb_op writes [$];
     longint drains [$];
     longint complete;
     int ahead;
+    int turns;
+    int since_read;
     bit granted;
     reg_write(R_CONTROL, 64'h1);
+    model.line_log_cycle.delete();
+    model.line_log_write.delete();
+    model.log_lines = 1;
     for (int i = 0; i < 40; i++) begin
       fsb_op o;
       logic [39:0] a;
@@ -1109,6 +1118,7 @@ module lichen_fsb_tb
       model.push(c, o);
     end
     wait_idle();
+    model.log_lines = 0;
     reg_write(R_CONTROL, CONTROL_RESET);
 
     complete = -1;
@@ -1123,15 +1133,23 @@ module lichen_fsb_tb
     drains.sort();
     complete += 8;
     ahead = 0;
-    foreach (reads[i]) begin
-      logic [23:0] word;
-      word = dram_word(reads[i].addr);
-      if (model.line_read_cmd.exists(word) && model.line_read_cmd[word] > complete && model.line_read_cmd[word] < drains[6]) ahead++;
+    turns = 0;
+    since_read = 0;
+    foreach (model.line_log_cycle[i]) begin
+      if (model.line_log_write[i]) begin
+        since_read++;
+        continue;
+      end
+      if (model.line_log_cycle[i] > complete && model.line_log_cycle[i] < drains[6]) begin
+        if (since_read < 4) ahead++;
+        else turns++;
+      end
+      since_read = 0;
     end
-    model.note($sformatf("watermark: writes complete by DRAM cycle %0d, seventh drained at %0d, %0d READ lines between",
-                         complete, drains[6], ahead));
+    model.note($sformatf("watermark: writes complete by DRAM cycle %0d, seventh drained at %0d, %0d READ lines between after four write lines, %0d after fewer",
+                         complete, drains[6], turns, ahead));
     if (ahead > 1)
-      model.fail($sformatf("watermark: %0d READ lines went ahead of writes above WB_WATERMARK", ahead));
+      model.fail($sformatf("watermark: %0d READ lines went ahead of writes above WB_WATERMARK with fewer than four write lines before them", ahead));
   endtask
 
   task automatic check_line(laddr_t line);
@@ -1336,6 +1354,7 @@ module lichen_fsb_tb
     reg_write(R_IRQ_STATUS, 64'h1F);
 
     dram_reset_under_read();
+    reset_under_buffer_writes();
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
@@ -1379,6 +1398,157 @@ module lichen_fsb_tb
     cycles(6000);
     wait_idle();
     reg_write(R_TIMING1, TIMING1_RESET);
+
+    latency_change();
+    refresh_after_precharge();
+  endtask
+
+  // Three clusters stream WriteNoSnoops to other lines, so that more than WB_WATERMARK (the reset
+  // value) slots stay in use, and io reads a line that nobody writes. Above the watermark a
+  // waiting read still goes after at most four write lines. We allow one line more, which may
+  // start while the read crosses to the DRAM side.
+  localparam int STREAM_WRITE_LINES = 5;
+
+  task automatic read_beside_write_stream();
+    fsb_op read;
+    logic [63:0] v;
+    logic [23:0] word;
+    longint granted_at;
+    int ahead;
+    int behind;
+    bit granted;
+    bit finished;
+    reg_write(R_CONTROL, CONTROL_RESET);
+    for (int i = 0; i < 64; i++) for (int c = 0; c < 3; c++)
+      op(c, OP_WRITE_NS, {14'd0, 13'(110 + c), 2'(i % 4), 5'(i / 4), 6'd0});
+
+    // above the watermark
+    v = 0;
+    cycles(60);
+    for (int i = 0; i < 20 && v[13:8] <= CONTROL_RESET[5:0]; i++) reg_read(R_STATUS, v);
+    if (v[13:8] <= CONTROL_RESET[5:0]) begin
+      model.fail($sformatf("write stream: STATUS shows %0d slots in use, never above WB_WATERMARK %0d",
+                           v[13:8], CONTROL_RESET[5:0]));
+      wait_idle();
+      return;
+    end
+
+    read = new(OP_READ_NS, noncoherent_addr(127));
+    word = dram_word(read.addr);
+    model.line_read_cmd.delete(word);
+    model.line_log_cycle.delete();
+    model.line_log_write.delete();
+    model.log_lines = 1;
+    model.push(IO, read);
+    await_grant(read, 2000, granted);
+    granted_at = model.dram_cycle;
+    await_done(read, 8000, finished);
+    model.log_lines = 0;
+    wait_idle();
+
+    if (!model.line_read_cmd.exists(word)) begin
+      model.fail($sformatf("write stream: no DFI READ of %010h", read.addr));
+      return;
+    end
+    ahead = 0;
+    behind = 0;
+    foreach (model.line_log_cycle[i]) if (model.line_log_write[i]) begin
+      if (model.line_log_cycle[i] > granted_at && model.line_log_cycle[i] < model.line_read_cmd[word]) ahead++;
+      if (model.line_log_cycle[i] > model.line_read_cmd[word]) behind++;
+    end
+    model.note($sformatf("write stream: io read granted by DRAM cycle %0d with %0d slots in use, READ at %0d after %0d write lines and before %0d",
+                         granted_at, v[13:8], model.line_read_cmd[word], ahead, behind));
+    if (ahead <= STREAM_WRITE_LINES && behind < 8)
+      model.fail($sformatf("write stream: only %0d write lines followed the read, so the stream did not hold the buffer above WB_WATERMARK while the read waited",
+                           behind));
+    if (ahead > STREAM_WRITE_LINES)
+      model.fail($sformatf("write stream: a waiting read went after %0d write lines above WB_WATERMARK, at most four (%0d with the crossing)",
+                           ahead, STREAM_WRITE_LINES));
+  endtask
+
+  // WRLAT and RDDATA_EN change back and forth between 1 or 2 and 12 while io reads and three
+  // clusters write. The change is written a varying number of cycles after the traffic, so that
+  // it reaches the DRAM side at every point of the last lines' commands and data, and a latency
+  // of 12 keeps a command's data enable pending well after its burst. The PHY model times every
+  // data enable from its command with the values in force for that command.
+  task automatic latency_change();
+    int wrlat [4];
+    int rddata_en [4];
+    wrlat = '{12, 1, 12, 1};
+    rddata_en = '{2, 12, 12, 2};
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < 3; i++) io_op(OP_READ_NS, noncoherent_addr(64 + (3 * k + i) % 64));
+      for (int c = 0; c < 3; c++) for (int i = 0; i < 2; i++) op(c, OP_WRITE_NS, noncoherent_addr((6 * k + 2 * c + i) % 64));
+      cycles(6 + 5 * (k % 9));
+      reg_write(R_TIMING1, {34'd0, 3'd2, 4'(rddata_en[k % 4]), 4'(wrlat[k % 4]), 7'd10, 12'd1024});
+    end
+    wait_idle();
+    reg_write(R_TIMING1, TIMING1_RESET);
+  endtask
+
+  // Lines on four rows of bank 3 in turn, so that nearly every line closes the bank's row with a
+  // PRECHARGE, while a short tREFI makes refreshes fall due among them. The PHY model checks tRP
+  // from every PRECHARGE to the next REFRESH and ACTIVATE. We run it with the reset values (tRP
+  // 3) and with tRP 15, and tREFI 61 lets the refresh drift over the lines.
+  task automatic refresh_after_precharge();
+    logic [63:0] timing0 [2];
+    timing0 = '{TIMING0_RESET, TIMING0_RESET | 64'hF0};
+    for (int s = 0; s < 2; s++) begin
+      reg_write(R_TIMING0, timing0[s]);
+      reg_write(R_TIMING1, {34'd0, 3'd2, 4'd2, 4'd1, 7'd10, 12'd61});
+      for (int i = 0; i < 96; i++) begin
+        logic [39:0] a;
+        a = noncoherent_addr(24 + 32 * (i % 4) + (i / 4) % 8);
+        if (i % 3 == 0) io_op(OP_READ_NS, a);
+        else op(i % 4, OP_WRITE_NS, a);
+      end
+      wait_idle();
+    end
+    reg_write(R_TIMING0, TIMING0_RESET);
+    reg_write(R_TIMING1, TIMING1_RESET);
+  endtask
+
+  // Each reset falls 0.3 to 0.7 of a cycle after an edge at which its domain writes a buffer
+  // macro: dram_rst_n after a cycle with dfi_rddata_valid (a read-buffer fill follows) and rst_n
+  // after a W handshake (a write-buffer write follows). The macro models flag any enable,
+  // address, data or mask input that then changes away from its port's clock edge.
+  task automatic reset_under_buffer_writes();
+    for (int k = 0; k < 4; k++) begin
+      int seen;
+      for (int i = 0; i < 8; i++) io_op(OP_READ_NS, noncoherent_addr(64 + 8 * k + i));
+      seen = 0;
+      for (int i = 0; i < 2000 && seen < 3 + 7 * k; i++) begin
+        @(posedge dram_clk);
+        if (dfi_rddata_valid === 1'b1) seen++;
+      end
+      if (seen < 3 + 7 * k) model.fail("buffer writes: too little read data came back from the PHY");
+      #(dram_period_ns * (0.3 + 0.1 * k));
+      dram_rst_n = 0;
+      model.dram_reset();
+      repeat (4) @(posedge dram_clk);
+      dram_reset_end(0);
+      wait_dram_ready();
+      wait_idle();
+    end
+    reg_write(R_IRQ_STATUS, 64'h1F);
+
+    for (int k = 0; k < 4; k++) begin
+      int seen;
+      for (int i = 0; i < 4; i++) io_op(OP_WRITE_NS, noncoherent_addr(96 + 4 * k + i));
+      seen = 0;
+      for (int i = 0; i < 2000 && seen < 2 + 5 * k; i++) begin
+        @(posedge clk);
+        if (io_wvalid === 1'b1 && io_wready === 1'b1) seen++;
+      end
+      if (seen < 2 + 5 * k) model.fail("buffer writes: too few W handshakes on io");
+      #(period_ns * (0.3 + 0.1 * k));
+      rst_n = 0;
+      model.bus_reset();
+      repeat (4) @(posedge dram_clk);
+      bus_reset_end();
+      wait_idle();
+      restore_unknown();
+    end
   endtask
 
   task automatic run_registers();
@@ -1571,6 +1741,10 @@ module lichen_fsb_tb
       "timing": run_timing();
       "registers": run_registers();
       "unsupported": run_unsupported();
+      "read_beside_write_stream": read_beside_write_stream();
+      "latency_change": latency_change();
+      "refresh_after_precharge": refresh_after_precharge();
+      "reset_under_buffer_writes": reset_under_buffer_writes();
       default: run_random(seed);
     endcase
     finish_run();
