@@ -1443,8 +1443,8 @@ module lichen_fsb_tb
     await_grant(read, 2000, granted);
     granted_at = model.dram_cycle;
     await_done(read, 8000, finished);
-    model.log_lines = 0;
     wait_idle();
+    model.log_lines = 0;
 
     if (!model.line_read_cmd.exists(word)) begin
       model.fail($sformatf("write stream: no DFI READ of %010h", read.addr));
