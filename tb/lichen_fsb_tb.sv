@@ -1404,17 +1404,18 @@ module lichen_fsb_tb
   endtask
 
   // Three clusters stream WriteNoSnoops to other lines, so that more than WB_WATERMARK (the reset
-  // value) slots stay in use, and io reads a line that nobody writes. Above the watermark a
-  // waiting read still goes after at most four write lines. We allow one line more, which may
-  // start while the read crosses to the DRAM side.
-  localparam int STREAM_WRITE_LINES = 5;
+  // value) slots stay in use, and io reads four lines that nobody writes, one after the other.
+  // Above the watermark a waiting read still goes after at most four write lines. We count the
+  // write lines whose first WRITE falls between a read's AR handshake and its READ, and allow two
+  // more than four: a line whose PRECHARGE or ACTIVATE came before the handshake, and one that
+  // starts while the read passes the bus side and the crossing.
+  localparam int STREAM_WRITE_LINES = 6;
 
   task automatic read_beside_write_stream();
-    fsb_op read;
+    fsb_op reads [4];
+    longint granted_at [4];
     logic [63:0] v;
-    logic [23:0] word;
-    longint granted_at;
-    int ahead;
+    int worst;
     int behind;
     bit granted;
     bit finished;
@@ -1433,37 +1434,49 @@ module lichen_fsb_tb
       return;
     end
 
-    read = new(OP_READ_NS, noncoherent_addr(127));
-    word = dram_word(read.addr);
-    model.line_read_cmd.delete(word);
     model.line_log_cycle.delete();
     model.line_log_write.delete();
     model.log_lines = 1;
-    model.push(IO, read);
-    await_grant(read, 2000, granted);
-    granted_at = model.dram_cycle;
-    await_done(read, 8000, finished);
+    foreach (reads[k]) begin
+      logic [39:0] a;
+      a = noncoherent_addr(124 + k);
+      model.line_read_cmd.delete(dram_word(a));
+      reads[k] = new(OP_READ_NS, a);
+      model.push(IO, reads[k]);
+      await_grant(reads[k], 2000, granted);
+      granted_at[k] = model.dram_cycle;
+      await_done(reads[k], 8000, finished);
+      cycles(20);
+    end
     wait_idle();
     model.log_lines = 0;
 
-    if (!model.line_read_cmd.exists(word)) begin
-      model.fail($sformatf("write stream: no DFI READ of %010h", read.addr));
-      return;
-    end
-    ahead = 0;
+    worst = 0;
     behind = 0;
-    foreach (model.line_log_cycle[i]) if (model.line_log_write[i]) begin
-      if (model.line_log_cycle[i] > granted_at && model.line_log_cycle[i] < model.line_read_cmd[word]) ahead++;
-      if (model.line_log_cycle[i] > model.line_read_cmd[word]) behind++;
+    foreach (reads[k]) begin
+      logic [23:0] word;
+      int ahead;
+      word = dram_word(reads[k].addr);
+      if (!model.line_read_cmd.exists(word)) begin
+        model.fail($sformatf("write stream: no DFI READ of %010h", reads[k].addr));
+        return;
+      end
+      ahead = 0;
+      behind = 0;
+      foreach (model.line_log_cycle[i]) if (model.line_log_write[i]) begin
+        if (model.line_log_cycle[i] > granted_at[k] && model.line_log_cycle[i] < model.line_read_cmd[word]) ahead++;
+        if (model.line_log_cycle[i] > model.line_read_cmd[word]) behind++;
+      end
+      model.note($sformatf("write stream: io read %0d granted by DRAM cycle %0d, READ at %0d after %0d write lines and before %0d",
+                           k, granted_at[k], model.line_read_cmd[word], ahead, behind));
+      if (ahead > worst) worst = ahead;
     end
-    model.note($sformatf("write stream: io read granted by DRAM cycle %0d with %0d slots in use, READ at %0d after %0d write lines and before %0d",
-                         granted_at, v[13:8], model.line_read_cmd[word], ahead, behind));
-    if (ahead <= STREAM_WRITE_LINES && behind < 8)
-      model.fail($sformatf("write stream: only %0d write lines followed the read, so the stream did not hold the buffer above WB_WATERMARK while the read waited",
+    if (worst > STREAM_WRITE_LINES)
+      model.fail($sformatf("write stream: a waiting read went after %0d write lines above WB_WATERMARK, at most four (%0d from its AR handshake)",
+                           worst, STREAM_WRITE_LINES));
+    else if (behind < 8)
+      model.fail($sformatf("write stream: only %0d write lines followed the last read, so the stream did not hold the buffer above WB_WATERMARK while the reads waited",
                            behind));
-    if (ahead > STREAM_WRITE_LINES)
-      model.fail($sformatf("write stream: a waiting read went after %0d write lines above WB_WATERMARK, at most four (%0d with the crossing)",
-                           ahead, STREAM_WRITE_LINES));
   endtask
 
   // WRLAT and RDDATA_EN change back and forth between 1 or 2 and 12 while io reads and three
