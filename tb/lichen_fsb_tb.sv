@@ -1521,7 +1521,7 @@ module lichen_fsb_tb
     reg_write(R_TIMING1, TIMING1_RESET);
   endtask
 
-  // Each reset falls 0.3 to 0.7 of a cycle after an edge at which its domain writes a buffer
+  // Each reset falls 0.3 to 0.6 of a cycle after an edge at which its domain writes a buffer
   // macro: dram_rst_n after a cycle with dfi_rddata_valid (a read-buffer fill follows) and rst_n
   // after a W handshake (a write-buffer write follows). The macro models flag any enable,
   // address, data or mask input that then changes away from its port's clock edge.
@@ -1752,12 +1752,12 @@ module lichen_fsb_tb
       "bus_reset": run_bus_reset();
       "dram_reset": run_dram_reset();
       "timing": run_timing();
-      "registers": run_registers();
-      "unsupported": run_unsupported();
       "read_beside_write_stream": read_beside_write_stream();
       "latency_change": latency_change();
       "refresh_after_precharge": refresh_after_precharge();
       "reset_under_buffer_writes": reset_under_buffer_writes();
+      "registers": run_registers();
+      "unsupported": run_unsupported();
       default: run_random(seed);
     endcase
     finish_run();
