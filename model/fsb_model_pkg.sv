@@ -548,6 +548,8 @@ package fsb_model_pkg;
     bit ac_block [4];
     bit r_block [4];
     bit w_block [5];
+    bit rack_block [4];
+    int shared_dirty_pct;
 
     // test_mode input, and each port's first handshake after the last release of rst_n
     bit test_mode;
@@ -616,6 +618,7 @@ package fsb_model_pkg;
       evict_on_snoop_pct = 0;
       error_cr_pct = 0;
       readonce_dirty_pct = 0;
+      shared_dirty_pct = 50;
       unsupported_pct = 0;
       pool_lines = 16;
       noncoh_lines = 16;
@@ -623,6 +626,7 @@ package fsb_model_pkg;
       for (int c = 0; c < 4; c++) begin
         ac_block[c] = 0;
         r_block[c] = 0;
+        rack_block[c] = 0;
       end
       for (int p = 0; p < 5; p++) begin
         w_block[p] = 0;
@@ -789,7 +793,9 @@ package fsb_model_pkg;
         c2c_first_beat_count++;
         if (lat > c2c_first_beat_worst) c2c_first_beat_worst = lat;
       end
-      if (lat > 4) fail($sformatf("%s R beat %0d of %s came %0d cycles after its CD handshake, R idle", who, n, t.describe(), lat));
+      if (lat > 3)
+        fail($sformatf("%s R beat %0d of %s came %0d cycles after its CD handshake with R idle: a cache-to-cache beat must reach an idle R channel in the third cycle after its CD handshake",
+                       who, n, t.describe(), lat));
     endfunction
 
     // A granted write's W beat waits only while the write buffer's port takes other beats. Register

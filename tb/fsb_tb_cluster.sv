@@ -257,7 +257,8 @@ module fsb_tb_cluster
       OP_LOAD: if (s != ST_I) return null; else k = K_READ_SHARED;
       OP_STORE, OP_STORE_LINE: begin
         if (s inside {ST_M, ST_E}) begin
-          model.local_store(PORT, l, model.random[PORT].random_line(), o.op == OP_STORE_LINE ? '1 : model.random[PORT].random_mask());
+          model.local_store(PORT, l, model.random[PORT].random_line(),
+                            o.op == OP_STORE_LINE ? '1 : o.use_mask ? o.mask : model.random[PORT].random_mask());
           return null;
         end
         if (s == ST_I) k = (o.op == OP_STORE_LINE && model.random[PORT].chance(50)) ? K_MAKE_UNIQUE : K_READ_UNIQUE;
@@ -311,6 +312,7 @@ module fsb_tb_cluster
       end
       default: ;
     endcase
+    if (o.use_mask && k inside {K_WRITE_BACK, K_WRITE_CLEAN, K_WRITE_EVICT, K_WRITE_NO_SNOOP, K_WRITE_UNIQUE}) t.wstrb = o.mask;
     if (k == K_BAD_READ) begin
       t.beats = 8;
       t.exp_resp = 2'b10;
@@ -554,13 +556,13 @@ module fsb_tb_cluster
           ST_M: begin
             dt = 1;
             is = 1;
-            pd = model.random[PORT].chance(50);
+            pd = model.random[PORT].chance(model.shared_dirty_pct);
             model.set_state(PORT, l, pd ? ST_S : ST_O);
           end
           ST_O: begin
             dt = 1;
             is = 1;
-            pd = model.random[PORT].chance(50);
+            pd = model.random[PORT].chance(model.shared_dirty_pct);
             if (pd) model.set_state(PORT, l, ST_S);
           end
           ST_E, ST_S: begin
@@ -654,6 +656,7 @@ module fsb_tb_cluster
     if (t.rbeats_seen == t.beats || rlast) begin
       if (t.kind == K_BAD_READ) t.closed_cycle = now;
       r_current = -1;
+      t.rdata_line = r_line[rid];
       check_read_data(t);
       read_by_id[rid] = null;
       read_done_if_ok(t);
@@ -871,7 +874,7 @@ module fsb_tb_cluster
       // acknowledges
       n_rack = 0;
       n_wack = 0;
-      if (rack_due.size() > 0 && rack_due[0] <= now) begin
+      if (rack_due.size() > 0 && rack_due[0] <= now && !model.rack_block[PORT]) begin
         void'(rack_due.pop_front());
         n_rack = 1;
         finish_rack(now + 1);

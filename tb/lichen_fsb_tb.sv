@@ -476,6 +476,7 @@ module lichen_fsb_tb
     model.ac_hold_pct = 0;
     writeback_under_write_unique();
     dma_copy();
+    writeback_pair_join();
   endtask
 
   // directed phases
@@ -1179,6 +1180,301 @@ module lichen_fsb_tb
     reservation_after_grant();
     reservation_sweep();
     watermark_drain();
+    drain_after_freed_slot();
+  endtask
+
+  // c3's ReadOnce Q of X is answered from DRAM and c3 holds its RACK, so Q stays in the table after
+  // its dirty-line slot was freed. c1's WriteUnique Z of Y then takes slots, one of which can carry
+  // the number of Q's freed slot, and c0 holds Z's snoop. io's WriteNoSnoop W1 of X must drain
+  // while Z still waits, and c2's WriteNoSnoop W2 of X, granted after W1's B and Q's RACK, must
+  // land over it in DRAM. Round 1 starts with one more slot in use.
+  localparam int FREED_SLOT_DRAIN_CYCLES = 200;
+
+  task automatic drain_after_freed_slot();
+    model.cr_delay_min = 0;
+    model.cr_delay_max = 0;
+    model.ac_hold_pct = 0;
+    model.r_stall_pct = 0;
+    model.b_stall_pct = 0;
+    model.w_gap_pct = 0;
+    model.evict_on_snoop_pct = 0;
+    for (int k = 0; k < 2; k++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      logic [23:0] word;
+      fsb_op read_q;
+      fsb_op write_z;
+      fsb_op write_1;
+      fsb_op write_2;
+      fsb_op spare;
+      bit finished;
+      longint since;
+      x = coherent_addr(1400 + 4 * k);
+      y = coherent_addr(1401 + 4 * k);
+      word = dram_word(x);
+      drain();
+
+      if (k == 1) begin
+        spare = new(OP_WRITE_NS, noncoherent_addr(70));
+        model.w_block[3] = 1;
+        model.push(3, spare);
+        await_grant(spare, 100, finished);
+      end
+
+      // Q answered without data, RACK held
+      model.rack_block[3] = 1;
+      read_q = new(OP_READ_ONCE, x);
+      model.push(3, read_q);
+      for (int i = 0; i < 400 && (read_q.txn == null || read_q.txn.rbeats_seen < 8); i++) @(posedge clk);
+      if (read_q.txn == null || read_q.txn.rbeats_seen < 8 || read_q.txn.source >= 0) begin
+        model.fail($sformatf("freed slot round %0d: c3's ReadOnce of %010h was not answered from DRAM", k, x));
+        model.rack_block[3] = 0;
+        model.w_block[3] = 0;
+        wait_idle();
+        continue;
+      end
+
+      // Z's snoop held at c0 after its B
+      model.ac_block[0] = 1;
+      write_z = new(OP_WRITE_UNIQUE, y);
+      model.push(1, write_z);
+      await_done(write_z, 300, finished);
+      if (!finished) model.fail($sformatf("freed slot round %0d: c1's WriteUnique of %010h had no B while c0 held its snoop", k, y));
+
+      // W1 must drain while Z waits
+      model.line_write_cmd.delete(word);
+      write_1 = new(OP_WRITE_NS, x);
+      write_1.full = 1;
+      model.push(IO, write_1);
+      await_done(write_1, 300, finished);
+      since = model.bus_cycle;
+      for (int i = 0; i < FREED_SLOT_DRAIN_CYCLES && !model.line_write_cmd.exists(word); i++) @(posedge clk);
+      if (!model.line_write_cmd.exists(word))
+        model.fail($sformatf("io's WriteNoSnoop of %010h not written to DRAM %0d cycles after its B (at %0d), while c0 holds the snoop of c1's WriteUnique of the unrelated line %010h: a write waits only for a dirty-line slot of its own line, and not once that slot is freed",
+                             x, FREED_SLOT_DRAIN_CYCLES, since, y));
+
+      // Q retires, then W2
+      model.rack_block[3] = 0;
+      await_done(read_q, 100, finished);
+      model.line_write_cmd.delete(word);
+      write_2 = new(OP_WRITE_NS, x);
+      write_2.use_mask = 1;
+      write_2.mask = '1;
+      model.push(2, write_2);
+      await_done(write_2, 300, finished);
+      for (int i = 0; i < FREED_SLOT_DRAIN_CYCLES && !model.line_write_cmd.exists(word); i++) @(posedge clk);
+      model.ac_block[0] = 0;
+      model.w_block[3] = 0;
+      drain();
+
+      if (write_1.txn.b_cycle < 0 || write_2.txn.hs_cycle <= write_1.txn.b_cycle)
+        model.fail($sformatf("freed slot round %0d: c2's WriteNoSnoop of %010h was not granted after io's B", k, x));
+      else if (model.dram_line(x[39:6]) !== write_2.txn.wdata)
+        model.fail($sformatf("DRAM line %010h does not hold c2's WriteNoSnoop (AW at %0d) over io's (B at %0d)%s: a write whose B handshake came before the AW handshake of another write of the same line must reach DRAM first",
+                             x, write_2.txn.hs_cycle, write_1.txn.b_cycle,
+                             model.dram_line(x[39:6]) === write_1.txn.wdata ? ", it holds io's line" : ""));
+    end
+  endtask
+
+  // c1 holds X dirty and c2's ReadUnique of X waits in c1's AC register. c1 writes X back twice
+  // before it takes the snoop: WriteClean with every strobe, then, after a store, WriteBack of the
+  // stored bytes only. Both join c2's dirty-line slot, so DRAM and c2 must see the WriteBack's
+  // bytes over the WriteClean's line.
+  task automatic writeback_pair_join();
+    mask_t masks [2];
+    masks = '{64'h00FF_0000_0000_F00F, 64'hF000_0000_3C00_0000};
+    model.cr_delay_min = 0;
+    model.cr_delay_max = 0;
+    model.ac_hold_pct = 0;
+    model.r_stall_pct = 0;
+    model.b_stall_pct = 0;
+    model.evict_on_snoop_pct = 0;
+    for (int k = 0; k < 2; k++) begin
+      logic [39:0] x;
+      fsb_op read;
+      fsb_op clean;
+      fsb_op store;
+      fsb_op back;
+      bit granted;
+      bit finished;
+      line_t want;
+      line_t seen;
+      x = coherent_addr(1410 + k);
+      op(1, OP_STORE_LINE, x);
+      wait_idle();
+
+      model.ac_block[1] = 1;
+      read = new(OP_STORE, x);
+      model.push(2, read);
+      await_grant(read, 200, granted);
+      clean = new(OP_CLEAN, x);
+      clean.eager = 1;
+      store = new(OP_STORE, x);
+      store.eager = 1;
+      store.use_mask = 1;
+      store.mask = masks[k];
+      back = new(OP_EVICT, x);
+      back.eager = 1;
+      back.use_mask = 1;
+      back.mask = masks[k];
+      model.push(1, clean);
+      model.push(1, store);
+      model.push(1, back);
+      await_done(back, 300, finished);
+      model.ac_block[1] = 0;
+      wait_idle();
+
+      if (!granted || clean.txn == null || back.txn == null || clean.txn.kind != K_WRITE_CLEAN || back.txn.kind != K_WRITE_BACK
+          || !clean.txn.redirected || !back.txn.redirected || !back.txn.done) begin
+        model.fail($sformatf("write-back pair round %0d: c1's WriteClean and WriteBack of %010h did not both join c2's ReadUnique", k, x));
+        continue;
+      end
+      want = merge(clean.txn.wdata, back.txn.wdata, back.txn.wstrb);
+      if (read.txn.rdata_line !== want)
+        model.fail($sformatf("c2's ReadUnique of %010h was served %0128h, expected c1's WriteBack (strobes %016h) over its WriteClean %0128h: both write-backs joined c2's dirty-line slot and both must reach DRAM",
+                             x, read.txn.rdata_line, back.txn.wstrb, want));
+      drain();
+      seen = model.dram_line(x[39:6]);
+      if (seen !== want)
+        model.fail($sformatf("DRAM line %010h holds %0128h, expected c1's WriteBack (strobes %016h) over its WriteClean %0128h: both write-backs joined c2's dirty-line slot and both must reach DRAM",
+                             x, seen, back.txn.wstrb, want));
+    end
+  endtask
+
+  // cycles from io's WriteUnique to the first of the other two requests, and from that to the second
+  localparam int MERGE_LEAD [4] = '{5, 4, 3, 6};
+  localparam int MERGE_STEP [4] = '{0, 1, 3, -2};
+  localparam int CLEAN_LEAD [4] = '{0, 1, 4, 5};
+  localparam int CLEAN_STEP [4] = '{-3, 0, 2, 4};
+
+  // Owner lines for an idle R channel while another owner's CD beats go into the write buffer.
+  // Every beat of such a line must reach R in the third cycle after its CD handshake, which the
+  // R beat check of the model holds to. The request offsets are stepped so that the two owners'
+  // beats overlap in several phases.
+  task automatic owner_beats_to_r();
+    int measured;
+    model.cr_delay_min = 0;
+    model.cr_delay_max = 0;
+    model.ac_hold_pct = 0;
+    model.r_stall_pct = 0;
+    model.evict_on_snoop_pct = 0;
+    model.readonce_dirty_pct = 100;
+    model.shared_dirty_pct = 100;
+
+    // c3 passes X dirty to c0's ReadOnce while c1 passes V dirty for a ReadOnce of io or c2
+    for (int k = 0; k < 6; k++) begin
+      logic [39:0] x;
+      logic [39:0] v;
+      fsb_op read;
+      fsb_op other;
+      x = coherent_addr(1420 + 2 * k);
+      v = coherent_addr(1421 + 2 * k);
+      op(3, OP_STORE, x);
+      op(1, OP_STORE, v);
+      wait_idle();
+      measured = model.c2c_first_beat_count;
+      read = new(OP_READ_ONCE, x);
+      other = new(OP_READ_ONCE, v);
+      if (k < 2) begin
+        model.push(k % 2 ? 2 : IO, other);
+        cycles(2 - k);
+        model.push(0, read);
+      end else begin
+        model.push(0, read);
+        cycles(k - 2);
+        model.push(k % 2 ? 2 : IO, other);
+      end
+      wait_idle();
+      owner_line_measured("beside a merge", read, 3, measured);
+    end
+
+    // io's WriteUnique of Z and ReadOnce of X take c3's and c1's dirty lines into the write
+    // buffer around c3's line of Y for c0's ReadShared. A negative step presents the ReadOnce first.
+    for (int k = 0; k < 4; k++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      logic [39:0] z;
+      fsb_op write;
+      fsb_op read;
+      fsb_op once;
+      x = coherent_addr(1440 + 4 * k);
+      y = coherent_addr(1441 + 4 * k);
+      z = coherent_addr(1442 + 4 * k);
+      op(3, OP_STORE, z);
+      op(3, OP_STORE, y);
+      op(1, OP_STORE, x);
+      wait_idle();
+      measured = model.c2c_first_beat_count;
+      write = new(OP_WRITE_UNIQUE, z);
+      read = new(OP_LOAD, y);
+      once = new(OP_READ_ONCE, x);
+      model.push(IO, write);
+      cycles(MERGE_LEAD[k]);
+      if (MERGE_STEP[k] < 0) begin
+        model.push(IO, once);
+        cycles(-MERGE_STEP[k]);
+        model.push(0, read);
+      end else begin
+        model.push(0, read);
+        cycles(MERGE_STEP[k]);
+        model.push(IO, once);
+      end
+      wait_idle();
+      owner_line_measured("behind a dirty line of its owner", read, 3, measured);
+    end
+
+    // c0's line for c3's ReadOnce while c1 passes A for io's WriteUnique and c3 passes C for c2's
+    // CleanUnique. A negative step presents the CleanUnique first.
+    for (int k = 0; k < 4; k++) begin
+      logic [39:0] a;
+      logic [39:0] b;
+      logic [39:0] c;
+      fsb_op write;
+      fsb_op clean;
+      fsb_op read;
+      a = coherent_addr(1460 + 4 * k);
+      b = coherent_addr(1461 + 4 * k);
+      c = coherent_addr(1462 + 4 * k);
+      op(1, OP_STORE, a);
+      op(0, OP_STORE, b);
+      op(3, OP_STORE, c);
+      wait_idle();
+      model.shared_dirty_pct = 0;
+      op(2, OP_LOAD, c);
+      wait_idle();
+      model.shared_dirty_pct = 100;
+      measured = model.c2c_first_beat_count;
+      write = new(OP_WRITE_UNIQUE, a);
+      clean = new(OP_STORE, c);
+      read = new(OP_READ_ONCE, b);
+      model.push(IO, write);
+      cycles(CLEAN_LEAD[k]);
+      if (CLEAN_STEP[k] < 0) begin
+        model.push(2, clean);
+        cycles(-CLEAN_STEP[k]);
+        model.push(3, read);
+      end else begin
+        model.push(3, read);
+        cycles(CLEAN_STEP[k]);
+        model.push(2, clean);
+      end
+      wait_idle();
+      if (clean.txn == null || clean.txn.kind != K_CLEAN_UNIQUE || clean.txn.source != 3)
+        model.fail($sformatf("owner beats round %0d: c2's store to %010h did not take c3's dirty line with CleanUnique", k, c));
+      owner_line_measured("beside a CleanUnique", read, 0, measured);
+    end
+    model.readonce_dirty_pct = 0;
+    model.shared_dirty_pct = 50;
+  endtask
+
+  // The R beat check measures a line only when R was idle at its first CD beat, so a round that
+  // measured nothing has not tested the rule.
+  task automatic owner_line_measured(string what, fsb_op read, int owner, int measured);
+    if (read.txn == null || read.txn.source != owner || !read.txn.combined)
+      model.fail($sformatf("owner beats %s: %s was not served by c%0d", what, read.txn == null ? "read" : read.txn.describe(), owner));
+    else if (model.c2c_first_beat_count == measured)
+      model.fail($sformatf("owner beats %s: c%0d's line for %s was not measured, R was not idle at its first CD beat",
+                           what, owner, read.txn.describe()));
   endtask
 
   // skewed snoop responses, stalled requesters, busy snoop channels
@@ -1199,6 +1495,7 @@ module lichen_fsb_tb
 
     stalled_requester();
     write_burst();
+    owner_beats_to_r();
   endtask
 
   task automatic run_bus_reset();
@@ -1571,6 +1868,9 @@ module lichen_fsb_tb
       "timing": run_timing();
       "registers": run_registers();
       "unsupported": run_unsupported();
+      "drain_after_freed_slot": drain_after_freed_slot();
+      "writeback_pair_join": writeback_pair_join();
+      "owner_beats_to_r": owner_beats_to_r();
       default: run_random(seed);
     endcase
     finish_run();
