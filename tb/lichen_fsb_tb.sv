@@ -1187,7 +1187,8 @@ module lichen_fsb_tb
   // its dirty-line slot was freed. c1's WriteUnique Z of Y then takes slots, one of which can carry
   // the number of Q's freed slot, and c0 holds Z's snoop. io's WriteNoSnoop W1 of X must drain
   // while Z still waits, and c2's WriteNoSnoop W2 of X, granted after W1's B and Q's RACK, must
-  // land over it in DRAM. Round 1 starts with one more slot in use.
+  // land over it in DRAM. Round 1 starts with one more slot in use. With no read waiting, W1 needs
+  // only the crossing and a row activation, so 200 cycles leave room for a refresh as well.
   localparam int FREED_SLOT_DRAIN_CYCLES = 200;
 
   task automatic drain_after_freed_slot();
@@ -1207,6 +1208,7 @@ module lichen_fsb_tb
       fsb_op write_1;
       fsb_op write_2;
       fsb_op spare;
+      bit granted;
       bit finished;
       longint since;
       x = coherent_addr(1400 + 4 * k);
@@ -1218,7 +1220,7 @@ module lichen_fsb_tb
         spare = new(OP_WRITE_NS, noncoherent_addr(70));
         model.w_block[3] = 1;
         model.push(3, spare);
-        await_grant(spare, 100, finished);
+        await_grant(spare, 100, granted);
       end
 
       // Q answered without data, RACK held
