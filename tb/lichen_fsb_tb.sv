@@ -1249,6 +1249,7 @@ module lichen_fsb_tb
       write_1.full = 1;
       model.push(IO, write_1);
       await_done(write_1, 300, finished);
+      if (!finished) model.fail($sformatf("freed slot round %0d: io's WriteNoSnoop of %010h had no B in 300 cycles", k, x));
       since = model.bus_cycle;
       for (int i = 0; i < FREED_SLOT_DRAIN_CYCLES && !model.line_write_cmd.exists(word); i++) @(posedge clk);
       if (!model.line_write_cmd.exists(word))
@@ -1258,12 +1259,14 @@ module lichen_fsb_tb
       // Q retires, then W2
       model.rack_block[3] = 0;
       await_done(read_q, 100, finished);
+      if (!finished) model.fail($sformatf("freed slot round %0d: c3's ReadOnce of %010h did not retire at its RACK", k, x));
       model.line_write_cmd.delete(word);
       write_2 = new(OP_WRITE_NS, x);
       write_2.use_mask = 1;
       write_2.mask = '1;
       model.push(2, write_2);
       await_done(write_2, 300, finished);
+      if (!finished) model.fail($sformatf("freed slot round %0d: c2's WriteNoSnoop of %010h had no B in 300 cycles", k, x));
       for (int i = 0; i < FREED_SLOT_DRAIN_CYCLES && !model.line_write_cmd.exists(word); i++) @(posedge clk);
       model.ac_block[0] = 0;
       model.w_block[3] = 0;
@@ -1323,6 +1326,9 @@ module lichen_fsb_tb
       model.push(1, store);
       model.push(1, back);
       await_done(back, 300, finished);
+      if (!finished)
+        model.fail($sformatf("c1's WriteBack of %010h had no B in 300 cycles while c2's snoop of the line waited at c1: a write-back never waits for a snoop",
+                             x));
       model.ac_block[1] = 0;
       wait_idle();
 
