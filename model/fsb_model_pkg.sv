@@ -548,6 +548,12 @@ package fsb_model_pkg;
     bit ac_block [4];
     bit r_block [4];
     bit w_block [5];
+    bit b_block [5];
+
+    // rready low for r_hold_cycles once r_hold_beats beats of r_hold_op's read are taken (0 from its AR handshake)
+    fsb_op r_hold_op [5];
+    int r_hold_beats [5];
+    int r_hold_cycles [5];
 
     // test_mode input, and each port's first handshake after the last release of rst_n
     bit test_mode;
@@ -626,6 +632,10 @@ package fsb_model_pkg;
       end
       for (int p = 0; p < 5; p++) begin
         w_block[p] = 0;
+        b_block[p] = 0;
+        r_hold_op[p] = null;
+        r_hold_beats[p] = 0;
+        r_hold_cycles[p] = 0;
         first_hs[p] = -1;
       end
       test_mode = 0;
@@ -799,6 +809,13 @@ package fsb_model_pkg;
       if (cycles > w_wait_worst) w_wait_worst = cycles;
       if (cycles == w_wait_limit + 1)
         fail($sformatf("%s W beat of %s not taken for %0d cycles after its grant", who, t.describe(), cycles));
+    endfunction
+
+    // cycles of rready low due now that t has had its rbeats_seen beats
+    function int r_hold_due(int port, fsb_txn t);
+      if (r_hold_op[port] == null || r_hold_op[port].txn != t || t.rbeats_seen != r_hold_beats[port]) return 0;
+      r_hold_op[port] = null;
+      return r_hold_cycles[port];
     endfunction
 
     // one grant a cycle, and a port waits two cycles after its grant

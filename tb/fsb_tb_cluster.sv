@@ -94,6 +94,7 @@ module fsb_tb_cluster
   int ac_hold;
   int w_snoop_wait;
   int w_wait;
+  int r_hold_left;
 
   // checks that need every port's view of one edge, done at the falling edge
   bit ac_new;
@@ -201,6 +202,7 @@ module fsb_tb_cluster
     ac_hold = 0;
     w_snoop_wait = 0;
     w_wait = 0;
+    r_hold_left = 0;
     r_stall_cycle = -10;
     r_current = -1;
     {n_arvalid, n_awvalid, n_wvalid, n_crvalid, n_cdvalid, n_rack, n_wack} = '0;
@@ -286,6 +288,7 @@ module fsb_tb_cluster
 
     t = model.create(PORT, k, a, 4'(o.id >= 0 ? o.id : model.random[PORT].range(0, 15)));
     t.pre_state = s;
+    t.w_after = o.w_after;
     t.store_after = (o.op inside {OP_STORE, OP_STORE_LINE, OP_MAKE_UNIQUE}) && k != K_MAKE_UNIQUE
                     || k == K_MAKE_UNIQUE;
     if (t.store_after) begin
@@ -648,6 +651,7 @@ module fsb_tb_cluster
     r_line[rid][64*beat +: 64] = rdata;
     if (PORT == model.c2c_log_port && (n == 0 || n == t.beats - 1)) model.c2c_log.push_back(now);
     t.rbeats_seen++;
+    r_hold_left += model.r_hold_due(PORT, t);
     if (rlast !== (t.rbeats_seen == t.beats))
       model.fail($sformatf("%s rlast %b on beat %0d of %0d for %s", name(), rlast, t.rbeats_seen, t.beats, t.describe()));
     check_rresp(t);
@@ -733,6 +737,7 @@ module fsb_tb_cluster
         open_limit_check(t, now);
         open_reads.push_back(t);
         model.handshake(t);
+        r_hold_left += model.r_hold_due(PORT, t);
       end
 
       // AW
@@ -756,7 +761,8 @@ module fsb_tb_cluster
         w_snoop_wait = 0;
         model.port_used(-1, now);
         if (w_q.size() == 0 || w_q[0].hs_cycle < 0)
-          model.fail($sformatf("%s W beat accepted before its AW handshake", name()));
+          model.fail($sformatf("%s W beat accepted before its AW handshake (the first W beat of a write is accepted no earlier than the cycle of its AW handshake)",
+                               name()));
         else begin
           t = w_q[0];
           if (model.trace) model.note($sformatf("%s W beat %0d of %s", name(), w_beat, t.describe()));
@@ -929,7 +935,8 @@ module fsb_tb_cluster
     end
     foreach (b_order[i]) if (b_order[i].kind != K_BAD_WRITE) writes++;
     if (t.kind == K_BAD_READ && bad_reads > 0)
-      model.fail($sformatf("%s %s accepted while another unsupported read is in flight", name(), t.describe()));
+      model.fail($sformatf("%s %s accepted while another unsupported read is in flight (a cluster port holds one unsupported read until its last R beat)",
+                           name(), t.describe()));
     if (t.kind != K_BAD_READ && !is_write_kind(t.kind) && reads >= 8)
       model.fail($sformatf("%s %s accepted with eight reads awaiting RACK", name(), t.describe()));
     if (t.kind != K_BAD_WRITE && is_write_kind(t.kind) && writes >= 4)
@@ -1059,9 +1066,10 @@ module fsb_tb_cluster
       n_awaddr = aw_q[0].addr;
     end
 
-    // W, presented without waiting for AW, as AXI asks of a master
+    // W, presented without waiting for AW, as AXI asks of a master, or held until a given read has finished
     n_wvalid = 0;
-    if (w_q.size() > 0 && !model.random[PORT].chance(model.w_gap_pct) && !model.w_block[PORT]) begin
+    if (w_q.size() > 0 && !model.random[PORT].chance(model.w_gap_pct) && !model.w_block[PORT]
+        && !(w_beat == 0 && w_q[0].w_after != null && w_q[0].w_after.unfinished())) begin
       fsb_txn t;
       int beat;
       t = w_q[0];
@@ -1074,8 +1082,9 @@ module fsb_tb_cluster
     if (wvalid && !wready) n_wvalid = 1;
 
     // R, B and AC readiness
-    n_rready = !model.random[PORT].chance(model.r_stall_pct) && !model.r_block[PORT];
-    n_bready = !model.random[PORT].chance(model.b_stall_pct);
+    n_rready = !model.random[PORT].chance(model.r_stall_pct) && !model.r_block[PORT] && r_hold_left == 0;
+    n_bready = !model.random[PORT].chance(model.b_stall_pct) && !model.b_block[PORT];
+    if (r_hold_left > 0) r_hold_left--;
     if (ac_hold > 0) ac_hold--;
     else if (model.random[PORT].chance(model.ac_hold_pct)) ac_hold = model.random[PORT].range(1, 6);
     n_acready = (ac_hold == 0) && cr_txn.size() < 4 && !model.ac_block[PORT];

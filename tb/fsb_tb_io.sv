@@ -53,6 +53,7 @@ module fsb_tb_io
   int write_count;
   int w_snoop_wait;
   int w_wait;
+  int r_hold_left;
 
   // register reads completed, for the tests
   logic [63:0] last_reg_value;
@@ -96,6 +97,7 @@ module fsb_tb_io
     write_count = 0;
     w_snoop_wait = 0;
     w_wait = 0;
+    r_hold_left = 0;
     {n_arvalid, n_awvalid, n_wvalid} = '0;
     {n_rready, n_bready} = 2'b11;
     {n_arid, n_awid, n_arsnoop, n_araddr, n_awaddr, n_arlen, n_awlen, n_ardomain, n_awdomain, n_awsnoop} = '0;
@@ -289,6 +291,7 @@ module fsb_tb_io
     beat = (t.beats == 8) ? (int'(t.addr[5:3]) + n) % 8 : n % 8;
     r_line[rid][64*beat +: 64] = rdata;
     t.rbeats_seen++;
+    r_hold_left += model.r_hold_due(IO, t);
     if (rlast !== (t.rbeats_seen == t.beats))
       model.fail($sformatf("io rlast %b on beat %0d of %0d for %s", rlast, t.rbeats_seen, t.beats, t.describe()));
     if (t.kind == K_BAD_READ && rdata !== 64'h0) model.fail($sformatf("io %s beat %0d carries data", t.describe(), n));
@@ -365,6 +368,7 @@ module fsb_tb_io
         read_by_id[t.id] = t;
         reads.push_back(t);
         model.handshake(t);
+        r_hold_left += model.r_hold_due(IO, t);
       end
 
       if (awvalid && awready) begin
@@ -392,7 +396,8 @@ module fsb_tb_io
 
       if (wvalid && wready) begin
         model.port_used(-1, now);
-        if (w_q.size() == 0 || w_q[0].hs_cycle < 0) model.fail("io W beat accepted before its AW handshake");
+        if (w_q.size() == 0 || w_q[0].hs_cycle < 0)
+          model.fail("io W beat accepted before its AW handshake (the first W beat of a write is accepted no earlier than the cycle of its AW handshake)");
         else begin
           w_beat++;
           if (w_beat == w_q[0].beats) begin
@@ -521,8 +526,9 @@ module fsb_tb_io
     end
     if (wvalid && !wready) n_wvalid = 1;
 
-    n_rready = !model.random[IO].chance(model.r_stall_pct);
-    n_bready = !model.random[IO].chance(model.b_stall_pct);
+    n_rready = !model.random[IO].chance(model.r_stall_pct) && r_hold_left == 0;
+    n_bready = !model.random[IO].chance(model.b_stall_pct) && !model.b_block[IO];
+    if (r_hold_left > 0) r_hold_left--;
   endfunction
 
   always @(negedge clk) begin

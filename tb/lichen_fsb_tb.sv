@@ -1179,6 +1179,7 @@ module lichen_fsb_tb
     reservation_after_grant();
     reservation_sweep();
     watermark_drain();
+    reservation_busy_port();
   endtask
 
   // skewed snoop responses, stalled requesters, busy snoop channels
@@ -1199,6 +1200,8 @@ module lichen_fsb_tb
 
     stalled_requester();
     write_burst();
+    fifth_write();
+    w_after_read();
   endtask
 
   task automatic run_bus_reset();
@@ -1501,9 +1504,451 @@ module lichen_fsb_tb
     random_traffic(200);
     wait_idle();
     model.unsupported_pct = 0;
+    local_line_stall();
     reg_write(R_IRQ_STATUS, 64'h1F);
     cycles(30);
     reg_write(R_IRQ_ENABLE, 64'h0);
+  endtask
+
+  // A port's own R line (SLVERR beats, or the beat of a register read) that waits in the R output
+  // register for rready must keep the port's R channel until its last beat is taken, so that a
+  // DRAM line of the same port behind it still arrives whole, and a cluster port takes no second
+  // unsupported read until then. The drop of rready is stepped over the SLVERR beats, and the
+  // unsupported read over the distance to the ReadNoSnoop's grant. A lost line shows as a hang, so
+  // every read has a bounded wait, and a port that lost one takes no further rounds.
+  localparam int LOCAL_LINE_WAIT = 600;
+
+  function automatic void dump_port(int port);
+    case (port)
+      0: g_cluster[0].u_cluster.dump();
+      1: g_cluster[1].u_cluster.dump();
+      2: g_cluster[2].u_cluster.dump();
+      3: g_cluster[3].u_cluster.dump();
+      default: u_io.dump();
+    endcase
+  endfunction
+
+  function automatic fsb_op unsupported_read(logic [39:0] addr, int id);
+    fsb_op o;
+    o = new(OP_BAD_READ, addr);
+    o.id = id;
+    o.domain = 2'b00;
+    o.snoop = 4'b0011;
+    o.len = 7;
+    return o;
+  endfunction
+
+  // the other ports may still hold a lost read
+  task automatic wait_port_idle(int port);
+    for (int i = 0; i < 2000 && (model.busy[port] != 0 || model.ops[port].size() != 0); i++) @(posedge clk);
+  endtask
+
+  task automatic local_line_done(int port, fsb_op line_read, fsb_op local_read, string what, string rule, inout bit lost);
+    bit finished;
+    await_done(line_read, LOCAL_LINE_WAIT, finished);
+    if (!finished) begin
+      dump_port(port);
+      model.fail($sformatf("%s's %s not answered %0d cycles after the port's own %s waited in R for rready (%s)",
+                           port_name(port), line_read.txn == null ? "read" : line_read.txn.describe(), LOCAL_LINE_WAIT, what, rule));
+      lost = 1;
+    end
+    await_done(local_read, LOCAL_LINE_WAIT, finished);
+    if (!finished) begin
+      model.fail($sformatf("%s's %s not answered %0d cycles after it was presented (an unsupported read gets SLVERR beats, a register read its data)",
+                           port_name(port), local_read.txn == null ? what : local_read.txn.describe(), LOCAL_LINE_WAIT));
+      lost = 1;
+    end
+    model.r_hold_op[port] = null;
+    if (!lost) wait_port_idle(port);
+  endtask
+
+  task automatic local_line_stall();
+    bit lost [5];
+    int rounds;
+    lost = '{0, 0, 0, 0, 0};
+    rounds = 0;
+    model.r_stall_pct = 0;
+    model.w_gap_pct = 0;
+
+    // io register read answered with rready low, then a line read
+    for (int k = 0; k < 4 && !lost[IO]; k++) begin
+      logic [39:0] a;
+      fsb_op line_read;
+      fsb_op local_read;
+      a = (k < 2) ? noncoherent_addr(96 + k) : coherent_addr(1090 + k);
+      local_read = new(OP_REG_READ, REG_BASE | 40'(k % 2 == 0 ? R_STATUS : R_ID));
+      local_read.len = 0;
+      local_read.id = 5;
+      line_read = new(k < 2 ? OP_READ_NS : OP_READ_ONCE, a);
+      line_read.id = 6;
+      model.r_hold_op[IO] = local_read;
+      model.r_hold_beats[IO] = 0;
+      model.r_hold_cycles[IO] = 60;
+      model.push(IO, local_read);
+      model.push(IO, line_read);
+      local_line_done(IO, line_read, local_read, "register data", "every supported read is answered", lost[IO]);
+      rounds++;
+    end
+
+    // ReadNoSnoop, then SLVERR beats stalled on c0 and io
+    for (int k = 0; k < 24; k++) begin
+      int port;
+      logic [39:0] a;
+      fsb_op line_read;
+      fsb_op local_read;
+      bit granted;
+      port = (k % 2 == 0) ? 0 : IO;
+      if (lost[port]) continue;
+      a = noncoherent_addr(88 + k % 8);
+      line_read = new(OP_READ_NS, a);
+      line_read.id = 3;
+      local_read = unsupported_read(noncoherent_addr(120), 4);
+      model.push(port, line_read);
+      await_grant(line_read, 200, granted);
+      cycles(8 * (k / 8));
+      model.r_hold_op[port] = local_read;
+      model.r_hold_beats[port] = 4 + k / 2 % 4;
+      model.r_hold_cycles[port] = 45;
+      model.push(port, local_read);
+      local_line_done(port, line_read, local_read, "SLVERR beats", "every supported read is answered", lost[port]);
+      rounds++;
+    end
+
+    // two unsupported reads on c1, the first one's last beats held by rready
+    for (int k = 0; k < 3 && !lost[1]; k++) begin
+      fsb_op first;
+      fsb_op second;
+      first = unsupported_read(noncoherent_addr(121), 4);
+      second = unsupported_read(noncoherent_addr(122), 5);
+      model.r_hold_op[1] = first;
+      model.r_hold_beats[1] = 5 + k;
+      model.r_hold_cycles[1] = 12;
+      model.push(1, first);
+      model.push(1, second);
+      local_line_done(1, first, second, "SLVERR beats", "an unsupported read gets SLVERR beats", lost[1]);
+      rounds++;
+    end
+    model.note($sformatf("local line stall: %0d rounds, reads lost on c0 %b, c1 %b, io %b", rounds, lost[0], lost[1], lost[IO]));
+  endtask
+
+  // Each port in turn has four writes granted with bready low, so that it holds four writes
+  // awaiting B, and then presents a fifth write with its W beats at once. Its AW must wait for a
+  // B handshake and its W beats for its AW. On the clusters a second pass starts with an Evict,
+  // which owes no W beats, and ends with a WriteClean. After the drain every line must hold its
+  // own write's bytes.
+  task automatic fifth_write();
+    fsb_op written [$];
+    int failed;
+    failed = 0;
+    model.w_gap_pct = 0;
+    model.b_stall_pct = 0;
+    for (int round = 0; round < 9 && failed == 0; round++) begin
+      int port;
+      bit evict_first;
+      logic [39:0] shared_line;
+      logic [39:0] dirty_line;
+      logic [39:0] fifth_line;
+      fsb_op writes [$];
+      fsb_op fifth;
+      bit granted;
+      bit finished;
+      evict_first = round >= 5;
+      port = evict_first ? round - 5 : round;
+      shared_line = coherent_addr(1100 + round);
+      dirty_line = coherent_addr(1110 + round);
+      fifth_line = evict_first ? dirty_line : noncoherent_addr(76 + round);
+      if (evict_first) begin
+        op(port, OP_LOAD, shared_line);
+        op((port + 1) % 4, OP_LOAD, shared_line);
+        op(port, OP_STORE, dirty_line);
+        wait_idle();
+      end
+
+      model.b_block[port] = 1;
+      for (int i = 0; i < 4; i++) begin
+        fsb_op o;
+        logic [39:0] a;
+        a = (evict_first && i == 0) ? shared_line : noncoherent_addr(40 + 4 * round + i);
+        o = new((evict_first && i == 0) ? OP_EVICT : OP_WRITE_NS, a);
+        o.id = i;
+        writes.push_back(o);
+        model.push(port, o);
+      end
+      foreach (writes[i]) await_grant(writes[i], 200, granted);
+      for (int i = 0; i < 300 && !(writes[3].txn != null && writes[3].txn.w_done); i++) @(posedge clk);
+      fifth = new(evict_first ? OP_CLEAN : OP_WRITE_NS, fifth_line);
+      fifth.id = 4;
+      writes.push_back(fifth);
+      model.push(port, fifth);
+      cycles(40);
+      model.b_block[port] = 0;
+
+      foreach (writes[i]) begin
+        await_done(writes[i], 400, finished);
+        if (!finished) begin
+          dump_port(port);
+          model.fail($sformatf("%s's write %0d of %010h not answered 400 cycles after bready rose, with a fifth write's W beats presented before its AW (its W beats go into its own write's slot)",
+                               port_name(port), i, writes[i].addr));
+          failed++;
+          break;
+        end
+      end
+      if (failed == 0) wait_idle();
+      if (evict_first && (writes[0].txn == null || writes[0].txn.kind != K_EVICT || fifth.txn == null || fifth.txn.kind != K_WRITE_CLEAN))
+        model.fail($sformatf("fifth write round %0d: %s did not send Evict first and WriteClean fifth", round, port_name(port)));
+      if (fifth.txn == null || writes[0].txn == null || writes[3].txn == null || !writes[3].txn.w_done
+          || fifth.txn.present_cycle < writes[3].txn.hs_cycle || fifth.txn.present_cycle >= writes[0].txn.b_cycle - 8)
+        model.fail($sformatf("fifth write round %0d: %s's fifth write was not presented while four writes awaited B", round, port_name(port)));
+      foreach (writes[i]) if (writes[i].txn != null && writes[i].txn.kind != K_EVICT) written.push_back(writes[i]);
+    end
+    if (failed > 0) return;
+
+    // every line holds its own write's bytes
+    drain();
+    foreach (written[i]) begin
+      fsb_txn t;
+      line_t seen;
+      t = written[i].txn;
+      if (model.unchecked(t.line)) continue;
+      seen = model.dram_line(t.line);
+      for (int b = 0; b < 8; b++) if (seen[64*b +: 64] !== model.mem[t.line][64*b +: 64]) begin
+        model.fail($sformatf("DRAM line %010h after %s: beat %0d holds %016h, expected %016h (every W beat goes into its own write's slot)",
+                             {t.line, 6'd0}, t.describe(), b, seen[64*b +: 64], model.mem[t.line][64*b +: 64]));
+        break;
+      end
+    end
+  endtask
+
+  // Masters hold the W beats of granted writes until a read of their own returns, which a master
+  // may do. In the first pass io and c0 have four WriteUniques each (WriteLineUniques in the second)
+  // granted before their reads, enough to fill the transaction table, and in the third every
+  // cluster has four WriteNoSnoops, enough to fill the write buffer, before a ReadShared. The reads
+  // must be served. When they are not, the W beats are let go, so that the run goes on.
+  localparam int W_AFTER_READ_WAIT = 1500;
+
+  task automatic w_after_read();
+    model.w_gap_pct = 0;
+    model.b_stall_pct = 0;
+    model.r_stall_pct = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      fsb_op reads [$];
+      int reader [$];
+      fsb_op writes [$];
+      int granted_writes;
+      int failed;
+      failed = 0;
+
+      if (pass < 2) begin
+        logic [39:0] a;
+        fsb_op o;
+        a = coherent_addr(1130 + 20 * pass);
+        o = new(OP_READ_ONCE, a);
+        o.id = 9;
+        reads.push_back(o);
+        reader.push_back(IO);
+        a = coherent_addr(1131 + 20 * pass);
+        o = new(OP_LOAD, a);
+        o.id = 9;
+        reads.push_back(o);
+        reader.push_back(0);
+        for (int i = 0; i < 8; i++) begin
+          a = coherent_addr(1132 + 20 * pass + i);
+          o = new(pass == 0 ? OP_WRITE_UNIQUE : OP_WRITE_LINE_UNIQUE, a);
+          o.id = i;
+          o.w_after = reads[i / 4];
+          writes.push_back(o);
+          model.push(i < 4 ? IO : 0, o);
+        end
+      end else begin
+        for (int c = 0; c < 4; c++) begin
+          logic [39:0] a;
+          fsb_op o;
+          a = coherent_addr(1170 + c);
+          o = new(OP_LOAD, a);
+          o.id = 9;
+          reads.push_back(o);
+          reader.push_back(c);
+          for (int i = 0; i < 4; i++) begin
+            a = noncoherent_addr(100 + 4 * c + i);
+            o = new(OP_WRITE_NS, a);
+            o.id = i;
+            o.w_after = reads[c];
+            writes.push_back(o);
+            model.push(c, o);
+          end
+        end
+      end
+
+      // the reads go out once the writes are granted, or once no more can be
+      for (int i = 0; i < 300; i++) begin
+        granted_writes = 0;
+        foreach (writes[w]) if (writes[w].txn != null && writes[w].txn.hs_cycle >= 0) granted_writes++;
+        if (granted_writes == writes.size()) break;
+        @(posedge clk);
+      end
+      foreach (reads[r]) model.push(reader[r], reads[r]);
+
+      foreach (reads[r]) begin
+        bit finished;
+        await_done(reads[r], W_AFTER_READ_WAIT, finished);
+        if (!finished) begin
+          model.fail($sformatf("%s's read of %010h not answered %0d cycles after it was presented, with %0d writes granted whose W beats wait for their master's read (a granted write whose W beats have not all arrived delays no read)",
+                               port_name(reader[r]), reads[r].addr, W_AFTER_READ_WAIT, granted_writes));
+          failed++;
+          break;
+        end
+      end
+      if (failed > 0)
+        foreach (writes[w]) begin
+          writes[w].w_after = null;
+          if (writes[w].txn != null) writes[w].txn.w_after = null;
+        end
+      foreach (writes[w]) begin
+        bit finished;
+        await_done(writes[w], W_AFTER_READ_WAIT, finished);
+        if (!finished) begin
+          model.fail($sformatf("write %0d of %010h not answered %0d cycles after the reads it waited for", w, writes[w].addr,
+                               W_AFTER_READ_WAIT));
+          break;
+        end
+      end
+      model.note($sformatf("W after read, pass %0d: %0d of %0d writes granted before the reads", pass, granted_writes,
+                           writes.size()));
+      wait_idle();
+    end
+  endtask
+
+  // c3 keeps X in the table with rready low while io waits for X with a ReadOnce and a
+  // WriteUnique, c0 with a ReadUnique and c1 with a WriteUnique. c3 then lets X go, and c3's dirty
+  // copy answers io's ReadOnce at once, so c0 reserves X next and is granted it a fixed time after
+  // io. Around c0's grant c1's AR channel has ReadNoSnoops of other lines granted. A grant of one
+  // request of c1 must not cost its WriteUnique the turn for X, which c1 has waited for since
+  // before io's first grant. The case needs a grant of c1 in the cycle before c0's grant, so each
+  // round moves c1's reads by what the previous round missed by.
+  localparam int BUSY_PORT_ROUNDS = 12;
+
+  task automatic reservation_busy_port();
+    int failures;
+    int offset;
+    int hits;
+    string misses;
+    failures = 0;
+    offset = 8;
+    hits = 0;
+    misses = "";
+    model.r_stall_pct = 0;
+    model.ac_hold_pct = 0;
+    model.cr_delay_min = 0;
+    model.cr_delay_max = 0;
+    model.readonce_dirty_pct = 0;
+    for (int round = 0; round < BUSY_PORT_ROUNDS; round++) begin
+      logic [39:0] x;
+      fsb_op hold;
+      fsb_op waiters [$];
+      int waiter_port [$];
+      fsb_op reads [$];
+      fsb_op o;
+      bit granted;
+      bit stuck;
+      longint latest;
+      longint first;
+      longint target;
+      x = coherent_addr(1200 + round);
+
+      model.r_block[3] = 1;
+      hold = new(OP_STORE, x);
+      model.push(3, hold);
+      await_grant(hold, 200, granted);
+
+      // waiters in the order io, c0, c1, and io's WriteUnique once its ReadOnce is granted, so
+      // that the ReadOnce goes first whichever channel io had granted last
+      o = new(OP_READ_ONCE, x);
+      o.id = 9;
+      waiters.push_back(o);
+      waiter_port.push_back(IO);
+      o = new(OP_WRITE_UNIQUE, x);
+      o.id = 10;
+      waiters.push_back(o);
+      waiter_port.push_back(IO);
+      o = new(OP_STORE, x);
+      o.id = 9;
+      waiters.push_back(o);
+      waiter_port.push_back(0);
+      o = new(OP_WRITE_UNIQUE, x);
+      o.id = 9;
+      waiters.push_back(o);
+      waiter_port.push_back(1);
+      foreach (waiters[i]) if (i != 1) begin
+        model.push(waiter_port[i], waiters[i]);
+        cycles(2);
+      end
+      cycles(8);
+      model.r_block[3] = 0;
+
+      // c1's reads around c0's grant of X
+      await_grant(waiters[0], 400, granted);
+      model.push(IO, waiters[1]);
+      cycles(offset);
+      for (int i = 0; i < 3; i++) begin
+        logic [39:0] a;
+        a = noncoherent_addr(64 + 3 * round + i);
+        o = new(OP_READ_NS, a);
+        o.id = i;
+        reads.push_back(o);
+        model.push(1, o);
+      end
+
+      stuck = 0;
+      foreach (waiters[w]) begin
+        await_grant(waiters[w], 2000, granted);
+        if (!granted) stuck = 1;
+      end
+      if (stuck) model.fail($sformatf("reservation round %0d: a request of %010h not granted 2000 cycles after c3 let it go", round, x));
+      wait_idle();
+
+      // c1's last grant before c0's grant of X, and the step for the next round
+      target = waiters[2].txn.hs_cycle - 1;
+      latest = -1;
+      first = -1;
+      foreach (reads[i]) if (reads[i].txn != null && reads[i].txn.hs_cycle >= 0) begin
+        if (reads[i].txn.hs_cycle <= target && reads[i].txn.hs_cycle > latest) latest = reads[i].txn.hs_cycle;
+        if (first < 0 || reads[i].txn.hs_cycle < first) first = reads[i].txn.hs_cycle;
+      end
+      if (latest == target) hits++;
+      misses = {misses, $sformatf(" %0d", latest >= 0 ? target - latest : target - first)};
+      if (latest >= 0) offset += int'(target - latest);
+      else if (first >= 0) offset -= int'(first - target);
+      if (offset < 0 || offset > 40) offset = round % 5;
+
+      // grants of X to each other port while a waiter waited
+      foreach (waiters[w]) begin
+        fsb_txn t;
+        int count [5];
+        longint at [5];
+        t = waiters[w].txn;
+        if (t == null || t.hs_cycle < 0) continue;
+        count = '{0, 0, 0, 0, 0};
+        foreach (waiters[v]) begin
+          fsb_txn u;
+          u = waiters[v].txn;
+          if (waiter_port[v] == waiter_port[w] || u == null) continue;
+          if (u.hs_cycle > t.present_cycle + 1 && u.hs_cycle < t.hs_cycle) begin
+            count[waiter_port[v]]++;
+            at[waiter_port[v]] = u.hs_cycle;
+          end
+        end
+        for (int p = 0; p < 5; p++) if (count[p] >= 2) begin
+          failures++;
+          model.fail($sformatf("%s's %s of %010h waited for the line from %0d to %0d while %s was granted it %0d times, the last at %0d (a port that waits for a line is granted it before any other port is granted that line twice)",
+                               port_name(waiter_port[w]), t.kind.name(), x, t.present_cycle, t.hs_cycle, port_name(p),
+                               count[p], at[p]));
+        end
+      end
+    end
+    model.note($sformatf("reservation with a busy port: %0d of %0d rounds had c1 granted in the cycle before c0's grant of X, %0d broke the turn, misses by round:%s",
+                         hits, BUSY_PORT_ROUNDS, failures, misses));
+    if (hits == 0)
+      model.fail("reservation with a busy port: c1 was never granted in the cycle before c0's grant of X, so the case was not driven");
   endtask
 
   task automatic run_random(int seed);
@@ -1571,6 +2016,10 @@ module lichen_fsb_tb
       "timing": run_timing();
       "registers": run_registers();
       "unsupported": run_unsupported();
+      "local_line_stall": local_line_stall();
+      "fifth_write": fifth_write();
+      "w_after_read": w_after_read();
+      "reservation_busy_port": reservation_busy_port();
       default: run_random(seed);
     endcase
     finish_run();
