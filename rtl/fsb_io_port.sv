@@ -585,6 +585,16 @@ module fsb_io_port
     end
   end
 
+  // The credit feeds the crossbar's buffer read enables, so it is cleared at
+  // a clock edge to keep those macro pins from changing when rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbeat_credit <= 1'b0;
+    end else begin
+      rbeat_credit <= r_handshake && !rlocal_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rvalid_q <= 1'b0;
@@ -593,9 +603,7 @@ module fsb_io_port
       rlast_q <= 1'b0;
       rid_q <= '0;
       rlocal_q <= 1'b0;
-      rbeat_credit <= 1'b0;
     end else begin
-      rbeat_credit <= r_handshake && !rlocal_q;
       if (r_from_local) begin
         rvalid_q <= 1'b1;
         rdata_q <= reg_rsp_q ? reg_rdata_q : '0;
