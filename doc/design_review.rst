@@ -197,9 +197,10 @@ then checked against the RTL.
      - The first port to wait for a busy line reserves it in the entry,
        which keeps its line after it retires. Other ports' requests for the
        line stay masked until the reserving port is granted, and that grant
-       takes the entry. Ties go in round-robin order. A port in its two
-       cycles after a grant takes no reservation, since the protocol model
-       showed its stale request copy reserving its own line.
+       takes the entry. Ties go in round-robin order. In the two cycles
+       after a grant, the granted channel's copy takes no reservation,
+       since the protocol model showed that stale copy reserving its own
+       line. The port's other channel reserves as usual.
      - bench run ``test=contention``; ``formal/arb``;
        ``model/murphi/pipeline.m``
 
