@@ -411,17 +411,16 @@ domain's ends of every crossing at once, which is safe because nothing in
 it is running. The other domain is running, so it takes that reset as data
 through a two-flop synchronizer, and one cycle later a register clears its
 own ends of the crossings at its clock edge. Nothing that runs is therefore
-cleared asynchronously. The write pins of the write buffer's bus-side port
-and of the stall buffer (enable, address, data and mask) are driven by
-registers that take the bus reset at a clock edge, or no reset, so that a
-reset falling between edges cannot write a mixed address and data into a
-line that the DRAM side still drains.
+cleared asynchronously.
 
 The macros are the exception to clearing at once, because a macro's other
 port may still be running. A write port whose enable, address or data moved
 between its clock edges could write a mixed word into a slot that the other
 side still reads. Every register that drives a macro's enable, address,
-data or mask is therefore cleared at its own clock edge or takes no reset.
+data or mask, directly or through logic, is therefore cleared at its own
+clock edge or takes no reset. This holds for the read ports too (the
+crossbar's buffer reads follow the ports' R credits), and the testbench's
+SRAM models fail a run in which any of these pins moves between edges.
 
 The cleared pointers and flags race that reset to the running side. A
 synchronizer can resolve a change a cycle late, so two synchronizers fed in
