@@ -11,8 +11,10 @@ the bus clock and 133 MHz on the DRAM clock.
 
 ![routed layout of run AC, final database](runs/038_flattened_grant_loop.png)
 
-The design is **not signed off**. The RTL is frozen at 8a06a80, with one
-later change, the arbiter's flattened grant loop of b10b562. Every macro
+The design is **not signed off**. The RTL is frozen at 8a06a80, with two
+later changes: the arbiter's flattened grant loop of b10b562, and the
+mends of eleven defects seen at the ports, whose last RTL commit is
+2e50a85 (`runs/040_rtl_mends.rst`). Every macro
 stands against a core edge with its pins facing the core
 (`doc/floorplan.rst`, chosen over upright macro pairs in runs P and Q), the
 die is sized on the netlist as it enters placement, the pins come from a
@@ -126,6 +128,22 @@ arbiter's own proof pass on it. In the arbiter alone, mapped at the slow
 corner with ideal wires, the worst path went from 4.49 to 3.50 ns, with 74
 more flip-flops.
 
+The second change mends eleven defects that legal stimulus at the ports
+showed on the RTL of 10284fa, in the ports (a local R line released the
+crossbar before its last handshake; W beats were taken for a write not yet
+granted), the arbiter (writes without their data could hold every table
+entry or write-buffer slot; a write followed a freed dirty-line slot; a
+port lost its reservation turn after an unrelated grant), the crossbar and
+write buffer (a second joined write-back dropped the first one's strobes;
+owners' beats for R waited after their CD handshake), the DRAM sequencer
+(reads starved above the watermark; latency changes left stray data
+enables; a refresh came too soon after a single-bank precharge) and every
+register that drives an SRAM pin (cleared asynchronously). Each has a bench
+scenario and a fault case that fails on 10284fa. `runs/040_rtl_mends.rst`
+lists them with their commits, and the commit messages give each cause.
+`make -C formal/equiv` now takes both arbiters of the flattening step from
+their commits, since the mended arbiter behaves differently by design.
+
 ## What is closed and what is open
 
 Closed:
@@ -135,9 +153,9 @@ Closed:
   variants fail (`doc/protocol_models.rst`, `make model`, about 10 minutes)
 - the round-robin arbiter's proof, from any pointer state, with the line
   reservation, the table and write-buffer reserve and the held dirty-line
-  slots (`make -C formal/arb`), its equivalence with the arbiter
-  before the grant loop was flattened (`make -C formal/equiv`, by induction
-  and to depth 20, about 17 minutes), and a bounded proof of the reset
+  slots (`make -C formal/arb`), the equivalence of the flattened
+  arbiter of b10b562 with the one before it (`make -C formal/equiv`, by
+  induction and to depth 20, about 20 minutes), and a bounded proof of the reset
   crossings with synchronizers that may take a change a cycle late
   (`make -C formal/cdc`, depth 38, about 7 minutes)
 - the RTL of every unit, and the self-checking testbench with its reference
@@ -273,6 +291,21 @@ Open:
 - the reference model leaves a line's data unchecked while two writes of it
   with overlapping bytes are outstanding together, since the specification
   leaves their order free
+- the I/O port keeps a register read marked from its configuration response
+  until that beat is loaded into the R output register. A register write
+  accepted on AW in that window might have its response taken as the
+  read's data. This was found by reading the RTL, and no test drives it yet
+- the bench's CD stall check still excuses a beat that waits within three
+  cycles of another owner's traffic or a W beat, which is looser than
+  Snoop timing now states (W beats never delay a CD beat), and the bound
+  of 64 cycles on any CD beat's wait is stated but not proved
+- `owner_beats_to_r` reaches the cases of the crossbar's old fault with
+  request offsets found on today's timing. It checks every round, but a
+  change of arbitration timing may stop it from reaching those cases
+- `fifth_write` can print a second, misleading failure after a write that
+  timed out, and the SRAM pin check of `tb/fsb_tb_sram.sv` runs only while
+  the bench takes the macros' models from `[[macro]]` in
+  `signoff/lichen_fsb.toml`
 
 ## Checks of our own
 
@@ -289,7 +322,7 @@ report line it cannot parse fails too.
 | part `keepout` | cells in the southeast corner, read from the database, and every shape on Metal1 to Metal4 and Via1 to Via4 inside it, read exactly from the final GDS by `scripts/check_keepout.py` (KLayout) | no cell, no shape with area inside the corner |
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
 | part `outline` | the die and the starting utilization of the floorplan database, the netlist as it enters placement (scan flip-flops in, synthesis buffers out, macros in) | aspect 1.2 within 1%, 54% within 1 point, die area inside the `die_area_um2` goal |
-| `scripts/xcheck` | four-state Icarus simulation of the RTL, written as plain Verilog by Yosys, with idle inputs and each reset released a little after its own clock's fourth rising edge. The 55 control outputs (47 on `clk`, 8 on `dram_clk` with `dfi_wrdata_en` and `dfi_rddata_en`) are sampled at every falling edge of their own clock, in reset and for 40 cycles after it. Data, address, ID, response, mask and scan-out buses are not checked. On the RTL of b10b562 all 55 are known throughout | no control output unknown in reset or in the 40 cycles after it |
+| `scripts/xcheck` | four-state Icarus simulation of the RTL, written as plain Verilog by Yosys, with idle inputs and each reset released a little after its own clock's fourth rising edge. The 55 control outputs (47 on `clk`, 8 on `dram_clk` with `dfi_wrdata_en` and `dfi_rddata_en`) are sampled at every falling edge of their own clock, in reset and for 40 cycles after it. Data, address, ID, response, mask and scan-out buses are not checked. On the RTL of 2e50a85 all 55 are known throughout | no control output unknown in reset or in the 40 cycles after it |
 | `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/eco.tcl`'s against `eco/route.tcl`'s, and the clock trunk nets (non-default rule), which the ECO routes again, in `eco/eco.tcl`'s database against the frozen one; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
 
 `tests/cases/final_cases.sh`, `scan_cases.sh`, `keepout_cases.sh` (a GDS
@@ -324,7 +357,7 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 | `flow/route_window.tcl` | detailed routing of one window of a globally routed database, a trial of a few minutes (usage in the file) |
 | `make model` | the Murphi models (outside CI) |
 | `make -C formal/arb`, `make -C formal/cdc` | the arbiter and reset-crossing proofs with their broken variants |
-| `make -C formal/equiv` | equivalence of the arbiter with its form at f607f02, at every output in every cycle, and a broken variant |
+| `make -C formal/equiv` | equivalence of the flattened arbiter of b10b562 with its form at f607f02, at every output in every cycle, and a broken variant |
 | `bash .ci/run` | what CI runs |
 
 `build/` is not part of the repository. A stage runs again when the content
