@@ -549,6 +549,7 @@ package fsb_model_pkg;
     bit r_block [4];
     bit w_block [5];
     bit rack_block [4];
+    bit cd_block [4];
     int shared_dirty_pct;
     bit b_block [5];
 
@@ -639,6 +640,7 @@ package fsb_model_pkg;
         ac_block[c] = 0;
         r_block[c] = 0;
         rack_block[c] = 0;
+        cd_block[c] = 0;
       end
       for (int p = 0; p < 5; p++) begin
         w_block[p] = 0;

@@ -972,6 +972,7 @@ module fsb_tb_cluster
       if (i == 0 && cd_line_end + 3 > cd_deadline[t.uid]) cd_deadline[t.uid] = cd_line_end + 3;
       if (model.cd_straight(t, PORT) && model.r_sending(t.port, now) && now + CD_START + 1 > cd_deadline[t.uid])
         cd_deadline[t.uid] = now + CD_START + 1;
+      if (model.cd_block[PORT] && now + CD_START + 1 > cd_deadline[t.uid]) cd_deadline[t.uid] = now + CD_START + 1;
     end
   endfunction
 
@@ -1094,9 +1095,9 @@ module fsb_tb_cluster
 
     drive_cr(now);
 
-    // CD, in CR order
+    // CD, in CR order, a held line only before its first beat is presented
     n_cdvalid = 0;
-    if (cd_txn.size() > 0) begin
+    if (cd_txn.size() > 0 && !(model.cd_block[PORT] && cd_beat == 0 && !cd_stalled)) begin
       int beat;
       beat = (int'(cd_txn[0].addr[5:3]) + cd_beat) % 8;
       n_cdvalid = 1;

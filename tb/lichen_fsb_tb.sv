@@ -921,6 +921,77 @@ module lichen_fsb_tb
     reg_write(R_IRQ_STATUS, 64'h1F);
   endtask
 
+  // An owner passes its dirty line for an io WriteUnique or a c1 ReadOnce and holds the CD beats while
+  // dram_rst_n falls and rises, so the reset takes the dirty-line slot. Once the crossings are
+  // cleared, a WriteUnique of c2 takes the lowest free slots (the lost slot's number first) for a
+  // line Z whose owner c1 delays its CR, and WriteNoSnoops of c3 take more slots with their W held
+  // back. Only then does the first owner send its beats, which must land in no slot. DRAM and
+  // every read must then hold exactly what the later writes and c1 wrote.
+  task automatic late_owner_line();
+    for (int k = 0; k < 4; k++) begin
+      fsb_op old_request;
+      fsb_op later [$];
+      logic [39:0] x;
+      logic [39:0] z;
+      bit granted;
+      x = coherent_addr(370 + k);
+      z = coherent_addr(380 + k);
+      op(0, OP_STORE, x);
+      op(1, OP_STORE, z);
+      wait_idle();
+      drain();
+
+      // first owner answers, beats held
+      model.cd_block[0] = 1;
+      model.readonce_dirty_pct = 100;
+      old_request = new((k % 2 == 0) ? OP_WRITE_UNIQUE : OP_READ_ONCE, x);
+      model.push((k % 2 == 0) ? IO : 1, old_request);
+      await_grant(old_request, 400, granted);
+      for (int i = 0; i < 200 && !old_request.txn.combined; i++) @(posedge clk);
+      if (!old_request.txn.combined) model.fail("late owner line: the snoop of the old request was never combined");
+      cycles(4);
+
+      dram_reset_begin();
+      repeat (4 + k % 2) @(posedge dram_clk);
+      dram_reset_end(0);
+      wait_dram_ready();
+
+      // later writes take the slots
+      model.cr_delay_min = 150;
+      model.cr_delay_max = 150;
+      model.w_block[3] = 1;
+      for (int i = 0; i < 5; i++) begin
+        fsb_op o;
+        if (i == 0) o = new(OP_WRITE_UNIQUE, z);
+        else o = new(OP_WRITE_NS, noncoherent_addr(40 + 4 * (k % 2) + i - 1));
+        later.push_back(o);
+        model.push(i == 0 ? 2 : 3, o);
+        if (i == 0) begin
+          await_grant(o, 400, granted);
+          cycles(4);
+          model.cr_delay_min = 0;
+          model.cr_delay_max = 0;
+        end
+      end
+      foreach (later[i]) await_grant(later[i], 400, granted);
+      cycles(2 + 8 * (k / 2));
+
+      // old beats, then reads while the later lines are still open
+      model.cd_block[0] = 0;
+      model.readonce_dirty_pct = 0;
+      cycles(40);
+      for (int i = 0; i < 4; i++) io_op(OP_READ_NS, noncoherent_addr(40 + 4 * (k % 2) + i));
+      cycles(60);
+      model.w_block[3] = 0;
+      wait_idle();
+      for (int i = 0; i < 4; i++) io_op(OP_READ_NS, noncoherent_addr(40 + 4 * (k % 2) + i));
+      op(3, OP_LOAD, z);
+      wait_idle();
+      restore_unknown();
+    end
+    reg_write(R_IRQ_STATUS, 64'h1F);
+  endtask
+
   // rst_n falls around the W beats of a handful of writes, stepped over both clock phases, so that
   // the write-buffer pointers and the reset reach the DRAM side in either order. The PHY model
   // fails any READ or WRITE of a line written before the reset that no request asked for since.
@@ -1663,6 +1734,7 @@ module lichen_fsb_tb
 
     dram_reset_under_read();
     reset_under_buffer_writes();
+    late_owner_line();
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
@@ -2506,6 +2578,7 @@ module lichen_fsb_tb
       "latency_change": latency_change();
       "refresh_after_precharge": refresh_after_precharge();
       "reset_under_buffer_writes": reset_under_buffer_writes();
+      "late_owner_line": late_owner_line();
       "registers": run_registers();
       "unsupported": run_unsupported();
       "drain_after_freed_slot": drain_after_freed_slot();
