@@ -1656,6 +1656,7 @@ module lichen_fsb_tb
     wait_idle();
 
     bus_reset_under_writes();
+    late_owner_line();
   endtask
 
   // Traffic keeps arriving through each DRAM reset: requests granted well inside it get SLVERR,
@@ -1734,7 +1735,6 @@ module lichen_fsb_tb
 
     dram_reset_under_read();
     reset_under_buffer_writes();
-    late_owner_line();
   endtask
 
   // DRAM timing changed under traffic, the PHY model checks the new values
