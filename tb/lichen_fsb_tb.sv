@@ -924,8 +924,8 @@ module lichen_fsb_tb
   // An owner passes its dirty line for an io WriteUnique or a c1 ReadOnce and holds the CD beats while
   // dram_rst_n falls and rises, so the reset takes the dirty-line slot. Once the crossings are
   // cleared, a WriteUnique of c2 takes the lowest free slots (the lost slot's number first) for a
-  // line Z whose owner c1 delays its CR, and WriteNoSnoops of c3 take more slots with their W held
-  // back. Only then does the first owner send its beats, which must land in no slot. DRAM and
+  // line Z that c1 holds clean and whose CR it delays, and WriteNoSnoops of c3 take more slots with
+  // their W held back. Only then does the first owner send its beats, which must land in no slot. DRAM and
   // every read must then hold exactly what the later writes and c1 wrote.
   task automatic late_owner_line();
     for (int k = 0; k < 4; k++) begin
@@ -937,7 +937,7 @@ module lichen_fsb_tb
       x = coherent_addr(370 + k);
       z = coherent_addr(380 + k);
       op(0, OP_STORE, x);
-      op(1, OP_STORE, z);
+      op(1, OP_LOAD, z);
       wait_idle();
       drain();
 
