@@ -940,6 +940,7 @@ module lichen_fsb_tb
       op(1, OP_LOAD, z);
       wait_idle();
       drain();
+      model.mark_clean();
 
       // first owner answers, beats held
       model.cd_block[0] = 1;
