@@ -990,7 +990,10 @@ module lichen_fsb_tb
       wait_idle();
       restore_unknown();
     end
-    reg_write(R_IRQ_STATUS, 64'h1F);
+
+    // B not awaited, because a bus reset earlier in the run may have dropped register writes
+    reg_write(R_IRQ_STATUS, 64'h1F, 8'hFF, 0);
+    wait_idle();
   endtask
 
   // rst_n falls around the W beats of a handful of writes, stepped over both clock phases, so that
