@@ -129,21 +129,37 @@ Results
      - merged RTL
    * - ``signoff --only lock,design,bench``
      - 16 of 16 (old bench); the new scenarios fail, see the fault cases
-     - 16 of 16 on 2e50a85
+     - 16 of 16 on 34bcf65, 29.2 s of simulation for the twelve runs
+   * - ``tests/bench_cases.sh``
+     - 
+     - all 25 cases fail as expected (the 12 new ones on 10284fa)
+   * - ``make -C formal/equiv``
+     - 
+     - flattening step (b10b562 against f607f02): BMC depth 20 and induction
+       pass, the broken variant fails
    * - ``make -C formal/arb``
      - two broken variants
      - proof passes (bounded and k-induction), seven broken variants fail
    * - ``signoff --only coverage,mutants``
      - 100% lines, 99.6% branches, 27 of 30 and 18 of 20
-     - 100% lines, 99.8% branches; mutants 25 of 30 (bar 26) and 19 of 20
+     - 100% lines, 99.8% branches; mutants 26 of 30 and 19 of 20 (34bcf65)
    * - ``scripts/xcheck``
      - pass (55 outputs)
      - pass (55 outputs)
 
-The mutant check fails on the merged RTL. Its survivors are 6, 8 and 11 (as
-before), 96 (unreachable, as before), and two in the crossbar's new code:
-21, a dirty line merged into a slot that a DRAM reset took, and 30, one bit
-of the round-robin mask of the W-beat pick.
+On the merged RTL with the bench of 2e50a85 the mutant check caught 25 of
+30 (bar 26). Two survivors were in the crossbar's new code: 21, a dirty
+line merged into a slot that a DRAM reset took, and 30, one bit of the
+round-robin mask of the W-beat pick. The scenario ``late_owner_line``
+(bus_reset run) now holds an owner's passed dirty line over a DRAM reset
+and sends it once a new write owns that slot number, which catches 21, and
+the check passes at 26 of 30 on 34bcf65. No written rule bounds a W beat's
+wait, so 30 stays a survivor. While building that scenario, an owner
+passing its own dirty line for a WriteUnique after a 150-cycle CR delay
+made the bench's CD stall check fail on the unmutated RTL (``c1 CD beat 1
+... stalled ... with the buffer ports free``, its merge beats taken every
+other cycle). The scenario was changed to avoid that case, which is listed
+as open.
 
 ``formal/equiv`` now takes both arbiters from their commits (b10b562 and
 f607f02), since the mended arbiter does not match either by design.

@@ -88,8 +88,8 @@ source. Run AC is the same chain with one pass of `routed_loads.tcl`.
 | electrical | Liberty limits | 4 slew pins over at slow (worst `_214444_/A2` 2.982 ns against 2.507), at the far ends of long routed nets; no capacitance pin over (run AC: 6 slew pins and 1 capacitance pin) | sign-off, run AD, open |
 | static IR drop | 3% per rail | 0.26% worst rail at 103.3 mW | sign-off, run AD |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AD |
-| coverage | 90% of lines and branches | 100% of lines (2,428), 99.6% of branches (851 of 854) | sign-off `--only coverage,mutants` on 214a744 (RTL of b10b562) |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | same |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off `--only lock,design,bench,coverage,mutants` on 34bcf65 (RTL of 2e50a85) |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 26 classes pass; slack, clocks and electrical open under their pending rows | run AD, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | not run on run AC's database; on run AB's (earlier RTL): no banned instance, frozen items pass, 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), setup -1.295 ns, 2 capacitance pins and 1 slew pin over their limits | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
@@ -162,17 +162,17 @@ Closed:
   model: twelve runs pass, all throughput and latency figures are met, and
   each directed case of the second review fails on the RTL before its fix
   (`tests/bench_cases.sh`)
-- coverage and mutants in CI. No surviving mutant changes the ports under
-  legal stimulus, as the review of each against the RTL and a bench run of
-  each on a mutated copy showed. On the RTL of b10b562 the survivors are 6,
-  8 and 11 over all modules and 96 and 101 in the control logic. Mutant 96
+- coverage and mutants in CI. On the RTL of 2e50a85 the survivors are 6,
+  8, 11 and 30 over all modules and 96 in the control logic. Mutant 96
   holds `follows` of cluster 3's AR high. Only the write-back terms and the
   write buffer's prediction read it. A cluster's AR never carries a
   write-back, and the write buffer keeps a prediction only for a request
   that takes a slot and is not coherent, which no cluster read is. Mutant
-  101 drops `claim[0]` from `first_beat_wait[0]`, whose one reader,
-  `want_buffer[0]`, is low anyway for a claimed beat, since that beat goes
-  straight to R
+  30 inverts one bit of the round-robin mask of the crossbar's W-beat pick,
+  which changes the order in which ports' W beats are written and so when
+  `wready` falls. No rule of the interface specification bounds that wait
+  or orders the ports, so no test shows it. Mutants 6, 8 and 11 survived on
+  earlier RTL too and have not been looked at again
 - constraints for `func` and `shift`, with the resets held high in shift
   by case analysis; floorplan, power grid, pin order, scan chains,
   placement, clock tree, routing, GDS and hand-off scripts; the clock
@@ -299,6 +299,12 @@ Open:
   cycles of another owner's traffic or a W beat, which is looser than
   Snoop timing now states (W beats never delay a CD beat), and the bound
   of 64 cycles on any CD beat's wait is stated but not proved
+- an owner that passes its own dirty line for a WriteUnique after a long CR
+  delay (150 cycles) had its merge beats taken every other cycle, and the
+  bench's CD stall check failed on the RTL of 2e50a85 ("stalled with the
+  buffer ports free"). Whether the crossbar's write turns or the bench's
+  account of busy ports is at fault has not been found, and no test in the
+  twelve runs drives that case
 - `owner_beats_to_r` reaches the cases of the crossbar's old fault with
   request offsets found on today's timing. It checks every round, but a
   change of arbitration timing may stop it from reaching those cases
