@@ -79,9 +79,9 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 Size
 ----
 
-Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,693 flip-flops and
-69,467 standard cells (1,114,634 um2) before buffering. ABC then adds 78,824
-buffers for fanout (688,773 um2), so the synthesized netlist holds 148,291
+Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,851 flip-flops and
+70,136 standard cells (1,129,067 um2) before buffering. ABC then adds 79,670
+buffers for fanout (712,532 um2), so the synthesized netlist holds 149,806
 standard cells beside the six macros. ``WB_LINES`` is already at the lowest
 value allowed, and these are the figures we plan for.
 
@@ -91,7 +91,7 @@ arbiter, an R output register at each port and a crossbar without queues.
 The RTL holds more, mostly queues and register copies that keep the grant and
 data paths within one 7.3 ns cycle at full rate:
 
-- Each cluster port has 1,016 flip-flops. The R path takes 256 of them (a
+- Each cluster port has 1,019 flip-flops. The R path takes 256 of them (a
   three-beat queue and the output register), the two-beat W queue 128, the
   CD capture register 64, the two AC slots 80, the AR and AW addresses 80 and
   the RACK order queue 64.
@@ -106,8 +106,8 @@ The table gives each unit from a synthesis that keeps the hierarchy and maps
 for area. Cells are standard cells, the macros are counted on their own, and
 the cell areas are the same at every corner. ``synth/unit_size.tcl`` writes
 the table to ``synth/unit_size.rst``. The synthesized netlist, which is flat,
-has 90,538 more cells, most of them the buffers above and the rest from
-mapping for delay at the slow corner, and 144 fewer flip-flops, because
+has 91,242 more cells, most of them the buffers above and the rest from
+mapping for delay at the slow corner, and 155 fewer flip-flops, because
 flattening removes or merges register bits that no other unit reads, that
 hold constants or that duplicate each other.
 
@@ -124,51 +124,51 @@ hold constants or that duplicate each other.
      - macros
    * - ``fsb_arb``
      - 1
-     - 14,935
-     - 1,102
-     - 205,528
+     - 15,321
+     - 1,150
+     - 213,712
      - 0
    * - ``fsb_xbar``
      - 1
-     - 12,532
-     - 2,219
-     - 223,934
+     - 12,388
+     - 2,192
+     - 219,345
      - 0
    * - ``fsb_ace_port``
      - 4
-     - 11,914
-     - 4,064
-     - 298,909
+     - 11,947
+     - 4,076
+     - 299,677
      - 0
    * - ``fsb_wb``
      - 1
-     - 4,573
-     - 923
-     - 85,672
+     - 5,134
+     - 1,051
+     - 95,670
      - 3
    * - ``fsb_txn``
      - 1
-     - 4,363
+     - 4,284
      - 747
-     - 72,066
+     - 71,528
      - 0
    * - ``fsb_snoop``
      - 1
-     - 2,986
+     - 2,879
      - 609
-     - 55,184
+     - 54,881
      - 0
    * - ``fsb_io_port``
      - 1
-     - 2,692
-     - 883
-     - 66,263
+     - 2,753
+     - 886
+     - 66,586
      - 0
    * - ``fsb_dram_seq``
      - 1
-     - 1,742
-     - 406
-     - 35,754
+     - 1,841
+     - 411
+     - 36,906
      - 0
    * - ``fsb_cdc``
      - 1
@@ -184,9 +184,9 @@ hold constants or that duplicate each other.
      - 0
    * - ``fsb_dfi``
      - 1
-     - 171
+     - 172
      - 161
-     - 7,942
+     - 7,951
      - 0
    * - ``fsb_sb``
      - 1
@@ -214,9 +214,9 @@ hold constants or that duplicate each other.
      - 0
    * - total
      -
-     - 57,753
-     - 11,837
-     - 1,098,158
+     - 58,564
+     - 12,006
+     - 1,113,163
      - 6
 
 Grant pipeline

@@ -401,3 +401,13 @@ Records of the runs are in this folder.
      - 0 router violations; SIGNOFF OPEN: slack, clocks (150.16 ps on 3 pins) and electrical (4 slew pins) under their pending rows; routing, DRC, LVS, antenna, IR pass
      - 1,566,401 (final)
      - 038_flattened_grant_loop
+   * - AE: the mended RTL (2e50a85)
+     - f328809 (scripts of 50bc922, 8 threads to the clock tree, 14 from global routing), from an empty build folder
+     - global routes; stopped before detailed routing
+     - -0.756 / -58.6 (gate, global routes)
+     - -0.574 / -0.574 (gate, global routes)
+     - +0.054 (fast, gate)
+     - 33
+     - not routed in detail
+     - 1,607,939 (global routes)
+     - 041_mended_rtl

@@ -26,8 +26,12 @@ global-route repair works on the sign-off corner factors, and after
 detailed routing `flow/routed_loads.tcl` gives a stronger driver to every
 net that its routed wire loads too heavily.
 
-Run AD (`runs/038_flattened_grant_loop.rst`) is the final database. It is
-what `make` builds from the RTL of b10b562 and the scripts of 50bc922:
+Run AD (`runs/038_flattened_grant_loop.rst`) is the last routed and
+signed-off database, on the RTL of b10b562, before the mends of 2e50a85.
+`make` now builds the mended RTL, whose run AE (`runs/041_mended_rtl.rst`)
+stopped at the global routes with 33 overflow and setup -0.756 ns, so no
+routed database of the current RTL exists yet. Run AD is what the
+scripts of 50bc922 built from the RTL of b10b562:
 run AC's chain, built from an empty build folder, with a second pass of
 `routed_loads.tcl` on its own result. `ROUTE_TRIAL=1` was set, since the
 stage gate before detailed routing still stops on setup. Its sign-off run
@@ -61,6 +65,8 @@ pins and 1 slew pin over their limits. Neither database is signed off.
 
 ## Targets and results
 
+Figures of the layout are run AD's, on the RTL of b10b562 before the
+mends; the bench, coverage and mutant rows are on the mended RTL.
 Figures are from run AD (its database built from the RTL of b10b562 and
 the scripts of 50bc922, its sign-off run of 2026-12-23 on c75371f and the
 project's checks on its final database) unless the row names another
@@ -79,7 +85,7 @@ source. Run AC is the same chain with one pass of `routed_loads.tcl`.
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
 | outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,058.72 x 1,727.46 um die (3,556,356 um2), 54.0% on the netlist as placed | `check_final.tcl` on run AD |
 | eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AD |
-| size | about 31,000 cells | 148,291 standard cells from ORFS, 69,467 without ABC's buffers, 11,693 flip-flops; the estimate was low (below) | `synth/unit_size.rst` |
+| size | about 31,000 cells | 149,806 standard cells from ORFS on 2e50a85, 70,136 without ABC's buffers, 11,851 flip-flops; the estimate was low (below) | `synth/unit_size.rst`, synthesis of run AE |
 | hold buffers | under 8% of cell area | 0.67% (636 cells) | `check_final.tcl` on run AD |
 | clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.207 ns from the mean at slow (spread 0.399 ns); `dram_clk` 0.765 ns on one flip-flop, `wbuf.drain_data[32]`, behind a trunk net that lost its non-default rule in an antenna round, the other 801 within 0.300 ns; macro pins at most 0.18 ns from the mean | `check_final.tcl` on run AD, open |
 | clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew 0.195 ns; clock-pin slew 150.16 ps on 3 of 11,693 pins (run AC 150.05 ps on 2) | sign-off clocks check, run AD, open |
@@ -93,9 +99,9 @@ source. Run AC is the same chain with one pass of `routed_loads.tcl`.
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 26 classes pass; slack, clocks and electrical open under their pending rows | run AD, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | not run on run AC's database; on run AB's (earlier RTL): no banned instance, frozen items pass, 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), setup -1.295 ns, 2 capacitance pins and 1 slew pin over their limits | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
 
-The frozen RTL synthesizes to 11,693 flip-flops and 148,291 standard cells
-beside the six macros, and 78,824 of those cells are buffers that ABC adds
-for fanout, which leaves 69,467 cells (1.11 mm2) before buffering. The early
+The RTL of 2e50a85 synthesizes to 11,851 flip-flops and 149,806 standard
+cells beside the six macros, and 79,670 of those cells are buffers that ABC
+adds for fanout, which leaves 70,136 cells (1.13 mm2) before buffering. The early
 estimate of about 31,000 cells and 7,000 to 7,600 flip-flops was low, mostly
 because of the queues and register copies in the cluster ports, the crossbar
 and the arbiter. The cells and flip-flops of each unit are tabled in the
@@ -200,6 +206,16 @@ Closed:
   arbiter change took 36 minutes on the machine before this one
 
 Open:
+- the layout of the mended RTL (2e50a85): run AE (record 041) took it to
+  the global routes and was stopped there, with 33 overflow in one spot
+  below the top right macro and setup -0.756 ns on `clk` and -0.574 ns on
+  `dram_clk` at the gate after repair (run AC -0.600 ns, no overflow). The
+  worst path is the grant loop, which the mends lengthened with the terms
+  of the table and write-buffer reserves and the held dirty-line slots. No
+  database of the mended RTL has been routed in detail or signed off, so
+  the figures of the targets table, of the items below and of the picture
+  are run AD's, on the RTL of b10b562, and sign-off of the
+  current RTL is still to come
 - setup: clk misses by 0.487 ns at sign-off (run AC, TNS -21.95 ns, 181
   endpoints), from `io.ar_addr_q[28]` to `io.cfg_offset[10]`, where a
   drive-1 flip-flop output takes 1.27 ns on 0.21 pF and an `inv_1` 1.62 ns
@@ -246,7 +262,8 @@ Open:
   it after each of them and its tree came out 0.13 ns later on average
 - the stage gate before detailed routing: run AC met zero overflow but
   read -0.600 ns against -0.365 ns (run Z -0.740 ns), so it was routed with
-  `ROUTE_TRIAL=1`
+  `ROUTE_TRIAL=1`; run AE on the mended RTL read 33 overflow and
+  -0.756 ns and was stopped there
 - the kit-update ECO has not been run on run AC's database, so the ECO
   figures below are on the databases of the earlier RTL. On run Z's final
   database (scripts of e9a3258, 8
