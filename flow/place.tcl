@@ -67,8 +67,13 @@ report_clock_slack "before repair_timing"
 # buffering for what is left. Since c5a7e94 the misses are a few hundred
 # endpoints behind weak gates on long wires (the grant loop's table write),
 # not logic depth, so the full pass stays short.
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 100
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# CI checks the placed design's constraints and floorplan, not its slack,
+# and sets PLACE_REPAIR=0 to leave these passes out, since on the arbiter of
+# 2e50a85 they take over 20 minutes at 4 threads.
+if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 100
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+}
 
 # detailed placement
 global_connect
