@@ -77,6 +77,43 @@ held dirty-line slots) and one more register set beside the grant
 unit synthesis. They read registers only, but each term is one more input
 to the eligibility of every request and channel.
 
+The worst slack from each register group at placement (after repair,
+placement parasitics) shows where the loop starts. The registers that the
+mends added are not on it, and the registers that feed the eligibility are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start registers
+     - worst slack (ns)
+     - endpoint
+   * - ``arb.live_q``
+     - -0.724
+     - ``arb.grant_id[3]``
+   * - ``snoop.owed_q``
+     - -0.704
+     - ``arb.entry_line[123]``
+   * - ``arb.line_equal_q``
+     - -0.688
+     - ``arb.entry_line[123]``
+   * - ``arb.class_q``
+     - -0.613
+     - ``arb.entry_line[123]``
+   * - ``arb.occupied_q``
+     - -0.130
+     - ``arb.entry_line[123]``
+   * - ``arb.unique_six_q``, ``arb.unique_five_q``
+     - +0.372, +0.430
+     - ``arb.grant_id[3]``
+   * - ``arb.granted1_q``, ``arb.granted2_q``, ``arb.slot_held_q``
+     - +3.393, +3.432, +4.229
+     - reservation and prediction registers
+
+So the new classes (``write``, ``unique_write``) and the reserve flags add
+inputs to the eligibility but end 0.37 ns or more inside the cycle, and the
+loop from the table terms through the eligibility, the priority and the
+select is what misses.
+
 The overflow sits in one spot, x 1,339 to 1,375 um and y 1,433 to 1,591 um,
 below the left end of the top right macro, mostly on Metal5 where the
 clock trunks run. The global router dropped the non-default rule of two
