@@ -449,6 +449,9 @@ package fsb_model_pkg;
     // buffer port traffic
     port_use_t port_use [$];
 
+    // lines passed dirty into the write buffer
+    fsb_txn merge_lines [$];
+
     // registers as the bus side should hold them
     logic [63:0] control;
     logic [63:0] timing0;
@@ -787,6 +790,28 @@ package fsb_model_pkg;
       return 0;
     endfunction
 
+    // A dirty line passed for ReadOnce, CleanUnique or WriteUnique is written into the write buffer.
+    function bit cd_merged(fsb_txn t, int c);
+      return t.source == c && t.kind inside {K_READ_ONCE, K_CLEAN_UNIQUE, K_WRITE_UNIQUE} && t.cr[c][2];
+    endfunction
+
+    // Owners other than c that owed the write buffer a line at a cycle. Write turns go round every
+    // such owner, also one that holds its CD beats back, so each of them can take a turn of c's.
+    function int merge_owners(int c, longint cycle);
+      bit seen [4];
+      int count;
+      count = 0;
+      foreach (merge_lines[i]) begin
+        fsb_txn t;
+        t = merge_lines[i];
+        if (t.source == c || seen[t.source] || t.combine_cycle > cycle) continue;
+        if (t.cd_cycles.size() >= 8 && t.cd_cycles[7] < cycle) continue;
+        seen[t.source] = 1;
+        count++;
+      end
+      return count;
+    endfunction
+
     // CD lines kept in a buffer
     function bit cd_kept(fsb_txn t, int c);
       if (t.source != c) return 0;
@@ -889,6 +914,7 @@ package fsb_model_pkg;
       dir.delete();
       waiting.delete();
       reset_era.delete();
+      merge_lines.delete();
       for (int p = 0; p < 5; p++) begin
         ops[p].delete();
         busy[p] = 0;
@@ -1322,6 +1348,11 @@ package fsb_model_pkg;
         if (t.cr[c][3]) shared = 1;
       end
       t.source = (dirty_src >= 0) ? dirty_src : any_src;
+      if (t.source >= 0 && cd_merged(t, t.source)) begin
+        while (merge_lines.size() > 0 && merge_lines[0].cd_cycles.size() >= 8 && merge_lines[0].cd_cycles[7] < bus_cycle - 100)
+          void'(merge_lines.pop_front());
+        merge_lines.push_back(t);
+      end
       t.exp_shared = 0;
       t.exp_dirty = 0;
 

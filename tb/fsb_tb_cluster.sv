@@ -83,12 +83,14 @@ module fsb_tb_cluster
   line_t cd_data [$];
   int cd_beat;
   int cd_wait;
+  int turn_wait;
   longint cd_line_end;
   longint cd_deadline [int];
   longint stall_cycle [$];
   fsb_txn stall_txn [$];
   int stall_beat [$];
   longint stall_due [$];
+  int stall_turns [$];
   fsb_txn straight_lines [$];
   fsb_txn ac_txn;
   int ac_hold;
@@ -189,12 +191,14 @@ module fsb_tb_cluster
     cd_data.delete();
     cd_beat = 0;
     cd_wait = 0;
+    turn_wait = 0;
     cd_line_end = -10;
     cd_deadline.delete();
     stall_cycle.delete();
     stall_txn.delete();
     stall_beat.delete();
     stall_due.delete();
+    stall_turns.delete();
     straight_lines.delete();
     cd_stalled = 0;
     cd_took = 0;
@@ -999,12 +1003,17 @@ module fsb_tb_cluster
       fsb_txn t;
       int beat;
       longint due;
+      int turns;
       n = stall_cycle.pop_front();
       t = stall_txn.pop_front();
       beat = stall_beat.pop_front();
       due = stall_due.pop_front();
+      turns = stall_turns.pop_front();
       if (beat == 0 && n < due) continue;
       if (model.port_busy(PORT, n)) continue;
+
+      // write turns shared with k-1 other owners
+      if (model.cd_merged(t, PORT) && turns < model.merge_owners(PORT, n) + 1) continue;
       model.fail($sformatf("%s CD beat %0d of %s stalled at cycle %0d with the buffer ports free (%0d cycles after its last CR, due at %0d)",
                            name(), beat, t.describe(), n, n - t.combine_cycle, due));
     end
@@ -1012,14 +1021,18 @@ module fsb_tb_cluster
 
   function automatic void cd_stall_note(longint now);
     fsb_txn t;
+    longint due;
     t = cd_txn[0];
     if (!t.combined) return;
     cd_wait++;
     if (cd_wait > 64) model.fail($sformatf("%s CD beat %0d of %s stalled %0d cycles", name(), cd_beat, t.describe(), cd_wait));
+    due = cd_deadline.exists(t.uid) ? cd_deadline[t.uid] : now + 1;
+    if (cd_beat > 0 || now >= due) turn_wait++;
     stall_cycle.push_back(now);
     stall_txn.push_back(t);
     stall_beat.push_back(cd_beat);
-    stall_due.push_back(cd_deadline.exists(t.uid) ? cd_deadline[t.uid] : now + 1);
+    stall_due.push_back(due);
+    stall_turns.push_back(turn_wait);
   endfunction
 
   // the read that the RACK closes is the oldest one still waiting for it
@@ -1136,7 +1149,10 @@ module fsb_tb_cluster
       straight_held(ac_cycle);
       cd_deadlines(ac_cycle);
       if (cd_stalled) cd_stall_note(ac_cycle);
-      if (cd_took) cd_wait = 0;
+      if (cd_took) begin
+        cd_wait = 0;
+        turn_wait = 0;
+      end
       cd_stall_judge(ac_cycle);
       cd_stalled = 0;
       cd_took = 0;

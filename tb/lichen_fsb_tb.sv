@@ -479,6 +479,7 @@ module lichen_fsb_tb
     writeback_under_write_unique();
     dma_copy();
     writeback_pair_join();
+    held_owner_merge();
   endtask
 
   // directed phases
@@ -994,6 +995,58 @@ module lichen_fsb_tb
     // B not awaited, because a bus reset earlier in the run may have dropped register writes
     reg_write(R_IRQ_STATUS, 64'h1F, 8'hFF, 0);
     wait_idle();
+  endtask
+
+  // c0 passes its dirty line X for an io WriteUnique and holds its CD beats back, while c1 passes its
+  // dirty line Z into the write buffer for a c2 WriteUnique or a c3 ReadOnce. c0 keeps its write
+  // turns while it holds, so c1's beats may go only every other cycle. c1 delays its CR until every
+  // W beat is in, so that no other buffer traffic covers its waits.
+  task automatic held_owner_merge();
+    int delay_min;
+    int delay_max;
+    delay_min = model.cr_delay_min;
+    delay_max = model.cr_delay_max;
+    for (int k = 0; k < 2; k++) begin
+      fsb_op held;
+      fsb_op later;
+      logic [39:0] x;
+      logic [39:0] z;
+      bit granted;
+      x = coherent_addr(374 + 2 * k);
+      z = coherent_addr(375 + 2 * k);
+      op(0, OP_STORE, x);
+      op(1, OP_STORE, z);
+      wait_idle();
+
+      // first owner answers, beats held
+      model.cd_block[0] = 1;
+      held = new(OP_WRITE_UNIQUE, x);
+      model.push(IO, held);
+      await_grant(held, 400, granted);
+      for (int i = 0; i < 200 && !(held.txn != null && held.txn.combined); i++) @(posedge clk);
+      if (held.txn == null || !held.txn.combined) model.fail("held owner merge: the snoop of the io WriteUnique was never combined");
+
+      // second owner's line while the first one holds
+      model.readonce_dirty_pct = 100;
+      model.cr_delay_min = 40;
+      model.cr_delay_max = 40;
+      later = new((k == 0) ? OP_WRITE_UNIQUE : OP_READ_ONCE, z);
+      model.push((k == 0) ? 2 : 3, later);
+      await_grant(later, 400, granted);
+      cycles(4);
+      model.cr_delay_min = delay_min;
+      model.cr_delay_max = delay_max;
+      for (int i = 0; i < 200 && !(later.txn != null && later.txn.cd_cycles.size() == 8); i++) @(posedge clk);
+      if (later.txn == null || later.txn.cd_cycles.size() != 8) model.fail("held owner merge: c1's line never reached the write buffer");
+      model.readonce_dirty_pct = 0;
+      cycles(4);
+
+      model.cd_block[0] = 0;
+      wait_idle();
+      op(3, OP_LOAD, x);
+      op(2, OP_LOAD, z);
+      wait_idle();
+    end
   endtask
 
   // rst_n falls around the W beats of a handful of writes, stepped over both clock phases, so that
@@ -2583,6 +2636,7 @@ module lichen_fsb_tb
       "refresh_after_precharge": refresh_after_precharge();
       "reset_under_buffer_writes": reset_under_buffer_writes();
       "late_owner_line": late_owner_line();
+      "held_owner_merge": held_owner_merge();
       "registers": run_registers();
       "unsupported": run_unsupported();
       "drain_after_freed_slot": drain_after_freed_slot();
