@@ -301,7 +301,9 @@ cases:
   ReadOnce, CleanUnique or WriteUnique) is accepted only in its port's turn
   for the buffer's write port. The turns go round the owners that pass such
   lines, one owner a cycle, so with k of them each is given at least one turn
-  in every k cycles. W beats never delay a CD beat.
+  in every k cycles. An owner counts from the combine of its snoop until its
+  last CD handshake, and keeps its turns while it holds its beats back. W
+  beats never delay a CD beat.
 - a line for a cluster requester is not started while the owner's earlier
   beats still wait for the stall buffer.
 - a beat that goes to the stall buffer may wait after its CD handshake while

@@ -158,8 +158,13 @@ wait, so 30 stays a survivor. While building that scenario, an owner
 passing its own dirty line for a WriteUnique after a 150-cycle CR delay
 made the bench's CD stall check fail on the unmutated RTL (``c1 CD beat 1
 ... stalled ... with the buffer ports free``, its merge beats taken every
-other cycle). The scenario was changed to avoid that case, which is listed
-as open.
+other cycle). The scenario was changed to avoid that case. The bench was at fault: the
+other owner (c0) held its passed line's beats back and kept its write turns,
+as Snoop timing allows (with k owners each gets a turn in every k cycles),
+but the stall check counted only beats that moved. The check now counts the
+owners whose passed lines are open, and the scenario ``held_owner_merge``
+(dirty_io run) drives the case; the stall check still fails a copy whose
+write turns come only on odd cycles.
 
 ``formal/equiv`` now takes both arbiters from their commits (b10b562 and
 f607f02), since the mended arbiter does not match either by design.

@@ -316,12 +316,10 @@ Open:
   cycles of another owner's traffic or a W beat, which is looser than
   Snoop timing now states (W beats never delay a CD beat), and the bound
   of 64 cycles on any CD beat's wait is stated but not proved
-- an owner that passes its own dirty line for a WriteUnique after a long CR
-  delay (150 cycles) had its merge beats taken every other cycle, and the
-  bench's CD stall check failed on the RTL of 2e50a85 ("stalled with the
-  buffer ports free"). Whether the crossbar's write turns or the bench's
-  account of busy ports is at fault has not been found, and no test in the
-  twelve runs drives that case
+- the bench's CD stall check counts another owner as sharing the write
+  turns from the model's combine, about two cycles before the crossbar
+  registers the owner's beat as ready, so it is slightly loose at the start
+  of a line
 - `owner_beats_to_r` reaches the cases of the crossbar's old fault with
   request offsets found on today's timing. It checks every round, but a
   change of arbitration timing may stop it from reaching those cases
