@@ -129,7 +129,7 @@ Results
      - merged RTL
    * - ``signoff --only lock,design,bench``
      - 16 of 16 (old bench); the new scenarios fail, see the fault cases
-     - 16 of 16 on 34bcf65, 29.2 s of simulation for the twelve runs
+     - 16 of 16 on ea1d654, 28.8 s of simulation for the twelve runs
    * - ``tests/bench_cases.sh``
      - 
      - all 25 cases fail as expected (the 12 new ones on 10284fa)
@@ -142,7 +142,7 @@ Results
      - proof passes (bounded and k-induction), seven broken variants fail
    * - ``signoff --only coverage,mutants``
      - 100% lines, 99.6% branches, 27 of 30 and 18 of 20
-     - 100% lines, 99.8% branches; mutants 26 of 30 and 19 of 20 (34bcf65)
+     - 100% lines, 99.8% branches; mutants 26 of 30 and 19 of 20 (34bcf65 and ea1d654)
    * - ``scripts/xcheck``
      - pass (55 outputs)
      - pass (55 outputs)

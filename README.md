@@ -94,7 +94,7 @@ source. Run AC is the same chain with one pass of `routed_loads.tcl`.
 | electrical | Liberty limits | 4 slew pins over at slow (worst `_214444_/A2` 2.982 ns against 2.507), at the far ends of long routed nets; no capacitance pin over (run AC: 6 slew pins and 1 capacitance pin) | sign-off, run AD, open |
 | static IR drop | 3% per rail | 0.26% worst rail at 103.3 mW | sign-off, run AD |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AD |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off `--only lock,design,bench,coverage,mutants` on 34bcf65 (RTL of 2e50a85) |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off `--only lock,design,bench,coverage,mutants` on ea1d654 (RTL of 2e50a85) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 26 classes pass; slack, clocks and electrical open under their pending rows | run AD, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | not run on run AC's database; on run AB's (earlier RTL): no banned instance, frozen items pass, 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), setup -1.295 ns, 2 capacitance pins and 1 slew pin over their limits | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
