@@ -201,9 +201,6 @@ Closed:
   wires on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
   on run AD's final database, except the `dram_clk` arrivals (below)
-- CI passes in 15 min 41 s on this machine (fresh clone of 42dfe91, empty
-  HOME, 4 threads), within the 20 minutes it aims at. Clones before the
-  arbiter change took 36 minutes on the machine before this one
 
 Open:
 - the layout of the mended RTL (2e50a85): run AE (record 041) took it to
@@ -260,6 +257,13 @@ Open:
   nominal values again, so the tree stage of ab41824 repairs on nominal
   parasitics (its figures equal run Y's to the last digit); run AA called
   it after each of them and its tree came out 0.13 ns later on average
+- CI passes but takes 35 min 10 s (fresh clone of ea1d654, empty HOME,
+  4 threads, nothing else running), over the 20 minutes it aims at: on the
+  mended arbiter the timing-driven global placement takes 17 min 12 s,
+  synthesis 3 min 40 s, the placement stage 2 min 25 s (without its timing
+  repair, which CI leaves out), the shift timing and the flow and floorplan
+  checks 7 min 30 s and the early sign-off run 3 min 30 s; the RTL checks
+  run beside them. On 42dfe91 CI took 15 min 41 s
 - the stage gate before detailed routing: run AC met zero overflow but
   read -0.600 ns against -0.365 ns (run Z -0.740 ns), so it was routed with
   `ROUTE_TRIAL=1`; run AE on the mended RTL read 33 overflow and
