@@ -1,5 +1,5 @@
 Eleven RTL defects at the ports, mended together
-===============================================
+================================================
 
 The RTL of 10284fa had eleven defects that legal stimulus at the ports
 shows: lost reads, W beats taken for the wrong write, deadlocks, starved
