@@ -39,7 +39,14 @@ set_dont_touch [get_nets fanout_tree*]
 # window 284 per thousand cells (run W, record 027). Its setup loss at
 # placement, -1.11 ns against -0.10, was a chain of 36 rebuffer cells; with
 # the chains removed it is -0.57 ns (record 028).
-global_placement -density 0.60 -timing_driven -routability_driven
+#
+# CI checks the placed design's constraints, floorplan and scan chains, not
+# its slack or routability, and sets GLOBAL_PLACE_TIMING=0 to leave this pass
+# out, since on the arbiter of 2e50a85 it takes over a quarter of an hour at
+# 4 threads.
+if {![info exists ::env(GLOBAL_PLACE_TIMING)] || $::env(GLOBAL_PLACE_TIMING)} {
+  global_placement -density 0.60 -timing_driven -routability_driven
+}
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect
