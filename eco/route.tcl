@@ -9,46 +9,17 @@ if {![grt::have_routes]} {
   error "eco_placed.odb holds no global routes"
 }
 
-# cell moves
-# A cell listed here moves along its row, by microns, before routing, and
-# its nets are routed again globally. eco_and_113 is the AND2 in front of
-# the NAND3 that replaced _147139_. Its input net _070045_ comes down from
-# _147137_/X two rows above, and the straight way down runs on Metal2 over
-# the output pin of _147135_ (sg13g2_a22oi_1, net _070043_) at x 1416.0 um.
-# On run Z's database the router held a Metal2 short between the two nets
-# at (1416.0, 1461.6) from round 11 through round 21. Five sites east, the
-# net crosses that row where it is empty (1417.44 to 1423.2 um).
-set moves {eco_and_113 2.4}
 set rerouted {}
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-global_route -start_incremental
-foreach {name dx} $moves {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "cell to move not found: $name" }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + round($dx * $dbu)}] $y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted $net
-    }
-  }
-  puts "moved $name by $dx um to [expr {($x + round($dx * $dbu)) / double($dbu)}] um"
-}
-global_route -end_incremental -resistance_aware
-check_placement -verbose
-
 filler_placement $fillers
 check_placement -verbose
 
 # The router runs up to its default of 64 rounds and stops earlier at zero
 # violations. On run Z's database with e9a3258's scripts it held 2
-# violations (one Metal2 short) from round 11 through round 21 before the
-# cell move above; record 035's run (a52a88d) stopped at a cap of 14 rounds
-# with its count still falling (50,368 ... 14, 14, 2) and 2 Metal5
-# violations left beside the power straps.
+# violations (one Metal2 short) from round 11 through round 21, until a
+# cell beside the short was moved five sites along its row. Record 035's
+# run (a52a88d) stopped at a cap of 14 rounds with its count still falling
+# (50,368 ... 14, 14, 2) and 2 Metal5 violations left beside the power
+# straps.
 detailed_route {*}[route_args eco_route 64]
 puts "router violations: [drt::detailed_route_num_drvs]"
 
