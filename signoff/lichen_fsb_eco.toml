@@ -17,12 +17,15 @@ sdc = ["constraints/test_shift.sdc", "constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/fsb_tb_sram.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/fsb_tb_sram.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/fsb_tb_sram.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
