@@ -3,9 +3,10 @@
 // their request classes and their address compares against the table lines
 // and the grant, so the grant cycle holds only the eligibility terms, a flat
 // priority over the requests and one select of values prepared for every
-// request and channel. A port alternates between its channels when both can
-// be granted, and a coherent request that waits for a busy line reserves it
-// until the port is granted the line and the entry is handed over to it.
+// request and channel. The table takes a granted line from the grant
+// register a cycle later. A port alternates between its channels when both
+// can be granted, and a coherent request that waits for a busy line reserves
+// it until the port is granted the line and the entry is handed over to it.
 // Writes, whose W data may wait for a read, never take the last table entry
 // or write-buffer slot that a read needs.
 module fsb_arb
@@ -110,6 +111,7 @@ module fsb_arb
   logic [NUM_ENTRIES-1:0]             coherent_q;
   logic [NUM_ENTRIES-1:0]             retire_q;
   logic [NUM_ENTRIES-1:0][LINE_W-1:0] line_q;
+  logic [NUM_ENTRIES-1:0][LINE_W-1:0] table_line;
   logic [NUM_ENTRIES-1:0]             reserved_q;
   logic [NUM_ENTRIES-1:0][NUM_REQ-1:0] reserved_port_q;
 
@@ -542,7 +544,7 @@ module fsb_arb
             if (entry_write[e]) begin
               line_equal_q[r][ch][e] <= granted_equal[r][ch];
             end else begin
-              line_equal_q[r][ch][e] <= line_q[e] == present_addr[r][ch][ADDR_W-1:6];
+              line_equal_q[r][ch][e] <= table_line[e] == present_addr[r][ch][ADDR_W-1:6];
             end
           end
         end
@@ -635,7 +637,9 @@ module fsb_arb
   end
 
   // Table entries. A retire arrives registered and frees its entry for the
-  // grant of that cycle; a repeat of it in that cycle is ignored.
+  // grant of that cycle; a repeat of it in that cycle is ignored. An entry's
+  // line register is written from the grant register in the cycle after its
+  // grant, and the grant register stands in for it in that cycle.
   logic [NUM_ENTRIES-1:0] busy_next;
   logic [NUM_ENTRIES-1:0] coherent_next;
   logic [NUM_ENTRIES-1:0] retire_next;
@@ -662,13 +666,20 @@ module fsb_arb
       coherent_q <= coherent_next;
       retire_q <= retire_next;
       for (int e = 0; e < NUM_ENTRIES; e++) begin
-        if (entry_write[e]) begin
-          line_q[e] <= granted_addr[ADDR_W-1:6];
+        if (entry_granted[e]) begin
+          line_q[e] <= grant_addr[ADDR_W-1:6];
         end
       end
       live_q <= busy_next & coherent_next & ~retire_next;
       occupied_q <= (busy_next & ~retire_next) | reserved_next;
       vacated_q <= reserved_next & ~(busy_next & ~retire_next);
+    end
+  end
+
+  // lines as the table holds them
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      table_line[e] = entry_granted[e] ? grant_addr[ADDR_W-1:6] : line_q[e];
     end
   end
 
@@ -717,6 +728,6 @@ module fsb_arb
 
   assign wb_alloc_line = grant_addr[25:6];
   assign entry_busy = busy_q & ~retire_q;
-  assign entry_line = line_q;
+  assign entry_line = table_line;
 
 endmodule

@@ -1,0 +1,42 @@
+# Equivalence of fsb_arb with the table line written from the grant register
+# (working tree) against its form at 2e50a85, and the same miter against a
+# deliberate bug, which must fail
+
+BUILD := ../../build/formal/equiv_line
+OLD := 2e50a85
+SOURCES := fsb_arb_equiv.sv equiv.sby ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv
+
+.PHONY: all proof broken clean
+
+all: proof broken
+
+# The earlier arbiter, renamed so both can be read together. Both read the
+# package of the working tree, which must be the one of the old commit.
+$(BUILD)/fsb_arb_old.sv: FORCE
+	mkdir -p $(BUILD)
+	git diff --quiet $(OLD) -- ../../rtl/fsb_pkg.sv
+	git show $(OLD):rtl/fsb_arb.sv | sed 's/^module fsb_arb$$/module fsb_arb_old/' > $@.tmp
+	grep -q '^module fsb_arb_old$$' $@.tmp
+	mv $@.tmp $@
+
+proof: $(SOURCES) $(BUILD)/fsb_arb_old.sv
+	rm -rf $(BUILD)/proof_bmc $(BUILD)/proof_prove
+	sby -f equiv.sby --prefix $(BUILD)/proof
+
+broken: $(SOURCES) $(BUILD)/fsb_arb_old.sv broken.patch
+	rm -rf $(BUILD)/$@ $(BUILD)/$@_bmc
+	mkdir -p $(BUILD)/$@
+	cp ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv fsb_arb_equiv.sv $(BUILD)/fsb_arb_old.sv $(BUILD)/$@/
+	patch -s $(BUILD)/$@/fsb_arb.sv $@.patch
+	sed -e 's|^\.\./\.\./rtl/|$@/|' -e 's|^\.\./\.\./build/formal/equiv_line/|$@/|' \
+		-e 's|^fsb_arb_equiv.sv|$@/fsb_arb_equiv.sv|' equiv.sby > $(BUILD)/$@.sby
+	cd $(BUILD) && if sby -f $@.sby bmc --prefix $@ > $@.log 2>&1; then \
+		echo "$@: arbiter matches the old one"; exit 1; \
+	else \
+		grep -q "DONE (FAIL" $@.log && echo "$@: arbiter differs from the old one, as it must"; \
+	fi
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)
