@@ -75,6 +75,7 @@ module fsb_arb
     logic write_back;
     logic write;
     logic unique_write;
+    logic writes_data;
   } request_class_t;
 
   function automatic request_class_t classify(input int port, input logic [3:0] kind);
@@ -87,6 +88,7 @@ module fsb_arb
     decoded.write_back = kind == REQ_WRITE_BACK;
     decoded.write = kind[3];
     decoded.unique_write = kind == REQ_WRITE_UNIQUE || kind == REQ_WRITE_LINE_UNIQUE;
+    decoded.writes_data = kind inside {REQ_WRITE_NO_SNOOP, REQ_WRITE_BACK, REQ_WRITE_LINE_UNIQUE};
     return decoded;
   endfunction
 
@@ -437,6 +439,7 @@ module fsb_arb
   logic                    granted_redirect;
   logic                    granted_drop;
   logic                    granted_two;
+  logic                    granted_data;
   logic                    granted_alloc;
   logic                    granted_pred;
   logic [2:0]              granted_index;
@@ -455,6 +458,7 @@ module fsb_arb
     granted_redirect = 1'b0;
     granted_drop = 1'b0;
     granted_two = 1'b0;
+    granted_data = 1'b0;
     granted_alloc = 1'b0;
     granted_pred = 1'b0;
     granted_index = '0;
@@ -473,6 +477,7 @@ module fsb_arb
         granted_redirect |= select[r][ch] && redirect[r][ch];
         granted_drop |= select[r][ch] && drop[r][ch];
         granted_two |= select[r][ch] && needs_two[r][ch];
+        granted_data |= select[r][ch] && class_q[r][ch].writes_data;
         granted_alloc |= select[r][ch] && alloc_valid[r][ch];
         granted_pred |= select[r][ch] && pred_valid[r][ch];
         granted_index |= {3{select[r][ch]}} & entry_index[r][ch];
@@ -720,7 +725,7 @@ module fsb_arb
       wb_alloc_valid <= granted_alloc;
       wb_alloc_two <= granted_two;
       wb_alloc_snoop <= granted_coherent;
-      wb_alloc_data <= granted_kind inside {REQ_WRITE_NO_SNOOP, REQ_WRITE_BACK, REQ_WRITE_LINE_UNIQUE};
+      wb_alloc_data <= granted_data;
       wb_alloc_pred_valid <= granted_pred;
       wb_alloc_pred <= joined_slot;
     end

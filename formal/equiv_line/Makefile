@@ -1,14 +1,14 @@
-# Equivalence of fsb_arb with the table line written from the grant register
-# (working tree) against its form at 2e50a85, and the same miter against a
-# deliberate bug, which must fail
+# Equivalence of fsb_arb (working tree) with its form at 2e50a85, and the
+# same miter against deliberate bugs, each of which must fail
 
 BUILD := ../../build/formal/equiv_line
 OLD := 2e50a85
 SOURCES := fsb_arb_equiv.sv equiv.sby ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv
+BROKEN := broken broken_data
 
-.PHONY: all proof broken clean
+.PHONY: all proof $(BROKEN) clean
 
-all: proof broken
+all: proof $(BROKEN)
 
 # The earlier arbiter, renamed so both can be read together. Both read the
 # package of the working tree, which must be the one of the old commit.
@@ -23,7 +23,8 @@ proof: $(SOURCES) $(BUILD)/fsb_arb_old.sv
 	rm -rf $(BUILD)/proof_bmc $(BUILD)/proof_prove
 	sby -f equiv.sby --prefix $(BUILD)/proof
 
-broken: $(SOURCES) $(BUILD)/fsb_arb_old.sv broken.patch
+# each broken run reads a copy of the arbiter with one deliberate bug
+$(BROKEN): %: $(SOURCES) $(BUILD)/fsb_arb_old.sv %.patch
 	rm -rf $(BUILD)/$@ $(BUILD)/$@_bmc
 	mkdir -p $(BUILD)/$@
 	cp ../../rtl/fsb_pkg.sv ../../rtl/fsb_arb.sv fsb_arb_equiv.sv $(BUILD)/fsb_arb_old.sv $(BUILD)/$@/

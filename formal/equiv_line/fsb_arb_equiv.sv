@@ -1,4 +1,4 @@
-// Miter of fsb_arb against its form before the late line write, fsb_arb_old
+// Miter of fsb_arb against its form at 2e50a85, fsb_arb_old
 module fsb_arb_equiv
   import fsb_pkg::*;
 (
@@ -132,13 +132,13 @@ module fsb_arb_equiv
   end
 
   // Invariants for the induction. The registers that both keep are equal,
-  // and the old line registers are the lines as the new table shows them.
+  // the old line registers are the lines as the new table shows them, and
+  // the class bit that only the new form keeps is the decode of the kind.
   always_comb begin
     assert (arb.channel_q == old.channel_q);
     assert (arb.kind_q == old.kind_q);
     assert (arb.addr_q == old.addr_q);
     assert (arb.id_q == old.id_q);
-    assert (arb.class_q == old.class_q);
     assert (arb.line_equal_q == old.line_equal_q);
     assert (arb.grant_equal_q == old.grant_equal_q);
     assert (arb.pointer_q == old.pointer_q);
@@ -161,6 +161,16 @@ module fsb_arb_equiv
     assert (arb.unique_five_q == old.unique_five_q);
     assert (arb.unique_six_q == old.unique_six_q);
     assert (arb.slot_held_q == old.slot_held_q);
+
+    // request classes, with the written-data bit (the lowest) that only the
+    // new form keeps
+    for (int r = 0; r < NUM_REQ; r++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        assert (arb.class_q[r][ch][8:1] == old.class_q[r][ch]);
+        assert (arb.class_q[r][ch].writes_data
+                == (old.kind_q[r][ch] inside {REQ_WRITE_NO_SNOOP, REQ_WRITE_BACK, REQ_WRITE_LINE_UNIQUE}));
+      end
+    end
 
     // table lines
     for (int e = 0; e < NUM_ENTRIES; e++) begin
