@@ -79,9 +79,9 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 Size
 ----
 
-Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,851 flip-flops and
-70,136 standard cells (1,129,067 um2) before buffering. ABC then adds 79,670
-buffers for fanout (712,532 um2), so the synthesized netlist holds 149,806
+Synthesis of the RTL with ``WB_LINES`` at 16 gives 11,856 flip-flops and
+72,377 standard cells (1,141,100 um2) before buffering. ABC then adds 81,916
+buffers for fanout (718,194 um2), so the synthesized netlist holds 154,293
 standard cells beside the six macros. ``WB_LINES`` is already at the lowest
 value allowed, and these are the figures we plan for.
 
@@ -106,8 +106,8 @@ The table gives each unit from a synthesis that keeps the hierarchy and maps
 for area. Cells are standard cells, the macros are counted on their own, and
 the cell areas are the same at every corner. ``synth/unit_size.tcl`` writes
 the table to ``synth/unit_size.rst``. The synthesized netlist, which is flat,
-has 91,242 more cells, most of them the buffers above and the rest from
-mapping for delay at the slow corner, and 155 fewer flip-flops, because
+has 95,053 more cells, most of them the buffers above and the rest from
+mapping for delay at the slow corner, and 160 fewer flip-flops, because
 flattening removes or merges register bits that no other unit reads, that
 hold constants or that duplicate each other.
 
@@ -124,21 +124,21 @@ hold constants or that duplicate each other.
      - macros
    * - ``fsb_arb``
      - 1
-     - 15,321
-     - 1,150
-     - 213,712
+     - 15,688
+     - 1,160
+     - 214,709
      - 0
    * - ``fsb_xbar``
      - 1
-     - 12,388
+     - 12,580
      - 2,192
-     - 219,345
+     - 219,847
      - 0
    * - ``fsb_ace_port``
      - 4
-     - 11,947
+     - 11,969
      - 4,076
-     - 299,677
+     - 299,657
      - 0
    * - ``fsb_wb``
      - 1
@@ -148,33 +148,33 @@ hold constants or that duplicate each other.
      - 3
    * - ``fsb_txn``
      - 1
-     - 4,284
+     - 4,353
      - 747
-     - 71,528
+     - 72,349
      - 0
    * - ``fsb_snoop``
      - 1
-     - 2,879
+     - 2,884
      - 609
-     - 54,881
+     - 54,937
      - 0
    * - ``fsb_io_port``
      - 1
-     - 2,753
+     - 2,789
      - 886
-     - 66,586
+     - 66,489
      - 0
    * - ``fsb_dram_seq``
      - 1
-     - 1,841
+     - 1,849
      - 411
-     - 36,906
+     - 36,229
      - 0
    * - ``fsb_cdc``
      - 1
-     - 978
+     - 955
      - 445
-     - 27,596
+     - 27,622
      - 0
    * - ``fsb_cfg``
      - 1
@@ -214,9 +214,9 @@ hold constants or that duplicate each other.
      - 0
    * - total
      -
-     - 58,564
-     - 12,006
-     - 1,113,163
+     - 59,240
+     - 12,016
+     - 1,114,770
      - 6
 
 Grant pipeline
