@@ -411,3 +411,13 @@ Records of the runs are in this folder.
      - not routed in detail
      - 1,607,939 (global routes)
      - 041_mended_rtl
+   * - AF: the table line written from the grant register (03daf13)
+     - 03daf13 (scripts of f420f07, 4 threads to placement, 12 from the clock tree), from an empty build folder
+     - final database and GDS; sign-off not finished
+     - -0.374 / -8.31 (extraction, second pass of routed_loads)
+     - +0.348 / 0 (same)
+     - +0.010 (fast, same)
+     - 0
+     - 0 router violations, antenna 0 nets
+     - 1,612,314 (second pass of routed_loads)
+     - 042_table_line

@@ -26,6 +26,17 @@ global-route repair works on the sign-off corner factors, and after
 detailed routing `flow/routed_loads.tcl` gives a stronger driver to every
 net that its routed wire loads too heavily.
 
+Run AF (`runs/042_table_line.rst`) takes the current RTL (03daf13: the arbiter
+writes a granted line into its table entry from the grant register, a cycle
+after the grant, proved equivalent to 2e50a85 by `make -C formal/equiv_line`)
+to a routed final database and GDS: no global-route overflow, zero router
+and antenna violations, and on the flow's extraction setup -0.374 ns (TNS
+-8.31 ns), `dram_clk` +0.348 ns and hold +0.010 ns at fast. Its sign-off,
+the ECO on it, the hand-off views and the project's checks on it have not
+finished or not been run, so the figures below stay run AD's. CI on 9f8adef
+passes in 17 min 55 s (4 threads, with a 12-thread routing run beside it),
+with global placement's first pass only (`GLOBAL_PLACE_TIMING=0`).
+
 Run AD (`runs/038_flattened_grant_loop.rst`) is the last routed and
 signed-off database, on the RTL of b10b562, before the mends of 2e50a85.
 `make` now builds the mended RTL, whose run AE (`runs/041_mended_rtl.rst`)
