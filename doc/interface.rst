@@ -301,9 +301,11 @@ cases:
   ReadOnce, CleanUnique or WriteUnique) is accepted only in its port's turn
   for the buffer's write port. The turns go round the owners that pass such
   lines, one owner a cycle, so with k of them each is given at least one turn
-  in every k cycles. An owner counts from the combine of its snoop until its
-  last CD handshake, and keeps its turns while it holds its beats back. W
-  beats never delay a CD beat.
+  in every k cycles. An owner counts from the combine of its snoop until the
+  cycle after its last CD handshake, so seen at the ports another owner's
+  turns can hold ``cdready`` low until two cycles after that owner's last CD
+  handshake. An owner keeps its turns while it holds its beats back. W beats
+  never delay a CD beat.
 - a line for a cluster requester is not started while the owner's earlier
   beats still wait for the stall buffer.
 - a beat that goes to the stall buffer may wait after its CD handshake while
@@ -611,7 +613,9 @@ Registers
      - 0
      - [0] ``DRAM_READY`` (both domains out of reset and initialization
        done), [1] ``DRAM_RESET`` (DRAM domain in reset), [2] ``CFG_BUSY``,
-       [13:8] write-buffer slots in use, [19:16] table entries in use
+       [13:8] write-buffer slots in use, [19:16] table entries that hold a
+       request not yet retired (an entry that only waits for owed CD beats
+       is not counted)
    * - 0x028
      - ``LOST_WRITES``
      - RO, cleared by any write (OKAY)
