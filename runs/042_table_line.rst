@@ -123,13 +123,59 @@ The second pass (1,855 s) reads on its extraction::
 
 The final database and its GDS were written (``final.tcl`` 256 s).
 
-Not yet run
------------
+Sign-off
+--------
 
-Sign-off of run AF was started on 9f8adef but had not finished when this
-record was written, so run AF has no sign-off figure yet and the README's
-sign-off figures stay run AD's. The kit-update ECO, the hand-off views and
-the project's checks have not been run on run AF's database. Run AE (the
-RTL of 2e50a85) was stopped in the antenna rounds of detailed routing,
-after its router had reached zero violations in six rounds from its 33
-global-route overflows, because run AF superseded it.
+``signoff run signoff/lichen_fsb.toml --record`` on ffd6d4c (the RTL of
+03daf13, run AF's final database), 6,384 s on a machine that ran the
+kit-update ECO beside it::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row lichen_fsb:electrical: remove the row
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.37443 ns (at least 0), arb.reserved_q[0]$_DFF_PN0_/Q
+            to arb.line_equal_q[59]$_DFF_PN1_/D; 81 of 24157 endpoints miss, by 8.289 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 153.38 ps (at most 150), txn.g_entry[7].wb_slot_q[2]$_DFF_PN0_/CLK;
+            4 of 11856 pins over (the same in shift)
+    PASS  drc          3 of 3 items passed (density was not checked)
+    SIGNOFF FAIL lichen_fsb (not signed off): 26 passed; failed: electrical; open: slack, clocks;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The 26 classes that pass include lvs, routing, antenna, ir, gatesim, equiv,
+rtl, bench, coverage, mutants, macros and goals. The electrical class fails
+only because its pending row (run AD's four slew pins) no longer covers a
+miss, so the row was removed; no slew, capacitance or fanout pin is over
+its limit on run AF. Hold is met
+(+0.010 ns at fast), and with it run AD's hold miss at the SRAM data pin
+``rbuf.rb0.macro/A_DIN[2]`` is gone. The figures went to
+``runs/signoff.csv``: power 104.3 mW, die 3,619,269 um2, cell area
+1,612,310 um2, wire length 9.65 m.
+
+All five listed setup paths end in ``arb.line_equal_q``. The worst has
+about thirty cells from ``arb.reserved_q[0]`` through the grant's
+eligibility to the match register, with no driver over 0.44 ns of output
+slew, so ``routed_loads.tcl``, which lists drivers over 0.5 ns on failing
+paths, leaves it alone.
+
+The project's checks on the final database (``make final-checks
+scan-shift shift-timing`` with the final database taken as built, from a
+HEAD snapshot):
+
+- ``check_final.tcl``: hold buffers 0.66% (643 cells), keep-out empty of
+  cells and of shapes below Metal5, die 2,076.96 x 1,742.58 um, aspect
+  1.1919, starting utilization 54.0%; ``clk`` arrivals 0.210 ns from the
+  mean at slow and 0.111 ns at fast; ``dram_clk`` at slow fails by 1 ps,
+  2 of 807 flip-flops 0.301 ns from the mean (latest
+  ``cdc.dtiming1[11]``), against run AD's 0.765 ns; macro clock pins pass.
+- ``scripts/scan_shift.sh``: all eight chains return their pattern on
+  ``final.v``.
+- ``flow/shift_timing.tcl``: the shift mode meets setup and hold at both
+  corners from the global routes on (final: ``clk`` hold +0.024 ns,
+  ``dram_clk`` hold +0.050 ns at fast).
+
+.. image:: 042_table_line_routed.png
+   :width: 480
+
+The picture is the final GDS (``flow/layout_image.py`` with the kit's
+layer properties).
