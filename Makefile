@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan pdn global-place place image congestion ci-flow early model clean FORCE
-.PHONY: cts route detail-route routed-repair routed-loads final gds handoff signoff
+.PHONY: cts route detail-route routed-repair routed-loads routed-setup final gds handoff signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -44,6 +44,7 @@ route: $(BUILD)/route.odb
 detail-route: $(BUILD)/detail_route.odb
 routed-repair: $(BUILD)/routed_repair.odb
 routed-loads: $(BUILD)/routed_loads_2.odb
+routed-setup: $(BUILD)/routed_setup.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -155,10 +156,18 @@ $(BUILD)/routed_loads_2.odb: $(STAMPS)/routed_loads_2
 	LOADS_FROM=routed_loads LOADS_TO=routed_loads_2 $(TIMED_OPENROAD) flow/routed_loads.tcl 2>&1 \
 		| tee $(BUILD)/routed_loads_2.log || { rm -f $@; exit 1; }
 
+# other drives for the cells of the paths that miss setup on the extracted
+# wires, and routing of the nets they touch
+$(STAMPS)/routed_setup: $(BUILD)/routed_loads_2.odb FORCE
+	$(call stamp,routed_setup,$< flow/routed_setup.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
+
+$(BUILD)/routed_setup.odb: $(STAMPS)/routed_setup
+	$(TIMED_OPENROAD) flow/routed_setup.tcl 2>&1 | tee $(BUILD)/routed_setup.log || { rm -f $@; exit 1; }
+
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
 
-$(STAMPS)/final: $(BUILD)/routed_loads_2.odb FORCE
+$(STAMPS)/final: $(BUILD)/routed_setup.odb FORCE
 	$(call stamp,final,$< flow/final.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/final.odb: $(STAMPS)/final
@@ -169,7 +178,7 @@ $(FINAL_VIEWS): $(BUILD)/final.odb ;
 # scan shift timing of each stage's database
 # A report, not a stage: the shift constraints stay out of SESSION, so that
 # an edit to them does not build the stages again.
-SHIFT_STAGES := place cts route detail_route routed_loads routed_loads_2 final
+SHIFT_STAGES := place cts route detail_route routed_loads routed_loads_2 routed_setup final
 SHIFT_INPUTS := flow/shift_timing.tcl flow/session.tcl constraints/test_shift.sdc constraints/shift.sdc \
 	constraints/common.sdc /opt/signoff/sdc.tcl
 

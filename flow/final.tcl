@@ -2,7 +2,7 @@
 
 source flow/session.tcl
 set ::clock_tree_built 1
-load_design routed_loads_2
+load_design routed_setup
 
 global_connect
 write_db $build/final.odb

@@ -145,7 +145,8 @@ kit-update ECO beside it::
 The 26 classes that pass include lvs, routing, antenna, ir, gatesim, equiv,
 rtl, bench, coverage, mutants, macros and goals. The electrical class fails
 only because its pending row (run AD's four slew pins) no longer covers a
-miss, so the row was removed; no slew, capacitance or fanout pin is over
+miss, so the row was removed, and ``signoff run --only electrical`` on
+b14f672 then passes (19 of 19); no slew, capacitance or fanout pin is over
 its limit on run AF. Hold is met
 (+0.010 ns at fast), and with it run AD's hold miss at the SRAM data pin
 ``rbuf.rb0.macro/A_DIN[2]`` is gone. The figures went to
