@@ -413,11 +413,11 @@ Records of the runs are in this folder.
      - 041_mended_rtl
    * - AF: the table line written from the grant register (03daf13)
      - 03daf13 (scripts of f420f07, 4 threads to placement, 12 from the clock tree), from an empty build folder
-     - final database and GDS; sign-off not finished
-     - -0.374 / -8.31 (extraction, second pass of routed_loads)
-     - +0.348 / 0 (same)
-     - +0.010 (fast, same)
+     - final database and GDS, sign-off (ffd6d4c)
+     - -0.374 / -8.29 (sign-off, 81 endpoints, all arb)
+     - +0.348 / 0 (extraction, second pass of routed_loads)
+     - +0.010 (fast, sign-off)
      - 0
-     - 0 router violations, antenna 0 nets
+     - 0 router violations; SIGNOFF FAIL: electrical only on its stale pending row (passes alone without it), slack and clocks (153.38 ps on 4 pins) open; routing, DRC, LVS, antenna, IR pass
      - 1,612,314 (second pass of routed_loads)
      - 042_table_line
