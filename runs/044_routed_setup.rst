@@ -1,0 +1,57 @@
+Run AG: other drives on the failing paths of the routed database
+================================================================
+
+Run AF (record 042) signed off with setup -0.374 ns (TNS -8.29 ns) over
+81 arbiter endpoints, on paths of about thirty cells with no driver over
+0.44 ns of output slew, which ``routed_loads.tcl`` does not list.
+``flow/routed_setup.tcl`` (48ba432) is a stage between
+``routed_loads_2`` and ``final``: it times the routed database on the
+extraction of the stage before it, gives each cell that drives a path
+under +0.05 ns the next larger drive of its cell and each cell that loads
+such a path from the side the next smaller one, keeps a change only where
+the total negative slack rises (or, with none left, the worst slack)
+without the worst setup slack falling or hold going below zero, and then
+legalizes the changed cells and routes the nets they touch, as
+``routed_loads.tcl`` does. Only masters change, so every net keeps the
+wire it is timed on while the stage decides.
+
+Run AG is run AF's build folder (copied) with that stage, ``final.tcl``
+and the GDS run again from 48ba432 with 8 threads (``make routed-setup
+final gds -o build/flow/routed_loads_2.odb``), so every stage before it is
+run AF's.
+
+Results
+-------
+
+The sizing, on the extraction of ``routed_loads_2`` (``routed_setup.log``)::
+
+    round 1: 118 paths under 0.05 ns, 513 cells tried, 60 given another drive; WNS -0.168 ns, TNS -0.479 ns, hold 0.010 ns
+    round 2: 35 paths under 0.05 ns, 164 cells tried, 26 given another drive; WNS -0.099 ns, TNS -0.197 ns, hold 0.010 ns
+    round 3: 31 paths under 0.05 ns, 40 cells tried, 9 given another drive; WNS -0.071 ns, TNS -0.143 ns, hold 0.010 ns
+    round 4: 32 paths under 0.05 ns, 26 cells tried, 6 given another drive; WNS -0.071 ns, TNS -0.139 ns, hold 0.010 ns
+    round 5: 31 paths under 0.05 ns, 2 cells tried, 0 given another drive; WNS -0.071 ns, TNS -0.139 ns, hold 0.010 ns
+    setup ECO: 101 cells given another drive, 39 of them a smaller one on a side load
+
+A first form of the stage that only gave larger drives stopped at
+-0.160 ns (TNS -0.874 ns) with 60 cells. Legalization moved no other cell;
+257 nets were routed again (the 58 clock trunk nets among them) to zero
+router violations, and one antenna round cleared 4 nets. The stage took
+4,309 s at 8 threads beside the ECO and a sign-off run. On its own
+extraction::
+
+    routed, larger drives: clk setup at slow, WNS -0.177 ns, TNS -0.799 ns
+    routed, larger drives: dram_clk setup at slow, WNS 0.348 ns, TNS 0.000 ns
+    routed, larger drives: clk hold at fast, WNS 0.010 ns, TNS 0.000 ns
+    routed, larger drives: 643 hold buffers, 10500 um2, 0.65% of 1612526 um2 of cells
+
+Routed again, the changed nets cost about 0.1 ns against the estimate on
+the old wires. The worst path is now ``arb.live_q[6]`` to
+``arb.line_equal_q[22]``, where a ``nand4_1`` takes 0.67 ns on 0.04 pF;
+the kit has no larger ``nand4``, so sizing cannot shorten it, and the
+launching register's clock arrives about 0.2 ns after the capturing one's.
+
+Not run
+-------
+
+The stage ran once; a second pass on its own result, as
+``routed_loads.tcl`` runs twice, was not tried.
