@@ -58,4 +58,44 @@ ECO sign-off
 
 ``signoff run signoff/lichen_fsb_eco.toml --record`` on ffd6d4c, beside
 run AG's routing and sign-off:
+when this was written DRC had not finished::
 
+    OPEN  electrical   15 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst fanout42331/X 352.9 fF (at most 300),
+            fanout42309/X 323.7 fF (at most 300)   (1 pin at typical; the same in shift)
+    OPEN  slack        34 of 36 items passed
+            fail recovery/func/slow_1p08V_125C: -0.096028 ns (at least 0), cfg_reset.stage$_DFF_PN0_/Q
+            to stall.read_data[59]$_DFF_PN0_/RESET_B; 5 of 10795 endpoints miss, by 0.1617 ns in all
+            fail setup/func/slow_1p08V_125C: -1.0741 ns (at least 0), arb.addr_q[193]$_DFF_PN0_/Q
+            to arb.line_equal_q[22]$_DFF_PN1_/D; 263 of 24157 endpoints miss, by 61.51 ns in all
+    PASS  frozen       4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+
+and lock, design, size, placement, structure, bench, antenna, coverage,
+grid, crossings, equiv, macros, mutants, parasitics, corners, gatesim,
+power, routing, ir, exceptions, constrained, sdc, lvs and rtl pass. The
+clock-pin slew, open on the frozen database, passes here after the four
+leaf clock buffers sized to drive 8.
+
+The recovery miss and the worst setup path both run through ``buf_1``
+fanout buffers that ``eco/place.tcl``'s ``repair_design`` added on the
+placement estimate (``fanout42233`` and ``fanout42232``, about 1 ns
+each, on the reset tree of ``cfg_reset.stage``; ``fanout42260`` on the
+setup path), and the four capacitance pins are such buffers too. The ECO
+has no step that sizes on its extracted wires; ``flow/routed_setup.tcl``
+does that for the frozen flow (record 044) and is the model for one.
+
+The project's checks on the ECO database (from a snapshot of ffd6d4c):
+
+- ``check_final.tcl``: hold buffers 0.88% (883), keep-out, outline and
+  ``clk`` arrivals pass; ``dram_clk`` at slow fails, 2 of 807 flip-flops
+  0.303 ns from the mean against 0.300 ns.
+- ``scripts/scan_shift.sh`` on ``eco.v``: all eight chains pass.
+- ``make eco-kept-wires``: ``eco/eco.tcl``'s kept nets and the 63 clock
+  trunk nets pass; ``eco/route.tcl`` fails on one kept net, ``net29997``,
+  which its router shortened from 172.06 to 151.44 um (12%, over the
+  guard's 10% and 20 um); 78,445 of 83,074 kept nets have the same wire
+  length.
+
+The ECO ran on run AF's database, before ``routed_setup``; it has not
+been run on run AG's.

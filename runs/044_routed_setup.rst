@@ -50,6 +50,37 @@ the old wires. The worst path is now ``arb.live_q[6]`` to
 the kit has no larger ``nand4``, so sizing cannot shorten it, and the
 launching register's clock arrives about 0.2 ns after the capturing one's.
 
+.. image:: 044_routed_setup.png
+   :width: 480
+
+The picture is run AG's final GDS (``flow/layout_image.py``).
+
+Sign-off
+--------
+
+``signoff run signoff/lichen_fsb.toml --record`` on 80544da, beside the
+ECO's sign-off; when this was written DRC and the goals had not finished::
+
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.17652 ns (at least 0), arb.live_q[6]$_DFF_PN0_/Q
+            to arb.line_equal_q[22]$_DFF_PN1_/D; 17 of 24157 endpoints miss, by 0.7986 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 153.39 ps (at most 150), txn.g_entry[7].wb_slot_q[2]$_DFF_PN0_/CLK;
+            4 of 11856 pins over (the same in shift)
+    PASS  lvs          12 of 12 items passed
+
+and lock, design, placement, size, structure, bench, antenna, coverage,
+grid, crossings, equiv, macros, parasitics, corners, mutants, gatesim,
+power, routing, ir (0.26%), exceptions, constrained, sdc and rtl pass.
+
+The project's checks on run AG's final database (``make final-checks
+scan-shift`` and the shift timing of ``routed_setup`` and ``final``, from a
+snapshot of 48ba432 with the stages before taken as built) all pass: hold
+buffers 0.66%, keep-out, outline, scan shift of all eight chains, shift
+setup and hold at both corners, and the clock arrivals, ``dram_clk``
+now 0.288 ns from the mean at slow (run AF 0.301 ns on 2 flip-flops).
+
 Not run
 -------
 

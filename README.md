@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![routed layout of run AF, final GDS](runs/042_table_line_routed.png)
+![routed layout of run AG, final GDS](runs/044_routed_setup.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80, with three
 later changes: the arbiter's flattened grant loop of b10b562, the mends of
@@ -30,28 +30,24 @@ its routed wire loads too heavily, and `flow/routed_setup.tcl` (48ba432)
 gives other drives to the cells of the paths that still miss setup, timed
 on the extracted wires.
 
-Run AF (`runs/042_table_line.rst`) is the last signed-off database: the
-current RTL (03daf13) with the scripts of f420f07, before the
-`routed_setup` stage. Its sign-off run (on ffd6d4c) passes 26 classes,
-among them routing, DRC (without metal density, which sign-off does not
-check), LVS, antenna, IR drop (0.26%), gate-level simulation, equivalence
-and the bench; electrical passes once run AD's pending row is removed
-(`--only electrical` on b14f672). Two classes stay open: setup misses by
-0.374 ns at the slow corner (TNS -8.29 ns, 81 of 24,157 endpoints, all in
-the arbiter, `arb.reserved_q[0]` to `arb.line_equal_q[59]` through about
-thirty cells), and the clock-pin slew at typical is 153.38 ps on 4 of
-11,856 pins against 150 ps. Hold is met (+0.010 ns at fast). Of the
-project's checks, scan shift, shift timing, hold-buffer share, keep-out
-and outline pass, and the `dram_clk` arrivals miss by 1 ps (2 of 807
-flip-flops 0.301 ns from the mean at slow). The open items are listed in
-`signoff/pending`.
-
-`flow/routed_setup.tcl` on run AF's `routed_loads_2.odb` estimates setup
--0.071 ns (TNS -0.139 ns) on the extracted wires before it routes the
-changed nets again (101 cells changed). Run AG, run AF with that stage, is
-not finished at this commit. CI on 9f8adef passes in 17 min 55 s (4
-threads, with a 12-thread routing run beside it), with global placement's
-first pass only (`GLOBAL_PLACE_TIMING=0`).
+Run AG (`runs/044_routed_setup.rst`) is the last signed-off database and
+what `make` builds now: the current RTL (03daf13), run AF's stages to
+`routed_loads_2` (scripts of f420f07, `runs/042_table_line.rst`) and the
+`routed_setup` stage, the final database and GDS of 48ba432. Its sign-off
+run (on 80544da) had passed 25 classes when this commit was made, among
+them routing, LVS, antenna, electrical, IR drop (0.26%), gate-level
+simulation, equivalence and the bench; DRC and the goals had not
+finished. Two classes stay open: setup misses by 0.177 ns at the slow corner (TNS -0.80 ns, 17
+of 24,157 endpoints, all in the arbiter, `arb.live_q[6]` to
+`arb.line_equal_q[22]`, where a `nand4_1` that the kit has in no larger
+drive takes 0.67 ns), against run AF's -0.374 ns over 81 endpoints, and
+the clock-pin slew at typical is 153.39 ps on 4 of 11,856 pins against
+150 ps. Hold is met (+0.010 ns at fast). The project's checks (scan
+shift, shift timing, hold-buffer share, keep-out, clock arrivals and
+outline) all pass on run AG. The open items are listed in
+`signoff/pending`. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
+12-thread routing run beside it), with global placement's first pass only
+(`GLOBAL_PLACE_TIMING=0`).
 
 The kit-update ECO runs in three stages on the final database
 (`eco/place.tcl`, `eco/route.tcl`, `eco/eco.tcl`). It routes all 58 clock
@@ -59,49 +55,55 @@ trunk nets again and repairs the antennas in the routing stage's own
 session, since every router that started in a new session on trunk nets
 with wires cut some of them (records 031 and 032), and it gives stronger
 drivers to the nets that the frozen wires load too heavily under the
-updated rules, as `routed_loads.tcl` does for the frozen design. Its run
-on run AF's final database is not finished at this commit. Its last
-completed runs were on the databases of the earlier RTL: on run Z's
-(record 034, e9a3258) its sign-off run passed 27 checks and failed on
-setup (-1.960 ns), the clock-pin slew at typical and electrical, and on
-run AB's (record 037, bde4eb3) it routed to zero violations and a partial
-sign-off read setup -1.295 ns and 2 capacitance pins and 1 slew pin over
-their limits. Neither database is signed off.
+updated rules, as `routed_loads.tcl` does for the frozen design. Its last
+run (`runs/043_eco_af.rst`) is on run AF's final database, before the
+`routed_setup` stage, so it is not yet the ECO of what `make` builds now.
+It banned and split 1,750 `nand4_1`, changed 7,928 instances (7.95%) and
+routed 17,933 nets (17.71%) again to zero violations. Its sign-off run
+(on b14f672) had passed 26 classes when this commit was made, the frozen
+items, LVS, routing and the clock-pin slew among them, with DRC not
+finished, and stays open on setup (-1.074 ns, TNS -61.5 ns over 263
+endpoints), recovery (-0.096 ns on 5 reset pins) and electrical (4
+capacitance pins, worst 352.9 fF), all behind `buf_1` fanout buffers that
+its `repair_design` placed on the placement estimate and that no ECO step
+sizes on the extracted wires. `make eco-kept-wires` flags one net that its
+router shortened by 12%. The ECO database is not signed off.
 
 ## Targets and results
 
-Figures are from run AF (its database built from the RTL of 03daf13 with
-the scripts of f420f07, its sign-off run of 2026-12-24 on ffd6d4c, record
-042, and the project's checks on its final database from a snapshot of
-ffd6d4c) unless the row names another source. Run AD is the earlier
-routed database, on the RTL of b10b562 before the mends.
+Figures are from run AG (run AF's database to `routed_loads_2`, built from
+the RTL of 03daf13 with the scripts of f420f07, then `routed_setup`, final
+and GDS from 48ba432; its sign-off run of 2026-12-24 on 80544da, record
+044, and the project's checks on its final database from a snapshot of
+48ba432) unless the row names another source. Run AF (record 042) is the
+same database before `routed_setup`.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.374 ns (TNS -8.29 ns, 81 of 24,157 endpoints, all in the arbiter), `arb.reserved_q[0]` to `arb.line_equal_q[59]` through the grant's eligibility (run AD -0.347 ns over 157 endpoints on the RTL before the mends) | sign-off, run AF, open |
-| DRAM clock `dram_clk` | 7.52 ns | met (+0.348 ns in the flow's extraction as sign-off extracts) | sign-off, run AF |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met, worst +0.010 ns (`clk` at fast); run AD's miss at an SRAM data pin is gone | sign-off, run AF |
-| scan shift | both clocks at 40 ns | setup and hold met in `shift` at every routed stage (final: `clk` hold +0.024 ns, `dram_clk` +0.050 ns at fast) | sign-off and `make shift-timing`, run AF |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.177 ns (TNS -0.80 ns, 17 of 24,157 endpoints, all in the arbiter), `arb.live_q[6]` to `arb.line_equal_q[22]` (run AF -0.374 ns over 81 endpoints; run AD -0.347 ns over 157 on the RTL before the mends) | sign-off, run AG, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.348 ns in the flow's extraction as sign-off extracts) | sign-off, run AG |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met, worst +0.010 ns (`clk` at fast); run AD's miss at an SRAM data pin is gone | sign-off, run AG |
+| scan shift | both clocks at 40 ns | setup and hold met in `shift` at every routed stage (final: `clk` hold +0.024 ns, `dram_clk` +0.050 ns at fast) | sign-off and `make shift-timing`, runs AF and AG |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00, measured with owners answering in turn; one owner alone sends a line every ten cycles, because `cdready` stays low for two cycles after each line | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,076.96 x 1,742.58 um die (3,619,269 um2), aspect 1.1919, 54.0% on the netlist as placed | `check_final.tcl` on run AF |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AF |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,076.96 x 1,742.58 um die (3,619,269 um2), aspect 1.1919, 54.0% on the netlist as placed | `check_final.tcl` on run AG |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AG |
 | size | about 31,000 cells | 154,293 standard cells from ORFS on 03daf13, 72,377 without ABC's buffers (sign-off counts 72,375 with buffers and ties aside, against its bar of 93,000), 11,856 flip-flops; the estimate was low (below) | `synth/unit_size.rst` and sign-off size, run AF |
-| hold buffers | under 8% of cell area | 0.66% (643 cells) | `check_final.tcl` on run AF |
-| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.210 ns from the mean at slow (spread 0.371 ns), 0.111 ns at fast; `dram_clk` 0.301 ns on 2 of 807 flip-flops at slow (latest `cdc.dtiming1[11]`), 0.221 ns at fast; macro pins pass | `check_final.tcl` on run AF, open |
-| clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew 0.212 ns; clock-pin slew 153.38 ps on 4 of 11,856 pins (`txn.g_entry[7].wb_slot_q[2]`; run AD 150.16 ps on 3) | sign-off clocks check, run AF, open |
+| hold buffers | under 8% of cell area | 0.66% (643 cells) | `check_final.tcl` on run AG |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.210 ns from the mean at slow (spread 0.371 ns), 0.111 ns at fast; `dram_clk` 0.288 ns at slow, 0.209 ns at fast (run AF 0.301 ns on 2 flip-flops); macro pins pass | `check_final.tcl` on run AG |
+| clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew passes; clock-pin slew 153.39 ps on 4 of 11,856 pins (`txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3) | sign-off clocks check, run AG, open |
 | global-route overflow | none before detailed routing | 0 after the tree (gate: overflow 0, -0.304 ns against -0.365 ns) | `flow/route.tcl`, run AF |
-| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off did not check), LVS and antenna pass | sign-off, run AF |
-| electrical | Liberty limits | no slew, capacitance or fanout pin over its limit | sign-off, run AF (`--only electrical` on b14f672) |
-| static IR drop | 3% per rail | 0.26% worst rail (VDD, 3.13 mV) at 104.3 mW | sign-off, run AF |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AF |
-| coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AF (RTL of 03daf13) |
+| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, LVS and antenna pass; DRC (without metal density, which sign-off does not check) passes on run AF and had not finished on run AG at this commit | sign-off, runs AF and AG |
+| electrical | Liberty limits | no slew, capacitance or fanout pin over its limit | sign-off, run AG |
+| static IR drop | 3% per rail | 0.26% worst rail (3.13 mV) | sign-off, run AG |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AG |
+| coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AG (RTL of 03daf13) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL in the recorded run: 26 classes pass, slack and clocks open under their pending rows, and electrical failed only on run AD's pending row, under which nothing failed; without that row electrical passes on its own (`--only electrical`), and no full run has been made since | run AF, open |
-| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | not finished on run AF's database at this commit; on run AB's (earlier RTL): no banned instance, frozen items pass, 8,607 instances changed (8.89%), 18,330 nets routed again (18.60%), setup -1.295 ns, 2 capacitance pins and 1 slew pin over their limits | ECO sign-off of clocks, routing, slack, electrical and frozen, record 037 (bde4eb3), open |
+| sign-off | SIGNOFF PASS at every level | not finished at this commit: 25 classes pass, slack and clocks open under their pending rows, DRC and goals still running (run AF: SIGNOFF FAIL only on a stale electrical pending row, since removed) | run AG, open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672, record 043, open |
 
 The RTL of 03daf13 synthesizes to 11,856 flip-flops and 154,293 standard
 cells beside the six macros, and 81,916 of those cells are buffers that ABC
@@ -190,24 +192,25 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run AF (ffd6d4c): lock, design, size, bench,
+- in the sign-off run of run AG (80544da): lock, design, size, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
   constrained, exceptions, corners, parasitics, placement, macros, grid,
-  power, routing, DRC (metal density not checked by sign-off), LVS,
-  antenna, IR drop (0.26% against 3%) and goals pass, and electrical
-  passes on its own once run AD's stale pending row is removed
-- hold at both corners in both modes (run AF, +0.010 ns at fast)
+  power, routing, LVS, antenna, electrical and IR drop pass (DRC and goals
+  had not finished at this commit; both passed on run AF, DRC without
+  metal density, which sign-off does not check)
+- hold at both corners in both modes (runs AF and AG, +0.010 ns at fast)
 - routing of the edge floorplan: global routes without overflow after the
   tree, detailed routing with no violation, antenna rounds to zero (runs Y,
-  Z, AC, AD and AF); the stage gate before detailed routing passes on run
+  Z, AC, AD, AF and AG); the stage gate before detailed routing passes on run
   AF (overflow 0, -0.304 ns against -0.365 ns)
 - the clock structure: trees built from the sinks with a `buf_16` trunk on
   a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
   within 0.21 ns of their mean at slow (run AF), and port skew is 0.212 ns
-- SRAM macro edges: sign-off LVS passes on runs Y, Z, AC, AD and AF (run
-  022 had wires on the inner Metal2 at three macro edges)
+- SRAM macro edges: sign-off LVS passes on runs Y, Z, AC, AD, AF and AG
+  (run 022 had wires on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
-  on run AF's final database, except the `dram_clk` arrivals (below)
+  on run AG's final database (run AF missed the `dram_clk` arrivals by
+  1 ps)
 - CI passes in 17 min 55 s on 9f8adef (4 threads, empty HOME, with a
   12-thread routing run beside it), with global placement's first pass
   only (`GLOBAL_PLACE_TIMING=0`) and without the placement repair
@@ -218,29 +221,32 @@ Closed:
   broken variants fail)
 
 Open:
-- setup: `clk` misses by 0.374 ns at sign-off on run AF (TNS -8.29 ns,
-  81 of 24,157 endpoints, all in the arbiter), `arb.reserved_q[0]` to
-  `arb.line_equal_q[59]`, a path of about thirty cells through the grant's
-  eligibility to the match registers with no driver over 0.44 ns of output
-  slew, so `routed_loads.tcl` lists none of its drivers. Earlier attempts:
-  the repair inside run Y's routing stage crashed OpenROAD, the routed
-  repair stage (`flow/routed_repair.tcl`) took run Y from -1.570 to
-  -3.009 ns because its fanout buffers had no parasitics, run Z's sign-off
-  corner factors in the global-route estimates gave -1.665 ns, the
-  stronger drivers of run AB took run Z to -0.983 ns, the flattened grant
-  loop of run AC -0.487 ns, the second pass of `routed_loads.tcl` (run AD)
-  -0.347 ns on the RTL before the mends, and the table line written from
-  the grant register (run AF) -0.374 ns on the mended RTL.
-  `flow/routed_setup.tcl` estimates -0.071 ns (TNS -0.139 ns) on run AF's
-  extracted wires before routing; with no larger drive of `nand3_1` or
-  `nand4_1` in the kit and the launching register's clock 0.20 ns later
-  than the capturing one's, sizing alone does not close the worst path
-- clocks: clock-pin slew at typical 153.38 ps on 4 of 11,856 pins (run AF,
-  `txn.g_entry[7].wb_slot_q[2]`; run AD 150.16 ps on 3)
-- the clock arrivals of `dram_clk`: 2 of 807 flip-flops arrive 0.301 ns
-  after the mean at slow against 0.300 ns (run AF, latest
-  `cdc.dtiming1[11]`; run AD 0.765 ns on one flip-flop behind a trunk net
-  that lost its non-default rule in an antenna round)
+- setup: `clk` misses by 0.177 ns at sign-off on run AG (TNS -0.80 ns,
+  17 of 24,157 endpoints, all in the arbiter), `arb.live_q[6]` to
+  `arb.line_equal_q[22]`, where a `nand4_1` takes 0.67 ns on 0.04 pF; the
+  kit has no larger `nand4`, and the launching register's clock arrives
+  about 0.2 ns after the capturing one's. `flow/routed_setup.tcl` took run
+  AF's -0.374 ns (81 endpoints) there; it estimated -0.071 ns on the old
+  wires, and the 257 nets routed again cost about 0.1 ns. A second pass of
+  the stage on its own result, as `routed_loads.tcl` runs twice, has not
+  been tried. Earlier attempts: the repair inside run Y's routing stage
+  crashed OpenROAD, the routed repair stage (`flow/routed_repair.tcl`)
+  took run Y from -1.570 to -3.009 ns because its fanout buffers had no
+  parasitics, run Z's sign-off corner factors in the global-route
+  estimates gave -1.665 ns, the stronger drivers of run AB took run Z to
+  -0.983 ns, the flattened grant loop of run AC -0.487 ns, the second pass
+  of `routed_loads.tcl` (run AD) -0.347 ns on the RTL before the mends,
+  and the table line written from the grant register (run AF) -0.374 ns
+  on the mended RTL
+- clocks: clock-pin slew at typical 153.39 ps on 4 of 11,856 pins (run AG,
+  `txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3).
+  The ECO's leaf clock buffer sizing clears it on the ECO database (record
+  043); the frozen flow has no such step
+- `flow/routed_setup.tcl` repeats the routing of changed nets of
+  `flow/routed_loads.tcl` (about 30 lines) and the routing-layer setup of
+  `flow/routed_repair.tcl` (6 lines), which `duplicates` lists; one proc
+  in `flow/session.tcl` would serve all three, but an edit there builds
+  every stage again, so it waits for the next full build
 - the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
   after loading, and its two later `constrain_design` calls set the
   nominal values again, so the tree stage of ab41824 repairs on nominal
@@ -251,9 +257,22 @@ Open:
   nanoseconds, so their hold repairs always run; each repair works to its
   own margin in nanoseconds, so this costs run time, not timing. Left as
   it is, since a change would build both stages again
-- the kit-update ECO on run AF's database is not finished at this
-  commit, so the ECO figures below are on the databases of the earlier
-  RTL. On run Z's final
+- the kit-update ECO on run AF's final database (record 043, before the
+  `routed_setup` stage, so not the database that `make` builds now): its
+  sign-off on b14f672 passes the frozen items, routing, LVS, antenna,
+  IR drop and the clock-pin slew (DRC had not finished at this commit), and
+  stays open on setup (-1.074 ns, TNS
+  -61.5 ns, 263 endpoints), recovery (-0.096 ns on 5 reset pins) and
+  capacitance (4 pins, worst 352.9 fF), all behind `buf_1` fanout buffers
+  that `eco/place.tcl`'s `repair_design` placed on the placement estimate
+  (`fanout42260` 1.49 ns on 0.28 pF). A sizing step on the ECO's extracted
+  wires, as `routed_setup.tcl` does for the frozen flow, is the next step.
+  Its project checks: `check_final.tcl` passes but for the `dram_clk`
+  arrivals (0.303 ns on 2 flip-flops at slow), scan shift passes, and
+  `make eco-kept-wires` fails on one net that `eco/route.tcl`'s router
+  shortened from 172.06 to 151.44 um (12%); sign-off routing and LVS pass
+  on that database
+- the ECO on earlier RTL: on run Z's final
   database (scripts of e9a3258, 8
   threads, record 034) it splits 1,937 `nand4_1`, swaps 943 `nor4_1`,
   repairs on placement estimates, adds 386 electrical and 356 hold buffers,
