@@ -421,3 +421,23 @@ Records of the runs are in this folder.
      - 0 router violations; SIGNOFF FAIL: electrical only on its stale pending row (passes alone without it), slack and clocks (153.38 ps on 4 pins) open; routing, DRC, LVS, antenna, IR pass
      - 1,612,314 (second pass of routed_loads)
      - 042_table_line
+   * - ECO of run AF's final database (kit update)
+     - ffd6d4c (8 threads), sign-off on b14f672
+     - ECO database and GDS, sign-off (DRC not finished when recorded)
+     - -1.074 / -61.5 (ECO sign-off, 263 endpoints); recovery -0.096 on 5 reset pins
+     - +0.099 / 0 (ECO extraction)
+     - +0.029 (fast, ECO extraction)
+     - not measured
+     - 0 router violations; clocks and frozen pass; slack and electrical (4 capacitance pins) open; eco-kept-wires fails on one net
+     - 1,653,196 (ECO)
+     - 043_eco_af
+   * - AG: routed_setup on run AF's routed database
+     - 48ba432 (8 threads, run AF's stages to routed_loads_2), sign-off on 80544da
+     - final database and GDS, sign-off (DRC not finished when recorded)
+     - -0.177 / -0.80 (sign-off, 17 endpoints, all arb)
+     - +0.348 / 0 (extraction)
+     - +0.010 (fast, extraction)
+     - 0 (run AF's)
+     - 0 router violations; electrical and LVS pass; slack and clocks (153.39 ps on 4 pins) open; all project checks pass
+     - 1,612,526 (routed_setup)
+     - 044_routed_setup
