@@ -56,9 +56,12 @@ The picture is the ECO's GDS (``flow/layout_image.py``).
 ECO sign-off
 ------------
 
-``signoff run signoff/lichen_fsb_eco.toml --record`` on ffd6d4c, beside
-run AG's routing and sign-off:
-when this was written DRC had not finished::
+``signoff run signoff/lichen_fsb_eco.toml --record`` on b14f672, beside
+run AG's routing and sign-off. The kernel's out-of-memory killer stopped
+the run during DRC, at about 22:23, when its own process held 11.4 GB
+beside two other DRC runs; the DRC decks that had finished reported no
+error, but the run wrote no verdict, no report and no figures, so DRC is
+not signed off on this database. The classes reported before it::
 
     OPEN  electrical   15 of 19 items passed
             fail capacitance/func/slow_1p08V_125C: 4 pins over; worst fanout42331/X 352.9 fF (at most 300),

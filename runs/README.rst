@@ -423,7 +423,7 @@ Records of the runs are in this folder.
      - 042_table_line
    * - ECO of run AF's final database (kit update)
      - ffd6d4c (8 threads), sign-off on b14f672
-     - ECO database and GDS, sign-off (DRC not finished when recorded)
+     - ECO database and GDS; sign-off stopped in DRC by the out-of-memory killer, no verdict
      - -1.074 / -61.5 (ECO sign-off, 263 endpoints); recovery -0.096 on 5 reset pins
      - +0.099 / 0 (ECO extraction)
      - +0.029 (fast, ECO extraction)

@@ -60,9 +60,10 @@ run (`runs/043_eco_af.rst`) is on run AF's final database, before the
 `routed_setup` stage, so it is not yet the ECO of what `make` builds now.
 It banned and split 1,750 `nand4_1`, changed 7,928 instances (7.95%) and
 routed 17,933 nets (17.71%) again to zero violations. Its sign-off run
-(on b14f672) had passed 26 classes when this commit was made, the frozen
-items, LVS, routing and the clock-pin slew among them, with DRC not
-finished, and stays open on setup (-1.074 ns, TNS -61.5 ns over 263
+(on b14f672) passed 26 classes, the frozen items, LVS, routing and the
+clock-pin slew among them, before the out-of-memory killer stopped it
+during DRC, so it has no verdict and DRC is unchecked there; it stays
+open on setup (-1.074 ns, TNS -61.5 ns over 263
 endpoints), recovery (-0.096 ns on 5 reset pins) and electrical (4
 capacitance pins, worst 352.9 fF), all behind `buf_1` fanout buffers that
 its `repair_design` placed on the placement estimate and that no ECO step
@@ -103,7 +104,7 @@ same database before `routed_setup`.
 | coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AG (RTL of 03daf13) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
 | sign-off | SIGNOFF PASS at every level | not finished at this commit: 25 classes pass, slack and clocks open under their pending rows, DRC and goals still running (run AF: SIGNOFF FAIL only on a stale electrical pending row, since removed) | run AG, open |
-| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672, record 043, open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672 (stopped in DRC by the out-of-memory killer), record 043, open |
 
 The RTL of 03daf13 synthesizes to 11,856 flip-flops and 154,293 standard
 cells beside the six macros, and 81,916 of those cells are buffers that ABC
@@ -260,8 +261,8 @@ Open:
 - the kit-update ECO on run AF's final database (record 043, before the
   `routed_setup` stage, so not the database that `make` builds now): its
   sign-off on b14f672 passes the frozen items, routing, LVS, antenna,
-  IR drop and the clock-pin slew (DRC had not finished at this commit), and
-  stays open on setup (-1.074 ns, TNS
+  IR drop and the clock-pin slew, was stopped by the out-of-memory killer
+  during DRC (no verdict, DRC unchecked), and stays open on setup (-1.074 ns, TNS
   -61.5 ns, 263 endpoints), recovery (-0.096 ns on 5 reset pins) and
   capacitance (4 pins, worst 352.9 fF), all behind `buf_1` fanout buffers
   that `eco/place.tcl`'s `repair_design` placed on the placement estimate
