@@ -59,7 +59,7 @@ Sign-off
 --------
 
 ``signoff run signoff/lichen_fsb.toml --record`` on 80544da, beside the
-ECO's sign-off; when this was written DRC and the goals had not finished::
+ECO's sign-off, 6,576 s::
 
     PASS  electrical   19 of 19 items passed
     OPEN  slack        35 of 36 items passed
@@ -69,10 +69,15 @@ ECO's sign-off; when this was written DRC and the goals had not finished::
             fail slew/func/typ_1p20V_25C: 153.39 ps (at most 150), txn.g_entry[7].wb_slot_q[2]$_DFF_PN0_/CLK;
             4 of 11856 pins over (the same in shift)
     PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed (density was not checked)
+    PASS  goals        7 of 7 items passed
+    SIGNOFF OPEN lichen_fsb (not signed off): 27 passed; open: slack, clocks; not applicable: frozen,
+    rebuilt, levels, faults, record
 
 and lock, design, placement, size, structure, bench, antenna, coverage,
 grid, crossings, equiv, macros, parasitics, corners, mutants, gatesim,
-power, routing, ir (0.26%), exceptions, constrained, sdc and rtl pass.
+power (104.3 mW), routing, ir (0.26%), exceptions, constrained, sdc and
+rtl pass. Hold reads +0.010 ns; the figures went to ``runs/signoff.csv``.
 
 The project's checks on run AG's final database (``make final-checks
 scan-shift`` and the shift timing of ``routed_setup`` and ``final``, from a

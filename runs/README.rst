@@ -433,11 +433,11 @@ Records of the runs are in this folder.
      - 043_eco_af
    * - AG: routed_setup on run AF's routed database
      - 48ba432 (8 threads, run AF's stages to routed_loads_2), sign-off on 80544da
-     - final database and GDS, sign-off (DRC not finished when recorded)
+     - final database and GDS, sign-off (SIGNOFF OPEN, 27 passed)
      - -0.177 / -0.80 (sign-off, 17 endpoints, all arb)
      - +0.348 / 0 (extraction)
      - +0.010 (fast, extraction)
      - 0 (run AF's)
-     - 0 router violations; electrical and LVS pass; slack and clocks (153.39 ps on 4 pins) open; all project checks pass
+     - 0 router violations; SIGNOFF OPEN: slack and clocks (153.39 ps on 4 pins) under their pending rows; routing, DRC, LVS, antenna, electrical, IR pass; all project checks pass
      - 1,612,526 (routed_setup)
      - 044_routed_setup

@@ -34,10 +34,10 @@ Run AG (`runs/044_routed_setup.rst`) is the last signed-off database and
 what `make` builds now: the current RTL (03daf13), run AF's stages to
 `routed_loads_2` (scripts of f420f07, `runs/042_table_line.rst`) and the
 `routed_setup` stage, the final database and GDS of 48ba432. Its sign-off
-run (on 80544da) had passed 25 classes when this commit was made, among
-them routing, LVS, antenna, electrical, IR drop (0.26%), gate-level
-simulation, equivalence and the bench; DRC and the goals had not
-finished. Two classes stay open: setup misses by 0.177 ns at the slow corner (TNS -0.80 ns, 17
+run (on 80544da) ends SIGNOFF OPEN with 27 classes passed, among them
+routing, DRC (without metal density, which sign-off does not check), LVS,
+antenna, electrical, IR drop (0.26%), gate-level simulation, equivalence,
+the bench and the goals. Two classes stay open: setup misses by 0.177 ns at the slow corner (TNS -0.80 ns, 17
 of 24,157 endpoints, all in the arbiter, `arb.live_q[6]` to
 `arb.line_equal_q[22]`, where a `nand4_1` that the kit has in no larger
 drive takes 0.67 ns), against run AF's -0.374 ns over 81 endpoints, and
@@ -97,13 +97,13 @@ same database before `routed_setup`.
 | clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.210 ns from the mean at slow (spread 0.371 ns), 0.111 ns at fast; `dram_clk` 0.288 ns at slow, 0.209 ns at fast (run AF 0.301 ns on 2 flip-flops); macro pins pass | `check_final.tcl` on run AG |
 | clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew passes; clock-pin slew 153.39 ps on 4 of 11,856 pins (`txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3) | sign-off clocks check, run AG, open |
 | global-route overflow | none before detailed routing | 0 after the tree (gate: overflow 0, -0.304 ns against -0.365 ns) | `flow/route.tcl`, run AF |
-| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, LVS and antenna pass; DRC (without metal density, which sign-off does not check) passes on run AF and had not finished on run AG at this commit | sign-off, runs AF and AG |
+| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off does not check), LVS and antenna pass | sign-off, run AG |
 | electrical | Liberty limits | no slew, capacitance or fanout pin over its limit | sign-off, run AG |
-| static IR drop | 3% per rail | 0.26% worst rail (3.13 mV) | sign-off, run AG |
+| static IR drop | 3% per rail | 0.26% worst rail (3.13 mV) at 104.3 mW | sign-off, run AG |
 | scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AG |
 | coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AG (RTL of 03daf13) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
-| sign-off | SIGNOFF PASS at every level | not finished at this commit: 25 classes pass, slack and clocks open under their pending rows, DRC and goals still running (run AF: SIGNOFF FAIL only on a stale electrical pending row, since removed) | run AG, open |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 classes pass; slack and clocks open under their pending rows | run AG, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672 (stopped in DRC by the out-of-memory killer), record 043, open |
 
 The RTL of 03daf13 synthesizes to 11,856 flip-flops and 154,293 standard
@@ -196,9 +196,8 @@ Closed:
 - in the sign-off run of run AG (80544da): lock, design, size, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
   constrained, exceptions, corners, parasitics, placement, macros, grid,
-  power, routing, LVS, antenna, electrical and IR drop pass (DRC and goals
-  had not finished at this commit; both passed on run AF, DRC without
-  metal density, which sign-off does not check)
+  power, routing, DRC (metal density not checked by sign-off), LVS,
+  antenna, electrical, IR drop and goals pass (SIGNOFF OPEN)
 - hold at both corners in both modes (runs AF and AG, +0.010 ns at fast)
 - routing of the edge floorplan: global routes without overflow after the
   tree, detailed routing with no violation, antenna rounds to zero (runs Y,
