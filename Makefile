@@ -44,7 +44,7 @@ route: $(BUILD)/route.odb
 detail-route: $(BUILD)/detail_route.odb
 routed-repair: $(BUILD)/routed_repair.odb
 routed-loads: $(BUILD)/routed_loads_2.odb
-routed-setup: $(BUILD)/routed_setup.odb
+routed-setup: $(BUILD)/routed_setup_2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -158,16 +158,26 @@ $(BUILD)/routed_loads_2.odb: $(STAMPS)/routed_loads_2
 
 # other drives for the cells of the paths that miss setup on the extracted
 # wires, and routing of the nets they touch
+SETUP_SCRIPTS := flow/routed_setup.tcl flow/setup_moves.tcl flow/loads.tcl
 $(STAMPS)/routed_setup: $(BUILD)/routed_loads_2.odb FORCE
-	$(call stamp,routed_setup,$< flow/routed_setup.tcl flow/loads.tcl $(SESSION) $(EXTRACTION))
+	$(call stamp,routed_setup,$< $(SETUP_SCRIPTS) $(SESSION) $(EXTRACTION))
 
 $(BUILD)/routed_setup.odb: $(STAMPS)/routed_setup
-	$(TIMED_OPENROAD) flow/routed_setup.tcl 2>&1 | tee $(BUILD)/routed_setup.log || { rm -f $@; exit 1; }
+	SETUP_FROM=routed_loads_2 SETUP_TO=routed_setup $(TIMED_OPENROAD) flow/routed_setup.tcl 2>&1 \
+		| tee $(BUILD)/routed_setup.log || { rm -f $@; exit 1; }
+
+# the same stage on its own result
+$(STAMPS)/routed_setup_2: $(BUILD)/routed_setup.odb FORCE
+	$(call stamp,routed_setup_2,$< $(SETUP_SCRIPTS) $(SESSION) $(EXTRACTION))
+
+$(BUILD)/routed_setup_2.odb: $(STAMPS)/routed_setup_2
+	SETUP_FROM=routed_setup SETUP_TO=routed_setup_2 $(TIMED_OPENROAD) flow/routed_setup.tcl 2>&1 \
+		| tee $(BUILD)/routed_setup_2.log || { rm -f $@; exit 1; }
 
 # final database, DEF, netlists, SPEF and SDC
 FINAL_VIEWS := $(addprefix $(BUILD)/final,.def .v _pg.v .spef .sdc)
 
-$(STAMPS)/final: $(BUILD)/routed_setup.odb FORCE
+$(STAMPS)/final: $(BUILD)/routed_setup_2.odb FORCE
 	$(call stamp,final,$< flow/final.tcl $(SESSION) $(EXTRACTION))
 
 $(BUILD)/final.odb: $(STAMPS)/final
@@ -178,7 +188,7 @@ $(FINAL_VIEWS): $(BUILD)/final.odb ;
 # scan shift timing of each stage's database
 # A report, not a stage: the shift constraints stay out of SESSION, so that
 # an edit to them does not build the stages again.
-SHIFT_STAGES := place cts route detail_route routed_loads routed_loads_2 routed_setup final
+SHIFT_STAGES := place cts route detail_route routed_loads routed_loads_2 routed_setup routed_setup_2 final
 SHIFT_INPUTS := flow/shift_timing.tcl flow/session.tcl constraints/test_shift.sdc constraints/shift.sdc \
 	constraints/common.sdc /opt/signoff/sdc.tcl
 
@@ -338,11 +348,11 @@ $(ECO_KIT)/banned_cells.txt: $(ECO_STAMPS)/kit
 
 $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/IHP_rcx_patterns.rules: $(ECO_KIT)/banned_cells.txt ;
 
-# The ECO runs in three stages, each writing its database, so that a stage
+# The ECO runs in four stages, each writing its database, so that a stage
 # is run again from the one before it:
 # eco/place.tcl: swaps, repair, legalization and global routes of the
 # changed nets (eco_placed.odb, and the frozen masters in eco_frozen.tcl)
-ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt flow/loads.tcl $(SESSION)
+ECO_COMMON := eco/common.tcl $(ECO_KIT)/setRC.tcl $(ECO_KIT)/banned_cells.txt flow/loads.tcl flow/setup_moves.tcl $(SESSION)
 
 # eco/loads.tcl: the drivers that the frozen wires load near their limits
 # under the updated rules (eco_loads.txt)
@@ -369,10 +379,23 @@ $(ECO_BUILD)/eco_routed.odb: $(ECO_STAMPS)/eco_route
 	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco_route.log \
 		|| { rm -f $@; exit 1; }
 
+# eco/setup.tcl: other drives on eco/route.tcl's extraction, and routing
+# of the nets they touch (eco_sized.odb before that routing, eco_setup.odb)
+$(ECO_STAMPS)/eco_setup: $(ECO_BUILD)/eco_routed.odb FORCE
+	$(call stamp,eco_setup,$< $(ECO_BUILD)/eco_routed.spef $(ECO_BUILD)/eco_routed_fast.spef $(ECO_BUILD)/eco_frozen.tcl \
+		$(ECO_COMMON) eco/setup.tcl)
+
+$(ECO_BUILD)/eco_setup.odb: $(ECO_STAMPS)/eco_setup
+	ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) $(TIMED_OPENROAD) eco/setup.tcl 2>&1 | tee $(ECO_BUILD)/eco_setup.log \
+		|| { rm -f $@; exit 1; }
+
+$(ECO_BUILD)/eco_routed.spef $(ECO_BUILD)/eco_routed_fast.spef: $(ECO_BUILD)/eco_routed.odb ;
+$(ECO_BUILD)/eco_sized.odb: $(ECO_BUILD)/eco_setup.odb ;
+
 # eco/eco.tcl: the ECO database and its views, extraction with the updated
 # rules and the reports. The script writes its database
 # before its extraction, so a failed run removes it.
-$(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_routed.odb FORCE
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_setup.odb FORCE
 	$(call stamp,eco,$< $(ECO_BUILD)/eco_frozen.tcl $(ECO_COMMON) $(ECO_KIT)/IHP_rcx_patterns.rules eco/eco.tcl)
 
 $(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco
@@ -419,11 +442,12 @@ eco-signoff: eco-gds
 	exit $$status
 
 # Nets that a stage kept keep their wire: eco/route.tcl's router against
-# eco/place.tcl's database and eco/eco.tcl against that, and the clock trunk
+# eco/place.tcl's database, eco/setup.tcl's router against its database
+# before routing (eco_sized.odb), eco/eco.tcl against eco_setup.odb, and the clock trunk
 # nets, which eco/place.tcl sends to be routed again, against their frozen
 # wires (eco/kept_wires.py; report in eco_kept_wires.txt).
 eco-kept-wires: $(ECO_BUILD)/eco.odb
-	@for db in eco_placed eco_routed eco; do \
+	@for db in eco_placed eco_routed eco_sized eco_setup eco; do \
 		WIRES_DB=$(ECO_BUILD)/$$db.odb WIRES_OUT=$(ECO_BUILD)/wires_$$db.txt \
 			$(OPENROAD) eco/kept_wires.tcl > $(ECO_BUILD)/wires_$$db.log 2>&1 || { tail -3 $(ECO_BUILD)/wires_$$db.log; exit 1; }; \
 	done
@@ -435,7 +459,9 @@ eco-kept-wires: $(ECO_BUILD)/eco.odb
 	@status=0; \
 	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_placed.txt $(ECO_BUILD)/wires_eco_routed.txt eco/route.tcl \
 		> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
-	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_routed.txt $(ECO_BUILD)/wires_eco.txt eco/eco.tcl \
+	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_sized.txt $(ECO_BUILD)/wires_eco_setup.txt eco/setup.tcl \
+		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
+	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/wires_eco_setup.txt $(ECO_BUILD)/wires_eco.txt eco/eco.tcl \
 		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \
 	$(PYTHON) eco/kept_wires.py $(ECO_BUILD)/trunks_final.txt $(ECO_BUILD)/trunks_eco.txt "clock trunks" \
 		>> $(ECO_BUILD)/eco_kept_wires.txt || status=1; \

@@ -1,11 +1,13 @@
-# Lichen-FSB kit-update ECO: what its three stages share
+# Lichen-FSB kit-update ECO: what its four stages share
 # eco/place.tcl swaps, repairs, legalizes and routes the changed nets
 # globally (eco_placed.odb), eco/route.tcl routes them in detail and repairs
-# the antennas (eco_routed.odb), and eco/eco.tcl writes the ECO database, its
-# views and reports (eco.odb).
+# the antennas (eco_routed.odb), eco/setup.tcl sizes cells on that database's
+# extraction and routes the nets they touch (eco_sized.odb, eco_setup.odb),
+# and eco/eco.tcl writes the ECO database, its views and reports (eco.odb).
 
 source flow/session.tcl
 source flow/loads.tcl
+source flow/setup_moves.tcl
 set ::clock_tree_built 1
 
 set eco build/eco
@@ -133,4 +135,34 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_args {name end_iter} {
   return [list -output_drc $::eco/${name}_drc.rpt -output_maze $::eco/${name}_maze.log -verbose 1 \
     -droute_end_iter $end_iter]
+}
+
+# Antenna rounds on a routed ECO database
+# Each round puts diodes on the nets over the ratio and routes again in this
+# session, as detail_route.tcl does for the frozen design, whose three
+# rounds left every clock trunk net whole. The routers of record 031's
+# eco/route.tcl and record 032's eco/eco.tcl each started in a new session on
+# a database whose trunk nets carried wires, and each cut some of them with
+# no violation and no error. The nets whose pins the diodes changed or moved
+# lose their wires first. Returns those nets; the router's reports are
+# named NAME0, NAME1 and NAME2.
+proc eco_antenna_rounds {name} {
+  set rerouted {}
+  set round 0
+  while {$round < 3 && [check_antennas]} {
+    remove_fillers
+    set before [record_nets]
+    repair_antennas sg13g2_antennanp -iterations 1
+    set diode_nets [changed_nets $before]
+    foreach net $diode_nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    lappend rerouted {*}$diode_nets
+    puts "antenna round $round: [llength $diode_nets] nets routed again"
+    filler_placement $::fillers
+    detailed_route {*}[route_args $name$round 8]
+    puts "router violations: [drt::detailed_route_num_drvs]"
+    incr round
+  }
+  return $rerouted
 }

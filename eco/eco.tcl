@@ -1,4 +1,4 @@
-# Lichen-FSB kit-update ECO, stage 3: the ECO database and its views,
+# Lichen-FSB kit-update ECO, stage 4: the ECO database and its views,
 # extraction with the updated kit's rules, and the reports (eco.odb)
 
 source eco/common.tcl
@@ -10,7 +10,7 @@ if {[info exists ::env(ECO_CHECK_DB)]} {
   exit
 }
 
-load_eco $eco/eco_routed.odb
+load_eco $eco/eco_setup.odb
 load_frozen
 set block [ord::get_db_block]
 
@@ -91,9 +91,10 @@ dict for {name place} [places] {
   }
 }
 
-# nets routed again, by the names that eco/place.tcl and eco/route.tcl wrote
+# nets routed again, by the names that eco/place.tcl, eco/route.tcl and
+# eco/setup.tcl wrote
 set rerouted {}
-foreach stage {place route} {
+foreach stage {place route setup} {
   set file [open $eco/eco_rerouted_$stage.txt]
   foreach name [split [string trim [read $file]] \n] {
     if {[$block findNet $name] ne "NULL"} { dict set rerouted $name 1 }

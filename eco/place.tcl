@@ -129,27 +129,10 @@ foreach name $late {
 puts "delay cells made buffers for setup: [llength $late]"
 
 # leaf clock buffers
-# repair_design leaves clock nets alone. Record 034's sign-off found 9
-# clock pins over the 150 ps slew limit at typical, under two buf_4 leaf
-# buffers of the gated entry clocks whose sinks lie up to 600 um apart. A
-# leaf buffer whose sinks see more than 0.22 ns at slow on this estimate
-# goes to drive 8. Over 2,055 clock pins of that run the slow slew was at
-# least 1.54 times the typical one, so 0.22 ns stands for at most 143 ps,
-# and the estimate reads those nets higher than their extraction.
-set leaf_drivers {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= 0.22} continue
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  dict set leaf_drivers [sta::sta_to_db_inst $driver] 1
-}
-set sized 0
-foreach inst [dict keys $leaf_drivers] {
-  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
-  if {[[[$inst findITerm X] getNet] getNonDefaultRule] ne "NULL"} continue
-  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-  incr sized
-}
-puts "leaf clock buffers sized to drive 8: $sized of [dict size $leaf_drivers] drivers over 0.22 ns"
+# repair_design leaves clock nets alone; a leaf buffer whose sinks see more
+# than 0.22 ns at slow on this estimate goes to drive 8 (setup_moves.tcl).
+# The estimate reads those nets higher than their extraction.
+size_leaf_clock_buffers 0.22
 estimate_parasitics -placement
 
 # heavily loaded drivers on the frozen wires
@@ -162,7 +145,14 @@ estimate_parasitics -placement
 strengthen_drivers $eco/eco_loads.txt [concat $::banned [platform_unused]]
 estimate_parasitics -placement
 
+# The repair buffers without sg13g2_buf_1. On the placement estimate it put
+# buf_1 fanout buffers on wires that the extraction read much longer: record
+# 043's sign-off found its worst setup path through fanout42260 (1.49 ns on
+# 0.28 pF), 5 recovery misses through two others, and 4 of them over the
+# capacitance limit (fanout42331 352.9 fF against 300 fF).
+set_dont_use [concat $::banned sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 25
+unset_dont_use sg13g2_buf_1
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -skip_last_gasp
 }
@@ -175,27 +165,16 @@ legalize_changed $round_start
 # global routes of the changed nets
 # Their detailed wires go, and eco/route.tcl routes them again in detail.
 # The global routes are kept in the database for it.
-set changed [changed_nets $before]
 # The clock trunk nets (non-default rule clock_trunk) are routed again as
-# well, though the ECO changes none of their pins. Kept with their frozen
-# wires, 31 of them lost wire in eco/route.tcl's router
-# (clock_clk_root_net 1,006 um to 657 um) with no violation and no error
-# there; the router of the next session found them cut off from their
-# buffer inputs (DRT-0206). Routed again, they come back at their frozen
-# lengths, but sign-off still finds 43 of them open in two or three pieces
-# (record 032), so this does not fix the router's fault on them.
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
-    lappend changed $net
-    incr trunks
-  }
-}
-puts "clock trunk nets routed again: $trunks"
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "[llength $changed] nets to route again"
+# well, though the ECO changes none of their pins (drop_changed_wires in
+# flow/loads.tcl). Kept with their frozen wires, 31 of them lost wire in
+# eco/route.tcl's router (clock_clk_root_net 1,006 um to 657 um) with no
+# violation and no error there; the router of the next session found them
+# cut off from their buffer inputs (DRT-0206). Routed again, they come back
+# at their frozen lengths, but sign-off still finds 43 of them open in two
+# or three pieces (record 032), so this does not fix the router's fault on
+# them.
+set changed [drop_changed_wires $before]
 write_rerouted $eco/eco_rerouted_place.txt $changed
 global_route -end_incremental -resistance_aware
 check_banned "placed"

@@ -23,31 +23,8 @@ check_placement -verbose
 detailed_route {*}[route_args eco_route 64]
 puts "router violations: [drt::detailed_route_num_drvs]"
 
-# antenna rounds
-# Each round puts diodes on the nets over the ratio and routes again in this
-# session, as detail_route.tcl does for the frozen design, whose three
-# rounds left every clock trunk net whole. The routers of record 031's
-# eco/route.tcl and record 032's eco/eco.tcl each started in a new session on
-# a database whose trunk nets carried wires, and each cut some of them with
-# no violation and no error. The nets whose pins the diodes changed or moved
-# lose their wires first.
-set antenna_rounds 3
-set round 0
-while {$round < $antenna_rounds && [check_antennas]} {
-  remove_fillers
-  set before [record_nets]
-  repair_antennas sg13g2_antennanp -iterations 1
-  set diode_nets [changed_nets $before]
-  foreach net $diode_nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  lappend rerouted {*}$diode_nets
-  puts "antenna round $round: [llength $diode_nets] nets routed again"
-  filler_placement $fillers
-  detailed_route {*}[route_args eco_antenna$round 8]
-  puts "router violations: [drt::detailed_route_num_drvs]"
-  incr round
-}
+# antenna rounds (eco/common.tcl)
+lappend rerouted {*}[eco_antenna_rounds eco_antenna]
 check_antennas -report_file $eco/eco_antenna.rpt
 write_rerouted $eco/eco_rerouted_route.txt $rerouted
 
@@ -55,3 +32,8 @@ check_banned "routed"
 check_macros
 global_connect
 write_db $eco/eco_routed.odb
+
+# Extraction of the routed wires with the updated kit's rules, for
+# eco/setup.tcl, after the database is written, since extraction drops the
+# router's patches.
+read_eco_parasitics eco_routed 1.12

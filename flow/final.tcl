@@ -2,7 +2,7 @@
 
 source flow/session.tcl
 set ::clock_tree_built 1
-load_design routed_setup
+load_design routed_setup_2
 
 global_connect
 write_db $build/final.odb

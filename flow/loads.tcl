@@ -86,8 +86,9 @@ proc next_drive {master excluded} {
 }
 
 # The driver of each listed net gets the next drive of its cell, or a
-# drive-4 buffer behind it where the kit has no larger one.
-proc strengthen_drivers {file excluded} {
+# drive-4 buffer behind it where the kit has no larger one. With BUFFER 0
+# such a net is only counted: a new buffer's nets have no extracted wire.
+proc strengthen_drivers {file excluded {buffer 1}} {
   set upsized {}
   set buffered {}
   set input [open $file]
@@ -108,13 +109,14 @@ proc strengthen_drivers {file excluded} {
     }
   }
   close $input
-  foreach net $buffered {
+  foreach net [expr {$buffer ? $buffered : {}}] {
     insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name load_buffer
   }
   foreach {inst larger} $upsized {
     $inst swapMaster [[ord::get_db] findMaster $larger]
   }
-  puts "heavily loaded drivers: [expr {[llength $upsized] / 2}] given the next drive, [llength $buffered] buffered"
+  puts "heavily loaded drivers: [expr {[llength $upsized] / 2}] given the next drive,\
+    [llength $buffered] [expr {$buffer ? "buffered" : "left as they are (no larger drive)"}]"
 }
 
 # Instance masters by name, fill aside
@@ -159,4 +161,25 @@ proc legalize_changed {unchanged} {
   }
   puts "legalization moved $moved cells besides the new and changed ones"
   check_placement -verbose
+}
+
+# The nets whose pins changed, moved or turned since BEFORE (record_nets)
+# lose their detailed wires, and so does every clock trunk net (non-default
+# rule): routers started in a new session on a database whose trunk nets
+# carried wires cut some of them with no violation and no error (records
+# 031 and 032). Returns those nets, which the router then routes again.
+proc drop_changed_wires {before} {
+  set changed [changed_nets $before]
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
+      lappend changed $net
+      incr trunks
+    }
+  }
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "[llength $changed] nets to route again, $trunks of them clock trunk nets that kept their pins"
+  return $changed
 }

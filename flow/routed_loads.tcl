@@ -55,18 +55,8 @@ if {[sta::worst_slack_cmd min] < 0.03} {
 report_slack "stronger drivers, global routes"
 legalize_changed $unchanged
 
-# routing of the changed nets
-# The clock trunk nets (non-default rule) are routed again too, since a
-# router started in a new session cut some of them with no violation in
-# the ECO's stages.
-set changed [changed_nets $before]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} { lappend changed $net }
-}
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "[llength $changed] nets to route again"
+# routing of the changed nets and the clock trunk nets (loads.tcl)
+drop_changed_wires $before
 global_route -end_incremental -resistance_aware
 filler_placement $fillers
 check_placement -verbose

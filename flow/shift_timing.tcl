@@ -40,7 +40,7 @@ switch $stage {
       puts "$stage: no global routes, wires estimated from placement"
     }
   }
-  detail_route - routed_loads - routed_loads_2 - routed_setup - final {
+  detail_route - routed_loads - routed_loads_2 - routed_setup - routed_setup_2 - final {
     # A SPEF older than its database belongs to an earlier run, so the
     # wires are extracted again into a scratch file.
     set spef $build/$stage.spef

@@ -1,0 +1,147 @@
+# Lichen-FSB setup moves on extracted wires: what flow/routed_setup.tcl and
+# the ECO's eco/setup.tcl share
+#
+# A move changes only a cell's master, so every net keeps the extracted wire
+# that it is timed on. Each cell that drives a path under the margin is tried
+# at the next larger drive of its cell and, where that is missing or not
+# kept, at the next smaller one (which unloads the cell before it); each cell
+# that loads such a path from the side is tried at the next smaller drive. A
+# change stays only where it raises the total negative slack (or, with none
+# left, the worst slack) without lowering the worst setup slack, and without
+# taking the worst hold slack below zero or below what it was.
+
+# The next drive of a cell up (step 1) or down (step -1), or ""
+proc drive_step {master excluded step} {
+  if {![regexp {^(.+)_(\d+)$} $master -> base drive]} { return "" }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> size] && $name ni $excluded
+          && ($step > 0 ? $size > $drive : $size < $drive)} {
+        lappend found [list $size $name]
+      }
+    }
+  }
+  if {![llength $found]} { return "" }
+  set found [lsort -integer -index 0 $found]
+  return [lindex $found [expr {$step > 0 ? 0 : "end"}] 1]
+}
+
+proc skipped {inst} {
+  set name [$inst getName]
+  return [expr {[[$inst getMaster] isBlock] || [string match clock_* $name] || [string match clkbuf* $name]}]
+}
+
+# worst setup slack, total negative setup slack and worst hold slack in ns
+# (the sta commands give seconds)
+proc timing_state {} {
+  return [lmap value [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+    [sta::worst_slack_cmd min]] {expr {$value * 1e9}}]
+}
+
+proc better {before after} {
+  lassign $before wns tns hold
+  lassign $after new_wns new_tns new_hold
+  if {$new_wns < $wns - 1e-4} { return 0 }
+  if {$new_hold < 0 && $new_hold < $hold - 1e-4} { return 0 }
+  if {$new_tns > $tns + 1e-4} { return 1 }
+  return [expr {$new_tns >= $tns - 1e-4 && $new_wns > $wns + 1e-4}]
+}
+
+# Leaf clock buffers
+# Record 034's sign-off found 9 clock pins over the 150 ps slew limit at
+# typical, under two buf_4 leaf buffers of the gated entry clocks whose
+# sinks lie up to 600 um apart. A leaf buffer whose sinks see more than
+# BOUND ns at slow goes to drive 8. Over 2,055 clock pins of that run the
+# slow slew was at least 1.54 times the typical one, so 0.22 ns stands for
+# at most 143 ps. Trunk buffers (non-default rule) are left alone.
+proc size_leaf_clock_buffers {bound} {
+  set leaf_drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $bound} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict set leaf_drivers [sta::sta_to_db_inst $driver] 1
+  }
+  set sized 0
+  foreach inst [dict keys $leaf_drivers] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    if {[[[$inst findITerm X] getNet] getNonDefaultRule] ne "NULL"} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr sized
+  }
+  puts "leaf clock buffers sized to drive 8: $sized of [dict size $leaf_drivers] drivers over $bound ns"
+}
+
+# Master swaps on the paths under MARGIN ns at slow, up to PATHS paths a
+# round and ROUNDS rounds; EXCLUDED masters are never taken. Returns the
+# count of cells given another drive and of those given a smaller one.
+proc setup_moves {margin rounds path_count excluded} {
+  set rejected {}
+  set resized 0
+  set smaller 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count $path_count \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    if {![llength $paths]} break
+    # the cells that drive each path, worst path first, and the cells that
+    # load a path's nets from the side
+    set moves {}
+    set side {}
+    foreach path $paths {
+      set on_path {}
+      set nets {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        dict set on_path [get_full_name $pin] 1
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[skipped $inst]} continue
+        dict set moves $inst 1
+        lappend nets [get_nets -of_objects $pin]
+      }
+      foreach net $nets {
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          if {[dict exists $on_path [get_full_name $load]]} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+          if {[skipped $inst] || [dict exists $moves $inst]} continue
+          dict set side $inst 1
+        }
+      }
+    }
+    set side_moves {}
+    foreach inst [dict keys $side] {
+      if {![dict exists $moves $inst]} { lappend side_moves $inst }
+    }
+    set accepted 0
+    set tried 0
+    set old [timing_state]
+    foreach {insts steps} [list [dict keys $moves] {1 -1} $side_moves -1] {
+      foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        foreach step $steps {
+          set other [drive_step $master $excluded $step]
+          if {$other eq "" || [dict exists $rejected $inst $other]} continue
+          incr tried
+          $inst swapMaster [[ord::get_db] findMaster $other]
+          set new [timing_state]
+          if {[better $old $new]} {
+            incr accepted
+            set old $new
+            if {$step < 0} { incr smaller }
+            break
+          }
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          dict set rejected $inst $other 1
+        }
+      }
+    }
+    incr resized $accepted
+    lassign [timing_state] wns tns hold
+    puts [format "round %d: %d paths under %.2f ns, %d changes tried, %d cells given another drive; WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
+      $round [llength $paths] $margin $tried $accepted $wns $tns $hold]
+    if {!$accepted} break
+  }
+  puts "setup moves: $resized cells given another drive, $smaller of them a smaller one"
+  return [list $resized $smaller]
+}

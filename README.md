@@ -28,10 +28,13 @@ global-route repair works on the sign-off corner factors, after detailed
 routing `flow/routed_loads.tcl` gives a stronger driver to every net that
 its routed wire loads too heavily, and `flow/routed_setup.tcl` (48ba432)
 gives other drives to the cells of the paths that still miss setup, timed
-on the extracted wires.
+on the extracted wires. Since run AH that stage runs twice (`routed_setup`,
+then `routed_setup_2` on its own result), sizes the leaf clock buffers
+whose sinks see slow clock edges first, and also tries smaller drives for
+the cells on a failing path (`flow/setup_moves.tcl`).
 
-Run AG (`runs/044_routed_setup.rst`) is the last signed-off database and
-what `make` builds now: the current RTL (03daf13), run AF's stages to
+Run AG (`runs/044_routed_setup.rst`) is the last signed-off database, and
+what `make` built before the `routed_setup_2` stage: the current RTL (03daf13), run AF's stages to
 `routed_loads_2` (scripts of f420f07, `runs/042_table_line.rst`) and the
 `routed_setup` stage, the final database and GDS of 48ba432. Its sign-off
 run (on 80544da) ends SIGNOFF OPEN with 27 classes passed, among them
@@ -45,12 +48,18 @@ the clock-pin slew at typical is 153.39 ps on 4 of 11,856 pins against
 150 ps. Hold is met (+0.010 ns at fast). The project's checks (scan
 shift, shift timing, hold-buffer share, keep-out, clock arrivals and
 outline) all pass on run AG. The open items are listed in
-`signoff/pending`. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
+`signoff/pending`. Run AH (run AG's `routed_setup` database, then
+`routed_setup_2`, final and GDS) is what `make` builds now; it has no
+figures yet. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
 12-thread routing run beside it), with global placement's first pass only
 (`GLOBAL_PLACE_TIMING=0`).
 
-The kit-update ECO runs in three stages on the final database
-(`eco/place.tcl`, `eco/route.tcl`, `eco/eco.tcl`). It routes all 58 clock
+The kit-update ECO runs in four stages on the final database
+(`eco/place.tcl`, `eco/route.tcl`, `eco/setup.tcl`, `eco/eco.tcl`); the
+third, which gives other drives to the cells that the extraction of the
+routed ECO finds too heavily loaded or on failing paths, and keeps `buf_1`
+out of the ECO's `repair_design`, came after record 043 and has no
+figures yet. It routes all 58 clock
 trunk nets again and repairs the antennas in the routing stage's own
 session, since every router that started in a new session on trunk nets
 with wires cut some of them (records 031 and 032), and it gives stronger
@@ -242,11 +251,14 @@ Open:
   `txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3).
   The ECO's leaf clock buffer sizing clears it on the ECO database (record
   043); the frozen flow has no such step
-- `flow/routed_setup.tcl` repeats the routing of changed nets of
-  `flow/routed_loads.tcl` (about 30 lines) and the routing-layer setup of
-  `flow/routed_repair.tcl` (6 lines), which `duplicates` lists; one proc
-  in `flow/session.tcl` would serve all three, but an edit there builds
-  every stage again, so it waits for the next full build
+- `flow/routed_setup.tcl` repeats the routing-layer setup of
+  `flow/routed_repair.tcl` and `flow/routed_loads.tcl` (6 lines); the
+  dropping of changed nets' wires is one proc (`drop_changed_wires` in
+  `flow/loads.tcl`) for the four stages that route changed nets again.
+  A proc in `flow/session.tcl` would serve the layer setup, but an edit
+  there builds every stage again, so it waits for the next full build.
+  `eco/setup.tcl`'s routing has the shape of `eco/route.tcl`'s
+  (`duplicates` lists it by shape only)
 - the tree stage's corner factors: `cts.tcl` calls `corner_layer_rc` once
   after loading, and its two later `constrain_design` calls set the
   nominal values again, so the tree stage of ab41824 repairs on nominal
@@ -351,7 +363,7 @@ report line it cannot parse fails too.
 | part `clocks` | arrival at every register and macro clock pin of both clocks, slow and fast, propagated clocks | flip-flops within 2% of the period or 300 ps of the mean, macro pins within 3% or 500 ps |
 | part `outline` | the die and the starting utilization of the floorplan database, the netlist as it enters placement (scan flip-flops in, synthesis buffers out, macros in) | aspect 1.2 within 1%, 54% within 1 point, die area inside the `die_area_um2` goal |
 | `scripts/xcheck` | four-state Icarus simulation of the RTL, written as plain Verilog by Yosys, with idle inputs and each reset released a little after its own clock's fourth rising edge. The 55 control outputs (47 on `clk`, 8 on `dram_clk` with `dfi_wrdata_en` and `dfi_rddata_en`) are sampled at every falling edge of their own clock, in reset and for 40 cycles after it. Data, address, ID, response, mask and scan-out buses are not checked. On the RTL of 2e50a85 all 55 are known throughout | no control output unknown in reset or in the 40 cycles after it |
-| `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/eco.tcl`'s against `eco/route.tcl`'s, and the clock trunk nets (non-default rule), which the ECO routes again, in `eco/eco.tcl`'s database against the frozen one; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
+| `make eco-kept-wires` (`eco/kept_wires.tcl`, `eco/kept_wires.py`) | detailed wire length of every net that an ECO stage kept (had a wire before it, and no new diode pin): `eco/route.tcl`'s database against `eco/place.tcl`'s, `eco/setup.tcl`'s against its own before routing, `eco/eco.tcl`'s against `eco/setup.tcl`'s, and the clock trunk nets (non-default rule), which the ECO routes again, in `eco/eco.tcl`'s database against the frozen one; a guard against wire lost by the router, not a connectivity check (on record 031's routing stage it flags 26 of the 40 clock trunk nets that sign-off found open) | no kept net without its wire, none shorter by more than 10% and 20 um |
 
 `tests/cases/final_cases.sh`, `scan_cases.sh`, `keepout_cases.sh` (a GDS
 with one Metal2 wire moved into the corner), `outline_cases.sh` (the die of
@@ -374,9 +386,9 @@ SymbiYosys, KLayout, and rumur for the protocol models (Debian package
 |---|---|
 | `signoff run signoff/lichen_fsb.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `make synth floorplan pdn global-place place` | the flow through placement, each stage from the previous database in `build/flow` |
-| `make cts route detail-route routed-loads routed-setup final gds handoff` | clock trees, routing, stronger drivers for the nets that the routed wires load too heavily (`flow/routed_loads.tcl`), other drives for the cells of the paths that miss setup on the extracted wires (`flow/routed_setup.tcl`), final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
+| `make cts route detail-route routed-loads routed-setup final gds handoff` | clock trees, routing, stronger drivers for the nets that the routed wires load too heavily (`flow/routed_loads.tcl`), other drives for the cells of the paths that miss setup on the extracted wires, in two passes (`flow/routed_setup.tcl`, `flow/setup_moves.tcl`), final views, GDS and hand-off views (Liberty and SPEF at slow, typical and fast, SDC of each mode, LEF, netlists and the pin order, for the final and the ECO database) |
 | `make signoff` | everything to GDS, then `signoff run` and the project's checks, then the ECO's sign-off; the route stage stops unless its gate passes (`ROUTE_TRIAL=1` writes the database anyway, for a trial) |
-| `make eco eco-gds` | the kit update (`eco/kit_update.py`), the list of heavily loaded nets of the final database under the updated rules (`eco/loads.tcl`), and the ECO on the final database in three stages, each with its database in `build/eco`: swaps, stronger drivers for the listed nets, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing and antenna rounds (`eco/route.tcl`, `eco_routed.odb`), views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
+| `make eco eco-gds` | the kit update (`eco/kit_update.py`), the list of heavily loaded nets of the final database under the updated rules (`eco/loads.tcl`), and the ECO on the final database in four stages, each with its database in `build/eco`: swaps, stronger drivers for the listed nets, repair, legalization and global routes (`eco/place.tcl`, `eco_placed.odb`), detailed routing, antenna rounds and extraction (`eco/route.tcl`, `eco_routed.odb`), other drives on that extraction and routing of the nets they touch (`eco/setup.tcl`, `eco_sized.odb`, `eco_setup.odb`), views, extraction and reports (`eco/eco.tcl`, `eco.odb`) |
 | `make eco-signoff` | `signoff run signoff/lichen_fsb_eco.toml` on the ECO database |
 | `make ci-flow` | through placement, then the flow and floorplan checks and the shift timing of the placement |
 | `make shift-timing` | the `shift` mode timed on each stage's database (`flow/shift_timing.tcl`) |
