@@ -35,11 +35,7 @@ set ranked {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $replacement $master] || [dict get $replacement $master] ne "-"} continue
-  set inputs {}
-  foreach pin {A B C D} {
-    lappend inputs [list $pin [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]]
-  }
-  dict set ranked [$inst getName] [lmap input [lsort -real -index 1 $inputs] {lindex $input 0}]
+  dict set ranked [$inst getName] [input_order $inst]
 }
 
 set delay_cells {}
@@ -58,30 +54,8 @@ foreach inst [$block getInsts] {
   }
 
   # The kit has no NAND4 of drive 2, so the gate becomes a NAND3 with an AND2
-  # in front. The two inputs with the most setup slack go through the AND2.
-  set nets [lmap pin [dict get $ranked [$inst getName]] {[$inst findITerm $pin] getNet}]
-  set output [[$inst findITerm Y] getNet]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  foreach iterm [$inst getITerms] { $iterm disconnect }
-  odb::dbInst_destroy $inst
-
-  set nand [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand3_1] eco_nand_$split]
-  set and [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] eco_and_$split]
-  set middle [odb::dbNet_create $block eco_net_$split]
-  [$nand findITerm A] connect [lindex $nets 0]
-  [$nand findITerm B] connect [lindex $nets 1]
-  [$nand findITerm C] connect $middle
-  [$nand findITerm Y] connect $output
-  [$and findITerm A] connect [lindex $nets 2]
-  [$and findITerm B] connect [lindex $nets 3]
-  [$and findITerm X] connect $middle
-  $nand setLocation $x $y
-  $and setLocation [expr {$x + [[$nand getMaster] getWidth]}] $y
-  foreach cell [list $nand $and] {
-    $cell setOrient $orient
-    $cell setPlacementStatus PLACED
-  }
+  # in front (split_nand4 in flow/setup_moves.tcl).
+  split_nand4 $inst [dict get $ranked [$inst getName]] eco $split
   incr split
 }
 puts "swapped: [llength $delay_cells] delay cells, $split NAND4 split"

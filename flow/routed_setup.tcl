@@ -59,6 +59,12 @@ global_route -start_incremental
 # flow had no step that sizes leaf clock buffers after the clock tree.
 size_leaf_clock_buffers 0.22
 report_slack "routed, leaf clock buffers sized"
+# A second pass without the split stopped at -0.168 ns on run AG's
+# routed_setup database, on a path through a nand4_1, which the kit has in
+# no larger drive (setup_moves.tcl).
+for {set pass 0} {$pass < 3 && [split_failing_nand4 $to]} {incr pass} {}
+report_slack "routed, nand4_1 split"
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
 setup_moves $margin $rounds $path_count $excluded
 report_slack "routed, larger drives on the extracted wires"
 report_check_types -max_slew -max_capacitance -violators

@@ -34,10 +34,48 @@ proc skipped {inst} {
 }
 
 # worst setup slack, total negative setup slack and worst hold slack in ns
-# (the sta commands give seconds)
+# OpenSTA's sta::worst_slack_cmd and total_negative_slack_cmd (in seconds)
+# are quick, but after split_nand4 with a set_load on the split cell's
+# output net they read -3.509 and -6.907 ns on run AG's routed_setup
+# database where no path had less than -0.177 ns (probe of 2026-12-25).
+# setup_moves compares them with the paths at the start of each round and
+# takes the figures from the paths (about 1.5 s a call) from then on if
+# they differ.
+set ::state_from_paths 0
+proc path_state {} {
+  set wns ""
+  set tns 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set tns [expr {$tns + $slack}]
+    if {$wns eq "" || $slack < $wns} { set wns $slack }
+  }
+  if {$wns eq ""} {
+    set wns [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -group_path_count 1] \
+      {get_property $path slack}]]
+  }
+  set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -group_path_count 1] \
+    {get_property $path slack}]]
+  return [list $wns $tns $hold]
+}
+
 proc timing_state {} {
+  if {$::state_from_paths} { return [path_state] }
   return [lmap value [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
     [sta::worst_slack_cmd min]] {expr {$value * 1e9}}]
+}
+
+proc check_timing_state {} {
+  if {$::state_from_paths} return
+  set quick [timing_state]
+  set paths [path_state]
+  foreach a $quick b $paths {
+    if {abs($a - $b) > 0.001} {
+      puts "timing state from the paths from here on: OpenSTA reads $quick, the paths $paths"
+      set ::state_from_paths 1
+      return
+    }
+  }
 }
 
 proc better {before after} {
@@ -115,6 +153,7 @@ proc setup_moves {margin rounds path_count excluded} {
     }
     set accepted 0
     set tried 0
+    check_timing_state
     set old [timing_state]
     foreach {insts steps} [list [dict keys $moves] {1 -1} $side_moves -1] {
       foreach inst $insts {
@@ -144,4 +183,87 @@ proc setup_moves {margin rounds path_count excluded} {
   }
   puts "setup moves: $resized cells given another drive, $smaller of them a smaller one"
   return [list $resized $smaller]
+}
+
+# NAND4 split
+# The kit has sg13g2_nand4_1 in no larger drive. On run AG's worst path one
+# took 0.67 ns on 36 fF of wire. A NAND4 becomes a NAND3 with an AND2 in
+# front: the two inputs with the least setup slack (input_order) go to the
+# NAND3's A and B, the other two through the AND2. At slow the Liberty gives
+# a nand3_1 0.777 ns from A falling on 0.065 pF at 0.174 ns input slew,
+# where the nand4_1 takes 0.993 ns. The new cells take the NAND4's place;
+# legalization moves them apart. Returns the two new instances.
+proc input_order {inst} {
+  set inputs {}
+  foreach pin {A B C D} {
+    lappend inputs [list $pin [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]]
+  }
+  return [lmap input [lsort -real -index 1 $inputs] {lindex $input 0}]
+}
+
+proc split_nand4 {inst order prefix index} {
+  set block [ord::get_db_block]
+  set nets [lmap pin $order {[$inst findITerm $pin] getNet}]
+  set output [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $inst
+
+  set nand [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand3_1] ${prefix}_nand_$index]
+  set and [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${prefix}_and_$index]
+  set middle [odb::dbNet_create $block ${prefix}_net_$index]
+  [$nand findITerm A] connect [lindex $nets 0]
+  [$nand findITerm B] connect [lindex $nets 1]
+  [$nand findITerm C] connect $middle
+  [$nand findITerm Y] connect $output
+  [$and findITerm A] connect [lindex $nets 2]
+  [$and findITerm B] connect [lindex $nets 3]
+  [$and findITerm X] connect $middle
+  $nand setLocation $x $y
+  $and setLocation [expr {$x + [[$nand getMaster] getWidth]}] $y
+  foreach cell [list $nand $and] {
+    $cell setOrient $orient
+    $cell setPlacementStatus PLACED
+  }
+  return [list $nand $and]
+}
+
+# Every nand4_1 that drives a path under 0 ns at slow is split where its
+# third input has at least 0.25 ns more slack than its first, since the
+# AND2 in front delays the third and fourth (and2_1 about 0.2 ns at slow).
+# Names start with PREFIX and number on from earlier calls. The split
+# cells' nets have no extracted wire until they are routed again, so they
+# are timed on their pin loads alone until then: on run AG's routed_setup
+# database a split NAND3's output read 8 fF, where the nand4_1 of run AG's
+# worst path had 30 fF of extracted wire (probes of 2026-12-25). A set_load
+# of the extracted wire capacitance on that net changed it by less than
+# 1 fF and upset OpenSTA's worst slack (timing_state).
+set ::split_count 0
+proc split_failing_nand4 {prefix} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                  -endpoint_path_count 4 -slack_max 0 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] getName] eq "sg13g2_nand4_1"} { dict set found $inst 1 }
+    }
+  }
+  set count 0
+  set skipped 0
+  foreach inst [dict keys $found] {
+    set order [input_order $inst]
+    set slacks [lmap pin $order {get_property [sta::find_pin "[$inst getName]/$pin"] slack_max}]
+    if {[lindex $slacks 2] - [lindex $slacks 0] < 0.25} {
+      incr skipped
+      continue
+    }
+    split_nand4 $inst $order $prefix $::split_count
+    incr ::split_count
+    incr count
+  }
+  puts "nand4_1 on failing paths split into a nand3_1 and an and2_1: $count ($skipped left, their third input within 0.25 ns of the first)"
+  return $count
 }

@@ -30,8 +30,10 @@ its routed wire loads too heavily, and `flow/routed_setup.tcl` (48ba432)
 gives other drives to the cells of the paths that still miss setup, timed
 on the extracted wires. Since run AH that stage runs twice (`routed_setup`,
 then `routed_setup_2` on its own result), sizes the leaf clock buffers
-whose sinks see slow clock edges first, and also tries smaller drives for
-the cells on a failing path (`flow/setup_moves.tcl`).
+whose sinks see slow clock edges first, splits each `nand4_1` on a failing
+path into a `nand3_1` and an `and2_1` (the kit has no larger `nand4`), and
+also tries smaller drives for the cells on a failing path
+(`flow/setup_moves.tcl`).
 
 Run AG (`runs/044_routed_setup.rst`) is the last signed-off database, and
 what `make` built before the `routed_setup_2` stage: the current RTL (03daf13), run AF's stages to
