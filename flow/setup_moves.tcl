@@ -35,9 +35,9 @@ proc skipped {inst} {
 
 # worst setup slack, total negative setup slack and worst hold slack in ns
 # OpenSTA's sta::worst_slack_cmd and total_negative_slack_cmd (in seconds)
-# are quick, but after split_nand4 with a set_load on the split cell's
-# output net they read -3.509 and -6.907 ns on run AG's routed_setup
-# database where no path had less than -0.177 ns (probe of 2026-12-25).
+# are quick, but after split_nand4 they read -3.509 and -6.907 ns on run
+# AG's routed_setup database where no path had less than -0.177 ns (probes
+# of 2026-12-25, with and without a set_load on the split nets).
 # setup_moves compares them with the paths at the start of each round and
 # takes the figures from the paths (about 1.5 s a call) from then on if
 # they differ.
@@ -238,7 +238,7 @@ proc split_nand4 {inst order prefix index} {
 # database a split NAND3's output read 8 fF, where the nand4_1 of run AG's
 # worst path had 30 fF of extracted wire (probes of 2026-12-25). A set_load
 # of the extracted wire capacitance on that net changed it by less than
-# 1 fF and upset OpenSTA's worst slack (timing_state).
+# 1 fF.
 set ::split_count 0
 proc split_failing_nand4 {prefix} {
   set found {}
