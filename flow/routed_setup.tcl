@@ -65,7 +65,10 @@ report_slack "routed, leaf clock buffers sized"
 for {set pass 0} {$pass < 3 && [split_failing_nand4 $to]} {incr pass} {}
 report_slack "routed, nand4_1 split"
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
-setup_moves $margin $rounds $path_count $excluded
+# Leaf clock buffers too: on run AG's routed_setup database a buf_1 in
+# place of the buf_4 that clocks arb.line_equal_q[22] read -0.129 ns
+# where it had -0.177 ns (probe of 2026-12-25).
+setup_moves $margin $rounds $path_count $excluded 1
 report_slack "routed, larger drives on the extracted wires"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}

@@ -111,10 +111,36 @@ proc size_leaf_clock_buffers {bound} {
   puts "leaf clock buffers sized to drive 8: $sized of [dict size $leaf_drivers] drivers over $bound ns"
 }
 
+# The leaf clock buffer (clkbuf*, off the trunk) that drives a register's
+# clock pin, or ""
+proc leaf_buffer {register} {
+  set clock [get_pins -of_objects $register -filter "name == CLK"]
+  if {![llength $clock]} { return "" }
+  set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![string match clkbuf* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+  if {[[[$inst findITerm X] getNet] getNonDefaultRule] ne "NULL"} { return "" }
+  return $inst
+}
+
+# the slowest clock edge at the sinks of a leaf clock buffer at slow, in ns
+proc leaf_slew {inst} {
+  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+  return [tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $net -filter "direction == input"] \
+    {get_property $pin slew_max}]]
+}
+
 # Master swaps on the paths under MARGIN ns at slow, up to PATHS paths a
 # round and ROUNDS rounds; EXCLUDED masters are never taken. Returns the
 # count of cells given another drive and of those given a smaller one.
-proc setup_moves {margin rounds path_count excluded} {
+# With LEAF 1 the leaf clock buffers of the registers that capture such a
+# path are tried at a smaller drive (a later clock there) and those of the
+# registers that launch one at a larger drive (an earlier clock), as long
+# as no sink of the buffer sees more than 0.22 ns of clock edge at slow
+# (size_leaf_clock_buffers). The timer judges these like any other swap in
+# the function mode; the shift mode's hold is not timed here.
+proc setup_moves {margin rounds path_count excluded {leaf 0}} {
   set rejected {}
   set resized 0
   set smaller 0
@@ -126,7 +152,17 @@ proc setup_moves {margin rounds path_count excluded} {
     # load a path's nets from the side
     set moves {}
     set side {}
+    set late {}
+    set early {}
     foreach path $paths {
+      if {$leaf} {
+        # ports have no cell
+        foreach {end kind} [list [get_property $path endpoint] late [get_property $path startpoint] early] {
+          if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
+          set buffer [leaf_buffer $register]
+          if {$buffer ne ""} { dict set $kind $buffer 1 }
+        }
+      }
       set on_path {}
       set nets {}
       foreach point [get_property $path points] {
@@ -155,7 +191,8 @@ proc setup_moves {margin rounds path_count excluded} {
     set tried 0
     check_timing_state
     set old [timing_state]
-    foreach {insts steps} [list [dict keys $moves] {1 -1} $side_moves -1] {
+    foreach {insts steps} [list [dict keys $moves] {1 -1} $side_moves -1 [dict keys $late] -1 \
+                             [dict keys $early] 1] {
       foreach inst $insts {
         set master [[$inst getMaster] getName]
         foreach step $steps {
@@ -164,7 +201,7 @@ proc setup_moves {margin rounds path_count excluded} {
           incr tried
           $inst swapMaster [[ord::get_db] findMaster $other]
           set new [timing_state]
-          if {[better $old $new]} {
+          if {[better $old $new] && (![string match clkbuf* [$inst getName]] || [leaf_slew $inst] <= 0.22)} {
             incr accepted
             set old $new
             if {$step < 0} { incr smaller }
