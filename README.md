@@ -31,9 +31,10 @@ gives other drives to the cells of the paths that still miss setup, timed
 on the extracted wires. Since run AH that stage runs twice (`routed_setup`,
 then `routed_setup_2` on its own result), sizes the leaf clock buffers
 whose sinks see slow clock edges first, splits each `nand4_1` on a failing
-path into a `nand3_1` and an `and2_1` (the kit has no larger `nand4`), and
-also tries smaller drives for the cells on a failing path
-(`flow/setup_moves.tcl`).
+path into a `nand3_1` and an `and2_1` (the kit has no larger `nand4`),
+also tries smaller drives for the cells on a failing path, and tries the
+leaf clock buffers of the registers at either end of a failing path at
+another drive (`flow/setup_moves.tcl`).
 
 Run AG (`runs/044_routed_setup.rst`) is the last signed-off database, and
 what `make` built before the `routed_setup_2` stage: the current RTL (03daf13), run AF's stages to
@@ -50,9 +51,13 @@ the clock-pin slew at typical is 153.39 ps on 4 of 11,856 pins against
 150 ps. Hold is met (+0.010 ns at fast). The project's checks (scan
 shift, shift timing, hold-buffer share, keep-out, clock arrivals and
 outline) all pass on run AG. The open items are listed in
-`signoff/pending`. Run AH (run AG's `routed_setup` database, then
-`routed_setup_2`, final and GDS) is what `make` builds now; it has no
-figures yet. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
+`signoff/pending`. Run AH (`runs/045_routed_setup_2.rst`: run AG's
+`routed_setup` database, then a `routed_setup_2` pass with NAND4 splits)
+read -0.188 ns (TNS -1.76 ns) on its extraction, worse than run AG, since
+OpenSTA's quick worst slack went wrong after the splits and the split
+cells were timed without their wires; it was not signed off. Run AI (the
+same with those faults mended and the leaf clock buffer moves) is what
+`make` builds now; it has no figures yet. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
 12-thread routing run beside it), with global placement's first pass only
 (`GLOBAL_PLACE_TIMING=0`).
 
