@@ -59,12 +59,9 @@ global_route -start_incremental
 # flow had no step that sizes leaf clock buffers after the clock tree.
 size_leaf_clock_buffers 0.22
 report_slack "routed, leaf clock buffers sized"
-# A second pass without the split stopped at -0.168 ns on run AG's
-# routed_setup database, on a path through a nand4_1, which the kit has in
-# no larger drive (setup_moves.tcl).
-for {set pass 0} {$pass < 3 && [split_failing_nand4 $to]} {incr pass} {}
-report_slack "routed, nand4_1 split"
-report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout}
+# No nand4_1 is split here (split_failing_nand4): the split cells' nets
+# have no extracted wire until routed, and run AH (record 045) read
+# -0.159 ns before routing and -0.188 ns after it with 7 splits.
 # Leaf clock buffers too: on run AG's routed_setup database a buf_1 in
 # place of the buf_4 that clocks arb.line_equal_q[22] read -0.129 ns
 # where it had -0.177 ns (probe of 2026-12-25).

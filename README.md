@@ -30,9 +30,8 @@ its routed wire loads too heavily, and `flow/routed_setup.tcl` (48ba432)
 gives other drives to the cells of the paths that still miss setup, timed
 on the extracted wires. Since run AH that stage runs twice (`routed_setup`,
 then `routed_setup_2` on its own result), sizes the leaf clock buffers
-whose sinks see slow clock edges first, splits each `nand4_1` on a failing
-path into a `nand3_1` and an `and2_1` (the kit has no larger `nand4`),
-also tries smaller drives for the cells on a failing path, and tries the
+whose sinks see slow clock edges first, also tries smaller drives for the
+cells on a failing path, and tries the
 leaf clock buffers of the registers at either end of a failing path at
 another drive (`flow/setup_moves.tcl`).
 
@@ -56,7 +55,8 @@ outline) all pass on run AG. The open items are listed in
 read -0.188 ns (TNS -1.76 ns) on its extraction, worse than run AG, since
 OpenSTA's quick worst slack went wrong after the splits and the split
 cells were timed without their wires; it was not signed off. Run AI (the
-same with those faults mended and the leaf clock buffer moves) is what
+same pass without the splits, with the check of OpenSTA's worst slack and
+the leaf clock buffer moves) is what
 `make` builds now; it has no figures yet. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
 12-thread routing run beside it), with global placement's first pass only
 (`GLOBAL_PLACE_TIMING=0`).
