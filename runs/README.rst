@@ -441,3 +441,13 @@ Records of the runs are in this folder.
      - 0 router violations; SIGNOFF OPEN: slack and clocks (153.39 ps on 4 pins) under their pending rows; routing, DRC, LVS, antenna, electrical, IR pass; all project checks pass
      - 1,612,526 (routed_setup)
      - 044_routed_setup
+   * - AH: second routed_setup pass with NAND4 splits on run AG's routed_setup database
+     - snapshot of 8a2fa9b (8 threads, run AG's stages to routed_setup)
+     - final database and GDS; not signed off
+     - -0.188 / -1.764 (extraction, worse than run AG)
+     - +0.349 / 0 (extraction)
+     - +0.010 (fast, extraction)
+     - 0 (run AF's)
+     - 0 router violations; OpenSTA's quick worst slack read -3.509 ns after the splits, where no path had less than -0.177 ns
+     - 1,612,619 (routed_setup_2)
+     - 045_routed_setup_2
