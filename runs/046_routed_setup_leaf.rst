@@ -61,3 +61,31 @@ build/flow/final_shift.log -o build/flow/final.odb``, snapshot of
 e6307f6): hold buffers 0.66% of the cell area, keep-out, outline, die and
 utilization pass; clock arrivals pass (``dram_clk`` at slow 0.287 ns from
 the mean against 0.300 ns); all 8 scan chains return their pattern.
+
+Sign-off
+--------
+
+``signoff run signoff/lichen_fsb.toml --record`` on 46801e0 (scripts of
+e6307f6), beside the ECO's ``eco/setup.tcl``, 5,633 s::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.14719 ns (at least 0), snoop.owed_q[0]$_DFFE_PN0P_/Q
+            to arb.line_equal_q[59]$_DFF_PN1_/D; 31 of 24157 endpoints miss, by 1.655 ns in all
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row lichen_fsb:clocks: remove the row
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF FAIL lichen_fsb (not signed off): 27 passed; failed: clocks; open: slack;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+and lock, design, size, structure, placement, bench, antenna, grid,
+coverage, crossings, equiv, macros, parasitics, corners, mutants, gatesim,
+power (104.3 mW), routing, ir (0.26%), exceptions, constrained, sdc and
+rtl pass. The clock-pin slew at typical, open on runs AD to AG, passes: the
+only clocks item that failed is the pending row under which nothing fails
+now. With that row removed (9fbea2e), ``signoff run
+signoff/lichen_fsb.toml --only clocks --out`` on the same database passes
+16 of 16 items (1,388 s). So run AI leaves one class open, setup, where
+run AG left two. The figures went to ``runs/signoff.csv``.

@@ -451,3 +451,13 @@ Records of the runs are in this folder.
      - 0 router violations; OpenSTA's quick worst slack read -3.509 ns after the splits, where no path had less than -0.177 ns
      - 1,612,619 (routed_setup_2)
      - 045_routed_setup_2
+   * - AI: second routed_setup pass with leaf clock buffer moves on run AG's routed_setup database
+     - e6307f6 (8 threads, run AG's stages to routed_setup), sign-off on 46801e0
+     - final database and GDS, sign-off (27 passed; clocks failed only on its stale pending row and pass alone without it)
+     - -0.147 / -1.655 (sign-off, 31 endpoints, all arb)
+     - +0.349 / 0 (extraction)
+     - +0.010 (fast, extraction)
+     - 0 (run AF's)
+     - 0 router violations; slack open; clock-pin slew passes; routing, DRC, LVS, antenna, electrical, IR pass; all project checks pass
+     - 1,612,495 (routed_setup_2)
+     - 046_routed_setup_leaf

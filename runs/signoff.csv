@@ -5,19 +5,19 @@ lichen_fsb,bench_cycles,13550
 lichen_fsb,bench_dram_line_cycles,8
 lichen_fsb,bench_grant_cycles,2
 lichen_fsb,bench_snoop_latency_cycles,0
-lichen_fsb,cell_area_um2,1.61253e+06
+lichen_fsb,cell_area_um2,1.6125e+06
 lichen_fsb,core_area_um2,3.45663e+06
 lichen_fsb,die_area_um2,3.61927e+06
 lichen_fsb,excepted_endpoints,620
 lichen_fsb,exceptions,17
-lichen_fsb,hold_slack_ns,0.010333
+lichen_fsb,hold_slack_ns,0.010101
 lichen_fsb,max_delays_ns,10.8
 lichen_fsb,period_ns,7.3
-lichen_fsb,power_mw,104.287
-lichen_fsb,setup_slack_ns,-0.176518
+lichen_fsb,power_mw,104.261
+lichen_fsb,setup_slack_ns,-0.147194
 lichen_fsb,synth_cells,154293
 lichen_fsb,timed_endpoints,60501
-lichen_fsb,wire_length_um,9.65229e+06
+lichen_fsb,wire_length_um,9.65251e+06
 lichen_fsb_eco,bench_c2c_first_beat_cycles,3
 lichen_fsb_eco,bench_c2c_line_cycles,8
 lichen_fsb_eco,bench_cycles,11186
