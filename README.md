@@ -9,7 +9,7 @@ cache-to-cache burst or from DRAM through an in-order, open-page sequencer.
 It is one flat level in IHP SG13G2 with six SRAM macros, timed at 137 MHz on
 the bus clock and 133 MHz on the DRAM clock.
 
-![routed layout of run AG, final GDS](runs/044_routed_setup.png)
+![routed layout of run AI, final GDS](runs/046_routed_setup_leaf.png)
 
 The design is **not signed off**. The RTL is frozen at 8a06a80, with three
 later changes: the arbiter's flattened grant loop of b10b562, the mends of
@@ -35,29 +35,24 @@ cells on a failing path, and tries the
 leaf clock buffers of the registers at either end of a failing path at
 another drive (`flow/setup_moves.tcl`).
 
-Run AG (`runs/044_routed_setup.rst`) is the last signed-off database, and
-what `make` built before the `routed_setup_2` stage: the current RTL (03daf13), run AF's stages to
-`routed_loads_2` (scripts of f420f07, `runs/042_table_line.rst`) and the
-`routed_setup` stage, the final database and GDS of 48ba432. Its sign-off
-run (on 80544da) ends SIGNOFF OPEN with 27 classes passed, among them
-routing, DRC (without metal density, which sign-off does not check), LVS,
-antenna, electrical, IR drop (0.26%), gate-level simulation, equivalence,
-the bench and the goals. Two classes stay open: setup misses by 0.177 ns at the slow corner (TNS -0.80 ns, 17
-of 24,157 endpoints, all in the arbiter, `arb.live_q[6]` to
-`arb.line_equal_q[22]`, where a `nand4_1` that the kit has in no larger
-drive takes 0.67 ns), against run AF's -0.374 ns over 81 endpoints, and
-the clock-pin slew at typical is 153.39 ps on 4 of 11,856 pins against
-150 ps. Hold is met (+0.010 ns at fast). The project's checks (scan
-shift, shift timing, hold-buffer share, keep-out, clock arrivals and
-outline) all pass on run AG. The open items are listed in
-`signoff/pending`. Run AH (`runs/045_routed_setup_2.rst`: run AG's
-`routed_setup` database, then a `routed_setup_2` pass with NAND4 splits)
-read -0.188 ns (TNS -1.76 ns) on its extraction, worse than run AG, since
-OpenSTA's quick worst slack went wrong after the splits and the split
-cells were timed without their wires; it was not signed off. Run AI (the
-same pass without the splits, with the check of OpenSTA's worst slack and
-the leaf clock buffer moves) is what
-`make` builds now; it has no figures yet. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
+Run AI (`runs/046_routed_setup_leaf.rst`) is the last signed-off database
+and what `make` builds now: the current RTL (03daf13), run AF's stages to
+`routed_loads_2` (scripts of f420f07, `runs/042_table_line.rst`), run AG's
+`routed_setup` stage (48ba432, `runs/044_routed_setup.rst`), and the
+`routed_setup_2` stage, final database and GDS of e6307f6. Its sign-off run
+(on 46801e0) passes 27 classes, among them routing, DRC (without metal
+density, which sign-off does not check), LVS, antenna, electrical, IR drop
+(0.26%), gate-level simulation, equivalence, the bench and the goals, and
+the clock-pin slew, open on runs AD to AG, now passes: the clocks class
+failed only on its stale pending row, and passes alone without it
+(`--only clocks`, 9fbea2e). One class stays open: setup misses by
+0.147 ns at the slow corner (TNS -1.66 ns, 31 of 24,157 endpoints, all in
+the arbiter, `snoop.owed_q[0]` to `arb.line_equal_q[59]`), against run
+AG's -0.177 ns over 17 endpoints. Hold is met (+0.010 ns at fast). The
+project's checks (scan shift, shift timing, hold-buffer share, keep-out,
+clock arrivals and outline) all pass on run AI. The open items are listed
+in `signoff/pending`. Run AH (`runs/045_routed_setup_2.rst`, NAND4 splits
+in the second pass) read -0.188 ns and was not signed off. CI on 9f8adef passes in 17 min 55 s (4 threads, with a
 12-thread routing run beside it), with global placement's first pass only
 (`GLOBAL_PLACE_TIMING=0`).
 
@@ -88,38 +83,39 @@ router shortened by 12%. The ECO database is not signed off.
 
 ## Targets and results
 
-Figures are from run AG (run AF's database to `routed_loads_2`, built from
-the RTL of 03daf13 with the scripts of f420f07, then `routed_setup`, final
-and GDS from 48ba432; its sign-off run of 2026-12-24 on 80544da, record
-044, and the project's checks on its final database from a snapshot of
-48ba432) unless the row names another source. Run AF (record 042) is the
-same database before `routed_setup`.
+Figures are from run AI (run AF's database to `routed_loads_2`, built from
+the RTL of 03daf13 with the scripts of f420f07, run AG's `routed_setup`
+from 48ba432, then `routed_setup_2`, final and GDS from e6307f6; its
+sign-off run of 2026-12-25 on 46801e0, record 046, and the project's checks
+on its final database from a snapshot of e6307f6) unless the row names
+another source. Run AG (record 044) is the same database before
+`routed_setup_2`.
 
 | target | specification | result | from |
 |---|---|---|---|
-| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.177 ns (TNS -0.80 ns, 17 of 24,157 endpoints, all in the arbiter), `arb.live_q[6]` to `arb.line_equal_q[22]` (run AF -0.374 ns over 81 endpoints; run AD -0.347 ns over 157 on the RTL before the mends) | sign-off, run AG, open |
-| DRAM clock `dram_clk` | 7.52 ns | met (+0.348 ns in the flow's extraction as sign-off extracts) | sign-off, run AG |
-| hold, both clocks, slow and fast | met with 50 ps uncertainty | met, worst +0.010 ns (`clk` at fast); run AD's miss at an SRAM data pin is gone | sign-off, run AG |
-| scan shift | both clocks at 40 ns | setup and hold met in `shift` at every routed stage (final: `clk` hold +0.024 ns, `dram_clk` +0.050 ns at fast) | sign-off and `make shift-timing`, runs AF and AG |
+| bus clock `clk` | 7.30 ns, setup at slow corner with OCV | WNS -0.147 ns (TNS -1.66 ns, 31 of 24,157 endpoints, all in the arbiter), `snoop.owed_q[0]` to `arb.line_equal_q[59]` (run AG -0.177 ns over 17 endpoints; run AF -0.374 ns over 81) | sign-off, run AI, open |
+| DRAM clock `dram_clk` | 7.52 ns | met (+0.349 ns in the flow's extraction as sign-off extracts) | sign-off, run AI |
+| hold, both clocks, slow and fast | met with 50 ps uncertainty | met, worst +0.010 ns (`clk` at fast); run AD's miss at an SRAM data pin is gone | sign-off, run AI |
+| scan shift | both clocks at 40 ns | setup and hold met in `shift` at every routed stage (`routed_setup_2`: `clk` hold +0.025 ns, `dram_clk` +0.050 ns at fast) | sign-off and `make shift-timing`, runs AF, AG and AI |
 | `dram_line_cycles` | at most 8.0 | 8.00 | signoff bench check |
 | `c2c_line_cycles` | at most 8.0 | 8.00, measured with owners answering in turn; one owner alone sends a line every ten cycles, because `cdready` stays low for two cycles after each line | same |
 | `grant_cycles` | at most 2.0 | 2.00 | same |
 | `snoop_latency_cycles` | at most 4 | 0 | same |
 | `c2c_first_beat_cycles` | at most 4 | 3 | same |
-| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,076.96 x 1,742.58 um die (3,619,269 um2), aspect 1.1919, 54.0% on the netlist as placed | `check_final.tcl` on run AG |
-| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AG |
+| outline | rectangle 1.2:1, 54% starting utilization, die area goal 3,490,000 to 3,710,000 um2 | 2,076.96 x 1,742.58 um die (3,619,269 um2), aspect 1.1919, 54.0% on the netlist as placed | `check_final.tcl` on run AI |
+| eFuse keep-out | southeast, W/4 x H/5, no cells, nothing below Metal5 | no cell, and no shape on Metal1 to Metal4 or Via1 to Via4 in the final GDS | `check_final.tcl` on run AI |
 | size | about 31,000 cells | 154,293 standard cells from ORFS on 03daf13, 72,377 without ABC's buffers (sign-off counts 72,375 with buffers and ties aside, against its bar of 93,000), 11,856 flip-flops; the estimate was low (below) | `synth/unit_size.rst` and sign-off size, run AF |
-| hold buffers | under 8% of cell area | 0.66% (643 cells) | `check_final.tcl` on run AG |
-| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.210 ns from the mean at slow (spread 0.371 ns), 0.111 ns at fast; `dram_clk` 0.288 ns at slow, 0.209 ns at fast (run AF 0.301 ns on 2 flip-flops); macro pins pass | `check_final.tcl` on run AG |
-| clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | port skew passes; clock-pin slew 153.39 ps on 4 of 11,856 pins (`txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3) | sign-off clocks check, run AG, open |
+| hold buffers | under 8% of cell area | 0.66% (643 cells) | `check_final.tcl` on run AI |
+| clock arrivals | flip-flops within 2% of the period or 300 ps of the mean, macros 3% or 500 ps | `clk` 0.210 ns from the mean at slow (spread 0.371 ns), 0.111 ns at fast; `dram_clk` 0.287 ns at slow, 0.208 ns at fast (run AF 0.301 ns on 2 flip-flops); macro pins pass | `check_final.tcl` on run AI |
+| clock-pin slew and port skew | 150 ps at typical; port skew 0.5 ns | both pass (run AG had 153.39 ps on 4 of 11,856 pins; the second `routed_setup` pass sizes leaf clock buffers) | sign-off clocks check, run AI (`--only clocks` on 9fbea2e) |
 | global-route overflow | none before detailed routing | 0 after the tree (gate: overflow 0, -0.304 ns against -0.365 ns) | `flow/route.tcl`, run AF |
-| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off does not check), LVS and antenna pass | sign-off, run AG |
-| electrical | Liberty limits | no slew, capacitance or fanout pin over its limit | sign-off, run AG |
-| static IR drop | 3% per rail | 0.26% worst rail (3.13 mV) at 104.3 mW | sign-off, run AG |
-| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AG |
-| coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AG (RTL of 03daf13) |
+| routing, DRC, LVS, antenna | clean | 0 router violations; sign-off routing, DRC (without metal density, which sign-off does not check), LVS and antenna pass | sign-off, run AI |
+| electrical | Liberty limits | no slew, capacitance or fanout pin over its limit | sign-off, run AI |
+| static IR drop | 3% per rail | 0.26% worst rail (3.13 mV) at 104.3 mW | sign-off, run AI |
+| scan | eight chains, shift through each | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` on run AI |
+| coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AI (RTL of 03daf13) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 classes pass; slack and clocks open under their pending rows | run AG, open |
+| sign-off | SIGNOFF PASS at every level | 27 classes pass and clocks passes alone; slack open under its pending row (the full run ended SIGNOFF FAIL only on the stale clocks row, since removed) | run AI, open |
 | kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672 (stopped in DRC by the out-of-memory killer), record 043, open |
 
 The RTL of 03daf13 synthesizes to 11,856 flip-flops and 154,293 standard
@@ -209,23 +205,24 @@ Closed:
 - the macro placement, judged against a second candidate on the full netlist
   and reviewed (`doc/design_review.rst`, FR-1 to FR-5); the floorplan checks
   pass on the placement of run S
-- in the sign-off run of run AG (80544da): lock, design, size, bench,
+- in the sign-off run of run AI (46801e0): lock, design, size, bench,
   coverage, mutants, gatesim, equiv, rtl, structure, crossings, sdc,
   constrained, exceptions, corners, parasitics, placement, macros, grid,
   power, routing, DRC (metal density not checked by sign-off), LVS,
-  antenna, electrical, IR drop and goals pass (SIGNOFF OPEN)
-- hold at both corners in both modes (runs AF and AG, +0.010 ns at fast)
+  antenna, electrical, IR drop and goals pass, and clocks (the clock-pin
+  slew at typical) passes in its own run on 9fbea2e
+- hold at both corners in both modes (runs AF, AG and AI, +0.010 ns at fast)
 - routing of the edge floorplan: global routes without overflow after the
   tree, detailed routing with no violation, antenna rounds to zero (runs Y,
-  Z, AC, AD, AF and AG); the stage gate before detailed routing passes on run
+  Z, AC, AD, AF, AG and AI); the stage gate before detailed routing passes on run
   AF (overflow 0, -0.304 ns against -0.365 ns)
 - the clock structure: trees built from the sinks with a `buf_16` trunk on
   a wider rule, clock nets on Metal4 and Metal5; routed, `clk` registers lie
   within 0.21 ns of their mean at slow (run AF), and port skew is 0.212 ns
-- SRAM macro edges: sign-off LVS passes on runs Y, Z, AC, AD, AF and AG
+- SRAM macro edges: sign-off LVS passes on runs Y, Z, AC, AD, AF, AG and AI
   (run 022 had wires on the inner Metal2 at three macro edges)
 - the project's own checks (below), each shown failing on a bad input, pass
-  on run AG's final database (run AF missed the `dram_clk` arrivals by
+  on run AI's final database (run AF missed the `dram_clk` arrivals by
   1 ps)
 - CI passes in 17 min 55 s on 9f8adef (4 threads, empty HOME, with a
   12-thread routing run beside it), with global placement's first pass
@@ -237,27 +234,30 @@ Closed:
   broken variants fail)
 
 Open:
-- setup: `clk` misses by 0.177 ns at sign-off on run AG (TNS -0.80 ns,
-  17 of 24,157 endpoints, all in the arbiter), `arb.live_q[6]` to
-  `arb.line_equal_q[22]`, where a `nand4_1` takes 0.67 ns on 0.04 pF; the
-  kit has no larger `nand4`, and the launching register's clock arrives
-  about 0.2 ns after the capturing one's. `flow/routed_setup.tcl` took run
-  AF's -0.374 ns (81 endpoints) there; it estimated -0.071 ns on the old
-  wires, and the 257 nets routed again cost about 0.1 ns. A second pass of
-  the stage on its own result, as `routed_loads.tcl` runs twice, has not
-  been tried. Earlier attempts: the repair inside run Y's routing stage
-  crashed OpenROAD, the routed repair stage (`flow/routed_repair.tcl`)
-  took run Y from -1.570 to -3.009 ns because its fanout buffers had no
-  parasitics, run Z's sign-off corner factors in the global-route
-  estimates gave -1.665 ns, the stronger drivers of run AB took run Z to
-  -0.983 ns, the flattened grant loop of run AC -0.487 ns, the second pass
-  of `routed_loads.tcl` (run AD) -0.347 ns on the RTL before the mends,
-  and the table line written from the grant register (run AF) -0.374 ns
-  on the mended RTL
-- clocks: clock-pin slew at typical 153.39 ps on 4 of 11,856 pins (run AG,
-  `txn.g_entry[7].wb_slot_q[2]`; run AF 153.38 ps, run AD 150.16 ps on 3).
-  The ECO's leaf clock buffer sizing clears it on the ECO database (record
-  043); the frozen flow has no such step
+- setup: `clk` misses by 0.147 ns at sign-off on run AI (TNS -1.66 ns,
+  31 of 24,157 endpoints, all in the arbiter), `snoop.owed_q[0]` to
+  `arb.line_equal_q[59]`. The failing paths end at the table-line match
+  registers `arb.line_equal_q`, which take `granted_equal` (the grant
+  `select` ANDed with each copy's address compare) when their entry is
+  written: the grant fans out to all 80 of them through chains of up to four
+  repeaters (about 0.8 ns), and the same registers also start paths with
+  0 to 0.3 ns of slack, so moving their clocks gains little. The second
+  `routed_setup` pass reached -0.116 ns on the old wires, and routing its
+  137 changed nets again (63 of them the clock trunk nets, which every
+  rerouting stage routes again) cost 0.03 ns of worst slack and 1.5 ns of
+  total; which nets cost it was not measured. Not yet tried: leaving the
+  clock trunk nets alone in the frozen stages, and an RTL change that
+  takes the grant's fanout off these registers (a new full run). Earlier
+  attempts: the routed repair stage (`flow/routed_repair.tcl`) took run Y
+  from -1.570 to -3.009 ns because its fanout buffers had no parasitics,
+  run Z's sign-off corner factors in the global-route estimates gave
+  -1.665 ns, the stronger drivers of run AB took run Z to -0.983 ns, the
+  flattened grant loop of run AC -0.487 ns, the second pass of
+  `routed_loads.tcl` (run AD) -0.347 ns on the RTL before the mends, the
+  table line written from the grant register (run AF) -0.374 ns, its
+  `routed_setup` pass (run AG) -0.177 ns, and NAND4 splits in the second
+  pass (run AH) -0.188 ns, where the split cells were timed without their
+  wires
 - `flow/routed_setup.tcl` repeats the routing-layer setup of
   `flow/routed_repair.tcl` and `flow/routed_loads.tcl` (6 lines); the
   dropping of changed nets' wires is one proc (`drop_changed_wires` in
