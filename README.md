@@ -60,8 +60,11 @@ The kit-update ECO runs in four stages on the final database
 (`eco/place.tcl`, `eco/route.tcl`, `eco/setup.tcl`, `eco/eco.tcl`); the
 third, which gives other drives to the cells that the extraction of the
 routed ECO finds too heavily loaded or on failing paths, and keeps `buf_1`
-out of the ECO's `repair_design`, came after record 043 and has no
-figures yet. It routes all 58 clock
+out of the ECO's `repair_design`, came after record 043. Its first run,
+on run AG's final database (`runs/047_eco_ag.rst`), took the ECO's
+extraction from -0.863 ns (TNS -65.4 ns, with 5% more slow wire) to
+-0.763 ns (TNS -5.46 ns) before routing its 1,053 changed nets again;
+the ECO of run AI's database, which `make` builds now, has not been run. It routes all 58 clock
 trunk nets again and repairs the antennas in the routing stage's own
 session, since every router that started in a new session on trunk nets
 with wires cut some of them (records 031 and 032), and it gives stronger
