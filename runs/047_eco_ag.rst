@@ -60,3 +60,33 @@ violations, antenna rounds of 88 and 5 nets.
     router violations: 0
     antenna round 0: 20 nets routed again
     antenna round 1: 2 nets routed again
+    eco_setup.odb: 10503.40 s, peak memory 9313248 kB
+
+``eco/eco.tcl`` (281 s), on its extraction with the updated rules::
+
+    eco: no banned instance left
+    changed master         2217    2.22%
+    new                    4275    4.29%
+    removed                1750    1.76%
+    moved                    32    0.03%
+    total                  8274    8.30%
+    nets rerouted         18674   18.45% of 101225 signal nets
+    eco: clk setup at slow, WNS -0.640 ns, TNS -5.110 ns
+    eco: dram_clk setup at slow, WNS 0.184 ns, TNS 0.000 ns
+    eco: clk hold at fast, WNS 0.027 ns, TNS 0.000 ns
+    eco: 885 hold buffers, 14452 um2, 0.87% of 1656917 um2 of cells
+    eco: dram_clk registers, 807 pins at slow, latency 1.261 to 1.819 ns, mean 1.383, spread 0.558
+
+Against record 043 (run AF's database, -1.074 ns and TNS -61.4 ns on the
+same extraction, 4 capacitance pins over), the ECO reads -0.640 ns and
+TNS -5.11 ns, with no pin over its capacitance or slew limit in the
+flow's report (the worst path ends at ``arb.line_equal_q[22]``, as in the
+frozen design). The report still lists 30 driver pins over the flow's
+fanout limit of 8 (record 043 listed them too). The latest ``dram_clk``
+register is 0.436 ns after the mean at slow in this report, over the
+0.300 ns of ``scripts/check_final.tcl``'s arrival check (record 043 had
+0.303 ns there), which was not run on this database.
+
+Not run on this ECO database in this session: the ECO sign-off, ``make
+eco-kept-wires``, ``scripts/check_final.tcl`` and the scan shift. The
+ECO is of run AG's database, not of run AI's, which ``make`` builds now.

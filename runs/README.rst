@@ -461,3 +461,13 @@ Records of the runs are in this folder.
      - 0 router violations; slack open; clock-pin slew passes; routing, DRC, LVS, antenna, electrical, IR pass; all project checks pass
      - 1,612,495 (routed_setup_2)
      - 046_routed_setup_leaf
+   * - ECO of run AG's final database with eco/setup.tcl
+     - 8a2fa9b with setup_moves.tcl of 2873234 (8 threads)
+     - ECO database; not signed off
+     - -0.640 / -5.110 (ECO extraction)
+     - +0.184 / 0 (ECO extraction)
+     - +0.027 (fast, ECO extraction)
+     - not measured
+     - 0 router violations; no capacitance or slew pin over its limit in the flow's report; dram_clk arrival 0.436 ns after the mean at slow; 8,274 instances changed (8.30%)
+     - 1,656,917 (ECO)
+     - 047_eco_ag

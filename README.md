@@ -63,8 +63,15 @@ routed ECO finds too heavily loaded or on failing paths, and keeps `buf_1`
 out of the ECO's `repair_design`, came after record 043. Its first run,
 on run AG's final database (`runs/047_eco_ag.rst`), took the ECO's
 extraction from -0.863 ns (TNS -65.4 ns, with 5% more slow wire) to
--0.763 ns (TNS -5.46 ns) before routing its 1,053 changed nets again;
-the ECO of run AI's database, which `make` builds now, has not been run. It routes all 58 clock
+-0.763 ns (TNS -5.46 ns) before routing its 1,053 changed nets again, and
+the ECO database reads -0.640 ns (TNS -5.11 ns) on its final extraction
+with no capacitance or slew pin over its limit, against record 043's
+-1.074 ns (TNS -61.4 ns); it changes 8,274 instances (8.30%) and routes
+18,674 nets (18.45%) again. Its `dram_clk` registers reach 0.436 ns after
+their mean at slow in that report, over the 0.300 ns of the arrival
+check. That ECO database has not been signed off, and its kept-wire and
+project checks have not been run; the ECO of run AI's database, which
+`make` builds now, has not been run. It routes all 58 clock
 trunk nets again and repairs the antennas in the routing stage's own
 session, since every router that started in a new session on trunk nets
 with wires cut some of them (records 031 and 032), and it gives stronger
@@ -119,7 +126,7 @@ another source. Run AG (record 044) is the same database before
 | coverage | 90% of lines and branches | 100% of lines (2,523), 99.78% of branches (906 of 908) | sign-off, run AI (RTL of 03daf13) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 19 of 20 | same |
 | sign-off | SIGNOFF PASS at every level | 27 classes pass and clocks passes alone; slack open under its pending row (the full run ended SIGNOFF FAIL only on the stale clocks row, since removed) | run AI, open |
-| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); not yet run on run AG's database | ECO sign-off on b14f672 (stopped in DRC by the out-of-memory killer), record 043, open |
+| kit-update ECO | no banned instance; outline, pins and macros unmoved; changed instances as count and share; the same targets | on run AF's database: no banned instance, frozen items pass, 7,928 instances changed (7.95%), 17,933 nets routed again (17.71%), clock-pin slew passes; setup -1.074 ns, recovery -0.096 ns on 5 reset pins, 4 capacitance pins over (352.9 fF); on run AG's database with `eco/setup.tcl` (record 047, not signed off): setup -0.640 ns (TNS -5.11 ns) on the ECO's extraction, 8,274 instances changed (8.30%), no capacitance or slew pin over its limit there | ECO sign-off on b14f672 (stopped in DRC by the out-of-memory killer), record 043; `eco/eco.tcl` report, record 047; open |
 
 The RTL of 03daf13 synthesizes to 11,856 flip-flops and 154,293 standard
 cells beside the six macros, and 81,916 of those cells are buffers that ABC
