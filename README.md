@@ -294,8 +294,12 @@ Open:
   -61.5 ns, 263 endpoints), recovery (-0.096 ns on 5 reset pins) and
   capacitance (4 pins, worst 352.9 fF), all behind `buf_1` fanout buffers
   that `eco/place.tcl`'s `repair_design` placed on the placement estimate
-  (`fanout42260` 1.49 ns on 0.28 pF). A sizing step on the ECO's extracted
-  wires, as `routed_setup.tcl` does for the frozen flow, is the next step.
+  (`fanout42260` 1.49 ns on 0.28 pF). The sizing stage on the ECO's
+  extracted wires that followed (`eco/setup.tcl`) took the ECO of run AG's
+  database to -0.640 ns with no capacitance or slew pin over (record 047,
+  not signed off; its `dram_clk` registers reach 0.436 ns after their mean
+  at slow, over the arrival check's 0.300 ns); the ECO of run AI's
+  database and its sign-off are next.
   Its project checks: `check_final.tcl` passes but for the `dram_clk`
   arrivals (0.303 ns on 2 flip-flops at slow), scan shift passes, and
   `make eco-kept-wires` fails on one net that `eco/route.tcl`'s router
